@@ -1,0 +1,444 @@
+DMT specification
+=================
+
+The DMT block finds where a ray meets a displaced micro-triangle patch. A patch is a
+base triangle with a 64-byte displacement block that subdivides it three times into
+64 flat micro-triangles. The block moves each ray into the triangle's local frame
+once, then bisects the patch in integer arithmetic: every step takes one node off the
+ray's stack, bounds its four children and keeps those that the ray can reach. The
+children at the last level are leaves, which a shared unit intersects in FP32.
+
+The ports, the beat and record formats and the registers are in the interface
+document (DMT interface). This document gives the arithmetic, the units and their
+timing, the memories, and the physical plan.
+
+Units
+-----
+
+============ ====== =====================================================================
+Unit         Count  Function
+============ ====== =====================================================================
+dmt_ingress  1      takes the two request beats, checks their types, holds the pair
+dmt_setup    1      local frame and per-ray coefficients in FP32; frame cache; picks the
+                    lane
+dmt_lane     LANES  64 contexts, 13 issue slots, one bisection step issued per cycle
+dmt_xbar     1      lanes-by-banks request crossbar and banks-by-lanes return crossbar
+dmt_bank     4      one-cycle read: data and tag macros, tag compare, way select
+dmt_miss     1      16-entry miss table, L1 requests and responses, fills, flush sequence
+dmt_secant   1      intersects a leaf in FP32, one leaf a cycle
+dmt_egress   1      sends records on the hit link through a skid buffer
+dmt_regs     1      register port on rclk, crossing into clk, registers and counters
+============ ====== =====================================================================
+
+Floating point
+--------------
+
+Every FP32 operation named here is an IEEE 754 binary32 operation with rounding to
+nearest even, applied in the order written. Subnormal operands are read as zero of
+the same sign, and a result that IEEE rounding makes subnormal is replaced by zero of
+the same sign. A NaN result is 0x7FC00000. fmul, fadd, fsub and fdiv name the four
+operations. x * 8 and x * 0.125 are fmul by the constant.
+
+Local frame
+-----------
+
+The setup unit computes the frame of a triangle once and keeps it for the next
+triangle beat with the same p0, p1, p2 and n (bits [447:64] equal).
+
+::
+
+    e1 = p1 - p0                      (three fsub)
+    e2 = p2 - p0
+    cu = e2 x n                       cross product: (a.y*b.z - a.z*b.y,
+    cv = n x e1                                       a.z*b.x - a.x*b.z,
+    ch = e1 x e2                                      a.x*b.y - a.y*b.x)
+    det = (e1.x*cu.x + e1.y*cu.y) + e1.z*cu.z
+    inv = fdiv(1, det)
+    ru = cu * inv, rv = cv * inv, rh = ch * inv      (each component)
+
+The triangle is degenerate when det is zero, or when any component of ru, rv or rh is
+not finite. Each ray then gets status degenerate and no hit.
+
+For each ray, with w = o - p0 (three fsub) and dot(r, x) = (r.x*x.x + r.y*x.y) +
+r.z*x.z:
+
+::
+
+    ou = dot(ru, w)   ov = dot(rv, w)   oh = dot(rh, w)
+    du = dot(ru, d)   dv = dot(rv, d)   dh = dot(rh, d)
+    os = ou + ov      ds = du + dv
+
+u and v are barycentric coordinates on the base triangle, s = u + v, and h is the
+height in height steps. A grid coordinate is eight times u or v: the level-3 grid has
+vertices at integer x = 8u, y = 8v.
+
+Crossing coefficients
+---------------------
+
+For each axis q in u, v, s and h the ray crosses the plane q = c at
+t = (c - oq) / dq. Grid lines sit at q = k/8 for integer k, heights at h = k:
+
+::
+
+    edge axis q in {u, v, s}:  r = fdiv(1, dq)   A = r * 0.125   B = -(oq * r)
+    height axis h:             r = fdiv(1, dh)   A = r           B = -(oh * r)
+
+so that the plane at grid index k is crossed at t = k A + B.
+
+An axis whose dq is zero (+0 or -0) has no coefficients. It is marked in the zero
+mask, and its B field holds the side-test position instead:
+
+::
+
+    edge axis:   p = oq * 8,  pos = floor(p) clamped to [-16, 16]
+    height axis: p = oh,      pos = floor(p) clamped to [-8192, 8191]
+    exact = (p is an integer)
+
+A ray is bad (status bad_ray) under the conditions in the interface document, and
+also when du, dv and dh are all zero. A ray is out of range (status range) when any
+of ou, ov, oh, os, du, dv, dh, ds, or any A or B of a non-zero axis, is not finite.
+Such rays never enter a lane.
+
+Block floating point
+--------------------
+
+A ray's coefficients share one exponent E. For a finite non-zero x let ex(x) be the
+unbiased exponent, so 2^ex(x) <= |x| < 2^(ex(x)+1); ex(0) is minus infinity. Over
+the non-zero axes:
+
+::
+
+    E = max( ex(B_q), ex(A_q) + 3 for edge axes, ex(A_h) + 12 )
+
+so that |B| < 2^(E+1), |8 A| < 2^(E+1) on edges and |4096 A_h| < 2^(E+1). All t values
+of the ray are integers in units of 2^(E-24):
+
+==================== ====== ======= ===========================================
+Value                Width  Signed  Rule
+==================== ====== ======= ===========================================
+a_u, a_v, a_s        23     yes     floor(A * 2^(24-E))
+a_h                  14     yes     floor(A_h * 2^(24-E))
+b_u, b_v, b_s, b_h   26     yes     floor(B * 2^(24-E))
+crossings, t values  28     yes     sums below
+t_min (fixed)        28     yes     floor(t_min * 2^(24-E)), saturated
+t_max, t_best        28     yes     ceil(t * 2^(24-E)), saturated to 2^27 - 1
+==================== ====== ======= ===========================================
+
+E is kept as an 8-bit signed number. Since A and B are rounded down, the exact product
+for a grid index k lies in a known range. For index k:
+
+::
+
+    base = k * a + b
+    lo   = base + min(k, 0)
+    hi   = base + max(k, 0) + 1
+
+lo is at most, and hi at least, the crossing k A + B in these units.
+
+Displacement block
+------------------
+
+The block is one 64-byte line. It holds 45 fields of 11 bits, one for each vertex of
+the level-3 grid, and a 17-bit header.
+
+* Vertex (x, y), with x, y >= 0 and x + y <= 8, owns slot n = 9y - y(y-1)/2 + x,
+  bits [11n+10 : 11n].
+* The corners (0,0), (8,0) and (0,8), slots 0, 8 and 44, hold unsigned heights.
+  Every other slot holds a signed correction.
+* Header bits [498:495] hold e2 and bits [502:499] hold e3; bits [511:503] are zero.
+  Every correction of a level-2 vertex lies within 2^e2 - 1 in magnitude, and of a
+  level-3 vertex within 2^e3 - 1. Values of e above 11 are read as 11.
+
+A vertex first appears at level L when it is the midpoint of an edge of a level L-1
+node. Its height is
+
+::
+
+    h(m) = clamp( ((h(a) + h(b)) >> 1) + correction(m), 0, 2047 )
+
+where a and b are the ends of that edge, the sum is 12 bits unsigned, and the
+correction is sign-extended. Level-1 vertices have corrections too. A leaf is flat
+between its three corner heights.
+
+Subdivision
+-----------
+
+A node is an up or down triangle given by its anchor (i, j) and its size n = 8 >> L in
+grid units.
+
+========= ========================== ==========================================
+Kind      Corners c0, c1, c2         Region (slabs)
+========= ========================== ==========================================
+up        (i,j), (i+n,j), (i,j+n)    x in [i, i+n], y in [j, j+n], s in [i+j, i+j+n]
+down      (i,j), (i-n,j), (i,j-n)    x in [i-n, i], y in [j-n, j], s in [i+j-n, i+j]
+========= ========================== ==========================================
+
+Here s = x + y. The root is the up node at (0, 0) with n = 8. With m01, m12 and m20 the
+midpoints of the edges c0-c1, c1-c2 and c2-c0, a node's children are:
+
+===== ===================== ==============================
+Child Corners               Kind
+===== ===================== ==============================
+0     c0, m01, m20          same as the parent, anchor c0
+1     m01, c1, m12          same, anchor m01
+2     m20, m12, c2          same, anchor m20
+3     m12, m20, m01         opposite, anchor m12
+===== ===================== ==============================
+
+A node's path holds the child numbers from the root, two bits a level, the level-1
+child in the highest used bits: path[5:4] at level 1, path[5:2] at level 2, the full
+path for a leaf. Unused low bits are zero. The leaf number in a record is the leaf's
+path.
+
+Each child's height shell is the minimum and maximum of its three corner heights,
+widened by W on each side: W = C2 + C3 for a level-1 child, C3 for a level-2 child and
+0 for a leaf, with C2 = 2^e2 - 1 and C3 = 2^e3 - 1. Since every height is clamped to
+[0, 2047], the widened bounds are clamped to that range too, and a shell index k is
+an 11-bit unsigned number.
+
+A step
+------
+
+A step takes a node with its interval start t_near and the ray's current t_best in
+fixed point. For the root step, corners come from the block, t_near is t_min and no
+stack entry is read.
+
+1. Decode the three midpoint heights.
+2. For each edge axis, the node's three grid lines (for an up node i, i+n/2, i+n on
+   x; j, j+n/2, j+n on y; i+j, i+j+n/2, i+j+n on s; the mirror for a down node) give
+   lo and hi with their indices.
+3. For each child, each edge slab [k1, k2] gives near = min(lo(k1), lo(k2)) and
+   far = max(hi(k1), hi(k2)). The height slab uses the shell bounds as k on the h
+   axis the same way.
+4. An axis in the zero mask gives no crossing. Its side test passes when the slab
+   [k1, k2] holds the position: pos >= k1, and pos < k2 or (pos = k2 and exact).
+   A child that fails a side test is culled.
+5. A child's interval is [max(t_near, every near), min(t_best, every far)]. It
+   survives when start <= end.
+6. Survivors are ordered by start, ties by lower child number.
+7. Leaves (children of a level-2 node) go to the leaf queue. Other survivors are
+   pushed: the farthest first, so the nearest is on top. Each pushed entry stores
+   its start rounded down to the stacked float.
+
+The stacked float of a value t >= 0 below 2^27 has a 5-bit exponent e and an 18-bit
+mantissa f. e = 0 holds t = f exactly. For e > 0 it holds (2^18 + f) << (e - 1).
+Encoding rounds down.
+
+The stack holds eight entries and never overflows. A root step pushes at most four
+level-1 nodes. The next step pops one of them and pushes at most four level-2 nodes,
+so seven entries are in use. Steps on level-2 nodes push nothing, and a later level-1
+step starts from at most two waiting siblings. A lane assertion checks the bound on
+every commit, so no drop and restart path is built.
+
+When the stack is empty after a commit, the ray ends once its leaves are back.
+
+Each committed step counts one. When the count reaches STEP_LIMIT the ray takes no
+more steps, and ends with status step_limit once its outstanding leaves are back.
+
+Leaf intersection
+-----------------
+
+Within a leaf the surface is a plane, so the height difference along the ray is
+affine in t, and a secant through any two points of it lands on its root. The secant
+unit computes that root in closed form.
+
+For a leaf with corners c0, c1, c2 (heights H0, H1, H2) and c0 = (x0, y0):
+
+::
+
+    up leaf:    gx = H1 - H0   gy = H2 - H0
+    down leaf:  gx = H0 - H1   gy = H0 - H2
+    g0 = H0 - gx*x0 - gy*y0                  (integers, exact in FP32)
+
+    px = ou * 8   py = ov * 8   qx = du * 8   qy = dv * 8
+    F0 = (oh - g0) - (gx*px + gy*py)
+    F1 = dh - (gx*qx + gy*qy)
+    t  = fdiv(F0, F1), negated
+
+F1 = 0 (a ray parallel to the leaf, coplanar or not) gives no hit. A negative zero t
+becomes +0. Then
+
+::
+
+    x = px + t*qx    y = py + t*qy    s = x + y
+
+The hit is accepted by the secant unit when t, x, y and s are finite, t >= t_min, and
+the point is inside the leaf. Each grid line belongs to one side:
+
+* up leaf at (i, j): x >= i, y >= j, s <= i + j + 1
+* down leaf at (i, j): x < i, y < j, s > i + j - 1
+
+so that every point of the closed base triangle lies in exactly one leaf. The
+result's u and v are x * 0.125 and y * 0.125.
+
+The lane takes an accepted hit when the ray has no hit yet and t <= t_best, or when
+t < t_best, or when t = t_best and its leaf number is lower. t_best starts at t_max.
+The culling bound in fixed point is ceil(t_best * 2^(24-E)).
+
+The bracket that the step computed for a leaf is used only to cull it. A hit outside
+the leaf's own region is never accepted, even where rounding of the coefficients
+lets the leaf survive.
+
+Known limits of the arithmetic
+------------------------------
+
+* Culling is conservative with respect to A and B as setup rounded them, not with
+  respect to exact arithmetic. A hit within a few FP32 rounding steps of a leaf's
+  edge can be lost where the ray crosses that edge.
+* Two neighbouring leaves compute their t separately, so a ray through their shared
+  edge can fall outside both by rounding.
+* Where several hits lie within one fixed-point step of each other, the culling
+  bound can remove a leaf in one order of results and not in another. Tests keep
+  hits apart by more than that.
+
+Contexts and issue slots
+------------------------
+
+A lane holds 64 contexts, one ray each, and a ring of 13 issue slots. Slot k issues in
+the cycles where a free-running counter modulo 13, common to all lanes, equals k. A
+context that holds a slot issues one step in each turn of the ring, so a ray that hits
+the cache steps exactly every 13 cycles, and 13 such rays give one step every cycle.
+
+=========== =============================================================================
+State       Meaning
+=========== =============================================================================
+free        no ray
+ready       waiting for a slot
+resident    holds a slot and issues in it
+sleeping    waiting for a fill: miss entry and generation recorded
+draining    stack empty: waits, outside any slot, for its leaves to return
+ending      all leaves back: its record waits for the egress
+=========== =============================================================================
+
+* Admission. setup hands a ray to a lane that has a free context. The lane writes the
+  ray state rows A and B and the record row C (id only) and issues the root step in
+  a free slot, with the written state passed on to stage 2. It picks the slot so that
+  the other lanes' rays resident in the same slot use another bank or the same line.
+  Where no slot passes that rule, the ray waits as ready.
+* A ready context takes the first free slot that passes the same rule. Ready contexts
+  go before new rays.
+* A step commits only in stage 13. A bank conflict, a retry from the miss table, a
+  fill that takes the bank, a flush hold or a full leaf queue squashes it. A squashed
+  step is issued again in the same slot in the next turn.
+* A step that misses makes the context leave its slot. At commit the context sleeps
+  if its miss entry and generation are still pending, and is ready otherwise. A fill
+  wakes every context sleeping on that entry and generation.
+* A commit that leaves the stack empty frees the slot. The
+  context drains until its outstanding leaves are back, then ends.
+* A commit that reaches the step limit also frees the slot and drains.
+* An ending context hands its record to the egress and becomes free.
+
+Only what a step needs every cycle is in flip-flops: t_best (FP32), the best leaf,
+the hit flag, the stack pointer, the root-step flag, the step count, the state, the
+miss entry and generation, and the outstanding leaf count.
+
+Pipeline of a lane
+------------------
+
+============ ==================================================================
+Stage        Work
+============ ==================================================================
+1            slot's context; stack and state read addresses to the macros
+2            stack and state read data; line address and correction selectors;
+             request register
+3            crossbar forward to the bank-side register
+4            arbitration and line combining; set and enables at the bank macros
+5            bank read: macro access, tag compare, way select, bank output register
+6            crossbar return and miss-table answer into the lane register
+7            height decode, shell bounds
+8 to 9       crossings k a + b, lo and hi
+10           child intervals and culling against t_best
+11           order survivors; leaves to the leaf queue
+12           t_near encoded; stack entries formed
+13           up to four pushes (entry d in stack macro d mod 4), pointer, commit
+============ ==================================================================
+
+A macro samples its address at a clock edge and gives data in the next cycle, so
+stages 1 to 2 and 4 to 5 are each one macro read. A concurrent assertion in the lane
+checks every interval between two issues of one resident context.
+
+The leaf queue holds 8 entries per lane. A step whose leaves do not fit is squashed
+at stage 11 and issued again.
+
+Memories
+--------
+
+============================== ================= ===== ==========================================
+Use                            Macro             Count Organisation
+============================== ================= ===== ==========================================
+ray state A: coefficients      fakeram7_64x256   LANES one row a context
+ray state B: local ray, t      fakeram7_64x256   LANES one row a context
+record C: id and best hit      fakeram7_64x256   LANES one row a context
+stack                          fakeregfile_128x64 4 x  entry d of context c at row 2c + (d >> 2)
+                                                 LANES of macro d mod 4
+bank data                      fakeram7_64x256   16    bank b, way w: macros 2w and 2w+1, low
+                                                       and high halves of the line
+bank tags                      fakeram7_64x28    8     bank b, one macro a way: tag [25:0],
+                                                       parity of tag halves [27:26]
+============================== ================= ===== ==========================================
+
+At LANES = 2 there are 38 macros. Cache address map: byte VA[5:0], bank VA[7:6], set
+VA[13:8], tag VA[39:14]. Valid bits (2 x 64 a bank) and LRU bits (64 a bank) are
+flip-flops.
+
+Row A (bits): b_h [25:0], b_s [51:26], b_v [77:52], b_u [103:78], a_h [117:104], a_s
+[140:118], a_v [163:141], a_u [186:164], zero mask {h, s, v, u} [190:187], E
+[198:191], id [214:199], line [248:215], zero above. For an axis in the zero mask,
+its b field holds {exact, pos} with pos sign-extended in the low bits and exact in
+the field's top bit.
+
+Row B: ou, ov, oh, du, dv, dh, t_min, t_max, 32 bits each from bit 0.
+
+Row C: id [15:0], t [47:16], u [79:48], v [111:80], leaf [117:112].
+
+Stack entry: t_near [22:0] (stacked float), c2 height [33:23], c1 height [44:34], c0
+height [55:45], path [61:56], level [63:62].
+
+Cache and misses
+----------------
+
+* The cache is read only, virtually indexed and virtually tagged, 32 KB in four banks
+  of two ways, 64 sets and 64-byte lines.
+* A bank read compares both ways' tags during the macro access and selects the way
+  after it, all in stage 5. A tag hit needs the way's valid bit.
+* Stage 4 serves, at each bank, the line of the lane that the rotating priority
+  picks, and every other lane asking for the same line. The other lanes at that bank
+  are squashed.
+* A fill takes its bank for one cycle ahead of lane reads. It writes the invalid way
+  if there is one, else the least recently used way, and makes it the most recently
+  used. A read hit makes its way the most recently used.
+* On a miss the miss table is searched in stage 6. A pending entry for the line
+  gives its number and generation. With no entry, a free entry and a credit, a new
+  entry is taken and its request sent. An entry that filled in the last two cycles
+  still matches, and a miss that finds it is retried instead. With no free entry the
+  step is retried. One new entry can be taken per cycle.
+* Entries are taken and freed in request order, so entry number and sequence number
+  are one counter. Each entry has a 2-bit generation, counted up when it is taken.
+* A response fills the line of the oldest entry, wakes its sleepers and returns the
+  credit.
+
+Flush
+-----
+
+A write of CONTROL.flush starts the sequence:
+
+1. Bank lookups are held: every lane read is squashed and lanes issue nothing new.
+2. Outstanding fills land.
+3. Every valid bit clears.
+4. Every context that holds a ray restarts once its outstanding leaves are back: the
+   stack is cleared, the step count is zeroed, t_best returns to t_max,
+   the hit is cleared, and the next step is a root step from t_min.
+
+STATUS.flush_busy is high from the write until the last restart is marked.
+
+Reset, test and clock gating
+----------------------------
+
+* rst_n is asserted asynchronously and released by a two-flop synchroniser in each
+  domain. Every other flip-flop has a synchronous reset or none.
+* Each clock gate is a kit ICG cell behind a wrapper. Its enable is the group's
+  enable OR the domain's synchronised reset, so gated registers take their reset,
+  and its test enable is scan_en.
+* An SRAM's chip enable is low when the macro is not read or written.
+* Full scan: every flip-flop is scanned, chains stay within one clock domain, at most
+  640 flip-flops a chain. The chains are stitched by the layout flow.
