@@ -81,6 +81,7 @@ module dmt
   // lanes to crossbar
   logic [LANES-1:0]                  bank_req_valid;
   logic [LANES-1:0][LINE_ADDR_W-1:0] bank_req_line;
+  logic [LANES-1:0][5:0]             bank_req_context;
   logic [LANES-1:0]                  bank_rsp_valid;
   logic [LANES-1:0]                  bank_rsp_hit;
   logic [LANES-1:0]                  bank_rsp_retry;
@@ -105,6 +106,7 @@ module dmt
   logic [BANKS-1:0]                  lookup_valid;
   logic [BANKS-1:0][LINE_ADDR_W-1:0] lookup_line;
   logic [BANKS-1:0]                  lookup_victim;
+  logic [BANKS-1:0][5:0]             lookup_context;
   logic [BANKS-1:0][3:0]             lookup_entry;
   logic [BANKS-1:0][1:0]             lookup_generation;
   logic [BANKS-1:0]                  lookup_retry;
@@ -195,6 +197,7 @@ module dmt
       .slot_line           (slot_line[lane]),
       .bank_req_valid      (bank_req_valid[lane]),
       .bank_req_line       (bank_req_line[lane]),
+      .bank_req_context    (bank_req_context[lane]),
       .bank_rsp_valid      (bank_rsp_valid[lane]),
       .bank_rsp_hit        (bank_rsp_hit[lane]),
       .bank_rsp_retry      (bank_rsp_retry[lane]),
@@ -230,6 +233,7 @@ module dmt
     .flush_hold          (flush_hold),
     .bank_req_valid      (bank_req_valid),
     .bank_req_line       (bank_req_line),
+    .bank_req_context    (bank_req_context),
     .bank_rsp_valid      (bank_rsp_valid),
     .bank_rsp_hit        (bank_rsp_hit),
     .bank_rsp_retry      (bank_rsp_retry),
@@ -247,6 +251,7 @@ module dmt
     .lookup_valid        (lookup_valid),
     .lookup_line         (lookup_line),
     .lookup_victim       (lookup_victim),
+    .lookup_context      (lookup_context),
     .lookup_entry        (lookup_entry),
     .lookup_generation   (lookup_generation),
     .lookup_retry        (lookup_retry)
@@ -278,6 +283,7 @@ module dmt
     .lookup_valid      (lookup_valid),
     .lookup_line       (lookup_line),
     .lookup_victim     (lookup_victim),
+    .lookup_context    (lookup_context),
     .lookup_entry      (lookup_entry),
     .lookup_generation (lookup_generation),
     .lookup_retry      (lookup_retry),
