@@ -103,14 +103,14 @@ Block floating point
 --------------------
 
 A ray's coefficients share one exponent E. For a finite non-zero x let ex(x) be the
-unbiased exponent, so 2^ex(x) <= |x| < 2^(ex(x)+1); ex(0) is minus infinity. Over
+unbiased exponent, so 2^ex(x) <= abs(x) < 2^(ex(x)+1); ex(0) is minus infinity. Over
 the non-zero axes:
 
 ::
 
     E = max( ex(B_q), ex(A_q) + 3 for edge axes, ex(A_h) + 12 )
 
-so that |B| < 2^(E+1), |8 A| < 2^(E+1) on edges and |4096 A_h| < 2^(E+1). All t values
+so that abs(B), abs(8 A) on edges and abs(4096 A_h) all stay below 2^(E+1). All t values
 of the ray are integers in units of 2^(E-24):
 
 ==================== ====== ======= ===========================================
@@ -363,19 +363,19 @@ at stage 11 and issued again.
 Memories
 --------
 
-============================== ================= ===== ==========================================
-Use                            Macro             Count Organisation
-============================== ================= ===== ==========================================
-ray state A: coefficients      fakeram7_64x256   LANES one row a context
-ray state B: local ray, t      fakeram7_64x256   LANES one row a context
-record C: id and best hit      fakeram7_64x256   LANES one row a context
-stack                          fakeregfile_128x64 4 x  entry d of context c at row 2c + (d >> 2)
-                                                 LANES of macro d mod 4
-bank data                      fakeram7_64x256   16    bank b, way w: macros 2w and 2w+1, low
-                                                       and high halves of the line
-bank tags                      fakeram7_64x28    8     bank b, one macro a way: tag [25:0],
-                                                       parity of tag halves [27:26]
-============================== ================= ===== ==========================================
+================== ================== =========== ==============================================
+Use                Macro              Count       Organisation
+================== ================== =========== ==============================================
+ray state A        fakeram7_64x256    LANES       coefficients, line, id; one row a context
+ray state B        fakeram7_64x256    LANES       local ray and t range; one row a context
+record C           fakeram7_64x256    LANES       id and best hit; one row a context
+stack              fakeregfile_128x64 4 x LANES   entry d of context c: macro d mod 4, row
+                                                  2c + (d >> 2)
+bank data          fakeram7_64x256    16          bank b, way w: macros 2w and 2w+1 hold the
+                                                  low and high halves of the line
+bank tags          fakeram7_64x28     8           one a way: tag [25:0], parity of the tag
+                                                  halves [27:26]
+================== ================== =========== ==============================================
 
 At LANES = 2 there are 38 macros. Cache address map: byte VA[5:0], bank VA[7:6], set
 VA[13:8], tag VA[39:14]. Valid bits (2 x 64 a bank) and LRU bits (64 a bank) are
@@ -442,3 +442,34 @@ Reset, test and clock gating
 * An SRAM's chip enable is low when the macro is not read or written.
 * Full scan: every flip-flop is scanned, chains stay within one clock domain, at most
   640 flip-flops a chain. The chains are stitched by the layout flow.
+
+Clocks and constraints
+----------------------
+
+========= ========= ========================= =============================================
+Clock     Period    Uncertainty, hold / setup Source
+========= ========= ========================= =============================================
+clk       0.952 ns  8 ps / 30 ps              port clk, southeast corner
+rclk      4.0 ns    8 ps / 30 ps              port rclk, south edge; asynchronous to clk
+both      10.0 ns   8 ps / 30 ps              shift mode (scan_en = 1)
+========= ========= ========================= =============================================
+
+Timing is signed off at SS 0.63 V 100 C for setup and at FF for hold, with 5% on-chip
+variation on cells and nets and 10% on the macros, which have only a typical view.
+
+Port delays count from the mean clock arrival at the registers, not from the clk pin.
+A neighbour block is clocked from the same spine, so its launch and capture share the
+tree's insertion delay, and the budget is what remains of the period after it.
+
+============ ========= ============== ==============================================
+Ports        Edge      Delay in / out Reference
+============ ========= ============== ==============================================
+req_*, hit_* west      380 ps         clk, mean arrival
+l1_*         north     475 ps         clk, mean arrival
+reg_*        south     1.6 ns         rclk, mean arrival
+============ ========= ============== ==============================================
+
+Every port is driven by BUFx2_ASAP7_75t_R and loaded with 10 fF. The crossings between
+clk and rclk (the request and done levels, each through dmt_sync2, and the held
+address, data and read data that they qualify) and rst_n carry a maximum delay of one
+clk period without clock latency and no hold check. No other exception is used.
