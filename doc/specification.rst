@@ -473,3 +473,71 @@ Every port is driven by BUFx2_ASAP7_75t_R and loaded with 10 fF. The crossings b
 clk and rclk (the request and done levels, each through dmt_sync2, and the held
 address, data and read data that they qualify) and rst_n carry a maximum delay of one
 clk period without clock latency and no hold check. No other exception is used.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle sized so that cells and macros fill 63% of the core at
+the first placement. It is fixed at RTL freeze. The macros are placed by script from
+the data flow, and found by their master and instance names:
+
+* North band: the four banks, west to east. In each bank the four data macros stand
+  in two rows, their columns mirrored so that the pin edges (left edge, M4) face one
+  channel. That channel holds the two tag macros, the tag compare, the way select and
+  the output register. The miss table and the fill bus run along the north edge under
+  the L1 pins.
+* West, under banks 0 and 1: one row of seven macros a lane (three state, four stack)
+  in mirrored pairs about pin channels, lane 0 north of lane 1, a few microns off the
+  west edge to leave room for the request and hit pins. Lane logic sits east of its
+  row; ingress and setup by the request pins, secant and egress by the hit pins.
+* Centre: the crossbar between the lanes and the banks' channels.
+* South: the register port, the synchronisers and the scan ports.
+
+Pins: req_* and hit_* on the west edge, l1_* on the north edge, reg_*, rclk, rst_n and
+scan_* on the south edge, clk at the east end of the south edge. Signals route on M1
+to M7; M8 and M9 belong to the chip's grid.
+
+Clock tree
+----------
+
+clk enters at the southeast corner, the corner farthest from the lanes and the banks.
+A trunk of placed buffers on M6 and M7 with a non-default rule runs to the sink
+centroid, then an H-tree to four to eight taps, and the tree builder works below them.
+The SRAM clock pins hang on the register tree, so that macros and flip-flops share one
+skew budget. Targets: insertion at most 380 ps and skew at most 60 ps over every flop
+and SRAM clock pin at every corner, hold buffers under 7% of cell area.
+
+Power grid
+----------
+
+M1 rails and M2 to M7 straps. The block's supply pins are its M7 straps, where the
+chip's grid on M8 and M9 lands. Static IR drop stays within 3% per rail at the
+workload's power, with the macros at 3.5 mW (64x256), 2.0 mW (128x64) and 0.8 mW
+(64x28) each.
+
+Verification
+------------
+
+The reference model (model/) implements this document bit for bit and writes the
+bench's vectors. The bench drives the block from its ports only and checks every
+record by ray id against the model. Its runs:
+
+============ ==========================================================================
+Run          Case and check
+============ ==========================================================================
+workload     reference workload; prints FIGURE steps_per_lane_cycle and FIGURE cycles
+single       one ray; the lane assertion checks 13 cycles between its steps
+steady       200 rays on one line; one step a cycle per lane over a saturated window
+misses       cold misses past 16 outstanding, random L1 latencies, back-to-back fills
+flush        flush in mid-traffic with the blocks rewritten; records from one image
+steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record
+special      bad rays, degenerate triangles, range, zero slopes, flat and off-leaf hits
+protocol     wrong beat types, unexpected L1 response, unmapped register
+reset        reset with misses outstanding; a transfer in the first cycle after it
+registers    every register, the 4-phase protocol
+sametri      300 rays on one triangle; prints the same-triangle rate
+evict        three lines of one set under traffic; every ray must end
+============ ==========================================================================
+
+Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
+every run.
