@@ -1,6 +1,6 @@
 // Unit bench of the memory, clock-gate and synchroniser wrappers.
 // Cases: SRAM write then read and read-data hold; register-file old data on a same-row read and write;
-// clock gate closed, open and open in reset; two-flop delay of dmt_sync2; reset synchroniser assertion and release.
+// clock gate closed and open, and a gated flop that samples a clk flop's old value on a shared edge; two-flop delay of dmt_sync2; reset synchroniser assertion and release.
 `timescale 1ns/1ps
 module tb;
 
@@ -72,6 +72,13 @@ module tb;
   );
 
   always_ff @(posedge gated_clk) gated_count <= gated_count + 8'd1;
+
+  // a clk flop and a gated flop that samples it: no race between the two domains
+  logic [7:0] free_count = '0;
+  logic [7:0] sampled_count = '0;
+
+  always_ff @(posedge clk) free_count <= free_count + 8'd1;
+  always_ff @(posedge gated_clk) sampled_count <= free_count;
 
   // synchronisers
   logic [3:0] sync_d;
@@ -159,6 +166,7 @@ module tb;
       gate_enable = 1;
       repeat (4) step();
       check(gated_count == start_count + 8'd4, "clock gate open passes every edge");
+      check(sampled_count == free_count - 8'd1, "gated flop samples the value from before the edge");
       gate_enable = 0;
     end
 
