@@ -1,0 +1,306 @@
+// Miss table: 16 entries taken and freed in request order, so that the entry number is the
+// L1 sequence number and the free entries are the credits. Each bank's missed line is looked
+// up against the entries in stage 6; one new entry a cycle sends its L1 request from a register.
+// A response fills the oldest pending entry's line into its bank, wakes the entry's sleepers and
+// keeps the entry matchable for two more cycles before it frees. The flush sequence holds the
+// banks until every entry is free, then clears them.
+module dmt_miss
+  import dmt_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // lookups from the crossbar, one a bank, stage 6
+  input  logic [BANKS-1:0]                     lookup_valid,
+  input  logic [BANKS-1:0][LINE_ADDR_W-1:0]    lookup_line,
+  input  logic [BANKS-1:0]                     lookup_victim,
+  input  logic [BANKS-1:0][5:0]                lookup_context,
+  output logic [BANKS-1:0][3:0]                lookup_entry,
+  output logic [BANKS-1:0][1:0]                lookup_generation,
+  output logic [BANKS-1:0]                     lookup_retry,
+
+  // entry state and wake-ups to the lanes
+  output logic [MISS_ENTRIES-1:0]              miss_pending,
+  output logic [MISS_ENTRIES-1:0][1:0]         miss_generation,
+  output logic                                 wake_valid,
+  output logic [3:0]                           wake_entry,
+  output logic [1:0]                           wake_generation,
+
+  // fills to the banks
+  output logic [BANKS-1:0]                     fill_valid,
+  output logic [SET_W-1:0]                     fill_set,
+  output logic [TAG_W-1:0]                     fill_tag,
+  output logic [LINE_BITS-1:0]                 fill_data,
+
+  // L1 link
+  output logic                                 l1_req_valid,
+  output logic [47:0]                          l1_req_data,
+  input  logic                                 l1_rsp_valid,
+  input  logic [LINE_BITS-1:0]                 l1_rsp_data,
+
+  // flush sequence
+  input  logic                                 flush_start,
+  output logic                                 flush_hold,
+  output logic                                 flush_clear,
+  output logic                                 flush_draining,
+
+  // events
+  output logic                                 event_l1_request,
+  output logic                                 event_l1_error
+);
+
+  localparam int ENTRY_W = $clog2(MISS_ENTRIES);
+  localparam int BANK_W  = $clog2(BANKS);
+
+  // entries: pending waits for its response; recent has filled in the last two cycles
+  logic [MISS_ENTRIES-1:0]                  pending;
+  logic [MISS_ENTRIES-1:0]                  recent;
+  logic [MISS_ENTRIES-1:0]                  recent_second;
+  logic [MISS_ENTRIES-1:0][LINE_ADDR_W-1:0] entry_line;
+  logic [MISS_ENTRIES-1:0][1:0]             generation;
+  logic [ENTRY_W-1:0]                       take_pointer;
+  logic [ENTRY_W-1:0]                       fill_pointer;
+  logic                                     credit;
+
+  assign credit = !pending[take_pointer] && !recent[take_pointer];
+
+  // line match against pending and recent entries
+  logic [BANKS-1:0]          pending_match;
+  logic [BANKS-1:0]          recent_match;
+  logic [BANKS-1:0][3:0]     match_entry;
+  logic [BANKS-1:0][1:0]     match_generation;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pending_match[bank]    = 1'b0;
+      recent_match[bank]     = 1'b0;
+      match_entry[bank]      = '0;
+      match_generation[bank] = '0;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (entry_line[entry] == lookup_line[bank]) begin
+          // at most one pending entry holds a line, so the matches OR together
+          if (pending[entry]) begin
+            pending_match[bank]    = 1'b1;
+            match_entry[bank]      = match_entry[bank] | 4'(entry);
+            match_generation[bank] = match_generation[bank] | generation[entry];
+          end
+          if (recent[entry]) begin
+            recent_match[bank] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // one new entry a cycle: rotating priority over the banks that need one
+  logic [BANKS-1:0]  take_wanted;
+  logic [BANK_W-1:0] take_priority;
+  logic [BANK_W-1:0] take_bank;
+  logic              take;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_wanted
+    assign take_wanted[bank] = lookup_valid[bank] && !pending_match[bank] && !recent_match[bank];
+  end
+
+  always_comb begin
+    take      = 1'b0;
+    take_bank = '0;
+    for (int offset = 0; offset < BANKS; offset++) begin
+      logic [BANK_W-1:0] candidate;
+      candidate = take_priority + BANK_W'(offset);
+      if (!take && credit && take_wanted[candidate]) begin
+        take      = 1'b1;
+        take_bank = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_priority <= '0;
+    end else if (take) begin
+      take_priority <= take_bank + 1'b1;
+    end
+  end
+
+  // answers: the pending entry, else the new one, else retry
+  logic [1:0] take_generation;
+
+  assign take_generation = generation[take_pointer] + 1'b1;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_answer
+    logic granted;
+
+    assign granted = take && take_bank == BANK_W'(bank);
+
+    assign lookup_entry[bank]      = pending_match[bank] ? match_entry[bank] : take_pointer;
+    assign lookup_generation[bank] = pending_match[bank] ? match_generation[bank] : take_generation;
+    assign lookup_retry[bank]      = !pending_match[bank] && !granted;
+  end
+
+  // L1 request register
+  logic [LINE_ADDR_W-1:0] request_line;
+  logic [44:0]            request_fields;
+
+  assign request_line   = lookup_line[take_bank];
+  assign request_fields = {lookup_context[take_bank], lookup_victim[take_bank], take_pointer, request_line};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_req_valid <= 1'b0;
+    end else begin
+      l1_req_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      l1_req_data <= {^request_fields[44:30], ^request_fields[29:15], ^request_fields[14:0], request_fields};
+    end
+  end
+
+  assign event_l1_request = l1_req_valid;
+
+  // response register: the oldest pending entry's line goes to its bank
+  logic                outstanding;
+  logic                fill_active;
+  logic [ENTRY_W-1:0]  fill_entry;
+  logic                response_error;
+
+  assign outstanding = pending[fill_pointer];
+  assign fill_active = |fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid     <= '0;
+      response_error <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_valid[bank] <= l1_rsp_valid && outstanding && entry_line[fill_pointer][BANK_W-1:0] == BANK_W'(bank);
+      end
+      response_error <= l1_rsp_valid && !outstanding;
+    end
+  end
+
+  // the line register loads every cycle: it is read only beside fill_valid
+  always_ff @(posedge clk) begin
+    fill_data  <= l1_rsp_data;
+    fill_set   <= entry_line[fill_pointer][BANK_W+SET_W-1:BANK_W];
+    fill_tag   <= entry_line[fill_pointer][LINE_ADDR_W-1:BANK_W+SET_W];
+    fill_entry <= fill_pointer;
+  end
+
+  assign event_l1_error = response_error;
+
+  // wake-up pulse the cycle after the fill
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake_valid <= 1'b0;
+    end else begin
+      wake_valid <= fill_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wake_entry      <= fill_entry;
+    wake_generation <= generation[fill_entry];
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_pointer <= '0;
+      fill_pointer <= '0;
+    end else begin
+      if (take) begin
+        take_pointer <= take_pointer + 1'b1;
+      end
+      if (l1_rsp_valid && outstanding) begin
+        fill_pointer <= fill_pointer + 1'b1;
+      end
+    end
+  end
+
+  // entry life: taken, pending until its fill, recent for two cycles, free
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_entry
+    logic taken;
+    logic filled;
+
+    assign taken  = take && take_pointer == ENTRY_W'(entry);
+    assign filled = fill_active && fill_entry == ENTRY_W'(entry);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending[entry]       <= 1'b0;
+        recent[entry]        <= 1'b0;
+        recent_second[entry] <= 1'b0;
+        generation[entry]    <= '0;
+      end else begin
+        if (taken) begin
+          pending[entry]    <= 1'b1;
+          generation[entry] <= take_generation;
+        end else if (filled) begin
+          pending[entry] <= 1'b0;
+        end
+        recent[entry]        <= filled || (recent[entry] && !recent_second[entry]);
+        recent_second[entry] <= recent[entry] && !recent_second[entry];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (taken) begin
+        entry_line[entry] <= request_line;
+      end
+    end
+  end
+
+  assign miss_pending    = pending;
+  assign miss_generation = generation;
+
+  // flush: settle two cycles for reads already past stage 4, drain, clear once
+  typedef enum logic [2:0] {
+    FLUSH_IDLE,
+    FLUSH_SETTLE,
+    FLUSH_SETTLE_LAST,
+    FLUSH_DRAIN,
+    FLUSH_CLEAR
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic         all_free;
+
+  assign all_free = !(|pending) && !(|recent);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state <= FLUSH_IDLE;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush_start) begin
+            flush_state <= FLUSH_SETTLE;
+          end
+        end
+        FLUSH_SETTLE: begin
+          flush_state <= FLUSH_SETTLE_LAST;
+        end
+        FLUSH_SETTLE_LAST: begin
+          flush_state <= FLUSH_DRAIN;
+        end
+        FLUSH_DRAIN: begin
+          if (all_free) begin
+            flush_state <= FLUSH_CLEAR;
+          end
+        end
+        default: begin
+          flush_state <= FLUSH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign flush_hold     = flush_state != FLUSH_IDLE;
+  assign flush_draining = flush_state != FLUSH_IDLE;
+  assign flush_clear    = flush_state == FLUSH_CLEAR;
+
+endmodule
