@@ -6,9 +6,16 @@ round to nearest even) with the flush-to-zero rules of the specification; the
 integer parts of the traversal use Python ints.
 """
 
+import struct
 import sys
 
 import numpy as np
+
+# exact conversions between FP32 patterns and floats (float32 values widen exactly)
+_PACK_I = struct.Struct("<I").pack
+_PACK_F = struct.Struct("<f").pack
+_UNPACK_I = struct.Struct("<I").unpack
+_UNPACK_F = struct.Struct("<f").unpack
 
 # ---------------------------------------------------------------------------
 # Sizes and field positions (DMT specification, Memories; DMT interface)
@@ -102,12 +109,12 @@ def _flush(a):
 
 
 def _to_np(a):
-    return np.array([_flush(a)], dtype=np.uint32).view(np.float32)[0]
+    return np.float32(_UNPACK_F(_PACK_I(_flush(a)))[0])
 
 
 def _from_np(x):
     """Result rule: NaN is 0x7FC00000, a subnormal becomes zero of its sign."""
-    bits = int(np.array([x], dtype=np.float32).view(np.uint32)[0])
+    bits = _UNPACK_I(_PACK_F(x))[0]
     if (bits & 0x7F800000) == 0x7F800000 and (bits & 0x007FFFFF):
         return FP_NAN
     if (bits & 0x7F800000) == 0:
