@@ -1,0 +1,109 @@
+// Stage registers and node tables of the lane's step datapath (stages 7 to 11)
+package dmt_step_pkg;
+
+  import dmt_pkg::*;
+
+  // a node's six heights: corners, then the midpoints of edges c0-c1, c1-c2, c2-c0
+  localparam int VERTEX_C0  = 0;
+  localparam int VERTEX_C1  = 1;
+  localparam int VERTEX_C2  = 2;
+  localparam int VERTEX_M01 = 3;
+  localparam int VERTEX_M12 = 4;
+  localparam int VERTEX_M20 = 5;
+
+  // crossing axes; also the bit order of the zero mask
+  localparam int AXIS_U = 0;
+  localparam int AXIS_V = 1;
+  localparam int AXIS_S = 2;
+  localparam int AXIS_H = 3;
+
+  // product widths: k[10:6] * a_h and k[5:0] * a_h, k[3:0] * a on edges
+  localparam int HEIGHT_SPLIT      = 6;
+  localparam int PRODUCT_HIGH_W    = AH_W + 5;
+  localparam int PRODUCT_LOW_W     = AH_W + 6;
+  localparam int EDGE_PRODUCT_W    = AE_W + 4;
+
+  // child corners in the child's own order (Subdivision, children table)
+  function automatic int child_vertex(input int child, input int corner);
+    int table_vertex [4][3];
+    table_vertex[0] = '{VERTEX_C0,  VERTEX_M01, VERTEX_M20};
+    table_vertex[1] = '{VERTEX_M01, VERTEX_C1,  VERTEX_M12};
+    table_vertex[2] = '{VERTEX_M20, VERTEX_M12, VERTEX_C2};
+    table_vertex[3] = '{VERTEX_M12, VERTEX_M20, VERTEX_M01};
+    return table_vertex[child][corner];
+  endfunction
+
+  // first of the two grid lines (0: anchor, 1: middle, 2: far) that bound a child on an edge axis
+  function automatic int child_slab(input int child, input int axis);
+    int table_slab [4][3];
+    table_slab[0] = '{0, 0, 0};
+    table_slab[1] = '{1, 0, 1};
+    table_slab[2] = '{0, 1, 1};
+    table_slab[3] = '{0, 0, 1};
+    return table_slab[child][axis];
+  endfunction
+
+  // end of stage 7: decoded heights, shells, grid lines, edge side tests
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic                                 up;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0][HEIGHT_W-1:0]             shell_low;
+    logic [3:0][HEIGHT_W-1:0]             shell_high;
+    logic [2:0][2:0][3:0]                 grid_line;     // [axis][line]
+    logic [3:0]                           side_pass;     // [child], edge axes
+    logic [T_W-1:0]                       t_near;
+    logic [T_W-1:0]                       t_best;
+    logic [3:0]                           zero;
+    logic [2:0][AE_W-1:0]                 a_edge;        // [axis]
+    logic [AH_W-1:0]                      a_height;
+    logic [3:0][B_W-1:0]                  b;             // [axis]
+  } stage7_t;
+
+  // end of stage 8: products k * a
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic                                 up;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0]                           side_pass;     // [child], all axes
+    logic [T_W-1:0]                       t_near;
+    logic [T_W-1:0]                       t_best;
+    logic [3:0]                           zero;
+    logic [2:0]                           edge_negative; // [axis], sign of a
+    logic [2:0][2:0][3:0]                 grid_line;
+    logic [2:0][2:0][EDGE_PRODUCT_W-1:0]  edge_product;  // [axis][line]
+    logic [3:0][B_W-1:0]                  b;
+    logic [3:0][1:0][PRODUCT_HIGH_W-1:0]  height_product_high;  // [child][near, far]
+    logic [3:0][1:0][PRODUCT_LOW_W-1:0]   height_product_low;
+    logic [3:0][HEIGHT_W-1:0]             height_far_k;  // [child]
+  } stage8_t;
+
+  // end of stage 9: crossings lo and hi
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic                                 up;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0]                           side_pass;
+    logic [T_W-1:0]                       t_near;
+    logic [T_W-1:0]                       t_best;
+    logic [3:0]                           zero;
+    logic [2:0]                           edge_negative;
+    logic [2:0][2:0][T_W-1:0]             edge_low;      // [axis][line]
+    logic [2:0][2:0][T_W-1:0]             edge_high;
+    logic [3:0][T_W-1:0]                  height_near;   // [child]
+    logic [3:0][T_W-1:0]                  height_far;
+  } stage9_t;
+
+  // end of stage 10: child intervals
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0]                           survive;       // [child]
+    logic [3:0][T_W-1:0]                  start;         // [child]
+  } stage10_t;
+
+endpackage
