@@ -138,12 +138,15 @@ module dmt_miss
     assign lookup_retry[bank]      = !pending_match[bank] && !granted;
   end
 
-  // L1 request register
-  logic [LINE_ADDR_W-1:0] request_line;
-  logic [44:0]            request_fields;
+  // L1 request register; each bank's word and parity form ahead of the pick
+  logic [BANKS-1:0][47:0] request_word;
 
-  assign request_line   = lookup_line[take_bank];
-  assign request_fields = {lookup_context[take_bank], lookup_victim[take_bank], take_pointer, request_line};
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_request_word
+    logic [44:0] fields;
+
+    assign fields             = {lookup_context[bank], lookup_victim[bank], take_pointer, lookup_line[bank]};
+    assign request_word[bank] = {^fields[44:30], ^fields[29:15], ^fields[14:0], fields};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,9 +156,10 @@ module dmt_miss
     end
   end
 
+  // loads on any lookup, so that the enable does not wait for the pick
   always_ff @(posedge clk) begin
-    if (take) begin
-      l1_req_data <= {^request_fields[44:30], ^request_fields[29:15], ^request_fields[14:0], request_fields};
+    if (|lookup_valid) begin
+      l1_req_data <= request_word[take_bank];
     end
   end
 
@@ -247,9 +251,10 @@ module dmt_miss
       end
     end
 
+    // a free entry under the take pointer loads every lookup; only a take makes it pending
     always_ff @(posedge clk) begin
-      if (taken) begin
-        entry_line[entry] <= request_line;
+      if (credit && take_pointer == ENTRY_W'(entry)) begin
+        entry_line[entry] <= lookup_line[take_bank];
       end
     end
   end
