@@ -85,12 +85,13 @@ module dmt_regs
     .q   (request_sync)
   );
 
-  // one access per request: done rises with the access and falls when the request has gone
+  // One access per request: done rises with the access and falls when the request
+  // has gone. In reset done stays low, so a held request is served after reset.
   logic access;
   logic access_write;
   logic access_read;
 
-  assign access       = request_sync && !done_level && !rst;
+  assign access       = request_sync && !done_level;
   assign access_write = access && held_write;
   assign access_read  = access && !held_write;
 

@@ -1,4 +1,4 @@
-// Register port, rclk side: registers the 4-phase request, holds its address and data for the clk side,
+// Register port, rclk side: registers the 4-phase request with its address and data for the clk side,
 // and raises the acknowledge when the clk side's done level has crossed back.
 module dmt_regs_port
   import dmt_pkg::*;
@@ -37,14 +37,12 @@ module dmt_regs_port
     end
   end
 
-  // Fields are captured with the first sample of the request and frozen while it
-  // stands, so the clk side reads settled values after the request crosses.
+  // The requester holds the fields from the request until the acknowledge, and the
+  // clk side reads them only in its access, which comes before the acknowledge.
   always_ff @(posedge rclk) begin
-    if (!request_level) begin
-      held_write      <= reg_we;
-      held_address    <= reg_addr;
-      held_write_data <= reg_wdata[STEP_LIMIT_W-1:0];
-    end
+    held_write      <= reg_we;
+    held_address    <= reg_addr;
+    held_write_data <= reg_wdata[STEP_LIMIT_W-1:0];
   end
 
   // done level back into rclk

@@ -1,0 +1,2 @@
+tests/io/egress_tb.sv
+rtl/dmt_egress.sv

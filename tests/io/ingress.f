@@ -1,0 +1,3 @@
+tests/io/ingress_tb.sv
+rtl/dmt_pkg.sv
+rtl/dmt_ingress.sv
