@@ -24,75 +24,47 @@ module dmt_step_decode
   localparam int VERTEX_SLOTS = 45;
   localparam int HEIGHT_MAX = (1 << HEIGHT_W) - 1;
 
-  // node geometry
-  logic [3:0] anchor_x;
-  logic [3:0] anchor_y;
-  logic       up;
-  logic [3:0] size;
-  logic [3:0] half;
+  // node table: the level and the used path bits select one of the 21 nodes, whose
+  // kind, grid lines and midpoint corrections are constants of the table
+  logic                     up;
+  logic [2:0][2:0][3:0]     grid_line;     // [axis][line]: anchor, middle, far
+  logic [2:0][HEIGHT_W-1:0] correction;    // m01, m12, m20
 
   always_comb begin
-    logic [1:0] child;
-    anchor_x = 4'd0;
-    anchor_y = 4'd0;
-    up = 1'b1;
-    size = 4'd8;
-    for (int depth = 0; depth < 2; depth++) begin
-      child = path[5 - 2 * depth -: 2];
-      if (depth < int'(level)) begin
-        size = size >> 1;
-        if (child == 2'd1 || child == 2'd3) begin
-          anchor_x = up ? anchor_x + size : anchor_x - size;
-        end
-        if (child == 2'd2 || child == 2'd3) begin
-          anchor_y = up ? anchor_y + size : anchor_y - size;
-        end
-        if (child == 2'd3) begin
-          up = !up;
-        end
-      end
-    end
-    half = size >> 1;
-  end
-
-  // grid lines: anchor, middle, far on x, y and s = x + y
-  logic [2:0][2:0][3:0] grid_line;
-
-  always_comb begin
-    grid_line[AXIS_U][0] = anchor_x;
-    grid_line[AXIS_V][0] = anchor_y;
-    grid_line[AXIS_S][0] = anchor_x + anchor_y;
-    for (int axis = 0; axis < 3; axis++) begin
-      grid_line[axis][1] = up ? grid_line[axis][0] + half : grid_line[axis][0] - half;
-      grid_line[axis][2] = up ? grid_line[axis][0] + size : grid_line[axis][0] - size;
-    end
-  end
-
-  // midpoint vertices and their correction slots
-  logic [2:0][3:0] midpoint_x;
-  logic [2:0][3:0] midpoint_y;
-  logic [2:0][5:0] midpoint_slot;
-
-  always_comb begin
-    midpoint_x[0] = grid_line[AXIS_U][1];
-    midpoint_y[0] = anchor_y;
-    midpoint_x[1] = grid_line[AXIS_U][1];
-    midpoint_y[1] = grid_line[AXIS_V][1];
-    midpoint_x[2] = anchor_x;
-    midpoint_y[2] = grid_line[AXIS_V][1];
-    for (int m = 0; m < 3; m++) begin
-      midpoint_slot[m] = 6'(vertex_slot(int'(midpoint_x[m]), int'(midpoint_y[m])));
-    end
-  end
-
-  // corrections: one-hot AND-OR select of the 45 slots
-  logic [2:0][HEIGHT_W-1:0] correction;
-
-  always_comb begin
+    up = 1'b0;
+    grid_line = '0;
     correction = '0;
-    for (int m = 0; m < 3; m++) begin
-      for (int n = 0; n < VERTEX_SLOTS; n++) begin
-        correction[m] |= {HEIGHT_W{midpoint_slot[m] == 6'(n)}} & line[HEIGHT_W * n +: HEIGHT_W];
+    for (int node_level = 0; node_level < 3; node_level++) begin
+      for (int prefix = 0; prefix < (1 << (2 * node_level)); prefix++) begin
+        node_t node;
+        logic  selected;
+        int    half;
+        int    line_x [3];
+        int    line_y [3];
+        int    line_s [3];
+        int    slot [3];
+        node = node_geometry(node_level, prefix << (6 - 2 * node_level));
+        selected = int'(level) == node_level && (int'(path) >> (6 - 2 * node_level)) == prefix;
+        half = int'(node.size) / 2;
+        line_x[0] = int'(node.x);
+        line_y[0] = int'(node.y);
+        line_x[1] = node.up ? line_x[0] + half : line_x[0] - half;
+        line_y[1] = node.up ? line_y[0] + half : line_y[0] - half;
+        line_x[2] = node.up ? line_x[0] + int'(node.size) : line_x[0] - int'(node.size);
+        line_y[2] = node.up ? line_y[0] + int'(node.size) : line_y[0] - int'(node.size);
+        line_s[0] = line_x[0] + line_y[0];
+        line_s[1] = node.up ? line_s[0] + half : line_s[0] - half;
+        line_s[2] = node.up ? line_s[0] + int'(node.size) : line_s[0] - int'(node.size);
+        slot[0] = vertex_slot(line_x[1], line_y[0]);
+        slot[1] = vertex_slot(line_x[1], line_y[1]);
+        slot[2] = vertex_slot(line_x[0], line_y[1]);
+        up |= selected & node.up;
+        for (int n = 0; n < 3; n++) begin
+          grid_line[AXIS_U][n] |= {4{selected}} & 4'(line_x[n]);
+          grid_line[AXIS_V][n] |= {4{selected}} & 4'(line_y[n]);
+          grid_line[AXIS_S][n] |= {4{selected}} & 4'(line_s[n]);
+          correction[n] |= {HEIGHT_W{selected}} & line[HEIGHT_W * slot[n] +: HEIGHT_W];
+        end
       end
     end
   end
@@ -104,24 +76,31 @@ module dmt_step_decode
   assign corner[1] = root ? line[HEIGHT_W * 8  +: HEIGHT_W] : corner_height[1];
   assign corner[2] = root ? line[HEIGHT_W * 44 +: HEIGHT_W] : corner_height[2];
 
-  // midpoint heights: ((h(a) + h(b)) >> 1) + correction, clamped to [0, 2047]
-  logic [5:0][HEIGHT_W-1:0] height;
+  // midpoint heights: ((h(a) + h(b)) >> 1) + correction = (h(a) + h(b) + 2 correction) >> 1,
+  // one carry chain; raw values lie in [-1024, 3070] before the clamp to [0, 2047]
+  logic [5:0][HEIGHT_W+1:0]        raw;
+  logic [5:0][HEIGHT_W-1:0]        height;
 
   always_comb begin
-    height[VERTEX_C0] = corner[0];
-    height[VERTEX_C1] = corner[1];
-    height[VERTEX_C2] = corner[2];
+    for (int k = 0; k < 3; k++) begin
+      raw[VERTEX_C0 + k] = $signed({2'b00, corner[k]});
+    end
     for (int m = 0; m < 3; m++) begin
-      logic [HEIGHT_W:0]          edge_sum;
-      logic signed [HEIGHT_W+1:0] raw;
-      edge_sum = {1'b0, corner[m]} + {1'b0, corner[(m + 1) % 3]};
-      raw = $signed({2'b00, edge_sum[HEIGHT_W:1]}) + $signed({{2{correction[m][HEIGHT_W-1]}}, correction[m]});
-      if (raw < 0) begin
-        height[VERTEX_M01 + m] = '0;
-      end else if (raw > $signed((HEIGHT_W + 2)'(HEIGHT_MAX))) begin
-        height[VERTEX_M01 + m] = HEIGHT_W'(HEIGHT_MAX);
+      logic signed [HEIGHT_W+2:0] doubled;
+      doubled = $signed({3'b000, corner[m]})
+              + $signed({3'b000, corner[(m + 1) % 3]})
+              + $signed({{2{correction[m][HEIGHT_W-1]}}, correction[m], 1'b0});
+      raw[VERTEX_M01 + m] = doubled[HEIGHT_W+2:1];
+    end
+    for (int v = 0; v < 6; v++) begin
+      logic signed [HEIGHT_W+1:0] value;
+      value = raw[v];
+      if (value < 0) begin
+        height[v] = '0;
+      end else if (value > $signed((HEIGHT_W + 2)'(HEIGHT_MAX))) begin
+        height[v] = HEIGHT_W'(HEIGHT_MAX);
       end else begin
-        height[VERTEX_M01 + m] = raw[HEIGHT_W-1:0];
+        height[v] = value[HEIGHT_W-1:0];
       end
     end
   end
@@ -146,28 +125,55 @@ module dmt_step_decode
     endcase
   end
 
-  // child shells: min and max of the three corners -/+ W, clamped to [0, 2047]
+  // widened heights: h - W and h + W, clamped to [0, 2047]; both are monotonic in h, so
+  // widening each height before the min and max equals widening the min and max, and
+  // the additions run beside the comparisons
+  logic [5:0][HEIGHT_W-1:0] lowered;
+  logic [5:0][HEIGHT_W-1:0] raised;
+
+  always_comb begin
+    for (int v = 0; v < 6; v++) begin
+      logic [HEIGHT_W+1:0] sum;
+      lowered[v] = {1'b0, height[v]} > widen ? HEIGHT_W'({1'b0, height[v]} - widen) : '0;
+      sum = {2'b00, height[v]} + {1'b0, widen};
+      raised[v] = sum > (HEIGHT_W + 2)'(HEIGHT_MAX) ? HEIGHT_W'(HEIGHT_MAX) : sum[HEIGHT_W-1:0];
+    end
+  end
+
+  // child shells: the widened heights of the lowest and highest corner; the clamp keeps
+  // the order, so the raw values choose, by three comparisons in parallel
   logic [3:0][HEIGHT_W-1:0] shell_low;
   logic [3:0][HEIGHT_W-1:0] shell_high;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [HEIGHT_W-1:0] lowest;
-      logic [HEIGHT_W-1:0] highest;
-      logic [HEIGHT_W+1:0] raised;
-      lowest = height[child_vertex(c, 0)];
-      highest = height[child_vertex(c, 0)];
-      for (int k = 1; k < 3; k++) begin
-        if (height[child_vertex(c, k)] < lowest) begin
-          lowest = height[child_vertex(c, k)];
-        end
-        if (height[child_vertex(c, k)] > highest) begin
-          highest = height[child_vertex(c, k)];
-        end
+      int   p;
+      int   q;
+      int   r;
+      logic p_not_above_q;
+      logic p_not_above_r;
+      logic q_not_above_r;
+      p = child_vertex(c, 0);
+      q = child_vertex(c, 1);
+      r = child_vertex(c, 2);
+      // elements of a packed array are unsigned: compare as signed
+      p_not_above_q = $signed(raw[p]) <= $signed(raw[q]);
+      p_not_above_r = $signed(raw[p]) <= $signed(raw[r]);
+      q_not_above_r = $signed(raw[q]) <= $signed(raw[r]);
+      if (p_not_above_q && p_not_above_r) begin
+        shell_low[c] = lowered[p];
+      end else if (!p_not_above_q && q_not_above_r) begin
+        shell_low[c] = lowered[q];
+      end else begin
+        shell_low[c] = lowered[r];
       end
-      shell_low[c] = {1'b0, lowest} > widen ? HEIGHT_W'({1'b0, lowest} - widen) : '0;
-      raised = {2'b00, highest} + {1'b0, widen};
-      shell_high[c] = raised > (HEIGHT_W + 2)'(HEIGHT_MAX) ? HEIGHT_W'(HEIGHT_MAX) : raised[HEIGHT_W-1:0];
+      if (!p_not_above_q && !p_not_above_r) begin
+        shell_high[c] = raised[p];
+      end else if (p_not_above_q && !q_not_above_r) begin
+        shell_high[c] = raised[q];
+      end else begin
+        shell_high[c] = raised[r];
+      end
     end
   end
 

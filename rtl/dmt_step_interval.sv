@@ -1,8 +1,8 @@
-// Stage 10 of a step: each child's interval and its culling.
+// Stage 10 of a step: each child's interval.
 // lo and hi are monotonic in k (lo by the sign of a, hi by the sign of a + 1), so the
 // near and far ends of a slab are picked by the sign of a and the node kind instead of
-// compared. A child's interval is [max(t_near, nears), min(t_best, fars)]; it survives
-// when it is not empty and every zero-slope side test passed.
+// compared. A child's interval is [max(t_near, nears), min(t_best, fars)]; stage 11
+// tests it for the cull beside its comparisons of the starts.
 module dmt_step_interval
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -21,8 +21,8 @@ module dmt_step_interval
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic signed [3:0][T_W-1:0] near;
-      logic signed [3:0][T_W-1:0] far;
+      logic [3:0][T_W-1:0]        near;
+      logic [3:0][T_W-1:0]        far;
       logic signed [T_W-1:0]      start;
       logic signed [T_W-1:0]      finish;
 
@@ -51,7 +51,7 @@ module dmt_step_interval
       start = maximum(maximum(crossing.t_near, near[AXIS_H]), maximum(maximum(near[AXIS_U], near[AXIS_V]), near[AXIS_S]));
       finish = minimum(minimum(crossing.t_best, far[AXIS_H]), minimum(minimum(far[AXIS_U], far[AXIS_V]), far[AXIS_S]));
       interval.start[c] = start;
-      interval.survive[c] = crossing.side_pass[c] && start <= finish;
+      interval.finish[c] = finish;
     end
   end
 
@@ -60,6 +60,7 @@ module dmt_step_interval
     interval.level = crossing.level;
     interval.path = crossing.path;
     interval.height = crossing.height;
+    interval.side_pass = crossing.side_pass;
   end
 
 endmodule

@@ -1,6 +1,7 @@
-// Stage 11 of a step: survivors ordered by start, ties by lower child number.
-// Each survivor's rank is the number of survivors before it; output slot r takes the
-// survivor of rank r, and slots past the count are zero.
+// Stage 11 of a step: culling and the order of the survivors.
+// A child survives when its interval is not empty and its side tests passed. Its rank
+// is the number of survivors before it by start, ties by lower child number; output
+// slot r takes the survivor of rank r, and slots past the count are zero.
 module dmt_step_order
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -16,6 +17,19 @@ module dmt_step_order
   output logic signed [3:0][T_W-1:0]  start
 );
 
+  // culling: start <= end
+  logic [3:0] survive;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic signed [T_W-1:0] start_i;
+      logic signed [T_W-1:0] finish_i;
+      start_i = interval.start[i];
+      finish_i = interval.finish[i];
+      survive[i] = interval.side_pass[i] && start_i <= finish_i;
+    end
+  end
+
   // ranks from pairwise comparisons of the starts
   logic [3:0][1:0] rank;
 
@@ -27,7 +41,7 @@ module dmt_step_order
         logic signed [T_W-1:0] start_j;
         start_i = interval.start[i];
         start_j = interval.start[j];
-        if (j != i && interval.survive[j] && (start_j < start_i || (start_j == start_i && j < i))) begin
+        if (j != i && survive[j] && (start_j < start_i || (start_j == start_i && j < i))) begin
           rank[i] = rank[i] + 2'd1;
         end
       end
@@ -38,7 +52,7 @@ module dmt_step_order
   always_comb begin
     count = '0;
     for (int i = 0; i < 4; i++) begin
-      count = count + 3'(interval.survive[i]);
+      count = count + 3'(survive[i]);
     end
   end
 
@@ -67,7 +81,7 @@ module dmt_step_order
     start = '0;
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
-        if (interval.survive[i] && rank[i] == 2'(r)) begin
+        if (survive[i] && rank[i] == 2'(r)) begin
           child[r] |= 2'(i);
           height[r] |= child_height[i];
           path[r] |= child_path[i];

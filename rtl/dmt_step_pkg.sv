@@ -23,6 +23,39 @@ package dmt_step_pkg;
   localparam int PRODUCT_LOW_W     = AH_W + 6;
   localparam int EDGE_PRODUCT_W    = AE_W + 4;
 
+  // a node's geometry (Subdivision): anchor, kind and size in grid units
+  typedef struct packed {
+    logic [3:0] x;
+    logic [3:0] y;
+    logic       up;
+    logic [3:0] size;
+  } node_t;
+
+  // geometry of the node at a level and path: from the root up (0, 0), n = 8, apply
+  // the child rule once a level
+  function automatic node_t node_geometry(input int level, input int path);
+    node_t node;
+    node.x = 4'd0;
+    node.y = 4'd0;
+    node.up = 1'b1;
+    node.size = 4'd8;
+    for (int depth = 0; depth < level; depth++) begin
+      int child;
+      child = (path >> (4 - 2 * depth)) & 3;
+      node.size = node.size >> 1;
+      if (child == 1 || child == 3) begin
+        node.x = node.up ? node.x + node.size : node.x - node.size;
+      end
+      if (child == 2 || child == 3) begin
+        node.y = node.up ? node.y + node.size : node.y - node.size;
+      end
+      if (child == 3) begin
+        node.up = !node.up;
+      end
+    end
+    return node;
+  endfunction
+
   // child corners in the child's own order (Subdivision, children table)
   function automatic int child_vertex(input int child, input int corner);
     int table_vertex [4][3];
@@ -102,8 +135,9 @@ package dmt_step_pkg;
     logic [1:0]                           level;
     logic [5:0]                           path;
     logic [5:0][HEIGHT_W-1:0]             height;
-    logic [3:0]                           survive;       // [child]
+    logic [3:0]                           side_pass;     // [child]
     logic [3:0][T_W-1:0]                  start;         // [child]
+    logic [3:0][T_W-1:0]                  finish;        // [child]
   } stage10_t;
 
 endpackage
