@@ -1,0 +1,980 @@
+// One lane: 64 ray contexts issue bisection steps through a ring of 13 slots, one step a
+// cycle. Stages 1 and 2 read the ray state, the stack and the request for the block line;
+// stages 3 to 6 carry the step through the crossbar and the bank; dmt_step computes the
+// children in stages 7 to 11; stage 12 sends leaves to the leaf queue and forms the stack
+// entries, and stage 13 pushes them and commits. Secant results update each ray's best
+// hit, and an ending ray's record leaves through the record port.
+module dmt_lane
+  import dmt_pkg::*;
+#(
+  parameter int LANES = 2,
+  parameter int LANE  = 0
+) (
+  input  logic                                        clk,
+  input  logic                                        rst,
+  input  logic                                        scan_en,
+
+  // admission from setup
+  input  logic                                        admit_valid,
+  output logic                                        admit_ready,
+  input  logic [255:0]                                admit_state_a,
+  input  logic [255:0]                                admit_state_b,
+
+  // slot fill rule
+  input  logic [LANES-1:0][SLOTS-1:0]                  slot_busy_all,
+  input  logic [LANES-1:0][SLOTS-1:0][LINE_ADDR_W-1:0] slot_line_all,
+  output logic [SLOTS-1:0]                            slot_busy,
+  output logic [SLOTS-1:0][LINE_ADDR_W-1:0]           slot_line,
+
+  // crossbar request, stage 2 register
+  output logic                                        bank_req_valid,
+  output logic [LINE_ADDR_W-1:0]                      bank_req_line,
+  output logic [5:0]                                  bank_req_context,
+
+  // crossbar return, into the stage 6 register
+  input  logic                                        bank_rsp_valid,
+  input  logic                                        bank_rsp_hit,
+  input  logic                                        bank_rsp_retry,
+  input  logic [3:0]                                  bank_rsp_entry,
+  input  logic [1:0]                                  bank_rsp_generation,
+  input  logic [LINE_BITS-1:0]                        bank_rsp_data,
+
+  // miss table
+  input  logic [MISS_ENTRIES-1:0]                     miss_pending,
+  input  logic [MISS_ENTRIES-1:0][1:0]                miss_generation,
+  input  logic                                        wake_valid,
+  input  logic [3:0]                                  wake_entry,
+  input  logic [1:0]                                  wake_generation,
+
+  // flush
+  input  logic                                        flush_hold,
+  input  logic                                        flush_clear,
+  output logic                                        restart_pending,
+
+  // control
+  input  logic [STEP_LIMIT_W-1:0]                     step_limit,
+
+  // leaves to the secant unit
+  output logic                                        leaf_valid,
+  input  logic                                        leaf_ready,
+  output logic [LEAF_W-1:0]                           leaf_data,
+
+  // secant results
+  input  logic                                        result_valid,
+  input  logic [RES_CTX_W-1:0]                        result_context,
+  input  logic [RES_W-1:0]                            result_data,
+
+  // records to the egress
+  output logic                                        record_valid,
+  input  logic                                        record_ready,
+  output logic [127:0]                                record_data,
+
+  // events and status
+  output logic                                        event_step,
+  output logic                                        idle
+);
+
+  // control of a step, from stage 2 on
+  typedef struct packed {
+    logic [5:0] context_index;
+    logic [3:0] slot;
+    logic       root;
+    logic [3:0] pointer;
+    logic [1:0] level;
+  } step_t;
+
+  // what a leaf needs of its ray, in leaf-queue order below the heights
+  typedef struct packed {
+    logic [15:0] id;
+    logic [31:0] ou;
+    logic [31:0] ov;
+    logic [31:0] oh;
+    logic [31:0] du;
+    logic [31:0] dv;
+    logic [31:0] dh;
+    logic [31:0] t_min;
+  } ray_t;
+
+  // path and corner heights of a popped node
+  typedef struct packed {
+    logic [5:0]          path;
+    logic [HEIGHT_W-1:0] h0;
+    logic [HEIGHT_W-1:0] h1;
+    logic [HEIGHT_W-1:0] h2;
+  } node_t;
+
+  // bank answer
+  typedef struct packed {
+    logic       hit;
+    logic       miss;
+    logic [3:0] entry;
+    logic [1:0] generation;
+  } answer_t;
+
+  localparam int STATE_A_W = A_ID_LSB + 16;   // coefficients, E and id
+
+  // ---------------------------------------------------------------------------------------
+  // Contexts and slots
+  // ---------------------------------------------------------------------------------------
+
+  // stage 1 issue
+  logic       issue_valid;
+  logic       issue_fill;
+  logic       issue_admit;
+  logic [5:0] issue_context;
+  logic       issue_root;
+  logic [3:0] issue_pointer;
+
+  // stage 2 fill outcome and root start
+  logic       fill_confirm;
+  logic       fill_release;
+  logic       root_start;
+  logic [31:0] root_t_max;
+
+  // stage 12 leaves and stage 13 commit
+  logic       leaves_send;
+  logic [2:0] leaves_count;
+  logic [5:0] leaves_context;
+  logic       commit_valid;
+  logic       miss_valid;
+  logic       miss_sleep;
+  logic       leave_valid;
+
+  // registered secant result
+  logic             result_held;
+  logic [5:0]       result_held_context;
+  logic [RES_W-1:0] result_held_data;
+  logic             result_take;
+
+  // record port
+  logic       record_pick;
+  logic       record_done;
+  logic [5:0] record_done_context;
+  logic       admit_held;
+
+  // context state
+  logic [CONTEXTS-1:0][3:0]              stack_pointer;
+  logic [CONTEXTS-1:0]                   root;
+  logic [CONTEXTS-1:0][31:0]             t_best;
+  logic [CONTEXTS-1:0][STEP_LIMIT_W-1:0] step_count;
+  logic [CONTEXTS-1:0]                   hit;
+  logic [CONTEXTS-1:0]                   limit;
+  logic                                  ready_valid;
+  logic [5:0]                            ready_context;
+  logic                                  free_valid;
+  logic [5:0]                            free_context;
+  logic                                  ending_valid;
+  logic [5:0]                            ending_context;
+
+  // slot ring
+  logic [3:0]             issue_slot;
+  logic                   slot_resident;
+  logic [5:0]             slot_context;
+  logic                   fill_turn;
+  logic                   rule_pass;
+  logic [LINE_ADDR_W-1:0] stage2_line;
+
+  // stage 12 and 13 registers used by the contexts
+  logic [5:0]  stage12_context;
+  logic [3:0]  stage12_slot;
+  logic [3:0]  stage12_stack_pointer;
+  logic        stage12_leave;
+  logic        stage12_limit;
+  logic        stage12_commit;
+  logic        stage12_miss;
+  logic        stage12_valid;
+  logic [3:0]  stage12_entry;
+  logic [1:0]  stage12_generation;
+
+  // stage 1 registers used by stage 2
+  logic        stage1_valid;
+  logic        stage1_fill;
+  logic        stage1_admit;
+  step_t       stage1_step;
+  logic [5:0]  stage1_context;
+
+  dmt_lane_contexts u_contexts (
+    .clk                  (clk),
+    .rst                  (rst),
+    .claim_valid          (issue_valid && issue_fill),
+    .claim_admit          (issue_admit),
+    .claim_context        (issue_context),
+    .release_valid        (fill_release),
+    .release_context      (stage1_context),
+    .root_valid           (root_start),
+    .root_context         (stage1_context),
+    .root_t_max           (root_t_max),
+    .leaves_valid         (leaves_send),
+    .leaves_context       (leaves_context),
+    .leaves_count         (leaves_count),
+    .commit_valid         (commit_valid),
+    .commit_context       (stage12_context),
+    .commit_stack_pointer (stage12_stack_pointer),
+    .commit_leave         (stage12_leave),
+    .commit_limit         (stage12_limit),
+    .miss_valid           (miss_valid),
+    .miss_context         (stage12_context),
+    .miss_sleep           (miss_sleep),
+    .miss_entry           (stage12_entry),
+    .miss_generation_in   (stage12_generation),
+    .result_valid         (result_held),
+    .result_context       (result_held_context),
+    .result_hit           (result_held_data[R_HIT]),
+    .result_t             (result_held_data[R_T_LSB +: 32]),
+    .result_leaf          (result_held_data[R_LEAF_LSB +: 6]),
+    .result_take          (result_take),
+    .wake_valid           (wake_valid),
+    .wake_entry           (wake_entry),
+    .wake_generation      (wake_generation),
+    .flush_clear          (flush_clear),
+    .restart_pending      (restart_pending),
+    .record_pick          (record_pick),
+    .record_pick_context  (ending_context),
+    .record_done          (record_done),
+    .record_done_context  (record_done_context),
+    .stack_pointer        (stack_pointer),
+    .root                 (root),
+    .t_best               (t_best),
+    .step_count           (step_count),
+    .hit                  (hit),
+    .limit                (limit),
+    .ready_valid          (ready_valid),
+    .ready_context        (ready_context),
+    .free_valid           (free_valid),
+    .free_context         (free_context),
+    .ending_valid         (ending_valid),
+    .ending_context       (ending_context),
+    .idle                 (idle)
+  );
+
+  dmt_lane_slots #(.LANES(LANES), .LANE(LANE)) u_slots (
+    .clk            (clk),
+    .rst            (rst),
+    .issue_slot     (issue_slot),
+    .issue_busy     (slot_resident),
+    .issue_context  (slot_context),
+    .fill_turn      (fill_turn),
+    .claim_valid    (issue_valid && issue_fill),
+    .claim_context  (issue_context),
+    .confirm_valid  (fill_confirm),
+    .release_valid  (fill_release),
+    .fill_slot      (stage1_step.slot),
+    .fill_line      (stage2_line),
+    .leave_valid    (leave_valid),
+    .leave_slot     (stage12_slot),
+    .flush_clear    (flush_clear),
+    .slot_busy_all  (slot_busy_all),
+    .slot_line_all  (slot_line_all),
+    .slot_busy      (slot_busy),
+    .slot_line      (slot_line),
+    .rule_line      (stage2_line),
+    .rule_pass      (rule_pass)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 1: the slot's resident issues; a free slot takes a ready context, else a new ray
+  // ---------------------------------------------------------------------------------------
+
+  logic hold;
+  logic resident_issue;
+  logic fill_open;
+  logic probe;
+
+  assign hold           = flush_hold || flush_clear;
+  assign resident_issue = slot_resident && !hold;
+  assign fill_open      = !slot_resident && fill_turn && !hold;
+  assign probe          = fill_open && ready_valid;
+  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held;
+  assign issue_admit    = admit_ready && admit_valid;
+  assign issue_valid    = resident_issue || probe || issue_admit;
+  assign issue_fill     = probe || issue_admit;
+
+  always_comb begin
+    if (resident_issue) begin
+      issue_context = slot_context;
+    end else if (probe) begin
+      issue_context = ready_context;
+    end else begin
+      issue_context = free_context;
+    end
+  end
+
+  assign issue_root    = issue_admit || root[issue_context];
+  assign issue_pointer = issue_admit ? 4'd0 : stack_pointer[issue_context];
+
+  // ray state macros: an admission writes rows A and B, every other issue reads them
+  logic [255:0] state_a_read;
+  logic [255:0] state_b_read;
+
+  dmt_sram_64x256 u_state_a (
+    .clk          (clk),
+    .chip_enable  (issue_valid),
+    .write_enable (issue_admit),
+    .address      (issue_context),
+    .write_data   (admit_state_a),
+    .read_data    (state_a_read)
+  );
+
+  dmt_sram_64x256 u_state_b (
+    .clk          (clk),
+    .chip_enable  (issue_valid),
+    .write_enable (issue_admit),
+    .address      (issue_context),
+    .write_data   (admit_state_b),
+    .read_data    (state_b_read)
+  );
+
+  // stack: a root step reads nothing
+  logic [63:0] stack_read;
+  logic        stack_write;
+  logic [5:0]  stack_write_context;
+  logic [3:0]  stack_write_base;
+  logic [2:0]  stack_write_count;
+  logic [3:0][63:0] stack_write_entry;
+
+  dmt_lane_stack u_stack (
+    .clk           (clk),
+    .read_valid    (issue_valid && !issue_root),
+    .read_context  (issue_context),
+    .read_pointer  (issue_pointer),
+    .read_entry    (stack_read),
+    .write_valid   (stack_write),
+    .write_context (stack_write_context),
+    .write_base    (stack_write_base),
+    .write_count   (stack_write_count),
+    .write_entry   (stack_write_entry)
+  );
+
+  // stage 1 register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_fill          <= issue_fill;
+    stage1_admit         <= issue_admit;
+    stage1_step.context_index  <= issue_context;
+    stage1_step.slot     <= issue_slot;
+    stage1_step.root     <= issue_root;
+    stage1_step.pointer  <= issue_pointer;
+    stage1_step.level    <= '0;
+  end
+
+  assign stage1_context = stage1_step.context_index;
+
+  // admitted rows, passed on to stage 2 in place of the macros' read data
+  logic                 admit_clk;
+  logic [STATE_A_W-1:0] admit_row_a;
+  logic [255:0]         admit_row_b;
+  logic [LINE_ADDR_W-1:0] admit_line;
+
+  dmt_clock_gate u_admit_gate (
+    .clk       (clk),
+    .enable    (issue_admit || rst),
+    .scan_en   (scan_en),
+    .gated_clk (admit_clk)
+  );
+
+  always_ff @(posedge admit_clk) begin
+    admit_row_a <= admit_state_a[STATE_A_W-1:0];
+    admit_row_b <= admit_state_b;
+    admit_line  <= admit_state_a[A_LINE_LSB +: LINE_ADDR_W];
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 2: state and stack data, slot rule for a fill, request register
+  // ---------------------------------------------------------------------------------------
+
+  logic [STATE_A_W-1:0] row_a;
+  logic [255:0]         row_b;
+  logic                 stage2_go;
+  step_t                stage2_step;
+  ray_t                 stage2_ray;
+  logic [31:0]          stage2_t_best;
+
+  assign row_a       = stage1_admit ? admit_row_a : state_a_read[STATE_A_W-1:0];
+  assign row_b       = stage1_admit ? admit_row_b : state_b_read;
+  assign stage2_line = stage1_admit ? admit_line : state_a_read[A_LINE_LSB +: LINE_ADDR_W];
+
+  // a fill goes on only where the slot rule passes; a flush clear stops every step
+  assign stage2_go    = stage1_valid && (!stage1_fill || rule_pass) && !flush_clear;
+  assign fill_confirm = stage1_valid && stage1_fill && stage2_go;
+  assign fill_release = stage1_valid && stage1_fill && !stage2_go;
+
+  // a root step starts t_best at t_max
+  assign root_t_max    = row_b[B_TMAX_LSB +: 32];
+  assign root_start    = stage2_go && stage1_step.root;
+  assign stage2_t_best = stage1_step.root ? root_t_max : t_best[stage1_context];
+
+  always_comb begin
+    stage2_step = stage1_step;
+    stage2_step.level = stage1_step.root ? 2'd0 : stack_read[S_LEVEL_LSB +: 2];
+  end
+
+  assign stage2_ray.id    = row_a[A_ID_LSB +: 16];
+  assign stage2_ray.ou    = row_b[B_OU_LSB +: 32];
+  assign stage2_ray.ov    = row_b[B_OV_LSB +: 32];
+  assign stage2_ray.oh    = row_b[B_OH_LSB +: 32];
+  assign stage2_ray.du    = row_b[B_DU_LSB +: 32];
+  assign stage2_ray.dv    = row_b[B_DV_LSB +: 32];
+  assign stage2_ray.dh    = row_b[B_DH_LSB +: 32];
+  assign stage2_ray.t_min = row_b[B_TMIN_LSB +: 32];
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_req_valid <= 1'b0;
+    end else begin
+      bank_req_valid <= stage2_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_req_line    <= stage2_line;
+    bank_req_context <= stage1_context;
+  end
+
+  // stage 2 register
+  logic                 stage2_valid;
+  logic                 stage2_clk;
+  step_t                stage2_step_q;
+  ray_t                 stage2_ray_q;
+  logic [STATE_A_W-1:0] stage2_row_a;
+  logic [S_PATH_LSB+5:0] stage2_node;
+  logic [31:0]          stage2_t_best_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage2_go;
+    end
+  end
+
+  dmt_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage2_go || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_step_q   <= stage2_step;
+    stage2_ray_q    <= stage2_ray;
+    stage2_row_a    <= row_a;
+    stage2_node     <= stack_read[S_PATH_LSB + 5 : 0];
+    stage2_t_best_q <= stage2_t_best;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 3: t_near and t_best in the ray's fixed point
+  // ---------------------------------------------------------------------------------------
+
+  logic signed [7:0]     exponent;
+  logic signed [T_W-1:0] t_min_fixed;
+  logic signed [T_W-1:0] t_best_fixed;
+  logic signed [T_W-1:0] t_near_stacked;
+  logic signed [T_W-1:0] t_near_fixed;
+
+  assign exponent = stage2_row_a[A_EXP_LSB +: 8];
+
+  dmt_fixed_from_fp #(.WIDTH(T_W)) u_t_min_fixed (
+    .value    (stage2_ray_q.t_min),
+    .exponent (exponent),
+    .round_up (1'b0),
+    .fixed    (t_min_fixed)
+  );
+
+  dmt_fixed_from_fp #(.WIDTH(T_W)) u_t_best_fixed (
+    .value    (stage2_t_best_q),
+    .exponent (exponent),
+    .round_up (1'b1),
+    .fixed    (t_best_fixed)
+  );
+
+  // stacked float back to fixed point
+  logic [4:0]  stacked_exponent;
+  logic [17:0] stacked_mantissa;
+
+  assign stacked_exponent = stage2_node[S_TNEAR_LSB + 18 +: 5];
+  assign stacked_mantissa = stage2_node[S_TNEAR_LSB +: 18];
+  assign t_near_stacked   = (stacked_exponent == 5'd0)
+                            ? T_W'(stacked_mantissa)
+                            : T_W'({1'b1, stacked_mantissa}) << (stacked_exponent - 5'd1);
+  assign t_near_fixed     = stage2_step_q.root ? t_min_fixed : t_near_stacked;
+
+  // stage 3 register
+  logic                  stage3_valid;
+  logic                  stage3_clk;
+  step_t                 stage3_step;
+  ray_t                  stage3_ray;
+  logic [STATE_A_W-1:0]  stage3_row_a;
+  node_t                 stage3_node;
+  logic signed [T_W-1:0] stage3_t_near;
+  logic signed [T_W-1:0] stage3_t_best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid && !flush_clear;
+    end
+  end
+
+  dmt_clock_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (stage2_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_step   <= stage2_step_q;
+    stage3_ray    <= stage2_ray_q;
+    stage3_row_a  <= stage2_row_a;
+    stage3_node   <= stage2_node[S_PATH_LSB + 5 : S_H2_LSB];
+    stage3_t_near <= t_near_fixed;
+    stage3_t_best <= t_best_fixed;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stages 4 and 5: carried beside the bank access
+  // ---------------------------------------------------------------------------------------
+
+  logic                  stage4_valid;
+  logic                  stage4_clk;
+  step_t                 stage4_step;
+  ray_t                  stage4_ray;
+  logic [STATE_A_W-1:0]  stage4_row_a;
+  node_t                 stage4_node;
+  logic signed [T_W-1:0] stage4_t_near;
+  logic signed [T_W-1:0] stage4_t_best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid && !flush_clear;
+    end
+  end
+
+  dmt_clock_gate u_stage4_gate (
+    .clk       (clk),
+    .enable    (stage3_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_step   <= stage3_step;
+    stage4_ray    <= stage3_ray;
+    stage4_row_a  <= stage3_row_a;
+    stage4_node   <= stage3_node;
+    stage4_t_near <= stage3_t_near;
+    stage4_t_best <= stage3_t_best;
+  end
+
+  logic                  stage5_valid;
+  logic                  stage5_clk;
+  step_t                 stage5_step;
+  ray_t                  stage5_ray;
+  logic [STATE_A_W-1:0]  stage5_row_a;
+  node_t                 stage5_node;
+  logic signed [T_W-1:0] stage5_t_near;
+  logic signed [T_W-1:0] stage5_t_best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid && !flush_clear;
+    end
+  end
+
+  dmt_clock_gate u_stage5_gate (
+    .clk       (clk),
+    .enable    (stage4_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    stage5_step   <= stage4_step;
+    stage5_ray    <= stage4_ray;
+    stage5_row_a  <= stage4_row_a;
+    stage5_node   <= stage4_node;
+    stage5_t_near <= stage4_t_near;
+    stage5_t_best <= stage4_t_best;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 6: the bank's answer and line
+  // ---------------------------------------------------------------------------------------
+
+  answer_t answer;
+
+  assign answer.hit        = bank_rsp_valid && bank_rsp_hit;
+  assign answer.miss       = bank_rsp_valid && !bank_rsp_hit && !bank_rsp_retry;
+  assign answer.entry      = bank_rsp_entry;
+  assign answer.generation = bank_rsp_generation;
+
+  logic                  stage6_valid;
+  logic                  stage6_clk;
+  answer_t               stage6_answer;
+  step_t                 stage6_step;
+  ray_t                  stage6_ray;
+  logic [STATE_A_W-1:0]  stage6_row_a;
+  node_t                 stage6_node;
+  logic signed [T_W-1:0] stage6_t_near;
+  logic signed [T_W-1:0] stage6_t_best;
+  logic [LINE_BITS-1:0]  stage6_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage6_valid <= 1'b0;
+    end else begin
+      stage6_valid <= stage5_valid && !flush_clear;
+    end
+  end
+
+  dmt_clock_gate u_stage6_gate (
+    .clk       (clk),
+    .enable    (stage5_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    stage6_answer <= answer;
+    stage6_step   <= stage5_step;
+    stage6_ray    <= stage5_ray;
+    stage6_row_a  <= stage5_row_a;
+    stage6_node   <= stage5_node;
+    stage6_t_near <= stage5_t_near;
+    stage6_t_best <= stage5_t_best;
+    stage6_line   <= bank_rsp_data;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stages 7 to 11: the step datapath, with the control and ray carried beside it
+  // ---------------------------------------------------------------------------------------
+
+  logic [2:0]                    step_count_out;
+  logic [3:0][1:0]               step_child;
+  logic [3:0][2:0][HEIGHT_W-1:0] step_height;
+  logic [3:0][5:0]               step_path;
+  logic [3:0][1:0]               step_level;
+  logic signed [3:0][T_W-1:0]    step_start;
+  logic                          step_valid;
+  logic [2:0][HEIGHT_W-1:0]      node_height;
+
+  assign node_height[0] = stage6_node.h0;
+  assign node_height[1] = stage6_node.h1;
+  assign node_height[2] = stage6_node.h2;
+
+  dmt_step u_step (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .in_valid   (stage6_valid && stage6_answer.hit),
+    .in_root    (stage6_step.root),
+    .in_level   (stage6_step.level),
+    .in_path    (stage6_node.path),
+    .in_height  (node_height),
+    .in_t_near  (stage6_t_near),
+    .in_t_best  (stage6_t_best),
+    .in_line    (stage6_line),
+    .in_state_a (256'(stage6_row_a)),
+    .out_valid  (step_valid),
+    .out_count  (step_count_out),
+    .out_child  (step_child),
+    .out_height (step_height),
+    .out_path   (step_path),
+    .out_level  (step_level),
+    .out_start  (step_start)
+  );
+
+  // control carry: the ends of stages 7 to 11
+  logic    [4:0]  carry_valid;
+  step_t          carry_step [5];
+  answer_t        carry_answer [5];
+  logic    [4:0]  carry_clk;
+  logic    [4:0]  carry_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_valid <= '0;
+    end else begin
+      carry_valid <= {carry_valid[3:0], stage6_valid} & {5{!flush_clear}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_step[0]   <= stage6_step;
+    carry_answer[0] <= stage6_answer;
+    for (int k = 1; k < 5; k++) begin
+      carry_step[k]   <= carry_step[k-1];
+      carry_answer[k] <= carry_answer[k-1];
+    end
+  end
+
+  // the ray's leaf fields are needed only by steps on level-2 nodes
+  assign carry_enable[0] = stage6_valid && stage6_step.level == 2'd2;
+  for (genvar k = 1; k < 5; k++) begin : g_carry_enable
+    assign carry_enable[k] = carry_valid[k-1] && carry_step[k-1].level == 2'd2;
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_carry_gate
+    dmt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (carry_enable[k] || rst),
+      .scan_en   (scan_en),
+      .gated_clk (carry_clk[k])
+    );
+  end
+
+  ray_t stage7_ray;
+  ray_t stage8_ray;
+  ray_t stage9_ray;
+  ray_t stage10_ray;
+  ray_t stage11_ray;
+
+  always_ff @(posedge carry_clk[0]) begin
+    stage7_ray <= stage6_ray;
+  end
+
+  always_ff @(posedge carry_clk[1]) begin
+    stage8_ray <= stage7_ray;
+  end
+
+  always_ff @(posedge carry_clk[2]) begin
+    stage9_ray <= stage8_ray;
+  end
+
+  always_ff @(posedge carry_clk[3]) begin
+    stage10_ray <= stage9_ray;
+  end
+
+  always_ff @(posedge carry_clk[4]) begin
+    stage11_ray <= stage10_ray;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 12: leaves to the queue, stack entries, outcome of the step
+  // ---------------------------------------------------------------------------------------
+
+  step_t   step12;
+  answer_t answer12;
+  ray_t    ray12;
+  logic    valid12;
+
+  assign step12   = carry_step[4];
+  assign answer12 = carry_answer[4];
+  assign ray12    = stage11_ray;
+  assign valid12  = carry_valid[4] && !flush_clear;
+
+  // leaves: children of a level-2 node; the step is squashed when they do not all fit
+  logic       leaf_step;
+  logic [3:0] leaf_free;
+  logic       leaves_fit;
+  logic       commit12;
+  logic       miss12;
+
+  assign leaf_step  = step12.level == 2'd2;
+  assign leaves_fit = !leaf_step || leaf_free >= 4'(step_count_out);
+  assign commit12   = valid12 && answer12.hit && leaves_fit;
+  assign miss12     = valid12 && answer12.miss;
+
+  assign leaves_send    = commit12 && leaf_step && step_count_out != 3'd0;
+  assign leaves_count   = step_count_out;
+  assign leaves_context = step12.context_index;
+
+  logic [3:0][LEAF_W-1:0] leaf_entry;
+
+  for (genvar i = 0; i < 4; i++) begin : g_leaf_entry
+    assign leaf_entry[i] = {step12.context_index,
+                            ray12.id,
+                            step_path[i],
+                            step_height[i][0],
+                            step_height[i][1],
+                            step_height[i][2],
+                            ray12[L_OU_LSB+31:0]};
+  end
+
+  dmt_lane_leaves u_leaves (
+    .clk         (clk),
+    .rst         (rst),
+    .write_valid (leaves_send),
+    .write_count (step_count_out),
+    .write_data  (leaf_entry),
+    .free_count  (leaf_free),
+    .leaf_valid  (leaf_valid),
+    .leaf_ready  (leaf_ready),
+    .leaf_data   (leaf_data)
+  );
+
+  // pushes: every survivor of a level-0 or level-1 node, from the popped entry up
+  logic [2:0] push_count;
+  logic [3:0] push_base;
+  logic [3:0] pointer_after;
+  logic       last_step;
+
+  assign push_count    = leaf_step ? 3'd0 : step_count_out;
+  assign push_base     = step12.root ? 4'd0 : step12.pointer - 1'b1;
+  assign pointer_after = push_base + 4'(push_count);
+  assign last_step     = 14'(step_count[step12.context_index]) + 14'd1 >= 14'(step_limit);
+
+  logic [3:0][63:0]    push_entry;
+  logic [3:0][TF_W-1:0] start_stacked;
+
+  for (genvar i = 0; i < 4; i++) begin : g_push_entry
+    dmt_lane_stacked_float u_stacked (
+      .value   (step_start[i]),
+      .encoded (start_stacked[i])
+    );
+
+    assign push_entry[i] = {step_level[i],
+                            step_path[i],
+                            step_height[i][0],
+                            step_height[i][1],
+                            step_height[i][2],
+                            start_stacked[i]};
+  end
+
+  // stage 12 register
+  logic             stage12_clk;
+  logic [2:0]       stage12_push_count;
+  logic [3:0]       stage12_push_base;
+  logic [3:0][63:0] stage12_push_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage12_valid  <= 1'b0;
+      stage12_commit <= 1'b0;
+      stage12_miss   <= 1'b0;
+    end else begin
+      stage12_valid  <= valid12;
+      stage12_commit <= commit12;
+      stage12_miss   <= miss12;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage12_context       <= step12.context_index;
+    stage12_slot          <= step12.slot;
+    stage12_stack_pointer <= pointer_after;
+    stage12_leave         <= pointer_after == 4'd0 || last_step;
+    stage12_limit         <= pointer_after != 4'd0 && last_step;
+    stage12_entry         <= answer12.entry;
+    stage12_generation    <= answer12.generation;
+    stage12_push_count    <= push_count;
+    stage12_push_base     <= push_base;
+  end
+
+  dmt_clock_gate u_stage12_gate (
+    .clk       (clk),
+    .enable    ((commit12 && push_count != 3'd0) || rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage12_clk)
+  );
+
+  always_ff @(posedge stage12_clk) begin
+    stage12_push_entry <= push_entry;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stage 13: pushes and commit
+  // ---------------------------------------------------------------------------------------
+
+  assign stack_write         = stage12_commit;
+  assign stack_write_context = stage12_context;
+  assign stack_write_base    = stage12_push_base;
+  assign stack_write_count   = stage12_push_count;
+  assign stack_write_entry   = stage12_push_entry;
+
+  assign commit_valid = stage12_commit;
+  assign miss_valid   = stage12_miss;
+  assign leave_valid  = (stage12_commit && stage12_leave) || stage12_miss;
+  assign event_step   = stage12_commit;
+
+  // a miss sleeps only while its entry and generation are still pending
+  logic wake_now;
+
+  assign wake_now   = wake_valid && wake_entry == stage12_entry && wake_generation == stage12_generation;
+  assign miss_sleep = miss_pending[stage12_entry]
+                      && miss_generation[stage12_entry] == stage12_generation
+                      && !wake_now;
+
+  // ---------------------------------------------------------------------------------------
+  // Secant results and records
+  // ---------------------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_held <= 1'b0;
+    end else begin
+      result_held <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_held_context <= result_context;
+    result_held_data    <= result_data;
+  end
+
+  dmt_lane_record u_record (
+    .clk            (clk),
+    .rst            (rst),
+    .hit_write      (result_take),
+    .hit_context    (result_held_context),
+    .hit_id         (result_held_data[R_ID_LSB +: 16]),
+    .hit_t          (result_held_data[R_T_LSB +: 32]),
+    .hit_u          (result_held_data[R_U_LSB +: 32]),
+    .hit_v          (result_held_data[R_V_LSB +: 32]),
+    .hit_leaf       (result_held_data[R_LEAF_LSB +: 6]),
+    .admit_write    (issue_admit),
+    .admit_context  (issue_context),
+    .admit_id       (admit_state_a[A_ID_LSB +: 16]),
+    .admit_held     (admit_held),
+    .ending_valid   (ending_valid),
+    .ending_context (ending_context),
+    .ending_hit     (hit[ending_context]),
+    .ending_limit   (limit[ending_context]),
+    .pick           (record_pick),
+    .done           (record_done),
+    .done_context   (record_done_context),
+    .record_valid   (record_valid),
+    .record_ready   (record_ready),
+    .record_data    (record_data)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------------------
+
+  // every step that hits comes out of the step datapath
+  assert property (@(posedge clk) disable iff (rst)
+                   carry_valid[4] && answer12.hit |-> step_valid);
+
+  // a resident context that stays in its slot issues again 13 cycles after its last issue
+  logic stays_resident;
+
+  assign stays_resident = stage12_valid && !stage12_miss && !(stage12_commit && stage12_leave);
+
+  assert property (@(posedge clk) disable iff (rst)
+                   stays_resident && !flush_clear |=>
+                   flush_hold || flush_clear
+                   || (issue_valid && !issue_fill && issue_context == $past(stage12_context)));
+
+  // the stack holds at most seven entries after a commit, and no push goes past eight
+  assert property (@(posedge clk) disable iff (rst)
+                   stage12_commit |-> stage12_stack_pointer <= 4'd7);
+
+  assert property (@(posedge clk) disable iff (rst)
+                   stage12_commit |-> 5'(stage12_push_base) + 5'(stage12_push_count) <= 5'd8);
+
+endmodule

@@ -1,0 +1,396 @@
+// Per-context state of a lane: the flip-flops that a step needs every cycle, the state of
+// each ray (free, ready, resident, sleeping, draining, ending, record) and the three
+// candidates that the lane takes from them: the next ready context by rotating priority,
+// the lowest free context and the next ending context. Events from the pipeline stages,
+// the secant results, the miss table and the flush sequence move each context on.
+module dmt_lane_contexts
+  import dmt_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+
+  // stage 1: a fill takes a ready context, or a free one for a new ray
+  input  logic                                claim_valid,
+  input  logic                                claim_admit,
+  input  logic [5:0]                          claim_context,
+
+  // stage 2: a fill that fails the slot rule gives its context back
+  input  logic                                release_valid,
+  input  logic [5:0]                          release_context,
+
+  // stage 2: a root step starts t_best at t_max
+  input  logic                                root_valid,
+  input  logic [5:0]                          root_context,
+  input  logic [31:0]                         root_t_max,
+
+  // stage 12: leaves sent to the leaf queue
+  input  logic                                leaves_valid,
+  input  logic [5:0]                          leaves_context,
+  input  logic [2:0]                          leaves_count,
+
+  // stage 13: a committed step, or a step that missed
+  input  logic                                commit_valid,
+  input  logic [5:0]                          commit_context,
+  input  logic [3:0]                          commit_stack_pointer,
+  input  logic                                commit_leave,
+  input  logic                                commit_limit,
+  input  logic                                miss_valid,
+  input  logic [5:0]                          miss_context,
+  input  logic                                miss_sleep,
+  input  logic [3:0]                          miss_entry,
+  input  logic [1:0]                          miss_generation_in,
+
+  // secant results, registered
+  input  logic                                result_valid,
+  input  logic [5:0]                          result_context,
+  input  logic                                result_hit,
+  input  logic [31:0]                         result_t,
+  input  logic [5:0]                          result_leaf,
+  output logic                                result_take,
+
+  // miss table wake-ups
+  input  logic                                wake_valid,
+  input  logic [3:0]                          wake_entry,
+  input  logic [1:0]                          wake_generation,
+
+  // flush
+  input  logic                                flush_clear,
+  output logic                                restart_pending,
+
+  // records
+  input  logic                                record_pick,
+  input  logic [5:0]                          record_pick_context,
+  input  logic                                record_done,
+  input  logic [5:0]                          record_done_context,
+
+  // state read by the pipeline
+  output logic [CONTEXTS-1:0][3:0]            stack_pointer,
+  output logic [CONTEXTS-1:0]                 root,
+  output logic [CONTEXTS-1:0][31:0]           t_best,
+  output logic [CONTEXTS-1:0][STEP_LIMIT_W-1:0] step_count,
+  output logic [CONTEXTS-1:0]                 hit,
+  output logic [CONTEXTS-1:0]                 limit,
+
+  // candidates
+  output logic                                ready_valid,
+  output logic [5:0]                          ready_context,
+  output logic                                free_valid,
+  output logic [5:0]                          free_context,
+  output logic                                ending_valid,
+  output logic [5:0]                          ending_context,
+  output logic                                idle
+);
+
+  typedef enum logic [2:0] {
+    FREE,
+    READY,
+    RESIDENT,
+    SLEEPING,
+    DRAINING,
+    ENDING,
+    RECORD
+  } context_state_t;
+
+  context_state_t [CONTEXTS-1:0] state;
+  logic [CONTEXTS-1:0]           mark;
+  logic [CONTEXTS-1:0][5:0]      outstanding;
+  logic [CONTEXTS-1:0][5:0]      best_leaf;
+  logic [CONTEXTS-1:0][3:0]      sleep_entry;
+  logic [CONTEXTS-1:0][1:0]      sleep_generation;
+
+  // result acceptance: FP32 values are non-negative, so they compare as integers
+  logic [31:0] current_best;
+  logic        current_hit;
+  logic [5:0]  current_leaf;
+
+  assign current_best = t_best[result_context];
+  assign current_hit  = hit[result_context];
+  assign current_leaf = best_leaf[result_context];
+
+  always_comb begin
+    result_take = 1'b0;
+    if (result_valid && result_hit) begin
+      if (!current_hit && result_t <= current_best) begin
+        result_take = 1'b1;
+      end
+      if (result_t < current_best) begin
+        result_take = 1'b1;
+      end
+      if (current_hit && result_t == current_best && result_leaf < current_leaf) begin
+        result_take = 1'b1;
+      end
+    end
+  end
+
+  // per-context transitions
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic claimed;
+    logic released;
+    logic rooted;
+    logic leaves_in;
+    logic committed;
+    logic missed;
+    logic result_in;
+    logic taken;
+    logic woken;
+    logic marked_now;
+    logic restart;
+    logic picked;
+    logic done;
+
+    assign claimed    = claim_valid && claim_context == 6'(c);
+    assign released   = release_valid && release_context == 6'(c);
+    assign rooted     = root_valid && root_context == 6'(c);
+    assign leaves_in  = leaves_valid && leaves_context == 6'(c);
+    assign committed  = commit_valid && commit_context == 6'(c);
+    assign missed     = miss_valid && miss_context == 6'(c);
+    assign result_in  = result_valid && result_context == 6'(c);
+    assign taken      = result_take && result_context == 6'(c);
+    assign woken      = wake_valid && state[c] == SLEEPING
+                        && sleep_entry[c] == wake_entry && sleep_generation[c] == wake_generation;
+    assign marked_now = flush_clear
+                        && (state[c] == READY || state[c] == RESIDENT
+                            || state[c] == SLEEPING || state[c] == DRAINING);
+    assign restart    = mark[c] && outstanding[c] == 6'd0;
+    assign picked     = record_pick && record_pick_context == 6'(c);
+    assign done       = record_done && record_done_context == 6'(c);
+
+    // state: a flush mark wins over every other event, since the ray starts again
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[c] <= FREE;
+      end else if (marked_now) begin
+        state[c] <= READY;
+      end else if (claimed) begin
+        state[c] <= RESIDENT;
+      end else if (released) begin
+        state[c] <= READY;
+      end else if (committed && commit_leave) begin
+        state[c] <= DRAINING;
+      end else if (missed) begin
+        state[c] <= miss_sleep ? SLEEPING : READY;
+      end else if (woken) begin
+        state[c] <= READY;
+      end else if (state[c] == DRAINING && outstanding[c] == 6'd0) begin
+        state[c] <= ENDING;
+      end else if (picked) begin
+        state[c] <= RECORD;
+      end else if (done) begin
+        state[c] <= FREE;
+      end
+    end
+
+    // restart mark: taken once the ray's leaves are back
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mark[c] <= 1'b0;
+      end else if (marked_now) begin
+        mark[c] <= 1'b1;
+      end else if (restart) begin
+        mark[c] <= 1'b0;
+      end
+    end
+
+    // stack pointer, step count, root-step flag and limit flag
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stack_pointer[c] <= '0;
+        step_count[c]    <= '0;
+        root[c]          <= 1'b0;
+        limit[c]         <= 1'b0;
+      end else if (restart || (claimed && claim_admit)) begin
+        stack_pointer[c] <= '0;
+        step_count[c]    <= '0;
+        root[c]          <= 1'b1;
+        limit[c]         <= 1'b0;
+      end else if (committed) begin
+        stack_pointer[c] <= commit_stack_pointer;
+        step_count[c]    <= step_count[c] + 1'b1;
+        root[c]          <= 1'b0;
+        limit[c]         <= commit_limit;
+      end
+    end
+
+    // outstanding leaves
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        outstanding[c] <= '0;
+      end else begin
+        outstanding[c] <= outstanding[c]
+                          + (leaves_in ? 6'(leaves_count) : 6'd0)
+                          - (result_in ? 6'd1 : 6'd0);
+      end
+    end
+
+    // best hit
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hit[c] <= 1'b0;
+      end else if (restart || (claimed && claim_admit)) begin
+        hit[c] <= 1'b0;
+      end else if (taken) begin
+        hit[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rooted) begin
+        t_best[c] <= root_t_max;
+      end else if (taken) begin
+        t_best[c] <= result_t;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (taken) begin
+        best_leaf[c] <= result_leaf;
+      end
+    end
+
+    // miss entry and generation that a sleeper waits on
+    always_ff @(posedge clk) begin
+      if (missed) begin
+        sleep_entry[c]      <= miss_entry;
+        sleep_generation[c] <= miss_generation_in;
+      end
+    end
+  end
+
+  // candidate masks; a context claimed or picked in this cycle is left out
+  logic [CONTEXTS-1:0] ready_mask;
+  logic [CONTEXTS-1:0] free_mask;
+  logic [CONTEXTS-1:0] ending_mask;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_mask
+    assign ready_mask[c]  = state[c] == READY && !mark[c] && !(claim_valid && claim_context == 6'(c));
+    assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_context == 6'(c));
+    assign ending_mask[c] = state[c] == ENDING && !(record_pick && record_pick_context == 6'(c));
+  end
+
+  // ready candidate: the first ready context at or after the rotating pointer
+  logic [5:0]          ready_pointer;
+  logic [CONTEXTS-1:0] ready_after;
+  logic                ready_found;
+  logic [5:0]          ready_next;
+  logic                ready_after_found;
+  logic [5:0]          ready_after_next;
+
+  assign ready_after = ready_mask & ({CONTEXTS{1'b1}} << ready_pointer);
+
+  always_comb begin
+    ready_found = 1'b0;
+    ready_next = '0;
+    ready_after_found = 1'b0;
+    ready_after_next = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (ready_mask[c]) begin
+        ready_found = 1'b1;
+        ready_next = 6'(c);
+      end
+      if (ready_after[c]) begin
+        ready_after_found = 1'b1;
+        ready_after_next = 6'(c);
+      end
+    end
+  end
+
+  // the pointer moves past each ready context that a fill claims
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_pointer <= '0;
+    end else if (claim_valid && !claim_admit) begin
+      ready_pointer <= claim_context + 1'b1;
+    end
+  end
+
+  logic ready_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_held <= 1'b0;
+    end else begin
+      ready_held <= ready_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_context <= ready_after_found ? ready_after_next : ready_next;
+  end
+
+  // a flush mark in the last cycle can take the held candidate
+  assign ready_valid = ready_held && state[ready_context] == READY && !mark[ready_context];
+
+  // free candidate: the lowest free context
+  logic       free_found;
+  logic [5:0] free_next;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_next = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (free_mask[c]) begin
+        free_found = 1'b1;
+        free_next = 6'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= free_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_context <= free_next;
+  end
+
+  // ending candidate: the lowest ending context
+  logic       ending_found;
+  logic [5:0] ending_next;
+
+  always_comb begin
+    ending_found = 1'b0;
+    ending_next = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (ending_mask[c]) begin
+        ending_found = 1'b1;
+        ending_next = 6'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ending_valid <= 1'b0;
+    end else begin
+      ending_valid <= ending_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ending_context <= ending_next;
+  end
+
+  // lane status
+  logic [CONTEXTS-1:0] busy;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_busy
+    assign busy[c] = state[c] != FREE;
+  end
+
+  assign restart_pending = |mark;
+  assign idle = !(|busy);
+
+  // an outstanding count never wraps
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_outstanding_check
+    assert property (@(posedge clk) disable iff (rst)
+                     !(outstanding[c] == 6'd63 && leaves_valid && leaves_context == 6'(c)
+                       && leaves_count != 3'd0));
+    assert property (@(posedge clk) disable iff (rst)
+                     !(outstanding[c] == 6'd0 && result_valid && result_context == 6'(c)));
+  end
+
+endmodule
