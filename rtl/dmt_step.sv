@@ -111,7 +111,7 @@ module dmt_step
   stage10_t stage10;
 
   dmt_step_interval u_interval (
-    .crossing    (stage9),
+    .crossing (stage9),
     .interval (interval)
   );
 

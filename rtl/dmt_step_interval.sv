@@ -1,8 +1,5 @@
-// Stage 10 of a step: each child's interval.
-// lo and hi are monotonic in k (lo by the sign of a, hi by the sign of a + 1), so the
-// near and far ends of a slab are picked by the sign of a and the node kind instead of
-// compared. A child's interval is [max(t_near, nears), min(t_best, fars)]; stage 11
-// tests it for the cull beside its comparisons of the starts.
+// Stage 10 of a step: each child's interval [max(t_near, nears), min(t_best, fars)].
+// Stage 11 tests it for the cull beside its comparisons of the starts.
 module dmt_step_interval
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -19,39 +16,13 @@ module dmt_step_interval
     return x < y ? x : y;
   endfunction
 
+  // max and min trees of depth 3
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [3:0][T_W-1:0]        near;
-      logic [3:0][T_W-1:0]        far;
-      logic signed [T_W-1:0]      start;
-      logic signed [T_W-1:0]      finish;
-
-      // slab ends: k rises with the line number on an up node and falls on a down node,
-      // so the slab's first line is near when a >= 0 on an up node or a < 0 on a down node
-      for (int axis = 0; axis < 3; axis++) begin
-        int   first;
-        logic first_near;
-        first = child_slab(c, axis);
-        first_near = crossing.edge_negative[axis] != crossing.up;
-        near[axis] = first_near ? crossing.edge_low[axis][first] : crossing.edge_low[axis][first + 1];
-        far[axis] = first_near ? crossing.edge_high[axis][first + 1] : crossing.edge_high[axis][first];
-      end
-      near[AXIS_H] = crossing.height_near[c];
-      far[AXIS_H] = crossing.height_far[c];
-
-      // zero-slope axes give no crossing
-      for (int axis = 0; axis < 4; axis++) begin
-        if (crossing.zero[axis]) begin
-          near[axis] = crossing.t_near;
-          far[axis] = crossing.t_best;
-        end
-      end
-
-      // interval
-      start = maximum(maximum(crossing.t_near, near[AXIS_H]), maximum(maximum(near[AXIS_U], near[AXIS_V]), near[AXIS_S]));
-      finish = minimum(minimum(crossing.t_best, far[AXIS_H]), minimum(minimum(far[AXIS_U], far[AXIS_V]), far[AXIS_S]));
-      interval.start[c] = start;
-      interval.finish[c] = finish;
+      interval.start[c] = maximum(maximum(crossing.t_near, crossing.near_crossing[c][AXIS_H]),
+                                  maximum(maximum(crossing.near_crossing[c][AXIS_U], crossing.near_crossing[c][AXIS_V]), crossing.near_crossing[c][AXIS_S]));
+      interval.finish[c] = minimum(minimum(crossing.t_best, crossing.far_crossing[c][AXIS_H]),
+                                   minimum(minimum(crossing.far_crossing[c][AXIS_U], crossing.far_crossing[c][AXIS_V]), crossing.far_crossing[c][AXIS_S]));
     end
   end
 

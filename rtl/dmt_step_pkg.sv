@@ -113,21 +113,16 @@ package dmt_step_pkg;
     logic [3:0][HEIGHT_W-1:0]             height_far_k;  // [child]
   } stage8_t;
 
-  // end of stage 9: crossings lo and hi
+  // end of stage 9: each child's near and far crossing on each axis
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
-    logic                                 up;
     logic [5:0][HEIGHT_W-1:0]             height;
-    logic [3:0]                           side_pass;
+    logic [3:0]                           side_pass;     // [child]
     logic [T_W-1:0]                       t_near;
     logic [T_W-1:0]                       t_best;
-    logic [3:0]                           zero;
-    logic [2:0]                           edge_negative;
-    logic [2:0][2:0][T_W-1:0]             edge_low;      // [axis][line]
-    logic [2:0][2:0][T_W-1:0]             edge_high;
-    logic [3:0][T_W-1:0]                  height_near;   // [child]
-    logic [3:0][T_W-1:0]                  height_far;
+    logic [3:0][3:0][T_W-1:0]             near_crossing; // [child][axis]
+    logic [3:0][3:0][T_W-1:0]             far_crossing;
   } stage9_t;
 
   // end of stage 10: child intervals
