@@ -1,8 +1,8 @@
 // The lane's step datapath, stages 7 to 11: one node in, its surviving children out.
 // A pure pipeline with no stall: every register bank advances each cycle, and a bank's
 // clock runs only in cycles where the stage before it holds a valid node. Stage 7
-// decodes heights and shells, stages 8 and 9 form the crossings, stage 10 bounds and
-// culls the children, and stage 11 orders the survivors.
+// decodes heights and shells, stages 8 and 9 form the crossings, stage 10 bounds the
+// children, and stage 11 culls them and orders the survivors.
 module dmt_step
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -106,7 +106,7 @@ module dmt_step
     stage9 <= crossing;
   end
 
-  // stage 10: intervals and culling
+  // stage 10: intervals
   stage10_t interval;
   stage10_t stage10;
 
@@ -119,7 +119,7 @@ module dmt_step
     stage10 <= interval;
   end
 
-  // stage 11: order of the survivors
+  // stage 11: culling and order of the survivors
   logic [2:0]                    order_count;
   logic [3:0][1:0]               order_child;
   logic [3:0][2:0][HEIGHT_W-1:0] order_height;

@@ -77,13 +77,13 @@ module dmt_step_decode
   assign corner[2] = root ? line[HEIGHT_W * 44 +: HEIGHT_W] : corner_height[2];
 
   // midpoint heights: ((h(a) + h(b)) >> 1) + correction = (h(a) + h(b) + 2 correction) >> 1,
-  // one carry chain; raw values lie in [-1024, 3070] before the clamp to [0, 2047]
-  logic [5:0][HEIGHT_W+1:0]        raw;
-  logic [5:0][HEIGHT_W-1:0]        height;
+  // one carry chain; raw values are 13-bit signed, in [-1024, 3070] before the clamp
+  logic [5:0][HEIGHT_W+1:0] raw;
+  logic [5:0][HEIGHT_W-1:0] height;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      raw[VERTEX_C0 + k] = $signed({2'b00, corner[k]});
+      raw[VERTEX_C0 + k] = {2'b00, corner[k]};
     end
     for (int m = 0; m < 3; m++) begin
       logic signed [HEIGHT_W+2:0] doubled;
