@@ -108,8 +108,10 @@ module dmt_egress #(
     end
   end
 
+  // Loaded whenever the output entry is full, taken or not, so that hit_ready
+  // (a late input pin) does not drive this register's enable.
   always_ff @(posedge clk) begin
-    if (accept && !output_free) begin
+    if (accept && hit_valid) begin
       skid_record <= selected_record;
     end
   end

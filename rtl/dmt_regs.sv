@@ -206,19 +206,33 @@ module dmt_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rays_in_count     <= '0;
-      rays_out_count    <= '0;
-      steps_count       <= '0;
-      l1_requests_count <= '0;
-    end else begin
-      rays_in_count     <= rays_in_count + 32'(ray_in_pulse);
-      rays_out_count    <= rays_out_count + 32'(ray_out_pulse);
-      steps_count       <= steps_count + 32'(steps_this_cycle);
-      l1_requests_count <= l1_requests_count + 32'(l1_request_pulse);
-    end
-  end
+  dmt_regs_counter u_rays_in (
+    .clk   (clk),
+    .rst   (rst),
+    .step  (ray_in_pulse),
+    .count (rays_in_count)
+  );
+
+  dmt_regs_counter u_rays_out (
+    .clk   (clk),
+    .rst   (rst),
+    .step  (ray_out_pulse),
+    .count (rays_out_count)
+  );
+
+  dmt_regs_counter #(.STEP_W(STEP_COUNT_W)) u_steps (
+    .clk   (clk),
+    .rst   (rst),
+    .step  (steps_this_cycle),
+    .count (steps_count)
+  );
+
+  dmt_regs_counter u_l1_requests (
+    .clk   (clk),
+    .rst   (rst),
+    .step  (l1_request_pulse),
+    .count (l1_requests_count)
+  );
 
   // read mux; CONTROL reads zero, other offsets read zero and are unmapped
   always_comb begin

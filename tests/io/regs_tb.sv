@@ -1,6 +1,7 @@
 // Unit bench of the register port (dmt_regs) across its two clocks.
 // Cases and checks:
-//   every register  a 4-phase access of each offset; ID, STATUS, reset values, counters and ERROR read as driven
+//   every register  a 4-phase access of each offset; ID, STATUS, reset values, counters and ERROR read as driven;
+//                   counters carry past 16 bits
 //   write then read STEP_LIMIT and ERROR see the previous write; read-only writes change nothing and set no error
 //   control         a CONTROL write of 1 gives one flush_start pulse, none while flush_busy, none for 0
 //   unmapped        reads return 0 and set ERROR.unmapped, writes change nothing
@@ -238,6 +239,17 @@ module tb;
     read_check(12'h01C, 32'd10, "STEPS adds every lane's step");
     read_check(12'h020, 32'd3, "L1_REQUESTS counts event_l1_request");
 
+    // counters past 16 bits: the carry into the upper half, from an odd and an even low half
+    pulse_events(1, 1'b0, 1'b0, 2'b01, 1'b0, 1'b0, 1'b0);
+    pulse_events(65536, 1'b1, 1'b0, 2'b11, 1'b0, 1'b0, 1'b0);
+    read_check(12'h014, 32'd65545, "RAYS_IN carries into bit 16");
+    read_check(12'h01C, 32'd131083, "STEPS carries into bit 16 from an odd count");
+    pulse_events(1, 1'b0, 1'b0, 2'b01, 1'b0, 1'b0, 1'b0);
+    pulse_events(65536, 1'b0, 1'b1, 2'b11, 1'b1, 1'b0, 1'b0);
+    read_check(12'h018, 32'd65543, "RAYS_OUT carries into bit 16");
+    read_check(12'h01C, 32'd262156, "STEPS carries into bit 16 from an even count");
+    read_check(12'h020, 32'd65539, "L1_REQUESTS carries into bit 16");
+
     // read-only writes change nothing and set no error
     write(12'h000, 32'h1234_5678);
     write(12'h008, 32'hFFFF_FFFF);
@@ -246,10 +258,10 @@ module tb;
     write(12'h01C, 32'hFFFF_FFFF);
     write(12'h020, 32'hFFFF_FFFF);
     read_check(12'h000, 32'h444D_5402, "ID after write");
-    read_check(12'h014, 32'd9, "RAYS_IN after write");
-    read_check(12'h018, 32'd7, "RAYS_OUT after write");
-    read_check(12'h01C, 32'd10, "STEPS after write");
-    read_check(12'h020, 32'd3, "L1_REQUESTS after write");
+    read_check(12'h014, 32'd65545, "RAYS_IN after write");
+    read_check(12'h018, 32'd65543, "RAYS_OUT after write");
+    read_check(12'h01C, 32'd262156, "STEPS after write");
+    read_check(12'h020, 32'd65539, "L1_REQUESTS after write");
     read_check(12'h010, 32'd0, "read-only writes set no error");
 
     // ERROR: set by events, cleared by writing 1
@@ -310,7 +322,7 @@ module tb;
 
   // watchdog
   initial begin
-    #20000;
+    #400000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
