@@ -1,4 +1,4 @@
-// Behavioural model of the kit clock-gate cell ICGx1_ASAP7_75t_R; the kit's own model uses primitives that Verilator does not run.
+// Behavioural model of the kit clock-gate cell ICGx1_ASAP7_75t_R for RTL benches, which then need not load the kit's whole sequential cell library.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
