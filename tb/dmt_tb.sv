@@ -1,0 +1,784 @@
+// Self-checking top-level bench of the DMT block. It drives the block from its ports only:
+// rays from the model's vectors on the request link, an L1 model on the L1 link, the
+// register port on rclk, and a scoreboard that checks every record by ray id against the
+// model. One run a call, chosen by +test=NAME (+seed=N, +period_ns=P for clk).
+module dmt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import dmt_tb_pkg::*;
+
+  // run selection
+  string       test_name = "workload";
+  int          seed = 1;
+  real         clk_period_ns = 0.952;
+  real         rclk_period_ns = 4.0;
+
+  // clocks, each stoppable for the reset run, and the reset of both domains
+  logic        clk = 1'b0;
+  logic        rclk = 1'b0;
+  bit          clk_running = 1'b1;
+  bit          rclk_running = 1'b1;
+  logic        rst_n = 1'b1;
+
+  // request link
+  logic         req_valid;
+  logic         req_ready;
+  logic [511:0] req_data;
+
+  // hit link
+  logic         hit_valid;
+  logic         hit_ready;
+  logic [127:0] hit_data;
+
+  // L1 link
+  logic         l1_req_valid;
+  logic [47:0]  l1_req_data;
+  logic         l1_rsp_valid;
+  logic [511:0] l1_rsp_data;
+
+  // register port
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // scan, held in functional mode
+  logic         scan_en = 1'b0;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
+
+  // clk edges since time zero, and the edge at which the first reset ended
+  logic [63:0]  cycle = '0;
+  longint       release_cycle = 0;
+
+  // the block's outputs are judged once a clk edge has seen rst_n low
+  logic         outputs_defined = 1'b0;
+  int           reset_edges = 0;
+
+  // vectors of the run
+  logic [31:0]  meta [META_WORDS];
+  int           rays = 0;
+  int           lanes = 0;
+
+  // next ray id that send_rays offers
+  int           next_ray = 0;
+
+  // watchdog limit of the run
+  longint       watchdog_cycles = 100000;
+
+  dmt dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_data     (req_data),
+    .hit_valid    (hit_valid),
+    .hit_ready    (hit_ready),
+    .hit_data     (hit_data),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_data  (l1_req_data),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_data  (l1_rsp_data),
+    .rclk         (rclk),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  dmt_tb_requests u_requests (
+    .clk       (clk),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data  (req_data)
+  );
+
+  dmt_tb_scoreboard u_board (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cycle           (cycle),
+    .outputs_defined (outputs_defined),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_data        (req_data),
+    .hit_valid       (hit_valid),
+    .hit_ready       (hit_ready),
+    .hit_data        (hit_data)
+  );
+
+  dmt_tb_l1 u_l1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cycle           (cycle),
+    .outputs_defined (outputs_defined),
+    .l1_req_valid    (l1_req_valid),
+    .l1_req_data     (l1_req_data),
+    .l1_rsp_valid    (l1_rsp_valid),
+    .l1_rsp_data     (l1_rsp_data)
+  );
+
+  dmt_tb_regs u_regs (
+    .rclk      (rclk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // cycle count
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // reset behaviour of the clk domain: req_ready, hit_valid and l1_req_valid low from the
+  // second edge that sees rst_n low; req_ready 0 or 1 from then on
+  always @(posedge clk) begin
+    if (outputs_defined && req_ready !== 1'b0 && req_ready !== 1'b1) begin
+      $display("BENCH FAIL req_ready is %b at cycle %0d", req_ready, cycle);
+      bench_stop();
+    end
+    if (!rst_n) begin
+      if (reset_edges >= 1 && (req_ready !== 1'b0 || hit_valid !== 1'b0 || l1_req_valid !== 1'b0)) begin
+        $display("BENCH FAIL in reset at cycle %0d: req_ready %b hit_valid %b l1_req_valid %b",
+                 cycle, req_ready, hit_valid, l1_req_valid);
+        bench_stop();
+      end
+      outputs_defined <= 1'b1;
+      reset_edges = reset_edges + 1;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // watchdog: a hung run ends here
+  initial begin
+    longint waited_cycles;
+    waited_cycles = 0;
+    forever begin
+      #1000.0;
+      waited_cycles = waited_cycles + longint'(1000.0 / clk_period_ns);
+      if (waited_cycles > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: run %s still going after %0d cycles (%0d of %0d records, %0d L1 requests outstanding)",
+                 test_name, waited_cycles, u_board.records, rays, u_l1.outstanding);
+        bench_stop();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // Common steps
+  // ------------------------------------------------------------------------------------------
+
+  // Loads the run's vectors: requests, records and memory image.
+  task automatic load_vectors(input string name);
+    string path;
+    int    lines;
+    path = {"tb/vectors/", name};
+    $readmemh({path, ".meta.hex"}, meta);
+    rays = meta[META_RAYS];
+    u_requests.load({path, ".req.hex"}, meta[META_BEATS], rays);
+    u_board.load({path, ".exp.hex"}, rays);
+    u_l1.load_image({path, ".mem.hex"}, lines);
+    if (lines != meta[META_LINES]) begin
+      $display("BENCH FAIL %s.mem.hex holds %0d lines, its meta file says %0d", path, lines, meta[META_LINES]);
+      bench_stop();
+    end
+  endtask
+
+  // Reads ID and takes LANES from it.
+  task automatic read_lanes();
+    logic [31:0] id;
+    u_regs.read(REG_ID, id);
+    if (id[31:8] !== ID_BASE[31:8] || id[7:0] == 8'd0) begin
+      $display("BENCH FAIL ID reads %h, expected %h plus LANES", id, ID_BASE);
+      bench_stop();
+    end
+    lanes = id[7:0];
+  endtask
+
+  // Sends rays [first, last] in id order.
+  task automatic send_rays(input int first, input int last, input int gap_max);
+    u_requests.align();
+    for (next_ray = first; next_ray <= last && !u_requests.halt; next_ray++) begin
+      u_requests.send_ray(next_ray, gap_max);
+    end
+  endtask
+
+  // Sends, in id order, every ray that has no record and is not in the block; the first
+  // without an idle cycle before it.
+  task automatic send_unanswered_rays(input int gap_max);
+    bit first;
+    first = 1'b1;
+    u_requests.align();
+    for (int id = 0; id < rays; id++) begin
+      if (!u_board.answered[id] && !u_board.accepted[id]) begin
+        u_requests.send_ray(id, first ? 0 : gap_max);
+        first = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_all_records();
+    while (!u_board.all_answered()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_records(input int first, input int last);
+    while (!u_board.ids_answered(first, last)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // STEPS equals the model's steps summed over the run's rays.
+  task automatic check_steps();
+    u_regs.expect_read(REG_STEPS, meta[META_STEPS], '1, "STEPS against the model's step count");
+  endtask
+
+  // Case: a saturated window. Check: none; prints steps per lane-cycle between two STEPS reads,
+  // the first once every context holds a ray and req_ready is low, the second while the sender
+  // still has rays to refill freed contexts.
+  task automatic measure_saturated(input string figure, input int last_id);
+    logic [31:0] steps_start;
+    logic [31:0] steps_end;
+    longint      start_cycle;
+    longint      end_cycle;
+    int          capacity;
+    int          margin;
+    real         rate;
+    capacity = lanes * LANE_CONTEXTS;
+    margin = 16;
+
+    // start: every context holds a ray
+    while (!(u_board.in_flight >= capacity && req_ready === 1'b0)) begin
+      if (next_ray > last_id) begin
+        $display("BENCH FAIL %s: the block never held %0d rays with req_ready low (at most %0d in flight)",
+                 figure, capacity, u_board.in_flight);
+        bench_stop();
+      end
+      @(posedge clk);
+    end
+    u_regs.read(REG_STEPS, steps_start);
+    start_cycle = u_regs.raise_cycle;
+
+    // end: before the sender runs out of rays
+    while (last_id - next_ray + 1 > margin) begin
+      @(posedge clk);
+    end
+    u_regs.read(REG_STEPS, steps_end);
+    end_cycle = u_regs.raise_cycle;
+
+    if (end_cycle <= start_cycle) begin
+      $display("BENCH FAIL %s: no saturated window (the vectors hold too few rays)", figure);
+      bench_stop();
+    end
+    rate = real'(steps_end - steps_start) / (real'(lanes) * real'(end_cycle - start_cycle));
+    $display("saturated window: cycles %0d to %0d, %0d steps, %0d lanes", start_cycle, end_cycle,
+             steps_end - steps_start, lanes);
+    $display("FIGURE %s %0.4f", figure, rate);
+  endtask
+
+  // Case: an empty block offered a ray in every pair of cycles. Check: none; prints rays accepted
+  // per cycle until every context holds a ray.
+  task automatic measure_setup_rate(input int last_id);
+    longint start_cycle;
+    int     start_rays;
+    real    rate;
+    start_cycle = cycle;
+    start_rays = u_board.rays_accepted;
+    while (u_board.in_flight < lanes * LANE_CONTEXTS && next_ray <= last_id) begin
+      @(posedge clk);
+    end
+    rate = real'(u_board.rays_accepted - start_rays) / real'(cycle - start_cycle);
+    $display("setup: %0d rays in %0d cycles", u_board.rays_accepted - start_rays, cycle - start_cycle);
+    $display("FIGURE setup_rays_per_cycle %0.4f", rate);
+  endtask
+
+  // Ends a run: no stray record in the next cycles, the block idle, figures and verdict.
+  task automatic finish_run();
+    if (!u_board.all_answered()) begin
+      u_board.fail_missing({"end of run ", test_name});
+    end
+    repeat (100) @(posedge clk);
+    u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
+    if (u_l1.outstanding != 0) begin
+      $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
+      bench_stop();
+    end
+    $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
+             u_board.records, u_l1.requests_seen, u_board.limit_records);
+    $display("FIGURE cycles %0d", cycle - release_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------------------------------
+
+  // workload, steady, sametri. Case: meta[5] rays warm the cache; the rest follow as fast as
+  // req_ready takes them, hit_ready always high. Check: every record; STEPS; figures.
+  task automatic run_rate(input string figure, input bit with_setup_rate);
+    int warm;
+    warm = meta[META_RUN0];
+    u_board.ready_low_percent = 0;
+    u_l1.set_latency(40, 40);
+
+    if (warm > 0) begin
+      send_rays(0, warm - 1, 0);
+      wait_records(0, warm - 1);
+    end
+
+    fork
+      send_rays(warm, rays - 1, 0);
+      measure_saturated(figure, rays - 1);
+      if (with_setup_rate) begin
+        measure_setup_rate(rays - 1);
+      end
+    join
+    wait_all_records();
+    check_steps();
+  endtask
+
+  // single. Case: one ray on a cold cache, then the same ray again on a warm one.
+  // Check: both records; prints the cycles from the triangle beat to the record.
+  task automatic run_single();
+    longint cold;
+    u_board.ready_low_percent = 0;
+    u_l1.set_latency(30, 30);
+    send_rays(0, 0, 0);
+    wait_all_records();
+    cold = u_board.answer_cycle[0] - u_board.accept_cycle[0];
+    check_steps();
+
+    u_board.rearm(0, 0);
+    send_rays(0, 0, 0);
+    wait_all_records();
+    $display("FIGURE single_ray_cycles_cold %0d", cold);
+    $display("FIGURE single_ray_cycles_warm %0d", u_board.answer_cycle[0] - u_board.accept_cycle[0]);
+  endtask
+
+  // misses. Case: cold misses with random L1 latencies of 20 to 200 cycles, so that responses
+  // come back to back and the 16 credits run out. Check: every record; L1_REQUESTS equals the
+  // requests seen; 16 outstanding reached; STEPS.
+  task automatic run_misses();
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, 200);
+    send_rays(0, rays - 1, 3);
+    wait_all_records();
+    u_regs.expect_read(REG_L1_REQUESTS, u_l1.requests_seen, '1, "L1_REQUESTS against the requests seen");
+    $display("FIGURE misses_max_outstanding %0d", u_l1.max_outstanding);
+    if (u_l1.max_outstanding < L1_CREDITS) begin
+      $display("BENCH FAIL misses: at most %0d L1 requests outstanding, the run needs %0d", u_l1.max_outstanding, L1_CREDITS);
+      bench_stop();
+    end
+    check_steps();
+  endtask
+
+  // flush. Case: after meta[5] rays (half when zero), CONTROL.flush is written while the L1
+  // image becomes the rewritten one; a second write follows while the flush runs; STATUS is
+  // polled until flush_busy falls. Check: rays accepted after the write, and records sent
+  // after flush_busy fell, equal the second records; earlier ones equal either.
+  task automatic run_flush();
+    int          flush_after;
+    int          lines;
+    int          polls;
+    logic [31:0] data;
+    u_board.load_second({"tb/vectors/", test_name, ".exp2.hex"});
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, 60);
+    flush_after = meta[META_RUN0] != 0 ? int'(meta[META_RUN0]) : rays / 2;
+
+    fork
+      send_rays(0, rays - 1, 2);
+      begin
+        while (u_board.rays_accepted < flush_after) begin
+          @(posedge clk);
+        end
+        @(negedge rclk);
+        u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
+        u_l1.load_image({"tb/vectors/", test_name, ".mem2.hex"}, lines);
+        u_board.second_image = 1'b1;
+        u_regs.complete(u_regs.ack_timeout, data);
+        u_board.second_rays_from = cycle;
+
+        // ignored while the first flush runs
+        u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+
+        polls = 0;
+        do begin
+          u_regs.read(REG_STATUS, data);
+          polls++;
+          if (polls > 1000) begin
+            $display("BENCH FAIL flush_busy still high after %0d STATUS reads", polls);
+            bench_stop();
+          end
+        end while (data[0] !== 1'b0);
+        u_board.second_records_from = cycle;
+        $display("flush: write at ray %0d, flush_busy fell after %0d reads, cycle %0d", flush_after, polls, cycle);
+      end
+    join
+    wait_all_records();
+  endtask
+
+  // steplimit. Case: STEP_LIMIT = meta[5] before any ray. Check: STEP_LIMIT reads back; each
+  // record has status step_limit (id and status compared) or equals the model's; STEPS.
+  task automatic run_steplimit();
+    u_regs.write(REG_STEP_LIMIT, meta[META_RUN0]);
+    u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN0], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
+    u_board.limit_allowed = 1'b1;
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, 40);
+    send_rays(0, rays - 1, 2);
+    wait_all_records();
+    $display("FIGURE step_limit_records %0d", u_board.limit_records);
+    check_steps();
+  endtask
+
+  // special, evict. Case: every ray with random gaps, L1 latencies and hit_ready.
+  // Check: every record before the watchdog; STEPS.
+  task automatic run_plain(input int latency_max);
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, latency_max);
+    send_rays(0, rays - 1, 2);
+    wait_all_records();
+    check_steps();
+  endtask
+
+  // protocol. Case: the beats in file order, wrong types among them; one L1 response with
+  // nothing outstanding; a read of an unmapped offset. Check: every record; ERROR.protocol,
+  // ERROR.l1_unexpected and ERROR.unmapped each set, cleared by W1C and read zero; the
+  // unmapped read returns zero.
+  task automatic run_protocol();
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR before the run");
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, 40);
+    u_requests.align();
+    u_requests.send_beats(0, int'(meta[META_BEATS]) - 1, 2);
+    wait_all_records();
+    if (u_board.protocol_drops == 0) begin
+      $display("BENCH FAIL protocol: the vectors hold no beat of a wrong type");
+      bench_stop();
+    end
+
+    u_regs.expect_read(REG_ERROR, ERROR_PROTOCOL, '1, "ERROR after wrong beat types");
+    u_regs.write(REG_ERROR, ERROR_PROTOCOL);
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of protocol");
+
+    u_l1.send_unexpected();
+    while (u_l1.unexpected_asked) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    u_regs.expect_read(REG_ERROR, ERROR_UNEXPECTED, '1, "ERROR after an L1 response with nothing outstanding");
+    u_regs.write(REG_ERROR, ERROR_UNEXPECTED);
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of l1_unexpected");
+
+    u_regs.expect_read(12'h024, 32'h0, '1, "read of unmapped offset 024");
+    u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after an unmapped read");
+    u_regs.write(REG_ERROR, ERROR_UNMAPPED);
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of unmapped");
+    check_steps();
+  endtask
+
+  // Puts both domains in reset for four rclk cycles, with both clocks running.
+  task automatic pulse_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge rclk);
+  endtask
+
+  // Waits for req_ready after a release; fails beyond the given clk edges.
+  task automatic expect_ready_within(input int edges, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > edges) begin
+        $display("BENCH FAIL %s: req_ready still low %0d clk edges after rst_n rose", what, edges);
+        bench_stop();
+      end
+    end while (req_ready !== 1'b1);
+  endtask
+
+  // reset. Case: rst_n falls in mid-traffic with misses outstanding and a beat offered; the
+  // lost rays are offered again from the release on, and an ID read is raised in the first
+  // rclk cycle after the rclk domain leaves reset. Then rst_n rises once with rclk stopped and
+  // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
+  // model drops them, so a block that waits for them hangs); the first beat accepted within
+  // three edges of the release of the clk domain; no acknowledge while a domain is held in
+  // reset; every ray id answered; the block works after each reset.
+  task automatic run_reset();
+    int          reset_after;
+    int          again;
+    int          edges;
+    logic [31:0] data;
+    reset_after = meta[META_RUN0] != 0 ? int'(meta[META_RUN0]) : rays / 2;
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(150, 200);
+
+    // traffic until misses are outstanding, then reset with the sender's beat still offered
+    fork
+      send_rays(0, rays - 1, 2);
+      begin
+        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2) begin
+          if (next_ray >= rays) begin
+            $display("BENCH FAIL reset: all rays sent before %0d were in the block with misses outstanding", reset_after);
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        u_requests.halt = 1'b1;
+      end
+    join
+    repeat (4) @(posedge rclk);
+    u_requests.halt = 1'b0;
+    u_l1.set_latency(20, 60);
+    $display("reset: %0d records before the reset, %0d rays to send again", u_board.records, rays - u_board.records);
+
+    // release with a beat offered and an ID read in the first rclk cycle after reset
+    fork
+      send_unanswered_rays(2);
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        edges = 0;
+        while (!(req_valid === 1'b1 && req_ready === 1'b1)) begin
+          @(posedge clk);
+          edges++;
+          if (edges > 4) begin
+            $display("BENCH FAIL reset: no beat accepted within 4 clk edges of rst_n rising");
+            bench_stop();
+          end
+        end
+        $display("FIGURE reset_first_accept_edge %0d", edges);
+      end
+      begin
+        wait (rst_n === 1'b1);
+        @(posedge rclk);
+        @(posedge rclk);
+        @(negedge rclk);
+        u_regs.raise(1'b0, REG_ID, '0);
+        u_regs.complete(u_regs.ack_timeout, data);
+        if (data !== ID_BASE + 32'(lanes)) begin
+          $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
+          bench_stop();
+        end
+      end
+    join
+    wait_all_records();
+
+    // rclk stopped while rst_n rises: the clk domain runs, the register request waits
+    pulse_reset();
+    rclk_running = 1'b0;
+    if (rclk) begin
+      @(negedge rclk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_regs.raise(1'b0, REG_ID, '0);
+    expect_ready_within(8, "rclk stopped");
+    repeat (100) begin
+      @(posedge clk);
+      if (reg_ack !== 1'b0) begin
+        $display("BENCH FAIL reg_ack rose while the rclk domain was held in reset");
+        bench_stop();
+      end
+    end
+    rclk_running = 1'b1;
+    u_regs.complete(u_regs.ack_timeout, data);
+    if (data !== ID_BASE + 32'(lanes)) begin
+      $display("BENCH FAIL ID read after the rclk domain left reset gives %h", data);
+      bench_stop();
+    end
+
+    // clk stopped while rst_n rises: the rclk domain runs, no acknowledge, req_ready low
+    pulse_reset();
+    clk_running = 1'b0;
+    if (clk) begin
+      @(negedge clk);
+    end
+    #1.0;
+    rst_n = 1'b1;
+    u_regs.raise(1'b0, REG_ID, '0);
+    repeat (30) begin
+      @(posedge rclk);
+      if (reg_ack !== 1'b0 || req_ready !== 1'b0) begin
+        $display("BENCH FAIL clk domain held in reset: reg_ack %b req_ready %b", reg_ack, req_ready);
+        bench_stop();
+      end
+    end
+    clk_running = 1'b1;
+    u_regs.complete(u_regs.ack_timeout, data);
+    if (data !== ID_BASE + 32'(lanes)) begin
+      $display("BENCH FAIL ID read after the clk domain left reset gives %h", data);
+      bench_stop();
+    end
+    expect_ready_within(8, "clk stopped");
+
+    // the block still works: the first rays once more
+    again = rays < 8 ? rays : 8;
+    u_board.rearm(0, again - 1);
+    send_rays(0, again - 1, 0);
+    wait_all_records();
+  endtask
+
+  // registers. Case: every register after reset, STEP_LIMIT writes, writes to read-only
+  // registers, unmapped offsets, and the counters after the run's rays with their records
+  // first held back. Check: each read against the interface document; the 4-phase order
+  // throughout (monitor of the register driver).
+  task automatic run_registers();
+    // reset values
+    u_regs.expect_read(REG_ID, ID_BASE + 32'(lanes), '1, "ID");
+    u_regs.expect_read(REG_CONTROL, 32'h0, '1, "CONTROL reads zero");
+    u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS after reset");
+    u_regs.expect_read(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET), '1, "STEP_LIMIT after reset");
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after reset");
+    u_regs.expect_read(REG_RAYS_IN, 32'h0, '1, "RAYS_IN after reset");
+    u_regs.expect_read(REG_RAYS_OUT, 32'h0, '1, "RAYS_OUT after reset");
+    u_regs.expect_read(REG_STEPS, 32'h0, '1, "STEPS after reset");
+    u_regs.expect_read(REG_L1_REQUESTS, 32'h0, '1, "L1_REQUESTS after reset");
+
+    // STEP_LIMIT keeps bits [12:0]; a read right after a write sees it
+    u_regs.write(REG_STEP_LIMIT, 32'hFFFF_FFFF);
+    u_regs.expect_read(REG_STEP_LIMIT, STEP_LIMIT_MASK, '1, "STEP_LIMIT after writing all ones");
+    u_regs.write(REG_STEP_LIMIT, 32'd3);
+    u_regs.expect_read(REG_STEP_LIMIT, 32'd3, '1, "STEP_LIMIT after writing 3");
+    u_regs.write(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET));
+    u_regs.expect_read(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET), '1, "STEP_LIMIT after writing 4096");
+
+    // writes to read-only registers change nothing and set no error; CONTROL of 0 starts nothing
+    u_regs.write(REG_ID, 32'h0);
+    u_regs.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_regs.write(REG_RAYS_IN, 32'hFFFF_FFFF);
+    u_regs.write(REG_RAYS_OUT, 32'hFFFF_FFFF);
+    u_regs.write(REG_STEPS, 32'hFFFF_FFFF);
+    u_regs.write(REG_L1_REQUESTS, 32'hFFFF_FFFF);
+    u_regs.write(REG_CONTROL, 32'h0);
+    u_regs.expect_read(REG_ID, ID_BASE + 32'(lanes), '1, "ID after a write");
+    u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS after writes");
+    u_regs.expect_read(REG_RAYS_IN, 32'h0, '1, "RAYS_IN after a write");
+    u_regs.expect_read(REG_RAYS_OUT, 32'h0, '1, "RAYS_OUT after a write");
+    u_regs.expect_read(REG_STEPS, 32'h0, '1, "STEPS after a write");
+    u_regs.expect_read(REG_L1_REQUESTS, 32'h0, '1, "L1_REQUESTS after a write");
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after writes to read-only registers");
+
+    // unmapped offsets read zero, change nothing and set ERROR.unmapped; ERROR is W1C
+    u_regs.expect_read(12'h024, 32'h0, '1, "read of unmapped offset 024");
+    u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after an unmapped read");
+    u_regs.write(REG_ERROR, 32'h0);
+    u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after writing 0");
+    u_regs.write(REG_ERROR, ERROR_UNMAPPED);
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of unmapped");
+    u_regs.write(12'hFFC, 32'hFFFF_FFFF);
+    u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after an unmapped write");
+    u_regs.expect_read(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET), '1, "STEP_LIMIT after an unmapped write");
+    u_regs.write(REG_ERROR, 32'hFFFF_FFFF);
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of all bits");
+    u_regs.expect_read(12'h00E, 32'h0, '1, "read of unaligned offset 00E");
+    u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after an unaligned read");
+    u_regs.write(REG_ERROR, ERROR_UNMAPPED);
+
+    // counters with every record held back: rays in, none out, not idle
+    if (rays > lanes * LANE_CONTEXTS) begin
+      $display("BENCH FAIL registers: %0d rays do not fit in %0d contexts with their records held back",
+               rays, lanes * LANE_CONTEXTS);
+      bench_stop();
+    end
+    u_board.hold = 1'b1;
+    u_l1.set_latency(20, 40);
+    send_rays(0, rays - 1, 1);
+    repeat (300) @(posedge clk);
+    u_regs.expect_read(REG_RAYS_IN, 32'(rays), '1, "RAYS_IN with records held back");
+    u_regs.expect_read(REG_RAYS_OUT, 32'h0, '1, "RAYS_OUT with records held back");
+    u_regs.expect_read(REG_STATUS, 32'h0, STATUS_IDLE, "STATUS.idle with records held back");
+
+    // counters after every record
+    u_board.hold = 1'b0;
+    u_board.ready_low_percent = 20;
+    wait_all_records();
+    u_regs.expect_read(REG_RAYS_IN, 32'(rays), '1, "RAYS_IN after the run");
+    u_regs.expect_read(REG_RAYS_OUT, 32'(rays), '1, "RAYS_OUT after the run");
+    u_regs.expect_read(REG_L1_REQUESTS, u_l1.requests_seen, '1, "L1_REQUESTS against the requests seen");
+    check_steps();
+    u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the run");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($urandom(seed));
+
+    // clocks: clk from +period_ns, rclk at 4 ns from an unrelated phase
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        if (clk_running || clk) begin
+          clk = ~clk;
+        end
+      end
+      begin
+        #0.3;
+        forever begin
+          #(rclk_period_ns / 2.0);
+          if (rclk_running || rclk) begin
+            rclk = ~rclk;
+          end
+        end
+      end
+    join_none
+
+    load_vectors(test_name);
+    watchdog_cycles = 20000 + 20 * longint'(meta[META_STEPS]) + 400 * longint'(rays);
+
+    // first reset: both domains, four rclk cycles
+    #0.1;
+    rst_n = 1'b0;
+    repeat (4) @(posedge rclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    read_lanes();
+
+    case (test_name)
+      "workload":  run_rate("steps_per_lane_cycle", 1'b1);
+      "single":    run_single();
+      "steady":    run_rate("steady_steps_per_lane_cycle", 1'b0);
+      "misses":    run_misses();
+      "flush":     run_flush();
+      "steplimit": run_steplimit();
+      "special":   run_plain(40);
+      "protocol":  run_protocol();
+      "reset":     run_reset();
+      "registers": run_registers();
+      "sametri":   run_rate("same_triangle_steps_per_lane_cycle", 1'b0);
+      "evict":     run_plain(100);
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        bench_stop();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
