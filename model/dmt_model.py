@@ -17,6 +17,9 @@ _PACK_F = struct.Struct("<f").pack
 _UNPACK_I = struct.Struct("<I").unpack
 _UNPACK_F = struct.Struct("<f").unpack
 
+# overflow, underflow and invalid results are values here, not warnings
+np.seterr(all="ignore")
+
 # ---------------------------------------------------------------------------
 # Sizes and field positions (DMT specification, Memories; DMT interface)
 # ---------------------------------------------------------------------------
@@ -123,23 +126,19 @@ def _from_np(x):
 
 
 def fmul(a, b):
-    with np.errstate(all="ignore"):
-        return _from_np(_to_np(a) * _to_np(b))
+    return _from_np(_to_np(a) * _to_np(b))
 
 
 def fadd(a, b):
-    with np.errstate(all="ignore"):
-        return _from_np(_to_np(a) + _to_np(b))
+    return _from_np(_to_np(a) + _to_np(b))
 
 
 def fsub(a, b):
-    with np.errstate(all="ignore"):
-        return _from_np(_to_np(a) - _to_np(b))
+    return _from_np(_to_np(a) - _to_np(b))
 
 
 def fdiv(a, b):
-    with np.errstate(all="ignore"):
-        return _from_np(_to_np(a) / _to_np(b))
+    return _from_np(_to_np(a) / _to_np(b))
 
 
 def fneg(a):
@@ -169,8 +168,7 @@ def to_float(a):
 
 def from_float(x):
     """FP32 pattern of a Python float, rounded to nearest even, results rule."""
-    with np.errstate(all="ignore"):
-        return _from_np(np.float32(x))
+    return _from_np(np.float32(x))
 
 
 def from_int(n):
@@ -767,8 +765,13 @@ def takes_hit(has_hit, t_best, best_leaf, t, leaf):
 # Sequential traversal of one ray
 # ---------------------------------------------------------------------------
 
-def traverse(ray_beat_value, triangle_beat_value, memory, step_limit=4096, log=None):
-    """One ray, sequentially: dict(record, steps, leaves, hits, setup)."""
+def traverse(ray_beat_value, triangle_beat_value, memory, step_limit=4096, log=None,
+             feedback=True):
+    """One ray, sequentially: dict(record, steps, leaves, hits, setup).
+
+    feedback=False culls against t_max throughout, as if no leaf result came back
+    before the ray's last step: the other extreme of the hardware's order.
+    """
     detail = setup_detail(ray_beat_value, triangle_beat_value)
     ray_id = detail["ray"]["id"]
     if log is not None:
@@ -795,7 +798,7 @@ def traverse(ray_beat_value, triangle_beat_value, memory, step_limit=4096, log=N
     node = dict(root=True, level=0, path=0, heights=(0, 0, 0),
                 t_near=fixed_from_fp(row_b["t_min"], exponent, 0, T_W))
     while True:
-        bound = fixed_from_fp(t_best, exponent, 1, T_W)
+        bound = fixed_from_fp(t_best if feedback else row_b["t_max"], exponent, 1, T_W)
         sd = step_detail(row_a, line, node, bound)
         steps += 1
         if log is not None:

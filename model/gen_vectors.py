@@ -1,0 +1,866 @@
+"""Test vectors of the DMT block, generated with the reference model.
+
+Each run writes tb/vectors/NAME.req.hex, .mem.hex, .exp.hex and .meta.hex (the
+flush run also .mem2.hex and .exp2.hex). Seeds are fixed, so every run of this
+script writes the same files. Usage: python3 model/gen_vectors.py [RUN ...]
+"""
+
+import math
+import os
+import random
+import sys
+
+import dmt_model as model
+import exact_check
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUT = os.path.join(ROOT, "tb", "vectors")
+
+F = model.from_float
+TIE_STEPS = 64              # fixed-point steps kept between the two best hits
+EDGE_MARGIN = 2.0 ** -14    # grid units kept between the best hit and its leaf's edges
+FOOTPRINT_MARGIN = 2.0 ** -6   # grid units around a leaf that a path must reach to be tried
+FLT_MAX = model.FP_MAX
+
+
+# ---------------------------------------------------------------------------
+# Displacement blocks
+# ---------------------------------------------------------------------------
+
+def vertex_level(x, y):
+    if (x, y) in ((0, 0), (8, 0), (0, 8)):
+        return 0
+    if x % 4 == 0 and y % 4 == 0:
+        return 1
+    if x % 2 == 0 and y % 2 == 0:
+        return 2
+    return 3
+
+
+def encode_block(target, e2, e3):
+    """Line whose decoded heights follow target(x, y) within the correction bounds."""
+    bound = {1: (-1024, 1023), 2: (1 - (1 << e2), (1 << e2) - 1),
+             3: (1 - (1 << e3), (1 << e3) - 1)}
+    heights = {}
+    slots = {}
+    for corner in ((0, 0), (8, 0), (0, 8)):
+        heights[corner] = max(0, min(2047, int(round(target(*corner)))))
+        slots[corner] = heights[corner]
+    triangles = [(True, 0, 0, 8)]
+    for _ in range(3):
+        finer = []
+        for up, i, j, n in triangles:
+            c0, c1, c2 = model.node_corners(up, i, j, n)
+            for a, b in ((c0, c1), (c1, c2), (c2, c0)):
+                m = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
+                if m in heights:
+                    continue
+                low, high = bound[vertex_level(*m)]
+                predicted = (heights[a] + heights[b]) >> 1
+                correction = int(round(target(*m))) - predicted
+                correction = max(low, min(high, correction))
+                heights[m] = max(0, min(2047, predicted + correction))
+                slots[m] = correction & 0x7FF
+            finer += [model.child_geometry(up, i, j, n, c) for c in range(4)]
+        triangles = finer
+    line = 0
+    for (x, y), value in slots.items():
+        line |= value << (11 * model.vertex_slot(x, y))
+    line |= e2 << 495 | e3 << 499
+    assert model.all_heights(line) == heights
+    return line
+
+
+def smooth_target(rng, base=None, amplitude=None):
+    """Smooth height field over the grid, in height steps."""
+    base = rng.uniform(250, 1300) if base is None else base
+    amplitude = rng.uniform(60, 380) if amplitude is None else amplitude
+    waves = []
+    for _ in range(3):
+        waves.append((rng.uniform(0.3, 1.0) * amplitude / 2, rng.uniform(0.5, 3.5),
+                      rng.uniform(0.5, 3.5), rng.uniform(0, 2 * math.pi)))
+
+    def target(x, y):
+        u, v = x / 8.0, y / 8.0
+        value = base
+        for a, fu, fv, phase in waves:
+            value += a * math.sin(fu * u * math.pi + phase) * math.cos(fv * v * math.pi)
+        return value
+    return target
+
+
+def flat_block(height):
+    return encode_block(lambda x, y: height, 0, 0)
+
+
+# ---------------------------------------------------------------------------
+# Patches: base triangle, displacement block, line address
+# ---------------------------------------------------------------------------
+
+def vec_norm(a):
+    return math.sqrt(sum(c * c for c in a))
+
+
+def vec_scale(a, k):
+    return tuple(c * k for c in a)
+
+
+def vec_add(a, b):
+    return tuple(x + y for x, y in zip(a, b))
+
+
+def vec_cross(a, b):
+    return (a[1] * b[2] - a[2] * b[1], a[2] * b[0] - a[0] * b[2], a[0] * b[1] - a[1] * b[0])
+
+
+def random_unit(rng):
+    while True:
+        a = (rng.gauss(0, 1), rng.gauss(0, 1), rng.gauss(0, 1))
+        length = vec_norm(a)
+        if length > 1e-3:
+            return vec_scale(a, 1.0 / length)
+
+
+def fp_vec(a):
+    return tuple(F(c) for c in a)
+
+
+def real_vec(a):
+    return tuple(model.to_float(c) for c in a)
+
+
+class Patch:
+    """A base triangle with its block: FP32 beat fields and double copies."""
+
+    def __init__(self, p0, p1, p2, n, line_address, block):
+        self.p0, self.p1, self.p2, self.n = fp_vec(p0), fp_vec(p1), fp_vec(p2), fp_vec(n)
+        self.line_address = line_address
+        self.block = block
+        self.heights = model.all_heights(block)
+        self.beat = model.triangle_beat(self.p0, self.p1, self.p2, self.n, line_address)
+        self.p0r, self.p1r, self.p2r, self.nr = (real_vec(v) for v in
+                                                 (self.p0, self.p1, self.p2, self.n))
+        self.e1 = tuple(b - a for a, b in zip(self.p0r, self.p1r))
+        self.e2 = tuple(b - a for a, b in zip(self.p0r, self.p2r))
+
+    def world(self, x, y, h):
+        """World point of grid coordinates (x, y) at height h (height steps)."""
+        return tuple(self.p0r[k] + x / 8.0 * self.e1[k] + y / 8.0 * self.e2[k]
+                     + h * self.nr[k] for k in range(3))
+
+    def up(self):
+        return vec_scale(self.nr, 1.0 / vec_norm(self.nr))
+
+    def with_block(self, block):
+        return Patch(self.p0r, self.p1r, self.p2r, self.nr, self.line_address, block)
+
+
+def random_patch(rng, line_address, block=None, e2=None, e3=None):
+    size = rng.uniform(0.6, 3.0)
+    while True:
+        a = vec_scale(random_unit(rng), size * rng.uniform(0.7, 1.3))
+        b = vec_scale(random_unit(rng), size * rng.uniform(0.7, 1.3))
+        cosine = sum(x * y for x, y in zip(a, b)) / (vec_norm(a) * vec_norm(b))
+        if -0.6 < cosine < 0.8:
+            break
+    p0 = tuple(rng.uniform(-20, 20) for _ in range(3))
+    normal = vec_cross(a, b)
+    normal = vec_scale(normal, 1.0 / vec_norm(normal))
+    tilt = vec_scale(random_unit(rng), rng.uniform(0.0, 0.25))
+    direction = vec_add(normal, tilt)
+    direction = vec_scale(direction, 1.0 / vec_norm(direction))
+    n = vec_scale(direction, size * 0.35 / 2048)
+    if block is None:
+        block = encode_block(smooth_target(rng),
+                             rng.choice((3, 4, 5)) if e2 is None else e2,
+                             rng.choice((1, 2, 3)) if e3 is None else e3)
+    return Patch(p0, vec_add(p0, a), vec_add(p0, b), n, line_address, block)
+
+
+# ---------------------------------------------------------------------------
+# Rays
+# ---------------------------------------------------------------------------
+
+def surface_point(rng, patch, margin=0.04):
+    """Random point inside a random leaf, on the leaf's plane: (x, y, h)."""
+    path = rng.randrange(64)
+    up, i, j, n = model.node_geometry(3, path)
+    corners = model.node_corners(up, i, j, n)
+    while True:
+        w = [rng.random() for _ in range(3)]
+        total = sum(w)
+        w = [c / total for c in w]
+        if min(w) > margin:
+            break
+    x = sum(wk * c[0] for wk, c in zip(w, corners))
+    y = sum(wk * c[1] for wk, c in zip(w, corners))
+    h = sum(wk * patch.heights[c] for wk, c in zip(w, corners))
+    return x, y, h
+
+
+def aimed_ray(rng, patch, target, angle_degrees, distance, t_max=None, t_min=0.0):
+    """Ray arriving at target from the upper side of the patch.
+
+    angle_degrees is measured from the height direction; the direction has a random
+    length so that t is not the distance.
+    """
+    up = patch.up()
+    while True:
+        side = random_unit(rng)
+        side = vec_add(side, vec_scale(up, -sum(a * b for a, b in zip(side, up))))
+        if vec_norm(side) > 0.1:
+            break
+    side = vec_scale(side, 1.0 / vec_norm(side))
+    angle = math.radians(angle_degrees)
+    toward = vec_scale(vec_add(vec_scale(up, math.cos(angle)), vec_scale(side, math.sin(angle))),
+                       -1.0)
+    scale = math.exp(rng.uniform(math.log(0.2), math.log(5.0)))
+    origin = vec_add(target, vec_scale(toward, -distance))
+    direction = vec_scale(toward, scale)
+    t_hit = distance / scale
+    if t_max is None:
+        t_max_bits = model.FP_INF
+    elif t_max == "near":
+        t_max_bits = F(t_hit * rng.uniform(0.3, 0.9))
+    elif t_max == "far":
+        t_max_bits = F(t_hit * rng.uniform(1.5, 50.0))
+    else:
+        t_max_bits = t_max
+    t_min_bits = F(t_min * t_hit)
+    return (t_min_bits, t_max_bits, fp_vec(origin), fp_vec(direction))
+
+
+def random_ray(rng, patch, kind):
+    """A ray of one kind on a patch: (t_min, t_max, origin, direction) as FP32."""
+    distance = rng.uniform(1.0, 30.0)
+    t_max = rng.choice((None, None, None, "far", model.FP_MAX, F(1.0e4)))
+    if kind == "surface":
+        # directions uniform over the upper hemisphere, up to 88 degrees from the height axis
+        x, y, h = surface_point(rng, patch)
+        angle = math.degrees(math.acos(rng.uniform(math.cos(math.radians(88)), 1.0)))
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, t_max)
+    if kind == "skim":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(84, 89), distance, t_max)
+    if kind == "over":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h + rng.uniform(40, 500)),
+                         rng.uniform(70, 89), distance, t_max)
+    if kind == "outside":
+        while True:
+            x, y = rng.uniform(-3, 11), rng.uniform(-3, 11)
+            if x < -0.2 or y < -0.2 or x + y > 8.2:
+                break
+        h = rng.uniform(0, 2047)
+        return aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(0, 70), distance, t_max)
+    if kind == "cut":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(0, 70), distance, "near")
+    if kind == "late":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(0, 50), distance, t_max,
+                         t_min=rng.uniform(0.2, 0.9))
+    raise ValueError(kind)
+
+
+WORKLOAD_KINDS = (["surface"] * 12 + ["over"] * 4 + ["outside"] * 3 + ["cut"] * 1
+                  + ["late"] * 1)
+
+
+# ---------------------------------------------------------------------------
+# Model runs and the order-independence filter
+# ---------------------------------------------------------------------------
+
+def passes_over(row_b, up, i, j, margin=0.0):
+    """Whether the ray's path over the base plane, t >= t_min, meets a leaf's footprint
+    widened by margin grid units."""
+    px = 8.0 * model.to_float(row_b["ou"])
+    py = 8.0 * model.to_float(row_b["ov"])
+    qx = 8.0 * model.to_float(row_b["du"])
+    qy = 8.0 * model.to_float(row_b["dv"])
+    sign = 1.0 if up else -1.0
+    # half-planes a + b t >= 0 of the closed footprint
+    planes = [(sign * (px - i), sign * qx), (sign * (py - j), sign * qy),
+              (sign * (i + j + sign - px - py), -sign * (qx + qy))]
+    low, high = model.to_float(row_b["t_min"]), math.inf
+    for a, b in planes:
+        a += margin
+        if b == 0.0:
+            if a < 0.0:
+                return False
+            continue
+        root = -a / b
+        if b > 0.0:
+            low = max(low, root)
+        else:
+            high = min(high, root)
+    return low <= high
+
+
+def exhaustive_hits(ray_value, patch, t_max):
+    """Every leaf hit that the secant unit accepts, with t <= t_max: (t, path, detail).
+
+    Leaves that the ray's path misses by more than FOOTPRINT_MARGIN grid units are
+    skipped: the secant unit accepts only points inside the leaf.
+    """
+    detail = model.setup_detail(ray_value, patch.beat)
+    row_b = model.row_b_fields(detail["row_b"])
+    hits = []
+    for path in range(64):
+        up, i, j, n = model.node_geometry(3, path)
+        if not passes_over(row_b, up, i, j, FOOTPRINT_MARGIN):
+            continue
+        corners = model.node_corners(up, i, j, n)
+        leaf = dict(row_b, path=path, heights=tuple(patch.heights[c] for c in corners))
+        result = model.secant_detail(leaf)
+        if result["hit"] and model.to_float(result["t"]) <= model.to_float(t_max):
+            hits.append((model.to_float(result["t"]), path, result))
+    hits.sort(key=lambda h: (h[0], h[1]))
+    return hits, detail["E"]
+
+
+def edge_distance(result):
+    """Distance in grid units from the hit point to its leaf's three edges."""
+    i, j = result["anchor"]
+    x, y, s = (model.to_float(result[k]) for k in ("x", "y", "s"))
+    if result["up"]:
+        return min(x - i, y - j, i + j + 1 - s)
+    return min(i - x, j - y, s - (i + j - 1))
+
+
+def check_ray(ray_value, patch, memory, require=None):
+    """(reason or None, traversal): None when no order of leaf results changes the record
+    and the traversal meets require."""
+    sequential = model.traverse(ray_value, patch.beat, memory)
+    if require is not None and not require(sequential):
+        return "requirement", sequential
+    if sequential["setup"]["status"] != model.STATUS_DONE:
+        return None, sequential
+    lagging = model.traverse(ray_value, patch.beat, memory, feedback=False)
+    if lagging["record"] != sequential["record"]:
+        return "order", sequential
+    t_max = model.ray_fields(ray_value)["t_max"]
+    hits, exponent = exhaustive_hits(ray_value, patch, t_max)
+    fields = model.record_fields(sequential["record"])
+    if not hits:
+        return (None if not fields["hit"] else "exhaustive"), sequential
+    best_t, best_path, best = hits[0]
+    if not fields["hit"] or fields["leaf"] != best_path or fields["t"] != best["t"]:
+        return "exhaustive", sequential
+    if len(hits) > 1:
+        first = model.fixed_from_fp(best["t"], exponent, 1, model.T_W)
+        second = model.fixed_from_fp(hits[1][2]["t"], exponent, 1, model.T_W)
+        if second - first <= TIE_STEPS:
+            return "tie", sequential
+    if edge_distance(best) < EDGE_MARGIN:
+        return "edge", sequential
+    return None, sequential
+
+
+class Run:
+    """Rays of one run with their beats, memory image and expected records."""
+
+    def __init__(self, name):
+        self.name = name
+        self.rays = []          # (ray geometry, patch)
+        self.records = []
+        self.steps = []
+        self.leaves = []
+        self.rejected = {}
+        self.memory = {}
+        self.meta_extra = [0, 0, 0]
+
+    def add_patch(self, patch):
+        self.memory[patch.line_address] = patch.block
+
+    def try_add(self, geometry, patch, require=None):
+        """Adds the ray when it passes the filter and require(traversal); returns it."""
+        self.add_patch(patch)
+        ray_value = model.ray_beat(len(self.rays), *geometry)
+        reason, result = check_ray(ray_value, patch, self.memory, require)
+        if reason is not None:
+            self.rejected[reason] = self.rejected.get(reason, 0) + 1
+            return None
+        self.rays.append((geometry, patch))
+        self.records.append(result["record"])
+        self.steps.append(result["steps"])
+        self.leaves.append(result["leaves"])
+        return result
+
+    def add_unchecked(self, geometry, patch):
+        """Adds a ray of a special case, which is kept whatever the filter says."""
+        self.add_patch(patch)
+        ray_value = model.ray_beat(len(self.rays), *geometry)
+        reason, result = check_ray(ray_value, patch, self.memory)
+        self.rays.append((geometry, patch))
+        self.records.append(result["record"])
+        self.steps.append(result["steps"])
+        self.leaves.append(result["leaves"])
+        return reason, result
+
+    def beats(self):
+        out = []
+        for ray_id, (geometry, patch) in enumerate(self.rays):
+            out.append(model.ray_beat(ray_id, *geometry))
+            out.append(patch.beat)
+        return out
+
+    def hits(self):
+        return sum(model.record_fields(r)["hit"] for r in self.records)
+
+
+# ---------------------------------------------------------------------------
+# Line addresses
+# ---------------------------------------------------------------------------
+
+def spread_lines(rng, count, tag_base):
+    """count distinct line addresses over all banks and sets, at most two a set."""
+    lines = []
+    for k in range(count):
+        bank_set = (k * 97) % 256
+        tag = tag_base + k // 256 * 0x10 + rng.randrange(8)
+        line = tag << 8 | bank_set
+        while line in lines:
+            line += 1 << 8
+        lines.append(line)
+    return lines
+
+
+def set_of(line):
+    return line & 0xFF
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+def fill_rays(run, rng, patch, count, kinds, require=None, attempts=200):
+    """Adds count rays of random kinds on one patch."""
+    added = 0
+    for _ in range(count * attempts):
+        if added == count:
+            break
+        geometry = random_ray(rng, patch, rng.choice(kinds))
+        if run.try_add(geometry, patch, require) is not None:
+            added += 1
+    assert added == count, (run.name, added, count)
+
+
+def run_workload():
+    rng = random.Random(1001)
+    run = Run("workload")
+    lines = spread_lines(rng, 24, 0x12340)
+    patches = [random_patch(rng, line, e2=rng.choice((3, 4)), e3=rng.choice((1, 2)))
+               for line in lines]
+    total = 1500
+    warm = 200
+    order = list(range(len(patches)))
+    rng.shuffle(order)
+    while len(run.rays) < total:
+        if order:
+            index = order.pop()
+        else:
+            index = rng.randrange(len(patches))
+        length = min(rng.randint(2, 8), total - len(run.rays))
+        fill_rays(run, rng, patches[index], length, WORKLOAD_KINDS)
+    first = {patch.line_address for _, patch in run.rays[:warm]}
+    assert first == set(lines), "warm-up must touch every line"
+    run.meta_extra = [warm, 0, 0]
+    return run
+
+
+def run_single():
+    rng = random.Random(1002)
+    run = Run("single")
+    patch = random_patch(rng, 0x5A5A5)
+    fill_rays(run, rng, patch, 1, ["skim"],
+              require=lambda r: r["steps"] >= 5 and model.record_fields(r["record"])["hit"])
+    return run
+
+
+def run_steady():
+    rng = random.Random(1003)
+    run = Run("steady")
+    patch = random_patch(rng, 0x33333, e2=3, e3=1)
+    fill_rays(run, rng, patch, 200, ["skim"],
+              require=lambda r: r["steps"] >= 6)
+    return run
+
+
+def run_misses():
+    rng = random.Random(1004)
+    run = Run("misses")
+    lines = spread_lines(rng, 300, 0x200000)
+    patches = [random_patch(rng, line) for line in lines]
+    rng.shuffle(patches)
+    shared = 0
+    for k, patch in enumerate(patches):
+        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+        # every third line gets a second ray a few rays later, while its miss is pending
+        if k % 3 == 0 and shared < 100:
+            fill_rays(run, rng, patches[max(0, k - rng.randint(0, 4))], 1, WORKLOAD_KINDS)
+            shared += 1
+    run.meta_extra = [len(lines), 0, 0]
+    return run
+
+
+def run_flush():
+    rng = random.Random(1005)
+    run = Run("flush")
+    lines = spread_lines(rng, 40, 0x0F1F0)
+    patches = [random_patch(rng, line) for line in lines]
+    rewritten = {}
+    for patch in patches:
+        block = encode_block(smooth_target(rng), rng.choice((3, 4, 5)), rng.choice((1, 2, 3)))
+        rewritten[patch.line_address] = patch.with_block(block)
+    memory2 = {line: p.block for line, p in rewritten.items()}
+    records2 = []
+    while len(run.rays) < 300:
+        patch = rng.choice(patches)
+        geometry = random_ray(rng, patch, rng.choice(WORKLOAD_KINDS))
+        ray_value = model.ray_beat(len(run.rays), *geometry)
+        reason2, second = check_ray(ray_value, rewritten[patch.line_address], memory2)
+        if reason2 is not None:
+            run.rejected["second image " + reason2] = run.rejected.get(
+                "second image " + reason2, 0) + 1
+            continue
+        if run.try_add(geometry, patch) is not None:
+            records2.append(second["record"])
+    run.memory2 = memory2
+    run.records2 = records2
+    changed = sum(a != b for a, b in zip(run.records, records2))
+    run.meta_extra = [changed, 0, 0]
+    return run
+
+
+def run_steplimit():
+    rng = random.Random(1006)
+    run = Run("steplimit")
+    limit = 3
+    lines = spread_lines(rng, 10, 0x57E90)
+    patches = [random_patch(rng, line) for line in lines]
+    for k in range(100):
+        fill_rays(run, rng, patches[k % len(patches)], 1, ["skim", "over"],
+                  require=lambda r: r["steps"] >= limit + 2)
+    limited = 0
+    for ray_id, (geometry, patch) in enumerate(run.rays):
+        record, steps = model.run_ray(model.ray_beat(ray_id, *geometry), patch.beat,
+                                      run.memory, step_limit=limit)
+        limited += model.record_fields(record)["status"] == model.STATUS_STEP_LIMIT
+    assert limited == len(run.rays)
+    run.meta_extra = [limit, limited, 0]
+    return run
+
+
+def run_protocol():
+    rng = random.Random(1008)
+    run = Run("protocol")
+    lines = spread_lines(rng, 6, 0x0B0B0)
+    patches = [random_patch(rng, line) for line in lines]
+    for k in range(50):
+        fill_rays(run, rng, patches[k % len(patches)], 1, WORKLOAD_KINDS)
+    beats = []
+    bad = 0
+    for ray_id, (geometry, patch) in enumerate(run.rays):
+        ray_value = model.ray_beat(ray_id, *geometry)
+        case = ray_id % 5
+        if case == 1:
+            # a triangle beat while a ray beat is expected
+            beats.append(patches[(ray_id + 1) % len(patches)].beat)
+            bad += 1
+        if case == 3:
+            # an unknown type while a ray beat is expected
+            beats.append(ray_value & ~0xF | rng.choice((0, 3, 7, 15)))
+            bad += 1
+        beats.append(ray_value)
+        if case == 2:
+            # a second ray beat, with another id, while the triangle beat is expected
+            stray = model.ray_beat(0xBAD0 + ray_id, *geometry)
+            beats.append(stray)
+            bad += 1
+        if case == 4:
+            # type 0 between the beats of a ray
+            beats.append(patch.beat & ~0xF)
+            bad += 1
+        beats.append(patch.beat)
+    run.custom_beats = beats
+    run.meta_extra = [bad, 0, 0]
+    return run
+
+
+def run_reset():
+    rng = random.Random(1009)
+    run = Run("reset")
+    lines = spread_lines(rng, 200, 0x4E5E0)
+    patches = [random_patch(rng, line) for line in lines]
+    for k in range(300):
+        patch = patches[k] if k < 200 else rng.choice(patches)
+        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+    run.meta_extra = [len(lines), 0, 0]
+    return run
+
+
+def run_sametri():
+    rng = random.Random(1010)
+    run = Run("sametri")
+    patch = random_patch(rng, 0x5A3E1, e2=4, e3=2)
+    fill_rays(run, rng, patch, 300, ["surface"],
+              require=lambda r: model.record_fields(r["record"])["hit"] == 1)
+    return run
+
+
+def run_evict():
+    rng = random.Random(1011)
+    run = Run("evict")
+    base = 0x0E71C
+    thrash = [random_patch(rng, base + 256 * k) for k in range(3)]
+    others = [random_patch(rng, line) for line in spread_lines(rng, 12, 0x3D3D0)
+              if set_of(line) != set_of(base)]
+    for k in range(240):
+        if k % 4 == 3:
+            patch = rng.choice(others)
+        else:
+            patch = thrash[k % 3]
+        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+    run.meta_extra = [3, 0, 0]
+    return run
+
+
+# ---------------------------------------------------------------------------
+# Special cases
+# ---------------------------------------------------------------------------
+
+def special_patches(rng):
+    """A flat patch in the z = 0 plane (heights 3), and a bumpy one in the same frame."""
+    p0, p1, p2 = (0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 1.0, 0.0)
+    n = (0.0, 0.0, 1.0 / 256)
+    flat = Patch(p0, p1, p2, n, 0x5EC00, flat_block(3))
+    bumpy = Patch(p0, p1, p2, n, 0x5EC01,
+                  encode_block(smooth_target(rng, base=500, amplitude=300), 4, 2))
+    return flat, bumpy
+
+
+def run_special():
+    rng = random.Random(1012)
+    run = Run("special")
+    flat, bumpy = special_patches(rng)
+    cases = []
+    zero, negative_zero = 0x00000000, 0x80000000
+    inf = model.FP_INF
+    one = F(1.0)
+    step = F(1.0 / 256)
+    down = (zero, zero, F(-1.0 / 256))
+
+    def ray(t_min, t_max, origin, direction):
+        return (t_min, t_max, tuple(origin), tuple(direction))
+
+    def add(name, geometry, patch, expect=None):
+        reason, result = run.add_unchecked(geometry, patch)
+        fields = model.record_fields(result["record"])
+        if expect is not None:
+            assert fields["status"] == expect, (name, fields)
+        cases.append((name, reason, result, geometry, patch))
+
+    above = (F(0.3), F(0.2), F(8.0 / 256))
+
+    # bad rays
+    add("NaN origin", ray(zero, inf, (model.FP_NAN, F(0.2), F(0.1)), down), flat, 2)
+    add("infinite origin", ray(zero, inf, (F(0.3), 0xFF800000, F(0.1)), down), flat, 2)
+    add("NaN direction", ray(zero, inf, above, (zero, model.FP_NAN, step)), flat, 2)
+    add("infinite direction", ray(zero, inf, above, (zero, zero, 0xFF800000)), flat, 2)
+    add("NaN t_min", ray(model.FP_NAN, inf, above, down), flat, 2)
+    add("NaN t_max", ray(zero, model.FP_NAN, above, down), flat, 2)
+    add("t_min < 0", ray(F(-1.0), inf, above, down), flat, 2)
+    add("t_min > t_max", ray(F(6.0), F(5.0), above, down), flat, 2)
+    add("zero direction", ray(zero, inf, above, (zero, negative_zero, zero)), flat, 2)
+    add("subnormal direction reads as zero", ray(zero, inf, above, (1, 0x80000005, 3)), flat, 2)
+
+    # degenerate triangles
+    collinear = Patch((0.0, 0.0, 0.0), (1.0, 0.5, 0.25), (2.0, 1.0, 0.5), (0.0, 0.0, 1.0 / 256),
+                      0x5EC02, flat.block)
+    in_plane = Patch((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 1.0, 0.0), (0.5, 0.5, 0.0),
+                     0x5EC03, flat.block)
+    add("p2 on the line p0-p1", ray(zero, inf, above, down), collinear, 3)
+    add("n in the base plane", ray(zero, inf, above, down), in_plane, 3)
+
+    # range
+    add("huge origin overflows", ray(zero, inf, (F(3.0e38), F(3.0e38), F(3.0e38)),
+                                     (F(1e-3), F(2e-3), F(-1.0))), flat, 4)
+    add("offset overflows", ray(zero, inf, (F(1.0e30), F(0.2), F(0.1)),
+                                (F(1.0e-12), F(0.0), F(-1.0))), flat, 4)
+
+    # t_max extremes on thin (flat) leaves
+    slanted = (F(0.01), F(0.015), F(-1.0 / 256))
+    gentle = (F(0.0001), F(0.00015), F(-1.0 / 256))
+    add("t_max = FLT_MAX on a flat patch", ray(zero, FLT_MAX, above, slanted), flat, 0)
+    add("t_max = 1e4 on a flat patch", ray(zero, F(1.0e4), above, slanted), flat, 0)
+    add("t_max = FLT_MAX on a bumpy patch",
+        ray(zero, FLT_MAX, (F(0.3), F(0.2), F(1500.0 / 256)), gentle), bumpy, 0)
+    add("t_max = 1e4 on a bumpy patch",
+        ray(zero, F(1.0e4), (F(0.3), F(0.2), F(1500.0 / 256)), gentle), bumpy, 0)
+    add("t_max just below the flat hit", ray(zero, F(4.9999995), above, down), flat, 0)
+    add("t_max equal to the flat hit", ray(zero, F(5.0), above, down), flat, 0)
+
+    # head-on, du = dv = 0: zero mask and side tests
+    add("flat leaf hit exactly, du = dv = +0", ray(zero, inf, above, down), flat, 0)
+    add("head-on, du = dv = -0", ray(zero, inf, above, (negative_zero, negative_zero,
+                                                          F(-1.0 / 256))), flat, 0)
+    add("head-on on grid line x = 4", ray(zero, inf, (F(0.5), F(0.3125), F(8.0 / 256)), down),
+        flat, 0)
+    add("head-on on grid vertex (2, 2), -0", ray(zero, inf, (F(0.25), F(0.25), F(8.0 / 256)),
+                                                 (negative_zero, negative_zero,
+                                                  F(-1.0 / 256))), flat, 0)
+    add("head-on on s = 8", ray(zero, inf, (F(0.375), F(0.625), F(8.0 / 256)), down), flat, 0)
+    add("head-on outside the triangle", ray(zero, inf, (F(0.75), F(0.5), F(8.0 / 256)), down),
+        flat, 0)
+    add("head-on below the surface, upward", ray(zero, inf, (F(0.3), F(0.2), F(1.0 / 256)),
+                                                 (zero, zero, F(1.0 / 256))), flat, 0)
+    add("head-on on a bumpy patch", ray(zero, inf, (F(0.31), F(0.22), F(2047.0 / 256)), down),
+        bumpy, 0)
+    add("t_min past the flat hit", ray(F(5.5), inf, above, down), flat, 0)
+
+    # parallel to an edge: one of du, dv, ds zero
+    high = (F(0.1), F(0.15), F(1500.0 / 256))
+    add("du = 0 on a bumpy patch", ray(zero, inf, high, (zero, F(0.0003), F(-1.0 / 256))),
+        bumpy, 0)
+    add("dv = 0 on a bumpy patch", ray(zero, inf, high, (F(0.0003), zero, F(-1.0 / 256))),
+        bumpy, 0)
+    add("ds = 0 on a bumpy patch", ray(zero, inf, (F(0.31), F(0.2), F(1500.0 / 256)),
+                                       (F(0.0001), F(-0.0001), F(-1.0 / 256))), bumpy, 0)
+    add("ds = 0 on a grid line s = 4", ray(zero, inf, (F(0.25), F(0.25), F(8.0 / 256)),
+                                           (F(0.01), F(-0.01), F(-1.0 / 256))), flat, 0)
+
+    # parallel to the base plane: dh = 0
+    heights = bumpy.heights.values()
+    middle = (min(heights) + max(heights)) // 2 + 0.5
+    add("dh = 0 through the bumps", ray(zero, inf, (F(-0.2), F(0.3), F(middle / 256)),
+                                        (F(0.05), F(0.01), zero)), bumpy, 0)
+    add("dh = 0 above every height", ray(zero, inf, (F(-0.2), F(0.3), F(2100.0 / 256)),
+                                         (F(0.05), F(0.01), zero)), bumpy, 0)
+    add("dh = 0 at a flat patch's height", ray(zero, inf, (F(-0.2), F(0.3), F(3.0 / 256)),
+                                               (F(0.05), F(0.01), zero)), flat, 0)
+
+    # coarse bracket over a leaf that the ray does not pass over
+    found = off_leaf_ray(rng, bumpy, run.memory)
+    add("bracket covers a leaf the ray misses", found, bumpy, 0)
+
+    # shared leaf edge
+    edge_patch = bumpy
+    a, b = (2, 1), (2, 2)
+    x, y = 2.0, 1.5
+    h = (edge_patch.heights[a] + edge_patch.heights[b]) / 2.0
+    target = edge_patch.world(x, y, h)
+    origin = vec_add(target, (0.3, -0.2, 1.5))
+    add("grazes a shared leaf edge", ray(zero, inf, fp_vec(origin),
+                                         fp_vec(vec_scale((-0.3, 0.2, -1.5), 0.5))),
+        edge_patch, 0)
+
+    run.cases = cases
+    return run
+
+
+def off_leaf_ray(rng, patch, memory):
+    """A ray whose coarse bracket keeps a leaf that its path does not pass over, where
+    that leaf's plane is met nearer than the true hit: the secant unit must reject it."""
+    fallback = None
+    for _ in range(5000):
+        x, y, h = surface_point(rng, patch, margin=0.0)
+        geometry = aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(30, 85),
+                             rng.uniform(300, 3000))
+        ray_value = model.ray_beat(0, *geometry)
+        log = []
+        result = model.traverse(ray_value, patch.beat, memory, log=log)
+        if result["setup"]["status"] != 0:
+            continue
+        row_b = model.row_b_fields(result["setup"]["row_b"])
+        final = model.record_fields(result["record"])
+        final_t = model.to_float(final["t"]) if final["hit"] else math.inf
+        for entry in log:
+            if entry[0] != "leaf":
+                continue
+            child, res = entry[1], entry[2]
+            up, i, j, _ = model.node_geometry(3, child["path"])
+            if passes_over(row_b, up, i, j):
+                continue
+            fallback = fallback or geometry
+            nearer = (not model.is_zero(res["F1"]) and model.is_finite(res["t"])
+                      and model.to_float(row_b["t_min"]) <= model.to_float(res["t"]) < final_t)
+            if nearer:
+                return geometry
+    assert fallback is not None
+    return fallback
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+def write_lines(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+def memory_words(memory):
+    return [line << 512 | memory[line] for line in sorted(memory)]
+
+
+def write_run(run):
+    beats = getattr(run, "custom_beats", None) or run.beats()
+    base = os.path.join(OUT, run.name)
+    write_lines(base + ".req.hex", beats, 128)
+    write_lines(base + ".mem.hex", memory_words(run.memory), 137)
+    write_lines(base + ".exp.hex", run.records, 32)
+    meta = [len(beats), len(run.rays), len(run.memory), sum(run.steps), sum(run.leaves)]
+    meta += run.meta_extra
+    write_lines(base + ".meta.hex", meta, 8)
+    if hasattr(run, "memory2"):
+        write_lines(base + ".mem2.hex", memory_words(run.memory2), 137)
+        write_lines(base + ".exp2.hex", run.records2, 32)
+
+
+def summary(run):
+    rays = len(run.rays)
+    statuses = {}
+    for r in run.records:
+        status = model.record_fields(r)["status"]
+        statuses[status] = statuses.get(status, 0) + 1
+    return ("%-10s rays %4d  lines %3d  hits %4d  steps/ray %.2f  leaves/ray %.2f  "
+            "max steps %2d  statuses %s  rejected %s"
+            % (run.name, rays, len(run.memory), run.hits(), sum(run.steps) / rays,
+               sum(run.leaves) / rays, max(run.steps), statuses, run.rejected))
+
+
+def report_special(run):
+    for name, reason, result, geometry, patch in run.cases:
+        fields = model.record_fields(result["record"])
+        line = run.memory[patch.line_address]
+        ray_value = model.ray_beat(0, *geometry)
+        exact = exact_check.compare(ray_value, patch.beat, line, result["record"])
+        print("  %-40s status %d hit %d steps %2d filter %-10s | %s"
+              % (name, fields["status"], fields["hit"], result["steps"], reason or "pass",
+                 exact if fields["status"] == 0 else "-"))
+
+
+RUNS = dict(workload=run_workload, single=run_single, steady=run_steady, misses=run_misses,
+            flush=run_flush, steplimit=run_steplimit, special=run_special,
+            protocol=run_protocol, reset=run_reset, sametri=run_sametri, evict=run_evict)
+
+
+def main(names):
+    os.makedirs(OUT, exist_ok=True)
+    for name in names or list(RUNS):
+        run = RUNS[name]()
+        write_run(run)
+        print(summary(run))
+        if name == "workload":
+            print("  S: %.3f steps per ray, %.3f leaves per ray (sequential model, %d rays)"
+                  % (sum(run.steps) / len(run.rays), sum(run.leaves) / len(run.rays),
+                     len(run.rays)))
+        if name == "special":
+            report_special(run)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
