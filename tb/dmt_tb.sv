@@ -386,7 +386,7 @@ module dmt_tb;
     check_steps();
   endtask
 
-  // flush. Case: after meta[5] rays (half when zero), CONTROL.flush is written while the L1
+  // flush. Case: after half the rays, CONTROL.flush is written while the L1
   // image becomes the rewritten one; a second write follows while the flush runs; STATUS is
   // polled until flush_busy falls. Check: rays accepted after the write, and records sent
   // after flush_busy fell, equal the second records; earlier ones equal either.
@@ -398,7 +398,7 @@ module dmt_tb;
     u_board.load_second({"tb/vectors/", test_name, ".exp2.hex"});
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, 60);
-    flush_after = meta[META_RUN0] != 0 ? int'(meta[META_RUN0]) : rays / 2;
+    flush_after = rays / 2;
 
     fork
       send_rays(0, rays - 1, 2);
@@ -467,8 +467,9 @@ module dmt_tb;
     u_requests.align();
     u_requests.send_beats(0, int'(meta[META_BEATS]) - 1, 2);
     wait_all_records();
-    if (u_board.protocol_drops == 0) begin
-      $display("BENCH FAIL protocol: the vectors hold no beat of a wrong type");
+    if (u_board.protocol_drops != int'(meta[META_RUN0]) || u_board.protocol_drops == 0) begin
+      $display("BENCH FAIL protocol: %0d beats of a wrong type accepted, the vectors hold %0d",
+               u_board.protocol_drops, meta[META_RUN0]);
       bench_stop();
     end
 
@@ -525,7 +526,7 @@ module dmt_tb;
     int          again;
     int          edges;
     logic [31:0] data;
-    reset_after = meta[META_RUN0] != 0 ? int'(meta[META_RUN0]) : rays / 2;
+    reset_after = rays / 3;
     u_board.ready_low_percent = 20;
     u_l1.set_latency(150, 200);
 
@@ -638,7 +639,7 @@ module dmt_tb;
     wait_all_records();
   endtask
 
-  // registers. Case: every register after reset, STEP_LIMIT writes, writes to read-only
+  // registers (on the protocol run's rays). Case: every register after reset, STEP_LIMIT writes, writes to read-only
   // registers, unmapped offsets, and the counters after the run's rays with their records
   // first held back. Check: each read against the interface document; the 4-phase order
   // throughout (monitor of the register driver).
@@ -748,7 +749,8 @@ module dmt_tb;
       end
     join_none
 
-    load_vectors(test_name);
+    // the registers run borrows the rays of the protocol run, which it sends as pairs only
+    load_vectors(test_name == "registers" ? "protocol" : test_name);
     watchdog_cycles = 20000 + 20 * longint'(meta[META_STEPS]) + 400 * longint'(rays);
 
     // first reset: both domains, four rclk cycles
