@@ -17,9 +17,11 @@ module dmt_fp_mul #(
   output logic [31:0] product
 );
 
-  // b's significand splits into PARTS slices of 8 bits, the top one narrower
+  // b's significand splits into PARTS slices of 8 bits, the top one TOP_W wide
   localparam int P_W   = 24 + B_WIDTH;
   localparam int PARTS = (B_WIDTH + 7) / 8;
+  localparam int TOP_W = B_WIDTH - 8 * (PARTS - 1);
+  localparam int LOW_W = 32 * (PARTS - 1);
 
   // operand classes
   logic zero_a;
@@ -37,17 +39,17 @@ module dmt_fp_mul #(
   assign nan_b  = (b[30:23] == 8'hFF) & (b[22:0] != 23'd0);
 
   // partial products of a's significand with each slice of b's
-  logic [23:0]        significand_a;
-  logic [B_WIDTH-1:0] significand_b;
-  logic [PARTS*8-1:0] slices_b;
-  logic [31:0]        partial [PARTS];
+  logic [23:0]         significand_a;
+  logic [B_WIDTH-1:0]  significand_b;
+  logic [LOW_W-1:0]    partial_low;
+  logic [24+TOP_W-1:0] partial_top;
 
   assign significand_a = {1'b1, a[22:0]};
   assign significand_b = {1'b1, b[22 -: B_WIDTH - 1]};
-  assign slices_b      = (PARTS*8)'(significand_b);
+  assign partial_top   = significand_a * significand_b[B_WIDTH-1 -: TOP_W];
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_partial
-    assign partial[part] = significand_a * slices_b[part*8 +: 8];
+  for (genvar part = 0; part < PARTS - 1; part++) begin : g_partial
+    assign partial_low[part*32 +: 32] = significand_a * significand_b[part*8 +: 8];
   end
 
   // biased exponent of the product before normalisation
@@ -61,7 +63,8 @@ module dmt_fp_mul #(
   logic                 s1_inf;
   logic                 s1_zero;
   logic signed [9:0]    s1_exponent;
-  logic [31:0]          s1_partial [PARTS];
+  logic [LOW_W-1:0]     s1_partial_low;
+  logic [24+TOP_W-1:0]  s1_partial_top;
 
   always_ff @(posedge clk) begin
     s1_sign         <= a[31] ^ b[31];
@@ -69,16 +72,17 @@ module dmt_fp_mul #(
     s1_inf          <= inf_a | inf_b;
     s1_zero         <= zero_a | zero_b;
     s1_exponent     <= exponent_sum;
-    s1_partial      <= partial;
+    s1_partial_low  <= partial_low;
+    s1_partial_top  <= partial_top;
   end
 
   // significand product: sum of the shifted partial products
   logic [P_W-1:0] full_product;
 
   always_comb begin
-    full_product = '0;
-    for (int part = 0; part < PARTS; part++) begin
-      full_product = full_product + (P_W'(s1_partial[part]) << (part * 8));
+    full_product = P_W'(s1_partial_top) << (8 * (PARTS - 1));
+    for (int part = 0; part < PARTS - 1; part++) begin
+      full_product = full_product + (P_W'(s1_partial_low[part*32 +: 32]) << (part * 8));
     end
   end
 

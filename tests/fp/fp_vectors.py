@@ -2,8 +2,11 @@
 
 Each line holds one case as 24 hex digits: operand a, operand b, expected result.
 Files: mul (fmul), mul12 (fmul with b a small integer, as the secant unit's
-gradient operands), add (fadd), sub (fsub), div (fdiv). Every file holds
-VECTORS lines: edge operands crossed with each other first, then random cases.
+gradient operands), add (fadd), sub (fsub), div (fdiv), scale8 and scale_eighth
+(fmul by 8 and by 0.125), compare (expected {unordered, equal, less} of a
+against b, as Python compares the model's floats) and from_int (a is a 17-bit
+signed integer, expected from_int(a)). Every file holds VECTORS lines: edge
+operands crossed with each other first, then random cases.
 Run from the repository root: python3 tests/fp/fp_vectors.py
 """
 import os
@@ -12,7 +15,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
-import dmt_model  # noqa: E402
+import dmt_model as m  # noqa: E402
 
 VECTORS = 20000
 OUT = os.path.join(ROOT, "tests", "cases", "fp")
@@ -67,15 +70,45 @@ def pairs_div(rng):
     return a, b
 
 
+def compare(a, b):
+    """{unordered, equal, less} of a against b."""
+    if m.is_nan(a) or m.is_nan(b):
+        return 4
+    x, y = m.to_float(a), m.to_float(b)
+    return (2 if x == y else 0) | (1 if x < y else 0)
+
+
+def from_int(a, _):
+    return m.from_int(a - (1 << 17) if a >> 16 else a)
+
+
 def operands(rng, kind):
+    if kind in ("scale8", "scale_eighth"):
+        constant = 0x41000000 if kind == "scale8" else 0x3E000000
+        cases = [(a, constant) for a in EDGES]
+        while len(cases) < VECTORS:
+            low, high = (240, 254) if kind == "scale8" else (1, 8)
+            a = random_normal(rng, low, high) if rng.random() < 0.6 else rng.getrandbits(32)
+            if rng.random() < 0.2:
+                a |= 0x7FFFFF
+            cases.append((a, constant))
+        return cases
+    if kind == "from_int":
+        cases = [(k & 0x1FFFF, 0) for k in (0, 1, -1, 2, -2, 65535, -65536, 34799, -32752)]
+        while len(cases) < VECTORS:
+            cases.append((rng.getrandbits(17), 0))
+        return cases
     cases = [(a, b) for a in EDGES for b in EDGES]
     if kind == "mul12":
-        cases = [(a, dmt_model.from_int(k)) for a in EDGES for k in (0, 1, -1, 2, 3, -7, 2047, -2047, 1024)]
+        cases = [(a, m.from_int(k)) for a in EDGES for k in (0, 1, -1, 2, 3, -7, 2047, -2047, 1024)]
     while len(cases) < VECTORS:
         pick = rng.random()
         if kind == "mul12":
-            b = dmt_model.from_int(rng.randint(-2047, 2047))
+            b = m.from_int(rng.randint(-2047, 2047))
             a = rng.getrandbits(32) if pick < 0.2 else random_normal(rng)
+        elif kind == "compare":
+            a = rng.getrandbits(32) if pick < 0.5 else random_normal(rng)
+            b = rng.choice([a, a ^ 0x80000000, near(rng, a), rng.getrandbits(32), m.from_int(rng.randint(0, 9))])
         elif pick < 0.25:
             a, b = rng.getrandbits(32), rng.getrandbits(32)
         elif pick < 0.5:
@@ -96,11 +129,15 @@ def operands(rng, kind):
 def main():
     rng = random.Random(20261221)
     operation = {
-        "mul": dmt_model.fmul,
-        "mul12": dmt_model.fmul,
-        "add": dmt_model.fadd,
-        "sub": dmt_model.fsub,
-        "div": dmt_model.fdiv,
+        "mul": m.fmul,
+        "mul12": m.fmul,
+        "add": m.fadd,
+        "sub": m.fsub,
+        "div": m.fdiv,
+        "scale8": m.fmul,
+        "scale_eighth": m.fmul,
+        "compare": compare,
+        "from_int": from_int,
     }
     os.makedirs(OUT, exist_ok=True)
     for kind, function in operation.items():

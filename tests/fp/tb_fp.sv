@@ -1,16 +1,17 @@
 // FP32 unit bench. Case: every vector of tests/cases/fp/ (edge operands crossed,
 // then random), one a cycle, into the multiplier, the narrow multiplier, the
-// adder in add and in subtract mode, and the divider. Check: each result equals
-// the reference model's bit for bit, after the unit's latency.
+// adder in add and in subtract mode, the divider, the scalers by 8 and 0.125,
+// the compare and the integer conversion. Check: each result equals the
+// reference model's bit for bit, after the unit's latency.
 module tb_fp;
 
   localparam int VECTORS     = 20000;
   localparam int MUL_LATENCY = 2;
   localparam int ADD_LATENCY = 2;
   localparam int DIV_LATENCY = 11;
-  localparam int UNITS       = 5;
+  localparam int UNITS       = 9;
 
-  logic clk = 1'b0;
+  logic clk = 1'b1;   // a falling edge first, so vector 0 of the combinational units is checked
 
   always #1 clk = ~clk;
 
@@ -20,6 +21,10 @@ module tb_fp;
   logic [95:0] add_cases [VECTORS];
   logic [95:0] sub_cases [VECTORS];
   logic [95:0] div_cases [VECTORS];
+  logic [95:0] scale8_cases [VECTORS];
+  logic [95:0] scale_eighth_cases [VECTORS];
+  logic [95:0] compare_cases [VECTORS];
+  logic [95:0] from_int_cases [VECTORS];
   logic [95:0] cases [UNITS][VECTORS];
 
   initial begin
@@ -28,12 +33,20 @@ module tb_fp;
     $readmemh("tests/cases/fp/add.hex", add_cases);
     $readmemh("tests/cases/fp/sub.hex", sub_cases);
     $readmemh("tests/cases/fp/div.hex", div_cases);
+    $readmemh("tests/cases/fp/scale8.hex", scale8_cases);
+    $readmemh("tests/cases/fp/scale_eighth.hex", scale_eighth_cases);
+    $readmemh("tests/cases/fp/compare.hex", compare_cases);
+    $readmemh("tests/cases/fp/from_int.hex", from_int_cases);
     for (int index = 0; index < VECTORS; index++) begin
       cases[0][index] = mul_cases[index];
       cases[1][index] = mul12_cases[index];
       cases[2][index] = add_cases[index];
       cases[3][index] = sub_cases[index];
       cases[4][index] = div_cases[index];
+      cases[5][index] = scale8_cases[index];
+      cases[6][index] = scale_eighth_cases[index];
+      cases[7][index] = compare_cases[index];
+      cases[8][index] = from_int_cases[index];
     end
   end
 
@@ -92,9 +105,34 @@ module tb_fp;
     .quotient (result[4])
   );
 
+  dmt_fp_scale #(.SHIFT(3)) u_scale8 (
+    .value  (a[5]),
+    .scaled (result[5])
+  );
+
+  dmt_fp_scale #(.SHIFT(-3)) u_scale_eighth (
+    .value  (a[6]),
+    .scaled (result[6])
+  );
+
+  dmt_fp_compare u_compare (
+    .a         (a[7]),
+    .b         (b[7]),
+    .less      (result[7][0]),
+    .equal     (result[7][1]),
+    .unordered (result[7][2])
+  );
+
+  assign result[7][31:3] = '0;
+
+  dmt_fp_from_int #(.WIDTH(17)) u_from_int (
+    .value (a[8][16:0]),
+    .fp    (result[8])
+  );
+
   // compare each unit's result with the vector it took LATENCY cycles ago
-  localparam int LATENCY [UNITS] = '{MUL_LATENCY, MUL_LATENCY, ADD_LATENCY, ADD_LATENCY, DIV_LATENCY};
-  localparam string NAME [UNITS] = '{"fmul", "fmul12", "fadd", "fsub", "fdiv"};
+  localparam int LATENCY [UNITS] = '{MUL_LATENCY, MUL_LATENCY, ADD_LATENCY, ADD_LATENCY, DIV_LATENCY, 0, 0, 0, 0};
+  localparam string NAME [UNITS] = '{"fmul", "fmul12", "fadd", "fsub", "fdiv", "scale8", "scale_eighth", "compare", "from_int"};
 
   int compared   [UNITS];
   int mismatches [UNITS];
