@@ -156,15 +156,16 @@ reg_ack is high. The requester then lowers reg_req, and reg_ack falls after it. 
 request starts only after reg_ack has fallen. The register file is in the clk domain,
 so an access takes about four rclk cycles and three clk cycles each way.
 
-No acknowledge is given while either clock domain is in reset. A request held across
-the end of reset is served after it.
+No acknowledge rises while either clock domain is in reset. A request held across the
+end of reset is served after it, even where it had been served before the reset.
+Status bits and counters follow their events by up to three clk cycles.
 
 ======= =============== ==== =====================================================
 Offset  Register        Acc  Content
 ======= =============== ==== =====================================================
 0x000   ID              RO   0x444D5400 + LANES
 0x004   CONTROL         WO   bit 0: write 1 to start a flush; reads return 0
-0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in the block)
+0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane)
 0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096
 0x010   ERROR           W1C  bit 0 protocol, bit 1 l1_unexpected, bit 2 unmapped
 0x014   RAYS_IN         RO   rays accepted, 32-bit, wraps

@@ -94,10 +94,17 @@ mask, and its B field holds the side-test position instead:
     height axis: p = oh,      pos = floor(p) clamped to [-8192, 8191]
     exact = (p is an integer)
 
-A ray is bad (status bad_ray) under the conditions in the interface document, and
-also when du, dv and dh are all zero. A ray is out of range (status range) when any
-of ou, ov, oh, os, du, dv, dh, ds, or any A or B of a non-zero axis, is not finite.
-Such rays never enter a lane.
+The setup unit classifies each ray in this order, and the first condition that holds
+gives its status:
+
+1. bad_ray: the ray-beat conditions of the interface document.
+2. degenerate: the triangle's frame is degenerate.
+3. bad_ray: du, dv and dh are all zero.
+4. range: any of ou, ov, oh, os, du, dv, dh, ds, or any A or B of a non-zero axis, is
+   not finite, or E (below) exceeds 127.
+
+Such rays never enter a lane. For an axis in the zero mask, its a field is zero, and
+an infinite side-test position clamps to the bound of its sign with exact = 0.
 
 Block floating point
 --------------------
@@ -220,8 +227,8 @@ stack entry is read.
    pushed: the farthest first, so the nearest is on top. Each pushed entry stores
    its start rounded down to the stacked float.
 
-The stacked float of a value t >= 0 below 2^27 has a 5-bit exponent e and an 18-bit
-mantissa f. e = 0 holds t = f exactly. For e > 0 it holds (2^18 + f) << (e - 1).
+The stacked float of a value t >= 0 below 2^27 has a 5-bit exponent e in bits [22:18]
+and an 18-bit mantissa f in bits [17:0]. e = 0 holds t = f exactly. For e > 0 it holds (2^18 + f) << (e - 1).
 Encoding rounds down.
 
 The stack holds eight entries and never overflows. A root step pushes at most four
@@ -233,7 +240,10 @@ every commit, so no drop and restart path is built.
 When the stack is empty after a commit, the ray ends once its leaves are back.
 
 Each committed step counts one. When the count reaches STEP_LIMIT the ray takes no
-more steps, and ends with status step_limit once its outstanding leaves are back.
+more steps, and ends with status step_limit once its outstanding leaves are back. A
+commit that reaches the limit and also empties the stack ends the ray with status
+done, since nothing was left unvisited. When no non-zero axis has a non-zero A or B,
+E is -128.
 
 Leaf intersection
 -----------------
@@ -268,8 +278,9 @@ the point is inside the leaf. Each grid line belongs to one side:
 * up leaf at (i, j): x >= i, y >= j, s <= i + j + 1
 * down leaf at (i, j): x < i, y < j, s > i + j - 1
 
-so that every point of the closed base triangle lies in exactly one leaf. The
-result's u and v are x * 0.125 and y * 0.125.
+so that every point of the closed base triangle off the grid vertices lies in exactly
+one leaf. A grid vertex lies in two or three up leaves, and the tie rule below keeps the
+lower leaf number. The result's u and v are x * 0.125 and y * 0.125.
 
 The lane takes an accepted hit when the ray has no hit yet and t <= t_best, or when
 t < t_best, or when t = t_best and its leaf number is lower. t_best starts at t_max.
