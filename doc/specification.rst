@@ -117,7 +117,8 @@ the non-zero axes:
 
     E = max( ex(B_q), ex(A_q) + 3 for edge axes, ex(A_h) + 12 )
 
-so that abs(B), abs(8 A) on edges and abs(4096 A_h) all stay below 2^(E+1). All t values
+so that abs(B), abs(8 A) on edges and abs(4096 A_h) all stay below 2^(E+1). When no
+non-zero axis has a non-zero A or B, E is -128. All t values
 of the ray are integers in units of 2^(E-24):
 
 ==================== ====== ======= ===========================================
@@ -242,8 +243,7 @@ When the stack is empty after a commit, the ray ends once its leaves are back.
 Each committed step counts one. When the count reaches STEP_LIMIT the ray takes no
 more steps, and ends with status step_limit once its outstanding leaves are back. A
 commit that reaches the limit and also empties the stack ends the ray with status
-done, since nothing was left unvisited. When no non-zero axis has a non-zero A or B,
-E is -128.
+done, since nothing was left unvisited.
 
 Leaf intersection
 -----------------
