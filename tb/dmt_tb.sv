@@ -246,46 +246,54 @@ module dmt_tb;
     u_regs.expect_read(REG_STEPS, meta[META_STEPS], '1, "STEPS against the model's step count");
   endtask
 
-  // Case: a saturated window. Check: none; prints steps per lane-cycle between two STEPS reads,
-  // the first once every context holds a ray and req_ready is low, the second while the sender
-  // still has rays to refill freed contexts.
+  // Case: the fast phase of a rate run. Check: none; prints steps per lane-cycle between two
+  // STEPS reads. The first read starts once every context holds a ray and req_ready is low,
+  // or 300 cycles into the phase when the request link cannot fill every context; the second
+  // starts while the sender still has rays to refill freed contexts.
   task automatic measure_saturated(input string figure, input int last_id);
     logic [31:0] steps_start;
     logic [31:0] steps_end;
+    longint      phase_start;
     longint      start_cycle;
     longint      end_cycle;
     int          capacity;
     int          margin;
+    int          most_in_flight;
+    bit          saturated;
     real         rate;
     capacity = lanes * LANE_CONTEXTS;
     margin = 16;
+    phase_start = cycle;
 
-    // start: every context holds a ray
-    while (!(u_board.in_flight >= capacity && req_ready === 1'b0)) begin
-      if (next_ray > last_id) begin
-        $display("BENCH FAIL %s: the block never held %0d rays with req_ready low (at most %0d in flight)",
-                 figure, capacity, u_board.in_flight);
+    // start: every context holds a ray, or the phase has settled
+    saturated = 1'b0;
+    while (!saturated && cycle < phase_start + 300) begin
+      @(posedge clk);
+      saturated = u_board.in_flight >= capacity && req_ready === 1'b0;
+      if (next_ray > last_id - margin) begin
+        $display("BENCH FAIL %s: the sender ran out of rays before the window (%0d in flight)",
+                 figure, u_board.in_flight);
         bench_stop();
       end
-      @(posedge clk);
     end
     u_regs.read(REG_STEPS, steps_start);
     start_cycle = u_regs.raise_cycle;
 
     // end: before the sender runs out of rays
+    most_in_flight = 0;
     while (last_id - next_ray + 1 > margin) begin
       @(posedge clk);
+      if (u_board.in_flight > most_in_flight) begin
+        most_in_flight = u_board.in_flight;
+      end
     end
     u_regs.read(REG_STEPS, steps_end);
     end_cycle = u_regs.raise_cycle;
 
-    if (end_cycle <= start_cycle) begin
-      $display("BENCH FAIL %s: no saturated window (the vectors hold too few rays)", figure);
-      bench_stop();
-    end
     rate = real'(steps_end - steps_start) / (real'(lanes) * real'(end_cycle - start_cycle));
-    $display("saturated window: cycles %0d to %0d, %0d steps, %0d lanes", start_cycle, end_cycle,
-             steps_end - steps_start, lanes);
+    $display("window: cycles %0d to %0d, %0d steps, %0d lanes, every context full at its start: %s, at most %0d of %0d rays in the block",
+             start_cycle, end_cycle, steps_end - steps_start, lanes, saturated ? "yes" : "no",
+             most_in_flight, capacity);
     $display("FIGURE %s %0.4f", figure, rate);
   endtask
 
@@ -433,7 +441,8 @@ module dmt_tb;
   endtask
 
   // steplimit. Case: STEP_LIMIT = meta[5] before any ray. Check: STEP_LIMIT reads back; each
-  // record has status step_limit (id and status compared) or equals the model's; STEPS.
+  // record has status step_limit (id and status compared) or equals the model's record without
+  // a limit; meta[6] records with status step_limit; STEPS = limit x rays when all are limited.
   task automatic run_steplimit();
     u_regs.write(REG_STEP_LIMIT, meta[META_RUN0]);
     u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN0], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
@@ -443,7 +452,16 @@ module dmt_tb;
     send_rays(0, rays - 1, 2);
     wait_all_records();
     $display("FIGURE step_limit_records %0d", u_board.limit_records);
-    check_steps();
+    if (u_board.limit_records != int'(meta[META_RUN1])) begin
+      $display("BENCH FAIL steplimit: %0d records with status step_limit, the model gives %0d",
+               u_board.limit_records, meta[META_RUN1]);
+      bench_stop();
+    end
+
+    // meta[3] counts steps without a limit; with every ray limited each commits exactly the limit
+    if (int'(meta[META_RUN1]) == rays) begin
+      u_regs.expect_read(REG_STEPS, meta[META_RUN0] * meta[META_RUN1], '1, "STEPS with every ray at the limit");
+    end
   endtask
 
   // special, evict. Case: every ray with random gaps, L1 latencies and hit_ready.
