@@ -769,7 +769,7 @@ module dmt_tb;
 
     // the registers run borrows the rays of the protocol run, which it sends as pairs only
     load_vectors(test_name == "registers" ? "protocol" : test_name);
-    watchdog_cycles = 20000 + 20 * longint'(meta[META_STEPS]) + 400 * longint'(rays);
+    watchdog_cycles = 20000 + 20 * longint'(meta[META_STEPS]) + 40 * longint'(rays);
 
     // first reset: both domains, four rclk cycles
     #0.1;
