@@ -10,9 +10,6 @@ module dmt_fixed_from_fp #(
   output logic signed [WIDTH-1:0]  fixed
 );
 
-  // magnitude holds the 24-bit significand plus one carry, or WIDTH bits
-  localparam int MAG_W = ((WIDTH > 24) ? WIDTH : 24) + 1;
-
   localparam logic signed [WIDTH-1:0] FIXED_MAX = {1'b0, {(WIDTH - 1){1'b1}}};
   localparam logic signed [WIDTH-1:0] FIXED_MIN = {1'b1, {(WIDTH - 1){1'b0}}};
 
@@ -44,44 +41,42 @@ module dmt_fixed_from_fp #(
 
   assign too_large = (shift >= LARGE_SHIFT);
 
-  // the magnitude rounds up for ceil of a positive or floor of a negative value
-  logic magnitude_up;
+  // The significand is placed at the largest shift that fits, so that a single right
+  // shift gives the whole part; it then always fits WIDTH - 1 bits.
+  localparam int ROOM  = (WIDTH > 25) ? WIDTH - 25 : 0;
+  localparam int EXT_W = 24 + ROOM;
 
-  assign magnitude_up = round_up ^ sign;
-
-  // whole part and lost fraction
-  logic [4:0]        right;
-  logic [MAG_W-1:0]  whole;
+  logic [EXT_W-1:0]  placed;
+  logic signed [9:0] right;
+  logic [EXT_W-1:0]  whole;
   logic              inexact;
 
+  assign placed = EXT_W'(significand) << ROOM;
+  assign right  = 10'sd0 + 10'(ROOM) - shift;
+
   always_comb begin
-    right = 5'd0;
-    whole = '0;
-    inexact = 1'b0;
-    if (shift >= 10'sd0) begin
-      whole = MAG_W'(significand) << shift[4:0];
-    end else if (shift > -10'sd25) begin
-      right = 5'(-shift);
-      whole = MAG_W'(significand >> right);
-      inexact = ((significand & ((24'd1 << right) - 24'd1)) != 24'd0);
-    end else begin
+    if (right >= 10'(EXT_W)) begin
+      whole = '0;
       inexact = 1'b1;
+    end else begin
+      whole = placed >> right[4:0];
+      inexact = (placed & ((EXT_W'(1) << right[4:0]) - EXT_W'(1))) != '0;
     end
   end
 
-  // rounded magnitude
-  logic [MAG_W-1:0] magnitude;
+  // The magnitude rounds up for ceil of a positive or floor of a negative value. One
+  // adder gives both signs: -(whole + up) = ~whole + !up.
+  logic             magnitude_up;
+  logic [WIDTH-1:0] operand;
+  logic             carry;
+  logic [WIDTH-1:0] sum;
 
-  assign magnitude = whole + MAG_W'(magnitude_up & inexact);
+  assign magnitude_up = (round_up ^ sign) & inexact;
+  assign operand      = sign ? ~WIDTH'(whole) : WIDTH'(whole);
+  assign carry        = sign ? !magnitude_up : magnitude_up;
+  assign sum          = operand + WIDTH'(carry);
 
-  // range of the magnitude for each sign
-  logic over_positive;
-  logic over_negative;
-
-  assign over_positive = (magnitude > MAG_W'(FIXED_MAX));
-  assign over_negative = (magnitude > MAG_W'(FIXED_MAX) + MAG_W'(1));
-
-  // result
+  // result; only a positive value can round past the range
   always_comb begin
     if (is_nan) begin
       fixed = FIXED_MAX;
@@ -89,10 +84,10 @@ module dmt_fixed_from_fp #(
       fixed = '0;
     end else if (is_special | too_large) begin
       fixed = sign ? FIXED_MIN : FIXED_MAX;
-    end else if (!sign) begin
-      fixed = over_positive ? FIXED_MAX : WIDTH'(magnitude);
+    end else if (!sign && sum[WIDTH-1]) begin
+      fixed = FIXED_MAX;
     end else begin
-      fixed = over_negative ? FIXED_MIN : -$signed(WIDTH'(magnitude));
+      fixed = $signed(sum);
     end
   end
 
