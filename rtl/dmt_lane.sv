@@ -178,6 +178,7 @@ module dmt_lane
   logic [5:0]  stage12_context;
   logic [3:0]  stage12_slot;
   logic [3:0]  stage12_stack_pointer;
+  logic [STEP_LIMIT_W-1:0] stage12_step_count;
   logic        stage12_leave;
   logic        stage12_limit;
   logic        stage12_commit;
@@ -185,6 +186,7 @@ module dmt_lane
   logic        stage12_valid;
   logic [3:0]  stage12_entry;
   logic [1:0]  stage12_generation;
+  logic        stage12_pending;
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -210,6 +212,7 @@ module dmt_lane
     .commit_valid         (commit_valid),
     .commit_context       (stage12_context),
     .commit_stack_pointer (stage12_stack_pointer),
+    .commit_step_count    (stage12_step_count),
     .commit_leave         (stage12_leave),
     .commit_limit         (stage12_limit),
     .miss_valid           (miss_valid),
@@ -410,6 +413,7 @@ module dmt_lane
   assign root_start    = stage2_go && stage1_step.root;
   assign stage2_t_best = stage1_step.root ? root_t_max : t_best[stage1_context];
 
+  // a root step reads no stack entry: its node is path 0
   always_comb begin
     stage2_step = stage1_step;
     stage2_step.level = stage1_step.root ? 2'd0 : stack_read[S_LEVEL_LSB +: 2];
@@ -466,7 +470,7 @@ module dmt_lane
     stage2_step_q   <= stage2_step;
     stage2_ray_q    <= stage2_ray;
     stage2_row_a    <= row_a;
-    stage2_node     <= stack_read[S_PATH_LSB + 5 : 0];
+    stage2_node     <= stage1_step.root ? '0 : stack_read[S_PATH_LSB + 5 : 0];
     stage2_t_best_q <= stage2_t_best;
   end
 
@@ -822,11 +826,13 @@ module dmt_lane
   logic [3:0] push_base;
   logic [3:0] pointer_after;
   logic       last_step;
+  logic [STEP_LIMIT_W:0] count_after;
 
   assign push_count    = leaf_step ? 3'd0 : step_count_out;
   assign push_base     = step12.root ? 4'd0 : step12.pointer - 1'b1;
   assign pointer_after = push_base + 4'(push_count);
-  assign last_step     = 14'(step_count[step12.context_index]) + 14'd1 >= 14'(step_limit);
+  assign count_after   = {1'b0, step_count[step12.context_index]} + 1'b1;
+  assign last_step     = count_after >= {1'b0, step_limit};
 
   logic [3:0][63:0]    push_entry;
   logic [3:0][TF_W-1:0] start_stacked;
@@ -867,10 +873,13 @@ module dmt_lane
     stage12_context       <= step12.context_index;
     stage12_slot          <= step12.slot;
     stage12_stack_pointer <= pointer_after;
+    stage12_step_count    <= count_after[STEP_LIMIT_W-1:0];
     stage12_leave         <= pointer_after == 4'd0 || last_step;
     stage12_limit         <= pointer_after != 4'd0 && last_step;
     stage12_entry         <= answer12.entry;
     stage12_generation    <= answer12.generation;
+    stage12_pending       <= miss_pending[answer12.entry]
+                             && miss_generation[answer12.entry] == answer12.generation;
     stage12_push_count    <= push_count;
     stage12_push_base     <= push_base;
   end
@@ -901,13 +910,12 @@ module dmt_lane
   assign leave_valid  = (stage12_commit && stage12_leave) || stage12_miss;
   assign event_step   = stage12_commit;
 
-  // a miss sleeps only while its entry and generation are still pending
+  // A miss sleeps only while its entry and generation are still pending. The check is
+  // made in stage 12; a fill in that cycle wakes its sleepers in this one.
   logic wake_now;
 
   assign wake_now   = wake_valid && wake_entry == stage12_entry && wake_generation == stage12_generation;
-  assign miss_sleep = miss_pending[stage12_entry]
-                      && miss_generation[stage12_entry] == stage12_generation
-                      && !wake_now;
+  assign miss_sleep = stage12_pending && !wake_now;
 
   // ---------------------------------------------------------------------------------------
   // Secant results and records
@@ -929,6 +937,7 @@ module dmt_lane
   dmt_lane_record u_record (
     .clk            (clk),
     .rst            (rst),
+    .hit_possible   (result_held),
     .hit_write      (result_take),
     .hit_context    (result_held_context),
     .hit_id         (result_held_data[R_ID_LSB +: 16]),

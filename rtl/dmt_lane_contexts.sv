@@ -9,7 +9,7 @@ module dmt_lane_contexts
   input  logic                                clk,
   input  logic                                rst,
 
-  // stage 1: a fill takes a ready context, or a free one for a new ray
+  // stage 1: a fill takes the ready candidate, or the free candidate for a new ray
   input  logic                                claim_valid,
   input  logic                                claim_admit,
   input  logic [5:0]                          claim_context,
@@ -32,6 +32,7 @@ module dmt_lane_contexts
   input  logic                                commit_valid,
   input  logic [5:0]                          commit_context,
   input  logic [3:0]                          commit_stack_pointer,
+  input  logic [STEP_LIMIT_W-1:0]             commit_step_count,
   input  logic                                commit_leave,
   input  logic                                commit_limit,
   input  logic                                miss_valid,
@@ -122,6 +123,14 @@ module dmt_lane_contexts
     end
   end
 
+  // outstanding leaves of the two contexts that change: one gets leaves, one a result
+  logic [5:0] outstanding_leaves;
+  logic [5:0] outstanding_result;
+
+  assign outstanding_leaves = outstanding[leaves_context] + 6'(leaves_count)
+                              - ((result_valid && result_context == leaves_context) ? 6'd1 : 6'd0);
+  assign outstanding_result = outstanding[result_context] - 6'd1;
+
   // per-context transitions
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic claimed;
@@ -205,7 +214,7 @@ module dmt_lane_contexts
         limit[c]         <= 1'b0;
       end else if (committed) begin
         stack_pointer[c] <= commit_stack_pointer;
-        step_count[c]    <= step_count[c] + 1'b1;
+        step_count[c]    <= commit_step_count;
         root[c]          <= 1'b0;
         limit[c]         <= commit_limit;
       end
@@ -215,10 +224,10 @@ module dmt_lane_contexts
     always_ff @(posedge clk) begin
       if (rst) begin
         outstanding[c] <= '0;
-      end else begin
-        outstanding[c] <= outstanding[c]
-                          + (leaves_in ? 6'(leaves_count) : 6'd0)
-                          - (result_in ? 6'd1 : 6'd0);
+      end else if (leaves_in) begin
+        outstanding[c] <= outstanding_leaves;
+      end else if (result_in) begin
+        outstanding[c] <= outstanding_result;
       end
     end
 
@@ -256,43 +265,46 @@ module dmt_lane_contexts
     end
   end
 
-  // candidate masks; a context claimed or picked in this cycle is left out
+  // lowest set bit of a context mask, by a tree of six levels
+  function automatic logic [6:0] lowest(input logic [CONTEXTS-1:0] mask);
+    logic [CONTEXTS-1:0]      found [7];
+    logic [CONTEXTS-1:0][5:0] index [7];
+    found[0] = mask;
+    index[0] = '0;
+    for (int level = 0; level < 6; level++) begin
+      found[level + 1] = '0;
+      index[level + 1] = '0;
+      for (int group = 0; group < (CONTEXTS >> (level + 1)); group++) begin
+        found[level + 1][group] = found[level][2 * group] | found[level][2 * group + 1];
+        if (found[level][2 * group]) begin
+          index[level + 1][group] = index[level][2 * group];
+        end else begin
+          index[level + 1][group] = index[level][2 * group + 1] | 6'(1 << level);
+        end
+      end
+    end
+    return {found[6][0], index[6][0]};
+  endfunction
+
+  // candidate masks; the candidate taken in this cycle is left out
   logic [CONTEXTS-1:0] ready_mask;
   logic [CONTEXTS-1:0] free_mask;
   logic [CONTEXTS-1:0] ending_mask;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_mask
-    assign ready_mask[c]  = state[c] == READY && !mark[c] && !(claim_valid && claim_context == 6'(c));
-    assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_context == 6'(c));
-    assign ending_mask[c] = state[c] == ENDING && !(record_pick && record_pick_context == 6'(c));
+    assign ready_mask[c]  = state[c] == READY && !mark[c]
+                            && !(claim_valid && !claim_admit && ready_context == 6'(c));
+    assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
+    assign ending_mask[c] = state[c] == ENDING && !(record_pick && ending_context == 6'(c));
   end
 
   // ready candidate: the first ready context at or after the rotating pointer
-  logic [5:0]          ready_pointer;
-  logic [CONTEXTS-1:0] ready_after;
-  logic                ready_found;
-  logic [5:0]          ready_next;
-  logic                ready_after_found;
-  logic [5:0]          ready_after_next;
+  logic [5:0] ready_pointer;
+  logic [6:0] ready_any;
+  logic [6:0] ready_after;
 
-  assign ready_after = ready_mask & ({CONTEXTS{1'b1}} << ready_pointer);
-
-  always_comb begin
-    ready_found = 1'b0;
-    ready_next = '0;
-    ready_after_found = 1'b0;
-    ready_after_next = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (ready_mask[c]) begin
-        ready_found = 1'b1;
-        ready_next = 6'(c);
-      end
-      if (ready_after[c]) begin
-        ready_after_found = 1'b1;
-        ready_after_next = 6'(c);
-      end
-    end
-  end
+  assign ready_any   = lowest(ready_mask);
+  assign ready_after = lowest(ready_mask & ({CONTEXTS{1'b1}} << ready_pointer));
 
   // the pointer moves past each ready context that a fill claims
   always_ff @(posedge clk) begin
@@ -304,74 +316,57 @@ module dmt_lane_contexts
   end
 
   logic ready_held;
+  logic clear_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_held <= 1'b0;
+      clear_last <= 1'b0;
     end else begin
-      ready_held <= ready_found;
+      ready_held <= ready_any[6];
+      clear_last <= flush_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    ready_context <= ready_after_found ? ready_after_next : ready_next;
+    ready_context <= ready_after[6] ? ready_after[5:0] : ready_any[5:0];
   end
 
-  // a flush mark in the last cycle can take the held candidate
-  assign ready_valid = ready_held && state[ready_context] == READY && !mark[ready_context];
+  // a flush clear marks every ready context, so the candidate held across it is void
+  assign ready_valid = ready_held && !clear_last;
 
   // free candidate: the lowest free context
-  logic       free_found;
-  logic [5:0] free_next;
+  logic [6:0] free_next;
 
-  always_comb begin
-    free_found = 1'b0;
-    free_next = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (free_mask[c]) begin
-        free_found = 1'b1;
-        free_next = 6'(c);
-      end
-    end
-  end
+  assign free_next = lowest(free_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= free_found;
+      free_valid <= free_next[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    free_context <= free_next;
+    free_context <= free_next[5:0];
   end
 
   // ending candidate: the lowest ending context
-  logic       ending_found;
-  logic [5:0] ending_next;
+  logic [6:0] ending_next;
 
-  always_comb begin
-    ending_found = 1'b0;
-    ending_next = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (ending_mask[c]) begin
-        ending_found = 1'b1;
-        ending_next = 6'(c);
-      end
-    end
-  end
+  assign ending_next = lowest(ending_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ending_valid <= 1'b0;
     end else begin
-      ending_valid <= ending_found;
+      ending_valid <= ending_next[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    ending_context <= ending_next;
+    ending_context <= ending_next[5:0];
   end
 
   // lane status

@@ -8,7 +8,9 @@ module dmt_lane_record
   input  logic          clk,
   input  logic          rst,
 
-  // accepted hit: id, t, u, v and leaf of the context's new best
+  // accepted hit: id, t, u, v and leaf of the context's new best; a result that may
+  // bring one keeps the port from a record read
+  input  logic          hit_possible,
   input  logic          hit_write,
   input  logic [5:0]    hit_context,
   input  logic [15:0]   hit_id,
@@ -93,7 +95,9 @@ module dmt_lane_record
   assign write_context = hit_write ? hit_context : (held_valid ? held_context : admit_context);
   assign write_row     = hit_write ? hit_row : id_row;
 
-  assign read_now = !write_now && ending_valid && !record_valid && !reading;
+  // the read waits for any result, so that it does not hang on the hit decision
+  assign read_now = !hit_possible && !held_valid && !admit_write
+                    && ending_valid && !record_valid && !reading;
   assign pick = read_now;
 
   logic [255:0] read_row;
