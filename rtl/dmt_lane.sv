@@ -140,13 +140,17 @@ module dmt_lane
   logic       miss_sleep;
   logic       leave_valid;
 
-  // registered secant result
+  // secant result, registered twice: a look-up of the context's best hit, then the decision
   logic             result_held;
   logic [5:0]       result_held_context;
   logic [RES_W-1:0] result_held_data;
+  logic             result_late;
+  logic [5:0]       result_late_context;
+  logic [RES_W-1:0] result_late_data;
   logic             result_take;
 
   // record port
+  logic       record_skip;
   logic       record_pick;
   logic       record_done;
   logic [5:0] record_done_context;
@@ -175,7 +179,7 @@ module dmt_lane
   logic [LINE_ADDR_W-1:0] stage2_line;
 
   // stage 12 and 13 registers used by the contexts
-  logic [5:0]  stage12_context;
+  logic [CONTEXTS-1:0] stage12_select;
   logic [3:0]  stage12_slot;
   logic [3:0]  stage12_stack_pointer;
   logic [STEP_LIMIT_W-1:0] stage12_step_count;
@@ -210,27 +214,28 @@ module dmt_lane
     .leaves_context       (leaves_context),
     .leaves_count         (leaves_count),
     .commit_valid         (commit_valid),
-    .commit_context       (stage12_context),
+    .commit_select        (stage12_select),
     .commit_stack_pointer (stage12_stack_pointer),
     .commit_step_count    (stage12_step_count),
     .commit_leave         (stage12_leave),
     .commit_limit         (stage12_limit),
     .miss_valid           (miss_valid),
-    .miss_context         (stage12_context),
     .miss_sleep           (miss_sleep),
     .miss_entry           (stage12_entry),
     .miss_generation_in   (stage12_generation),
-    .result_valid         (result_held),
-    .result_context       (result_held_context),
-    .result_hit           (result_held_data[R_HIT]),
-    .result_t             (result_held_data[R_T_LSB +: 32]),
-    .result_leaf          (result_held_data[R_LEAF_LSB +: 6]),
+    .lookup_context       (result_held_context),
+    .result_valid         (result_late),
+    .result_context       (result_late_context),
+    .result_hit           (result_late_data[R_HIT]),
+    .result_t             (result_late_data[R_T_LSB +: 32]),
+    .result_leaf          (result_late_data[R_LEAF_LSB +: 6]),
     .result_take          (result_take),
     .wake_valid           (wake_valid),
     .wake_entry           (wake_entry),
     .wake_generation      (wake_generation),
     .flush_clear          (flush_clear),
     .restart_pending      (restart_pending),
+    .record_skip          (record_skip),
     .record_pick          (record_pick),
     .record_pick_context  (ending_context),
     .record_done          (record_done),
@@ -328,24 +333,29 @@ module dmt_lane
   );
 
   // stack: a root step reads nothing
-  logic [63:0] stack_read;
-  logic        stack_write;
-  logic [5:0]  stack_write_context;
-  logic [3:0]  stack_write_base;
-  logic [2:0]  stack_write_count;
-  logic [3:0][63:0] stack_write_entry;
+  logic             stack_read_valid;
+  logic [63:0]      stack_read;
+  logic             push_clk;
+  logic             push_valid;
+  logic [2:0]       push_count;
+  logic [3:0]       push_base;
+  logic [3:0][63:0] push_entry;
+  step_t            step12;
+
+  assign stack_read_valid = issue_valid && !issue_root;
 
   dmt_lane_stack u_stack (
-    .clk           (clk),
-    .read_valid    (issue_valid && !issue_root),
-    .read_context  (issue_context),
-    .read_pointer  (issue_pointer),
-    .read_entry    (stack_read),
-    .write_valid   (stack_write),
-    .write_context (stack_write_context),
-    .write_base    (stack_write_base),
-    .write_count   (stack_write_count),
-    .write_entry   (stack_write_entry)
+    .clk          (clk),
+    .read_valid   (stack_read_valid),
+    .read_context (issue_context),
+    .read_pointer (issue_pointer),
+    .read_entry   (stack_read),
+    .clk_push     (push_clk),
+    .push_valid   (push_valid),
+    .push_context (step12.context_index),
+    .push_base    (push_base),
+    .push_count   (push_count),
+    .push_entry   (push_entry)
   );
 
   // stage 1 register
@@ -771,7 +781,6 @@ module dmt_lane
   // Stage 12: leaves to the queue, stack entries, outcome of the step
   // ---------------------------------------------------------------------------------------
 
-  step_t   step12;
   answer_t answer12;
   ray_t    ray12;
   logic    valid12;
@@ -822,8 +831,6 @@ module dmt_lane
   );
 
   // pushes: every survivor of a level-0 or level-1 node, from the popped entry up
-  logic [2:0] push_count;
-  logic [3:0] push_base;
   logic [3:0] pointer_after;
   logic       last_step;
   logic [STEP_LIMIT_W:0] count_after;
@@ -834,7 +841,6 @@ module dmt_lane
   assign count_after   = {1'b0, step_count[step12.context_index]} + 1'b1;
   assign last_step     = count_after >= {1'b0, step_limit};
 
-  logic [3:0][63:0]    push_entry;
   logic [3:0][TF_W-1:0] start_stacked;
 
   for (genvar i = 0; i < 4; i++) begin : g_push_entry
@@ -851,11 +857,15 @@ module dmt_lane
                             start_stacked[i]};
   end
 
-  // stage 12 register
-  logic             stage12_clk;
-  logic [2:0]       stage12_push_count;
-  logic [3:0]       stage12_push_base;
-  logic [3:0][63:0] stage12_push_entry;
+  // stage 12 register; the pushes are registered in the stack
+  assign push_valid = commit12 && push_count != 3'd0;
+
+  dmt_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (push_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -870,7 +880,6 @@ module dmt_lane
   end
 
   always_ff @(posedge clk) begin
-    stage12_context       <= step12.context_index;
     stage12_slot          <= step12.slot;
     stage12_stack_pointer <= pointer_after;
     stage12_step_count    <= count_after[STEP_LIMIT_W-1:0];
@@ -880,30 +889,12 @@ module dmt_lane
     stage12_generation    <= answer12.generation;
     stage12_pending       <= miss_pending[answer12.entry]
                              && miss_generation[answer12.entry] == answer12.generation;
-    stage12_push_count    <= push_count;
-    stage12_push_base     <= push_base;
-  end
-
-  dmt_clock_gate u_stage12_gate (
-    .clk       (clk),
-    .enable    ((commit12 && push_count != 3'd0) || rst),
-    .scan_en   (scan_en),
-    .gated_clk (stage12_clk)
-  );
-
-  always_ff @(posedge stage12_clk) begin
-    stage12_push_entry <= push_entry;
+    stage12_select        <= CONTEXTS'(1) << step12.context_index;
   end
 
   // ---------------------------------------------------------------------------------------
   // Stage 13: pushes and commit
   // ---------------------------------------------------------------------------------------
-
-  assign stack_write         = stage12_commit;
-  assign stack_write_context = stage12_context;
-  assign stack_write_base    = stage12_push_base;
-  assign stack_write_count   = stage12_push_count;
-  assign stack_write_entry   = stage12_push_entry;
 
   assign commit_valid = stage12_commit;
   assign miss_valid   = stage12_miss;
@@ -924,27 +915,31 @@ module dmt_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       result_held <= 1'b0;
+      result_late <= 1'b0;
     end else begin
       result_held <= result_valid;
+      result_late <= result_held;
     end
   end
 
   always_ff @(posedge clk) begin
     result_held_context <= result_context;
     result_held_data    <= result_data;
+    result_late_context <= result_held_context;
+    result_late_data    <= result_held_data;
   end
 
   dmt_lane_record u_record (
     .clk            (clk),
     .rst            (rst),
-    .hit_possible   (result_held),
+    .hit_possible   (result_late),
     .hit_write      (result_take),
-    .hit_context    (result_held_context),
-    .hit_id         (result_held_data[R_ID_LSB +: 16]),
-    .hit_t          (result_held_data[R_T_LSB +: 32]),
-    .hit_u          (result_held_data[R_U_LSB +: 32]),
-    .hit_v          (result_held_data[R_V_LSB +: 32]),
-    .hit_leaf       (result_held_data[R_LEAF_LSB +: 6]),
+    .hit_context    (result_late_context),
+    .hit_id         (result_late_data[R_ID_LSB +: 16]),
+    .hit_t          (result_late_data[R_T_LSB +: 32]),
+    .hit_u          (result_late_data[R_U_LSB +: 32]),
+    .hit_v          (result_late_data[R_V_LSB +: 32]),
+    .hit_leaf       (result_late_data[R_LEAF_LSB +: 6]),
     .admit_write    (issue_admit),
     .admit_context  (issue_context),
     .admit_id       (admit_state_a[A_ID_LSB +: 16]),
@@ -953,6 +948,7 @@ module dmt_lane
     .ending_context (ending_context),
     .ending_hit     (hit[ending_context]),
     .ending_limit   (limit[ending_context]),
+    .skip           (record_skip),
     .pick           (record_pick),
     .done           (record_done),
     .done_context   (record_done_context),
@@ -977,13 +973,13 @@ module dmt_lane
   assert property (@(posedge clk) disable iff (rst)
                    stays_resident && !flush_clear |=>
                    flush_hold || flush_clear
-                   || (issue_valid && !issue_fill && issue_context == $past(stage12_context)));
+                   || (issue_valid && !issue_fill && $past(stage12_select) == CONTEXTS'(1) << issue_context));
 
   // the stack holds at most seven entries after a commit, and no push goes past eight
   assert property (@(posedge clk) disable iff (rst)
                    stage12_commit |-> stage12_stack_pointer <= 4'd7);
 
   assert property (@(posedge clk) disable iff (rst)
-                   stage12_commit |-> 5'(stage12_push_base) + 5'(stage12_push_count) <= 5'd8);
+                   commit12 |-> 5'(push_base) + 5'(push_count) <= 5'd8);
 
 endmodule

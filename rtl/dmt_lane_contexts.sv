@@ -28,20 +28,21 @@ module dmt_lane_contexts
   input  logic [5:0]                          leaves_context,
   input  logic [2:0]                          leaves_count,
 
-  // stage 13: a committed step, or a step that missed
+  // stage 13: a committed step, or a step that missed; the context comes decoded
   input  logic                                commit_valid,
-  input  logic [5:0]                          commit_context,
+  input  logic [CONTEXTS-1:0]                 commit_select,
   input  logic [3:0]                          commit_stack_pointer,
   input  logic [STEP_LIMIT_W-1:0]             commit_step_count,
   input  logic                                commit_leave,
   input  logic                                commit_limit,
   input  logic                                miss_valid,
-  input  logic [5:0]                          miss_context,
   input  logic                                miss_sleep,
   input  logic [3:0]                          miss_entry,
   input  logic [1:0]                          miss_generation_in,
 
-  // secant results, registered
+  // secant results: the context of the next result, for the look-up of its best hit,
+  // and the result itself a cycle later
+  input  logic [5:0]                          lookup_context,
   input  logic                                result_valid,
   input  logic [5:0]                          result_context,
   input  logic                                result_hit,
@@ -58,7 +59,8 @@ module dmt_lane_contexts
   input  logic                                flush_clear,
   output logic                                restart_pending,
 
-  // records
+  // records; the ending candidate is passed over while a read of it may be under way
+  input  logic                                record_skip,
   input  logic                                record_pick,
   input  logic [5:0]                          record_pick_context,
   input  logic                                record_done,
@@ -99,15 +101,22 @@ module dmt_lane_contexts
   logic [CONTEXTS-1:0][3:0]      sleep_entry;
   logic [CONTEXTS-1:0][1:0]      sleep_generation;
 
-  // result acceptance: FP32 values are non-negative, so they compare as integers
+  // Best hit of the next result's context, looked up a cycle ahead of its decision. A
+  // hit taken now for the same context is passed on in place of the flops.
   logic [31:0] current_best;
   logic        current_hit;
   logic [5:0]  current_leaf;
+  logic        forward;
 
-  assign current_best = t_best[result_context];
-  assign current_hit  = hit[result_context];
-  assign current_leaf = best_leaf[result_context];
+  assign forward = result_take && result_context == lookup_context;
 
+  always_ff @(posedge clk) begin
+    current_best <= forward ? result_t : t_best[lookup_context];
+    current_hit  <= forward ? 1'b1 : hit[lookup_context];
+    current_leaf <= forward ? result_leaf : best_leaf[lookup_context];
+  end
+
+  // result acceptance: FP32 values are non-negative, so they compare as integers
   always_comb begin
     result_take = 1'b0;
     if (result_valid && result_hit) begin
@@ -151,8 +160,8 @@ module dmt_lane_contexts
     assign released   = release_valid && release_context == 6'(c);
     assign rooted     = root_valid && root_context == 6'(c);
     assign leaves_in  = leaves_valid && leaves_context == 6'(c);
-    assign committed  = commit_valid && commit_context == 6'(c);
-    assign missed     = miss_valid && miss_context == 6'(c);
+    assign committed  = commit_valid && commit_select[c];
+    assign missed     = miss_valid && commit_select[c];
     assign result_in  = result_valid && result_context == 6'(c);
     assign taken      = result_take && result_context == 6'(c);
     assign woken      = wake_valid && state[c] == SLEEPING
@@ -295,7 +304,7 @@ module dmt_lane_contexts
     assign ready_mask[c]  = state[c] == READY && !mark[c]
                             && !(claim_valid && !claim_admit && ready_context == 6'(c));
     assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
-    assign ending_mask[c] = state[c] == ENDING && !(record_pick && ending_context == 6'(c));
+    assign ending_mask[c] = state[c] == ENDING && !(record_skip && ending_context == 6'(c));
   end
 
   // ready candidate: the first ready context at or after the rotating pointer
@@ -377,7 +386,14 @@ module dmt_lane_contexts
   end
 
   assign restart_pending = |mark;
-  assign idle = !(|busy);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !(|busy);
+    end
+  end
 
   // an outstanding count never wraps
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_outstanding_check

@@ -30,6 +30,7 @@ module dmt_lane_record
   input  logic [5:0]    ending_context,
   input  logic          ending_hit,
   input  logic          ending_limit,
+  output logic          skip,
   output logic          pick,
   output logic          done,
   output logic [5:0]    done_context,
@@ -40,7 +41,7 @@ module dmt_lane_record
   output logic [127:0]  record_data
 );
 
-  // admission write held behind a hit write
+  // admission write held behind a result
   logic        held_valid;
   logic [5:0]  held_context;
   logic [15:0] held_id;
@@ -50,11 +51,11 @@ module dmt_lane_record
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
-    end else if (admit_write && hit_write) begin
+    end else if (admit_write && hit_possible) begin
       held_valid <= 1'b1;
-    end else if (!hit_write) begin
+    end else if (!hit_possible) begin
       held_valid <= 1'b0;
-    end else if (hit_context == held_context) begin
+    end else if (hit_write && hit_context == held_context) begin
       // the hit write carries the id too, and a later id-only write would erase its hit
       held_valid <= 1'b0;
     end
@@ -67,7 +68,9 @@ module dmt_lane_record
     end
   end
 
-  // port order: hit write, admission write, record read
+  // Port order: hit write, admission write, record read. A result holds the port's
+  // address whether or not it brings a hit, so that only the write enable waits for
+  // the hit decision.
   logic        reading;
   logic        read_now;
   logic        write_now;
@@ -91,14 +94,15 @@ module dmt_lane_record
     id_row[C_ID_LSB +: 16] = held_valid ? held_id : admit_id;
   end
 
-  assign write_now     = hit_write || held_valid || admit_write;
-  assign write_context = hit_write ? hit_context : (held_valid ? held_context : admit_context);
-  assign write_row     = hit_write ? hit_row : id_row;
+  assign write_now     = hit_write || (!hit_possible && (held_valid || admit_write));
+  assign write_context = hit_possible ? hit_context : (held_valid ? held_context : admit_context);
+  assign write_row     = hit_possible ? hit_row : id_row;
 
   // the read waits for any result, so that it does not hang on the hit decision
   assign read_now = !hit_possible && !held_valid && !admit_write
                     && ending_valid && !record_valid && !reading;
   assign pick = read_now;
+  assign skip = ending_valid && !record_valid && !reading;
 
   logic [255:0] read_row;
 
@@ -106,7 +110,7 @@ module dmt_lane_record
     .clk          (clk),
     .chip_enable  (write_now || read_now),
     .write_enable (write_now),
-    .address      (write_now ? write_context : ending_context),
+    .address      (read_now ? ending_context : write_context),
     .write_data   (write_row),
     .read_data    (read_row)
   );
