@@ -37,14 +37,18 @@ def vertex_level(x, y):
     return 3
 
 
-def encode_block(target, e2, e3):
-    """Line whose decoded heights follow target(x, y) within the correction bounds."""
+def build_block(corner_height, correction, e2, e3):
+    """Line from three corner heights and a rule for each midpoint's correction.
+
+    correction(m, a, b, predicted, level) gives the wanted correction of vertex m, the
+    midpoint of a and b; it is clamped to the level's bound.
+    """
     bound = {1: (-1024, 1023), 2: (1 - (1 << e2), (1 << e2) - 1),
              3: (1 - (1 << e3), (1 << e3) - 1)}
     heights = {}
     slots = {}
     for corner in ((0, 0), (8, 0), (0, 8)):
-        heights[corner] = max(0, min(2047, int(round(target(*corner)))))
+        heights[corner] = max(0, min(2047, int(round(corner_height(corner)))))
         slots[corner] = heights[corner]
     triangles = [(True, 0, 0, 8)]
     for _ in range(3):
@@ -55,12 +59,12 @@ def encode_block(target, e2, e3):
                 m = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
                 if m in heights:
                     continue
-                low, high = bound[vertex_level(*m)]
+                level = vertex_level(*m)
+                low, high = bound[level]
                 predicted = (heights[a] + heights[b]) >> 1
-                correction = int(round(target(*m))) - predicted
-                correction = max(low, min(high, correction))
-                heights[m] = max(0, min(2047, predicted + correction))
-                slots[m] = correction & 0x7FF
+                value = max(low, min(high, correction(m, a, b, predicted, level)))
+                heights[m] = max(0, min(2047, predicted + value))
+                slots[m] = value & 0x7FF
             finer += [model.child_geometry(up, i, j, n, c) for c in range(4)]
         triangles = finer
     line = 0
@@ -71,14 +75,38 @@ def encode_block(target, e2, e3):
     return line
 
 
-def smooth_target(rng, base=None, amplitude=None):
-    """Smooth height field over the grid, in height steps."""
+def encode_block(target, e2, e3):
+    """Line whose decoded heights follow target(x, y) within the correction bounds."""
+    return build_block(lambda corner: target(*corner),
+                       lambda m, a, b, predicted, level: int(round(target(*m))) - predicted,
+                       e2, e3)
+
+
+def rough_block(rng, base, e2, e3):
+    """Line of a rough surface: the smooth shape base(x, y) plus detail at every level.
+
+    Each midpoint takes the base shape's own bend over its edge plus a detail drawn
+    uniformly over the whole correction bound of its level. Level 1 has no bound in the
+    format; its detail bound is twice the level-2 bound, so that the detail halves with
+    the edge length at every level.
+    """
+    detail = {1: (1 << (e2 + 1)) - 1, 2: (1 << e2) - 1, 3: (1 << e3) - 1}
+
+    def correction(m, a, b, predicted, level):
+        bend = base(*m) - (base(*a) + base(*b)) / 2.0
+        return int(round(bend + rng.uniform(-1.0, 1.0) * detail[level]))
+    return build_block(lambda corner: base(*corner), correction, e2, e3)
+
+
+def smooth_target(rng, base=None, amplitude=None, frequencies=(0.5, 3.5)):
+    """Smooth height field over the grid, in height steps: three waves, each with
+    frequencies in half-periods over the base triangle's side."""
     base = rng.uniform(250, 1300) if base is None else base
     amplitude = rng.uniform(60, 380) if amplitude is None else amplitude
     waves = []
     for _ in range(3):
-        waves.append((rng.uniform(0.3, 1.0) * amplitude / 2, rng.uniform(0.5, 3.5),
-                      rng.uniform(0.5, 3.5), rng.uniform(0, 2 * math.pi)))
+        waves.append((rng.uniform(0.3, 1.0) * amplitude / 2, rng.uniform(*frequencies),
+                      rng.uniform(*frequencies), rng.uniform(0, 2 * math.pi)))
 
     def target(x, y):
         u, v = x / 8.0, y / 8.0
@@ -155,7 +183,9 @@ class Patch:
         return Patch(self.p0r, self.p1r, self.p2r, self.nr, self.line_address, block)
 
 
-def random_patch(rng, line_address, block=None, e2=None, e3=None):
+def base_triangle(rng):
+    """(size, p0, e1, e2, height direction): edges of about size world units, at
+    angles of 37 to 127 degrees, and a height direction up to 14 degrees off the normal."""
     size = rng.uniform(0.6, 3.0)
     while True:
         a = vec_scale(random_unit(rng), size * rng.uniform(0.7, 1.3))
@@ -169,11 +199,36 @@ def random_patch(rng, line_address, block=None, e2=None, e3=None):
     tilt = vec_scale(random_unit(rng), rng.uniform(0.0, 0.25))
     direction = vec_add(normal, tilt)
     direction = vec_scale(direction, 1.0 / vec_norm(direction))
+    return size, p0, a, b, direction
+
+
+def random_patch(rng, line_address, block=None, e2=None, e3=None):
+    """Gentle patch: 2048 height steps span 0.35 of the edge, smooth heights."""
+    size, p0, a, b, direction = base_triangle(rng)
     n = vec_scale(direction, size * 0.35 / 2048)
     if block is None:
         block = encode_block(smooth_target(rng),
                              rng.choice((3, 4, 5)) if e2 is None else e2,
                              rng.choice((1, 2, 3)) if e3 is None else e3)
+    return Patch(p0, vec_add(p0, a), vec_add(p0, b), n, line_address, block)
+
+
+ROUGH_HEIGHT_SPAN = 2.0           # world length of 2048 height steps, in edge lengths
+ROUGH_MEAN = (850, 1200)          # base shape's mean height, height steps
+ROUGH_AMPLITUDE = (300, 700)      # base shape's wave amplitude, height steps
+ROUGH_FREQUENCIES = (0.25, 1.0)   # base shape's half-periods over a side
+ROUGH_E2 = (6, 7, 8)              # level-2 bounds 63 to 255 height steps
+ROUGH_E3 = (5, 6, 7)              # level-3 bounds 31 to 127 height steps
+
+
+def rough_patch(rng, line_address):
+    """Rough patch: a smooth base shape with detail at every level, displaced about as
+    far as the triangle is wide."""
+    size, p0, a, b, direction = base_triangle(rng)
+    n = vec_scale(direction, size * ROUGH_HEIGHT_SPAN / 2048)
+    base = smooth_target(rng, rng.uniform(*ROUGH_MEAN), rng.uniform(*ROUGH_AMPLITUDE),
+                         ROUGH_FREQUENCIES)
+    block = rough_block(rng, base, rng.choice(ROUGH_E2), rng.choice(ROUGH_E3))
     return Patch(p0, vec_add(p0, a), vec_add(p0, b), n, line_address, block)
 
 
@@ -263,8 +318,60 @@ def random_ray(rng, patch, kind):
     raise ValueError(kind)
 
 
-WORKLOAD_KINDS = (["surface"] * 12 + ["over"] * 4 + ["outside"] * 3 + ["cut"] * 1
-                  + ["late"] * 1)
+def hemisphere_angle(rng, limit_degrees):
+    """Angle from the height axis of a direction uniform over the upper hemisphere's cap
+    up to limit_degrees."""
+    return math.degrees(math.acos(rng.uniform(math.cos(math.radians(limit_degrees)), 1.0)))
+
+
+ROUGH_LIMIT = 85.0          # widest angle of a direction from the height axis, degrees
+ROUGH_SKIM = (80.0, 89.0)   # angles of a skimming ray from the height axis, degrees
+
+
+def rough_ray(rng, patch, kind):
+    """A ray of one kind on a rough patch: (t_min, t_max, origin, direction) as FP32.
+
+    Every kind but skim comes from a direction uniform over the upper hemisphere up to
+    ROUGH_LIMIT degrees; a skimming ray starts below the patch's highest vertex.
+    """
+    distance = rng.uniform(1.0, 30.0)
+    t_max = rng.choice((None, None, None, "far", model.FP_MAX, F(1.0e4)))
+    if kind == "skim":
+        # origin between the target's height and the top, so the ray runs through the relief
+        x, y, h = surface_point(rng, patch)
+        top = max(patch.heights.values())
+        rise = max(1.0, rng.uniform(0.05, 1.0) * (top - h))
+        angle = rng.uniform(*ROUGH_SKIM)
+        distance = rise * vec_norm(patch.nr) / math.cos(math.radians(angle))
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, t_max)
+    angle = hemisphere_angle(rng, ROUGH_LIMIT)
+    if kind == "surface":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, t_max)
+    if kind == "outside":
+        while True:
+            x, y = rng.uniform(-3, 11), rng.uniform(-3, 11)
+            if x < -0.2 or y < -0.2 or x + y > 8.2:
+                break
+        h = rng.uniform(0, 2047)
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, t_max)
+    if kind == "cut":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, "near")
+    if kind == "late":
+        x, y, h = surface_point(rng, patch)
+        return aimed_ray(rng, patch, patch.world(x, y, h), angle, distance, t_max,
+                         t_min=rng.uniform(0.2, 0.9))
+    raise ValueError(kind)
+
+
+# reference workload: hits, misses beside the patch, t_max before and t_min past the hit
+ROUGH_KINDS = ["surface"] * 12 + ["skim"] * 4 + ["outside"] * 3 + ["cut"] * 1 + ["late"] * 1
+ROUGH_SURFACE_KINDS = ["surface"] * 3 + ["skim"] * 1
+
+
+GENTLE_KINDS = (["surface"] * 12 + ["over"] * 4 + ["outside"] * 3 + ["cut"] * 1
+                + ["late"] * 1)
 
 
 # ---------------------------------------------------------------------------
@@ -434,13 +541,13 @@ def set_of(line):
 # Runs
 # ---------------------------------------------------------------------------
 
-def fill_rays(run, rng, patch, count, kinds, require=None, attempts=200):
-    """Adds count rays of random kinds on one patch."""
+def fill_rays(run, rng, patch, count, kinds, require=None, attempts=200, make=random_ray):
+    """Adds count rays of random kinds on one patch, each made by make(rng, patch, kind)."""
     added = 0
     for _ in range(count * attempts):
         if added == count:
             break
-        geometry = random_ray(rng, patch, rng.choice(kinds))
+        geometry = make(rng, patch, rng.choice(kinds))
         if run.try_add(geometry, patch, require) is not None:
             added += 1
     assert added == count, (run.name, added, count)
@@ -450,8 +557,7 @@ def run_workload():
     rng = random.Random(1001)
     run = Run("workload")
     lines = spread_lines(rng, 24, 0x12340)
-    patches = [random_patch(rng, line, e2=rng.choice((3, 4)), e3=rng.choice((1, 2)))
-               for line in lines]
+    patches = [rough_patch(rng, line) for line in lines]
     total = 1500
     warm = 200
     order = list(range(len(patches)))
@@ -462,7 +568,7 @@ def run_workload():
         else:
             index = rng.randrange(len(patches))
         length = min(rng.randint(2, 8), total - len(run.rays))
-        fill_rays(run, rng, patches[index], length, WORKLOAD_KINDS)
+        fill_rays(run, rng, patches[index], length, ROUGH_KINDS, make=rough_ray)
     first = {patch.line_address for _, patch in run.rays[:warm]}
     assert first == set(lines), "warm-up must touch every line"
     run.meta_extra = [warm, 0, 0]
@@ -481,8 +587,8 @@ def run_single():
 def run_steady():
     rng = random.Random(1003)
     run = Run("steady")
-    patch = random_patch(rng, 0x33333, e2=3, e3=1)
-    fill_rays(run, rng, patch, 200, ["skim"],
+    patch = rough_patch(rng, 0x33333)
+    fill_rays(run, rng, patch, 200, ROUGH_SURFACE_KINDS, make=rough_ray,
               require=lambda r: r["steps"] >= 6)
     return run
 
@@ -495,10 +601,10 @@ def run_misses():
     rng.shuffle(patches)
     shared = 0
     for k, patch in enumerate(patches):
-        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+        fill_rays(run, rng, patch, 1, GENTLE_KINDS)
         # every third line gets a second ray a few rays later, while its miss is pending
         if k % 3 == 0 and shared < 100:
-            fill_rays(run, rng, patches[max(0, k - rng.randint(0, 4))], 1, WORKLOAD_KINDS)
+            fill_rays(run, rng, patches[max(0, k - rng.randint(0, 4))], 1, GENTLE_KINDS)
             shared += 1
     run.meta_extra = [len(lines), 0, 0]
     return run
@@ -517,7 +623,7 @@ def run_flush():
     records2 = []
     while len(run.rays) < 300:
         patch = rng.choice(patches)
-        geometry = random_ray(rng, patch, rng.choice(WORKLOAD_KINDS))
+        geometry = random_ray(rng, patch, rng.choice(GENTLE_KINDS))
         ray_value = model.ray_beat(len(run.rays), *geometry)
         reason2, second = check_ray(ray_value, rewritten[patch.line_address], memory2)
         if reason2 is not None:
@@ -558,7 +664,7 @@ def run_protocol():
     lines = spread_lines(rng, 6, 0x0B0B0)
     patches = [random_patch(rng, line) for line in lines]
     for k in range(50):
-        fill_rays(run, rng, patches[k % len(patches)], 1, WORKLOAD_KINDS)
+        fill_rays(run, rng, patches[k % len(patches)], 1, GENTLE_KINDS)
     beats = []
     bad = 0
     for ray_id, (geometry, patch) in enumerate(run.rays):
@@ -595,7 +701,7 @@ def run_reset():
     patches = [random_patch(rng, line) for line in lines]
     for k in range(300):
         patch = patches[k] if k < 200 else rng.choice(patches)
-        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+        fill_rays(run, rng, patch, 1, GENTLE_KINDS)
     run.meta_extra = [len(lines), 0, 0]
     return run
 
@@ -603,8 +709,8 @@ def run_reset():
 def run_sametri():
     rng = random.Random(1010)
     run = Run("sametri")
-    patch = random_patch(rng, 0x5A3E1, e2=4, e3=2)
-    fill_rays(run, rng, patch, 300, ["surface"],
+    patch = rough_patch(rng, 0x5A3E1)
+    fill_rays(run, rng, patch, 300, ROUGH_SURFACE_KINDS, make=rough_ray,
               require=lambda r: model.record_fields(r["record"])["hit"] == 1)
     return run
 
@@ -621,7 +727,7 @@ def run_evict():
             patch = rng.choice(others)
         else:
             patch = thrash[k % 3]
-        fill_rays(run, rng, patch, 1, WORKLOAD_KINDS)
+        fill_rays(run, rng, patch, 1, GENTLE_KINDS)
     run.meta_extra = [3, 0, 0]
     return run
 
@@ -831,6 +937,17 @@ def summary(run):
                sum(run.leaves) / rays, max(run.steps), statuses, run.rejected))
 
 
+def relief(run):
+    """Peak-to-peak displacement of each patch of a run, in mean edge lengths, sorted."""
+    spans = []
+    for patch in {patch.line_address: patch for _, patch in run.rays}.values():
+        heights = patch.heights.values()
+        side = tuple(a - b for a, b in zip(patch.e1, patch.e2))
+        edge = (vec_norm(patch.e1) + vec_norm(patch.e2) + vec_norm(side)) / 3.0
+        spans.append((max(heights) - min(heights)) * vec_norm(patch.nr) / edge)
+    return sorted(spans)
+
+
 def report_special(run):
     for name, reason, result, geometry, patch in run.cases:
         fields = model.record_fields(result["record"])
@@ -857,6 +974,10 @@ def main(names):
             print("  S: %.3f steps per ray, %.3f leaves per ray (sequential model, %d rays)"
                   % (sum(run.steps) / len(run.rays), sum(run.leaves) / len(run.rays),
                      len(run.rays)))
+        if name in ("workload", "steady", "sametri"):
+            spans = relief(run)
+            print("  relief: %.2f to %.2f edge lengths peak to peak, median %.2f (%d patches)"
+                  % (spans[0], spans[-1], spans[len(spans) // 2], len(spans)))
         if name == "special":
             report_special(run)
     return 0
