@@ -7,7 +7,8 @@
 // that the slot fill rule must respect.
 // Runs (+test=):
 //   records     every step hits; records of all rays against the model at step limit 4096
-//   misses      retries, misses with late fills, a slow secant and egress; records
+//   misses      retries, misses with early and late fills, a secant slow enough to fill
+//               the leaf queue, a slow egress; records
 //   flush       two flushes in mid-traffic; every ray restarts and its record still matches
 //   limit       step limit 3; records against the model at that limit
 //   throughput  13 rays that always hit and take 11 steps each; one step every cycle while
@@ -259,7 +260,7 @@ module lane_tb;
       if (miss_now) begin
         entry_pending[take_pointer] <= 1'b1;
         entry_generation[take_pointer] <= entry_generation[take_pointer] + 2'd1;
-        fill_due[take_pointer] <= cycle + $urandom_range(20, 80);
+        fill_due[take_pointer] <= cycle + $urandom_range(2, 80);
         take_pointer <= take_pointer + 1'b1;
       end
       if (entry_pending[fill_pointer] && cycle >= fill_due[fill_pointer]) begin
@@ -471,7 +472,7 @@ module lane_tb;
       "misses": begin
         retry_percent = 10;
         miss_percent = 12;
-        leaf_ready_percent = 40;
+        leaf_ready_percent = 8;
         record_ready_percent = 30;
         secant_latency_max = 120;
       end
