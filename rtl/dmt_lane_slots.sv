@@ -102,36 +102,68 @@ module dmt_lane_slots
 
   assign next_leaves = leave_valid && leave_slot == slot_next;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_busy <= 1'b0;
-    end else begin
-      issue_busy <= slot_busy[slot_next] && !next_leaves && !flush_clear;
+  // slot look-ups by a one-hot select, since the counter never reaches 13 to 15
+  logic [SLOTS-1:0] next_select;
+  logic [SLOTS-1:0] now_select;
+  logic             next_busy;
+  logic [5:0]       next_context;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_select
+    assign next_select[s] = slot_next == 4'(s);
+    assign now_select[s]  = issue_slot == 4'(s);
+  end
+
+  always_comb begin
+    next_busy = 1'b0;
+    next_context = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      next_busy |= next_select[s] & slot_busy[s];
+      next_context |= {6{next_select[s]}} & slot_context[s];
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_context <= slot_context[slot_next];
+    if (rst) begin
+      issue_busy <= 1'b0;
+    end else begin
+      issue_busy <= next_busy && !next_leaves && !flush_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_context <= next_context;
   end
 
   // the other lanes' residents of this cycle's slot, for the rule in stage 2
   logic [LANES-1:0]                  other_busy;
   logic [LANES-1:0][LINE_ADDR_W-1:0] other_line;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      other_busy <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        other_busy[lane] <= (lane != LANE) && slot_busy_all[lane][issue_slot];
+  logic [LANES-1:0]                  now_busy;
+  logic [LANES-1:0][LINE_ADDR_W-1:0] now_line;
+
+  always_comb begin
+    now_busy = '0;
+    now_line = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        now_busy[lane] |= now_select[s] & slot_busy_all[lane][s];
+        now_line[lane] |= {LINE_ADDR_W{now_select[s]}} & slot_line_all[lane][s];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      other_line[lane] <= slot_line_all[lane][issue_slot];
+    if (rst) begin
+      other_busy <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        other_busy[lane] <= (lane != LANE) && now_busy[lane];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    other_line <= now_line;
   end
 
   // slot fill rule: each other resident uses another bank or the same line
