@@ -128,14 +128,20 @@ module dmt_secant
   // labels: {lane, context, ray id, leaf}
   localparam int LABEL_W = LANE_W + RES_CTX_W + 16 + 6;
 
-  logic [LABEL_W-1:0] label [1:LAST];
+  logic [LABEL_W-1:0] label_xy;
+  logic [LABEL_W-1:0] label_last;
 
-  always_ff @(posedge pipe_clk) begin
-    label[1] <= {leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]};
-    for (int k = 2; k <= LAST; k++) begin
-      label[k] <= label[k-1];
-    end
-  end
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(XY)) u_label_xy (
+    .clk (pipe_clk),
+    .in  ({leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]}),
+    .out (label_xy)
+  );
+
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(LAST - XY)) u_label_last (
+    .clk (pipe_clk),
+    .in  (label_xy),
+    .out (label_last)
+  );
 
   // stage 1: leaf plane gradients gx, gy and offset g0 (integers)
   logic              up_0;
@@ -178,40 +184,36 @@ module dmt_secant
   logic signed [16:0] g0_1;
   logic [31:0]        oh_1;
   logic [31:0]        oh_2;
-  logic [31:0]        px [1:PX_LAST];
-  logic [31:0]        py [1:PX_LAST];
-  logic [31:0]        qx [1:QX_LAST];
-  logic [31:0]        qy [1:QX_LAST];
-  logic [31:0]        dh [1:DH_LAST];
-  logic [31:0]        t_min [1:QUOTIENT];
+  logic [31:0]        px_1;
+  logic [31:0]        py_1;
+  logic [31:0]        qx_1;
+  logic [31:0]        qy_1;
 
   always_ff @(posedge pipe_clk) begin
-    gx_1     <= gx_fp;
-    gy_1     <= gy_fp;
-    g0_1     <= g0;
-    oh_1     <= leaf[L_OH_LSB +: 32];
-    oh_2     <= oh_1;
-    px[1]    <= px_0;
-    py[1]    <= py_0;
-    qx[1]    <= qx_0;
-    qy[1]    <= qy_0;
-    dh[1]    <= leaf[L_DH_LSB +: 32];
-    t_min[1] <= leaf[L_TMIN_LSB +: 32];
-    for (int k = 2; k <= PX_LAST; k++) begin
-      px[k] <= px[k-1];
-      py[k] <= py[k-1];
-    end
-    for (int k = 2; k <= QX_LAST; k++) begin
-      qx[k] <= qx[k-1];
-      qy[k] <= qy[k-1];
-    end
-    for (int k = 2; k <= DH_LAST; k++) begin
-      dh[k] <= dh[k-1];
-    end
-    for (int k = 2; k <= QUOTIENT; k++) begin
-      t_min[k] <= t_min[k-1];
-    end
+    gx_1 <= gx_fp;
+    gy_1 <= gy_fp;
+    g0_1 <= g0;
+    oh_1 <= leaf[L_OH_LSB +: 32];
+    oh_2 <= oh_1;
+    px_1 <= px_0;
+    py_1 <= py_0;
+    qx_1 <= qx_0;
+    qy_1 <= qy_0;
   end
+
+  logic [31:0] px_last;
+  logic [31:0] py_last;
+  logic [31:0] qx_last;
+  logic [31:0] qy_last;
+  logic [31:0] dh_last;
+  logic [31:0] t_min_last;
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(PX_LAST - 1)) u_px_delay (.clk(pipe_clk), .in(px_1), .out(px_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(PX_LAST - 1)) u_py_delay (.clk(pipe_clk), .in(py_1), .out(py_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qx_delay (.clk(pipe_clk), .in(qx_1), .out(qx_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qy_delay (.clk(pipe_clk), .in(qy_1), .out(qy_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(DH_LAST)) u_dh_delay (.clk(pipe_clk), .in(leaf[L_DH_LSB +: 32]), .out(dh_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(QUOTIENT)) u_t_min_delay (.clk(pipe_clk), .in(leaf[L_TMIN_LSB +: 32]), .out(t_min_last));
 
   // stages 2-3: gradient products
   logic [31:0] gx_px;
@@ -219,10 +221,10 @@ module dmt_secant
   logic [31:0] gx_qx;
   logic [31:0] gy_qy;
 
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_px (.clk(pipe_clk), .a(px[1]), .b(gx_1), .product(gx_px));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_py (.clk(pipe_clk), .a(py[1]), .b(gy_1), .product(gy_py));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_qx (.clk(pipe_clk), .a(qx[1]), .b(gx_1), .product(gx_qx));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_qy (.clk(pipe_clk), .a(qy[1]), .b(gy_1), .product(gy_qy));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gx_px (.clk(pipe_clk), .a(px_1), .b(gx_1), .product(gx_px));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gy_py (.clk(pipe_clk), .a(py_1), .b(gy_1), .product(gy_py));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gx_qx (.clk(pipe_clk), .a(qx_1), .b(gx_1), .product(gx_qx));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gy_qy (.clk(pipe_clk), .a(qy_1), .b(gy_1), .product(gy_qy));
 
   // stage 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero;
   // stages 3-4: oh - g0, held to stage 5
@@ -252,7 +254,7 @@ module dmt_secant
   logic [31:0] f1;
 
   dmt_fp_add u_f0 (.clk(pipe_clk), .a(oh_g0_5), .b(slope_p), .subtract(1'b1), .sum(f0));
-  dmt_fp_add u_f1 (.clk(pipe_clk), .a(dh[DH_LAST]), .b(slope_q), .subtract(1'b1), .sum(f1));
+  dmt_fp_add u_f1 (.clk(pipe_clk), .a(dh_last), .b(slope_q), .subtract(1'b1), .sum(f1));
 
   // stages 8 to QUOTIENT: F0 / F1
   logic [31:0] quotient;
@@ -279,38 +281,35 @@ module dmt_secant
 
   dmt_fp_compare u_t_min (
     .a         (t),
-    .b         (t_min[QUOTIENT]),
+    .b         (t_min_last),
     .less      (t_less),
     .equal     (),
     .unordered (t_unordered)
   );
 
   // t finite and t >= t_min, carried with t to the result
-  logic [31:0] t_pipe [QUOTIENT+1:LAST];
-  logic        t_ok [QUOTIENT+1:LAST];
+  logic [31:0] t_last;
+  logic        t_ok_last;
 
-  always_ff @(posedge pipe_clk) begin
-    t_pipe[QUOTIENT+1] <= t;
-    t_ok[QUOTIENT+1]   <= (t[30:23] != 8'hFF) & !t_less & !t_unordered;
-    for (int k = QUOTIENT + 2; k <= LAST; k++) begin
-      t_pipe[k] <= t_pipe[k-1];
-      t_ok[k]   <= t_ok[k-1];
-    end
-  end
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(LAST - QUOTIENT)) u_t_delay (
+    .clk (pipe_clk),
+    .in  ({(t[30:23] != 8'hFF) & !t_less & !t_unordered, t}),
+    .out ({t_ok_last, t_last})
+  );
 
   // stages QUOTIENT + 1 to + 2: t*qx, t*qy
   logic [31:0] t_qx;
   logic [31:0] t_qy;
 
-  dmt_fp_mul u_t_qx (.clk(pipe_clk), .a(t), .b(qx[QX_LAST]), .product(t_qx));
-  dmt_fp_mul u_t_qy (.clk(pipe_clk), .a(t), .b(qy[QX_LAST]), .product(t_qy));
+  dmt_fp_mul u_t_qx (.clk(pipe_clk), .a(t), .b(qx_last), .product(t_qx));
+  dmt_fp_mul u_t_qy (.clk(pipe_clk), .a(t), .b(qy_last), .product(t_qy));
 
   // stages QUOTIENT + 3 to XY: x = px + t*qx, y = py + t*qy
   logic [31:0] x;
   logic [31:0] y;
 
-  dmt_fp_add u_x (.clk(pipe_clk), .a(px[PX_LAST]), .b(t_qx), .subtract(1'b0), .sum(x));
-  dmt_fp_add u_y (.clk(pipe_clk), .a(py[PX_LAST]), .b(t_qy), .subtract(1'b0), .sum(y));
+  dmt_fp_add u_x (.clk(pipe_clk), .a(px_last), .b(t_qx), .subtract(1'b0), .sum(x));
+  dmt_fp_add u_y (.clk(pipe_clk), .a(py_last), .b(t_qy), .subtract(1'b0), .sum(y));
 
   // stages XY + 1 to LAST: s = x + y
   logic [31:0] s;
@@ -330,7 +329,7 @@ module dmt_secant
   logic [31:0] x_eighth;
   logic [31:0] y_eighth;
 
-  assign {up_xy, i_xy, j_xy} = leaf_corner(label[XY][5:0]);
+  assign {up_xy, i_xy, j_xy} = leaf_corner(label_xy[5:0]);
 
   dmt_fp_from_int #(.WIDTH(5)) u_i_fp (.value($signed({1'b0, i_xy})), .fp(i_fp));
   dmt_fp_from_int #(.WIDTH(5)) u_j_fp (.value($signed({1'b0, j_xy})), .fp(j_fp));
@@ -344,23 +343,18 @@ module dmt_secant
   // x >= i, y >= j on an up leaf; x < i, y < j on a down leaf; both finite
   logic        xy_finite;
   logic        xy_inside;
-  logic        xy_ok [XY+1:LAST];
-  logic [31:0] hit_u [XY+1:LAST];
-  logic [31:0] hit_v [XY+1:LAST];
+  logic        xy_ok_last;
+  logic [31:0] hit_u_last;
+  logic [31:0] hit_v_last;
 
   assign xy_finite = (x[30:23] != 8'hFF) & (y[30:23] != 8'hFF);
   assign xy_inside = up_xy ? (!x_less & !x_unordered & !y_less & !y_unordered) : (x_less & y_less);
 
-  always_ff @(posedge pipe_clk) begin
-    xy_ok[XY+1] <= xy_finite & xy_inside;
-    hit_u[XY+1] <= x_eighth;
-    hit_v[XY+1] <= y_eighth;
-    for (int k = XY + 2; k <= LAST; k++) begin
-      xy_ok[k]  <= xy_ok[k-1];
-      hit_u[k] <= hit_u[k-1];
-      hit_v[k] <= hit_v[k-1];
-    end
-  end
+  dmt_secant_delay #(.WIDTH(65), .DEPTH(LAST - XY)) u_xy_delay (
+    .clk (pipe_clk),
+    .in  ({xy_finite & xy_inside, x_eighth, y_eighth}),
+    .out ({xy_ok_last, hit_u_last, hit_v_last})
+  );
 
   // result stage: s <= i + j + 1 on an up leaf, s > i + j - 1 on a down leaf
   logic        up_last;
@@ -374,7 +368,7 @@ module dmt_secant
   logic        s_inside;
   logic        hit;
 
-  assign {up_last, i_last, j_last} = leaf_corner(label[LAST][5:0]);
+  assign {up_last, i_last, j_last} = leaf_corner(label_last[5:0]);
   assign bound = up_last ? (5'(i_last) + 5'(j_last) + 5'd1) : (5'(i_last) + 5'(j_last) - 5'd1);
 
   dmt_fp_from_int #(.WIDTH(6)) u_bound_fp (.value($signed({1'b0, bound})), .fp(bound_fp));
@@ -382,7 +376,7 @@ module dmt_secant
   dmt_fp_compare u_s_edge (.a(s), .b(bound_fp), .less(s_less), .equal(s_equal), .unordered(s_unordered));
 
   assign s_inside = up_last ? (s_less | s_equal) : (!s_less & !s_equal & !s_unordered);
-  assign hit      = t_ok[LAST] & xy_ok[LAST] & (s[30:23] != 8'hFF) & s_inside;
+  assign hit      = t_ok_last & xy_ok_last & (s[30:23] != 8'hFF) & s_inside;
 
   // result to the leaf's lane
   logic [LANE_W-1:0] result_lane;
@@ -390,7 +384,7 @@ module dmt_secant
   logic [15:0]       result_id;
   logic [5:0]        result_leaf;
 
-  assign {result_lane, result_ctx_next, result_id, result_leaf} = label[LAST];
+  assign {result_lane, result_ctx_next, result_id, result_leaf} = label_last;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -407,9 +401,9 @@ module dmt_secant
     result_data[R_HIT]             <= hit;
     result_data[R_LEAF_LSB +: 6]   <= result_leaf;
     result_data[R_ID_LSB +: 16]    <= result_id;
-    result_data[R_T_LSB +: 32]     <= t_pipe[LAST];
-    result_data[R_U_LSB +: 32]     <= hit_u[LAST];
-    result_data[R_V_LSB +: 32]     <= hit_v[LAST];
+    result_data[R_T_LSB +: 32]     <= t_last;
+    result_data[R_U_LSB +: 32]     <= hit_u_last;
+    result_data[R_V_LSB +: 32]     <= hit_v_last;
   end
 
 endmodule

@@ -7,5 +7,6 @@ rtl/dmt_fp_div.sv
 rtl/dmt_fp_scale.sv
 rtl/dmt_fp_from_int.sv
 rtl/dmt_fp_compare.sv
+rtl/dmt_secant_delay.sv
 rtl/dmt_secant.sv
 tests/secant/tb_secant.sv
