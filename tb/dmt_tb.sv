@@ -377,13 +377,25 @@ module dmt_tb;
     $display("FIGURE single_ray_cycles_warm %0d", u_board.answer_cycle[0] - u_board.accept_cycle[0]);
   endtask
 
-  // misses. Case: cold misses with random L1 latencies of 20 to 200 cycles, so that responses
-  // come back to back and the 16 credits run out. Check: every record; L1_REQUESTS equals the
-  // requests seen; 16 outstanding reached; STEPS.
+  // misses. Case: cold misses; the L1 holds its responses until 16 requests are outstanding
+  // (or for 5,000 cycles), then answers the piled-up requests back to back and every later one
+  // after a random latency of 20 to 200 cycles. Check: every record; 16 outstanding reached and
+  // never exceeded; L1_REQUESTS equals the requests seen; STEPS.
   task automatic run_misses();
+    longint held_until;
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, 200);
-    send_rays(0, rays - 1, 3);
+    u_l1.hold = 1'b1;
+    held_until = cycle + 5000;
+    fork
+      send_rays(0, rays - 1, 3);
+      begin
+        while (u_l1.outstanding < L1_CREDITS && cycle < held_until) begin
+          @(posedge clk);
+        end
+        u_l1.hold = 1'b0;
+      end
+    join
     wait_all_records();
     u_regs.expect_read(REG_L1_REQUESTS, u_l1.requests_seen, '1, "L1_REQUESTS against the requests seen");
     $display("FIGURE misses_max_outstanding %0d", u_l1.max_outstanding);

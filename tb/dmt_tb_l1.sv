@@ -40,6 +40,9 @@ module dmt_tb_l1
   int           max_outstanding = 0;
   logic [3:0]   sequence_expected = 4'd0;
 
+  // responses held back while set, so that requests pile up to the credit limit
+  bit           hold = 1'b0;
+
   // one response with nothing outstanding, asked for by the protocol run
   bit           unexpected_asked = 1'b0;
   bit           unexpected_sent = 1'b0;
@@ -153,7 +156,7 @@ module dmt_tb_l1
           unexpected_asked = 1'b0;
           unexpected_sent  = 1'b1;
           next_valid = 1'b1;
-        end else if (pending_due.size() > 0 && pending_due[0] <= cycle) begin
+        end else if (!hold && pending_due.size() > 0 && pending_due[0] <= cycle) begin
           if (!image.exists(pending_line[0])) begin
             $display("BENCH FAIL L1 response at cycle %0d for line %h, which the memory image lacks",
                      cycle, pending_line[0]);
