@@ -1,9 +1,10 @@
 // One lane: 64 ray contexts issue bisection steps through a ring of 13 slots, one step a
 // cycle. Stages 1 and 2 read the ray state, the stack and the request for the block line;
 // stages 3 to 6 carry the step through the crossbar and the bank; dmt_step computes the
-// children in stages 7 to 11; stage 12 sends leaves to the leaf queue and forms the stack
-// entries, and stage 13 pushes them and commits. Secant results update each ray's best
-// hit, and an ending ray's record leaves through the record port.
+// children in stages 7 to 11; stage 11 reads row B again for a step whose children are
+// leaves, stage 12 sends the leaves to the leaf queue and forms the stack entries, and
+// stage 13 pushes them and commits. Secant results update each ray's best hit, and an
+// ending ray's record leaves through the record port.
 module dmt_lane
   import dmt_pkg::*;
 #(
@@ -81,19 +82,8 @@ module dmt_lane
     logic       root;
     logic [3:0] pointer;
     logic [1:0] level;
+    logic       port_lost;
   } step_t;
-
-  // what a leaf needs of its ray, in leaf-queue order below the heights
-  typedef struct packed {
-    logic [15:0] id;
-    logic [31:0] ou;
-    logic [31:0] ov;
-    logic [31:0] oh;
-    logic [31:0] du;
-    logic [31:0] dv;
-    logic [31:0] dh;
-    logic [31:0] t_min;
-  } ray_t;
 
   // path and corner heights of a popped node
   typedef struct packed {
@@ -191,6 +181,11 @@ module dmt_lane
   logic [3:0]  stage12_entry;
   logic [1:0]  stage12_generation;
   logic        stage12_pending;
+
+  // stage 7 to 11 control carry, read by the late row B read in stage 11
+  logic    [4:0]  carry_valid;
+  step_t          carry_step [5];
+  answer_t        carry_answer [5];
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -292,7 +287,7 @@ module dmt_lane
   assign resident_issue = slot_resident && !hold;
   assign fill_open      = !slot_resident && fill_turn && !hold;
   assign probe          = fill_open && ready_valid;
-  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held;
+  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held && !late_read;
   assign issue_admit    = admit_ready && admit_valid;
   assign issue_valid    = resident_issue || probe || issue_admit;
   assign issue_fill     = probe || issue_admit;
@@ -310,7 +305,18 @@ module dmt_lane
   assign issue_root    = issue_admit || root[issue_context];
   assign issue_pointer = issue_admit ? 4'd0 : stack_pointer[issue_context];
 
-  // ray state macros: an admission writes rows A and B, every other issue reads them
+  // Row B serves two reads: t_min and t_max of a root step in stage 1, and the leaf fields
+  // of a level-2 step in stage 11, whose data goes to the leaf queue in stage 12. The late
+  // read wins; a root step that meets it issues without its row and is squashed at commit.
+  logic       late_read;
+  logic [5:0] late_context;
+  logic       port_lost;
+
+  assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
+  assign late_context = carry_step[3].context_index;
+  assign port_lost    = late_read && issue_root;
+
+  // ray state macros: an admission writes rows A and B; row A is read by every issue
   logic [255:0] state_a_read;
   logic [255:0] state_b_read;
 
@@ -325,9 +331,9 @@ module dmt_lane
 
   dmt_sram_64x256 u_state_b (
     .clk          (clk),
-    .chip_enable  (issue_valid),
+    .chip_enable  (late_read || (issue_valid && issue_root)),
     .write_enable (issue_admit),
-    .address      (issue_context),
+    .address      (late_read ? late_context : issue_context),
     .write_data   (admit_state_b),
     .read_data    (state_b_read)
   );
@@ -368,21 +374,22 @@ module dmt_lane
   end
 
   always_ff @(posedge clk) begin
-    stage1_fill          <= issue_fill;
-    stage1_admit         <= issue_admit;
+    stage1_fill                <= issue_fill;
+    stage1_admit               <= issue_admit;
     stage1_step.context_index  <= issue_context;
-    stage1_step.slot     <= issue_slot;
-    stage1_step.root     <= issue_root;
-    stage1_step.pointer  <= issue_pointer;
-    stage1_step.level    <= '0;
+    stage1_step.slot           <= issue_slot;
+    stage1_step.root           <= issue_root;
+    stage1_step.pointer        <= issue_pointer;
+    stage1_step.level          <= '0;
+    stage1_step.port_lost      <= port_lost;
   end
 
   assign stage1_context = stage1_step.context_index;
 
-  // admitted rows, passed on to stage 2 in place of the macros' read data
+  // admitted row A and ray interval, passed on to stage 2 in place of the macros' read data
   logic                 admit_clk;
   logic [STATE_A_W-1:0] admit_row_a;
-  logic [255:0]         admit_row_b;
+  logic [63:0]          admit_interval;
   logic [LINE_ADDR_W-1:0] admit_line;
 
   dmt_clock_gate u_admit_gate (
@@ -393,9 +400,9 @@ module dmt_lane
   );
 
   always_ff @(posedge admit_clk) begin
-    admit_row_a <= admit_state_a[STATE_A_W-1:0];
-    admit_row_b <= admit_state_b;
-    admit_line  <= admit_state_a[A_LINE_LSB +: LINE_ADDR_W];
+    admit_row_a    <= admit_state_a[STATE_A_W-1:0];
+    admit_interval <= admit_state_b[B_TMIN_LSB +: 64];
+    admit_line     <= admit_state_a[A_LINE_LSB +: LINE_ADDR_W];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -403,14 +410,13 @@ module dmt_lane
   // ---------------------------------------------------------------------------------------
 
   logic [STATE_A_W-1:0] row_a;
-  logic [255:0]         row_b;
+  logic [63:0]          interval;
   logic                 stage2_go;
   step_t                stage2_step;
-  ray_t                 stage2_ray;
   logic [31:0]          stage2_t_best;
 
   assign row_a       = stage1_admit ? admit_row_a : state_a_read[STATE_A_W-1:0];
-  assign row_b       = stage1_admit ? admit_row_b : state_b_read;
+  assign interval    = stage1_admit ? admit_interval : state_b_read[B_TMIN_LSB +: 64];
   assign stage2_line = stage1_admit ? admit_line : state_a_read[A_LINE_LSB +: LINE_ADDR_W];
 
   // a fill goes on only where the slot rule passes; a flush clear stops every step
@@ -418,9 +424,9 @@ module dmt_lane
   assign fill_confirm = stage1_valid && stage1_fill && stage2_go;
   assign fill_release = stage1_valid && stage1_fill && !stage2_go;
 
-  // a root step starts t_best at t_max
-  assign root_t_max    = row_b[B_TMAX_LSB +: 32];
-  assign root_start    = stage2_go && stage1_step.root;
+  // a root step starts t_best at t_max, unless it lost row B to the late read
+  assign root_t_max    = interval[B_TMAX_LSB - B_TMIN_LSB +: 32];
+  assign root_start    = stage2_go && stage1_step.root && !stage1_step.port_lost;
   assign stage2_t_best = stage1_step.root ? root_t_max : t_best[stage1_context];
 
   // a root step reads no stack entry: its node is path 0
@@ -428,15 +434,6 @@ module dmt_lane
     stage2_step = stage1_step;
     stage2_step.level = stage1_step.root ? 2'd0 : stack_read[S_LEVEL_LSB +: 2];
   end
-
-  assign stage2_ray.id    = row_a[A_ID_LSB +: 16];
-  assign stage2_ray.ou    = row_b[B_OU_LSB +: 32];
-  assign stage2_ray.ov    = row_b[B_OV_LSB +: 32];
-  assign stage2_ray.oh    = row_b[B_OH_LSB +: 32];
-  assign stage2_ray.du    = row_b[B_DU_LSB +: 32];
-  assign stage2_ray.dv    = row_b[B_DV_LSB +: 32];
-  assign stage2_ray.dh    = row_b[B_DH_LSB +: 32];
-  assign stage2_ray.t_min = row_b[B_TMIN_LSB +: 32];
 
   // request register
   always_ff @(posedge clk) begin
@@ -456,7 +453,7 @@ module dmt_lane
   logic                 stage2_valid;
   logic                 stage2_clk;
   step_t                stage2_step_q;
-  ray_t                 stage2_ray_q;
+  logic [31:0]          stage2_t_min;
   logic [STATE_A_W-1:0] stage2_row_a;
   logic [S_PATH_LSB+5:0] stage2_node;
   logic [31:0]          stage2_t_best_q;
@@ -478,7 +475,7 @@ module dmt_lane
 
   always_ff @(posedge stage2_clk) begin
     stage2_step_q   <= stage2_step;
-    stage2_ray_q    <= stage2_ray;
+    stage2_t_min    <= interval[31:0];
     stage2_row_a    <= row_a;
     stage2_node     <= stage1_step.root ? '0 : stack_read[S_PATH_LSB + 5 : 0];
     stage2_t_best_q <= stage2_t_best;
@@ -497,7 +494,7 @@ module dmt_lane
   assign exponent = stage2_row_a[A_EXP_LSB +: 8];
 
   dmt_fixed_from_fp #(.WIDTH(T_W)) u_t_min_fixed (
-    .value    (stage2_ray_q.t_min),
+    .value    (stage2_t_min),
     .exponent (exponent),
     .round_up (1'b0),
     .fixed    (t_min_fixed)
@@ -525,7 +522,6 @@ module dmt_lane
   logic                  stage3_valid;
   logic                  stage3_clk;
   step_t                 stage3_step;
-  ray_t                  stage3_ray;
   logic [STATE_A_W-1:0]  stage3_row_a;
   node_t                 stage3_node;
   logic signed [T_W-1:0] stage3_t_near;
@@ -548,7 +544,6 @@ module dmt_lane
 
   always_ff @(posedge stage3_clk) begin
     stage3_step   <= stage2_step_q;
-    stage3_ray    <= stage2_ray_q;
     stage3_row_a  <= stage2_row_a;
     stage3_node   <= stage2_node[S_PATH_LSB + 5 : S_H2_LSB];
     stage3_t_near <= t_near_fixed;
@@ -562,7 +557,6 @@ module dmt_lane
   logic                  stage4_valid;
   logic                  stage4_clk;
   step_t                 stage4_step;
-  ray_t                  stage4_ray;
   logic [STATE_A_W-1:0]  stage4_row_a;
   node_t                 stage4_node;
   logic signed [T_W-1:0] stage4_t_near;
@@ -585,7 +579,6 @@ module dmt_lane
 
   always_ff @(posedge stage4_clk) begin
     stage4_step   <= stage3_step;
-    stage4_ray    <= stage3_ray;
     stage4_row_a  <= stage3_row_a;
     stage4_node   <= stage3_node;
     stage4_t_near <= stage3_t_near;
@@ -595,7 +588,6 @@ module dmt_lane
   logic                  stage5_valid;
   logic                  stage5_clk;
   step_t                 stage5_step;
-  ray_t                  stage5_ray;
   logic [STATE_A_W-1:0]  stage5_row_a;
   node_t                 stage5_node;
   logic signed [T_W-1:0] stage5_t_near;
@@ -618,7 +610,6 @@ module dmt_lane
 
   always_ff @(posedge stage5_clk) begin
     stage5_step   <= stage4_step;
-    stage5_ray    <= stage4_ray;
     stage5_row_a  <= stage4_row_a;
     stage5_node   <= stage4_node;
     stage5_t_near <= stage4_t_near;
@@ -640,7 +631,6 @@ module dmt_lane
   logic                  stage6_clk;
   answer_t               stage6_answer;
   step_t                 stage6_step;
-  ray_t                  stage6_ray;
   logic [STATE_A_W-1:0]  stage6_row_a;
   node_t                 stage6_node;
   logic signed [T_W-1:0] stage6_t_near;
@@ -665,7 +655,6 @@ module dmt_lane
   always_ff @(posedge stage6_clk) begin
     stage6_answer <= answer;
     stage6_step   <= stage5_step;
-    stage6_ray    <= stage5_ray;
     stage6_row_a  <= stage5_row_a;
     stage6_node   <= stage5_node;
     stage6_t_near <= stage5_t_near;
@@ -713,9 +702,6 @@ module dmt_lane
   );
 
   // control carry: the ends of stages 7 to 11
-  logic    [4:0]  carry_valid;
-  step_t          carry_step [5];
-  answer_t        carry_answer [5];
   logic    [4:0]  carry_clk;
   logic    [4:0]  carry_enable;
 
@@ -736,7 +722,7 @@ module dmt_lane
     end
   end
 
-  // the ray's leaf fields are needed only by steps on level-2 nodes
+  // the ray id is needed only by steps on level-2 nodes
   assign carry_enable[0] = stage6_valid && stage6_step.level == 2'd2;
   for (genvar k = 1; k < 5; k++) begin : g_carry_enable
     assign carry_enable[k] = carry_valid[k-1] && carry_step[k-1].level == 2'd2;
@@ -751,30 +737,26 @@ module dmt_lane
     );
   end
 
-  ray_t stage7_ray;
-  ray_t stage8_ray;
-  ray_t stage9_ray;
-  ray_t stage10_ray;
-  ray_t stage11_ray;
+  logic [4:0][15:0] carry_id;
 
   always_ff @(posedge carry_clk[0]) begin
-    stage7_ray <= stage6_ray;
+    carry_id[0] <= stage6_row_a[A_ID_LSB +: 16];
   end
 
   always_ff @(posedge carry_clk[1]) begin
-    stage8_ray <= stage7_ray;
+    carry_id[1] <= carry_id[0];
   end
 
   always_ff @(posedge carry_clk[2]) begin
-    stage9_ray <= stage8_ray;
+    carry_id[2] <= carry_id[1];
   end
 
   always_ff @(posedge carry_clk[3]) begin
-    stage10_ray <= stage9_ray;
+    carry_id[3] <= carry_id[2];
   end
 
   always_ff @(posedge carry_clk[4]) begin
-    stage11_ray <= stage10_ray;
+    carry_id[4] <= carry_id[3];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -782,12 +764,10 @@ module dmt_lane
   // ---------------------------------------------------------------------------------------
 
   answer_t answer12;
-  ray_t    ray12;
   logic    valid12;
 
   assign step12   = carry_step[4];
   assign answer12 = carry_answer[4];
-  assign ray12    = stage11_ray;
   assign valid12  = carry_valid[4] && !flush_clear;
 
   // leaves: children of a level-2 node; the step is squashed when they do not all fit
@@ -799,7 +779,7 @@ module dmt_lane
 
   assign leaf_step  = step12.level == 2'd2;
   assign leaves_fit = !leaf_step || leaf_free >= 4'(step_count_out);
-  assign commit12   = valid12 && answer12.hit && leaves_fit;
+  assign commit12   = valid12 && answer12.hit && leaves_fit && !step12.port_lost;
   assign miss12     = valid12 && answer12.miss;
 
   assign leaves_send    = commit12 && leaf_step && step_count_out != 3'd0;
@@ -810,12 +790,18 @@ module dmt_lane
 
   for (genvar i = 0; i < 4; i++) begin : g_leaf_entry
     assign leaf_entry[i] = {step12.context_index,
-                            ray12.id,
+                            carry_id[4],
                             step_path[i],
                             step_height[i][0],
                             step_height[i][1],
                             step_height[i][2],
-                            ray12[L_OU_LSB+31:0]};
+                            state_b_read[B_OU_LSB +: 32],
+                            state_b_read[B_OV_LSB +: 32],
+                            state_b_read[B_OH_LSB +: 32],
+                            state_b_read[B_DU_LSB +: 32],
+                            state_b_read[B_DV_LSB +: 32],
+                            state_b_read[B_DH_LSB +: 32],
+                            state_b_read[B_TMIN_LSB +: 32]};
   end
 
   dmt_lane_leaves u_leaves (
@@ -974,6 +960,10 @@ module dmt_lane
                    stays_resident && !flush_clear |=>
                    flush_hold || flush_clear
                    || (issue_valid && !issue_fill && $past(stage12_select) == CONTEXTS'(1) << issue_context));
+
+  // leaves leave with the row B that the late read of the cycle before brought
+  assert property (@(posedge clk) disable iff (rst)
+                   leaves_send |-> $past(late_read) && $past(late_context) == step12.context_index);
 
   // the stack holds at most seven entries after a commit, and no push goes past eight
   assert property (@(posedge clk) disable iff (rst)
