@@ -2,7 +2,7 @@
 // heights, as the specification's section "Leaf intersection" writes it. A
 // rotating pick takes one lane's leaf into a pipeline of FP32 units in the
 // specification's order; context, ray id and leaf travel beside the values as a label, and
-// the result goes to that lane DIV_LATENCY + 15 = 26 cycles after the
+// the result goes to that lane DIV_LATENCY + 15 = 25 cycles after the
 // leaf's handshake.
 module dmt_secant
   import dmt_pkg::*;
@@ -27,7 +27,7 @@ module dmt_secant
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   // pipeline stages: register N holds the leaf N + 1 cycles after its pick
-  localparam int DIV_LATENCY = 11;
+  localparam int DIV_LATENCY = 10;
   localparam int DH_LAST     = 5;                   // dh feeds F1
   localparam int QUOTIENT    = 7 + DIV_LATENCY;     // F0 and F1 at 7, then the divider
   localparam int QX_LAST     = QUOTIENT;            // qx, qy feed the t products
@@ -256,28 +256,12 @@ module dmt_secant
   dmt_fp_add u_f0 (.clk(pipe_clk), .a(oh_g0_5), .b(slope_p), .subtract(1'b1), .sum(f0));
   dmt_fp_add u_f1 (.clk(pipe_clk), .a(dh_last), .b(slope_q), .subtract(1'b1), .sum(f1));
 
-  // stages 8 to QUOTIENT: F0 / F1
-  logic [31:0] quotient;
-
-  dmt_fp_div u_divide (.clk(pipe_clk), .a(f0), .b(f1), .quotient(quotient));
-
-  // stage QUOTIENT + 1: t = -(F0 / F1); NaN stays NaN and -0 becomes +0
+  // stages 8 to QUOTIENT: t = -(F0 / F1), with -0 as +0
   logic [31:0] t;
-  logic        t_nan;
   logic        t_less;
   logic        t_unordered;
 
-  assign t_nan = (quotient[30:23] == 8'hFF) & (quotient[22:0] != 23'd0);
-
-  always_comb begin
-    if (quotient[30:0] == 31'd0) begin
-      t = 32'd0;
-    end else if (t_nan) begin
-      t = quotient;
-    end else begin
-      t = {!quotient[31], quotient[30:0]};
-    end
-  end
+  dmt_secant_divide u_divide (.clk(pipe_clk), .a(f0), .b(f1), .t(t));
 
   dmt_fp_compare u_t_min (
     .a         (t),
