@@ -82,7 +82,7 @@ module dmt_lane
     logic       root;
     logic [3:0] pointer;
     logic [1:0] level;
-    logic       port_lost;
+    logic       squashed;
   } step_t;
 
   // path and corner heights of a popped node
@@ -120,6 +120,7 @@ module dmt_lane
   logic       fill_release;
   logic       root_start;
   logic [31:0] root_t_max;
+  logic       root_refused;
 
   // stage 12 leaves and stage 13 commit
   logic       leaves_send;
@@ -146,13 +147,13 @@ module dmt_lane
   logic [5:0] record_done_context;
   logic       admit_held;
 
-  // context state
-  logic [CONTEXTS-1:0][3:0]              stack_pointer;
-  logic [CONTEXTS-1:0]                   root;
-  logic [CONTEXTS-1:0][31:0]             t_best;
-  logic [CONTEXTS-1:0][STEP_LIMIT_W-1:0] step_count;
-  logic [CONTEXTS-1:0]                   hit;
-  logic [CONTEXTS-1:0]                   limit;
+  // context state reads
+  logic                                  context_root;
+  logic [3:0]                            context_stack_pointer;
+  logic [31:0]                           context_t_best;
+  logic [STEP_LIMIT_W-1:0]               context_step_count;
+  logic                                  ending_hit;
+  logic                                  ending_limit;
   logic                                  ready_valid;
   logic [5:0]                            ready_context;
   logic                                  free_valid;
@@ -205,6 +206,7 @@ module dmt_lane
     .root_valid           (root_start),
     .root_context         (stage1_context),
     .root_t_max           (root_t_max),
+    .root_refused         (root_refused),
     .leaves_valid         (leaves_send),
     .leaves_context       (leaves_context),
     .leaves_count         (leaves_count),
@@ -235,12 +237,15 @@ module dmt_lane
     .record_pick_context  (ending_context),
     .record_done          (record_done),
     .record_done_context  (record_done_context),
-    .stack_pointer        (stack_pointer),
-    .root                 (root),
-    .t_best               (t_best),
-    .step_count           (step_count),
-    .hit                  (hit),
-    .limit                (limit),
+    .issue_context        (issue_context),
+    .issue_root           (context_root),
+    .issue_stack_pointer  (context_stack_pointer),
+    .step_context         (stage1_context),
+    .step_t_best          (context_t_best),
+    .count_context        (step12.context_index),
+    .count_read           (context_step_count),
+    .ending_hit           (ending_hit),
+    .ending_limit         (ending_limit),
     .ready_valid          (ready_valid),
     .ready_context        (ready_context),
     .free_valid           (free_valid),
@@ -302,12 +307,13 @@ module dmt_lane
     end
   end
 
-  assign issue_root    = issue_admit || root[issue_context];
-  assign issue_pointer = issue_admit ? 4'd0 : stack_pointer[issue_context];
+  assign issue_root    = issue_admit || context_root;
+  assign issue_pointer = issue_root ? 4'd0 : context_stack_pointer;
 
   // Row B serves two reads: t_min and t_max of a root step in stage 1, and the leaf fields
   // of a level-2 step in stage 11, whose data goes to the leaf queue in stage 12. The late
-  // read wins; a root step that meets it issues without its row and is squashed at commit.
+  // read wins; a root step that meets it issues without its row and is squashed at commit,
+  // and issues again in its slot next turn.
   logic       late_read;
   logic [5:0] late_context;
   logic       port_lost;
@@ -381,7 +387,7 @@ module dmt_lane
     stage1_step.root           <= issue_root;
     stage1_step.pointer        <= issue_pointer;
     stage1_step.level          <= '0;
-    stage1_step.port_lost      <= port_lost;
+    stage1_step.squashed       <= port_lost;
   end
 
   assign stage1_context = stage1_step.context_index;
@@ -424,15 +430,17 @@ module dmt_lane
   assign fill_confirm = stage1_valid && stage1_fill && stage2_go;
   assign fill_release = stage1_valid && stage1_fill && !stage2_go;
 
-  // a root step starts t_best at t_max, unless it lost row B to the late read
+  // A root step starts t_best at t_max, unless it lost row B to the late read. A result
+  // taken in this cycle refuses the write, and the step is squashed.
   assign root_t_max    = interval[B_TMAX_LSB - B_TMIN_LSB +: 32];
-  assign root_start    = stage2_go && stage1_step.root && !stage1_step.port_lost;
-  assign stage2_t_best = stage1_step.root ? root_t_max : t_best[stage1_context];
+  assign root_start    = stage2_go && stage1_step.root && !stage1_step.squashed;
+  assign stage2_t_best = stage1_step.root ? root_t_max : context_t_best;
 
   // a root step reads no stack entry: its node is path 0
   always_comb begin
     stage2_step = stage1_step;
     stage2_step.level = stage1_step.root ? 2'd0 : stack_read[S_LEVEL_LSB +: 2];
+    stage2_step.squashed = stage1_step.squashed || root_refused;
   end
 
   // request register
@@ -779,7 +787,7 @@ module dmt_lane
 
   assign leaf_step  = step12.level == 2'd2;
   assign leaves_fit = !leaf_step || leaf_free >= 4'(step_count_out);
-  assign commit12   = valid12 && answer12.hit && leaves_fit && !step12.port_lost;
+  assign commit12   = valid12 && answer12.hit && leaves_fit && !step12.squashed;
   assign miss12     = valid12 && answer12.miss;
 
   assign leaves_send    = commit12 && leaf_step && step_count_out != 3'd0;
@@ -824,7 +832,7 @@ module dmt_lane
   assign push_count    = leaf_step ? 3'd0 : step_count_out;
   assign push_base     = step12.root ? 4'd0 : step12.pointer - 1'b1;
   assign pointer_after = push_base + 4'(push_count);
-  assign count_after   = {1'b0, step_count[step12.context_index]} + 1'b1;
+  assign count_after   = (step12.root ? '0 : {1'b0, context_step_count}) + 1'b1;
   assign last_step     = count_after >= {1'b0, step_limit};
 
   logic [3:0][TF_W-1:0] start_stacked;
@@ -932,8 +940,8 @@ module dmt_lane
     .admit_held     (admit_held),
     .ending_valid   (ending_valid),
     .ending_context (ending_context),
-    .ending_hit     (hit[ending_context]),
-    .ending_limit   (limit[ending_context]),
+    .ending_hit     (ending_hit),
+    .ending_limit   (ending_limit),
     .skip           (record_skip),
     .pick           (record_pick),
     .done           (record_done),

@@ -2,7 +2,9 @@
 // each ray (free, ready, resident, sleeping, draining, ending, record) and the three
 // candidates that the lane takes from them: the next ready context by rotating priority,
 // the lowest free context and the next ending context. Events from the pipeline stages,
-// the secant results, the miss table and the flush sequence move each context on.
+// the secant results, the miss table and the flush sequence move each context on. Each
+// field has the read ports that the pipeline needs and one shared write value per cause,
+// so that a context only decodes whether a write is its own.
 module dmt_lane_contexts
   import dmt_pkg::*;
 (
@@ -18,10 +20,12 @@ module dmt_lane_contexts
   input  logic                                release_valid,
   input  logic [5:0]                          release_context,
 
-  // stage 2: a root step starts t_best at t_max
+  // stage 2: a root step starts t_best at t_max; a result taken in the same cycle has the
+  // one write of t_best, and the root step is then refused and squashed
   input  logic                                root_valid,
   input  logic [5:0]                          root_context,
   input  logic [31:0]                         root_t_max,
+  output logic                                root_refused,
 
   // stage 12: leaves sent to the leaf queue
   input  logic                                leaves_valid,
@@ -66,13 +70,22 @@ module dmt_lane_contexts
   input  logic                                record_done,
   input  logic [5:0]                          record_done_context,
 
-  // state read by the pipeline
-  output logic [CONTEXTS-1:0][3:0]            stack_pointer,
-  output logic [CONTEXTS-1:0]                 root,
-  output logic [CONTEXTS-1:0][31:0]           t_best,
-  output logic [CONTEXTS-1:0][STEP_LIMIT_W-1:0] step_count,
-  output logic [CONTEXTS-1:0]                 hit,
-  output logic [CONTEXTS-1:0]                 limit,
+  // stage 1 read: root-step flag and stack pointer of the issuing context
+  input  logic [5:0]                          issue_context,
+  output logic                                issue_root,
+  output logic [3:0]                          issue_stack_pointer,
+
+  // stage 2 read: t_best of the stepping context
+  input  logic [5:0]                          step_context,
+  output logic [31:0]                         step_t_best,
+
+  // stage 12 read: step count of the committing context
+  input  logic [5:0]                          count_context,
+  output logic [STEP_LIMIT_W-1:0]             count_read,
+
+  // flags of the ending candidate
+  output logic                                ending_hit,
+  output logic                                ending_limit,
 
   // candidates
   output logic                                ready_valid,
@@ -94,12 +107,26 @@ module dmt_lane_contexts
     RECORD
   } context_state_t;
 
-  context_state_t [CONTEXTS-1:0] state;
-  logic [CONTEXTS-1:0]           mark;
-  logic [CONTEXTS-1:0][5:0]      outstanding;
-  logic [CONTEXTS-1:0][5:0]      best_leaf;
-  logic [CONTEXTS-1:0][3:0]      sleep_entry;
-  logic [CONTEXTS-1:0][1:0]      sleep_generation;
+  context_state_t [CONTEXTS-1:0]          state;
+  logic [CONTEXTS-1:0]                    mark;
+  logic [CONTEXTS-1:0][5:0]               outstanding;
+  logic [CONTEXTS-1:0][3:0]               sleep_entry;
+  logic [CONTEXTS-1:0][1:0]               sleep_generation;
+  logic [CONTEXTS-1:0][3:0]               stack_pointer;
+  logic [CONTEXTS-1:0][STEP_LIMIT_W-1:0]  step_count;
+  logic [CONTEXTS-1:0]                    root;
+  logic [CONTEXTS-1:0]                    limit;
+  logic [CONTEXTS-1:0]                    hit;
+  logic [CONTEXTS-1:0][31:0]              t_best;
+  logic [CONTEXTS-1:0][5:0]               best_leaf;
+
+  // read ports
+  assign issue_root          = root[issue_context];
+  assign issue_stack_pointer = stack_pointer[issue_context];
+  assign step_t_best         = t_best[step_context];
+  assign count_read          = step_count[count_context];
+  assign ending_hit          = hit[ending_context];
+  assign ending_limit        = limit[ending_context];
 
   // Best hit of the next result's context, looked up a cycle ahead of its decision. A
   // hit taken now for the same context is passed on in place of the flops.
@@ -132,6 +159,14 @@ module dmt_lane_contexts
     end
   end
 
+  // t_best write: a take, else a root step's t_max
+  logic        t_write_root;
+  logic [31:0] t_write_value;
+
+  assign root_refused  = root_valid && result_take;
+  assign t_write_root  = root_valid && !result_take;
+  assign t_write_value = result_take ? result_t : root_t_max;
+
   // outstanding leaves of the two contexts that change: one gets leaves, one a result
   logic [5:0] outstanding_leaves;
   logic [5:0] outstanding_result;
@@ -153,6 +188,7 @@ module dmt_lane_contexts
     logic woken;
     logic marked_now;
     logic restart;
+    logic started;
     logic picked;
     logic done;
 
@@ -170,6 +206,7 @@ module dmt_lane_contexts
                         && (state[c] == READY || state[c] == RESIDENT
                             || state[c] == SLEEPING || state[c] == DRAINING);
     assign restart    = mark[c] && outstanding[c] == 6'd0;
+    assign started    = restart || (claimed && claim_admit);
     assign picked     = record_pick && record_pick_context == 6'(c);
     assign done       = record_done && record_done_context == 6'(c);
 
@@ -209,23 +246,14 @@ module dmt_lane_contexts
       end
     end
 
-    // stack pointer, step count, root-step flag and limit flag
+    // Stack pointer, step count, limit flag and root-step flag. A start only sets the root
+    // flag: the root step reads neither pointer nor count, and its commit writes all four.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        stack_pointer[c] <= '0;
-        step_count[c]    <= '0;
-        root[c]          <= 1'b0;
-        limit[c]         <= 1'b0;
-      end else if (restart || (claimed && claim_admit)) begin
-        stack_pointer[c] <= '0;
-        step_count[c]    <= '0;
-        root[c]          <= 1'b1;
-        limit[c]         <= 1'b0;
-      end else if (committed) begin
+      if (started || committed) begin
         stack_pointer[c] <= commit_stack_pointer;
         step_count[c]    <= commit_step_count;
-        root[c]          <= 1'b0;
         limit[c]         <= commit_limit;
+        root[c]          <= started;
       end
     end
 
@@ -240,27 +268,17 @@ module dmt_lane_contexts
       end
     end
 
-    // best hit
+    // Best hit. A start clears the hit flag, and the root step's write of t_best follows;
+    // best_leaf is read only under the hit flag.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        hit[c] <= 1'b0;
-      end else if (restart || (claimed && claim_admit)) begin
-        hit[c] <= 1'b0;
-      end else if (taken) begin
-        hit[c] <= 1'b1;
+      if (started || taken) begin
+        hit[c] <= taken;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rooted) begin
-        t_best[c] <= root_t_max;
-      end else if (taken) begin
-        t_best[c] <= result_t;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (taken) begin
+      if (taken || (rooted && t_write_root)) begin
+        t_best[c]    <= t_write_value;
         best_leaf[c] <= result_leaf;
       end
     end
