@@ -2,7 +2,7 @@
 // heights, as the specification's section "Leaf intersection" writes it. A
 // rotating pick takes one lane's leaf into a pipeline of FP32 units in the
 // specification's order; context, ray id and leaf travel beside the values as a label, and
-// the result goes to that lane DIV_LATENCY + 15 = 25 cycles after the
+// the result goes to that lane DIV_LATENCY + 15 = 24 cycles after the
 // leaf's handshake.
 module dmt_secant
   import dmt_pkg::*;
@@ -27,7 +27,7 @@ module dmt_secant
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   // pipeline stages: register N holds the leaf N + 1 cycles after its pick
-  localparam int DIV_LATENCY = 10;
+  localparam int DIV_LATENCY = 9;
   localparam int DH_LAST     = 5;                   // dh feeds F1
   localparam int QUOTIENT    = 7 + DIV_LATENCY;     // F0 and F1 at 7, then the divider
   localparam int QX_LAST     = QUOTIENT;            // qx, qy feed the t products
