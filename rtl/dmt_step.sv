@@ -1,8 +1,9 @@
 // The lane's step datapath, stages 7 to 11: one node in, its surviving children out.
 // A pure pipeline with no stall: every register bank advances each cycle, and a bank's
 // clock runs only in cycles where the stage before it holds a valid node. Stage 7
-// decodes heights and shells, stages 8 and 9 form the crossings, stage 10 bounds the
-// children, and stage 11 culls them and orders the survivors.
+// decodes heights and shells and crosses each edge axis's anchor line, stage 8 forms
+// the crossings of every slab, stage 9 bounds the children, stage 10 culls them, and
+// stage 11 orders the survivors.
 module dmt_step
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -80,46 +81,70 @@ module dmt_step
     stage7 <= decoded;
   end
 
-  // stage 8: products
-  stage8_t product;
+  // stage 8: crossings of the height and edge slabs
+  stage8_t crossing;
   stage8_t stage8;
 
   dmt_step_product u_product (
-    .decoded (stage7),
-    .product (product)
+    .decoded     (stage7),
+    .height_near (crossing.height_near),
+    .height_far  (crossing.height_far),
+    .side_pass   (crossing.side_pass)
   );
-
-  always_ff @(posedge bank_clk[1]) begin
-    stage8 <= product;
-  end
-
-  // stage 9: crossings
-  stage9_t crossing;
-  stage9_t stage9;
 
   dmt_step_cross u_cross (
-    .product (stage8),
-    .crossing (crossing)
+    .decoded   (stage7),
+    .edge_near (crossing.edge_near),
+    .edge_far  (crossing.edge_far)
   );
 
-  always_ff @(posedge bank_clk[2]) begin
-    stage9 <= crossing;
+  assign crossing.level = stage7.level;
+  assign crossing.path = stage7.path;
+  assign crossing.height = stage7.height;
+  assign crossing.zero = stage7.zero[3:1];
+
+  always_ff @(posedge bank_clk[1]) begin
+    stage8 <= crossing;
   end
 
-  // stage 10: intervals
-  stage10_t interval;
-  stage10_t stage10;
+  // stage 9: intervals
+  stage9_t interval;
+  stage9_t stage9;
 
   dmt_step_interval u_interval (
-    .crossing (stage9),
-    .interval (interval)
+    .crossing (stage8),
+    .start    (interval.start),
+    .finish   (interval.finish)
   );
 
-  always_ff @(posedge bank_clk[3]) begin
-    stage10 <= interval;
+  assign interval.level = stage8.level;
+  assign interval.path = stage8.path;
+  assign interval.height = stage8.height;
+  assign interval.side_pass = stage8.side_pass;
+
+  always_ff @(posedge bank_clk[2]) begin
+    stage9 <= interval;
   end
 
-  // stage 11: culling and order of the survivors
+  // stage 10: culling; a child survives when its side tests passed and start <= end
+  stage10_t survivor;
+  stage10_t stage10;
+
+  always_comb begin
+    survivor.level = stage9.level;
+    survivor.path = stage9.path;
+    survivor.height = stage9.height;
+    survivor.start = stage9.start;
+    for (int c = 0; c < 4; c++) begin
+      survivor.survive[c] = stage9.side_pass[c] && $signed(stage9.start[c]) <= $signed(stage9.finish[c]);
+    end
+  end
+
+  always_ff @(posedge bank_clk[3]) begin
+    stage10 <= survivor;
+  end
+
+  // stage 11: order of the survivors
   logic [2:0]                    order_count;
   logic [3:0][1:0]               order_child;
   logic [3:0][2:0][HEIGHT_W-1:0] order_height;
@@ -128,7 +153,7 @@ module dmt_step
   logic signed [3:0][T_W-1:0]    order_start;
 
   dmt_step_order u_order (
-    .interval (stage10),
+    .survivor (stage10),
     .count    (order_count),
     .child    (order_child),
     .height   (order_height),

@@ -1,85 +1,100 @@
-// Stage 9 of a step: crossings lo = k*a + b and hi = k*a + b + k + 1, and each child's
-// near and far crossing on each axis.
-// k is never negative here (grid indices and shell bounds), so min(k, 0) is 0. lo and
-// hi are monotonic in k (lo by the sign of a, hi by the sign of a + 1), so a slab's near
-// and far ends are picked by the sign of a and the node kind instead of compared.
-// Ranges in 28-bit signed: edge k*a lies within 2^25 and b within 2^25, so lo lies
-// within 2^26 and hi adds at most 9; height k*a_h lies within 2047 * 2^13 < 2^24, so
-// its lo and hi lie within 2^25 + 2^24 + 2048. Neither can overflow.
+// Stage 8 of a step: near and far crossings of the two slabs of each edge axis.
+// The node's three grid lines on an axis are k0, k0 + h and k0 + 2h (h the half size,
+// negative on a down node), so lo at line j is lo(k0) + j h a, with h a a shifted a.
+// lo and hi are monotonic in k (lo by the sign of a, hi by the sign of a + 1), so a
+// slab's near crossing is lo at one of its lines and its far crossing hi at the other:
+// the first line is near when a >= 0 on an up node or a < 0 on a down node. The u axis
+// also takes t_near and t_best, which leaves one fewer term for each child's interval.
+// Ranges: lo lies within 2^26 and hi adds at most 9, so 28 bits never overflow.
 module dmt_step_cross
   import dmt_pkg::*;
   import dmt_step_pkg::*;
 (
-  input  stage8_t product,
-  output stage9_t crossing
+  input  stage7_t                    decoded,
+
+  // stage-8 register input
+  output logic [2:0][1:0][T_W-1:0]   edge_near,   // [axis][slab]
+  output logic [2:0][1:0][T_W-1:0]   edge_far
 );
 
-  // edge crossings at the node's three grid lines
-  logic [2:0][2:0][T_W-1:0] edge_low;     // [axis][line]
-  logic [2:0][2:0][T_W-1:0] edge_high;
+  // half size of the node: 4, 2 or 1 grid units at levels 0, 1 and 2
+  logic [3:0] half;
+
+  always_comb begin
+    case (decoded.level)
+      2'd0:    half = 4'd4;
+      2'd1:    half = 4'd2;
+      default: half = 4'd1;
+    endcase
+  end
+
+  // slab crossings: line j of the near or far end adds j steps of h a to lo(k0); a down
+  // node subtracts them, by the inverted step and a carry in
+  logic [T_W-1:0]           invert;
+  logic [2:0][1:0][T_W-1:0] near_crossing;
+  logic [2:0][1:0][T_W-1:0] far_crossing;
+
+  assign invert = {T_W{!decoded.up}};
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      for (int n = 0; n < 3; n++) begin
-        logic signed [T_W-1:0] base;
-        base = T_W'($signed(product.edge_product[axis][n])) + T_W'($signed(product.b[axis]));
-        edge_low[axis][n] = base;
-        edge_high[axis][n] = base + T_W'({1'b0, product.grid_line[axis][n]}) + T_W'(1);
+      logic signed [T_W-1:0] one_step;
+      logic signed [T_W-1:0] two_steps;
+      logic                  first_near;
+      logic [4:0]            line_k [3];
+
+      // step h a
+      case (decoded.level)
+        2'd0:    one_step = T_W'($signed(decoded.a_edge[axis])) <<< 2;
+        2'd1:    one_step = T_W'($signed(decoded.a_edge[axis])) <<< 1;
+        default: one_step = T_W'($signed(decoded.a_edge[axis]));
+      endcase
+      two_steps = one_step <<< 1;
+
+      // grid index of each line
+      for (int j = 0; j < 3; j++) begin
+        line_k[j] = decoded.up ? 5'(decoded.anchor_line[axis]) + 5'(j) * 5'(half)
+                               : 5'(decoded.anchor_line[axis]) - 5'(j) * 5'(half);
       end
-    end
-  end
 
-  // height crossings: the near one's lo and the far one's hi for each child
-  logic [3:0][T_W-1:0] height_near;       // [child]
-  logic [3:0][T_W-1:0] height_far;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      logic signed [T_W-1:0] near_base;
-      logic signed [T_W-1:0] far_base;
-      near_base = (T_W'($signed(product.height_product_high[c][0])) <<< HEIGHT_SPLIT)
-                + T_W'($signed(product.height_product_low[c][0]))
-                + T_W'($signed(product.b[AXIS_H]));
-      far_base = (T_W'($signed(product.height_product_high[c][1])) <<< HEIGHT_SPLIT)
-               + T_W'($signed(product.height_product_low[c][1]))
-               + T_W'($signed(product.b[AXIS_H]));
-      height_near[c] = near_base;
-      height_far[c] = far_base + T_W'({1'b0, product.height_far_k[c]}) + T_W'(1);
-    end
-  end
-
-  // slab ends of each child: k rises with the line number on an up node and falls on a
-  // down node, so the slab's first line is near when a >= 0 on an up node or a < 0 on a
-  // down node; a zero-slope axis gives no crossing, so t_near and t_best stand in
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        int   first;
-        logic first_near;
-        first = child_slab(c, axis);
-        first_near = product.edge_negative[axis] != product.up;
-        crossing.near_crossing[c][axis] = first_near ? edge_low[axis][first] : edge_low[axis][first + 1];
-        crossing.far_crossing[c][axis] = first_near ? edge_high[axis][first + 1] : edge_high[axis][first];
-      end
-      crossing.near_crossing[c][AXIS_H] = height_near[c];
-      crossing.far_crossing[c][AXIS_H] = height_far[c];
-      for (int axis = 0; axis < 4; axis++) begin
-        if (product.zero[axis]) begin
-          crossing.near_crossing[c][axis] = product.t_near;
-          crossing.far_crossing[c][axis] = product.t_best;
+      // near end at line slab (first line near) or slab + 1; far end at the other
+      first_near = decoded.a_edge[axis][AE_W-1] != decoded.up;
+      for (int slab = 0; slab < 2; slab++) begin
+        logic [T_W-1:0] near_offset;
+        logic [T_W-1:0] far_offset;
+        logic [4:0]     far_k;
+        if (slab == 0) begin
+          near_offset = first_near ? '0 : one_step;
+          far_offset = first_near ? one_step : '0;
+          far_k = first_near ? line_k[1] : line_k[0];
+        end else begin
+          near_offset = first_near ? one_step : two_steps;
+          far_offset = first_near ? two_steps : one_step;
+          far_k = first_near ? line_k[2] : line_k[1];
         end
+        near_crossing[axis][slab] = decoded.anchor_low[axis] + (near_offset ^ invert) + T_W'(!decoded.up);
+        far_crossing[axis][slab] = decoded.anchor_low[axis] + (far_offset ^ invert)
+                                 + T_W'(far_k) + T_W'(1) + T_W'(!decoded.up);
       end
     end
   end
 
-  // stage-9 register input
+  // u axis: the ray interval folded in, or alone when a_u is zero
   always_comb begin
-    crossing.level = product.level;
-    crossing.path = product.path;
-    crossing.height = product.height;
-    crossing.side_pass = product.side_pass;
-    crossing.t_near = product.t_near;
-    crossing.t_best = product.t_best;
+    edge_near = near_crossing;
+    edge_far = far_crossing;
+    for (int slab = 0; slab < 2; slab++) begin
+      logic signed [T_W-1:0] near_u;
+      logic signed [T_W-1:0] far_u;
+      near_u = near_crossing[AXIS_U][slab];
+      far_u = far_crossing[AXIS_U][slab];
+      if (decoded.zero[AXIS_U] || $signed(decoded.t_near) > near_u) begin
+        edge_near[AXIS_U][slab] = decoded.t_near;
+      end
+      if (decoded.zero[AXIS_U] || $signed(decoded.t_best) < far_u) begin
+        edge_far[AXIS_U][slab] = decoded.t_best;
+      end
+    end
   end
 
 endmodule

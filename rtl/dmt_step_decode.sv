@@ -1,8 +1,9 @@
-// Stage 7 of a step: node geometry, midpoint heights, child shells and edge side tests.
-// The node's anchor, kind and size follow from its level and path, and give the grid
-// lines and the correction slots of its three midpoints. Each midpoint height is the
-// mean of its edge's ends plus the block's correction; each child's shell is the range
-// of its corners widened by the block's error bound.
+// Stage 7 of a step: node geometry, midpoint heights, child shells, edge side tests and
+// the crossings of the anchor lines. The node's anchor, kind and size follow from its
+// level and path, and give the grid lines and the correction slots of its three
+// midpoints. Each midpoint height is the mean of its edge's ends plus the block's
+// correction; each child's shell is the range of its corners widened by the block's
+// error bound.
 module dmt_step_decode
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -214,6 +215,23 @@ module dmt_step_decode
     end
   end
 
+  // anchor-line crossings: lo = k0 * a + b at each edge axis's first grid line; the
+  // other two lines are a whole multiple of the half size away, so stage 8 reaches
+  // them by a shifted a alone. k0 * a lies within 2^25 and b within 2^25.
+  logic [2:0][AE_W-1:0] a_edge;
+  logic [2:0][T_W-1:0]  anchor_low;
+
+  assign a_edge[AXIS_U] = state_a[A_AU_LSB +: AE_W];
+  assign a_edge[AXIS_V] = state_a[A_AV_LSB +: AE_W];
+  assign a_edge[AXIS_S] = state_a[A_AS_LSB +: AE_W];
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      anchor_low[axis] = T_W'($signed({1'b0, grid_line[axis][0]}) * $signed(a_edge[axis]))
+                       + T_W'($signed(b[axis]));
+    end
+  end
+
   // stage-7 register input
   always_comb begin
     decoded.level = level;
@@ -222,16 +240,17 @@ module dmt_step_decode
     decoded.height = height;
     decoded.shell_low = shell_low;
     decoded.shell_high = shell_high;
-    decoded.grid_line = grid_line;
     decoded.side_pass = side_pass;
     decoded.t_near = t_near;
     decoded.t_best = t_best;
     decoded.zero = zero;
-    decoded.a_edge[AXIS_U] = state_a[A_AU_LSB +: AE_W];
-    decoded.a_edge[AXIS_V] = state_a[A_AV_LSB +: AE_W];
-    decoded.a_edge[AXIS_S] = state_a[A_AS_LSB +: AE_W];
+    for (int axis = 0; axis < 3; axis++) begin
+      decoded.anchor_line[axis] = grid_line[axis][0];
+    end
+    decoded.anchor_low = anchor_low;
+    decoded.a_edge = a_edge;
     decoded.a_height = state_a[A_AH_LSB +: AH_W];
-    decoded.b = b;
+    decoded.b_height = b[AXIS_H];
   end
 
 endmodule

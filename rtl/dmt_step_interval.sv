@@ -1,37 +1,65 @@
-// Stage 10 of a step: each child's interval [max(t_near, nears), min(t_best, fars)].
-// Stage 11 tests it for the cull beside its comparisons of the starts.
+// Stage 9 of a step: each child's interval [max(t_near, nears), min(t_best, fars)].
+// The u slabs already hold t_near and t_best. The four children bound by only four
+// pairs of edge slabs, so the u-v pairs are formed once and shared; a zero-slope axis
+// gives no crossing, so its term is passed over instead of compared.
 module dmt_step_interval
   import dmt_pkg::*;
   import dmt_step_pkg::*;
 (
-  input  stage9_t  crossing,
-  output stage10_t interval
+  input  stage8_t                  crossing,
+
+  // stage-9 register input
+  output logic [3:0][T_W-1:0]      start,    // [child]
+  output logic [3:0][T_W-1:0]      finish
 );
 
-  function automatic logic signed [T_W-1:0] maximum(input logic signed [T_W-1:0] x, input logic signed [T_W-1:0] y);
-    return x > y ? x : y;
+  // x, or the later of x and y unless y is void
+  function automatic logic [T_W-1:0] later(input logic [T_W-1:0] x, input logic [T_W-1:0] y, input logic y_void);
+    return !y_void && $signed(y) > $signed(x) ? y : x;
   endfunction
 
-  function automatic logic signed [T_W-1:0] minimum(input logic signed [T_W-1:0] x, input logic signed [T_W-1:0] y);
-    return x < y ? x : y;
+  // x, or the earlier of x and y unless y is void
+  function automatic logic [T_W-1:0] earlier(input logic [T_W-1:0] x, input logic [T_W-1:0] y, input logic y_void);
+    return !y_void && $signed(y) < $signed(x) ? y : x;
   endfunction
 
-  // max and min trees of depth 3
+  logic void_v;
+  logic void_s;
+  logic void_h;
+
+  assign void_v = crossing.zero[AXIS_V];
+  assign void_s = crossing.zero[AXIS_S];
+  assign void_h = crossing.zero[AXIS_H];
+
+  // u-v pairs: children 0 and 3 take slabs (0, 0), child 1 (1, 0), child 2 (0, 1)
+  logic [2:0][T_W-1:0] pair_near;
+  logic [2:0][T_W-1:0] pair_far;
+
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      interval.start[c] = maximum(maximum(crossing.t_near, crossing.near_crossing[c][AXIS_H]),
-                                  maximum(maximum(crossing.near_crossing[c][AXIS_U], crossing.near_crossing[c][AXIS_V]), crossing.near_crossing[c][AXIS_S]));
-      interval.finish[c] = minimum(minimum(crossing.t_best, crossing.far_crossing[c][AXIS_H]),
-                                   minimum(minimum(crossing.far_crossing[c][AXIS_U], crossing.far_crossing[c][AXIS_V]), crossing.far_crossing[c][AXIS_S]));
+    for (int pair = 0; pair < 3; pair++) begin
+      int slab_u;
+      int slab_v;
+      slab_u = child_slab(pair, AXIS_U);
+      slab_v = child_slab(pair, AXIS_V);
+      pair_near[pair] = later(crossing.edge_near[AXIS_U][slab_u], crossing.edge_near[AXIS_V][slab_v], void_v);
+      pair_far[pair] = earlier(crossing.edge_far[AXIS_U][slab_u], crossing.edge_far[AXIS_V][slab_v], void_v);
     end
   end
 
-  // stage-10 register input
+  // s slab, then the child's own height slab
   always_comb begin
-    interval.level = crossing.level;
-    interval.path = crossing.path;
-    interval.height = crossing.height;
-    interval.side_pass = crossing.side_pass;
+    for (int c = 0; c < 4; c++) begin
+      int                    pair;
+      int                    slab_s;
+      logic [T_W-1:0] edge_start;
+      logic [T_W-1:0] edge_finish;
+      pair = c == 3 ? 0 : c;
+      slab_s = child_slab(c, AXIS_S);
+      edge_start = later(pair_near[pair], crossing.edge_near[AXIS_S][slab_s], void_s);
+      edge_finish = earlier(pair_far[pair], crossing.edge_far[AXIS_S][slab_s], void_s);
+      start[c] = later(edge_start, crossing.height_near[c], void_h);
+      finish[c] = earlier(edge_finish, crossing.height_far[c], void_h);
+    end
   end
 
 endmodule

@@ -1,12 +1,11 @@
-// Stage 11 of a step: culling and the order of the survivors.
-// A child survives when its interval is not empty and its side tests passed. Its rank
-// is the number of survivors before it by start, ties by lower child number; output
-// slot r takes the survivor of rank r, and slots past the count are zero.
+// Stage 11 of a step: the order of the survivors.
+// A survivor's rank is the number of survivors before it by start, ties by lower child
+// number; output slot r takes the survivor of rank r, and slots past the count are zero.
 module dmt_step_order
   import dmt_pkg::*;
   import dmt_step_pkg::*;
 (
-  input  stage10_t                    interval,
+  input  stage10_t                    survivor,
 
   // survivors, to the stage-11 register
   output logic [2:0]                  count,
@@ -17,31 +16,29 @@ module dmt_step_order
   output logic signed [3:0][T_W-1:0]  start
 );
 
-  // culling: start <= end
-  logic [3:0] survive;
+  // one comparison a pair: j comes before i when its start is lower, or equal and j < i
+  logic [3:0][3:0] ahead;    // [i][j]: j comes before i
 
   always_comb begin
+    ahead = '0;
     for (int i = 0; i < 4; i++) begin
-      logic signed [T_W-1:0] start_i;
-      logic signed [T_W-1:0] finish_i;
-      start_i = interval.start[i];
-      finish_i = interval.finish[i];
-      survive[i] = interval.side_pass[i] && start_i <= finish_i;
+      for (int j = i + 1; j < 4; j++) begin
+        logic j_lower;
+        j_lower = $signed(survivor.start[j]) < $signed(survivor.start[i]);
+        ahead[i][j] = j_lower;
+        ahead[j][i] = !j_lower;
+      end
     end
   end
 
-  // ranks from pairwise comparisons of the starts
+  // ranks among the survivors
   logic [3:0][1:0] rank;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       rank[i] = '0;
       for (int j = 0; j < 4; j++) begin
-        logic signed [T_W-1:0] start_i;
-        logic signed [T_W-1:0] start_j;
-        start_i = interval.start[i];
-        start_j = interval.start[j];
-        if (j != i && survive[j] && (start_j < start_i || (start_j == start_i && j < i))) begin
+        if (j != i && survivor.survive[j] && ahead[i][j]) begin
           rank[i] = rank[i] + 2'd1;
         end
       end
@@ -52,7 +49,7 @@ module dmt_step_order
   always_comb begin
     count = '0;
     for (int i = 0; i < 4; i++) begin
-      count = count + 3'(survive[i]);
+      count = count + 3'(survivor.survive[i]);
     end
   end
 
@@ -61,14 +58,14 @@ module dmt_step_order
   logic [3:0][5:0]               child_path;
   logic [1:0]                    child_level;
 
-  assign child_level = interval.level + 2'd1;
+  assign child_level = survivor.level + 2'd1;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < 3; k++) begin
-        child_height[i][k] = interval.height[child_vertex(i, k)];
+        child_height[i][k] = survivor.height[child_vertex(i, k)];
       end
-      child_path[i] = interval.path | (6'(i) << (4 - 2 * int'(interval.level)));
+      child_path[i] = survivor.path | (6'(i) << (4 - 2 * int'(survivor.level)));
     end
   end
 
@@ -81,12 +78,12 @@ module dmt_step_order
     start = '0;
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
-        if (survive[i] && rank[i] == 2'(r)) begin
+        if (survivor.survive[i] && rank[i] == 2'(r)) begin
           child[r] |= 2'(i);
           height[r] |= child_height[i];
           path[r] |= child_path[i];
           level[r] |= child_level;
-          start[r] |= interval.start[i];
+          start[r] |= survivor.start[i];
         end
       end
     end

@@ -17,12 +17,6 @@ package dmt_step_pkg;
   localparam int AXIS_S = 2;
   localparam int AXIS_H = 3;
 
-  // product widths: k[10:6] * a_h and k[5:0] * a_h, k[3:0] * a on edges
-  localparam int HEIGHT_SPLIT      = 6;
-  localparam int PRODUCT_HIGH_W    = AH_W + 5;
-  localparam int PRODUCT_LOW_W     = AH_W + 6;
-  localparam int EDGE_PRODUCT_W    = AE_W + 4;
-
   // a node's geometry (Subdivision): anchor, kind and size in grid units
   typedef struct packed {
     logic [3:0] x;
@@ -66,7 +60,8 @@ package dmt_step_pkg;
     return table_vertex[child][corner];
   endfunction
 
-  // first of the two grid lines (0: anchor, 1: middle, 2: far) that bound a child on an edge axis
+  // first of the two grid lines (0: anchor, 1: middle, 2: far) that bound a child on an
+  // edge axis; it also numbers the axis's two slabs
   function automatic int child_slab(input int child, input int axis);
     int table_slab [4][3];
     table_slab[0] = '{0, 0, 0};
@@ -76,7 +71,7 @@ package dmt_step_pkg;
     return table_slab[child][axis];
   endfunction
 
-  // end of stage 7: decoded heights, shells, grid lines, edge side tests
+  // end of stage 7: decoded heights, shells, edge side tests, anchor-line crossings
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
@@ -84,48 +79,32 @@ package dmt_step_pkg;
     logic [5:0][HEIGHT_W-1:0]             height;
     logic [3:0][HEIGHT_W-1:0]             shell_low;
     logic [3:0][HEIGHT_W-1:0]             shell_high;
-    logic [2:0][2:0][3:0]                 grid_line;     // [axis][line]
     logic [3:0]                           side_pass;     // [child], edge axes
     logic [T_W-1:0]                       t_near;
     logic [T_W-1:0]                       t_best;
     logic [3:0]                           zero;
+    logic [2:0][3:0]                      anchor_line;   // [axis], grid index k0
+    logic [2:0][T_W-1:0]                  anchor_low;    // [axis], k0 * a + b
     logic [2:0][AE_W-1:0]                 a_edge;        // [axis]
     logic [AH_W-1:0]                      a_height;
-    logic [3:0][B_W-1:0]                  b;             // [axis]
+    logic [B_W-1:0]                       b_height;
   } stage7_t;
 
-  // end of stage 8: products k * a
+  // end of stage 8: near and far crossings of each edge slab and each child's height
+  // slab; t_near and t_best are folded into the u axis, whose zero flag is spent
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
-    logic                                 up;
     logic [5:0][HEIGHT_W-1:0]             height;
     logic [3:0]                           side_pass;     // [child], all axes
-    logic [T_W-1:0]                       t_near;
-    logic [T_W-1:0]                       t_best;
-    logic [3:0]                           zero;
-    logic [2:0]                           edge_negative; // [axis], sign of a
-    logic [2:0][2:0][3:0]                 grid_line;
-    logic [2:0][2:0][EDGE_PRODUCT_W-1:0]  edge_product;  // [axis][line]
-    logic [3:0][B_W-1:0]                  b;
-    logic [3:0][1:0][PRODUCT_HIGH_W-1:0]  height_product_high;  // [child][near, far]
-    logic [3:0][1:0][PRODUCT_LOW_W-1:0]   height_product_low;
-    logic [3:0][HEIGHT_W-1:0]             height_far_k;  // [child]
+    logic [3:1]                           zero;          // v, s, h
+    logic [2:0][1:0][T_W-1:0]             edge_near;     // [axis][slab]
+    logic [2:0][1:0][T_W-1:0]             edge_far;
+    logic [3:0][T_W-1:0]                  height_near;   // [child]
+    logic [3:0][T_W-1:0]                  height_far;
   } stage8_t;
 
-  // end of stage 9: each child's near and far crossing on each axis
-  typedef struct packed {
-    logic [1:0]                           level;
-    logic [5:0]                           path;
-    logic [5:0][HEIGHT_W-1:0]             height;
-    logic [3:0]                           side_pass;     // [child]
-    logic [T_W-1:0]                       t_near;
-    logic [T_W-1:0]                       t_best;
-    logic [3:0][3:0][T_W-1:0]             near_crossing; // [child][axis]
-    logic [3:0][3:0][T_W-1:0]             far_crossing;
-  } stage9_t;
-
-  // end of stage 10: child intervals
+  // end of stage 9: child intervals
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
@@ -133,6 +112,15 @@ package dmt_step_pkg;
     logic [3:0]                           side_pass;     // [child]
     logic [3:0][T_W-1:0]                  start;         // [child]
     logic [3:0][T_W-1:0]                  finish;        // [child]
+  } stage9_t;
+
+  // end of stage 10: survivors and their starts
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0]                           survive;       // [child]
+    logic [3:0][T_W-1:0]                  start;         // [child]
   } stage10_t;
 
 endpackage
