@@ -778,15 +778,15 @@ module dmt_lane
   assign answer12 = carry_answer[4];
   assign valid12  = carry_valid[4] && !flush_clear;
 
-  // leaves: children of a level-2 node; the step is squashed when they do not all fit
+  // leaves: children of a level-2 node; the step is squashed when the queue has no room
   logic       leaf_step;
-  logic [3:0] leaf_free;
+  logic       leaf_room;
   logic       leaves_fit;
   logic       commit12;
   logic       miss12;
 
   assign leaf_step  = step12.level == 2'd2;
-  assign leaves_fit = !leaf_step || leaf_free >= 4'(step_count_out);
+  assign leaves_fit = !leaf_step || step_count_out == 3'd0 || leaf_room;
   assign commit12   = valid12 && answer12.hit && leaves_fit && !step12.squashed;
   assign miss12     = valid12 && answer12.miss;
 
@@ -794,31 +794,31 @@ module dmt_lane
   assign leaves_count   = step_count_out;
   assign leaves_context = step12.context_index;
 
-  logic [3:0][LEAF_W-1:0] leaf_entry;
+  // a leaf's path and heights, and the ray's fields from the late row B read
+  logic [3:0][L_ID_LSB-L_H2_LSB-1:0] leaf_label;
+  logic [L_H2_LSB-1:0]               leaf_ray;
 
-  for (genvar i = 0; i < 4; i++) begin : g_leaf_entry
-    assign leaf_entry[i] = {step12.context_index,
-                            carry_id[4],
-                            step_path[i],
-                            step_height[i][0],
-                            step_height[i][1],
-                            step_height[i][2],
-                            state_b_read[B_OU_LSB +: 32],
-                            state_b_read[B_OV_LSB +: 32],
-                            state_b_read[B_OH_LSB +: 32],
-                            state_b_read[B_DU_LSB +: 32],
-                            state_b_read[B_DV_LSB +: 32],
-                            state_b_read[B_DH_LSB +: 32],
-                            state_b_read[B_TMIN_LSB +: 32]};
+  for (genvar i = 0; i < 4; i++) begin : g_leaf_label
+    assign leaf_label[i] = {step_path[i], step_height[i][0], step_height[i][1], step_height[i][2]};
   end
+
+  assign leaf_ray = {state_b_read[B_OU_LSB +: 32],
+                     state_b_read[B_OV_LSB +: 32],
+                     state_b_read[B_OH_LSB +: 32],
+                     state_b_read[B_DU_LSB +: 32],
+                     state_b_read[B_DV_LSB +: 32],
+                     state_b_read[B_DH_LSB +: 32],
+                     state_b_read[B_TMIN_LSB +: 32]};
 
   dmt_lane_leaves u_leaves (
     .clk         (clk),
     .rst         (rst),
     .write_valid (leaves_send),
     .write_count (step_count_out),
-    .write_data  (leaf_entry),
-    .free_count  (leaf_free),
+    .write_label (leaf_label),
+    .write_ray   (leaf_ray),
+    .write_owner ({step12.context_index, carry_id[4]}),
+    .write_room  (leaf_room),
     .leaf_valid  (leaf_valid),
     .leaf_ready  (leaf_ready),
     .leaf_data   (leaf_data)
