@@ -131,10 +131,8 @@ module dmt_lane
   logic       miss_sleep;
   logic       leave_valid;
 
-  // secant result, registered twice: a look-up of the context's best hit, then the decision
-  logic             result_held;
-  logic [5:0]       result_held_context;
-  logic [RES_W-1:0] result_held_data;
+  // Secant result, registered once: the context's best hit is looked up from the port as
+  // the result arrives, and the decision follows on the registered result.
   logic             result_late;
   logic [5:0]       result_late_context;
   logic [RES_W-1:0] result_late_data;
@@ -220,7 +218,7 @@ module dmt_lane
     .miss_sleep           (miss_sleep),
     .miss_entry           (stage12_entry),
     .miss_generation_in   (stage12_generation),
-    .lookup_context       (result_held_context),
+    .lookup_context       (result_context),
     .result_valid         (result_late),
     .result_context       (result_late_context),
     .result_hit           (result_late_data[R_HIT]),
@@ -908,19 +906,17 @@ module dmt_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_held <= 1'b0;
       result_late <= 1'b0;
     end else begin
-      result_held <= result_valid;
-      result_late <= result_held;
+      result_late <= result_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_held_context <= result_context;
-    result_held_data    <= result_data;
-    result_late_context <= result_held_context;
-    result_late_data    <= result_held_data;
+    if (result_valid) begin
+      result_late_context <= result_context;
+      result_late_data    <= result_data;
+    end
   end
 
   dmt_lane_record u_record (

@@ -134,48 +134,46 @@ module dmt_lane_slots
     issue_context <= next_context;
   end
 
-  // the other lanes' residents of this cycle's slot, for the rule in stage 2
-  logic [LANES-1:0]                  other_busy;
-  logic [LANES-1:0][LINE_ADDR_W-1:0] other_line;
+  // Slot fill rule: each other lane's resident of this cycle's slot, registered for the
+  // rule in stage 2, uses another bank or the same line. This lane's own slot is not read.
+  logic [LANES-1:0] rule_block;
 
-  logic [LANES-1:0]                  now_busy;
-  logic [LANES-1:0][LINE_ADDR_W-1:0] now_line;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_other
+    if (lane == LANE) begin : g_own
+      assign rule_block[lane] = 1'b0;
+    end else begin : g_lane
+      logic                   now_busy;
+      logic [LINE_ADDR_W-1:0] now_line;
+      logic                   other_busy;
+      logic [LINE_ADDR_W-1:0] other_line;
 
-  always_comb begin
-    now_busy = '0;
-    now_line = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        now_busy[lane] |= now_select[s] & slot_busy_all[lane][s];
-        now_line[lane] |= {LINE_ADDR_W{now_select[s]}} & slot_line_all[lane][s];
+      always_comb begin
+        now_busy = 1'b0;
+        now_line = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          now_busy |= now_select[s] & slot_busy_all[lane][s];
+          now_line |= {LINE_ADDR_W{now_select[s]}} & slot_line_all[lane][s];
+        end
       end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          other_busy <= 1'b0;
+        end else begin
+          other_busy <= now_busy;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        other_line <= now_line;
+      end
+
+      assign rule_block[lane] = other_busy
+                                && other_line[1:0] == rule_line[1:0]
+                                && other_line != rule_line;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      other_busy <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        other_busy[lane] <= (lane != LANE) && now_busy[lane];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    other_line <= now_line;
-  end
-
-  // slot fill rule: each other resident uses another bank or the same line
-  always_comb begin
-    rule_pass = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (other_busy[lane]
-          && other_line[lane][1:0] == rule_line[1:0]
-          && other_line[lane] != rule_line) begin
-        rule_pass = 1'b0;
-      end
-    end
-  end
+  assign rule_pass = !(|rule_block);
 
 endmodule
