@@ -1,7 +1,7 @@
 // The lane's step datapath, stages 7 to 11: one node in, its surviving children out.
 // A pure pipeline with no stall: every register bank advances each cycle, and a bank's
 // clock runs only in cycles where the stage before it holds a valid node. Stage 7
-// decodes heights and shells and crosses each edge axis's anchor line, stage 8 forms
+// decodes heights and shells and one crossing on each edge axis, stage 8 forms
 // the crossings of every slab, stage 9 bounds the children, stage 10 culls them, and
 // stage 11 orders the survivors.
 module dmt_step

@@ -1,5 +1,5 @@
 // Stage 7 of a step: node geometry, midpoint heights, child shells, edge side tests and
-// the crossings of the anchor lines. The node's anchor, kind and size follow from its
+// one crossing on each edge axis. The node's anchor, kind and size follow from its
 // level and path, and give the grid lines and the correction slots of its three
 // midpoints. Each midpoint height is the mean of its edge's ends plus the block's
 // correction; each child's shell is the range of its corners widened by the block's
@@ -215,11 +215,15 @@ module dmt_step_decode
     end
   end
 
-  // anchor-line crossings: lo = k0 * a + b at each edge axis's first grid line; the
-  // other two lines are a whole multiple of the half size away, so stage 8 reaches
-  // them by a shifted a alone. k0 * a lies within 2^25 and b within 2^25.
-  logic [2:0][AE_W-1:0] a_edge;
-  logic [2:0][T_W-1:0]  anchor_low;
+  // near lines: lo and hi are monotonic in k (lo by the sign of a, hi by the sign of
+  // a + 1), so a slab's near crossing is lo at one of its lines and its far crossing hi
+  // at the other. The first line is near when a >= 0 on an up node or a < 0 on a down
+  // node; the first slab's near line then is line 0, else line 1. lo = k * a + b there;
+  // stage 8 reaches the other lines by a shifted a. k * a and b lie within 2^25.
+  logic [2:0][AE_W-1:0]      a_edge;
+  logic [2:0]                first_near;
+  logic [2:0][T_W-1:0]       near_low;
+  logic [2:0][1:0][3:0]      far_offset;
 
   assign a_edge[AXIS_U] = state_a[A_AU_LSB +: AE_W];
   assign a_edge[AXIS_V] = state_a[A_AV_LSB +: AE_W];
@@ -227,8 +231,14 @@ module dmt_step_decode
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      anchor_low[axis] = T_W'($signed({1'b0, grid_line[axis][0]}) * $signed(a_edge[axis]))
-                       + T_W'($signed(b[axis]));
+      logic [3:0] near_k;
+      first_near[axis] = a_edge[axis][AE_W-1] != up;
+      near_k = first_near[axis] ? grid_line[axis][0] : grid_line[axis][1];
+      near_low[axis] = T_W'($signed({1'b0, near_k}) * $signed(a_edge[axis]))
+                     + T_W'($signed(b[axis]));
+      // far lines: the other line of each slab; k + 1 is at most 9
+      far_offset[axis][0] = (first_near[axis] ? grid_line[axis][1] : grid_line[axis][0]) + 4'd1;
+      far_offset[axis][1] = (first_near[axis] ? grid_line[axis][2] : grid_line[axis][1]) + 4'd1;
     end
   end
 
@@ -244,10 +254,8 @@ module dmt_step_decode
     decoded.t_near = t_near;
     decoded.t_best = t_best;
     decoded.zero = zero;
-    for (int axis = 0; axis < 3; axis++) begin
-      decoded.anchor_line[axis] = grid_line[axis][0];
-    end
-    decoded.anchor_low = anchor_low;
+    decoded.near_low = near_low;
+    decoded.far_offset = far_offset;
     decoded.a_edge = a_edge;
     decoded.a_height = state_a[A_AH_LSB +: AH_W];
     decoded.b_height = b[AXIS_H];

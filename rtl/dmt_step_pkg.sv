@@ -71,7 +71,8 @@ package dmt_step_pkg;
     return table_slab[child][axis];
   endfunction
 
-  // end of stage 7: decoded heights, shells, edge side tests, anchor-line crossings
+  // end of stage 7: decoded heights, shells, edge side tests, edge crossings at the near
+  // line of the first slab
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
@@ -83,8 +84,8 @@ package dmt_step_pkg;
     logic [T_W-1:0]                       t_near;
     logic [T_W-1:0]                       t_best;
     logic [3:0]                           zero;
-    logic [2:0][3:0]                      anchor_line;   // [axis], grid index k0
-    logic [2:0][T_W-1:0]                  anchor_low;    // [axis], k0 * a + b
+    logic [2:0][T_W-1:0]                  near_low;      // [axis], lo at the near line
+    logic [2:0][1:0][3:0]                 far_offset;    // [axis][slab], k + 1 at the far line
     logic [2:0][AE_W-1:0]                 a_edge;        // [axis]
     logic [AH_W-1:0]                      a_height;
     logic [B_W-1:0]                       b_height;
