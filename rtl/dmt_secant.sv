@@ -2,7 +2,7 @@
 // heights, as the specification's section "Leaf intersection" writes it. A
 // rotating pick takes one lane's leaf into a pipeline of FP32 units in the
 // specification's order; context, ray id and leaf travel beside the values as a label, and
-// the result goes to that lane DIV_LATENCY + 15 = 24 cycles after the
+// the result goes to that lane DIV_LATENCY + 15 = 23 cycles after the
 // leaf's handshake.
 module dmt_secant
   import dmt_pkg::*;
@@ -27,7 +27,7 @@ module dmt_secant
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   // pipeline stages: register N holds the leaf N + 1 cycles after its pick
-  localparam int DIV_LATENCY = 9;
+  localparam int DIV_LATENCY = 8;
   localparam int DH_LAST     = 5;                   // dh feeds F1
   localparam int QUOTIENT    = 7 + DIV_LATENCY;     // F0 and F1 at 7, then the divider
   localparam int QX_LAST     = QUOTIENT;            // qx, qy feed the t products
@@ -116,13 +116,29 @@ module dmt_secant
     end
   end
 
-  // stage 0: the picked leaf
-  logic [LEAF_W-1:0] leaf;
-  logic [LANE_W-1:0] leaf_lane;
+  // stage 0: the picked leaf's corners and ray; the fields that only ride
+  // along enter their delay lines at the pick
+  logic [LEAF_W-1:0]   picked;
+  logic [31:0]         ou;
+  logic [31:0]         ov;
+  logic [31:0]         du;
+  logic [31:0]         dv;
+  logic [HEIGHT_W-1:0] height0;
+  logic [HEIGHT_W-1:0] height1;
+  logic [HEIGHT_W-1:0] height2;
+  logic [5:0]          path;
+
+  assign picked = leaf_data[chosen];
 
   always_ff @(posedge pipe_clk) begin
-    leaf      <= leaf_data[chosen];
-    leaf_lane <= chosen;
+    ou      <= picked[L_OU_LSB +: 32];
+    ov      <= picked[L_OV_LSB +: 32];
+    du      <= picked[L_DU_LSB +: 32];
+    dv      <= picked[L_DV_LSB +: 32];
+    height0 <= picked[L_H0_LSB +: HEIGHT_W];
+    height1 <= picked[L_H1_LSB +: HEIGHT_W];
+    height2 <= picked[L_H2_LSB +: HEIGHT_W];
+    path    <= picked[L_LEAF_LSB +: 6];
   end
 
   // labels: {lane, context, ray id, leaf}
@@ -131,9 +147,9 @@ module dmt_secant
   logic [LABEL_W-1:0] label_xy;
   logic [LABEL_W-1:0] label_last;
 
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(XY)) u_label_xy (
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(XY + 1)) u_label_xy (
     .clk (pipe_clk),
-    .in  ({leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]}),
+    .in  ({chosen, picked[L_CTX_LSB +: RES_CTX_W], picked[L_ID_LSB +: 16], picked[L_LEAF_LSB +: 6]}),
     .out (label_xy)
   );
 
@@ -154,10 +170,10 @@ module dmt_secant
   logic signed [11:0] gy;
   logic signed [16:0] g0;
 
-  assign {up_0, i_0, j_0} = leaf_corner(leaf[L_LEAF_LSB +: 6]);
-  assign h0 = $signed({1'b0, leaf[L_H0_LSB +: HEIGHT_W]});
-  assign h1 = $signed({1'b0, leaf[L_H1_LSB +: HEIGHT_W]});
-  assign h2 = $signed({1'b0, leaf[L_H2_LSB +: HEIGHT_W]});
+  assign {up_0, i_0, j_0} = leaf_corner(path);
+  assign h0 = $signed({1'b0, height0});
+  assign h1 = $signed({1'b0, height1});
+  assign h2 = $signed({1'b0, height2});
   assign gx = up_0 ? (h1 - h0) : (h0 - h1);
   assign gy = up_0 ? (h2 - h0) : (h0 - h2);
   assign g0 = 17'(h0) - 17'(gx) * $signed({13'd0, i_0}) - 17'(gy) * $signed({13'd0, j_0});
@@ -173,28 +189,32 @@ module dmt_secant
   dmt_fp_from_int #(.WIDTH(12)) u_gx_fp (.value(gx), .fp(gx_fp));
   dmt_fp_from_int #(.WIDTH(12)) u_gy_fp (.value(gy), .fp(gy_fp));
 
-  dmt_fp_scale #(.SHIFT(3)) u_px (.value(leaf[L_OU_LSB +: 32]), .scaled(px_0));
-  dmt_fp_scale #(.SHIFT(3)) u_py (.value(leaf[L_OV_LSB +: 32]), .scaled(py_0));
-  dmt_fp_scale #(.SHIFT(3)) u_qx (.value(leaf[L_DU_LSB +: 32]), .scaled(qx_0));
-  dmt_fp_scale #(.SHIFT(3)) u_qy (.value(leaf[L_DV_LSB +: 32]), .scaled(qy_0));
+  dmt_fp_scale #(.SHIFT(3)) u_px (.value(ou), .scaled(px_0));
+  dmt_fp_scale #(.SHIFT(3)) u_py (.value(ov), .scaled(py_0));
+  dmt_fp_scale #(.SHIFT(3)) u_qx (.value(du), .scaled(qx_0));
+  dmt_fp_scale #(.SHIFT(3)) u_qy (.value(dv), .scaled(qy_0));
+
+  // gradients: sign, exponent and the 11 fraction bits that a 12-bit integer
+  // can set; one copy for each product, so that no register drives the
+  // partial products of two multipliers
+  logic [19:0]        gx_for_p;
+  logic [19:0]        gx_for_q;
+  logic [19:0]        gy_for_p;
+  logic [19:0]        gy_for_q;
 
   // values carried beside the arithmetic
-  logic [31:0]        gx_1;
-  logic [31:0]        gy_1;
   logic signed [16:0] g0_1;
-  logic [31:0]        oh_1;
-  logic [31:0]        oh_2;
   logic [31:0]        px_1;
   logic [31:0]        py_1;
   logic [31:0]        qx_1;
   logic [31:0]        qy_1;
 
   always_ff @(posedge pipe_clk) begin
-    gx_1 <= gx_fp;
-    gy_1 <= gy_fp;
+    gx_for_p <= gx_fp[31:12];
+    gx_for_q <= gx_fp[31:12];
+    gy_for_p <= gy_fp[31:12];
+    gy_for_q <= gy_fp[31:12];
     g0_1 <= g0;
-    oh_1 <= leaf[L_OH_LSB +: 32];
-    oh_2 <= oh_1;
     px_1 <= px_0;
     py_1 <= py_0;
     qx_1 <= qx_0;
@@ -212,8 +232,11 @@ module dmt_secant
   dmt_secant_delay #(.WIDTH(32), .DEPTH(PX_LAST - 1)) u_py_delay (.clk(pipe_clk), .in(py_1), .out(py_last));
   dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qx_delay (.clk(pipe_clk), .in(qx_1), .out(qx_last));
   dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qy_delay (.clk(pipe_clk), .in(qy_1), .out(qy_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(DH_LAST)) u_dh_delay (.clk(pipe_clk), .in(leaf[L_DH_LSB +: 32]), .out(dh_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(QUOTIENT)) u_t_min_delay (.clk(pipe_clk), .in(leaf[L_TMIN_LSB +: 32]), .out(t_min_last));
+  logic [31:0] oh_2;
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(3)) u_oh_delay (.clk(pipe_clk), .in(picked[L_OH_LSB +: 32]), .out(oh_2));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(DH_LAST + 1)) u_dh_delay (.clk(pipe_clk), .in(picked[L_DH_LSB +: 32]), .out(dh_last));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(QUOTIENT + 1)) u_t_min_delay (.clk(pipe_clk), .in(picked[L_TMIN_LSB +: 32]), .out(t_min_last));
 
   // stages 2-3: gradient products
   logic [31:0] gx_px;
@@ -221,10 +244,10 @@ module dmt_secant
   logic [31:0] gx_qx;
   logic [31:0] gy_qy;
 
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_px (.clk(pipe_clk), .a(px_1), .b(gx_1), .product(gx_px));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_py (.clk(pipe_clk), .a(py_1), .b(gy_1), .product(gy_py));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_qx (.clk(pipe_clk), .a(qx_1), .b(gx_1), .product(gx_qx));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_qy (.clk(pipe_clk), .a(qy_1), .b(gy_1), .product(gy_qy));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gx_px (.clk(pipe_clk), .a(px_1), .b({gx_for_p, 12'd0}), .product(gx_px));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gy_py (.clk(pipe_clk), .a(py_1), .b({gy_for_p, 12'd0}), .product(gy_py));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gx_qx (.clk(pipe_clk), .a(qx_1), .b({gx_for_q, 12'd0}), .product(gx_qx));
+  dmt_fp_mul #(.B_WIDTH(12)) u_gy_qy (.clk(pipe_clk), .a(qy_1), .b({gy_for_q, 12'd0}), .product(gy_qy));
 
   // stage 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero;
   // stages 3-4: oh - g0, held to stage 5

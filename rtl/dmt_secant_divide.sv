@@ -2,9 +2,9 @@
 // with a zero result as +0 (specification, section "Leaf intersection").
 // Radix-2 SRT recurrence with a carry-save residual: each step picks a digit
 // in {-1, 0, 1} from the top bits of the two residual words and adds -d, 0 or
-// +d with one row of full adders, BITS_PER_STAGE steps a stage. Two closing
-// stages resolve the residual and the digits into 26 quotient bits, then
-// normalise, round to nearest even and pack. Subnormal operands read as zero
+// +d with one row of full adders, BITS_PER_STAGE steps a stage. The closing
+// stage resolves the residual and the digits into 26 quotient bits, then
+// normalises, rounds to nearest even and packs. Subnormal operands read as zero
 // and a subnormal result becomes zero (specification, section "Floating point").
 module dmt_secant_divide #(
   parameter int BITS_PER_STAGE = 4
@@ -22,7 +22,7 @@ module dmt_secant_divide #(
   // 26 quotient bits: a quotient in [0.5, 2) with 24 significand bits and a round bit
   localparam int QUOTIENT_BITS = 26;
   localparam int STAGES        = (QUOTIENT_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
-  localparam int LATENCY       = STAGES + 2;
+  localparam int LATENCY       = STAGES + 1;
 
   // residual words: 4 integer bits (two's complement) and 24 fraction bits
   localparam int W = 28;
@@ -158,45 +158,40 @@ module dmt_secant_divide #(
     assign minus    = minus_stored ^ {DONE{INVERT}};
   end
 
-  // first closing stage: the residual in one word; a negative residual takes
-  // one from the quotient and leaves w + d, which is zero when w = -d
-  logic [W-1:0] residual;
-  logic [W-1:0] divisor_last;
-  logic [W-1:0] divisor_negated;
-  logic         residual_negative;
-  logic         residual_left;
-  logic [25:0]  quotient_bits;
-
-  assign residual          = g_stage[STAGES-1].sum + g_stage[STAGES-1].carry;
-  assign divisor_last      = {4'b0001, g_stage[STAGES-1].fraction, 1'b0};
-  assign divisor_negated   = ~divisor_last + W'(1);
-  assign residual_negative = residual[W-1];
-  assign residual_left     = (residual != '0) & (residual != divisor_negated);
-  assign quotient_bits     = g_stage[STAGES-1].plus - g_stage[STAGES-1].minus - 26'(residual_negative);
-
-  logic [25:0]      q_bits;
-  logic             remainder_left;
-  logic [TAG_W-1:0] q_tag;
-
-  always_ff @(posedge clk) begin
-    q_bits         <= quotient_bits;
-    remainder_left <= residual_left;
-    q_tag          <= g_stage[STAGES-1].tag_out;
-  end
-
-  // second closing stage: normalise, a first bit of zero means a quotient below one
+  // closing stage: the residual in one word; a negative residual takes one
+  // from the quotient and leaves w + d, which is zero when w = -d. Both
+  // quotients are formed at once, so the residual's sign only selects.
+  logic [W-1:0]      residual;
+  logic [W-1:0]      divisor_last;
+  logic [W-1:0]      divisor_negated;
+  logic              residual_negative;
+  logic              remainder_left;
+  logic [25:0]       quotient_kept;
+  logic [25:0]       quotient_less;
+  logic [25:0]       q_bits;
   logic              q_sign;
   logic              q_nan;
   logic              q_inf;
   logic              q_zero;
   logic signed [9:0] q_exponent;
+
+  assign residual          = g_stage[STAGES-1].sum + g_stage[STAGES-1].carry;
+  assign divisor_last      = {4'b0001, g_stage[STAGES-1].fraction, 1'b0};
+  assign divisor_negated   = ~divisor_last + W'(1);
+  assign residual_negative = residual[W-1];
+  assign remainder_left    = (residual != '0) & (residual != divisor_negated);
+  assign quotient_kept     = g_stage[STAGES-1].plus - g_stage[STAGES-1].minus;
+  assign quotient_less     = g_stage[STAGES-1].plus + ~g_stage[STAGES-1].minus;
+  assign q_bits            = residual_negative ? quotient_less : quotient_kept;
+
+  assign {q_sign, q_nan, q_inf, q_zero, q_exponent} = g_stage[STAGES-1].tag_out;
+
+  // normalise: a first bit of zero means a quotient below one
   logic              above_one;
   logic [23:0]       significand;
   logic              round_bit;
   logic              sticky;
   logic signed [9:0] exponent_normal;
-
-  assign {q_sign, q_nan, q_inf, q_zero, q_exponent} = q_tag;
 
   assign above_one       = q_bits[25];
   assign significand     = above_one ? q_bits[25:2] : q_bits[24:1];

@@ -1,7 +1,7 @@
 // Secant unit bench, two lanes. Cases: the model's leaves of
 // tests/cases/secant/, lane 0 taking the even and lane 1 the odd ones; first
 // both lanes hold a leaf in every cycle, then each offers its next leaf at
-// random. Checks: each result reaches the lane that sent the leaf, 24 cycles
+// random. Checks: each result reaches the lane that sent the leaf, 23 cycles
 // after its handshake, with the leaf's context and the model's {hit, leaf, id,
 // t, u, v}; at most one leaf is taken and one result given a cycle, a leaf is
 // taken in every cycle that one is offered, and lanes that both wait alternate.
@@ -11,7 +11,7 @@ module tb_secant;
 
   localparam int LANES   = 2;
   localparam int VECTORS = 12000;
-  localparam int LATENCY = 24;
+  localparam int LATENCY = 23;
   localparam int STEADY  = 4000;   // leaves sent with both lanes always valid
 
   logic clk = 1'b0;
