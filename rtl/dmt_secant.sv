@@ -1,9 +1,9 @@
 // Secant unit: intersects one leaf a cycle with the plane through its corner
 // heights, as the specification's section "Leaf intersection" writes it. A
 // rotating pick takes one lane's leaf into a pipeline of FP32 units in the
-// specification's order; context, ray id and leaf travel beside the values as a label, and
-// the result goes to that lane DIV_LATENCY + 15 = 23 cycles after the
-// leaf's handshake.
+// specification's order. The values that later stages read, and the label of
+// lane, context, ray id and leaf, ride in delay lines; the result goes to that
+// lane DIV_LATENCY + 15 = 23 cycles after the leaf's handshake.
 module dmt_secant
   import dmt_pkg::*;
 #(
