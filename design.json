@@ -28,6 +28,8 @@
     "rtl/dmt_regs_port.sv",
     "rtl/dmt_reset_sync.sv",
     "rtl/dmt_secant.sv",
+    "rtl/dmt_secant_delay.sv",
+    "rtl/dmt_secant_divide.sv",
     "rtl/dmt_setup.sv",
     "rtl/dmt_setup_beat.sv",
     "rtl/dmt_setup_rows.sv",
