@@ -181,10 +181,16 @@ module dmt_lane
   logic [1:0]  stage12_generation;
   logic        stage12_pending;
 
-  // stage 7 to 11 control carry, read by the late row B read in stage 11
+  // stage 7 to 11 control carry, read by the late row B read in stage 11, and stage 12
   logic    [4:0]  carry_valid;
   step_t          carry_step [5];
   answer_t        carry_answer [5];
+  step_t          step12;
+
+  // late row B read
+  logic           late_read;
+  logic [5:0]     late_context;
+  logic           port_lost;
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -196,6 +202,7 @@ module dmt_lane
   dmt_lane_contexts u_contexts (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .claim_valid          (issue_valid && issue_fill),
     .claim_admit          (issue_admit),
     .claim_context        (issue_context),
@@ -312,10 +319,6 @@ module dmt_lane
   // of a level-2 step in stage 11, whose data goes to the leaf queue in stage 12. The late
   // read wins; a root step that meets it issues without its row and is squashed at commit,
   // and issues again in its slot next turn.
-  logic       late_read;
-  logic [5:0] late_context;
-  logic       port_lost;
-
   assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
   assign late_context = carry_step[3].context_index;
   assign port_lost    = late_read && issue_root;
@@ -350,7 +353,6 @@ module dmt_lane
   logic [2:0]       push_count;
   logic [3:0]       push_base;
   logic [3:0][63:0] push_entry;
-  step_t            step12;
 
   assign stack_read_valid = issue_valid && !issue_root;
 

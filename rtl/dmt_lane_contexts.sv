@@ -3,13 +3,15 @@
 // candidates that the lane takes from them: the next ready context by rotating priority,
 // the lowest free context and the next ending context. Events from the pipeline stages,
 // the secant results, the miss table and the flush sequence move each context on. Each
-// field has the read ports that the pipeline needs and one shared write value per cause,
-// so that a context only decodes whether a write is its own.
+// field has the read ports that the pipeline needs and one shared write value per cause;
+// each context's fields sit behind clock gates by group, so that a context only decodes
+// whether a write is its own.
 module dmt_lane_contexts
   import dmt_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // stage 1: a fill takes the ready candidate, or the free candidate for a new ray
   input  logic                                claim_valid,
@@ -248,48 +250,103 @@ module dmt_lane_contexts
 
     // Stack pointer, step count, limit flag and root-step flag. A start only sets the root
     // flag: the root step reads neither pointer nor count, and its commit writes all four.
-    always_ff @(posedge clk) begin
-      if (started || committed) begin
-        stack_pointer[c] <= commit_stack_pointer;
-        step_count[c]    <= commit_step_count;
-        limit[c]         <= commit_limit;
-        root[c]          <= started;
-      end
+    logic commit_clk;
+
+    dmt_clock_gate u_commit_gate (
+      .clk       (clk),
+      .enable    (started || committed || rst),
+      .scan_en   (scan_en),
+      .gated_clk (commit_clk)
+    );
+
+    // each gated group is a variable of its own context, so that no variable has two clocks
+    logic [3:0]              stack_pointer_q;
+    logic [STEP_LIMIT_W-1:0] step_count_q;
+    logic                    limit_q;
+    logic                    root_q;
+
+    always_ff @(posedge commit_clk) begin
+      stack_pointer_q <= commit_stack_pointer;
+      step_count_q    <= commit_step_count;
+      limit_q         <= commit_limit;
+      root_q          <= started;
     end
 
-    // outstanding leaves
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        outstanding[c] <= '0;
-      end else if (leaves_in) begin
-        outstanding[c] <= outstanding_leaves;
+    assign stack_pointer[c] = stack_pointer_q;
+    assign step_count[c]    = step_count_q;
+    assign limit[c]         = limit_q;
+    assign root[c]          = root_q;
+
+    // Best hit. A start clears the hit flag and loads no value of its own: the root step's
+    // write of t_best follows, and best_leaf is read only under the hit flag.
+    logic best_clk;
+
+    dmt_clock_gate u_best_gate (
+      .clk       (clk),
+      .enable    (started || taken || (rooted && t_write_root) || rst),
+      .scan_en   (scan_en),
+      .gated_clk (best_clk)
+    );
+
+    logic [31:0] t_best_q;
+    logic [5:0]  best_leaf_q;
+    logic        hit_q;
+
+    always_ff @(posedge best_clk) begin
+      t_best_q    <= t_write_value;
+      best_leaf_q <= result_leaf;
+      hit_q       <= taken;
+    end
+
+    assign t_best[c]    = t_best_q;
+    assign best_leaf[c] = best_leaf_q;
+    assign hit[c]       = hit_q;
+
+    // Outstanding leaves. The gate opens without an event only in reset, which clears the
+    // count; the gated register reads no reset of its own.
+    logic outstanding_clk;
+
+    dmt_clock_gate u_outstanding_gate (
+      .clk       (clk),
+      .enable    (leaves_in || result_in || rst),
+      .scan_en   (scan_en),
+      .gated_clk (outstanding_clk)
+    );
+
+    logic [5:0] outstanding_q;
+
+    always_ff @(posedge outstanding_clk) begin
+      if (leaves_in) begin
+        outstanding_q <= outstanding_leaves;
       end else if (result_in) begin
-        outstanding[c] <= outstanding_result;
+        outstanding_q <= outstanding_result;
+      end else begin
+        outstanding_q <= '0;
       end
     end
 
-    // Best hit. A start clears the hit flag, and the root step's write of t_best follows;
-    // best_leaf is read only under the hit flag.
-    always_ff @(posedge clk) begin
-      if (started || taken) begin
-        hit[c] <= taken;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (taken || (rooted && t_write_root)) begin
-        t_best[c]    <= t_write_value;
-        best_leaf[c] <= result_leaf;
-      end
-    end
+    assign outstanding[c] = outstanding_q;
 
     // miss entry and generation that a sleeper waits on
-    always_ff @(posedge clk) begin
-      if (missed) begin
-        sleep_entry[c]      <= miss_entry;
-        sleep_generation[c] <= miss_generation_in;
-      end
+    logic sleep_clk;
+
+    dmt_clock_gate u_sleep_gate (
+      .clk       (clk),
+      .enable    (missed || rst),
+      .scan_en   (scan_en),
+      .gated_clk (sleep_clk)
+    );
+
+    logic [3:0] sleep_entry_q;
+    logic [1:0] sleep_generation_q;
+
+    always_ff @(posedge sleep_clk) begin
+      sleep_entry_q      <= miss_entry;
+      sleep_generation_q <= miss_generation_in;
     end
+
+    assign sleep_entry[c]      = sleep_entry_q;
+    assign sleep_generation[c] = sleep_generation_q;
   end
 
   // lowest set bit of a context mask, by a tree of six levels
