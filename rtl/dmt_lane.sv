@@ -168,6 +168,7 @@ module dmt_lane
   logic [LINE_ADDR_W-1:0] stage2_line;
 
   // stage 12 and 13 registers used by the contexts
+  logic [CONTEXTS-1:0] step12_select;
   logic [CONTEXTS-1:0] stage12_select;
   logic [3:0]  stage12_slot;
   logic [3:0]  stage12_stack_pointer;
@@ -214,6 +215,7 @@ module dmt_lane
     .root_refused         (root_refused),
     .leaves_valid         (leaves_send),
     .leaves_context       (leaves_context),
+    .leaves_select        (step12_select),
     .leaves_count         (leaves_count),
     .commit_valid         (commit_valid),
     .commit_select        (stage12_select),
@@ -793,6 +795,7 @@ module dmt_lane
   assign leaves_send    = commit12 && leaf_step && step_count_out != 3'd0;
   assign leaves_count   = step_count_out;
   assign leaves_context = step12.context_index;
+  assign step12_select  = CONTEXTS'(1) << step12.context_index;
 
   // a leaf's path and heights, and the ray's fields from the late row B read
   logic [3:0][L_ID_LSB-L_H2_LSB-1:0] leaf_label;
@@ -883,7 +886,7 @@ module dmt_lane
     stage12_generation    <= answer12.generation;
     stage12_pending       <= miss_pending[answer12.entry]
                              && miss_generation[answer12.entry] == answer12.generation;
-    stage12_select        <= CONTEXTS'(1) << step12.context_index;
+    stage12_select        <= step12_select;
   end
 
   // ---------------------------------------------------------------------------------------

@@ -32,6 +32,7 @@ module dmt_lane_contexts
   // stage 12: leaves sent to the leaf queue
   input  logic                                leaves_valid,
   input  logic [5:0]                          leaves_context,
+  input  logic [CONTEXTS-1:0]                 leaves_select,
   input  logic [2:0]                          leaves_count,
 
   // stage 13: a committed step, or a step that missed; the context comes decoded
@@ -119,13 +120,13 @@ module dmt_lane_contexts
   logic [CONTEXTS-1:0]                    root;
   logic [CONTEXTS-1:0]                    limit;
   logic [CONTEXTS-1:0]                    hit;
-  logic [CONTEXTS-1:0][31:0]              t_best;
+  logic [CONTEXTS-1:0][30:0]              t_best;
   logic [CONTEXTS-1:0][5:0]               best_leaf;
 
   // read ports
   assign issue_root          = root[issue_context];
   assign issue_stack_pointer = stack_pointer[issue_context];
-  assign step_t_best         = t_best[step_context];
+  assign step_t_best         = {1'b0, t_best[step_context]};
   assign count_read          = step_count[count_context];
   assign ending_hit          = hit[ending_context];
   assign ending_limit        = limit[ending_context];
@@ -140,7 +141,7 @@ module dmt_lane_contexts
   assign forward = result_take && result_context == lookup_context;
 
   always_ff @(posedge clk) begin
-    current_best <= forward ? result_t : t_best[lookup_context];
+    current_best <= forward ? result_t : {1'b0, t_best[lookup_context]};
     current_hit  <= forward ? 1'b1 : hit[lookup_context];
     current_leaf <= forward ? result_leaf : best_leaf[lookup_context];
   end
@@ -169,6 +170,10 @@ module dmt_lane_contexts
   assign t_write_root  = root_valid && !result_take;
   assign t_write_value = result_take ? result_t : root_t_max;
 
+  // t_max and accepted hits are never negative
+  assert property (@(posedge clk) disable iff (rst)
+                   result_take || t_write_root |-> !t_write_value[31]);
+
   // outstanding leaves of the two contexts that change: one gets leaves, one a result
   logic [5:0] outstanding_leaves;
   logic [5:0] outstanding_result;
@@ -176,6 +181,11 @@ module dmt_lane_contexts
   assign outstanding_leaves = outstanding[leaves_context] + 6'(leaves_count)
                               - ((result_valid && result_context == leaves_context) ? 6'd1 : 6'd0);
   assign outstanding_result = outstanding[result_context] - 6'd1;
+
+  // candidate masks
+  logic [CONTEXTS-1:0] ready_mask;
+  logic [CONTEXTS-1:0] free_mask;
+  logic [CONTEXTS-1:0] ending_mask;
 
   // per-context transitions
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
@@ -197,7 +207,7 @@ module dmt_lane_contexts
     assign claimed    = claim_valid && claim_context == 6'(c);
     assign released   = release_valid && release_context == 6'(c);
     assign rooted     = root_valid && root_context == 6'(c);
-    assign leaves_in  = leaves_valid && leaves_context == 6'(c);
+    assign leaves_in  = leaves_valid && leaves_select[c];
     assign committed  = commit_valid && commit_select[c];
     assign missed     = miss_valid && commit_select[c];
     assign result_in  = result_valid && result_context == 6'(c);
@@ -211,6 +221,12 @@ module dmt_lane_contexts
     assign started    = restart || (claimed && claim_admit);
     assign picked     = record_pick && record_pick_context == 6'(c);
     assign done       = record_done && record_done_context == 6'(c);
+
+    // Candidate masks; the candidate taken in this cycle is left out. A fill claims the ready
+    // candidate, an admission the free one.
+    assign ready_mask[c]  = state[c] == READY && !mark[c] && !(claimed && !claim_admit);
+    assign free_mask[c]   = state[c] == FREE && !(claimed && claim_admit);
+    assign ending_mask[c] = state[c] == ENDING && !(record_skip && record_pick_context == 6'(c));
 
     // state: a flush mark wins over every other event, since the ray starts again
     always_ff @(posedge clk) begin
@@ -278,7 +294,8 @@ module dmt_lane_contexts
     assign root[c]          = root_q;
 
     // Best hit. A start clears the hit flag and loads no value of its own: the root step's
-    // write of t_best follows, and best_leaf is read only under the hit flag.
+    // write of t_best follows, and best_leaf is read only under the hit flag. t_best is
+    // never negative, so its sign bit is not stored.
     logic best_clk;
 
     dmt_clock_gate u_best_gate (
@@ -288,12 +305,12 @@ module dmt_lane_contexts
       .gated_clk (best_clk)
     );
 
-    logic [31:0] t_best_q;
+    logic [30:0] t_best_q;
     logic [5:0]  best_leaf_q;
     logic        hit_q;
 
     always_ff @(posedge best_clk) begin
-      t_best_q    <= t_write_value;
+      t_best_q    <= t_write_value[30:0];
       best_leaf_q <= result_leaf;
       hit_q       <= taken;
     end
@@ -370,17 +387,6 @@ module dmt_lane_contexts
     return {found[6][0], index[6][0]};
   endfunction
 
-  // candidate masks; the candidate taken in this cycle is left out
-  logic [CONTEXTS-1:0] ready_mask;
-  logic [CONTEXTS-1:0] free_mask;
-  logic [CONTEXTS-1:0] ending_mask;
-
-  for (genvar c = 0; c < CONTEXTS; c++) begin : g_mask
-    assign ready_mask[c]  = state[c] == READY && !mark[c]
-                            && !(claim_valid && !claim_admit && ready_context == 6'(c));
-    assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
-    assign ending_mask[c] = state[c] == ENDING && !(record_skip && ending_context == 6'(c));
-  end
 
   // ready candidate: the first ready context at or after the rotating pointer
   logic [5:0] ready_pointer;
