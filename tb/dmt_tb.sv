@@ -297,19 +297,30 @@ module dmt_tb;
     $display("FIGURE %s %0.4f", figure, rate);
   endtask
 
-  // Case: an empty block offered a ray in every pair of cycles. Check: none; prints rays accepted
-  // per cycle until every context holds a ray.
+  // Case: an empty block offered a beat in every cycle. Check: none; prints rays accepted per
+  // cycle until every context holds a ray, and the share of offered cycles with req_ready low.
   task automatic measure_setup_rate(input int last_id);
     longint start_cycle;
     int     start_rays;
+    int     offered;
+    int     refused;
     real    rate;
     start_cycle = cycle;
     start_rays = u_board.rays_accepted;
+    offered = 0;
+    refused = 0;
     while (u_board.in_flight < lanes * LANE_CONTEXTS && next_ray <= last_id) begin
       @(posedge clk);
+      if (req_valid === 1'b1) begin
+        offered++;
+        if (req_ready !== 1'b1) begin
+          refused++;
+        end
+      end
     end
     rate = real'(u_board.rays_accepted - start_rays) / real'(cycle - start_cycle);
-    $display("setup: %0d rays in %0d cycles", u_board.rays_accepted - start_rays, cycle - start_cycle);
+    $display("setup: %0d rays in %0d cycles; req_ready low in %0d of %0d cycles with a beat offered",
+             u_board.rays_accepted - start_rays, cycle - start_cycle, refused, offered);
     $display("FIGURE setup_rays_per_cycle %0.4f", rate);
   endtask
 
