@@ -73,8 +73,9 @@ for run in "${runs[@]}"; do
   code=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
 
-  # a pass: exit 0, no BENCH FAIL, and BENCH PASS as the last line before the simulator's own
-  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+  # a pass: exit 0, no BENCH FAIL, and BENCH PASS as the last line other than the simulators' own
+  # ("- " from Verilator at $finish, "poppy: " from its closing summary) and figures
+  last=$(grep -v -e '^- ' -e '^poppy: ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
   if [ $code -eq 0 ] && ! grep -q "BENCH FAIL" "$log" && [ "$last" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     printf "PASS %-24s %6.1f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
