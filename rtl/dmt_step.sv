@@ -1,9 +1,9 @@
 // The lane's step datapath, stages 7 to 11: one node in, its surviving children out.
 // A pure pipeline with no stall: every register bank advances each cycle, and a bank's
 // clock runs only in cycles where the stage before it holds a valid node. Stage 7
-// decodes heights and shells and one crossing on each edge axis, stage 8 forms
-// the crossings of every slab, stage 9 bounds the children, stage 10 culls them, and
-// stage 11 orders the survivors.
+// decodes heights and shells and one crossing on each edge axis, stage 8 forms the
+// crossings of every slab, stage 9 bounds and culls the children, stage 10 compares
+// their starts, and stage 11 orders the survivors.
 module dmt_step
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -107,41 +107,44 @@ module dmt_step
     stage8 <= crossing;
   end
 
-  // stage 9: intervals
+  // stage 9: interval starts and culling
   stage9_t interval;
   stage9_t stage9;
 
   dmt_step_interval u_interval (
     .crossing (stage8),
     .start    (interval.start),
-    .finish   (interval.finish)
+    .survive  (interval.survive)
   );
 
   assign interval.level = stage8.level;
   assign interval.path = stage8.path;
   assign interval.height = stage8.height;
-  assign interval.side_pass = stage8.side_pass;
 
   always_ff @(posedge bank_clk[2]) begin
     stage9 <= interval;
   end
 
-  // stage 10: culling; a child survives when its side tests passed and start <= end
-  stage10_t survivor;
+  // stage 10: one comparison of the starts for each pair of children
+  stage10_t compared;
   stage10_t stage10;
 
   always_comb begin
-    survivor.level = stage9.level;
-    survivor.path = stage9.path;
-    survivor.height = stage9.height;
-    survivor.start = stage9.start;
-    for (int c = 0; c < 4; c++) begin
-      survivor.survive[c] = stage9.side_pass[c] && $signed(stage9.start[c]) <= $signed(stage9.finish[c]);
+    compared.level = stage9.level;
+    compared.path = stage9.path;
+    compared.height = stage9.height;
+    compared.survive = stage9.survive;
+    compared.start = stage9.start;
+    compared.lower = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        compared.lower[child_pair(i, j)] = $signed(stage9.start[j]) < $signed(stage9.start[i]);
+      end
     end
   end
 
   always_ff @(posedge bank_clk[3]) begin
-    stage10 <= survivor;
+    stage10 <= compared;
   end
 
   // stage 11: order of the survivors

@@ -1,7 +1,11 @@
-// Stage 9 of a step: each child's interval [max(t_near, nears), min(t_best, fars)].
-// The u slabs already hold t_near and t_best. The four children bound by only four
-// pairs of edge slabs, so the u-v pairs are formed once and shared; a zero-slope axis
-// gives no crossing, so its term is passed over instead of compared.
+// Stage 9 of a step: each child's interval start and whether the child survives.
+// The interval is [max(t_near, nears), min(t_best, fars)]; the u slabs already hold
+// t_near and t_best. The edge terms come first: the u-v pairs, which children 0 and 3
+// share, then the s slab. The start then takes the height slab's near crossing. The
+// end is never formed: start <= end holds when the edge start is at most the edge end
+// and the height slab's far crossing, and the height slab's near crossing is at most
+// the edge end; a height slab's near crossing never passes its far one. A zero-slope
+// axis gives no crossing, so its term is passed over instead of compared.
 module dmt_step_interval
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -9,8 +13,8 @@ module dmt_step_interval
   input  stage8_t                  crossing,
 
   // stage-9 register input
-  output logic [3:0][T_W-1:0]      start,    // [child]
-  output logic [3:0][T_W-1:0]      finish
+  output logic [3:0][T_W-1:0]      start,      // [child]
+  output logic [3:0]               survive
 );
 
   // x, or the later of x and y unless y is void
@@ -46,19 +50,27 @@ module dmt_step_interval
     end
   end
 
-  // s slab, then the child's own height slab
+  // s slab, then the height slab
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       int                    pair;
       int                    slab_s;
-      logic [T_W-1:0] edge_start;
-      logic [T_W-1:0] edge_finish;
+      logic signed [T_W-1:0] edge_start;
+      logic signed [T_W-1:0] edge_finish;
+      logic signed [T_W-1:0] height_start;
+      logic signed [T_W-1:0] height_finish;
+      logic                  edges_meet;
+      logic                  height_meets;
       pair = c == 3 ? 0 : c;
       slab_s = child_slab(c, AXIS_S);
       edge_start = later(pair_near[pair], crossing.edge_near[AXIS_S][slab_s], void_s);
       edge_finish = earlier(pair_far[pair], crossing.edge_far[AXIS_S][slab_s], void_s);
-      start[c] = later(edge_start, crossing.height_near[c], void_h);
-      finish[c] = earlier(edge_finish, crossing.height_far[c], void_h);
+      height_start = crossing.height_near[c];
+      height_finish = crossing.height_far[c];
+      start[c] = later(edge_start, height_start, void_h);
+      edges_meet = edge_start <= edge_finish;
+      height_meets = void_h || (edge_start <= height_finish && height_start <= edge_finish);
+      survive[c] = crossing.side_pass[c] && edges_meet && height_meets;
     end
   end
 

@@ -1,6 +1,7 @@
 // Stage 11 of a step: the order of the survivors.
-// A survivor's rank is the number of survivors before it by start, ties by lower child
-// number; output slot r takes the survivor of rank r, and slots past the count are zero.
+// Stage 10 compares the starts of each pair of children. A survivor's rank is the
+// number of survivors before it by start, ties by lower child number; output slot r
+// takes the survivor of rank r, and slots past the count are zero.
 module dmt_step_order
   import dmt_pkg::*;
   import dmt_step_pkg::*;
@@ -16,17 +17,15 @@ module dmt_step_order
   output logic signed [3:0][T_W-1:0]  start
 );
 
-  // one comparison a pair: j comes before i when its start is lower, or equal and j < i
-  logic [3:0][3:0] ahead;    // [i][j]: j comes before i
+  // j comes before i when its start is lower, or equal and j < i
+  logic [3:0][3:0] ahead;    // [i][j]
 
   always_comb begin
     ahead = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        logic j_lower;
-        j_lower = $signed(survivor.start[j]) < $signed(survivor.start[i]);
-        ahead[i][j] = j_lower;
-        ahead[j][i] = !j_lower;
+        ahead[i][j] = survivor.lower[child_pair(i, j)];
+        ahead[j][i] = !survivor.lower[child_pair(i, j)];
       end
     end
   end

@@ -71,6 +71,12 @@ package dmt_step_pkg;
     return table_slab[child][axis];
   endfunction
 
+  // pairs (i, j) of children with i < j, numbered 0 to 5 in the order (0, 1), (0, 2),
+  // (0, 3), (1, 2), (1, 3), (2, 3)
+  function automatic int child_pair(input int i, input int j);
+    return i == 0 ? j - 1 : i + j;
+  endfunction
+
   // end of stage 7: decoded heights, shells, edge side tests, edge crossings at the near
   // line of the first slab
   typedef struct packed {
@@ -105,23 +111,23 @@ package dmt_step_pkg;
     logic [3:0][T_W-1:0]                  height_far;
   } stage8_t;
 
-  // end of stage 9: child intervals
-  typedef struct packed {
-    logic [1:0]                           level;
-    logic [5:0]                           path;
-    logic [5:0][HEIGHT_W-1:0]             height;
-    logic [3:0]                           side_pass;     // [child]
-    logic [3:0][T_W-1:0]                  start;         // [child]
-    logic [3:0][T_W-1:0]                  finish;        // [child]
-  } stage9_t;
-
-  // end of stage 10: survivors and their starts
+  // end of stage 9: survivors and their starts
   typedef struct packed {
     logic [1:0]                           level;
     logic [5:0]                           path;
     logic [5:0][HEIGHT_W-1:0]             height;
     logic [3:0]                           survive;       // [child]
     logic [3:0][T_W-1:0]                  start;         // [child]
+  } stage9_t;
+
+  // end of stage 10: survivors, their starts and the order of each pair of starts
+  typedef struct packed {
+    logic [1:0]                           level;
+    logic [5:0]                           path;
+    logic [5:0][HEIGHT_W-1:0]             height;
+    logic [3:0]                           survive;       // [child]
+    logic [3:0][T_W-1:0]                  start;         // [child]
+    logic [5:0]                           lower;         // [pair]: start j < start i
   } stage10_t;
 
 endpackage
