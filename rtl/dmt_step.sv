@@ -103,8 +103,23 @@ module dmt_step
   assign crossing.height = stage7.height;
   assign crossing.zero = stage7.zero[3:1];
 
+  // The kit's flip-flops have an inverted output only, so fields that pass a bank
+  // unchanged are stored inverted in banks 8 and 10; each then takes the inverted
+  // output of the bank before it, with no inverter on either side.
+  stage8_t stage8_stored;
+
   always_ff @(posedge bank_clk[1]) begin
-    stage8 <= crossing;
+    stage8_stored <= crossing;
+    stage8_stored.height <= ~crossing.height;
+    stage8_stored.level <= ~crossing.level;
+    stage8_stored.path <= ~crossing.path;
+  end
+
+  always_comb begin
+    stage8 = stage8_stored;
+    stage8.height = ~stage8_stored.height;
+    stage8.level = ~stage8_stored.level;
+    stage8.path = ~stage8_stored.path;
   end
 
   // stage 9: interval starts and culling
@@ -143,8 +158,23 @@ module dmt_step
     end
   end
 
+  // passing fields inverted, as in bank 8
+  stage10_t stage10_stored;
+
   always_ff @(posedge bank_clk[3]) begin
-    stage10 <= compared;
+    stage10_stored <= compared;
+    stage10_stored.height <= ~compared.height;
+    stage10_stored.level <= ~compared.level;
+    stage10_stored.path <= ~compared.path;
+    stage10_stored.start <= ~compared.start;
+  end
+
+  always_comb begin
+    stage10 = stage10_stored;
+    stage10.height = ~stage10_stored.height;
+    stage10.level = ~stage10_stored.level;
+    stage10.path = ~stage10_stored.path;
+    stage10.start = ~stage10_stored.start;
   end
 
   // stage 11: order of the survivors
