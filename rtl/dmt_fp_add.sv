@@ -1,8 +1,11 @@
 // FP32 add and subtract in two stages. The first orders the operands by
-// magnitude and aligns the smaller one with guard, round and sticky bits; the
-// second adds, normalises, rounds to nearest even and packs. Subnormal operands
-// read as zero and a subnormal result becomes zero (specification, section
-// "Floating point"); such a result is always exact, so no rounding crosses it.
+// exponent, aligns the one with the smaller exponent with guard, round and
+// sticky bits and adds; for an effective subtraction it also forms the reverse
+// difference, which is the result when equal exponents leave the first one
+// negative (then nothing was shifted out, so it is exact). The second
+// normalises, rounds to nearest even and packs. Subnormal operands read as zero
+// and a subnormal result becomes zero (specification, section "Floating
+// point"); such a result is always exact, so no rounding crosses it.
 module dmt_fp_add (
   input  logic        clk,
 
@@ -32,31 +35,35 @@ module dmt_fp_add (
   assign nan_a  = (a[30:23] == 8'hFF) & (a[22:0] != 23'd0);
   assign nan_b  = (b[30:23] == 8'hFF) & (b[22:0] != 23'd0);
 
-  // magnitudes with subnormals read as zero
-  logic [30:0] magnitude_a;
-  logic [30:0] magnitude_b;
-  logic        a_larger;
+  // exponents and significands with subnormals read as zero
+  logic [7:0]  exponent_a;
+  logic [7:0]  exponent_b;
+  logic [23:0] significand_a;
+  logic [23:0] significand_b;
+  logic        a_first;
 
-  assign magnitude_a = zero_a ? 31'd0 : a[30:0];
-  assign magnitude_b = zero_b ? 31'd0 : b[30:0];
-  assign a_larger    = (magnitude_a >= magnitude_b);
+  assign exponent_a    = zero_a ? 8'd0 : a[30:23];
+  assign exponent_b    = zero_b ? 8'd0 : b[30:23];
+  assign significand_a = {!zero_a, zero_a ? 23'd0 : a[22:0]};
+  assign significand_b = {!zero_b, zero_b ? 23'd0 : b[22:0]};
+  assign a_first       = (exponent_a >= exponent_b);
 
-  // larger and smaller operand
-  logic [30:0] magnitude_large;
-  logic [30:0] magnitude_small;
-  logic        sign_large;
+  // operand with the larger exponent, and the other
+  logic [7:0]  exponent_large;
   logic [23:0] significand_large;
   logic [23:0] significand_small;
+  logic        sign_large;
+  logic        sign_small;
   logic [7:0]  distance;
 
-  assign magnitude_large   = a_larger ? magnitude_a : magnitude_b;
-  assign magnitude_small   = a_larger ? magnitude_b : magnitude_a;
-  assign sign_large        = a_larger ? a[31] : sign_b;
-  assign significand_large = {(magnitude_large[30:23] != 8'd0), magnitude_large[22:0]};
-  assign significand_small = {(magnitude_small[30:23] != 8'd0), magnitude_small[22:0]};
-  assign distance          = magnitude_large[30:23] - magnitude_small[30:23];
+  assign exponent_large    = a_first ? exponent_a : exponent_b;
+  assign significand_large = a_first ? significand_a : significand_b;
+  assign significand_small = a_first ? significand_b : significand_a;
+  assign sign_large        = a_first ? a[31] : sign_b;
+  assign sign_small        = a_first ? sign_b : a[31];
+  assign distance          = a_first ? (exponent_a - exponent_b) : (exponent_b - exponent_a);
 
-  // align the smaller significand: 24 bits, guard, round, sticky
+  // align the other significand: 24 bits, guard, round, sticky
   logic [4:0]  shift;
   logic [50:0] shifted;
   logic [26:0] aligned;
@@ -65,34 +72,36 @@ module dmt_fp_add (
   assign shifted = {significand_small, 27'd0} >> shift;
   assign aligned = {shifted[50:25], shifted[24] | (|shifted[23:0])};
 
+  // sum or difference; a negative difference takes the reverse one
+  logic        difference;
+  logic [27:0] forward;
+  logic [27:0] reverse;
+  logic        negative;
+
+  assign difference = sign_large ^ sign_small;
+  assign forward    = difference ? ({1'b0, significand_large, 3'b000} - {1'b0, aligned})
+                                 : ({1'b0, significand_large, 3'b000} + {1'b0, aligned});
+  assign reverse    = {1'b0, aligned} - {1'b0, significand_large, 3'b000};
+  assign negative   = difference & forward[27];
+
   // stage 1 register
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_inf_sign;
   logic        s1_zero_sign;
   logic        s1_sign;
-  logic        s1_difference;
   logic [7:0]  s1_exponent;
-  logic [23:0] s1_significand;
-  logic [26:0] s1_aligned;
-
-  always_ff @(posedge clk) begin
-    s1_nan         <= nan_a | nan_b | (inf_a & inf_b & (a[31] != sign_b));
-    s1_inf         <= inf_a | inf_b;
-    s1_inf_sign    <= inf_a ? a[31] : sign_b;
-    s1_zero_sign   <= zero_a & zero_b & a[31] & sign_b;
-    s1_sign        <= sign_large;
-    s1_difference  <= a[31] ^ sign_b;
-    s1_exponent    <= magnitude_large[30:23];
-    s1_significand <= significand_large;
-    s1_aligned     <= aligned;
-  end
-
-  // add or subtract magnitudes; the larger minus the smaller is never negative
   logic [27:0] total;
 
-  assign total = s1_difference ? ({1'b0, s1_significand, 3'b000} - {1'b0, s1_aligned})
-                               : ({1'b0, s1_significand, 3'b000} + {1'b0, s1_aligned});
+  always_ff @(posedge clk) begin
+    s1_nan       <= nan_a | nan_b | (inf_a & inf_b & (a[31] != sign_b));
+    s1_inf       <= inf_a | inf_b;
+    s1_inf_sign  <= inf_a ? a[31] : sign_b;
+    s1_zero_sign <= zero_a & zero_b & a[31] & sign_b;
+    s1_sign      <= negative ? sign_small : sign_large;
+    s1_exponent  <= exponent_large;
+    total        <= negative ? reverse : forward;
+  end
 
   // leading zeros of the 27 bits below the carry
   logic [4:0] leading;

@@ -1,11 +1,13 @@
 // Setup unit: moves each ray into its triangle's local frame and forms the ray
 // state rows A and B (specification, sections "Local frame", "Crossing
 // coefficients" and "Block floating point"). Rays enter every third cycle and
-// share eight multipliers, six adders and two dividers on a fixed schedule of 27
-// cycles, held in nine 3-cycle steps. A triangle that misses the one-frame cache
-// drains the rays in flight; the frame then passes through the same schedule as
-// seven operand sets without a ray, in 38 cycles. Admitted rays go to a ready
-// lane in rotation; the others leave as records.
+// share eight multipliers, six adders and two dividers on a fixed schedule of 33
+// cycles, held in eleven 3-cycle steps; each unit takes its operands from a
+// register, so a result is ready 3 cycles (10 for a divide) after its operands
+// are chosen. A triangle that misses the one-frame cache drains the rays in
+// flight; the frame then passes through the same schedule as seven operand sets
+// without a ray, in 49 cycles. Admitted rays go to a ready lane in rotation; the
+// others leave as records.
 module dmt_setup
   import dmt_pkg::*;
 #(
@@ -34,8 +36,9 @@ module dmt_setup
 );
 
   localparam int LANE_W     = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int STEPS      = 9;
-  localparam int FRAME_LAST = 37;
+  localparam int STEPS      = 11;
+  localparam int LAST       = STEPS - 1;
+  localparam int FRAME_LAST = 48;
 
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
 
@@ -87,9 +90,23 @@ module dmt_setup
 
   logic [STEPS-1:0] step_valid;
 
-  assign key_match   = frame_valid & (pair_triangle[447:64] == key);
+  // the key compare is registered; it holds for the pair at the input when that
+  // pair was there in the cycle before and was not taken then
+  logic key_equal;
+  logic pair_held;
+
+  always_ff @(posedge step_clk) begin
+    key_equal <= (pair_triangle[447:64] == key);
+    if (rst) begin
+      pair_held <= 1'b0;
+    end else begin
+      pair_held <= pair_valid & !pair_ready & !frame_start;
+    end
+  end
+
+  assign key_match   = frame_valid & key_equal;
   assign pipe_empty  = (step_valid == '0) & !out_valid;
-  assign frame_start = !frame_mode & step_end & pair_valid & !key_match & pipe_empty;
+  assign frame_start = !frame_mode & step_end & pair_valid & pair_held & !key_match & pipe_empty;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
@@ -136,61 +153,55 @@ module dmt_setup
   // input: a ray enters step 0 at the end of phase 2
   // ---------------------------------------------------------------------
 
-  logic ray_bad;
-
-  assign pair_ready = advance & step_end & !frame_mode & pair_valid & key_match;
-
-  dmt_setup_beat u_beat (
-    .ray (pair_ray),
-    .bad (ray_bad)
-  );
+  assign pair_ready = advance & step_end & !frame_mode & pair_valid & pair_held & key_match;
 
   // ---------------------------------------------------------------------
   // ray steps
   // ---------------------------------------------------------------------
 
-  // carried to the end: {bad, id, line, t_min, t_max}
-  localparam int BASE_W = 1 + 16 + LINE_ADDR_W + 64;
+  // carried to the end: {id, line, t_min, t_max}, and the beat test from step 1
+  localparam int BASE_W = 16 + LINE_ADDR_W + 64;
 
   logic [BASE_W-1:0] base [STEPS];
+  logic              bad [1:LAST];
+  logic              ray_bad;
 
   // step 0: origin and direction
   logic [31:0] o [3];
   logic [31:0] d [3];
 
-  // step 1: w.z and the z products
+  // steps 1 to 3: w.z, the z products and the partial sums of the o dots
   logic [31:0] w_z_1;
-  logic [31:0] rud_z_1;
-  logic [31:0] rvd_z_1;
-  logic [31:0] rhd_z_1;
-  logic [31:0] ruw_z_1;
-  logic [31:0] rvw_z_1;
+  logic [31:0] rud_z [1:2];
+  logic [31:0] rvd_z [1:2];
+  logic [31:0] rhd_z_2;
+  logic [31:0] ruw_z [2:3];
+  logic [31:0] rvw_z [2:3];
+  logic [31:0] rhw_z_3;
+  logic [31:0] ou_p_3;
+  logic [31:0] ov_p_3;
+  logic [31:0] oh_p_3;
 
-  // step 2
-  logic [31:0] ruw_z_2;
-  logic [31:0] rvw_z_2;
+  // local ray: du, dv, dh from step 3, ou, ov, oh from 5, os from 6
+  logic [31:0] du [3:LAST];
+  logic [31:0] dv [3:LAST];
+  logic [31:0] dh [3:LAST];
+  logic [31:0] ou [5:LAST];
+  logic [31:0] ov [5:LAST];
+  logic [31:0] oh [5:LAST];
+  logic [31:0] os [6:LAST];
+  logic        ds_zero [5:LAST];
+  logic        ds_finite [5:LAST];
 
-  // steps 2 to 8: du, dv, dh; steps 3 to 8: ou, ov, oh, os
-  logic [31:0] du [2:8];
-  logic [31:0] dv [2:8];
-  logic [31:0] dh [2:8];
-  logic [31:0] ou [3:8];
-  logic [31:0] ov [3:8];
-  logic [31:0] oh [3:8];
-  logic [31:0] os [3:8];
-  logic [7:0]  ds_exponent_3;
-  logic        ds_zero [4:8];
-  logic        ds_finite [4:8];
-
-  // steps 6 to 8: reciprocals; steps 7 to 8: products for B
-  logic [31:0] r_u [6:8];
-  logic [31:0] r_v [6:8];
-  logic [31:0] r_h [6:8];
-  logic [31:0] r_s [7:8];
-  logic [31:0] b_u [7:8];
-  logic [31:0] b_v [7:8];
-  logic [31:0] b_h [7:8];
-  logic [31:0] b_s_8;
+  // reciprocals from step 7, products for B from step 8
+  logic [31:0] r_u [7:LAST];
+  logic [31:0] r_v [7:LAST];
+  logic [31:0] r_h [7:LAST];
+  logic [31:0] r_s [8:LAST];
+  logic [31:0] b_u [8:LAST];
+  logic [31:0] b_v [8:LAST];
+  logic [31:0] b_h [9:LAST];
+  logic [31:0] b_s_last;
 
   // unit outputs
   logic [31:0] mul_out [8];
@@ -209,12 +220,25 @@ module dmt_setup
   // carried fields
   always_ff @(posedge step_clk) begin
     if (step_end) begin
-      base[0] <= {ray_bad, pair_ray[19:4], pair_triangle[481:448], pair_ray[63:32], pair_ray[95:64]};
+      base[0] <= {pair_ray[19:4], pair_triangle[481:448], pair_ray[63:32], pair_ray[95:64]};
       for (int k = 1; k < STEPS; k++) begin
         base[k] <= base[k-1];
       end
+      bad[1] <= ray_bad;
+      for (int k = 2; k <= LAST; k++) begin
+        bad[k] <= bad[k-1];
+      end
     end
   end
+
+  // bad-ray test of the beat in step 0
+  dmt_setup_beat u_beat (
+    .origin    ({o[2], o[1], o[0]}),
+    .direction ({d[2], d[1], d[0]}),
+    .t_min     (base[0][63:32]),
+    .t_max     (base[0][31:0]),
+    .bad       (ray_bad)
+  );
 
   // origin and direction of a ray, or the frame's operands (see below)
   always_ff @(posedge step_clk) begin
@@ -229,12 +253,12 @@ module dmt_setup
         end
         if (frame_mode && frame_step == 6'd5) begin
           d[k] <= n[k];
-        end else if (frame_mode && (frame_step == 6'd8 || frame_step == 6'd14)) begin
+        end else if (frame_mode && (frame_step == 6'd8 || frame_step == 6'd17)) begin
           d[k] <= e1[k];
         end else if (frame_mode && frame_step == 6'd11) begin
           d[k] <= e2[k];
-        end else if (frame_mode && frame_step == 6'd32) begin
-          d[k] <= div_out[0];
+        end else if (frame_mode && frame_step == 6'd41) begin
+          d[k] <= r_u[7];
         end else begin
           d[k] <= pair_ray[192 + 32*k +: 32];
         end
@@ -242,96 +266,100 @@ module dmt_setup
     end
   end
 
-  // step 1: captured at the end of t = 2, 3 and 4
+  // captures, named by the cycle t of the ray whose result they take
   always_ff @(posedge step_clk) begin
-    if (phase[2]) begin
-      w_z_1   <= add_out[2];
-      rud_z_1 <= mul_out[2];
-      rvd_z_1 <= mul_out[5];
-    end
+    // step 1: w.z at t = 3, the z products of the d dots at t = 4
     if (phase[0]) begin
-      rhd_z_1 <= mul_out[0];
+      w_z_1 <= add_out[2];
     end
     if (phase[1]) begin
-      ruw_z_1 <= mul_out[2];
-      rvw_z_1 <= mul_out[5];
+      rud_z[1] <= mul_out[2];
+      rvd_z[1] <= mul_out[5];
     end
-  end
-
-  // step 2: du, dv, dh at the end of t = 6
-  always_ff @(posedge step_clk) begin
+    // step 2: rh.z d.z at t = 5, the z products of the o dots at t = 6
     if (phase[2]) begin
-      ruw_z_2 <= ruw_z_1;
-      rvw_z_2 <= rvw_z_1;
+      rud_z[2] <= rud_z[1];
+      rvd_z[2] <= rvd_z[1];
+      rhd_z_2  <= mul_out[0];
     end
     if (phase[0]) begin
-      du[2] <= add_out[3];
-      dv[2] <= add_out[4];
-      dh[2] <= add_out[5];
+      ruw_z[2] <= mul_out[2];
+      rvw_z[2] <= mul_out[5];
     end
-  end
-
-  // step 3: ou, ov, oh at the end of t = 8; os, ds at the end of t = 10
-  always_ff @(posedge step_clk) begin
+    // step 3: rh.z w.z at t = 8, o partial sums at t = 9, du, dv, dh at t = 10
     if (phase[2]) begin
-      ou[3] <= add_out[3];
-      ov[3] <= add_out[4];
-      oh[3] <= add_out[5];
+      ruw_z[3] <= ruw_z[2];
+      rvw_z[3] <= rvw_z[2];
+      rhw_z_3  <= mul_out[1];
+    end
+    if (phase[0]) begin
+      ou_p_3 <= add_out[3];
+      ov_p_3 <= add_out[4];
+      oh_p_3 <= add_out[5];
     end
     if (phase[1]) begin
-      os[3] <= add_out[1];
-      ds_exponent_3 <= add_out[0][30:23];
+      du[3] <= add_out[3];
+      dv[3] <= add_out[4];
+      dh[3] <= add_out[5];
+    end
+    // step 5: ou, ov, oh and ds at t = 14; step 6: os at t = 17
+    if (phase[2]) begin
+      ou[5]        <= add_out[0];
+      ov[5]        <= add_out[1];
+      oh[5]        <= add_out[2];
+      ds_zero[5]   <= (add_out[3][30:23] == 8'h00);
+      ds_finite[5] <= (add_out[3][30:23] != 8'hFF);
+      os[6]        <= add_out[4];
+    end
+    // step 7: 1/du, 1/dv at t = 20, 1/dh at t = 21; step 8: 1/ds at t = 24
+    if (phase[2]) begin
+      r_u[7] <= div_out[0];
+      r_v[7] <= div_out[1];
+    end
+    if (phase[0]) begin
+      r_h[7] <= div_out[0];
+      r_s[8] <= div_out[1];
+    end
+    // B products: of u and v at t = 23, of h at t = 26, of s at t = 29
+    if (phase[2]) begin
+      b_u[8]   <= mul_out[2];
+      b_v[8]   <= mul_out[3];
+      b_h[9]   <= mul_out[4];
+      b_s_last <= mul_out[5];
     end
   end
 
-  // steps 3 to 8 carry the local ray
+  // the local ray moves with its step
   always_ff @(posedge step_clk) begin
     if (step_end) begin
-      for (int k = 3; k <= 8; k++) begin
+      for (int k = 4; k <= LAST; k++) begin
         du[k] <= du[k-1];
         dv[k] <= dv[k-1];
         dh[k] <= dh[k-1];
       end
-      for (int k = 4; k <= 8; k++) begin
-        ou[k] <= ou[k-1];
-        ov[k] <= ov[k-1];
-        oh[k] <= oh[k-1];
-        os[k] <= os[k-1];
-      end
-      ds_zero[4]   <= (ds_exponent_3 == 8'h00);
-      ds_finite[4] <= (ds_exponent_3 != 8'hFF);
-      for (int k = 5; k <= 8; k++) begin
+      for (int k = 6; k <= LAST; k++) begin
+        ou[k]        <= ou[k-1];
+        ov[k]        <= ov[k-1];
+        oh[k]        <= oh[k-1];
         ds_zero[k]   <= ds_zero[k-1];
         ds_finite[k] <= ds_finite[k-1];
       end
-    end
-  end
-
-  // step 6: r_u, r_v at the end of t = 17, r_h at the end of t = 18
-  // step 7: r_s and the B products at the end of t = 21
-  // step 8: the B product of s at the end of t = 24
-  always_ff @(posedge step_clk) begin
-    if (step_end) begin
-      r_u[6] <= div_out[0];
-      r_v[6] <= div_out[1];
-      r_u[7] <= r_u[6];
-      r_v[7] <= r_v[6];
-      r_h[7] <= r_h[6];
-      r_u[8] <= r_u[7];
-      r_v[8] <= r_v[7];
-      r_h[8] <= r_h[7];
-      r_s[8] <= r_s[7];
-      b_u[8] <= b_u[7];
-      b_v[8] <= b_v[7];
-      b_h[8] <= b_h[7];
-    end
-    if (phase[0]) begin
-      r_h[6] <= div_out[0];
-      r_s[7] <= div_out[1];
-      b_u[7] <= mul_out[2];
-      b_v[7] <= mul_out[3];
-      b_h[7] <= mul_out[4];
-      b_s_8  <= mul_out[5];
+      for (int k = 7; k <= LAST; k++) begin
+        os[k] <= os[k-1];
+      end
+      for (int k = 8; k <= LAST; k++) begin
+        r_u[k] <= r_u[k-1];
+        r_v[k] <= r_v[k-1];
+        r_h[k] <= r_h[k-1];
+      end
+      for (int k = 9; k <= LAST; k++) begin
+        r_s[k] <= r_s[k-1];
+        b_u[k] <= b_u[k-1];
+        b_v[k] <= b_v[k-1];
+      end
+      for (int k = 10; k <= LAST; k++) begin
+        b_h[k] <= b_h[k-1];
+      end
     end
   end
 
@@ -339,6 +367,8 @@ module dmt_setup
   // shared units and their operands
   // ---------------------------------------------------------------------
 
+  // operands chosen in cycle t enter the units' operand registers; the result
+  // is at the unit's output in cycle t + 3, or t + 12 for a divide
   logic [31:0] mul_a [8];
   logic [31:0] mul_b [8];
   logic [31:0] add_a [6];
@@ -346,11 +376,27 @@ module dmt_setup
   logic        add_subtract [6];
   logic [31:0] div_b [2];
 
+  logic [31:0] mul_a_q [8];
+  logic [31:0] mul_b_q [8];
+  logic [31:0] add_a_q [6];
+  logic [31:0] add_b_q [6];
+  logic        add_subtract_q [6];
+  logic [31:0] div_b_q [2];
+
+  always_ff @(posedge step_clk) begin
+    mul_a_q        <= mul_a;
+    mul_b_q        <= mul_b;
+    add_a_q        <= add_a;
+    add_b_q        <= add_b;
+    add_subtract_q <= add_subtract;
+    div_b_q        <= div_b;
+  end
+
   for (genvar unit = 0; unit < 8; unit++) begin : g_mul
     dmt_fp_mul u_mul (
       .clk     (step_clk),
-      .a       (mul_a[unit]),
-      .b       (mul_b[unit]),
+      .a       (mul_a_q[unit]),
+      .b       (mul_b_q[unit]),
       .product (mul_out[unit])
     );
   end
@@ -358,9 +404,9 @@ module dmt_setup
   for (genvar unit = 0; unit < 6; unit++) begin : g_add
     dmt_fp_add u_add (
       .clk      (step_clk),
-      .a        (add_a[unit]),
-      .b        (add_b[unit]),
-      .subtract (add_subtract[unit]),
+      .a        (add_a_q[unit]),
+      .b        (add_b_q[unit]),
+      .subtract (add_subtract_q[unit]),
       .sum      (add_out[unit])
     );
   end
@@ -369,7 +415,7 @@ module dmt_setup
     dmt_fp_div u_div (
       .clk      (step_clk),
       .a        (FP_ONE),
-      .b        (div_b[unit]),
+      .b        (div_b_q[unit]),
       .quotient (div_out[unit])
     );
   end
@@ -378,28 +424,29 @@ module dmt_setup
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
       mul_a[unit] = r[unit];
+      // t = 3: r * w; w comes from the adders
       mul_b[unit] = add_out[unit % 3];
-      // t = 0: r * d, all but rh.z d.z
-      if (phase[0]) begin
+      // t = 1: r * d
+      if (phase[1]) begin
         mul_b[unit] = d[unit % 3];
       end
     end
-    // t = 1: rh.z d.z; t = 4: rh.z w.z; t = 19: ou r_u, ov r_v, oh r_h; t = 22: os r_s
-    if (phase[1]) begin
+    // t = 2: rh.z d.z; t = 5: rh.z w.z; t = 20: ou r_u, ov r_v; t = 23: oh r_h;
+    // t = 26: os r_s
+    if (phase[2]) begin
       mul_a[0] = r[8];
       mul_b[0] = d[2];
       mul_a[1] = r[8];
       mul_b[1] = w_z_1;
       mul_a[2] = ou[6];
-      mul_b[2] = r_u[6];
+      mul_b[2] = div_out[0];
       mul_a[3] = ov[6];
-      mul_b[3] = r_v[6];
-      mul_a[4] = oh[6];
-      mul_b[4] = r_h[6];
-      mul_a[5] = os[7];
-      mul_b[5] = r_s[7];
+      mul_b[3] = div_out[1];
+      mul_a[4] = oh[7];
+      mul_b[4] = r_h[7];
+      mul_a[5] = os[8];
+      mul_b[5] = r_s[8];
     end
-    // t = 2: r * w, all but rh.z w.z; w comes from the adders (the default)
   end
 
   // adders
@@ -407,20 +454,20 @@ module dmt_setup
     for (int unit = 0; unit < 6; unit++) begin
       add_subtract[unit] = 1'b0;
     end
-    // t = 0: w = o - p0; t = 6: ou, ov, oh = partial sums + z products
+    // t = 0: w = o - p0; t = 6: partial sums of the o dots
     if (phase[0]) begin
       for (int k = 0; k < 3; k++) begin
         add_a[k]        = o[k];
         add_b[k]        = p0[k];
         add_subtract[k] = 1'b1;
       end
-      add_a[3] = add_out[0];
-      add_b[3] = ruw_z_2;
-      add_a[4] = add_out[1];
-      add_b[4] = rvw_z_2;
-      add_a[5] = add_out[2];
-      add_b[5] = mul_out[1];
-    // t = 4: partial sums of r * w; du, dv, dh = partial sums + z products
+      add_a[3] = mul_out[0];
+      add_b[3] = mul_out[1];
+      add_a[4] = mul_out[3];
+      add_b[4] = mul_out[4];
+      add_a[5] = mul_out[6];
+      add_b[5] = mul_out[7];
+    // t = 4: partial sums of the d dots; t = 7: du, dv, dh
     end else if (phase[1]) begin
       add_a[0] = mul_out[0];
       add_b[0] = mul_out[1];
@@ -428,45 +475,45 @@ module dmt_setup
       add_b[1] = mul_out[4];
       add_a[2] = mul_out[6];
       add_b[2] = mul_out[7];
-      add_a[3] = add_out[3];
-      add_b[3] = rud_z_1;
-      add_a[4] = add_out[4];
-      add_b[4] = rvd_z_1;
-      add_a[5] = add_out[5];
-      add_b[5] = rhd_z_1;
-    // t = 8: ds = du + dv, os = ou + ov; t = 2: partial sums of r * d
+      add_a[3] = add_out[0];
+      add_b[3] = rud_z[2];
+      add_a[4] = add_out[1];
+      add_b[4] = rvd_z[2];
+      add_a[5] = add_out[2];
+      add_b[5] = rhd_z_2;
+    // t = 11: ou, ov, oh, ds = du + dv; t = 14: os = ou + ov
     end else begin
-      add_a[0] = du[2];
-      add_b[0] = dv[2];
-      add_a[1] = add_out[3];
-      add_b[1] = add_out[4];
-      add_a[2] = mul_out[6];
-      add_b[2] = mul_out[7];
-      add_a[3] = mul_out[0];
-      add_b[3] = mul_out[1];
-      add_a[4] = mul_out[3];
-      add_b[4] = mul_out[4];
-      add_a[5] = mul_out[6];
-      add_b[5] = mul_out[7];
+      add_a[0] = ou_p_3;
+      add_b[0] = ruw_z[3];
+      add_a[1] = ov_p_3;
+      add_b[1] = rvw_z[3];
+      add_a[2] = oh_p_3;
+      add_b[2] = rhw_z_3;
+      add_a[3] = du[3];
+      add_b[3] = dv[3];
+      add_a[4] = add_out[0];
+      add_b[4] = add_out[1];
+      add_a[5] = add_out[0];
+      add_b[5] = add_out[1];
     end
   end
 
-  // dividers: t = 6: 1/du, 1/dv; t = 7: 1/dh; t = 10: 1/ds
-  assign div_b[0] = phase[1] ? dh[2] : add_out[3];
-  assign div_b[1] = phase[1] ? add_out[0] : add_out[4];
+  // dividers: t = 10: 1/du, 1/dv; t = 11: 1/dh; t = 14: 1/ds
+  assign div_b[0] = phase[1] ? add_out[3] : dh[3];
+  assign div_b[1] = phase[1] ? add_out[4] : add_out[3];
 
   // ---------------------------------------------------------------------
   // frame: seven operand sets pass through the ray schedule without a ray
   // ---------------------------------------------------------------------
   //
-  // frame step  t = 0 of         result
-  //  0          o = p1           e1 = w, frame step 2
-  //  3          o = p2           e2 = w, frame step 5
-  //  6          r = [e2]x, d = n  cu = (du, dv, dh), frame step 12
-  //  9          r = [n]x,  d = e1 cv, frame step 15
-  // 12          r = [e1]x, d = e2 ch, frame step 18
-  // 15          r = cu,    d = e1 det = du, frame step 21; inv = 1/du, step 32
-  // 33          r = c,     d = inv products c * inv, frame steps 35 and 36
+  // frame step  t = 0 of          result
+  //  0          o = p1            e1 = w, frame step 3
+  //  3          o = p2            e2 = w, frame step 6
+  //  6          r = [e2]x, d = n  cu = (du, dv, dh), frame step 16, kept in r[0:2]
+  //  9          r = [n]x,  d = e1 cv, frame step 19, kept in r[3:5]
+  // 12          r = [e1]x, d = e2 ch, frame step 22, kept in r[6:8]
+  // 18          r = cu,    d = e1 det = du, frame step 28; inv = 1/du, step 38
+  // 42          r = c,     d = inv products c * inv, frame steps 46 and 47
   //
   // [a]x b is the cross product a x b as three dot products with the rows
   // (z, -a.z, a.y), (a.z, z, -a.x), (-a.y, a.x, z). Each z is a zero whose sign
@@ -485,13 +532,13 @@ module dmt_setup
 
   always_ff @(posedge step_clk) begin
     if (frame_mode) begin
-      // e1, e2
-      if (frame_step == 6'd2) begin
+      // e1, then e2 and the rows of [e2]x
+      if (frame_step == 6'd3) begin
         for (int k = 0; k < 3; k++) begin
           e1[k] <= add_out[k];
         end
       end
-      if (frame_step == 6'd5) begin
+      if (frame_step == 6'd6) begin
         for (int k = 0; k < 3; k++) begin
           e2[k] <= add_out[k];
         end
@@ -505,7 +552,7 @@ module dmt_setup
         r[7] <= add_out[0];
         r[8] <= cancelling_zero(n[2][31]);
       end
-      if (frame_step == 6'd8) begin
+      if (frame_step == 6'd9) begin
         r[0] <= cancelling_zero(e1[0][31]);
         r[1] <= negative(n[2]);
         r[2] <= n[1];
@@ -516,7 +563,7 @@ module dmt_setup
         r[7] <= n[0];
         r[8] <= cancelling_zero(e1[2][31]);
       end
-      if (frame_step == 6'd11) begin
+      if (frame_step == 6'd12) begin
         r[0] <= cancelling_zero(e2[0][31]);
         r[1] <= negative(e1[2]);
         r[2] <= e1[1];
@@ -527,34 +574,28 @@ module dmt_setup
         r[7] <= e1[0];
         r[8] <= cancelling_zero(e2[2][31]);
       end
-      // det's operand cu, still in the cu set's step 2
-      if (frame_step == 6'd14) begin
-        r[0] <= du[2];
-        r[1] <= dv[2];
-        r[2] <= dh[2];
+      // cu, cv, ch as they leave the adders; each set has read its rows by then
+      for (int k = 0; k < 3; k++) begin
+        if (frame_step == 6'd16) begin
+          r[k] <= add_out[k + 3];
+        end
+        if (frame_step == 6'd19) begin
+          r[k + 3] <= add_out[k + 3];
+        end
+        if (frame_step == 6'd22) begin
+          r[k + 6] <= add_out[k + 3];
+        end
       end
-      if (frame_step == 6'd21) begin
+      if (frame_step == 6'd28) begin
         det_zero <= (add_out[3][30:23] == 8'h00);
       end
-      // c = cu, cv, ch from the steps where their sets are now
-      if (frame_step == 6'd32) begin
-        r[0] <= du[8];
-        r[1] <= dv[8];
-        r[2] <= dh[8];
-        r[3] <= du[7];
-        r[4] <= dv[7];
-        r[5] <= dh[7];
-        r[6] <= du[6];
-        r[7] <= dv[6];
-        r[8] <= dh[6];
-      end
       // ru, rv, rh = c * inv
-      if (frame_step == 6'd35) begin
+      if (frame_step == 6'd46) begin
         for (int k = 0; k < 8; k++) begin
           r[k] <= mul_out[k];
         end
       end
-      if (frame_step == 6'd36) begin
+      if (frame_step == 6'd47) begin
         r[8] <= mul_out[0];
       end
     end
@@ -577,7 +618,7 @@ module dmt_setup
   end
 
   // ---------------------------------------------------------------------
-  // step 8: coefficients, shared exponent, status and rows
+  // last step: coefficients, shared exponent, status and rows
   // ---------------------------------------------------------------------
 
   logic [2:0]          status;
@@ -586,26 +627,28 @@ module dmt_setup
 
   dmt_setup_rows u_rows (
     .clk        (step_clk),
+    .partial_load  (phase[0]),
     .exponent_load (phase[1]),
-    .base       (base[8]),
+    .base       (base[LAST]),
+    .bad        (bad[LAST]),
     .degenerate (degenerate),
-    .ou         (ou[8]),
-    .ov         (ov[8]),
-    .oh         (oh[8]),
-    .os         (os[8]),
-    .du         (du[8]),
-    .dv         (dv[8]),
-    .dh         (dh[8]),
-    .ds_zero    (ds_zero[8]),
-    .ds_finite  (ds_finite[8]),
-    .r_u        (r_u[8]),
-    .r_v        (r_v[8]),
-    .r_s        (r_s[8]),
-    .r_h        (r_h[8]),
-    .b_u        (b_u[8]),
-    .b_v        (b_v[8]),
-    .b_s        (b_s_8),
-    .b_h        (b_h[8]),
+    .ou         (ou[LAST]),
+    .ov         (ov[LAST]),
+    .oh         (oh[LAST]),
+    .os         (os[LAST]),
+    .du         (du[LAST]),
+    .dv         (dv[LAST]),
+    .dh         (dh[LAST]),
+    .ds_zero    (ds_zero[LAST]),
+    .ds_finite  (ds_finite[LAST]),
+    .r_u        (r_u[LAST]),
+    .r_v        (r_v[LAST]),
+    .r_s        (r_s[LAST]),
+    .r_h        (r_h[LAST]),
+    .b_u        (b_u[LAST]),
+    .b_v        (b_v[LAST]),
+    .b_s        (b_s_last),
+    .b_h        (b_h[LAST]),
     .status     (status),
     .row_a      (row_a),
     .row_b      (row_b)

@@ -2,15 +2,12 @@
 // infinite origin or direction component, a NaN t_min or t_max, t_min < 0,
 // t_min > t_max, or a zero direction. Subnormals read as zero.
 module dmt_setup_beat (
-  input  logic [511:0] ray,
-  output logic         bad
+  input  logic [95:0] origin,
+  input  logic [95:0] direction,
+  input  logic [31:0] t_min,
+  input  logic [31:0] t_max,
+  output logic        bad
 );
-
-  logic [31:0] t_min;
-  logic [31:0] t_max;
-
-  assign t_min = ray[63:32];
-  assign t_max = ray[95:64];
 
   // origin and direction
   logic not_finite;
@@ -19,11 +16,9 @@ module dmt_setup_beat (
   always_comb begin
     not_finite     = 1'b0;
     direction_zero = 1'b1;
-    for (int k = 0; k < 6; k++) begin
-      not_finite = not_finite | (ray[96 + 32*k + 23 +: 8] == 8'hFF);
-    end
-    for (int k = 3; k < 6; k++) begin
-      direction_zero = direction_zero & (ray[96 + 32*k + 23 +: 8] == 8'h00);
+    for (int k = 0; k < 3; k++) begin
+      not_finite     = not_finite | (origin[32*k + 23 +: 8] == 8'hFF) | (direction[32*k + 23 +: 8] == 8'hFF);
+      direction_zero = direction_zero & (direction[32*k + 23 +: 8] == 8'h00);
     end
   end
 

@@ -1,16 +1,19 @@
 // Last step of a ray in the setup unit: crossing coefficients A and B of each
 // axis, the shared exponent E, the fixed-point fields, the side-test positions of
 // zero-slope axes, the status and rows A and B (specification, sections "Crossing
-// coefficients" and "Block floating point"). E is registered in phase 1 of the
-// step (exponent_load); the rows follow from it in phase 2.
+// coefficients" and "Block floating point"). The step's first cycle registers the
+// largest exponent of all coefficients but B of s, which comes last, and the side
+// positions; the second registers E; the third forms the fields and rows.
 module dmt_setup_rows
   import dmt_pkg::*;
 (
   input  logic         clk,
+  input  logic         partial_load,
   input  logic         exponent_load,
 
-  // the ray: {bad, id, line, t_min, t_max}, frame flag, local ray
-  input  logic [114:0] base,
+  // the ray: {id, line, t_min, t_max}, its beat test, frame flag, local ray
+  input  logic [113:0] base,
+  input  logic         bad,
   input  logic         degenerate,
   input  logic [31:0]  ou,
   input  logic [31:0]  ov,
@@ -39,13 +42,12 @@ module dmt_setup_rows
 );
 
   // the ray's fields
-  logic        bad;
   logic [15:0] id;
   logic [33:0] line;
   logic [31:0] t_min;
   logic [31:0] t_max;
 
-  assign {bad, id, line, t_min, t_max} = base;
+  assign {id, line, t_min, t_max} = base;
 
   // axes in the order u, v, s, h
   logic [3:0]  zero;
@@ -79,29 +81,42 @@ module dmt_setup_rows
 
   // E + 127 = largest of the biased exponents of B, of A plus 3 on edge axes
   // and of A plus 12 on the height axis, over non-zero values of non-zero axes
-  logic [8:0] largest;
-  logic       any;
+  function automatic logic [9:0] candidate(input logic axis_zero, input logic [7:0] biased,
+                                           input logic [8:0] offset);
+    logic present;
+    present = !axis_zero && biased != 8'h00;
+    return {present, {1'b0, biased} + offset};
+  endfunction
+
+  function automatic logic [9:0] larger(input logic [9:0] x, input logic [9:0] y);
+    if (!x[9] || (y[9] && y[8:0] > x[8:0])) begin
+      return y;
+    end
+    return x;
+  endfunction
+
+  // first cycle: all but B of s; second cycle: with B of s
+  logic [9:0] partial;
+  logic [9:0] partial_q;
+  logic [9:0] largest;
 
   always_comb begin
-    largest = 9'd0;
-    any     = 1'b0;
-    for (int axis = 0; axis < 4; axis++) begin
-      logic [8:0] a_exponent;
-      a_exponent = {1'b0, a[axis][30:23]} + ((axis == 3) ? 9'd12 : 9'd3);
-      if (!zero[axis] && b[axis][30:23] != 8'h00) begin
-        any = 1'b1;
-        if ({1'b0, b[axis][30:23]} > largest) begin
-          largest = {1'b0, b[axis][30:23]};
-        end
-      end
-      if (!zero[axis] && a[axis][30:23] != 8'h00) begin
-        any = 1'b1;
-        if (a_exponent > largest) begin
-          largest = a_exponent;
-        end
-      end
+    partial = candidate(zero[3], b[3][30:23], 9'd0);
+    partial = larger(partial, candidate(zero[3], a[3][30:23], 9'd12));
+    for (int axis = 0; axis < 3; axis++) begin
+      partial = larger(partial, candidate(zero[axis], a[axis][30:23], 9'd3));
+    end
+    partial = larger(partial, candidate(zero[0], b[0][30:23], 9'd0));
+    partial = larger(partial, candidate(zero[1], b[1][30:23], 9'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_load) begin
+      partial_q <= partial;
     end
   end
+
+  assign largest = larger(partial_q, candidate(zero[2], b[2][30:23], 9'd0));
 
   // coefficients finite on non-zero axes, E in range
   logic coefficients_finite;
@@ -115,18 +130,18 @@ module dmt_setup_rows
     end
   end
 
-  // phase 1: E and the range test
+  // second cycle: E and the range test
   logic signed [7:0] exponent;
   logic              exponent_over;
 
   always_ff @(posedge clk) begin
     if (exponent_load) begin
-      exponent      <= any ? 8'(largest - 9'd127) : -8'sd128;
-      exponent_over <= any & (largest > 9'd254);
+      exponent      <= largest[9] ? 8'(largest[8:0] - 9'd127) : -8'sd128;
+      exponent_over <= largest[9] & (largest[8:0] > 9'd254);
     end
   end
 
-  // phase 2: fixed-point fields
+  // then the fixed-point fields
   logic signed [AE_W-1:0] a_edge [3];
   logic signed [AH_W-1:0] a_height;
   logic signed [B_W-1:0]  b_fixed [4];
@@ -156,10 +171,14 @@ module dmt_setup_rows
     );
   end
 
-  // side-test positions: floor(oq * 8) in [-16, 16] on edges, floor(oh) on height
+  // side-test positions: floor(oq * 8) in [-16, 16] on edges, floor(oh) on
+  // height; registered in the first cycle with the partial exponent
   logic signed [5:0]  position_edge [3];
   logic               exact [4];
   logic signed [13:0] position_height;
+  logic signed [5:0]  position_edge_q [3];
+  logic               exact_q [4];
+  logic signed [13:0] position_height_q;
 
   dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_u (
     .value (ou), .position (position_edge[0]), .exact (exact[0]));
@@ -170,17 +189,25 @@ module dmt_setup_rows
   dmt_setup_side #(.SHIFT(0), .LOW(-8192), .HIGH(8191), .WIDTH(14)) u_side_h (
     .value (oh), .position (position_height), .exact (exact[3]));
 
+  always_ff @(posedge clk) begin
+    if (partial_load) begin
+      position_edge_q   <= position_edge;
+      exact_q           <= exact;
+      position_height_q <= position_height;
+    end
+  end
+
   // b fields: {exact, pos} on a zero axis
   logic [B_W-1:0] b_field [4];
   logic [AE_W-1:0] a_field [3];
   logic [AH_W-1:0] a_height_field;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_fields
-    assign b_field[axis] = zero[axis] ? {exact[axis], (B_W-1)'(position_edge[axis])} : b_fixed[axis];
+    assign b_field[axis] = zero[axis] ? {exact_q[axis], (B_W-1)'(position_edge_q[axis])} : b_fixed[axis];
     assign a_field[axis] = zero[axis] ? '0 : a_edge[axis];
   end
 
-  assign b_field[3]     = zero[3] ? {exact[3], (B_W-1)'(position_height)} : b_fixed[3];
+  assign b_field[3]     = zero[3] ? {exact_q[3], (B_W-1)'(position_height_q)} : b_fixed[3];
   assign a_height_field = zero[3] ? '0 : a_height;
 
   // status: beat, frame, zero direction, range

@@ -8,7 +8,7 @@ module tb_fp;
   localparam int VECTORS     = 20000;
   localparam int MUL_LATENCY = 2;
   localparam int ADD_LATENCY = 2;
-  localparam int DIV_LATENCY = 11;
+  localparam int DIV_LATENCY = 9;
   localparam int UNITS       = 9;
 
   logic clk = 1'b1;   // a falling edge first, so vector 0 of the combinational units is checked
