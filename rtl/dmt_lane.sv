@@ -190,6 +190,7 @@ module dmt_lane
 
   // late row B read
   logic           late_read;
+  logic           late_granted;
   logic [5:0]     late_context;
   logic           port_lost;
 
@@ -299,7 +300,7 @@ module dmt_lane
   assign resident_issue = slot_resident && !hold;
   assign fill_open      = !slot_resident && fill_turn && !hold;
   assign probe          = fill_open && ready_valid;
-  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held && !late_read;
+  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held;
   assign issue_admit    = admit_ready && admit_valid;
   assign issue_valid    = resident_issue || probe || issue_admit;
   assign issue_fill     = probe || issue_admit;
@@ -317,13 +318,15 @@ module dmt_lane
   assign issue_root    = issue_admit || context_root;
   assign issue_pointer = issue_root ? 4'd0 : context_stack_pointer;
 
-  // Row B serves two reads: t_min and t_max of a root step in stage 1, and the leaf fields
-  // of a level-2 step in stage 11, whose data goes to the leaf queue in stage 12. The late
-  // read wins; a root step that meets it issues without its row and is squashed at commit,
+  // Row B serves an admission's write and two reads: t_min and t_max of a root step in
+  // stage 1, and the leaf fields of a level-2 step in stage 11, whose data goes to the leaf
+  // queue in stage 12. An admission goes first, since a slot that it leaves empty stays so
+  // for two turns; then the late read. A step that loses the port is squashed at commit
   // and issues again in its slot next turn.
   assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
+  assign late_granted = late_read && !issue_admit;
   assign late_context = carry_step[3].context_index;
-  assign port_lost    = late_read && issue_root;
+  assign port_lost    = late_granted && issue_root;
 
   // ray state macros: an admission writes rows A and B; row A is read by every issue
   logic [255:0] state_a_read;
@@ -340,9 +343,9 @@ module dmt_lane
 
   dmt_sram_64x256 u_state_b (
     .clk          (clk),
-    .chip_enable  (late_read || (issue_valid && issue_root)),
+    .chip_enable  (late_granted || (issue_valid && issue_root)),
     .write_enable (issue_admit),
-    .address      (late_read ? late_context : issue_context),
+    .address      (late_granted ? late_context : issue_context),
     .write_data   (admit_state_b),
     .read_data    (state_b_read)
   );
@@ -730,6 +733,7 @@ module dmt_lane
       carry_step[k]   <= carry_step[k-1];
       carry_answer[k] <= carry_answer[k-1];
     end
+    carry_step[4].squashed <= carry_step[3].squashed || (late_read && !late_granted);
   end
 
   // the ray id is needed only by steps on level-2 nodes
@@ -972,7 +976,7 @@ module dmt_lane
 
   // leaves leave with the row B that the late read of the cycle before brought
   assert property (@(posedge clk) disable iff (rst)
-                   leaves_send |-> $past(late_read) && $past(late_context) == step12.context_index);
+                   leaves_send |-> $past(late_granted) && $past(late_context) == step12.context_index);
 
   // the stack holds at most seven entries after a commit, and no push goes past eight
   assert property (@(posedge clk) disable iff (rst)
