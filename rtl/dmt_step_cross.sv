@@ -1,10 +1,10 @@
 // Stage 8 of a step: near and far crossings of the two slabs of each edge axis.
 // The node's three grid lines on an axis lie h apart (h the half size, negative on a
 // down node), so lo moves by h a from line to line and hi by h a + h. Stage 7 gives lo
-// at the first slab's near line, L; lo falls from the near line to the far one, so
-// with d = |h a|:
-//   first line near (lines 0, 1, 2):  near L, L + d      far L + d + k1 + 1, L + 2d + k2 + 1
-//   second line near (lines 1, 2):    near L, L - d      far L + d + k0 + 1, L + k1 + 1
+// at the first slab's near line, L; lo rises by d = |h a| from a slab's near line to
+// its far line, so the slabs' crossings are:
+//   first line near:   near lo(0) = L, lo(1) = L + d    far hi(1) = L + d + k1 + 1, hi(2) = L + 2d + k2 + 1
+//   second line near:  near lo(1) = L, lo(2) = L - d    far hi(0) = L + d + k0 + 1, hi(1) = L + k1 + 1
 // The u axis also takes t_near and t_best, which leaves one fewer term for each child's
 // interval. Ranges: lo lies within 2^26 and hi adds at most 9, so 28 bits never overflow.
 module dmt_step_cross

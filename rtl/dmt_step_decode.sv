@@ -22,7 +22,6 @@ module dmt_step_decode
   output stage7_t                     decoded
 );
 
-  localparam int VERTEX_SLOTS = 45;
   localparam int HEIGHT_MAX = (1 << HEIGHT_W) - 1;
 
   // node table: the level and the used path bits select one of the 21 nodes, whose
