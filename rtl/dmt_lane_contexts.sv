@@ -223,9 +223,11 @@ module dmt_lane_contexts
     assign done       = record_done && record_done_context == 6'(c);
 
     // Candidate masks; the candidate taken in this cycle is left out. A fill claims the ready
-    // candidate, an admission the free one.
-    assign ready_mask[c]  = state[c] == READY && !mark[c] && !(claimed && !claim_admit);
-    assign free_mask[c]   = state[c] == FREE && !(claimed && claim_admit);
+    // candidate, an admission the free one; both are decoded from their registers, which
+    // settle early in the cycle.
+    assign ready_mask[c]  = state[c] == READY && !mark[c]
+                            && !(claim_valid && !claim_admit && ready_context == 6'(c));
+    assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
     assign ending_mask[c] = state[c] == ENDING && !(record_skip && record_pick_context == 6'(c));
 
     // state: a flush mark wins over every other event, since the ray starts again
