@@ -54,6 +54,10 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The kit's own slew limit (320 ps) on every pin, the macros' inputs too,
+# which have none in their views.
+set_max_transition 320 [current_design]
+
 # ---------------------------------------------------------------- derates
 
 # 5% on-chip variation on every cell and net, early and late.

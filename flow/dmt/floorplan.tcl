@@ -1,0 +1,189 @@
+# DMT floorplan: outline, macro plan and pin plan (specification, Floorplan).
+# All lengths in um. Places are snapped to grids that keep the macros' M4 pins
+# on the M4 tracks (0.048 um) and their edges on the rows (0.270 um).
+
+# ---------------------------------------------------------------- outline
+
+# Standard-cell area of the first synthesis of the whole RTL (make count,
+# build/flow/synth/count.txt): the core is sized once from it and then fixed.
+set synth_cell_area 29000.0
+
+# Macro area from the LEF outlines, at LANES = 2 (specification, Memories):
+#   22 x fakeram7_64x256     33.250 x 46.800 = 1556.10 -> 34234.2
+#    8 x fakeram7_64x28      14.630 x  6.000 =   87.78 ->   702.2
+#    8 x fakeregfile_128x64   8.360 x 33.600 =  280.90 ->  2247.2
+set macro_area 37183.6
+
+# Cells and macros fill 63% of the core, a 1.5:1 rectangle (width:height):
+#   core area = (cells + macros) / 0.63
+#   width     = sqrt(1.5 * area), height = width / 1.5
+set target_utilization 0.63
+set aspect_ratio 1.5
+
+# Grids: x on 0.432 um (8 sites, 9 M5 tracks), y on 2.16 um (8 rows,
+# 45 M4 tracks).
+set grid_x 0.432
+set grid_y 2.160
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+set core_area   [expr {($synth_cell_area + $macro_area) / $target_utilization}]
+set core_width  [snap_up [expr {sqrt($aspect_ratio * $core_area)}] $grid_x]
+set core_height [snap_up [expr {$core_width / $aspect_ratio}] $grid_y]
+
+# Die to core: room for the pins' wires and the rails' ends.
+set core_margin 2.160
+set die_width   [expr {$core_width  + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_x0     $core_margin
+set core_y0     $core_margin
+set core_x1     [expr {$core_x0 + $core_width}]
+set core_y1     [expr {$core_y0 + $core_height}]
+
+# ---------------------------------------------------------------- macros
+
+# Outlines of the three masters.
+set ram_width    33.250
+set ram_height   46.800
+set tag_width    14.630
+set tag_height    6.000
+set stack_width   8.360
+set stack_height 33.600
+
+# Keep-out around every macro: no rows closer than this (tapcell halo).
+set macro_halo 2.160
+
+# North strip under the L1 pins: the miss table and the fill bus.
+set north_strip 12.960
+
+# North band: the four banks west to east. A bank is two columns of data
+# macros whose pin edges face one channel; the channel holds the two tag
+# macros, the tag compare, the way select and the output register.
+# The banks stand back to back, so the gap between them carries no pins.
+set bank_gap 0.864
+set bank_channel [snap_down [expr {($core_width - 3 * $bank_gap) / 4.0 - 2 * $ram_width}] $grid_x]
+set bank_width   [expr {2 * $ram_width + $bank_channel}]
+
+# Lanes, west under banks 0 and 1: one row of seven macros a lane, in mirrored
+# pairs about pin channels. Channels of two 256-bit macros carry 1,024 pins,
+# those of a 256-bit and a 64-bit macro 720, those of two register files 416.
+set lane_west            4.320   ;# a few microns off the west edge
+set lane_channel_wide   19.872   ;# state A | state B
+set lane_channel_mixed  15.984   ;# record C | stack 0
+set lane_channel_narrow 10.368   ;# stack 1 | stack 2
+set lane_gap            17.280   ;# rows between the band and lane 0, and between the lanes
+
+# Rows under 14 um beside a macro get no taps: such pieces are dropped.
+set row_min_width 14.0
+
+# Band rows from the north: the top row's upper edge, then the lower row.
+set band_top    [snap_down [expr {$core_y1 - $north_strip - $ram_height}] $grid_y]
+set band_bottom [snap_down [expr {$band_top - $ram_height}] $grid_y]
+
+# Lane rows: lane 0 north of lane 1.
+set lane_y(0) [snap_down [expr {$band_bottom - $lane_gap - $ram_height}] $grid_y]
+set lane_y(1) [snap_down [expr {$lane_y(0) - $lane_gap - $ram_height}] $grid_y]
+
+# The plan, one entry a macro group: instance pattern (regular expression,
+# first group the unit's index), master, and one slot a macro in name order:
+# {dx dy orientation} from the unit's origin. MY turns the pin edge east.
+proc bank_origin {bank} {
+    global core_x0 bank_width bank_gap band_bottom grid_x
+    list [snap_down [expr {$core_x0 + $bank * ($bank_width + $bank_gap)}] $grid_x] $band_bottom
+}
+proc lane_origin {lane} {
+    global core_x0 lane_west lane_y grid_x
+    list [snap_up [expr {$core_x0 + $lane_west}] $grid_x] $lane_y($lane)
+}
+
+# Data macros in name order: way 0 high, way 0 low, way 1 high, way 1 low.
+# Way 0 is the west column (MY), way 1 the east column (R0); high halves north.
+set east_column [snap_up [expr {$ram_width + $bank_channel}] $grid_x]
+set upper_row   [expr {$band_top - $band_bottom}]
+set bank_data_slots [list \
+    [list 0            $upper_row MY] \
+    [list 0            0          MY] \
+    [list $east_column $upper_row R0] \
+    [list $east_column 0          R0]]
+
+# Tag macros in name order, way 0 then way 1: at the channel's east side,
+# pins west into the channel's logic, each in the middle of its row.
+set tag_x [snap_down [expr {$east_column - $macro_halo - $tag_width}] $grid_x]
+set bank_tag_slots [list \
+    [list $tag_x [snap_down [expr {$upper_row + ($ram_height - $tag_height) / 2}] $grid_y] R0] \
+    [list $tag_x [snap_down [expr {($ram_height - $tag_height) / 2}] $grid_y] R0]]
+
+# Lane row, west to east: state A (MY) | state B (R0), record C (MY) |
+# stack 0 (R0), stack 1 (MY) | stack 2 (R0), stack 3 (MY) facing the lane's
+# logic in the east. Backs of neighbouring pairs abut.
+set x 0.0
+set stack_dy [snap_down [expr {($ram_height - $stack_height) / 2}] $grid_y]
+set lane_state_a_slot [list [list $x 0 MY]]
+set x [snap_up [expr {$x + $ram_width + $lane_channel_wide}] $grid_x]
+set lane_state_b_slot [list [list $x 0 R0]]
+set x [snap_up [expr {$x + $ram_width}] $grid_x]
+set lane_record_slot [list [list $x 0 MY]]
+set x [snap_up [expr {$x + $ram_width + $lane_channel_mixed}] $grid_x]
+set lane_stack_slots {}
+lappend lane_stack_slots [list $x $stack_dy R0]
+set x [snap_up [expr {$x + $stack_width}] $grid_x]
+lappend lane_stack_slots [list $x $stack_dy MY]
+set x [snap_up [expr {$x + $stack_width + $lane_channel_narrow}] $grid_x]
+lappend lane_stack_slots [list $x $stack_dy R0]
+set x [snap_up [expr {$x + $stack_width}] $grid_x]
+lappend lane_stack_slots [list $x $stack_dy MY]
+set lane_row_width [expr {$x + $stack_width}]
+
+# Stack macros in name order are stack macros 0 to 3 (entry d in macro d mod 4).
+set macro_plan [list \
+    [list {^g_bank\[([0-9]+)\]\.}                fakeram7_64x256    bank_origin $bank_data_slots] \
+    [list {^g_bank\[([0-9]+)\]\.}                fakeram7_64x28     bank_origin $bank_tag_slots] \
+    [list {^g_lane\[([0-9]+)\]\..*state_a}        fakeram7_64x256    lane_origin $lane_state_a_slot] \
+    [list {^g_lane\[([0-9]+)\]\..*state_b}        fakeram7_64x256    lane_origin $lane_state_b_slot] \
+    [list {^g_lane\[([0-9]+)\]\..*record}         fakeram7_64x256    lane_origin $lane_record_slot] \
+    [list {^g_lane\[([0-9]+)\]\..*stack}          fakeregfile_128x64 lane_origin $lane_stack_slots]]
+
+# ---------------------------------------------------------------- logic guides
+
+# Each bank's logic stays over its own columns and channel, from a little
+# under the band up to the north edge: left free, timing-driven placement
+# pulled the LRU and valid bits towards the miss table, across the band.
+set bank_reach 8.640   ;# um under the band for the bank's output register
+proc bank_region {bank} {
+    global bank_width core_y1 band_bottom bank_reach
+    lassign [bank_origin $bank] x0 y0
+    list $x0 [expr {$band_bottom - $bank_reach}] [expr {$x0 + $bank_width}] $core_y1
+}
+set unit_regions [list \
+    [list {^g_bank\[([0-9]+)\]\.} bank_region]]
+
+# ---------------------------------------------------------------- pins
+
+# Edge and stretch (um along the edge from its start; * for all) of each port
+# group. left = west, top = north, bottom = south, right = east.
+set lane_bottom $lane_y(1)
+set pin_plan [list \
+    [list {req_valid req_ready req_data[*] hit_valid hit_ready hit_data[*]} \
+          left "[snap_up $core_y0 $grid_y]-[snap_down $band_bottom $grid_y]"] \
+    [list {l1_req_valid l1_req_data[*] l1_rsp_valid l1_rsp_data[*]} top *] \
+    [list {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] rclk rst_n scan_en scan_in[*] scan_out[*]} \
+          bottom "[snap_up $core_x0 $grid_x]-[snap_down [expr {$core_x1 - 40.0}] $grid_x]"] \
+    [list {clk} bottom "[snap_down [expr {$core_x1 - 20.0}] $grid_x]-[snap_down [expr {$core_x1 - 5.0}] $grid_x]"]]
+
+# ---------------------------------------------------------------- power grid
+
+# Straps: M5 up, M6 across, M7 up; M7 carries the block's supply pins.
+set pdn_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set pdn_m7 {width 0.544 spacing 0.448 pitch 10.800 offset 1.000}
+
+# ---------------------------------------------------------------- placement
+
+set place_density   0.70  ;# target density of global placement
+set max_wire_length 150   ;# um, longest wire without a repeater
+set repair_tns      100   ;# percent of failing endpoints that setup repair takes on

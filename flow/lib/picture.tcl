@@ -1,0 +1,31 @@
+# Stage picture: the placed layout as a PNG, drawn by OpenROAD's viewer from
+# the placed DEF (the router's own database format is not readable there).
+#
+#   DMT_BLOCK  the block's folder
+#   DMT_DEF    the placed DEF
+#   DMT_IMAGE  the PNG to write
+
+source $::env(DMT_BLOCK)/setup.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(DMT_DEF)
+
+# Macros and the placement density of the cells (a heat map: the cells
+# themselves are under a pixel); nets and the power grid off.
+set display {}
+foreach option {
+    {Nets/* false}
+    {Instances/* true}
+    {Instances/Physical/* false}
+    {{Heat Maps/Placement Density} true}
+} {
+    lappend display -display_option $option
+}
+
+# About 1,200 pixels across the die.
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr {([$die xMax] - [$die xMin]) / 1000.0}]
+save_image -resolution [expr {$width_um / 1200.0}] {*}$display $::env(DMT_IMAGE)
