@@ -3,7 +3,9 @@
 The first 13 rays skim a flat block just above its surface and inside every shell
 but the leaves', and take 11 steps each without a hit. The next rays
 graze the displaced surfaces of a few random base triangles, and the rest aim
-from above at random points of them. Only rays that setup admits are kept.
+from above at random points of them. The last ray runs level with the flat surface
+along the grid line s = 3/8, the midline of three level-2 nodes, so that each of their
+steps keeps all four leaves. Only rays that setup admits are kept.
 Files, one case a line in hex:
   counts.hex   rays, blocks and the short step limit
   rows.hex     {row B, row A} of each ray, as setup writes them
@@ -102,7 +104,7 @@ def main():
     step_counts = []
     ray_id = 0
     while len(rows) < RAYS:
-        if len(rows) < SKIMMING:
+        if len(rows) < SKIMMING or len(rows) == RAYS - 1:
             address, line, (p0, p1, p2, n) = blocks[BLOCKS - 1]
         else:
             address, line, (p0, p1, p2, n) = blocks[rng.randrange(BLOCKS - 1)]
@@ -110,7 +112,14 @@ def main():
         def point(u, v, h):
             return [p0[i] + u * (p1[i] - p0[i]) + v * (p2[i] - p0[i]) + h * n[i] for i in range(3)]
 
-        if len(rows) < SKIMMING:
+        t_max = None
+        if len(rows) == RAYS - 1:
+            # along s = 3/8 at the flat height, both exact, so the s and h side tests pass on
+            # the line and the nodes that it bounds survive at both ends
+            origin = point(-0.125, 0.5, FLAT_HEIGHT)
+            direction = [1.0, -1.0, 0.0]
+            t_max = fp(float("inf"))
+        elif len(rows) < SKIMMING:
             # level with the flat surface, 50 height steps above it, across the patch
             origin = point(-0.2, rng.uniform(0.05, 0.6), FLAT_HEIGHT + 50)
             direction = [1.0, rng.uniform(-0.2, 0.2), 0.0]
@@ -128,7 +137,8 @@ def main():
             origin = [target[0] + rng.uniform(-0.8, 0.8), target[1] + rng.uniform(-0.8, 0.8),
                       target[2] + rng.uniform(1.0, 3.0)]
             direction = [target[i] - origin[i] for i in range(3)]
-        t_max = fp(rng.choice([1.5, 4.0, float("inf")]))
+        if t_max is None:
+            t_max = fp(rng.choice([1.5, 4.0, float("inf")]))
         ray = m.ray_beat(ray_id, fp(0.0), t_max, [fp(c) for c in origin],
                          [fp(c) for c in direction])
         triangle = m.triangle_beat([fp(c) for c in p0], [fp(c) for c in p1],
