@@ -67,7 +67,7 @@ module dmt_lane_leaves
       end else if (send) begin
         next <= next + 1'b1;
       end
-      used <= used + (write_valid ? 1'b1 : 1'b0) - ((send && last) ? 1'b1 : 1'b0);
+      used <= used + (INDEX_W + 1)'(write_valid) - (INDEX_W + 1)'(send && last);
     end
   end
 
