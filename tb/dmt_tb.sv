@@ -68,6 +68,9 @@ module dmt_tb;
   // watchdog limit of the run
   longint       watchdog_cycles = 100000;
 
+  // STEPS at the end of the run; negative where the run's restarts make it unknown
+  longint       steps_expected = -1;
+
   dmt dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -241,9 +244,9 @@ module dmt_tb;
     end
   endtask
 
-  // STEPS equals the model's steps summed over the run's rays.
-  task automatic check_steps();
-    u_regs.expect_read(REG_STEPS, meta[META_STEPS], '1, "STEPS against the model's step count");
+  // STEPS that the run expects at its end: the model's steps summed over the rays sent
+  task automatic expect_model_steps();
+    steps_expected = longint'(meta[META_STEPS]);
   endtask
 
   // Case: the fast phase of a rate run. Check: none; prints steps per lane-cycle between two
@@ -324,7 +327,8 @@ module dmt_tb;
     $display("FIGURE setup_rays_per_cycle %0.4f", rate);
   endtask
 
-  // Ends a run: no stray record in the next cycles, the block idle, figures and verdict.
+  // Ends a run: no stray record in the next cycles, the block idle, nothing outstanding, STEPS,
+  // figures and verdict.
   task automatic finish_run();
     if (!u_board.all_answered()) begin
       u_board.fail_missing({"end of run ", test_name});
@@ -334,6 +338,9 @@ module dmt_tb;
     if (u_l1.outstanding != 0) begin
       $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
       bench_stop();
+    end
+    if (steps_expected >= 0) begin
+      u_regs.expect_read(REG_STEPS, 32'(steps_expected), '1, "STEPS against the model's step count");
     end
     $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
              u_board.records, u_l1.requests_seen, u_board.limit_records);
@@ -367,7 +374,7 @@ module dmt_tb;
       end
     join
     wait_all_records();
-    check_steps();
+    expect_model_steps();
   endtask
 
   // single. Case: one ray on a cold cache, then the same ray again on a warm one.
@@ -379,11 +386,11 @@ module dmt_tb;
     send_rays(0, 0, 0);
     wait_all_records();
     cold = u_board.answer_cycle[0] - u_board.accept_cycle[0];
-    check_steps();
 
     u_board.rearm(0, 0);
     send_rays(0, 0, 0);
     wait_all_records();
+    steps_expected = 2 * longint'(meta[META_STEPS]);
     $display("FIGURE single_ray_cycles_cold %0d", cold);
     $display("FIGURE single_ray_cycles_warm %0d", u_board.answer_cycle[0] - u_board.accept_cycle[0]);
   endtask
@@ -414,7 +421,7 @@ module dmt_tb;
       $display("BENCH FAIL misses: at most %0d L1 requests outstanding, the run needs %0d", u_l1.max_outstanding, L1_CREDITS);
       bench_stop();
     end
-    check_steps();
+    expect_model_steps();
   endtask
 
   // flush. Case: after half the rays, CONTROL.flush is written while the L1
@@ -483,7 +490,7 @@ module dmt_tb;
 
     // meta[3] counts steps without a limit; with every ray limited each commits exactly the limit
     if (int'(meta[META_RUN1]) == rays) begin
-      u_regs.expect_read(REG_STEPS, meta[META_RUN0] * meta[META_RUN1], '1, "STEPS with every ray at the limit");
+      steps_expected = longint'(meta[META_RUN0]) * longint'(meta[META_RUN1]);
     end
   endtask
 
@@ -494,7 +501,7 @@ module dmt_tb;
     u_l1.set_latency(20, latency_max);
     send_rays(0, rays - 1, 2);
     wait_all_records();
-    check_steps();
+    expect_model_steps();
   endtask
 
   // protocol. Case: the beats in file order, wrong types among them; one L1 response with
@@ -531,7 +538,7 @@ module dmt_tb;
     u_regs.expect_read(REG_ERROR, ERROR_UNMAPPED, '1, "ERROR after an unmapped read");
     u_regs.write(REG_ERROR, ERROR_UNMAPPED);
     u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the W1C of unmapped");
-    check_steps();
+    expect_model_steps();
   endtask
 
   // Puts both domains in reset for four rclk cycles, with both clocks running.
@@ -757,7 +764,7 @@ module dmt_tb;
     u_regs.expect_read(REG_RAYS_IN, 32'(rays), '1, "RAYS_IN after the run");
     u_regs.expect_read(REG_RAYS_OUT, 32'(rays), '1, "RAYS_OUT after the run");
     u_regs.expect_read(REG_L1_REQUESTS, u_l1.requests_seen, '1, "L1_REQUESTS against the requests seen");
-    check_steps();
+    expect_model_steps();
     u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the run");
   endtask
 
