@@ -1,9 +1,25 @@
-// Secant unit: intersects one leaf a cycle with the plane through its corner
-// heights, as the specification's section "Leaf intersection" writes it. A
-// rotating pick takes one lane's leaf into a pipeline of FP32 units in the
-// specification's order. The values that later stages read, and the label of
-// lane, context, ray id and leaf, ride in delay lines; the result goes to that
-// lane DIV_LATENCY + 15 = 23 cycles after the leaf's handshake.
+// Secant unit: intersects a leaf with the plane through its corner heights, as
+// the specification's section "Leaf intersection" writes it, one leaf every two
+// cycles. A rotating pick takes a lane's leaf in any cycle but the one after a
+// take; the leaf starts in the first cycle of a two-cycle slot, and each FP unit
+// does one of its operations in each cycle of the slot. Values that later cycles
+// read ride in slot registers, written at the end of each slot's first cycle;
+// the result reaches the lane 25 or 26 cycles after the leaf's handshake.
+//
+// Schedule, in cycles from the start (c0, always a slot's first cycle):
+//
+//   unit        first cycles           second cycles
+//   mul_x       c2 gx * px             c1 gx * qx
+//   mul_y       c2 gy * py             c1 gy * qy
+//   add_slope   c4 slope_p             c3 slope_q
+//   add_f       c6 F0                  c5 F1
+//   add_side    c4 oh - g0             c21 s = y + x
+//   divide      c8 t = -(F0 / F1)
+//   mul_t       c16 t * qx             c17 t * qy
+//   add_xy      c18 x                  c19 y
+//
+// A unit takes each leaf in one first and one second cycle, so two leaves
+// started a whole number of slots apart never meet in it.
 module dmt_secant
   import dmt_pkg::*;
 #(
@@ -18,7 +34,7 @@ module dmt_secant
   output logic [LANES-1:0]             leaf_ready,
   input  logic [LANES-1:0][LEAF_W-1:0] leaf_data,
 
-  // results to the lanes, one a cycle, no back-pressure
+  // results to the lanes, at most one every two cycles, no back-pressure
   output logic [LANES-1:0]             result_valid,
   output logic [RES_CTX_W-1:0]         result_context,
   output logic [RES_W-1:0]             result_data
@@ -26,14 +42,8 @@ module dmt_secant
 
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // pipeline stages: register N holds the leaf N + 1 cycles after its pick
-  localparam int DIV_LATENCY = 8;
-  localparam int DH_LAST     = 5;                   // dh feeds F1
-  localparam int QUOTIENT    = 7 + DIV_LATENCY;     // F0 and F1 at 7, then the divider
-  localparam int QX_LAST     = QUOTIENT;            // qx, qy feed the t products
-  localparam int PX_LAST     = QUOTIENT + 2;        // px, py feed the x and y adders
-  localparam int XY          = QUOTIENT + 4;        // x and y
-  localparam int LAST        = XY + 2;              // s; labels and valid bits run to here
+  // cycle of the s operation; the hit is registered at its end
+  localparam int LAST = 23;
 
   // leaf corner and kind from its path (specification, section "Subdivision"):
   // {up, i, j}
@@ -64,21 +74,36 @@ module dmt_secant
     return {up, i, j};
   endfunction
 
-  // rotating pick among the lanes' leaves
+  // slot phase: high in the second cycle of each slot
+  logic second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second <= 1'b0;
+    end else begin
+      second <= !second;
+    end
+  end
+
+  // rotating pick among the lanes' leaves; no take in the cycle after a take
   logic [LANE_W-1:0] first_lane;
   logic [LANE_W-1:0] chosen;
+  logic              offered;
   logic              accept;
+  logic              took;
 
   always_comb begin
-    chosen = first_lane;
-    accept = 1'b0;
+    chosen  = first_lane;
+    offered = 1'b0;
     for (int k = LANES - 1; k >= 0; k--) begin
       if (leaf_valid[(int'(first_lane) + k) % LANES]) begin
-        chosen = LANE_W'((int'(first_lane) + k) % LANES);
-        accept = 1'b1;
+        chosen  = LANE_W'((int'(first_lane) + k) % LANES);
+        offered = 1'b1;
       end
     end
   end
+
+  assign accept = offered & !took;
 
   always_comb begin
     leaf_ready = '0;
@@ -88,81 +113,83 @@ module dmt_secant
   always_ff @(posedge clk) begin
     if (rst) begin
       first_lane <= '0;
-    end else if (accept) begin
-      first_lane <= (int'(chosen) == LANES - 1) ? LANE_W'(0) : chosen + LANE_W'(1);
+      took       <= 1'b0;
+    end else begin
+      took <= accept;
+      if (accept) begin
+        first_lane <= (int'(chosen) == LANES - 1) ? LANE_W'(0) : chosen + LANE_W'(1);
+      end
     end
   end
 
-  // the pipeline's clock runs while a leaf is in it
-  logic [LAST:0] valid;
-  logic          busy;
-  logic          pipe_clk;
+  // a taken leaf waits for the next slot's first cycle
+  logic waiting;
+  logic start;
 
-  assign busy = accept | (|valid) | (|result_valid);
+  assign start = waiting & !second;
 
-  dmt_clock_gate u_clock_gate (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= accept | (waiting & second);
+    end
+  end
+
+  // leaf positions: valid[k] marks a leaf in cycle k
+  logic [LAST:1] valid;
+
+  // clocks: the pipeline's runs while a leaf is in the unit; the slot
+  // registers' ticks at the end of each first cycle; the taken leaf's at a take
+  logic busy;
+  logic pipe_clk;
+  logic slot_clk;
+  logic take_clk;
+
+  assign busy = accept | waiting | (|valid) | (|result_valid);
+
+  dmt_clock_gate u_pipe_gate (
     .clk       (clk),
     .enable    (busy | rst),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
 
-  // valid bits
+  dmt_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    ((busy & !second) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  dmt_clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (accept | rst),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[LAST-1:0], accept};
+      valid <= {valid[LAST-1:1], start};
     end
   end
 
-  // stage 0: the picked leaf's corners and ray; the fields that only ride
-  // along enter their delay lines at the pick
-  logic [LEAF_W-1:0]   picked;
-  logic [31:0]         ou;
-  logic [31:0]         ov;
-  logic [31:0]         du;
-  logic [31:0]         dv;
-  logic [HEIGHT_W-1:0] height0;
-  logic [HEIGHT_W-1:0] height1;
-  logic [HEIGHT_W-1:0] height2;
-  logic [5:0]          path;
+  // taken leaf, with its lane
+  logic [LEAF_W-1:0] leaf;
+  logic [LANE_W-1:0] leaf_lane;
 
-  assign picked = leaf_data[chosen];
-
-  always_ff @(posedge pipe_clk) begin
-    ou      <= picked[L_OU_LSB +: 32];
-    ov      <= picked[L_OV_LSB +: 32];
-    du      <= picked[L_DU_LSB +: 32];
-    dv      <= picked[L_DV_LSB +: 32];
-    height0 <= picked[L_H0_LSB +: HEIGHT_W];
-    height1 <= picked[L_H1_LSB +: HEIGHT_W];
-    height2 <= picked[L_H2_LSB +: HEIGHT_W];
-    path    <= picked[L_LEAF_LSB +: 6];
+  always_ff @(posedge take_clk) begin
+    leaf      <= leaf_data[chosen];
+    leaf_lane <= chosen;
   end
 
-  // labels: {lane, context, ray id, leaf}
-  localparam int LABEL_W = LANE_W + RES_CTX_W + 16 + 6;
-
-  logic [LABEL_W-1:0] label_xy;
-  logic [LABEL_W-1:0] label_last;
-
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(XY + 1)) u_label_xy (
-    .clk (pipe_clk),
-    .in  ({chosen, picked[L_CTX_LSB +: RES_CTX_W], picked[L_ID_LSB +: 16], picked[L_LEAF_LSB +: 6]}),
-    .out (label_xy)
-  );
-
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(LAST - XY)) u_label_last (
-    .clk (pipe_clk),
-    .in  (label_xy),
-    .out (label_last)
-  );
-
-  // stage 1: leaf plane gradients gx, gy and offset g0 (integers)
-  logic              up_0;
-  logic [3:0]        i_0;
-  logic [3:0]        j_0;
+  // c0: leaf plane gradients gx, gy and offset g0 (integers)
+  logic               up_0;
+  logic [3:0]         i_0;
+  logic [3:0]         j_0;
   logic signed [11:0] h0;
   logic signed [11:0] h1;
   logic signed [11:0] h2;
@@ -170,15 +197,15 @@ module dmt_secant
   logic signed [11:0] gy;
   logic signed [16:0] g0;
 
-  assign {up_0, i_0, j_0} = leaf_corner(path);
-  assign h0 = $signed({1'b0, height0});
-  assign h1 = $signed({1'b0, height1});
-  assign h2 = $signed({1'b0, height2});
+  assign {up_0, i_0, j_0} = leaf_corner(leaf[L_LEAF_LSB +: 6]);
+  assign h0 = $signed({1'b0, leaf[L_H0_LSB +: HEIGHT_W]});
+  assign h1 = $signed({1'b0, leaf[L_H1_LSB +: HEIGHT_W]});
+  assign h2 = $signed({1'b0, leaf[L_H2_LSB +: HEIGHT_W]});
   assign gx = up_0 ? (h1 - h0) : (h0 - h1);
   assign gy = up_0 ? (h2 - h0) : (h0 - h2);
   assign g0 = 17'(h0) - 17'(gx) * $signed({13'd0, i_0}) - 17'(gy) * $signed({13'd0, j_0});
 
-  // stage 1: gradients in FP32, and px, py, qx, qy = ou, ov, du, dv times 8
+  // c0: gradients in FP32, and px, py, qx, qy = ou, ov, du, dv times 8
   logic [31:0] gx_fp;
   logic [31:0] gy_fp;
   logic [31:0] px_0;
@@ -189,184 +216,263 @@ module dmt_secant
   dmt_fp_from_int #(.WIDTH(12)) u_gx_fp (.value(gx), .fp(gx_fp));
   dmt_fp_from_int #(.WIDTH(12)) u_gy_fp (.value(gy), .fp(gy_fp));
 
-  dmt_fp_scale #(.SHIFT(3)) u_px (.value(ou), .scaled(px_0));
-  dmt_fp_scale #(.SHIFT(3)) u_py (.value(ov), .scaled(py_0));
-  dmt_fp_scale #(.SHIFT(3)) u_qx (.value(du), .scaled(qx_0));
-  dmt_fp_scale #(.SHIFT(3)) u_qy (.value(dv), .scaled(qy_0));
+  dmt_fp_scale #(.SHIFT(3)) u_px (.value(leaf[L_OU_LSB +: 32]), .scaled(px_0));
+  dmt_fp_scale #(.SHIFT(3)) u_py (.value(leaf[L_OV_LSB +: 32]), .scaled(py_0));
+  dmt_fp_scale #(.SHIFT(3)) u_qx (.value(leaf[L_DU_LSB +: 32]), .scaled(qx_0));
+  dmt_fp_scale #(.SHIFT(3)) u_qy (.value(leaf[L_DV_LSB +: 32]), .scaled(qy_0));
 
-  // gradients: sign, exponent and the 11 fraction bits that a 12-bit integer
-  // can set; one copy for each product, so that no register drives the
-  // partial products of two multipliers
-  logic [19:0]        gx_for_p;
-  logic [19:0]        gx_for_q;
-  logic [19:0]        gy_for_p;
-  logic [19:0]        gy_for_q;
-
-  // values carried beside the arithmetic
+  // slot 1: gradients as sign, exponent and the 11 fraction bits that a 12-bit
+  // integer can set, and g0
+  logic [19:0]        gx_1;
+  logic [19:0]        gy_1;
   logic signed [16:0] g0_1;
+
+  always_ff @(posedge slot_clk) begin
+    gx_1 <= gx_fp[31:12];
+    gy_1 <= gy_fp[31:12];
+    g0_1 <= g0;
+  end
+
+  // values that ride in slot registers: name_N holds the value in slot N,
+  // cycles 2N - 1 and 2N
+  localparam int LABEL_W = LANE_W + RES_CTX_W + 16 + 6;
+
   logic [31:0]        px_1;
   logic [31:0]        py_1;
   logic [31:0]        qx_1;
   logic [31:0]        qy_1;
+  logic [31:0]        px_9;
+  logic [31:0]        py_9;
+  logic [31:0]        qx_8;
+  logic [31:0]        qy_8;
+  logic [31:0]        oh_2;
+  logic [31:0]        dh_3;
+  logic [31:0]        t_min_8;
+  logic [LABEL_W-1:0] label_10;
+  logic [LABEL_W-1:0] label_11;
+  logic [LABEL_W-1:0] label_12;
 
-  always_ff @(posedge pipe_clk) begin
-    gx_for_p <= gx_fp[31:12];
-    gx_for_q <= gx_fp[31:12];
-    gy_for_p <= gy_fp[31:12];
-    gy_for_q <= gy_fp[31:12];
-    g0_1 <= g0;
-    px_1 <= px_0;
-    py_1 <= py_0;
-    qx_1 <= qx_0;
-    qy_1 <= qy_0;
-  end
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_px_1 (.clk(slot_clk), .in(px_0), .out(px_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_py_1 (.clk(slot_clk), .in(py_0), .out(py_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_qx_1 (.clk(slot_clk), .in(qx_0), .out(qx_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_qy_1 (.clk(slot_clk), .in(qy_0), .out(qy_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (.clk(slot_clk), .in(px_1), .out(px_9));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (.clk(slot_clk), .in(py_1), .out(py_9));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(7)) u_qx_8 (.clk(slot_clk), .in(qx_1), .out(qx_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(7)) u_qy_8 (.clk(slot_clk), .in(qy_1), .out(qy_8));
 
-  logic [31:0] px_last;
-  logic [31:0] py_last;
-  logic [31:0] qx_last;
-  logic [31:0] qy_last;
-  logic [31:0] dh_last;
-  logic [31:0] t_min_last;
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(2)) u_oh_2 (.clk(slot_clk), .in(leaf[L_OH_LSB +: 32]), .out(oh_2));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(3)) u_dh_3 (.clk(slot_clk), .in(leaf[L_DH_LSB +: 32]), .out(dh_3));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_t_min_8 (.clk(slot_clk), .in(leaf[L_TMIN_LSB +: 32]), .out(t_min_8));
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(PX_LAST - 1)) u_px_delay (.clk(pipe_clk), .in(px_1), .out(px_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(PX_LAST - 1)) u_py_delay (.clk(pipe_clk), .in(py_1), .out(py_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qx_delay (.clk(pipe_clk), .in(qx_1), .out(qx_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(QX_LAST - 1)) u_qy_delay (.clk(pipe_clk), .in(qy_1), .out(qy_last));
-  logic [31:0] oh_2;
+  // label: {lane, context, ray id, leaf}
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(10)) u_label_10 (
+    .clk (slot_clk),
+    .in  ({leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]}),
+    .out (label_10)
+  );
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(3)) u_oh_delay (.clk(pipe_clk), .in(picked[L_OH_LSB +: 32]), .out(oh_2));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(DH_LAST + 1)) u_dh_delay (.clk(pipe_clk), .in(picked[L_DH_LSB +: 32]), .out(dh_last));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(QUOTIENT + 1)) u_t_min_delay (.clk(pipe_clk), .in(picked[L_TMIN_LSB +: 32]), .out(t_min_last));
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(1)) u_label_11 (.clk(slot_clk), .in(label_10), .out(label_11));
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(1)) u_label_12 (.clk(slot_clk), .in(label_11), .out(label_12));
 
-  // stages 2-3: gradient products
-  logic [31:0] gx_px;
-  logic [31:0] gy_py;
-  logic [31:0] gx_qx;
-  logic [31:0] gy_qy;
-
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_px (.clk(pipe_clk), .a(px_1), .b({gx_for_p, 12'd0}), .product(gx_px));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_py (.clk(pipe_clk), .a(py_1), .b({gy_for_p, 12'd0}), .product(gy_py));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gx_qx (.clk(pipe_clk), .a(qx_1), .b({gx_for_q, 12'd0}), .product(gx_qx));
-  dmt_fp_mul #(.B_WIDTH(12)) u_gy_qy (.clk(pipe_clk), .a(qy_1), .b({gy_for_q, 12'd0}), .product(gy_qy));
-
-  // stage 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero;
-  // stages 3-4: oh - g0, held to stage 5
+  // slot 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero
   logic [31:0] g0_fp;
   logic [24:0] g0_2;
-  logic [31:0] oh_g0;
-  logic [31:0] oh_g0_5;
 
   dmt_fp_from_int #(.WIDTH(17)) u_g0_fp (.value(g0_1), .fp(g0_fp));
 
-  always_ff @(posedge pipe_clk) begin
-    g0_2    <= g0_fp[31:7];
-    oh_g0_5 <= oh_g0;
+  always_ff @(posedge slot_clk) begin
+    g0_2 <= g0_fp[31:7];
   end
 
-  dmt_fp_add u_oh_g0 (.clk(pipe_clk), .a(oh_2), .b({g0_2, 7'd0}), .subtract(1'b1), .sum(oh_g0));
+  // c1, c2: gradient products, q before p
+  logic [31:0] product_x;
+  logic [31:0] product_y;
 
-  // stages 4-5: gx*px + gy*py and gx*qx + gy*qy
-  logic [31:0] slope_p;
-  logic [31:0] slope_q;
+  dmt_fp_mul #(.B_WIDTH(12)) u_mul_x (
+    .clk     (pipe_clk),
+    .a       (second ? qx_1 : px_1),
+    .b       ({gx_1, 12'd0}),
+    .product (product_x)
+  );
 
-  dmt_fp_add u_slope_p (.clk(pipe_clk), .a(gx_px), .b(gy_py), .subtract(1'b0), .sum(slope_p));
-  dmt_fp_add u_slope_q (.clk(pipe_clk), .a(gx_qx), .b(gy_qy), .subtract(1'b0), .sum(slope_q));
+  dmt_fp_mul #(.B_WIDTH(12)) u_mul_y (
+    .clk     (pipe_clk),
+    .a       (second ? qy_1 : py_1),
+    .b       ({gy_1, 12'd0}),
+    .product (product_y)
+  );
 
-  // stages 6-7: F0 and F1
-  logic [31:0] f0;
-  logic [31:0] f1;
+  // c3, c4: slope_q = gx*qx + gy*qy, slope_p = gx*px + gy*py
+  logic [31:0] slope;
 
-  dmt_fp_add u_f0 (.clk(pipe_clk), .a(oh_g0_5), .b(slope_p), .subtract(1'b1), .sum(f0));
-  dmt_fp_add u_f1 (.clk(pipe_clk), .a(dh_last), .b(slope_q), .subtract(1'b1), .sum(f1));
+  dmt_fp_add u_add_slope (
+    .clk      (pipe_clk),
+    .a        (product_x),
+    .b        (product_y),
+    .subtract (1'b0),
+    .sum      (slope)
+  );
 
-  // stages 8 to QUOTIENT: t = -(F0 / F1), with -0 as +0
+  // c4: oh - g0; c21: s = y + x
+  logic [31:0] xy_sum;
+  logic [31:0] xy_held;
+  logic [31:0] side;
+
+  dmt_fp_add u_add_side (
+    .clk      (pipe_clk),
+    .a        (second ? xy_sum : oh_2),
+    .b        (second ? xy_held : {g0_2, 7'd0}),
+    .subtract (!second),
+    .sum      (side)
+  );
+
+  // c5: F1 = dh - slope_q; c6: F0 = (oh - g0) - slope_p
+  logic [31:0] f;
+  logic [31:0] f1_held;
+
+  dmt_fp_add u_add_f (
+    .clk      (pipe_clk),
+    .a        (second ? dh_3 : side),
+    .b        (slope),
+    .subtract (1'b1),
+    .sum      (f)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    f1_held <= f;
+  end
+
+  // c8 to c15: t = -(F0 / F1), with -0 as +0
   logic [31:0] t;
+
+  dmt_secant_divide u_divide (.clk(pipe_clk), .a(f), .b(f1_held), .t(t));
+
+  // c16: t finite and t >= t_min; t and the test ride to the result
   logic        t_less;
   logic        t_unordered;
-
-  dmt_secant_divide u_divide (.clk(pipe_clk), .a(f0), .b(f1), .t(t));
+  logic [31:0] t_9;
+  logic        t_ok_9;
+  logic [31:0] t_12;
+  logic        t_ok_12;
 
   dmt_fp_compare u_t_min (
     .a         (t),
-    .b         (t_min_last),
+    .b         (t_min_8),
     .less      (t_less),
     .equal     (),
     .unordered (t_unordered)
   );
 
-  // t finite and t >= t_min, carried with t to the result
-  logic [31:0] t_last;
-  logic        t_ok_last;
-
-  dmt_secant_delay #(.WIDTH(33), .DEPTH(LAST - QUOTIENT)) u_t_delay (
-    .clk (pipe_clk),
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(1)) u_t_9 (
+    .clk (slot_clk),
     .in  ({(t[30:23] != 8'hFF) & !t_less & !t_unordered, t}),
-    .out ({t_ok_last, t_last})
+    .out ({t_ok_9, t_9})
   );
 
-  // stages QUOTIENT + 1 to + 2: t*qx, t*qy
-  logic [31:0] t_qx;
-  logic [31:0] t_qy;
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(3)) u_t_12 (
+    .clk (slot_clk),
+    .in  ({t_ok_9, t_9}),
+    .out ({t_ok_12, t_12})
+  );
 
-  dmt_fp_mul u_t_qx (.clk(pipe_clk), .a(t), .b(qx_last), .product(t_qx));
-  dmt_fp_mul u_t_qy (.clk(pipe_clk), .a(t), .b(qy_last), .product(t_qy));
+  // c16: t * qx; c17: t * qy. The q operand is registered a cycle ahead.
+  logic [31:0] q_operand;
+  logic [31:0] product_t;
 
-  // stages QUOTIENT + 3 to XY: x = px + t*qx, y = py + t*qy
-  logic [31:0] x;
-  logic [31:0] y;
+  always_ff @(posedge pipe_clk) begin
+    q_operand <= second ? qx_8 : qy_8;
+  end
 
-  dmt_fp_add u_x (.clk(pipe_clk), .a(px_last), .b(t_qx), .subtract(1'b0), .sum(x));
-  dmt_fp_add u_y (.clk(pipe_clk), .a(py_last), .b(t_qy), .subtract(1'b0), .sum(y));
+  dmt_fp_mul u_mul_t (
+    .clk     (pipe_clk),
+    .a       (second ? t_9 : t),
+    .b       (q_operand),
+    .product (product_t)
+  );
 
-  // stages XY + 1 to LAST: s = x + y
-  logic [31:0] s;
+  // c18: x = px + t*qx; c19: y = py + t*qy. The p operand is registered a
+  // cycle ahead.
+  logic [31:0] p_operand;
 
-  dmt_fp_add u_s (.clk(pipe_clk), .a(x), .b(y), .subtract(1'b0), .sum(s));
+  always_ff @(posedge pipe_clk) begin
+    p_operand <= second ? px_9 : py_9;
+  end
 
-  // stage XY + 1: x and y against the leaf's corner; u = x/8, v = y/8
-  logic        up_xy;
-  logic [3:0]  i_xy;
-  logic [3:0]  j_xy;
+  dmt_fp_add u_add_xy (
+    .clk      (pipe_clk),
+    .a        (p_operand),
+    .b        (product_t),
+    .subtract (1'b0),
+    .sum      (xy_sum)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    xy_held <= xy_sum;
+  end
+
+  // c20: x against the leaf's corner, u = x/8
+  logic        up_x;
+  logic [3:0]  i_x;
+  logic [3:0]  j_x;
   logic [31:0] i_fp;
-  logic [31:0] j_fp;
   logic        x_less;
-  logic        y_less;
   logic        x_unordered;
-  logic        y_unordered;
+  logic        x_inside;
   logic [31:0] x_eighth;
-  logic [31:0] y_eighth;
+  logic        x_ok_12;
+  logic [31:0] u_12;
 
-  assign {up_xy, i_xy, j_xy} = leaf_corner(label_xy[5:0]);
+  assign {up_x, i_x, j_x} = leaf_corner(label_10[5:0]);
 
-  dmt_fp_from_int #(.WIDTH(5)) u_i_fp (.value($signed({1'b0, i_xy})), .fp(i_fp));
-  dmt_fp_from_int #(.WIDTH(5)) u_j_fp (.value($signed({1'b0, j_xy})), .fp(j_fp));
+  dmt_fp_from_int #(.WIDTH(5)) u_i_fp (.value($signed({1'b0, i_x})), .fp(i_fp));
 
-  dmt_fp_compare u_x_edge (.a(x), .b(i_fp), .less(x_less), .equal(), .unordered(x_unordered));
-  dmt_fp_compare u_y_edge (.a(y), .b(j_fp), .less(y_less), .equal(), .unordered(y_unordered));
+  dmt_fp_compare u_x_edge (.a(xy_sum), .b(i_fp), .less(x_less), .equal(), .unordered(x_unordered));
 
-  dmt_fp_scale #(.SHIFT(-3)) u_u (.value(x), .scaled(x_eighth));
-  dmt_fp_scale #(.SHIFT(-3)) u_v (.value(y), .scaled(y_eighth));
+  dmt_fp_scale #(.SHIFT(-3)) u_u (.value(xy_sum), .scaled(x_eighth));
 
-  // x >= i, y >= j on an up leaf; x < i, y < j on a down leaf; both finite
-  logic        xy_finite;
-  logic        xy_inside;
-  logic        xy_ok_last;
-  logic [31:0] hit_u_last;
-  logic [31:0] hit_v_last;
+  // x >= i on an up leaf, x < i on a down leaf; finite
+  assign x_inside = (xy_sum[30:23] != 8'hFF) & (up_x ? (!x_less & !x_unordered) : x_less);
 
-  assign xy_finite = (x[30:23] != 8'hFF) & (y[30:23] != 8'hFF);
-  assign xy_inside = up_xy ? (!x_less & !x_unordered & !y_less & !y_unordered) : (x_less & y_less);
-
-  dmt_secant_delay #(.WIDTH(65), .DEPTH(LAST - XY)) u_xy_delay (
-    .clk (pipe_clk),
-    .in  ({xy_finite & xy_inside, x_eighth, y_eighth}),
-    .out ({xy_ok_last, hit_u_last, hit_v_last})
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(2)) u_x_12 (
+    .clk (slot_clk),
+    .in  ({x_inside, x_eighth}),
+    .out ({x_ok_12, u_12})
   );
 
-  // result stage: s <= i + j + 1 on an up leaf, s > i + j - 1 on a down leaf
-  logic        up_last;
-  logic [3:0]  i_last;
-  logic [3:0]  j_last;
+  // c22: y against the leaf's corner, v = y/8
+  logic        up_y;
+  logic [3:0]  i_y;
+  logic [3:0]  j_y;
+  logic [31:0] j_fp;
+  logic        y_less;
+  logic        y_unordered;
+  logic        y_inside;
+  logic [31:0] y_eighth;
+  logic        y_ok_12;
+  logic [31:0] v_12;
+
+  assign {up_y, i_y, j_y} = leaf_corner(label_11[5:0]);
+
+  dmt_fp_from_int #(.WIDTH(5)) u_j_fp (.value($signed({1'b0, j_y})), .fp(j_fp));
+
+  dmt_fp_compare u_y_edge (.a(xy_held), .b(j_fp), .less(y_less), .equal(), .unordered(y_unordered));
+
+  dmt_fp_scale #(.SHIFT(-3)) u_v (.value(xy_held), .scaled(y_eighth));
+
+  // y >= j on an up leaf, y < j on a down leaf; finite
+  assign y_inside = (xy_held[30:23] != 8'hFF) & (up_y ? (!y_less & !y_unordered) : y_less);
+
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(1)) u_y_12 (
+    .clk (slot_clk),
+    .in  ({y_inside, y_eighth}),
+    .out ({y_ok_12, v_12})
+  );
+
+  // c23: s <= i + j + 1 on an up leaf, s > i + j - 1 on a down leaf
+  logic        up_s;
+  logic [3:0]  i_s;
+  logic [3:0]  j_s;
   logic [4:0]  bound;
   logic [31:0] bound_fp;
   logic        s_less;
@@ -375,23 +481,23 @@ module dmt_secant
   logic        s_inside;
   logic        hit;
 
-  assign {up_last, i_last, j_last} = leaf_corner(label_last[5:0]);
-  assign bound = up_last ? (5'(i_last) + 5'(j_last) + 5'd1) : (5'(i_last) + 5'(j_last) - 5'd1);
+  assign {up_s, i_s, j_s} = leaf_corner(label_12[5:0]);
+  assign bound = up_s ? (5'(i_s) + 5'(j_s) + 5'd1) : (5'(i_s) + 5'(j_s) - 5'd1);
 
   dmt_fp_from_int #(.WIDTH(6)) u_bound_fp (.value($signed({1'b0, bound})), .fp(bound_fp));
 
-  dmt_fp_compare u_s_edge (.a(s), .b(bound_fp), .less(s_less), .equal(s_equal), .unordered(s_unordered));
+  dmt_fp_compare u_s_edge (.a(side), .b(bound_fp), .less(s_less), .equal(s_equal), .unordered(s_unordered));
 
-  assign s_inside = up_last ? (s_less | s_equal) : (!s_less & !s_equal & !s_unordered);
-  assign hit      = t_ok_last & xy_ok_last & (s[30:23] != 8'hFF) & s_inside;
+  assign s_inside = up_s ? (s_less | s_equal) : (!s_less & !s_equal & !s_unordered);
 
-  // result to the leaf's lane
+  always_ff @(posedge pipe_clk) begin
+    hit <= t_ok_12 & x_ok_12 & y_ok_12 & (side[30:23] != 8'hFF) & s_inside;
+  end
+
+  // c24: result to the leaf's lane; the fields are slot 12's, held through c24
   logic [LANE_W-1:0] result_lane;
-  logic [RES_CTX_W-1:0] result_ctx_next;
-  logic [15:0]       result_id;
-  logic [5:0]        result_leaf;
 
-  assign {result_lane, result_ctx_next, result_id, result_leaf} = label_last;
+  assign result_lane = label_12[LABEL_W-1 -: LANE_W];
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -403,14 +509,12 @@ module dmt_secant
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    result_context                 <= result_ctx_next;
-    result_data[R_HIT]             <= hit;
-    result_data[R_LEAF_LSB +: 6]   <= result_leaf;
-    result_data[R_ID_LSB +: 16]    <= result_id;
-    result_data[R_T_LSB +: 32]     <= t_last;
-    result_data[R_U_LSB +: 32]     <= hit_u_last;
-    result_data[R_V_LSB +: 32]     <= hit_v_last;
-  end
+  assign result_context               = label_12[22 +: RES_CTX_W];
+  assign result_data[R_HIT]           = hit;
+  assign result_data[R_LEAF_LSB +: 6] = label_12[5:0];
+  assign result_data[R_ID_LSB +: 16]  = label_12[6 +: 16];
+  assign result_data[R_T_LSB +: 32]   = t_12;
+  assign result_data[R_U_LSB +: 32]   = u_12;
+  assign result_data[R_V_LSB +: 32]   = v_12;
 
 endmodule

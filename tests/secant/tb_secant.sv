@@ -1,17 +1,20 @@
 // Secant unit bench, two lanes. Cases: the model's leaves of
 // tests/cases/secant/, lane 0 taking the even and lane 1 the odd ones; first
-// both lanes hold a leaf in every cycle, then each offers its next leaf at
-// random. Checks: each result reaches the lane that sent the leaf, 23 cycles
-// after its handshake, with the leaf's context and the model's {hit, leaf, id,
-// t, u, v}; at most one leaf is taken and one result given a cycle, a leaf is
-// taken in every cycle that one is offered, and lanes that both wait alternate.
+// both lanes hold a leaf in every cycle, so that a leaf is taken every two
+// cycles, then each offers its next leaf at random. Checks: each result
+// reaches the lane that sent the leaf, in the order taken, 25 or 26 cycles
+// after its handshake (the leaf waits for a slot's first cycle), with the
+// leaf's context and the model's {hit, leaf, id, t, u, v}; at most one leaf is
+// taken and one result given a cycle, no leaf is taken in the cycle after a
+// take, a leaf is taken in every other cycle that one is offered, and lanes
+// that both wait alternate.
 module tb_secant;
 
   import dmt_pkg::*;
 
   localparam int LANES   = 2;
   localparam int VECTORS = 12000;
-  localparam int LATENCY = 23;
+  localparam int LATENCY = 25;     // or one more, by the slot phase at the take
   localparam int STEADY  = 4000;   // leaves sent with both lanes always valid
 
   logic clk = 1'b0;
@@ -66,6 +69,7 @@ module tb_secant;
   int mismatches = 0;
   int faults     = 0;
   int last_lane  = -1;
+  logic took     = 1'b0;
 
   task automatic fault(input string text);
     faults++;
@@ -81,9 +85,13 @@ module tb_secant;
       if ($countones(leaf_ready) > 1 || (leaf_ready & ~leaf_valid) != '0) begin
         fault("leaf_ready not one of the waiting lanes");
       end
-      if (leaf_valid != '0 && leaf_ready == '0) begin
+      if (took && leaf_ready != '0) begin
+        fault("a leaf taken in the cycle after a take");
+      end
+      if (!took && leaf_valid != '0 && leaf_ready == '0) begin
         fault("a waiting leaf was not taken");
       end
+      took <= (leaf_valid & leaf_ready) != '0;
       if (leaf_valid == 2'b11 && last_lane >= 0 && leaf_ready[last_lane]) begin
         fault("the same lane taken twice while the other waited");
       end
@@ -115,7 +123,7 @@ module tb_secant;
           taken = expected_cycle.pop_front();
           expected = vectors[index][511:384];
           compared++;
-          if (!result_valid[lane] || cycle - taken != LATENCY) begin
+          if (!result_valid[lane] || cycle - taken < LATENCY || cycle - taken > LATENCY + 1) begin
             fault($sformatf("vector %0d: lane %b, %0d cycles", index, result_valid, cycle - taken));
           end
           if (result_context != vectors[index][L_CTX_LSB +: RES_CTX_W] || result_data != expected[RES_W-1:0]) begin
@@ -159,7 +167,7 @@ module tb_secant;
   // watchdog and summary
   initial begin
     wait ((sent == VECTORS && compared == VECTORS) || cycle == 4 * VECTORS);
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (LATENCY + 3) @(posedge clk);
     $display("secant: %0d leaves sent, %0d results compared, %0d mismatches, %0d faults, %0d cycles",
              sent, compared, mismatches, faults, cycle);
     if (sent == VECTORS && compared == VECTORS && mismatches == 0 && faults == 0 && result_valid == '0) begin
