@@ -350,17 +350,18 @@ Pipeline of a lane
 Stage        Work
 ============ ==================================================================
 1            slot's context; stack and state read addresses to the macros
-2            stack and state read data; line address and correction selectors;
-             request register
+2            stack and state read data; line address, t_near and t_best in fixed
+             point; request register
 3            crossbar forward to the bank-side register
 4            arbitration and line combining; set and enables at the bank macros
 5            bank read: macro access, tag compare, way select, bank output register
 6            crossbar return and miss-table answer into the lane register
-7            height decode, shell bounds
-8 to 9       crossings k a + b, lo and hi
-10           child intervals and culling against t_best
-11           order survivors; leaves to the leaf queue
-12           t_near encoded; stack entries formed
+7            height decode, shell bounds, one edge crossing an axis
+8            all crossings k a + b, lo and hi
+9            child interval starts and culling
+10           comparisons of the starts; row B read for a level-2 step
+11           order survivors; row B data for leaves
+12           t_near encoded; stack entries formed; leaves to the leaf queue
 13           up to four pushes (entry d in stack macro d mod 4), pointer, commit
 ============ ==================================================================
 
@@ -368,8 +369,14 @@ A macro samples its address at a clock edge and gives data in the next cycle, so
 stages 1 to 2 and 4 to 5 are each one macro read. A concurrent assertion in the lane
 checks every interval between two issues of one resident context.
 
-The leaf queue holds 8 entries per lane. A step whose leaves do not fit is squashed
-at stage 11 and issued again.
+Row B is read twice in a step's life: in stage 1 for a root step (t_min and t_max) and
+in stage 10 for a level-2 step, whose leaves carry the local ray to the secant unit.
+A root step whose stage-1 read meets a stage-10 read in the same cycle is squashed and
+issues again in its slot.
+
+The leaf queue holds three entries a lane, one a step: the ray's fields once and up to
+four leaves (path and corner heights). Leaves leave one a cycle. A level-2 step that
+finds no free entry is squashed and issued again.
 
 Memories
 --------
