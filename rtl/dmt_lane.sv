@@ -321,8 +321,8 @@ module dmt_lane
   // Row B serves an admission's write and two reads: t_min and t_max of a root step in
   // stage 1, and the leaf fields of a level-2 step in stage 11, whose data goes to the leaf
   // queue in stage 12. An admission goes first, since a slot that it leaves empty stays so
-  // for two turns; then the late read. A step that loses the port is squashed at commit
-  // and issues again in its slot next turn.
+  // for two turns; then the late read. A step that loses the port is squashed at commit,
+  // unless it is a level-2 step without leaves, and issues again in its slot next turn.
   assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
   assign late_granted = late_read && !issue_admit;
   assign late_context = carry_step[3].context_index;
@@ -784,16 +784,20 @@ module dmt_lane
   assign answer12 = carry_answer[4];
   assign valid12  = carry_valid[4] && !flush_clear;
 
-  // leaves: children of a level-2 node; the step is squashed when the queue has no room
+  // Leaves: children of a level-2 node. The step is squashed when the queue has no room,
+  // or when it has leaves but lost row B; a root step that lost its row or its t_best
+  // write is squashed too.
   logic       leaf_step;
   logic       leaf_room;
   logic       leaves_fit;
+  logic       squash12;
   logic       commit12;
   logic       miss12;
 
   assign leaf_step  = step12.level == 2'd2;
   assign leaves_fit = !leaf_step || step_count_out == 3'd0 || leaf_room;
-  assign commit12   = valid12 && answer12.hit && leaves_fit && !step12.squashed;
+  assign squash12   = step12.squashed && !(leaf_step && step_count_out == 3'd0);
+  assign commit12   = valid12 && answer12.hit && leaves_fit && !squash12;
   assign miss12     = valid12 && answer12.miss;
 
   assign leaves_send    = commit12 && leaf_step && step_count_out != 3'd0;
