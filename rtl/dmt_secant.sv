@@ -14,7 +14,7 @@
 //   add_slope   c4 slope_p             c3 slope_q
 //   add_f       c6 F0                  c5 F1
 //   add_side    c4 oh - g0             c21 s = y + x
-//   divide      c8 t = -(F0 / F1)
+//   divide      c8 t = -(F0 / F1)       stages run twice, c8 to c15
 //   mul_t       c16 t * qx             c17 t * qy
 //   add_xy      c18 x                  c19 y
 //
@@ -140,10 +140,12 @@ module dmt_secant
   logic [LAST:1] valid;
 
   // clocks: the pipeline's runs while a leaf is in the unit; the slot
-  // registers' ticks at the end of each first cycle; the taken leaf's at a take
+  // registers' ticks at the end of each first cycle, the second clock's at the
+  // end of each second cycle; the taken leaf's at a take
   logic busy;
   logic pipe_clk;
   logic slot_clk;
+  logic second_clk;
   logic take_clk;
 
   assign busy = accept | waiting | (|valid) | (|result_valid);
@@ -160,6 +162,13 @@ module dmt_secant
     .enable    ((busy & !second) | rst),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
+  );
+
+  dmt_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    ((busy & second) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
   );
 
   dmt_clock_gate u_take_gate (
@@ -343,10 +352,18 @@ module dmt_secant
     f1_held <= f;
   end
 
-  // c8 to c15: t = -(F0 / F1), with -0 as +0
+  // c8 to c15: t = -(F0 / F1), with -0 as +0, held through c16 and c17
   logic [31:0] t;
 
-  dmt_secant_divide u_divide (.clk(pipe_clk), .a(f), .b(f1_held), .t(t));
+  dmt_secant_divide u_divide (
+    .clk        (pipe_clk),
+    .first_clk  (slot_clk),
+    .second_clk (second_clk),
+    .second     (second),
+    .a          (f),
+    .b          (f1_held),
+    .t          (t)
+  );
 
   // c16: t finite and t >= t_min; t and the test ride to the result
   logic        t_less;
@@ -386,7 +403,7 @@ module dmt_secant
 
   dmt_fp_mul u_mul_t (
     .clk     (pipe_clk),
-    .a       (second ? t_9 : t),
+    .a       (t),
     .b       (q_operand),
     .product (product_t)
   );

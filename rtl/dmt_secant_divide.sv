@@ -1,34 +1,71 @@
 // Negated FP32 quotient t = -(a / b) of the secant unit, correctly rounded,
-// with a zero result as +0 (specification, section "Leaf intersection").
-// Radix-2 SRT recurrence with a carry-save residual: each step picks a digit
-// in {-1, 0, 1} from the top bits of the two residual words and adds -d, 0 or
-// +d with one row of full adders, BITS_PER_STAGE steps a stage. The closing
-// stage resolves the residual and the digits into 26 quotient bits, then
-// normalises, rounds to nearest even and packs. Subnormal operands read as zero
-// and a subnormal result becomes zero (specification, section "Floating point").
-module dmt_secant_divide #(
-  parameter int BITS_PER_STAGE = 4
-) (
+// with a zero result as +0 (specification, section "Leaf intersection"), for
+// one quotient every two cycles. Radix-2 SRT recurrence with a carry-save
+// residual: each step picks a digit in {-1, 0, 1} from the top bits of the two
+// residual words and adds -d, 0 or +d with one row of full adders. Three
+// stages of four steps each run twice for a quotient, once in each cycle of a
+// slot, a fourth stage takes the last two steps, and the closing stage
+// resolves the residual and the digits into 26 quotient bits, then normalises,
+// rounds to nearest even and packs. Subnormal operands read as zero and a
+// subnormal result becomes zero (specification, section "Floating point").
+module dmt_secant_divide (
   input  logic        clk,
 
-  // operands
+  // slot clocks: ticks at the end of each slot's first and second cycle
+  input  logic        first_clk,
+  input  logic        second_clk,
+  input  logic        second,
+
+  // operands, in a slot's first cycle
   input  logic [31:0] a,
   input  logic [31:0] b,
 
-  // result, LATENCY cycles after the operands
+  // result, from the first cycle four slots later, held for that slot
   output logic [31:0] t
 );
 
   // 26 quotient bits: a quotient in [0.5, 2) with 24 significand bits and a round bit
   localparam int QUOTIENT_BITS = 26;
-  localparam int STAGES        = (QUOTIENT_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
-  localparam int LATENCY       = STAGES + 1;
+  localparam int STEPS         = 4;    // steps a cycle in the stages that run twice
+  localparam int TWICE_STAGES  = 3;
+  localparam int LAST_STEPS    = QUOTIENT_BITS - 2 * STEPS * TWICE_STAGES;
 
   // residual words: 4 integer bits (two's complement) and 24 fraction bits
   localparam int W = 28;
 
   // what rides beside the residual: {sign, nan, inf, zero, exponent}
   localparam int TAG_W = 14;
+
+  // one recurrence step. With d in [1, 2) and the residual w in [-d, d], the
+  // digit of y = 2w is 1 when the truncated estimate of y is at least 0, 0
+  // when it is -1 and -1 below; the estimate lies within 2 under y, so the
+  // next residual y - digit * d stays in [-d, d]. Returns {sum, carry, plus,
+  // minus}.
+  function automatic logic [2*W+1:0] srt_step(input logic [W-1:0] sum,
+                                             input logic [W-1:0] carry,
+                                             input logic [W-1:0] divisor);
+    logic [W-1:0] y_sum;
+    logic [W-1:0] y_carry;
+    logic [3:0]   estimate;
+    logic         digit_plus;
+    logic         digit_minus;
+    logic [W-1:0] addend;
+    logic [W-1:0] majority;
+
+    // y = 2w and its estimate from the integer bits of both words
+    y_sum    = sum << 1;
+    y_carry  = carry << 1;
+    estimate = y_sum[W-1 -: 4] + y_carry[W-1 -: 4];
+
+    digit_plus  = !estimate[3];
+    digit_minus = estimate[3] & (estimate != 4'b1111);
+
+    // digit 1 adds -d as its complement plus one in the free carry bit
+    addend   = ({W{digit_plus}} & ~divisor) | ({W{digit_minus}} & divisor);
+    majority = (y_sum & y_carry) | (y_sum & addend) | (y_carry & addend);
+
+    return {y_sum ^ y_carry ^ addend, majority[W-2:0], digit_plus, digit_plus, digit_minus};
+  endfunction
 
   // operand classes
   logic zero_a;
@@ -58,104 +95,130 @@ module dmt_secant_divide #(
                      zero_a | inf_b,
                      exponent};
 
-  // recurrence stages. With d in [1, 2) and the residual w in [-d, d], the
-  // digit of y = 2w is 1 when the truncated estimate of y is at least 0, 0
-  // when it is -1 and -1 below; the estimate lies within 2 under y, so the
-  // next residual y - digit * d stays in [-d, d]. The divisor, tag and digits
-  // only ride along, so their registers alternate polarity and chain without
-  // inverters: odd stages hold the complement.
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int FIRST  = stage * BITS_PER_STAGE;
-    localparam int COUNT  = ((QUOTIENT_BITS - FIRST) < BITS_PER_STAGE) ? (QUOTIENT_BITS - FIRST) : BITS_PER_STAGE;
-    localparam int DONE   = FIRST + COUNT;
+  // stages that run twice. In the first cycle a stage takes the stage before
+  // (the operands for stage 0), in the second its own residual. The divisor,
+  // tag and first digits are held from the first cycle through the next
+  // first cycle, when the following stage reads them; the second digits are
+  // written in the second cycle. Held values only ride along, so their
+  // registers alternate polarity and chain without inverters: odd stages
+  // hold the complement.
+  for (genvar stage = 0; stage < TWICE_STAGES; stage++) begin : g_twice
+    localparam int BEFORE = 2 * STEPS * stage;    // digits of the stages before
     localparam bit INVERT = (stage % 2 == 1);
 
-    logic [W-1:0]     sum_in;
-    logic [W-1:0]     carry_in;
-    logic [22:0]      fraction_in;
-    logic [TAG_W-1:0] tag_in;
-    logic [DONE-1:0]  plus_in;
-    logic [DONE-1:0]  minus_in;
+    logic [W-1:0]                sum_before;
+    logic [W-1:0]                carry_before;
+    logic [22:0]                 fraction_before;
+    logic [TAG_W-1:0]            tag_before;
+    logic [BEFORE+STEPS-1:0]     plus_first_in;
+    logic [BEFORE+STEPS-1:0]     minus_first_in;
 
-    logic [W-1:0]     divisor;
-    logic [W-1:0]     sum_step [COUNT+1];
-    logic [W-1:0]     carry_step [COUNT+1];
-    logic [COUNT-1:0] plus_new;
-    logic [COUNT-1:0] minus_new;
+    logic [W-1:0]                sum_in;
+    logic [W-1:0]                carry_in;
+    logic [W-1:0]                divisor;
+    logic [W-1:0]                sum_step [STEPS+1];
+    logic [W-1:0]                carry_step [STEPS+1];
+    logic [STEPS-1:0]            plus_new;
+    logic [STEPS-1:0]            minus_new;
 
-    logic [W-1:0]     sum;
-    logic [W-1:0]     carry;
-    logic [22:0]      fraction_stored;
-    logic [TAG_W-1:0] tag_stored;
-    logic [DONE-1:0]  plus_stored;
-    logic [DONE-1:0]  minus_stored;
-    logic [22:0]      fraction;
-    logic [TAG_W-1:0] tag_out;
-    logic [DONE-1:0]  plus;
-    logic [DONE-1:0]  minus;
+    logic [W-1:0]                sum;
+    logic [W-1:0]                carry;
+    logic [22:0]                 fraction_stored;
+    logic [TAG_W-1:0]            tag_stored;
+    logic [BEFORE+STEPS-1:0]     plus_first_stored;
+    logic [BEFORE+STEPS-1:0]     minus_first_stored;
+    logic [STEPS-1:0]            plus_second_stored;
+    logic [STEPS-1:0]            minus_second_stored;
+    logic [22:0]                 fraction;
+    logic [TAG_W-1:0]            tag_out;
+    logic [BEFORE+2*STEPS-1:0]   plus;
+    logic [BEFORE+2*STEPS-1:0]   minus;
 
-    // stage inputs: w = a's significand / 2 and b's fraction, or the stage before
+    // stage before: w = a's significand / 2 and b's fraction for stage 0
     if (stage == 0) begin : g_from_operands
-      assign sum_in      = {4'b0000, 1'b1, a[22:0]};
-      assign carry_in    = '0;
-      assign fraction_in = b[22:0];
-      assign tag_in      = tag;
-      assign plus_in     = plus_new;
-      assign minus_in    = minus_new;
+      assign sum_before      = {4'b0000, 1'b1, a[22:0]};
+      assign carry_before    = '0;
+      assign fraction_before = b[22:0];
+      assign tag_before      = tag;
+      assign plus_first_in   = plus_new;
+      assign minus_first_in  = minus_new;
     end else begin : g_from_stage
-      assign sum_in      = g_stage[stage-1].sum;
-      assign carry_in    = g_stage[stage-1].carry;
-      assign fraction_in = g_stage[stage-1].fraction;
-      assign tag_in      = g_stage[stage-1].tag_out;
-      assign plus_in     = {g_stage[stage-1].plus, plus_new};
-      assign minus_in    = {g_stage[stage-1].minus, minus_new};
+      assign sum_before      = g_twice[stage-1].sum;
+      assign carry_before    = g_twice[stage-1].carry;
+      assign fraction_before = g_twice[stage-1].fraction;
+      assign tag_before      = g_twice[stage-1].tag_out;
+      assign plus_first_in   = {g_twice[stage-1].plus, plus_new};
+      assign minus_first_in  = {g_twice[stage-1].minus, minus_new};
     end
 
-    assign divisor       = {4'b0001, fraction_in, 1'b0};
+    // residual and divisor of this cycle's steps
+    assign sum_in        = second ? sum : sum_before;
+    assign carry_in      = second ? carry : carry_before;
+    assign divisor       = {4'b0001, second ? fraction : fraction_before, 1'b0};
     assign sum_step[0]   = sum_in;
     assign carry_step[0] = carry_in;
 
-    // digits of this stage, most significant first
-    for (genvar step = 0; step < COUNT; step++) begin : g_step
-      logic [W-1:0] y_sum;
-      logic [W-1:0] y_carry;
-      logic [3:0]   estimate;
-      logic         digit_plus;
-      logic         digit_minus;
-      logic [W-1:0] addend;
-      logic [W-1:0] majority;
-
-      // y = 2w and its estimate from the integer bits of both words
-      assign y_sum    = sum_step[step] << 1;
-      assign y_carry  = carry_step[step] << 1;
-      assign estimate = y_sum[W-1 -: 4] + y_carry[W-1 -: 4];
-
-      assign digit_plus  = !estimate[3];
-      assign digit_minus = estimate[3] & (estimate != 4'b1111);
-
-      // digit 1 adds -d as its complement plus one in the free carry bit
-      assign addend   = ({W{digit_plus}} & ~divisor) | ({W{digit_minus}} & divisor);
-      assign majority = (y_sum & y_carry) | (y_sum & addend) | (y_carry & addend);
-
-      assign sum_step[step+1]       = y_sum ^ y_carry ^ addend;
-      assign carry_step[step+1]     = {majority[W-2:0], digit_plus};
-      assign plus_new[COUNT-1-step]  = digit_plus;
-      assign minus_new[COUNT-1-step] = digit_minus;
+    // digits of this cycle, most significant first
+    for (genvar step = 0; step < STEPS; step++) begin : g_step
+      assign {sum_step[step+1], carry_step[step+1], plus_new[STEPS-1-step], minus_new[STEPS-1-step]} =
+        srt_step(sum_step[step], carry_step[step], divisor);
     end
 
     always_ff @(posedge clk) begin
-      sum             <= sum_step[COUNT];
-      carry           <= carry_step[COUNT];
-      fraction_stored <= fraction_in ^ {23{INVERT}};
-      tag_stored      <= tag_in ^ {TAG_W{INVERT}};
-      plus_stored     <= plus_in ^ {DONE{INVERT}};
-      minus_stored    <= minus_in ^ {DONE{INVERT}};
+      sum   <= sum_step[STEPS];
+      carry <= carry_step[STEPS];
+    end
+
+    always_ff @(posedge first_clk) begin
+      fraction_stored    <= fraction_before ^ {23{INVERT}};
+      tag_stored         <= tag_before ^ {TAG_W{INVERT}};
+      plus_first_stored  <= plus_first_in ^ {(BEFORE+STEPS){INVERT}};
+      minus_first_stored <= minus_first_in ^ {(BEFORE+STEPS){INVERT}};
+    end
+
+    always_ff @(posedge second_clk) begin
+      plus_second_stored  <= plus_new;
+      minus_second_stored <= minus_new;
     end
 
     assign fraction = fraction_stored ^ {23{INVERT}};
     assign tag_out  = tag_stored ^ {TAG_W{INVERT}};
-    assign plus     = plus_stored ^ {DONE{INVERT}};
-    assign minus    = minus_stored ^ {DONE{INVERT}};
+    assign plus     = {plus_first_stored ^ {(BEFORE+STEPS){INVERT}}, plus_second_stored};
+    assign minus    = {minus_first_stored ^ {(BEFORE+STEPS){INVERT}}, minus_second_stored};
+  end
+
+  // last steps, in the first cycle after the stages that run twice
+  localparam int LAST = TWICE_STAGES - 1;
+
+  logic [W-1:0]         last_sum_step [LAST_STEPS+1];
+  logic [W-1:0]         last_carry_step [LAST_STEPS+1];
+  logic [W-1:0]         last_divisor;
+  logic [LAST_STEPS-1:0] last_plus_new;
+  logic [LAST_STEPS-1:0] last_minus_new;
+
+  assign last_divisor       = {4'b0001, g_twice[LAST].fraction, 1'b0};
+  assign last_sum_step[0]   = g_twice[LAST].sum;
+  assign last_carry_step[0] = g_twice[LAST].carry;
+
+  for (genvar step = 0; step < LAST_STEPS; step++) begin : g_last_step
+    assign {last_sum_step[step+1], last_carry_step[step+1], last_plus_new[LAST_STEPS-1-step], last_minus_new[LAST_STEPS-1-step]} =
+      srt_step(last_sum_step[step], last_carry_step[step], last_divisor);
+  end
+
+  logic [W-1:0]         q_sum;
+  logic [W-1:0]         q_carry;
+  logic [22:0]          q_fraction;
+  logic [TAG_W-1:0]     q_tag;
+  logic [25:0]          q_plus;
+  logic [25:0]          q_minus;
+
+  always_ff @(posedge first_clk) begin
+    q_sum      <= last_sum_step[LAST_STEPS];
+    q_carry    <= last_carry_step[LAST_STEPS];
+    q_fraction <= g_twice[LAST].fraction;
+    q_tag      <= g_twice[LAST].tag_out;
+    q_plus     <= {g_twice[LAST].plus, last_plus_new};
+    q_minus    <= {g_twice[LAST].minus, last_minus_new};
   end
 
   // closing stage: the residual in one word; a negative residual takes one
@@ -175,16 +238,16 @@ module dmt_secant_divide #(
   logic              q_zero;
   logic signed [9:0] q_exponent;
 
-  assign residual          = g_stage[STAGES-1].sum + g_stage[STAGES-1].carry;
-  assign divisor_last      = {4'b0001, g_stage[STAGES-1].fraction, 1'b0};
+  assign residual          = q_sum + q_carry;
+  assign divisor_last      = {4'b0001, q_fraction, 1'b0};
   assign divisor_negated   = ~divisor_last + W'(1);
   assign residual_negative = residual[W-1];
   assign remainder_left    = (residual != '0) & (residual != divisor_negated);
-  assign quotient_kept     = g_stage[STAGES-1].plus - g_stage[STAGES-1].minus;
-  assign quotient_less     = g_stage[STAGES-1].plus + ~g_stage[STAGES-1].minus;
+  assign quotient_kept     = q_plus - q_minus;
+  assign quotient_less     = q_plus + ~q_minus;
   assign q_bits            = residual_negative ? quotient_less : quotient_kept;
 
-  assign {q_sign, q_nan, q_inf, q_zero, q_exponent} = g_stage[STAGES-1].tag_out;
+  assign {q_sign, q_nan, q_inf, q_zero, q_exponent} = q_tag;
 
   // normalise: a first bit of zero means a quotient below one
   logic              above_one;
@@ -220,7 +283,7 @@ module dmt_secant_divide #(
   assign smallest_normal = (exponent_normal == 10'sd0) & (&significand);
 
   // pack; every zero result is +0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
     if (q_nan) begin
       t <= 32'h7FC0_0000;
     end else if (q_inf) begin
