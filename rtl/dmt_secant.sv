@@ -261,28 +261,54 @@ module dmt_secant
   logic [LABEL_W-1:0] label_11;
   logic [LABEL_W-1:0] label_12;
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_px_1 (.clk(slot_clk), .in(px_0), .out(px_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_py_1 (.clk(slot_clk), .in(py_0), .out(py_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_qx_1 (.clk(slot_clk), .in(qx_0), .out(qx_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_qy_1 (.clk(slot_clk), .in(qy_0), .out(qy_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (.clk(slot_clk), .in(px_1), .out(px_9));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (.clk(slot_clk), .in(py_1), .out(py_9));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(7)) u_qx_8 (.clk(slot_clk), .in(qx_1), .out(qx_8));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(7)) u_qy_8 (.clk(slot_clk), .in(qy_1), .out(qy_8));
+  // px and py restart their lines from the inverter that slot 1's readers
+  // need; qx and qy give slot 1 from a tap. Lines from the taken leaf start
+  // from its register's inverted output.
+  logic [8:1][31:0]        qx_taps;
+  logic [8:1][31:0]        qy_taps;
+  logic [12:1][LABEL_W-1:0] label_taps;
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(2)) u_oh_2 (.clk(slot_clk), .in(leaf[L_OH_LSB +: 32]), .out(oh_2));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(3)) u_dh_3 (.clk(slot_clk), .in(leaf[L_DH_LSB +: 32]), .out(dh_3));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_t_min_8 (.clk(slot_clk), .in(leaf[L_TMIN_LSB +: 32]), .out(t_min_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_px_1 (.clk(slot_clk), .in(px_0), .taps(), .out(px_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_py_1 (.clk(slot_clk), .in(py_0), .taps(), .out(py_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (.clk(slot_clk), .in(px_1), .taps(), .out(px_9));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (.clk(slot_clk), .in(py_1), .taps(), .out(py_9));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_qx_8 (.clk(slot_clk), .in(qx_0), .taps(qx_taps), .out(qx_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_qy_8 (.clk(slot_clk), .in(qy_0), .taps(qy_taps), .out(qy_8));
 
-  // label: {lane, context, ray id, leaf}
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(10)) u_label_10 (
-    .clk (slot_clk),
-    .in  ({leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]}),
-    .out (label_10)
+  assign qx_1 = qx_taps[1];
+  assign qy_1 = qy_taps[1];
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(2), .INVERTED_IN(1'b1)) u_oh_2 (
+    .clk  (slot_clk),
+    .in   (~leaf[L_OH_LSB +: 32]),
+    .taps (),
+    .out  (oh_2)
   );
 
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(1)) u_label_11 (.clk(slot_clk), .in(label_10), .out(label_11));
-  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(1)) u_label_12 (.clk(slot_clk), .in(label_11), .out(label_12));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(3), .INVERTED_IN(1'b1)) u_dh_3 (
+    .clk  (slot_clk),
+    .in   (~leaf[L_DH_LSB +: 32]),
+    .taps (),
+    .out  (dh_3)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_t_min_8 (
+    .clk  (slot_clk),
+    .in   (~leaf[L_TMIN_LSB +: 32]),
+    .taps (),
+    .out  (t_min_8)
+  );
+
+  // label: {lane, context, ray id, leaf}
+  dmt_secant_delay #(.WIDTH(LABEL_W), .DEPTH(12), .INVERTED_IN(1'b1)) u_label (
+    .clk  (slot_clk),
+    .in   (~{leaf_lane, leaf[L_CTX_LSB +: RES_CTX_W], leaf[L_ID_LSB +: 16], leaf[L_LEAF_LSB +: 6]}),
+    .taps (label_taps),
+    .out  (label_12)
+  );
+
+  assign label_10 = label_taps[10];
+  assign label_11 = label_taps[11];
 
   // slot 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero
   logic [31:0] g0_fp;
@@ -348,9 +374,15 @@ module dmt_secant
     .sum      (f)
   );
 
+  // the register holds the complement, taken from and given back by inverted
+  // outputs without inverters
+  logic [31:0] f1_stored;
+
   always_ff @(posedge pipe_clk) begin
-    f1_held <= f;
+    f1_stored <= ~f;
   end
+
+  assign f1_held = ~f1_stored;
 
   // c8 to c15: t = -(F0 / F1), with -0 as +0, held through c16 and c17
   logic [31:0] t;
@@ -381,17 +413,17 @@ module dmt_secant
     .unordered (t_unordered)
   );
 
-  dmt_secant_delay #(.WIDTH(33), .DEPTH(1)) u_t_9 (
-    .clk (slot_clk),
-    .in  ({(t[30:23] != 8'hFF) & !t_less & !t_unordered, t}),
-    .out ({t_ok_9, t_9})
+  // the line starts from the divider register's inverted output
+  logic [4:1][32:0] t_taps;
+
+  dmt_secant_delay #(.WIDTH(33), .DEPTH(4), .INVERTED_IN(1'b1)) u_t_12 (
+    .clk  (slot_clk),
+    .in   (~{(t[30:23] != 8'hFF) & !t_less & !t_unordered, t}),
+    .taps (t_taps),
+    .out  ({t_ok_12, t_12})
   );
 
-  dmt_secant_delay #(.WIDTH(33), .DEPTH(3)) u_t_12 (
-    .clk (slot_clk),
-    .in  ({t_ok_9, t_9}),
-    .out ({t_ok_12, t_12})
-  );
+  assign {t_ok_9, t_9} = t_taps[1];
 
   // c16: t * qx; c17: t * qy. The q operand is registered a cycle ahead.
   logic [31:0] q_operand;
@@ -424,9 +456,13 @@ module dmt_secant
     .sum      (xy_sum)
   );
 
+  logic [31:0] xy_stored;
+
   always_ff @(posedge pipe_clk) begin
-    xy_held <= xy_sum;
+    xy_stored <= ~xy_sum;
   end
+
+  assign xy_held = ~xy_stored;
 
   // c20: x against the leaf's corner, u = x/8
   logic        up_x;
@@ -454,6 +490,7 @@ module dmt_secant
   dmt_secant_delay #(.WIDTH(33), .DEPTH(2)) u_x_12 (
     .clk (slot_clk),
     .in  ({x_inside, x_eighth}),
+    .taps (),
     .out ({x_ok_12, u_12})
   );
 
@@ -483,6 +520,7 @@ module dmt_secant
   dmt_secant_delay #(.WIDTH(33), .DEPTH(1)) u_y_12 (
     .clk (slot_clk),
     .in  ({y_inside, y_eighth}),
+    .taps (),
     .out ({y_ok_12, v_12})
   );
 

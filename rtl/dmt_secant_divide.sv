@@ -121,6 +121,8 @@ module dmt_secant_divide (
     logic [STEPS-1:0]            plus_new;
     logic [STEPS-1:0]            minus_new;
 
+    logic [W-1:0]                sum_stored;
+    logic [W-1:0]                carry_stored;
     logic [W-1:0]                sum;
     logic [W-1:0]                carry;
     logic [22:0]                 fraction_stored;
@@ -165,9 +167,12 @@ module dmt_secant_divide (
     end
 
     always_ff @(posedge clk) begin
-      sum   <= sum_step[STEPS];
-      carry <= carry_step[STEPS];
+      sum_stored   <= ~sum_step[STEPS];
+      carry_stored <= ~carry_step[STEPS];
     end
+
+    assign sum   = ~sum_stored;
+    assign carry = ~carry_stored;
 
     always_ff @(posedge first_clk) begin
       fraction_stored    <= fraction_before ^ {23{INVERT}};
