@@ -230,15 +230,15 @@ module dmt_secant
   dmt_fp_scale #(.SHIFT(3)) u_qx (.value(leaf[L_DU_LSB +: 32]), .scaled(qx_0));
   dmt_fp_scale #(.SHIFT(3)) u_qy (.value(leaf[L_DV_LSB +: 32]), .scaled(qy_0));
 
-  // slot 1: gradients as sign, exponent and the 11 fraction bits that a 12-bit
-  // integer can set, and g0
-  logic [19:0]        gx_1;
-  logic [19:0]        gy_1;
+  // slot 1: gradients as sign, exponent and the 10 fraction bits that a
+  // difference of two heights (magnitude at most 2047) can set, and g0
+  logic [18:0]        gx_1;
+  logic [18:0]        gy_1;
   logic signed [16:0] g0_1;
 
   always_ff @(posedge slot_clk) begin
-    gx_1 <= gx_fp[31:12];
-    gy_1 <= gy_fp[31:12];
+    gx_1 <= gx_fp[31:13];
+    gy_1 <= gy_fp[31:13];
     g0_1 <= g0;
   end
 
@@ -261,19 +261,20 @@ module dmt_secant
   logic [LABEL_W-1:0] label_11;
   logic [LABEL_W-1:0] label_12;
 
-  // px and py restart their lines from the inverter that slot 1's readers
-  // need; qx and qy give slot 1 from a tap. Lines from the taken leaf start
-  // from its register's inverted output.
-  logic [8:1][31:0]        qx_taps;
-  logic [8:1][31:0]        qy_taps;
+  // The lines start from the complement of the scaled values, whose fraction
+  // and sign bits are then the taken-leaf register's inverted outputs. px and
+  // py restart their lines at slot 1; qx and qy give slot 1 from a tap. Lines
+  // from the taken leaf start from its register's inverted output.
+  logic [8:1][31:0]         qx_taps;
+  logic [8:1][31:0]         qy_taps;
   logic [12:1][LABEL_W-1:0] label_taps;
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_px_1 (.clk(slot_clk), .in(px_0), .taps(), .out(px_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1)) u_py_1 (.clk(slot_clk), .in(py_0), .taps(), .out(py_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_px_1 (.clk(slot_clk), .in(~px_0), .taps(), .out(px_1));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_py_1 (.clk(slot_clk), .in(~py_0), .taps(), .out(py_1));
   dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (.clk(slot_clk), .in(px_1), .taps(), .out(px_9));
   dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (.clk(slot_clk), .in(py_1), .taps(), .out(py_9));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_qx_8 (.clk(slot_clk), .in(qx_0), .taps(qx_taps), .out(qx_8));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_qy_8 (.clk(slot_clk), .in(qy_0), .taps(qy_taps), .out(qy_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qx_8 (.clk(slot_clk), .in(~qx_0), .taps(qx_taps), .out(qx_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qy_8 (.clk(slot_clk), .in(~qy_0), .taps(qy_taps), .out(qy_8));
 
   assign qx_1 = qx_taps[1];
   assign qy_1 = qy_taps[1];
@@ -324,17 +325,17 @@ module dmt_secant
   logic [31:0] product_x;
   logic [31:0] product_y;
 
-  dmt_fp_mul #(.B_WIDTH(12)) u_mul_x (
+  dmt_fp_mul #(.B_WIDTH(11)) u_mul_x (
     .clk     (pipe_clk),
     .a       (second ? qx_1 : px_1),
-    .b       ({gx_1, 12'd0}),
+    .b       ({gx_1, 13'd0}),
     .product (product_x)
   );
 
-  dmt_fp_mul #(.B_WIDTH(12)) u_mul_y (
+  dmt_fp_mul #(.B_WIDTH(11)) u_mul_y (
     .clk     (pipe_clk),
     .a       (second ? qy_1 : py_1),
-    .b       ({gy_1, 12'd0}),
+    .b       ({gy_1, 13'd0}),
     .product (product_y)
   );
 
@@ -429,9 +430,15 @@ module dmt_secant
   logic [31:0] q_operand;
   logic [31:0] product_t;
 
+  // the register holds the complement, which slot 8's qx and qy give without
+  // inverters
+  logic [31:0] q_stored;
+
   always_ff @(posedge pipe_clk) begin
-    q_operand <= second ? qx_8 : qy_8;
+    q_stored <= ~(second ? qx_8 : qy_8);
   end
+
+  assign q_operand = ~q_stored;
 
   dmt_fp_mul u_mul_t (
     .clk     (pipe_clk),
