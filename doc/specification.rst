@@ -283,7 +283,12 @@ one leaf. A grid vertex lies in two or three up leaves, and the tie rule below k
 lower leaf number. The result's u and v are x * 0.125 and y * 0.125.
 
 The lane takes an accepted hit when the ray has no hit yet and t <= t_best, or when
-t < t_best, or when t = t_best and its leaf number is lower. t_best starts at t_max.
+t < t_best, or when t = t_best and its leaf number is lower.
+
+A leaf's result reaches t_best some 30 cycles after the step that sent the leaf, so the
+block culls with an older t_best than a sequential walk does. A ray can therefore take
+more steps in the block than in the reference model's sequential walk, never fewer, and
+STEPS counts the block's own steps. The record does not depend on it. t_best starts at t_max.
 The culling bound in fixed point is ceil(t_best * 2^(24-E)).
 
 The bracket that the step computed for a leaf is used only to cull it. A hit outside
