@@ -42,8 +42,9 @@ module dmt_secant
 
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // cycle of the s operation; the hit is registered at its end
-  localparam int LAST = 23;
+  // slot of the s operation, in its second cycle; the hit is registered at
+  // its end
+  localparam int LAST = 12;
 
   // leaf corner and kind from its path (specification, section "Subdivision"):
   // {up, i, j}
@@ -74,14 +75,24 @@ module dmt_secant
     return {up, i, j};
   endfunction
 
-  // slot phase: high in the second cycle of each slot
-  logic second;
+  // slot phase: high in the second cycle of each slot. Each group of operand
+  // selects has its own copy of the phase register, so that no one register
+  // drives them all.
+  localparam int MUL_PHASE    = 0;   // gradient multiplier operands
+  localparam int ADD_PHASE    = 1;   // F and side adder operands
+  localparam int DIVIDE_PHASE = 2;   // divider stage inputs
+  localparam int PHASES       = 3;
+
+  logic              second;
+  logic [PHASES-1:0] second_copy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      second <= 1'b0;
+      second      <= 1'b0;
+      second_copy <= '0;
     end else begin
-      second <= !second;
+      second      <= !second;
+      second_copy <= ~second_copy;
     end
   end
 
@@ -136,7 +147,7 @@ module dmt_secant
     end
   end
 
-  // leaf positions: valid[k] marks a leaf in cycle k
+  // leaf positions: valid[k] marks a leaf in slot k
   logic [LAST:1] valid;
 
   // clocks: the pipeline's runs while a leaf is in the unit; the slot
@@ -178,7 +189,7 @@ module dmt_secant
     .gated_clk (take_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge slot_clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
@@ -234,12 +245,13 @@ module dmt_secant
   // difference of two heights (magnitude at most 2047) can set, and g0
   logic [18:0]        gx_1;
   logic [18:0]        gy_1;
+  logic signed [16:0] g0_stored;
   logic signed [16:0] g0_1;
 
   always_ff @(posedge slot_clk) begin
     gx_1 <= gx_fp[31:13];
     gy_1 <= gy_fp[31:13];
-    g0_1 <= g0;
+    g0_stored <= ~g0;
   end
 
   // values that ride in slot registers: name_N holds the value in slot N,
@@ -315,6 +327,9 @@ module dmt_secant
   logic [31:0] g0_fp;
   logic [24:0] g0_2;
 
+  // g0 is held as its complement, which the adder rows give without inverters
+  assign g0_1 = ~g0_stored;
+
   dmt_fp_from_int #(.WIDTH(17)) u_g0_fp (.value(g0_1), .fp(g0_fp));
 
   always_ff @(posedge slot_clk) begin
@@ -327,14 +342,14 @@ module dmt_secant
 
   dmt_fp_mul #(.B_WIDTH(11)) u_mul_x (
     .clk     (pipe_clk),
-    .a       (second ? qx_1 : px_1),
+    .a       (second_copy[MUL_PHASE] ? qx_1 : px_1),
     .b       ({gx_1, 13'd0}),
     .product (product_x)
   );
 
   dmt_fp_mul #(.B_WIDTH(11)) u_mul_y (
     .clk     (pipe_clk),
-    .a       (second ? qy_1 : py_1),
+    .a       (second_copy[MUL_PHASE] ? qy_1 : py_1),
     .b       ({gy_1, 13'd0}),
     .product (product_y)
   );
@@ -357,9 +372,9 @@ module dmt_secant
 
   dmt_fp_add u_add_side (
     .clk      (pipe_clk),
-    .a        (second ? xy_sum : oh_2),
-    .b        (second ? xy_held : {g0_2, 7'd0}),
-    .subtract (!second),
+    .a        (second_copy[ADD_PHASE] ? xy_sum : oh_2),
+    .b        (second_copy[ADD_PHASE] ? xy_held : {g0_2, 7'd0}),
+    .subtract (!second_copy[ADD_PHASE]),
     .sum      (side)
   );
 
@@ -369,7 +384,7 @@ module dmt_secant
 
   dmt_fp_add u_add_f (
     .clk      (pipe_clk),
-    .a        (second ? dh_3 : side),
+    .a        (second_copy[ADD_PHASE] ? dh_3 : side),
     .b        (slope),
     .subtract (1'b1),
     .sum      (f)
@@ -392,7 +407,7 @@ module dmt_secant
     .clk        (pipe_clk),
     .first_clk  (slot_clk),
     .second_clk (second_clk),
-    .second     (second),
+    .second     (second_copy[DIVIDE_PHASE]),
     .a          (f),
     .b          (f1_held),
     .t          (t)
@@ -566,7 +581,7 @@ module dmt_secant
       result_valid <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        result_valid[lane] <= valid[LAST] & (int'(result_lane) == lane);
+        result_valid[lane] <= valid[LAST] & second & (int'(result_lane) == lane);
       end
     end
   end
