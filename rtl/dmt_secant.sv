@@ -14,7 +14,7 @@
 //   add_slope   c4 slope_p             c3 slope_q
 //   add_f       c6 F0                  c5 F1
 //   add_side    c4 oh - g0             c21 s = y + x
-//   divide      c8 t = -(F0 / F1)       stages run twice, c8 to c15
+//   divide      c8 t = -(F0 / F1), stages run twice, t held c16 and c17
 //   mul_t       c16 t * qx             c17 t * qy
 //   add_xy      c18 x                  c19 y
 //
@@ -248,11 +248,14 @@ module dmt_secant
   logic signed [16:0] g0_stored;
   logic signed [16:0] g0_1;
 
+  // g0 is held as its complement, which the adder rows give without inverters
   always_ff @(posedge slot_clk) begin
-    gx_1 <= gx_fp[31:13];
-    gy_1 <= gy_fp[31:13];
+    gx_1      <= gx_fp[31:13];
+    gy_1      <= gy_fp[31:13];
     g0_stored <= ~g0;
   end
+
+  assign g0_1 = ~g0_stored;
 
   // values that ride in slot registers: name_N holds the value in slot N,
   // cycles 2N - 1 and 2N
@@ -281,12 +284,47 @@ module dmt_secant
   logic [8:1][31:0]         qy_taps;
   logic [12:1][LABEL_W-1:0] label_taps;
 
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_px_1 (.clk(slot_clk), .in(~px_0), .taps(), .out(px_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_py_1 (.clk(slot_clk), .in(~py_0), .taps(), .out(py_1));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (.clk(slot_clk), .in(px_1), .taps(), .out(px_9));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (.clk(slot_clk), .in(py_1), .taps(), .out(py_9));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qx_8 (.clk(slot_clk), .in(~qx_0), .taps(qx_taps), .out(qx_8));
-  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qy_8 (.clk(slot_clk), .in(~qy_0), .taps(qy_taps), .out(qy_8));
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_px_1 (
+    .clk  (slot_clk),
+    .in   (~px_0),
+    .taps (),
+    .out  (px_1)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(1), .INVERTED_IN(1'b1)) u_py_1 (
+    .clk  (slot_clk),
+    .in   (~py_0),
+    .taps (),
+    .out  (py_1)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_px_9 (
+    .clk  (slot_clk),
+    .in   (px_1),
+    .taps (),
+    .out  (px_9)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8)) u_py_9 (
+    .clk  (slot_clk),
+    .in   (py_1),
+    .taps (),
+    .out  (py_9)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qx_8 (
+    .clk  (slot_clk),
+    .in   (~qx_0),
+    .taps (qx_taps),
+    .out  (qx_8)
+  );
+
+  dmt_secant_delay #(.WIDTH(32), .DEPTH(8), .INVERTED_IN(1'b1)) u_qy_8 (
+    .clk  (slot_clk),
+    .in   (~qy_0),
+    .taps (qy_taps),
+    .out  (qy_8)
+  );
 
   assign qx_1 = qx_taps[1];
   assign qy_1 = qy_taps[1];
@@ -326,9 +364,6 @@ module dmt_secant
   // slot 2: g0 in FP32, whose 17-bit magnitude leaves 7 fraction bits zero
   logic [31:0] g0_fp;
   logic [24:0] g0_2;
-
-  // g0 is held as its complement, which the adder rows give without inverters
-  assign g0_1 = ~g0_stored;
 
   dmt_fp_from_int #(.WIDTH(17)) u_g0_fp (.value(g0_1), .fp(g0_fp));
 
@@ -416,8 +451,6 @@ module dmt_secant
   // c16: t finite and t >= t_min; t and the test ride to the result
   logic        t_less;
   logic        t_unordered;
-  logic [31:0] t_9;
-  logic        t_ok_9;
   logic [31:0] t_12;
   logic        t_ok_12;
 
@@ -430,16 +463,12 @@ module dmt_secant
   );
 
   // the line starts from the divider register's inverted output
-  logic [4:1][32:0] t_taps;
-
   dmt_secant_delay #(.WIDTH(33), .DEPTH(4), .INVERTED_IN(1'b1)) u_t_12 (
     .clk  (slot_clk),
     .in   (~{(t[30:23] != 8'hFF) & !t_less & !t_unordered, t}),
-    .taps (t_taps),
+    .taps (),
     .out  ({t_ok_12, t_12})
   );
-
-  assign {t_ok_9, t_9} = t_taps[1];
 
   // c16: t * qx; c17: t * qy. The q operand is registered a cycle ahead.
   logic [31:0] q_operand;
@@ -478,6 +507,7 @@ module dmt_secant
     .sum      (xy_sum)
   );
 
+  // x and y a cycle later, held as the complement
   logic [31:0] xy_stored;
 
   always_ff @(posedge pipe_clk) begin
@@ -510,10 +540,10 @@ module dmt_secant
   assign x_inside = (xy_sum[30:23] != 8'hFF) & (up_x ? (!x_less & !x_unordered) : x_less);
 
   dmt_secant_delay #(.WIDTH(33), .DEPTH(2)) u_x_12 (
-    .clk (slot_clk),
-    .in  ({x_inside, x_eighth}),
+    .clk  (slot_clk),
+    .in   ({x_inside, x_eighth}),
     .taps (),
-    .out ({x_ok_12, u_12})
+    .out  ({x_ok_12, u_12})
   );
 
   // c22: y against the leaf's corner, v = y/8
@@ -540,10 +570,10 @@ module dmt_secant
   assign y_inside = (xy_held[30:23] != 8'hFF) & (up_y ? (!y_less & !y_unordered) : y_less);
 
   dmt_secant_delay #(.WIDTH(33), .DEPTH(1)) u_y_12 (
-    .clk (slot_clk),
-    .in  ({y_inside, y_eighth}),
+    .clk  (slot_clk),
+    .in   ({y_inside, y_eighth}),
     .taps (),
-    .out ({y_ok_12, v_12})
+    .out  ({y_ok_12, v_12})
   );
 
   // c23: s <= i + j + 1 on an up leaf, s > i + j - 1 on a down leaf
