@@ -4,10 +4,11 @@
 // residual: each step picks a digit in {-1, 0, 1} from the top bits of the two
 // residual words and adds -d, 0 or +d with one row of full adders. Three
 // stages of four steps each run twice for a quotient, once in each cycle of a
-// slot, a fourth stage takes the last two steps, and the closing stage
-// resolves the residual and the digits into 26 quotient bits, then normalises,
-// rounds to nearest even and packs. Subnormal operands read as zero and a
-// subnormal result becomes zero (specification, section "Floating point").
+// slot, and a fourth stage takes the last two steps and resolves the residual
+// into its sign and whether any remainder is left. The closing stage forms
+// the 26 quotient bits from the digits, then normalises, rounds to nearest
+// even and packs. Subnormal operands read as zero and a subnormal result
+// becomes zero (specification, section "Floating point").
 module dmt_secant_divide (
   input  logic        clk,
 
@@ -210,30 +211,30 @@ module dmt_secant_divide (
       srt_step(last_sum_step[step], last_carry_step[step], last_divisor);
   end
 
-  logic [W-1:0]         q_sum;
-  logic [W-1:0]         q_carry;
-  logic [22:0]          q_fraction;
-  logic [TAG_W-1:0]     q_tag;
-  logic [25:0]          q_plus;
-  logic [25:0]          q_minus;
+  // the residual in one word, in the same cycle: a negative residual takes
+  // one from the quotient and leaves w + d, which is zero when w = -d
+  logic [W-1:0] residual;
+  logic [W-1:0] divisor_negated;
+
+  assign residual        = last_sum_step[LAST_STEPS] + last_carry_step[LAST_STEPS];
+  assign divisor_negated = ~last_divisor + W'(1);
+
+  logic             q_negative;
+  logic             q_remainder;
+  logic [TAG_W-1:0] q_tag;
+  logic [25:0]      q_plus;
+  logic [25:0]      q_minus;
 
   always_ff @(posedge first_clk) begin
-    q_sum      <= last_sum_step[LAST_STEPS];
-    q_carry    <= last_carry_step[LAST_STEPS];
-    q_fraction <= g_twice[LAST].fraction;
-    q_tag      <= g_twice[LAST].tag_out;
-    q_plus     <= {g_twice[LAST].plus, last_plus_new};
-    q_minus    <= {g_twice[LAST].minus, last_minus_new};
+    q_negative  <= residual[W-1];
+    q_remainder <= (residual != '0) & (residual != divisor_negated);
+    q_tag       <= g_twice[LAST].tag_out;
+    q_plus      <= {g_twice[LAST].plus, last_plus_new};
+    q_minus     <= {g_twice[LAST].minus, last_minus_new};
   end
 
-  // closing stage: the residual in one word; a negative residual takes one
-  // from the quotient and leaves w + d, which is zero when w = -d. Both
-  // quotients are formed at once, so the residual's sign only selects.
-  logic [W-1:0]      residual;
-  logic [W-1:0]      divisor_last;
-  logic [W-1:0]      divisor_negated;
-  logic              residual_negative;
-  logic              remainder_left;
+  // closing stage: both quotients are formed at once, so the residual's sign
+  // only selects
   logic [25:0]       quotient_kept;
   logic [25:0]       quotient_less;
   logic [25:0]       q_bits;
@@ -243,14 +244,9 @@ module dmt_secant_divide (
   logic              q_zero;
   logic signed [9:0] q_exponent;
 
-  assign residual          = q_sum + q_carry;
-  assign divisor_last      = {4'b0001, q_fraction, 1'b0};
-  assign divisor_negated   = ~divisor_last + W'(1);
-  assign residual_negative = residual[W-1];
-  assign remainder_left    = (residual != '0) & (residual != divisor_negated);
-  assign quotient_kept     = q_plus - q_minus;
-  assign quotient_less     = q_plus + ~q_minus;
-  assign q_bits            = residual_negative ? quotient_less : quotient_kept;
+  assign quotient_kept  = q_plus - q_minus;
+  assign quotient_less  = q_plus + ~q_minus;
+  assign q_bits         = q_negative ? quotient_less : quotient_kept;
 
   assign {q_sign, q_nan, q_inf, q_zero, q_exponent} = q_tag;
 
@@ -264,7 +260,7 @@ module dmt_secant_divide (
   assign above_one       = q_bits[25];
   assign significand     = above_one ? q_bits[25:2] : q_bits[24:1];
   assign round_bit       = above_one ? q_bits[1] : q_bits[0];
-  assign sticky          = above_one ? (q_bits[0] | remainder_left) : remainder_left;
+  assign sticky          = above_one ? (q_bits[0] | q_remainder) : q_remainder;
   assign exponent_normal = q_exponent - $signed({9'd0, !above_one});
 
   // round to nearest even; a carry out of the fraction makes the significand 2
