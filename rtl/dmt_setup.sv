@@ -1,13 +1,13 @@
 // Setup unit: moves each ray into its triangle's local frame and forms the ray
 // state rows A and B (specification, sections "Local frame", "Crossing
-// coefficients" and "Block floating point"). Rays enter every third cycle and
-// share eight multipliers, six adders and two dividers on a fixed schedule of 33
-// cycles, held in eleven 3-cycle steps; each unit takes its operands from a
-// register, so a result is ready 3 cycles (10 for a divide) after its operands
-// are chosen. A triangle that misses the one-frame cache drains the rays in
-// flight; the frame then passes through the same schedule as seven operand sets
-// without a ray, in 49 cycles. Admitted rays go to a ready lane in rotation; the
-// others leave as records.
+// coefficients" and "Block floating point"). A ray enters every fifth cycle; its
+// 22 multiplies, 17 adds and 4 divides run on five multipliers, four adders and
+// one divider, each unit doing the same operation in the same phase of every
+// 5-cycle step, and its rows are ready 29 cycles after it entered. A triangle
+// that misses the one-frame cache passes through the same schedule as seven
+// operand sets without a ray, beside the rays still in flight; the next ray
+// enters 60 cycles after the frame started. Admitted rays go to a ready lane in
+// rotation; the others leave as records.
 module dmt_setup
   import dmt_pkg::*;
 #(
@@ -35,12 +35,62 @@ module dmt_setup
   output logic [127:0]       direct_record
 );
 
-  localparam int LANE_W     = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int STEPS      = 11;
-  localparam int LAST       = STEPS - 1;
-  localparam int FRAME_LAST = 48;
+  // Schedule. Cycle t of a ray counts from the cycle after it entered; every
+  // unit does the operation of phase t mod 5 each cycle. Operands are chosen in
+  // cycle t and registered; a result leaves its unit at t + 3, or t + 10 for a
+  // divide. A dot product dot(r, x) = (r.x*x.x + r.y*x.y) + r.z*x.z takes its x
+  // and y products together and its z product when their sum leaves the adder.
+  //
+  //   unit    phase 0       phase 1       phase 2       phase 3       phase 4
+  //   mul 0   rv.x*d.x  0   rh.x*d.x  1   rv.x*w.x  7   -             rh.x*w.x  9
+  //   mul 1   rv.y*d.y  0   rh.y*d.y  1   rv.y*w.y  7   rv.z*d.z  3   rh.y*w.y  9
+  //   mul 2   ru.x*d.x  0   ru.x*w.x  6   -             ru.z*d.z  3   ru.z*w.z  9
+  //   mul 3   ru.y*d.y  0   ru.y*w.y  6   rh.z*w.z 12   -             rh.z*d.z  4
+  //   mul 4   rv.z*w.z 10   ov*r_v   21   os*r_s   22   oh*r_h   23   ou*r_u   19
+  //   add 0   -             du       6    ou       12   du xy     3   ou xy     9
+  //   add 1   oh       15   dv       6    oh xy    12   dv xy     3   ds        9
+  //   add 2   ov xy    10   os       16   dh        7   ov       13   dh xy     4
+  //   add 3   -             w.x      1    w.y       2   -             w.z       4
+  //   div     -             1/dv    11    1/ds     12   1/dh     13   1/du      9
+  //
+  // Registers named _1, _2, _3 hold a value in consecutive 5-cycle windows:
+  //
+  //   value          leaves    held in cycles
+  //   w.x, w.y, w.z  4, 5, 7   5-9, 6-10, 8-12
+  //   du, dv         9         10-14, 15-19, 20-24
+  //   dh             10        11-15, 16-20, 21-25
+  //   ds flags       12        13-17, 18-22
+  //   ou             15        16-20, 21-25
+  //   ov             16        17-21, 22-26
+  //   oh             18        19-23, 24-28
+  //   os             19        20-24, 25-29
+  //   r_u, r_v       19, 21    20-24, 25-29 and 22-26, 27-31
+  //   r_s, r_h       22, 23    23-27, 24-28
+  //   b_u, b_v       22, 24    23-27, 25-29
+  //   b_s, b_h       25, 26    26-30, 27-31
+  //
+  // Row B and the id and line enter the output register in cycle 24, the rest
+  // of row A in cycles 27 and 28 and the status in cycle 28; the ray is offered
+  // from cycle 29.
+  //
+  // The kit's flip-flops have only an inverted output. A register that feeds
+  // another register, a unit or a port without logic between them therefore
+  // holds the complement where that saves an inverter on every bit: the unit
+  // operand registers, the output register, odd stages of base, and the second
+  // copies of du, dv, dh, os, r_u and r_v and the first of ou, ov and oh.
 
-  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // r[] element order: ru.x, ru.y, ru.z, rv.x, rv.y, rv.z, rh.x, rh.y, rh.z
+  localparam int UX = 0;
+  localparam int UY = 1;
+  localparam int UZ = 2;
+  localparam int VX = 3;
+  localparam int VY = 4;
+  localparam int VZ = 5;
+  localparam int HX = 6;
+  localparam int HY = 7;
+  localparam int HZ = 8;
 
   // ---------------------------------------------------------------------
   // pipeline clock: everything stops while the finished ray waits
@@ -60,35 +110,32 @@ module dmt_setup
     .gated_clk (step_clk)
   );
 
-  // phase within a step, one-hot; a step ends after phase 2
-  logic [2:0] phase;
+  // phase within a step, one-hot; a ray enters at the end of phase 4
+  logic [4:0] phase;
   logic       step_end;
 
-  assign step_end = phase[2];
+  assign step_end = phase[4];
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
-      phase <= 3'b001;
+      phase <= 5'b00001;
     end else begin
-      phase <= {phase[1:0], phase[2]};
+      phase <= {phase[3:0], phase[4]};
     end
   end
 
   // ---------------------------------------------------------------------
-  // frame cache and mode
+  // frame cache and entry
   // ---------------------------------------------------------------------
 
   // key = {n, p2, p1, p0}, triangle beat bits [447:64]
   logic [383:0] key;
   logic         frame_valid;
-  logic         degenerate;
   logic         frame_mode;
-  logic [5:0]   frame_step;
+  logic [3:0]   frame_count;
   logic         key_match;
-  logic         pipe_empty;
   logic         frame_start;
-
-  logic [STEPS-1:0] step_valid;
+  logic         ray_enter;
 
   // the key compare is registered; it holds for the pair at the input when that
   // pair was there in the cycle before and was not taken then
@@ -104,24 +151,65 @@ module dmt_setup
     end
   end
 
-  assign key_match   = frame_valid & key_equal;
-  assign pipe_empty  = (step_valid == '0) & !out_valid;
-  assign frame_start = !frame_mode & step_end & pair_valid & pair_held & !key_match & pipe_empty;
+  assign key_match = frame_valid & key_equal;
+
+  // frame events at frame cycle f = 5 * frame_count + phase
+  logic load_p2;
+  logic rows_first;
+  logic rows_second;
+  logic rows_third;
+  logic keep_e1;
+  logic cross_v;
+  logic cross_u_xy;
+  logic cross_u_z;
+  logic cross_h;
+  logic det_check;
+  logic inverse_load;
+  logic products_uv_xy;
+  logic products_h_xy;
+  logic products_uv_z;
+  logic products_h_z;
+
+  assign load_p2        = frame_mode & (frame_count == 4'd0) & phase[4];
+  assign rows_first     = frame_mode & (frame_count == 4'd1) & phase[4];
+  assign rows_second    = frame_mode & (frame_count == 4'd2) & phase[4];
+  assign rows_third     = frame_mode & (frame_count == 4'd3) & phase[4];
+  assign keep_e1        = frame_mode & (frame_count == 4'd4) & phase[4];
+  assign cross_v        = frame_mode & (frame_count == 4'd5) & phase[4];
+  assign cross_u_xy     = cross_v;
+  assign cross_u_z      = frame_mode & (frame_count == 4'd6) & phase[0];
+  assign cross_h        = frame_mode & (frame_count == 4'd6) & phase[4];
+  assign det_check      = frame_mode & (frame_count == 4'd8) & phase[4];
+  assign inverse_load   = frame_mode & (frame_count == 4'd10) & phase[4];
+  assign products_uv_xy = frame_mode & (frame_count == 4'd11) & phase[3];
+  assign products_h_xy  = frame_mode & (frame_count == 4'd11) & phase[4];
+  assign products_uv_z  = frame_mode & (frame_count == 4'd12) & phase[1];
+  assign products_h_z   = frame_mode & (frame_count == 4'd12) & phase[2];
+
+  // A new triangle starts a frame at a step end. The frame's first ray enters
+  // at f = 59, while the last products are still captured (see below).
+  assign frame_start = step_end & !frame_mode & pair_valid & pair_held & !key_match;
+  assign ray_enter   = step_end & (!frame_mode | products_h_xy) & pair_valid & pair_held & key_match;
+  assign pair_ready  = advance & ray_enter;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       frame_mode  <= 1'b0;
       frame_valid <= 1'b0;
-      frame_step  <= 6'd0;
+      frame_count <= 4'd0;
     end else if (frame_start) begin
       frame_mode  <= 1'b1;
       frame_valid <= 1'b0;
-      frame_step  <= 6'd0;
-    end else if (frame_mode) begin
-      frame_step <= frame_step + 6'd1;
-      if (frame_step == 6'(FRAME_LAST)) begin
-        frame_mode  <= 1'b0;
+      frame_count <= 4'd0;
+    end else begin
+      if (frame_mode & step_end) begin
+        frame_count <= frame_count + 4'd1;
+      end
+      if (products_uv_xy) begin
         frame_valid <= 1'b1;
+      end
+      if (products_h_z) begin
+        frame_mode <= 1'b0;
       end
     end
   end
@@ -132,100 +220,113 @@ module dmt_setup
     end
   end
 
-  // frame vectors
+  // p0 of the cached frame; during a frame, the pair that started it waits at
+  // the input until its ray enters, so p1, p2 and n come from pair_triangle
   logic [31:0] p0 [3];
+  logic [31:0] p1 [3];
   logic [31:0] p2 [3];
   logic [31:0] n  [3];
 
-  for (genvar k = 0; k < 3; k++) begin : g_key
+  for (genvar k = 0; k < 3; k++) begin : g_vertex
     assign p0[k] = key[32*k +: 32];
-    assign p2[k] = key[192 + 32*k +: 32];
-    assign n[k]  = key[288 + 32*k +: 32];
+    assign p1[k] = pair_triangle[160 + 32*k +: 32];
+    assign p2[k] = pair_triangle[256 + 32*k +: 32];
+    assign n[k]  = pair_triangle[352 + 32*k +: 32];
   end
 
-  // ru, rv, rh, and the frame's operands while it is formed
-  logic [31:0] r  [9];
-  logic [31:0] e1 [3];
-  logic [31:0] e2 [3];
-  logic        det_zero;
-
   // ---------------------------------------------------------------------
-  // input: a ray enters step 0 at the end of phase 2
+  // ray registers
   // ---------------------------------------------------------------------
 
-  assign pair_ready = advance & step_end & !frame_mode & pair_valid & pair_held & key_match;
-
-  // ---------------------------------------------------------------------
-  // ray steps
-  // ---------------------------------------------------------------------
-
-  // carried to the end: {id, line, t_min, t_max}, and the beat test from step 1
-  localparam int BASE_W = 16 + LINE_ADDR_W + 64;
-
-  logic [BASE_W-1:0] base [STEPS];
-  logic              bad [1:LAST];
-  logic              ray_bad;
-
-  // step 0: origin and direction
+  // o and d: the ray's origin and direction in cycles 0 to 4, or a frame's
+  // vertex and second factor
   logic [31:0] o [3];
   logic [31:0] d [3];
 
-  // steps 1 to 3: w.z, the z products and the partial sums of the o dots
-  logic [31:0] w_z_1;
-  logic [31:0] rud_z [1:2];
-  logic [31:0] rvd_z [1:2];
-  logic [31:0] rhd_z_2;
-  logic [31:0] ruw_z [2:3];
-  logic [31:0] rvw_z [2:3];
-  logic [31:0] rhw_z_3;
-  logic [31:0] ou_p_3;
-  logic [31:0] ov_p_3;
-  logic [31:0] oh_p_3;
+  // {id, line, t_min, t_max} of the rays in steps 0 to 4, the complement in
+  // steps 1 and 3; their valid bits and the beat test from step 1
+  localparam int BASE_W = 16 + LINE_ADDR_W + 64;
 
-  // local ray: du, dv, dh from step 3, ou, ov, oh from 5, os from 6
-  logic [31:0] du [3:LAST];
-  logic [31:0] dv [3:LAST];
-  logic [31:0] dh [3:LAST];
-  logic [31:0] ou [5:LAST];
-  logic [31:0] ov [5:LAST];
-  logic [31:0] oh [5:LAST];
-  logic [31:0] os [6:LAST];
-  logic        ds_zero [5:LAST];
-  logic        ds_finite [5:LAST];
-
-  // reciprocals from step 7, products for B from step 8
-  logic [31:0] r_u [7:LAST];
-  logic [31:0] r_v [7:LAST];
-  logic [31:0] r_h [7:LAST];
-  logic [31:0] r_s [8:LAST];
-  logic [31:0] b_u [8:LAST];
-  logic [31:0] b_v [8:LAST];
-  logic [31:0] b_h [9:LAST];
-  logic [31:0] b_s_last;
+  logic [BASE_W-1:0] base [5];
+  logic              ray_valid [5];
+  logic              bad [1:4];
+  logic              ray_bad;
 
   // unit outputs
-  logic [31:0] mul_out [8];
-  logic [31:0] add_out [6];
-  logic [31:0] div_out [2];
+  logic [31:0] mul_out [5];
+  logic [31:0] add_out [4];
+  logic [31:0] div_out;
 
-  // valid bits
+  // results held for later steps (see the schedule); du[2], dv[2], dh[2],
+  // ou[1], ov[1], oh[1], os[2], r_u[2] and r_v[2] hold the complement
+  logic [31:0] w [3];
+  logic [31:0] du [1:3];
+  logic [31:0] dv [1:3];
+  logic [31:0] dh [1:3];
+  logic [1:2]  ds_zero;
+  logic [1:2]  ds_finite;
+  logic [31:0] ou [1:2];
+  logic [31:0] ov [1:2];
+  logic [31:0] oh [1:2];
+  logic [31:0] os [1:2];
+  logic [31:0] r_u [1:2];
+  logic [31:0] r_v [1:2];
+  logic [31:0] r_s;
+  logic [31:0] r_h;
+  logic [31:0] b_u;
+  logic [31:0] b_s;
+  logic [31:0] b_v;
+  logic [31:0] b_h;
+
+  // ru, rv, rh, and the frame's operands while it is formed
+  logic [31:0] r [9];
+
+  // entry, and the frame's loads of o and d
   always_ff @(posedge step_clk) begin
-    if (rst) begin
-      step_valid <= '0;
-    end else if (step_end) begin
-      step_valid <= {step_valid[STEPS-2:0], pair_ready};
+    for (int k = 0; k < 3; k++) begin
+      if (ray_enter) begin
+        o[k] <= pair_ray[96 + 32*k +: 32];
+      end else if (frame_start | rows_second) begin
+        o[k] <= p1[k];
+      end else if (load_p2) begin
+        o[k] <= p2[k];
+      end
+      if (ray_enter) begin
+        d[k] <= pair_ray[192 + 32*k +: 32];
+      end else if (rows_first | rows_second | keep_e1) begin
+        d[k] <= w[k];
+      end else if (rows_third) begin
+        d[k] <= n[k];
+      end else if (inverse_load) begin
+        d[k] <= r_u[1];
+      end
     end
   end
 
-  // carried fields
+  // steps 0 to 4
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      for (int k = 0; k < 5; k++) begin
+        ray_valid[k] <= 1'b0;
+      end
+    end else if (step_end) begin
+      ray_valid[0] <= ray_enter;
+      for (int k = 1; k < 5; k++) begin
+        ray_valid[k] <= ray_valid[k-1];
+      end
+    end
+  end
+
   always_ff @(posedge step_clk) begin
     if (step_end) begin
-      base[0] <= {pair_ray[19:4], pair_triangle[481:448], pair_ray[63:32], pair_ray[95:64]};
-      for (int k = 1; k < STEPS; k++) begin
-        base[k] <= base[k-1];
+      if (ray_enter) begin
+        base[0] <= {pair_ray[19:4], pair_triangle[481:448], pair_ray[63:32], pair_ray[95:64]};
+      end
+      for (int k = 1; k < 5; k++) begin
+        base[k] <= ~base[k-1];
       end
       bad[1] <= ray_bad;
-      for (int k = 2; k <= LAST; k++) begin
+      for (int k = 2; k <= 4; k++) begin
         bad[k] <= bad[k-1];
       end
     end
@@ -240,287 +341,258 @@ module dmt_setup
     .bad       (ray_bad)
   );
 
-  // origin and direction of a ray, or the frame's operands (see below)
-  always_ff @(posedge step_clk) begin
-    if (step_end) begin
-      for (int k = 0; k < 3; k++) begin
-        if (frame_start) begin
-          o[k] <= pair_triangle[160 + 32*k +: 32];
-        end else if (frame_mode && frame_step == 6'd2) begin
-          o[k] <= p2[k];
-        end else begin
-          o[k] <= pair_ray[96 + 32*k +: 32];
-        end
-        if (frame_mode && frame_step == 6'd5) begin
-          d[k] <= n[k];
-        end else if (frame_mode && (frame_step == 6'd8 || frame_step == 6'd17)) begin
-          d[k] <= e1[k];
-        end else if (frame_mode && frame_step == 6'd11) begin
-          d[k] <= e2[k];
-        end else if (frame_mode && frame_step == 6'd41) begin
-          d[k] <= r_u[7];
-        end else begin
-          d[k] <= pair_ray[192 + 32*k +: 32];
-        end
-      end
-    end
-  end
-
-  // captures, named by the cycle t of the ray whose result they take
-  always_ff @(posedge step_clk) begin
-    // step 1: w.z at t = 3, the z products of the d dots at t = 4
-    if (phase[0]) begin
-      w_z_1 <= add_out[2];
-    end
-    if (phase[1]) begin
-      rud_z[1] <= mul_out[2];
-      rvd_z[1] <= mul_out[5];
-    end
-    // step 2: rh.z d.z at t = 5, the z products of the o dots at t = 6
-    if (phase[2]) begin
-      rud_z[2] <= rud_z[1];
-      rvd_z[2] <= rvd_z[1];
-      rhd_z_2  <= mul_out[0];
-    end
-    if (phase[0]) begin
-      ruw_z[2] <= mul_out[2];
-      rvw_z[2] <= mul_out[5];
-    end
-    // step 3: rh.z w.z at t = 8, o partial sums at t = 9, du, dv, dh at t = 10
-    if (phase[2]) begin
-      ruw_z[3] <= ruw_z[2];
-      rvw_z[3] <= rvw_z[2];
-      rhw_z_3  <= mul_out[1];
-    end
-    if (phase[0]) begin
-      ou_p_3 <= add_out[3];
-      ov_p_3 <= add_out[4];
-      oh_p_3 <= add_out[5];
-    end
-    if (phase[1]) begin
-      du[3] <= add_out[3];
-      dv[3] <= add_out[4];
-      dh[3] <= add_out[5];
-    end
-    // step 5: ou, ov, oh and ds at t = 14; step 6: os at t = 17
-    if (phase[2]) begin
-      ou[5]        <= add_out[0];
-      ov[5]        <= add_out[1];
-      oh[5]        <= add_out[2];
-      ds_zero[5]   <= (add_out[3][30:23] == 8'h00);
-      ds_finite[5] <= (add_out[3][30:23] != 8'hFF);
-      os[6]        <= add_out[4];
-    end
-    // step 7: 1/du, 1/dv at t = 20, 1/dh at t = 21; step 8: 1/ds at t = 24
-    if (phase[2]) begin
-      r_u[7] <= div_out[0];
-      r_v[7] <= div_out[1];
-    end
-    if (phase[0]) begin
-      r_h[7] <= div_out[0];
-      r_s[8] <= div_out[1];
-    end
-    // B products: of u and v at t = 23, of h at t = 26, of s at t = 29
-    if (phase[2]) begin
-      b_u[8]   <= mul_out[2];
-      b_v[8]   <= mul_out[3];
-      b_h[9]   <= mul_out[4];
-      b_s_last <= mul_out[5];
-    end
-  end
-
-  // the local ray moves with its step
-  always_ff @(posedge step_clk) begin
-    if (step_end) begin
-      for (int k = 4; k <= LAST; k++) begin
-        du[k] <= du[k-1];
-        dv[k] <= dv[k-1];
-        dh[k] <= dh[k-1];
-      end
-      for (int k = 6; k <= LAST; k++) begin
-        ou[k]        <= ou[k-1];
-        ov[k]        <= ov[k-1];
-        oh[k]        <= oh[k-1];
-        ds_zero[k]   <= ds_zero[k-1];
-        ds_finite[k] <= ds_finite[k-1];
-      end
-      for (int k = 7; k <= LAST; k++) begin
-        os[k] <= os[k-1];
-      end
-      for (int k = 8; k <= LAST; k++) begin
-        r_u[k] <= r_u[k-1];
-        r_v[k] <= r_v[k-1];
-        r_h[k] <= r_h[k-1];
-      end
-      for (int k = 9; k <= LAST; k++) begin
-        r_s[k] <= r_s[k-1];
-        b_u[k] <= b_u[k-1];
-        b_v[k] <= b_v[k-1];
-      end
-      for (int k = 10; k <= LAST; k++) begin
-        b_h[k] <= b_h[k-1];
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------
   // shared units and their operands
   // ---------------------------------------------------------------------
 
-  // operands chosen in cycle t enter the units' operand registers; the result
-  // is at the unit's output in cycle t + 3, or t + 12 for a divide
-  logic [31:0] mul_a [8];
-  logic [31:0] mul_b [8];
-  logic [31:0] add_a [6];
-  logic [31:0] add_b [6];
-  logic        add_subtract [6];
-  logic [31:0] div_b [2];
+  logic [31:0] mul_a [5];
+  logic [31:0] mul_b [5];
+  logic [31:0] add_a [4];
+  logic [31:0] add_b [4];
+  logic [31:0] div_b;
 
-  logic [31:0] mul_a_q [8];
-  logic [31:0] mul_b_q [8];
-  logic [31:0] add_a_q [6];
-  logic [31:0] add_b_q [6];
-  logic        add_subtract_q [6];
-  logic [31:0] div_b_q [2];
+  // operand registers, holding the complement
+  logic [31:0] mul_a_n [5];
+  logic [31:0] mul_b_n [5];
+  logic [31:0] add_a_n [4];
+  logic [31:0] add_b_n [4];
+  logic [31:0] div_b_n;
 
   always_ff @(posedge step_clk) begin
-    mul_a_q        <= mul_a;
-    mul_b_q        <= mul_b;
-    add_a_q        <= add_a;
-    add_b_q        <= add_b;
-    add_subtract_q <= add_subtract;
-    div_b_q        <= div_b;
+    for (int unit = 0; unit < 5; unit++) begin
+      mul_a_n[unit] <= ~mul_a[unit];
+      mul_b_n[unit] <= ~mul_b[unit];
+    end
+    for (int unit = 0; unit < 4; unit++) begin
+      add_a_n[unit] <= ~add_a[unit];
+      add_b_n[unit] <= ~add_b[unit];
+    end
+    div_b_n <= ~div_b;
   end
 
-  for (genvar unit = 0; unit < 8; unit++) begin : g_mul
+  for (genvar unit = 0; unit < 5; unit++) begin : g_mul
     dmt_fp_mul u_mul (
       .clk     (step_clk),
-      .a       (mul_a_q[unit]),
-      .b       (mul_b_q[unit]),
+      .a       (~mul_a_n[unit]),
+      .b       (~mul_b_n[unit]),
       .product (mul_out[unit])
     );
   end
 
-  for (genvar unit = 0; unit < 6; unit++) begin : g_add
+  // adder 3 forms w = o - p0; the others add
+  for (genvar unit = 0; unit < 4; unit++) begin : g_add
     dmt_fp_add u_add (
       .clk      (step_clk),
-      .a        (add_a_q[unit]),
-      .b        (add_b_q[unit]),
-      .subtract (add_subtract_q[unit]),
+      .a        (~add_a_n[unit]),
+      .b        (~add_b_n[unit]),
+      .subtract (unit == 3),
       .sum      (add_out[unit])
     );
   end
 
-  for (genvar unit = 0; unit < 2; unit++) begin : g_div
-    dmt_fp_div u_div (
-      .clk      (step_clk),
-      .a        (FP_ONE),
-      .b        (div_b_q[unit]),
-      .quotient (div_out[unit])
-    );
-  end
+  dmt_fp_div u_div (
+    .clk      (step_clk),
+    .a        (32'h3F80_0000),
+    .b        (~div_b_n),
+    .quotient (div_out)
+  );
 
-  // multipliers
+  // multipliers 0 to 3: one or two elements of r, each against d and then w
   always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      mul_a[unit] = r[unit];
-      // t = 3: r * w; w comes from the adders
-      mul_b[unit] = add_out[unit % 3];
-      // t = 1: r * d
-      if (phase[1]) begin
-        mul_b[unit] = d[unit % 3];
-      end
-    end
-    // t = 2: rh.z d.z; t = 5: rh.z w.z; t = 20: ou r_u, ov r_v; t = 23: oh r_h;
-    // t = 26: os r_s
-    if (phase[2]) begin
-      mul_a[0] = r[8];
-      mul_b[0] = d[2];
-      mul_a[1] = r[8];
-      mul_b[1] = w_z_1;
-      mul_a[2] = ou[6];
-      mul_b[2] = div_out[0];
-      mul_a[3] = ov[6];
-      mul_b[3] = div_out[1];
-      mul_a[4] = oh[7];
-      mul_b[4] = r_h[7];
-      mul_a[5] = os[8];
-      mul_b[5] = r_s[8];
-    end
-  end
+    // mul 0: rv.x and rh.x on column x
+    mul_a[0] = (phase[1] | phase[4]) ? r[HX] : r[VX];
+    mul_b[0] = (phase[2] | phase[4]) ? w[0] : d[0];
 
-  // adders
-  always_comb begin
-    for (int unit = 0; unit < 6; unit++) begin
-      add_subtract[unit] = 1'b0;
-    end
-    // t = 0: w = o - p0; t = 6: partial sums of the o dots
-    if (phase[0]) begin
-      for (int k = 0; k < 3; k++) begin
-        add_a[k]        = o[k];
-        add_b[k]        = p0[k];
-        add_subtract[k] = 1'b1;
-      end
-      add_a[3] = mul_out[0];
-      add_b[3] = mul_out[1];
-      add_a[4] = mul_out[3];
-      add_b[4] = mul_out[4];
-      add_a[5] = mul_out[6];
-      add_b[5] = mul_out[7];
-    // t = 4: partial sums of the d dots; t = 7: du, dv, dh
-    end else if (phase[1]) begin
-      add_a[0] = mul_out[0];
-      add_b[0] = mul_out[1];
-      add_a[1] = mul_out[3];
-      add_b[1] = mul_out[4];
-      add_a[2] = mul_out[6];
-      add_b[2] = mul_out[7];
-      add_a[3] = add_out[0];
-      add_b[3] = rud_z[2];
-      add_a[4] = add_out[1];
-      add_b[4] = rvd_z[2];
-      add_a[5] = add_out[2];
-      add_b[5] = rhd_z_2;
-    // t = 11: ou, ov, oh, ds = du + dv; t = 14: os = ou + ov
+    // mul 1: rv.y and rh.y on column y, rv.z * d.z in phase 3
+    if (phase[3]) begin
+      mul_a[1] = r[VZ];
+      mul_b[1] = d[2];
     end else begin
-      add_a[0] = ou_p_3;
-      add_b[0] = ruw_z[3];
-      add_a[1] = ov_p_3;
-      add_b[1] = rvw_z[3];
-      add_a[2] = oh_p_3;
-      add_b[2] = rhw_z_3;
-      add_a[3] = du[3];
-      add_b[3] = dv[3];
-      add_a[4] = add_out[0];
-      add_b[4] = add_out[1];
-      add_a[5] = add_out[0];
-      add_b[5] = add_out[1];
+      mul_a[1] = (phase[1] | phase[4]) ? r[HY] : r[VY];
+      mul_b[1] = (phase[2] | phase[4]) ? w[1] : d[1];
+    end
+
+    // mul 2: ru.x and ru.z
+    mul_a[2] = (phase[3] | phase[4]) ? r[UZ] : r[UX];
+    if (phase[0]) begin
+      mul_b[2] = d[0];
+    end else if (phase[1]) begin
+      mul_b[2] = w[0];
+    end else if (phase[3]) begin
+      mul_b[2] = d[2];
+    end else begin
+      mul_b[2] = w[2];
+    end
+
+    // mul 3: ru.y and rh.z
+    mul_a[3] = (phase[2] | phase[4]) ? r[HZ] : r[UY];
+    if (phase[0]) begin
+      mul_b[3] = d[1];
+    end else if (phase[1]) begin
+      mul_b[3] = w[1];
+    end else if (phase[4]) begin
+      mul_b[3] = d[2];
+    end else begin
+      mul_b[3] = w[2];
     end
   end
 
-  // dividers: t = 10: 1/du, 1/dv; t = 11: 1/dh; t = 14: 1/ds
-  assign div_b[0] = phase[1] ? add_out[3] : dh[3];
-  assign div_b[1] = phase[1] ? add_out[4] : add_out[3];
+  // multiplier 4: rv.z * w.z, then B = oq * r as each reciprocal leaves the divider
+  always_comb begin
+    if (phase[0]) begin
+      mul_a[4] = r[VZ];
+      mul_b[4] = w[2];
+    end else begin
+      mul_b[4] = div_out;
+      if (phase[1]) begin
+        mul_a[4] = ~ov[1];
+      end else if (phase[2]) begin
+        mul_a[4] = os[1];
+      end else if (phase[3]) begin
+        mul_a[4] = ~oh[1];
+      end else begin
+        mul_a[4] = ~ou[1];
+      end
+    end
+  end
+
+  // adders: each sum takes the x and y products, then the z product with it
+  always_comb begin
+    // add 0: du and ou
+    add_a[0] = (phase[1] | phase[2]) ? add_out[0] : mul_out[2];
+    add_b[0] = (phase[1] | phase[2]) ? mul_out[2] : mul_out[3];
+
+    // add 1: dv, oh, and ds = du + dv
+    if (phase[4]) begin
+      add_a[1] = add_out[0];
+      add_b[1] = add_out[1];
+    end else begin
+      add_a[1] = (phase[2] | phase[3]) ? mul_out[0] : add_out[1];
+      add_b[1] = phase[0] ? mul_out[3] : mul_out[1];
+    end
+
+    // add 2: dh, ov, and os = ou + ov
+    if (phase[1]) begin
+      add_a[2] = ~ou[1];
+      add_b[2] = add_out[2];
+    end else if (phase[4] | phase[0]) begin
+      add_a[2] = mul_out[0];
+      add_b[2] = mul_out[1];
+    end else begin
+      add_a[2] = add_out[2];
+      add_b[2] = phase[2] ? mul_out[3] : mul_out[4];
+    end
+
+    // add 3: w = o - p0
+    if (phase[1]) begin
+      add_a[3] = o[0];
+      add_b[3] = p0[0];
+    end else if (phase[2]) begin
+      add_a[3] = o[1];
+      add_b[3] = p0[1];
+    end else begin
+      add_a[3] = o[2];
+      add_b[3] = p0[2];
+    end
+  end
+
+  // divider: 1/du and 1/ds as they leave adders 0 and 1, 1/dv, 1/dh
+  always_comb begin
+    if (phase[1]) begin
+      div_b = dv[1];
+    end else if (phase[2]) begin
+      div_b = add_out[1];
+    end else if (phase[3]) begin
+      div_b = dh[1];
+    end else begin
+      div_b = add_out[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // results held for later steps
+  // ---------------------------------------------------------------------
+
+  always_ff @(posedge step_clk) begin
+    if (phase[4]) begin
+      w[0] <= add_out[3];
+      du[1] <= add_out[0];
+      du[2] <= ~du[1];
+      du[3] <= ~du[2];
+      dv[1] <= add_out[1];
+      dv[2] <= ~dv[1];
+      dv[3] <= ~dv[2];
+      os[1] <= add_out[2];
+      os[2] <= ~os[1];
+      r_u[1] <= div_out;
+      r_u[2] <= ~r_u[1];
+      b_v <= mul_out[4];
+    end
+    if (phase[0]) begin
+      w[1] <= add_out[3];
+      dh[1] <= add_out[2];
+      dh[2] <= ~dh[1];
+      dh[3] <= ~dh[2];
+      ou[1] <= ~add_out[0];
+      ou[2] <= ~ou[1];
+      b_s <= mul_out[4];
+    end
+    if (phase[1]) begin
+      ov[1] <= ~add_out[2];
+      ov[2] <= ~ov[1];
+      r_v[1] <= div_out;
+      r_v[2] <= ~r_v[1];
+      b_h <= mul_out[4];
+    end
+    if (phase[2]) begin
+      w[2] <= add_out[3];
+      ds_zero[1] <= (add_out[1][30:23] == 8'h00);
+      ds_finite[1] <= (add_out[1][30:23] != 8'hFF);
+      ds_zero[2] <= ds_zero[1];
+      ds_finite[2] <= ds_finite[1];
+      r_s <= div_out;
+      b_u <= mul_out[4];
+    end
+    if (phase[3]) begin
+      oh[1] <= ~add_out[1];
+      oh[2] <= ~oh[1];
+      r_h <= div_out;
+    end
+  end
+
+  // zero-slope axes {h, s, v, u} and ds finite, in cycles 19-23 and 24-28;
+  // du, dv and dh are taken from their complements
+  logic [4:0] axis_flags [1:2];
+
+  always_ff @(posedge step_clk) begin
+    if (phase[3]) begin
+      axis_flags[1] <= {ds_finite[2], dh[2][30:23] == 8'hFF, ds_zero[2], dv[2][30:23] == 8'hFF, du[2][30:23] == 8'hFF};
+      axis_flags[2] <= axis_flags[1];
+    end
+  end
 
   // ---------------------------------------------------------------------
   // frame: seven operand sets pass through the ray schedule without a ray
   // ---------------------------------------------------------------------
   //
-  // frame step  t = 0 of          result
-  //  0          o = p1            e1 = w, frame step 3
-  //  3          o = p2            e2 = w, frame step 6
-  //  6          r = [e2]x, d = n  cu = (du, dv, dh), frame step 16, kept in r[0:2]
-  //  9          r = [n]x,  d = e1 cv, frame step 19, kept in r[3:5]
-  // 12          r = [e1]x, d = e2 ch, frame step 22, kept in r[6:8]
-  // 18          r = cu,    d = e1 det = du, frame step 28; inv = 1/du, step 38
-  // 42          r = c,     d = inv products c * inv, frame steps 46 and 47
+  //   f   set  operands                result
+  //    0  A    o = p1                  e1 = w, in d from f = 10
+  //    5  A'   o = p2                  e2 = w, in d from f = 15
+  //   10  B    r = [n]x,  d = e1       cv = (du, dv, dh), into rv at f = 29
+  //   15  C    r = [e1]x, d = e2       ch, into rh at f = 34; o = p1 gives e1
+  //                                    again, in d from f = 25
+  //   20  D    r = [e2]x, d = n        cu, into ru as it leaves the adders
+  //   30  E    r = cu,    d = e1       det = du; inv = 1/du at f = 49
+  //   55  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 58 to 62
   //
   // [a]x b is the cross product a x b as three dot products with the rows
   // (z, -a.z, a.y), (a.z, z, -a.x), (-a.y, a.x, z). Each z is a zero whose sign
   // makes z * b.k exactly -0, and fadd(x, -0) = x, so every component is
   // fsub(fmul, fmul) in the specification's order. Where b.k is infinite or NaN
   // the product is NaN, but then the exact cross product has an infinite or NaN
-  // component too, and the frame is degenerate either way.
+  // component too, and the frame is degenerate either way. A row set is read in
+  // cycles 0 to 4 of its set, so the next one may replace it; cv and ch wait in
+  // the second copies of du, dv, dh until the last rows are read.
 
   function automatic logic [31:0] negative(input logic [31:0] value);
     return {!value[31], value[30:0]};
@@ -530,135 +602,168 @@ module dmt_setup
     return {!factor_sign, 31'd0};
   endfunction
 
+  // rows of [a]x against the d that the set loads
+  logic [31:0] row_factor [3];
+  logic [31:0] row_against [3];
+  logic [31:0] rows [9];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      row_factor[k]  = rows_first ? n[k] : d[k];
+      row_against[k] = rows_third ? n[k] : w[k];
+    end
+    rows[UX] = cancelling_zero(row_against[0][31]);
+    rows[UY] = negative(row_factor[2]);
+    rows[UZ] = row_factor[1];
+    rows[VX] = row_factor[2];
+    rows[VY] = cancelling_zero(row_against[1][31]);
+    rows[VZ] = negative(row_factor[0]);
+    rows[HX] = negative(row_factor[1]);
+    rows[HY] = row_factor[0];
+    rows[HZ] = cancelling_zero(row_against[2][31]);
+  end
+
+  // products of set F by multiplier and cycle
+  logic products [9];
+  logic [31:0] product_of [9];
+
+  always_comb begin
+    products[UX]   = products_uv_xy;
+    products[UY]   = products_uv_xy;
+    products[VX]   = products_uv_xy;
+    products[VY]   = products_uv_xy;
+    products[HX]   = products_h_xy;
+    products[HY]   = products_h_xy;
+    products[UZ]   = products_uv_z;
+    products[VZ]   = products_uv_z;
+    products[HZ]   = products_h_z;
+    product_of[UX] = mul_out[2];
+    product_of[UY] = mul_out[3];
+    product_of[UZ] = mul_out[2];
+    product_of[VX] = mul_out[0];
+    product_of[VY] = mul_out[1];
+    product_of[VZ] = mul_out[1];
+    product_of[HX] = mul_out[0];
+    product_of[HY] = mul_out[1];
+    product_of[HZ] = mul_out[3];
+  end
+
+  // cv and ch as held in the second copies of du, dv and dh; cu as it leaves
+  // adders 0 to 2
+  logic [31:0] cross_held [3];
+  logic [31:0] cross_leaving [3];
+
+  assign cross_held[0]    = ~du[2];
+  assign cross_held[1]    = ~dv[2];
+  assign cross_held[2]    = ~dh[2];
+  assign cross_leaving[0] = add_out[0];
+  assign cross_leaving[1] = add_out[1];
+  assign cross_leaving[2] = add_out[2];
+
   always_ff @(posedge step_clk) begin
-    if (frame_mode) begin
-      // e1, then e2 and the rows of [e2]x
-      if (frame_step == 6'd3) begin
-        for (int k = 0; k < 3; k++) begin
-          e1[k] <= add_out[k];
-        end
-      end
-      if (frame_step == 6'd6) begin
-        for (int k = 0; k < 3; k++) begin
-          e2[k] <= add_out[k];
-        end
-        r[0] <= cancelling_zero(n[0][31]);
-        r[1] <= negative(add_out[2]);
-        r[2] <= add_out[1];
-        r[3] <= add_out[2];
-        r[4] <= cancelling_zero(n[1][31]);
-        r[5] <= negative(add_out[0]);
-        r[6] <= negative(add_out[1]);
-        r[7] <= add_out[0];
-        r[8] <= cancelling_zero(n[2][31]);
-      end
-      if (frame_step == 6'd9) begin
-        r[0] <= cancelling_zero(e1[0][31]);
-        r[1] <= negative(n[2]);
-        r[2] <= n[1];
-        r[3] <= n[2];
-        r[4] <= cancelling_zero(e1[1][31]);
-        r[5] <= negative(n[0]);
-        r[6] <= negative(n[1]);
-        r[7] <= n[0];
-        r[8] <= cancelling_zero(e1[2][31]);
-      end
-      if (frame_step == 6'd12) begin
-        r[0] <= cancelling_zero(e2[0][31]);
-        r[1] <= negative(e1[2]);
-        r[2] <= e1[1];
-        r[3] <= e1[2];
-        r[4] <= cancelling_zero(e2[1][31]);
-        r[5] <= negative(e1[0]);
-        r[6] <= negative(e1[1]);
-        r[7] <= e1[0];
-        r[8] <= cancelling_zero(e2[2][31]);
-      end
-      // cu, cv, ch as they leave the adders; each set has read its rows by then
-      for (int k = 0; k < 3; k++) begin
-        if (frame_step == 6'd16) begin
-          r[k] <= add_out[k + 3];
-        end
-        if (frame_step == 6'd19) begin
-          r[k + 3] <= add_out[k + 3];
-        end
-        if (frame_step == 6'd22) begin
-          r[k + 6] <= add_out[k + 3];
-        end
-      end
-      if (frame_step == 6'd28) begin
-        det_zero <= (add_out[3][30:23] == 8'h00);
-      end
-      // ru, rv, rh = c * inv
-      if (frame_step == 6'd46) begin
-        for (int k = 0; k < 8; k++) begin
-          r[k] <= mul_out[k];
-        end
-      end
-      if (frame_step == 6'd47) begin
-        r[8] <= mul_out[0];
+    for (int k = 0; k < 9; k++) begin
+      if (rows_first | rows_second | rows_third) begin
+        r[k] <= rows[k];
+      end else if ((cross_v && k >= 3 && k < 6) || (cross_h && k >= 6)) begin
+        r[k] <= cross_held[k % 3];
+      end else if ((cross_u_xy && k < 2) || (cross_u_z && k == 2)) begin
+        r[k] <= cross_leaving[k];
+      end else if (products[k]) begin
+        r[k] <= product_of[k];
       end
     end
   end
 
-  // degenerate: det zero, or a frame component not finite
+  // degenerate: det zero, or a frame component not finite; rh.z is checked as it
+  // leaves multiplier 3
+  logic det_zero;
   logic frame_finite;
+  logic degenerate;
 
   always_comb begin
-    frame_finite = 1'b1;
-    for (int k = 0; k < 9; k++) begin
+    frame_finite = (mul_out[3][30:23] != 8'hFF);
+    for (int k = 0; k < 8; k++) begin
       frame_finite = frame_finite & (r[k][30:23] != 8'hFF);
     end
   end
 
   always_ff @(posedge step_clk) begin
-    if (frame_mode && frame_step == 6'(FRAME_LAST)) begin
+    if (det_check) begin
+      det_zero <= (du[1][30:23] == 8'h00);
+    end
+    if (products_h_z) begin
       degenerate <= det_zero | !frame_finite;
     end
   end
 
   // ---------------------------------------------------------------------
-  // last step: coefficients, shared exponent, status and rows
+  // last steps and output register
   // ---------------------------------------------------------------------
 
-  logic [2:0]          status;
-  logic [255:0]        row_a;
-  logic [255:0]        row_b;
+  // The ray of step 4 moves into the output register's row B, id and line in
+  // cycle 24, when the ray before has left it; the rows unit holds the rest of
+  // row A and the status.
+  logic               out_pending;
+  logic               out_bad;
+  logic [A_ID_LSB-1:0] fields;
+  logic [2:0]         out_status;
+
+  // output register, holding the complement; row A above the line is zero
+  logic [LINE_ADDR_W+15:0] line_id_n;   // {line, id}
+  logic [255:0]            row_b_n;
+
+  assign admit_state_a = {(256 - A_LINE_LSB - LINE_ADDR_W)'(0), ~line_id_n, fields};
+  assign admit_state_b = ~row_b_n;
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      out_pending <= 1'b0;
+    end else if (step_end) begin
+      out_pending <= ray_valid[4];
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (step_end) begin
+      out_bad <= bad[4];
+      row_b_n <= ~{base[4][31:0], base[4][63:32], dh[3], dv[3], du[3], oh[2], ov[2], ou[2]};
+      line_id_n <= ~{base[4][97:64], base[4][113:98]};
+    end
+  end
 
   dmt_setup_rows u_rows (
     .clk        (step_clk),
-    .partial_load  (phase[0]),
-    .exponent_load (phase[1]),
-    .base       (base[LAST]),
-    .bad        (bad[LAST]),
+    .phase      (phase),
+    .reciprocal (div_out),
+    .product    (mul_out[4]),
+    .zero_early (axis_flags[1][3:0]),
+    .zero_late  (axis_flags[2][3:0]),
+    .bad        (out_bad),
     .degenerate (degenerate),
-    .ou         (ou[LAST]),
-    .ov         (ov[LAST]),
-    .oh         (oh[LAST]),
-    .os         (os[LAST]),
-    .du         (du[LAST]),
-    .dv         (dv[LAST]),
-    .dh         (dh[LAST]),
-    .ds_zero    (ds_zero[LAST]),
-    .ds_finite  (ds_finite[LAST]),
-    .r_u        (r_u[LAST]),
-    .r_v        (r_v[LAST]),
-    .r_s        (r_s[LAST]),
-    .r_h        (r_h[LAST]),
-    .b_u        (b_u[LAST]),
-    .b_v        (b_v[LAST]),
-    .b_s        (b_s_last),
-    .b_h        (b_h[LAST]),
-    .status     (status),
-    .row_a      (row_a),
-    .row_b      (row_b)
+    .ou         (admit_state_b[B_OU_LSB +: 32]),
+    .ov         (admit_state_b[B_OV_LSB +: 32]),
+    .oh         (admit_state_b[B_OH_LSB +: 32]),
+    .os         (~os[2]),
+    .du         (admit_state_b[B_DU_LSB +: 32]),
+    .dv         (admit_state_b[B_DV_LSB +: 32]),
+    .dh         (admit_state_b[B_DH_LSB +: 32]),
+    .ds_finite  (axis_flags[2][4]),
+    .r_u        (~r_u[2]),
+    .r_v        (~r_v[2]),
+    .r_s        (r_s),
+    .r_h        (r_h),
+    .b_u        (b_u),
+    .b_v        (b_v),
+    .b_s        (b_s),
+    .b_h        (b_h),
+    .fields     (fields),
+    .status     (out_status)
   );
 
   // ---------------------------------------------------------------------
   // output: a ready lane in rotation, or the record port
   // ---------------------------------------------------------------------
 
-  logic [2:0]        out_status;
   logic [LANE_W-1:0] next_lane;
   logic [LANE_W-1:0] chosen;
   logic              lane_free;
@@ -666,18 +771,10 @@ module dmt_setup
   always_ff @(posedge step_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (step_end) begin
-      out_valid <= step_valid[STEPS-1];
+    end else if (phase[3]) begin
+      out_valid <= out_pending;
     end else if (out_taken) begin
       out_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    if (step_end) begin
-      out_status    <= status;
-      admit_state_a <= row_a;
-      admit_state_b <= row_b;
     end
   end
 

@@ -1,18 +1,30 @@
-// Last step of a ray in the setup unit: crossing coefficients A and B of each
-// axis, the shared exponent E, the fixed-point fields, the side-test positions of
-// zero-slope axes, the status and rows A and B (specification, sections "Crossing
-// coefficients" and "Block floating point"). The step's first cycle registers the
-// largest exponent of all coefficients but B of s, which comes last, and the side
-// positions; the second registers E; the third forms the fields and rows.
+// Last steps of a ray in the setup unit (specification, sections "Crossing
+// coefficients" and "Block floating point"). The shared exponent E is taken
+// from the divider and multiplier 4 as each A and B leaves them, with the
+// finiteness of those of non-zero axes: a ray's reciprocals leave in cycles 19
+// to 23 and its products in cycles 22 to 26, so cycles 19 to 23 fold into a
+// first register and cycles 24 to 26 into a second, which holds E in cycles 27
+// and 28. E is kept as the biased exponent plus its offset less 127, from -128,
+// below every candidate. Four converters then form the fixed-point fields of
+// row A, half in cycle 27 and half in cycle 28, beside the side-test positions
+// of zero-slope axes and the status; their registers are the output register's
+// row A below the id.
 module dmt_setup_rows
   import dmt_pkg::*;
 (
   input  logic         clk,
-  input  logic         partial_load,
-  input  logic         exponent_load,
+  input  logic [4:0]   phase,
 
-  // the ray: {id, line, t_min, t_max}, its beat test, frame flag, local ray
-  input  logic [113:0] base,
+  // values as they leave the units: 1/dq of u, v, s, h in cycles 19, 21, 22,
+  // 23; oq * r of u, v, s, h in cycles 22, 24, 25, 26
+  input  logic [31:0]  reciprocal,
+  input  logic [31:0]  product,
+
+  // zero-slope axes {h, s, v, u} of the ray in cycles 19 to 23 and 24 to 28
+  input  logic [3:0]   zero_early,
+  input  logic [3:0]   zero_late,
+
+  // held through cycles 27 and 28: beat test, frame flag, local ray
   input  logic         bad,
   input  logic         degenerate,
   input  logic [31:0]  ou,
@@ -22,10 +34,9 @@ module dmt_setup_rows
   input  logic [31:0]  du,
   input  logic [31:0]  dv,
   input  logic [31:0]  dh,
-  input  logic         ds_zero,
   input  logic         ds_finite,
 
-  // reciprocals 1/dq and products oq * r
+  // held in cycle 27: r_s, r_h, b_u, b_s; in cycle 28: r_u, r_v, b_v, b_h
   input  logic [31:0]  r_u,
   input  logic [31:0]  r_v,
   input  logic [31:0]  r_s,
@@ -35,219 +46,221 @@ module dmt_setup_rows
   input  logic [31:0]  b_s,
   input  logic [31:0]  b_h,
 
-  // result
-  output logic [2:0]   status,
-  output logic [255:0] row_a,
-  output logic [255:0] row_b
+  // row A below the id and the status, from cycle 29
+  output logic [A_ID_LSB-1:0] fields,
+  output logic [2:0]   status
 );
 
-  // the ray's fields
-  logic [15:0] id;
-  logic [33:0] line;
-  logic [31:0] t_min;
-  logic [31:0] t_max;
+  localparam int U = 0;
+  localparam int V = 1;
+  localparam int S = 2;
+  localparam int H = 3;
 
-  assign {id, line, t_min, t_max} = base;
+  localparam logic signed [9:0] NONE = -10'sd128;
 
-  // axes in the order u, v, s, h
-  logic [3:0]  zero;
-  logic [31:0] a [4];
-  logic [31:0] b [4];
-  logic [31:0] b_product [4];
+  // ---------------------------------------------------------------------
+  // shared exponent
+  // ---------------------------------------------------------------------
 
-  assign zero[0] = (du[30:23] == 8'h00);
-  assign zero[1] = (dv[30:23] == 8'h00);
-  assign zero[2] = ds_zero;
-  assign zero[3] = (dh[30:23] == 8'h00);
-
-  dmt_fp_scale #(.SHIFT(-3)) u_a_u (.value(r_u), .scaled(a[0]));
-  dmt_fp_scale #(.SHIFT(-3)) u_a_v (.value(r_v), .scaled(a[1]));
-  dmt_fp_scale #(.SHIFT(-3)) u_a_s (.value(r_s), .scaled(a[2]));
-
-  assign a[3] = r_h;
-
-  assign b_product[0] = b_u;
-  assign b_product[1] = b_v;
-  assign b_product[2] = b_s;
-  assign b_product[3] = b_h;
-
-  // B = -(oq * r); a NaN stays 0x7FC00000
-  for (genvar axis = 0; axis < 4; axis++) begin : g_b
-    logic nan;
-
-    assign nan     = (b_product[axis][30:23] == 8'hFF) & (b_product[axis][22:0] != 23'd0);
-    assign b[axis] = nan ? b_product[axis] : {!b_product[axis][31], b_product[axis][30:0]};
-  end
-
-  // E + 127 = largest of the biased exponents of B, of A plus 3 on edge axes
-  // and of A plus 12 on the height axis, over non-zero values of non-zero axes
-  function automatic logic [9:0] candidate(input logic axis_zero, input logic [7:0] biased,
-                                           input logic [8:0] offset);
-    logic present;
-    present = !axis_zero && biased != 8'h00;
-    return {present, {1'b0, biased} + offset};
-  endfunction
-
-  function automatic logic [9:0] larger(input logic [9:0] x, input logic [9:0] y);
-    if (!x[9] || (y[9] && y[8:0] > x[8:0])) begin
-      return y;
-    end
-    return x;
-  endfunction
-
-  // first cycle: all but B of s; second cycle: with B of s
-  logic [9:0] partial;
-  logic [9:0] partial_q;
-  logic [9:0] largest;
+  // axis of the arriving reciprocal and product, by phase
+  logic [3:0] reciprocal_axis;
+  logic [3:0] product_axis;
 
   always_comb begin
-    partial = candidate(zero[3], b[3][30:23], 9'd0);
-    partial = larger(partial, candidate(zero[3], a[3][30:23], 9'd12));
-    for (int axis = 0; axis < 3; axis++) begin
-      partial = larger(partial, candidate(zero[axis], a[axis][30:23], 9'd3));
-    end
-    partial = larger(partial, candidate(zero[0], b[0][30:23], 9'd0));
-    partial = larger(partial, candidate(zero[1], b[1][30:23], 9'd0));
+    reciprocal_axis    = '0;
+    reciprocal_axis[U] = phase[4];
+    reciprocal_axis[V] = phase[1];
+    reciprocal_axis[S] = phase[2];
+    reciprocal_axis[H] = phase[3];
+    product_axis       = '0;
+    product_axis[U]    = phase[2];
+    product_axis[V]    = phase[4];
+    product_axis[S]    = phase[0];
+    product_axis[H]    = phase[1];
   end
+
+  // zero flags of the arriving values; only the product of u is early
+  logic reciprocal_zero;
+  logic product_zero;
+
+  assign reciprocal_zero = |(reciprocal_axis & zero_early);
+  assign product_zero    = |(product_axis & (phase[2] ? zero_early : zero_late));
+
+  // A = r * 0.125 on edge axes, r on the height axis; B = -(oq * r), whose
+  // exponent is that of the product
+  logic [31:0] edge_slope;
+  logic [7:0]  slope_biased;
+
+  dmt_fp_scale #(.SHIFT(-3)) u_edge_slope (.value(reciprocal), .scaled(edge_slope));
+
+  assign slope_biased = phase[3] ? reciprocal[30:23] : edge_slope[30:23];
+
+  // candidates: biased exponent + 3 on edges, + 12 on height, + 0 for B, less 127
+  logic signed [9:0] slope_candidate;
+  logic signed [9:0] offset_candidate;
+  logic              slope_finite;
+  logic              offset_finite;
+
+  always_comb begin
+    if (reciprocal_zero || slope_biased == 8'h00) begin
+      slope_candidate = NONE;
+    end else if (phase[3]) begin
+      slope_candidate = $signed({2'b00, slope_biased}) - 10'sd115;
+    end else begin
+      slope_candidate = $signed({2'b00, slope_biased}) - 10'sd124;
+    end
+    if (product_zero || product[30:23] == 8'h00) begin
+      offset_candidate = NONE;
+    end else begin
+      offset_candidate = $signed({2'b00, product[30:23]}) - 10'sd127;
+    end
+  end
+
+  assign slope_finite  = reciprocal_zero | (slope_biased != 8'hFF);
+  assign offset_finite = product_zero | (product[30:23] != 8'hFF);
+
+  function automatic logic signed [9:0] larger(input logic signed [9:0] x, input logic signed [9:0] y);
+    return (y > x) ? y : x;
+  endfunction
+
+  // first register: cycles 19 to 23
+  logic signed [9:0] early;
+  logic              early_finite;
 
   always_ff @(posedge clk) begin
-    if (partial_load) begin
-      partial_q <= partial;
+    if (phase[4]) begin
+      early        <= slope_candidate;
+      early_finite <= slope_finite;
+    end else if (phase[1] | phase[3]) begin
+      early        <= larger(early, slope_candidate);
+      early_finite <= early_finite & slope_finite;
+    end else if (phase[2]) begin
+      early        <= larger(larger(early, slope_candidate), offset_candidate);
+      early_finite <= early_finite & slope_finite & offset_finite;
     end
   end
 
-  assign largest = larger(partial_q, candidate(zero[2], b[2][30:23], 9'd0));
+  // second register: cycles 24 to 26, while the first takes the next ray
+  logic signed [9:0] late;
+  logic              late_finite;
 
-  // coefficients finite on non-zero axes, E in range
-  logic coefficients_finite;
-
-  always_comb begin
-    coefficients_finite = 1'b1;
-    for (int axis = 0; axis < 4; axis++) begin
-      if (!zero[axis]) begin
-        coefficients_finite = coefficients_finite & (a[axis][30:23] != 8'hFF) & (b[axis][30:23] != 8'hFF);
-      end
+  always_ff @(posedge clk) begin
+    if (phase[4]) begin
+      late        <= larger(early, offset_candidate);
+      late_finite <= early_finite & offset_finite;
+    end else if (phase[0] | phase[1]) begin
+      late        <= larger(late, offset_candidate);
+      late_finite <= late_finite & offset_finite;
     end
   end
 
-  // second cycle: E and the range test
+  // E and the checks on it, in cycles 27 and 28
   logic signed [7:0] exponent;
   logic              exponent_over;
 
-  always_ff @(posedge clk) begin
-    if (exponent_load) begin
-      exponent      <= largest[9] ? 8'(largest[8:0] - 9'd127) : -8'sd128;
-      exponent_over <= largest[9] & (largest[8:0] > 9'd254);
-    end
+  assign exponent      = late[7:0];
+  assign exponent_over = (late > 10'sd127);
+
+  // ---------------------------------------------------------------------
+  // cycles 27 and 28: fields
+  // ---------------------------------------------------------------------
+
+  // B = -(oq * r); a NaN converts to the largest value whatever its sign
+  function automatic logic [31:0] negative(input logic [31:0] value);
+    return {!value[31], value[30:0]};
+  endfunction
+
+  // Four converters of 26 bits. A field of a ray of status done always fits
+  // its width, since E bounds every A and B (8 A below 2^(E+1) on edges,
+  // 4096 A below it on height), so the narrower fields take the low bits.
+  logic [31:0] a_u;
+  logic [31:0] a_vs;
+  logic [31:0] convert_in [4];
+  logic signed [B_W-1:0] converted [4];
+
+  dmt_fp_scale #(.SHIFT(-3)) u_a_u (.value(r_u), .scaled(a_u));
+  dmt_fp_scale #(.SHIFT(-3)) u_a_vs (.value(phase[2] ? r_s : r_v), .scaled(a_vs));
+
+  always_comb begin
+    convert_in[0] = phase[2] ? negative(b_u) : a_u;
+    convert_in[1] = a_vs;
+    convert_in[2] = phase[2] ? r_h : negative(b_v);
+    convert_in[3] = negative(phase[2] ? b_s : b_h);
   end
 
-  // then the fixed-point fields
-  logic signed [AE_W-1:0] a_edge [3];
-  logic signed [AH_W-1:0] a_height;
-  logic signed [B_W-1:0]  b_fixed [4];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_edge
-    dmt_fixed_from_fp #(.WIDTH(AE_W)) u_a (
-      .value    (a[axis]),
+  for (genvar k = 0; k < 4; k++) begin : g_convert
+    dmt_fixed_from_fp #(.WIDTH(B_W)) u_convert (
+      .value    (convert_in[k]),
       .exponent (exponent),
       .round_up (1'b0),
-      .fixed    (a_edge[axis])
+      .fixed    (converted[k])
     );
   end
 
-  dmt_fixed_from_fp #(.WIDTH(AH_W)) u_a_h (
-    .value    (a[3]),
-    .exponent (exponent),
-    .round_up (1'b0),
-    .fixed    (a_height)
-  );
+  // side-test positions of u and v, s, h: floor(oq * 8) in [-16, 16] on
+  // edges, floor(oh) on height
+  logic signed [5:0]  position_uv;
+  logic signed [5:0]  position_s;
+  logic signed [13:0] position_h;
+  logic               exact_uv;
+  logic               exact_s;
+  logic               exact_h;
 
-  for (genvar axis = 0; axis < 4; axis++) begin : g_b_fixed
-    dmt_fixed_from_fp #(.WIDTH(B_W)) u_b (
-      .value    (b[axis]),
-      .exponent (exponent),
-      .round_up (1'b0),
-      .fixed    (b_fixed[axis])
-    );
-  end
-
-  // side-test positions: floor(oq * 8) in [-16, 16] on edges, floor(oh) on
-  // height; registered in the first cycle with the partial exponent
-  logic signed [5:0]  position_edge [3];
-  logic               exact [4];
-  logic signed [13:0] position_height;
-  logic signed [5:0]  position_edge_q [3];
-  logic               exact_q [4];
-  logic signed [13:0] position_height_q;
-
-  dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_u (
-    .value (ou), .position (position_edge[0]), .exact (exact[0]));
-  dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_v (
-    .value (ov), .position (position_edge[1]), .exact (exact[1]));
+  dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_uv (
+    .value (phase[2] ? ou : ov), .position (position_uv), .exact (exact_uv));
   dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_s (
-    .value (os), .position (position_edge[2]), .exact (exact[2]));
+    .value (os), .position (position_s), .exact (exact_s));
   dmt_setup_side #(.SHIFT(0), .LOW(-8192), .HIGH(8191), .WIDTH(14)) u_side_h (
-    .value (oh), .position (position_height), .exact (exact[3]));
+    .value (oh), .position (position_h), .exact (exact_h));
+
+  // field registers hold the complement, so that they drive the port directly
+  logic [A_ID_LSB-1:0] fields_n;
+
+  assign fields = ~fields_n;
 
   always_ff @(posedge clk) begin
-    if (partial_load) begin
-      position_edge_q   <= position_edge;
-      exact_q           <= exact;
-      position_height_q <= position_height;
+    // cycle 27: b_u, a_s, a_h, b_s
+    if (phase[2]) begin
+      fields_n[A_BU_LSB +: B_W]  <= ~(zero_late[U] ? {exact_uv, (B_W-1)'(position_uv)} : converted[0]);
+      fields_n[A_AS_LSB +: AE_W] <= ~(zero_late[S] ? '0 : converted[1][AE_W-1:0]);
+      fields_n[A_AH_LSB +: AH_W] <= ~(zero_late[H] ? '0 : converted[2][AH_W-1:0]);
+      fields_n[A_BS_LSB +: B_W]  <= ~(zero_late[S] ? {exact_s, (B_W-1)'(position_s)} : converted[3]);
+    end
+    // cycle 28: a_u, a_v, b_v, b_h, the zero mask and E
+    if (phase[3]) begin
+      fields_n[A_AU_LSB +: AE_W] <= ~(zero_late[U] ? '0 : converted[0][AE_W-1:0]);
+      fields_n[A_AV_LSB +: AE_W] <= ~(zero_late[V] ? '0 : converted[1][AE_W-1:0]);
+      fields_n[A_BV_LSB +: B_W]  <= ~(zero_late[V] ? {exact_uv, (B_W-1)'(position_uv)} : converted[2]);
+      fields_n[A_BH_LSB +: B_W]  <= ~(zero_late[H] ? {exact_h, (B_W-1)'(position_h)} : converted[3]);
+      fields_n[A_ZERO_LSB +: 4]  <= ~zero_late;
+      fields_n[A_EXP_LSB +: 8]   <= ~exponent;
     end
   end
 
-  // b fields: {exact, pos} on a zero axis
-  logic [B_W-1:0] b_field [4];
-  logic [AE_W-1:0] a_field [3];
-  logic [AH_W-1:0] a_height_field;
+  // ---------------------------------------------------------------------
+  // cycle 28: status
+  // ---------------------------------------------------------------------
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_fields
-    assign b_field[axis] = zero[axis] ? {exact_q[axis], (B_W-1)'(position_edge_q[axis])} : b_fixed[axis];
-    assign a_field[axis] = zero[axis] ? '0 : a_edge[axis];
-  end
-
-  assign b_field[3]     = zero[3] ? {exact_q[3], (B_W-1)'(position_height_q)} : b_fixed[3];
-  assign a_height_field = zero[3] ? '0 : a_height;
-
-  // status: beat, frame, zero direction, range
   logic local_finite;
 
   assign local_finite = (ou[30:23] != 8'hFF) & (ov[30:23] != 8'hFF) & (oh[30:23] != 8'hFF)
                       & (os[30:23] != 8'hFF) & (du[30:23] != 8'hFF) & (dv[30:23] != 8'hFF)
                       & (dh[30:23] != 8'hFF) & ds_finite;
 
-  always_comb begin
-    if (bad) begin
-      status = STATUS_BAD_RAY;
-    end else if (degenerate) begin
-      status = STATUS_DEGENERATE;
-    end else if (zero[0] & zero[1] & zero[3]) begin
-      status = STATUS_BAD_RAY;
-    end else if (!local_finite | !coefficients_finite | exponent_over) begin
-      status = STATUS_RANGE;
-    end else begin
-      status = STATUS_DONE;
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      if (bad) begin
+        status <= STATUS_BAD_RAY;
+      end else if (degenerate) begin
+        status <= STATUS_DEGENERATE;
+      end else if (zero_late[U] & zero_late[V] & zero_late[H]) begin
+        status <= STATUS_BAD_RAY;
+      end else if (!local_finite | !late_finite | exponent_over) begin
+        status <= STATUS_RANGE;
+      end else begin
+        status <= STATUS_DONE;
+      end
     end
   end
-
-  // rows
-  always_comb begin
-    row_a = '0;
-    row_a[A_BH_LSB +: B_W]         = b_field[3];
-    row_a[A_BS_LSB +: B_W]         = b_field[2];
-    row_a[A_BV_LSB +: B_W]         = b_field[1];
-    row_a[A_BU_LSB +: B_W]         = b_field[0];
-    row_a[A_AH_LSB +: AH_W]        = a_height_field;
-    row_a[A_AS_LSB +: AE_W]        = a_field[2];
-    row_a[A_AV_LSB +: AE_W]        = a_field[1];
-    row_a[A_AU_LSB +: AE_W]        = a_field[0];
-    row_a[A_ZERO_LSB +: 4]         = {zero[3], zero[2], zero[1], zero[0]};
-    row_a[A_EXP_LSB +: 8]          = exponent;
-    row_a[A_ID_LSB +: 16]          = id;
-    row_a[A_LINE_LSB +: LINE_ADDR_W] = line;
-  end
-
-  assign row_b = {t_max, t_min, dh, dv, du, oh, ov, ou};
 
 endmodule

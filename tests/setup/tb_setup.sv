@@ -5,7 +5,9 @@
 // and B and every record's id and status equal the model's, in order; a ray goes
 // only to a ready lane, lanes take turns, the record port sees only rays of
 // non-zero status and holds its record until taken; pairs on a cached frame are
-// taken every 3 cycles.
+// taken every 5 cycles. Figures: the latency from a pair's transfer to its
+// offer, and the cycles from the transfer of a pair on a cached frame to that
+// of the next pair, which starts a frame (both over the steady part).
 module tb_setup;
 
   import dmt_pkg::*;
@@ -76,6 +78,11 @@ module tb_setup;
   int last_accept   = -1;
   int shortest_gap  = 1000;
   int longest_same  = 0;
+  int shortest_latency = 1000;
+  int longest_latency  = 0;
+  int shortest_frame   = 1000;
+  int longest_frame    = 0;
+  int accepted_at [$];
   logic             held_valid = 1'b0;
   logic [127:0]     held_record;
 
@@ -104,6 +111,7 @@ module tb_setup;
       // pairs taken; on a cached frame the gap between two is 3 cycles
       if (pair_valid && pair_ready) begin
         expected.push_back(next_case);
+        accepted_at.push_back(cycle);
         if (last_accept >= 0 && next_case > 0 && next_case < STEADY
             && vectors[4*next_case + 1] == vectors[4*next_case - 3]) begin
           if (cycle - last_accept < shortest_gap) begin
@@ -111,6 +119,15 @@ module tb_setup;
           end
           if (cycle - last_accept > longest_same) begin
             longest_same = cycle - last_accept;
+          end
+        end
+        if (last_accept >= 0 && next_case > 0 && next_case < STEADY
+            && vectors[4*next_case + 1] != vectors[4*next_case - 3]) begin
+          if (cycle - last_accept < shortest_frame) begin
+            shortest_frame = cycle - last_accept;
+          end
+          if (cycle - last_accept > longest_frame) begin
+            longest_frame = cycle - last_accept;
           end
         end
         last_accept = cycle;
@@ -132,6 +149,18 @@ module tb_setup;
         fault("record dropped or changed before it was taken");
       end
       held_valid  = direct_valid && !direct_ready;
+      if ((admit_valid != '0 || direct_valid) && accepted_at.size() > 0 && expected.size() > 0
+          && expected[0] < STEADY - 10) begin
+        if (cycle - accepted_at[0] < shortest_latency) begin
+          shortest_latency = cycle - accepted_at[0];
+        end
+        if (cycle - accepted_at[0] > longest_latency) begin
+          longest_latency = cycle - accepted_at[0];
+        end
+      end
+      if (((admit_valid & admit_ready) != '0 || (direct_valid && direct_ready)) && accepted_at.size() > 0) begin
+        void'(accepted_at.pop_front());
+      end
       held_record = direct_record;
       for (int lane = 0; lane < LANES; lane++) begin
         if (admit_valid[lane] && admit_ready[lane]) begin
@@ -192,7 +221,9 @@ module tb_setup;
     $display("setup: %0d pairs sent, %0d compared (%0d admitted, %0d records), %0d mismatches, %0d faults, %0d cycles",
              sent, compared, admitted, recorded, mismatches, faults, cycle);
     $display("setup: pairs on a cached frame taken every %0d to %0d cycles", shortest_gap, longest_same);
-    if (sent == CASES && compared == CASES && mismatches == 0 && faults == 0 && shortest_gap == 3 && longest_same == 3) begin
+    $display("setup: latency from transfer to offer %0d to %0d cycles", shortest_latency, longest_latency);
+    $display("setup: a pair on a new triangle taken %0d to %0d cycles after the pair before", shortest_frame, longest_frame);
+    if (sent == CASES && compared == CASES && mismatches == 0 && faults == 0 && shortest_gap == 5 && longest_same == 5) begin
       $display("BENCH PASS");
     end else begin
       $error("BENCH FAIL");
