@@ -1,7 +1,8 @@
 // Secant unit bench, two lanes. Cases: the model's leaves of
 // tests/cases/secant/, lane 0 taking the even and lane 1 the odd ones; first
 // both lanes hold a leaf in every cycle, so that a leaf is taken every two
-// cycles, then each offers its next leaf at random. Checks: each result
+// cycles, then each offers its next leaf at random, at 60% of cycles and then
+// at 15%, so that the unit also runs empty and starts again. Checks: each result
 // reaches the lane that sent the leaf, in the order taken, 25 or 26 cycles
 // after its handshake (the leaf waits for a slot's first cycle), with the
 // leaf's context and the model's {hit, leaf, id, t, u, v}; at most one leaf is
@@ -16,6 +17,7 @@ module tb_secant;
   localparam int VECTORS = 12000;
   localparam int LATENCY = 25;     // or one more, by the slot phase at the take
   localparam int STEADY  = 4000;   // leaves sent with both lanes always valid
+  localparam int DENSE   = 8000;   // leaves sent before the offers thin out
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -150,7 +152,7 @@ module tb_secant;
       end else if (following < STEADY) begin
         leaf_valid[lane] <= 1'b1;
       end else begin
-        leaf_valid[lane] <= ($urandom_range(0, 99) < 60);
+        leaf_valid[lane] <= ($urandom_range(0, 99) < ((following < DENSE) ? 60 : 15));
       end
     end
   end
