@@ -68,8 +68,11 @@ module dmt_tb;
   // watchdog limit of the run
   longint       watchdog_cycles = 100000;
 
-  // STEPS at the end of the run; negative where the run's restarts make it unknown
+  // STEPS at the end of the run: at least the model's sequential walk (DMT specification, Leaf
+  // intersection), exactly where every ray stops at the step limit; negative where the run's
+  // restarts make it unknown
   longint       steps_expected = -1;
+  bit           steps_exact = 1'b0;
 
   dmt dut (
     .clk          (clk),
@@ -244,7 +247,7 @@ module dmt_tb;
     end
   endtask
 
-  // STEPS that the run expects at its end: the model's steps summed over the rays sent
+  // STEPS that the run expects at its end, at least: the model's steps summed over the rays sent
   task automatic expect_model_steps();
     steps_expected = longint'(meta[META_STEPS]);
   endtask
@@ -330,6 +333,7 @@ module dmt_tb;
   // Ends a run: no stray record in the next cycles, the block idle, nothing outstanding, STEPS,
   // figures and verdict.
   task automatic finish_run();
+    logic [31:0] steps;
     if (!u_board.all_answered()) begin
       u_board.fail_missing({"end of run ", test_name});
     end
@@ -340,7 +344,13 @@ module dmt_tb;
       bench_stop();
     end
     if (steps_expected >= 0) begin
-      u_regs.expect_read(REG_STEPS, 32'(steps_expected), '1, "STEPS against the model's step count");
+      u_regs.read(REG_STEPS, steps);
+      $display("STEPS %0d, model %0d", steps, steps_expected);
+      if (steps_exact ? longint'(steps) != steps_expected : longint'(steps) < steps_expected) begin
+        $display("BENCH FAIL STEPS reads %0d, %s the model's %0d", steps,
+                 steps_exact ? "expected exactly" : "fewer than", steps_expected);
+        bench_stop();
+      end
     end
     $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
              u_board.records, u_l1.requests_seen, u_board.limit_records);
@@ -354,7 +364,8 @@ module dmt_tb;
   // ------------------------------------------------------------------------------------------
 
   // workload, steady, sametri. Case: meta[5] rays warm the cache; the rest follow as fast as
-  // req_ready takes them, hit_ready always high. Check: every record; STEPS; figures.
+  // req_ready takes them, hit_ready always high. Check: every record; STEPS not below the
+  // model's; figures.
   task automatic run_rate(input string figure, input bit with_setup_rate);
     int warm;
     warm = meta[META_RUN0];
@@ -378,7 +389,8 @@ module dmt_tb;
   endtask
 
   // single. Case: one ray on a cold cache, then the same ray again on a warm one.
-  // Check: both records; prints the cycles from the triangle beat to the record.
+  // Check: both records; STEPS not below twice the model's; prints the cycles from the
+  // triangle beat to the record.
   task automatic run_single();
     longint cold;
     u_board.ready_low_percent = 0;
@@ -398,7 +410,7 @@ module dmt_tb;
   // misses. Case: cold misses; the L1 holds its responses until 16 requests are outstanding
   // (or for 5,000 cycles), then answers the piled-up requests back to back and every later one
   // after a random latency of 20 to 200 cycles. Check: every record; 16 outstanding reached and
-  // never exceeded; L1_REQUESTS equals the requests seen; STEPS.
+  // never exceeded; L1_REQUESTS equals the requests seen; STEPS not below the model's.
   task automatic run_misses();
     longint held_until;
     u_board.ready_low_percent = 20;
@@ -472,7 +484,7 @@ module dmt_tb;
 
   // steplimit. Case: STEP_LIMIT = meta[5] before any ray. Check: STEP_LIMIT reads back; each
   // record has status step_limit (id and status compared) or equals the model's record without
-  // a limit; meta[6] records with status step_limit; STEPS = limit x rays when all are limited.
+  // a limit; meta[6] records with status step_limit; STEPS exactly limit x rays when all are limited.
   task automatic run_steplimit();
     u_regs.write(REG_STEP_LIMIT, meta[META_RUN0]);
     u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN0], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
@@ -491,11 +503,12 @@ module dmt_tb;
     // meta[3] counts steps without a limit; with every ray limited each commits exactly the limit
     if (int'(meta[META_RUN1]) == rays) begin
       steps_expected = longint'(meta[META_RUN0]) * longint'(meta[META_RUN1]);
+      steps_exact = 1'b1;
     end
   endtask
 
   // special, evict. Case: every ray with random gaps, L1 latencies and hit_ready.
-  // Check: every record before the watchdog; STEPS.
+  // Check: every record before the watchdog; STEPS not below the model's.
   task automatic run_plain(input int latency_max);
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, latency_max);
@@ -507,7 +520,7 @@ module dmt_tb;
   // protocol. Case: the beats in file order, wrong types among them; one L1 response with
   // nothing outstanding; a read of an unmapped offset. Check: every record; ERROR.protocol,
   // ERROR.l1_unexpected and ERROR.unmapped each set, cleared by W1C and read zero; the
-  // unmapped read returns zero.
+  // unmapped read returns zero; STEPS not below the model's.
   task automatic run_protocol();
     u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR before the run");
     u_board.ready_low_percent = 20;
@@ -687,10 +700,10 @@ module dmt_tb;
     wait_all_records();
   endtask
 
-  // registers (on the protocol run's rays). Case: every register after reset, STEP_LIMIT writes, writes to read-only
-  // registers, unmapped offsets, and the counters after the run's rays with their records
-  // first held back. Check: each read against the interface document; the 4-phase order
-  // throughout (monitor of the register driver).
+  // registers, on the protocol run's rays. Case: every register after reset, STEP_LIMIT
+  // writes, writes to read-only registers, unmapped offsets, and the counters after the rays
+  // with their records first held back. Check: each read against the interface document;
+  // STEPS not below the model's; the 4-phase order throughout (monitor of the register driver).
   task automatic run_registers();
     // reset values
     u_regs.expect_read(REG_ID, ID_BASE + 32'(lanes), '1, "ID");
