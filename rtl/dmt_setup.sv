@@ -6,7 +6,7 @@
 // 5-cycle step, and its rows are ready 29 cycles after it entered. A triangle
 // that misses the one-frame cache passes through the same schedule as seven
 // operand sets without a ray, beside the rays still in flight; the next ray
-// enters 60 cycles after the frame started. Admitted rays go to a ready lane in
+// enters 55 cycles after the frame started. Admitted rays go to a ready lane in
 // rotation; the others leave as records.
 module dmt_setup
   import dmt_pkg::*;
@@ -63,7 +63,7 @@ module dmt_setup
   //   ou             15        16-20, 21-25
   //   ov             16        17-21, 22-26
   //   oh             18        19-23, 24-28
-  //   os             19        20-24, 25-29
+  //   os             19        20-24
   //   r_u, r_v       19, 21    20-24, 25-29 and 22-26, 27-31
   //   r_s, r_h       22, 23    23-27, 24-28
   //   b_u, b_v       22, 24    23-27, 25-29
@@ -76,8 +76,9 @@ module dmt_setup
   // The kit's flip-flops have only an inverted output. A register that feeds
   // another register, a unit or a port without logic between them therefore
   // holds the complement where that saves an inverter on every bit: the unit
-  // operand registers, the output register, odd stages of base, and the second
-  // copies of du, dv, dh, os, r_u and r_v and the first of ou, ov and oh.
+  // operand registers, the output register, odd stages of base, the second
+  // copies of du, dv, dh, r_u and r_v, the first of ou, ov and oh, and r_s,
+  // r_h and the B products.
 
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
 
@@ -180,14 +181,14 @@ module dmt_setup
   assign cross_u_z      = frame_mode & (frame_count == 4'd6) & phase[0];
   assign cross_h        = frame_mode & (frame_count == 4'd6) & phase[4];
   assign det_check      = frame_mode & (frame_count == 4'd8) & phase[4];
-  assign inverse_load   = frame_mode & (frame_count == 4'd10) & phase[4];
-  assign products_uv_xy = frame_mode & (frame_count == 4'd11) & phase[3];
-  assign products_h_xy  = frame_mode & (frame_count == 4'd11) & phase[4];
-  assign products_uv_z  = frame_mode & (frame_count == 4'd12) & phase[1];
-  assign products_h_z   = frame_mode & (frame_count == 4'd12) & phase[2];
+  assign inverse_load   = frame_mode & (frame_count == 4'd9) & phase[4];
+  assign products_uv_xy = frame_mode & (frame_count == 4'd10) & phase[3];
+  assign products_h_xy  = frame_mode & (frame_count == 4'd10) & phase[4];
+  assign products_uv_z  = frame_mode & (frame_count == 4'd11) & phase[1];
+  assign products_h_z   = frame_mode & (frame_count == 4'd11) & phase[2];
 
   // A new triangle starts a frame at a step end. The frame's first ray enters
-  // at f = 59, while the last products are still captured (see below).
+  // at f = 54, while the last products are still captured (see below).
   assign frame_start = step_end & !frame_mode & pair_valid & pair_held & !key_match;
   assign ray_enter   = step_end & (!frame_mode | products_h_xy) & pair_valid & pair_held & key_match;
   assign pair_ready  = advance & ray_enter;
@@ -258,7 +259,8 @@ module dmt_setup
   logic [31:0] div_out;
 
   // results held for later steps (see the schedule); du[2], dv[2], dh[2],
-  // ou[1], ov[1], oh[1], os[2], r_u[2] and r_v[2] hold the complement
+  // ou[1], ov[1], oh[1], r_u[2], r_v[2], r_s, r_h and b_u to b_h hold the
+  // complement
   logic [31:0] w [3];
   logic [31:0] du [1:3];
   logic [31:0] dv [1:3];
@@ -268,7 +270,7 @@ module dmt_setup
   logic [31:0] ou [1:2];
   logic [31:0] ov [1:2];
   logic [31:0] oh [1:2];
-  logic [31:0] os [1:2];
+  logic [31:0] os;
   logic [31:0] r_u [1:2];
   logic [31:0] r_v [1:2];
   logic [31:0] r_s;
@@ -295,10 +297,10 @@ module dmt_setup
         d[k] <= pair_ray[192 + 32*k +: 32];
       end else if (rows_first | rows_second | keep_e1) begin
         d[k] <= w[k];
-      end else if (rows_third) begin
+      end else if (load_p2 | rows_third) begin
         d[k] <= n[k];
       end else if (inverse_load) begin
-        d[k] <= r_u[1];
+        d[k] <= div_out;
       end
     end
   end
@@ -447,7 +449,7 @@ module dmt_setup
       if (phase[1]) begin
         mul_a[4] = ~ov[1];
       end else if (phase[2]) begin
-        mul_a[4] = os[1];
+        mul_a[4] = os;
       end else if (phase[3]) begin
         mul_a[4] = ~oh[1];
       end else begin
@@ -522,11 +524,10 @@ module dmt_setup
       dv[1] <= add_out[1];
       dv[2] <= ~dv[1];
       dv[3] <= ~dv[2];
-      os[1] <= add_out[2];
-      os[2] <= ~os[1];
+      os <= add_out[2];
       r_u[1] <= div_out;
       r_u[2] <= ~r_u[1];
-      b_v <= mul_out[4];
+      b_v <= ~mul_out[4];
     end
     if (phase[0]) begin
       w[1] <= add_out[3];
@@ -535,14 +536,14 @@ module dmt_setup
       dh[3] <= ~dh[2];
       ou[1] <= ~add_out[0];
       ou[2] <= ~ou[1];
-      b_s <= mul_out[4];
+      b_s <= ~mul_out[4];
     end
     if (phase[1]) begin
       ov[1] <= ~add_out[2];
       ov[2] <= ~ov[1];
       r_v[1] <= div_out;
       r_v[2] <= ~r_v[1];
-      b_h <= mul_out[4];
+      b_h <= ~mul_out[4];
     end
     if (phase[2]) begin
       w[2] <= add_out[3];
@@ -550,13 +551,13 @@ module dmt_setup
       ds_finite[1] <= (add_out[1][30:23] != 8'hFF);
       ds_zero[2] <= ds_zero[1];
       ds_finite[2] <= ds_finite[1];
-      r_s <= div_out;
-      b_u <= mul_out[4];
+      r_s <= ~div_out;
+      b_u <= ~mul_out[4];
     end
     if (phase[3]) begin
       oh[1] <= ~add_out[1];
       oh[2] <= ~oh[1];
-      r_h <= div_out;
+      r_h <= ~div_out;
     end
   end
 
@@ -577,13 +578,13 @@ module dmt_setup
   //
   //   f   set  operands                result
   //    0  A    o = p1                  e1 = w, in d from f = 10
-  //    5  A'   o = p2                  e2 = w, in d from f = 15
+  //    5  A'   o = p2, d = n           e2 = w, in d from f = 15
   //   10  B    r = [n]x,  d = e1       cv = (du, dv, dh), into rv at f = 29
   //   15  C    r = [e1]x, d = e2       ch, into rh at f = 34; o = p1 gives e1
   //                                    again, in d from f = 25
   //   20  D    r = [e2]x, d = n        cu, into ru as it leaves the adders
-  //   30  E    r = cu,    d = e1       det = du; inv = 1/du at f = 49
-  //   55  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 58 to 62
+  //   30  E    r = cu,    d = e1       det = du; inv = 1/du into d at f = 49
+  //   50  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 53 to 57
   //
   // [a]x b is the cross product a x b as three dot products with the rows
   // (z, -a.z, a.y), (a.z, z, -a.x), (-a.y, a.x, z). Each z is a zero whose sign
@@ -602,14 +603,15 @@ module dmt_setup
     return {!factor_sign, 31'd0};
   endfunction
 
-  // rows of [a]x against the d that the set loads
+  // rows of [a]x, a being the d of the set before, against the d that the set
+  // loads; n waits in d through set A' for the first rows
   logic [31:0] row_factor [3];
   logic [31:0] row_against [3];
   logic [31:0] rows [9];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      row_factor[k]  = rows_first ? n[k] : d[k];
+      row_factor[k]  = d[k];
       row_against[k] = rows_third ? n[k] : w[k];
     end
     rows[UX] = cancelling_zero(row_against[0][31]);
@@ -743,19 +745,19 @@ module dmt_setup
     .ou         (admit_state_b[B_OU_LSB +: 32]),
     .ov         (admit_state_b[B_OV_LSB +: 32]),
     .oh         (admit_state_b[B_OH_LSB +: 32]),
-    .os         (~os[2]),
+    .os         (os),
     .du         (admit_state_b[B_DU_LSB +: 32]),
     .dv         (admit_state_b[B_DV_LSB +: 32]),
     .dh         (admit_state_b[B_DH_LSB +: 32]),
     .ds_finite  (axis_flags[2][4]),
     .r_u        (~r_u[2]),
     .r_v        (~r_v[2]),
-    .r_s        (r_s),
-    .r_h        (r_h),
-    .b_u        (b_u),
-    .b_v        (b_v),
-    .b_s        (b_s),
-    .b_h        (b_h),
+    .r_s        (~r_s),
+    .r_h        (~r_h),
+    .b_u        (~b_u),
+    .b_v        (~b_v),
+    .b_s        (~b_s),
+    .b_h        (~b_h),
     .fields     (fields),
     .status     (out_status)
   );

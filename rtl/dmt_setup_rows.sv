@@ -24,13 +24,15 @@ module dmt_setup_rows
   input  logic [3:0]   zero_early,
   input  logic [3:0]   zero_late,
 
+  // os in cycle 24
+  input  logic [31:0]  os,
+
   // held through cycles 27 and 28: beat test, frame flag, local ray
   input  logic         bad,
   input  logic         degenerate,
   input  logic [31:0]  ou,
   input  logic [31:0]  ov,
   input  logic [31:0]  oh,
-  input  logic [31:0]  os,
   input  logic [31:0]  du,
   input  logic [31:0]  dv,
   input  logic [31:0]  dh,
@@ -165,14 +167,33 @@ module dmt_setup_rows
   // cycles 27 and 28: fields
   // ---------------------------------------------------------------------
 
-  // B = -(oq * r); a NaN converts to the largest value whatever its sign
+  // B = -(oq * r)
   function automatic logic [31:0] negative(input logic [31:0] value);
     return {!value[31], value[30:0]};
   endfunction
 
-  // Four converters of 26 bits. A field of a ray of status done always fits
-  // its width, since E bounds every A and B (8 A below 2^(E+1) on edges,
-  // 4096 A below it on height), so the narrower fields take the low bits.
+  // floor(value * 2^(24 - E)) for a finite value on a non-zero axis of a ray
+  // of status done. Such a value never reaches the 26-bit bounds, since E
+  // bounds every A and B (8 A below 2^(E+1) on edges, 4096 A below it on
+  // height, B below it), so neither saturation nor special values are formed,
+  // and the narrower fields take the low bits. The significand P sits one bit
+  // up, shifted right by 127 + E - biased; for a negative value the floor is
+  // -ceil(P / 2^right) = ~((P - 1) >> right).
+  function automatic logic [B_W-1:0] floor_fixed(input logic [31:0] value, input logic signed [7:0] exponent);
+    logic [24:0]       placed;
+    logic signed [9:0] right;
+    logic [24:0]       whole;
+
+    placed = {1'b1, value[22:0], 1'b0} - 25'(value[31]);
+    right  = 10'sd127 + 10'(exponent) - $signed({2'b00, value[30:23]});
+    whole  = (right > 10'sd24) ? 25'd0 : placed >> right[4:0];
+    if (value[30:23] == 8'h00) begin
+      return '0;
+    end
+    return value[31] ? ~B_W'(whole) : B_W'(whole);
+  endfunction
+
+  // four converters, each used in cycles 27 and 28
   logic [31:0] a_u;
   logic [31:0] a_vs;
   logic [31:0] convert_in [4];
@@ -188,28 +209,37 @@ module dmt_setup_rows
     convert_in[3] = negative(phase[2] ? b_s : b_h);
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_convert
-    dmt_fixed_from_fp #(.WIDTH(B_W)) u_convert (
-      .value    (convert_in[k]),
-      .exponent (exponent),
-      .round_up (1'b0),
-      .fixed    (converted[k])
-    );
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      converted[k] = floor_fixed(convert_in[k], exponent);
+    end
   end
 
   // side-test positions of u and v, s, h: floor(oq * 8) in [-16, 16] on
-  // edges, floor(oh) on height
+  // edges, floor(oh) on height; that of s, and whether os is finite, are
+  // registered in cycle 24, so that os need not be held
   logic signed [5:0]  position_uv;
   logic signed [5:0]  position_s;
+  logic signed [5:0]  position_s_q;
   logic signed [13:0] position_h;
   logic               exact_uv;
   logic               exact_s;
+  logic               exact_s_q;
   logic               exact_h;
+  logic               os_finite;
 
   dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_uv (
     .value (phase[2] ? ou : ov), .position (position_uv), .exact (exact_uv));
   dmt_setup_side #(.SHIFT(3), .LOW(-16), .HIGH(16), .WIDTH(6)) u_side_s (
     .value (os), .position (position_s), .exact (exact_s));
+
+  always_ff @(posedge clk) begin
+    if (phase[4]) begin
+      position_s_q <= position_s;
+      exact_s_q    <= exact_s;
+      os_finite    <= (os[30:23] != 8'hFF);
+    end
+  end
   dmt_setup_side #(.SHIFT(0), .LOW(-8192), .HIGH(8191), .WIDTH(14)) u_side_h (
     .value (oh), .position (position_h), .exact (exact_h));
 
@@ -224,7 +254,7 @@ module dmt_setup_rows
       fields_n[A_BU_LSB +: B_W]  <= ~(zero_late[U] ? {exact_uv, (B_W-1)'(position_uv)} : converted[0]);
       fields_n[A_AS_LSB +: AE_W] <= ~(zero_late[S] ? '0 : converted[1][AE_W-1:0]);
       fields_n[A_AH_LSB +: AH_W] <= ~(zero_late[H] ? '0 : converted[2][AH_W-1:0]);
-      fields_n[A_BS_LSB +: B_W]  <= ~(zero_late[S] ? {exact_s, (B_W-1)'(position_s)} : converted[3]);
+      fields_n[A_BS_LSB +: B_W]  <= ~(zero_late[S] ? {exact_s_q, (B_W-1)'(position_s_q)} : converted[3]);
     end
     // cycle 28: a_u, a_v, b_v, b_h, the zero mask and E
     if (phase[3]) begin
@@ -244,7 +274,7 @@ module dmt_setup_rows
   logic local_finite;
 
   assign local_finite = (ou[30:23] != 8'hFF) & (ov[30:23] != 8'hFF) & (oh[30:23] != 8'hFF)
-                      & (os[30:23] != 8'hFF) & (du[30:23] != 8'hFF) & (dv[30:23] != 8'hFF)
+                      & os_finite & (du[30:23] != 8'hFF) & (dv[30:23] != 8'hFF)
                       & (dh[30:23] != 8'hFF) & ds_finite;
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,6 @@ rtl/dmt_fp_add.sv
 rtl/dmt_fp_div.sv
 rtl/dmt_fp_scale.sv
 rtl/dmt_fp_compare.sv
-rtl/dmt_fixed_from_fp.sv
 rtl/dmt_setup_side.sv
 rtl/dmt_setup_beat.sv
 rtl/dmt_setup_rows.sv
