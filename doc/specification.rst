@@ -19,13 +19,13 @@ Units
 Unit         Count  Function
 ============ ====== =====================================================================
 dmt_ingress  1      takes the two request beats, checks their types, holds the pair
-dmt_setup    1      local frame and per-ray coefficients in FP32; frame cache; picks the
-                    lane
+dmt_setup    1      local frame and per-ray coefficients in FP32, one ray every 5 cycles;
+                    frame cache; picks the lane
 dmt_lane     LANES  64 contexts, 13 issue slots, one bisection step issued per cycle
 dmt_xbar     1      lanes-by-banks request crossbar and banks-by-lanes return crossbar
 dmt_bank     4      one-cycle read: data and tag macros, tag compare, way select
 dmt_miss     1      16-entry miss table, L1 requests and responses, fills, flush sequence
-dmt_secant   1      intersects a leaf in FP32, one leaf a cycle
+dmt_secant   1      intersects a leaf in FP32, one leaf every 2 cycles
 dmt_egress   1      sends records on the hit link through a skid buffer
 dmt_regs     1      register port on rclk, crossing into clk, registers and counters
 ============ ====== =====================================================================
@@ -564,3 +564,28 @@ evict        three lines of one set under traffic; every ray must end
 
 Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
 every run.
+
+Size and the choice of LANES
+----------------------------
+
+LANES is set at the first synthesis of the whole block to come nearest 82,000 cells.
+The synthesis of every unit at SS (runs/synthesis_size.rst) gives:
+
+====== ======== =========== ======= ============
+LANES  Cells    Flip-flops  Macros  Area (um2)
+====== ======== =========== ======= ============
+1      111,416  26,019      31      47,161
+2      143,011  38,259      38      58,810
+3      185,491  50,144      45      71,276
+====== ======== =========== ======= ============
+
+LANES = 1 comes nearest, 36% over the estimate, and is the block's setting. A lane
+with its step datapath takes 41,081 cells, the setup unit 32,845 and the secant unit
+15,793. Only what a step needs every cycle is in flip-flops, but the 64 contexts' state
+with its read ports and the FP32 units of setup and secant are larger than the
+estimate assumed.
+
+The sizing rates follow the reference workload (model, "Reference workload"): S = 4.94
+steps and 1.93 leaves a ray. At LANES = 1 the lane needs at most 0.20 rays a cycle and
+0.39 leaves a cycle, so the setup unit takes one ray every 5 cycles and the secant unit
+one leaf every 2 cycles. At LANES = 2 or 3 these two units limit the rate.

@@ -5,7 +5,7 @@
 module dmt
   import dmt_pkg::*;
 #(
-  parameter int LANES       = 2,
+  parameter int LANES       = 1,
   parameter int SCAN_CHAINS = 48
 ) (
   // core clock and reset
