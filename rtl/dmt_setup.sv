@@ -3,7 +3,7 @@
 // coefficients" and "Block floating point"). A ray enters every fifth cycle; its
 // 22 multiplies, 17 adds and 4 divides run on five multipliers, four adders and
 // one divider, each unit doing the same operation in the same phase of every
-// 5-cycle step, and its rows are ready 29 cycles after it entered. A triangle
+// 5-cycle step, and its rows are offered 30 cycles after its transfer. A triangle
 // that misses the one-frame cache passes through the same schedule as seven
 // operand sets without a ray, beside the rays still in flight; the next ray
 // enters 55 cycles after the frame started. Admitted rays go to a ready lane in
@@ -53,7 +53,7 @@ module dmt_setup
   //   add 3   -             w.x      1    w.y       2   -             w.z       4
   //   div     -             1/dv    11    1/ds     12   1/dh     13   1/du      9
   //
-  // Registers named _1, _2, _3 hold a value in consecutive 5-cycle windows:
+  // Registers indexed 1, 2, 3 hold a value in consecutive 5-cycle windows:
   //
   //   value          leaves    held in cycles
   //   w.x, w.y, w.z  4, 5, 7   5-9, 6-10, 8-12
@@ -265,8 +265,8 @@ module dmt_setup
   logic [31:0] du [1:3];
   logic [31:0] dv [1:3];
   logic [31:0] dh [1:3];
-  logic [1:2]  ds_zero;
-  logic [1:2]  ds_finite;
+  logic        ds_zero [1:2];
+  logic        ds_finite [1:2];
   logic [31:0] ou [1:2];
   logic [31:0] ov [1:2];
   logic [31:0] oh [1:2];
@@ -605,23 +605,21 @@ module dmt_setup
 
   // rows of [a]x, a being the d of the set before, against the d that the set
   // loads; n waits in d through set A' for the first rows
-  logic [31:0] row_factor [3];
   logic [31:0] row_against [3];
   logic [31:0] rows [9];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      row_factor[k]  = d[k];
       row_against[k] = rows_third ? n[k] : w[k];
     end
     rows[UX] = cancelling_zero(row_against[0][31]);
-    rows[UY] = negative(row_factor[2]);
-    rows[UZ] = row_factor[1];
-    rows[VX] = row_factor[2];
+    rows[UY] = negative(d[2]);
+    rows[UZ] = d[1];
+    rows[VX] = d[2];
     rows[VY] = cancelling_zero(row_against[1][31]);
-    rows[VZ] = negative(row_factor[0]);
-    rows[HX] = negative(row_factor[1]);
-    rows[HY] = row_factor[0];
+    rows[VZ] = negative(d[0]);
+    rows[HX] = negative(d[1]);
+    rows[HY] = d[0];
     rows[HZ] = cancelling_zero(row_against[2][31]);
   end
 

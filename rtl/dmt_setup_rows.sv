@@ -179,13 +179,13 @@ module dmt_setup_rows
   // and the narrower fields take the low bits. The significand P sits one bit
   // up, shifted right by 127 + E - biased; for a negative value the floor is
   // -ceil(P / 2^right) = ~((P - 1) >> right).
-  function automatic logic [B_W-1:0] floor_fixed(input logic [31:0] value, input logic signed [7:0] exponent);
+  function automatic logic [B_W-1:0] floor_fixed(input logic [31:0] value, input logic signed [7:0] shared);
     logic [24:0]       placed;
     logic signed [9:0] right;
     logic [24:0]       whole;
 
     placed = {1'b1, value[22:0], 1'b0} - 25'(value[31]);
-    right  = 10'sd127 + 10'(exponent) - $signed({2'b00, value[30:23]});
+    right  = 10'sd127 + 10'(shared) - $signed({2'b00, value[30:23]});
     whole  = (right > 10'sd24) ? 25'd0 : placed >> right[4:0];
     if (value[30:23] == 8'h00) begin
       return '0;
