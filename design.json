@@ -9,7 +9,6 @@
     "rtl/dmt_fixed_from_fp.sv",
     "rtl/dmt_fp_add.sv",
     "rtl/dmt_fp_compare.sv",
-    "rtl/dmt_fp_div.sv",
     "rtl/dmt_fp_from_int.sv",
     "rtl/dmt_fp_mul.sv",
     "rtl/dmt_fp_scale.sv",
@@ -32,6 +31,7 @@
     "rtl/dmt_secant_divide.sv",
     "rtl/dmt_setup.sv",
     "rtl/dmt_setup_beat.sv",
+    "rtl/dmt_setup_reciprocal.sv",
     "rtl/dmt_setup_rows.sv",
     "rtl/dmt_setup_side.sv",
     "rtl/dmt_sram_64x256.sv",

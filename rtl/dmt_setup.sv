@@ -392,11 +392,10 @@ module dmt_setup
     );
   end
 
-  dmt_fp_div u_div (
-    .clk      (step_clk),
-    .a        (32'h3F80_0000),
-    .b        (~div_b_n),
-    .quotient (div_out)
+  dmt_setup_reciprocal u_div (
+    .clk        (step_clk),
+    .b          (~div_b_n),
+    .reciprocal (div_out)
   );
 
   // multipliers 0 to 3: one or two elements of r, each against d and then w

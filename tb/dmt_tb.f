@@ -10,7 +10,7 @@ rtl/dmt_egress.sv
 rtl/dmt_fixed_from_fp.sv
 rtl/dmt_fp_add.sv
 rtl/dmt_fp_compare.sv
-rtl/dmt_fp_div.sv
+rtl/dmt_setup_reciprocal.sv
 rtl/dmt_fp_from_int.sv
 rtl/dmt_fp_mul.sv
 rtl/dmt_fp_scale.sv

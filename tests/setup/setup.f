@@ -3,7 +3,7 @@ models/ICGx1_ASAP7_75t_R.sv
 rtl/dmt_clock_gate.sv
 rtl/dmt_fp_mul.sv
 rtl/dmt_fp_add.sv
-rtl/dmt_fp_div.sv
+rtl/dmt_setup_reciprocal.sv
 rtl/dmt_fp_scale.sv
 rtl/dmt_fp_compare.sv
 rtl/dmt_setup_side.sv
