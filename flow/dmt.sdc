@@ -77,57 +77,56 @@ source /opt/signoff/sdc.tcl
 set outside_clk  [at_mean_arrival clk]
 set outside_rclk [at_mean_arrival rclk]
 
-if {$mode eq "func"} {
-    # request and hit links, west edge: 380 ps outside the block
-    set link_inputs  [get_ports {req_valid req_data[*] hit_ready}]
-    set link_outputs [get_ports {req_ready hit_valid hit_data[*]}]
-    set_input_delay  {*}$outside_clk -max 380 $link_inputs
-    set_input_delay  {*}$outside_clk -min 0   $link_inputs
-    set_output_delay {*}$outside_clk -max 380 $link_outputs
-    set_output_delay {*}$outside_clk -min 0   $link_outputs
+# The same budgets hold in both modes, so that every port is timed in each.
 
-    # L1 link, north edge: 475 ps outside the block
-    set l1_inputs  [get_ports {l1_rsp_valid l1_rsp_data[*]}]
-    set l1_outputs [get_ports {l1_req_valid l1_req_data[*]}]
-    set_input_delay  {*}$outside_clk -max 475 $l1_inputs
-    set_input_delay  {*}$outside_clk -min 0   $l1_inputs
-    set_output_delay {*}$outside_clk -max 475 $l1_outputs
-    set_output_delay {*}$outside_clk -min 0   $l1_outputs
+# request and hit links, west edge: 380 ps outside the block
+set link_inputs  [get_ports {req_valid req_data[*] hit_ready}]
+set link_outputs [get_ports {req_ready hit_valid hit_data[*]}]
+set_input_delay  {*}$outside_clk -max 380 $link_inputs
+set_input_delay  {*}$outside_clk -min 0   $link_inputs
+set_output_delay {*}$outside_clk -max 380 $link_outputs
+set_output_delay {*}$outside_clk -min 0   $link_outputs
 
-    # register port, south edge: 1.6 ns outside the block on the register clock
-    set reg_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-    set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-    set_input_delay  {*}$outside_rclk -max 1600 $reg_inputs
-    set_input_delay  {*}$outside_rclk -min 0    $reg_inputs
-    set_output_delay {*}$outside_rclk -max 1600 $reg_outputs
-    set_output_delay {*}$outside_rclk -min 0    $reg_outputs
-}
+# L1 link, north edge: 475 ps outside the block
+set l1_inputs  [get_ports {l1_rsp_valid l1_rsp_data[*]}]
+set l1_outputs [get_ports {l1_req_valid l1_req_data[*]}]
+set_input_delay  {*}$outside_clk -max 475 $l1_inputs
+set_input_delay  {*}$outside_clk -min 0   $l1_inputs
+set_output_delay {*}$outside_clk -max 475 $l1_outputs
+set_output_delay {*}$outside_clk -min 0   $l1_outputs
+
+# register port, south edge: 1.6 ns outside the block on the register clock
+set reg_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  {*}$outside_rclk -max 1600 $reg_inputs
+set_input_delay  {*}$outside_rclk -min 0    $reg_inputs
+set_output_delay {*}$outside_rclk -max 1600 $reg_outputs
+set_output_delay {*}$outside_rclk -min 0    $reg_outputs
 
 # ---------------------------------------------------------------- scan ports
 
-if {$mode eq "shift"} {
-    # The last chain holds the register clock's flip-flops, the others the
-    # core clock's (scan stitching in the layout flow); 2 ns outside the block.
-    set chains     [llength [get_ports {scan_in[*]}]]
-    set rclk_chain [expr {$chains - 1}]
-    set clk_scan_in   {}
-    set clk_scan_out  {}
-    for {set chain 0} {$chain < $rclk_chain} {incr chain} {
-        lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
-        lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
-    }
-    set rclk_scan_in  [get_ports "scan_in\[$rclk_chain\]"]
-    set rclk_scan_out [get_ports "scan_out\[$rclk_chain\]"]
-
-    set_input_delay  {*}$outside_clk  -max 2000 $clk_scan_in
-    set_input_delay  {*}$outside_clk  -min 0    $clk_scan_in
-    set_output_delay {*}$outside_clk  -max 2000 $clk_scan_out
-    set_output_delay {*}$outside_clk  -min 0    $clk_scan_out
-    set_input_delay  {*}$outside_rclk -max 2000 $rclk_scan_in
-    set_input_delay  {*}$outside_rclk -min 0    $rclk_scan_in
-    set_output_delay {*}$outside_rclk -max 2000 $rclk_scan_out
-    set_output_delay {*}$outside_rclk -min 0    $rclk_scan_out
+# The last chain holds the register clock's flip-flops, the others the core
+# clock's (scan stitching in the layout flow). 380 ps outside the block, as
+# the links: the chains' ends stand anywhere in the core.
+set chains     [llength [get_ports {scan_in[*]}]]
+set rclk_chain [expr {$chains - 1}]
+set clk_scan_in   {}
+set clk_scan_out  {}
+for {set chain 0} {$chain < $rclk_chain} {incr chain} {
+    lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
+set rclk_scan_in  [get_ports "scan_in\[$rclk_chain\]"]
+set rclk_scan_out [get_ports "scan_out\[$rclk_chain\]"]
+
+set_input_delay  {*}$outside_clk  -max 380 $clk_scan_in
+set_input_delay  {*}$outside_clk  -min 0   $clk_scan_in
+set_output_delay {*}$outside_clk  -max 380 $clk_scan_out
+set_output_delay {*}$outside_clk  -min 0   $clk_scan_out
+set_input_delay  {*}$outside_rclk -max 380 $rclk_scan_in
+set_input_delay  {*}$outside_rclk -min 0   $rclk_scan_in
+set_output_delay {*}$outside_rclk -max 380 $rclk_scan_out
+set_output_delay {*}$outside_rclk -min 0   $rclk_scan_out
 
 # ---------------------------------------------------------------- crossings
 
