@@ -11,8 +11,8 @@
 #   make check-floorplan-bad  the same check failing on a bad case, as it must
 #   make times                run time and peak memory of each stage
 
-LANES       ?= 2
-SCAN_CHAINS ?= 48
+LANES       ?= 1
+SCAN_CHAINS ?= 44
 THREADS     ?= 4
 
 # Every RTL unit; packages first.

@@ -35,8 +35,8 @@ reg_wdata      32    in     rclk     write data
 reg_ack        1     out    rclk     register acknowledge, 4-phase
 reg_rdata      32    out    rclk     read data, valid while reg_ack is high
 scan_en        1     in     --       scan shift enable, low in functional mode
-scan_in        48    in     --       scan chain inputs
-scan_out       48    out    --       scan chain outputs
+scan_in        44    in     --       scan chain inputs
+scan_out       44    out    --       scan chain outputs
 ============== ===== ====== ======== ==================================================
 
 Request link

@@ -6,7 +6,7 @@ module dmt
   import dmt_pkg::*;
 #(
   parameter int LANES       = 1,
-  parameter int SCAN_CHAINS = 48
+  parameter int SCAN_CHAINS = 44
 ) (
   // core clock and reset
   input  logic                   clk,

@@ -46,8 +46,8 @@ module dmt_tb;
 
   // scan, held in functional mode
   logic         scan_en = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [43:0]  scan_in = '0;
+  logic [43:0]  scan_out;
 
   // clk edges since time zero, and the edge at which the first reset ended
   logic [63:0]  cycle = '0;
