@@ -4,6 +4,7 @@
 #
 #   DMT_RTL_FILES   RTL files, package first
 #   DMT_LANES       lanes (top parameter LANES)
+#   DMT_SCAN_CHAINS scan ports (top parameter SCAN_CHAINS)
 #   DMT_THREADS     thread count; the netlist is the same at any count
 #   DMT_SDC         the block's constraints
 #   DMT_OUT         output folder (netlist and reports)
@@ -11,6 +12,7 @@
 
 set rtl_files [regexp -all -inline {\S+} $::env(DMT_RTL_FILES)]
 set lanes     $::env(DMT_LANES)
+set chains    $::env(DMT_SCAN_CHAINS)
 set threads   $::env(DMT_THREADS)
 set sdc_file  $::env(DMT_SDC)
 set out       $::env(DMT_OUT)
@@ -56,6 +58,10 @@ flow_source $platform/setRC.tcl
 # The platform's bars: the smallest drives crowd the pins.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# The full-adder cell is slow at SS (100 to 140 ps a stage on the lanes'
+# step datapath after placement); carries are built from plain gates.
+lappend dont_use FAx1_*
+
 # Flip-flops without a scan twin: Q-output flops (DFFHQx4, DFFLQx4) and the
 # latches. Every flop left is a DFFHQN or DFFLQN that the layout flow swaps for
 # SDFH or SDFL. DFFASRHQNx1 stays: the reset synchronisers need its
@@ -77,7 +83,7 @@ set_dont_use $dont_use
 
 # ---------------------------------------------------------------- design
 
-read_rtl -top dmt -parameter LANES=$lanes -ignore_assertions $rtl_files
+read_rtl -top dmt -parameter LANES=$lanes -parameter SCAN_CHAINS=$chains -ignore_assertions $rtl_files
 
 # Registers pair with the RTL's by name for the equivalence and structure
 # checks: no register is dropped or joined for being constant or equal.

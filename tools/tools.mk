@@ -68,7 +68,8 @@ floorplan: synth
 place: floorplan
 	$(call layout_stage,3_1_scan_stitch,scan_stitch,$(FLOW_DIR)/2_7_scan_swap.odb,$(FLOW_DIR)/3_1_scan_stitch.odb)
 	$(call layout_stage,3_2_place,place,$(FLOW_DIR)/3_1_scan_stitch.odb,$(PLACED_DB))
-	@cat $(REPORTS)/3_2_place/worst_slack.txt
+	@tools/place_excerpt.sh $(REPORTS)/3_2_place $(LOGS)/3_2_place.log > runs/dmt_place_timing.txt
+	@cat runs/dmt_place_timing.txt
 
 picture: place
 	@DMT_DEF=$(PLACED_DEF) DMT_IMAGE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
