@@ -5,14 +5,20 @@
 # ---------------------------------------------------------------- outline
 
 # Standard-cell area of the first synthesis of the whole RTL (make count,
-# build/flow/synth/count.txt): the core is sized once from it and then fixed.
-set synth_cell_area 29000.0
+# build/flow/synth/count.txt, RTL of commit c107b5f: 182,218 cells, 27,986.2 um2):
+# the core is sized once from it and then fixed.
+set synth_cell_area 27986.2
 
-# Macro area from the LEF outlines, at LANES = 2 (specification, Memories):
-#   22 x fakeram7_64x256     33.250 x 46.800 = 1556.10 -> 34234.2
-#    8 x fakeram7_64x28      14.630 x  6.000 =   87.78 ->   702.2
-#    8 x fakeregfile_128x64   8.360 x 33.600 =  280.90 ->  2247.2
-set macro_area 37183.6
+# Lanes of the build (make LANES); the macro plan has places for two.
+set lanes [expr {[info exists ::env(DMT_LANES)] ? $::env(DMT_LANES) : 1}]
+
+# Macro area from the LEF outlines (specification, Memories):
+#   16 x fakeram7_64x256     33.250 x 46.800 = 1556.10  bank data
+#    8 x fakeram7_64x28      14.630 x  6.000 =   87.78  bank tags
+#    3 x fakeram7_64x256 and 4 x fakeregfile_128x64 (8.360 x 33.600 = 280.90)
+#      a lane: 5792.14 a lane
+#   LANES = 1: 24897.6 + 702.2 + 5792.1 = 31391.9
+set macro_area [expr {16 * 1556.10 + 8 * 87.78 + $lanes * (3 * 1556.10 + 4 * 280.90)}]
 
 # Cells and macros fill 63% of the core, a 1.5:1 rectangle (width:height):
 #   core area = (cells + macros) / 0.63
@@ -73,9 +79,11 @@ set bank_width   [expr {2 * $ram_width + $bank_channel}]
 # pairs about pin channels. Channels of two 256-bit macros carry 1,024 pins,
 # those of a 256-bit and a 64-bit macro 720, those of two register files 416.
 set lane_west            4.320   ;# a few microns off the west edge
-set lane_channel_wide   19.872   ;# state A | state B
-set lane_channel_mixed  15.984   ;# record C | stack 0
-set lane_channel_narrow 10.368   ;# stack 1 | stack 2
+# A first placement with 19.9, 16.0 and 10.4 um asked 132% of the routing
+# at the mouth of the state A | state B channel (global route, make place).
+set lane_channel_wide   30.240   ;# state A | state B
+set lane_channel_mixed  21.600   ;# record C | stack 0
+set lane_channel_narrow 12.960   ;# stack 1 | stack 2
 set lane_gap            17.280   ;# rows between the band and lane 0, and between the lanes
 
 # Rows under 14 um beside a macro get no taps: such pieces are dropped.

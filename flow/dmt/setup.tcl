@@ -62,11 +62,12 @@ set tap_distance    25      ;# um, the platform's step; the kit allows 30 um to 
 set inverter_master INVx1_ASAP7_75t_$vt_first
 set buffer_master   BUFx4_ASAP7_75t_$vt_first
 
-# Cells that no step may add: the platform's smallest drives, flip-flops
+# Cells that no step may add: the platform's smallest drives, the slow
+# full adder (as in synthesis), flip-flops
 # without a scan twin, latches and the plain flops that scan replaced; and
 # flip-flops of the other Vt flavours, so that repair keeps every flop on the
 # first.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* DFFHQN* DFFLQN*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DHLx* DLLx* DFFHQN* DFFLQN*}
 foreach vt [lrange $vt_list 1 end] {
     lappend dont_use SDF*_ASAP7_75t_$vt DFFASRHQNx1_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt
 }

@@ -47,6 +47,13 @@ foreach inst [$block getInsts] {
 stage_figure cells_joining_regions $joined count
 
 detailed_placement
+
+# Legalising moves some cells far (into free rows past the regions and
+# macros): a second round of repair on the legal places, then legal again.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns $repair_tns
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -113,5 +120,5 @@ write_def [file rootname $stage_out].def
 
 # A global route of the placed design estimates the congestion; its guides
 # are not kept.
-global_route -allow_congestion -congestion_iterations 20 \
+global_route -allow_congestion -congestion_iterations 20 -verbose \
     -congestion_report_file $reports/congestion.rpt

@@ -59,7 +59,8 @@ foreach inst $flops {
     set output_net [[$inst findITerm QN] getNet]
     set group      [$inst getGroup]
 
-    # The twin takes the flop's name and its logic guide; the flop goes.
+    # The twin takes the flop's name and its logic guide; the flop goes. The
+    # inverters join no guide: repair may share them with logic elsewhere.
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
     if {$group ne "NULL" && $group ne ""} {
@@ -83,9 +84,6 @@ foreach inst $flops {
         [$inverter findITerm A] connect $data_net
         [$inverter findITerm Y] connect $inverted_net
         [$scan findITerm D] connect $inverted_net
-        if {$group ne "NULL" && $group ne ""} {
-            $group addInst $inverter
-        }
         incr counter
         incr inverted
     }
