@@ -46,33 +46,31 @@ proc plain {name} {
 
 # ---------------------------------------------------------------- utilization
 
-# The outline: cells of the synthesis and the macros fill 63% of the core.
-set planned [expr {($synth_cell_area + $macro_area) / ($core_width * $core_height)}]
+# The outline: placed cells and macros fill 63% of the core.
+set planned [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict outline_utilization [expr {abs($planned - 0.63) <= 0.01}] \
     [format "(cells %.0f + macros %.0f) / core %.0f um2 = %.3f, target 0.63" \
-        $synth_cell_area $macro_area [expr {$core_width * $core_height}] $planned]
+        $placed_cell_area $macro_area [expr {$core_width * $core_height}] $planned]
 
-# The outline's cell area is that of the synthesis (make count), within 5%.
-set count_file build/flow/synth/count.txt
-if {[file exists $count_file]} {
-    set text [read [open $count_file]]
-    if {[regexp {Standard-cell area: ([0-9.]+) um2} $text -> counted]} {
-        verdict outline_cell_area [expr {abs($counted - $synth_cell_area) <= 0.05 * $counted}] \
-            [format "synthesis %.0f um2, outline sized for %.0f um2" $counted $synth_cell_area]
-    }
-}
-
-# Placed: cells, taps and macros over the core, at most 75%.
+# Placed: cells, taps and macros over the core, at most 75%; the cells'
+# area within 5% of the figure that sized the outline.
 set core [$block getCoreArea]
 set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set cells_um2 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {![$master isBlock]} {
+        set cells_um2 [expr {$cells_um2 + $area}]
+    }
 }
 set placed_utilization [expr {$used / $core_um2}]
 verdict placed_utilization [expr {$placed_utilization <= 0.75}] \
     [format "%.3f of the core, at most 0.75" $placed_utilization]
+verdict outline_cell_area [expr {abs($cells_um2 - $placed_cell_area) <= 0.05 * $cells_um2}] \
+    [format "placed cells %.0f um2, outline sized for %.0f um2" $cells_um2 $placed_cell_area]
 
 set ratio [expr {[um [$core dx]] / [um [$core dy]]}]
 verdict aspect_ratio [expr {abs($ratio - 1.5) <= 0.01}] [format "core %.3f : 1, target 1.5 : 1" $ratio]

@@ -4,10 +4,14 @@
 
 # ---------------------------------------------------------------- outline
 
-# Standard-cell area of the first synthesis of the whole RTL (make count,
-# build/flow/synth/count.txt, RTL of commit c107b5f: 182,218 cells, 27,986.2 um2):
-# the core is sized once from it and then fixed.
-set synth_cell_area 27986.2
+# Standard-cell area (specification, Floorplan: cells and macros fill 63% of
+# the core at the first placement). The first synthesis of the whole RTL
+# (make count, RTL of commit 399c253, LANES = 1) has 109,825 cells of
+# 16,749.0 um2; the first placement adds the scan flops' extra area, the scan
+# inverters, the taps and the port and repair buffers: 20,479.7 um2 (make
+# place, cell_area_um2, on an outline sized for 19,900 um2).
+set synth_cell_area  16749.0
+set placed_cell_area 20479.7
 
 # Lanes of the build (make LANES); the macro plan has places for two.
 set lanes [expr {[info exists ::env(DMT_LANES)] ? $::env(DMT_LANES) : 1}]
@@ -21,7 +25,7 @@ set lanes [expr {[info exists ::env(DMT_LANES)] ? $::env(DMT_LANES) : 1}]
 set macro_area [expr {16 * 1556.10 + 8 * 87.78 + $lanes * (3 * 1556.10 + 4 * 280.90)}]
 
 # Cells and macros fill 63% of the core, a 1.5:1 rectangle (width:height):
-#   core area = (cells + macros) / 0.63
+#   core area = (placed cells + macros) / 0.63
 #   width     = sqrt(1.5 * area), height = width / 1.5
 set target_utilization 0.63
 set aspect_ratio 1.5
@@ -38,7 +42,7 @@ proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
-set core_area   [expr {($synth_cell_area + $macro_area) / $target_utilization}]
+set core_area   [expr {($placed_cell_area + $macro_area) / $target_utilization}]
 set core_width  [snap_up [expr {sqrt($aspect_ratio * $core_area)}] $grid_x]
 set core_height [snap_up [expr {$core_width / $aspect_ratio}] $grid_y]
 
