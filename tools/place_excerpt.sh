@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Short excerpt of the placement stage for runs/: figures, worst setup slack
-# by unit and the worst path, at SS in functional mode.
+# by unit, the congestion of a global route and the worst path, at SS in
+# functional mode.
 # Usage: place_excerpt.sh REPORT_DIR LOG
 set -euo pipefail
 reports=$1
@@ -13,6 +14,11 @@ echo
 echo "Worst setup slack by unit"
 echo
 cat "$reports/slack_by_unit.txt"
+echo
+echo "Congestion at placement (global route of the placed cells)"
+echo
+awk '/GRT-0096/ { on = 1; next } on && /^Total/ { print; exit } on { print }' "$log"
+grep -E "GRT-9011|GRT-9012" "$log" | sed 's/^\[[A-Z]* GRT-[0-9]*\] //' || true
 echo
 echo "Worst path"
 echo
