@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
-# Rails on the cells' supply pins (M1), doubled on M2 for current.
+# Rails on the cells' supply pins (M1, 0.018 um as the cells draw them),
+# doubled on M2 for current.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Straps (floorplan.tcl): M5 and M6 at the platform's widths and 5.4 um
+# pitch; M7 0.544 um wide, the width that passed sign-off's deck on M7.
 
 foreach {layer strap} [list M5 $pdn_m5 M6 $pdn_m6 M7 $pdn_m7] {
     add_pdn_stripe -grid core -layer $layer \

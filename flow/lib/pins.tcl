@@ -8,6 +8,8 @@ foreach entry $pin_plan {
     set_io_pin_constraint -pin_names $ports -region $edge:$stretch
 }
 
+# 5 um clear of the corners, where the rails and straps end; two tracks
+# between pins, so that each pin's wire has a free neighbour track.
 place_pins \
     -hor_layers $pin_layer_hor \
     -ver_layers $pin_layer_ver \

@@ -11,7 +11,8 @@
 
 source [file dirname [info script]]/open.tcl
 
-# Places for the location order; not timing driven, the netlist stays.
+# Places for the location order; not timing driven, so the netlist stays as
+# swapped. Same density and seed as the placement stage.
 global_placement -density $place_density -random_seed $place_seed
 
 set block [ord::get_db_block]
@@ -292,7 +293,7 @@ foreach iterm [$scan_enable getITerms] {
 set level 0
 set buffers 0
 set tree_nets {}
-set enable_fanout 24
+set enable_fanout 24   ;# SE pins (0.6 fF) and wire a BUFx4 drives within the slew limit
 set current $sinks
 set pin_of_level SE
 while {[llength $current] > 1} {
