@@ -1,5 +1,7 @@
 # Equivalence of the flow's netlists with the RTL, included by the top-level
-# Makefile after tools/tools.mk. tools/equiv/README.rst describes the jobs.
+# Makefile; it uses RTL_FILES, LANES, SCAN_CHAINS (Makefile), RUN_STAGE,
+# PLATFORM, NETLIST and PLACED_DB (tools/tools.mk). tools/equiv/README.rst
+# describes the jobs.
 #
 #   make equiv-synth  the synthesized netlist (build/flow/synth/dmt.v) against the RTL
 #   make equiv        the placed netlist (build/flow/3_2_place.odb, scan swapped and
@@ -39,8 +41,9 @@ EQUIV_PLACED_NOSCAN := $(EQUIV_PLACED_DIR)/dmt_noscan.v
 EQUIV_BAD_CASE    := tests/cases/equiv/swap_gate.py
 EQUIV_BAD_NETLIST := $(EQUIV_DIR)/bad_netlist/dmt.v
 
-# The kit's Liberty of the netlists' cells and macros, SS as in synthesis.
-EQUIV_LIBS := $(foreach vt,LVT RVT SLVT, \
+# The kit's Liberty of the netlists' cells and macros, SS as in synthesis;
+# expanded when used, so that PLATFORM may come later.
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
     $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -49,9 +52,9 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT, \
     $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib \
     $(PLATFORM)/lib/NLDM/fakeram7_64x28.lib \
     $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
-export DMT_EQUIV_LIBS := $(EQUIV_LIBS)
+export DMT_EQUIV_LIBS = $(EQUIV_LIBS)
 
-EQUIV_SETTINGS := LANES=$(LANES) SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(EQUIV_THREADS)
+EQUIV_SETTINGS = LANES=$(LANES) SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(EQUIV_THREADS)
 
 # ---------------------------------------------------------------- reference
 
@@ -74,6 +77,7 @@ equiv-reference-noscan:
 # The flow's script and environment (tools/tools.mk), with stages and hints;
 # the netlist must be the flow's, byte for byte but the version line.
 equiv-hints:
+	@test -f $(NETLIST) || { echo "equiv: missing $(NETLIST); run make synth"; exit 1; }
 	@mkdir -p $(EQUIV_SYNTH_DIR)
 	@DMT_OUT=$(EQUIV_SYNTH_DIR) DMT_HINTS=$(EQUIV_HINTS) DMT_THREADS=$(EQUIV_THREADS) \
 	    $(RUN_STAGE) synth_hints $(EQUIV_STAMPS) $(EQUIV_LOGS)/synth_hints.log \
@@ -107,5 +111,8 @@ equiv-bad: equiv-reference equiv-hints
 	@python3 $(EQUIV_BAD_CASE) $(NETLIST) $(EQUIV_BAD_NETLIST)
 	@$(EQUIV_CHECK) bad different $(EQUIV_TOOLS)/synth.yaml \
 	    $(EQUIV_REF) $(EQUIV_BAD_NETLIST) $(EQUIV_HINTS)
+
+# One tool at a time: each takes the four threads.
+.NOTPARALLEL: equiv equiv-synth equiv-bad
 
 .PHONY: equiv equiv-synth equiv-bad equiv-reference equiv-reference-noscan equiv-hints equiv-placed-netlist
