@@ -4,8 +4,10 @@
 # The plain flops hold the complement (DFFHQN: QN = not D) and the scan flops
 # the value (SDFH: QN = D when SE = 0). Each swap therefore takes the D input
 # in the other polarity: where an inverter drives D, the scan flop reads that
-# inverter's input, and the inverter goes once nothing else reads it;
-# elsewhere an inverter is put before D. SE and SI stay open until the chains
+# inverter's input, and the inverter goes once nothing else reads it; where
+# D is the only load of a gate with a twin of the other polarity
+# (setup.tcl, polarity_twins), the gate becomes its twin; elsewhere an
+# inverter is put before D. SE and SI stay open until the chains
 # are stitched after the first global placement.
 
 source [file dirname [info script]]/open.tcl
@@ -13,6 +15,7 @@ source [file dirname [info script]]/open.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set twins [dict create {*}$scan_twins]
+set gate_twins [dict create {*}$polarity_twins]
 
 # The output iterm that drives a net, or empty.
 proc net_driver {net} {
@@ -28,8 +31,24 @@ proc is_inverter {inst} {
     string match {INV*} [[$inst getMaster] getName]
 }
 
+# The twin master of a gate of the other polarity, or empty.
+proc polarity_twin {db gate_twins inst} {
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base vt]} {
+        return ""
+    }
+    if {![dict exists $gate_twins $base]} {
+        return ""
+    }
+    set twin [$db findMaster "[dict get $gate_twins $base]_$vt"]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
 set swapped   0
 set reused    0
+set turned    0
 set inverted  0
 set no_twin   {}
 set counter   0
@@ -78,6 +97,11 @@ foreach inst $flops {
         [$scan findITerm D] connect [[$inverter findITerm A] getNet]
         dict set drivers_touched [$inverter getName] $data_net
         incr reused
+    } elseif {$driver ne "" && [llength [$data_net getITerms]] == 1 && [llength [$data_net getBTerms]] == 0
+              && [polarity_twin $db $gate_twins [$driver getInst]] ne ""} {
+        [$driver getInst] swapMaster [polarity_twin $db $gate_twins [$driver getInst]]
+        [$scan findITerm D] connect $data_net
+        incr turned
     } else {
         set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] "scan_invert_$counter"]
         set inverted_net [odb::dbNet_create $block "scan_invert_$counter"]
@@ -105,6 +129,7 @@ global_connect
 stage_figure scan_flops_swapped $swapped count
 stage_figure d_from_inverter_input $reused count
 stage_figure inverters_removed $removed count
+stage_figure gates_turned $turned count
 stage_figure inverters_added $inverted count
 stage_figure flops_without_twin [llength $no_twin] count
 foreach name $no_twin {
