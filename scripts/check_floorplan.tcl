@@ -332,7 +332,7 @@ proc port_behind {net} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return ""
@@ -377,7 +377,7 @@ proc reached {net} {
                 lappend found [list flop $inst $inversions]
             } elseif {[string match BUF* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-            } elseif {[string match INV* $master]} {
+            } elseif {[string match INV* $master] || [string match CKINV* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
             }
         }
@@ -449,7 +449,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 break
             }
             set dmaster [[$driver getMaster] getName]
-            if {![string match BUF* $dmaster] && ![string match INV* $dmaster]} break
+            if {![string match BUF* $dmaster] && ![string match INV* $dmaster] && ![string match CKINV* $dmaster]} break
             set d_net [[$driver findITerm A] getNet]
         }
     }
