@@ -72,8 +72,13 @@ set failing [dict create]
 set text [open $reports/endpoints_all.txt]
 while {[gets $text line] >= 0} {
     if {![regexp {^(\S+)/\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> endpoint slack]} continue
+    # The unit is the first part of the name (g_lane[0], u_setup); ports and
+    # the repair's own cells count as top.
     set parts [split $endpoint .]
-    set unit [expr {[llength $parts] < 2 ? "top" : [string match g_* [lindex $parts 0]] ? [lindex $parts 0] : [lindex $parts 0]}]
+    set unit top
+    if {[llength $parts] > 1} {
+        set unit [lindex $parts 0]
+    }
     if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
         dict set worst $unit $slack
     }

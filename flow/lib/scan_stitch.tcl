@@ -269,11 +269,15 @@ foreach chain $chains_ordered {
 # gates): sinks in groups of enable_fanout by place, a buffer at each group's
 # centre, and so on up to one buffer at the port. The tree is dont_touch, so
 # that placement and repair keep it balanced instead of chaining buffers.
+# Serpentine over stripes 20 um tall (20,000 database units), so that each
+# group of sinks is a short stretch of one stripe.
 proc place_order {insts} {
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        lappend keyed [list [expr {$y / 20000}] [expr {($y / 20000) % 2 ? -$x : $x}] [$inst getName] $inst]
+        set stripe [expr {$y / 20000}]
+        set along [expr {$stripe % 2 ? -$x : $x}]
+        lappend keyed [list $stripe $along [$inst getName] $inst]
     }
     set order {}
     foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
