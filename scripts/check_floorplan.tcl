@@ -97,7 +97,15 @@ foreach entry $macro_plan {
         }
     }
     foreach index [dict keys $groups] {
-        set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $index]]
+        # In name order, as the macro stage takes them.
+        set keyed {}
+        foreach inst [dict get $groups $index] {
+            lappend keyed [list [$inst getName] $inst]
+        }
+        set insts {}
+        foreach entry [lsort -index 0 $keyed] {
+            lappend insts [lindex $entry 1]
+        }
         lassign [$origin_proc $index] x0 y0
         foreach inst $insts slot $slots {
             if {$inst eq ""} continue
