@@ -197,5 +197,5 @@ set pdn_m7 {width 0.544 spacing 0.448 pitch 10.800 offset 1.000}
 # ---------------------------------------------------------------- placement
 
 set place_density   0.70  ;# target density of global placement
-set max_wire_length 150   ;# um, longest wire without a repeater
+set max_wire_length 150   ;# um, longest wire without a repeater (placed +16.6 ps at SS; +7.7 ps at 180 um)
 set repair_tns      100   ;# percent of failing endpoints that setup repair takes on
