@@ -19,3 +19,4 @@ THREADS     ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include tools/equiv.mk

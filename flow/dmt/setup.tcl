@@ -59,7 +59,6 @@ set supply_pin_layer M7     ;# the block's supply pins are its M7 straps
 
 set tap_master      TAPCELL_ASAP7_75t_$vt_first
 set tap_distance    25      ;# um, the platform's step; the kit allows 30 um to a tap
-set inverter_master INVx1_ASAP7_75t_$vt_first
 set buffer_master   BUFx4_ASAP7_75t_$vt_first
 
 # Cells that no step may add: the platform's smallest drives, the slow
@@ -74,9 +73,9 @@ foreach vt [lrange $vt_list 1 end] {
 
 # ---------------------------------------------------------------- scan
 
-# Scan twins of the plain flip-flops. The plain flops hold the complement
-# (DFFHQN: QN = not D), the scan flops the value (SDFH: QN = D when SE = 0,
-# QN = SI when SE = 1), so each swap puts an inverter before D.
+# Scan twins of the plain flip-flops. Both hold the complement of D (DFFHQN,
+# and SDFH with SE = 0: QN = not D), so a twin takes the plain flop's pins as
+# they are; in shift (SE = 1) QN = not SI, so each link of a chain inverts.
 set scan_twins {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
@@ -85,36 +84,6 @@ set scan_twins {
     DFFLQNx2 SDFLx2
     DFFLQNx3 SDFLx3
 }
-# Gates and their twins of the other polarity with the same pins: a swapped
-# flop whose D is a gate's only load takes the gate's twin in place of an
-# extra inverter. The smallest drive that is not barred; repair sizes later.
-set polarity_twins {
-    AND2x2 NAND2x1  AND2x4 NAND2x2  AND2x6 NAND2x2
-    AND3x1 NAND3x1  AND3x2 NAND3x2  AND3x4 NAND3x2
-    OR2x2  NOR2x1   OR2x4  NOR2x2   OR2x6  NOR2x2
-    OR3x1  NOR3x1   OR3x2  NOR3x2   OR3x4  NOR3x2
-    AO21x1 AOI21x1  AO21x2 AOI21x1
-    OA21x2 OAI21x1
-    AO22x1 AOI22x1  AO22x2 AOI22x1
-    OA22x2 OAI22x1
-    AO211x2 AOI211x1
-    AO221x1 AOI221x1  AO221x2 AOI221x1
-    XOR2x1 XNOR2x1  XOR2x2 XNOR2x2
-    XNOR2x1 XOR2x1  XNOR2x2 XOR2x2
-    NAND2x1 AND2x2  NAND2x1p5 AND2x2  NAND2x2 AND2x4
-    NAND3x1 AND3x1  NAND3x2 AND3x2
-    NOR2x1 OR2x2  NOR2x1p5 OR2x2  NOR2x2 OR2x4
-    NOR3x1 OR3x1  NOR3x2 OR3x2
-    AOI21x1 AO21x1
-    OAI21x1 OA21x2
-    AOI22x1 AO22x1
-    OAI22x1 OA22x2
-    AOI211x1 AO211x2
-    AOI221x1 AO221x1
-    BUFx2 INVx2  BUFx3 INVx3  BUFx4 INVx4  BUFx4f INVx4  BUFx5 INVx5
-    BUFx6f INVx6  BUFx8 INVx8  BUFx10 INVx11  BUFx12 INVx11  BUFx12f INVx13
-}
-
 set scan_chains [expr {[info exists ::env(DMT_SCAN_CHAINS)] ? $::env(DMT_SCAN_CHAINS) : 48}]
 set max_chain   640     ;# flip-flops a chain (Reset, test and clock gating)
 set rclk_chains 1       ;# the last chains hold the register clock's flops
