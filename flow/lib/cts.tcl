@@ -1,0 +1,99 @@
+# Stage cts: the clock trees of clk and rclk by the kit's tree builder, the
+# SRAM clock pins hung on the register tree, then setup repair at SS and hold
+# repair at FF with the port budgets on the built tree (flow/dmt/clock.tcl).
+
+source [file dirname [info script]]/open_corners.tcl
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- macro pins
+
+# The tree builder would put the macros on a tree of their own, clocked far
+# from the flops. Each macro's clock pins get a buffer of their own at the
+# pin instead: the buffer's input is a gate of the register tree, which the
+# builder balances against the flops, so that SRAMs and flops share one
+# skew budget.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        lappend loads "[$inst getName]/$pin"
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $loads]} continue
+    # Beside the macro's pin edge, past its keep-out.
+    set box [$inst getBBox]
+    set x [expr {double($sum_x) / [llength $loads]}]
+    set y [expr {double($sum_y) / [llength $loads] / $dbu}]
+    set reach [expr {$macro_halo + 1.0}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] / double($dbu) - $reach}]
+    } else {
+        set x [expr {[$box xMax] / double($dbu) + $reach}]
+    }
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads \
+        -location [list $x $y] -buffer_name macro_clock -net_name macro_clock]
+    incr macro_buffers
+}
+stage_figure macro_clock_buffers $macro_buffers count
+detailed_placement
+
+# ---------------------------------------------------------------- tree
+
+set tree_options [list \
+    -root_buf                     $clock_root_buffer \
+    -buf_list                     $clock_buffers \
+    -sink_clustering_size         $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_slew                     $clock_max_slew \
+    -max_skew                     $clock_tree_skew \
+    -apply_ndr                    $clock_ndr_levels]
+if {!$clock_tree_timing} {
+    lappend tree_options -no_timing
+}
+clock_tree_synthesis {*}$tree_options
+
+# ---------------------------------------------------------------- legal places
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- budgets on the tree
+
+# Port budgets count from the mean arrival at the registers (flow/dmt.sdc):
+# with the tree built the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+stage_figure tree_setup_slack_ss_ps [corner_slack ss max] ps
+stage_figure tree_hold_slack_ff_ps  [corner_slack ff min] ps
+
+# ---------------------------------------------------------------- repair
+
+# Setup at SS first, then hold at FF with the fakeram inputs' 50 ps.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- reports
+
+source [file dirname [info script]]/stage_reports.tcl
+
+write_db $stage_out
