@@ -898,6 +898,281 @@ def off_leaf_ray(rng, patch, memory):
 
 
 # ---------------------------------------------------------------------------
+# Runs for the replacement order, a busy flush and exact step counts
+# ---------------------------------------------------------------------------
+
+EVICT_ORDER = "ABACABCA"    # visits of the three lines of a set, one round each
+STREAM_RAYS = 12            # rays of a stream on one cold line
+
+
+def run_evict_ways():
+    """Three lines in every set of every bank (768 lines, one triangle and block), visited
+    in rounds: round r sends one ray to every set, on that set's line EVICT_ORDER[r], so that
+    the way each fill replaces follows from the LRU rule. Ray id = 256 r + set. Then 80
+    streams of STREAM_RAYS rays on one line of bank 0, which the bench flushes before each,
+    so that the first ray misses while the rest arrive."""
+    rng = random.Random(1013)
+    run = Run("evict_ways")
+    template = random_patch(rng, 0)
+    admitted = lambda r: r["setup"]["status"] == model.STATUS_DONE and r["steps"] <= 3
+    while True:
+        geometry = random_ray(rng, template, "surface")
+        reason, result = check_ray(model.ray_beat(0, *geometry), template, {0: template.block})
+        if reason is None and admitted(result):
+            break
+
+    # one ray of the chosen geometry on a line: the template triangle with that line address
+    def add_ray(line):
+        patch = Patch(template.p0r, template.p1r, template.p2r, template.nr, line,
+                      template.block)
+        run.add_patch(patch)
+        ray_value = model.ray_beat(len(run.rays), *geometry)
+        result = model.traverse(ray_value, patch.beat, run.memory)
+        run.rays.append((geometry, patch))
+        run.records.append(result["record"])
+        run.steps.append(result["steps"])
+        run.leaves.append(result["leaves"])
+
+    for letter in EVICT_ORDER:
+        for bank_set in range(256):
+            add_ray((0x0E70 + "ABC".index(letter)) << 8 | bank_set)
+
+    # 16 streams in a row take every miss-table entry, once for each of five L1 latencies
+    for _ in range(16 * 5 * STREAM_RAYS):
+        add_ray(0x0F10 << 8)
+    run.meta_extra = [len(EVICT_ORDER), 256, STREAM_RAYS]
+    return run
+
+
+def run_flush_busy():
+    """Long walks on eight rough patches, so that many rays are in the block at the flush:
+    300 rays of at least six steps with a hit, whose records hold in both images, in groups
+    of 25 on one triangle, so that setup takes a ray every 5 cycles."""
+    rng = random.Random(1014)
+    run = Run("flush_busy")
+    patches = [rough_patch(rng, line) for line in spread_lines(rng, 8, 0x0F2F0)]
+    rewritten = {}
+    for patch in patches:
+        base = smooth_target(rng, rng.uniform(*ROUGH_MEAN), rng.uniform(*ROUGH_AMPLITUDE),
+                             ROUGH_FREQUENCIES)
+        block = rough_block(rng, base, rng.choice(ROUGH_E2), rng.choice(ROUGH_E3))
+        rewritten[patch.line_address] = patch.with_block(block)
+    memory2 = {line: p.block for line, p in rewritten.items()}
+    long_walk = lambda r: r["steps"] >= 6 and model.record_fields(r["record"])["hit"] == 1
+    records2 = []
+    while len(run.rays) < 300:
+        patch = patches[len(run.rays) // 25 % len(patches)]
+        geometry = rough_ray(rng, patch, rng.choice(ROUGH_SURFACE_KINDS))
+        ray_value = model.ray_beat(len(run.rays), *geometry)
+        reason2, second = check_ray(ray_value, rewritten[patch.line_address], memory2)
+        if reason2 is not None:
+            run.rejected["second image " + reason2] = run.rejected.get(
+                "second image " + reason2, 0) + 1
+            continue
+        if run.try_add(geometry, patch, long_walk) is not None:
+            records2.append(second["record"])
+    run.memory2 = memory2
+    run.records2 = records2
+    changed = sum(a != b for a, b in zip(run.records, records2))
+    run.meta_extra = [changed, 0, 0]
+    return run
+
+
+def bound_margin(log):
+    """Smallest distance in fixed-point steps from the culling bound up to the start of a
+    child that the bound alone culls, over a traversal's log."""
+    margin = None
+    for entry in log:
+        if entry[0] != "step":
+            continue
+        detail = entry[2]
+        for child in detail["children"]:
+            sides = all(b.get("side", True) for b in child["bounds"].values())
+            if sides and child["start"] > detail["t_best"]:
+                far = min(b["far"] for b in child["bounds"].values() if "far" in b)
+                if child["start"] <= far:
+                    gap = child["start"] - detail["t_best"]
+                    margin = gap if margin is None else min(margin, gap)
+    return margin
+
+
+def tie_product(a, b):
+    """Whether fmul(a, b) is an exact tie of FP32 rounding that rounds to even, down."""
+    if model.is_zero(a) or model.is_zero(b) or not model.is_finite(a) or not model.is_finite(b):
+        return False
+    product = ((a & 0x7FFFFF) | 0x800000) * ((b & 0x7FFFFF) | 0x800000)
+    drop = product.bit_length() - 24
+    return (product & ((1 << drop) - 1)) == 1 << (drop - 1) and (product >> drop) & 1 == 0
+
+
+def late_start_record(ray_value, triangle_value, memory):
+    """Record of a sequential walk in which the third-nearest survivor of each step, when it
+    is child 1 and is pushed, starts with bit 10 of its fixed-point start set."""
+    detail = model.setup_detail(ray_value, triangle_value)
+    row_a = detail["row_a"]
+    row_b = model.row_b_fields(detail["row_b"])
+    exponent = detail["E"]
+    line = memory[detail["frame"]["line"]]
+    leaf_base = dict(ou=row_b["ou"], ov=row_b["ov"], oh=row_b["oh"], du=row_b["du"],
+                     dv=row_b["dv"], dh=row_b["dh"], t_min=row_b["t_min"])
+    has_hit = False
+    t_best = row_b["t_max"]
+    best = (0, 0, 0, 0)
+    stack = []
+    node = dict(root=True, level=0, path=0, heights=(0, 0, 0),
+                t_near=model.fixed_from_fp(row_b["t_min"], exponent, 0, model.T_W))
+    while True:
+        bound = model.fixed_from_fp(t_best, exponent, 1, model.T_W)
+        detail_step = model.step_detail(row_a, line, node, bound)
+        pushes = []
+        for rank, child in enumerate(detail_step["survivors"]):
+            if child["level"] < 3:
+                late = 1 << 10 if rank == 2 and child["child"] == 1 else 0
+                pushes.append((child, child["start"] | late))
+                continue
+            result = model.secant_detail(dict(leaf_base, path=child["path"],
+                                              heights=child["heights"]))
+            if result["hit"] and model.takes_hit(has_hit, t_best, best[0], result["t"],
+                                                 child["path"]):
+                has_hit = True
+                t_best = result["t"]
+                best = (child["path"], result["t"], result["u"], result["v"])
+        for child, start in reversed(pushes):
+            stack.append(dict(root=False, level=child["level"], path=child["path"],
+                              heights=child["heights"],
+                              t_near=model.stack_decode(model.stack_encode(start))))
+        if not stack:
+            break
+        node = stack.pop()
+    return model.record(detail["ray"]["id"], has_hit, model.STATUS_DONE, *best)
+
+
+def tie_up_record(ray_value, triangle_value, memory):
+    """Record of the ray when every exact tie in ru.x * d.x, ru.x * w.x, ru.z * d.z and
+    ru.z * w.z rounds away from zero instead of to even."""
+    frame, dot = model.frame, model._dot
+
+    class Row(tuple):
+        pass
+
+    def tie_up(a, b):
+        product = model.fmul(a, b)
+        if tie_product(a, b) and model.is_finite(product) and not model.is_zero(product):
+            product += 1
+        return product
+
+    def frame_marked(triangle):
+        result = frame(triangle)
+        result["ru"] = Row(result["ru"])
+        return result
+
+    def dot_tied(r, x):
+        if isinstance(r, Row):
+            return model.fadd(model.fadd(tie_up(r[0], x[0]), model.fmul(r[1], x[1])),
+                              tie_up(r[2], x[2]))
+        return dot(r, x)
+
+    model.frame, model._dot = frame_marked, dot_tied
+    try:
+        return model.traverse(ray_value, triangle_value, memory)["record"]
+    finally:
+        model.frame, model._dot = frame, dot
+
+
+def run_special_exact():
+    """The special cases, then cases at the edges of the arithmetic:
+
+    * close rays whose t_max culls a child by at most 2^13 fixed-point steps, without a hit;
+    * far grazing rays whose record changes when the third-nearest pushed node (child 1)
+      starts 2^10 fixed-point steps later: node intervals with no slack;
+    * rays whose ru.x * d.x or ru.z * d.z is an exact FP32 tie that decides the record;
+    * head-on rays upward through a flat patch with t_max one step before its plane;
+    * triangles with an infinite or NaN vertex component.
+
+    Every ray without a hit takes exactly the model's steps (its t_best never changes), so
+    the run writes the steps of each ray as well."""
+    run = run_special()
+    run.name = "special_exact"
+    rng = random.Random(1015)
+
+    # t_max just short of a child, no hit
+    patches = [random_patch(rng, 0x61100 + k) for k in range(4)]
+    for patch in patches:
+        run.add_patch(patch)
+    added = 0
+    while added < 12:
+        patch = rng.choice(patches)
+        x, y, h = surface_point(rng, patch)
+        geometry = aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(0, 60),
+                             rng.uniform(0.03, 0.3), "near")
+        log = []
+        result = model.traverse(model.ray_beat(0, *geometry), patch.beat, run.memory, log=log)
+        if result["setup"]["status"] != model.STATUS_DONE:
+            continue
+        if model.record_fields(result["record"])["hit"]:
+            continue
+        margin = bound_margin(log)
+        if margin is not None and margin <= 1 << 13 and run.try_add(geometry, patch):
+            added += 1
+
+    # far grazing rays whose record changes with a pushed start 2^10 steps later
+    added = 0
+    while added < 6:
+        patch = rng.choice(patches)
+        x, y, h = surface_point(rng, patch)
+        geometry = aimed_ray(rng, patch, patch.world(x, y, h), rng.uniform(80, 89),
+                             rng.uniform(150, 6000))
+        ray_value = model.ray_beat(0, *geometry)
+        result = model.traverse(ray_value, patch.beat, run.memory)
+        if result["setup"]["status"] != model.STATUS_DONE:
+            continue
+        if (late_start_record(ray_value, patch.beat, run.memory) != result["record"]
+                and run.try_add(geometry, patch) is not None):
+            added += 1
+
+    # exact ties in the local direction's products, where the tie decides the record
+    added = 0
+    while added < 6:
+        patch = rng.choice(patches)
+        ru = model.frame(patch.beat)["ru"]
+        t_min, t_max, origin, direction = random_ray(rng, patch, "surface")
+        component = rng.choice((0, 2))
+        exponent = direction[component] & 0xFF800000
+        for significand in range(0x800000, 0x1000000, 0x40000):
+            tied = list(direction)
+            tied[component] = exponent | (significand & 0x7FFFFF)
+            if tie_product(ru[component], tied[component]):
+                geometry = (t_min, t_max, origin, tuple(tied))
+                ray_value = model.ray_beat(0, *geometry)
+                record = model.traverse(ray_value, patch.beat, run.memory)["record"]
+                if (tie_up_record(ray_value, patch.beat, run.memory) != record
+                        and run.try_add(geometry, patch) is not None):
+                    added += 1
+                break
+
+    # flat patch: upward head-on rays with t_max one fixed-point step before the plane
+    flat, _ = special_patches(random.Random(1012))
+    zero = 0x00000000
+    up = (zero, zero, F(1.0 / 256))
+    for x, y, below, before in ((0.3, 0.2, 1, 1), (0.55, 0.1, 2, 1), (0.1, 0.6, 1, 2)):
+        heights_to_go = 3 - below
+        t_max = F((heights_to_go * 4096 - before) / 4096.0)
+        run.add_unchecked((zero, t_max, (F(x), F(y), F(below / 256.0)), up), flat)
+
+    # non-finite vertex: degenerate
+    for bad in (model.FP_INF, 0xFF800000, model.FP_NAN):
+        p0 = (model.to_float(bad), 0.0, 0.0)
+        patch = Patch((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 1.0, 0.0), (0.0, 0.0, 1.0 / 256),
+                      0x5EC04, flat.block)
+        patch.beat = model.triangle_beat((bad, 0, 0), patch.p1, patch.p2, patch.n, 0x5EC04)
+        reason, result = run.add_unchecked((zero, model.FP_INF, (F(0.3), F(0.2), F(8.0 / 256)),
+                                            (zero, zero, F(-1.0 / 256))), patch)
+        assert model.record_fields(result["record"])["status"] == model.STATUS_DEGENERATE
+    run.meta_extra = [0, 0, 0]
+    return run
+
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
@@ -923,6 +1198,8 @@ def write_run(run):
     if hasattr(run, "memory2"):
         write_lines(base + ".mem2.hex", memory_words(run.memory2), 137)
         write_lines(base + ".exp2.hex", run.records2, 32)
+    if run.name in STEP_FILES:
+        write_lines(base + ".steps.hex", run.steps, 8)
 
 
 def summary(run):
@@ -961,7 +1238,12 @@ def report_special(run):
 
 RUNS = dict(workload=run_workload, single=run_single, steady=run_steady, misses=run_misses,
             flush=run_flush, steplimit=run_steplimit, special=run_special,
-            protocol=run_protocol, reset=run_reset, sametri=run_sametri, evict=run_evict)
+            protocol=run_protocol, reset=run_reset, sametri=run_sametri, evict=run_evict,
+            evict_ways=run_evict_ways, flush_busy=run_flush_busy,
+            special_exact=run_special_exact)
+
+# runs that also write each ray's model steps (NAME.steps.hex)
+STEP_FILES = ("special_exact",)
 
 
 def main(names):
