@@ -57,8 +57,9 @@ module dmt_tb;
   logic         outputs_defined = 1'b0;
   int           reset_edges = 0;
 
-  // vectors of the run
+  // vectors of the run, and the model's steps of each ray where the run has them
   logic [31:0]  meta [META_WORDS];
+  logic [31:0]  ray_steps [MAX_RAYS];
   int           rays = 0;
   int           lanes = 0;
 
@@ -201,6 +202,18 @@ module dmt_tb;
       bench_stop();
     end
   endtask
+
+  // Vector set of a run: the registers run borrows the protocol run's rays, which it sends as
+  // pairs only; flush, special and evict use the sets written for their cases.
+  function automatic string vector_set(input string name);
+    case (name)
+      "registers": return "protocol";
+      "flush":     return "flush_busy";
+      "special":   return "special_exact";
+      "evict":     return "evict_ways";
+      default:     return name;
+    endcase
+  endfunction
 
   // Reads ID and takes LANES from it.
   task automatic read_lanes();
@@ -346,9 +359,12 @@ module dmt_tb;
     if (steps_expected >= 0) begin
       u_regs.read(REG_STEPS, steps);
       $display("STEPS %0d, model %0d", steps, steps_expected);
-      if (steps_exact ? longint'(steps) != steps_expected : longint'(steps) < steps_expected) begin
-        $display("BENCH FAIL STEPS reads %0d, %s the model's %0d", steps,
-                 steps_exact ? "expected exactly" : "fewer than", steps_expected);
+      if (steps_exact && longint'(steps) != steps_expected) begin
+        $display("BENCH FAIL STEPS reads %0d, expected exactly the model's %0d", steps, steps_expected);
+        bench_stop();
+      end
+      if (!steps_exact && longint'(steps) < steps_expected) begin
+        $display("BENCH FAIL STEPS reads %0d, fewer than the model's %0d", steps, steps_expected);
         bench_stop();
       end
     end
@@ -388,6 +404,35 @@ module dmt_tb;
     expect_model_steps();
   endtask
 
+  // steady, after the rate run. Case: the run's rays again and again, each round after the
+  // last record of the one before, until the model's steps summed over every ray sent exceed
+  // 2^16; before each round a flush empties the cache, and the L1 answers the round's one
+  // miss after 30 to 34 cycles, one more each round, so that the fill lands in every phase of
+  // the stream of root steps on its line. Check: every record; no second L1 request for the
+  // line (the L1 model); STEPS not below that sum, so that the counter's upper half counts.
+  task automatic run_counter_rounds();
+    int          rounds;
+    logic [31:0] data;
+    rounds = 1;
+    while (steps_expected <= 64'h10000) begin
+      watchdog_cycles = watchdog_cycles + 4 * longint'(meta[META_STEPS]);
+      u_l1.tracking = 1'b0;
+      u_l1.forget_lines();
+      u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+      do begin
+        u_regs.read(REG_STATUS, data);
+      end while (data[0] !== 1'b0);
+      u_l1.tracking = 1'b1;
+      u_l1.set_latency(30 + rounds % 5, 30 + rounds % 5);
+      u_board.rearm(0, rays - 1);
+      send_rays(0, rays - 1, 0);
+      wait_all_records();
+      steps_expected = steps_expected + longint'(meta[META_STEPS]);
+      rounds++;
+    end
+    $display("steady: %0d rounds of %0d rays", rounds, rays);
+  endtask
+
   // single. Case: one ray on a cold cache, then the same ray again on a warm one.
   // Check: both records; STEPS not below twice the model's; prints the cycles from the
   // triangle beat to the record.
@@ -409,10 +454,13 @@ module dmt_tb;
 
   // misses. Case: cold misses; the L1 holds its responses until 16 requests are outstanding
   // (or for 5,000 cycles), then answers the piled-up requests back to back and every later one
-  // after a random latency of 20 to 200 cycles. Check: every record; 16 outstanding reached and
-  // never exceeded; L1_REQUESTS equals the requests seen; STEPS not below the model's.
+  // after a random latency of 20 to 200 cycles; from then on, in rounds, the hit link is held
+  // until every context holds a ray, then let go until at most eight remain. Check: every
+  // record; 16 outstanding reached and never exceeded; L1_REQUESTS equals the requests seen;
+  // STEPS not below the model's.
   task automatic run_misses();
     longint held_until;
+    int     rounds;
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, 200);
     u_l1.hold = 1'b1;
@@ -424,6 +472,26 @@ module dmt_tb;
           @(posedge clk);
         end
         u_l1.hold = 1'b0;
+
+        // Rounds: records held back until every context holds a ray, then let go until at
+        // most eight rays remain, so that new rays reach the high contexts while others miss,
+        // step and take results.
+        rounds = 0;
+        while (next_ray < rays) begin
+          u_board.hold = 1'b1;
+          held_until = cycle + 5000;
+          while (u_board.in_flight < lanes * LANE_CONTEXTS && next_ray < rays && cycle < held_until) begin
+            @(posedge clk);
+          end
+          u_board.hold = 1'b0;
+          if (u_board.in_flight >= lanes * LANE_CONTEXTS) begin
+            rounds++;
+          end
+          while (u_board.in_flight > 8 && next_ray < rays) begin
+            @(posedge clk);
+          end
+        end
+        $display("misses: %0d rounds with every context holding a ray", rounds);
       end
     join
     wait_all_records();
@@ -436,19 +504,25 @@ module dmt_tb;
     expect_model_steps();
   endtask
 
-  // flush. Case: after half the rays, CONTROL.flush is written while the L1
-  // image becomes the rewritten one; a second write follows while the flush runs; STATUS is
-  // polled until flush_busy falls. Check: rays accepted after the write, and records sent
+  // flush, on long walks. Case: after half the rays, the hit link is held until 40 rays are in
+  // the block and then let go until 25 remain, so that rays resident, sleeping and waiting on
+  // leaves sit in the higher contexts; CONTROL.flush is then written while the L1 image becomes
+  // the rewritten one, and hit_ready stays high until flush_busy falls; a second write follows
+  // while the flush runs; STATUS is polled until flush_busy falls. Check: rays accepted after the write, and records sent
   // after flush_busy fell, equal the second records; earlier ones equal either.
   task automatic run_flush();
     int          flush_after;
+    int          flush_in_flight;
+    int          flush_in_flight_low;
     int          lines;
     int          polls;
     logic [31:0] data;
-    u_board.load_second({"tb/vectors/", test_name, ".exp2.hex"});
+    u_board.load_second({"tb/vectors/", vector_set(test_name), ".exp2.hex"});
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, 60);
     flush_after = rays / 2;
+    flush_in_flight = 40;
+    flush_in_flight_low = 25;
 
     fork
       send_rays(0, rays - 1, 2);
@@ -456,9 +530,29 @@ module dmt_tb;
         while (u_board.rays_accepted < flush_after) begin
           @(posedge clk);
         end
+
+        // records held back until 40 rays are in the block, then let go until 25 remain, so
+        // that rays still walking sit in the higher contexts and few records wait
+        u_board.hold = 1'b1;
+        while (u_board.in_flight < flush_in_flight) begin
+          if (next_ray >= rays) begin
+            $display("BENCH FAIL flush: never %0d rays in the block after ray %0d", flush_in_flight, flush_after);
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        u_board.hold = 1'b0;
+        while (u_board.in_flight > flush_in_flight_low && next_ray < rays) begin
+          @(posedge clk);
+        end
+        $display("flush: written with %0d rays in the block", u_board.in_flight);
+        // the cache empties during the flush: the L1 model holds no line until flush_busy falls
+        u_l1.tracking = 1'b0;
+        u_l1.forget_lines();
         @(negedge rclk);
         u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
-        u_l1.load_image({"tb/vectors/", test_name, ".mem2.hex"}, lines);
+        u_board.ready_low_percent = 0;
+        u_l1.load_image({"tb/vectors/", vector_set(test_name), ".mem2.hex"}, lines);
         u_board.second_image = 1'b1;
         u_regs.complete(u_regs.ack_timeout, data);
         u_board.second_rays_from = cycle;
@@ -476,6 +570,8 @@ module dmt_tb;
           end
         end while (data[0] !== 1'b0);
         u_board.second_records_from = cycle;
+        u_board.ready_low_percent = 20;
+        u_l1.tracking = 1'b1;
         $display("flush: write at ray %0d, flush_busy fell after %0d reads, cycle %0d", flush_after, polls, cycle);
       end
     join
@@ -507,12 +603,180 @@ module dmt_tb;
     end
   endtask
 
-  // special, evict. Case: every ray with random gaps, L1 latencies and hit_ready.
-  // Check: every record before the watchdog; STEPS not below the model's.
-  task automatic run_plain(input int latency_max);
+  // special, first part. Case: every ray with random gaps, L1 latencies and hit_ready; hit_ready
+  // held low for the first held_cycles cycles, so that records from setup's direct path (bad
+  // rays, degenerate triangles, range) wait behind a full skid buffer. Check: every record
+  // before the watchdog; STEPS not below the model's.
+  task automatic run_plain(input int latency_max, input int held_cycles);
     u_board.ready_low_percent = 20;
     u_l1.set_latency(20, latency_max);
-    send_rays(0, rays - 1, 2);
+    u_board.hold = 1'b1;
+    fork
+      send_rays(0, rays - 1, 2);
+      begin
+        repeat (held_cycles) @(posedge clk);
+        u_board.hold = 1'b0;
+      end
+    join
+    wait_all_records();
+    expect_model_steps();
+  endtask
+
+  // special. Case: as run_plain, then every ray of status done without a hit once more, all
+  // together. Check: as run_plain; STEPS grows by exactly the model's steps of those rays,
+  // since a ray that takes no hit culls with t_max throughout (DMT specification, Leaf
+  // intersection), as the sequential walk does.
+  task automatic run_special();
+    logic [31:0] steps_before;
+    logic [31:0] steps_after;
+    longint      exact_steps;
+    int          exact_rays;
+    run_plain(40, 200);
+    $readmemh({"tb/vectors/", vector_set(test_name), ".steps.hex"}, ray_steps);
+
+    // counters follow their events by up to three cycles
+    repeat (8) @(posedge clk);
+    u_regs.read(REG_STEPS, steps_before);
+    exact_steps = 0;
+    exact_rays = 0;
+    u_requests.align();
+    for (int id = 0; id < rays; id++) begin
+      if (u_board.expected_first[id][16] == 1'b0 && record_status(u_board.expected_first[id]) == dmt_pkg::STATUS_DONE) begin
+        u_board.rearm(id, id);
+        u_requests.send_ray(id, 2);
+        exact_steps = exact_steps + longint'(ray_steps[id]);
+        exact_rays++;
+      end
+    end
+    wait_all_records();
+    repeat (8) @(posedge clk);
+    u_regs.read(REG_STEPS, steps_after);
+    $display("special: %0d rays without a hit again, STEPS %0d to %0d, model %0d steps", exact_rays,
+             steps_before, steps_after, exact_steps);
+    if (longint'(steps_after - steps_before) != exact_steps) begin
+      $display("BENCH FAIL special: rays without a hit took %0d steps, the model's walk %0d",
+               steps_after - steps_before, exact_steps);
+      bench_stop();
+    end
+    steps_expected = steps_expected + exact_steps;
+  endtask
+
+  // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
+  // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
+  // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
+  // of the DMT specification (Cache and misses): a fill takes the invalid way, else the least
+  // recently used one, and a fill or a read hit makes its way the most recent. Check: in each
+  // round, one L1 request for each ray whose line is not in its set, with the victim way hint
+  // that the rule gives, and none for the others; every record; STEPS not below the model's.
+  // Then streams of meta[7] rays on one line of bank 0, back to back, each after a flush, so
+  // that root steps on the cold line meet its fill (an entry that filled in the last two
+  // cycles still matches); 16 streams in a row take every miss-table entry, for each L1
+  // latency from 30 to 34 cycles. Check: no second L1 request for the line (the L1 model).
+  task automatic run_evict();
+    logic [33:0] way_line [256][2];
+    bit          way_valid [256][2];
+    bit          least_recent [256];
+    bit          expect_request [256];
+    bit          expect_way [256];
+    bit          requested [256];
+    int          rounds;
+    int          per_round;
+    int          stream_rays;
+    int          first;
+    logic [31:0] data;
+    int          seen;
+    int          held_way;
+    int          set;
+    logic [33:0] line;
+    rounds = int'(meta[META_RUN0]);
+    per_round = int'(meta[META_RUN1]);
+    stream_rays = int'(meta[META_RUN2]);
+    for (int k = 0; k < 256; k++) begin
+      way_valid[k][0] = 1'b0;
+      way_valid[k][1] = 1'b0;
+      least_recent[k] = 1'b0;
+    end
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(20, 100);
+
+    for (int round = 0; round < rounds; round++) begin
+      first = round * per_round;
+      seen = u_l1.request_line.size();
+
+      // expectation of each set's ray, and the set after it
+      for (int k = 0; k < 256; k++) begin
+        expect_request[k] = 1'b0;
+        requested[k] = 1'b0;
+      end
+      for (int id = first; id < first + per_round; id++) begin
+        line = u_requests.beats[u_requests.triangle_beat[id]][481:448];
+        set = int'(line[7:0]);
+        held_way = -1;
+        for (int way = 0; way < 2; way++) begin
+          if (way_valid[set][way] && way_line[set][way] == line) begin
+            held_way = way;
+          end
+        end
+        if (held_way >= 0) begin
+          least_recent[set] = !held_way[0];
+        end else begin
+          expect_request[set] = 1'b1;
+          expect_way[set] = !way_valid[set][0] ? 1'b0 : !way_valid[set][1] ? 1'b1 : least_recent[set];
+          way_valid[set][expect_way[set]] = 1'b1;
+          way_line[set][expect_way[set]] = line;
+          least_recent[set] = !expect_way[set];
+        end
+      end
+
+      send_rays(first, first + per_round - 1, 2);
+      wait_records(first, first + per_round - 1);
+
+      // requests of the round against the expectation
+      for (int k = seen; k < u_l1.request_line.size(); k++) begin
+        set = int'(u_l1.request_line[k][7:0]);
+        if (requested[set]) begin
+          $display("BENCH FAIL evict round %0d: second L1 request for set %h, line %h", round, set[7:0],
+                   u_l1.request_line[k]);
+          bench_stop();
+        end
+        if (!expect_request[set]) begin
+          $display("BENCH FAIL evict round %0d: L1 request for line %h, which its set %h holds", round,
+                   u_l1.request_line[k], set[7:0]);
+          bench_stop();
+        end
+        if (u_l1.request_line[k] != way_line[set][expect_way[set]] || u_l1.request_way[k] != expect_way[set]) begin
+          $display("BENCH FAIL evict round %0d: L1 request for line %h with way hint %0d, expected line %h and way %0d",
+                   round, u_l1.request_line[k], u_l1.request_way[k], way_line[set][expect_way[set]], expect_way[set]);
+          bench_stop();
+        end
+        requested[set] = 1'b1;
+      end
+      for (int k = 0; k < 256; k++) begin
+        if (expect_request[k] && !requested[k]) begin
+          $display("BENCH FAIL evict round %0d: no L1 request for line %h of set %h", round,
+                   way_line[k][expect_way[k]], k[7:0]);
+          bench_stop();
+        end
+      end
+    end
+    $display("evict: %0d rounds of %0d rays, %0d L1 requests", rounds, per_round, u_l1.request_line.size());
+
+    // streams on one line of bank 0, each after a flush: 16 in a row take every miss-table
+    // entry, for each L1 latency from 30 to 34 cycles
+    first = rounds * per_round;
+    for (int stream = 0; first < rays; stream++) begin
+      u_l1.tracking = 1'b0;
+      u_l1.forget_lines();
+      u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+      do begin
+        u_regs.read(REG_STATUS, data);
+      end while (data[0] !== 1'b0);
+      u_l1.tracking = 1'b1;
+      u_l1.set_latency(30 + stream / 16, 30 + stream / 16);
+      send_rays(first, first + stream_rays - 1, 0);
+      wait_records(first, first + stream_rays - 1);
+      first = first + stream_rays;
+    end
     wait_all_records();
     expect_model_steps();
   endtask
@@ -810,8 +1074,7 @@ module dmt_tb;
       end
     join_none
 
-    // the registers run borrows the rays of the protocol run, which it sends as pairs only
-    load_vectors(test_name == "registers" ? "protocol" : test_name);
+    load_vectors(vector_set(test_name));
     watchdog_cycles = 20000 + 20 * longint'(meta[META_STEPS]) + 40 * longint'(rays);
 
     // first reset: both domains, four rclk cycles
@@ -826,16 +1089,19 @@ module dmt_tb;
     case (test_name)
       "workload":  run_rate("steps_per_lane_cycle", 1'b1);
       "single":    run_single();
-      "steady":    run_rate("steady_steps_per_lane_cycle", 1'b0);
+      "steady": begin
+        run_rate("steady_steps_per_lane_cycle", 1'b0);
+        run_counter_rounds();
+      end
       "misses":    run_misses();
       "flush":     run_flush();
       "steplimit": run_steplimit();
-      "special":   run_plain(40);
+      "special":   run_special();
       "protocol":  run_protocol();
       "reset":     run_reset();
       "registers": run_registers();
       "sametri":   run_rate("same_triangle_steps_per_lane_cycle", 1'b0);
-      "evict":     run_plain(100);
+      "evict":     run_evict();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         bench_stop();

@@ -1,6 +1,9 @@
 // L1 model of the DMT bench: checks every request on the L1 link and answers it from the
 // memory image of the run. Requests must carry correct parity and the sequence number,
-// never exceed 16 outstanding, and name a line of the image. Responses leave in request
+// never exceed 16 outstanding, and name a line of the image. A request must not name a
+// line that is outstanding (requests for one line are merged) or a line that the cache
+// certainly holds: one filled into its set while that set still had a free way, or the
+// last line filled into it, counted from the last clear. Responses leave in request
 // order, each after a latency drawn per request, and stop at once when rst_n falls. The
 // model samples on the rising edge of clk and drives on the falling edge, so that no
 // rising edge races its outputs.
@@ -43,6 +46,20 @@ module dmt_tb_l1
   // responses held back while set, so that requests pile up to the credit limit
   bit           hold = 1'b0;
 
+  // Lines that the cache certainly holds, by set (VA[13:6], bank and set): up to two lines
+  // with the cycle of their fill, and the fills counted since the last clear (2 = full, or
+  // unknown). Tracking stops from a flush write until flush_busy has fallen; a fill in that
+  // time leaves its set unknown.
+  bit           tracking = 1'b1;
+  bit           held_valid [256][2];
+  logic [33:0]  held_line [256][2];
+  longint       held_cycle [256][2];
+  int           set_fills [256];
+
+  // every request since the last reset: line and victim way hint, oldest first
+  logic [33:0]  request_line [$];
+  logic         request_way [$];
+
   // one response with nothing outstanding, asked for by the protocol run
   bit           unexpected_asked = 1'b0;
   bit           unexpected_sent = 1'b0;
@@ -65,6 +82,36 @@ module dmt_tb_l1
   task automatic set_latency(input int minimum, input int maximum);
     latency_min = minimum;
     latency_max = maximum;
+  endtask
+
+  // Forgets every line held: the cache is about to be cleared (reset or flush).
+  task automatic forget_lines();
+    for (int set = 0; set < 256; set++) begin
+      held_valid[set][0] = 1'b0;
+      held_valid[set][1] = 1'b0;
+      set_fills[set] = 0;
+    end
+  endtask
+
+  // A fill: the line is held; with no free way left the fill may have evicted either other line.
+  task automatic note_fill(input logic [33:0] line);
+    int set;
+    set = int'(line[7:0]);
+    if (!tracking) begin
+      set_fills[set] = 2;
+      held_valid[set][0] = 1'b0;
+      held_valid[set][1] = 1'b0;
+    end else if (set_fills[set] < 2) begin
+      held_valid[set][set_fills[set]] = 1'b1;
+      held_line[set][set_fills[set]] = line;
+      held_cycle[set][set_fills[set]] = cycle;
+      set_fills[set]++;
+    end else begin
+      held_valid[set][0] = 1'b1;
+      held_line[set][0] = line;
+      held_cycle[set][0] = cycle;
+      held_valid[set][1] = 1'b0;
+    end
   endtask
 
   task automatic send_unexpected();
@@ -112,6 +159,9 @@ module dmt_tb_l1
         pending_due.delete();
         outstanding = 0;
         sequence_expected = 4'd0;
+        request_line.delete();
+        request_way.delete();
+        forget_lines();
       end else begin
         // a response that the block takes at this edge returns its credit
         if (l1_rsp_valid === 1'b1 && !unexpected_sent) begin
@@ -141,6 +191,22 @@ module dmt_tb_l1
                      cycle, l1_req_data[33:0]);
             bench_stop();
           end
+          for (int k = 0; k < pending_line.size(); k++) begin
+            if (pending_line[k] == l1_req_data[33:0]) begin
+              $display("BENCH FAIL L1 request at cycle %0d for line %h, which is already outstanding",
+                       cycle, l1_req_data[33:0]);
+              bench_stop();
+            end
+          end
+          for (int way = 0; way < 2; way++) begin
+            if (held_valid[l1_req_data[7:0]][way] && held_line[l1_req_data[7:0]][way] == l1_req_data[33:0]) begin
+              $display("BENCH FAIL L1 request at cycle %0d for line %h, which the cache holds since its fill at cycle %0d",
+                       cycle, l1_req_data[33:0], held_cycle[l1_req_data[7:0]][way]);
+              bench_stop();
+            end
+          end
+          request_line.push_back(l1_req_data[33:0]);
+          request_way.push_back(l1_req_data[38]);
           pending_line.push_back(l1_req_data[33:0]);
           pending_due.push_back(cycle + latency_min + ($urandom % (latency_max - latency_min + 1)));
           sequence_expected++;
@@ -164,6 +230,7 @@ module dmt_tb_l1
           end
           next_valid = 1'b1;
           next_data  = image[pending_line[0]];
+          note_fill(pending_line[0]);
           void'(pending_line.pop_front());
           void'(pending_due.pop_front());
         end

@@ -34,7 +34,7 @@ case $simulator in
     if ! verilator --binary --timing --timescale 1ns/1ps \
          -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
          --x-initial unique --x-assign unique \
-         -j "$(nproc)" --top-module dmt_tb -f tb/dmt_tb.f \
+         -j 4 --top-module dmt_tb -f tb/dmt_tb.f \
          -Mdir "$folder/obj" -o bench > "$folder/build.log" 2>&1; then
       echo "build failed: see $folder/build.log"
       grep -m 5 "%Error" "$folder/build.log"
