@@ -20,3 +20,30 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wil
 
 include tools/tools.mk
 include tools/equiv.mk
+
+# ---------------------------------------------------------------- checks and CI
+
+# The placed slack at SS: negative slack fails unless signoff/pending lists it.
+check-slack: place
+	@python3 scripts/check_slack.py $(LOGS)/3_2_place.log signoff/pending
+
+# The slack check must fail on a placed log with negative slack.
+check-slack-bad:
+	@if python3 scripts/check_slack.py tests/cases/slack/negative_setup.log /dev/null; then \
+	    echo "check-slack-bad: the check passed negative slack"; exit 1; \
+	else \
+	    echo "check-slack-bad: the check failed on negative slack, as it must"; \
+	fi
+
+# Everything that CI runs on a landing: the sign-off command's function checks,
+# the flow at full size as far as it goes (placement), its early sign-off
+# checks, the floorplan and slack checks with their bad cases, and the
+# equivalence of the placed netlist with the RTL.
+ci:
+	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-bad check-slack check-slack-bad
+	$(MAKE) equiv equiv-bad
+
+.PHONY: check-slack check-slack-bad ci

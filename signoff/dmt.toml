@@ -17,6 +17,39 @@ sdc = ["flow/dmt.sdc"]
 name = "shift"
 sdc = ["flow/dmt.sdc"]
 
+# Port budgets that the specification leaves open. Scan ports sit on the south
+# edge beside the register port and take the request link's 380 ps in both modes;
+# in shift mode every functional port keeps its functional budget, so that no
+# path is left untimed while scan_en is high.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "l1_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]

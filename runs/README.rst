@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at SS 0.63 V 100 C in
+functional mode; "ideal" means before the clock tree. Cells are placed cells with taps
+and buffers, or synthesized cells where the run stopped at synthesis.
+
+========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
+Run                       Stage        LANES     WNS (ps)   TNS (ps)     Hold  Overflow  DRC   Cells      Record
+========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
+trial synthesis           synthesis    2         --         --           --    --        --    188,750    synthesis_size.rst
+first synthesis           synthesis    1, 2, 3   --         --           --    --        --    111,416    synthesis_size.rst
+                                                                                               (LANES 1)
+placement, 2 lanes        placement    2         -366.2     -65,590      --    --        --    229,295    placement_first.rst
+                                                 (ideal)
+placement, 1 lane         placement    1         +16.6      0            --    0         --    139,495    placement_first.rst
+                                                 (ideal)
+scan swap fixed           placement    1         +11.7      0            --    0         --    131,879    placement_first.rst
+                                                 (ideal)
+========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
