@@ -3,7 +3,8 @@ DMT design review
 
 The plan was reviewed twice against the requirements before RTL. Each row gives a
 failing case that the review showed, its severity, the design's answer and the test
-or run that covers it. The state column names the run that last showed the result.
+or run that covers it. The state column gives the result of the test or run at the commit named in the
+README.
 High means a wrong or lost record or a missed target; medium means a lost rate or a
 hard-to-close path.
 
@@ -25,91 +26,91 @@ First review
      - High
      - A miss returns entry and generation; at commit the context sleeps only if that generation is still pending. An entry stays matchable two cycles after its fill; a match then retries.
      - bench misses (random latencies, fills landing in every stage of a merging step), watchdog and scoreboard in every run
-     - see README
+     - pass: bench misses and every run's watchdog
    * - O2
      - A leaf popped with only t_near: the secant's second point is t_best = FLT_MAX and overflows.
      - High
      - Leaves never go through the stack. The secant unit solves the leaf's plane in closed form; no bracket end enters it.
      - bench special: t_max = FLT_MAX and 1e4 on thin leaves
-     - see README
+     - pass: bench special
    * - O3
      - Rays on one triangle alternate lanes and read one bank every cycle: 0.50 steps a lane-cycle.
      - Med.
      - One bank read serves every lane asking for that line; rotating priority; the slot fill rule keeps one slot's rays off a shared bank unless they share the line.
      - bench workload figure; bench sametri prints its own rate
-     - see README
+     - sametri 0.811 steps a lane-cycle; workload goal open (setup rate)
    * - O4
      - Round robin over 51 ready contexts makes the pop-to-pop interval 51 to 64 cycles.
      - Med.
      - 13 issue slots; a resident context issues again the cycle after its commit.
      - lane assertion in every run; bench single (one ray, 13 cycles a step)
-     - see README
+     - pass: lane assertion in all twelve runs
    * - O5, B2
      - Setup at one ray per 8 cycles, and leaf and admission turns that cost slots, give 0.25 to 0.63 steps a lane-cycle.
      - Med.
      - Setup at one ray every 3 cycles; leaves skip the stack; the root step issues in the admission slot.
      - bench workload figure and setup rate; model steps per ray
-     - see README
+     - open: workload 0.339 steps a lane-cycle, setup-bound
    * - L2
      - Reset with 16 requests in flight: an old response fills under a new tag; 32 requests on a 16-credit link.
      - High
      - The credits, sequence number and response handling reset with rst_n; a response with nothing outstanding is dropped and flagged.
      - bench reset: reset with misses outstanding, then a beat in the first cycle after release
-     - see README
+     - pass: bench reset
    * - L3
      - A clock gate closed during reset leaves gated registers at power-up values.
      - High
      - Every clock gate opens during reset.
      - gate simulation from random and all-ones starts
-     - open
+     - open: gate simulation not run yet
    * - L4
      - A zero slope gives inf - inf and a NaN crossing.
      - High
      - Setup marks zero slopes; such an axis uses a side test of the origin, ties inside.
      - bench special: head-on rays with +0 and -0, rays parallel to an edge and to the base plane
-     - see README
+     - pass: bench special
    * - L5
      - Flush with rays in flight: old corners meet new corrections.
      - High
      - After the clear, every busy context restarts at the root over its original interval.
      - bench flush: rewrite the blocks and flush in mid-traffic
-     - see README
+     - pass: bench flush
    * - L6
      - A ray at the step limit ends with a leaf outstanding; the late answer lands in the context's next ray.
      - High
      - The ray drains until its leaves return.
      - bench steplimit: limit 3 with leaves in flight
-     - see README
+     - pass: bench steplimit
    * - L7
      - A constant L1 request bit at LANES = 2.
      - Med.
      - The request carries context, sequence and parity over thirds; no field depends on LANES.
      - structure check on the final netlist
-     - open
+     - open: structure check not run yet
    * - B1
      - Seven lane macros in one column need 275 um of a 228 um height.
      - Med.
      - One row of seven macros a lane under the western banks, in mirrored pairs.
      - floorplan picture and placement congestion
-     - see README
+     - pass at placement: no overflow in the placement's global route
    * - B3
      - FP32 crossings and 148 flip-flops a context bring 140,000 to 160,000 cells.
      - High
      - Integer crossings in block floating point; ray state and records in macros.
      - first synthesis, cells by unit
-     - see README
+     - open: 111,416 cells at LANES = 1, 36% over (runs, First synthesis)
    * - B4
      - A flop before a synchronous macro makes the bank read two cycles.
      - Med.
      - Stage 3 crosses to a bank-side register; stage 4 drives the macro pins; stage 5 reads.
      - lane assertion; placed timing of stages 3 to 5 at SS
-     - see README
+     - pass: lane assertion; placed timing at SS +11.7 ps
    * - B5
      - Overflow handling needs a read that the stack lacks.
      - Low
      - The stack cannot overflow: at most seven entries are ever in use (specification, A step), so no drop path is built.
      - lane assertion on every commit
-     - see README
+     - pass: lane assertion in all twelve runs
 
 Second review
 -------------
@@ -129,28 +130,28 @@ Second review
      - High
      - The leaf's plane is solved in closed form; no sign change is needed. A ray parallel to the leaf (coplanar too) gives no hit.
      - bench special: flat leaf at height 3, ray down from 8; independent double-precision check in the model
-     - see README
+     - pass: bench special, model's double-precision check
    * - R2
      - Outward rounding lets a leaf survive that the ray does not pass over; its plane, extended, gives a hit there.
      - High
      - A hit is accepted only inside the leaf, tested in FP32 from the local ray, with one owner for every shared edge.
      - bench special: off-leaf bracket case
-     - see README
+     - pass: bench special
    * - R3
      - Three lines of one two-way set, each needed by a sleeping ray, evict each other forever.
      - High
      - Not fixed: a woken context can find its line evicted again. Listed as open.
      - bench evict (probe)
-     - open
+     - open: bench evict passes as a probe; no reservation is built
    * - R4
      - Port budgets counted from the clk pin leave 67 ps for an L1 output behind 380 ps of insertion.
      - Med.
      - Port delays count from the mean clock arrival at the registers (specification, Clocks and constraints), so the insertion is outside the budget.
      - sign-off clocks and slack at both corners
-     - open
+     - open: clock reference specified; slack with the tree not signed off yet
    * - R5
      - A finished ray keeps its slot while its last leaves are refined: 6 steps in 7 or 8 turns.
      - Med.
      - A commit that empties the stack frees the slot; the context drains outside the ring.
      - bench workload figure
-     - see README
+     - built; workload figure open (setup rate)
