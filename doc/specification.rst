@@ -463,8 +463,13 @@ Reset, test and clock gating
   enable OR the domain's synchronised reset, so gated registers take their reset,
   and its test enable is scan_en.
 * An SRAM's chip enable is low when the macro is not read or written.
-* Full scan: every flip-flop is scanned, chains stay within one clock domain, at most
-  640 flip-flops a chain. The chains are stitched by the layout flow.
+* Scan: chains stay within one clock domain, at most 640 flip-flops a chain, 44 chains
+  (41 needed for the 26,046 flip-flops of clk, one for the 62 of rclk, two spare).
+  The layout flow swaps each flip-flop for the kit's scan flop after the floorplan and
+  stitches the chains by location after a first global placement. The scan flop stores
+  the complement of SI while scan_en is high, so each link of a chain inverts. The four
+  flip-flops of the two reset synchronisers assert asynchronously, the kit has no scan
+  flop with an asynchronous set, and they are not on a chain yet.
 
 Clocks and constraints
 ----------------------
