@@ -1,0 +1,87 @@
+# Scan chain flush test of the placed netlist, included by the top-level
+# Makefile; it uses SCAN_CHAINS (Makefile), RUN_STAGE, PLATFORM and PLACED_DB
+# (tools/tools.mk). tests/scan/scan_flush_tb.sv states the case and the check.
+#
+#   make scan-flush      every chain of the placed netlist (build/flow/3_2_place.odb)
+#                        shifted with scan_en at 1 and checked at its scan_out;
+#                        passes only when the bench passes
+#   make scan-flush-bad  the same bench on a copy of that netlist with two chain
+#                        links swapped; passes only when the bench fails on both
+#                        chains
+#
+# The targets read the placed database as it stands and fail when it is
+# missing: make place comes first.
+
+SCAN_DIR         := build/scan
+SCAN_STAMPS      := $(SCAN_DIR)/stamps
+SCAN_LOGS        := $(SCAN_DIR)/logs
+SCAN_NETLIST     := $(SCAN_DIR)/netlist/dmt.v
+SCAN_CHAIN_DIR   := $(SCAN_DIR)/chains
+SCAN_CELL_DIR    := $(SCAN_DIR)/cells
+SCAN_BAD_NETLIST := $(SCAN_DIR)/bad_netlist/dmt.v
+SCAN_RUN         := tools/scan/run_flush.sh
+
+# At most four threads on the shared machine.
+SCAN_THREADS := 4
+
+# The bad case: chain 5 at its flop 100 and chain 11 at its flop 400 trade
+# their scan inputs. Both are clk chains of about 600 flops; the different
+# positions change both lengths.
+SCAN_BAD_CASE   := 5 100 11 400
+SCAN_BAD_CHAINS := 5 11
+
+# The kit's cell models exist for RVT only. The netlist uses LVT, RVT and
+# SLVT, whose copies take the same models under their own names; copies are
+# made at run time and never committed.
+SCAN_KIT_MODELS := $(PLATFORM)/verilog/stdcell
+SCAN_KIT_FILES  := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 \
+                   asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101 \
+                   asap7sc7p5t_SIMPLE_RVT_TT_201020
+SCAN_VT         := L R SL
+
+SCAN_SETTINGS = SCAN_CHAINS=$(SCAN_CHAINS)
+
+# ---------------------------------------------------------------- inputs
+
+# The placed netlist without taps, fill and decaps, as the equivalence
+# check writes it.
+scan-netlist:
+	@test -f $(PLACED_DB) || { echo "scan-flush: missing $(PLACED_DB); run make place"; exit 1; }
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	@DMT_DB=$(PLACED_DB) DMT_NETLIST=$(SCAN_NETLIST) DMT_NETLIST_NOSCAN=$(SCAN_DIR)/netlist/dmt_noscan.v \
+	    $(RUN_STAGE) scan_netlist $(SCAN_STAMPS) $(SCAN_LOGS)/scan_netlist.log \
+	    "$(PLACED_DB) tools/equiv/placed_netlist.tcl" "$(SCAN_NETLIST)" "$(SCAN_SETTINGS)" \
+	    laypnr -exit tools/equiv/placed_netlist.tcl
+
+scan-cells:
+	@mkdir -p $(SCAN_CELL_DIR)
+	@for file in $(SCAN_KIT_FILES); do \
+	    for vt in $(SCAN_VT); do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SCAN_KIT_MODELS)/$$file.v > $(SCAN_CELL_DIR)/$${file}_$$vt.v; \
+	    done; \
+	done
+
+# Each chain's length and polarity, traced from scan_in to scan_out; the
+# bench's expectations.
+scan-chains: scan-netlist
+	@mkdir -p $(SCAN_LOGS)
+	@python3 tests/scan/chain_lengths.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_CHAIN_DIR) > $(SCAN_LOGS)/chains.log \
+	    || { grep FAULT $(SCAN_LOGS)/chains.log; echo "scan-flush: the chains do not trace"; exit 1; }
+	@tail -n 2 $(SCAN_LOGS)/chains.log
+	@echo "scan chains: $(SCAN_CHAIN_DIR)/chains.txt"
+
+# ---------------------------------------------------------------- flush
+
+scan-flush: scan-chains scan-cells
+	@$(SCAN_RUN) pass $(SCAN_NETLIST) $(SCAN_CHAIN_DIR) $(SCAN_CELL_DIR) $(SCAN_DIR)/flush $(SCAN_THREADS)
+
+# The bad netlist takes the good one's expectations.
+scan-flush-bad: scan-chains scan-cells
+	@mkdir -p $(dir $(SCAN_BAD_NETLIST))
+	@cd tests/scan && python3 break_chain.py $(CURDIR)/$(SCAN_NETLIST) $(CURDIR)/$(SCAN_BAD_NETLIST) $(SCAN_BAD_CASE)
+	@$(SCAN_RUN) fail $(SCAN_BAD_NETLIST) $(SCAN_CHAIN_DIR) $(SCAN_CELL_DIR) $(SCAN_DIR)/flush_bad $(SCAN_THREADS) $(SCAN_BAD_CHAINS)
+
+# One simulation at a time: each takes the four threads.
+.NOTPARALLEL: scan-flush scan-flush-bad
+
+.PHONY: scan-flush scan-flush-bad scan-netlist scan-cells scan-chains
