@@ -169,7 +169,7 @@ module scan_flush_tb;
     $display("chain %2d: length %4d polarity %0d, expected %4d polarity %0d, %0d of %0d bits wrong",
              chain, length, polarity, expected_length[chain], expected_polarity[chain][0],
              mismatches, CYCLES - length + 1);
-    if (mismatches != 0 || length != expected_length[chain] || polarity !== expected_polarity[chain][0]) begin
+    if (mismatches != 0 || length != int'(expected_length[chain]) || polarity !== expected_polarity[chain][0]) begin
       $display("chain %2d: FAIL", chain);
       failures++;
     end
