@@ -45,5 +45,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-slack check-slack-bad
 	$(MAKE) equiv equiv-bad
+	$(MAKE) scan-flush scan-flush-bad
 
 .PHONY: check-slack check-slack-bad ci
+include tools/scan.mk

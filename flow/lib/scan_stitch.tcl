@@ -228,6 +228,26 @@ proc sweep_dead {block net} {
 }
 
 set scan_enable [port_net $block scan_en]
+
+# Clock gates that synthesis inferred come with their test enable tied low;
+# while scan_en is high every gate must pass the clock, or the flops behind it
+# do not shift. Each SE pin moves to scan_en, and the tie that fed it goes when
+# nothing else reads it.
+set gates_enabled 0
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$old_net ne "NULL" && $old_net ne ""} {
+        sweep_dead $block $old_net
+    }
+    incr gates_enabled
+}
+stage_figure clock_gates_to_scan_enable $gates_enabled count
+
 set chain_index 0
 set longest 0
 set links 0
