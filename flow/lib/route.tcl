@@ -1,0 +1,84 @@
+# Stage route: global route, repair of limits, setup and hold on the global
+# routes, then detailed route. The figures at global route (edges over the
+# cut capacity, slack at both corners) judge the design before detailed
+# routing; the router's violations judge it after.
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/open_corners.tcl
+
+set block [ord::get_db_block]
+
+# The router writes its congestion report only where usage passes the
+# adjusted capacity: one marker a gcell edge. Whether those edges still have
+# free tracks, the router tells in its log (GRT-9010).
+proc overflow_count {file} {
+    set count 0
+    if {![file exists $file]} {
+        return 0
+    }
+    set text [open $file]
+    while {[gets $text line] >= 0} {
+        if {[string match "violation type*" $line]} {
+            incr count
+        }
+    }
+    close $text
+    return $count
+}
+
+# ---------------------------------------------------------------- global route
+
+# A tenth of each signal layer's tracks is left to detailed routing's vias
+# and pin access. The platform's quarter left 679 gcell edges over the cut
+# capacity at the bank channels' mouths, a tenth 8, a twentieth 4, all with
+# free tracks (CTS database of 14f8ad0's placement).
+set capacity_cut 0.10
+set_global_routing_layer_adjustment $signal_layers $capacity_cut
+
+file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
+global_route -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $reports/congestion.rpt
+stage_figure grt_edges_over_cut_capacity [overflow_count $reports/congestion.rpt] count
+
+estimate_parasitics -global_routing
+stage_figure grt_setup_slack_ss_ps [corner_slack ss max] ps
+stage_figure grt_hold_slack_ff_ps  [corner_slack ff min] ps
+
+# ---------------------------------------------------------------- repair
+
+# Slew and capacitance on the routed lengths, then setup at SS and hold at
+# FF; the moved cells are made legal and their nets routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+stage_figure grt_repaired_setup_slack_ss_ps [corner_slack ss max] ps
+stage_figure grt_repaired_hold_slack_ff_ps  [corner_slack ff min] ps
+
+stage_figure grt_repaired_edges_over_cut_capacity [overflow_count $reports/congestion_repaired.rpt] count
+
+# ---------------------------------------------------------------- detailed route
+
+# ASAP7 has no antenna rules, so the router's antenna cure has nothing to do.
+# The time limit bounds a route that does not close; its violations remain
+# in the report and fail the final check.
+set route_time_limit 3600   ;# s of wall time
+detailed_route \
+    -output_drc         $reports/drc.rpt \
+    -droute_time_limit  $route_time_limit \
+    -skip_antennas \
+    -verbose 1
+
+# The router's own count of what remains, on the finished wires.
+set violations [detailed_route -check_only -output_drc $reports/drc_check.rpt]
+stage_figure router_violations $violations count
+
+# ---------------------------------------------------------------- reports
+
+source [file dirname [info script]]/stage_reports.tcl
+
+write_db $stage_out
