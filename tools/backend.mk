@@ -1,0 +1,74 @@
+# Clock tree, routing and GDS after placement, included by the top-level
+# Makefile; it uses FLOW_DIR, STAMPS, LOGS, REPORTS, RUN_STAGE, PLACED_DB,
+# LAYOUT_COMMON and SETTINGS (tools/tools.mk). The clock plan is
+# flow/dmt/clock.tcl.
+#
+#   make cts               clock trees, SRAM clock pins on the register tree,
+#                          setup repair at SS and hold repair at FF
+#   make route             global route, repair, detailed route
+#   make final             fillers, final checks; DEF, netlist and SPEF for sign-off
+#   make gds               the final layout as GDSII
+#   make clock-report      insertion, skew and hold-buffer area of the routed design
+#   make clock-report-bad  the same report failing on a bad case, as it must
+#
+# Stages run in the background of a shared machine one at a time, each with
+# the flow's THREADS.
+
+CTS_DB    := $(FLOW_DIR)/4_1_cts.odb
+ROUTE_DB  := $(FLOW_DIR)/5_1_route.odb
+FINAL_DB  := $(FLOW_DIR)/6_1_final.odb
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/dmt.def
+FINAL_GDS := $(FINAL_DIR)/dmt.gds
+
+CLOCK_REPORT   := scripts/clock_report.tcl
+CLOCK_BAD_CASE := tests/cases/clock/bad_tree.tcl
+
+# What every stage after placement reads besides its own file and input:
+# the two-corner opener, the clock plan and the shared reports.
+BACKEND_COMMON := $(LAYOUT_COMMON) flow/lib/open_corners.tcl flow/dmt/clock.tcl flow/lib/stage_reports.tcl
+
+# $(call backend_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA OUTPUTS)
+define backend_stage
+	@DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) DMT_FINAL=$(FINAL_DIR) \
+	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
+	    "$(3) flow/lib/$(2).tcl $(BACKEND_COMMON)" "$(4) $(5)" "$(SETTINGS)" \
+	    laypnr -exit flow/lib/$(2).tcl
+endef
+
+cts: place
+	$(call backend_stage,4_1_cts,cts,$(PLACED_DB),$(CTS_DB))
+
+route: cts
+	$(call backend_stage,5_1_route,route,$(CTS_DB),$(ROUTE_DB))
+
+final: route
+	$(call backend_stage,6_1_final,final,$(ROUTE_DB),$(FINAL_DB),$(FINAL_DEF))
+
+# Single corner: the stream needs the layout alone.
+gds: final
+	@DMT_IN=$(FINAL_DB) DMT_OUT=$(FINAL_GDS) DMT_GDS=$(FINAL_GDS) DMT_REPORTS=$(REPORTS)/6_2_gds \
+	    $(RUN_STAGE) 6_2_gds $(STAMPS) $(LOGS)/6_2_gds.log \
+	    "$(FINAL_DB) flow/lib/gds.tcl $(LAYOUT_COMMON)" "$(FINAL_GDS)" "$(SETTINGS)" \
+	    laypnr -exit flow/lib/gds.tcl
+
+# ---------------------------------------------------------------- checks
+
+clock-report: final
+	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report DMT_CASE= \
+	    laypnr -exit $(CLOCK_REPORT)
+
+# The report must fail on the faults of the bad case; this target passes
+# only when it does.
+clock-report-bad: final
+	@if DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report_bad DMT_CASE=$(CLOCK_BAD_CASE) \
+	    laypnr -exit $(CLOCK_REPORT); then \
+	    echo "clock-report-bad: the report passed a bad clock tree"; exit 1; \
+	else \
+	    echo "clock-report-bad: the report failed on the bad case, as it must"; \
+	fi
+
+# One layout run at a time on the shared machine.
+.NOTPARALLEL: cts route final gds clock-report clock-report-bad
+
+.PHONY: cts route final gds clock-report clock-report-bad
