@@ -179,9 +179,11 @@ ERROR.unmapped. Counters reset to zero and are not writable. A write to a read-o
 register is ignored and does not set an error.
 
 A write to CONTROL.flush while a flush is running is ignored. During a flush the
-request link keeps accepting rays, which wait for the flush to end. When flush_busy
-falls, every record sent from then on reflects the memory image that the L1 gives
-after the flush started.
+request link keeps accepting rays, which wait for the flush to end. A ray accepted
+after the flush write gets a record from the memory image that the L1 gives after the
+write. A ray in flight at the write restarts and gets a record from that image too,
+unless its record was already formed and waiting for the hit link, in which case that
+record, from the old image, is sent as it is.
 
 Reset
 -----
@@ -212,5 +214,6 @@ Order and shared resources
 * Requests from several contexts for one line are merged into one L1 request.
 * A flush and a miss for the same line: the flush waits for every outstanding fill,
   then clears the cache, so the line is fetched again by the restarted rays.
+* Every record comes from one memory image, old or new, never a mix.
 * A register write and read of the same register in consecutive accesses see the
   write.

@@ -448,7 +448,8 @@ A write of CONTROL.flush starts the sequence:
 1. Bank lookups are held: every lane read is squashed and lanes issue nothing new.
 2. Outstanding fills land.
 3. Every valid bit clears.
-4. Every context that holds a ray restarts once its outstanding leaves are back: the
+4. Every context that is ready, resident, sleeping or draining restarts once its
+   outstanding leaves are back (a context whose record is already formed sends it): the
    stack is cleared, the step count is zeroed, t_best returns to t_max,
    the hit is cleared, and the next step is a root step from t_min.
 
@@ -555,18 +556,23 @@ Run          Case and check
 ============ ==========================================================================
 workload     reference workload; prints FIGURE steps_per_lane_cycle and FIGURE cycles
 single       one ray; the lane assertion checks 13 cycles between its steps
-steady       200 rays on one line; one step a cycle per lane over a saturated window
-misses       cold misses past 16 outstanding, random L1 latencies, back-to-back fills
-flush        flush in mid-traffic with the blocks rewritten; records from one image
+steady       200 rays on one line, repeated after flushes until STEPS passes 2^16
+misses       cold misses past 16 outstanding, random L1 latencies, back-to-back fills;
+             the hit link held until every context holds a ray
+flush        flush in mid-traffic on long walks with the blocks rewritten; records from
+             one image
 steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record
-special      bad rays, degenerate triangles, range, zero slopes, flat and off-leaf hits
+special      bad rays, degenerate triangles, range, zero slopes, flat and off-leaf hits;
+             hit link held 200 cycles; exact STEPS for rays without a hit
 protocol     wrong beat types, unexpected L1 response, unmapped register
 reset        reset with misses outstanding; a transfer in the first cycle after it
 registers    every register, the 4-phase protocol
 sametri      300 rays on one triangle; prints the same-triangle rate
-evict        three lines of one set under traffic; every ray must end
+evict        three lines in every set in LRU order, way hints and replacements checked;
+             streams on one line across every miss entry
 ============ ==========================================================================
 
+The L1 model refuses a request for a line that is outstanding or certainly cached.
 Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
 every run.
 

@@ -4,10 +4,13 @@ include = "signoff/dmt.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final/dmt"   # -D layout=build/flow/3_2_place for checks on the placed design
+
 [files]
 synth = "build/flow/synth/dmt.v"
-def = "build/flow/final/dmt.def"
-gds = "build/flow/final/dmt.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -74,4 +77,21 @@ reason = "scan chains are swapped and stitched after the floorplan and global pl
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func"]
 reason = "asynchronous assertion at the pin, a two-flop synchroniser per clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the reset pin is held inactive by the tester; the synchronisers' flops are not on a chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request_level", "u_regs.done_level"]
+reason = "register port: the 4-phase request level into clk and the done level back into rclk, each through dmt_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.held_write", "u_regs.u_port.held_address", "u_regs.u_port.held_write_data", "u_regs.read_data_hold"]
+reason = "register port: address, write data and read data are held by the 4-phase handshake and read only while the synchronised request (clk side) or done level (rclk side) says they are stable"
