@@ -30,9 +30,10 @@ foreach vt {LVT RVT SLVT} {
 
 # SLVT buffers: the kit's tree in LVT gave about 300 ps of insertion at
 # 52,000 cells, and this block has 139,000 over 356 x 240 um, so the faster
-# flavour keeps insertion under the 380 ps target at SS.
+# flavour keeps insertion under the 380 ps target at SS. No BUFx4: the
+# builder used it on middle levels with 40 fF loads and 120 ps edges.
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
-set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers      {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Sinks a leaf buffer drives, and how far apart they may stand: 20 clock
 # pins of about 0.6 fF and their wire keep the leaf slew low at SS.
@@ -48,7 +49,8 @@ set clock_tree_skew 60   ;# ps
 
 # The tree is timed by its data paths: balanced by place alone it came out
 # with 143 ps of skew and 365 to 508 ps of latency at SS, against 106 ps and
-# 292 to 399 ps timed (tree builder's figures, placed design of 14f8ad0).
+# 292 to 399 ps timed (tree builder's figures, placed design of 14f8ad0,
+# with the logic guides still in force).
 set clock_tree_timing 1
 
 # Clock wires are estimated as M5, where the tree routes (19 ohm/mm per um

@@ -6,6 +6,22 @@ source [file dirname [info script]]/open_corners.tcl
 
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- logic guides off
+
+# The units' logic guides (regions stage) have served placement. Kept, they
+# bar every cell outside their groups: the tree's buffers for a bank's flops
+# and the bank macros' clock buffers stood outside the bank, up to 77 um
+# from their sinks, and the bank's flops came 100 ps late.
+set guides 0
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr guides
+}
+stage_figure logic_guides_removed $guides count
+
 # ---------------------------------------------------------------- macro pins
 
 # The tree builder would put the macros on a tree of their own, clocked far

@@ -35,6 +35,24 @@ proc overflow_count {file} {
 set capacity_cut 0.10
 set_global_routing_layer_adjustment $signal_layers $capacity_cut
 
+# Beside and over the lane's macros, where the pins crowd their channels,
+# global routing keeps through-wires away: the first detailed route left
+# 1,441 markers, nine in ten in the lane's macro row and its channels.
+set dbu [$block getDbUnitsPerMicron]
+set macro_reach   $macro_halo   ;# um past each macro's edge
+set macro_cut     0.40          ;# share of the tracks taken away there
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![string match "g_lane*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    set region [list \
+        [expr {[$box xMin] / double($dbu) - $macro_reach}] [expr {[$box yMin] / double($dbu) - $macro_reach}] \
+        [expr {[$box xMax] / double($dbu) + $macro_reach}] [expr {[$box yMax] / double($dbu) + $macro_reach}]]
+    foreach layer {M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $macro_cut
+    }
+}
+
 file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -allow_congestion -congestion_iterations 100 \
     -congestion_report_file $reports/congestion.rpt
