@@ -86,7 +86,7 @@ First review
      - Med.
      - The request carries context, sequence and parity over thirds; no field depends on LANES.
      - structure check on the final netlist
-     - open: structure check not run yet
+     - pass: structure check on the placed netlist (no constant output)
    * - B1
      - Seven lane macros in one column need 275 um of a 228 um height.
      - Med.

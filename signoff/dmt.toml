@@ -65,6 +65,26 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Inputs that the interface defines as ignored: the reserved bits [31:20] of both
+# request beats and [511:482] of the triangle beat (the ray beat's upper bits are
+# the triangle's fields), and write data above bit 12, which no register holds.
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+  "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]",
+  "req_data[25]", "req_data[26]", "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]",
+  "req_data[31]", "req_data[482]", "req_data[483]", "req_data[484]", "req_data[485]", "req_data[486]",
+  "req_data[487]", "req_data[488]", "req_data[489]", "req_data[490]", "req_data[491]", "req_data[492]",
+  "req_data[493]", "req_data[494]", "req_data[495]", "req_data[496]", "req_data[497]", "req_data[498]",
+  "req_data[499]", "req_data[500]", "req_data[501]", "req_data[502]", "req_data[503]", "req_data[504]",
+  "req_data[505]", "req_data[506]", "req_data[507]", "req_data[508]", "req_data[509]", "req_data[510]",
+  "req_data[511]",
+]
+reason = "reserved request-beat bits and register write-data bits that the interface defines as ignored"
+
 # Scan is stitched by the layout flow; in functional mode scan_en is 0.
 [[inserted]]
 hold = { scan_en = 0 }

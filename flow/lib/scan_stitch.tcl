@@ -325,9 +325,11 @@ while {[llength $current] > 1} {
     set next {}
     set index 0
     foreach group $groups {
+        # Buffer and net get different names: a netlist reader refuses a cell
+        # and a wire of one name.
         set name "scan_en_tree_${level}_$index"
         set buffer [odb::dbInst_create $block $enable_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_out"]
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
