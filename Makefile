@@ -19,6 +19,7 @@ THREADS     ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include tools/backend.mk
 include tools/equiv.mk
 
 # ---------------------------------------------------------------- checks and CI
