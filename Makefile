@@ -21,6 +21,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wil
 include tools/tools.mk
 include tools/backend.mk
 include tools/equiv.mk
+include tools/scan.mk
 
 # ---------------------------------------------------------------- checks and CI
 
@@ -49,4 +50,3 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 .PHONY: check-slack check-slack-bad ci
-include tools/scan.mk
