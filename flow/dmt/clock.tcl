@@ -44,8 +44,10 @@ set clock_cluster_diameter 40   ;# um
 # to 60 ps at the typical corner, which is about 90 ps at SS.
 set clock_max_slew 80
 
-# The tree's skew limit, the routing reserve included: the 60 ps target.
-set clock_tree_skew 60   ;# ps
+# The tree's skew limit, the builder's reserve for routing included. At the
+# 60 ps target the routed design had 67 ps at SS (placed design of 48bab71):
+# the tree gets 40.
+set clock_tree_skew 40   ;# ps
 
 # The tree is timed by its data paths: balanced by place alone it came out
 # with 143 ps of skew and 365 to 508 ps of latency at SS, against 106 ps and
@@ -67,10 +69,17 @@ set macro_clock_buffer BUFx4_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- repair
 
-# Hold at FF: 5 ps above the 8 ps uncertainty keeps the routed design clear of
-# the last wires' shift; 10 ps took over 13,000 buffers after the tree.
-set hold_margin   5   ;# ps
+# Hold at FF: 8 ps above the 8 ps uncertainty keeps the routed design clear
+# of the detailed wires' shift; with 5 ps, six scan inputs missed by up to
+# 2.7 ps once routed (placed design of 48bab71).
+set hold_margin   8   ;# ps
 set setup_margin  0   ;# ps
+# Hold repair uses the kit's hold buffers alone, which the platform's *xp*
+# bars: HB4xp67_R delays 34 ps at FF and a light load in 0.378 um of row,
+# BUFx2_R 13 ps in 0.270 um. With BUFx2 and BUFx4 the routed design had
+# 8.95% of its cell area in hold buffers (placed design of 48bab71).
+set hold_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Cap on the hold buffers that repair adds, as a share of the cells
 # (percent); repair only warns there, and the clock report judges the area.
 set hold_buffer_percent 15

@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] 1
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

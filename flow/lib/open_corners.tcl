@@ -64,3 +64,14 @@ proc corner_slack {corner side} {
     }
     return $worst
 }
+
+# Hold repair at FF with the kit's hold buffers alone (flow/dmt/clock.tcl,
+# hold_cells): the other buffers are barred for its length.
+proc repair_hold {} {
+    global hold_cells hold_margin hold_buffer_percent
+    unset_dont_use $hold_cells
+    set_dont_use {BUF*}
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+    unset_dont_use {BUF*}
+    set_dont_use $hold_cells
+}

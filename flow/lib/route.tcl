@@ -65,11 +65,14 @@ stage_figure grt_hold_slack_ff_ps  [corner_slack ff min] ps
 # ---------------------------------------------------------------- repair
 
 # Slew and capacitance on the routed lengths, then setup at SS and hold at
-# FF; the moved cells are made legal and their nets routed again.
+# FF; the moved cells are made legal and their nets routed again. The tree
+# stays as built: evening it out on the global routes made its skew worse in
+# every round tried (91 to 108 ps by the builder's measure, placed design of
+# 48bab71), and each round was undone.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
@@ -91,8 +94,17 @@ detailed_route \
     -skip_antennas \
     -verbose 1
 
-# The router's own count of what remains, on the finished wires.
-set violations [detailed_route -check_only -output_drc $reports/drc_check.rpt]
+# The router's own count of what remains, on the finished wires: one
+# marker a violation in its report.
+detailed_route -check_only -output_drc $reports/drc_check.rpt
+set violations 0
+set text [open $reports/drc_check.rpt]
+while {[gets $text line] >= 0} {
+    if {[string match "violation type*" $line]} {
+        incr violations
+    }
+}
+close $text
 stage_figure router_violations $violations count
 
 # ---------------------------------------------------------------- reports
