@@ -35,6 +35,17 @@ foreach vt {LVT RVT SLVT} {
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_buffers      {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# Designed trunk (flow/lib/trunk.tcl): off. Built from the clk port to the
+# sinks' centroid with four taps, the tree builder below the taps and the
+# 1,063 clock gates' nets gave 316 to 672 ps of latency and 357 ps of skew at
+# SS after the tree, since gated branches are not balanced against the taps;
+# the builder's own tree from the port gave 322 to 364 ps and 42 ps (placed
+# design of 48bab71, estimated).
+set clock_trunk        0
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_step   60.0    ;# um between trunk buffers
+set clock_trunk_layers M6-M7   ;# the trunk's layers (specification, Clock tree)
+
 # Sinks a leaf buffer drives, and how far apart they may stand: 20 clock
 # pins of about 0.6 fF and their wire keep the leaf slew low at SS.
 set clock_cluster_size     20

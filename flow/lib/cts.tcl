@@ -77,6 +77,10 @@ set tree_options [list \
 if {!$clock_tree_timing} {
     lappend tree_options -no_timing
 }
+if {$clock_trunk} {
+    source [file dirname [info script]]/trunk.tcl
+    lappend tree_options -clk_nets $clock_tree_nets
+}
 clock_tree_synthesis {*}$tree_options
 
 # ---------------------------------------------------------------- legal places
