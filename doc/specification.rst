@@ -530,11 +530,18 @@ Clock tree
 ----------
 
 clk enters at the southeast corner, the corner farthest from the lanes and the banks.
-A trunk of placed buffers on M6 and M7 with a non-default rule runs to the sink
-centroid, then an H-tree to four to eight taps, and the tree builder works below them.
-The SRAM clock pins hang on the register tree, so that macros and flip-flops share one
-skew budget. Targets: insertion at most 380 ps and skew at most 60 ps over every flop
-and SRAM clock pin at every corner, hold buffers under 7% of cell area.
+The plan is a trunk of placed buffers on M6 and M7 with a non-default rule to the sink
+centroid, an H-tree to four to eight taps, and the tree builder below them. The SRAM
+clock pins hang on the register tree, so that macros and flip-flops share one skew
+budget. Targets: insertion at most 380 ps and skew at most 60 ps over every flop and
+SRAM clock pin at every corner, hold buffers under 7% of cell area.
+
+As built, the tree is the tree builder's own from the clk port, in SLVT buffers, with
+one buffer at each macro's clock pins so that the SRAMs join the register tree. The
+designed trunk is an option of the clock plan (flow/dmt/clock.tcl); its first try gave
+357 ps of skew against 42 ps for the builder's tree, and it is off. On the routed
+design (runs, First routed design) insertion is 341 ps at SS and 235 ps at FF, skew
+49 ps and 41 ps, and hold buffers take 5.26% of the cell area.
 
 Power grid
 ----------
