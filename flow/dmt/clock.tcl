@@ -35,12 +35,13 @@ foreach vt {LVT RVT SLVT} {
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_buffers      {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Designed trunk (flow/lib/trunk.tcl): off. Built from the clk port to the
-# sinks' centroid with four taps, the tree builder below the taps and the
-# 1,063 clock gates' nets gave 316 to 672 ps of latency and 357 ps of skew at
-# SS after the tree, since gated branches are not balanced against the taps;
-# the builder's own tree from the port gave 322 to 364 ps and 42 ps (placed
-# design of 48bab71, estimated).
+# Designed trunk (flow/lib/trunk.tcl): off. Latency and skew at SS after the
+# tree, over flop and SRAM clock pins (placed design of 48bab71, estimated):
+#   builder's own tree from the port                 322 to 364 ps, 42 ps
+#   trunk, buffers 60 um apart, four taps            371 to 426 ps, 55 ps
+#   trunk, buffers 150 um apart, four taps           306 to 374 ps, 68 ps
+#   trunk with the builder below the taps and the    316 to 672 ps, 357 ps
+#   1,063 clock gates' nets alone (-clk_nets)
 set clock_trunk        0
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_step   60.0    ;# um between trunk buffers

@@ -77,9 +77,10 @@ set tree_options [list \
 if {!$clock_tree_timing} {
     lappend tree_options -no_timing
 }
+# The builder keeps a designed trunk and builds below its taps, clock gates'
+# branches balanced with the rest.
 if {$clock_trunk} {
     source [file dirname [info script]]/trunk.tcl
-    lappend tree_options -clk_nets $clock_tree_nets
 }
 clock_tree_synthesis {*}$tree_options
 

@@ -53,7 +53,8 @@ stage_figure drc_markers $markers count
 # Database and DEF before extraction, which drops the router's patches.
 write_db $stage_out
 write_def $final_dir/$design.def
-write_verilog $final_dir/$design.v
+# The netlist without the fillers, which hold no logic.
+write_verilog -remove_cells $fillers $final_dir/$design.v
 
 # ---------------------------------------------------------------- timing
 

@@ -2,9 +2,8 @@
 # when flow/dmt/clock.tcl sets clock_trunk: placed buffers from the clk port
 # north, then west to the centroid of the port's loads, and one tap a
 # quadrant at the centroid of that quadrant's loads. The trunk's nets take a
-# rule of double width and spacing on M6 and M7. Sets clock_tree_nets, the
-# nets that the tree builder works below: the taps, every clock gate's
-# output and rclk.
+# rule of double width and spacing on M6 and M7; the tree builder then puts
+# a root buffer at the port and builds below the taps.
 
 set dbu [$block getDbUnitsPerMicron]
 set db  [ord::get_db]
@@ -120,19 +119,5 @@ foreach trunk_net $trunk_nets {
     $trunk_net setDoNotTouch 1
 }
 
-# ---------------------------------------------------------------- tree nets
-
-# Behind a clock gate a net gets a tree only if it is named.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL" && $gated ne ""} {
-        lappend gated_nets [$gated getName]
-    }
-}
-set clock_tree_nets [concat $tap_nets $gated_nets [list [[[$block findBTerm rclk] getNet] getName]]]
-
 stage_figure clock_trunk_buffers [llength $trunk_nets] count
 stage_figure clock_taps [llength $tap_nets] count
-stage_figure clock_gated_nets [llength $gated_nets] count
