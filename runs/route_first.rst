@@ -5,7 +5,7 @@ Run
 ---
 
 ``make gds``, then ``make clock-report`` and ``make clock-report-bad``, at commit
-10c7e0d, LANES = 1, SCAN_CHAINS = 44, THREADS = 4. The placed design is that of
+4605bbe (the same figures at 10c7e0d), LANES = 1, SCAN_CHAINS = 44, THREADS = 4. The placed design is that of
 ``make place`` at 48bab71 (131,385 placed cells, +17.6 ps worst setup slack at SS
 with ideal clocks). The tree is the kit's tree builder's, from the clk port at the
 southeast corner; no designed trunk. Timing figures are worst slack in functional mode
@@ -14,14 +14,16 @@ southeast corner; no designed trunk. Timing figures are worst slack in functiona
 Stages
 ------
 
+Wall time and peak memory of each stage (``make times``), on the shared machine.
+
 ========== ======================================================== ======== ===========
 Stage      Steps                                                    Time (s) Memory (GB)
 ========== ======================================================== ======== ===========
-4_1_cts    logic guides off, macro clock buffers, tree, setup       73       2.43
+4_1_cts    logic guides off, macro clock buffers, tree, setup       62       2.43
            repair at SS, hold repair at FF
-5_1_route  global route, repair at SS and FF, detailed route        161      4.03
-           (103 s of it)
-6_1_final  fillers, wiring and rule checks, DEF, netlist,           18       2.69
+5_1_route  global route, repair at SS and FF, detailed route        186      4.05
+           (133 s of it)
+6_1_final  fillers, wiring and rule checks, DEF, netlist,           29       2.69
            extraction, SPEF
 6_2_gds    GDSII stream                                             1        1.20
 ========== ======================================================== ======== ===========
@@ -101,6 +103,27 @@ Run  Change                                       Latency (ps)  Skew (ps)    Hol
      (48bab71, routed)
 ==== ============================================ ============= ============ ===========
 
+Designed trunk (flow/lib/trunk.tcl, clock_trunk in flow/dmt/clock.tcl): BUFx24
+buffers from the clk port north, then west to the centroid of the port's 4,149
+loads (188, 92 um), four taps at the quadrants' centroids, the trunk's nets on M6
+and M7 with double width and spacing. After the tree, on the placed design of
+48bab71, estimated, at SS:
+
+============================================== ============= ========= ===========
+Tree                                           Latency (ps)  Skew (ps) Hold area
+============================================== ============= ========= ===========
+the builder's own, from the port (kept)        322.2–363.7   41.6      3.39%
+trunk, buffers 60 um apart, builder below      371.2–425.8   54.5      3.28%
+trunk, buffers 150 um apart, builder below     306.0–374.2   68.2      3.23%
+trunk, builder on the taps and the 1,063       315.5–672.2   356.8     7.75%
+clock gates' nets alone (-clk_nets)
+============================================== ============= ========= ===========
+
+With its nets named, the builder does not balance the clock gates' branches
+against the taps. Without them it keeps the trunk, adds a root buffer at the port
+and balances the rest, but the trunk's levels come on top: no trunk met both
+targets, so the flow keeps the builder's own tree.
+
 Not kept: the clock nets held to M4 to M7 at global route (skew 69.0 ps routed,
 hold area 6.33%); repair_clock_tree on the global routes (every round undone);
 40% of M4 to M6 tracks kept over the lane macros at global route (stays: router
@@ -113,6 +136,7 @@ Open
   and the supply straps beside their pins, and at macros whose obstructions abut.
   The cure lies in the floorplan: wider stack channels and a gap between abutting
   macro backs.
-* Designed trunk (specification, Clock tree): not built; the kit's tree meets the
-  insertion and skew targets at both corners.
+* Designed trunk (specification, Clock tree): built as an option and compared
+  (above); off, since the kit's tree alone meets insertion and skew at both
+  corners and every trunk tried missed one of them.
 * Hold at FF has 2.9 ps to spare after extraction against 8.1 ps at global route.
