@@ -31,15 +31,17 @@ Stage      Steps                                                    Time (s) Mem
 Slack
 -----
 
-======================== ============ ============ ============ ============
-Point                    Setup SS     Setup FF     Hold SS      Hold FF
-======================== ============ ============ ============ ============
-after tree, before repair -9.4 ps     --           --           -43.4 ps
-after tree and repair    +29.0 ps     +234.4 ps    +10.5 ps     +7.9 ps
-global route, before     -48.3 ps     --           --           -20.0 ps
-global route, repaired   +11.7 ps     +226.8 ps    +15.5 ps     +8.1 ps
-final, extracted         +12.5 ps     +263.6 ps    +13.4 ps     +2.9 ps
-======================== ============ ============ ============ ============
+=========================== =========== =========== =========== ===========
+Point                       Setup SS    Setup FF    Hold SS     Hold FF
+=========================== =========== =========== =========== ===========
+after the tree, unrepaired  -9.4 ps                             -43.4 ps
+after the tree, repaired    +29.0 ps    +234.4 ps   +10.5 ps    +7.9 ps
+global route, unrepaired    -48.3 ps                            -20.0 ps
+global route, repaired      +11.7 ps    +226.8 ps   +15.5 ps    +8.1 ps
+final, extracted            +12.5 ps    +263.6 ps   +13.4 ps    +2.9 ps
+=========================== =========== =========== =========== ===========
+
+The stages print setup at SS and hold at FF before repair, all four after it.
 
 Clock
 -----
