@@ -17,4 +17,8 @@ placement, 1 lane         placement    1         +16.6      0            --    0
                                                  (ideal)
 scan swap fixed           placement    1         +11.7      0            --    0         --    131,879    placement_first.rst
                                                  (ideal)
+clock tree                clock tree   1         +29.0      0            +7.9  --        --    --         route_first.rst
+                                                 (SS)                    (FF)
+routed                    GDS          1         +12.5      0            +2.9  314 edges 1,302 143,771    route_first.rst
+                                                 (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
