@@ -37,16 +37,31 @@ check-slack-bad:
 	    echo "check-slack-bad: the check failed on negative slack, as it must"; \
 	fi
 
+# The routed design's slack, router markers and wiring faults: each fails
+# unless signoff/pending lists it.
+check-route: final
+	@python3 scripts/check_slack.py $(LOGS)/6_1_final.log signoff/pending
+
+# The same check must fail on a routed log with markers, faults and negative hold.
+check-route-bad:
+	@if python3 scripts/check_slack.py tests/cases/slack/bad_route.log /dev/null; then \
+	    echo "check-route-bad: the check passed a bad route"; exit 1; \
+	else \
+	    echo "check-route-bad: the check failed on the bad route, as it must"; \
+	fi
+
 # Everything that CI runs on a landing: the sign-off command's function checks,
-# the flow at full size as far as it goes (placement), its early sign-off
-# checks, the floorplan and slack checks with their bad cases, and the
-# equivalence of the placed netlist with the RTL.
+# the flow at full size through routing and GDS, the early sign-off checks on
+# the placed design, the floorplan, slack, route and clock checks with their bad
+# cases, the equivalence of the placed netlist with the RTL and the scan flush.
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-slack check-slack-bad
+	$(MAKE) gds
+	$(MAKE) check-route check-route-bad clock-report clock-report-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad
 
-.PHONY: check-slack check-slack-bad ci
+.PHONY: check-slack check-slack-bad check-route check-route-bad ci

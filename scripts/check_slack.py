@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a flow stage's worst slack to zero: reads the stage's FIGURE lines from
-its log and fails on negative setup (or hold) slack that signoff/pending does not
-list under the key placed_setup_slack (placed_hold_slack). A log without the
-figure fails too.
+"""Holds a flow stage's figures to their limits: reads the FIGURE lines of the
+stage's log and fails on negative slack, router markers or wiring faults that
+signoff/pending does not list under the figure's key. A log that gives none of
+the figures fails too.
 
 Usage: check_slack.py STAGE_LOG [PENDING_FILE]
 """
@@ -10,9 +10,14 @@ Usage: check_slack.py STAGE_LOG [PENDING_FILE]
 import re
 import sys
 
-FIGURES = {
-    "setup_worst_slack_ps": "placed_setup_slack",
-    "hold_worst_slack_ps": "placed_hold_slack",
+# figure: (pending key, least allowed value)
+LIMITS = {
+    "setup_worst_slack_ps": ("placed_setup_slack", 0.0),
+    "setup_worst_slack_ss_ps": ("routed_setup_slack", 0.0),
+    "hold_worst_slack_ff_ps": ("routed_hold_slack", 0.0),
+    "hold_worst_slack_ss_ps": ("routed_hold_slack", 0.0),
+    "drc_markers": ("routed_drc_markers", None),
+    "wiring_faults": ("routed_wiring_faults", None),
 }
 
 
@@ -43,22 +48,23 @@ def main():
         return 1
     with text:
         for line in text:
-            match = re.match(r"^FIGURE\s+(\S+)\s+(-?[0-9.]+)\s+ps", line)
-            if match and match.group(1) in FIGURES:
+            match = re.match(r"^FIGURE\s+(\S+)\s+(-?[0-9.]+)\s+(ps|count)", line)
+            if match and match.group(1) in LIMITS:
                 found[match.group(1)] = float(match.group(2))
-    if "setup_worst_slack_ps" not in found:
-        print(f"check_slack: FAIL, {log} gives no setup_worst_slack_ps")
+    if not found:
+        print(f"check_slack: FAIL, {log} gives none of {', '.join(LIMITS)}")
         return 1
     failed = False
-    for figure, slack in found.items():
-        key = FIGURES[figure]
-        if slack < 0 and key not in pending:
-            print(f"check_slack: FAIL, {figure} {slack} ps and no pending row {key}")
+    for figure, value in found.items():
+        key, least = LIMITS[figure]
+        bad = value < least if least is not None else value > 0
+        if bad and key not in pending:
+            print(f"check_slack: FAIL, {figure} {value:g} and no pending row {key}")
             failed = True
-        elif slack < 0:
-            print(f"check_slack: {figure} {slack} ps, listed in pending as {key}")
+        elif bad:
+            print(f"check_slack: {figure} {value:g}, listed in pending as {key}")
         else:
-            print(f"check_slack: {figure} {slack} ps")
+            print(f"check_slack: {figure} {value:g}")
     if failed:
         return 1
     print("check_slack: PASS")
