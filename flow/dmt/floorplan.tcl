@@ -132,22 +132,35 @@ set bank_tag_slots [list \
 
 # Lane row, west to east: state A (MY) | state B (R0), record C (MY) |
 # stack 0 (R0), stack 1 (MY) | stack 2 (R0), stack 3 (MY) facing the lane's
-# logic in the east. Backs of neighbouring pairs abut.
+# logic in the east. Backs of neighbouring pairs stand a gap apart: 0.014 um
+# between state B and record C put their obstructions on M1 to M4 closer
+# than the spacing rule (4 markers, first routed design).
+set lane_back_gap 0.432   ;# um, 9 M5 tracks
+
+# A register file's M4 pins are 0.024 um long and its M4 supply stripes start
+# 0.024 um behind them. A pin under an M5 track is entered by a via from
+# above, whose M4 pad reaches the stripe: 767 markers at the pin edges of
+# stacks 0 and 2 (R0) in the first routed design, none at stacks 1 and 3
+# (MY), whose pins fall between the M5 tracks and are entered along M4.
+# The R0 copies stand half an M5 pitch (4 sites) off the grid, so that their
+# pins fall between the M5 tracks too.
+set regfile_track_shift 0.216   ;# um
+
 set x 0.0
 set stack_dy [snap_down [expr {($ram_height - $stack_height) / 2}] $grid_y]
 set lane_state_a_slot [list [list $x 0 MY]]
 set x [snap_up [expr {$x + $ram_width + $lane_channel_wide}] $grid_x]
 set lane_state_b_slot [list [list $x 0 R0]]
-set x [snap_up [expr {$x + $ram_width}] $grid_x]
+set x [snap_up [expr {$x + $ram_width + $lane_back_gap}] $grid_x]
 set lane_record_slot [list [list $x 0 MY]]
 set x [snap_up [expr {$x + $ram_width + $lane_channel_mixed}] $grid_x]
 set lane_stack_slots {}
-lappend lane_stack_slots [list $x $stack_dy R0]
-set x [snap_up [expr {$x + $stack_width}] $grid_x]
+lappend lane_stack_slots [list [expr {$x + $regfile_track_shift}] $stack_dy R0]
+set x [snap_up [expr {$x + $regfile_track_shift + $stack_width + $lane_back_gap}] $grid_x]
 lappend lane_stack_slots [list $x $stack_dy MY]
 set x [snap_up [expr {$x + $stack_width + $lane_channel_narrow}] $grid_x]
-lappend lane_stack_slots [list $x $stack_dy R0]
-set x [snap_up [expr {$x + $stack_width}] $grid_x]
+lappend lane_stack_slots [list [expr {$x + $regfile_track_shift}] $stack_dy R0]
+set x [snap_up [expr {$x + $regfile_track_shift + $stack_width + $lane_back_gap}] $grid_x]
 lappend lane_stack_slots [list $x $stack_dy MY]
 set lane_row_width [expr {$x + $stack_width}]
 
