@@ -165,6 +165,51 @@ foreach inst $macros {
 verdict macro_bounds [expr {[llength $outside] == 0 && [llength $overlaps] == 0}] \
     "outside the core: [llength $outside]; overlapping pairs: [llength $overlaps]"
 
+# Neighbouring macros abut or stand a few routing pitches apart: a sliver
+# between two obstructions breaks the spacing rule on M1 to M4 (first routed
+# design: markers at 0.014 um, none at 0.280 um).
+set macro_min_gap 0.144   ;# um, 4 M3 pitches
+set slivers {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+        if {[string compare [$inst getName] [$other getName]] >= 0} continue
+        set obox [$other getBBox]
+        set dx [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
+        set dy [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
+        set gap [um [expr {max($dx, $dy)}]]
+        if {$gap > 0 && $gap < $macro_min_gap} {
+            lappend slivers "[plain [$inst getName]] / [plain [$other getName]] [format %.3f $gap] um"
+        }
+    }
+}
+verdict macro_gaps [expr {[llength $slivers] == 0}] \
+    [format "pairs closer than %.3f um: %s" $macro_min_gap [expr {[llength $slivers] ? [join $slivers {; }] : {none}}]]
+
+# A register file's M4 pins stand 0.024 um before its M4 supply stripes: a
+# via dropped onto a pin from an M5 track puts its M4 pad on the stripe, so
+# no M5 track may cross a pin.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set on_track {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set crossed 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set first [expr {$track_origin + int(ceil(([$pin xMin] - $track_origin) / double($track_step))) * $track_step}]
+        if {$first <= [$pin xMax]} {
+            incr crossed
+        }
+    }
+    if {$crossed} {
+        lappend on_track "[plain [$inst getName]] $crossed pins"
+    }
+}
+verdict regfile_pin_tracks [expr {[llength $on_track] == 0}] \
+    "register-file pins under an M5 track: [expr {[llength $on_track] ? [join $on_track {; }] : {none}}]"
+
 # ---------------------------------------------------------------- keep-outs
 
 # No row within a macro's keep-out, so no cell can stand there; no row piece

@@ -175,10 +175,13 @@ set macro_plan [list \
 
 # ---------------------------------------------------------------- logic guides
 
-# Each bank's logic stays over its own columns and channel, from a little
-# under the band up to the north edge: left free, timing-driven placement
-# pulled the LRU and valid bits towards the miss table, across the band.
-set bank_reach 8.640   ;# um under the band for the bank's output register
+# Each bank's logic stays over its own columns and channel, from under the
+# band up to the north edge: left free, timing-driven placement pulled the
+# LRU and valid bits towards the miss table, across the band. With 8.64 um
+# of reach, the output logic of banks 1 and 2 filled the 6.48 um of rows
+# under their channels' mouths to 71% of their area, against the lane's line
+# registers beneath, and the router left 549 of its 689 violations there.
+set bank_reach 17.280  ;# um under the band for the bank's output register
 proc bank_region {bank} {
     global bank_width core_y1 band_bottom bank_reach
     lassign [bank_origin $bank] x0 y0
@@ -209,6 +212,10 @@ set pdn_m7 {width 0.544 spacing 0.448 pitch 10.800 offset 1.000}
 
 # ---------------------------------------------------------------- placement
 
-set place_density   0.70  ;# target density of global placement
+# Target density of global placement. With 8.64 um of bank reach, 0.70 left
+# 689 router violations at the bank mouths, 0.65 left 312 and 0.60 none, but
+# 0.60 spread the clock tree to 386 ps of insertion at SS (limit 380 ps);
+# 0.65 with 17.28 um of reach routes clean at 335 ps.
+set place_density   0.65
 set max_wire_length 150   ;# um, longest wire without a repeater (placed +16.6 ps at SS; +7.7 ps at 180 um)
 set repair_tns      100   ;# percent of failing endpoints that setup repair takes on

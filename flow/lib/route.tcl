@@ -77,6 +77,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
+
+# Legal places and new routes for the repair's cells move wires that hold
+# repair counted on: hold at FF went from +8.0 ps at repair to -14.9 ps on
+# the new routes, and -1.6 ps once extracted (placement at density 0.60).
+# Further rounds of hold repair on the new routes take that up.
+set hold_rounds_most 2
+set hold_rounds 0
+while {$hold_rounds < $hold_rounds_most && [corner_slack ff min] < $hold_margin} {
+    global_route -start_incremental
+    repair_hold
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    incr hold_rounds
+}
+stage_figure grt_hold_rounds $hold_rounds count
+
 stage_figure grt_repaired_setup_slack_ss_ps [corner_slack ss max] ps
 stage_figure grt_repaired_hold_slack_ff_ps  [corner_slack ff min] ps
 
