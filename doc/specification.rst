@@ -540,8 +540,8 @@ As built, the tree is the tree builder's own from the clk port, in SLVT buffers,
 one buffer at each macro's clock pins so that the SRAMs join the register tree. The
 designed trunk is an option of the clock plan (flow/dmt/clock.tcl); its first try gave
 357 ps of skew against 42 ps for the builder's tree, and it is off. On the routed
-design (runs, First routed design) insertion is 341 ps at SS and 235 ps at FF, skew
-49 ps and 41 ps, and hold buffers take 5.26% of the cell area.
+design (runs, Clean route) insertion is 335 ps at SS and 227 ps at FF, skew 45 ps and
+39 ps, and hold buffers take 6.87% of the cell area.
 
 Power grid
 ----------

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is the worst at SS 0.63 V 100 C in
 functional mode; "ideal" means before the clock tree. Cells are placed cells with taps
-and buffers, or synthesized cells where the run stopped at synthesis.
+and buffers, or synthesized cells where the run stopped at synthesis. Overflow counts
+global-route edges over the capacity less the 10% that the router holds back; the
+router reports free tracks on all of them.
 
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 Run                       Stage        LANES     WNS (ps)   TNS (ps)     Hold  Overflow  DRC   Cells      Record
@@ -20,5 +22,7 @@ scan swap fixed           placement    1         +11.7      0            --    0
 clock tree                clock tree   1         +29.0      0            +7.9  --        --    --         route_first.rst
                                                  (SS)                    (FF)
 routed                    GDS          1         +12.5      0            +2.9  314 edges 1,302 143,771    route_first.rst
+                                                 (SS)                    (FF)
+clean route               GDS          1         +12.1      0            +4.4  745 edges 0     150,264    route_drc.rst
                                                  (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
