@@ -104,7 +104,7 @@ First review
      - Med.
      - Stage 3 crosses to a bank-side register; stage 4 drives the macro pins; stage 5 reads.
      - lane assertion; placed timing of stages 3 to 5 at SS
-     - pass: lane assertion; placed timing at SS +11.7 ps
+     - pass: lane assertion; sign-off slack on the first routed layout, 42 of 42
    * - B5
      - Overflow handling needs a read that the stack lacks.
      - Low

@@ -25,4 +25,6 @@ routed                    GDS          1         +12.5      0            +2.9  3
                                                  (SS)                    (FF)
 clean route               GDS          1         +12.1      0            +4.4  745 edges 0     150,264    route_drc.rst
                                                  (SS)                    (FF)
+whole sign-off, first      sign-off     1         +19.7      0            +2.4  --        --    143,771    signoff_first.rst
+layout (partial)                                 (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
