@@ -48,7 +48,7 @@ First review
    * - O5, B2
      - Setup at one ray per 8 cycles, and leaf and admission turns that cost slots, give 0.25 to 0.63 steps a lane-cycle.
      - Med.
-     - Setup at one ray every 3 cycles; leaves skip the stack; the root step issues in the admission slot.
+     - Setup at one ray every 5 cycles at LANES = 1, at least LANES / S with S = 4.94; leaves skip the stack; the root step issues in the admission slot.
      - bench workload figure and setup rate; model steps per ray
      - open: workload 0.339 steps a lane-cycle, setup-bound
    * - L2
