@@ -10,6 +10,11 @@
 #   make check-floorplan      the placed design against the floorplan and scan targets
 #   make check-floorplan-bad  the same check failing on a bad case, as it must
 #   make times                run time and peak memory of each stage
+#   make check-vt             Vt mix of the routed netlist, SLVT share at most 35%
+#   make check-vt-bad         the same check failing on bad netlists, as it must
+#   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
+#   make lane-stages-bad      the same report failing on a bad case, as it must
+#   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -65,3 +70,67 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# ---------------------------------------------------------------- measures of the routed design
+
+# They read the routed design that FLOW_DIR holds (make gds first) and run
+# no stage themselves; a missing design fails them. Their scratch files go
+# to MEASURES.
+MEASURES        := build/measures
+FINAL_NETLIST   := $(FINAL_DIR)/dmt.v
+VT_BAD_NETLIST  := $(MEASURES)/vt_over.v
+VT_EMPTY        := tests/cases/measures/vt_no_cells.v
+LANE_STAGES     := scripts/lane_stages.tcl
+LANE_BAD_CASE   := tests/cases/measures/lane_stages_bad.tcl
+HOLD_BREAKDOWN  := scripts/hold_breakdown.tcl
+# The place-and-route tool runs the two database reports, as for the clock report.
+ROUTER_SCRIPT   := laypnr -exit
+
+# Vt mix of the routed netlist by count and area; fails over 35% SLVT.
+check-vt:
+	@python3 scripts/check_vt.py $(FINAL_NETLIST) $(PLATFORM)/lib/NLDM
+
+# The check must fail on three bad inputs: the routed netlist with cells
+# renamed to SLVT up to 36%, a netlist without cells, and no netlist.
+check-vt-bad:
+	@mkdir -p $(MEASURES)
+	@python3 scripts/vt_bad_netlist.py $(FINAL_NETLIST) $(PLATFORM)/lib/NLDM $(VT_BAD_NETLIST)
+	@for bad in $(VT_BAD_NETLIST) $(VT_EMPTY) $(MEASURES)/no_such_netlist.v; do \
+	    if python3 scripts/check_vt.py $$bad $(PLATFORM)/lib/NLDM; then \
+	        echo "check-vt-bad: the check passed $$bad"; exit 1; \
+	    fi; \
+	done; \
+	echo "check-vt-bad: the check failed on all three bad netlists, as it must"
+
+# Worst setup path at SS into each group of lane stages 3 to 5.
+lane-stages:
+	@test -f $(FINAL_DB) || { echo "lane-stages: no routed database $(FINAL_DB)"; exit 1; }
+	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(MEASURES)/lane_stages DMT_CASE= \
+	    $(ROUTER_SCRIPT) $(LANE_STAGES)
+
+# The report must fail on the bad case: every group's slack negative and one
+# group without pins, so all ten groups fail.
+lane-stages-bad:
+	@test -f $(FINAL_DB) || { echo "lane-stages-bad: no routed database $(FINAL_DB)"; exit 1; }
+	@mkdir -p $(MEASURES)
+	@if DMT_DB=$(FINAL_DB) DMT_REPORTS=$(MEASURES)/lane_stages_bad DMT_CASE=$(LANE_BAD_CASE) \
+	    $(ROUTER_SCRIPT) $(LANE_STAGES) > $(MEASURES)/lane_stages_bad.log; then \
+	    grep -E "^(PASS|FAIL|case)" $(MEASURES)/lane_stages_bad.log; \
+	    echo "lane-stages-bad: the report passed a bad case"; exit 1; \
+	fi; \
+	grep -E "^(PASS|FAIL|case)" $(MEASURES)/lane_stages_bad.log; \
+	if [ "$$(grep -c '^FAIL' $(MEASURES)/lane_stages_bad.log)" -ne 10 ]; then \
+	    echo "lane-stages-bad: not every group of the bad case failed"; exit 1; \
+	fi; \
+	echo "lane-stages-bad: the report failed all ten groups of the bad case, as it must"
+
+# Hold buffers by what they finally drive, and the clock skew of the scan
+# links they sit on; fails only where it finds no hold buffer.
+hold-breakdown:
+	@test -f $(FINAL_DB) || { echo "hold-breakdown: no routed database $(FINAL_DB)"; exit 1; }
+	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(MEASURES)/hold_breakdown \
+	    $(ROUTER_SCRIPT) $(HOLD_BREAKDOWN)
+
+.NOTPARALLEL: lane-stages lane-stages-bad hold-breakdown
+
+.PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown
