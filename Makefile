@@ -83,8 +83,6 @@ VT_EMPTY        := tests/cases/measures/vt_no_cells.v
 LANE_STAGES     := scripts/lane_stages.tcl
 LANE_BAD_CASE   := tests/cases/measures/lane_stages_bad.tcl
 HOLD_BREAKDOWN  := scripts/hold_breakdown.tcl
-# The place-and-route tool runs the two database reports, as for the clock report.
-ROUTER_SCRIPT   := laypnr -exit
 
 # Vt mix of the routed netlist by count and area; fails over 35% SLVT.
 check-vt:

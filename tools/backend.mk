@@ -21,6 +21,10 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/dmt.def
 FINAL_GDS := $(FINAL_DIR)/dmt.gds
 
+# The place-and-route tool running a project script, for the Makefile's
+# measures of the routed design.
+ROUTER_SCRIPT  := laypnr -exit
+
 CLOCK_REPORT   := scripts/clock_report.tcl
 CLOCK_BAD_CASE := tests/cases/clock/bad_tree.tcl
 
