@@ -102,4 +102,17 @@ check-floorplan-bad: place
 	    echo "check-floorplan-bad: the check failed on the bad case, as it must"; \
 	fi
 
-.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad
+# The check must fail scan_chain_length when two chains are joined in the
+# netlist (tests/cases/floorplan/long_chain.tcl); this target passes only when
+# that verdict fails.
+check-floorplan-chain-bad: place
+	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/floorplan/long_chain.tcl \
+	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_chain_bad.log 2>&1 || true
+	@grep -E "^(case|long_chain case|PASS|FAIL|check_floorplan)" $(FLOW_DIR)/check_floorplan_chain_bad.log
+	@if grep -q "^FAIL scan_chain_length" $(FLOW_DIR)/check_floorplan_chain_bad.log; then \
+	    echo "check-floorplan-chain-bad: the check failed scan_chain_length on the joined chains, as it must"; \
+	else \
+	    echo "check-floorplan-chain-bad: the check did not fail scan_chain_length on the joined chains"; exit 1; \
+	fi
+
+.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad
