@@ -9,7 +9,14 @@
 #                        links swapped; passes only when the bench fails on both
 #                        chains
 #
-# The targets read the placed database as it stands and fail when it is
+#   make scan-enable-slew      the scan_en tree's worst slew at SS on the routed
+#                              design with its extracted wires, against the
+#                              320 ps limit (tools/scan/enable_slew.tcl)
+#   make scan-enable-slew-bad  the same report on the placed design with one
+#                              leaf buffer overloaded; passes only when the
+#                              report fails
+#
+# The flush targets read the placed database as it stands and fail when it is
 # missing: make place comes first.
 
 SCAN_DIR         := build/scan
@@ -81,7 +88,29 @@ scan-flush-bad: scan-chains scan-cells
 	@cd tests/scan && python3 break_chain.py $(CURDIR)/$(SCAN_NETLIST) $(CURDIR)/$(SCAN_BAD_NETLIST) $(SCAN_BAD_CASE)
 	@$(SCAN_RUN) fail $(SCAN_BAD_NETLIST) $(SCAN_CHAIN_DIR) $(SCAN_CELL_DIR) $(SCAN_DIR)/flush_bad $(SCAN_THREADS) $(SCAN_BAD_CHAINS)
 
-# One simulation at a time: each takes the four threads.
-.NOTPARALLEL: scan-flush scan-flush-bad
+# ---------------------------------------------------------------- scan enable slew
 
-.PHONY: scan-flush scan-flush-bad scan-netlist scan-cells scan-chains
+SCAN_SLEW_REPORT   := tools/scan/enable_slew.tcl
+SCAN_SLEW_BAD_CASE := tests/cases/scan/overloaded_leaf.tcl
+
+scan-enable-slew: final
+	@test -f $(FINAL_DIR)/dmt.spef || { echo "scan-enable-slew: missing $(FINAL_DIR)/dmt.spef"; exit 1; }
+	@DMT_DB=$(FINAL_DB) DMT_SPEF=$(FINAL_DIR)/dmt.spef DMT_CASE= \
+	    laypnr -exit $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew.log 2>&1; status=$$?; \
+	    sed -n '/^wires:/,$$p' $(FLOW_DIR)/scan_enable_slew.log; exit $$status
+
+scan-enable-slew-bad: place
+	@if DMT_DB=$(PLACED_DB) DMT_SPEF= DMT_CASE=$(SCAN_SLEW_BAD_CASE) \
+	    laypnr -exit $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew_bad.log 2>&1; then \
+	    sed -n '/^wires:/,$$p' $(FLOW_DIR)/scan_enable_slew_bad.log; \
+	    echo "scan-enable-slew-bad: the report passed an overloaded leaf"; exit 1; \
+	fi
+	@grep -E "^(overloaded_leaf case|FAIL|PASS)" $(FLOW_DIR)/scan_enable_slew_bad.log
+	@grep -q "^FAIL scan_enable_slew .*over 320 ps: [1-9]" $(FLOW_DIR)/scan_enable_slew_bad.log || \
+	    { echo "scan-enable-slew-bad: the report failed, but not on slew"; exit 1; }
+	@echo "scan-enable-slew-bad: the report failed on the overloaded leaf, as it must"
+
+# One simulation at a time: each takes the four threads.
+.NOTPARALLEL: scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad
+
+.PHONY: scan-flush scan-flush-bad scan-netlist scan-cells scan-chains scan-enable-slew scan-enable-slew-bad
