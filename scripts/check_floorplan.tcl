@@ -369,8 +369,10 @@ proc net_source {net} {
 }
 
 # Follows a net back through buffers, inverters and clock gates to a port.
+# The scan_en tree's spine chains its top buffers (one per 64 um bin of the
+# core, about 50), so the walk allows 100 stages before it gives up.
 proc port_behind {net} {
-    for {set depth 0} {$depth < 12} {incr depth} {
+    for {set depth 0} {$depth < 100} {incr depth} {
         if {$net eq "" || $net eq "NULL"} {
             return ""
         }

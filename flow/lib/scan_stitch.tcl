@@ -11,8 +11,11 @@
 
 source [file dirname [info script]]/open.tcl
 
-# Places for the location order; not timing driven, so the netlist stays as
-# swapped. Same density and seed as the placement stage.
+# Places for the location order and the scan_en tree; not timing driven, so
+# the netlist stays as swapped. Same density and seed as the placement stage.
+# A timing-driven placement here, with its repairs reverted, kept the tree's
+# leaf groups closer to their final places, but the routed design then had
+# 506 rule markers and 67 wiring faults.
 global_placement -density $place_density -random_seed $place_seed
 
 set block [ord::get_db_block]
@@ -141,6 +144,61 @@ proc cut_equal {items count} {
     return $pieces
 }
 
+# The clock gate in front of a flop's clock pin (through buffers and
+# inverters), or empty for a flop on the free clock.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} {
+            return ""
+        }
+        set source [net_source $net]
+        if {$source eq "" || [string match "*dbBTerm*" $source]} {
+            return ""
+        }
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A window of a chain's stretch reordered so that the flops behind one clock
+# gate follow each other, gates in the order in which the serpentine first
+# meets them and flops of a gate in serpentine order. A shift link between
+# flops under two gates sees the skew between the gates' trees, which hold
+# repair pays for with buffers on the link. Whole stretches reordered so
+# (about 600 flops) took hold buffers from 7.06% to 1.86% of cell area, but
+# their long scan links left 622 rule markers after routing; windows of
+# gate_window flops keep the links short (windows of 64: 4.04% and 6 rule
+# markers; of 16: 4.25%, no markers, 11 wiring faults).
+set gate_window 32
+proc by_gate {members} {
+    set first [dict create]
+    set keyed {}
+    set position 0
+    foreach inst $members {
+        set gate [clock_gate $inst]
+        if {![dict exists $first $gate]} {
+            dict set first $gate $position
+        }
+        lappend keyed [list [dict get $first $gate] $position $inst]
+        incr position
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
 set clk_chains [expr {$scan_chains - $rclk_chains}]
 set chains {}
 foreach {domain count} [list clk $clk_chains rclk $rclk_chains] {
@@ -156,7 +214,11 @@ foreach {domain count} [list clk $clk_chains rclk $rclk_chains] {
     set stripes [expr {max(1, round(sqrt($count / $aspect_ratio)))}]
     set order [serpentine $members $stripes $core_y0 $core_height]
     foreach piece [cut_equal $order $count] {
-        lappend chains [list $domain $piece]
+        set members {}
+        for {set start 0} {$start < [llength $piece]} {incr start $gate_window} {
+            lappend members {*}[by_gate [lrange $piece $start [expr {$start + $gate_window - 1}]]]
+        }
+        lappend chains [list $domain $members]
     }
 }
 
@@ -286,49 +348,89 @@ foreach chain $chains_ordered {
 # ---------------------------------------------------------------- scan enable
 
 # A buffer tree from the scan_en port to every SE pin (scan flops and clock
-# gates): sinks in groups of enable_fanout by place, a buffer at each group's
-# centre, and so on up to one buffer at the port. The tree is dont_touch, so
-# that placement and repair keep it balanced instead of chaining buffers.
-# Serpentine over stripes 20 um tall (20,000 database units), so that each
-# group of sinks is a short stretch of one stripe.
-proc place_order {insts} {
-    set keyed {}
+# gates). Each level groups the level below by square bins of the core that
+# double in side from level to level, so that every net of a level stays
+# within one bin; a bin with more loads than its level allows is cut into
+# equal groups along x. Each group gets a buffer at its centre. Above the
+# last level a spine joins the top buffers: one spine buffer beside each, in
+# a serpentine over the core, each driving its top buffer and the next spine
+# buffer; the port drives the first spine buffer.
+#
+# scan_en is under case analysis in both modes, so the tree's delay and
+# balance do not count; only slew and capacitance at SS do (sign-off limit
+# 320 ps). A tree that grows to one root has nets that span the core (223 um
+# at its root after placement, 326 ps estimated at SS); the spine's nets span
+# the distance between two neighbouring top buffers.
+#
+# Level table, leaves first:
+#   bin   side of the bin that bounds a group, um
+#   loads most loads a buffer drives
+#   cell  buffer, in the first Vt flavour
+# Leaves: 20 SE pins of about 1 fF within 16 um at the first placement; the
+# placement stage spreads some groups over 150 um and more, so the leaf
+# buffer is a BUFx6f. Upper levels: few loads on the strong buffers (the
+# third level at 8 loads of a BUFx12f gave 211 ps, estimated at SS on the
+# placed design).
+set enable_levels {
+    16   20 BUFx6f
+    32   12 BUFx12f
+    64    4 BUFx16f
+}
+set enable_spine_buffer BUFx16f
+set enable_spine_stripe 64   ;# um, stripe height of the spine's serpentine
+
+# Groups of insts by bin of side bin_um (database units from the core's
+# corner), then each bin cut into equal groups of at most loads along x.
+proc bin_groups {insts bin_um loads core_x core_y} {
+    set bin [expr {int(round($bin_um * 1000))}]
+    set by_bin [dict create]
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set stripe [expr {$y / 20000}]
-        set along [expr {$stripe % 2 ? -$x : $x}]
-        lappend keyed [list $stripe $along [$inst getName] $inst]
+        set key [list [expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]]
+        dict lappend by_bin $key [list $x $y [$inst getName] $inst]
     }
-    set order {}
-    foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
-        lappend order [lindex $entry 3]
+    set groups {}
+    foreach key [lsort [dict keys $by_bin]] {
+        set members [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 [dict get $by_bin $key]]]]
+        set count [expr {int(ceil([llength $members] / double($loads)))}]
+        foreach piece [cut_equal $members $count] {
+            set group {}
+            foreach entry $piece {
+                lappend group [lindex $entry 3]
+            }
+            lappend groups $group
+        }
     }
-    return $order
+    return $groups
 }
 
 set db [ord::get_db]
-set enable_master [$db findMaster $buffer_master]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} {
         lappend sinks [$iterm getInst]
     }
 }
+stage_figure scan_en_sinks [llength $sinks] count
 set level 0
 set buffers 0
 set tree_nets {}
-set enable_fanout 24   ;# SE pins (0.6 fF) and wire a BUFx4 drives within the slew limit
 set current $sinks
 set pin_of_level SE
-while {[llength $current] > 1} {
-    set groups [cut_equal [place_order $current] [expr {int(ceil([llength $current] / double($enable_fanout)))}]]
+foreach {bin_um loads cell} $enable_levels {
+    if {[llength $current] <= 1} break
+    set master [$db findMaster ${cell}_ASAP7_75t_$vt_first]
+    set groups [bin_groups $current $bin_um $loads $core_x $core_y]
     set next {}
     set index 0
     foreach group $groups {
         # Buffer and net get different names: a netlist reader refuses a cell
         # and a wire of one name.
         set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $enable_master $name]
+        set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block "${name}_out"]
         [$buffer findITerm Y] connect $net
         set sum_x 0
@@ -346,13 +448,72 @@ while {[llength $current] > 1} {
         incr buffers
         incr index
     }
+    stage_figure scan_en_tree_level_${level} [llength $next] buffers
     set current $next
     set pin_of_level A
     incr level
 }
-[[lindex $current 0] findITerm A] connect $scan_enable
 
-# Kept as built, once wired.
+# The spine: serpentine over stripes, west to east in even stripes. It
+# starts at the top buffer nearest the port and runs both ways from there,
+# so that the port's own wire is short.
+set spine_stripe [expr {int(round($enable_spine_stripe * 1000))}]
+set keyed {}
+foreach inst $current {
+    lassign [$inst getLocation] x y
+    set stripe [expr {($y - $core_y) / $spine_stripe}]
+    set along [expr {$stripe % 2 ? -$x : $x}]
+    lappend keyed [list $stripe $along [$inst getName] $inst]
+}
+set spine_order {}
+foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+    lappend spine_order [lindex $entry 3]
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set start 0
+set nearest ""
+for {set position 0} {$position < [llength $spine_order]} {incr position} {
+    lassign [[lindex $spine_order $position] getLocation] x y
+    set distance [expr {abs($x - [$port_box xCenter]) + abs($y - [$port_box yCenter])}]
+    if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set start $position
+    }
+}
+stage_figure scan_en_port_to_spine_um [expr {$nearest / 1000.0}] um
+
+# One spine buffer beside a top buffer, driven from the net given.
+set spine_master [$db findMaster ${enable_spine_buffer}_ASAP7_75t_$vt_first]
+set index 0
+proc spine_buffer {top driver_net} {
+    global block spine_master tree_nets buffers index
+    set buffer [odb::dbInst_create $block $spine_master scan_en_tree_spine_$index]
+    set net [odb::dbNet_create $block scan_en_tree_spine_${index}_out]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    [$top findITerm A] connect $net
+    lassign [$top getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree_nets $net
+    incr buffers
+    incr index
+    return $net
+}
+set start_net [spine_buffer [lindex $spine_order $start] $scan_enable]
+set previous $start_net
+foreach top [lrange $spine_order [expr {$start + 1}] end] {
+    set previous [spine_buffer $top $previous]
+}
+set previous $start_net
+foreach top [lreverse [lrange $spine_order 0 [expr {$start - 1}]]] {
+    set previous [spine_buffer $top $previous]
+}
+stage_figure scan_en_spine_buffers $index count
+
+# Kept as built, once wired: repair would otherwise resize or rebuffer the
+# tree's nets one at a time, which the per-level bounds already keep within
+# the limits.
 foreach net $tree_nets {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
@@ -361,7 +522,7 @@ foreach net $tree_nets {
         }
     }
 }
-stage_figure scan_en_tree_levels $level count
+stage_figure scan_en_tree_levels [expr {$level + 1}] count   ;# with the spine
 stage_figure scan_en_tree_buffers $buffers count
 
 stage_figure scan_chains $chain_index count

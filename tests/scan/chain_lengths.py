@@ -112,8 +112,10 @@ class Netlist:
         return net, gates
 
     def enable_root(self, net):
-        """Where a clock gate's test enable comes from: a port or a tie cell."""
-        for _ in range(32):
+        """Where a clock gate's test enable comes from: a port or a tie cell.
+        The scan_en tree's spine chains about 50 buffers, so the walk allows
+        128 before it gives up."""
+        for _ in range(128):
             if net not in self.driver:
                 return net
             source, _pin = self.driver[net]
