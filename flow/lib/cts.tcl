@@ -1,6 +1,7 @@
 # Stage cts: the clock trees of clk and rclk by the kit's tree builder, the
-# SRAM clock pins hung on the register tree, then setup repair at SS and hold
-# repair at FF with the port budgets on the built tree (flow/dmt/clock.tcl).
+# SRAM clock pins hung on the register tree, the scan chains reordered on the
+# tree, then setup repair at SS and hold repair at FF with the port budgets on
+# the built tree (flow/dmt/clock.tcl).
 
 source [file dirname [info script]]/open_corners.tcl
 
@@ -95,6 +96,15 @@ estimate_parasitics -placement
 # with the tree built the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- scan order on the tree
+
+# The chains stitched by place join flops under different clock gates, whose
+# clocks differ by some 17 ps at FF; hold repair padded those links. Each
+# chain is reordered by clock leaf and latency on the tree as built, before
+# repair sees it (scan_reorder.tcl).
+source [file dirname [info script]]/scan_reorder.tcl
 estimate_parasitics -placement
 
 stage_figure tree_setup_slack_ss_ps [corner_slack ss max] ps

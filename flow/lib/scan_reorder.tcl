@@ -1,0 +1,622 @@
+# Scan chains reordered on the built clock tree (specification, Reset, test
+# and clock gating). Sourced by the clock tree stage after the tree stands
+# and before setup and hold repair.
+#
+# The chains come stitched by location (scan_stitch.tcl), so a link often
+# joins flops under different clock gates, and the capturing flop's clock
+# comes later than the launching one's: hold repair then pads the link. Here
+# each chain keeps its flops, its scan_in and scan_out ports and its domain,
+# and takes a new order:
+#
+#   groups   the chain's flops by the net that drives their clock pin (one
+#            leaf of the tree), so links within a group see no skew
+#   order    groups by falling clock latency at FF: the next group is the
+#            nearest to the last flop among those whose latency lies within
+#            reorder_window of the latest group left, so that no link's
+#            capture clock comes later than its launch by more than that
+#   inside   a group's flops by nearest neighbour from the entry flop
+#   end      no chain ends on a synchroniser's first stage
+#
+# Latency is the arrival at each flop's clock pin on the tree as built
+# (placement parasitics): the early arrival, the worst of which is at FF, for
+# the order; the late one, at SS, for the figures. The rewired chains are
+# traced again from their ports; a chain that does not trace as ordered
+# stops the stage.
+#
+#   DMT_REORDER_CASE  optional Tcl file sourced after the rewiring and before
+#                     the trace, which breaks a chain (bad case of the trace)
+
+set reorder_window 4.0   ;# ps: a link's capture may come this much later than its launch; the direct path (35 to 40 ps at FF) covers hold, uncertainty and margin (22 ps) with 13 ps to spare
+set reorder_report 5.0   ;# ps: links whose capture comes later than this are counted in the figures
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- netlist helpers
+
+proc reorder_is_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# Buffers and inverters that repair puts on a net (inverters in pairs).
+proc reorder_is_repeater {inst} {
+    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# The output iterm or input bterm that drives a net, or empty.
+proc reorder_net_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return ""
+}
+
+proc reorder_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# Scan inputs reached from a net through repeaters (placement's repair puts
+# them on a flop output with many loads, the port stage a buffer on each
+# port).
+proc reorder_scan_loads {net depth} {
+    set found {}
+    if {$net eq "" || $net eq "NULL" || $depth > 16} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[reorder_is_flop $inst] && $pin eq "SI"} {
+            lappend found $iterm
+        } elseif {[reorder_is_repeater $inst]} {
+            lappend found {*}[reorder_scan_loads [reorder_output_net $inst] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+# True when the net reaches the output port through repeaters alone.
+proc reorder_reaches_port {net port depth} {
+    if {$net eq "" || $net eq "NULL" || $depth > 16} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[reorder_is_repeater $inst] && [reorder_reaches_port [reorder_output_net $inst] $port [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A chain as wired: its flops from scan_in to scan_out. Fails where a link
+# reaches no scan input, or more than one.
+proc reorder_trace {block index} {
+    set port_in  "scan_in\[$index\]"
+    set port_out "scan_out\[$index\]"
+    set bterm [$block findBTerm $port_in]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+        error "scan_reorder: no port $port_in"
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set seen [dict create]
+    while {1} {
+        set loads [reorder_scan_loads $net 0]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} {
+            error "scan_reorder: chain $index forks after [llength $flops] flops"
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            error "scan_reorder: chain $index loops at [$inst getName]"
+        }
+        dict set seen [$inst getName] 1
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {![reorder_reaches_port $net $port_out 0]} {
+        error "scan_reorder: chain $index does not reach $port_out after [llength $flops] flops"
+    }
+    return $flops
+}
+
+# Removes repeaters that drive nothing any more, and then those that drove
+# only them; stops at a flop, a port or a net with other loads.
+proc reorder_sweep {net} {
+    set removed 0
+    while {$net ne "" && $net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} break
+        set source ""
+        set readers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            } else {
+                incr readers
+            }
+        }
+        if {$readers > 0 || $source eq ""} break
+        set inst [$source getInst]
+        if {![reorder_is_repeater $inst] || [$inst isDoNotTouch]} break
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $next
+    }
+    return $removed
+}
+
+# ---------------------------------------------------------------- places and latency
+
+# A cell's centre in um, kept once asked: the order asks it many times.
+proc reorder_point {inst} {
+    global dbu reorder_points
+    set name [$inst getName]
+    if {![info exists reorder_points($name)]} {
+        set box [$inst getBBox]
+        set reorder_points($name) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    return $reorder_points($name)
+}
+
+proc reorder_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Where a chain's scan input and scan output meet the core: the driver of the
+# net before the first flop and the port of scan_out.
+proc reorder_port_point {block name} {
+    global dbu
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc reorder_source_point {net} {
+    set source [reorder_net_source $net]
+    if {$source eq ""} {
+        return ""
+    }
+    if {[string match "*dbBTerm*" $source]} {
+        return [reorder_port_point [ord::get_db_block] [$source getName]]
+    }
+    return [reorder_point [$source getInst]]
+}
+
+# Manhattan length of a chain in um: start, the flops in order, end.
+proc reorder_wire {start flops end} {
+    set total 0.0
+    set previous $start
+    foreach inst $flops {
+        set here [reorder_point $inst]
+        if {$previous ne ""} {
+            set total [expr {$total + [reorder_distance $previous $here]}]
+        }
+        set previous $here
+    }
+    return [expr {$total + [reorder_distance $previous $end]}]
+}
+
+# Clock arrival at a flop's clock pin in ps. The timer gives each pin's
+# earliest arrival over the corners (FF) and its latest (SS).
+proc reorder_latency {inst side} {
+    set pin [get_pins "[string map {\\ ""} [$inst getName]]/CLK"]
+    return [get_property $pin arrival_${side}_rise]
+}
+
+# ---------------------------------------------------------------- synchronisers
+
+# The clock port behind a clock pin, through the tree's buffers and
+# inverters and through clock gates; empty if none is found.
+proc reorder_clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} {
+            return ""
+        }
+        set source [reorder_net_source $net]
+        if {$source eq ""} {
+            return ""
+        }
+        if {[string match "*dbBTerm*" $source]} {
+            return [$source getName]
+        }
+        set inst   [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A synchroniser's first stage, as the stitching stage tells it: D comes,
+# through inverters and buffers only, from a flop of another clock or from a
+# port.
+proc reorder_is_first_stage {inst domain_of} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} {
+            return 0
+        }
+        set source [reorder_net_source $net]
+        if {$source eq ""} {
+            return 0
+        }
+        if {[string match "*dbBTerm*" $source]} {
+            return 1
+        }
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {[dict exists $domain_of [$driver getName]]} {
+            return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
+        }
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------- chains as stitched
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL" && [$block findBTerm "scan_in\[$chain_count\]"] ne ""} {
+    incr chain_count
+}
+if {$chain_count == 0} {
+    error "scan_reorder: no scan_in port"
+}
+
+set chains {}
+set domain_of [dict create]
+set flop_count 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set flops [reorder_trace $block $index]
+    if {![llength $flops]} {
+        error "scan_reorder: chain $index holds no flop"
+    }
+    foreach inst $flops {
+        set root [reorder_clock_root [$inst findITerm CLK]]
+        if {$root ni {clk rclk}} {
+            error "scan_reorder: [$inst getName] is clocked from '$root', not clk or rclk"
+        }
+        dict set domain_of [$inst getName] $root
+    }
+    lappend chains $flops
+    incr flop_count [llength $flops]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[reorder_is_flop $inst]} {
+        incr scan_flops
+    }
+}
+if {$flop_count != $scan_flops} {
+    error "scan_reorder: the chains hold $flop_count flops of $scan_flops"
+}
+
+set latency_ff [dict create]
+set latency_ss [dict create]
+dict for {name root} $domain_of {
+    set inst [$block findInst $name]
+    dict set latency_ff $name [reorder_latency $inst min]
+    dict set latency_ss $name [reorder_latency $inst max]
+}
+
+# Capture minus launch latency of every link, in ps, at one corner.
+proc reorder_skews {flops latency} {
+    set skews {}
+    for {set k 1} {$k < [llength $flops]} {incr k} {
+        set launch  [[lindex $flops [expr {$k - 1}]] getName]
+        set capture [[lindex $flops $k] getName]
+        lappend skews [expr {[dict get $latency $capture] - [dict get $latency $launch]}]
+    }
+    return $skews
+}
+
+# ---------------------------------------------------------------- order
+
+# The flops of a group in nearest-neighbour order from a point.
+proc reorder_tour {insts from} {
+    set order {}
+    set here $from
+    while {[llength $insts]} {
+        set best ""
+        set nearest ""
+        foreach inst $insts {
+            set distance [reorder_distance $here [reorder_point $inst]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set best $inst
+                set nearest $distance
+            }
+        }
+        lappend order $best
+        set here [reorder_point $best]
+        set insts [lsearch -all -inline -not -exact $insts $best]
+    }
+    return $order
+}
+
+# One chain's new order from its flops as stitched, its start point (the
+# driver before the first scan input) and its end point (the scan_out port).
+proc reorder_chain {flops start end} {
+    global latency_ff reorder_window
+
+    # Groups by clock leaf net.
+    set members [dict create]
+    foreach inst $flops {
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set late [dict create]
+    foreach {leaf insts} $members {
+        set worst ""
+        foreach inst $insts {
+            set value [dict get $latency_ff [$inst getName]]
+            if {$worst eq "" || $value > $worst} {
+                set worst $value
+            }
+        }
+        dict set late $leaf $worst
+    }
+
+    set order {}
+    set here $start
+    set last_leaf ""
+    while {[dict size $members] > 0} {
+        set values [dict values $late]
+        set latest   [tcl::mathfunc::max {*}$values]
+        set earliest [tcl::mathfunc::min {*}$values]
+
+        # Once every group left lies within one window, the group nearest to
+        # the scan_out port is kept for the end: its output then drives a
+        # short wire to the port.
+        if {$last_leaf eq "" && [dict size $members] > 1 && $latest - $earliest <= $reorder_window} {
+            set nearest ""
+            dict for {leaf insts} $members {
+                foreach inst $insts {
+                    set distance [reorder_distance $end [reorder_point $inst]]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set last_leaf $leaf
+                        set nearest $distance
+                    }
+                }
+            }
+        }
+        if {[dict size $members] == 1} {
+            # The last group: toured back from the port and turned round, so
+            # that its last flop is the one nearest to the port.
+            set leaf [lindex [dict keys $members] 0]
+            lappend order {*}[lreverse [reorder_tour [dict get $members $leaf] $end]]
+            break
+        }
+
+        # The nearest flop of a group within the window below the latest.
+        set best_leaf ""
+        set best_inst ""
+        set best_distance ""
+        dict for {leaf insts} $members {
+            if {$leaf eq $last_leaf} continue
+            if {[dict get $late $leaf] < $latest - $reorder_window} continue
+            foreach inst $insts {
+                set distance [expr {$here eq "" ? 0.0 : [reorder_distance $here [reorder_point $inst]]}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_leaf $leaf
+                    set best_inst $inst
+                    set best_distance $distance
+                }
+            }
+        }
+        # The group's flops by nearest neighbour from the entry flop.
+        set tour [reorder_tour [dict get $members $best_leaf] [reorder_point $best_inst]]
+        lappend order {*}$tour
+        set here [reorder_point [lindex $tour end]]
+        dict unset members $best_leaf
+        dict unset late $best_leaf
+    }
+    return $order
+}
+
+set new_chains {}
+set moved_ends 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set flops [lindex $chains $index]
+    set start_net [[[lindex $flops 0] findITerm SI] getNet]
+    set order [reorder_chain $flops [reorder_source_point $start_net] \
+        [reorder_port_point $block "scan_out\[$index\]"]]
+
+    # A chain that would end on a synchroniser's first stage ends on the last
+    # flop before it that is none, moved to the end.
+    set last [expr {[llength $order] - 1}]
+    if {[reorder_is_first_stage [lindex $order $last] $domain_of]} {
+        for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+            if {![reorder_is_first_stage [lindex $order $other] $domain_of]} break
+        }
+        if {$other < 0} {
+            error "scan_reorder: chain $index holds only synchroniser first stages"
+        }
+        set end [lindex $order $other]
+        set order [concat [lreplace $order $other $other] [list $end]]
+        incr moved_ends
+    }
+    if {[lsort [lmap inst $order {$inst getName}]] ne [lsort [lmap inst $flops {$inst getName}]]} {
+        error "scan_reorder: chain $index changed its flops"
+    }
+    lappend new_chains $order
+}
+
+# ---------------------------------------------------------------- figures before
+
+proc reorder_figures {chains latency_ff latency_ss limit} {
+    global block
+    set links 0
+    set late_ff 0
+    set late_ss 0
+    set worst_ff ""
+    set wire 0.0
+    set index 0
+    foreach flops $chains {
+        foreach skew [reorder_skews $flops $latency_ff] {
+            incr links
+            if {$skew > $limit} {
+                incr late_ff
+            }
+            if {$worst_ff eq "" || $skew > $worst_ff} {
+                set worst_ff $skew
+            }
+        }
+        foreach skew [reorder_skews $flops $latency_ss] {
+            if {$skew > $limit} {
+                incr late_ss
+            }
+        }
+        set start_net [[[lindex $flops 0] findITerm SI] getNet]
+        set wire [expr {$wire + [reorder_wire [reorder_source_point $start_net] $flops \
+            [reorder_port_point $block "scan_out\[$index\]"]]}]
+        incr index
+    }
+    return [list $links $late_ff $late_ss $worst_ff $wire]
+}
+
+lassign [reorder_figures $chains $latency_ff $latency_ss $reorder_report] \
+    links before_late_ff before_late_ss before_worst before_wire
+
+# ---------------------------------------------------------------- rewiring
+
+# Disconnects every scan input of the chain and wires the new order: the
+# first to the net that fed the old first, each next to its predecessor's
+# output, the last output to what read the old last one towards scan_out.
+set links_moved 0
+set buffers_removed 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set flops [lindex $chains $index]
+    set order [lindex $new_chains $index]
+
+    set old_next [dict create]
+    for {set k 0} {$k < [llength $flops] - 1} {incr k} {
+        dict set old_next [[lindex $flops $k] getName] [[lindex $flops [expr {$k + 1}]] getName]
+    }
+
+    # What reads the old last flop's output towards scan_out: the input of the
+    # farthest repeater back from the port whose output goes to the port
+    # alone, with an even count of inverters between, so that the port keeps
+    # its buffer and its polarity; else the port itself.
+    set out_bterm [$block findBTerm "scan_out\[$index\]"]
+    set end_sink $out_bterm
+    set net [$out_bterm getNet]
+    set inverters 0
+    while {1} {
+        set readers [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+        if {$readers != 1} break
+        set source [reorder_net_source $net]
+        if {$source eq "" || [string match "*dbBTerm*" $source]} break
+        set inst [$source getInst]
+        if {![reorder_is_repeater $inst] || [reorder_is_flop $inst]} break
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            incr inverters
+        }
+        if {$inverters % 2 == 0} {
+            set end_sink [$inst findITerm A]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+
+    set start_net [[[lindex $flops 0] findITerm SI] getNet]
+    set old_nets [list [$end_sink getNet]]
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+    }
+    $end_sink disconnect
+
+    set previous $start_net
+    set previous_name ""
+    set position 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        if {$previous_name ne "" && !([dict exists $old_next $previous_name] \
+                && [dict get $old_next $previous_name] eq [$inst getName])} {
+            incr links_moved
+        }
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            set net [odb::dbNet_create $block "scan_reorder_${index}_$position"]
+            $output connect $net
+        }
+        set previous $net
+        set previous_name [$inst getName]
+        incr position
+    }
+    $end_sink connect $previous
+
+    foreach net [lsort -unique $old_nets] {
+        if {$net ne $start_net} {
+            incr buffers_removed [reorder_sweep $net]
+        }
+    }
+}
+
+if {[info exists ::env(DMT_REORDER_CASE)] && $::env(DMT_REORDER_CASE) ne ""} {
+    source $::env(DMT_REORDER_CASE)
+}
+
+# ---------------------------------------------------------------- trace
+
+# Every chain traced again from its ports must hold the planned order.
+for {set index 0} {$index < $chain_count} {incr index} {
+    set traced [lmap inst [reorder_trace $block $index] {$inst getName}]
+    set planned [lmap inst [lindex $new_chains $index] {$inst getName}]
+    if {$traced ne $planned} {
+        error "scan_reorder: chain $index traces [llength $traced] flops, not the [llength $planned] as ordered"
+    }
+    if {[reorder_is_first_stage [lindex $new_chains $index end] $domain_of]} {
+        error "scan_reorder: chain $index ends on a synchroniser's first stage"
+    }
+}
+
+lassign [reorder_figures $new_chains $latency_ff $latency_ss $reorder_report] \
+    links after_late_ff after_late_ss after_worst after_wire
+
+stage_figure scan_reorder_chains $chain_count count
+stage_figure scan_reorder_links $links count
+stage_figure scan_reorder_links_moved $links_moved count
+stage_figure scan_reorder_ends_moved $moved_ends count
+stage_figure scan_reorder_buffers_removed $buffers_removed count
+stage_figure scan_late_links_ff_before [format %d $before_late_ff] count
+stage_figure scan_late_links_ff_after [format %d $after_late_ff] count
+stage_figure scan_late_links_ss_before [format %d $before_late_ss] count
+stage_figure scan_late_links_ss_after [format %d $after_late_ss] count
+stage_figure scan_worst_late_ff_before_ps [format %.1f $before_worst] ps
+stage_figure scan_worst_late_ff_after_ps [format %.1f $after_worst] ps
+stage_figure scan_wire_before_um [format %.0f $before_wire] um
+stage_figure scan_wire_after_um [format %.0f $after_wire] um
