@@ -10,24 +10,31 @@
 #
 #   groups   the chain's flops by the net that drives their clock pin (one
 #            leaf of the tree), so links within a group see no skew
-#   order    groups by falling clock latency at FF: the next group is the
-#            nearest to the last flop among those whose latency lies within
-#            reorder_window of the latest group left, so that no link's
-#            capture clock comes later than its launch by more than that
+#   order    groups by falling clock latency at FF: the next group comes
+#            from those within reorder_window of the latest group left; of
+#            these, the flop of least cost enters next, the cost being its
+#            distance from the last flop plus reorder_skew_price for each ps
+#            of the link's hold skew over reorder_tolerance
 #   inside   a group's flops by nearest neighbour from the entry flop
-#   end      no chain ends on a synchroniser's first stage
+#   end      the group nearest to scan_out last, its flop nearest to the
+#            port at the end; no chain ends on a synchroniser's first stage
 #
-# Latency is the arrival at each flop's clock pin on the tree as built
-# (placement parasitics): the early arrival, the worst of which is at FF, for
-# the order; the late one, at SS, for the figures. The rewired chains are
-# traced again from their ports; a chain that does not trace as ordered
-# stops the stage.
+# Hold skew is what the hold check at FF sees: the capture flop's late clock
+# arrival less the launch flop's early one, less the pessimism of the tree
+# the two share. Between leaves of different branches the derates (0.95 and
+# 1.05) put some 10 ps of skew on flops of equal latency, so a link between
+# neighbouring leaves of one branch is preferred to one across the tree.
+# Arrivals are those of the tree as built (placement parasitics). The rewired
+# chains are traced again from their ports; a chain that does not trace as
+# ordered stops the stage.
 #
 #   DMT_REORDER_CASE  optional Tcl file sourced after the rewiring and before
 #                     the trace, which breaks a chain (bad case of the trace)
 
-set reorder_window 4.0   ;# ps: a link's capture may come this much later than its launch; the direct path (35 to 40 ps at FF) covers hold, uncertainty and margin (22 ps) with 13 ps to spare
-set reorder_report 5.0   ;# ps: links whose capture comes later than this are counted in the figures
+set reorder_window     6.0   ;# ps of FF latency: groups this close to the latest left may come next, which keeps the order falling
+set reorder_skew_price 10.0   ;# um of scan wire that a ps of hold skew over the tolerance costs: 3 left 841 links over 5 ps (91,389 um of wire), 10 left 631 (97,285 um); no price, 527 at 120,119 um
+set reorder_tolerance  2.0   ;# ps of hold skew a link takes at no cost; the direct path (35 to 40 ps at FF) covers hold time, uncertainty and margin (22 ps)
+set reorder_report     5.0   ;# ps: links whose hold skew exceeds this are counted in the figures
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -219,13 +226,6 @@ proc reorder_wire {start flops end} {
     return [expr {$total + [reorder_distance $previous $end]}]
 }
 
-# Clock arrival at a flop's clock pin in ps. The timer gives each pin's
-# earliest arrival over the corners (FF) and its latest (SS).
-proc reorder_latency {inst side} {
-    set pin [get_pins "[string map {\\ ""} [$inst getName]]/CLK"]
-    return [get_property $pin arrival_${side}_rise]
-}
-
 # ---------------------------------------------------------------- synchronisers
 
 # The clock port behind a clock pin, through the tree's buffers and
@@ -324,21 +324,104 @@ if {$flop_count != $scan_flops} {
     error "scan_reorder: the chains hold $flop_count flops of $scan_flops"
 }
 
-set latency_ff [dict create]
-set latency_ss [dict create]
-dict for {name root} $domain_of {
-    set inst [$block findInst $name]
-    dict set latency_ff $name [reorder_latency $inst min]
-    dict set latency_ss $name [reorder_latency $inst max]
+# ---------------------------------------------------------------- hold skew of a link
+
+# Clock arrivals from the timer: each pin's earliest arrival over the
+# corners is FF's early one, its latest SS's late one. The other arrival of
+# each corner follows from the constraints' derates (flow/dmt.sdc, derates):
+# late = early * 1.05 / 0.95.
+set reorder_early_derate 0.95   ;# flow/dmt.sdc, -early on cells and nets
+set reorder_late_derate  1.05   ;# flow/dmt.sdc, -late on cells and nets
+set reorder_derate_ratio [expr {$reorder_late_derate / $reorder_early_derate}]
+
+# Early arrival at FF and late arrival at SS of a timer pin, in ps.
+proc reorder_pin_arrivals {name} {
+    set pin [get_pins $name]
+    return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
-# Capture minus launch latency of every link, in ps, at one corner.
-proc reorder_skews {flops latency} {
+# The drivers of a clock leaf net up to the port: buffers, inverters and
+# clock gates, leaf first, each as its output pin's timer name.
+proc reorder_tree_path {net} {
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} break
+        set source [reorder_net_source $net]
+        if {$source eq "" || [string match "*dbBTerm*" $source]} break
+        set inst [$source getInst]
+        set name [string map {\\ ""} [$inst getName]]
+        lappend path "$name/[[$source getMTerm] getName]"
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $path
+}
+
+# Per flop: leaf net, and early FF and late SS arrival at its clock pin.
+# Per leaf net: its path up the tree. Per tree pin: its two arrivals.
+set leaf_of    [dict create]
+set arrival_of [dict create]
+set path_of    [dict create]
+dict for {name root} $domain_of {
+    set inst [$block findInst $name]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict set leaf_of $name $leaf
+    dict set arrival_of $name [reorder_pin_arrivals "[string map {\\ ""} $name]/CLK"]
+    if {![dict exists $path_of $leaf]} {
+        set path [reorder_tree_path [[$inst findITerm CLK] getNet]]
+        dict set path_of $leaf $path
+        foreach pin $path {
+            if {![dict exists $arrival_of $pin]} {
+                dict set arrival_of $pin [reorder_pin_arrivals $pin]
+            }
+        }
+    }
+}
+
+# The last tree pin that two leaves share, or empty below different roots.
+proc reorder_common_pin {leaf_a leaf_b} {
+    global path_of
+    set other [dict get $path_of $leaf_b]
+    foreach pin [dict get $path_of $leaf_a] {
+        if {$pin in $other} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Hold skew of a link at one corner (ff or ss), in ps, as the hold check
+# sees it: the capture flop's late arrival less the launch flop's early one,
+# less the pessimism of their common tree (late less early arrival at the
+# last shared pin).
+proc reorder_hold_skew {launch capture corner} {
+    global leaf_of arrival_of reorder_derate_ratio
+    set index [expr {$corner eq "ff" ? 0 : 1}]
+    set late_capture [lindex [dict get $arrival_of $capture] $index]
+    set early_launch [lindex [dict get $arrival_of $launch] $index]
+    if {$corner eq "ff"} {
+        set late_capture [expr {$late_capture * $reorder_derate_ratio}]
+    } else {
+        set early_launch [expr {$early_launch / $reorder_derate_ratio}]
+    }
+    set common [reorder_common_pin [dict get $leaf_of $launch] [dict get $leaf_of $capture]]
+    set pessimism 0.0
+    if {$common ne ""} {
+        set arrival [lindex [dict get $arrival_of $common] $index]
+        set pessimism [expr {$arrival * ($reorder_derate_ratio - 1.0) / ($corner eq "ff" ? 1.0 : $reorder_derate_ratio)}]
+    }
+    return [expr {$late_capture - $early_launch - $pessimism}]
+}
+
+# Hold skew of every link of a chain, in ps, at one corner.
+proc reorder_skews {flops corner} {
     set skews {}
     for {set k 1} {$k < [llength $flops]} {incr k} {
-        set launch  [[lindex $flops [expr {$k - 1}]] getName]
-        set capture [[lindex $flops $k] getName]
-        lappend skews [expr {[dict get $latency $capture] - [dict get $latency $launch]}]
+        lappend skews [reorder_hold_skew [[lindex $flops [expr {$k - 1}]] getName] \
+            [[lindex $flops $k] getName] $corner]
     }
     return $skews
 }
@@ -369,18 +452,18 @@ proc reorder_tour {insts from} {
 # One chain's new order from its flops as stitched, its start point (the
 # driver before the first scan input) and its end point (the scan_out port).
 proc reorder_chain {flops start end} {
-    global latency_ff reorder_window
+    global arrival_of leaf_of reorder_window reorder_tolerance reorder_skew_price
 
-    # Groups by clock leaf net.
+    # Groups by clock leaf net, each with its latest early arrival at FF.
     set members [dict create]
     foreach inst $flops {
-        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+        dict lappend members [dict get $leaf_of [$inst getName]] $inst
     }
     set late [dict create]
     foreach {leaf insts} $members {
         set worst ""
         foreach inst $insts {
-            set value [dict get $latency_ff [$inst getName]]
+            set value [lindex [dict get $arrival_of [$inst getName]] 0]
             if {$worst eq "" || $value > $worst} {
                 set worst $value
             }
@@ -419,19 +502,26 @@ proc reorder_chain {flops start end} {
             break
         }
 
-        # The nearest flop of a group within the window below the latest.
+        # Entry flop: of the groups within the window below the latest left,
+        # the flop of least cost, distance and priced hold skew.
+        set previous [expr {[llength $order] ? [[lindex $order end] getName] : ""}]
         set best_leaf ""
         set best_inst ""
-        set best_distance ""
+        set best_key ""
         dict for {leaf insts} $members {
             if {$leaf eq $last_leaf} continue
             if {[dict get $late $leaf] < $latest - $reorder_window} continue
             foreach inst $insts {
                 set distance [expr {$here eq "" ? 0.0 : [reorder_distance $here [reorder_point $inst]]}]
-                if {$best_distance eq "" || $distance < $best_distance} {
+                set excess 0.0
+                if {$previous ne ""} {
+                    set excess [expr {max(0.0, [reorder_hold_skew $previous [$inst getName] ff] - $reorder_tolerance)}]
+                }
+                set cost [expr {$distance + $reorder_skew_price * $excess}]
+                if {$best_key eq "" || $cost < $best_key} {
                     set best_leaf $leaf
                     set best_inst $inst
-                    set best_distance $distance
+                    set best_key $cost
                 }
             }
         }
@@ -475,7 +565,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
 # ---------------------------------------------------------------- figures before
 
-proc reorder_figures {chains latency_ff latency_ss limit} {
+proc reorder_figures {chains limit} {
     global block
     set links 0
     set late_ff 0
@@ -484,7 +574,7 @@ proc reorder_figures {chains latency_ff latency_ss limit} {
     set wire 0.0
     set index 0
     foreach flops $chains {
-        foreach skew [reorder_skews $flops $latency_ff] {
+        foreach skew [reorder_skews $flops ff] {
             incr links
             if {$skew > $limit} {
                 incr late_ff
@@ -493,7 +583,7 @@ proc reorder_figures {chains latency_ff latency_ss limit} {
                 set worst_ff $skew
             }
         }
-        foreach skew [reorder_skews $flops $latency_ss] {
+        foreach skew [reorder_skews $flops ss] {
             if {$skew > $limit} {
                 incr late_ss
             }
@@ -506,7 +596,7 @@ proc reorder_figures {chains latency_ff latency_ss limit} {
     return [list $links $late_ff $late_ss $worst_ff $wire]
 }
 
-lassign [reorder_figures $chains $latency_ff $latency_ss $reorder_report] \
+lassign [reorder_figures $chains $reorder_report] \
     links before_late_ff before_late_ss before_worst before_wire
 
 # ---------------------------------------------------------------- rewiring
@@ -604,7 +694,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 }
 
-lassign [reorder_figures $new_chains $latency_ff $latency_ss $reorder_report] \
+lassign [reorder_figures $new_chains $reorder_report] \
     links after_late_ff after_late_ss after_worst after_wire
 
 stage_figure scan_reorder_chains $chain_count count
