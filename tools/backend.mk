@@ -10,6 +10,9 @@
 #   make gds               the final layout as GDSII
 #   make clock-report      insertion, skew and hold-buffer area of the routed design
 #   make clock-report-bad  the same report failing on a bad case, as it must
+#   make scan-reorder-bad  the clock tree stage with two scan inputs traded
+#                          after the reorder; passes only when the reorder's
+#                          trace stops the stage
 #
 # Stages run in the background of a shared machine one at a time, each with
 # the flow's THREADS.
@@ -40,8 +43,9 @@ define backend_stage
 	    laypnr -exit flow/lib/$(2).tcl
 endef
 
+# The scan reorder runs inside the clock tree stage and is one of its inputs.
 cts: place
-	$(call backend_stage,4_1_cts,cts,$(PLACED_DB),$(CTS_DB))
+	$(call backend_stage,4_1_cts,cts,$(PLACED_DB) flow/lib/scan_reorder.tcl,$(CTS_DB))
 
 route: cts
 	$(call backend_stage,5_1_route,route,$(CTS_DB),$(ROUTE_DB))
@@ -76,3 +80,26 @@ clock-report-bad: final
 .NOTPARALLEL: cts route final gds clock-report clock-report-bad
 
 .PHONY: cts route final gds clock-report clock-report-bad
+
+# ---------------------------------------------------------------- scan reorder bad case
+
+REORDER_BAD_DIR  := build/reorder_bad
+REORDER_BAD_CASE := tests/cases/reorder/bad_chain.tcl
+
+# The clock tree stage on the placed design, in a folder of its own, with a
+# case that breaks chain 0 after the rewiring. The stage must stop on the
+# trace's message; stopping for any other reason fails this target.
+scan-reorder-bad: place
+	@mkdir -p $(REORDER_BAD_DIR)
+	@if DMT_REORDER_CASE=$(REORDER_BAD_CASE) DMT_IN=$(PLACED_DB) DMT_OUT=$(REORDER_BAD_DIR)/4_1_cts.odb \
+	    DMT_REPORTS=$(REORDER_BAD_DIR)/reports DMT_FINAL=$(REORDER_BAD_DIR)/final \
+	    laypnr -exit flow/lib/cts.tcl > $(REORDER_BAD_DIR)/cts.log 2>&1; then \
+	    echo "scan-reorder-bad: the stage passed a broken chain"; exit 1; \
+	elif grep -q "scan_reorder: chain 0 traces" $(REORDER_BAD_DIR)/cts.log; then \
+	    grep "scan_reorder: chain 0 traces" $(REORDER_BAD_DIR)/cts.log | head -1; \
+	    echo "scan-reorder-bad: the trace stopped the stage on the broken chain, as it must"; \
+	else \
+	    echo "scan-reorder-bad: the stage stopped for another reason"; tail -5 $(REORDER_BAD_DIR)/cts.log; exit 1; \
+	fi
+
+.PHONY: scan-reorder-bad
