@@ -35,17 +35,17 @@ CLOCK_BAD_CASE := tests/cases/clock/bad_tree.tcl
 # the two-corner opener, the clock plan and the shared reports.
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/lib/open_corners.tcl flow/dmt/clock.tcl flow/lib/stage_reports.tcl
 
-# $(call backend_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA OUTPUTS)
+# $(call backend_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA OUTPUTS,EXTRA INPUTS)
 define backend_stage
 	@DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) DMT_FINAL=$(FINAL_DIR) \
 	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
-	    "$(3) flow/lib/$(2).tcl $(BACKEND_COMMON)" "$(4) $(5)" "$(SETTINGS)" \
+	    "$(3) flow/lib/$(2).tcl $(6) $(BACKEND_COMMON)" "$(4) $(5)" "$(SETTINGS)" \
 	    laypnr -exit flow/lib/$(2).tcl
 endef
 
 # The scan reorder runs inside the clock tree stage and is one of its inputs.
 cts: place
-	$(call backend_stage,4_1_cts,cts,$(PLACED_DB) flow/lib/scan_reorder.tcl,$(CTS_DB))
+	$(call backend_stage,4_1_cts,cts,$(PLACED_DB),$(CTS_DB),,flow/lib/scan_reorder.tcl)
 
 route: cts
 	$(call backend_stage,5_1_route,route,$(CTS_DB),$(ROUTE_DB))
