@@ -430,7 +430,7 @@ proc reached {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[string match BUF* $master]} {
+            } elseif {[string match BUF* $master] || [string match HB* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inversions]
             } elseif {[string match INV* $master] || [string match CKINV* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
@@ -504,7 +504,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 break
             }
             set dmaster [[$driver getMaster] getName]
-            if {![string match BUF* $dmaster] && ![string match INV* $dmaster] && ![string match CKINV* $dmaster]} break
+            if {![string match BUF* $dmaster] && ![string match HB* $dmaster] && ![string match INV* $dmaster] && ![string match CKINV* $dmaster]} break
             set d_net [[$driver findITerm A] getNet]
         }
     }

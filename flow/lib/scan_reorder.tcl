@@ -47,7 +47,7 @@ proc reorder_is_flop {inst} {
 
 # Buffers and inverters that repair puts on a net (inverters in pairs).
 proc reorder_is_repeater {inst} {
-    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # The output iterm or input bterm that drives a net, or empty.
