@@ -1,9 +1,12 @@
-# Scan chain flush test of the placed netlist, included by the top-level
-# Makefile; it uses SCAN_CHAINS (Makefile), RUN_STAGE, PLATFORM and PLACED_DB
-# (tools/tools.mk). tests/scan/scan_flush_tb.sv states the case and the check.
+# Scan chain flush test of the routed netlist, included by the top-level
+# Makefile; it uses SCAN_CHAINS (Makefile), RUN_STAGE, PLATFORM (tools/tools.mk)
+# and FINAL_DB (tools/backend.mk). tests/scan/scan_flush_tb.sv states the case
+# and the check.
 #
-#   make scan-flush      every chain of the placed netlist (build/flow/3_2_place.odb)
-#                        shifted with scan_en at 1 and checked at its scan_out;
+#   make scan-flush      every chain of the routed netlist (build/flow/6_1_final.odb:
+#                        the chains as the clock tree stage reordered them, with
+#                        hold buffers) shifted with scan_en at 1 and checked at
+#                        its scan_out;
 #                        passes only when the bench passes
 #   make scan-flush-bad  the same bench on a copy of that netlist with two chain
 #                        links swapped; passes only when the bench fails on both
@@ -16,8 +19,11 @@
 #                              leaf buffer overloaded; passes only when the
 #                              report fails
 #
-# The flush targets read the placed database as it stands and fail when it is
-# missing: make place comes first.
+# The flush targets read the routed database as it stands and fail when it is
+# missing: make final comes first.
+
+# The chains are final only after the clock tree stage's reorder.
+SCAN_DB := $(FINAL_DB)
 
 SCAN_DIR         := build/scan
 SCAN_STAMPS      := $(SCAN_DIR)/stamps
@@ -50,14 +56,14 @@ SCAN_SETTINGS = SCAN_CHAINS=$(SCAN_CHAINS)
 
 # ---------------------------------------------------------------- inputs
 
-# The placed netlist without taps, fill and decaps, as the equivalence
+# The routed netlist without taps, fill and decaps, as the equivalence
 # check writes it.
 scan-netlist:
-	@test -f $(PLACED_DB) || { echo "scan-flush: missing $(PLACED_DB); run make place"; exit 1; }
+	@test -f $(SCAN_DB) || { echo "scan-flush: missing $(SCAN_DB); run make final"; exit 1; }
 	@mkdir -p $(dir $(SCAN_NETLIST))
-	@DMT_DB=$(PLACED_DB) DMT_NETLIST=$(SCAN_NETLIST) DMT_NETLIST_NOSCAN=$(SCAN_DIR)/netlist/dmt_noscan.v \
+	@DMT_DB=$(SCAN_DB) DMT_NETLIST=$(SCAN_NETLIST) DMT_NETLIST_NOSCAN=$(SCAN_DIR)/netlist/dmt_noscan.v \
 	    $(RUN_STAGE) scan_netlist $(SCAN_STAMPS) $(SCAN_LOGS)/scan_netlist.log \
-	    "$(PLACED_DB) tools/equiv/placed_netlist.tcl" "$(SCAN_NETLIST)" "$(SCAN_SETTINGS)" \
+	    "$(SCAN_DB) tools/equiv/placed_netlist.tcl" "$(SCAN_NETLIST)" "$(SCAN_SETTINGS)" \
 	    laypnr -exit tools/equiv/placed_netlist.tcl
 
 scan-cells:

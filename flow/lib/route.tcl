@@ -111,6 +111,12 @@ detailed_route \
     -skip_antennas \
     -verbose 1
 
+# The router leaves rings on some clock leaf nets, where a flop's M1 clock
+# pin and its wire close a loop (9 wiring faults on the reordered scan
+# chains' layout); the finishing pass opens them and mends any marker left.
+set unmended [finish_route]
+stage_figure finish_route_remaining $unmended count
+
 # The router's own count of what remains, on the finished wires: one
 # marker a violation in its report.
 detailed_route -check_only -output_drc $reports/drc_check.rpt
