@@ -470,7 +470,15 @@ Reset, test and clock gating
   stitches the chains by location after a first global placement. The scan flop stores
   the complement of SI while scan_en is high, so each link of a chain inverts. The four
   flip-flops of the two reset synchronisers assert asynchronously, the kit has no scan
-  flop with an asynchronous set, and they are not on a chain yet.
+  flop with an asynchronous set, and they are not on a chain.
+* Scan reorder: once the clock tree is built, each chain's flip-flops are put in a new
+  order, grouped by the clock net that drives them and in falling clock latency, so
+  that a link's capturing flop is clocked no later than its launching one. Shift
+  paths then need few hold buffers. Each chain keeps its flip-flops and its ports.
+* scan_en reaches every SE pin through a buffer tree bounded by place: leaves of at
+  most 20 pins within 16 um, then 12 and 4 loads a buffer within 32 and 64 um, then a
+  spine from the port. The tree is kept from repair as built; its worst slew at SS is
+  under 0.25 ns.
 
 Clocks and constraints
 ----------------------
@@ -507,7 +515,9 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle sized so that cells and macros fill 63% of the core at
-the first placement. It is fixed at RTL freeze. The macros are placed by script from
+the first placement. It is fixed at RTL freeze: at LANES = 1 the die is 355.968 um by
+239.760 um, and the core 351.648 um by 235.440 um (82,792 um2), which cells and macros
+fill to 62.7% at the first placement. The macros are placed by script from
 the data flow, and found by their master and instance names:
 
 * North band: the four banks, west to east. In each bank the four data macros stand
@@ -540,8 +550,9 @@ As built, the tree is the tree builder's own from the clk port, in SLVT buffers,
 one buffer at each macro's clock pins so that the SRAMs join the register tree. The
 designed trunk is an option of the clock plan (flow/dmt/clock.tcl); its first try gave
 357 ps of skew against 42 ps for the builder's tree, and it is off. On the routed
-design (runs, Clean route) insertion is 335 ps at SS and 227 ps at FF, skew 45 ps and
-39 ps, and hold buffers take 6.87% of the cell area.
+design of commit b1d4bd0 (runs, Scan enable tree and scan reorder) insertion is
+339 ps at SS and 235 ps at FF, skew 53 ps and 49 ps, and hold buffers take 3.41% of
+the cell area.
 
 Power grid
 ----------
@@ -607,3 +618,17 @@ The sizing rates follow the reference workload (model, "Reference workload"): S 
 steps and 1.93 leaves a ray. At LANES = 1 the lane needs at most 0.20 rays a cycle and
 0.39 leaves a cycle, so the setup unit takes one ray every 5 cycles and the secant unit
 one leaf every 2 cycles. At LANES = 2 or 3 these two units limit the rate.
+
+RTL freeze
+----------
+
+The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44. The
+full pass through layout and sign-off called for no RTL change: its fixes (scan enable
+tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
+from a report, a review or a failing test. Two such reasons stand open:
+
+* the throughput goal (Verification; the bench's workload run gives 0.339 steps a
+  lane-cycle against 0.90), whose cause is the setup unit's frame computation of
+  about 60 cycles at each change of triangle, and the lane's own losses on a single
+  triangle (0.834);
+* design review R3, three lines of one two-way set evicting each other.
