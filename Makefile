@@ -65,7 +65,7 @@ ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-slack check-slack-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
 	$(MAKE) gds
 	$(MAKE) check-route check-route-bad clock-report clock-report-bad
 	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad hold-breakdown

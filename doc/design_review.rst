@@ -86,13 +86,13 @@ First review
      - Med.
      - The request carries context, sequence and parity over thirds; no field depends on LANES.
      - structure check on the final netlist
-     - pass: structure check on the placed netlist (no constant output)
+     - pass: structure check on the routed netlist of b1d4bd0 (whole sign-off run, 7 of 7; no constant output)
    * - B1
      - Seven lane macros in one column need 275 um of a 228 um height.
      - Med.
      - One row of seven macros a lane under the western banks, in mirrored pairs.
      - floorplan picture and placement congestion
-     - pass at placement: no overflow in the placement's global route
+     - pass: no overflow in the placement's global route; routed layout of b1d4bd0: free tracks on every global-route edge (526 edges over the capacity less the router's 10% reserve), 0 router violations
    * - B3
      - FP32 crossings and 148 flip-flops a context bring 140,000 to 160,000 cells.
      - High
@@ -104,7 +104,7 @@ First review
      - Med.
      - Stage 3 crosses to a bank-side register; stage 4 drives the macro pins; stage 5 reads.
      - lane assertion; placed timing of stages 3 to 5 at SS
-     - pass: lane assertion; sign-off slack on the first routed layout, 42 of 42
+     - pass: lane assertion; routed timing of stages 3 to 5 at SS on b1d4bd0 (make lane-stages, 9 of 9: +34.5 ps into stage 3, +76.6 ps into the bank macros' pins, +103.8 ps from a macro read to its register)
    * - B5
      - Overflow handling needs a read that the stack lacks.
      - Low

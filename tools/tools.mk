@@ -102,6 +102,19 @@ check-floorplan-bad: place
 	    echo "check-floorplan-bad: the check failed on the bad case, as it must"; \
 	fi
 
+# The check must fail outline_utilization when the outline's cell area is off
+# the placed cells' (tests/cases/floorplan/bad_utilization.tcl); this target
+# passes only when that verdict fails.
+check-floorplan-utilization-bad: place
+	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/floorplan/bad_utilization.tcl \
+	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_utilization_bad.log 2>&1 || true
+	@grep -E "^(bad_utilization case|[A-Z]+ outline_|check_floorplan)" $(FLOW_DIR)/check_floorplan_utilization_bad.log
+	@if grep -q "^FAIL outline_utilization" $(FLOW_DIR)/check_floorplan_utilization_bad.log; then \
+	    echo "check-floorplan-utilization-bad: the check failed outline_utilization, as it must"; \
+	else \
+	    echo "check-floorplan-utilization-bad: the check passed a wrong utilization"; exit 1; \
+	fi
+
 # The check must fail scan_chain_length when two chains are joined in the
 # netlist (tests/cases/floorplan/long_chain.tcl); this target passes only when
 # that verdict fails.
@@ -115,4 +128,4 @@ check-floorplan-chain-bad: place
 	    echo "check-floorplan-chain-bad: the check did not fail scan_chain_length on the joined chains"; exit 1; \
 	fi
 
-.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad
+.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad
