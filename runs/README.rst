@@ -27,4 +27,6 @@ clean route               GDS          1         +12.1      0            +4.4  7
                                                  (SS)                    (FF)
 whole sign-off, first      sign-off     1         +19.7      0            +2.4  --        --    143,771    signoff_first.rst
 layout (partial)                                 (SS)                    (FF)
+scan enable tree, scan    GDS          1         +8.9       0            +6.7  526 edges 0     136,620    scan_reorder.rst
+reorder (b1d4bd0)                                (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================

@@ -12,21 +12,21 @@ wires; setup at SS 0.63 V 100 C, hold at FF.
 Causes
 ------
 
-===================================== ================================================
-Finding (report)                      Cause
-===================================== ================================================
-Scan enable slew 0.80 ns at SS,       One tree of BUFx4 in groups of 24 sinks by place
-159 pins over 0.32 ns (first whole   at every level: the upper buffers drove 24 loads
-sign-off run, electrical)             spread over half the die; the tree is kept from
-                                      repair as built
-Hold buffers 6.87% of cell area,      Chains stitched by location before placement mix
-16,817 of 23,898 on scan links        flops of different clock gates; 10,235 of the
-(make hold-breakdown)                 10,467 buffered links crossed from one gate's
-                                      branch to another's, the capturing flop clocked
-                                      16.9 ps later on average at FF
-9 wiring faults after the reorder     Rings of M1 on clock leaf nets, where a flop's
-(final stage, check_wiring)           clock pin and its wire close a loop
-===================================== ================================================
+=========================================== ================================================
+Finding (report)                            Cause
+=========================================== ================================================
+Scan enable slew 0.80 ns at SS, 159 pins    One tree of BUFx4 in groups of 24 sinks by place
+over 0.32 ns (first whole sign-off run,     at every level: the upper buffers drove 24 loads
+electrical)                                 spread over half the die; the tree is kept from
+                                            repair as built
+Hold buffers 6.87% of cell area, 16,817     Chains stitched by location before placement mix
+of 23,898 on scan links (make               flops of different clock gates; 10,235 of the
+hold-breakdown)                             10,467 buffered links crossed from one gate's
+                                            branch to another's, the capturing flop clocked
+                                            16.9 ps later on average at FF
+9 wiring faults after the reorder (final    Rings of M1 on clock leaf nets, where a flop's
+stage, check_wiring)                        clock pin and its wire close a loop
+=========================================== ================================================
 
 Changes
 -------
