@@ -62,7 +62,7 @@ First review
      - High
      - Every clock gate opens during reset.
      - gate simulation from random and all-ones starts
-     - pass: gate simulation of the synthesized and placed netlists from three random starts and all ones (24 of 24)
+     - pass: gate simulation of the synthesized and routed netlists of b1d4bd0 from three random starts and all ones (whole sign-off run, 24 of 24)
    * - L4
      - A zero slope gives inf - inf and a NaN crossing.
      - High

@@ -8,6 +8,7 @@
 #   make route             global route, repair, detailed route
 #   make final             fillers, final checks; DEF, netlist and SPEF for sign-off
 #   make gds               the final layout as GDSII
+#   make routed-picture    the routed layout as doc/dmt_routed.png
 #   make clock-report      insertion, skew and hold-buffer area of the routed design
 #   make clock-report-bad  the same report failing on a bad case, as it must
 #   make scan-reorder-bad  the clock tree stage with two scan inputs traded
@@ -60,6 +61,14 @@ gds: final
 	    "$(FINAL_DB) flow/lib/gds.tcl $(LAYOUT_COMMON)" "$(FINAL_GDS)" "$(SETTINGS)" \
 	    laypnr -exit flow/lib/gds.tcl
 
+# The routed layout as a PNG for the README (nets and macros, no cells).
+ROUTED_PICTURE := doc/dmt_routed.png
+routed-picture: final
+	@DMT_DEF=$(FINAL_DEF) DMT_IMAGE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    $(RUN_STAGE) 6_3_picture $(STAMPS) $(LOGS)/6_3_picture.log \
+	    "$(FINAL_DEF) flow/lib/picture_routed.tcl flow/dmt/setup.tcl" "$(ROUTED_PICTURE)" "$(SETTINGS)" \
+	    openroad -no_init -exit flow/lib/picture_routed.tcl
+
 # ---------------------------------------------------------------- checks
 
 clock-report: final
@@ -79,7 +88,7 @@ clock-report-bad: final
 # One layout run at a time on the shared machine.
 .NOTPARALLEL: cts route final gds clock-report clock-report-bad
 
-.PHONY: cts route final gds clock-report clock-report-bad
+.PHONY: cts route final gds routed-picture clock-report clock-report-bad
 
 # ---------------------------------------------------------------- scan reorder bad case
 
