@@ -25,8 +25,14 @@ routed                    GDS          1         +12.5      0            +2.9  3
                                                  (SS)                    (FF)
 clean route               GDS          1         +12.1      0            +4.4  745 edges 0     150,264    route_drc.rst
                                                  (SS)                    (FF)
-whole sign-off, first      sign-off     1         +19.7      0            +2.4  --        --    143,771    signoff_first.rst
+whole sign-off, first     sign-off     1         +19.7      0            +2.4  --        --    143,771    signoff_first.rst
 layout (partial)                                 (SS)                    (FF)
 scan enable tree, scan    GDS          1         +8.9       0            +6.7  526 edges 0     136,620    scan_reorder.rst
 reorder (b1d4bd0)                                (SS)                    (FF)
+whole sign-off, routed    sign-off     1         +21.0      0            +5.8  --        0     136,620    signoff_routed.rst,
+layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
+
+runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
+b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
+a later run compares its own figures with it.
