@@ -7,7 +7,8 @@ Run
 ``signoff run signoff/dmt.toml -D layout=build/flow_new/final/dmt -j 4 --record``, on the
 routed layout that ``make gds`` builds at commit b1d4bd0 (LANES = 1, THREADS = 4; the
 flow folder build/flow_new in place of build/flow, so that an earlier run could go on
-reading build/flow; its synthesized netlist is byte for byte that of build/flow). The
+reading build/flow; its synthesized netlist is byte for byte that of build/flow). ``make gds`` in build/flow afterwards (commit e66bf54, the same flow files) gave a DEF,
+netlist, SPEF and GDS byte for byte equal to those of build/flow_new. The
 run took 6,430 s on 4 cores. Its figures are in runs/signoff.csv, which the run wrote
 (``--record``).
 
