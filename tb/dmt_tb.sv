@@ -661,6 +661,52 @@ module dmt_tb;
     steps_expected = steps_expected + exact_steps;
   endtask
 
+  // special, after the exact steps. Case: the run's bad rays (status bad_ray in the model's
+  // records) once more, one after another with each sent again as soon as its record is
+  // back, until RAYS_IN has passed 2^16 + 4, so that the low half of the 32-bit counter
+  // runs through 0xFFFE and 0xFFFF and carries into the upper half. Check: every record;
+  // RAYS_IN and RAYS_OUT equal the rays sent and the records taken since reset, exactly
+  // (DMT interface, Register port: counters count rays accepted and records sent, 32 bits).
+  task automatic run_bad_ray_rounds();
+    int     bad_ids [$];
+    int     id;
+    int     sent;
+    longint target;
+    for (int k = 0; k < rays; k++) begin
+      if (record_status(u_board.expected_first[k]) == dmt_pkg::STATUS_BAD_RAY) begin
+        bad_ids.push_back(k);
+      end
+    end
+    if (bad_ids.size() == 0) begin
+      $display("BENCH FAIL special: the vectors hold no bad ray");
+      bench_stop();
+    end
+
+    // bad rays never enter a lane, so each takes only its turn of setup
+    target = 64'h10000 + 4;
+    watchdog_cycles = watchdog_cycles + 12 * target;
+    u_board.ready_low_percent = 0;
+    u_requests.align();
+    sent = 0;
+    while (u_board.rays_accepted < target) begin
+      id = bad_ids[sent % bad_ids.size()];
+      while (!u_board.answered[id]) begin
+        @(negedge clk);
+      end
+      u_board.rearm(id, id);
+      u_requests.send_ray(id, 0);
+      sent++;
+    end
+    wait_all_records();
+
+    // counters follow their events by up to three cycles
+    repeat (8) @(posedge clk);
+    $display("special: %0d rays accepted in all, %0d of them the run's %0d bad rays sent again",
+             u_board.rays_accepted, sent, bad_ids.size());
+    u_regs.expect_read(REG_RAYS_IN, 32'(u_board.rays_accepted), '1, "RAYS_IN past 2^16");
+    u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
+  endtask
+
   // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
   // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
   // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
@@ -1096,7 +1142,10 @@ module dmt_tb;
       "misses":    run_misses();
       "flush":     run_flush();
       "steplimit": run_steplimit();
-      "special":   run_special();
+      "special": begin
+        run_special();
+        run_bad_ray_rounds();
+      end
       "protocol":  run_protocol();
       "reset":     run_reset();
       "registers": run_registers();
