@@ -1159,15 +1159,19 @@ def run_special_exact():
         t_max = F((heights_to_go * 4096 - before) / 4096.0)
         run.add_unchecked((zero, t_max, (F(x), F(y), F(below / 256.0)), up), flat)
 
-    # non-finite vertex: degenerate
-    for bad in (model.FP_INF, 0xFF800000, model.FP_NAN):
-        p0 = (model.to_float(bad), 0.0, 0.0)
-        patch = Patch((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 1.0, 0.0), (0.0, 0.0, 1.0 / 256),
-                      0x5EC04, flat.block)
-        patch.beat = model.triangle_beat((bad, 0, 0), patch.p1, patch.p2, patch.n, 0x5EC04)
-        reason, result = run.add_unchecked((zero, model.FP_INF, (F(0.3), F(0.2), F(8.0 / 256)),
-                                            (zero, zero, F(-1.0 / 256))), patch)
-        assert model.record_fields(result["record"])["status"] == model.STATUS_DEGENERATE
+    # non-finite vertex: degenerate, with the value in each component of p0, so that
+    # w = o - p0 meets it in each of its three subtractions
+    for axis in range(3):
+        for bad in (model.FP_INF, 0xFF800000, model.FP_NAN):
+            p0 = [0, 0, 0]
+            p0[axis] = bad
+            patch = Patch((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 1.0, 0.0),
+                          (0.0, 0.0, 1.0 / 256), 0x5EC04, flat.block)
+            patch.beat = model.triangle_beat(tuple(p0), patch.p1, patch.p2, patch.n, 0x5EC04)
+            reason, result = run.add_unchecked((zero, model.FP_INF,
+                                                (F(0.3), F(0.2), F(8.0 / 256)),
+                                                (zero, zero, F(-1.0 / 256))), patch)
+            assert model.record_fields(result["record"])["status"] == model.STATUS_DEGENERATE
     run.meta_extra = [0, 0, 0]
     return run
 
