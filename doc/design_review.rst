@@ -155,3 +155,26 @@ Second review
      - A commit that empties the stack frees the slot; the context drains outside the ring.
      - bench workload figure
      - built; workload figure open (setup rate)
+
+Mutants
+-------
+
+The whole sign-off run's mutant draw (runs, Whole sign-off run on the routed layout)
+left three survivors. Each has its answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Mutant
+     - Effect at the ports
+     - Answer
+   * - rtl/dmt_regs_counter.sv:16, the rays-in counter's low-bits carry stuck at 1
+     - RAYS_IN reads wrong once 65,534 rays have been accepted.
+     - caught: the special run sends its bad rays again until RAYS_IN passes 2^16 + 4 and checks RAYS_IN and RAYS_OUT exactly; with the mutant applied by hand it fails (RAYS_IN reads 000a0004 for 00010004)
+   * - rtl/dmt_fp_add.sv:36, the NaN test of the second operand inverted in the setup unit's adder 3
+     - None for a legal input: that operand is a component of p0 (w = o - p0), and a NaN or infinite p0 component always makes the triangle degenerate, whose record does not depend on w.
+     - survivor: the special run's triangles with +inf, -inf and NaN in each component of p0 drive the case; w differs under the mutant, every record equals the model's
+   * - rtl/dmt_lane_contexts.sv:230, the claimed context's compare inverted in the free-context mask
+     - None: it changes the free context only in the cycle after an admission, and the setup unit offers at most one ray every 5 cycles, so no admission reads it.
+     - survivor: in a trace of the misses run the free context differs in 12 such cycles and no admission falls in one

@@ -580,8 +580,10 @@ misses       cold misses past 16 outstanding, random L1 latencies, back-to-back 
 flush        flush in mid-traffic on long walks with the blocks rewritten; records from
              one image
 steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record
-special      bad rays, degenerate triangles, range, zero slopes, flat and off-leaf hits;
-             hit link held 200 cycles; exact STEPS for rays without a hit
+special      bad rays, degenerate triangles (a non-finite p0 in each component), range,
+             zero slopes, flat and off-leaf hits; hit link held 200 cycles; exact STEPS
+             for rays without a hit; the bad rays again until RAYS_IN passes 2^16 + 4,
+             then RAYS_IN and RAYS_OUT exact
 protocol     wrong beat types, unexpected L1 response, unmapped register
 reset        reset with misses outstanding; a transfer in the first cycle after it
 registers    every register, the 4-phase protocol

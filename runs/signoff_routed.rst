@@ -82,9 +82,11 @@ Open
 
 * goals: the throughput goal, as signoff/pending states (setup unit's frame
   computation; 0.339 steps a lane-cycle against 0.90).
-* mutants: three survivors, none answered by a better test yet:
-  rtl/dmt_fp_add.sv:36 (NaN test of adder 3's second operand in the setup unit),
-  rtl/dmt_regs_counter.sv:16 (the rays-in counter's low bits), rtl/dmt_lane_contexts.sv:230
-  (the free-context mask at a claim).
+* mutants: three survivors in this run: rtl/dmt_fp_add.sv:36 (NaN test of adder 3's
+  second operand in the setup unit), rtl/dmt_regs_counter.sv:16 (the rays-in counter's
+  low bits), rtl/dmt_lane_contexts.sv:230 (the free-context mask at a claim). The
+  bench's special run has since caught the second (DMT design review, Mutants); the
+  other two change no port value for a legal input. The longer special run (330,709
+  cycles) makes the next run's gate simulation about 50 minutes longer.
 * drc reads a fifth of the die's 10 um windows, as the command draws them; the other
   windows are not checked.
