@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_steps_per_lane_cycle"
 min = 0.90
+
+# Outline: a 1.5:1 rectangle at 63% starting utilization, fixed at RTL freeze.
+# At the freeze (LANES = 1) that rectangle is 355.968 um by 239.760 um.
+[[goal]]
+figure = "die_area_um2"
+max = 85347.0
