@@ -15,6 +15,7 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make signoff              flow to GDS, the whole sign-off run and every own measure
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -74,6 +75,20 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# ---------------------------------------------------------------- sign-off
+
+# The block's sign-off from a clean checkout: the flow to GDS in FLOW_DIR,
+# the whole sign-off run with --record (runs/signoff.csv), then the project's
+# own measures with their bad cases. It fails unless every step passes and
+# the verdict is SIGNOFF PASS. The record (commit, threads, peak memory of
+# each step) is build/signoff/make_signoff.txt.
+SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
+
+signoff:
+	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD)
+
+.PHONY: signoff
 
 # ---------------------------------------------------------------- measures of the routed design
 
