@@ -3,35 +3,39 @@ Runs
 
 One row for each run that decided something. Slack is the worst at SS 0.63 V 100 C in
 functional mode; "ideal" means before the clock tree. Cells are placed cells with taps
-and buffers, or synthesized cells where the run stopped at synthesis. Overflow counts
-global-route edges over the capacity less the 10% that the router holds back; the
-router reports free tracks on all of them.
+and buffers, or synthesized cells where the run stopped at synthesis. Area is the
+standard-cell area in um2, without the macros (31,391.7 um2 at LANES = 1); "--" where
+the run's record does not give it. Overflow is the router's own count of global-route
+edges whose usage passes their full capacity. Cut edges count the edges whose usage
+passes the capacity less the 10% that the router holds back for detailed routing; the
+router reports free tracks on every one of them.
 
-========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
-Run                       Stage        LANES     WNS (ps)   TNS (ps)     Hold  Overflow  DRC   Cells      Record
-========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
-trial synthesis           synthesis    2         --         --           --    --        --    188,750    synthesis_size.rst
-first synthesis           synthesis    1, 2, 3   --         --           --    --        --    111,416    synthesis_size.rst
-                                                                                               (LANES 1)
-placement, 2 lanes        placement    2         -366.2     -65,590      --    --        --    229,295    placement_first.rst
-                                                 (ideal)
-placement, 1 lane         placement    1         +16.6      0            --    0         --    139,495    placement_first.rst
-                                                 (ideal)
-scan swap fixed           placement    1         +11.7      0            --    0         --    131,879    placement_first.rst
-                                                 (ideal)
-clock tree                clock tree   1         +29.0      0            +7.9  --        --    --         route_first.rst
-                                                 (SS)                    (FF)
-routed                    GDS          1         +12.5      0            +2.9  314 edges 1,302 143,771    route_first.rst
-                                                 (SS)                    (FF)
-clean route               GDS          1         +12.1      0            +4.4  745 edges 0     150,264    route_drc.rst
-                                                 (SS)                    (FF)
-whole sign-off, first     sign-off     1         +19.7      0            +2.4  --        --    143,771    signoff_first.rst
-layout (partial)                                 (SS)                    (FF)
-scan enable tree, scan    GDS          1         +8.9       0            +6.7  526 edges 0     136,620    scan_reorder.rst
-reorder (b1d4bd0)                                (SS)                    (FF)
-whole sign-off, routed    sign-off     1         +21.0      0            +5.8  --        0     136,620    signoff_routed.rst,
-layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
-========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
+========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
+Run                       Stage        LANES   WNS (ps)   TNS (ps)   Hold   Overflow Cut    DRC   Cells      Area (um2) Record
+                                                                     (ps)            edges
+========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
+trial synthesis           synthesis    2       --         --         --     --       --     --    188,750    --         synthesis_size.rst
+first synthesis           synthesis    1, 2, 3 --         --         --     --       --     --    111,416    15,769     synthesis_size.rst
+                                                                                                  (LANES 1)  (LANES 1)
+placement, 2 lanes        placement    2       -366.2     -65,590    --     --       --     --    229,295    --         placement_first.rst
+                                               (ideal)
+placement, 1 lane         placement    1       +16.6      0          --     0        --     --    139,495    --         placement_first.rst
+                                               (ideal)
+scan swap fixed           placement    1       +11.7      0          --     0        --     --    131,879    --         placement_first.rst
+                                               (ideal)
+clock tree                clock tree   1       +29.0      0          +7.9   --       --     --    --         --         route_first.rst
+                                               (SS)                  (FF)
+routed                    GDS          1       +12.5      0          +2.9   0        314    1,302 143,771    21,349     route_first.rst
+                                               (SS)                  (FF)
+clean route               GDS          1       +12.1      0          +4.4   0        745    0     150,264    --         route_drc.rst
+                                               (SS)                  (FF)
+whole sign-off, first     sign-off     1       +19.7      0          +2.4   --       --     --    143,771    21,349     signoff_first.rst
+layout (partial)                               (SS)                  (FF)
+scan enable tree, scan    GDS          1       +8.9       0          +6.7   0        526    0     136,620    21,107     scan_reorder.rst
+reorder (b1d4bd0)                              (SS)                  (FF)
+whole sign-off, routed    sign-off     1       +21.0      0          +5.8   --       --     0     136,620    21,107     signoff_routed.rst,
+layout (b1d4bd0)                               (SS)                  (FF)                                               signoff.csv
+========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
 b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
