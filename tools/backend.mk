@@ -11,6 +11,10 @@
 #   make routed-picture    the routed layout as doc/dmt_routed.png
 #   make clock-report      insertion, skew and hold-buffer area of the routed design
 #   make clock-report-bad  the same report failing on a bad case, as it must
+#   make clock-report-taps the same report with the tree's nets at its first
+#                          level of four or more renamed clk_trunk_tap<N>:
+#                          passes when the tap groups appear and together
+#                          hold every clk sink at each corner
 #   make scan-reorder-bad  the clock tree stage with two scan inputs traded
 #                          after the reorder; passes only when the reorder's
 #                          trace stops the stage
@@ -31,6 +35,7 @@ ROUTER_SCRIPT  := laypnr -exit
 
 CLOCK_REPORT   := scripts/clock_report.tcl
 CLOCK_BAD_CASE := tests/cases/clock/bad_tree.tcl
+CLOCK_TAP_CASE := tests/cases/clock/trunk_taps.tcl
 
 # What every stage after placement reads besides its own file and input:
 # the two-corner opener, the clock plan and the shared reports.
@@ -85,10 +90,27 @@ clock-report-bad: final
 	    echo "clock-report-bad: the report failed on the bad case, as it must"; \
 	fi
 
-# One layout run at a time on the shared machine.
-.NOTPARALLEL: cts route final gds clock-report clock-report-bad
+# The tap groups on a tree whose nets are named as a trunk's taps: each
+# corner's tap lines must add up to the clk total, with no sink left under
+# no tap.
+clock-report-taps: final
+	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report_taps DMT_CASE=$(CLOCK_TAP_CASE) \
+	    laypnr -exit $(CLOCK_REPORT) > $(REPORTS)/clock_report_taps.log 2>&1 \
+	    || { grep -E "^(PASS|FAIL|case)" $(REPORTS)/clock_report_taps.log; echo "clock-report-taps: the report failed"; exit 1; }
+	@grep -E "^(case|(ss|ff) +clk +(total|tap|untapped))" $(REPORTS)/clock_report_taps.log
+	@awk '$$2 == "clk" && $$3 == "total" { total[$$1] = $$4 } \
+	      $$2 == "clk" && $$3 == "tap" { taps[$$1] += $$4; count[$$1]++ } \
+	      END { bad = 0; n = 0; \
+	            for (c in total) { n++; if (count[c] < 2 || taps[c] != total[c]) { bad = 1; \
+	                printf "clock-report-taps: %s: %d tap groups hold %d of %d sinks\n", c, count[c], taps[c], total[c] } } \
+	            if (n < 2) { print "clock-report-taps: no totals at both corners"; bad = 1 } \
+	            exit bad }' $(REPORTS)/clock_report_taps.log
+	@echo "clock-report-taps: the tap groups hold every clk sink at both corners"
 
-.PHONY: cts route final gds routed-picture clock-report clock-report-bad
+# One layout run at a time on the shared machine.
+.NOTPARALLEL: cts route final gds clock-report clock-report-bad clock-report-taps
+
+.PHONY: cts route final gds routed-picture clock-report clock-report-bad clock-report-taps
 
 # ---------------------------------------------------------------- scan reorder bad case
 
