@@ -15,6 +15,8 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make handoff              hand-off views of the routed block (tools/handoff.mk),
+#                             with handoff-check, handoff-review and their bad cases
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -27,6 +29,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 # ---------------------------------------------------------------- checks and CI
 
@@ -59,19 +62,21 @@ check-route-bad:
 # the flow at full size through routing and GDS, the early sign-off checks on
 # the placed design, the floorplan, slack, route, clock, scan enable, scan
 # reorder, Vt and lane stage checks with their bad cases, the hold-buffer
-# breakdown, the equivalence of the placed netlist with the RTL and the scan
-# flush of the routed netlist.
+# breakdown, the equivalence of the placed netlist with the RTL, the scan
+# flush of the routed netlist, and the hand-off views with their check and
+# review and the bad cases of both.
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
 	$(MAKE) gds
-	$(MAKE) check-route check-route-bad clock-report clock-report-bad
+	$(MAKE) check-route check-route-bad clock-report clock-report-bad clock-report-taps
 	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad hold-breakdown
 	$(MAKE) check-vt check-vt-bad lane-stages lane-stages-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad
+	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
 
