@@ -115,3 +115,18 @@ reason = "register port: the 4-phase request level into clk and the done level b
 scheme = "qualified"
 from = ["u_regs.u_port.held_write", "u_regs.u_port.held_address", "u_regs.u_port.held_write_data", "u_regs.read_data_hold"]
 reason = "register port: address, write data and read data are held by the 4-phase handshake and read only while the synchronised request (clk side) or done level (rclk side) says they are stable"
+
+# Hand-off views of the block (integration notes): the committed LEF abstract,
+# Liberty models and pin order table equal the ones that make handoff builds
+# from the routed layout; make handoff-views copies them for a commit.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order.rst"
