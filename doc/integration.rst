@@ -1,0 +1,281 @@
+DMT integration notes
+=====================
+
+The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integrator
+what the block's hand-off views hold and what the chip owes the block. The block's
+function, ports and timing targets are in the DMT specification and the DMT interface.
+
+Figures below come from the routed layout that ``make gds`` builds at commit 686bc9f
+(LANES = 1, THREADS = 4), unless a row names another run. Its flow stages and RTL are
+those of b1d4bd0, whose layout the whole sign-off run judged (runs: Whole sign-off run
+on the routed layout), and its clock figures equal that layout's. The closure figures
+of the final layout replace them when it is signed off.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed database that sign-off judges
+(build/flow/6_1_final.odb), into build/handoff/. ``make handoff-views`` copies the
+LEF, both Liberty files and the pin order table to views/ and doc/ for a commit; the
+sign-off configuration compares the committed copies with the built ones at every
+whole run.
+
+==================== ======================= ==============================================
+View                 File (build/handoff/)   Content
+==================== ======================= ==============================================
+Layout               dmt.gds                 the flow's GDS stage: the kit's layer map,
+                                             filler cells in every free site; SRAMs as
+                                             empty cells (see SRAM views); top cell
+                                             dmt, database unit 0.00025 um
+Abstract             dmt.lef (views/)        outline, 1,377 signal pins, VDD and VSS on M7,
+                                             obstructions on M1 to M7
+Timing, SS           dmt_ss.lib (views/)     0.63 V, 100 C; one cell ``dmt``
+Timing, FF           dmt_ff.lib (views/)     0.77 V, 0 C; one cell ``dmt``
+Netlist              dmt.v                   logic cells only: no fillers, no taps
+Physical netlist     dmt_physical.v          every instance, fillers and taps too, with
+                                             the supply connections
+Parasitics           dmt_ss.spef,            each corner's session's extraction
+                     dmt_ff.spef
+Constraints          dmt_func.sdc,           the block's constraints of each mode, each
+                     dmt_shift.sdc           budget's reference register resolved (SS)
+Pin order            pin_order.rst (doc/)    Pin order of the DMT block
+==================== ======================= ==============================================
+
+The kit's extraction rules hold one RC corner, so both SPEF files hold the same
+wires; their values differ in the last digits on a few nets between the two sessions.
+
+``make handoff-check`` holds the views to each other (Timing models), and
+``make handoff-review`` reads them as a new integrator does; what that review tried and
+saw is the run record Hand-off review (runs).
+
+Outline and pins
+----------------
+
+The outline is 355.968 um by 239.760 um, origin at the lower left corner, class
+BLOCK. The block has no east pin.
+
+====== ======= ====== ========================= ====================================
+Edge   Pins    Layer  Span along the edge (um)  Ports
+====== ======= ====== ========================= ====================================
+west   644     M4     5.052 to 129.564 (y)      req_*, hit_*
+north  562     M5     98.556 to 337.212 (x)     l1_*
+south  171     M5     5.052 to 333.564 (x)      reg_*, rclk, rst_n, scan_*, clk
+east   0       --     --                        --
+====== ======= ====== ========================= ====================================
+
+A signal pin is one rectangle on the die's edge, 0.084 um deep and 0.024 um wide, on
+M4 (west) or M5 (north, south). The order of every pin along its
+edge, with its offset and layer, is the table of Pin order of the DMT block, which
+``make handoff`` generates from the LEF. The pin order is fixed: the sign-off
+configuration fails a whole run whose rebuilt LEF or pin order table differs from the
+committed one.
+
+Obstructions
+~~~~~~~~~~~~
+
+The LEF blocks each layer that the block uses over the whole outline: M1 to M7, and the
+kit's threshold-voltage layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP). The pin shapes lie
+inside the M4 and M5 obstructions; a top reaches each pin from outside the outline, as
+the routing trial of the hand-off review does. M8 and M9 hold no shape of the block.
+
+Clocks
+------
+
+=========== ====================== ============================================
+Clock       Pin                    Period (func, shift)
+=========== ====================== ============================================
+clk         south, x = 333.564 um  0.952 ns, 10.0 ns
+rclk        south, x = 295.260 um  4.0 ns, 10.0 ns; asynchronous to clk
+=========== ====================== ============================================
+
+clk enters at the southeast corner: its pin is 22.404 um from the east end of the
+south edge. The tree inside the block is the tree builder's own from the clk pin, in
+SLVT buffers; the SRAMs' clock pins hang on it (DMT specification, Clock tree).
+
+Latency that the block presents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mean arrival at the registers from an ideal edge at the clock pin, midway between
+early and late (``make handoff``, FIGURE handoff_mean_arrival lines):
+
+====== ========= =========
+Clock  SS        FF
+====== ========= =========
+clk    287.3 ps  196.0 ps
+rclk   44.5 ps   31.6 ps
+====== ========= =========
+
+The Liberty models carry the tree as min and max clock tree arcs on clk and rclk; at an
+ideal edge (``make handoff-review``) clk reads 260.6 to 329.0 ps at SS and 173.3 to
+232.7 ps at FF, rclk 42.3 to 46.2 ps and 29.8 to 33.1 ps, the block's 5% early and late
+derates included. The clock report, which drives the clk pin with the specification's
+BUFx2 (DMT specification, Clocks and constraints), reads 285.9 to 338.9 ps at SS and
+186.6 to 235.4 ps at FF over every flop and SRAM clock pin (Clock report by sink group,
+runs).
+
+The port budgets count from the mean arrival, not from the clk pin (DMT specification,
+Clocks and constraints): a neighbour is clocked from the same spine, and its launch and
+capture share the tree's insertion. The chip's tree therefore reaches the dmt clk pin
+287.3 ps (SS) or 196.0 ps (FF) ahead of the neighbour's registers. Every picosecond by
+which the chip misses that balance comes out of a port budget, on the setup side in one
+direction and on the hold side in the other.
+
+Port budgets at the neighbour
+-----------------------------
+
+The block's constraints give each port group a budget outside the block, from the mean
+arrival, with 30 ps of setup and 8 ps of hold uncertainty on top:
+
+============================ ====== ========== ============ ===========================
+Ports                        Edge   Clock      Budget, max  Meaning at the neighbour
+============================ ====== ========== ============ ===========================
+req_*, hit_*                 west   clk        380 ps       launch, logic and top wire
+                                                            to a dmt input; dmt output
+                                                            pin to capture, setup
+                                                            included
+l1_*                         north  clk        475 ps       the same
+reg_*                        south  rclk       1.6 ns       the same on rclk
+scan_in, scan_out 0 to 42    south  clk        380 ps       the same, in both modes
+scan_in, scan_out 43         south  rclk       380 ps       the same, in both modes
+============================ ====== ========== ============ ===========================
+
+Every minimum budget is 0 ps: an input may change at the mean arrival, and the
+neighbour holds against a dmt output that changes no earlier than the mean arrival.
+
+The block's own side of each budget, from the routed block's port timing in the
+hand-off check (``make handoff-check``, its block tables reduced by
+scripts/port_budgets.py), in ps after the mean arrival, without uncertainty:
+
+=========================== ======= ========= ========== =========== ===========
+Ports                       Clock   Input     Input      Output      Output
+                                    latest    holds to   latest      earliest
+                                    (SS)      (FF)       (SS)        (FF)
+=========================== ======= ========= ========== =========== ===========
+req_*, hit_*                clk     +467.0    -58.5      +416.9      +92.3
+l1_*                        clk     +570.0    -24.5      +335.4      +88.0
+reg_*                       rclk    +3882.7   -15.3      +178.2      +63.1
+scan_in, scan_out 0 to 42   clk     +528.8    -34.4      +401.9      +51.6
+scan_in, scan_out 43        rclk    +3659.7   -132.5     +335.2      +138.7
+=========================== ======= ========= ========== =========== ===========
+
+Read for req_*: an input may reach its pin up to 467.0 ps after the mean arrival at SS,
+against the 380 ps that the neighbour may use and the 30 ps of uncertainty; a req_* or
+hit_* output changes at most 416.9 ps after the mean arrival, which leaves the
+neighbour 952 - 416.9 - 30 = 505.1 ps against its 380 ps.
+
+scan_en and rst_n carry no budget of this kind:
+
+* scan_en is held at 0 by case analysis in functional mode and at 1 in shift mode. Its
+  buffer tree needs it at the pin 1,420 ps before a capturing clk edge at SS, so it is
+  timed only at the 10 ns of shift mode, where it leaves 8.58 ns. A top keeps it static
+  in functional mode.
+* rst_n is asynchronous (Reset).
+
+Reset
+-----
+
+rst_n is asserted asynchronously and released through a two-flop synchroniser in each
+clock domain (u_rst_sync_clk, u_rst_sync_rclk); the domains leave reset at different
+times (DMT interface, Reset). The block's constraints give rst_n a maximum delay of one
+clk period (952 ps) from the pin, without clock latency, and no hold check; a top
+routes it so. In shift mode the tester holds rst_n inactive. The four flip-flops of the
+synchronisers assert asynchronously and are on no scan chain in this layout.
+
+Scan
+----
+
+================= ======= ============ ======================================
+Chains            Clock   Flip-flops   Ports
+================= ======= ============ ======================================
+0 to 42           clk     605 or 606   scan_in[0:42], scan_out[0:42]
+43                rclk    62           scan_in[43], scan_out[43]
+================= ======= ============ ======================================
+
+Hookup in shift mode: scan_en at 1, clk and rclk at 100 MHz, each chain's scan_in from
+the chip's scan source and its scan_out to the chip's scan sink, with the budgets above.
+Each link of a chain inverts (DMT specification, Reset, test and clock gating); the test
+program takes each chain's length and inversion from the routed netlist, whose chains
+``make scan-flush`` shifts and checks. Chain 43 shifts on rclk and the others on clk;
+the block's shift constraints time both clocks at 10 ns. The chain lengths are those of the scan stitch
+stage (build/flow/logs/3_1_scan_stitch.log); the clock tree stage reorders each chain's
+flip-flops and keeps its ports.
+
+Supply
+------
+
+VDD and VSS are the block's M7 straps, 33 each, 0.544 um wide, upright from y = 2.151 um
+to 237.609 um at a pitch of 10.8 um; each VSS strap stands 0.448 um west of a VDD
+strap, the first pair at x = 2.888 um (VSS) and 3.880 um (VDD). Below M7 the block's
+grid runs M6 across and M5 up (DMT specification, Power grid). The chip's grid on M8
+and M9 lands on the M7 straps by its own vias; the block leaves M8 and M9 free over its
+whole outline.
+
+IR drop
+~~~~~~~
+
+The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
+the cells (the block's locked limits, ir_drop_pct). The whole sign-off run on the routed layout of
+b1d4bd0 read VDD 2.95% (20.6 mV) and VSS 2.77% (19.4 mV), with every M7 strap a source,
+at 244.8 mW on the workload run (functional mode, TT). The drop of the chip's grid from
+its bumps to the M7 straps comes on top of that 3%, and the 96 instances draw 96 x
+244.8 mW = 23.5 W at TT on that workload.
+
+Timing models
+-------------
+
+================ ==================== ============================================
+Model            Corner               Use
+================ ==================== ============================================
+dmt_ss.lib       SS 0.63 V 100 C      setup
+dmt_ff.lib       FF 0.77 V 0 C        hold
+================ ==================== ============================================
+
+* Each model is written in a session of its own, with only its corner's cells loaded,
+  from the block's constraints without set_driving_cell (which would count the port's
+  driver into every arc, the clock's too) and without the case analysis on scan_en, so
+  that one model serves both modes; the top sets the mode.
+* Interface timing only: setup and hold arcs of every timed input to clk or rclk,
+  clock-to-output arcs of every output, min and max clock tree arcs, minimum period and
+  pulse width on both clocks, pin capacitances and the 320 ps transition limit.
+* The setup and hold arcs carry the block's derates (5% on cells and nets, 10% on the
+  SRAMs); the clock-to-output arcs carry none and take the top's cell derate. A top
+  with the block's 5% reproduces the routed block's own timing.
+* No arc carries uncertainty; the top adds its own.
+* The 61 reserved inputs that the block ignores (req_data[31:20], req_data[511:482],
+  reg_wdata[31:13]) have no arc.
+* No TT model is handed off.
+
+Agreement with the routed block (``make handoff-check``): under the same reference
+constraints, every port's setup and hold slack on the model lies within 1.03 ps of the
+routed block's at SS and 0.83 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
+of the clk period).
+
+SRAM views
+----------
+
+The kit's SRAM macros (fakeram7_64x256, fakeram7_64x28, fakeregfile_128x64) have a
+typical Liberty view only and an abstract LEF; they have no layout. Hence:
+
+* Every figure that rests on an SRAM is an estimate: their arcs are the typical view at
+  SS and at FF, with a 10% derate (DMT specification, Clocks and constraints), in the
+  block's sign-off and in the models' arcs through them.
+* The GDS holds each of the 31 SRAMs as an empty cell of its name, a placeholder for
+  the macro's layout, which the chip's GDS must receive from the memory's supplier.
+* Their power is the assumed figure of the locked limits (3.5, 2.0 and 0.8 mW a macro).
+
+Known limits and open items
+---------------------------
+
+* Closure figures of the final layout (slack, clock, IR drop, hand-off check): to be
+  filled from the final whole sign-off run.
+* The designed clock trunk (tap nets clk_trunk_tap<N>) is not in this layout; the clock
+  report lists its tap groups once it is.
+* The reset synchronisers' flip-flops are on no scan chain in this layout.
+* The GDS has no metal density fill; sign-off's DRC judged it without.
+* The LEF has no antenna figures for the pins; the top's antenna check does not see the
+  block's gates.
+* The LEF's obstructions cover the threshold-voltage layers over the whole outline.
+* No TT timing model.
+* Hold at the top: flat timing of a top with ASAP7 blocks read hold 4 to 6 ps worse
+  inside a block than the block alone (sign-off's notes on closing); the block's hold
+  margin at FF is +5.8 ps (runs: Whole sign-off run on the routed layout).

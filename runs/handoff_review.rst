@@ -1,0 +1,125 @@
+Hand-off review
+===============
+
+Run
+---
+
+``make handoff``, then ``make handoff-check handoff-review`` and their bad cases
+(``make handoff-check-bad handoff-review-bad``), on the routed layout that ``make gds``
+builds at commit 686bc9f (LANES = 1, THREADS = 4). The views were read as a new
+integrator reads them: each in a fresh session with the kit's files and nothing of the
+block's own around them. The notes are the DMT integration notes.
+
+What was tried
+--------------
+
+=================================== ================================================
+Try                                 Session
+=================================== ================================================
+LEF abstract alone                  place-and-route tool: the kit's technology LEF
+                                    and dmt.lef; the master, pins, supply pins and
+                                    obstructions read through the database
+Routing trial                       place-and-route tool: a 420 um by 300 um top
+                                    (tests/cases/handoff/trial_top.v) with one dmt
+                                    at (30.24, 30.24) um, five of its pins joined
+                                    to top ports, routed on M2 to M7
+Liberty models alone                timing analysis (sta): dmt_ss.lib and
+                                    dmt_ff.lib, no netlist; cell, pins, arc sets
+                                    by role, clock tree arcs
+GDS alone                           the layout viewer's Python module: top cell,
+                                    extent, SRAM cells, M8 and M9
+Views against each other            hand-off check: ports of the LEF, the netlist
+                                    and both models; each model's port timing
+                                    against the routed block's at its corner
+=================================== ================================================
+
+What was seen
+-------------
+
+LEF abstract, against the notes (Outline and pins; Supply)::
+
+    SEEN master dmt, class BLOCK, 355.968 um by 239.760 um
+    SEEN 1377 signal pins, supply pins VDD VSS
+    SEEN clk on the south edge at 333.564 um on M5, 22.404 um from the east end
+    SEEN supply VDD: 33 shapes on M7
+    SEEN supply VSS: 33 shapes on M7
+    SEEN obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP
+    PASS outline, pin_edges, clock_entry, pin_order_table, supply_pins,
+         obstructions_m1_m7, free_m8_m9: 7 passed, 0 failed
+
+Routing trial::
+
+    SEEN clk routed to u_dmt/clk
+    SEEN hd0 routed to u_dmt/hit_data[0]
+    SEEN l1d0 routed to u_dmt/l1_req_data[0]
+    SEEN ra0 routed to u_dmt/reg_addr[0]
+    SEEN rq0 routed to u_dmt/req_data[0]
+    PASS trial_routed, trial_wiring (0 faults), trial_rules (0 markers): 3 passed
+
+Liberty models, against the notes (Timing models; Clocks)::
+
+    SEEN ss: cell dmt, 1121 inputs, 256 outputs
+    SEEN ss: arc sets by role: width 2 period 2 {min clock tree path} 2
+         {max clock tree path} 2 hold 1058 setup 1060 {Reg Clk to Q} 512
+    SEEN ss: clk clock tree, rising edge 260.6 to 329.0 ps, falling edge 272.2 to 345.2 ps
+    SEEN ss: rclk clock tree, rising edge 42.3 to 46.2 ps, falling edge 46.9 to 50.8 ps
+    SEEN ff: clk clock tree, rising edge 173.3 to 232.7 ps, falling edge 182.6 to 253.5 ps
+    SEEN ff: rclk clock tree, rising edge 29.8 to 33.1 ps, falling edge 30.2 to 33.9 ps
+    PASS outputs_launched, inputs_checked (61 reserved inputs without arcs),
+         latency_clk, latency_rclk at each corner, both_corners, ff_faster:
+         10 passed, 0 failed
+
+GDS::
+
+    SEEN 1 top cell(s) ['dmt'], 285 cells, dbu 0.00025 um
+    SEEN dmt extent 0.000 0.000 355.968 239.760 um
+    SEEN SRAM instances {'fakeram7_64x28': 8, 'fakeram7_64x256': 19, 'fakeregfile_128x64': 4}
+    PASS top_cell, extent, sram_placeholders, free_m8_m9: 4 passed, 0 failed
+
+Hand-off check::
+
+    PASS ports_netlist, ports_lef, ports_lib_ss, ports_lib_ff: 1377 port bits each
+    PASS supply_pins    LEF supply pins ['VDD', 'VSS']
+    PASS setup_ss   1314 ports; largest difference 1.03 ps at hit_data[120], within 3.90 ps
+    PASS hold_ss    1313 ports; largest difference 0.71 ps at hit_data[119], within 3.90 ps
+    PASS setup_ff   1314 ports; largest difference 0.74 ps at hit_data[56], within 3.90 ps
+    PASS hold_ff    1313 ports; largest difference 0.83 ps at hit_data[56], within 3.90 ps
+
+Bad cases: the check fails ports_lef on a LEF without hit_data[7] and setup_ss (484.0 ps
+at scan_en) with the FF model read as the SS one; the review fails pin_order_table on
+that LEF, cell_ss on that model, and extent, sram_placeholders and free_m8_m9 on a GDS
+with a shape on M9 past the east edge and a non-empty SRAM cell.
+
+Findings
+--------
+
+Each is written into the notes where it bears on the integrator.
+
+* The pin shapes lie inside the M1 to M7 obstructions, which cover the whole outline.
+  The router reached all five trial pins from outside the outline, with no rule marker.
+* The obstructions also cover the kit's six threshold-voltage layers (listed as a
+  known limit).
+* The models' setup and hold arcs carry the block's 5% derates; their clock-to-output
+  arcs carry none. Compared without derates on either side, the inputs differed by
+  the derates' share of their paths; with derates on the block side alone, the outputs
+  did. With the block's 5% set on both sides, as a top sets it, every port agrees
+  within 1.03 ps. The notes say how a top derates the model.
+* scan_en needs to reach its pin 1,420 ps before a capturing clk edge at SS, so its arcs
+  suit shift mode only; in functional mode a top holds it at 0.
+* The mean clk arrival from an ideal edge, 287.3 ps at SS (``make handoff``), lies
+  17.4 ps under the mean of the clock report's flop latencies, 304.7 ps
+  (``make clock-report``, build/flow/reports/clock_report/clock_latency_ss.txt), whose
+  clk pin the specification's BUFx2 drives; the models are written without that
+  driver. At FF: 196.0 ps against 203.8 ps.
+* The SS and FF SPEF come from one RC corner and differ only in the last digits of a
+  few nets.
+* The LEF has no antenna figures.
+
+What was not tried
+------------------
+
+* The netlists in simulation or equivalence at a top; the SDC files read at a top.
+* The GDS merged into a chip's GDS, and DRC or LVS of a top around the block.
+* A TT model (none is handed off) and a multi-corner top session.
+* Pin access to every pin: the routing trial joins five pins, one or two on each edge
+  that has pins.
