@@ -85,6 +85,12 @@ Hand-off check::
     PASS setup_ff   1314 ports; largest difference 0.74 ps at hit_data[56], within 3.90 ps
     PASS hold_ff    1313 ports; largest difference 0.83 ps at hit_data[56], within 3.90 ps
 
+Rebuilt from nothing in a second folder (``make FLOW_DIR=build/flow2 THREADS=4
+handoff``, 409 s of stages from synthesis, the hand-off stages 45 s at 2.16 GB at most),
+the routed DEF equals build/flow's, and the LEF, both models and the pin order table
+equal the committed views byte for byte; the hand-off check passes there with the same
+figures.
+
 Bad cases: the check fails ports_lef on a LEF without hit_data[7] and setup_ss (484.0 ps
 at scan_en) with the FF model read as the SS one; the review fails pin_order_table on
 that LEF, cell_ss on that model, and extent, sram_placeholders and free_m8_m9 on a GDS
