@@ -271,7 +271,8 @@ Known limits and open items
 * The designed clock trunk (tap nets clk_trunk_tap<N>) is not in this layout; the clock
   report lists its tap groups once it is.
 * The reset synchronisers' flip-flops are on no scan chain in this layout.
-* The GDS has no metal density fill; sign-off's DRC judged it without.
+* The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
+  the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the
   block's gates.
 * The LEF's obstructions cover the threshold-voltage layers over the whole outline.
