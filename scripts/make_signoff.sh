@@ -64,13 +64,17 @@ run_step() {
     echo "make signoff: $name: $verdict, $wall_s s"
 }
 
+# The hand-off views go before the sign-off run, which compares the
+# committed views with them ([[rebuilt]]).
 run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
+run_step handoff           make FLOW_DIR="$flow_dir" handoff
 run_step signoff           signoff run signoff/dmt.toml -j "$threads" --record -D layout="$flow_dir/final/dmt"
 run_step check-route       make FLOW_DIR="$flow_dir" check-route
 run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
 run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
-run_step clock             make FLOW_DIR="$flow_dir" clock-report clock-report-bad trunk-bad hold-breakdown
+run_step clock             make FLOW_DIR="$flow_dir" clock-report clock-report-bad clock-report-taps trunk-bad hold-breakdown
 run_step vt-and-stages     make FLOW_DIR="$flow_dir" check-vt check-vt-bad lane-stages lane-stages-bad
+run_step handoff-checks    make FLOW_DIR="$flow_dir" handoff-check handoff-check-bad handoff-review handoff-review-bad
 
 verdict_line=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 if [ -z "$verdict_line" ]; then
