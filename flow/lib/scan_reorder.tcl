@@ -18,6 +18,13 @@
 #   inside   a group's flops by nearest neighbour from the entry flop
 #   end      the group nearest to scan_out last, its flop nearest to the
 #            port at the end; no chain ends on a synchroniser's first stage
+#   pairs    a reset synchroniser's second stage right after its first stage
+#            (as the stitching stage puts it), so that the first stage's
+#            output reaches the second stage's scan mux alone
+#
+# A scan flop's scan input is its SI pin; a reset synchroniser's flop (no
+# scan twin in the kit) shifts through the scan mux in front of its D
+# (scan_swap.tcl), whose B2 is its scan input.
 #
 # Hold skew is what the hold check at FF sees: the capture flop's late clock
 # arrival less the launch flop's early one, less the pessimism of the tree
@@ -41,8 +48,65 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- netlist helpers
 
+# The scan mux (AO22) whose Y drives a plain flop's D, or empty for a scan
+# flop or a flop without one. The swap keeps the mux and its net from repair,
+# so the mux drives D directly.
+proc reorder_scan_mux {inst} {
+    if {![string match DFF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set mux [$iterm getInst]
+            if {[string match AO22* [[$mux getMaster] getName]] && [[$iterm getMTerm] getName] eq "Y"} {
+                return $mux
+            }
+        }
+    }
+    return ""
+}
+
+# A flop on a chain: a scan flop, or a plain flop behind a scan mux.
 proc reorder_is_flop {inst} {
-    return [string match SDF* [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        return 1
+    }
+    return [expr {[string match DFF* $master] && [reorder_scan_mux $inst] ne ""}]
+}
+
+# A chain flop's scan input pin: SI, or the scan mux's B2.
+proc reorder_scan_input {inst} {
+    set mux [reorder_scan_mux $inst]
+    if {$mux ne ""} {
+        return [$mux findITerm B2]
+    }
+    return [$inst findITerm SI]
+}
+
+# The chain flop whose scan input an input pin is, or empty: the flop of an SI
+# pin, or the flop that a scan mux's B2 feeds.
+proc reorder_flop_of {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master]} {
+        return [expr {$pin eq "SI" ? $inst : ""}]
+    }
+    if {![string match AO22* $master] || $pin ne "B2"} {
+        return ""
+    }
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [string match DFF* [[$flop getMaster] getName]]} {
+            return $flop
+        }
+    }
+    return ""
 }
 
 # Buffers and inverters that repair puts on a net (inverters in pairs).
@@ -85,8 +149,7 @@ proc reorder_scan_loads {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[reorder_is_flop $inst] && $pin eq "SI"} {
+        if {[reorder_flop_of $iterm] ne ""} {
             lappend found $iterm
         } elseif {[reorder_is_repeater $inst]} {
             lappend found {*}[reorder_scan_loads [reorder_output_net $inst] [expr {$depth + 1}]]
@@ -133,7 +196,7 @@ proc reorder_trace {block index} {
         if {[llength $loads] > 1} {
             error "scan_reorder: chain $index forks after [llength $flops] flops"
         }
-        set inst [[lindex $loads 0] getInst]
+        set inst [reorder_flop_of [lindex $loads 0]]
         if {[dict exists $seen [$inst getName]]} {
             error "scan_reorder: chain $index loops at [$inst getName]"
         }
@@ -256,34 +319,93 @@ proc reorder_clock_root {iterm} {
     return ""
 }
 
-# A synchroniser's first stage, as the stitching stage tells it: D comes,
-# through inverters and buffers only, from a flop of another clock or from a
-# port.
-proc reorder_is_first_stage {inst domain_of} {
-    set net [[$inst findITerm D] getNet]
+# A flop's functional data net: D, or the scan mux's A2.
+proc reorder_data_net {inst} {
+    set mux [reorder_scan_mux $inst]
+    if {$mux ne ""} {
+        return [[$mux findITerm A2] getNet]
+    }
+    return [[$inst findITerm D] getNet]
+}
+
+# Where a flop's functional data comes from, through inverters and buffers
+# only: port, same (a flop of its clock, with that flop), other (a flop of
+# another clock) or none.
+proc reorder_data_source {inst domain_of} {
+    set net [reorder_data_net $inst]
     for {set depth 0} {$depth < 4} {incr depth} {
         if {$net eq "NULL" || $net eq ""} {
-            return 0
+            return none
         }
         set source [reorder_net_source $net]
         if {$source eq ""} {
-            return 0
+            return none
         }
         if {[string match "*dbBTerm*" $source]} {
-            return 1
+            return port
         }
         set driver [$source getInst]
         set master [[$driver getMaster] getName]
         if {[dict exists $domain_of [$driver getName]]} {
-            return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
+            if {[dict get $domain_of [$driver getName]] eq [dict get $domain_of [$inst getName]]} {
+                return [list same $driver]
+            }
+            return other
         }
         if {[string match BUF* $master] || [string match INV* $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
-            return 0
+            return none
+        }
+    }
+    return none
+}
+
+# Whether a flop's asynchronous set or reset comes from a port, through
+# buffers and inverters.
+proc reorder_async_from_port {inst} {
+    foreach pin {SETN RESETN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            if {$net eq "NULL" || $net eq ""} break
+            set source [reorder_net_source $net]
+            if {$source eq ""} break
+            if {[string match "*dbBTerm*" $source]} {
+                return 1
+            }
+            set driver [$source getInst]
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
         }
     }
     return 0
+}
+
+# A synchroniser's first stage, as the stitching stage tells it: its data
+# comes, through inverters and buffers only, from a flop of another clock or
+# from a port; or, in a reset synchroniser, its asynchronous set or reset
+# comes from a port and its data from no flop of its own clock.
+proc reorder_is_first_stage {inst domain_of} {
+    set from [lindex [reorder_data_source $inst $domain_of] 0]
+    if {$from in {port other}} {
+        return 1
+    }
+    return [expr {[reorder_async_from_port $inst] && $from ne "same"}]
+}
+
+# A reset synchroniser's later stage: a muxed flop whose data comes from a
+# muxed flop of its own clock. Returns that flop (the stage before), or empty.
+proc reorder_stage_before {inst domain_of} {
+    if {[reorder_scan_mux $inst] eq ""} {
+        return ""
+    }
+    lassign [reorder_data_source $inst $domain_of] from driver
+    if {$from ne "same" || [reorder_scan_mux $driver] eq ""} {
+        return ""
+    }
+    return $driver
 }
 
 # ---------------------------------------------------------------- chains as stitched
@@ -323,6 +445,21 @@ foreach inst [$block getInsts] {
 if {$flop_count != $scan_flops} {
     error "scan_reorder: the chains hold $flop_count flops of $scan_flops"
 }
+
+# Reset synchroniser pairs: each later stage by the name of its stage before.
+set muxed_flops 0
+set follower_of [dict create]
+dict for {name root} $domain_of {
+    set inst [$block findInst $name]
+    if {[reorder_scan_mux $inst] ne ""} {
+        incr muxed_flops
+    }
+    set before [reorder_stage_before $inst $domain_of]
+    if {$before ne ""} {
+        dict set follower_of [$before getName] $inst
+    }
+}
+set followers [lmap inst [dict values $follower_of] {$inst getName}]
 
 # ---------------------------------------------------------------- hold skew of a link
 
@@ -539,16 +676,36 @@ set new_chains {}
 set moved_ends 0
 for {set index 0} {$index < $chain_count} {incr index} {
     set flops [lindex $chains $index]
-    set start_net [[[lindex $flops 0] findITerm SI] getNet]
-    set order [reorder_chain $flops [reorder_source_point $start_net] \
+    set start_net [[reorder_scan_input [lindex $flops 0]] getNet]
+    # Later stages leave the tour and rejoin it after their stage before.
+    set leading {}
+    foreach inst $flops {
+        if {[$inst getName] ni $followers} {
+            lappend leading $inst
+        }
+    }
+    set toured [reorder_chain $leading [reorder_source_point $start_net] \
         [reorder_port_point $block "scan_out\[$index\]"]]
 
+    # Each reset synchroniser's later stage right after its stage before.
+    set order {}
+    foreach inst $toured {
+        lappend order $inst
+        set name [$inst getName]
+        while {[dict exists $follower_of $name]} {
+            set next [dict get $follower_of $name]
+            lappend order $next
+            set name [$next getName]
+        }
+    }
+
     # A chain that would end on a synchroniser's first stage ends on the last
-    # flop before it that is none, moved to the end.
+    # flop before it that is none and follows no stage, moved to the end.
     set last [expr {[llength $order] - 1}]
     if {[reorder_is_first_stage [lindex $order $last] $domain_of]} {
         for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-            if {![reorder_is_first_stage [lindex $order $other] $domain_of]} break
+            set candidate [lindex $order $other]
+            if {![reorder_is_first_stage $candidate $domain_of] && [$candidate getName] ni $followers} break
         }
         if {$other < 0} {
             error "scan_reorder: chain $index holds only synchroniser first stages"
@@ -588,7 +745,7 @@ proc reorder_figures {chains limit} {
                 incr late_ss
             }
         }
-        set start_net [[[lindex $flops 0] findITerm SI] getNet]
+        set start_net [[reorder_scan_input [lindex $flops 0]] getNet]
         set wire [expr {$wire + [reorder_wire [reorder_source_point $start_net] $flops \
             [reorder_port_point $block "scan_out\[$index\]"]]}]
         incr index
@@ -639,10 +796,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set net [[$inst findITerm A] getNet]
     }
 
-    set start_net [[[lindex $flops 0] findITerm SI] getNet]
+    set start_net [[reorder_scan_input [lindex $flops 0]] getNet]
     set old_nets [list [$end_sink getNet]]
     foreach inst $flops {
-        set si [$inst findITerm SI]
+        set si [reorder_scan_input $inst]
         lappend old_nets [$si getNet]
         $si disconnect
     }
@@ -652,7 +809,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous_name ""
     set position 0
     foreach inst $order {
-        [$inst findITerm SI] connect $previous
+        [reorder_scan_input $inst] connect $previous
         if {$previous_name ne "" && !([dict exists $old_next $previous_name] \
                 && [dict get $old_next $previous_name] eq [$inst getName])} {
             incr links_moved
@@ -694,10 +851,28 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 }
 
+# Every reset synchroniser's later stage right after its stage before.
+set pairs_adjacent 0
+dict for {before after} $follower_of {
+    set previous ""
+    foreach traced $new_chains {
+        set position [lsearch -exact $traced $after]
+        if {$position > 0} {
+            set previous [[lindex $traced [expr {$position - 1}]] getName]
+        }
+    }
+    if {$previous ne $before} {
+        error "scan_reorder: [$after getName] follows '$previous' on its chain, not its stage before $before"
+    }
+    incr pairs_adjacent
+}
+
 lassign [reorder_figures $new_chains $reorder_report] \
     links after_late_ff after_late_ss after_worst after_wire
 
 stage_figure scan_reorder_chains $chain_count count
+stage_figure scan_reorder_muxed_flops $muxed_flops count
+stage_figure scan_reorder_sync_pairs $pairs_adjacent count
 stage_figure scan_reorder_links $links count
 stage_figure scan_reorder_links_moved $links_moved count
 stage_figure scan_reorder_ends_moved $moved_ends count

@@ -8,6 +8,12 @@
 # stays in one neighbourhood. Clock gates pass the clock while scan_en is high
 # (their SE pin), so gated and free flops of one clock share a chain without
 # a lockup latch. No chain ends on a synchroniser's first stage.
+#
+# The reset synchronisers' flops shift through the scan mux that the swap put
+# in front of D (scan_swap.tcl): its B2 is their scan input, its B1 and its
+# inverter's input their scan enable. A reset synchroniser's second stage
+# follows its first stage on the chain, so that the first stage's output goes
+# to the second stage's mux alone, in shift as in functional mode.
 
 source [file dirname [info script]]/open.tcl
 
@@ -65,42 +71,147 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A synchroniser's first stage: D comes, through inverters and buffers only,
-# from a flop of another clock or from a port.
-proc is_first_stage {inst domain_of} {
-    set net [[$inst findITerm D] getNet]
+# The scan mux in front of a plain flop's D (the AO22 that scan_swap.tcl
+# puts there), or empty for a scan flop or a flop without one.
+proc scan_mux {inst} {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || $d eq ""} {
+        return ""
+    }
+    set source [net_source [$d getNet]]
+    if {$source eq "" || [string match "*dbBTerm*" $source]} {
+        return ""
+    }
+    set mux [$source getInst]
+    if {![string match AO22* [[$mux getMaster] getName]] || [[$source getMTerm] getName] ne "Y"} {
+        return ""
+    }
+    return $mux
+}
+
+# A flop's scan input: SI of a scan flop, B2 of a plain flop's scan mux.
+proc scan_input {inst} {
+    set mux [scan_mux $inst]
+    if {$mux ne ""} {
+        return [$mux findITerm B2]
+    }
+    return [$inst findITerm SI]
+}
+
+# A flop's scan enable pins: SE of a scan flop; B1 of a plain flop's scan mux
+# and the input of the inverter that drives its A1.
+proc scan_enable_pins {inst} {
+    set mux [scan_mux $inst]
+    if {$mux eq ""} {
+        return [list [$inst findITerm SE]]
+    }
+    set inverter [[net_source [[$mux findITerm A1] getNet]] getInst]
+    return [list [$mux findITerm B1] [$inverter findITerm A]]
+}
+
+# A flop's functional data net: D, or the scan mux's A2.
+proc data_net {inst} {
+    set mux [scan_mux $inst]
+    if {$mux ne ""} {
+        return [[$mux findITerm A2] getNet]
+    }
+    return [[$inst findITerm D] getNet]
+}
+
+# Where a flop's functional data comes from, through inverters and buffers
+# only: port, same (a flop of its clock, with that flop), other (a flop of
+# another clock) or none.
+proc data_source {inst domain_of} {
+    set net [data_net $inst]
     for {set depth 0} {$depth < 4} {incr depth} {
         if {$net eq "NULL" || $net eq ""} {
-            return 0
+            return none
         }
         set source [net_source $net]
         if {$source eq ""} {
-            return 0
+            return none
         }
         if {[string match "*dbBTerm*" $source]} {
-            return 1
+            return port
         }
         set driver [$source getInst]
         set master [[$driver getMaster] getName]
         if {[dict exists $domain_of [$driver getName]]} {
-            return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
+            if {[dict get $domain_of [$driver getName]] eq [dict get $domain_of [$inst getName]]} {
+                return [list same $driver]
+            }
+            return other
         }
         if {[string match BUF* $master] || [string match INV* $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
-            return 0
+            return none
+        }
+    }
+    return none
+}
+
+# Whether a flop's asynchronous set or reset comes from a port, through
+# buffers and inverters.
+proc async_from_port {inst} {
+    foreach pin {SETN RESETN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            if {$net eq "NULL" || $net eq ""} break
+            set source [net_source $net]
+            if {$source eq ""} break
+            if {[string match "*dbBTerm*" $source]} {
+                return 1
+            }
+            set driver [$source getInst]
+            set master [[$driver getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} break
+            set net [[$driver findITerm A] getNet]
         }
     }
     return 0
 }
 
+# A synchroniser's first stage: its data comes from a flop of another clock
+# or from a port; or, in a reset synchroniser, its asynchronous set or reset
+# comes from a port and its data from no flop of its own clock.
+proc is_first_stage {inst domain_of} {
+    set from [lindex [data_source $inst $domain_of] 0]
+    if {$from in {port other}} {
+        return 1
+    }
+    return [expr {[async_from_port $inst] && $from ne "same"}]
+}
+
+# A reset synchroniser's later stage: a muxed flop whose data comes from a
+# muxed flop of its own clock. Returns that flop (the stage before), or empty.
+proc stage_before {inst domain_of} {
+    if {[scan_mux $inst] eq ""} {
+        return ""
+    }
+    lassign [data_source $inst $domain_of] from driver
+    if {$from ne "same" || [scan_mux $driver] eq ""} {
+        return ""
+    }
+    return $driver
+}
+
 # ---------------------------------------------------------------- flops by domain
 
+# Scan flops, and plain flops behind a scan mux.
 set domain_of [dict create]
 set flops [dict create clk {} rclk {}]
+set muxed 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master]} continue
+    if {[string match DFF* $master] && [scan_mux $inst] ne ""} {
+        incr muxed
+    } elseif {![string match SDF* $master]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {$root ni {clk rclk}} {
         error "scan_stitch: [$inst getName] is clocked from '$root', not clk or rclk"
@@ -108,6 +219,19 @@ foreach inst [$block getInsts] {
     dict set domain_of [$inst getName] $root
     dict lappend flops $root $inst
 }
+stage_figure scan_flops_muxed $muxed count
+
+# A reset synchroniser's later stages leave the location order and join
+# their chain right after the stage before (chain ends, below).
+set followers [dict create]
+dict for {name domain} $domain_of {
+    set before [stage_before [$block findInst $name] $domain_of]
+    if {$before ne ""} {
+        dict set followers [$before getName] [$block findInst $name]
+    }
+}
+set following [dict values $followers]
+stage_figure scan_flops_following [llength $following] count
 
 # ---------------------------------------------------------------- order
 
@@ -212,7 +336,13 @@ foreach {domain count} [list clk $clk_chains rclk $rclk_chains] {
     stage_figure scan_flops_$domain [llength $members] count
     stage_figure scan_chains_needed_$domain $needed count
     set stripes [expr {max(1, round(sqrt($count / $aspect_ratio)))}]
-    set order [serpentine $members $stripes $core_y0 $core_height]
+    set leading {}
+    foreach inst $members {
+        if {[lsearch -exact $following $inst] < 0} {
+            lappend leading $inst
+        }
+    }
+    set order [serpentine $leading $stripes $core_y0 $core_height]
     foreach piece [cut_equal $order $count] {
         set members {}
         for {set start 0} {$start < [llength $piece]} {incr start $gate_window} {
@@ -224,16 +354,34 @@ foreach {domain count} [list clk $clk_chains rclk $rclk_chains] {
 
 # ---------------------------------------------------------------- chain ends
 
+# Each later stage of a reset synchroniser goes in right after its stage
+# before; a stage before that is itself a follower takes its own in turn.
+proc with_followers {members followers} {
+    set result {}
+    foreach inst $members {
+        lappend result $inst
+        set name [$inst getName]
+        while {[dict exists $followers $name]} {
+            set next [dict get $followers $name]
+            lappend result $next
+            set name [$next getName]
+        }
+    }
+    return $result
+}
+
 # A chain that would end on a synchroniser's first stage ends on the nearest
-# flop before it that is none; the two trade places.
+# flop before it that is none and follows no stage; the two trade places.
 set moved_ends 0
 set chains_ordered {}
 foreach chain $chains {
     lassign $chain domain members
+    set members [with_followers $members $followers]
     set last [expr {[llength $members] - 1}]
     if {$last >= 0 && [is_first_stage [lindex $members $last] $domain_of]} {
         for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-            if {![is_first_stage [lindex $members $other] $domain_of]} break
+            set candidate [lindex $members $other]
+            if {![is_first_stage $candidate $domain_of] && [lsearch -exact $following $candidate] < 0} break
         }
         if {$other < 0} {
             error "scan_stitch: a $domain chain holds only synchroniser first stages"
@@ -318,8 +466,10 @@ foreach chain $chains_ordered {
     set previous [port_net $block "scan_in\[$chain_index\]"]
     set position 0
     foreach inst $members {
-        [$inst findITerm SE] connect $scan_enable
-        [$inst findITerm SI] connect $previous
+        foreach pin [scan_enable_pins $inst] {
+            $pin connect $scan_enable
+        }
+        [scan_input $inst] connect $previous
         set output [$inst findITerm QN]
         set net [$output getNet]
         if {$net eq "NULL" || $net eq ""} {
@@ -379,15 +529,18 @@ set enable_levels {
 set enable_spine_buffer BUFx16f
 set enable_spine_stripe 64   ;# um, stripe height of the spine's serpentine
 
-# Groups of insts by bin of side bin_um (database units from the core's
-# corner), then each bin cut into equal groups of at most loads along x.
-proc bin_groups {insts bin_um loads core_x core_y} {
+# Groups of input pins by bin of side bin_um (database units from the core's
+# corner) at their cells' places, then each bin cut into equal groups of at
+# most loads along x. Pins, not cells: a scan mux and its inverter are two
+# loads of one flop.
+proc bin_groups {pins bin_um loads core_x core_y} {
     set bin [expr {int(round($bin_um * 1000))}]
     set by_bin [dict create]
-    foreach inst $insts {
+    foreach pin $pins {
+        set inst [$pin getInst]
         lassign [$inst getLocation] x y
         set key [list [expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]]
-        dict lappend by_bin $key [list $x $y [$inst getName] $inst]
+        dict lappend by_bin $key [list $x $y "[$inst getName]/[[$pin getMTerm] getName]" $pin]
     }
     set groups {}
     foreach key [lsort [dict keys $by_bin]] {
@@ -411,7 +564,7 @@ set core_y [$core yMin]
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} {
-        lappend sinks [$iterm getInst]
+        lappend sinks $iterm
     }
 }
 stage_figure scan_en_sinks [llength $sinks] count
@@ -419,7 +572,6 @@ set level 0
 set buffers 0
 set tree_nets {}
 set current $sinks
-set pin_of_level SE
 foreach {bin_um loads cell} $enable_levels {
     if {[llength $current] <= 1} break
     set master [$db findMaster ${cell}_ASAP7_75t_$vt_first]
@@ -435,22 +587,21 @@ foreach {bin_um loads cell} $enable_levels {
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
-        foreach inst $group {
-            [$inst findITerm $pin_of_level] connect $net
-            lassign [$inst getLocation] x y
+        foreach pin $group {
+            $pin connect $net
+            lassign [[$pin getInst] getLocation] x y
             incr sum_x $x
             incr sum_y $y
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         lappend tree_nets $net
-        lappend next $buffer
+        lappend next [$buffer findITerm A]
         incr buffers
         incr index
     }
     stage_figure scan_en_tree_level_${level} [llength $next] buffers
     set current $next
-    set pin_of_level A
     incr level
 }
 
@@ -459,7 +610,8 @@ foreach {bin_um loads cell} $enable_levels {
 # so that the port's own wire is short.
 set spine_stripe [expr {int(round($enable_spine_stripe * 1000))}]
 set keyed {}
-foreach inst $current {
+foreach pin $current {
+    set inst [$pin getInst]
     lassign [$inst getLocation] x y
     set stripe [expr {($y - $core_y) / $spine_stripe}]
     set along [expr {$stripe % 2 ? -$x : $x}]
