@@ -9,6 +9,9 @@
 #   make early                sign-off's early checks on the placed DEF
 #   make check-floorplan      the placed design against the floorplan and scan targets
 #   make check-floorplan-bad  the same check failing on a bad case, as it must
+#   make check-floorplan-reset-sync-bad
+#                             the same check failing on a reset synchroniser
+#                             pair parted and a scan mux bypassed, as it must
 #   make times                run time and peak memory of each stage
 #   make check-vt             Vt mix of the routed netlist, SLVT share at most 35%
 #   make check-vt-bad         the same check failing on bad netlists, as it must
@@ -65,7 +68,7 @@ ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad
 	$(MAKE) gds
 	$(MAKE) check-route check-route-bad clock-report clock-report-bad
 	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad hold-breakdown

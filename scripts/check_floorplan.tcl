@@ -396,20 +396,84 @@ proc port_behind {net} {
     return ""
 }
 
+# The scan mux in front of a plain flop's D (an AO22 whose Y reaches D,
+# through buffers only), or empty. Reset synchronisers' flops have no scan
+# twin in the kit and shift through such a mux (specification, Reset, test
+# and clock gating).
+proc scan_mux {inst} {
+    if {![string match DFF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || $d eq ""} {
+        return ""
+    }
+    set net [$d getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq "" || $net eq "NULL"} {
+            return ""
+        }
+        set source [net_source $net]
+        if {$source eq "" || [string match "*dbBTerm*" $source]} {
+            return ""
+        }
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match AO22* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# The flop whose D a scan mux reaches, through buffers only, or empty.
+proc mux_flop {mux} {
+    set queue [list [[$mux findITerm Y] getNet]]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set queue [lassign $queue net]
+        if {$net eq "" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            if {[string match BUF* $master] || [string match HB* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Every flip-flop of the design: scan flops, and plain flops behind a scan
+# mux, by name with the clock port behind them; plain flops without a mux
+# are counted apart.
 set scan_flops [dict create]
+set muxed 0
 set unscanned 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         dict set scan_flops [$inst getName] [port_behind [[$inst findITerm CLK] getNet]]
     } elseif {[string match DFF* $master]} {
-        incr unscanned
+        if {[scan_mux $inst] ne ""} {
+            dict set scan_flops [$inst getName] [port_behind [[$inst findITerm CLK] getNet]]
+            incr muxed
+        } else {
+            incr unscanned
+        }
     }
 }
 
 # What a net reaches through buffers and inverters (which repair and port
-# buffering put in): the scan input pins and the ports, and how many
-# inverters lie on the way to each.
+# buffering put in): the flops whose scan input (SI, or B2 of a scan mux) it
+# drives and the ports, and how many inverters lie on the way to each.
 proc reached {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -428,8 +492,14 @@ proc reached {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
                 lappend found [list flop $inst $inversions]
+            } elseif {[string match AO22* $master] && $pin eq "B2"} {
+                set flop [mux_flop $inst]
+                if {$flop ne ""} {
+                    lappend found [list flop $flop $inversions]
+                }
             } elseif {[string match BUF* $master] || [string match HB* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inversions]
             } elseif {[string match INV* $master] || [string match CKINV* $master]} {
@@ -440,7 +510,94 @@ proc reached {net} {
     return $found
 }
 
-# Walk each chain from its scan input: SI of a flop, its QN, the next SI.
+# The pins that carry scan_en to a flop: SE of a scan flop; B1 of a plain
+# flop's scan mux and the input of the inverter that drives the mux's A1.
+proc enable_pins {inst} {
+    set mux [scan_mux $inst]
+    if {$mux eq ""} {
+        return [list [$inst findITerm SE]]
+    }
+    set pins [list [$mux findITerm B1]]
+    set source [net_source [[$mux findITerm A1] getNet]]
+    if {$source eq "" || [string match "*dbBTerm*" $source]
+        || ![string match INV* [[[$source getInst] getMaster] getName]]} {
+        lappend pins ""
+    } else {
+        lappend pins [[$source getInst] findITerm A]
+    }
+    return $pins
+}
+
+# A flop's functional data net: D, or its scan mux's A2.
+proc data_net {inst} {
+    set mux [scan_mux $inst]
+    if {$mux ne ""} {
+        return [[$mux findITerm A2] getNet]
+    }
+    return [[$inst findITerm D] getNet]
+}
+
+# Where a flop's functional data comes from, through buffers and inverters
+# only: port, same (a flop of its clock, with that flop), other (a flop of
+# another clock) or none.
+proc data_source {inst} {
+    global scan_flops
+    set net [data_net $inst]
+    for {set depth 0} {$depth < 4 && $net ne "" && $net ne "NULL"} {incr depth} {
+        set source [net_source $net]
+        if {$source eq ""} break
+        if {[string match "*dbBTerm*" $source]} {
+            return port
+        }
+        set driver [$source getInst]
+        if {[dict exists $scan_flops [$driver getName]]} {
+            if {[dict get $scan_flops [$driver getName]] eq [dict get $scan_flops [$inst getName]]} {
+                return [list same $driver]
+            }
+            return other
+        }
+        set dmaster [[$driver getMaster] getName]
+        if {![string match BUF* $dmaster] && ![string match HB* $dmaster] && ![string match INV* $dmaster] && ![string match CKINV* $dmaster]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return none
+}
+
+# Whether a flop has an asynchronous set or reset pin, and whether it comes
+# from a port through buffers and inverters.
+proc has_async {inst} {
+    foreach pin {SETN RESETN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            return 1
+        }
+    }
+    return 0
+}
+proc async_from_port {inst} {
+    foreach pin {SETN RESETN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        if {[port_behind [$iterm getNet]] ne ""} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A synchroniser's first stage: its data comes from a flop of another clock
+# or from a port; or, in a reset synchroniser, its asynchronous set or reset
+# comes from a port and its data from no flop of its own clock.
+proc is_first_stage {inst} {
+    set from [lindex [data_source $inst] 0]
+    if {$from in {port other}} {
+        return 1
+    }
+    return [expr {[async_from_port $inst] && $from ne "same"}]
+}
+
+# Walk each chain from its scan input: the flop's scan input, its QN, the
+# next scan input. Each flop's predecessor on its chain is kept.
 set lengths {}
 set mixed 0
 set sync_ends 0
@@ -448,6 +605,7 @@ set seen 0
 set broken {}
 set enable_off 0
 set inverted_links 0
+set before_on_chain [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -470,15 +628,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
         if {$next eq ""} break
+        if {![dict exists $scan_flops [$next getName]]} {
+            # A scan input that leads to no flop of the list: the walk stops.
+            lappend broken $chain
+            break
+        }
         incr length
         incr seen
+        dict set before_on_chain [$next getName] [expr {$last eq "" ? "" : [$last getName]}]
         set last $next
         set domain [dict get $scan_flops [$next getName]]
         if {$domain ni $domains} {
             lappend domains $domain
         }
-        if {[port_behind [[$next findITerm SE] getNet]] ne "scan_en"} {
-            incr enable_off
+        foreach pin [enable_pins $next] {
+            if {$pin eq "" || [port_behind [$pin getNet]] ne "scan_en"} {
+                incr enable_off
+            }
         }
         set net [[$next findITerm QN] getNet]
         if {$length > 100000} break
@@ -489,36 +655,58 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $domains] > 1} {
         incr mixed
     }
-    # The last flop is no synchroniser's first stage: its D comes from no
-    # flop of the other clock, through inverters and buffers only.
-    if {$last ne ""} {
-        set d_net [[$last findITerm D] getNet]
-        for {set depth 0} {$depth < 4 && $d_net ne "" && $d_net ne "NULL"} {incr depth} {
-            set source [net_source $d_net]
-            if {$source eq "" || [string match "*dbBTerm*" $source]} break
-            set driver [$source getInst]
-            if {[dict exists $scan_flops [$driver getName]]} {
-                if {[dict get $scan_flops [$driver getName]] ne [dict get $scan_flops [$last getName]]} {
-                    incr sync_ends
-                }
-                break
-            }
-            set dmaster [[$driver getMaster] getName]
-            if {![string match BUF* $dmaster] && ![string match HB* $dmaster] && ![string match INV* $dmaster] && ![string match CKINV* $dmaster]} break
-            set d_net [[$driver findITerm A] getNet]
-        }
+    # The last flop is no synchroniser's first stage.
+    if {$last ne "" && [is_first_stage $last]} {
+        incr sync_ends
     }
     lappend lengths $length
 }
+set broken [lsort -unique $broken]
+
+# Reset synchronisers: every flop with an asynchronous set or reset is a
+# stage of one, behind a scan mux. A later stage (its data from a muxed flop
+# of its own clock) follows that stage before on its chain, so the first
+# stage's output reaches the second stage's mux alone. A flop with an
+# asynchronous pin in no pair, or a pair apart, fails.
+set async_flops 0
+set pairs 0
+set apart {}
+set unpaired {}
+set in_pair [dict create]
+dict for {name domain} $scan_flops {
+    set inst [$block findInst $name]
+    if {![has_async $inst]} continue
+    lassign [data_source $inst] from driver
+    if {$from ne "same" || [scan_mux $inst] eq "" || [scan_mux $driver] eq "" || ![has_async $driver]} continue
+    incr pairs
+    dict set in_pair $name 1
+    dict set in_pair [$driver getName] 1
+    set previous [expr {[dict exists $before_on_chain $name] ? [dict get $before_on_chain $name] : "off the chains"}]
+    if {$previous ne [$driver getName]} {
+        lappend apart "[plain $name] after [plain $previous]"
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] || ![has_async $inst]} continue
+    incr async_flops
+    if {![dict exists $in_pair [$inst getName]]} {
+        lappend unpaired [plain [$inst getName]]
+    }
+}
+
 set longest [tcl::mathfunc::max {*}$lengths]
+set total [expr {[dict size $scan_flops] + $unscanned}]
 verdict scan_chain_length [expr {$longest <= $max_chain}] \
-    "$scan_chains chains, longest $longest flops, at most $max_chain; [dict size $scan_flops] scan flops need [expr {int(ceil([dict size $scan_flops] / double($max_chain)))}] chains or more"
-verdict scan_chain_cover [expr {$seen == [dict size $scan_flops] && [llength $broken] == 0}] \
-    "$seen of [dict size $scan_flops] scan flops on chains; chains not reaching their scan_out: [llength $broken]; plain flops off the chains: $unscanned"
+    "$scan_chains chains, longest $longest flops, at most $max_chain; $total flip-flops need [expr {int(ceil($total / double($max_chain)))}] chains or more"
+verdict scan_chain_cover [expr {$seen == $total && [llength $broken] == 0 && $unscanned == 0}] \
+    "$seen of $total flip-flops on chains ($muxed through a scan mux); chains not reaching their scan_out: [llength $broken]; plain flops without a scan mux: $unscanned"
 verdict scan_chain_polarity [expr {$inverted_links == 0}] "links through an odd number of inverters: $inverted_links"
 verdict scan_chain_domains [expr {$mixed == 0}] "chains with two clocks: $mixed"
 verdict scan_chain_ends [expr {$sync_ends == 0}] "chains ending on a synchroniser's first stage: $sync_ends"
-verdict scan_enable [expr {$enable_off == 0}] "scan flops whose SE is not on the scan_en tree: $enable_off"
+verdict scan_enable [expr {$enable_off == 0}] "scan enable pins (SE, or a scan mux's select and its inverter) not on the scan_en tree: $enable_off"
+verdict scan_sync_pairs [expr {$pairs > 0 && [llength $apart] == 0 && [llength $unpaired] == 0}] \
+    "$pairs reset synchroniser pairs ($async_flops flops with an asynchronous set or reset); later stage apart from its stage before: [expr {[llength $apart] ? [join $apart {; }] : {none}}]; in no pair: [expr {[llength $unpaired] ? [join $unpaired {; }] : {none}}]"
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
