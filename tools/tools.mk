@@ -128,4 +128,19 @@ check-floorplan-chain-bad: place
 	    echo "check-floorplan-chain-bad: the check did not fail scan_chain_length on the joined chains"; exit 1; \
 	fi
 
-.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad
+# The check must fail scan_sync_pairs and scan_chain_cover when a reset
+# synchroniser's stages are parted on their chain and another synchroniser's
+# flop bypasses its scan mux (tests/cases/scan/reset_sync_bad.tcl); this
+# target passes only when both verdicts fail.
+check-floorplan-reset-sync-bad: place
+	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/scan/reset_sync_bad.tcl \
+	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_reset_sync_bad.log 2>&1 || true
+	@grep -E "^(case|reset_sync_bad case|PASS|FAIL|check_floorplan)" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log
+	@if grep -q "^FAIL scan_sync_pairs" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log \
+	    && grep -q "^FAIL scan_chain_cover" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log; then \
+	    echo "check-floorplan-reset-sync-bad: the check failed scan_sync_pairs and scan_chain_cover, as it must"; \
+	else \
+	    echo "check-floorplan-reset-sync-bad: the check did not fail scan_sync_pairs and scan_chain_cover"; exit 1; \
+	fi
+
+.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
