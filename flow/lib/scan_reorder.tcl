@@ -24,7 +24,7 @@
 #
 # A scan flop's scan input is its SI pin; a reset synchroniser's flop (no
 # scan twin in the kit) shifts through the scan mux in front of its D
-# (scan_swap.tcl), whose B2 is its scan input.
+# (scan_stitch.tcl), whose B2 is its scan input.
 #
 # Hold skew is what the hold check at FF sees: the capture flop's late clock
 # arrival less the launch flop's early one, less the pessimism of the tree

@@ -9,9 +9,9 @@
 # (their SE pin), so gated and free flops of one clock share a chain without
 # a lockup latch. No chain ends on a synchroniser's first stage.
 #
-# The reset synchronisers' flops shift through the scan mux that the swap put
-# in front of D (scan_swap.tcl): its B2 is their scan input, its B1 and its
-# inverter's input their scan enable. A reset synchroniser's second stage
+# The reset synchronisers' flops shift through the scan mux that this stage
+# puts in front of D (scan muxes, below): its B2 is their scan input, its B1
+# and its inverter's input their scan enable. A reset synchroniser's second stage
 # follows its first stage on the chain, so that the first stage's output goes
 # to the second stage's mux alone, in shift as in functional mode.
 
@@ -25,6 +25,76 @@ source [file dirname [info script]]/open.tcl
 global_placement -density $place_density -random_seed $place_seed
 
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- scan muxes
+
+# The kit's scan flops have no set or reset pin, so the swap leaves the reset
+# synchronisers' flops (DFFASRHQN, asynchronous set from rst_n) plain. Each
+# gets a scan mux in front of D here, an AO22 and an inverter in the flop's
+# Vt (the kit has no two-input mux cell, and AO22 is its smallest cell that
+# makes one):
+#
+#   Y = A1 & A2 | B1 & B2    A1 = not scan_en (the inverter's Y), A2 = D,
+#                            B1 = scan_en, B2 = scan input
+#
+# With scan_en at 1 the flop takes the scan input, so QN = not SI as on a
+# scan twin, and each link of a chain inverts alike; with scan_en at 0 it
+# takes D. In shift mode the tester holds rst_n inactive, so the set stays
+# off while the flop shifts.
+#
+# Added after the first global placement and set at their flop's place, they
+# leave that placement and the chains' location order as they are without
+# them. Made in the swap instead, they joined the first global placement,
+# which then placed every cell differently; that routed design missed setup
+# at SS by 11.0 ps on lane stage 3 paths.
+#
+# Their two nets (mux to D, inverter to A1) are kept from repair, so that no
+# buffer comes between: the floorplan check, the scan reorder and the chain
+# trace find the mux by its Y on D. A hold buffer goes on the scan link in
+# front of B2 instead. The cells stay open to edits: the reorder rewires B2.
+set db [ord::get_db]
+set muxes 0
+set set_reset_flops {}
+foreach inst [$block getInsts] {
+    if {[string match DFFASR* [[$inst getMaster] getName]]} {
+        lappend set_reset_flops [$inst getName]
+    }
+}
+foreach name [lsort $set_reset_flops] {
+    set inst [$block findInst $name]
+    regexp {_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> vt
+    set mux_name "scan_mux_$muxes"
+    set mux [odb::dbInst_create $block [$db findMaster AO22x1_$vt] $mux_name]
+    set inv [odb::dbInst_create $block [$db findMaster INVx1_$vt] "${mux_name}_enable_n"]
+    # Cell and net names differ: a netlist reader refuses a cell and a wire
+    # of one name.
+    set mux_net  [odb::dbNet_create $block "${mux_name}_out"]
+    set enable_n [odb::dbNet_create $block "${mux_name}_enable_n_out"]
+    set data_net [[$inst findITerm D] getNet]
+    [$inst findITerm D] disconnect
+    [$inst findITerm D] connect $mux_net
+    [$mux findITerm Y] connect $mux_net
+    [$mux findITerm A2] connect $data_net
+    [$inv findITerm Y] connect $enable_n
+    [$mux findITerm A1] connect $enable_n
+    $mux_net setDoNotTouch 1
+    $enable_n setDoNotTouch 1
+    # The flop's logic guide, where it has one, holds the mux too.
+    set group [$inst getGroup]
+    if {$group ne "NULL" && $group ne ""} {
+        $group addInst $mux
+        $group addInst $inv
+    }
+    lassign [$inst getLocation] x y
+    foreach cell [list $mux $inv] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    puts "scan mux $mux_name in front of D of $name"
+    incr muxes
+}
+global_connect
+stage_figure scan_muxes $muxes count
 
 # ---------------------------------------------------------------- tracing
 
@@ -71,8 +141,8 @@ proc clock_root {iterm} {
     return ""
 }
 
-# The scan mux in front of a plain flop's D (the AO22 that scan_swap.tcl
-# puts there), or empty for a scan flop or a flop without one.
+# The scan mux in front of a plain flop's D (the AO22 put there above), or
+# empty for a scan flop or a flop without one.
 proc scan_mux {inst} {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         return ""

@@ -1,17 +1,13 @@
-# Stage scan_swap: every plain flip-flop becomes scan-capable, under its own
-# name, so that registers still pair with the RTL (specification, Reset, test
-# and clock gating).
+# Stage scan_swap: every plain flip-flop becomes its scan twin (setup.tcl,
+# scan_twins), under its own name, so that registers still pair with the RTL.
 #
-#   twin  a flop with a scan twin (setup.tcl, scan_twins) becomes the twin.
-#         Both hold the complement of D (DFFHQN and SDFH with SE = 0: QN =
-#         not D, by the kit's Liberty), so the twin takes D, CLK and QN as
-#         they were.
-#   mux   a flop with an asynchronous set or reset (DFFASRHQN, the reset
-#         synchronisers' flops) has no twin in the kit: it keeps its cell and
-#         gets a scan mux in front of D (scan_mux_ below).
+# Both hold the complement of D (DFFHQN and SDFH with SE = 0: QN = not D, by
+# the kit's Liberty), so the twin takes D, CLK and QN as they were. SE and SI
+# stay open until the chains are stitched after the first global placement.
 #
-# SE and SI, and the mux's scan input and select, stay open until the chains
-# are stitched after the first global placement.
+# A flop with an asynchronous set or reset (DFFASRHQN, the reset
+# synchronisers' four flops) has no twin in the kit and stays as it is here:
+# the stitch puts a scan mux in front of its D (scan_stitch.tcl).
 
 source [file dirname [info script]]/open.tcl
 
@@ -60,70 +56,12 @@ foreach inst $flops {
     incr swapped
 }
 
-stage_figure scan_flops_swapped $swapped count
-stage_figure flops_without_twin [llength $no_twin] count
-
-# ---------------------------------------------------------------- scan muxes
-
-# In front of D of each flop with an asynchronous set or reset: an AO22 and an
-# inverter, in the flop's Vt. The kit has no two-input mux cell, and AO22 is
-# its smallest cell that makes one:
-#
-#   Y = A1 & A2 | B1 & B2    A1 = not scan_en (the inverter's Y), A2 = D,
-#                            B1 = scan_en, B2 = scan input
-#
-# With scan_en at 1 the flop takes the scan input, so QN = not SI as on a
-# scan twin, and each link of a chain inverts alike. With scan_en at 0 it
-# takes D as before. The stitch connects B1, the inverter's A and B2, and the
-# reorder rewires B2, so the two cells stay open to edits; their two nets
-# are kept from repair, so that no buffer comes between the mux and D or
-# between the inverter and A1: the floorplan check, the scan reorder and the
-# chain trace find the mux by its Y on D. A hold buffer goes on the scan link
-# in front of B2 instead.
-# In shift mode the tester holds rst_n inactive, so the set stays off while
-# the flop shifts.
-set muxed 0
-set left_out {}
-foreach name [lsort $no_twin] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^DFFASR[A-Z]*x[0-9]+_(ASAP7_75t_[A-Z]+)$} $master -> vt]} {
-        lappend left_out $name
-        continue
-    }
-    set mux_name "scan_mux_$muxed"
-    set mux [odb::dbInst_create $block [$db findMaster AO22x1_$vt] $mux_name]
-    set inv [odb::dbInst_create $block [$db findMaster INVx1_$vt] "${mux_name}_enable_n"]
-    # Cell and net names differ: a netlist reader refuses a cell and a wire
-    # of one name.
-    set mux_net  [odb::dbNet_create $block "${mux_name}_out"]
-    set enable_n [odb::dbNet_create $block "${mux_name}_enable_n_out"]
-    set data_net [[$inst findITerm D] getNet]
-    [$inst findITerm D] disconnect
-    [$inst findITerm D] connect $mux_net
-    [$mux findITerm Y] connect $mux_net
-    [$mux findITerm A2] connect $data_net
-    [$inv findITerm Y] connect $enable_n
-    [$mux findITerm A1] connect $enable_n
-
-    # The flop's logic guide holds the mux too, so placement keeps it near.
-    set group [$inst getGroup]
-    if {$group ne "NULL" && $group ne ""} {
-        $group addInst $mux
-        $group addInst $inv
-    }
-    $mux_net setDoNotTouch 1
-    $enable_n setDoNotTouch 1
-    puts "scan mux $mux_name in front of D of $name"
-    incr muxed
-}
-
 global_connect
 
-stage_figure scan_flops_muxed $muxed count
-stage_figure flops_left_out [llength $left_out] count
-foreach name $left_out {
-    puts "no scan twin and no scan mux, left out of the chains: $name"
+stage_figure scan_flops_swapped $swapped count
+stage_figure flops_without_twin [llength $no_twin] count
+foreach name $no_twin {
+    puts "no scan twin, scan mux at the stitch: $name"
 }
 
 write_db $stage_out
