@@ -4,8 +4,10 @@
 Usage: chain_lengths.py NETLIST CHAINS OUT_DIR
 
 Each chain is traced from its scan_in port, from SI pin to QN pin of scan
-flip-flops, through buffers and inverters, to its scan_out port. The script
-writes, in OUT_DIR:
+flip-flops, through buffers and inverters, to its scan_out port. A reset
+synchroniser's flop, which has no scan twin in the kit, shifts through the
+scan mux in front of its D (an AO22 whose Y drives D): B2 of that mux is its
+scan input. The script writes, in OUT_DIR:
 
   chains.txt           a table of the chains
   chain_length.memh    flip-flops of each chain, one hex word a line
@@ -13,7 +15,8 @@ writes, in OUT_DIR:
 
 Polarity counts the flops, which store the complement of SI, and the
 inverters on the links. It exits 1 when a chain forks, loops, ends on another
-chain's port or does not reach its own, or when a scan flop is in no chain.
+chain's port or does not reach its own, when a scan flop is in no chain, or
+when a plain flop has no scan mux.
 """
 
 import re
@@ -49,6 +52,14 @@ def is_scan_flop(master):
     return master.startswith(("SDFH", "SDFL"))
 
 
+def is_plain_flop(master):
+    return master.startswith("DFF")
+
+
+def is_scan_mux(master):
+    return master.startswith("AO22")
+
+
 def is_buffer(master):
     return master.startswith(("BUF", "HB"))
 
@@ -68,6 +79,13 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+        # Plain flops behind a scan mux, by mux.
+        self.muxed = {}
+        for name, (master, pins) in cells.items():
+            if is_scan_mux(master) and "Y" in pins:
+                for load, pin in self.loads.get(pins["Y"], []):
+                    if pin == "D" and is_plain_flop(self.cells[load][0]):
+                        self.muxed[name] = load
 
     def chain_ends(self, net, scan_in_port):
         """SI pins and scan_out ports that net reaches through buffers and
@@ -86,6 +104,8 @@ class Netlist:
                 master = self.cells[name][0]
                 if is_scan_flop(master) and pin == "SI":
                     ends.append(("flop", name, inversions))
+                elif pin == "B2" and name in self.muxed:
+                    ends.append(("flop", self.muxed[name], inversions))
                 elif is_buffer(master) and pin == "A":
                     pending.append((self.cells[name][1]["Y"], inversions))
                 elif is_inverter(master) and pin == "A":
@@ -163,6 +183,7 @@ def main():
     netlist = Netlist(read_netlist(netlist_path))
 
     scan_flops = {name for name, (master, _pins) in netlist.cells.items() if is_scan_flop(master)}
+    scan_flops |= set(netlist.muxed.values())
     chained = set()
     faults = []
     rows = []
@@ -198,12 +219,17 @@ def main():
     unchained = sorted(scan_flops - chained)
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
+    unmuxed = sorted(name for name, (master, _pins) in netlist.cells.items()
+                     if is_plain_flop(master) and name not in scan_flops)
+    if unmuxed:
+        faults.append(f"{len(unmuxed)} plain flops without a scan mux, first {unmuxed[0]}")
 
     # Table and the bench's expectations.
     lines = [f"{'chain':>5} {'clock':<5} {'flops':>5} {'inverters':>9} {'polarity':>8} {'gate shut':>9}  first / last"]
     for index, domain, length, inverters, polarity, closed, first, last in rows:
         lines.append(f"{index:>5} {domain:<5} {length:>5} {inverters:>9} {polarity:>8} {closed:>9}  {first} / {last}")
-    lines.append(f"scan flops {len(scan_flops)}, chained {len(chained)}, longest chain {max(lengths)}")
+    lines.append(f"scan flops {len(scan_flops)} ({len(netlist.muxed)} behind a scan mux), chained {len(chained)}, "
+                 f"longest chain {max(lengths)}")
     gated_closed = sum(row[5] for row in rows)
     lines.append(f"chained flops behind a clock gate whose test enable is not scan_en: {gated_closed}")
     lines.extend(f"FAULT: {fault}" for fault in faults)

@@ -194,8 +194,9 @@ module scan_flush_tb;
       random_state[chain] = 32'h9e37_79b9 * (seed + 1) + 32'h85eb_ca6b * (chain + 1);
     end
 
-    // The reset synchronisers, outside the chains, start from X: a reset
-    // pulse defines them, and shift runs with reset released.
+    // A reset pulse defines the reset synchronisers' flops, and shift runs
+    // with reset released, as the tester holds it in shift mode: their
+    // asynchronous set would otherwise hold them while they shift.
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
