@@ -465,20 +465,29 @@ Reset, test and clock gating
   and its test enable is scan_en.
 * An SRAM's chip enable is low when the macro is not read or written.
 * Scan: chains stay within one clock domain, at most 640 flip-flops a chain, 44 chains
-  (41 needed for the 26,046 flip-flops of clk, one for the 62 of rclk, two spare).
+  (41 needed for the 26,048 flip-flops of clk, one for the 64 of rclk, two spare).
   The layout flow swaps each flip-flop for the kit's scan flop after the floorplan and
   stitches the chains by location after a first global placement. The scan flop stores
-  the complement of SI while scan_en is high, so each link of a chain inverts. The four
-  flip-flops of the two reset synchronisers assert asynchronously, the kit has no scan
-  flop with an asynchronous set, and they are not on a chain.
+  the complement of SI while scan_en is high, so each link of a chain inverts. Every
+  flip-flop is on a chain.
+* Reset synchronisers in scan: their four flip-flops set asynchronously, and the kit has
+  no scan flop with an asynchronous set. Each keeps its cell and takes a scan mux in
+  front of D: an AO22 (D with not scan_en, the scan input with scan_en) and an inverter,
+  in the flop's Vt, put in after the first global placement at the flop's place. With
+  scan_en high the flop stores the complement of the scan input, as a scan flop does. Each second stage follows its first stage on its chain, so the first
+  stage's output reaches the second stage's mux alone, and no chain ends on a first
+  stage. In shift mode rst_n is held inactive.
 * Scan reorder: once the clock tree is built, each chain's flip-flops are put in a new
   order, grouped by the clock net that drives them and in falling clock latency, so
   that a link's capturing flop is clocked no later than its launching one. Shift
-  paths then need few hold buffers. Each chain keeps its flip-flops and its ports.
-* scan_en reaches every SE pin through a buffer tree bounded by place: leaves of at
-  most 20 pins within 16 um, then 12 and 4 loads a buffer within 32 and 64 um, then a
-  spine from the port. The tree is kept from repair as built; its worst slew at SS is
-  under 0.25 ns.
+  paths then need few hold buffers. Each chain keeps its flip-flops and its ports, and
+  each reset synchroniser's stages stay adjacent.
+* scan_en reaches every SE pin and scan mux select through a buffer tree bounded by
+  place: leaves of at most 20 pins within 16 um, then 12 and 4 loads a buffer within 32
+  and 64 um, then a spine from the port. The tree is kept from repair as built. Its
+  worst slew at SS is 284.1 ps against the 320 ps limit on the routed design of the
+  reset synchroniser scan run (runs, Reset synchronisers on the scan chains), where one
+  leaf's pins lie spread by placement; it was 172.0 ps at b1d4bd0.
 
 Clocks and constraints
 ----------------------

@@ -104,7 +104,7 @@ reason = "asynchronous assertion at the pin, a two-flop synchroniser per clock d
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift mode the reset pin is held inactive by the tester; the synchronisers' flops are not on a chain"
+reason = "in shift mode the reset pin is held inactive by the tester; the synchronisers' four flops shift through scan muxes in front of D, each second stage right after its first stage on its chain"
 
 [[crossing]]
 scheme = "synchroniser"
