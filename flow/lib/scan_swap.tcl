@@ -4,6 +4,10 @@
 # Both hold the complement of D (DFFHQN and SDFH with SE = 0: QN = not D, by
 # the kit's Liberty), so the twin takes D, CLK and QN as they were. SE and SI
 # stay open until the chains are stitched after the first global placement.
+#
+# A flop with an asynchronous set or reset (DFFASRHQN, the reset
+# synchronisers' four flops) has no twin in the kit and stays as it is here:
+# the stitch puts a scan mux in front of its D (scan_stitch.tcl).
 
 source [file dirname [info script]]/open.tcl
 
@@ -57,7 +61,7 @@ global_connect
 stage_figure scan_flops_swapped $swapped count
 stage_figure flops_without_twin [llength $no_twin] count
 foreach name $no_twin {
-    puts "no scan twin, left out of the chains: $name"
+    puts "no scan twin, scan mux at the stitch: $name"
 }
 
 write_db $stage_out
