@@ -35,17 +35,35 @@ foreach vt {LVT RVT SLVT} {
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_buffers      {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Designed trunk (flow/lib/trunk.tcl): off. Latency and skew at SS after the
-# tree, over flop and SRAM clock pins (placed design of 48bab71, estimated):
-#   builder's own tree from the port                 322 to 364 ps, 42 ps
-#   trunk, buffers 60 um apart, four taps            371 to 426 ps, 55 ps
-#   trunk, buffers 150 um apart, four taps           306 to 374 ps, 68 ps
-#   trunk with the builder below the taps and the    316 to 672 ps, 357 ps
-#   1,063 clock gates' nets alone (-clk_nets)
-set clock_trunk        0
+# Designed trunk (flow/lib/trunk.tcl): on. The port's BUFx24 drives the
+# trunk's M6/M7 wire, at double spacing, the 180 um to the sink centroid
+# unbuffered, where one BUFx24 drives four taps of equal clock-pin count; the
+# builder builds below the taps, which keeps its tree as shallow as its own
+# from the port. Latency and skew over flop and SRAM clock pins after the tree
+# (placed design of bd9743b, estimated; make clock-report on 4_1_cts.odb):
+#                                                     SS (ps)          FF (ps)
+#   builder's own tree from the port, skew limit 40   304-338, 34.1    200-236, 36.3
+#   trunk, 2 buffers, 4 taps of equal load count      300-346, 45.7    199-242, 42.3
+#   the same, taps of equal clock-pin count           287-339, 51.5    188-230, 42.0
+#   the same, skew limit 25 (kept)                    298-336, 37.4    197-228, 30.8
+# Routed (placed design of bd9743b, make clock-report), by the trunk's rule:
+#                                                     SS (ps)          FF (ps)          hold
+#   2 x width, 2 x spacing: routed at 1 x width       313-354, 40.4    213-246, 33.6    2.69%
+#   5 x width, 2 x spacing: hold at FF -4.1 ps        301-351, 49.5    193-227, 34.4    2.56%
+#   1 x width, 2 x spacing (kept)                     308-347, 39.3    208-237, 28.5    2.75%
+# Earlier tries (placed design of 48bab71, SS): buffers 60 um apart 371 to
+# 426 ps, 55 ps; 150 um apart 306 to 374 ps, 68 ps; the builder on the taps
+# and the 1,063 clock gates' nets alone (-clk_nets) 316 to 672 ps, 357 ps,
+# since it then leaves gated branches unbalanced.
+set clock_trunk        1
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
-set clock_trunk_step   60.0    ;# um between trunk buffers
+set clock_trunk_step   400.0   ;# um between trunk buffers: longer than the trunk, so only its ends get one
 set clock_trunk_layers M6-M7   ;# the trunk's layers (specification, Clock tree)
+set clock_trunk_width  1       ;# times the layer's width: M6 and M7 tables of widths hold 1 and 5 times, not 2
+set clock_trunk_spacing 2       ;# times the layer's spacing
+set clock_trunk_branches {4}   ;# fanout of each branch level; the last level's cells are the taps
+set clock_tap_buffer   BUFx24_ASAP7_75t_SL
+set clock_tap_spread   10.0    ;# percent of the mean that the taps' clock pins may differ by
 
 # Sinks a leaf buffer drives, and how far apart they may stand: 20 clock
 # pins of about 0.6 fF and their wire keep the leaf slew low at SS.
@@ -58,8 +76,9 @@ set clock_max_slew 80
 
 # The tree's skew limit, the builder's reserve for routing included. At the
 # 60 ps target the routed design had 67 ps at SS (placed design of 48bab71):
-# the tree gets 40.
-set clock_tree_skew 40   ;# ps
+# the tree got 40. Below the trunk's taps 40 left 45.7 ps at SS after the
+# tree; 25 leaves 37.4 ps, and routing adds about 3 (above).
+set clock_tree_skew 25   ;# ps
 
 # The tree is timed by its data paths: balanced by place alone it came out
 # with 143 ps of skew and 365 to 508 ps of latency at SS, against 106 ps and

@@ -1,13 +1,26 @@
 # Designed trunk of clk (specification, Clock tree), sourced by the cts stage
-# when flow/dmt/clock.tcl sets clock_trunk: placed buffers from the clk port
-# north, then west to the centroid of the port's loads, and one tap a
-# quadrant at the centroid of that quadrant's loads. The trunk's nets take a
-# rule of double width and spacing on M6 and M7; the tree builder then puts
-# a root buffer at the port and builds below the taps.
+# when flow/dmt/clock.tcl sets clock_trunk:
+#
+#   trunk    placed buffers from the clk port north, then west, to the
+#            centroid of the port's loads, one every clock_trunk_step
+#   branches a tree of buffers from the centroid: each level splits its
+#            loads into clock_trunk_branches parts of equal weight, and a
+#            buffer stands at each part's centroid; the last level's
+#            buffers are the taps
+#   rule     the trunk's and the branches' nets take a rule of
+#            clock_trunk_width times the layers' width and
+#            clock_trunk_spacing times their spacing, on clock_trunk_layers
+#
+# A load's weight is the count of clock pins behind it: one for a flop, the
+# loads of its output for a clock gate or a macro's clock buffer. Equal
+# weights give the taps subtrees of equal size, and so of equal depth below
+# them. The tree builder keeps the trunk (dont_touch), puts a root buffer at
+# the port and builds below the taps.
 
 set dbu [$block getDbUnitsPerMicron]
 set db  [ord::get_db]
 set trunk_cell [$db findMaster $clock_trunk_buffer]
+set tap_cell   [$db findMaster $clock_tap_buffer]
 
 # ---------------------------------------------------------------- loads
 
@@ -16,34 +29,91 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + round($macro_halo * $dbu)}]
 
+# Clock pins behind one load of the port: the inputs on the output net of
+# a clock gate or a macro's clock buffer, else one (a flop). Before the tree
+# the gates' nets are not yet marked as clock nets, so the cell decides.
+proc clock_load_weight {iterm} {
+    set inst [$iterm getInst]
+    if {![string match {ICG*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} continue
+        set net [$out getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set pins 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr pins
+            }
+        }
+        return [expr {max($pins, 1)}]
+    }
+    return 1
+}
+
+# Each load as {iterm x y weight}, at its pin.
 set loads {}
-set sum_x 0.0
-set sum_y 0.0
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm $x $y [clock_load_weight $iterm]]
 }
-set centre_x [expr {round($sum_x / [llength $loads])}]
-set centre_y [expr {round($sum_y / [llength $loads])}]
 foreach entry $loads {
     [lindex $entry 0] disconnect
 }
 
-# ---------------------------------------------------------------- trunk
+# Weighted centroid of a list of loads, as {x y}.
+proc clock_centroid {members} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_w 0.0
+    foreach entry $members {
+        lassign $entry iterm x y weight
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_w [expr {$sum_w + $weight}]
+    }
+    return [list [expr {round($sum_x / $sum_w)}] [expr {round($sum_y / $sum_w)}]]
+}
 
-# A buffer every clock_trunk_step along the way, and one at the centroid.
-set step [expr {round($clock_trunk_step * $dbu)}]
-set points {}
-for {set y $port_y} {$y < $centre_y} {incr y $step} {
-    lappend points [list $port_x $y]
+# Splits loads in two of equal weight across the axis of the larger spread.
+proc clock_bisect {members} {
+    set xs [lmap entry $members {lindex $entry 1}]
+    set ys [lmap entry $members {lindex $entry 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $members]
+    set total 0.0
+    foreach entry $sorted {
+        set total [expr {$total + [lindex $entry 3]}]
+    }
+    set running 0.0
+    set cut 0
+    foreach entry $sorted {
+        set running [expr {$running + [lindex $entry 3]}]
+        incr cut
+        if {$running >= $total / 2.0} break
+    }
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
-for {set x $port_x} {$x > $centre_x} {incr x -$step} {
-    lappend points [list $x $centre_y]
+
+# Splits loads into parts (a power of two) of equal weight.
+proc clock_split {members parts} {
+    set groups [list $members]
+    while {[llength $groups] < $parts} {
+        set next {}
+        foreach group $groups {
+            lappend next {*}[clock_bisect $group]
+        }
+        set groups $next
+    }
+    return $groups
 }
-lappend points [list $centre_x $centre_y]
 
 # One cell driving a new net from a net, placed at a point.
 proc clock_cell {block master name net x y} {
@@ -57,6 +127,21 @@ proc clock_cell {block master name net x y} {
     return [list $inst $out]
 }
 
+# ---------------------------------------------------------------- trunk
+
+lassign [clock_centroid $loads] centre_x centre_y
+
+# A buffer every clock_trunk_step along the way, and one at the centroid.
+set step [expr {round($clock_trunk_step * $dbu)}]
+set points {}
+for {set y $port_y} {$y < $centre_y} {incr y $step} {
+    lappend points [list $port_x $y]
+}
+for {set x [expr {$port_x - $step}]} {$x > $centre_x} {incr x -$step} {
+    lappend points [list $x $centre_y]
+}
+lappend points [list $centre_x $centre_y]
+
 set trunk_cells {}
 set trunk_nets {}
 set net $root_net
@@ -69,43 +154,108 @@ foreach point $points {
     incr index
 }
 
-# ---------------------------------------------------------------- taps
+# ---------------------------------------------------------------- branches
 
-# Quadrants about the centroid: 0 southwest, 1 southeast, 2 northwest,
-# 3 northeast.
-set quadrants [dict create]
-foreach entry $loads {
-    lassign $entry iterm x y
-    set quadrant [expr {($x >= $centre_x ? 1 : 0) + ($y >= $centre_y ? 2 : 0)}]
-    dict lappend quadrants $quadrant $entry
-}
-set tap_nets {}
-foreach quadrant [lsort [dict keys $quadrants]] {
-    set members [dict get $quadrants $quadrant]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $members {
-        set sum_x [expr {$sum_x + [lindex $entry 1]}]
-        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+# Level by level: every part of the level above splits into the level's
+# fanout, and each new part gets a buffer at its centroid, driven by its
+# parent's net. The last level's buffers are the taps, which the tree
+# builder builds below.
+set parts [list [list $net $loads]]
+set levels [llength $clock_trunk_branches]
+set level 0
+foreach fanout $clock_trunk_branches {
+    incr level
+    set master [expr {$level == $levels ? $tap_cell : $trunk_cell}]
+    set next {}
+    set index 0
+    foreach part $parts {
+        lassign $part parent members
+        foreach group [clock_split $members $fanout] {
+            lassign [clock_centroid $group] x y
+            lassign [clock_cell $block $master "clock_branch_${level}_$index" $parent $x $y] inst out
+            lappend trunk_cells $inst
+            lappend trunk_nets $out
+            lappend next [list $out $group]
+            incr index
+        }
     }
-    set x [expr {round($sum_x / [llength $members])}]
-    set y [expr {round($sum_y / [llength $members])}]
-    lassign [clock_cell $block $trunk_cell "clock_tap_$quadrant" $net $x $y] tap tap_net
+    set parts $next
+}
+
+set tap_nets {}
+set index 0
+foreach part $parts {
+    lassign $part tap_net members
     foreach entry $members {
         [lindex $entry 0] connect $tap_net
     }
-    lappend trunk_cells $tap
-    lappend tap_nets [$tap_net getName]
-    puts [format "clock tap %d: %5d loads at %7.1f %7.1f um" $quadrant [llength $members] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend tap_nets $tap_net
+    lassign [clock_centroid $members] x y
+    puts [format "clock tap %d: %5d loads at %7.1f %7.1f um" $index \
+        [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+}
+
+# Bad case of the check below (tests/cases/trunk/), sourced where
+# DMT_TRUNK_CASE names it.
+if {[info exists ::env(DMT_TRUNK_CASE)] && $::env(DMT_TRUNK_CASE) ne ""} {
+    puts "case: $::env(DMT_TRUNK_CASE)"
+    source $::env(DMT_TRUNK_CASE)
+}
+
+# ---------------------------------------------------------------- check
+
+# The trunk as wired, read back from the database: the port drives the first
+# trunk buffer alone, every load of the port hangs on one tap, and the taps'
+# clock pins differ by at most clock_tap_spread percent of their mean, so
+# that the subtrees below them come out of equal depth. Any miss stops the
+# stage.
+set faults {}
+set port_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend port_loads [[$iterm getInst] getName]
+}
+if {$port_loads ne [list [[lindex $trunk_cells 0] getName]]} {
+    lappend faults "the clk port drives [llength $port_loads] pins, not the first trunk buffer alone"
+}
+set on_taps 0
+set weights {}
+foreach tap_net $tap_nets {
+    set weight 0
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr on_taps
+        incr weight [clock_load_weight $iterm]
+    }
+    lappend weights $weight
+}
+if {$on_taps != [llength $loads]} {
+    lappend faults "$on_taps of the port's [llength $loads] loads hang on a tap"
+}
+set mean [expr {double([tcl::mathop::+ {*}$weights]) / [llength $weights]}]
+set spread [expr {100.0 * ([tcl::mathfunc::max {*}$weights] - [tcl::mathfunc::min {*}$weights]) / $mean}]
+puts [format "clock taps: clock pins %s, spread %.1f%% of the mean" [join $weights " "] $spread]
+if {$spread > $clock_tap_spread} {
+    lappend faults [format "the taps' clock pins spread %.1f%% of their mean, over %.1f%%" $spread $clock_tap_spread]
+}
+foreach fault $faults {
+    puts "clock trunk: $fault"
+}
+if {[llength $faults]} {
+    error "clock trunk: [llength $faults] faults in the trunk as wired"
 }
 detailed_placement
 
 # ---------------------------------------------------------------- rule
 
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The tap nets stay on the default rule: the tree builder routes below them.
+# The width is a multiple of each layer's own, which the layers' tables of
+# widths hold; the router writes other widths as taper, at the least width.
+create_ndr -name clock_trunk -width *$clock_trunk_width -spacing *$clock_trunk_spacing
 set trunk_names {}
 foreach trunk_net $trunk_nets {
+    if {$trunk_net in $tap_nets} continue
     assign_ndr -ndr clock_trunk -net [$trunk_net getName]
     lappend trunk_names [$trunk_net getName]
 }
@@ -116,8 +266,9 @@ foreach inst $trunk_cells {
     $inst setDoNotTouch 1
 }
 foreach trunk_net $trunk_nets {
+    if {$trunk_net in $tap_nets} continue
     $trunk_net setDoNotTouch 1
 }
 
-stage_figure clock_trunk_buffers [llength $trunk_nets] count
+stage_figure clock_trunk_buffers [llength $trunk_cells] count
 stage_figure clock_taps [llength $tap_nets] count
