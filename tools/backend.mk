@@ -14,6 +14,9 @@
 #   make scan-reorder-bad  the clock tree stage with two scan inputs traded
 #                          after the reorder; passes only when the reorder's
 #                          trace stops the stage
+#   make trunk-bad         the clock tree stage with a renamed, unbalanced and
+#                          bypassed trunk; passes only when the trunk check
+#                          stops the stage on each of its four faults
 #
 # Stages run in the background of a shared machine one at a time, each with
 # the flow's THREADS.
@@ -44,9 +47,10 @@ define backend_stage
 	    laypnr -exit flow/lib/$(2).tcl
 endef
 
-# The scan reorder runs inside the clock tree stage and is one of its inputs.
+# The designed trunk and the scan reorder run inside the clock tree stage and
+# are among its inputs.
 cts: place
-	$(call backend_stage,4_1_cts,cts,$(PLACED_DB),$(CTS_DB),,flow/lib/scan_reorder.tcl)
+	$(call backend_stage,4_1_cts,cts,$(PLACED_DB),$(CTS_DB),,flow/lib/trunk.tcl flow/lib/scan_reorder.tcl)
 
 route: cts
 	$(call backend_stage,5_1_route,route,$(CTS_DB),$(ROUTE_DB))
@@ -112,3 +116,36 @@ scan-reorder-bad: place
 	fi
 
 .PHONY: scan-reorder-bad
+
+# ---------------------------------------------------------------- trunk bad case
+
+TRUNK_BAD_DIR  := build/trunk_bad
+TRUNK_BAD_CASE := tests/cases/trunk/bad_taps.tcl
+
+# The clock tree stage on the placed design, in a folder of its own, with a
+# case that breaks the trunk once its taps are wired (flow/lib/trunk.tcl).
+# The stage must stop on the trunk check, naming each fault of the case;
+# stopping for any other reason, or missing a fault, fails this target.
+TRUNK_BAD_FAULTS := "bears a cell's name" "tap nets clk_trunk_tapN" "clock pins spread" "the clk port drives"
+
+trunk-bad: place
+	@mkdir -p $(TRUNK_BAD_DIR)
+	@if DMT_TRUNK_CASE=$(TRUNK_BAD_CASE) DMT_IN=$(PLACED_DB) DMT_OUT=$(TRUNK_BAD_DIR)/4_1_cts.odb \
+	    DMT_REPORTS=$(TRUNK_BAD_DIR)/reports DMT_FINAL=$(TRUNK_BAD_DIR)/final \
+	    laypnr -exit flow/lib/cts.tcl > $(TRUNK_BAD_DIR)/cts.log 2>&1; then \
+	    echo "trunk-bad: the stage passed a broken trunk"; exit 1; \
+	fi; \
+	if ! grep -q "faults in the trunk as wired" $(TRUNK_BAD_DIR)/cts.log; then \
+	    echo "trunk-bad: the stage stopped for another reason"; tail -5 $(TRUNK_BAD_DIR)/cts.log; exit 1; \
+	fi; \
+	grep -E "^(case|clock trunk):" $(TRUNK_BAD_DIR)/cts.log; \
+	for fault in $(TRUNK_BAD_FAULTS); do \
+	    if ! grep -q "^clock trunk: .*$$fault" $(TRUNK_BAD_DIR)/cts.log; then \
+	        echo "trunk-bad: the check missed the fault: $$fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "trunk-bad: the trunk check stopped the stage on all four faults, as it must"
+
+.NOTPARALLEL: trunk-bad
+
+.PHONY: trunk-bad
