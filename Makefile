@@ -58,7 +58,7 @@ check-route-bad:
 # Everything that CI runs on a landing: the sign-off command's function checks,
 # the flow at full size through routing and GDS, the early sign-off checks on
 # the placed design, the floorplan, slack, route, clock, scan enable, scan
-# reorder, Vt and lane stage checks with their bad cases, the hold-buffer
+# reorder, clock trunk, Vt and lane stage checks with their bad cases, the hold-buffer
 # breakdown, the equivalence of the placed netlist with the RTL and the scan
 # flush of the routed netlist.
 ci:
@@ -68,7 +68,7 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
 	$(MAKE) gds
 	$(MAKE) check-route check-route-bad clock-report clock-report-bad
-	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad hold-breakdown
+	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad trunk-bad hold-breakdown
 	$(MAKE) check-vt check-vt-bad lane-stages lane-stages-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad

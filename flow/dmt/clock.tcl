@@ -64,6 +64,18 @@ set clock_trunk_spacing 2       ;# times the layer's spacing
 set clock_trunk_branches {4}   ;# fanout of each branch level; the last level's cells are the taps
 set clock_tap_buffer   BUFx24_ASAP7_75t_SL
 set clock_tap_spread   10.0    ;# percent of the mean that the taps' clock pins may differ by
+set clock_tap_least    4       ;# taps at least: fewer leave each tap's subtree deeper than the builder's own tree
+set clock_tap_most     8       ;# taps at most: more put the branch level's wires back into the builder's skew
+
+# The tree builder starts at the clk port, keeps the trunk's cells and nets
+# (dont_touch) and builds below the taps, gated branches balanced with the
+# rest (port). Listed instead (taps: -clk_nets with the four tap nets, rclk's
+# and the 1,099 nets behind clock gates and macro clock buffers on them), it
+# gives every listed net a tree of its own and balances none against the
+# others: 240.9 to 602.2 ps, skew 361.3 ps at SS after the tree, against
+# 328.3 to 355.5 ps, skew 27.3 ps (placed design of 686bc9f, estimated;
+# make clock-report on 4_1_cts.odb).
+set clock_tree_nets    port
 
 # Sinks a leaf buffer drives, and how far apart they may stand: 20 clock
 # pins of about 0.6 fF and their wire keep the leaf slew low at SS.

@@ -78,10 +78,34 @@ set tree_options [list \
 if {!$clock_tree_timing} {
     lappend tree_options -no_timing
 }
-# The builder keeps a designed trunk and builds below its taps, clock gates'
-# branches balanced with the rest.
+# The builder keeps a designed trunk (dont_touch) and builds below its taps,
+# clock gates' branches balanced with the rest. With clock_tree_nets taps it
+# builds on the tap nets and the nets behind the clock gates and macro clock
+# buffers on them, listed, in place of the port (flow/dmt/clock.tcl).
 if {$clock_trunk} {
     source [file dirname [info script]]/trunk.tcl
+    if {$clock_tree_nets eq "taps"} {
+        set listed {}
+        # rclk has no trunk: its tree starts at its port.
+        set pending [concat $tap_nets [list [[$block findBTerm rclk] getNet]]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            lappend listed [$net getName]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {![string match {ICG*} [$master getName]] && ![string match {BUF*} [$master getName]]} continue
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne ""} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+        stage_figure clock_tree_nets_listed [llength $listed] count
+        lappend tree_options -clk_nets $listed
+    }
 }
 clock_tree_synthesis {*}$tree_options
 

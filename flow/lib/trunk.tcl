@@ -115,13 +115,16 @@ proc clock_split {members parts} {
     return $groups
 }
 
-# One cell driving a new net from a net, placed at a point.
-proc clock_cell {block master name net x y} {
+# One cell driving a new net from a net, placed at a point. The net's name
+# differs from the cell's: sign-off's timer reads a SPEF node NAME:N of a net
+# that shares its name with a cell as pin N of that cell, and drops the
+# node, so that the net's wire goes untimed (Clock tree, Trunk).
+proc clock_cell {block master name net_name net x y} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block $net_name]
     $out setSigType CLOCK
     [$inst findITerm Y] connect $out
     return [list $inst $out]
@@ -148,7 +151,7 @@ set net $root_net
 set index 0
 foreach point $points {
     lassign $point x y
-    lassign [clock_cell $block $trunk_cell "clock_trunk_$index" $net $x $y] inst net
+    lassign [clock_cell $block $trunk_cell "clock_trunk_$index" "clk_trunk_$index" $net $x $y] inst net
     lappend trunk_cells $inst
     lappend trunk_nets $net
     incr index
@@ -159,7 +162,9 @@ foreach point $points {
 # Level by level: every part of the level above splits into the level's
 # fanout, and each new part gets a buffer at its centroid, driven by its
 # parent's net. The last level's buffers are the taps, which the tree
-# builder builds below.
+# builder builds below. The taps are cells clock_tap_N on nets
+# clk_trunk_tapN, by which later scripts group the sinks; the levels above
+# them are cells clock_branch_L_N on nets clk_trunk_branch_L_N.
 set parts [list [list $net $loads]]
 set levels [llength $clock_trunk_branches]
 set level 0
@@ -172,7 +177,14 @@ foreach fanout $clock_trunk_branches {
         lassign $part parent members
         foreach group [clock_split $members $fanout] {
             lassign [clock_centroid $group] x y
-            lassign [clock_cell $block $master "clock_branch_${level}_$index" $parent $x $y] inst out
+            if {$level == $levels} {
+                set cell_name "clock_tap_$index"
+                set net_name  "clk_trunk_tap$index"
+            } else {
+                set cell_name "clock_branch_${level}_$index"
+                set net_name  "clk_trunk_branch_${level}_$index"
+            }
+            lassign [clock_cell $block $master $cell_name $net_name $parent $x $y] inst out
             lappend trunk_cells $inst
             lappend trunk_nets $out
             lappend next [list $out $group]
@@ -206,11 +218,32 @@ if {[info exists ::env(DMT_TRUNK_CASE)] && $::env(DMT_TRUNK_CASE) ne ""} {
 # ---------------------------------------------------------------- check
 
 # The trunk as wired, read back from the database: the port drives the first
-# trunk buffer alone, every load of the port hangs on one tap, and the taps'
-# clock pins differ by at most clock_tap_spread percent of their mean, so
-# that the subtrees below them come out of equal depth. Any miss stops the
-# stage.
+# trunk buffer alone; the taps are the nets named clk_trunk_tapN, between
+# clock_tap_least and clock_tap_most of them; every load of the port hangs on
+# one tap; the taps' clock pins differ by at most clock_tap_spread percent of
+# their mean, so that the subtrees below them come out of equal depth; and no
+# trunk net bears a cell's name, whose wire sign-off's timer would drop (see
+# clock_cell). Any miss stops the stage.
 set faults {}
+set tap_nets {}
+set named_nets {}
+foreach net [$block getNets] {
+    if {[string match clk_trunk_* [$net getName]]} {
+        lappend named_nets $net
+    }
+    if {[regexp {^clk_trunk_tap[0-9]+$} [$net getName]]} {
+        lappend tap_nets $net
+    }
+}
+if {[llength $tap_nets] < $clock_tap_least || [llength $tap_nets] > $clock_tap_most} {
+    lappend faults "[llength $tap_nets] tap nets clk_trunk_tapN, not $clock_tap_least to $clock_tap_most"
+}
+foreach net [concat $trunk_nets $named_nets] {
+    set clash [$block findInst [$net getName]]
+    if {$clash ne "NULL" && $clash ne ""} {
+        lappend faults "the trunk net [$net getName] bears a cell's name"
+    }
+}
 set port_loads {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -233,7 +266,10 @@ foreach tap_net $tap_nets {
 if {$on_taps != [llength $loads]} {
     lappend faults "$on_taps of the port's [llength $loads] loads hang on a tap"
 }
-set mean [expr {double([tcl::mathop::+ {*}$weights]) / [llength $weights]}]
+if {![llength $weights]} {
+    lappend weights 0
+}
+set mean [expr {max(1.0, double([tcl::mathop::+ {*}$weights]) / [llength $weights])}]
 set spread [expr {100.0 * ([tcl::mathfunc::max {*}$weights] - [tcl::mathfunc::min {*}$weights]) / $mean}]
 puts [format "clock taps: clock pins %s, spread %.1f%% of the mean" [join $weights " "] $spread]
 if {$spread > $clock_tap_spread} {
