@@ -15,6 +15,7 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -72,8 +73,20 @@ ci:
 	$(MAKE) check-vt check-vt-bad lane-stages lane-stages-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad
+	$(MAKE) bench-progress-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
+# with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
+bench-progress-bad:
+	@tests/run_bench.sh verilator "+test=starve +progress_bound=250" > build/bench-progress-bad.log 2>&1; \
+	if ! grep -q "FAIL test=starve,progress_bound=250 .*BENCH FAIL forward progress: ray [0-9]* has no record" build/bench-progress-bad.log; then \
+	    cat build/bench-progress-bad.log; echo "bench-progress-bad: the bound passed rays past it"; exit 1; \
+	fi; \
+	echo "bench-progress-bad: the bound failed the run, as it must: $$(grep -o 'ray [0-9]* has no record [0-9]* cycles' build/bench-progress-bad.log)"
+
+.PHONY: bench-progress-bad
 
 # ---------------------------------------------------------------- measures of the routed design
 

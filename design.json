@@ -91,7 +91,7 @@
       "+test=reset +seed=5",
       "+test=registers",
       "+test=sametri",
-      "+test=evict +seed=6"
+      "+test=evict +seed=6 +then=starve"
     ]
   },
   "spec": "doc/specification.rst",

@@ -944,6 +944,56 @@ def run_evict_ways():
     return run
 
 
+STARVE_CONTESTED = 2        # rays on each contested line
+STARVE_GROUP = 56           # pressure rays on one line, which miss and wake together
+STARVE_SET = 0x55           # bank 1, set 0x15: the contested set
+STARVE_TAG = 0x0C70         # tags of the three contested lines, 16 KB apart
+STARVE_PRESSURE_SETS = (0x2C, 0xA2)   # two other sets, three pressure lines in each
+
+
+def run_starve():
+    """Forward progress on one cache set. Pressure: six groups of STARVE_GROUP rays of 5 to
+    10 steps with a hit, each group on its own rough patch, the six lines three to a set in
+    two other sets and sent in the order that makes every group's line cold again (S1a S2a
+    S1b S2b S1c S2c); the rays of a group miss together, sleep on one miss entry and wake
+    together, so that a woken context waits behind up to 63 others for an issue slot while
+    every slot is busy. Ids 0 to 335. Then STARVE_CONTESTED rays on each of three rough
+    patches whose lines lie 16 KB apart in one set (ids 336 to 341, lines A B C A B C), 5 to
+    10 steps each. meta[5] = pressure rays, meta[6] = rays on the contested set, meta[7] = the step
+    limit that the bench sets, above every ray's steps in the model."""
+    rng = random.Random(1015)
+    run = Run("starve")
+    for k in range(6):
+        line = (0x0A3E + k // 2) << 8 | STARVE_PRESSURE_SETS[k % 2]
+        patch = rough_patch(rng, line)
+        fill_rays(run, rng, patch, STARVE_GROUP, ROUGH_SURFACE_KINDS, make=rough_ray,
+                  require=lambda r: 5 <= r["steps"] <= 10 and model.record_fields(r["record"])["hit"] == 1)
+    contested = [rough_patch(rng, (STARVE_TAG + k) << 8 | STARVE_SET) for k in range(3)]
+    victims = []
+    for k in range(3):
+        start = len(run.rays)
+        fill_rays(run, rng, contested[k], STARVE_CONTESTED, ROUGH_SURFACE_KINDS, make=rough_ray,
+                  require=lambda r: 5 <= r["steps"] <= 10)
+        victims.append(run.rays[start:])
+        del run.rays[start:]
+        records, steps, leaves = (run.records[start:], run.steps[start:], run.leaves[start:])
+        del run.records[start:], run.steps[start:], run.leaves[start:]
+        victims[-1] = list(zip(victims[-1], records, steps, leaves))
+    # interleave: A B C A B C, each ray beat given its new id
+    for index in range(STARVE_CONTESTED):
+        for k in range(3):
+            (geometry, patch), record, steps, leaves = victims[k][index]
+            ray_value = model.ray_beat(len(run.rays), *geometry)
+            reason, result = check_ray(ray_value, patch, run.memory)
+            assert result["record"] & ~0xFFFF == record & ~0xFFFF
+            run.rays.append((geometry, patch))
+            run.records.append(result["record"])
+            run.steps.append(result["steps"])
+            run.leaves.append(result["leaves"])
+    run.meta_extra = [6 * STARVE_GROUP, 3 * STARVE_CONTESTED, 16]
+    return run
+
+
 def run_flush_busy():
     """Long walks on eight rough patches, so that many rays are in the block at the flush:
     300 rays of at least six steps with a hit, whose records hold in both images, in groups
@@ -1243,7 +1293,7 @@ def report_special(run):
 RUNS = dict(workload=run_workload, single=run_single, steady=run_steady, misses=run_misses,
             flush=run_flush, steplimit=run_steplimit, special=run_special,
             protocol=run_protocol, reset=run_reset, sametri=run_sametri, evict=run_evict,
-            evict_ways=run_evict_ways, flush_busy=run_flush_busy,
+            evict_ways=run_evict_ways, flush_busy=run_flush_busy, starve=run_starve,
             special_exact=run_special_exact)
 
 # runs that also write each ray's model steps (NAME.steps.hex)

@@ -69,6 +69,17 @@ module dmt_tb;
   // watchdog limit of the run
   longint       watchdog_cycles = 100000;
 
+  // Forward-progress bound (DMT specification, Forward progress): the step limit in force and
+  // the longest L1 latency of the run so far
+  longint       step_limit_now = longint'(dmt_pkg::STEP_LIMIT_RESET);
+  longint       latency_seen = 0;
+
+  // +progress_bound=N replaces the bound, for the check's bad case (make bench-progress-bad)
+  longint       bound_override = 0;
+
+  // a second vector set that the run goes on with (+then=NAME)
+  string        then_name = "";
+
   // STEPS at the end of the run: at least the model's sequential walk (DMT specification, Leaf
   // intersection), exactly where every ray stops at the step limit; negative where the run's
   // restarts make it unknown
@@ -183,6 +194,35 @@ module dmt_tb;
     end
   end
 
+  // Forward-progress bound in cycles from a ray's acceptance to its record, for step limit
+  // limit and longest L1 latency latency (DMT specification, Forward progress):
+  //   residency   H = 2 x 13 x limit          a resident leaves within limit steps, each
+  //                                           squashed at most once
+  //   slot wait   W = ceil(64 / 13) x H + 13  at most 63 ready contexts ahead, 13 slots
+  //   one step    T = 2 x (W + 13) + latency + 16 + 2
+  //                                           issue and miss, fill behind at most 15 others,
+  //                                           wake, issue and a hit on the kept line
+  //   ray         400 + limit x T + 500       setup before, leaves and egress after
+  function automatic longint progress_bound(input longint limit, input longint latency);
+    longint residency;
+    longint slot_wait;
+    longint step;
+    residency = 2 * 13 * limit;
+    slot_wait = ((64 + 12) / 13) * residency + 13;
+    step = 2 * (slot_wait + 13) + latency + 16 + 2;
+    return 400 + limit * step + 500;
+  endfunction
+
+  // the bound follows the run's settings; the bench's holds of the L1 pause the ages
+  always @(negedge clk) begin
+    if (u_l1.latency_max > latency_seen) begin
+      latency_seen = u_l1.latency_max;
+    end
+    u_board.bound_cycles = bound_override > 0 ? bound_override
+                                              : progress_bound(step_limit_now, latency_seen);
+    u_board.age_paused = u_l1.hold;
+  end
+
   // ------------------------------------------------------------------------------------------
   // Common steps
   // ------------------------------------------------------------------------------------------
@@ -211,6 +251,7 @@ module dmt_tb;
       "flush":     return "flush_busy";
       "special":   return "special_exact";
       "evict":     return "evict_ways";
+      "starve":    return "starve";
       default:     return name;
     endcase
   endfunction
@@ -370,6 +411,8 @@ module dmt_tb;
     end
     $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
              u_board.records, u_l1.requests_seen, u_board.limit_records);
+    $display("forward progress: longest ray %0d cycles (ray %0d), bound %0d", u_board.max_age,
+             u_board.max_age_id, u_board.bound_cycles);
     $display("FIGURE cycles %0d", cycle - release_cycle);
     $display("BENCH PASS");
     $finish;
@@ -551,6 +594,7 @@ module dmt_tb;
         u_l1.forget_lines();
         @(negedge rclk);
         u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
+        u_board.restart_ages();
         u_board.ready_low_percent = 0;
         u_l1.load_image({"tb/vectors/", vector_set(test_name), ".mem2.hex"}, lines);
         u_board.second_image = 1'b1;
@@ -583,6 +627,7 @@ module dmt_tb;
   // a limit; meta[6] records with status step_limit; STEPS exactly limit x rays when all are limited.
   task automatic run_steplimit();
     u_regs.write(REG_STEP_LIMIT, meta[META_RUN0]);
+    step_limit_now = longint'(meta[META_RUN0]);
     u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN0], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
     u_board.limit_allowed = 1'b1;
     u_board.ready_low_percent = 20;
@@ -824,6 +869,108 @@ module dmt_tb;
       first = first + stream_rays;
     end
     wait_all_records();
+    expect_model_steps();
+  endtask
+
+  // starve (DMT specification, Forward progress). Case: STEP_LIMIT = meta[7]; the L1 answers
+  // after 100 cycles; hit_ready always high. The meta[5] pressure rays, in groups of 56 on
+  // one line, are sent over and over, each again once its record is back, so that a group
+  // misses and wakes together and a woken context waits for an issue slot behind the ready
+  // contexts while every slot is busy. Once every pressure ray has gone once and meta[5]
+  // more have gone again, the meta[6] rays on three lines 16 KB apart in one set follow (A
+  // B C A B C), and the pressure goes on until they have their records, or for the bound
+  // and 5,000 cycles more. Check: the forward-progress bound for every ray (the
+  // scoreboard), every record, STEPS not below the model's. Prints the contested set's L1
+  // requests and fills as trace lines, and each contested ray's cycles from acceptance to
+  // record with the L1 requests for its line.
+  bit          trace_set_on = 1'b0;
+  logic [7:0]  trace_set = '0;
+  int          trace_lines = 0;
+  logic [33:0] trace_pending [$];
+  int          trace_requests [logic [33:0]];
+
+  always @(posedge clk) begin
+    if (trace_set_on && rst_n) begin
+      if (l1_rsp_valid === 1'b1 && trace_pending.size() > 0) begin
+        if (trace_pending[0][7:0] == trace_set && trace_lines < 40) begin
+          $display("TRACE cycle %0d fill line %h", cycle, trace_pending[0]);
+          trace_lines++;
+        end
+        void'(trace_pending.pop_front());
+      end
+      if (l1_req_valid === 1'b1) begin
+        trace_pending.push_back(l1_req_data[33:0]);
+        if (l1_req_data[7:0] == trace_set) begin
+          trace_requests[l1_req_data[33:0]] = trace_requests.exists(l1_req_data[33:0])
+                                              ? trace_requests[l1_req_data[33:0]] + 1 : 1;
+          if (trace_lines < 40) begin
+            $display("TRACE cycle %0d request line %h way %0d context %0d", cycle,
+                     l1_req_data[33:0], l1_req_data[38], l1_req_data[44:39]);
+            trace_lines++;
+          end
+        end
+      end
+    end
+  end
+
+
+  task automatic run_starve();
+    int          pressure;
+    int          contested;
+    int          id;
+    int          sent;
+    bit          contested_sent;
+    int          contested_after;
+    longint      stop_cycle;
+    logic [33:0] line;
+    pressure = int'(meta[META_RUN0]);
+    contested = int'(meta[META_RUN1]);
+    contested_after = pressure;
+    u_regs.write(REG_STEP_LIMIT, meta[META_RUN2]);
+    u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN2], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
+    step_limit_now = longint'(meta[META_RUN2]);
+    u_board.ready_low_percent = 0;
+    u_l1.set_latency(100, 100);
+    line = u_requests.beats[u_requests.triangle_beat[pressure]][481:448];
+    trace_set = line[7:0];
+    trace_set_on = 1'b1;
+    repeat (2) @(negedge clk);
+    stop_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    watchdog_cycles = watchdog_cycles + u_board.bound_cycles + 10000;
+
+    // every pressure ray once, then each again once its record is back
+    send_rays(0, pressure - 1, 0);
+    sent = 0;
+    contested_sent = 1'b0;
+    while (cycle < stop_cycle) begin
+      if (!contested_sent && sent >= contested_after) begin
+        $display("starve: %0d rays in the block at cycle %0d; contested rays %0d to %0d follow",
+                 u_board.in_flight, cycle, pressure, pressure + contested - 1);
+        for (int k = pressure; k < pressure + contested; k++) begin
+          u_requests.send_ray(k, 0);
+        end
+        contested_sent = 1'b1;
+        stop_cycle = cycle + u_board.bound_cycles + 5000;
+      end else if (contested_sent && u_board.ids_answered(pressure, pressure + contested - 1)) begin
+        break;
+      end else if (u_board.answered[sent % pressure]) begin
+        id = sent % pressure;
+        u_board.rearm(id, id);
+        u_requests.send_ray(id, 0);
+        sent++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    $display("starve: pressure rays sent again %0d times", sent);
+    wait_all_records();
+    trace_set_on = 1'b0;
+    for (int k = pressure; k < pressure + contested; k++) begin
+      line = u_requests.beats[u_requests.triangle_beat[k]][481:448];
+      $display("starve: ray %0d on line %h accepted at cycle %0d, record at cycle %0d, %0d cycles; %0d L1 requests for its line",
+               k, line, u_board.accept_cycle[k], u_board.answer_cycle[k],
+               u_board.answer_cycle[k] - u_board.accept_cycle[k], trace_requests[line]);
+    end
     expect_model_steps();
   endtask
 
@@ -1091,6 +1238,29 @@ module dmt_tb;
     u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the run");
   endtask
 
+  // +then=NAME: once every record of the run is back, the run goes on with the vector set and
+  // case of run NAME (starve only), so that one simulation covers both; STEPS adds up.
+  task automatic go_on_with(input string name);
+    longint steps_before;
+    if (!u_board.all_answered()) begin
+      u_board.fail_missing({"end of run ", test_name});
+    end
+    steps_before = steps_expected;
+    test_name = name;
+    load_vectors(vector_set(name));
+    watchdog_cycles = watchdog_cycles + 20000 + 20 * longint'(meta[META_STEPS]) + 40 * longint'(rays);
+    case (name)
+      "starve": run_starve();
+      default: begin
+        $display("BENCH FAIL unknown run %s after +then", name);
+        bench_stop();
+      end
+    endcase
+    if (steps_before >= 0 && steps_expected >= 0) begin
+      steps_expected = steps_expected + steps_before;
+    end
+  endtask
+
   // ------------------------------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------------------------------
@@ -1098,6 +1268,8 @@ module dmt_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("progress_bound=%d", bound_override));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
 
@@ -1151,11 +1323,15 @@ module dmt_tb;
       "registers": run_registers();
       "sametri":   run_rate("same_triangle_steps_per_lane_cycle", 1'b0);
       "evict":     run_evict();
+      "starve":    run_starve();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         bench_stop();
       end
     endcase
+    if (then_name != "") begin
+      go_on_with(then_name);
+    end
     finish_run();
   end
 

@@ -1,7 +1,8 @@
 // Scoreboard of the DMT bench. It watches the request link to learn which ray ids the
 // block has accepted and when, drives hit_ready, and checks every record on the hit link
 // by its id: a known id, accepted and not yet answered, exactly equal to the model's
-// record. It also checks that hit_valid and hit_data hold while the record waits.
+// record. It also checks that hit_valid and hit_data hold while the record waits, and that
+// every ray's record comes within the forward-progress bound of its acceptance.
 module dmt_tb_scoreboard
   import dmt_tb_pkg::*;
 (
@@ -51,6 +52,18 @@ module dmt_tb_scoreboard
   // step-limit run: a record with status step_limit is checked on id and status only
   bit           limit_allowed = 1'b0;
 
+  // Forward-progress bound (DMT specification, Forward progress): a ray's age counts the
+  // cycles from its acceptance in which hit_ready is high and the L1 model answers
+  // (age_paused low), since the bench's own holds stop the block; a ray past bound_cycles
+  // fails the run with its id. The bench sets the bound from the run's step limit and L1
+  // latency; a flush restarts the age of every ray in the block.
+  longint       age [MAX_RAYS];
+  bit           live [int];
+  longint       bound_cycles = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit           age_paused = 1'b0;
+  longint       max_age = 0;
+  int           max_age_id = -1;
+
   // percent of cycles with hit_ready low; hold keeps it low
   int           ready_low_percent = 20;
   bit           hold = 1'b0;
@@ -58,6 +71,8 @@ module dmt_tb_scoreboard
   task automatic load(input string file, input int rays);
     $readmemh(file, expected_first);
     ray_count = rays;
+    records = 0;
+    live.delete();
     for (int id = 0; id < MAX_RAYS; id++) begin
       accepted[id] = 1'b0;
       answered[id] = 1'b0;
@@ -76,6 +91,13 @@ module dmt_tb_scoreboard
         accepted[id] = 1'b0;
         records--;
       end
+    end
+  endtask
+
+  // Every ray in the block starts its walk again (a flush): its age restarts.
+  task automatic restart_ages();
+    foreach (live[id]) begin
+      age[id] = 0;
     end
   endtask
 
@@ -154,6 +176,11 @@ module dmt_tb_scoreboard
 
     answered[id] = 1'b1;
     answer_cycle[id] = cycle;
+    live.delete(id);
+    if (age[id] > max_age) begin
+      max_age = age[id];
+      max_age_id = id;
+    end
     records++;
     in_flight--;
   endtask
@@ -175,7 +202,19 @@ module dmt_tb_scoreboard
 
       if (!rst_n) begin
         waiting = 1'b0;
+        live.delete();
       end else begin
+        // the age of every ray in the block, against the bound
+        foreach (live[id]) begin
+          if (!age_paused && hit_ready === 1'b1) begin
+            age[id]++;
+          end
+          if (age[id] > bound_cycles) begin
+            $display("BENCH FAIL forward progress: ray %0d has no record %0d cycles after its acceptance at cycle %0d, bound %0d (cycle %0d)",
+                     id, age[id], accept_cycle[id], bound_cycles, cycle);
+            bench_stop();
+          end
+        end
         // a waiting record stays valid and unchanged
         if (waiting && (hit_valid !== 1'b1 || hit_data !== waiting_data)) begin
           $display("BENCH FAIL hit link: record %h waited at hit_ready low, then valid %b data %h at cycle %0d",
@@ -235,6 +274,8 @@ module dmt_tb_scoreboard
           if (pending_id < ray_count) begin
             accepted[pending_id] = 1'b1;
             accept_cycle[pending_id] = cycle;
+            age[pending_id] = 0;
+            live[pending_id] = 1'b1;
           end
           rays_accepted++;
           in_flight++;

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs the twelve runs of the DMT top-level bench in one simulator, from the repository root.
-# Usage: tests/run_bench.sh verilator|poppy
+# Usage: tests/run_bench.sh verilator|poppy [PLUSARGS]
+# PLUSARGS replaces the list with one run, such as "+test=starve".
 # Prints each run's verdict with its first failure line, then "N passed, M failed".
 # Logs: build/bench/<simulator>/run.<name>.log
 set -u
@@ -23,8 +24,11 @@ runs=(
   "+test=reset +seed=5"
   "+test=registers"
   "+test=sametri"
-  "+test=evict +seed=6"
+  "+test=evict +seed=6 +then=starve"
 )
+if [ $# -ge 2 ]; then
+  runs=("$2")
+fi
 period="+period_ns=0.952"
 
 # build once
