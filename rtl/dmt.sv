@@ -110,7 +110,12 @@ module dmt
   logic [BANKS-1:0][3:0]             lookup_entry;
   logic [BANKS-1:0][1:0]             lookup_generation;
   logic [BANKS-1:0]                  lookup_retry;
+  logic [BANKS-1:0]                  lookup_bounce;
+  logic [LANES-1:0]                  waiter_valid;
+  logic [LANES-1:0][5:0]             waiter_context;
+  logic [LANES-1:0][3:0]             waiter_entry;
   logic [BANKS-1:0]                  fill_valid;
+  logic                              fill_way;
   logic [SET_W-1:0]                  fill_set;
   logic [TAG_W-1:0]                  fill_tag;
   logic [LINE_BITS-1:0]              fill_data;
@@ -144,6 +149,7 @@ module dmt
   // control and events
   logic [STEP_LIMIT_W-1:0]  step_limit;
   logic [LANES-1:0]         event_step;
+  logic [LANES-1:0][5:0]    commit_context;
   logic [LANES-1:0]         lane_idle;
   logic                     event_ray_out;
   logic                     event_l1_request;
@@ -223,6 +229,7 @@ module dmt
       .record_ready        (record_ready[lane]),
       .record_data         (record_data[lane]),
       .event_step          (event_step[lane]),
+      .commit_context      (commit_context[lane]),
       .idle                (lane_idle[lane])
     );
   end
@@ -254,7 +261,11 @@ module dmt
     .lookup_context      (lookup_context),
     .lookup_entry        (lookup_entry),
     .lookup_generation   (lookup_generation),
-    .lookup_retry        (lookup_retry)
+    .lookup_retry        (lookup_retry),
+    .lookup_bounce       (lookup_bounce),
+    .waiter_valid        (waiter_valid),
+    .waiter_context      (waiter_context),
+    .waiter_entry        (waiter_entry)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -266,6 +277,7 @@ module dmt
       .read_set    (read_set[bank]),
       .read_tag    (read_tag[bank]),
       .fill_valid  (fill_valid[bank]),
+      .fill_way    (fill_way),
       .fill_set    (fill_set),
       .fill_tag    (fill_tag),
       .fill_data   (fill_data),
@@ -277,7 +289,7 @@ module dmt
     );
   end
 
-  dmt_miss u_miss (
+  dmt_miss #(.LANES(LANES)) u_miss (
     .clk               (clk),
     .rst               (rst),
     .lookup_valid      (lookup_valid),
@@ -287,12 +299,19 @@ module dmt
     .lookup_entry      (lookup_entry),
     .lookup_generation (lookup_generation),
     .lookup_retry      (lookup_retry),
+    .lookup_bounce     (lookup_bounce),
+    .waiter_valid      (waiter_valid),
+    .waiter_context    (waiter_context),
+    .waiter_entry      (waiter_entry),
+    .commit_valid      (event_step),
+    .commit_context    (commit_context),
     .miss_pending      (miss_pending),
     .miss_generation   (miss_generation),
     .wake_valid        (wake_valid),
     .wake_entry        (wake_entry),
     .wake_generation   (wake_generation),
     .fill_valid        (fill_valid),
+    .fill_way          (fill_way),
     .fill_set          (fill_set),
     .fill_tag          (fill_tag),
     .fill_data         (fill_data),

@@ -2,7 +2,8 @@
 // In stage 4 the macro pins take the fill when there is one, else the crossbar's read.
 // In stage 5 both tags come out with the data, are compared with the registered read tag
 // and the valid flops, and the hitting way's line is registered with the hit and the victim.
-// Valid and least-recently-used bits are flip-flops; flush_clear empties the bank.
+// Valid and least-recently-used bits are flip-flops; flush_clear empties the bank. A fill
+// writes the way that the miss table reserved for it at its request.
 module dmt_bank
   import dmt_pkg::*;
 (
@@ -17,6 +18,7 @@ module dmt_bank
 
   // fill from the miss table; owns the bank for the cycle
   input  logic                 fill_valid,
+  input  logic                 fill_way,
   input  logic [SET_W-1:0]     fill_set,
   input  logic [TAG_W-1:0]     fill_tag,
   input  logic [LINE_BITS-1:0] fill_data,
@@ -44,19 +46,6 @@ module dmt_bank
   logic                      stage5_valid;
   logic [SET_W-1:0]          stage5_set;
   logic [TAG_W-1:0]          stage5_tag;
-
-  // way that a fill of the set writes: an invalid way first, else the least recently used
-  logic fill_way;
-
-  always_comb begin
-    if (!line_valid[0][fill_set]) begin
-      fill_way = 1'b0;
-    end else if (!line_valid[1][fill_set]) begin
-      fill_way = 1'b1;
-    end else begin
-      fill_way = lru_way[fill_set];
-    end
-  end
 
   // macro pins: the fill writes one way, a read enables both
   logic [SET_W-1:0]    macro_address;
@@ -127,7 +116,8 @@ module dmt_bank
     assign way_hit[way] = line_valid[way][stage5_set] && (way_tag_word[way] == expected_tag_word);
   end
 
-  // victim of the read set
+  // victim of the read set: an invalid way first, else the least recently used; the miss
+  // table takes the other way where this one is reserved
   logic read_victim;
 
   always_comb begin

@@ -72,6 +72,7 @@ module dmt_lane
 
   // events and status
   output logic                                        event_step,
+  output logic [5:0]                                  commit_context,
   output logic                                        idle
 );
 
@@ -176,6 +177,7 @@ module dmt_lane
   logic        stage12_leave;
   logic        stage12_limit;
   logic        stage12_commit;
+  logic [5:0]  stage12_context;
   logic        stage12_miss;
   logic        stage12_valid;
   logic [3:0]  stage12_entry;
@@ -895,6 +897,7 @@ module dmt_lane
     stage12_pending       <= miss_pending[answer12.entry]
                              && miss_generation[answer12.entry] == answer12.generation;
     stage12_select        <= step12_select;
+    stage12_context       <= step12.context_index;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -905,6 +908,9 @@ module dmt_lane
   assign miss_valid   = stage12_miss;
   assign leave_valid  = (stage12_commit && stage12_leave) || stage12_miss;
   assign event_step   = stage12_commit;
+
+  // the committing context, for the miss table's waits (a commit is a hit on the ray's line)
+  assign commit_context = stage12_context;
 
   // A miss sleeps only while its entry and generation are still pending. The check is
   // made in stage 12; a fill in that cycle wakes its sleepers in this one.

@@ -1,12 +1,19 @@
-// Miss table: 16 entries taken and freed in request order, so that the entry number is the
-// L1 sequence number and the free entries are the credits. Each bank's missed line is looked
-// up against the entries in stage 6; one new entry a cycle sends its L1 request from a register.
-// A response fills the oldest pending entry's line into its bank, wakes the entry's sleepers and
-// keeps the entry matchable for two more cycles before it frees. The flush sequence holds the
-// banks until every entry is free, then clears them.
+// Miss table: 16 entries taken in request order, so that the entry number is the L1 sequence
+// number and the free entries are the credits. Each bank's missed line is looked up against
+// the entries in stage 6; one new entry a cycle sends its L1 request from a register.
+// Forward progress (DMT specification, Cache and misses): a new entry reserves the way that
+// its fill will write, and the entry stays held, with that way kept, from its request until
+// every context that waited on it has committed a hit. A miss in a set whose two ways are both
+// kept, or with no credit, is bounced: its context leaves the slot and is ready again, so
+// that a full table never holds the slots that the waiters need. A response fills the oldest
+// pending entry's line into its way, wakes the entry's sleepers and keeps the entry matchable
+// for two more cycles. The flush sequence holds the banks until no entry is pending, then
+// clears them and every wait.
 module dmt_miss
   import dmt_pkg::*;
-(
+#(
+  parameter int LANES = 1
+) (
   input  logic                                 clk,
   input  logic                                 rst,
 
@@ -18,6 +25,15 @@ module dmt_miss
   output logic [BANKS-1:0][3:0]                lookup_entry,
   output logic [BANKS-1:0][1:0]                lookup_generation,
   output logic [BANKS-1:0]                     lookup_retry,
+  output logic [BANKS-1:0]                     lookup_bounce,
+
+  // waits and hit commits of the lanes' contexts: a miss answered with an entry in stage 6,
+  // a committed hit in stage 13
+  input  logic [LANES-1:0]                     waiter_valid,
+  input  logic [LANES-1:0][5:0]                waiter_context,
+  input  logic [LANES-1:0][3:0]                waiter_entry,
+  input  logic [LANES-1:0]                     commit_valid,
+  input  logic [LANES-1:0][5:0]                commit_context,
 
   // entry state and wake-ups to the lanes
   output logic [MISS_ENTRIES-1:0]              miss_pending,
@@ -28,6 +44,7 @@ module dmt_miss
 
   // fills to the banks
   output logic [BANKS-1:0]                     fill_valid,
+  output logic                                 fill_way,
   output logic [SET_W-1:0]                     fill_set,
   output logic [TAG_W-1:0]                     fill_tag,
   output logic [LINE_BITS-1:0]                 fill_data,
@@ -49,20 +66,29 @@ module dmt_miss
   output logic                                 event_l1_error
 );
 
-  localparam int ENTRY_W = $clog2(MISS_ENTRIES);
-  localparam int BANK_W  = $clog2(BANKS);
+  localparam int ENTRY_W   = $clog2(MISS_ENTRIES);
+  localparam int BANK_W    = $clog2(BANKS);
+  localparam int WAITERS   = LANES * 64;
+  localparam int WAITER_W  = $clog2(WAITERS);
+  localparam int SETBANK_W = BANK_W + SET_W;
 
-  // entries: pending waits for its response; recent has filled in the last two cycles
+  // entries: pending waits for its response; recent has filled in the last two cycles; owed
+  // has a waiter that has not yet committed a hit; way is the way that its fill writes
   logic [MISS_ENTRIES-1:0]                  pending;
   logic [MISS_ENTRIES-1:0]                  recent;
   logic [MISS_ENTRIES-1:0]                  recent_second;
+  logic [MISS_ENTRIES-1:0]                  owed;
+  logic [MISS_ENTRIES-1:0]                  held;
+  logic [MISS_ENTRIES-1:0]                  entry_way;
   logic [MISS_ENTRIES-1:0][LINE_ADDR_W-1:0] entry_line;
   logic [MISS_ENTRIES-1:0][1:0]             generation;
   logic [ENTRY_W-1:0]                       take_pointer;
   logic [ENTRY_W-1:0]                       fill_pointer;
   logic                                     credit;
 
-  assign credit = !pending[take_pointer] && !recent[take_pointer];
+  // an entry is taken again only once it is neither pending, recent nor owed
+  assign held   = pending | recent | owed;
+  assign credit = !held[take_pointer];
 
   // line match against pending and recent entries
   logic [BANKS-1:0]          pending_match;
@@ -92,14 +118,35 @@ module dmt_miss
     end
   end
 
+  // ways that held entries keep in each lookup's set; the bank's victim (an invalid way,
+  // else the least recently used) gives way to the other way where it is kept
+  logic [BANKS-1:0][1:0] kept_way;
+  logic [BANKS-1:0]      set_full;
+  logic [BANKS-1:0]      take_way;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      kept_way[bank] = '0;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (held[entry] && entry_line[entry][SETBANK_W-1:0] == lookup_line[bank][SETBANK_W-1:0]) begin
+          kept_way[bank][entry_way[entry]] = 1'b1;
+        end
+      end
+      set_full[bank] = &kept_way[bank];
+      take_way[bank] = kept_way[bank][lookup_victim[bank]] ? !lookup_victim[bank] : lookup_victim[bank];
+    end
+  end
+
   // one new entry a cycle: rotating priority over the banks that need one
   logic [BANKS-1:0]  take_wanted;
+  logic [BANKS-1:0]  bounce;
   logic [BANK_W-1:0] take_priority;
   logic [BANK_W-1:0] take_bank;
   logic              take;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_wanted
     assign take_wanted[bank] = lookup_valid[bank] && !pending_match[bank] && !recent_match[bank];
+    assign bounce[bank]      = take_wanted[bank] && (set_full[bank] || !credit);
   end
 
   always_comb begin
@@ -108,7 +155,7 @@ module dmt_miss
     for (int offset = 0; offset < BANKS; offset++) begin
       logic [BANK_W-1:0] candidate;
       candidate = take_priority + BANK_W'(offset);
-      if (!take && credit && take_wanted[candidate]) begin
+      if (!take && take_wanted[candidate] && !bounce[candidate]) begin
         take      = 1'b1;
         take_bank = candidate;
       end
@@ -123,10 +170,15 @@ module dmt_miss
     end
   end
 
-  // answers: the pending entry, else the new one, else retry
+  // answers: the pending entry, else the new one, else a bounce, else retry. A bounce names
+  // the entry under the take pointer two generations on, which no entry holds within a
+  // step's life (16 takes come between two takes of one entry), so the context is ready
+  // at commit and does not sleep.
   logic [1:0] take_generation;
+  logic [1:0] bounce_generation;
 
-  assign take_generation = generation[take_pointer] + 1'b1;
+  assign take_generation   = generation[take_pointer] + 1'b1;
+  assign bounce_generation = generation[take_pointer] + 2'd2;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_answer
     logic granted;
@@ -134,8 +186,11 @@ module dmt_miss
     assign granted = take && take_bank == BANK_W'(bank);
 
     assign lookup_entry[bank]      = pending_match[bank] ? match_entry[bank] : take_pointer;
-    assign lookup_generation[bank] = pending_match[bank] ? match_generation[bank] : take_generation;
-    assign lookup_retry[bank]      = !pending_match[bank] && !granted;
+    assign lookup_generation[bank] = pending_match[bank] ? match_generation[bank]
+                                   : bounce[bank]        ? bounce_generation
+                                   :                       take_generation;
+    assign lookup_bounce[bank]     = bounce[bank];
+    assign lookup_retry[bank]      = !pending_match[bank] && !granted && !bounce[bank];
   end
 
   // L1 request register; each bank's word and parity form ahead of the pick
@@ -144,7 +199,7 @@ module dmt_miss
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_request_word
     logic [44:0] fields;
 
-    assign fields             = {lookup_context[bank], lookup_victim[bank], take_pointer, lookup_line[bank]};
+    assign fields             = {lookup_context[bank], take_way[bank], take_pointer, lookup_line[bank]};
     assign request_word[bank] = {^fields[44:30], ^fields[29:15], ^fields[14:0], fields};
   end
 
@@ -189,6 +244,7 @@ module dmt_miss
   // the line register loads every cycle: it is read only beside fill_valid
   always_ff @(posedge clk) begin
     fill_data  <= l1_rsp_data;
+    fill_way   <= entry_way[fill_pointer];
     fill_set   <= entry_line[fill_pointer][BANK_W+SET_W-1:BANK_W];
     fill_tag   <= entry_line[fill_pointer][LINE_ADDR_W-1:BANK_W+SET_W];
     fill_entry <= fill_pointer;
@@ -255,14 +311,68 @@ module dmt_miss
     always_ff @(posedge clk) begin
       if (credit && take_pointer == ENTRY_W'(entry)) begin
         entry_line[entry] <= lookup_line[take_bank];
+        entry_way[entry]  <= take_way[take_bank];
       end
+    end
+  end
+
+  // Waits: a context that a miss answer names waits on the entry until it commits a hit
+  // (the first after the fill, since the entry keeps its way till then); a flush clears every
+  // wait. The owed flags follow the waits one cycle late, while the entry is still pending or
+  // recent. A context's miss in stage 6 and its own commit in stage 13 never meet: its steps
+  // are 13 cycles apart.
+  logic [WAITERS-1:0]              waiting;
+  logic [WAITERS-1:0][ENTRY_W-1:0] waiting_entry;
+
+  for (genvar waiter = 0; waiter < WAITERS; waiter++) begin : g_waiter
+    localparam int LANE    = waiter / 64;
+    localparam int CONTEXT = waiter % 64;
+
+    logic starts;
+    logic ends;
+
+    assign starts = waiter_valid[LANE] && waiter_context[LANE] == 6'(CONTEXT);
+    assign ends   = commit_valid[LANE] && commit_context[LANE] == 6'(CONTEXT);
+
+    always_ff @(posedge clk) begin
+      if (rst || flush_clear) begin
+        waiting[waiter] <= 1'b0;
+      end else if (starts) begin
+        waiting[waiter] <= 1'b1;
+      end else if (ends) begin
+        waiting[waiter] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (starts) begin
+        waiting_entry[waiter] <= waiter_entry[LANE];
+      end
+    end
+  end
+
+  logic [MISS_ENTRIES-1:0] owed_next;
+
+  always_comb begin
+    owed_next = '0;
+    for (int waiter = 0; waiter < WAITERS; waiter++) begin
+      owed_next[waiting_entry[waiter]] |= waiting[waiter];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_clear) begin
+      owed <= '0;
+    end else begin
+      owed <= owed_next;
     end
   end
 
   assign miss_pending    = pending;
   assign miss_generation = generation;
 
-  // flush: settle two cycles for reads already past stage 4, drain, clear once
+  // flush: settle two cycles for reads already past stage 4, drain the pending fills, clear
+  // once; the clear ends every wait, since no context commits while the banks are held
   typedef enum logic [2:0] {
     FLUSH_IDLE,
     FLUSH_SETTLE,

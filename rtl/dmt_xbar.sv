@@ -2,7 +2,8 @@
 // Stage 3 registers each lane's request. In stage 4 each bank serves the line of the lane
 // that its rotating priority picks and every other lane asking for the same line; no lane is
 // served at a bank that a fill owns or during a flush hold. In stage 6 each lane that asked
-// takes its bank's hit and line, a retry for a lost pick, or the miss table's answer for the line.
+// takes its bank's hit and line, a retry for a lost pick, or the miss table's answer for the
+// line; each lane whose context the answer makes wait on an entry is named to the miss table.
 module dmt_xbar
   import dmt_pkg::*;
 #(
@@ -44,7 +45,13 @@ module dmt_xbar
   output logic [BANKS-1:0][5:0]                lookup_context,
   input  logic [BANKS-1:0][3:0]                lookup_entry,
   input  logic [BANKS-1:0][1:0]                lookup_generation,
-  input  logic [BANKS-1:0]                     lookup_retry
+  input  logic [BANKS-1:0]                     lookup_retry,
+  input  logic [BANKS-1:0]                     lookup_bounce,
+
+  // contexts that wait on a miss entry, stage 6
+  output logic [LANES-1:0]                     waiter_valid,
+  output logic [LANES-1:0][5:0]                waiter_context,
+  output logic [LANES-1:0][3:0]                waiter_entry
 );
 
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
@@ -145,6 +152,8 @@ module dmt_xbar
   logic [LANES-1:0]             stage5_request;
   logic [LANES-1:0]             stage5_served;
   logic [LANES-1:0][BANK_W-1:0] stage5_bank;
+  logic [LANES-1:0][5:0]        stage5_lane_context;
+  logic [LANES-1:0][5:0]        stage6_lane_context;
   logic [BANKS-1:0][HIGH_W-1:0] stage5_high;
   logic [BANKS-1:0][5:0]        stage5_context;
   logic [LANES-1:0]             stage6_request;
@@ -169,6 +178,8 @@ module dmt_xbar
 
   always_ff @(posedge clk) begin
     stage5_bank    <= side_bank;
+    stage5_lane_context <= side_context;
+    stage6_lane_context <= stage5_lane_context;
     stage5_high    <= picked_high;
     stage5_context <= picked_context;
     stage6_bank    <= stage5_bank;
@@ -198,6 +209,11 @@ module dmt_xbar
     assign bank_rsp_entry[lane]      = lookup_entry[bank];
     assign bank_rsp_generation[lane] = lookup_generation[bank];
     assign bank_rsp_data[lane]       = bank_out_data[bank];
+
+    // a served miss that is neither retried nor bounced waits on the answer's entry
+    assign waiter_valid[lane]   = stage6_served[lane] && !hit && !lookup_retry[bank] && !lookup_bounce[bank];
+    assign waiter_context[lane] = stage6_lane_context[lane];
+    assign waiter_entry[lane]   = lookup_entry[bank];
   end
 
 endmodule

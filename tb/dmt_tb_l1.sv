@@ -3,7 +3,8 @@
 // never exceed 16 outstanding, and name a line of the image. A request must not name a
 // line that is outstanding (requests for one line are merged) or a line that the cache
 // certainly holds: one filled into its set while that set still had a free way, or the
-// last line filled into it, counted from the last clear. Responses leave in request
+// last line filled into it, counted from the last clear. Two outstanding requests of one
+// set must name different ways: each reserves the way that its fill writes. Responses leave in request
 // order, each after a latency drawn per request, and stop at once when rst_n falls. The
 // model samples on the rising edge of clk and drives on the falling edge, so that no
 // rising edge races its outputs.
@@ -31,6 +32,7 @@ module dmt_tb_l1
 
   // outstanding requests, oldest first
   logic [33:0]  pending_line [$];
+  logic         pending_way [$];
   longint       pending_due [$];
 
   // latency of the run, in clk cycles from request to response
@@ -156,6 +158,7 @@ module dmt_tb_l1
       if (!rst_n) begin
         // reset: outstanding requests are forgotten and never answered
         pending_line.delete();
+        pending_way.delete();
         pending_due.delete();
         outstanding = 0;
         sequence_expected = 4'd0;
@@ -197,6 +200,11 @@ module dmt_tb_l1
                        cycle, l1_req_data[33:0]);
               bench_stop();
             end
+            if (pending_line[k][7:0] == l1_req_data[7:0] && pending_way[k] == l1_req_data[38]) begin
+              $display("BENCH FAIL L1 request at cycle %0d for line %h names way %0d, which outstanding line %h of its set holds",
+                       cycle, l1_req_data[33:0], l1_req_data[38], pending_line[k]);
+              bench_stop();
+            end
           end
           for (int way = 0; way < 2; way++) begin
             if (held_valid[l1_req_data[7:0]][way] && held_line[l1_req_data[7:0]][way] == l1_req_data[33:0]) begin
@@ -208,6 +216,7 @@ module dmt_tb_l1
           request_line.push_back(l1_req_data[33:0]);
           request_way.push_back(l1_req_data[38]);
           pending_line.push_back(l1_req_data[33:0]);
+          pending_way.push_back(l1_req_data[38]);
           pending_due.push_back(cycle + latency_min + ($urandom % (latency_max - latency_min + 1)));
           sequence_expected++;
           outstanding++;
@@ -232,6 +241,7 @@ module dmt_tb_l1
           next_data  = image[pending_line[0]];
           note_fill(pending_line[0]);
           void'(pending_line.pop_front());
+          void'(pending_way.pop_front());
           void'(pending_due.pop_front());
         end
       end
