@@ -199,9 +199,10 @@ module dmt_tb;
   //   residency   H = 2 x 13 x limit          a resident leaves within limit steps, each
   //                                           squashed at most once
   //   slot wait   W = ceil(64 / 13) x H + 13  at most 63 ready contexts ahead, 13 slots
-  //   one step    T = 2 x (W + 13) + latency + 16 + 2
-  //                                           issue and miss, fill behind at most 15 others,
-  //                                           wake, issue and a hit on the kept line
+  //   one step    T = 3 x (W + 13) + latency + 16 + 2
+  //                                           an issue that is bounced, an issue that
+  //                                           misses, the fill behind at most 15 others,
+  //                                           the wake, and an issue that hits the kept way
   //   ray         400 + limit x T + 500       setup before, leaves and egress after
   function automatic longint progress_bound(input longint limit, input longint latency);
     longint residency;
@@ -209,7 +210,7 @@ module dmt_tb;
     longint step;
     residency = 2 * 13 * limit;
     slot_wait = ((64 + 12) / 13) * residency + 13;
-    step = 2 * (slot_wait + 13) + latency + 16 + 2;
+    step = 3 * (slot_wait + 13) + latency + 16 + 2;
     return 400 + limit * step + 500;
   endfunction
 
