@@ -140,9 +140,9 @@ Second review
    * - R3
      - Three lines of one two-way set, each needed by a sleeping ray, evict each other forever.
      - High
-     - Not fixed: a woken context can find its line evicted again. Listed as open.
-     - bench evict (probe)
-     - open: bench evict passes as a probe; no reservation is built
+     - A miss entry reserves the way that its fill writes and keeps it until every context that waited on it has committed a hit; a miss in a set whose two ways are both kept, or with no free entry, is bounced and its context leaves the slot (specification, Cache and misses; bound in Forward progress).
+     - bench starve (after evict): three lines 16 KB apart in one set under groups of rays that miss and wake together, L1 latency 100; forward-progress bound on every ray in every run; L1 model: outstanding requests of one set name different ways
+     - pass at a0daa84: bench starve and every run within the bound (run record "Forward progress on one cache set"); the design before passed the bound in this run too, but fails the way check
    * - R4
      - Port budgets counted from the clk pin leave 67 ps for an L1 output behind 380 ps of insertion.
      - Med.

@@ -134,12 +134,18 @@ Bits        Field     Meaning
 =========== ========= ==========================================================
 [33:0]      line      VA[39:6]
 [37:34]     sequence  request number modulo 16, starting at 0 after reset
-[38]        way       victim way hint: the way that the set would replace now
+[38]        way       victim way hint: the way that the fill of this request writes
 [44:39]     context   context of the first requester
 [45]        parity0   even parity over bits [14:0]
 [46]        parity1   even parity over bits [29:15]
 [47]        parity2   even parity over bits [44:30]
 =========== ========= ==========================================================
+
+The way hint is the set's invalid way, else its least recently used way, unless an
+earlier request of the set still holds that way: a request holds its way until its
+fill has landed and every context that waited on it has used the line once. Two
+outstanding requests of one set never name the same way, and while two requests hold
+both ways of a set no request for a third line of that set is sent.
 
 The response data is the line's 64 bytes, byte 0 in bits [7:0]. A response that
 arrives while nothing is outstanding is dropped and sets ERROR.l1_unexpected. A
@@ -212,6 +218,9 @@ Order and shared resources
 * Rays on one triangle, one cache line or one lane do not change each other's
   records. Only the order of records depends on them.
 * Requests from several contexts for one line are merged into one L1 request.
+* Lines of one set that several rays need in turn may be requested more than once,
+  but every ray ends: each fill gives every context that waited on it one step
+  (DMT specification, Forward progress).
 * A flush and a miss for the same line: the flush waits for every outstanding fill,
   then clears the cache, so the line is fetched again by the restarted rays.
 * Every record comes from one memory image, old or new, never a mix.

@@ -24,7 +24,8 @@ dmt_setup    1      local frame and per-ray coefficients in FP32, one ray every 
 dmt_lane     LANES  64 contexts, 13 issue slots, one bisection step issued per cycle
 dmt_xbar     1      lanes-by-banks request crossbar and banks-by-lanes return crossbar
 dmt_bank     4      one-cycle read: data and tag macros, tag compare, way select
-dmt_miss     1      16-entry miss table, L1 requests and responses, fills, flush sequence
+dmt_miss     1      16-entry miss table, way reservations and waits, L1 requests and
+                    responses, fills, flush sequence
 dmt_secant   1      intersects a leaf in FP32, one leaf every 2 cycles
 dmt_egress   1      sends records on the hit link through a skid buffer
 dmt_regs     1      register port on rclk, crossing into clk, registers and counters
@@ -338,7 +339,9 @@ ending      all leaves back: its record waits for the egress
   step is issued again in the same slot in the next turn.
 * A step that misses makes the context leave its slot. At commit the context sleeps
   if its miss entry and generation are still pending, and is ready otherwise. A fill
-  wakes every context sleeping on that entry and generation.
+  wakes every context sleeping on that entry and generation. A step that the miss
+  table bounces (Cache and misses) names no pending generation, so its context leaves
+  the slot and is ready.
 * A commit that leaves the stack empty frees the slot. The
   context drains until its outstanding leaves are back, then ends.
 * A commit that reaches the step limit also frees the slot and drains.
@@ -427,18 +430,38 @@ Cache and misses
 * Stage 4 serves, at each bank, the line of the lane that the rotating priority
   picks, and every other lane asking for the same line. The other lanes at that bank
   are squashed.
-* A fill takes its bank for one cycle ahead of lane reads. It writes the invalid way
-  if there is one, else the least recently used way, and makes it the most recently
-  used. A read hit makes its way the most recently used.
+* A fill takes its bank for one cycle ahead of lane reads. It writes the way that its
+  entry reserved and makes it the most recently used. A read hit makes its way the
+  most recently used.
 * On a miss the miss table is searched in stage 6. A pending entry for the line
-  gives its number and generation. With no entry, a free entry and a credit, a new
-  entry is taken and its request sent. An entry that filled in the last two cycles
-  still matches, and a miss that finds it is retried instead. With no free entry the
-  step is retried. One new entry can be taken per cycle.
-* Entries are taken and freed in request order, so entry number and sequence number
-  are one counter. Each entry has a 2-bit generation, counted up when it is taken.
-* A response fills the line of the oldest entry, wakes its sleepers and returns the
-  credit.
+  gives its number and generation, and the context waits on it. An entry that filled
+  in the last two cycles still matches, and a miss that finds it is retried instead.
+  With no entry, a free entry under the take pointer and a way to reserve, a new entry
+  is taken, the context waits on it and its request is sent. One new entry can be
+  taken per cycle; a miss that loses that pick is retried.
+* The reserved way is the bank's victim of the set (the invalid way, else the least
+  recently used), or the other way where a held entry keeps the victim. The request
+  carries it as the way hint. A miss with no free entry, or in a set whose two ways
+  held entries both keep, is bounced: the context leaves its slot and is ready, and
+  its next issue looks the line up again.
+* An entry is held, and keeps its way, from its request until its fill has landed and
+  every context that waited on it has committed a hit (the lane names the committing
+  context in stage 13). Entries are taken in request order, so entry number and
+  sequence number are one counter; a held entry under the take pointer stops new
+  entries. Each entry has a 2-bit generation, counted up when it is taken.
+* A response fills the line of the oldest pending entry into its way, wakes its
+  sleepers and returns the L1 link's credit.
+* Why every step commits. A context that waits on an entry sees the fill within the
+  L1 latency and 15 cycles more, since the L1 answers in request order. The fill writes
+  the reserved way, which no other reservation takes and no other fill writes while
+  the entry is held, so the line stays in its set until the context has committed a
+  hit. Woken, the context is ready; ready contexts take free slots in rotating order
+  ahead of new rays, and a resident leaves its slot after at most STEP_LIMIT steps, a
+  miss or a bounce, so the context issues within a bounded wait, and that read hits.
+  A miss that is bounced holds no slot and no entry, so a full table never holds the
+  slots that the waiting contexts need. Three lines of one set can still evict each
+  other, but each fill gives every context waiting on it one committed step
+  (Forward progress).
 
 Flush
 -----
@@ -447,13 +470,56 @@ A write of CONTROL.flush starts the sequence:
 
 1. Bank lookups are held: every lane read is squashed and lanes issue nothing new.
 2. Outstanding fills land.
-3. Every valid bit clears.
+3. Every valid bit clears, and every wait on a miss entry ends, so every entry is free.
 4. Every context that is ready, resident, sleeping or draining restarts once its
    outstanding leaves are back (a context whose record is already formed sends it): the
    stack is cleared, the step count is zeroed, t_best returns to t_max,
    the hit is cleared, and the next step is a root step from t_min.
 
 STATUS.flush_busy is high from the write until the last restart is marked.
+
+Forward progress
+----------------
+
+Every ray's record comes within a bound of its acceptance at the request link. The
+bound follows from the pipeline (13 stages from issue to commit), the ring of 13
+slots, the 64 contexts of a lane, the step limit S and the longest L1 latency L of
+the run:
+
+=============== ============================== ==========================================
+Term            Cycles                         Reason
+=============== ============================== ==========================================
+residency H     2 x 13 x S                     a resident leaves its slot after at most S
+                                               steps, each squashed at most once
+slot wait W     ceil(64 / 13) x H + 13         a ready context is taken after at most 63
+                                               others in rotating order, and each of the
+                                               13 slots frees within H
+one step T      3 x (W + 13) + L + 16 + 2      an issue that is bounced, an issue that
+                                               misses, the fill behind at most 15 earlier
+                                               requests, the wake, and an issue that hits
+                                               the kept way (Cache and misses)
+ray             400 + S x T + 500              setup and admission before the first
+                                               step; leaves, secant and egress after the
+                                               last
+=============== ============================== ==========================================
+
+The bench checks the bound for every ray in every run: a ray's age counts the cycles
+from its acceptance in which hit_ready is high and the L1 model is not held, since the
+bench's own holds stop the block; a flush starts the age of every ray in the block
+again; a ray past the bound fails the run with its id (make bench-progress-bad shows
+the check failing at a bound of 250 cycles). At STEP_LIMIT = 16 and L = 100 (run
+starve) the bound is 103,876 cycles; at STEP_LIMIT = 3 and L = 40 (run steplimit)
+4,818 cycles; at the reset value 4096 it is about 6.5 x 10^9 cycles and catches only a
+hang. Runs and figures: runs/forward_progress.rst.
+
+Limits of the argument:
+
+* The bound allows one bounce in each step. A bounced context retakes a slot in
+  rotating order, but a later miss of another context can take the way that frees
+  first, so more bounces in one step are not excluded by the argument.
+* The squash allowance (one squashed turn in each step: fills taking the bank, a full
+  leaf queue, a lost pick) and the setup and egress terms are engineering margins,
+  not derived; the runs stay far inside them.
 
 Reset, test and clock gating
 ----------------------------
@@ -589,12 +655,18 @@ reset        reset with misses outstanding; a transfer in the first cycle after 
 registers    every register, the 4-phase protocol
 sametri      300 rays on one triangle; prints the same-triangle rate
 evict        three lines in every set in LRU order, way hints and replacements checked;
-             streams on one line across every miss entry
+             streams on one line across every miss entry; then, in the same
+             simulation (+then=starve), the starve case
+starve       three lines 16 KB apart in one set, two rays each, among groups of 56 rays
+             that miss and wake together; L1 latency 100, STEP_LIMIT = 16; the
+             forward-progress bound (103,876 cycles); outstanding requests of one set
+             name different ways
 ============ ==========================================================================
 
-The L1 model refuses a request for a line that is outstanding or certainly cached.
+The L1 model refuses a request for a line that is outstanding or certainly cached,
+and a request whose way hint an outstanding request of its set already names.
 Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
-every run.
+every run, and the scoreboard checks the forward-progress bound for every ray.
 
 Size and the choice of LANES
 ----------------------------
@@ -627,10 +699,10 @@ RTL freeze
 The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44. The
 full pass through layout and sign-off called for no RTL change: its fixes (scan enable
 tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
-from a report, a review or a failing test. Two such reasons stand open:
+from a report, a review or a failing test. Commit a0daa84 changes the cache path for
+design review R3 (Cache and misses, Forward progress). One reason stands open:
 
 * the throughput goal (Verification; the bench's workload run gives 0.339 steps a
   lane-cycle against 0.90), whose cause is the setup unit's frame computation of
   about 60 cycles at each change of triangle, and the lane's own losses on a single
-  triangle (0.834);
-* design review R3, three lines of one two-way set evicting each other.
+  triangle (0.834).

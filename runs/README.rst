@@ -33,6 +33,16 @@ whole sign-off, routed    sign-off     1         +21.0      0            +5.8  -
 layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
+Bench runs that decided something:
+
+========================= ============================================================ ========================
+Run                       Result                                                       Record
+========================= ============================================================ ========================
+starve, before and after  no ray starves on either design; after a0daa84 the way hints forward_progress.rst
+(686bc9f, a0daa84)        of one set's outstanding requests differ, and every ray of
+                          every run is within the forward-progress bound
+========================= ============================================================ ========================
+
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
 b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
 a later run compares its own figures with it.

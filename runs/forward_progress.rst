@@ -1,0 +1,204 @@
+Forward progress on one cache set
+=================================
+
+Design review R3: three lines of one two-way set can evict each other, so that a
+context woken by a fill finds its line gone when it issues again, possibly forever.
+This record gives the bench's starve run on the design before and after the change
+of the cache path, and the forward-progress bound on every ray of every run.
+
+Runs
+----
+
+All runs are the top-level bench in Verilator (tests/run_bench.sh verilator), clk at
+0.952 ns, from the repository root.
+
+=============== ================ ===========================================================
+Run             Commit           Command
+=============== ================ ===========================================================
+before          RTL of 686bc9f,  ``+test=starve``
+                bench of b13c650
+before, way     RTL of 686bc9f,  ``+test=starve``
+check           bench of a0daa84
+after           a0daa84 and the  ``tests/run_bench.sh verilator "+test=starve"``; the twelve
+                bound of its     runs of the sign-off list (``tests/run_bench.sh verilator``),
+                successor        the evict run going on with the starve case
+                                 (``+test=evict +seed=6 +then=starve``)
+=============== ================ ===========================================================
+
+The starve case
+---------------
+
+* STEP_LIMIT = 16, above every ray's steps in the model (5 to 10); the L1 answers each
+  request after 100 cycles; hit_ready always high.
+* Pressure: six groups of 56 rays with a hit, each group on its own triangle and line,
+  three lines in each of two other sets, sent so that each group's line is cold again;
+  a group's rays miss together, sleep on one entry and wake together. Each pressure ray
+  is sent again as soon as its record is back.
+* After every pressure ray has gone once and 336 more have gone again, two rays on each
+  of three lines 16 KB apart in bank 1, set 0x15 (A = 0x0C7055, B = 0x0C7155,
+  C = 0x0C7255; ids 336 to 341 in the order A B C A B C). The pressure goes on until
+  their records are back.
+* Checks: every record against the model, the forward-progress bound on every ray,
+  STEPS not below the model's, and (from a0daa84) no two outstanding requests of one set
+  with the same way hint.
+
+Before
+------
+
+The run passes: no ray starves. The trace lines of the contested set (L1 requests with
+their way hint and first requesting context, and fills in response order):
+
+.. code-block:: text
+
+   TRACE cycle 7714 request line 0000c7055 way 0 context 1
+   TRACE cycle 7774 request line 0000c7155 way 0 context 0
+   TRACE cycle 7815 fill line 0000c7055
+   TRACE cycle 7834 request line 0000c7255 way 1 context 2
+   TRACE cycle 7875 fill line 0000c7155
+   TRACE cycle 7935 fill line 0000c7255
+   TRACE cycle 7946 request line 0000c7055 way 1 context 3
+   TRACE cycle 8047 fill line 0000c7055
+   TRACE cycle 8053 request line 0000c7255 way 1 context 0
+   TRACE cycle 8154 fill line 0000c7255
+
+==== ====== ========== ========= ========== ============
+Ray  Line   Accepted   Record    Cycles     L1 requests
+                                            for its line
+==== ====== ========== ========= ========== ============
+336  A      7,582      7,889     307        2
+337  B      7,679      7,989     310        1
+338  C      7,739      8,037     298        2
+339  A      7,799      8,125     326        2
+340  B      7,859      8,083     224        1
+341  C      7,919      8,215     296        2
+==== ====== ========== ========= ========== ============
+
+Lines A and C are fetched twice: the fill of C at cycle 7935 replaces A while ray 339
+still walks on it, and the fill of A at 8047 replaces C. The request for B at 7774
+names way 0, the way that A's outstanding request names too; B's fill then writes way
+1, since the fill took the invalid way at the time of the fill. Longest ray of the run
+448 cycles (ray 112, a pressure ray), 342 records, 18 L1 requests, 8,659 cycles.
+
+With the bench of a0daa84, whose L1 model refuses a request that names the way of an
+outstanding request of its set, the design before fails at the request for B:
+
+.. code-block:: text
+
+   BENCH FAIL L1 request at cycle 7774 for line 0000c7155 names way 0, which outstanding line 0000c7055 of its set holds
+
+Why the run shows no starvation
+-------------------------------
+
+The pressure does not hold a woken context back for long. New rays enter a lane only
+into a free issue slot, and ready contexts go before them, so the ready contexts are
+only those that were already in the lane and missed. The pressure kept 21 rays in the
+block when the contested rays came (the run's own count). A group of rays that wakes
+together holds only the rays admitted within the 100-cycle latency, so a woken context
+waits a short time for a slot, not the two fill intervals of its set that a repeated
+eviction needs (an estimate from these counts; the bench does not see the wait). The run
+shows the eviction of a filled line (A at 7935) but not a livelock; the design before
+has no argument that bounds it either, since nothing keeps a filled line for the
+contexts that waited on it.
+
+Change
+------
+
+Commit a0daa84 (dmt_miss, dmt_bank, dmt_xbar; the lane names its committing context;
+the top wires it):
+
+* A new miss entry reserves the way that its fill writes: the bank's victim of the set,
+  or the other way where a held entry keeps the victim. The request's way hint is that
+  way, and the bank's fill writes it.
+* Each context that a miss answer makes wait on an entry is recorded (64 waits a lane,
+  a flag and the entry). The entry stays held, with its way kept, from its request until
+  its fill has landed and every such context has committed a hit; the take pointer does
+  not pass a held entry.
+* A miss in a set whose two ways are both kept, or with no free entry, is bounced: the
+  lane sees a miss whose generation is never pending, so the context leaves its slot
+  and is ready. A full table then never holds the slots that the waiting contexts need.
+* The flush clear ends every wait.
+
+Weighed against the RTL: the waits cost 64 x 5 flip-flops and a 64-way OR for each of
+the 16 entries (registered, one cycle behind, while the entry is still pending or
+recent), the kept-way compare adds 16 set compares for each bank in stage 6 beside the
+existing line compares, and the bank loses its fill-time way choice. A held entry stops
+new entries until its waiters commit, which lowers the L1 parallelism while contexts
+wait for slots. The bench figures do not move (before: runs of 686bc9f's RTL; after:
+a0daa84): workload 0.3389 steps a lane-cycle and 25,306 cycles, steady 0.8342, sametri
+0.8112, misses 23,802 cycles with 16 requests outstanding at most. The reference model has no cache, so it does not change; the interface gives
+the new meaning of the way hint.
+
+After
+-----
+
+.. code-block:: text
+
+   TRACE cycle 7714 request line 0000c7055 way 0 context 1
+   TRACE cycle 7774 request line 0000c7155 way 1 context 0
+   TRACE cycle 7815 fill line 0000c7055
+   TRACE cycle 7834 request line 0000c7255 way 0 context 2
+   TRACE cycle 7875 fill line 0000c7155
+   TRACE cycle 7935 fill line 0000c7255
+   TRACE cycle 7946 request line 0000c7055 way 1 context 3
+   TRACE cycle 8047 fill line 0000c7055
+   TRACE cycle 8058 request line 0000c7155 way 0 context 1
+   TRACE cycle 8159 fill line 0000c7155
+
+==== ====== ========== ========= ========== ============
+Ray  Line   Accepted   Record    Cycles     L1 requests
+                                            for its line
+==== ====== ========== ========= ========== ============
+336  A      7,582      7,889     307        2
+337  B      7,679      7,989     310        2
+338  C      7,739      8,037     298        1
+339  A      7,799      8,125     326        2
+340  B      7,859      8,194     335        2
+341  C      7,919      8,104     185        1
+==== ====== ========== ========= ========== ============
+
+B's request names way 1, the way that A's request does not hold. C's request at 7834
+takes way 0, since A's waiting context (ray 336) has committed its hit by then; ray 339,
+which did not wait on A's entry, fetches A again after C's fill. Lines are still fetched
+more than once, as the rule allows; each fill gives every context that waited on it one
+committed step. Longest ray 448 cycles (ray 112), bound 103,876 cycles, 342 records, 18
+L1 requests, 8,642 cycles.
+
+Bound in every run
+------------------
+
+Longest time from acceptance to record against the bound (DMT specification, Forward
+progress), after the change, twelve runs of the sign-off list:
+
+=========================== ============= ============== =================
+Run                         Longest ray   Bound          Cycles of the run
+=========================== ============= ============== =================
+workload                    324           6.5 x 10^9     25,306
+single                      240           6.5 x 10^9     621
+steady                      353           6.5 x 10^9     101,020
+misses, seed 1              955           6.5 x 10^9     23,802
+flush, seed 2               291           6.5 x 10^9     3,642
+steplimit, seed 3           168           4,818          6,398
+special                     219           6.5 x 10^9     330,709
+protocol, seed 4            166           6.5 x 10^9     3,856
+reset, seed 5               334           6.5 x 10^9     19,560
+registers                   125           6.5 x 10^9     5,718
+sametri                     272           6.5 x 10^9     2,768
+evict, seed 6, then starve  504           103,876        45,570
+=========================== ============= ============== =================
+
+``make bench-progress-bad`` runs the starve case with the bound replaced by 250 cycles
+and passes only when the run fails on a ray past it (ray 0, 251 cycles).
+
+Weaknesses
+----------
+
+* No run has shown a ray starving on the design before: the bench does not reach the
+  slot wait that a livelock needs (above). The change rests on the argument in the
+  specification, and the run shows its port-visible part (distinct way hints) and the
+  bound.
+* At the reset step limit the bound is about 6.5 x 10^9 cycles and catches only a hang;
+  only the steplimit and starve runs check a tight bound.
+* The bound allows one bounce and one squashed turn in each step; neither allowance is
+  derived (DMT specification, Forward progress, Limits of the argument).
+* That a way stays kept until the waiting context commits is not seen at the ports; the
+  bench checks it only through the records and the bound.
