@@ -16,6 +16,7 @@
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 #   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
+#   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -73,7 +74,7 @@ ci:
 	$(MAKE) check-vt check-vt-bad lane-stages lane-stages-bad
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad
-	$(MAKE) bench-progress-bad
+	$(MAKE) bench-progress-bad bench-limitdrop-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
 
@@ -86,7 +87,16 @@ bench-progress-bad:
 	fi; \
 	echo "bench-progress-bad: the bound failed the run, as it must: $$(grep -o 'ray [0-9]* has no record [0-9]* cycles' build/bench-progress-bad.log)"
 
-.PHONY: bench-progress-bad
+# The limitdrop case must fail when STEP_LIMIT is not lowered while contexts wait: written
+# back at its reset value, no record has status step_limit.
+bench-limitdrop-bad:
+	@tests/run_bench.sh verilator "+test=steplimit +seed=3 +then=limitdrop +limit_drop=4096" > build/bench-limitdrop-bad.log 2>&1; \
+	if ! grep -q "FAIL test=steplimit,seed=3,then=limitdrop,limit_drop=4096 .*BENCH FAIL limitdrop: no record with status step_limit" build/bench-limitdrop-bad.log; then \
+	    cat build/bench-limitdrop-bad.log; echo "bench-limitdrop-bad: the case passed without a lowered limit"; exit 1; \
+	fi; \
+	echo "bench-limitdrop-bad: the case failed, as it must: $$(grep -o 'BENCH FAIL limitdrop.*' build/bench-limitdrop-bad.log)"
+
+.PHONY: bench-progress-bad bench-limitdrop-bad
 
 # ---------------------------------------------------------------- measures of the routed design
 

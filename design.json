@@ -85,7 +85,7 @@
       "+test=steady",
       "+test=misses +seed=1",
       "+test=flush +seed=2",
-      "+test=steplimit +seed=3",
+      "+test=steplimit +seed=3 +then=limitdrop",
       "+test=special",
       "+test=protocol +seed=4",
       "+test=reset +seed=5",

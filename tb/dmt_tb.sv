@@ -194,24 +194,31 @@ module dmt_tb;
     end
   end
 
-  // Forward-progress bound in cycles from a ray's acceptance to its record, for step limit
-  // limit and longest L1 latency latency (DMT specification, Forward progress):
-  //   residency   H = 2 x 13 x limit          a resident leaves within limit steps, each
+  // Forward-progress bound in cycles from a ray's acceptance to its record, its wait for a
+  // context left out, for step limit limit and longest L1 latency latency (DMT
+  // specification, Forward progress). A ray takes at most min(limit, 21) steps: a root step,
+  // at most four level-1 and sixteen level-2 steps.
+  //   steps       S = min(limit, 21)
+  //   residency   H = 2 x 13 x S              a resident leaves within S steps, each
   //                                           squashed at most once
   //   slot wait   W = ceil(64 / 13) x H + 13  at most 63 ready contexts ahead, 13 slots
-  //   one step    T = 3 x (W + 13) + latency + 16 + 2
-  //                                           an issue that is bounced, an issue that
-  //                                           misses, the fill behind at most 15 others,
-  //                                           the wake, and an issue that hits the kept way
-  //   ray         400 + limit x T + 500       setup before, leaves and egress after
+  //   one step    T = 4 x (W + 13) + 2 x (latency + 18)
+  //                                           an issue that is bounced; the held entry
+  //                                           under the take pointer: its fill and its
+  //                                           waiters' hits; an issue that misses; its
+  //                                           fill behind at most 15 others and the wake;
+  //                                           an issue that hits the kept way
+  //   ray         400 + S x T + 500           setup before, leaves and egress after
   function automatic longint progress_bound(input longint limit, input longint latency);
+    longint steps;
     longint residency;
     longint slot_wait;
     longint step;
-    residency = 2 * 13 * limit;
+    steps = limit < 21 ? limit : 21;
+    residency = 2 * 13 * steps;
     slot_wait = ((64 + 12) / 13) * residency + 13;
-    step = 3 * (slot_wait + 13) + latency + 16 + 2;
-    return 400 + limit * step + 500;
+    step = 4 * (slot_wait + 13) + 2 * (latency + 18);
+    return 400 + steps * step + 500;
   endfunction
 
   // the bound follows the run's settings; the bench's holds of the L1 pause the ages
@@ -253,6 +260,7 @@ module dmt_tb;
       "special":   return "special_exact";
       "evict":     return "evict_ways";
       "starve":    return "starve";
+      "limitdrop": return "misses";
       default:     return name;
     endcase
   endfunction
@@ -412,8 +420,8 @@ module dmt_tb;
     end
     $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
              u_board.records, u_l1.requests_seen, u_board.limit_records);
-    $display("forward progress: longest ray %0d cycles (ray %0d), bound %0d", u_board.max_age,
-             u_board.max_age_id, u_board.bound_cycles);
+    $display("forward progress: longest ray %0d cycles (ray %0d), bound %0d; longest wait for a context %0d cycles",
+             u_board.max_age, u_board.max_age_id, u_board.bound_cycles, u_board.max_context_wait);
     $display("FIGURE cycles %0d", cycle - release_cycle);
     $display("BENCH PASS");
     $finish;
@@ -975,6 +983,75 @@ module dmt_tb;
     expect_model_steps();
   endtask
 
+  // limitdrop (DMT specification, Forward progress; design review T2), after another run. Case:
+  // STEP_LIMIT back at its reset value; the misses set's cold rays with a 300-cycle L1
+  // latency; once four requests are outstanding, so that contexts wait on miss entries,
+  // STEP_LIMIT is lowered to limit_drop (2 unless +limit_drop=N), and the L1 answers later
+  // requests after 20 to 200 cycles. Check: requests outstanding before and after the write;
+  // more than 16 L1 requests after the write, so that the take pointer passes every entry
+  // that a context waited on at the write; at least one record with status step_limit (the
+  // others equal the model's); every record within the forward-progress bound, which keeps
+  // the reset value's limit that the rays admitted before the write had; the run before
+  // checked on STEPS at the hand-over, then STEPS not below it.
+  task automatic run_limitdrop();
+    int          limit_drop;
+    int          limit_before;
+    int          requests_at_write;
+    int          outstanding_before;
+    int          outstanding_after;
+    longint      write_cycle;
+    logic [31:0] steps;
+    limit_drop = 2;
+    void'($value$plusargs("limit_drop=%d", limit_drop));
+    if (steps_expected >= 0) begin
+      u_regs.read(REG_STEPS, steps);
+      if (steps_exact ? longint'(steps) != steps_expected : longint'(steps) < steps_expected) begin
+        $display("BENCH FAIL STEPS reads %0d at the start of limitdrop, the run before gives %0d%s",
+                 steps, steps_expected, steps_exact ? "" : " at least");
+        bench_stop();
+      end
+      steps_expected = 0;
+      steps_exact = 1'b0;
+    end
+    limit_before = u_board.limit_records;
+    u_regs.write(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET));
+    step_limit_now = longint'(dmt_pkg::STEP_LIMIT_RESET);
+    u_board.limit_allowed = 1'b1;
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(300, 300);
+    fork
+      send_rays(0, rays - 1, 3);
+      begin
+        while (u_l1.outstanding < 4) begin
+          @(posedge clk);
+        end
+        outstanding_before = u_l1.outstanding;
+        u_regs.write(REG_STEP_LIMIT, 32'(limit_drop));
+        outstanding_after = u_l1.outstanding;
+        requests_at_write = u_l1.requests_seen;
+        write_cycle = cycle;
+        u_l1.set_latency(20, 200);
+      end
+    join
+    wait_all_records();
+    $display("limitdrop: STEP_LIMIT %0d written at cycle %0d, %0d L1 requests outstanding before the write and %0d after it; %0d L1 requests after the write; %0d records with status step_limit",
+             limit_drop, write_cycle, outstanding_before, outstanding_after,
+             u_l1.requests_seen - requests_at_write, u_board.limit_records - limit_before);
+    if (outstanding_before == 0 || outstanding_after == 0) begin
+      $display("BENCH FAIL limitdrop: no context waited on a miss entry at the write");
+      bench_stop();
+    end
+    if (u_l1.requests_seen - requests_at_write <= L1_CREDITS) begin
+      $display("BENCH FAIL limitdrop: %0d L1 requests after the write, the take pointer did not pass every entry",
+               u_l1.requests_seen - requests_at_write);
+      bench_stop();
+    end
+    if (u_board.limit_records == limit_before) begin
+      $display("BENCH FAIL limitdrop: no record with status step_limit after STEP_LIMIT = %0d", limit_drop);
+      bench_stop();
+    end
+  endtask
+
   // protocol. Case: the beats in file order, wrong types among them; one L1 response with
   // nothing outstanding; a read of an unmapped offset. Check: every record; ERROR.protocol,
   // ERROR.l1_unexpected and ERROR.unmapped each set, cleared by W1C and read zero; the
@@ -1251,7 +1328,8 @@ module dmt_tb;
     load_vectors(vector_set(name));
     watchdog_cycles = watchdog_cycles + 20000 + 20 * longint'(meta[META_STEPS]) + 40 * longint'(rays);
     case (name)
-      "starve": run_starve();
+      "starve":    run_starve();
+      "limitdrop": run_limitdrop();
       default: begin
         $display("BENCH FAIL unknown run %s after +then", name);
         bench_stop();
@@ -1304,6 +1382,7 @@ module dmt_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     read_lanes();
+    u_board.contexts_all = lanes * LANE_CONTEXTS;
 
     case (test_name)
       "workload":  run_rate("steps_per_lane_cycle", 1'b1);

@@ -2,7 +2,8 @@
 // block has accepted and when, drives hit_ready, and checks every record on the hit link
 // by its id: a known id, accepted and not yet answered, exactly equal to the model's
 // record. It also checks that hit_valid and hit_data hold while the record waits, and that
-// every ray's record comes within the forward-progress bound of its acceptance.
+// every ray's record comes within the forward-progress bound of its acceptance, leaving out
+// its wait for a context.
 module dmt_tb_scoreboard
   import dmt_tb_pkg::*;
 (
@@ -54,15 +55,22 @@ module dmt_tb_scoreboard
 
   // Forward-progress bound (DMT specification, Forward progress): a ray's age counts the
   // cycles from its acceptance in which hit_ready is high and the L1 model answers
-  // (age_paused low), since the bench's own holds stop the block; a ray past bound_cycles
-  // fails the run with its id. The bench sets the bound from the run's step limit and L1
-  // latency; a flush restarts the age of every ray in the block.
+  // (age_paused low), since the bench's own holds stop the block, and in which fewer than
+  // contexts_all rays accepted before it are still in the block: while that many are, the
+  // pool may be full and the ray waits for a context, a wait that the older rays' own
+  // bounds set. A ray past bound_cycles fails the run with its id. The bench sets the bound
+  // from the run's step limit and L1 latency; a flush restarts the age of every ray in the
+  // block. order holds the rays in the block in acceptance order.
   longint       age [MAX_RAYS];
+  longint       context_wait [MAX_RAYS];
   bit           live [int];
+  int           order [$];
+  int           contexts_all = 64;
   longint       bound_cycles = 64'h7FFF_FFFF_FFFF_FFFF;
   bit           age_paused = 1'b0;
   longint       max_age = 0;
   int           max_age_id = -1;
+  longint       max_context_wait = 0;
 
   // percent of cycles with hit_ready low; hold keeps it low
   int           ready_low_percent = 20;
@@ -73,6 +81,7 @@ module dmt_tb_scoreboard
     ray_count = rays;
     records = 0;
     live.delete();
+    order.delete();
     for (int id = 0; id < MAX_RAYS; id++) begin
       accepted[id] = 1'b0;
       answered[id] = 1'b0;
@@ -177,6 +186,12 @@ module dmt_tb_scoreboard
     answered[id] = 1'b1;
     answer_cycle[id] = cycle;
     live.delete(id);
+    foreach (order[k]) begin
+      if (order[k] == id) begin
+        order.delete(k);
+        break;
+      end
+    end
     if (age[id] > max_age) begin
       max_age = age[id];
       max_age_id = id;
@@ -203,15 +218,24 @@ module dmt_tb_scoreboard
       if (!rst_n) begin
         waiting = 1'b0;
         live.delete();
+        order.delete();
       end else begin
-        // the age of every ray in the block, against the bound
-        foreach (live[id]) begin
-          if (!age_paused && hit_ready === 1'b1) begin
+        // the age of every ray in the block, against the bound; the first contexts_all rays
+        // in acceptance order age, the later ones wait for a context
+        foreach (order[k]) begin
+          int id;
+          id = order[k];
+          if (k >= contexts_all) begin
+            context_wait[id]++;
+            if (context_wait[id] > max_context_wait) begin
+              max_context_wait = context_wait[id];
+            end
+          end else if (!age_paused && hit_ready === 1'b1) begin
             age[id]++;
           end
           if (age[id] > bound_cycles) begin
-            $display("BENCH FAIL forward progress: ray %0d has no record %0d cycles after its acceptance at cycle %0d, bound %0d (cycle %0d)",
-                     id, age[id], accept_cycle[id], bound_cycles, cycle);
+            $display("BENCH FAIL forward progress: ray %0d has no record %0d cycles after its acceptance at cycle %0d (%0d cycles of wait for a context left out), bound %0d (cycle %0d)",
+                     id, age[id], accept_cycle[id], context_wait[id], bound_cycles, cycle);
             bench_stop();
           end
         end
@@ -275,7 +299,9 @@ module dmt_tb_scoreboard
             accepted[pending_id] = 1'b1;
             accept_cycle[pending_id] = cycle;
             age[pending_id] = 0;
+            context_wait[pending_id] = 0;
             live[pending_id] = 1'b1;
+            order.push_back(pending_id);
           end
           rays_accepted++;
           in_flight++;
