@@ -318,9 +318,58 @@ module dmt_miss
 
   // Waits: a context that a miss answer names waits on the entry until it commits a hit
   // (the first after the fill, since the entry keeps its way till then); a flush clears every
-  // wait. The owed flags follow the waits one cycle late, while the entry is still pending or
-  // recent. A context's miss in stage 6 and its own commit in stage 13 never meet: its steps
-  // are 13 cycles apart.
+  // wait. Starts, ends and the flush clear reach the waits from registers, one cycle after
+  // the answer, the commit or the clear, so that the 64 waits' enables and resets load
+  // neither the late stage-6 answer nor flush_clear, which lies on the lanes' admission path
+  // to req_ready. The owed flags follow the waits one cycle later still, two cycles after
+  // the answer: until then the entry is held as pending, and a fill in the answer's cycle
+  // leaves it recent for the next two. A context's miss answer in stage 6 and its own
+  // commit in stage 13 are at least six cycles apart, so its start and end never meet. No
+  // wait starts and no commit ends in the cycle after the clear: the banks are held until
+  // the clear and a lookup takes five cycles to reach stage 6, and a commit there only
+  // ends a wait that the clear ends too.
+  logic clear_waits;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_waits <= 1'b0;
+    end else begin
+      clear_waits <= flush_clear;
+    end
+  end
+
+  logic [LANES-1:0]      start_valid;
+  logic [LANES-1:0][5:0] start_context;
+  logic [LANES-1:0][3:0] start_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid <= '0;
+    end else begin
+      start_valid <= waiter_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_context <= waiter_context;
+    start_entry   <= waiter_entry;
+  end
+
+  logic [LANES-1:0]      end_valid;
+  logic [LANES-1:0][5:0] end_context;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_valid <= '0;
+    end else begin
+      end_valid <= commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_context <= commit_context;
+  end
+
   logic [WAITERS-1:0]              waiting;
   logic [WAITERS-1:0][ENTRY_W-1:0] waiting_entry;
 
@@ -331,11 +380,11 @@ module dmt_miss
     logic starts;
     logic ends;
 
-    assign starts = waiter_valid[LANE] && waiter_context[LANE] == 6'(CONTEXT);
-    assign ends   = commit_valid[LANE] && commit_context[LANE] == 6'(CONTEXT);
+    assign starts = start_valid[LANE] && start_context[LANE] == 6'(CONTEXT);
+    assign ends   = end_valid[LANE] && end_context[LANE] == 6'(CONTEXT);
 
     always_ff @(posedge clk) begin
-      if (rst || flush_clear) begin
+      if (rst || clear_waits) begin
         waiting[waiter] <= 1'b0;
       end else if (starts) begin
         waiting[waiter] <= 1'b1;
@@ -346,9 +395,14 @@ module dmt_miss
 
     always_ff @(posedge clk) begin
       if (starts) begin
-        waiting_entry[waiter] <= waiter_entry[LANE];
+        waiting_entry[waiter] <= start_entry[LANE];
       end
     end
+
+    // the entry that a context waits on is held in every cycle of the wait, also in the
+    // cycles before its owed flag follows
+    assert property (@(posedge clk) disable iff (rst)
+                     waiting[waiter] |-> held[waiting_entry[waiter]]);
   end
 
   logic [MISS_ENTRIES-1:0] owed_next;
@@ -361,7 +415,7 @@ module dmt_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush_clear) begin
+    if (rst || clear_waits) begin
       owed <= '0;
     end else begin
       owed <= owed_next;
