@@ -156,6 +156,53 @@ Second review
      - bench workload figure
      - built; workload figure open (setup rate)
 
+Review of the forward-progress change
+-------------------------------------
+
+The way reservation of R3 was reviewed against the specification's Cache and misses
+and Forward progress sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - T2
+     - A waiter that ends without a hit (STEP_LIMIT lowered while it waits, or its ray ends by another exit) holds its miss entry forever, and the in-order entries then stop every later miss.
+     - High
+     - No RTL change: the wait ends at the context's next commit, at a flush clear, or when a later miss answer replaces it, and every exit of a context passes one of these (a resident drains only by a commit; a woken context's next step hits the kept way and commits; a flush clear marks every live context in the cycle in which it ends every wait). The step limit is compared at each commit as count >= STEP_LIMIT, so a lowered limit ends a waiting ray at the commit that ends its wait (specification, A step; Cache and misses; Forward progress). An assertion in the miss table checks that the entry of every wait is held in each cycle of it.
+     - bench limitdrop (after steplimit): STEP_LIMIT lowered from 4096 to 2 while contexts wait on misses; more than 16 L1 requests after the write, a step-limit record, every record within the bound; make bench-limitdrop-bad
+     - pass at 7be3343: bench limitdrop (4 requests outstanding at the write, 296 requests after it, 297 step-limit records); bench-limitdrop-bad fails as it must; the assertion fails with the owed flags held at 0 (run record "Forward progress on one cache set")
+   * - T6
+     - Head-of-line blocking: an entry kept until its waiters commit stops every later miss, so the bound of 103,876 cycles in starve is too low.
+     - Med.
+     - The bound's step term counts the held entry's fill and its waiters' hits: T = 4 x (W + 13) + 2 x (L + 18), 139,460 cycles in starve. Freeing the entry at its fill and keeping only the way is not built: a miss in a set whose two ways are kept waits for the same fill and hits, so the bound would not shrink, and a waiter record of set and way for each of 64 contexts costs 64 set compares in each bank's stage 6 (specification, Forward progress).
+     - every bench run against the corrected bound
+     - pass: starve longest ray 504 cycles against 139,460
+   * - T7
+     - With a full context pool, the time from acceptance to the first step is not bounded by 400 cycles.
+     - Med.
+     - A ray's age leaves out the cycles in which 64 x LANES rays accepted before it are still in the block (its wait for a context, set by the older rays' own bounds); admission behind ready contexts stays in the 400-cycle margin, listed as not derived (specification, Forward progress).
+     - scoreboard in every run: age and wait for a context per ray
+     - pass: every run within the bound; the longest wait for a context is 0 cycles in every run (no run accepts a ray while 64 older ones are in the block)
+   * - T8
+     - At LANES = 2 the cross-lane slot rule can starve a ray: no slot passes while another lane's residents use its bank with other lines.
+     - Med.
+     - Stated: a fill that fails the rule gives its slot back and the ready pointer moves past the context; lanes fill in ring turns by lane number; no tie-break favours a waiting ray. The bound holds at LANES = 1, the block's setting, and is not claimed above (specification, Forward progress, Limits of the argument).
+     - none: the block is built and tested at LANES = 1 only
+     - stated; not tested at LANES = 2
+   * - T13
+     - The bound takes STEP_LIMIT steps a ray, though a ray takes at most 21 (root, four level-1, sixteen level-2).
+     - Low
+     - S = min(STEP_LIMIT, 21) in every term: 237,360 cycles at the reset value and L = 100 with T6's step term (177,006 with the step term before it).
+     - bench bound in every run
+     - pass: every run within min(STEP_LIMIT, 21)-step bounds (234,420 to 245,760 cycles at the reset value)
+
 Mutants
 -------
 

@@ -241,10 +241,12 @@ every commit, so no drop and restart path is built.
 
 When the stack is empty after a commit, the ray ends once its leaves are back.
 
-Each committed step counts one. When the count reaches STEP_LIMIT the ray takes no
-more steps, and ends with status step_limit once its outstanding leaves are back. A
-commit that reaches the limit and also empties the stack ends the ray with status
-done, since nothing was left unvisited.
+Each committed step counts one. A commit whose count is at or above STEP_LIMIT is the
+ray's last: the ray takes no more steps, and ends with status step_limit once its
+outstanding leaves are back. The comparison is made at every commit with the value in
+force, so a write that lowers STEP_LIMIT below a ray's count ends that ray at its next
+committed step. A commit that reaches the limit and also empties the stack ends the ray
+with status done, since nothing was left unvisited.
 
 Leaf intersection
 -----------------
@@ -445,10 +447,18 @@ Cache and misses
   held entries both keep, is bounced: the context leaves its slot and is ready, and
   its next issue looks the line up again.
 * An entry is held, and keeps its way, from its request until its fill has landed and
-  every context that waited on it has committed a hit (the lane names the committing
-  context in stage 13). Entries are taken in request order, so entry number and
-  sequence number are one counter; a held entry under the take pointer stops new
-  entries. Each entry has a 2-bit generation, counted up when it is taken.
+  every context that waited on it has ended its wait. The miss table records each wait
+  from a register of the stage-6 answer and ends it from a register of the commit, one
+  cycle late each, and the entry's held flag follows the waits a cycle later; the entry
+  stays pending or recent until then. A wait ends at the context's next
+  commit (the lane names the committing context in stage 13), which is a hit on the
+  kept way, also where it is the ray's last step by the stack or the step limit; at a
+  flush clear; or when a later miss answer of the context replaces it. Every exit of a
+  context passes one of these (Forward progress). Entries are taken in request order,
+  so entry number and sequence number are one counter; a held entry under the take
+  pointer stops new entries, also those of other sets, until its waiters have
+  committed (head-of-line blocking, counted in the bound). Each entry has a 2-bit
+  generation, counted up when it is taken.
 * A response fills the line of the oldest pending entry into its way, wakes its
   sleepers and returns the L1 link's credit.
 * Why every step commits. A context that waits on an entry sees the fill within the
@@ -456,8 +466,9 @@ Cache and misses
   the reserved way, which no other reservation takes and no other fill writes while
   the entry is held, so the line stays in its set until the context has committed a
   hit. Woken, the context is ready; ready contexts take free slots in rotating order
-  ahead of new rays, and a resident leaves its slot after at most STEP_LIMIT steps, a
-  miss or a bounce, so the context issues within a bounded wait, and that read hits.
+  ahead of new rays, and a resident leaves its slot after at most min(STEP_LIMIT, 21)
+  steps, a miss or a bounce, so the context issues within a bounded wait, and that
+  read hits.
   A miss that is bounced holds no slot and no entry, so a full table never holds the
   slots that the waiting contexts need. Three lines of one set can still evict each
   other, but each fill gives every context waiting on it one committed step
@@ -470,7 +481,8 @@ A write of CONTROL.flush starts the sequence:
 
 1. Bank lookups are held: every lane read is squashed and lanes issue nothing new.
 2. Outstanding fills land.
-3. Every valid bit clears, and every wait on a miss entry ends, so every entry is free.
+3. Every valid bit clears, and every wait on a miss entry ends (the waits one cycle
+   later, from a register of the clear), so every entry is free.
 4. Every context that is ready, resident, sleeping or draining restarts once its
    outstanding leaves are back (a context whose record is already formed sends it): the
    stack is cleared, the step count is zeroed, t_best returns to t_max,
@@ -481,10 +493,11 @@ STATUS.flush_busy is high from the write until the last restart is marked.
 Forward progress
 ----------------
 
-Every ray's record comes within a bound of its acceptance at the request link. The
-bound follows from the pipeline (13 stages from issue to commit), the ring of 13
-slots, the 64 contexts of a lane, the step limit S and the longest L1 latency L of
-the run:
+Every ray's record comes within a bound B of its acceptance at the request link, its
+wait for a context left out. The bound follows from the pipeline (13 stages from issue
+to commit), the ring of 13 slots, the 64 contexts of a lane, the steps of a ray and the
+longest L1 latency L of the run. A ray takes at most S = min(STEP_LIMIT, 21) steps: a
+root step, at most four level-1 steps and at most sixteen level-2 steps (A step).
 
 =============== ============================== ==========================================
 Term            Cycles                         Reason
@@ -494,32 +507,77 @@ residency H     2 x 13 x S                     a resident leaves its slot after 
 slot wait W     ceil(64 / 13) x H + 13         a ready context is taken after at most 63
                                                others in rotating order, and each of the
                                                13 slots frees within H
-one step T      3 x (W + 13) + L + 16 + 2      an issue that is bounced, an issue that
-                                               misses, the fill behind at most 15 earlier
-                                               requests, the wake, and an issue that hits
-                                               the kept way (Cache and misses)
-ray             400 + S x T + 500              setup and admission before the first
+one step T      4 x (W + 13) + 2 x (L + 18)    an issue that is bounced; the held entry
+                                               that stops it (the entry under the take
+                                               pointer, or one that keeps a way of the
+                                               set): its fill within L + 18 and its
+                                               waiters' hits within W + 13; an issue that
+                                               misses; its fill behind at most 15 earlier
+                                               requests and the wake (L + 18); an issue
+                                               that hits the kept way
+ray B           400 + S x T + 500              setup and admission before the first
                                                step; leaves, secant and egress after the
                                                last
 =============== ============================== ==========================================
 
-The bench checks the bound for every ray in every run: a ray's age counts the cycles
-from its acceptance in which hit_ready is high and the L1 model is not held, since the
-bench's own holds stop the block; a flush starts the age of every ray in the block
-again; a ray past the bound fails the run with its id (make bench-progress-bad shows
-the check failing at a bound of 250 cycles). At STEP_LIMIT = 16 and L = 100 (run
-starve) the bound is 103,876 cycles; at STEP_LIMIT = 3 and L = 40 (run steplimit)
-4,818 cycles; at the reset value 4096 it is about 6.5 x 10^9 cycles and catches only a
-hang. Runs and figures: runs/forward_progress.rst.
+Entries are taken in request order and an entry stays held until its waiters have
+committed, so a held entry under the take pointer stops every later miss of the block
+(head-of-line blocking): the step term counts that entry's fill and its waiters' hits
+once. Freeing the entry at its fill and keeping only the way would not shorten the
+bound: a miss in a set whose two ways are kept waits for the same fill and the same
+hits.
+
+Wait for a context. A ray accepted while the pool is full waits in setup until a
+context frees; that wait is set by the older rays' own bounds, not by the ray. The
+bound B therefore counts a ray's age only in cycles where fewer than 64 x LANES rays
+accepted before it are still in the block. Setup admits rays in acceptance order, so
+before that point every context may be taken by an older ray, and from it on one is
+free for the ray or for an older ray ahead of it in setup.
+
+Waits and every exit of a context. The wait of a context on a miss entry ends at the
+context's next commit, at a flush clear, or when a later miss answer of the context
+replaces it. Every exit of a context passes one of these: a resident leaves its slot
+for the draining state only by a commit (stack empty or step limit); a sleeping or
+ready context returns to a slot, whose next step hits the kept way and commits; only
+a draining context ends, and only an ending one goes free; a flush clear marks every
+ready, resident, sleeping and draining context for a restart and ends every wait, one
+cycle later. The step limit is compared at each commit (A step), so a
+lowered STEP_LIMIT ends a waiting ray at the commit that also ends its wait.
+
+The bench checks B for every ray in every run: a ray's age counts the cycles from its
+acceptance in which hit_ready is high, the L1 model is not held (the bench's own holds
+stop the block) and fewer than 64 x LANES older rays are in the block; a flush starts
+the age of every ray in the block again; a ray past B fails the run with its id (make
+bench-progress-bad shows the check failing at a bound of 250 cycles). The run's S
+follows the highest STEP_LIMIT in force while its rays are in the block.
+
+============================== ====== ===== ===========
+Run                            S      L     B (cycles)
+============================== ====== ===== ===========
+steplimit                      3      40    6,240
+starve                         16     100   139,460
+reset value, L = 100           21     100   237,360
+limitdrop (reset value first)  21     300   245,760
+============================== ====== ===== ===========
 
 Limits of the argument:
 
 * The bound allows one bounce in each step. A bounced context retakes a slot in
-  rotating order, but a later miss of another context can take the way that frees
-  first, so more bounces in one step are not excluded by the argument.
+  rotating order, but a later miss of another context can take the credit or the way
+  that frees first, so more bounces in one step are not excluded by the argument.
 * The squash allowance (one squashed turn in each step: fills taking the bank, a full
-  leaf queue, a lost pick) and the setup and egress terms are engineering margins,
-  not derived; the runs stay far inside them.
+  leaf queue, a lost pick) and the setup, admission and egress terms are engineering
+  margins, not derived; the runs stay far inside them. Admission waits for a free slot
+  with no ready context, which the argument does not bound.
+* The bound holds at LANES = 1, the block's setting. At LANES = 2 or more, the slot
+  fill rule (Contexts and issue slots) has no tie-break that favours a waiting ray: a
+  fill that fails the rule gives its slot back, and the ready pointer moves past the
+  context, which waits for a later turn of the ring. Lanes fill in turns of the ring by
+  lane number, so a ready context whose line shares a bank with another lane's
+  residents in every slot can wait without bound, and its held entry then stops every
+  later miss. The bound is not claimed for LANES above 1.
+
+Runs and figures: run record "Forward progress on one cache set".
 
 Reset, test and clock gating
 ----------------------------
@@ -645,7 +703,8 @@ misses       cold misses past 16 outstanding, random L1 latencies, back-to-back 
              the hit link held until every context holds a ray
 flush        flush in mid-traffic on long walks with the blocks rewritten; records from
              one image
-steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record
+steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record;
+             then the limitdrop case
 special      bad rays, degenerate triangles (a non-finite p0 in each component), range,
              zero slopes, flat and off-leaf hits; hit link held 200 cycles; exact STEPS
              for rays without a hit; the bad rays again until RAYS_IN passes 2^16 + 4,
@@ -659,14 +718,20 @@ evict        three lines in every set in LRU order, way hints and replacements c
              simulation (+then=starve), the starve case
 starve       three lines 16 KB apart in one set, two rays each, among groups of 56 rays
              that miss and wake together; L1 latency 100, STEP_LIMIT = 16; the
-             forward-progress bound (103,876 cycles); outstanding requests of one set
+             forward-progress bound (139,460 cycles); outstanding requests of one set
              name different ways
+limitdrop    after steplimit in the same simulation (+then=limitdrop): cold misses at L1
+             latency 300; STEP_LIMIT lowered from 4096 to 2 while contexts wait on miss
+             entries; more than 16 L1 requests after the write, at least one record
+             with status step_limit, every record within the bound (make
+             bench-limitdrop-bad: the case fails when the limit is not lowered)
 ============ ==========================================================================
 
 The L1 model refuses a request for a line that is outstanding or certainly cached,
 and a request whose way hint an outstanding request of its set already names.
 Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
-every run, and the scoreboard checks the forward-progress bound for every ray.
+every run, one in the miss table checks that the entry of every wait is held in each
+cycle of the wait, and the scoreboard checks the forward-progress bound for every ray.
 
 Size and the choice of LANES
 ----------------------------
@@ -700,7 +765,9 @@ The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44
 full pass through layout and sign-off called for no RTL change: its fixes (scan enable
 tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
 from a report, a review or a failing test. Commit a0daa84 changes the cache path for
-design review R3 (Cache and misses, Forward progress). One reason stands open:
+design review R3 (Cache and misses, Forward progress); commit 7be3343 takes the miss
+table's waits from registers, for the synthesis (run record "Forward progress on one
+cache set", Waits from registers and size). One reason stands open:
 
 * the throughput goal (Verification; the bench's workload run gives 0.339 steps a
   lane-cycle against 0.90), whose cause is the setup unit's frame computation of

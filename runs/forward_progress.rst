@@ -23,6 +23,10 @@ after           a0daa84 and the  ``tests/run_bench.sh verilator "+test=starve"``
                 bound of its     runs of the sign-off list (``tests/run_bench.sh verilator``),
                 successor        the evict run going on with the starve case
                                  (``+test=evict +seed=6 +then=starve``)
+review          7be3343          the twelve runs of the sign-off list in Verilator and poppy,
+                                 the steplimit run going on with the limitdrop case
+                                 (``+test=steplimit +seed=3 +then=limitdrop``); make
+                                 bench-progress-bad and bench-limitdrop-bad; make count
 =============== ================ ===========================================================
 
 The starve case
@@ -167,27 +171,104 @@ Bound in every run
 ------------------
 
 Longest time from acceptance to record against the bound (DMT specification, Forward
-progress), after the change, twelve runs of the sign-off list:
+progress: min(STEP_LIMIT, 21) steps a ray, the held-entry term in each step, the wait
+for a context left out), twelve runs of the sign-off list at commit 7be3343
+(``tests/run_bench.sh verilator``):
 
-=========================== ============= ============== =================
-Run                         Longest ray   Bound          Cycles of the run
-=========================== ============= ============== =================
-workload                    324           6.5 x 10^9     25,306
-single                      240           6.5 x 10^9     621
-steady                      353           6.5 x 10^9     101,020
-misses, seed 1              955           6.5 x 10^9     23,802
-flush, seed 2               291           6.5 x 10^9     3,642
-steplimit, seed 3           168           4,818          6,398
-special                     219           6.5 x 10^9     330,709
-protocol, seed 4            166           6.5 x 10^9     3,856
-reset, seed 5               334           6.5 x 10^9     19,560
-registers                   125           6.5 x 10^9     5,718
-sametri                     272           6.5 x 10^9     2,768
-evict, seed 6, then starve  504           103,876        45,570
-=========================== ============= ============== =================
+=============================== ============= ============== =================
+Run                             Longest ray   Bound          Cycles of the run
+=============================== ============= ============== =================
+workload                        324           234,840        25,306
+single                          240           234,420        621
+steady                          353           234,840        101,020
+misses, seed 1                  955           241,560        23,802
+flush, seed 2                   291           235,680        3,642
+steplimit, seed 3, then         348           6,240, then    30,016
+limitdrop                                     245,760
+special                         219           234,840        330,709
+protocol, seed 4                166           234,840        3,856
+reset, seed 5                   334           241,560        19,560
+registers                       125           234,840        5,718
+sametri                         272           234,840        2,768
+evict, seed 6, then starve      502           139,460        45,701
+=============================== ============= ============== =================
+
+The longest wait for a context is 0 cycles in every run: no run has 64 older rays in
+the block when it accepts a ray, since setup stalls while no context is free. The
+twelve runs pass in poppy too (``tests/run_bench.sh poppy``, same commit).
 
 ``make bench-progress-bad`` runs the starve case with the bound replaced by 250 cycles
 and passes only when the run fails on a ray past it (ray 0, 251 cycles).
+
+Review of the change
+--------------------
+
+Each finding of the design review's section "Review of the forward-progress change"
+and what answers it:
+
+======= ================================================================================
+Id      Change and run
+======= ================================================================================
+T2      No RTL change: every exit of a context passes a commit or the flush clear, which
+        end its wait (specification, Forward progress). New case limitdrop after the
+        steplimit run (``+test=steplimit +seed=3 +then=limitdrop``, the misses vector
+        set): L1 latency 300; once 4 requests are outstanding STEP_LIMIT is written from
+        4096 to 2, at cycle 6,649 with 4 requests outstanding before and after the
+        write; then 296 L1 requests, 297 records with status step_limit, every record
+        within 245,760 cycles (longest 348). ``make bench-limitdrop-bad`` writes 4096
+        instead and passes only when the case fails ("no record with status
+        step_limit").
+T6      Bound corrected, not built: T = 4 x (W + 13) + 2 x (L + 18); 139,460 cycles in
+        starve (103,876 before). Freeing the entry at the fill would not shorten the
+        bound, since a set whose two ways are kept waits for the same fill and hits.
+T7      A ray's age leaves out the cycles in which 64 x LANES older rays are in the
+        block; every run reports its longest such wait (0 cycles in all).
+T8      Stated in the specification: the bound holds at LANES = 1 and is not claimed
+        above; the slot rule's tie-break is the ready pointer moving past a context
+        whose fill fails the rule. Not tested at LANES = 2.
+T13     S = min(STEP_LIMIT, 21): 237,360 cycles at the reset value and L = 100 (6.5 x
+        10^9 before); 6,240 cycles in steplimit (4,818 before, which took 3 steps with
+        the old step term).
+======= ================================================================================
+
+Waits from registers and size
+-----------------------------
+
+The synthesis of the whole block (``make count``, THREADS = 4, gatesyn 0.19.0) on the
+RTL of 2386bfa, which is that of a0daa84, gave 120,294 cells with no inferred clock
+gate (SEQ-011: "none can be placed, or they would cost more than they save") and an
+estimate 287 ps short of the clock (FLOW-042, the clock out of reach), against
+109,825 cells, 781 inferred gates and 53 ps short on the RTL of the main line. Its
+second path ran from the flush state through an OR of 55 loads to req_ready, 283 ps
+short. Trials on copies of the RTL, one change each (cells, inferred clock gates,
+estimate):
+
+================================================== ========= ======= ==========
+RTL                                                Cells     Gates   Estimate
+================================================== ========= ======= ==========
+main line                                          109,825   781     -53 ps
+2386bfa (waits as in a0daa84)                      120,294   0       -287 ps
+2386bfa, waits cleared from a register of the      120,045   0       -335 ps
+flush clear
+the same, and starts from a register of the answer 119,713   0       -309 ps
+the same, and ends from a register of the commit   112,650   845     -301 ps
+(commit 7be3343)
+2386bfa, waits removed (owed flags held at 0)      111,379   781     -83 ps
+2386bfa, no kept way in the set test               118,762   0       -315 ps
+2386bfa, owed flags not in the credit              119,497   0       -301 ps
+7be3343, no kept way in the set test               119,980   0       -287 ps
+================================================== ========= ======= ==========
+
+Commit 7be3343 takes the waits' starts, ends and flush clear from registers, so that
+their 320 enables and 80 resets load neither the late stage-6 answer nor flush_clear;
+an assertion checks that the entry of every wait is held in each cycle of it (with the
+owed flags held at 0 it fails in both simulators in the evict and starve run). The
+synthesis then infers clock gates again (112,650 cells, 2,825 or 2.6% over the main
+line), but the estimate stays out of reach (FLOW-042, 301 ps short, latest path in a
+setup adder). The trials show that the outcome turns on the waits as a whole and
+flips with small changes (removing the kept-way test loses the gates again), so the
+gap to the main line's 53 ps is not traced to one path here; a layout of 7be3343 has
+not been run.
 
 Weaknesses
 ----------
@@ -196,9 +277,19 @@ Weaknesses
   slot wait that a livelock needs (above). The change rests on the argument in the
   specification, and the run shows its port-visible part (distinct way hints) and the
   bound.
-* At the reset step limit the bound is about 6.5 x 10^9 cycles and catches only a hang;
-  only the steplimit and starve runs check a tight bound.
+* Even at min(STEP_LIMIT, 21) steps the bound at the reset value (about 235,000
+  cycles) is some 250 times the longest ray seen; only the steplimit and starve runs
+  check a tight bound.
 * The bound allows one bounce and one squashed turn in each step; neither allowance is
-  derived (DMT specification, Forward progress, Limits of the argument).
+  derived, and admission behind ready contexts is inside the 400-cycle margin (DMT
+  specification, Forward progress, Limits of the argument).
+* The rule that leaves out a ray's wait for a context is not exercised: no run accepts
+  a ray while 64 older ones are in the block.
+* In the RTL no exit of a waiting context passes without a commit or the flush clear,
+  so the limitdrop case shows a lowered limit ending waiting rays, not a wait that
+  outlives its context; the bench sees waits only through the records, the bound and
+  the L1 requests, and the assertion in the miss table checks only that a waited
+  entry stays held.
 * That a way stays kept until the waiting context commits is not seen at the ports; the
   bench checks it only through the records and the bound.
+* The synthesis estimate of 7be3343 is out of reach (above); its cause is open.
