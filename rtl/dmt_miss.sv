@@ -405,13 +405,19 @@ module dmt_miss
                      waiting[waiter] |-> held[waiting_entry[waiter]]);
   end
 
+  // An entry is owed while any wait names it: one OR over the 64 waits for each entry.
+  // Written as updates of owed_next at the index of each wait, the same function built a
+  // chain of 64 steps, which put the clock out of reach in synthesis.
   logic [MISS_ENTRIES-1:0] owed_next;
 
-  always_comb begin
-    owed_next = '0;
-    for (int waiter = 0; waiter < WAITERS; waiter++) begin
-      owed_next[waiting_entry[waiter]] |= waiting[waiter];
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_owed
+    logic [WAITERS-1:0] owes;
+
+    for (genvar waiter = 0; waiter < WAITERS; waiter++) begin : g_owes
+      assign owes[waiter] = waiting[waiter] && waiting_entry[waiter] == ENTRY_W'(entry);
     end
+
+    assign owed_next[entry] = |owes;
   end
 
   always_ff @(posedge clk) begin
