@@ -765,9 +765,10 @@ The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44
 full pass through layout and sign-off called for no RTL change: its fixes (scan enable
 tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
 from a report, a review or a failing test. Commit a0daa84 changes the cache path for
-design review R3 (Cache and misses, Forward progress); commit 7be3343 takes the miss
-table's waits from registers, for the synthesis (run record "Forward progress on one
-cache set", Waits from registers and size). One reason stands open:
+design review R3 (Cache and misses, Forward progress); commits 7be3343 and 3d9ae80
+take the miss table's waits from registers and write its owed flags as one OR an
+entry, for the synthesis (run record "Forward progress on one cache set", Waits and
+size). One reason stands open:
 
 * the throughput goal (Verification; the bench's workload run gives 0.339 steps a
   lane-cycle against 0.90), whose cause is the setup unit's frame computation of

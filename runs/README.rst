@@ -42,9 +42,9 @@ starve, before and after  no ray starves on either design; after a0daa84 the way
 (686bc9f, a0daa84)        of one set's outstanding requests differ, and every ray of
                           every run is within the forward-progress bound
 bound review, limitdrop,  every ray of every run within the corrected bound (139,460    forward_progress.rst
-synthesis (7be3343)       cycles in starve); STEP_LIMIT lowered while contexts wait:
+synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
-                          bound; synthesis 112,650 cells, estimate 301 ps short
+                          bound; synthesis 113,056 cells, estimate 72 ps short
 ========================= ============================================================ ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of

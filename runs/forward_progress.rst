@@ -23,7 +23,7 @@ after           a0daa84 and the  ``tests/run_bench.sh verilator "+test=starve"``
                 bound of its     runs of the sign-off list (``tests/run_bench.sh verilator``),
                 successor        the evict run going on with the starve case
                                  (``+test=evict +seed=6 +then=starve``)
-review          7be3343          the twelve runs of the sign-off list in Verilator and poppy,
+review          3d9ae80          the twelve runs of the sign-off list in Verilator and poppy,
                                  the steplimit run going on with the limitdrop case
                                  (``+test=steplimit +seed=3 +then=limitdrop``); make
                                  bench-progress-bad and bench-limitdrop-bad; make count
@@ -172,7 +172,7 @@ Bound in every run
 
 Longest time from acceptance to record against the bound (DMT specification, Forward
 progress: min(STEP_LIMIT, 21) steps a ray, the held-entry term in each step, the wait
-for a context left out), twelve runs of the sign-off list at commit 7be3343
+for a context left out), twelve runs of the sign-off list at commit 3d9ae80
 (``tests/run_bench.sh verilator``):
 
 =============================== ============= ============== =================
@@ -231,14 +231,15 @@ T13     S = min(STEP_LIMIT, 21): 237,360 cycles at the reset value and L = 100 (
         the old step term).
 ======= ================================================================================
 
-Waits from registers and size
------------------------------
+Waits and size
+--------------
 
 The synthesis of the whole block (``make count``, THREADS = 4, gatesyn 0.19.0) on the
 RTL of 2386bfa, which is that of a0daa84, gave 120,294 cells with no inferred clock
 gate (SEQ-011: "none can be placed, or they would cost more than they save") and an
 estimate 287 ps short of the clock (FLOW-042, the clock out of reach), against
-109,825 cells, 781 inferred gates and 53 ps short on the RTL of the main line. Its
+109,825 cells, 781 inferred gates and 53 ps short on the RTL of 686bc9f, that of the
+main line. Its
 second path ran from the flush state through an OR of 55 loads to req_ready, 283 ps
 short. Trials on copies of the RTL, one change each (cells, inferred clock gates,
 estimate):
@@ -246,29 +247,36 @@ estimate):
 ================================================== ========= ======= ==========
 RTL                                                Cells     Gates   Estimate
 ================================================== ========= ======= ==========
-main line                                          109,825   781     -53 ps
+686bc9f (main line)                                109,825   781     -53 ps
 2386bfa (waits as in a0daa84)                      120,294   0       -287 ps
+2386bfa, waits removed (owed flags held at 0)      111,379   781     -83 ps
+2386bfa, no kept way in the set test               118,762   0       -315 ps
+2386bfa, owed flags not in the credit              119,497   0       -301 ps
 2386bfa, waits cleared from a register of the      120,045   0       -335 ps
 flush clear
 the same, and starts from a register of the answer 119,713   0       -309 ps
 the same, and ends from a register of the commit   112,650   845     -301 ps
 (commit 7be3343)
-2386bfa, waits removed (owed flags held at 0)      111,379   781     -83 ps
-2386bfa, no kept way in the set test               118,762   0       -315 ps
-2386bfa, owed flags not in the credit              119,497   0       -301 ps
 7be3343, no kept way in the set test               119,980   0       -287 ps
+2386bfa, owed flags as one OR an entry             112,739   845     -98 ps
+7be3343, owed flags as one OR an entry             113,056   845     -72 ps
+(commit 3d9ae80)
 ================================================== ========= ======= ==========
 
-Commit 7be3343 takes the waits' starts, ends and flush clear from registers, so that
-their 320 enables and 80 resets load neither the late stage-6 answer nor flush_clear;
-an assertion checks that the entry of every wait is held in each cycle of it (with the
-owed flags held at 0 it fails in both simulators in the evict and starve run). The
-synthesis then infers clock gates again (112,650 cells, 2,825 or 2.6% over the main
-line), but the estimate stays out of reach (FLOW-042, 301 ps short, latest path in a
-setup adder). The trials show that the outcome turns on the waits as a whole and
-flips with small changes (removing the kept-way test loses the gates again), so the
-gap to the main line's 53 ps is not traced to one path here; a layout of 7be3343 has
-not been run.
+The cause is the owed flags' description: ``owed_next[waiting_entry[w]] |= waiting[w]``
+over the 64 waits built a chain of 64 steps. Written as one OR over the waits for each
+entry (commit 3d9ae80), the estimate is back in reach (FLOW-044, 7.6% short, latest
+path from setup to req_ready, as on the main line). Commit 7be3343 takes the waits'
+starts, ends and flush clear from registers, so that their 320 enables and 80 resets
+load neither the late stage-6 answer nor flush_clear; beside the OR it gains 26 ps of
+estimate for 317 cells. An assertion checks that the entry of every wait is held in
+each cycle of it; with the owed flags held at 0 it fails in both simulators in the
+evict and starve run.
+
+Size at 3d9ae80: 113,056 cells and 26,502 flip-flops, 3,231 cells (2.9%) and 390
+flip-flops over the main line; by unit, the miss table 4,230 cells (2,186 on the main
+line), the lane 42,067 (41,581), the top's glue 5,531 (5,118). No layout of 3d9ae80
+has been run.
 
 Weaknesses
 ----------
@@ -292,4 +300,5 @@ Weaknesses
   entry stays held.
 * That a way stays kept until the waiting context commits is not seen at the ports; the
   bench checks it only through the records and the bound.
-* The synthesis estimate of 7be3343 is out of reach (above); its cause is open.
+* Synthesis only: the waits' cost in layout (placement, timing of the stage-6 path and
+  req_ready) is not measured.
