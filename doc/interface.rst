@@ -172,7 +172,9 @@ Offset  Register        Acc  Content
 0x000   ID              RO   0x444D5400 + LANES
 0x004   CONTROL         WO   bit 0: write 1 to start a flush; reads return 0
 0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane)
-0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096
+0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096; compared
+                             at each commit as count >= STEP_LIMIT, so a write
+                             takes effect at each ray's next committed step
 0x010   ERROR           W1C  bit 0 protocol, bit 1 l1_unexpected, bit 2 unmapped
 0x014   RAYS_IN         RO   rays accepted, 32-bit, wraps
 0x018   RAYS_OUT        RO   records sent
