@@ -772,6 +772,7 @@ module dmt_tb;
   // that root steps on the cold line meet its fill (an entry that filled in the last two
   // cycles still matches); 16 streams in a row take every miss-table entry, for each L1
   // latency from 30 to 34 cycles. Check: no second L1 request for the line (the L1 model).
+  // Then the waits of one context (run_evict_one_context).
   task automatic run_evict();
     logic [33:0] way_line [256][2];
     bit          way_valid [256][2];
@@ -878,7 +879,82 @@ module dmt_tb;
       first = first + stream_rays;
     end
     wait_all_records();
+    run_evict_one_context(per_round);
     expect_model_steps();
+  endtask
+
+  // evict, last part: the waits of one context. Case: after a flush, the rays of the first
+  // four rounds on one set of bank 1 (lines A B A C) are sent again one at a time, each once
+  // the one before has its record, so that one context takes them all and every other
+  // context stays free. Check: three L1 requests, A with way hint 0, B with 1, and C with 1,
+  // B's way, the least recently used once A has hit: B's entry no longer keeps its way once
+  // its only waiter has committed, and no other context's wait names it.
+  task automatic run_evict_one_context(input int per_round);
+    int          ids [4];
+    logic [33:0] lines [4];
+    logic [33:0] line;
+    logic [31:0] data;
+    int          seen;
+    bit          expect_way [3];
+    logic [33:0] expect_line [3];
+    ids[0] = -1;
+    for (int id = 0; id < per_round && ids[0] < 0; id++) begin
+      line = u_requests.beats[u_requests.triangle_beat[id]][481:448];
+      if (line[1:0] == 2'd1) begin
+        ids[0] = id;
+      end
+    end
+    line = u_requests.beats[u_requests.triangle_beat[ids[0]]][481:448];
+    for (int round = 0; round < 4; round++) begin
+      ids[round] = -1;
+      for (int id = round * per_round; id < (round + 1) * per_round; id++) begin
+        if (u_requests.beats[u_requests.triangle_beat[id]][455:448] == line[7:0]) begin
+          ids[round] = id;
+        end
+      end
+      lines[round] = ids[round] < 0 ? '0 : u_requests.beats[u_requests.triangle_beat[ids[round]]][481:448];
+    end
+    if (ids[3] < 0 || lines[2] != lines[0] || lines[1] == lines[0] || lines[3] == lines[0]
+        || lines[3] == lines[1]) begin
+      $display("BENCH FAIL evict: the first four rounds on set %h are not A B A C", line[7:0]);
+      bench_stop();
+    end
+
+    u_l1.tracking = 1'b0;
+    u_l1.forget_lines();
+    u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+    do begin
+      u_regs.read(REG_STATUS, data);
+    end while (data[0] !== 1'b0);
+    u_l1.tracking = 1'b1;
+    u_l1.set_latency(40, 40);
+    seen = u_l1.request_line.size();
+    for (int round = 0; round < 4; round++) begin
+      u_board.rearm(ids[round], ids[round]);
+      send_rays(ids[round], ids[round], 0);
+      wait_records(ids[round], ids[round]);
+    end
+
+    expect_line[0] = lines[0];
+    expect_way[0]  = 1'b0;
+    expect_line[1] = lines[1];
+    expect_way[1]  = 1'b1;
+    expect_line[2] = lines[3];
+    expect_way[2]  = 1'b1;
+    if (u_l1.request_line.size() - seen != 3) begin
+      $display("BENCH FAIL evict, one context: %0d L1 requests for the lines A B A C of set %h, expected 3",
+               u_l1.request_line.size() - seen, line[7:0]);
+      bench_stop();
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (u_l1.request_line[seen + k] != expect_line[k] || u_l1.request_way[seen + k] != expect_way[k]) begin
+        $display("BENCH FAIL evict, one context: L1 request %0d for line %h with way hint %0d, expected line %h and way %0d",
+                 k, u_l1.request_line[seen + k], u_l1.request_way[seen + k], expect_line[k], expect_way[k]);
+        bench_stop();
+      end
+    end
+    $display("evict, one context: set %h, rays %0d %0d %0d %0d, way hints 0 1 1", line[7:0],
+             ids[0], ids[1], ids[2], ids[3]);
   endtask
 
   // starve (DMT specification, Forward progress). Case: STEP_LIMIT = meta[7]; the L1 answers
