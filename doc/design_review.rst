@@ -177,13 +177,13 @@ and Forward progress sections.
      - High
      - No RTL change: the wait ends at the context's next commit, at a flush clear, or when a later miss answer replaces it, and every exit of a context passes one of these (a resident drains only by a commit; a woken context's next step hits the kept way and commits; a flush clear marks every live context in the cycle in which it ends every wait). The step limit is compared at each commit as count >= STEP_LIMIT, so a lowered limit ends a waiting ray at the commit that ends its wait (specification, A step; Cache and misses; Forward progress). An assertion in the miss table checks that the entry of every wait is held in each cycle of it.
      - bench limitdrop (after steplimit): STEP_LIMIT lowered from 4096 to 2 while contexts wait on misses; more than 16 L1 requests after the write, a step-limit record, every record within the bound; make bench-limitdrop-bad
-     - pass at 3d9ae80: bench limitdrop (4 requests outstanding at the write, 296 requests after it, 297 step-limit records); bench-limitdrop-bad fails as it must; the assertion fails with the owed flags held at 0 (run record "Forward progress on one cache set")
+     - pass at 704990e: bench limitdrop (4 requests outstanding at the write, 296 requests after it, 297 step-limit records); bench-limitdrop-bad fails as it must; the assertion fails with the owed flags held at 0 (run record "Forward progress on one cache set")
    * - T6
      - Head-of-line blocking: an entry kept until its waiters commit stops every later miss, so the bound of 103,876 cycles in starve is too low.
      - Med.
      - The bound's step term counts the held entry's fill and its waiters' hits: T = 4 x (W + 13) + 2 x (L + 18), 139,460 cycles in starve. Freeing the entry at its fill and keeping only the way is not built: a miss in a set whose two ways are kept waits for the same fill and hits, so the bound would not shrink, and a waiter record of set and way for each of 64 contexts costs 64 set compares in each bank's stage 6 (specification, Forward progress).
      - every bench run against the corrected bound
-     - pass: starve longest ray 504 cycles against 139,460
+     - pass at 704990e: longest ray of the evict and starve run 571 cycles against 139,460
    * - T7
      - With a full context pool, the time from acceptance to the first step is not bounded by 400 cycles.
      - Med.
@@ -225,3 +225,10 @@ left three survivors. Each has its answer:
    * - rtl/dmt_lane_contexts.sv:230, the claimed context's compare inverted in the free-context mask
      - None: it changes the free context only in the cycle after an admission, and the setup unit offers at most one ray every 5 cycles, so no admission reads it.
      - survivor: in a trace of the misses run the free context differs in 12 such cycles and no admission falls in one
+   * - rtl/dmt_miss.sv:383, the context compare of the wait of context 36 stuck at 1 (draw of the function run on 3d9ae80)
+     - A wait of context 36 starts with every miss answer; while context 36 holds no ray, the latest answered entry keeps its way, so a later miss of that set takes the other way.
+     - caught at 704990e: the evict run ends with lines A B A C of one set from one context, and C must take B's way (hint 1); under the mutant C's hint is 0, in Verilator and poppy
+
+The function run on 704990e (``signoff run signoff/dmt.toml --only
+lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caught and
+19 of 20 in control logic, with the two survivors above.

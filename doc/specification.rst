@@ -714,8 +714,9 @@ reset        reset with misses outstanding; a transfer in the first cycle after 
 registers    every register, the 4-phase protocol
 sametri      300 rays on one triangle; prints the same-triangle rate
 evict        three lines in every set in LRU order, way hints and replacements checked;
-             streams on one line across every miss entry; then, in the same
-             simulation (+then=starve), the starve case
+             streams on one line across every miss entry; lines A B A C of one set
+             from one context, C taking B's way once B's waiter has committed; then,
+             in the same simulation (+then=starve), the starve case
 starve       three lines 16 KB apart in one set, two rays each, among groups of 56 rays
              that miss and wake together; L1 latency 100, STEP_LIMIT = 16; the
              forward-progress bound (139,460 cycles); outstanding requests of one set

@@ -23,7 +23,7 @@ after           a0daa84 and the  ``tests/run_bench.sh verilator "+test=starve"``
                 bound of its     runs of the sign-off list (``tests/run_bench.sh verilator``),
                 successor        the evict run going on with the starve case
                                  (``+test=evict +seed=6 +then=starve``)
-review          3d9ae80          the twelve runs of the sign-off list in Verilator and poppy,
+review          704990e          the twelve runs of the sign-off list in Verilator and poppy,
                                  the steplimit run going on with the limitdrop case
                                  (``+test=steplimit +seed=3 +then=limitdrop``); make
                                  bench-progress-bad and bench-limitdrop-bad; make count
@@ -172,7 +172,7 @@ Bound in every run
 
 Longest time from acceptance to record against the bound (DMT specification, Forward
 progress: min(STEP_LIMIT, 21) steps a ray, the held-entry term in each step, the wait
-for a context left out), twelve runs of the sign-off list at commit 3d9ae80
+for a context left out), twelve runs of the sign-off list at commit 704990e
 (``tests/run_bench.sh verilator``):
 
 =============================== ============= ============== =================
@@ -190,7 +190,7 @@ protocol, seed 4                166           234,840        3,856
 reset, seed 5                   334           241,560        19,560
 registers                       125           234,840        5,718
 sametri                         272           234,840        2,768
-evict, seed 6, then starve      502           139,460        45,701
+evict, seed 6, then starve      571           139,460        46,486
 =============================== ============= ============== =================
 
 The longest wait for a context is 0 cycles in every run: no run has 64 older rays in
@@ -277,6 +277,31 @@ Size at 3d9ae80: 113,056 cells and 26,502 flip-flops, 3,231 cells (2.9%) and 390
 flip-flops over the main line; by unit, the miss table 4,230 cells (2,186 on the main
 line), the lane 42,067 (41,581), the top's glue 5,531 (5,118). No layout of 3d9ae80
 has been run.
+
+Function sign-off run
+---------------------
+
+``signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/fn_r3`` (signoff 1.6d):
+
+============ ======================================================================
+Run on       Result
+============ ======================================================================
+3d9ae80      lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3 and
+             mutants 2 of 2 items passed; survivors 11 (dmt_fp_add.sv:36), 90
+             (dmt_lane_contexts.sv:230) and 98 (dmt_miss.sv:383, the wait of context
+             36 started by every miss answer)
+704990e      lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3: lines
+             98.05% (1,809 of 1,845), branches
+             96.08% (710 of 739); mutants 29 of 30 caught (96.7%, one more proved
+             equivalent) and 19 of 20 in control logic (95%); survivors 11 and 90;
+             verdict SIGNOFF PARTIAL, as for every run with --only
+============ ======================================================================
+
+Survivor 98 is answered by the last part of the evict run (lines A B A C of set 0x01
+from one context after a flush: way hints 0 1 1); with the mutant applied by hand C's
+hint is 0 and the run fails in both simulators. Survivors 11 and 90 are answered in
+the design review's Mutants section.
 
 Weaknesses
 ----------
