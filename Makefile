@@ -18,6 +18,8 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
+#   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
 #   make handoff              hand-off views of the routed block (tools/handoff.mk),
 #                             with handoff-check, handoff-review and their bad cases
 #   make signoff              flow to GDS, hand-off views, the whole sign-off run and
@@ -82,6 +84,27 @@ ci:
 	$(MAKE) equiv equiv-bad
 	$(MAKE) scan-flush scan-flush-bad
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
+	$(MAKE) bench-progress-bad bench-limitdrop-bad
+
+# The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
+# with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
+bench-progress-bad:
+	@tests/run_bench.sh verilator "+test=starve +progress_bound=250" > build/bench-progress-bad.log 2>&1; \
+	if ! grep -q "FAIL test=starve,progress_bound=250 .*BENCH FAIL forward progress: ray [0-9]* has no record" build/bench-progress-bad.log; then \
+	    cat build/bench-progress-bad.log; echo "bench-progress-bad: the bound passed rays past it"; exit 1; \
+	fi; \
+	echo "bench-progress-bad: the bound failed the run, as it must: $$(grep -o 'ray [0-9]* has no record [0-9]* cycles' build/bench-progress-bad.log)"
+
+# The limitdrop case must fail when STEP_LIMIT is not lowered while contexts wait: written
+# back at its reset value, no record has status step_limit.
+bench-limitdrop-bad:
+	@tests/run_bench.sh verilator "+test=steplimit +seed=3 +then=limitdrop +limit_drop=4096" > build/bench-limitdrop-bad.log 2>&1; \
+	if ! grep -q "FAIL test=steplimit,seed=3,then=limitdrop,limit_drop=4096 .*BENCH FAIL limitdrop: no record with status step_limit" build/bench-limitdrop-bad.log; then \
+	    cat build/bench-limitdrop-bad.log; echo "bench-limitdrop-bad: the case passed without a lowered limit"; exit 1; \
+	fi; \
+	echo "bench-limitdrop-bad: the case failed, as it must: $$(grep -o 'BENCH FAIL limitdrop.*' build/bench-limitdrop-bad.log)"
+
+.PHONY: bench-progress-bad bench-limitdrop-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
 

@@ -85,13 +85,13 @@
       "+test=steady",
       "+test=misses +seed=1",
       "+test=flush +seed=2",
-      "+test=steplimit +seed=3",
+      "+test=steplimit +seed=3 +then=limitdrop",
       "+test=special",
       "+test=protocol +seed=4",
       "+test=reset +seed=5",
       "+test=registers",
       "+test=sametri",
-      "+test=evict +seed=6"
+      "+test=evict +seed=6 +then=starve"
     ]
   },
   "spec": "doc/specification.rst",

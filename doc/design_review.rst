@@ -140,9 +140,9 @@ Second review
    * - R3
      - Three lines of one two-way set, each needed by a sleeping ray, evict each other forever.
      - High
-     - Not fixed: a woken context can find its line evicted again. Listed as open.
-     - bench evict (probe)
-     - open: bench evict passes as a probe; no reservation is built
+     - A miss entry reserves the way that its fill writes and keeps it until every context that waited on it has committed a hit; a miss in a set whose two ways are both kept, or with no free entry, is bounced and its context leaves the slot (specification, Cache and misses; bound in Forward progress).
+     - bench starve (after evict): three lines 16 KB apart in one set under groups of rays that miss and wake together, L1 latency 100; forward-progress bound on every ray in every run; L1 model: outstanding requests of one set name different ways
+     - pass at a0daa84: bench starve and every run within the bound (run record "Forward progress on one cache set"); the design before passed the bound in this run too, but fails the way check
    * - R4
      - Port budgets counted from the clk pin leave 67 ps for an L1 output behind 380 ps of insertion.
      - Med.
@@ -155,6 +155,53 @@ Second review
      - A commit that empties the stack frees the slot; the context drains outside the ring.
      - bench workload figure
      - built; workload figure open (setup rate)
+
+Review of the forward-progress change
+-------------------------------------
+
+The way reservation of R3 was reviewed against the specification's Cache and misses
+and Forward progress sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - T2
+     - A waiter that ends without a hit (STEP_LIMIT lowered while it waits, or its ray ends by another exit) holds its miss entry forever, and the in-order entries then stop every later miss.
+     - High
+     - No RTL change: the wait ends at the context's next commit, at a flush clear, or when a later miss answer replaces it, and every exit of a context passes one of these (a resident drains only by a commit; a woken context's next step hits the kept way and commits; a flush clear marks every live context in the cycle in which it ends every wait). The step limit is compared at each commit as count >= STEP_LIMIT, so a lowered limit ends a waiting ray at the commit that ends its wait (specification, A step; Cache and misses; Forward progress). An assertion in the miss table checks that the entry of every wait is held in each cycle of it.
+     - bench limitdrop (after steplimit): STEP_LIMIT lowered from 4096 to 2 while contexts wait on misses; more than 16 L1 requests after the write, a step-limit record, every record within the bound; make bench-limitdrop-bad
+     - pass at 704990e: bench limitdrop (4 requests outstanding at the write, 296 requests after it, 297 step-limit records); bench-limitdrop-bad fails as it must; the assertion fails with the owed flags held at 0 (run record "Forward progress on one cache set")
+   * - T6
+     - Head-of-line blocking: an entry kept until its waiters commit stops every later miss, so the bound of 103,876 cycles in starve is too low.
+     - Med.
+     - The bound's step term counts the held entry's fill and its waiters' hits: T = 4 x (W + 13) + 2 x (L + 18), 139,460 cycles in starve. Freeing the entry at its fill and keeping only the way is not built: a miss in a set whose two ways are kept waits for the same fill and hits, so the bound would not shrink, and a waiter record of set and way for each of 64 contexts costs 64 set compares in each bank's stage 6 (specification, Forward progress).
+     - every bench run against the corrected bound
+     - pass at 704990e: longest ray of the evict and starve run 571 cycles against 139,460
+   * - T7
+     - With a full context pool, the time from acceptance to the first step is not bounded by 400 cycles.
+     - Med.
+     - A ray's age leaves out the cycles in which 64 x LANES rays accepted before it are still in the block (its wait for a context, set by the older rays' own bounds); admission behind ready contexts stays in the 400-cycle margin, listed as not derived (specification, Forward progress).
+     - scoreboard in every run: age and wait for a context per ray
+     - pass: every run within the bound; the longest wait for a context is 0 cycles in every run (no run accepts a ray while 64 older ones are in the block)
+   * - T8
+     - At LANES = 2 the cross-lane slot rule can starve a ray: no slot passes while another lane's residents use its bank with other lines.
+     - Med.
+     - Stated: a fill that fails the rule gives its slot back and the ready pointer moves past the context; lanes fill in ring turns by lane number; no tie-break favours a waiting ray. The bound holds at LANES = 1, the block's setting, and is not claimed above (specification, Forward progress, Limits of the argument).
+     - none: the block is built and tested at LANES = 1 only
+     - stated; not tested at LANES = 2
+   * - T13
+     - The bound takes STEP_LIMIT steps a ray, though a ray takes at most 21 (root, four level-1, sixteen level-2).
+     - Low
+     - S = min(STEP_LIMIT, 21) in every term: 237,360 cycles at the reset value and L = 100 with T6's step term (177,006 with the step term before it).
+     - bench bound in every run
+     - pass: every run within min(STEP_LIMIT, 21)-step bounds (234,420 to 245,760 cycles at the reset value)
 
 Mutants
 -------
@@ -178,3 +225,10 @@ left three survivors. Each has its answer:
    * - rtl/dmt_lane_contexts.sv:230, the claimed context's compare inverted in the free-context mask
      - None: it changes the free context only in the cycle after an admission, and the setup unit offers at most one ray every 5 cycles, so no admission reads it.
      - survivor: in a trace of the misses run the free context differs in 12 such cycles and no admission falls in one
+   * - rtl/dmt_miss.sv:383, the context compare of the wait of context 36 stuck at 1 (draw of the function run on 3d9ae80)
+     - A wait of context 36 starts with every miss answer; while context 36 holds no ray, the latest answered entry keeps its way, so a later miss of that set takes the other way.
+     - caught at 704990e: the evict run ends with lines A B A C of one set from one context, and C must take B's way (hint 1); under the mutant C's hint is 0, in Verilator and poppy
+
+The function run on 704990e (``signoff run signoff/dmt.toml --only
+lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caught and
+19 of 20 in control logic, with the two survivors above.

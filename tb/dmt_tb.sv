@@ -69,6 +69,17 @@ module dmt_tb;
   // watchdog limit of the run
   longint       watchdog_cycles = 100000;
 
+  // Forward-progress bound (DMT specification, Forward progress): the step limit in force and
+  // the longest L1 latency of the run so far
+  longint       step_limit_now = longint'(dmt_pkg::STEP_LIMIT_RESET);
+  longint       latency_seen = 0;
+
+  // +progress_bound=N replaces the bound, for the check's bad case (make bench-progress-bad)
+  longint       bound_override = 0;
+
+  // a second vector set that the run goes on with (+then=NAME)
+  string        then_name = "";
+
   // STEPS at the end of the run: at least the model's sequential walk (DMT specification, Leaf
   // intersection), exactly where every ray stops at the step limit; negative where the run's
   // restarts make it unknown
@@ -183,6 +194,43 @@ module dmt_tb;
     end
   end
 
+  // Forward-progress bound in cycles from a ray's acceptance to its record, its wait for a
+  // context left out, for step limit limit and longest L1 latency latency (DMT
+  // specification, Forward progress). A ray takes at most min(limit, 21) steps: a root step,
+  // at most four level-1 and sixteen level-2 steps.
+  //   steps       S = min(limit, 21)
+  //   residency   H = 2 x 13 x S              a resident leaves within S steps, each
+  //                                           squashed at most once
+  //   slot wait   W = ceil(64 / 13) x H + 13  at most 63 ready contexts ahead, 13 slots
+  //   one step    T = 4 x (W + 13) + 2 x (latency + 18)
+  //                                           an issue that is bounced; the held entry
+  //                                           under the take pointer: its fill and its
+  //                                           waiters' hits; an issue that misses; its
+  //                                           fill behind at most 15 others and the wake;
+  //                                           an issue that hits the kept way
+  //   ray         400 + S x T + 500           setup before, leaves and egress after
+  function automatic longint progress_bound(input longint limit, input longint latency);
+    longint steps;
+    longint residency;
+    longint slot_wait;
+    longint step;
+    steps = limit < 21 ? limit : 21;
+    residency = 2 * 13 * steps;
+    slot_wait = ((64 + 12) / 13) * residency + 13;
+    step = 4 * (slot_wait + 13) + 2 * (latency + 18);
+    return 400 + steps * step + 500;
+  endfunction
+
+  // the bound follows the run's settings; the bench's holds of the L1 pause the ages
+  always @(negedge clk) begin
+    if (u_l1.latency_max > latency_seen) begin
+      latency_seen = u_l1.latency_max;
+    end
+    u_board.bound_cycles = bound_override > 0 ? bound_override
+                                              : progress_bound(step_limit_now, latency_seen);
+    u_board.age_paused = u_l1.hold;
+  end
+
   // ------------------------------------------------------------------------------------------
   // Common steps
   // ------------------------------------------------------------------------------------------
@@ -211,6 +259,8 @@ module dmt_tb;
       "flush":     return "flush_busy";
       "special":   return "special_exact";
       "evict":     return "evict_ways";
+      "starve":    return "starve";
+      "limitdrop": return "misses";
       default:     return name;
     endcase
   endfunction
@@ -370,6 +420,8 @@ module dmt_tb;
     end
     $display("run %s: %0d records, %0d L1 requests, %0d step-limit records", test_name,
              u_board.records, u_l1.requests_seen, u_board.limit_records);
+    $display("forward progress: longest ray %0d cycles (ray %0d), bound %0d; longest wait for a context %0d cycles",
+             u_board.max_age, u_board.max_age_id, u_board.bound_cycles, u_board.max_context_wait);
     $display("FIGURE cycles %0d", cycle - release_cycle);
     $display("BENCH PASS");
     $finish;
@@ -551,6 +603,7 @@ module dmt_tb;
         u_l1.forget_lines();
         @(negedge rclk);
         u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
+        u_board.restart_ages();
         u_board.ready_low_percent = 0;
         u_l1.load_image({"tb/vectors/", vector_set(test_name), ".mem2.hex"}, lines);
         u_board.second_image = 1'b1;
@@ -583,6 +636,7 @@ module dmt_tb;
   // a limit; meta[6] records with status step_limit; STEPS exactly limit x rays when all are limited.
   task automatic run_steplimit();
     u_regs.write(REG_STEP_LIMIT, meta[META_RUN0]);
+    step_limit_now = longint'(meta[META_RUN0]);
     u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN0], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
     u_board.limit_allowed = 1'b1;
     u_board.ready_low_percent = 20;
@@ -718,6 +772,7 @@ module dmt_tb;
   // that root steps on the cold line meet its fill (an entry that filled in the last two
   // cycles still matches); 16 streams in a row take every miss-table entry, for each L1
   // latency from 30 to 34 cycles. Check: no second L1 request for the line (the L1 model).
+  // Then the waits of one context (run_evict_one_context).
   task automatic run_evict();
     logic [33:0] way_line [256][2];
     bit          way_valid [256][2];
@@ -824,7 +879,253 @@ module dmt_tb;
       first = first + stream_rays;
     end
     wait_all_records();
+    run_evict_one_context(per_round);
     expect_model_steps();
+  endtask
+
+  // evict, last part: the waits of one context. Case: after a flush, the rays of the first
+  // four rounds on one set of bank 1 (lines A B A C) are sent again one at a time, each once
+  // the one before has its record, so that one context takes them all and every other
+  // context stays free. Check: three L1 requests, A with way hint 0, B with 1, and C with 1,
+  // B's way, the least recently used once A has hit: B's entry no longer keeps its way once
+  // its only waiter has committed, and no other context's wait names it.
+  task automatic run_evict_one_context(input int per_round);
+    int          ids [4];
+    logic [33:0] lines [4];
+    logic [33:0] line;
+    logic [31:0] data;
+    int          seen;
+    bit          expect_way [3];
+    logic [33:0] expect_line [3];
+    ids[0] = -1;
+    for (int id = 0; id < per_round && ids[0] < 0; id++) begin
+      line = u_requests.beats[u_requests.triangle_beat[id]][481:448];
+      if (line[1:0] == 2'd1) begin
+        ids[0] = id;
+      end
+    end
+    line = u_requests.beats[u_requests.triangle_beat[ids[0]]][481:448];
+    for (int round = 0; round < 4; round++) begin
+      ids[round] = -1;
+      for (int id = round * per_round; id < (round + 1) * per_round; id++) begin
+        if (u_requests.beats[u_requests.triangle_beat[id]][455:448] == line[7:0]) begin
+          ids[round] = id;
+        end
+      end
+      lines[round] = ids[round] < 0 ? '0 : u_requests.beats[u_requests.triangle_beat[ids[round]]][481:448];
+    end
+    if (ids[3] < 0 || lines[2] != lines[0] || lines[1] == lines[0] || lines[3] == lines[0]
+        || lines[3] == lines[1]) begin
+      $display("BENCH FAIL evict: the first four rounds on set %h are not A B A C", line[7:0]);
+      bench_stop();
+    end
+
+    u_l1.tracking = 1'b0;
+    u_l1.forget_lines();
+    u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+    do begin
+      u_regs.read(REG_STATUS, data);
+    end while (data[0] !== 1'b0);
+    u_l1.tracking = 1'b1;
+    u_l1.set_latency(40, 40);
+    seen = u_l1.request_line.size();
+    for (int round = 0; round < 4; round++) begin
+      u_board.rearm(ids[round], ids[round]);
+      send_rays(ids[round], ids[round], 0);
+      wait_records(ids[round], ids[round]);
+    end
+
+    expect_line[0] = lines[0];
+    expect_way[0]  = 1'b0;
+    expect_line[1] = lines[1];
+    expect_way[1]  = 1'b1;
+    expect_line[2] = lines[3];
+    expect_way[2]  = 1'b1;
+    if (u_l1.request_line.size() - seen != 3) begin
+      $display("BENCH FAIL evict, one context: %0d L1 requests for the lines A B A C of set %h, expected 3",
+               u_l1.request_line.size() - seen, line[7:0]);
+      bench_stop();
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (u_l1.request_line[seen + k] != expect_line[k] || u_l1.request_way[seen + k] != expect_way[k]) begin
+        $display("BENCH FAIL evict, one context: L1 request %0d for line %h with way hint %0d, expected line %h and way %0d",
+                 k, u_l1.request_line[seen + k], u_l1.request_way[seen + k], expect_line[k], expect_way[k]);
+        bench_stop();
+      end
+    end
+    $display("evict, one context: set %h, rays %0d %0d %0d %0d, way hints 0 1 1", line[7:0],
+             ids[0], ids[1], ids[2], ids[3]);
+  endtask
+
+  // starve (DMT specification, Forward progress). Case: STEP_LIMIT = meta[7]; the L1 answers
+  // after 100 cycles; hit_ready always high. The meta[5] pressure rays, in groups of 56 on
+  // one line, are sent over and over, each again once its record is back, so that a group
+  // misses and wakes together and a woken context waits for an issue slot behind the ready
+  // contexts while every slot is busy. Once every pressure ray has gone once and meta[5]
+  // more have gone again, the meta[6] rays on three lines 16 KB apart in one set follow (A
+  // B C A B C), and the pressure goes on until they have their records, or for the bound
+  // and 5,000 cycles more. Check: the forward-progress bound for every ray (the
+  // scoreboard), every record, STEPS not below the model's. Prints the contested set's L1
+  // requests and fills as trace lines, and each contested ray's cycles from acceptance to
+  // record with the L1 requests for its line.
+  bit          trace_set_on = 1'b0;
+  logic [7:0]  trace_set = '0;
+  int          trace_lines = 0;
+  logic [33:0] trace_pending [$];
+  int          trace_requests [logic [33:0]];
+
+  always @(posedge clk) begin
+    if (trace_set_on && rst_n) begin
+      if (l1_rsp_valid === 1'b1 && trace_pending.size() > 0) begin
+        if (trace_pending[0][7:0] == trace_set && trace_lines < 40) begin
+          $display("TRACE cycle %0d fill line %h", cycle, trace_pending[0]);
+          trace_lines++;
+        end
+        void'(trace_pending.pop_front());
+      end
+      if (l1_req_valid === 1'b1) begin
+        trace_pending.push_back(l1_req_data[33:0]);
+        if (l1_req_data[7:0] == trace_set) begin
+          trace_requests[l1_req_data[33:0]] = trace_requests.exists(l1_req_data[33:0])
+                                              ? trace_requests[l1_req_data[33:0]] + 1 : 1;
+          if (trace_lines < 40) begin
+            $display("TRACE cycle %0d request line %h way %0d context %0d", cycle,
+                     l1_req_data[33:0], l1_req_data[38], l1_req_data[44:39]);
+            trace_lines++;
+          end
+        end
+      end
+    end
+  end
+
+
+  task automatic run_starve();
+    int          pressure;
+    int          contested;
+    int          id;
+    int          sent;
+    bit          contested_sent;
+    int          contested_after;
+    longint      stop_cycle;
+    logic [33:0] line;
+    pressure = int'(meta[META_RUN0]);
+    contested = int'(meta[META_RUN1]);
+    contested_after = pressure;
+    u_regs.write(REG_STEP_LIMIT, meta[META_RUN2]);
+    u_regs.expect_read(REG_STEP_LIMIT, meta[META_RUN2], STEP_LIMIT_MASK, "STEP_LIMIT after the write");
+    step_limit_now = longint'(meta[META_RUN2]);
+    u_board.ready_low_percent = 0;
+    u_l1.set_latency(100, 100);
+    line = u_requests.beats[u_requests.triangle_beat[pressure]][481:448];
+    trace_set = line[7:0];
+    trace_set_on = 1'b1;
+    repeat (2) @(negedge clk);
+    stop_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    watchdog_cycles = watchdog_cycles + u_board.bound_cycles + 10000;
+
+    // every pressure ray once, then each again once its record is back
+    send_rays(0, pressure - 1, 0);
+    sent = 0;
+    contested_sent = 1'b0;
+    while (cycle < stop_cycle) begin
+      if (!contested_sent && sent >= contested_after) begin
+        $display("starve: %0d rays in the block at cycle %0d; contested rays %0d to %0d follow",
+                 u_board.in_flight, cycle, pressure, pressure + contested - 1);
+        for (int k = pressure; k < pressure + contested; k++) begin
+          u_requests.send_ray(k, 0);
+        end
+        contested_sent = 1'b1;
+        stop_cycle = cycle + u_board.bound_cycles + 5000;
+      end else if (contested_sent && u_board.ids_answered(pressure, pressure + contested - 1)) begin
+        break;
+      end else if (u_board.answered[sent % pressure]) begin
+        id = sent % pressure;
+        u_board.rearm(id, id);
+        u_requests.send_ray(id, 0);
+        sent++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    $display("starve: pressure rays sent again %0d times", sent);
+    wait_all_records();
+    trace_set_on = 1'b0;
+    for (int k = pressure; k < pressure + contested; k++) begin
+      line = u_requests.beats[u_requests.triangle_beat[k]][481:448];
+      $display("starve: ray %0d on line %h accepted at cycle %0d, record at cycle %0d, %0d cycles; %0d L1 requests for its line",
+               k, line, u_board.accept_cycle[k], u_board.answer_cycle[k],
+               u_board.answer_cycle[k] - u_board.accept_cycle[k], trace_requests[line]);
+    end
+    expect_model_steps();
+  endtask
+
+  // limitdrop (DMT specification, Forward progress; design review T2), after another run. Case:
+  // STEP_LIMIT back at its reset value; the misses set's cold rays with a 300-cycle L1
+  // latency; once four requests are outstanding, so that contexts wait on miss entries,
+  // STEP_LIMIT is lowered to limit_drop (2 unless +limit_drop=N), and the L1 answers later
+  // requests after 20 to 200 cycles. Check: requests outstanding before and after the write;
+  // more than 16 L1 requests after the write, so that the take pointer passes every entry
+  // that a context waited on at the write; at least one record with status step_limit (the
+  // others equal the model's); every record within the forward-progress bound, which keeps
+  // the reset value's limit that the rays admitted before the write had; the run before
+  // checked on STEPS at the hand-over, then STEPS not below it.
+  task automatic run_limitdrop();
+    int          limit_drop;
+    int          limit_before;
+    int          requests_at_write;
+    int          outstanding_before;
+    int          outstanding_after;
+    longint      write_cycle;
+    logic [31:0] steps;
+    limit_drop = 2;
+    void'($value$plusargs("limit_drop=%d", limit_drop));
+    if (steps_expected >= 0) begin
+      u_regs.read(REG_STEPS, steps);
+      if (steps_exact ? longint'(steps) != steps_expected : longint'(steps) < steps_expected) begin
+        $display("BENCH FAIL STEPS reads %0d at the start of limitdrop, the run before gives %0d%s",
+                 steps, steps_expected, steps_exact ? "" : " at least");
+        bench_stop();
+      end
+      steps_expected = 0;
+      steps_exact = 1'b0;
+    end
+    limit_before = u_board.limit_records;
+    u_regs.write(REG_STEP_LIMIT, 32'(dmt_pkg::STEP_LIMIT_RESET));
+    step_limit_now = longint'(dmt_pkg::STEP_LIMIT_RESET);
+    u_board.limit_allowed = 1'b1;
+    u_board.ready_low_percent = 20;
+    u_l1.set_latency(300, 300);
+    fork
+      send_rays(0, rays - 1, 3);
+      begin
+        while (u_l1.outstanding < 4) begin
+          @(posedge clk);
+        end
+        outstanding_before = u_l1.outstanding;
+        u_regs.write(REG_STEP_LIMIT, 32'(limit_drop));
+        outstanding_after = u_l1.outstanding;
+        requests_at_write = u_l1.requests_seen;
+        write_cycle = cycle;
+        u_l1.set_latency(20, 200);
+      end
+    join
+    wait_all_records();
+    $display("limitdrop: STEP_LIMIT %0d written at cycle %0d, %0d L1 requests outstanding before the write and %0d after it; %0d L1 requests after the write; %0d records with status step_limit",
+             limit_drop, write_cycle, outstanding_before, outstanding_after,
+             u_l1.requests_seen - requests_at_write, u_board.limit_records - limit_before);
+    if (outstanding_before == 0 || outstanding_after == 0) begin
+      $display("BENCH FAIL limitdrop: no context waited on a miss entry at the write");
+      bench_stop();
+    end
+    if (u_l1.requests_seen - requests_at_write <= L1_CREDITS) begin
+      $display("BENCH FAIL limitdrop: %0d L1 requests after the write, the take pointer did not pass every entry",
+               u_l1.requests_seen - requests_at_write);
+      bench_stop();
+    end
+    if (u_board.limit_records == limit_before) begin
+      $display("BENCH FAIL limitdrop: no record with status step_limit after STEP_LIMIT = %0d", limit_drop);
+      bench_stop();
+    end
   endtask
 
   // protocol. Case: the beats in file order, wrong types among them; one L1 response with
@@ -1091,6 +1392,30 @@ module dmt_tb;
     u_regs.expect_read(REG_ERROR, 32'h0, '1, "ERROR after the run");
   endtask
 
+  // +then=NAME: once every record of the run is back, the run goes on with the vector set and
+  // case of run NAME (starve only), so that one simulation covers both; STEPS adds up.
+  task automatic go_on_with(input string name);
+    longint steps_before;
+    if (!u_board.all_answered()) begin
+      u_board.fail_missing({"end of run ", test_name});
+    end
+    steps_before = steps_expected;
+    test_name = name;
+    load_vectors(vector_set(name));
+    watchdog_cycles = watchdog_cycles + 20000 + 20 * longint'(meta[META_STEPS]) + 40 * longint'(rays);
+    case (name)
+      "starve":    run_starve();
+      "limitdrop": run_limitdrop();
+      default: begin
+        $display("BENCH FAIL unknown run %s after +then", name);
+        bench_stop();
+      end
+    endcase
+    if (steps_before >= 0 && steps_expected >= 0) begin
+      steps_expected = steps_expected + steps_before;
+    end
+  endtask
+
   // ------------------------------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------------------------------
@@ -1098,6 +1423,8 @@ module dmt_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("progress_bound=%d", bound_override));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
 
@@ -1131,6 +1458,7 @@ module dmt_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     read_lanes();
+    u_board.contexts_all = lanes * LANE_CONTEXTS;
 
     case (test_name)
       "workload":  run_rate("steps_per_lane_cycle", 1'b1);
@@ -1151,11 +1479,15 @@ module dmt_tb;
       "registers": run_registers();
       "sametri":   run_rate("same_triangle_steps_per_lane_cycle", 1'b0);
       "evict":     run_evict();
+      "starve":    run_starve();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         bench_stop();
       end
     endcase
+    if (then_name != "") begin
+      go_on_with(then_name);
+    end
     finish_run();
   end
 
