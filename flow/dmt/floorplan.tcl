@@ -205,23 +205,10 @@ set pin_plan [list \
 
 # ---------------------------------------------------------------- power grid
 
-# Straps: M5 up, M6 across, M7 up; M7 carries the block's supply pins
-# (specification, Power grid: pitch and width of each layer from the drop
-# budget at the goal rate).
-# M5 and M6 keep the platform's widths and 5.4 um pitch: the rows between
-# them drop under 2 mV at today's workload.
+# Straps: M5 up, M6 across, M7 up; M7 carries the block's supply pins.
 set pdn_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-# M7 at 5.4 um, half the former 10.8 um: every point of an M6 strap lies
-# within 2.7 um of a VDD and a VSS strap of M7, and three of each cross
-# every 14.6 um tag macro. 0.544 um is the width that passed sign-off's deck.
-set pdn_m7 {width 0.544 spacing 0.448 pitch 5.400 offset 1.000}
-# Small macros (64x28 tags, 128x64 register files) draw 5 to 11 mA a rail
-# through few M5 straps: at 5.4 um a tag had three, a register file one or
-# two, and those straps and their M6 vias took most of the 20.6 mV drop.
-# M5 at 1.08 um over them gives a tag 13 straps and a register file 7.
-# The first strap stays 0.3 um off the macro's edge, clear of its pins.
-set pdn_m5_small {width 0.120 spacing 0.072 pitch 1.080 offset 0.300}
+set pdn_m7 {width 0.544 spacing 0.448 pitch 10.800 offset 1.000}
 
 # ---------------------------------------------------------------- placement
 

@@ -1,7 +1,7 @@
 # Stage pdn: the block's power grid (specification, Power grid). M1 rails and
 # M2 rails over them, straps on M5, M6 and M7; the M7 straps are the block's
 # supply pins, where the chip's grid on M8 and M9 lands. Each macro gets M5
-# straps over its M4 supply pins, denser over the small macros.
+# straps over its M4 supply pins.
 
 source [file dirname [info script]]/open.tcl
 
@@ -21,8 +21,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps (floorplan.tcl): M5 and M6 at the platform's widths and 5.4 um
-# pitch; M7 0.544 um wide, the width that passed sign-off's deck on M7, at
-# 5.4 um pitch.
+# pitch; M7 0.544 um wide, the width that passed sign-off's deck on M7.
 
 foreach {layer strap} [list M5 $pdn_m5 M6 $pdn_m6 M7 $pdn_m7] {
     add_pdn_stripe -grid core -layer $layer \
@@ -39,17 +38,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts 0.078 um apart: pdngen's default array breaks the deck's V6 spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# ---------------------------------------------------------------- macro grids
+# ---------------------------------------------------------------- macro grid
 
 # The macros' supply pins are M4 stripes across the outline: M5 straps over
 # each macro join them to the core grid's M6 and M7.
 # Its halo stays inside the rows' keep-out, so the rails beside a macro keep
 # their vias up to the core grid's straps.
 set grid_halo [expr {$macro_halo / 2}]
-
-# 64x256 data macros: 33 um wide, six M5 straps a rail at 5.4 um; they
-# dropped under 2.9 mV at today's workload.
-define_pdn_grid -name macros -macro -cells {fakeram7_64x256} \
+define_pdn_grid -name macros -macro -cells {fakeram7_.* fakeregfile_.*} \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] \
     -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 \
@@ -60,20 +56,6 @@ add_pdn_stripe -grid macros -layer M5 \
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-
-# Tags and register files: the same straps at the denser small-macro pitch
-# (floorplan.tcl), for more M5 straps and M5-M6 vias a rail.
-define_pdn_grid -name small_macros -macro -cells {fakeram7_64x28 fakeregfile_128x64} \
-    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] \
-    -voltage_domains CORE
-add_pdn_stripe -grid small_macros -layer M5 \
-    -width   [dict get $pdn_m5_small width] \
-    -spacing [dict get $pdn_m5_small spacing] \
-    -pitch   [dict get $pdn_m5_small pitch] \
-    -offset  [dict get $pdn_m5_small offset]
-add_pdn_connect -grid small_macros -layers {M4 M5}
-add_pdn_connect -grid small_macros -layers {M5 M6}
-add_pdn_connect -grid small_macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
