@@ -81,6 +81,12 @@ proc clock_centroid {members} {
 }
 
 # Splits loads in two of equal weight across the axis of the larger spread.
+# A heavy load (a clock gate or macro buffer with over a twentieth of the
+# weight behind it) cannot be cut; it goes to the side of the weighted
+# median where it lies, and the light loads, in order along the axis, fill
+# each side up to half the weight. Cutting the sorted list once would leave
+# up to half a heavy load's weight of imbalance at each level, which put the
+# four taps 28% apart.
 proc clock_bisect {members} {
     set xs [lmap entry $members {lindex $entry 1}]
     set ys [lmap entry $members {lindex $entry 2}]
@@ -92,14 +98,55 @@ proc clock_bisect {members} {
     foreach entry $sorted {
         set total [expr {$total + [lindex $entry 3]}]
     }
+
+    # Weighted median along the axis.
     set running 0.0
-    set cut 0
+    set median [lindex $sorted end $axis]
     foreach entry $sorted {
         set running [expr {$running + [lindex $entry 3]}]
+        if {$running >= $total / 2.0} {
+            set median [lindex $entry $axis]
+            break
+        }
+    }
+
+    # Heavy loads to the side of the median where they lie.
+    set heavy_limit [expr {$total / 20.0}]
+    set low_heavy {}
+    set high_heavy {}
+    set light {}
+    set low_weight 0.0
+    foreach entry $sorted {
+        set weight [lindex $entry 3]
+        if {$weight <= $heavy_limit} {
+            lappend light $entry
+        } elseif {[lindex $entry $axis] <= $median} {
+            lappend low_heavy $entry
+            set low_weight [expr {$low_weight + $weight}]
+        } else {
+            lappend high_heavy $entry
+        }
+    }
+
+    # Light loads in axis order fill the low side up to half the weight;
+    # the cut is the one nearest half.
+    set running $low_weight
+    set cut 0
+    set best_cut 0
+    set best_gap [expr {abs($running - $total / 2.0)}]
+    foreach entry $light {
+        set running [expr {$running + [lindex $entry 3]}]
         incr cut
+        set gap [expr {abs($running - $total / 2.0)}]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            set best_cut $cut
+        }
         if {$running >= $total / 2.0} break
     }
-    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    set low  [concat $low_heavy [lrange $light 0 [expr {$best_cut - 1}]]]
+    set high [concat [lrange $light $best_cut end] $high_heavy]
+    return [list $low $high]
 }
 
 # Splits loads into parts (a power of two) of equal weight.
