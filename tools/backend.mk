@@ -6,6 +6,8 @@
 #   make cts               clock trees, SRAM clock pins on the register tree,
 #                          setup repair at SS and hold repair at FF
 #   make route             global route, repair, detailed route
+#   make eco               the routed design's last markers routed again, hold
+#                          and setup repaired on extracted wires
 #   make final             fillers, final checks; DEF, netlist and SPEF for sign-off
 #   make gds               the final layout as GDSII
 #   make routed-picture    the routed layout as doc/dmt_routed.png
@@ -27,6 +29,7 @@
 
 CTS_DB    := $(FLOW_DIR)/4_1_cts.odb
 ROUTE_DB  := $(FLOW_DIR)/5_1_route.odb
+ECO_DB    := $(FLOW_DIR)/5_2_eco.odb
 FINAL_DB  := $(FLOW_DIR)/6_1_final.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/dmt.def
@@ -46,7 +49,13 @@ BACKEND_COMMON := $(LAYOUT_COMMON) flow/lib/open_corners.tcl flow/dmt/clock.tcl 
 
 # $(call backend_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA OUTPUTS,EXTRA INPUTS)
 define backend_stage
-	@DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) DMT_FINAL=$(FINAL_DIR) \
+	@$(call backend_stage_line,$(1),$(2),$(3),$(4),$(5),$(6))
+endef
+
+# The same command without its leading @, for a recipe line that sets
+# variables of its own first.
+define backend_stage_line
+DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) DMT_FINAL=$(FINAL_DIR) \
 	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
 	    "$(3) flow/lib/$(2).tcl $(6) $(BACKEND_COMMON)" "$(4) $(5)" "$(SETTINGS)" \
 	    laypnr -exit flow/lib/$(2).tcl
@@ -60,8 +69,14 @@ cts: place
 route: cts
 	$(call backend_stage,5_1_route,route,$(CTS_DB),$(ROUTE_DB))
 
-final: route
-	$(call backend_stage,6_1_final,final,$(ROUTE_DB),$(FINAL_DB),$(FINAL_DEF))
+# The ECO reads the route stage's own check of markers, which is among its
+# inputs.
+eco: route
+	@DMT_ROUTE_REPORTS=$(REPORTS)/5_1_route \
+	    $(call backend_stage_line,5_2_eco,eco,$(ROUTE_DB),$(ECO_DB),,$(REPORTS)/5_1_route/drc_check.rpt)
+
+final: eco
+	$(call backend_stage,6_1_final,final,$(ECO_DB),$(FINAL_DB),$(FINAL_DEF))
 
 # Single corner: the stream needs the layout alone.
 gds: final
@@ -112,9 +127,9 @@ clock-report-taps: final
 	@echo "clock-report-taps: the tap groups hold every clk sink at both corners"
 
 # One layout run at a time on the shared machine.
-.NOTPARALLEL: cts route final gds clock-report clock-report-bad clock-report-taps
+.NOTPARALLEL: cts route eco final gds clock-report clock-report-bad clock-report-taps
 
-.PHONY: cts route final gds routed-picture clock-report clock-report-bad clock-report-taps
+.PHONY: cts route eco final gds routed-picture clock-report clock-report-bad clock-report-taps
 
 # ---------------------------------------------------------------- scan reorder bad case
 
