@@ -15,6 +15,8 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make grid-power           power at the goal rate and the grid's drop budget
+#   make grid-power-bad       the power script stopping on bad runs, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -135,4 +137,39 @@ hold-breakdown:
 
 .NOTPARALLEL: lane-stages lane-stages-bad hold-breakdown
 
-.PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown
+# ---------------------------------------------------------------- power grid
+
+# Power and rail current at the goal rate from a sign-off run's instance
+# powers (GRID_RUN, a run with the power and ir checks on the routed design of
+# FLOW_DIR), then the drop of each grid segment by hand formulas
+# (specification, Power grid).
+GRID_RUN      ?= build/signoff/grid
+GRID_BAD_CASE := tests/cases/grid/bad_run
+grid-power:
+	@mkdir -p $(MEASURES)
+	@python3 scripts/grid_power.py $(GRID_RUN) $(FINAL_NETLIST) signoff/dmt.limits.toml > $(MEASURES)/grid_power.txt
+	@cat $(MEASURES)/grid_power.txt
+	@figure() { awk -v key=$$1 '$$1 == "FIGURE" && $$2 == key { print $$3 }' $(MEASURES)/grid_power.txt; }; \
+	    python3 scripts/grid_budget.py $$(figure cell_current_goal_mean_ua_um2) $$(figure cell_current_goal_peak_ua_um2) \
+	        $$(figure fakeram7_64x28_goal_ma) $$(figure fakeregfile_128x64_goal_ma)
+
+# The power script must stop on a run whose instance table has a short line,
+# and on one whose total differs from the table's sum, each with its own
+# message (a stop for another reason is no pass).
+grid-power-bad:
+	@mkdir -p $(MEASURES)
+	@for case in "short_line:fields, not 6" "wrong_total:instances plus locked macros give"; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    if python3 scripts/grid_power.py $(GRID_BAD_CASE)/$$name $(GRID_BAD_CASE)/dmt.v \
+	            signoff/dmt.limits.toml > $(MEASURES)/grid_power_bad.txt 2>&1; then \
+	        echo "grid-power-bad: the script passed the bad case $$name"; exit 1; \
+	    fi; \
+	    if ! grep -q "$$message" $(MEASURES)/grid_power_bad.txt; then \
+	        echo "grid-power-bad: the script stopped on $$name for another reason:"; \
+	        cat $(MEASURES)/grid_power_bad.txt; exit 1; \
+	    fi; \
+	    echo "grid-power-bad: $$name: $$(cat $(MEASURES)/grid_power_bad.txt)"; \
+	done; \
+	echo "grid-power-bad: the script stopped on both bad cases, as it must"
+
+.PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad

@@ -6,11 +6,16 @@ patience = 3
 
 [vars]
 layout = "build/flow/final/dmt"   # -D layout=build/flow/3_2_place for checks on the placed design
+workload = "test=workload"        # -D workload=test=sametri: power and IR at the single-triangle rate
 
 [files]
 synth = "build/flow/synth/dmt.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# The bench run whose activity gives power and IR drop.
+[power]
+workload = "$workload"
 
 [[mode]]
 name = "func"
