@@ -47,9 +47,9 @@ M5_WIDTH, M6_WIDTH = 0.120, 0.288
 # Small macros: width across the M5 straps, pin span along them (um), the M6
 # straps of one rail over the pin span, and the length that an M5 strap
 # collects from one side of its M6 feed (the tag's one M6 strap lies 0.51 um
-# above its lowest pin; a register file has M6 straps every 5.4 um). Strap
-# and array counts of one rail are read off the layouts (the worst copy: the
-# register files of stacks 1 and 3).
+# above its lowest pin; a register file has M6 straps every 5.4 um). M5
+# strap counts of one rail are read off the layouts (the worst copy; at
+# commit 25a3ad9 every tag has 14 and every register file 7).
 MACROS = {
     "tag 64x28": {"width": 14.63, "span": 5.47, "m6_feeds": 1, "one_sided": 4.96,
                   "straps": {"former": 3, "present": 14}},
@@ -87,14 +87,16 @@ def macro(plan_name, shape, current_ma):
         length = shape["span"] / feeds
         m5 = per_strap / feeds * (RHO["M5"] / M5_WIDTH) * length / 8
     v5 = i / (straps * feeds) * CUT["V5"] / V5_CUTS
-    # Each M6 feed carries i / feeds. Over a macro wider than the M7 pitch it
-    # collects that current along the width between arrays p7 apart; a
-    # narrower macro is a point load midway between two arrays.
+    # Each M6 feed carries i / feeds. A macro's width holds at least
+    # floor(width / p7) M7 straps of a rail, whatever its place (the tags of
+    # bank 2 hold two at 5.4 um, the others three). Over two or more it
+    # collects that current along the width between arrays p7 apart; with
+    # fewer it is a point load midway between two arrays p7 apart.
     r6 = RHO["M6"] / M6_WIDTH
     p7 = plan["m7"]
-    if shape["width"] >= p7:
+    arrays = int(shape["width"] // p7)
+    if arrays >= 2:
         m6 = i / feeds / shape["width"] * p7 ** 2 * r6 / 8
-        arrays = int(shape["width"] // p7) + 1
     else:
         m6 = i / feeds * r6 * p7 / 4
         arrays = 2

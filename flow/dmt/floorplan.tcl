@@ -213,13 +213,13 @@ set pin_plan [list \
 set pdn_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 # M7 at 5.4 um, half the former 10.8 um: every point of an M6 strap lies
-# within 2.7 um of a VDD and a VSS strap of M7, and three of each cross
-# every 14.6 um tag macro. 0.544 um is the width that passed sign-off's deck.
+# within 2.7 um of a VDD and a VSS strap of M7, and two or three of each
+# cross every 14.6 um tag macro. 0.544 um is the width that passed sign-off's deck.
 set pdn_m7 {width 0.544 spacing 0.448 pitch 5.400 offset 1.000}
 # Small macros (64x28 tags, 128x64 register files) draw 5 to 11 mA a rail
 # through few M5 straps: at 5.4 um a tag had three, a register file one or
 # two, and those straps and their M6 vias took most of the 20.6 mV drop.
-# M5 at 1.08 um over them gives a tag 13 straps and a register file 7.
+# M5 at 1.08 um over them gives a tag 14 straps and a register file 7.
 # The first strap stays 0.3 um off the macro's edge, clear of its pins.
 set pdn_m5_small {width 0.120 spacing 0.072 pitch 1.080 offset 0.300}
 
