@@ -17,6 +17,8 @@
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 #   make grid-power           power at the goal rate and the grid's drop budget
 #   make grid-power-bad       the power script stopping on bad runs, as it must
+#   make grid-goal-ir         the routed grid solved at the goal rate's instance powers
+#   make grid-goal-ir-bad     the solve stopping on a bad power table, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -153,6 +155,36 @@ grid-power:
 	    python3 scripts/grid_budget.py $$(figure cell_current_goal_mean_ua_um2) $$(figure cell_current_goal_peak_ua_um2) \
 	        $$(figure fakeram7_64x28_goal_ma) $$(figure fakeregfile_128x64_goal_ma)
 
+# Static drop at the goal rate: the grid of the routed layout solved at each
+# instance's power now (which must come near sign-off's ir figure on GRID_RUN)
+# and at the goal rate (scripts/grid_goal_ir.tcl; an estimate, not a sign-off).
+GRID_IR_DIR := $(MEASURES)/grid_ir
+grid-goal-ir:
+	@mkdir -p $(GRID_IR_DIR)
+	@python3 scripts/grid_power.py $(GRID_RUN) $(FINAL_NETLIST) signoff/dmt.limits.toml \
+	    --inst-power $(GRID_IR_DIR) > $(GRID_IR_DIR)/grid_power.txt
+	@for case in now goal; do \
+	    DMT_IN=$(FINAL_DB) DMT_OUT=/dev/null DMT_REPORTS=$(GRID_IR_DIR) DMT_THREADS=$(THREADS) \
+	        DMT_POWER=$(GRID_IR_DIR)/$$case.tsv DMT_TAG=$$case \
+	        laypnr -exit scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/$$case.log 2>&1 \
+	        || { echo "grid-goal-ir: the $$case solve failed"; tail -5 $(GRID_IR_DIR)/$$case.log; exit 1; }; \
+	    grep -E "^(FIGURE|grid_goal_ir: (VDD|VSS|[0-9]))" $(GRID_IR_DIR)/$$case.log; \
+	done
+
+# The solve must stop on a power table that names an instance the layout
+# lacks (tests/cases/grid/bad_power/unknown_name.tsv).
+grid-goal-ir-bad:
+	@mkdir -p $(GRID_IR_DIR)
+	@if DMT_IN=$(FINAL_DB) DMT_OUT=/dev/null DMT_REPORTS=$(GRID_IR_DIR) DMT_THREADS=$(THREADS) \
+	        DMT_POWER=tests/cases/grid/bad_power/unknown_name.tsv DMT_TAG=bad \
+	        laypnr -exit scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/bad.log 2>&1; then \
+	    echo "grid-goal-ir-bad: the solve ran on an unknown instance"; exit 1; \
+	fi
+	@grep -q "is not in the layout" $(GRID_IR_DIR)/bad.log \
+	    || { echo "grid-goal-ir-bad: the solve stopped for another reason"; tail -5 $(GRID_IR_DIR)/bad.log; exit 1; }
+	@echo "grid-goal-ir-bad: $$(grep 'is not in the layout' $(GRID_IR_DIR)/bad.log)"
+	@echo "grid-goal-ir-bad: the solve stopped on the unknown instance, as it must"
+
 # The power script must stop on a run whose instance table has a short line,
 # and on one whose total differs from the table's sum, each with its own
 # message (a stop for another reason is no pass).
@@ -172,4 +204,5 @@ grid-power-bad:
 	done; \
 	echo "grid-power-bad: the script stopped on both bad cases, as it must"
 
-.PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad
+.PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad \
+        grid-goal-ir grid-goal-ir-bad

@@ -24,7 +24,13 @@ The cells' current density at the goal rate comes as the mean over the rows
 (core less macros) and as the peak over squares of 10.8 um, two M7 pitches,
 placed by the run's IR table (ir/VDD.voltage.csv gives each instance's place).
 
+With --inst-power DIR it also writes DIR/now.tsv and DIR/goal.tsv: each
+instance's power in watts (Liberty's, plus the locked power of a macro) as the
+run gave it and at the goal rate, for the grid solve of
+scripts/grid_goal_ir.tcl.
+
 Usage: grid_power.py RUN_DIR NETLIST LIMITS_TOML [--now 0.339] [--goal 0.90]
+                     [--inst-power DIR]
 Prints reStructuredText tables and FIGURE lines; exits 1 on any input that it
 cannot read whole.
 """
@@ -159,6 +165,28 @@ def attribute(rows, netlist):
     return result
 
 
+def write_inst_power(folder, rows, units, idle, locked, ratio):
+    """Each instance's power (W) now and at the goal rate, scaled as the table is."""
+    import os
+    os.makedirs(folder, exist_ok=True)
+    with open(f"{folder}/now.tsv", "w") as now, open(f"{folder}/goal.tsv", "w") as goal:
+        for name, cell, internal, switching, leakage, total in rows:
+            unit = units[name]
+            if unit == "macro":
+                extra = locked[cell] * 1e-3
+                scaled = (internal - idle[cell] + switching) * ratio + idle[cell] + leakage + extra
+                present = total + extra
+            elif unit == "root clock":
+                scaled = present = total
+            else:
+                scaled = (internal + switching) * ratio + leakage
+                present = total
+            if present == 0.0 and scaled == 0.0:
+                continue
+            now.write(f"{name}\t{present:.6e}\n")
+            goal.write(f"{name}\t{scaled:.6e}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("run")
@@ -166,6 +194,7 @@ def main():
     parser.add_argument("limits")
     parser.add_argument("--now", type=float, default=0.339, help="steps a lane-cycle of the run's workload")
     parser.add_argument("--goal", type=float, default=0.90, help="steps a lane-cycle at the goal rate")
+    parser.add_argument("--inst-power", help="folder for each instance's power now and at the goal rate")
     args = parser.parse_args()
 
     report = json.load(open(f"{args.run}/report.json"))
@@ -282,6 +311,8 @@ def main():
         most = max(((internal - idle[cell]) + switching) * ratio + idle[cell] + leakage
                    for name, cell, internal, switching, leakage, total in rows if cell == master)
         print(f"FIGURE {master}_goal_ma {(most * 1e3 + locked[master]) / SUPPLY_V:.2f}")
+    if args.inst_power:
+        write_inst_power(args.inst_power, rows, units, idle, locked, ratio)
     unattributed = table.get("unattributed", {}).get("cells", 0)
     print(f"FIGURE unattributed_cells    {unattributed}")
 
