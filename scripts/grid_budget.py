@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Static drop of one rail along each segment of the power grid, by hand
-formulas, for the former and the present strap plan (specification, Power
-grid). The tables of that section are this script's output.
+formulas, for the former strap plan, the present one and the present one in
+the bank channels (specification, Power grid). The tables of that section
+are this script's output.
 
 Segments, from a cell or a macro up to the M7 straps, which sign-off feeds
 along their whole length (the chip's M8 and M9 land on them):
@@ -18,9 +19,16 @@ feeds L apart drops i L^2 r / 8 at its middle; collected from one end, i L^2
 r / 2. The formulas ignore the spreading along the macros' M4 pins and M1
 rails, so they err high.
 
-Sheet and cut resistances are the kit's, as sign-off's IR check applies them
-(its run log): M1 1.268, M2 0.832, M5 0.463, M6 0.380 ohm a square; V2 and V3
-17.2, V4 and V5 11.8, V6 8.2 ohm a cut.
+Sheet and cut resistances are the kit's: the asap7 platform's layer RC
+values, a wire's resistance a micron times the layer's minimum width (as
+scripts/grid_goal_ir.tcl applies them): M1 1.268, M2 0.832, M5 0.463, M6
+0.380 ohm a square; V2 and V3 17.2, V4 and V5 11.8, V6 8.2 ohm a cut.
+
+The formulas describe a regular grid. They miss what the layout adds: rows
+cut short by a macro's halo, fed from one side by a strap several microns
+away (the bank channels), and M1 rails that join their M2 rails at few V1
+cuts. The routed grid's solve (scripts/grid_goal_ir.tcl) and sign-off's ir
+check decide; these tables only show how each segment moves with the plan.
 
 Usage: grid_budget.py J_MEAN_UA_UM2 J_PEAK_UA_UM2 TAG_MA REGFILE_MA
 (currents at the goal rate, from scripts/grid_power.py).
@@ -38,9 +46,12 @@ V5_CUTS = 2             # M5-M6 via under a 0.120 um M5 strap
 V6_CUTS = 28            # M6-M7 array, 4 x 7 cuts at 0.078 um pitch
 
 # Strap plans: pitch of one rail's straps (um); widths below.
+# "former" is the grid before commit 25a3ad9; "present" the core's rows now;
+# "channels" the rows of the bank channels, whose M5 straps are twice as dense.
 PLANS = {
     "former": {"m5": 5.4, "m6": 5.4, "m7": 10.8},
     "present": {"m5": 5.4, "m6": 5.4, "m7": 5.4},
+    "channels": {"m5": 2.7, "m6": 5.4, "m7": 5.4},
 }
 M5_WIDTH, M6_WIDTH = 0.120, 0.288
 
@@ -126,20 +137,24 @@ def main():
     except ValueError:
         sys.exit("grid_budget: the four arguments are numbers")
 
+    names = [segment for segment, _ in rows(PLANS["former"], mean)]
+    drops = {plan: (rows(PLANS[plan], mean), rows(PLANS[plan], peak)) for plan in PLANS}
     lines = []
-    totals = {}
-    for name, former, present in zip(
-            [s for s, _ in rows(PLANS["former"], mean)],
-            zip(rows(PLANS["former"], mean), rows(PLANS["former"], peak)),
-            zip(rows(PLANS["present"], mean), rows(PLANS["present"], peak))):
-        lines.append((name, f"{former[0][1] * 1e3:.2f}", f"{former[1][1] * 1e3:.2f}",
-                      f"{present[0][1] * 1e3:.2f}", f"{present[1][1] * 1e3:.2f}"))
+    for k, name in enumerate(names):
+        line = [name]
+        for plan in PLANS:
+            line += [f"{drops[plan][0][k][1] * 1e3:.2f}", f"{drops[plan][1][k][1] * 1e3:.2f}"]
+        lines.append(tuple(line))
+    totals = {plan: (sum(d for _, d in drops[plan][0]) * 1e3, sum(d for _, d in drops[plan][1]) * 1e3)
+              for plan in PLANS}
+    line = ["rows, total"]
     for plan in PLANS:
-        totals[plan] = (sum(d for _, d in rows(PLANS[plan], mean)) * 1e3, sum(d for _, d in rows(PLANS[plan], peak)) * 1e3)
-    lines.append(("rows, total", f"{totals['former'][0]:.2f}", f"{totals['former'][1]:.2f}",
-                  f"{totals['present'][0]:.2f}", f"{totals['present'][1]:.2f}"))
-    table(f"Rows at the goal rate (mV; mean {mean:g} and peak {peak:g} uA/um2)",
-          ("Segment", "Former mean", "Former peak", "Present mean", "Present peak"), lines)
+        line += [f"{totals[plan][0]:.2f}", f"{totals[plan][1]:.2f}"]
+    lines.append(tuple(line))
+    header = ["Segment"]
+    for plan in PLANS:
+        header += [f"{plan.capitalize()} mean", f"{plan.capitalize()} peak"]
+    table(f"Rows at the goal rate (mV; mean {mean:g} and peak {peak:g} uA/um2)", tuple(header), lines)
     for plan in PLANS:
         print(f"FIGURE rows_{plan}_mean_mv {totals[plan][0]:.2f}")
         print(f"FIGURE rows_{plan}_peak_mv {totals[plan][1]:.2f}")
