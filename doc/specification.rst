@@ -557,10 +557,123 @@ the cell area.
 Power grid
 ----------
 
-M1 rails and M2 to M7 straps. The block's supply pins are its M7 straps, where the
-chip's grid on M8 and M9 lands. Static IR drop stays within 3% per rail at the
-workload's power, with the macros at 3.5 mW (64x256), 2.0 mW (128x64) and 0.8 mW
-(64x28) each.
+M1 and M2 rails on the cells' supply pins, straps on M5 (vertical), M6 (horizontal) and
+M7 (vertical). The block's supply pins are its M7 straps, where the chip's grid on M8
+and M9 lands. Static IR drop stays within 3% per rail (21 mV of the typical corner's
+0.7 V) at the goal rate of 0.90 steps a lane-cycle, with the macros at the specification's
+powers: 3.5 mW (64x256), 2.0 mW (128x64) and 0.8 mW (64x28) each.
+
+========== ========== =============== ================================================
+Layer      Width (um) Pitch, one rail Where
+========== ========== =============== ================================================
+M1, M2     0.018      every row       on the cells' rails, joined along their length
+M5         0.120      5.4 um          rows of the core
+M5         0.120      2.7 um          rows of the four bank channels (16.43 um by
+                                      94.32 um each)
+M5         0.120      5.4 um          over the 64x256 data macros (six a rail)
+M5         0.120      1.08 um         over the 64x28 tags (14 a rail) and the 128x64
+                                      register files (7 a rail)
+M6         0.288      5.4 um          whole core
+M7         0.544      5.4 um          whole core; 65 supply pins a rail
+========== ========== =============== ================================================
+
+Every M5 strap joins the rails it crosses through a V2-V3-V4 stack and each M6 strap
+through V5; M6-M7 crossings hold arrays of V6 cuts 0.078 um apart.
+
+Power at the goal rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+No bench run reaches the goal rate: the workload run makes 0.339 steps a lane-cycle. Its
+power, from sign-off's power check (TT, functional mode, clk at 0.952 ns), is split by
+unit and scaled (make grid-power): each unit's dynamic power, its gated clock branches
+and the macros' access energy by 0.90 / 0.339 = 2.655; the ungated clock tree, the
+macros' clock energy, the specification's macro powers and all leakage stay. Scaling
+every unit also scales the clock pins of ungated registers, so the figure errs high.
+On the layout of commit 8954345:
+
+============================ =========== ==========
+Part                         Now (mW)    Goal (mW)
+============================ =========== ==========
+Macros, Liberty              103.12      103.43
+Macros, specification        80.90       80.90
+Setup unit                   18.75       49.70
+Miss table                   11.93       31.64
+Lane                         10.02       26.42
+Secant unit                  9.59        25.41
+Ungated clock tree           5.13        5.13
+Banks                        1.89        4.99
+Ports, ties, fill, taps      1.77        4.69
+Ingress, crossbar, registers 1.94        5.15
+and egress
+Total                        245.05      337.44
+============================ =========== ==========
+
+At 0.7 V the goal rate draws 482 mA a rail. The cells draw 153.1 mW over 51,400 um2 of
+rows: 4.26 uA/um2 on average, 15.31 uA/um2 at the densest 10.8 um square. At the goal
+rate a 64x256 data macro draws 9.66 mA, a tag 5.37 mA and a register file 11.15 mA.
+
+Drop per segment
+~~~~~~~~~~~~~~~~
+
+Hand formulas (scripts/grid_budget.py) give each segment's drop on one rail at the goal
+rate: a strap of resistance r a micron that collects i a micron between feeds L apart
+drops i L^2 r / 8. Resistances are the kit's: M1 1.268, M2 0.832, M5 0.463, M6 0.380 ohm
+a square; V2 and V3 17.2, V4 and V5 11.8, V6 8.2 ohm a cut. In mV, at the mean and at
+the densest square:
+
+=============== ============== ============== ==============
+Segment         M7 at 10.8 um  Core rows      Bank channels
+=============== ============== ============== ==============
+M1 and M2 rails 0.23 / 0.84    0.23 / 0.84    0.06 / 0.21
+M2-M5 stack     0.25 / 0.90    0.25 / 0.90    0.13 / 0.45
+M5 straps       0.32 / 1.16    0.32 / 1.16    0.16 / 0.58
+M5-M6 vias      0.73 / 2.63    0.73 / 2.63    0.37 / 1.32
+M6 straps       0.44 / 1.59    0.11 / 0.40    0.11 / 0.40
+M6-M7 arrays    0.07 / 0.26    0.04 / 0.13    0.04 / 0.13
+Total           2.06 / 7.39    1.69 / 6.07    0.86 / 3.09
+=============== ============== ============== ==============
+
+From a macro's pins to M7 at its goal current, in mV: a tag 47.61 with three M5 straps
+a rail and 8.48 with 14; a register file 22.80 with one and 5.86 with seven.
+
+The formulas describe a regular grid. The bank channels are not one: their rows stop
+at the data macros' and tags' keep-outs, and at a 5.4 um M5 pitch a row's end lay up to
+5.2 um from its first strap. The routed grid, solved at each instance's power at the
+goal rate (make grid-goal-ir), dropped 38.4 mV (5.49%) there with M5 at 5.4 um in the
+channels, against at most 11 mV elsewhere; hence the channels' 2.7 um pitch. M5 at
+2.7 um over the whole core gave 14.6 mV but left 526 router violations in the
+crossbar's rows, which the channels alone do not.
+
+Drop per rail
+~~~~~~~~~~~~~
+
+Sign-off's ir check solves the routed grid at a bench run's power, fed over the M7
+supply pins. The grid solve of make grid-goal-ir takes the same grid at each
+instance's power from a table, now and at the goal rate; it reads within 6% of sign-off
+on the layout of 8954345 and 16% above it on that of 25a3ad9.
+
+======================= ========================= ========== ============ ============
+Layout (commit)         Run                       Power (mW) VDD          VSS
+======================= ========================= ========== ============ ============
+M7 at 10.8 um (b1d4bd0) sign-off, workload        244.8      2.95%        2.77%
+M7 at 5.4 um, tags and  sign-off, workload        244.67     1.88%        1.72%
+register files denser   sign-off, sametri         249.73     1.86%        1.73%
+(25a3ad9)               grid solve, now           244.67     2.19%        2.15%
+                        grid solve, goal rate     336.21     5.49%        5.43%
+Bank channels at 2.7 um sign-off, workload        245.05     1.00%        0.97%
+(8954345)               sign-off, sametri         250.15     1.00%        0.97%
+                        grid solve, now           245.05     1.06%        0.97%
+                        grid solve, goal rate     337.44     2.81%        2.50%
+======================= ========================= ========== ============ ============
+
+The sametri run (0.834 steps a lane-cycle on one triangle) is the busiest bench run,
+but its cells draw only 5 mW more than the workload's: on a single triangle the setup
+unit computes its frame once. It stands in for the goal rate only as a check of the
+lane's share.
+
+Margin against 3% on the layout of 8954345: at the goal rate 0.19 points (1.4 mV) on
+VDD and 0.50 points (3.5 mV) on VSS, by the grid solve at the scaled power, which errs
+high; at today's workload 2.00 and 2.03 points by sign-off.
 
 Verification
 ------------

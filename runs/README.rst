@@ -31,6 +31,10 @@ scan enable tree, scan    GDS          1         +8.9       0            +6.7  5
 reorder (b1d4bd0)                                (SS)                    (FF)
 whole sign-off, routed    sign-off     1         +21.0      0            +5.8  --        0     136,620    signoff_routed.rst,
 layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
+power grid, M7 at 5.4 um  GDS          1         +10.7      0            +0.4  982 edges 0     132,702    power_grid.rst
+(25a3ad9)                                        (SS)                    (FF)
+power grid, bank channels GDS          1         -4.3       -11.8        +5.8  696 edges 0     134,794    power_grid.rst
+at 2.7 um (8954345)                              (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
