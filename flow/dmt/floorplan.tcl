@@ -209,7 +209,8 @@ set pin_plan [list \
 # (specification, Power grid: pitch and width of each layer from the drop
 # budget at the goal rate).
 # M5 and M6 keep the platform's widths and 5.4 um pitch: the rows between
-# them drop under 2 mV at today's workload.
+# them drop under 2 mV at today's workload. The bank channels' rows get M5 at
+# half this pitch (pdn.tcl, bank channels).
 set pdn_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 # M7 at 5.4 um, half the former 10.8 um: every point of an M6 strap lies

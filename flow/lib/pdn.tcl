@@ -1,7 +1,8 @@
 # Stage pdn: the block's power grid (specification, Power grid). M1 rails and
 # M2 rails over them, straps on M5, M6 and M7; the M7 straps are the block's
 # supply pins, where the chip's grid on M8 and M9 lands. Each macro gets M5
-# straps over its M4 supply pins, denser over the small macros.
+# straps over its M4 supply pins, denser over the small macros; the rows of
+# the bank channels get M5 straps at half the core's pitch.
 
 source [file dirname [info script]]/open.tcl
 
