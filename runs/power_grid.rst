@@ -28,6 +28,9 @@ b1d4bd0    M7 straps at 10.8 um. Figures of the run records "Whole sign-off run 
            on build/signoff/grid_channels.
 ========== =============================================================================
 
+``make THREADS=4 gds`` at 66f1aad (comments changed in the grid's flow files) gives
+the DEF and netlist of 8954345 byte for byte.
+
 Two trial layouts were built and not committed:
 
 * M5 at 2.7 um over the whole core (floorplan setting ``pdn_m5`` pitch 2.700, data
@@ -52,16 +55,18 @@ Grid solve at the goal rate on 25a3ad9:     Rows of the bank channels, 16.43 um 
 all in the four bank channels; at most      keep-outs, with three or four M5 straps a
 11 mV elsewhere (make grid-goal-ir)         rail at 5.4 um: a row's end lay up to 5.2 um
                                             from its first strap (bank 2, x 213.41 to
-                                            218.65 um), and the channels hold the
-                                            densest cells of the die
+                                            218.65 um); the cells within 8 um by 4 um
+                                            of the worst pin draw 20 uA/um2 at the goal
+                                            rate
 Moving the core's M5 straps (offset 0.6,    Each channel stands at another phase of the
 1.0, 1.5, 2.2, 3.0 um): 4.68% to 6.40% at   5.4 um pitch (bank pitch 87.7 to 88.1 um): no
 the goal rate (what-if)                     offset serves all four
 M5 at 2.7 um over the whole core: 2.09%     Via stacks every 2.7 um on every rail of the
 VDD, 2.00% VSS at the goal rate (what-if);  crossbar's rows, the die's most congested
 routed, 526 router violations, 519 rule     (placement: 9.6% of the die over 100%)
-markers, 12 wiring faults, all but 33 at
-x 120 to 240 um, y 96 to 120 um (trial)
+markers, 12 wiring faults; 483 of the
+markers at x 120 to 240 um, y 96 to 120 um
+(trial)
 Channel copies without patches: 6,956       The stack's M3 patches keep V2's and V3's
 router violations, 6,576 of them Rect       M3 enclosures one rectangle; copies without
 Only on M3 (trial)                          them left crosses on a rectangles-only layer
@@ -150,5 +155,20 @@ Not run
 
 * Routing, drc, lvs and the other layout checks of sign-off on 8954345 (the final
   stage's router check found 0 markers; the grid check passes 7 of 7).
-* The 2.7 um channel pitch over the M2-M5 stacks of the tags' neighbours only, or a
-  pitch between 2.7 and 5.4 um: not tried.
+* Power and ir on the b1d4bd0 layout: its figures are those of the whole sign-off
+  run on it.
+* A channel pitch between 2.7 and 5.4 um, denser straps over part of a channel only,
+  and M7 back at 10.8 um with the channels' straps: not tried.
+
+Weaknesses
+----------
+
+* The goal-rate power is the workload's scaled unit by unit, not a bench run at the
+  goal rate: a design that reaches 0.90 steps a lane-cycle may place its power
+  elsewhere (its setup unit works harder on each triangle change). The VDD margin at
+  the goal rate, 1.4 mV, covers little such change.
+* The macros' power is Liberty's plus the specification's estimates; sign-off notes
+  that power and drop are estimates for that reason.
+* The grid solve reads 16% above sign-off on the layout of 25a3ad9 and 6% above it on
+  that of 8954345, with the same resistances and instance powers; the cause is
+  not found.
