@@ -49,6 +49,10 @@ bound review, limitdrop,  every ray of every run within the corrected bound (139
 synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
                           bound; synthesis 113,056 cells, estimate 72 ps short
+power grid, M7 at 5.4 um  GDS                                                          1
+(25a3ad9)
+power grid, bank channels GDS                                                          1
+at 2.7 um (8954345)
 ========================= ============================================================ ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
