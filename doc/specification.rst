@@ -540,19 +540,71 @@ Clock tree
 ----------
 
 clk enters at the southeast corner, the corner farthest from the lanes and the banks.
-The plan is a trunk of placed buffers on M6 and M7 with a non-default rule to the sink
-centroid, an H-tree to four to eight taps, and the tree builder below them. The SRAM
+The plan is a designed trunk on M6 and M7 with a non-default rule to the sink centroid,
+four to eight taps of equal clock-pin count, and the tree builder below them. The SRAM
 clock pins hang on the register tree, so that macros and flip-flops share one skew
 budget. Targets: insertion at most 380 ps and skew at most 60 ps over every flop and
 SRAM clock pin at every corner, hold buffers under 7% of cell area.
 
-As built, the tree is the tree builder's own from the clk port, in SLVT buffers, with
-one buffer at each macro's clock pins so that the SRAMs join the register tree. The
-designed trunk is an option of the clock plan (flow/dmt/clock.tcl); its first try gave
-357 ps of skew against 42 ps for the builder's tree, and it is off. On the routed
-design of commit b1d4bd0 (runs, Scan enable tree and scan reorder) insertion is
-339 ps at SS and 235 ps at FF, skew 53 ps and 49 ps, and hold buffers take 3.41% of
-the cell area.
+Trunk as built
+~~~~~~~~~~~~~~
+
+============================ ===========================================================
+Part                         As built (routed layout of the run Clock trunk)
+============================ ===========================================================
+Root                         the tree builder's BUFx24 (SLVT) at the clk port,
+                             (332.7, 2.4) um
+Trunk                        BUFx24 clock_trunk_0 at (333.6, 2.2) um drives net
+                             clk_trunk_0, unbuffered, 180.4 um: 106.1 um on M6 north,
+                             74.2 um on M7 west, to the sink centroid
+Centre                       BUFx24 clock_trunk_1 at the centroid, (229.0, 76.4) um,
+                             drives net clk_trunk_1 (295.4 um on M6 and M7) to the taps
+Rule                         clock_trunk on both trunk nets: the layers' own width,
+                             double spacing (M6 and M7 tables of widths hold one and
+                             five times the width, not two)
+Taps                         four BUFx24 clock_tap_0 to 3 on nets clk_trunk_tap0 to 3,
+                             each at the centroid of its quarter of the sinks
+Clock pins per tap           6,028, 6,028, 5,775 and 5,761: 4.5% spread about the mean
+                             (the stage stops above 10%)
+Below the taps               the tree builder from the port, trunk cells and nets kept
+                             (dont_touch); it balances gated and free branches in one
+                             tree at a 25 ps skew limit, SLVT BUFx6f to BUFx24
+============================ ===========================================================
+
+The clock tree stage checks the trunk as wired and stops on any miss: the port drives
+the trunk alone, four to eight nets named clk_trunk_tapN, every load of the port on a
+tap, the taps' clock pins within 10% of their mean, and no trunk net bearing a cell's
+name (``make trunk-bad`` shows the check failing on a broken trunk). Trunk and tap nets
+are named apart from their cells: a SPEF node NAME:N of a net that shares its name
+with a cell is read by sign-off's timer as a pin of that cell, and the net's wire is
+lost to timing (runs, Clock trunk).
+
+The tree builder could also be run on the tap nets and the gated nets below them
+alone; it then balances none of those trees against the others, and the skew at SS
+after the tree was 361.3 ps against 27.3 ps (placed design of 686bc9f, estimated).
+
+Figures
+~~~~~~~
+
+Routed layout of commit 3f85a3f (runs, Clock trunk): clock figures from ``make
+clock-report`` over 26,083 flop and SRAM clock pins, slack from sign-off's slack check
+(``signoff run signoff/dmt.toml --only slack,clocks,electrical``):
+
+====================== ============ ============ =================================
+Figure                 SS           FF           Margin to target
+====================== ============ ============ =================================
+Insertion              347.3 ps     236.5 ps     32.7 ps at SS against 380 ps
+Skew                   39.3 ps      28.5 ps      20.7 ps at SS against 60 ps
+Hold buffers           2.75%        2.75%        4.25 points against 7% of cell
+                                                 area (8,717 buffers, 577.7 um2)
+Worst setup slack      +19.8 ps     --           19.8 ps against 0
+Worst hold slack       --           +1.7 ps      1.7 ps against 0, at a scan input
+                                                 port
+====================== ============ ============ =================================
+
+Against the tree builder's own tree from the port (routed layout of b1d4bd0: 338.9 ps
+and 53.0 ps at SS, 235.4 ps and 48.8 ps at FF, hold buffers 3.41%), the trunk adds
+8.4 ps of insertion at SS and takes 13.7 ps of skew off at SS and 20.3 ps at FF.
 
 Power grid
 ----------

@@ -31,6 +31,10 @@ scan enable tree, scan    GDS          1         +8.9       0            +6.7  5
 reorder (b1d4bd0)                                (SS)                    (FF)
 whole sign-off, routed    sign-off     1         +21.0      0            +5.8  --        0     136,620    signoff_routed.rst,
 layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
+designed clock trunk      GDS          1         +9.2       0            +0.4  622 edges 0     135,548    clock_trunk.rst
+(3f85a3f)                                        (SS)                    (FF)
+slack, clocks and         sign-off     1         +19.8      0            +1.7  --        --    135,548    clock_trunk.rst
+electrical (3f85a3f)                             (SS)                    (FF)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
