@@ -146,6 +146,9 @@ make hold-breakdown           hold buffers on flop D pins 5,489 (63.0%), SRAM in
                               other cell inputs 862, scan inputs 699, mixed 46; 546 of
                               26,003 flop-to-flop scan links buffered, all across two
                               clock gates or leaves (none on one leaf)
+make trunk-bad                pass: the trunk check stops the clock tree stage on the bad
+                              case's four faults (3 tap nets, a tap net named after its
+                              cell, the port driving 2 pins, taps spread 202.8%)
 signoff slack                 PASS, 42 of 42 items: worst setup +19.8 ps at SS (func,
                               u_step.stage8_stored[451] to stage9[112]); worst hold +1.7 ps
                               at FF (func and shift, scan_in[8] to
