@@ -155,8 +155,9 @@ signoff slack                 PASS, 42 of 42 items: worst setup +19.8 ps at SS (
                               u_setup.u_div.stage_carry[3][0] SI), +13.8 ps at TT, +23.8 ps
                               at SS
 signoff electrical            PASS, 13 of 13 items
-signoff clocks                not finished when this record was written: its audit of the
-                              clock paths at SS was still running after 20 minutes
+signoff clocks                PASS, 16 of 16 items (3,755 s): mean clk arrival 330.3 ps at
+                              SS, 228.4 ps at FF; clock skew 40.8 ps; port skew 24.6 ps;
+                              clock-pin slew 47.86 ps
 ============================= ===============================================================
 
 Sign-off's timer now reads the trunk's wires: its logs hold no SPEF warning (the only
