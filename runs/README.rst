@@ -49,6 +49,10 @@ bound review, limitdrop,  every ray of every run within the corrected bound (139
 synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
                           bound; synthesis 113,056 cells, estimate 72 ps short
+designed clock trunk      GDS                                                          1
+(3f85a3f)
+slack, clocks and         sign-off                                                     1
+electrical (3f85a3f)
 power grid, M7 at 5.4 um  GDS                                                          1
 (25a3ad9)
 power grid, bank channels GDS                                                          1
