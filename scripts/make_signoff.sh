@@ -75,6 +75,10 @@ run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad s
 run_step clock             make FLOW_DIR="$flow_dir" clock-report clock-report-bad clock-report-taps trunk-bad hold-breakdown
 run_step vt-and-stages     make FLOW_DIR="$flow_dir" check-vt check-vt-bad lane-stages lane-stages-bad
 run_step handoff-checks    make FLOW_DIR="$flow_dir" handoff-check handoff-check-bad handoff-review handoff-review-bad
+# The grid at the goal rate's power: the routed grid solved at the whole
+# run's instance powers and at those powers scaled to the goal rate
+# (specification, Power grid); an estimate beside the ir check.
+run_step grid              make FLOW_DIR="$flow_dir" GRID_RUN=build/signoff/dmt grid-power grid-power-bad grid-goal-ir grid-goal-ir-bad
 
 verdict_line=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 if [ -z "$verdict_line" ]; then
