@@ -178,6 +178,12 @@ and Forward progress sections.
      - No RTL change: the wait ends at the context's next commit, at a flush clear, or when a later miss answer replaces it, and every exit of a context passes one of these (a resident drains only by a commit; a woken context's next step hits the kept way and commits; a flush clear marks every live context in the cycle in which it ends every wait). The step limit is compared at each commit as count >= STEP_LIMIT, so a lowered limit ends a waiting ray at the commit that ends its wait (specification, A step; Cache and misses; Forward progress). An assertion in the miss table checks that the entry of every wait is held in each cycle of it.
      - bench limitdrop (after steplimit): STEP_LIMIT lowered from 4096 to 2 while contexts wait on misses; more than 16 L1 requests after the write, a step-limit record, every record within the bound; make bench-limitdrop-bad
      - pass at 704990e: bench limitdrop (4 requests outstanding at the write, 296 requests after it, 297 step-limit records); bench-limitdrop-bad fails as it must; the assertion fails with the owed flags held at 0 (run record "Forward progress on one cache set")
+   * - T3
+     - A reset while L1 requests are outstanding: a late response to a request from before the reset arrives after the block's first new request and fills the new line with the old line's data, since responses carry no tag.
+     - High
+     - Interface contract: the L1 resets with the clk domain and sends no response to a request from before the reset (interface, L1 link). The block cannot detect a breach; no sequence on the response is built.
+     - bench reset: reset with misses outstanding; the bench's L1 model forgets its outstanding requests when rst_n falls
+     - contract stated; the bench honours it; a breach of the contract is not detected (listed)
    * - T6
      - Head-of-line blocking: an entry kept until its waiters commit stops every later miss, so the bound of 103,876 cycles in starve is too low.
      - Med.

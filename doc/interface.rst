@@ -153,6 +153,14 @@ response that arrives while the clk domain is in reset is dropped. The credits a
 the sequence number restart after each reset, so a response to a request from before
 the reset is unexpected.
 
+The L1 side resets with the clk domain: when the clk domain enters reset, the L1
+forgets every request that the block has sent and sends no response to any of them
+after the clk domain leaves reset. A response carries no sequence number, so the
+block cannot tell a late response to a request from before the reset from the
+response to its first request after it; such a response would fill the new
+request's line with the old line's data. The bench's L1 model forgets its
+outstanding requests when rst_n falls (bench reset run).
+
 Register port
 -------------
 
