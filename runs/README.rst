@@ -35,6 +35,14 @@ scan enable tree, scan    GDS          1       +8.9       0          +6.7   0   
 reorder (b1d4bd0)                              (SS)                  (FF)
 whole sign-off, routed    sign-off     1       +21.0      0          +5.8   --       --     0     136,620    21,107     signoff_routed.rst,
 layout (b1d4bd0)                               (SS)                  (FF)                                               signoff.csv
+designed clock trunk      GDS          1       +9.2       0          +0.4   --       622    0     135,548    --         clock_trunk.rst
+(3f85a3f)                                      (SS)                  (FF)
+slack, clocks and         sign-off     1       +19.8      0          +1.7   --       --     --    135,548    --         clock_trunk.rst
+electrical (3f85a3f)                           (SS)                  (FF)
+power grid, M7 at 5.4 um  GDS          1       +10.7      0          +0.4   --       982    0     132,702    --         power_grid.rst
+(25a3ad9)                                      (SS)                  (FF)
+power grid, bank channels GDS          1       -4.3       -11.8      +5.8   --       696    0     134,794    --         power_grid.rst
+at 2.7 um (8954345)                            (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 Bench runs that decided something:
@@ -49,14 +57,6 @@ bound review, limitdrop,  every ray of every run within the corrected bound (139
 synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
                           bound; synthesis 113,056 cells, estimate 72 ps short
-designed clock trunk      GDS                                                          1
-(3f85a3f)
-slack, clocks and         sign-off                                                     1
-electrical (3f85a3f)
-power grid, M7 at 5.4 um  GDS                                                          1
-(25a3ad9)
-power grid, bank channels GDS                                                          1
-at 2.7 um (8954345)
 ========================= ============================================================ ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
