@@ -63,6 +63,7 @@ check-route-bad:
 # flush of the routed netlist.
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) losses losses-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
@@ -74,6 +75,19 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# ---------------------------------------------------------------- loss tables of the rate runs
+
+# The loss bench (tb/dmt_loss_tb.sv) prints, for the workload, steady and sametri runs, each
+# issue turn of lane 0 by its outcome; the bad case leaves one outcome class uncounted and
+# passes only when the table's sum check stops the run.
+losses:
+	tests/run_losses.sh
+
+losses-bad:
+	tests/run_losses.sh --bad
+
+.PHONY: losses losses-bad
 
 # ---------------------------------------------------------------- measures of the routed design
 

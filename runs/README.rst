@@ -31,6 +31,8 @@ scan enable tree, scan    GDS          1         +8.9       0            +6.7  5
 reorder (b1d4bd0)                                (SS)                    (FF)
 whole sign-off, routed    sign-off     1         +21.0      0            +5.8  --        0     136,620    signoff_routed.rst,
 layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
+throughput losses         bench        1         --         --           --    --        --    --         throughput_losses.rst
+(686bc9f)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of

@@ -66,6 +66,11 @@ module dmt_tb;
   // next ray id that send_rays offers
   int           next_ray = 0;
 
+  // window of a rate run's measure, between its two STEPS reads, and the figure's name, for
+  // the loss bench (dmt_loss_tb) that wraps this bench
+  bit           rate_window = 1'b0;
+  string        rate_figure = "";
+
   // watchdog limit of the run
   longint       watchdog_cycles = 100000;
 
@@ -297,6 +302,8 @@ module dmt_tb;
     end
     u_regs.read(REG_STEPS, steps_start);
     start_cycle = u_regs.raise_cycle;
+    rate_figure = figure;
+    rate_window = 1'b1;
 
     // end: before the sender runs out of rays
     most_in_flight = 0;
@@ -308,6 +315,7 @@ module dmt_tb;
     end
     u_regs.read(REG_STEPS, steps_end);
     end_cycle = u_regs.raise_cycle;
+    rate_window = 1'b0;
 
     rate = real'(steps_end - steps_start) / (real'(lanes) * real'(end_cycle - start_cycle));
     $display("window: cycles %0d to %0d, %0d steps, %0d lanes, every context full at its start: %s, at most %0d of %0d rays in the block",
