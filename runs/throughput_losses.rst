@@ -49,6 +49,11 @@ rays admitted a cycle                            0.0617    0.1028    0.1295
 root steps issued a cycle (with reissues)        0.0660    0.1353    0.1648
 contexts that hold a ray, mean of 64             5.65      14.65     14.76
 leaves sent to the secant unit a cycle           0.1700    0.4184    0.3552
+committed level-2 steps with 0 leaves            1,190     279       354
+committed level-2 steps with 1 leaf              1,246     192       283
+committed level-2 steps with 2 leaves            479       97        93
+committed level-2 steps with 3 leaves            430       83        75
+committed level-2 steps with 4 leaves            0         0         0
 ================================================ ========= ========= =========
 
 The probe's share and the STEPS figure differ by the register read's latency at the
@@ -70,6 +75,8 @@ What it shows
   stage-1 read against a level-2 step's stage-11 read) take 5.7% and 5.2%; a full leaf
   queue takes 5.3% on steady, whose rays send 2.89 leaves each (0.418 leaves a cycle
   against the secant unit's 0.5); refused t_best writes take 1.3% and 1.5%.
+* No step sends four leaves: a line crosses at most three of a node's four children.
+  On the workload 31% of the committed steps send leaves, 1.62 on the mean.
 * Misses, retries, bank conflicts, the slot rule and flush holds cost nothing in these
   runs: the cache is warm and LANES = 1.
 

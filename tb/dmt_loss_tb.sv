@@ -56,6 +56,7 @@ module dmt_loss_tb;
   longint holding_sum = 0;
   longint leaves = 0;
   longint root_steps = 0;
+  longint burst [5];          // committed level-2 steps by the leaves they send, 0 to 4
 
   // a step in flight per context (a context has at most one): issued in the window, and
   // the cause of a squash that stage 12 reports
@@ -88,6 +89,7 @@ module dmt_loss_tb;
     leaves = 0;
     root_steps = 0;
     foreach (counts[k]) counts[k] = 0;
+    foreach (burst[k]) burst[k] = 0;
     open = 1'b1;
   endtask
 
@@ -178,6 +180,9 @@ module dmt_loss_tb;
       end
       holding_sum += holding;
       if (u_tb.dut.g_lane[0].u_lane.leaf_valid && u_tb.dut.g_lane[0].u_lane.leaf_ready) leaves++;
+      if (u_tb.dut.g_lane[0].u_lane.commit12 && u_tb.dut.g_lane[0].u_lane.leaf_step) begin
+        burst[u_tb.dut.g_lane[0].u_lane.step_count_out]++;
+      end
     end
   end
 
@@ -202,6 +207,8 @@ module dmt_loss_tb;
     $display("FIGURE %s_root_steps_per_cycle %0.4f", figure, real'(root_steps) / real'(turns));
     $display("FIGURE %s_contexts_holding_a_ray %0.2f", figure, real'(holding_sum) / real'(turns));
     $display("FIGURE %s_leaves_per_cycle %0.4f", figure, real'(leaves) / real'(turns));
+    $display("losses %s: committed level-2 steps by leaves sent, 0 to 4: %0d %0d %0d %0d %0d",
+             figure, burst[0], burst[1], burst[2], burst[3], burst[4]);
   endtask
 
 endmodule
