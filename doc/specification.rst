@@ -621,6 +621,129 @@ steps and 1.93 leaves a ray. At LANES = 1 the lane needs at most 0.20 rays a cyc
 0.39 leaves a cycle, so the setup unit takes one ray every 5 cycles and the secant unit
 one leaf every 2 cycles. At LANES = 2 or 3 these two units limit the rate.
 
+Throughput
+----------
+
+The goal is 0.90 committed steps a lane-cycle on the reference workload (model,
+"Reference workload"; the bench's workload run). This section derives the rates that
+the lane needs for it and the changes that those rates call for. Measured figures come
+from the loss bench (``make losses``) at commit baa4eb8, RTL as frozen (runs, Throughput
+losses at RTL freeze): 0.339 steps a lane-cycle, the lane starved in 64.3% of its issue
+turns, 5.65 of 64 contexts holding a ray.
+
+Rates at 0.90
+~~~~~~~~~~~~~
+
+======================== ================== ==================================================
+Rate at 0.90             Value              From
+======================== ================== ==================================================
+rays a cycle             0.164 to 0.182     0.90 over 5.50 steps a ray (block, loss run:
+                                            6,969 steps for 1,268 rays) or 4.94 (model's
+                                            sequential walk); 0.182 is the design rate
+triangle changes a cycle 0.036              5.04 rays a triangle (255 changes in the 1,285
+                                            rays of the window), one change every 27.7
+                                            cycles; a run of 2 rays lasts 11.0 cycles
+leaves a cycle           0.451              0.501 leaves a step (3,494 leaves for 6,969
+                                            steps, loss run)
+steps that send leaves   0.278 a cycle      31% of steps; 1, 2 or 3 leaves in 58%, 22%
+                                            and 20% of them (mean 1.62); a line crosses at
+                                            most three of a node's four children, so no
+                                            burst has four
+contexts that hold a ray 64                 the goal's condition; 0.182 rays a cycle times
+                                            about 110 cycles in the lane (5.5 steps 13
+                                            cycles apart, then about 35 cycles of leaves)
+                                            needs 20
+======================== ================== ==================================================
+
+Setup
+~~~~~
+
+A run of n rays on one triangle costs the setup unit F + 5n cycles: F exposed cycles of
+frame computation, then one ray every 5 cycles. At RTL freeze F = 55, so the mean run
+costs 80.2 cycles and the unit gives 0.063 rays a cycle (0.0617 measured). 0.182 rays a
+cycle with a change every 5.04 rays allows 27.7 cycles a run, so F <= 2.5: the frame
+must be computed off the ray schedule, ahead of its rays.
+
+* Frame lookahead: the request link's ray beats wait in a queue of at least 8 (the
+  frame's chain of 31 cycles, fsub to fmul to fdiv to fmul, over 5 cycles a ray, plus
+  the held pair), so that the frame of the next triangle starts while the rays of the
+  current one still enter. A macro of 64 rows of 256 bits holds the queue.
+* Frame units of their own: a frame is 30 fmul, 17 fadd or fsub and 1 fdiv. One frame
+  every 20 cycles, under the mean 25.2 cycles of ray entries between changes, takes 2
+  multipliers, 1 adder and 1 divider. The frame is kept in two registers, the one in
+  use and the next.
+* The ray schedule then admits 0.200 rays a cycle against 0.182 needed: 10% ahead of
+  the lane. Shorter runs (runs of 2 rays leave 10 cycles between changes) draw on the
+  queue.
+* A frame cache of more entries is not a remedy: the workload's 305 runs use 24
+  triangles (the generator reuses its 24 patches), and a cache of 24 frames would miss
+  24 times instead of 305. It would meet the figure on this workload and not on a
+  stream of new triangles, which is the rate that the goal sets.
+
+Admission
+~~~~~~~~~
+
+A ray enters a context only when it issues its root step in a free slot, so the pool
+holds the 13 residents and the rays that drain or wait for the egress: never 64. The
+setup unit meanwhile stops while its finished ray waits for a slot.
+
+* A ray is written into a free context as soon as the setup unit offers it, without a
+  slot; the context is ready, and ready contexts take free slots before new rays, as
+  now. Contexts then fill to 64 from the ports whenever the setup unit runs ahead.
+* Rows A and B are read by every issue, so the admission write needs a port of its
+  own: each of rows A and B in two macros of 32 contexts (even and odd), and a write
+  buffer of one ray that writes in the first cycle in which the issue reads the other
+  macro.
+* A skid register at the setup unit's output lets the unit go on while one ray waits.
+
+Leaf path and secant
+~~~~~~~~~~~~~~~~~~~~
+
+At a full pool only the lane's own squashes remain. On the steady run (one line, one
+triangle) they take 12.3% of the turns: row B 5.7%, leaf queue 5.3%, t_best write 1.3%.
+Under 10% at 0.90 requires:
+
+* Row B: a level-2 step's stage-11 read meets a root step's stage-1 read or an
+  admission's write. Late reads come at 0.43 a cycle (48% of steps) and root reads and
+  admissions at about 0.2, so the collisions would cost about 8% of the turns at 0.90.
+  Root steps read t_min and t_max from a copy in row C's free bits, and the admission's
+  row B write waits in a buffer for a cycle without a late read (the ray's first
+  level-2 step comes 26 cycles after its root step at the earliest). The late read then
+  always has the port.
+* t_best write: a root step's write that meets a result waits one cycle in a pending
+  register (results never come in consecutive cycles) instead of squashing the step.
+* Leaf queue: 0.451 leaves a cycle load a secant unit of one leaf every 2 cycles to
+  90%. A queue model (steps with leaves at 0.278 a cycle, independent, the measured
+  burst sizes) refuses 2.8% of the turns at 3 entries, 1.0% at 6 and 0.6% at 8; the
+  steady run refuses twice the model's share at its load, since the ring groups the
+  steps of a context. The queue takes 8 entries, or the secant unit one leaf a cycle
+  (0.1% at 3 entries).
+
+Budget
+~~~~~~
+
+================================================ ============ =============================
+Change                                           Cells        Macros
+================================================ ============ =============================
+frame units and frame registers                  about 12,000 --
+ray-beat queue                                   about 500    1 (64 x 256)
+admission: write buffer, row A and B banks       about 500    2
+row B: t-range copy, write buffer                about 400    --
+t_best pending write, setup skid register        about 1,900  --
+leaf queue, 3 to 8 entries                       about 2,300  --
+total                                            about 17,600 3
+================================================ ============ =============================
+
+Cell figures are estimates from the units as synthesized at RTL freeze (runs, First
+synthesis: the setup unit's FP32 multipliers, adders and divider, the leaf queue's
+entries at about 400 bits); the attempt records give measured ones. At RTL freeze the block synthesizes
+to 109,825 cells; with these changes about 127,000, beyond the 113,000 that a flat
+sign-off run has fitted with 4 threads (150,000 ran out of memory, and layout adds 15
+to 25%). 0.90 at LANES = 1 therefore needs the frame lookahead and about 14,000 cells
+recovered elsewhere; the changes within the budget are the setup unit's shorter frame
+schedule and skid register, the t_best pending write, the row B port and the leaf
+queue.
+
 RTL freeze
 ----------
 
