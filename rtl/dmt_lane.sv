@@ -190,9 +190,9 @@ module dmt_lane
 
   // late row B read
   logic           late_read;
-  logic           late_granted;
   logic [5:0]     late_context;
   logic           port_lost;
+  logic           row_b_held;
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -300,7 +300,7 @@ module dmt_lane
   assign resident_issue = slot_resident && !hold;
   assign fill_open      = !slot_resident && fill_turn && !hold;
   assign probe          = fill_open && ready_valid;
-  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held;
+  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held && !row_b_held;
   assign issue_admit    = admit_ready && admit_valid;
   assign issue_valid    = resident_issue || probe || issue_admit;
   assign issue_fill     = probe || issue_admit;
@@ -320,13 +320,11 @@ module dmt_lane
 
   // Row B serves an admission's write and two reads: t_min and t_max of a root step in
   // stage 1, and the leaf fields of a level-2 step in stage 11, whose data goes to the leaf
-  // queue in stage 12. An admission goes first, since a slot that it leaves empty stays so
-  // for two turns; then the late read. A step that loses the port is squashed at commit,
-  // unless it is a level-2 step without leaves, and issues again in its slot next turn.
+  // queue in stage 12. The late read goes first; an admission that meets it is held one
+  // write deep (dmt_lane_row_b), and a root step that loses the port is squashed and
+  // issues again in its slot next turn.
   assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
-  assign late_granted = late_read && !issue_admit;
   assign late_context = carry_step[3].context_index;
-  assign port_lost    = late_granted && issue_root;
 
   // ray state macros: an admission writes rows A and B; row A is read by every issue
   logic [255:0] state_a_read;
@@ -341,13 +339,19 @@ module dmt_lane
     .read_data    (state_a_read)
   );
 
-  dmt_sram_64x256 u_state_b (
-    .clk          (clk),
-    .chip_enable  (late_granted || (issue_valid && issue_root)),
-    .write_enable (issue_admit),
-    .address      (late_granted ? late_context : issue_context),
-    .write_data   (admit_state_b),
-    .read_data    (state_b_read)
+  dmt_lane_row_b u_row_b (
+    .clk           (clk),
+    .rst           (rst),
+    .late_read     (late_read),
+    .late_context  (late_context),
+    .issue_valid   (issue_valid),
+    .issue_root    (issue_root),
+    .issue_admit   (issue_admit),
+    .issue_context (issue_context),
+    .admit_row     (admit_state_b),
+    .admit_held    (row_b_held),
+    .root_lost     (port_lost),
+    .read_data     (state_b_read)
   );
 
   // stack: a root step reads nothing
@@ -733,7 +737,6 @@ module dmt_lane
       carry_step[k]   <= carry_step[k-1];
       carry_answer[k] <= carry_answer[k-1];
     end
-    carry_step[4].squashed <= carry_step[3].squashed || (late_read && !late_granted);
   end
 
   // the ray id is needed only by steps on level-2 nodes
@@ -980,7 +983,7 @@ module dmt_lane
 
   // leaves leave with the row B that the late read of the cycle before brought
   assert property (@(posedge clk) disable iff (rst)
-                   leaves_send |-> $past(late_granted) && $past(late_context) == step12.context_index);
+                   leaves_send |-> $past(late_read) && $past(late_context) == step12.context_index);
 
   // the stack holds at most seven entries after a commit, and no push goes past eight
   assert property (@(posedge clk) disable iff (rst)
