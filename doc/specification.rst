@@ -56,6 +56,11 @@ triangle beat with the same p0, p1, p2 and n (bits [447:64] equal).
     inv = fdiv(1, det)
     ru = cu * inv, rv = cv * inv, rh = ch * inv      (each component)
 
+The frame passes through the ray schedule as six operand sets, ordered along the chain
+e2, cu, det, inv, and the first ray of a new triangle enters 40 cycles after its frame
+starts. A skid register at the setup unit's output holds a finished ray that no lane
+takes, so the unit stops only when two finished rays wait.
+
 The triangle is degenerate when det is zero, or when any component of ru, rv or rh is
 not finite. Each ray then gets status degenerate and no hit.
 
@@ -376,10 +381,21 @@ checks every interval between two issues of one resident context.
 
 Row B is read twice in a step's life: in stage 1 for a root step (t_min and t_max) and
 in stage 10 for a level-2 step, whose leaves carry the local ray to the secant unit.
-A root step whose stage-1 read meets a stage-10 read in the same cycle is squashed and
-issues again in its slot.
+The stage-10 read always has the port. An admission that meets it keeps its row B write
+in a hold register, which writes in the next cycle without a stage-10 read; no admission
+issues while the register holds a row. A root step whose stage-1 read meets the
+stage-10 read or the held write is squashed and issues again in its slot. A context's
+next read of row B comes a turn after its admission at the earliest, and the admitted
+root step's own stage 10 leaves the port free within 10 cycles, so the held row is
+written first; an assertion checks it.
 
-The leaf queue holds three entries a lane, one a step: the ray's fields once and up to
+A root step writes t_best = t_max in stage 2. A result that takes the one t_best write
+in the same cycle moves the root step's write into a pending register, which writes in
+the next cycle, since results never come in consecutive cycles; until then the step's
+t_best reads come from that register. A root step that finds the register still waiting
+is squashed.
+
+The leaf queue holds four entries a lane, one a step: the ray's fields once and up to
 four leaves (path and corner heights). Leaves leave one a cycle. A level-2 step that
 finds no free entry is squashed and issued again.
 

@@ -787,9 +787,9 @@ module dmt_lane
   assign answer12 = carry_answer[4];
   assign valid12  = carry_valid[4] && !flush_clear;
 
-  // Leaves: children of a level-2 node. The step is squashed when the queue has no room,
-  // or when it has leaves but lost row B; a root step that lost its row or its t_best
-  // write is squashed too.
+  // Leaves: children of a level-2 node. The step is squashed when the queue has no room;
+  // a root step that lost row B or its t_best write is squashed too. The late read that
+  // gives the leaves their ray always has the port (dmt_lane_row_b).
   logic       leaf_step;
   logic       leaf_room;
   logic       leaves_fit;
