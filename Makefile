@@ -15,6 +15,8 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make rows                 row check: no read of a row whose admission write waits
+#   make rows-bad             the same check failing on a bad case, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 44
@@ -64,6 +66,7 @@ check-route-bad:
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) losses losses-bad
+	$(MAKE) rows rows-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-slack check-slack-bad
@@ -88,6 +91,19 @@ losses-bad:
 	tests/run_losses.sh --bad
 
 .PHONY: losses losses-bad
+
+# ---------------------------------------------------------------- row check of the admissions
+
+# The row check bench (tb/dmt_rows_tb.sv) runs the twelve bench runs and fails where a step or a
+# macro read meets a row whose admission write has not reached its macro; the bad case loses
+# row B's writes and passes only when the check stops the run.
+rows:
+	tests/run_rows.sh verilator
+
+rows-bad:
+	tests/run_rows.sh --bad verilator
+
+.PHONY: rows rows-bad
 
 # ---------------------------------------------------------------- measures of the routed design
 

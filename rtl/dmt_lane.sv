@@ -193,6 +193,7 @@ module dmt_lane
   logic [5:0]     late_context;
   logic           port_lost;
   logic           row_b_held;
+  logic [5:0]     row_b_held_context;
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -210,6 +211,8 @@ module dmt_lane
     .claim_context        (issue_context),
     .release_valid        (fill_release),
     .release_context      (stage1_context),
+    .unwritten_valid      (row_b_held),
+    .unwritten_context    (row_b_held_context),
     .root_valid           (root_start),
     .root_context         (stage1_context),
     .root_t_max           (root_t_max),
@@ -340,18 +343,19 @@ module dmt_lane
   );
 
   dmt_lane_row_b u_row_b (
-    .clk           (clk),
-    .rst           (rst),
-    .late_read     (late_read),
-    .late_context  (late_context),
-    .issue_valid   (issue_valid),
-    .issue_root    (issue_root),
-    .issue_admit   (issue_admit),
-    .issue_context (issue_context),
-    .admit_row     (admit_state_b),
-    .admit_held    (row_b_held),
-    .root_lost     (port_lost),
-    .read_data     (state_b_read)
+    .clk                (clk),
+    .rst                (rst),
+    .late_read          (late_read),
+    .late_context       (late_context),
+    .issue_valid        (issue_valid),
+    .issue_root         (issue_root),
+    .issue_admit        (issue_admit),
+    .issue_context      (issue_context),
+    .admit_row          (admit_state_b),
+    .admit_held         (row_b_held),
+    .admit_held_context (row_b_held_context),
+    .root_lost          (port_lost),
+    .read_data          (state_b_read)
   );
 
   // stack: a root step reads nothing

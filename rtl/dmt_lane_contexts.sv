@@ -22,6 +22,11 @@ module dmt_lane_contexts
   input  logic                                release_valid,
   input  logic [5:0]                          release_context,
 
+  // an admitted context whose row B write waits in the hold register (dmt_lane_row_b):
+  // it is no ready candidate until the write is done
+  input  logic                                unwritten_valid,
+  input  logic [5:0]                          unwritten_context,
+
   // stage 2: a root step starts t_best at t_max; a result taken in the same cycle has the
   // one write of t_best, and the root step is then refused and squashed
   input  logic                                root_valid,
@@ -255,9 +260,11 @@ module dmt_lane_contexts
 
     // Candidate masks; the candidate taken in this cycle is left out. A fill claims the ready
     // candidate, an admission the free one; both are decoded from their registers, which
-    // settle early in the cycle.
+    // settle early in the cycle. A context whose admission write of row B still waits is
+    // left out too: its step would read the row before the write.
     assign ready_mask[c]  = state[c] == READY && !mark[c]
-                            && !(claim_valid && !claim_admit && ready_context == 6'(c));
+                            && !(claim_valid && !claim_admit && ready_context == 6'(c))
+                            && !(unwritten_valid && unwritten_context == 6'(c));
     assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
     assign ending_mask[c] = state[c] == ENDING && !(record_skip && record_pick_context == 6'(c));
 

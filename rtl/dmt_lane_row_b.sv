@@ -4,7 +4,9 @@
 // t_min and t_max. An admission that meets a late read leaves its row in the hold
 // register, which writes in the next cycle without a late read; the late read therefore
 // never loses the port (DMT specification, Pipeline of a lane). A root step that meets a
-// late read or the held write is squashed, as before, and issues again in its slot.
+// late read or the held write is squashed, as before, and issues again in its slot. The
+// held context is no ready candidate until its row is written (dmt_lane_contexts), so
+// that no step of it reads the row before the admission's write.
 module dmt_lane_row_b (
   input  logic         clk,
   input  logic         rst,
@@ -20,8 +22,9 @@ module dmt_lane_row_b (
   input  logic [5:0]   issue_context,
   input  logic [255:0] admit_row,
 
-  // a held write waits: no admission may issue
+  // a held write waits: no admission may issue, and its context may not issue again
   output logic         admit_held,
+  output logic [5:0]   admit_held_context,
 
   // the root step that issues now lost the port
   output logic         root_lost,
@@ -40,6 +43,7 @@ module dmt_lane_row_b (
   assign admit_hold  = issue_admit && late_read;
   assign admit_write = issue_admit && !late_read;
   assign admit_held  = held_valid;
+  assign admit_held_context = held_context;
   assign root_lost   = issue_valid && issue_root && !issue_admit && (late_read || held_write);
 
   always_ff @(posedge clk) begin
@@ -68,14 +72,15 @@ module dmt_lane_row_b (
     .read_data    (read_data)
   );
 
-  // An admission issues only with the hold register empty, and its context's first late
-  // read or root read again comes a turn of the ring later at the earliest, while the
-  // admitted root step's own stage 11 (level 0, no late read) frees the port within 10
-  // cycles: the held row is written before any read of its context.
+  // An admission issues only with the hold register empty. The admitted root step's own
+  // stage 11 (level 0, no late read) frees the port within 10 cycles. The held context's
+  // first late read comes after its root step commits; a root step that gives the context
+  // back in stage 2 (slot rule) makes it ready, but the context is no ready candidate while
+  // its write waits: no step of the held context issues, so none reads the row unwritten.
   assert property (@(posedge clk) disable iff (rst) !(admit_hold && held_valid));
   assert property (@(posedge clk) disable iff (rst)
                    held_valid && late_read |-> late_context != held_context);
   assert property (@(posedge clk) disable iff (rst)
-                   held_valid && issue_valid && issue_root |-> issue_context != held_context);
+                   held_valid && issue_valid && !issue_admit |-> issue_context != held_context);
 
 endmodule
