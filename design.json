@@ -31,7 +31,6 @@
     "rtl/dmt_secant_delay.sv",
     "rtl/dmt_secant_divide.sv",
     "rtl/dmt_setup.sv",
-    "rtl/dmt_setup_pair.sv",
     "rtl/dmt_setup_beat.sv",
     "rtl/dmt_setup_reciprocal.sv",
     "rtl/dmt_setup_rows.sv",

@@ -165,7 +165,7 @@ module dmt
     .event_protocol_error (event_protocol_error)
   );
 
-  dmt_setup_pair #(.LANES(LANES)) u_setup (
+  dmt_setup #(.LANES(LANES)) u_setup (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),

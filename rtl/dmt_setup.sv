@@ -29,7 +29,6 @@ module dmt_setup
   input  logic [LANES-1:0]   admit_ready,
   output logic [255:0]       admit_state_a,
   output logic [255:0]       admit_state_b,
-  output logic               offer_admit,
 
   // records of rays that enter no lane
   output logic               direct_valid,
@@ -940,8 +939,6 @@ module dmt_setup
     admit_valid[chosen] = offer_valid & (offer_status == STATUS_DONE) & lane_free;
   end
 
-  // a ray waits for a lane; decided without the lanes' ready, for an arbiter ahead
-  assign offer_admit   = offer_valid & (offer_status == STATUS_DONE);
   assign direct_valid  = offer_valid & (offer_status != STATUS_DONE);
   assign direct_record = {108'd0, offer_status, 1'b0, admit_state_a[A_ID_LSB +: 16]};
   assign offer_taken   = (|admit_valid) | (direct_valid & direct_ready);

@@ -31,7 +31,6 @@ rtl/dmt_regs_port.sv
 rtl/dmt_reset_sync.sv
 rtl/dmt_secant.sv
 rtl/dmt_setup.sv
-rtl/dmt_setup_pair.sv
 rtl/dmt_setup_beat.sv
 rtl/dmt_setup_rows.sv
 rtl/dmt_setup_side.sv
