@@ -985,6 +985,11 @@ module dmt_lane
                    flush_hold || flush_clear
                    || (issue_valid && !issue_fill && $past(stage12_select) == CONTEXTS'(1) << issue_context));
 
+  // Only a root step is squashed before stage 12 (row B's port, the t_best write), so a
+  // squashed step never sends leaves: squash12's leaf term decides nothing.
+  assert property (@(posedge clk) disable iff (rst)
+                   carry_valid[4] && step12.squashed |-> step12.root && step12.level == 2'd0);
+
   // leaves leave with the row B that the late read of the cycle before brought
   assert property (@(posedge clk) disable iff (rst)
                    leaves_send |-> $past(late_read) && $past(late_context) == step12.context_index);
