@@ -156,11 +156,73 @@ Second review
      - bench workload figure
      - built; workload figure open (setup rate)
 
+Throughput review
+-----------------
+
+The review of the throughput changes (specification, Throughput; runs, Throughput
+attempts 1 to 3) against the RTL and the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - T1
+     - An admission's row B write waits in the hold register while its root step, refused by the slot rule in stage 2, makes the context ready; the context's next root step reads row B before the write.
+     - High
+     - The held context is no ready candidate until its row is written (dmt_lane_contexts, commit 487a3d0). Rows A and C: row A is written in the admission's cycle; row C's held id write goes before any record read.
+     - row check bench over the twelve runs (``make rows``, Verilator and poppy), with its bad case (``make rows-bad``: row B writes lost); lane assertion that no step of the held context issues
+     - pass: 12 of 12 in both simulators at 487a3d0, longest wait of a row B write 10 cycles; the bad case stops at the first root read
+   * - T4
+     - Within the cell budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43 steps a lane-cycle; the changes listed for the budget cost about 4,600 cells against 3,175 of headroom.
+     - High
+     - Accepted: the frame lookahead that 0.90 needs does not fit the budget at LANES = 1. The RTL holds attempts 1 and 2; attempt 3 (two setup units in turn) reached 0.775 at 159,343 cells and was reverted.
+     - bench workload figure; synthesis of each attempt (runs, Throughput attempts 1 to 3)
+     - open: 0.426 steps a lane-cycle at 0.0775 rays a cycle and 114,798 synthesized cells (bb04337); goal pending
+   * - T5
+     - Two frame registers (in use, next) cap the setup unit at 0.163 rays a cycle, at most 0.894 steps a lane-cycle.
+     - Med.
+     - The specification's plan takes three frame registers (in use, next, being computed).
+     - attempt 3: two units, each one frame, give 0.1405 rays a cycle and 0.775 with a 40-cycle frame on the ray schedule
+     - answered in the specification (Throughput, Setup); the plan is not built
+   * - T9
+     - A row of the ray-beat queue needs at least 306 bits (id, origin, direction, t range, line), more than a 256-bit macro row.
+     - Low
+     - The specification gives 306 bits: two 64 x 256 macros side by side, or flip-flops. Attempt 3 keeps 272 bits a row and the run's line with its triangle, since each of its queues holds one run.
+     - specification, Throughput, Setup
+     - answered in the specification
+   * - T10
+     - Row C's port arbitration is not stated.
+     - Low
+     - Stated in the specification (Pipeline of a lane): hit write, then admission id write (held one cycle behind a result), then record read. The copy of t_min and t_max in row C that the plan named is dropped: root steps still read row B.
+     - bench special and steady (hit writes, id writes held behind results, record reads); row check bench (no record read of a row C whose id write waits)
+     - pass: 12 of 12 row check runs at 487a3d0
+   * - T11
+     - Four-leaf bursts occur; the specification says none does.
+     - Low
+     - Corrected: four children survive where the ray's path passes within the outward rounding of a midpoint. The step datapath and a leaf queue entry take four leaves.
+     - model walk of every run's vectors (``python3 scripts/leaf_bursts.py``): no four-leaf step in any run
+     - open: no bench case drives a four-leaf step
+   * - T12
+     - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
+     - Low
+     - The section now gives what the RTL holds and marks the rest as not built; the leaf queue holds four entries.
+     - loss bench: full-queue squashes 0.07% of the workload's turns at 0.426 and 1.70% at 0.775 (attempt 3)
+     - answered in the specification
+
 Mutants
 -------
 
 The whole sign-off run's mutant draw (runs, Whole sign-off run on the routed layout)
-left three survivors. Each has its answer:
+left three survivors, and the function run on the throughput branch at 487a3d0
+(``signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants``: 29 of 30
+over all modules with one more proved equivalent, 17 of 20 in control logic) drew the
+survivors in dmt_fp_add and dmt_lane_contexts again and two more. Each has its answer:
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +240,9 @@ left three survivors. Each has its answer:
    * - rtl/dmt_lane_contexts.sv:230, the claimed context's compare inverted in the free-context mask
      - None: it changes the free context only in the cycle after an admission, and the setup unit offers at most one ray every 5 cycles, so no admission reads it.
      - survivor: in a trace of the misses run the free context differs in 12 such cycles and no admission falls in one
+   * - rtl/dmt_lane.sv:806, 'step_count_out == 3'd0' stuck at 1 in squash12 (function run at 487a3d0, survivor 91)
+     - None: since attempt 2 only a root step is squashed before stage 12 (row B's port, the t_best write), and a root step is at level 0, so the leaf term of squash12 is 1 whenever the squash flag is set.
+     - survivor: the lane assertion added at c9df300 (a squashed step in stage 12 is a root step at level 0) holds in all twelve runs; no input reaches the mutant's case
+   * - rtl/dmt_setup.sv:700, 'rows_n | rows_e1' stuck at 0 in the load of r's element 8 (rh.z), where the frame loads the rows [n]x and [e1]x (function run at 487a3d0, survivor 94)
+     - The third row's diagonal zero keeps the sign chosen against n.z (set D) instead of e1.z (set B) or e2.z (set C). cv.z or ch.z then reads +0 instead of -0 where n.z has the other sign and the row's other two products sum to exactly -0, as where n.x * e1.y = -0 and n.y * e1.x = +0. The sign of that zero reaches a record only through the sign of a zero slope or position, which the zero-slope rule makes equal (review L4).
+     - survivor: no run holds a triangle with such a component; a special-run triangle that drives the case is not built, and whether any record of a legal input differs is not proved (the sign-off's proof was undecided)

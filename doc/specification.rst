@@ -384,10 +384,21 @@ in stage 10 for a level-2 step, whose leaves carry the local ray to the secant u
 The stage-10 read always has the port. An admission that meets it keeps its row B write
 in a hold register, which writes in the next cycle without a stage-10 read; no admission
 issues while the register holds a row. A root step whose stage-1 read meets the
-stage-10 read or the held write is squashed and issues again in its slot. A context's
-next read of row B comes a turn after its admission at the earliest, and the admitted
-root step's own stage 10 leaves the port free within 10 cycles, so the held row is
-written first; an assertion checks it.
+stage-10 read or the held write is squashed and issues again in its slot. The admitted
+root step's own stage 10 has no row B read, so the held row is written within 10
+cycles. An admitted root step that the slot rule refuses in stage 2 makes its context
+ready two cycles after the admission; the held context is no ready candidate until its
+row is written, so no step of it reads row B before the write. An assertion in the lane
+checks that no step of the held context issues, and the row check bench (Verification)
+checks every read of rows A, B and C against the admission writes still waiting.
+
+Row C has one port. It serves, in order: the write of a result that takes the best hit
+(id, t, u, v and leaf), an admission's id write, and the read of an ending context's
+record. A result keeps the port's address in the cycle after it arrives, whether or not
+it takes the hit; an admission's id write that meets it waits one cycle in a hold
+register, since results never come in consecutive cycles, and no admission issues while
+that register holds an id. The record read waits for a cycle with neither a result nor
+an id write; a read record is held on the record port until the egress takes it.
 
 A root step writes t_best = t_max in stage 2. A result that takes the one t_best write
 in the same cycle moves the root step's write into a pending register, which writes in
@@ -612,6 +623,13 @@ The L1 model refuses a request for a line that is outstanding or certainly cache
 Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
 every run.
 
+Two benches wrap this bench with probes of lane 0, since the bench itself reaches
+nothing inside the block: the loss bench (``make losses``: each issue turn of the rate
+runs by its outcome) and the row check bench (``make rows``: all twelve runs; no step
+and no macro read meets a row A, B or C whose admission write has not reached its
+macro). Each has a bad case that its check must stop (``make losses-bad``, ``make
+rows-bad``).
+
 Size and the choice of LANES
 ----------------------------
 
@@ -642,10 +660,26 @@ Throughput
 
 The goal is 0.90 committed steps a lane-cycle on the reference workload (model,
 "Reference workload"; the bench's workload run). This section derives the rates that
-the lane needs for it and the changes that those rates call for. Measured figures come
-from the loss bench (``make losses``) at commit baa4eb8, RTL as frozen (runs, Throughput
-losses at RTL freeze): 0.339 steps a lane-cycle, the lane starved in 64.3% of its issue
-turns, 5.65 of 64 contexts holding a ray.
+the lane needs for it, gives what the RTL holds now and the attempts measured against
+it. Figures come from the bench (``tests/run_bench.sh verilator``), the loss bench
+(``make losses``) and synthesis (``make count``) at the commits named; runs, Throughput
+attempts 1 to 3 hold each record.
+
+================================ ========= ========= ========= ========= =============
+State (commit)                   workload  setup     steady    sametri   synthesized
+                                           rays a                        cells
+                                           cycle
+================================ ========= ========= ========= ========= =============
+RTL freeze (686bc9f)             0.3389    0.0617    0.8342    0.8112    109,825
+attempt 1 (64b5cb5)              0.4254    0.0775    0.8662    0.8919    111,687
+attempt 2 and review fix T1      0.4262    0.0775    0.9006    0.9242    114,798
+(487a3d0; synthesis bb04337)
+attempt 3, reverted (420ebcf)    0.7753    0.1405    0.9008    0.9256    159,343
+================================ ========= ========= ========= ========= =============
+
+The RTL holds attempts 1 and 2: the workload run is setup-bound (56.1% of the lane's
+turns find no ray from the setup unit), and within the cell budget no change reaches
+further (Budget).
 
 Rates at 0.90
 ~~~~~~~~~~~~~
@@ -662,9 +696,12 @@ triangle changes a cycle 0.036              5.04 rays a triangle (255 changes in
 leaves a cycle           0.451              0.501 leaves a step (3,494 leaves for 6,969
                                             steps, loss run)
 steps that send leaves   0.278 a cycle      31% of steps; 1, 2 or 3 leaves in 58%, 22%
-                                            and 20% of them (mean 1.62); a line crosses at
-                                            most three of a node's four children, so no
-                                            burst has four
+                                            and 20% of them (mean 1.62). Four leaves
+                                            survive where the ray's path passes within the
+                                            outward rounding of a midpoint, where three
+                                            children meet; the runs' vectors hold no such
+                                            step (model walk, scripts/leaf_bursts.py), and
+                                            the step datapath and a queue entry take four
 contexts that hold a ray 64                 the goal's condition; 0.182 rays a cycle times
                                             about 110 cycles in the lane (5.5 steps 13
                                             cycles apart, then about 35 cycles of leaves)
@@ -675,90 +712,90 @@ Setup
 ~~~~~
 
 A run of n rays on one triangle costs the setup unit F + 5n cycles: F exposed cycles of
-frame computation, then one ray every 5 cycles. At RTL freeze F = 55, so the mean run
-costs 80.2 cycles and the unit gives 0.063 rays a cycle (0.0617 measured). 0.182 rays a
-cycle with a change every 5.04 rays allows 27.7 cycles a run, so F <= 2.5: the frame
-must be computed off the ray schedule, ahead of its rays.
+frame computation, then one ray every 5 cycles. The frame passes through the ray
+schedule as six operand sets and the first ray enters 40 cycles after the frame starts
+(Local frame), so F = 40 (55 at RTL freeze), the mean run of 5.04 rays costs 65.2 cycles
+and the unit gives 0.077 rays a cycle (0.0775 measured). 0.182 rays a cycle with a
+change every 5.04 rays allows 27.7 cycles a run, so F <= 2.5: the frame must be
+computed off the ray schedule, ahead of its rays. That takes:
 
-* Frame lookahead: the request link's ray beats wait in a queue of at least 8 (the
-  frame's chain of 31 cycles, fsub to fmul to fdiv to fmul, over 5 cycles a ray, plus
-  the held pair), so that the frame of the next triangle starts while the rays of the
-  current one still enter. A macro of 64 rows of 256 bits holds the queue.
+* A queue of ray beats ahead of the setup unit, so that the next triangle's beat is
+  seen while the current triangle's rays still enter: at least 8 rays (the frame's
+  chain of 31 cycles, fsub to fmul to fdiv to fmul, over 5 cycles a ray, plus the held
+  pair). A row holds the ray's id, origin, direction and t range (272 bits) and its
+  line (34 bits): 306 bits, more than one 64 x 256 macro's row, so the queue takes two
+  such macros side by side or flip-flops.
 * Frame units of their own: a frame is 30 fmul, 17 fadd or fsub and 1 fdiv. One frame
   every 20 cycles, under the mean 25.2 cycles of ray entries between changes, takes 2
-  multipliers, 1 adder and 1 divider. The frame is kept in two registers, the one in
-  use and the next.
-* The ray schedule then admits 0.200 rays a cycle against 0.182 needed: 10% ahead of
-  the lane. Shorter runs (runs of 2 rays leave 10 cycles between changes) draw on the
-  queue.
+  multipliers, 1 adder and 1 divider.
+* Three frame registers: the one in use, the next, and the one being computed. With
+  two, a frame starts only when the run before the current one has left, which caps
+  the unit at 0.163 rays a cycle, 0.894 steps a lane-cycle (design review, T5).
 * A frame cache of more entries is not a remedy: the workload's 305 runs use 24
   triangles (the generator reuses its 24 patches), and a cache of 24 frames would miss
   24 times instead of 305. It would meet the figure on this workload and not on a
   stream of new triangles, which is the rate that the goal sets.
 
+Attempt 3 measured the lookahead at its coarsest: two whole setup units take runs in
+turn, each with a queue of 8 rays and its run's triangle, so that one unit's frame
+runs while the other's rays enter. The workload run gives 0.7753 steps a lane-cycle at
+0.1405 rays a cycle (18.8% of the lane's turns still find no ray), with every record
+bit-exact, at 159,343 synthesized cells; it was reverted for the cell budget.
+
 Admission
 ~~~~~~~~~
 
-A ray enters a context only when it issues its root step in a free slot, so the pool
-holds the 13 residents and the rays that drain or wait for the egress: never 64. The
-setup unit meanwhile stops while its finished ray waits for a slot.
-
-* A ray is written into a free context as soon as the setup unit offers it, without a
-  slot; the context is ready, and ready contexts take free slots before new rays, as
-  now. Contexts then fill to 64 from the ports whenever the setup unit runs ahead.
-* Rows A and B are read by every issue, so the admission write needs a port of its
-  own: each of rows A and B in two macros of 32 contexts (even and odd), and a write
-  buffer of one ray that writes in the first cycle in which the issue reads the other
-  macro.
-* A skid register at the setup unit's output lets the unit go on while one ray waits.
+A ray enters a context only when it issues its root step in a free slot (Contexts and
+issue slots), so the pool holds the 13 residents and the rays that drain or wait for
+the egress: 7.04 of 64 contexts on the mean at 0.426 and 13.77 at 0.775 (loss bench).
+Admission into free contexts without a slot is not built: it would write rows A and B
+outside the issue's reads, which takes a second port or banked rows (about 500 cells
+and two macros).
 
 Leaf path and secant
 ~~~~~~~~~~~~~~~~~~~~
 
-At a full pool only the lane's own squashes remain. On the steady run (one line, one
-triangle) they take 12.3% of the turns: row B 5.7%, leaf queue 5.3%, t_best write 1.3%.
-Under 10% at 0.90 requires:
+At a full pool only the lane's own squashes remain. The RTL holds (Pipeline of a lane):
 
-* Row B: a level-2 step's stage-11 read meets a root step's stage-1 read or an
-  admission's write. Late reads come at 0.43 a cycle (48% of steps) and root reads and
-  admissions at about 0.2, so the collisions would cost about 8% of the turns at 0.90.
-  Root steps read t_min and t_max from a copy in row C's free bits, and the admission's
-  row B write waits in a buffer for a cycle without a late read (the ray's first
-  level-2 step comes 26 cycles after its root step at the earliest). The late read then
-  always has the port.
-* t_best write: a root step's write that meets a result waits one cycle in a pending
-  register (results never come in consecutive cycles) instead of squashing the step.
-* Leaf queue: 0.451 leaves a cycle load a secant unit of one leaf every 2 cycles to
-  90%. A queue model (steps with leaves at 0.278 a cycle, independent, the measured
-  burst sizes) refuses 2.8% of the turns at 3 entries, 1.0% at 6 and 0.6% at 8; the
-  steady run refuses twice the model's share at its load, since the ring groups the
-  steps of a context. The queue takes 8 entries, or the secant unit one leaf a cycle
-  (0.1% at 3 entries).
+* Row B: the stage-10 read of a level-2 step always has the port, and an admission
+  that meets it holds its write one cycle. Row B squashes went from 5.7% of the steady
+  run's turns at RTL freeze to none.
+* t_best: a root step's write that meets a result waits one cycle in a pending
+  register. t_best squashes went from 1.3% of the steady run's turns to none.
+* Leaf queue: four entries (three at RTL freeze). A full queue squashes 0.07% of the
+  workload's turns at 0.426, 1.70% at 0.775 (attempt 3), and 6.75% of the steady run's,
+  whose rays send 2.9 leaves each (0.465 leaves a cycle against the secant unit's 0.5).
+  Four entries suffice for the workload's 0.451 leaves a cycle at 0.90; the steady run's
+  loss comes from the secant unit's rate, which a longer queue does not raise.
 
 Budget
 ~~~~~~
 
-================================================ ============ =============================
-Change                                           Cells        Macros
-================================================ ============ =============================
-frame units and frame registers                  about 12,000 --
-ray-beat queue                                   about 500    1 (64 x 256)
-admission: write buffer, row A and B banks       about 500    2
-row B: t-range copy, write buffer                about 400    --
-t_best pending write, setup skid register        about 1,900  --
-leaf queue, 3 to 8 entries                       about 2,300  --
-total                                            about 17,600 3
-================================================ ============ =============================
+The flat sign-off run has fitted 113,000 synthesized cells with 4 threads (150,000 ran
+out of memory, and layout adds 15 to 25%). The branch synthesizes to 114,798 cells at
+bb04337, 1,798 over that figure, and places to 139,517 cells (+42.6 ps at SS, ideal
+clocks).
 
-Cell figures are estimates from the units as synthesized at RTL freeze (runs, First
-synthesis: the setup unit's FP32 multipliers, adders and divider, the leaf queue's
-entries at about 400 bits); the attempt records give measured ones. At RTL freeze the block synthesizes
-to 109,825 cells; with these changes about 127,000, beyond the 113,000 that a flat
-sign-off run has fitted with 4 threads (150,000 ran out of memory, and layout adds 15
-to 25%). 0.90 at LANES = 1 therefore needs the frame lookahead and about 14,000 cells
-recovered elsewhere; the changes within the budget are the setup unit's shorter frame
-schedule and skid register, the t_best pending write, the row B port and the leaf
-queue.
+================================================ ============ ==========================
+Change                                           Cells        Source
+================================================ ============ ==========================
+shorter frame schedule, skid register, t_best    1,862        synthesis, 686bc9f to
+pending write (attempt 1)                                     64b5cb5
+row B hold register, fourth leaf queue entry     2,311        synthesis, 64b5cb5 to
+(attempt 2)                                                   0700df1
+held context left out of the ready candidates    800          synthesis, 0700df1 to
+(review fix T1; clock gates in every build)                   bb04337
+second setup unit with ray queues and arbiters   44,545       synthesis, bb04337 to
+(attempt 3)                                                   420ebcf
+frame units and frame registers of their own     about 12,000 estimate from the setup
+                                                              unit's FP32 units
+ray-beat queue (8 rows of 306 bits)              about 3,500  estimate, flip-flops
+================================================ ============ ==========================
+
+Within the budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43
+steps a lane-cycle (design review, T4); 0.426 is measured. 0.90 at LANES = 1 needs the
+frame lookahead, about 15,500 cells as frame units of its own or 45,000 as a second
+setup unit, and a sign-off run that fits the larger design.
 
 RTL freeze
 ----------
@@ -766,10 +803,11 @@ RTL freeze
 The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44. The
 full pass through layout and sign-off called for no RTL change: its fixes (scan enable
 tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
-from a report, a review or a failing test. Two such reasons stand open:
+from a report, a review or a failing test. The throughput goal is such a reason: the
+RTL changed for it at 64b5cb5 (attempt 1) and bb71345 (attempt 2), and for design
+review T1 at 487a3d0 (Throughput). Two reasons stand open:
 
-* the throughput goal (Verification; the bench's workload run gives 0.339 steps a
-  lane-cycle against 0.90), whose cause is the setup unit's frame computation of
-  about 60 cycles at each change of triangle, and the lane's own losses on a single
-  triangle (0.834);
+* the throughput goal (Verification; the bench's workload run gives 0.426 steps a
+  lane-cycle against 0.90 at bb04337), whose cause is the setup unit's frame
+  computation of 40 cycles at each change of triangle (Throughput);
 * design review R3, three lines of one two-way set evicting each other.

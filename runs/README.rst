@@ -33,6 +33,18 @@ whole sign-off, routed    sign-off     1         +21.0      0            +5.8  -
 layout (b1d4bd0)                                 (SS)                    (FF)                             signoff.csv
 throughput losses         bench        1         --         --           --    --        --    --         throughput_losses.rst
 (686bc9f)
+throughput attempt 1      synthesis    1         --         --           --    --        --    111,687    throughput_attempt_1.rst
+(64b5cb5)
+throughput attempts 1     placement    1         +38.8      0            --    0         --    137,497    throughput_attempt_2.rst
+and 2 (0700df1)                                  (ideal)
+review fix T1 (487a3d0),  placement    1         +40.9      0            --    0         --    146,986    throughput_attempt_2.rst
+no inferred clock gates                          (ideal)
+clock gates in every      placement    1         +42.6      0            --    0         --    139,517    throughput_attempt_2.rst
+build (bb04337)                                  (ideal)
+throughput attempt 3,     synthesis    1         --         --           --    --        --    159,343    throughput_attempt_3.rst
+reverted (420ebcf)
+function checks           sign-off     1         --         --           --    --        --    --         throughput_attempt_2.rst
+(487a3d0)                 (--only)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of

@@ -1,0 +1,125 @@
+Throughput attempt 2: row B's late read always has the port, leaf queue of four
+===============================================================================
+
+Change
+------
+
+Commit bb71345 (RTL of dmt_lane, dmt_lane_row_b, dmt_lane_leaves), from the loss table
+of attempt 1 (runs, Throughput attempt 1), where the lane's own squashes on the steady
+run were row B 4.30% and the leaf queue 7.04% of the turns:
+
+* Row B in a unit of its own (dmt_lane_row_b). The stage-10 read of a level-2 step
+  always has the port. An admission that meets it keeps its row B write in a hold
+  register, which writes in the next cycle without a late read; no admission issues
+  while the register holds a row. A root step that meets the late read or the held
+  write is squashed, as before.
+* Leaf queue of four entries (three before).
+
+Review fix T1, commit 487a3d0: an admitted root step that the slot rule refuses makes
+its context ready two cycles after the admission, so its next root step could read row
+B while the held write still waited. The held context is now no ready candidate until
+the write is done (dmt_lane_contexts), and the row check bench (``make rows``) checks
+every step and macro read of rows A, B and C against the admission writes still
+waiting. No bench run drove the case before the fix: the lane's assertion on it never
+fired in poppy.
+
+Commit bb04337 (tools/synth.tcl): synthesis infers clock gates in every build. At
+487a3d0 the synthesis tool's automatic choice built the netlist without inferred gates
+(122,612 cells) on its layout estimate; with gates it takes 114,798 cells and places
+with more slack.
+
+Runs
+----
+
+* Bench: ``tests/run_bench.sh verilator`` and ``tests/run_bench.sh poppy`` at 487a3d0,
+  12 of 12 pass in both (every record checked against the model; no model change).
+* Row check: ``tests/run_rows.sh verilator`` and ``poppy`` at 487a3d0, 12 of 12 in
+  both; ``make rows-bad`` stops at the first root read of a row B whose write was lost,
+  as it must.
+* Loss table: ``make losses`` at 487a3d0 (the figures are those of bb71345: the fix
+  changes no rate figure).
+* Synthesis: ``make THREADS=4 count``; placement: ``make THREADS=4 place`` then ``make
+  check-slack``, SS 0.63 V 100 C, functional mode, ideal clocks.
+* Function checks: ``signoff run signoff/dmt.toml --only
+  lock,design,bench,coverage,mutants --out build/signoff/fn_thru -j 4`` at 487a3d0.
+
+Figures
+-------
+
+=================================== ============ ============ ============ ============
+Figure                              Attempt 1    0700df1      487a3d0      bb04337
+                                    (64b5cb5)    (attempt 2)  (fix T1)     (gates in
+                                                                           every build)
+=================================== ============ ============ ============ ============
+workload, steps a lane-cycle        0.4254       0.4262       0.4262       0.4262
+setup, rays a cycle                 0.0775       0.0775       0.0775       0.0775
+steady, steps a lane-cycle          0.8662       0.9006       0.9006       0.9006
+sametri, steps a lane-cycle         0.8919       0.9242       0.9242       0.9242
+contexts that hold a ray (workload) 7.14         7.04         7.04         7.04
+synthesized cells                   111,687      113,998      122,612      114,798
+clock gates (instantiated and       --           1,239        282          1,239
+inferred)
+flip-flops                          26,660       27,328       27,328       27,328
+placed setup slack, worst           --           +38.8 ps     +40.9 ps     +42.6 ps
+placed cells                        --           137,497      146,986      139,517
+=================================== ============ ============ ============ ============
+
+The rate figures at 0700df1 and bb04337 are those of bb71345 and 487a3d0: neither
+changes the RTL's behaviour. At every placement the worst path runs inside the lane's
+step datapath, from stage 7 to stage 8 of dmt_step; the setup unit's worst placed
+slack is +47.1 ps at bb04337.
+
+Function checks at 487a3d0 (build/signoff/fn_thru): lock, design, bench (16 of 16),
+coverage (lines 98.05%, branches 96.24%) and mutants (29 of 30 over all modules, one
+more proved equivalent; 17 of 20 in control logic) pass; SIGNOFF PARTIAL as --only
+gives. The four survivors are answered in the design review, Mutants.
+
+Loss table
+----------
+
+Share of the window's issue turns, lane 0, at 487a3d0.
+
+================================================ ========= ========= =========
+Outcome                                          workload  steady    sametri
+================================================ ========= ========= =========
+committed step                                   42.61%    89.99%    92.72%
+squash: row B, root read lost to a late read     0.00%     0.00%     0.00%
+squash: row B, late read lost to an admission    0.00%     0.00%     0.00%
+squash: t_best write refused                     0.00%     0.00%     0.00%
+squash: leaf queue full                          0.07%     6.75%     2.25%
+empty slot: no ready context, no ray from setup  56.11%    2.47%     4.20%
+empty slot: admission held by the record port    1.21%     0.80%     0.83%
+other outcomes (misses, retries, conflicts,      0.00%     0.00%     0.00%
+slot rule, flush)
+================================================ ========= ========= =========
+
+================================================ ========= ========= =========
+Figure                                           workload  steady    sametri
+================================================ ========= ========= =========
+turns in the window (cycles)                     16,324    1,378     1,689
+rays admitted a cycle                            0.0773    0.1096    0.1468
+leaves sent to the secant unit a cycle           0.2146    0.4652    0.4168
+committed level-2 steps with 0 leaves            1,191     273       340
+committed level-2 steps with 1 leaf              1,247     195       288
+committed level-2 steps with 2 leaves            483       97        93
+committed level-2 steps with 3 leaves            430       84        78
+committed level-2 steps with 4 leaves            0         0         0
+================================================ ========= ========= =========
+
+Cause
+-----
+
+* Steady gains 0.866 to 0.901 and sametri 0.892 to 0.924: the row B squashes (4.30% and
+  5.06% of the turns) are gone. The leaf queue's fourth entry takes its squashes from
+  7.04% to 6.75% on steady and from 2.30% to 2.25% on sametri: steady's rays send 2.9
+  leaves each, 0.465 leaves a cycle against the secant unit's one leaf every 2 cycles.
+* The workload gains nothing (0.4254 to 0.4262): 56.1% of its turns find no ray from the
+  setup unit, whose frame costs 40 cycles at each change of triangle.
+
+Open
+----
+
+* The workload figure stays setup-bound at 0.426 against the goal's 0.90 (specification,
+  Throughput; design review, T4).
+* The leaf queue loses 6.75% of the steady run's turns; a longer queue does not raise the
+  secant unit's rate, which bounds it.
