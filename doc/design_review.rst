@@ -244,5 +244,5 @@ survivors in dmt_fp_add and dmt_lane_contexts again and two more. Each has its a
      - None: since attempt 2 only a root step is squashed before stage 12 (row B's port, the t_best write), and a root step is at level 0, so the leaf term of squash12 is 1 whenever the squash flag is set.
      - survivor: the lane assertion added at c9df300 (a squashed step in stage 12 is a root step at level 0) holds in all twelve runs; no input reaches the mutant's case
    * - rtl/dmt_setup.sv:700, 'rows_n | rows_e1' stuck at 0 in the load of r's element 8 (rh.z), where the frame loads the rows [n]x and [e1]x (function run at 487a3d0, survivor 94)
-     - The third row's diagonal zero keeps the sign chosen against n.z (set D) instead of e1.z (set B) or e2.z (set C). cv.z or ch.z then reads +0 instead of -0 where n.z has the other sign and the row's other two products sum to exactly -0, as where n.x * e1.y = -0 and n.y * e1.x = +0. The sign of that zero reaches a record only through the sign of a zero slope or position, which the zero-slope rule makes equal (review L4).
-     - survivor: no run holds a triangle with such a component; a special-run triangle that drives the case is not built, and whether any record of a legal input differs is not proved (the sign-off's proof was undecided)
+     - The third row's diagonal zero keeps the sign chosen against n.z (set D) instead of e1.z (set B) or e2.z (set C). cv.z or ch.z then reads +0 instead of -0 where n.z has the other sign and the row's other two products sum to exactly -0, as where n.x * e1.y = -0 and n.y * e1.x = +0. The sign of that zero reaches a record where the ray runs along the edge v = 0: ov and dv then are zeros whose signs decide the sign of the hit's v.
+     - caught: the special run's ray along the edge v = 0 of a tilted patch (e1.z < 0 < n.z, cv.z = -0, origin y = -0, dv = 0) hits with v = +0, and -0 under the mutant; with the mutant applied by hand the special run fails at that ray's record
