@@ -205,9 +205,9 @@ attempts 1 to 3) against the RTL and the goal.
    * - T11
      - Four-leaf bursts occur; the specification says none does.
      - Low
-     - Corrected: four children survive where the ray's path passes within the outward rounding of a midpoint. The step datapath and a leaf queue entry take four leaves.
-     - model walk of every run's vectors (``python3 scripts/leaf_bursts.py``): no four-leaf step in any run
-     - open: no bench case drives a four-leaf step
+     - Corrected in the specification: four children survive where the ray's path stays within a node's shell across a midpoint, as a ray in a flat patch's plane does. The step datapath and a leaf queue entry take four leaves.
+     - special run: a ray in the flat patch's plane (dh = 0) with two level-2 steps that keep four children; model walk of every run's vectors (``python3 scripts/leaf_bursts.py``)
+     - pass: the ray has no hit, so the block walks it as the model does (the special run checks its steps exactly): two four-leaf steps, sent again with the run's rays without a hit, all records equal to the model's; the other runs' vectors hold none
    * - T12
      - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
      - Low

@@ -697,11 +697,12 @@ leaves a cycle           0.451              0.501 leaves a step (3,494 leaves fo
                                             steps, loss run)
 steps that send leaves   0.278 a cycle      31% of steps; 1, 2 or 3 leaves in 58%, 22%
                                             and 20% of them (mean 1.62). Four leaves
-                                            survive where the ray's path passes within the
-                                            outward rounding of a midpoint, where three
-                                            children meet; the runs' vectors hold no such
-                                            step (model walk, scripts/leaf_bursts.py), and
-                                            the step datapath and a queue entry take four
+                                            survive where the ray's path stays within a
+                                            node's shell across a midpoint, as in a flat
+                                            patch's plane; the workload holds no such step
+                                            (model walk, scripts/leaf_bursts.py), the
+                                            special run holds two, and the step datapath
+                                            and a queue entry take four
 contexts that hold a ray 64                 the goal's condition; 0.182 rays a cycle times
                                             about 110 cycles in the lane (5.5 steps 13
                                             cycles apart, then about 35 cycles of leaves)

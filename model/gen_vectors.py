@@ -856,6 +856,13 @@ def run_special():
         ray(zero, inf, (F(start[0]), negative_zero, F(start[2])), (zero, negative_zero, F(-1.0 / 256))),
         tilted, 0)
 
+    # in the flat patch's plane (dh = 0, at height 3), across the level-2 grid: two of its
+    # level-2 steps keep all four children, so four leaves leave in one step (found by a
+    # search of the model's walk over such rays)
+    add("dh = 0 in the flat patch's plane, four leaves a step",
+        ray(zero, inf, (0x3ea22beb, 0x3af74003, 0x3c400000), (0xbc9324ec, 0x3d3f20f3, zero)),
+        flat, 0)
+
     # coarse bracket over a leaf that the ray does not pass over
     found = off_leaf_ray(rng, bumpy, run.memory)
     add("bracket covers a leaf the ray misses", found, bumpy, 0)
