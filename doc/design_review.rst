@@ -219,10 +219,11 @@ Mutants
 -------
 
 The whole sign-off run's mutant draw (runs, Whole sign-off run on the routed layout)
-left three survivors, and the function run on the throughput branch at 487a3d0
-(``signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants``: 29 of 30
-over all modules with one more proved equivalent, 17 of 20 in control logic) drew the
-survivors in dmt_fp_add and dmt_lane_contexts again and two more. Each has its answer:
+left three survivors, and the function run at 487a3d0 (``signoff run
+signoff/dmt.toml --only lock,design,bench,coverage,mutants``: 29 of 30 over all modules
+with one more proved equivalent, 17 of 20 in control logic) drew the survivors in
+dmt_fp_add and dmt_lane_contexts again and two more; at c2646f1 the same draw gives 29
+of 30 and 18 of 20. Each has its answer:
 
 .. list-table::
    :header-rows: 1

@@ -608,9 +608,10 @@ flush        flush in mid-traffic on long walks with the blocks rewritten; recor
              one image
 steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record
 special      bad rays, degenerate triangles (a non-finite p0 in each component), range,
-             zero slopes, flat and off-leaf hits; hit link held 200 cycles; exact STEPS
-             for rays without a hit; the bad rays again until RAYS_IN passes 2^16 + 4,
-             then RAYS_IN and RAYS_OUT exact
+             zero slopes, flat and off-leaf hits, a hit on the edge v = 0 of a tilted
+             patch (v = +0), four leaves in one step; hit link held 200 cycles; exact
+             STEPS for rays without a hit; the bad rays again until RAYS_IN passes
+             2^16 + 4, then RAYS_IN and RAYS_OUT exact
 protocol     wrong beat types, unexpected L1 response, unmapped register
 reset        reset with misses outstanding; a transfer in the first cycle after it
 registers    every register, the 4-phase protocol
@@ -805,8 +806,9 @@ The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44
 full pass through layout and sign-off called for no RTL change: its fixes (scan enable
 tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
 from a report, a review or a failing test. The throughput goal is such a reason: the
-RTL changed for it at 64b5cb5 (attempt 1) and bb71345 (attempt 2), and for design
-review T1 at 487a3d0 (Throughput). Two reasons stand open:
+RTL changed for it at 64b5cb5 (attempt 1) and bb71345 (attempt 2), for design review
+T1 at 487a3d0 (Throughput), and by a lane assertion at c9df300. Two reasons stand
+open:
 
 * the throughput goal (Verification; the bench's workload run gives 0.426 steps a
   lane-cycle against 0.90 at bb04337), whose cause is the setup unit's frame

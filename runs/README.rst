@@ -44,7 +44,7 @@ build (bb04337)                                  (ideal)
 throughput attempt 3,     synthesis    1         --         --           --    --        --    159,343    throughput_attempt_3.rst
 reverted (420ebcf)
 function checks           sign-off     1         --         --           --    --        --    --         throughput_attempt_2.rst
-(487a3d0)                 (--only)
+(487a3d0 to c2646f1)      (--only)
 ========================= ============ ========= ========== ============ ===== ========= ===== ========== ========================
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of

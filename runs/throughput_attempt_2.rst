@@ -41,7 +41,8 @@ Runs
 * Synthesis: ``make THREADS=4 count``; placement: ``make THREADS=4 place`` then ``make
   check-slack``, SS 0.63 V 100 C, functional mode, ideal clocks.
 * Function checks: ``signoff run signoff/dmt.toml --only
-  lock,design,bench,coverage,mutants --out build/signoff/fn_thru -j 4`` at 487a3d0.
+  lock,design,bench,coverage,mutants -j 4`` at 487a3d0, c9df300, 213b255 and c2646f1,
+  each with an --out folder of its own under build/signoff.
 
 Figures
 -------
@@ -69,10 +70,25 @@ changes the RTL's behaviour. At every placement the worst path runs inside the l
 step datapath, from stage 7 to stage 8 of dmt_step; the setup unit's worst placed
 slack is +47.1 ps at bb04337.
 
-Function checks at 487a3d0 (build/signoff/fn_thru): lock, design, bench (16 of 16),
-coverage (lines 98.05%, branches 96.24%) and mutants (29 of 30 over all modules, one
-more proved equivalent; 17 of 20 in control logic) pass; SIGNOFF PARTIAL as --only
-gives. The four survivors are answered in the design review, Mutants.
+Function checks (SIGNOFF PARTIAL, as --only gives; lock, design, bench 16 of 16,
+coverage and mutants pass in each):
+
+========== ============ ============ ================ ==================== =============
+Commit     Lines        Branches     Mutants, all     Mutants, control     Survivors
+========== ============ ============ ================ ==================== =============
+487a3d0    98.05%       96.24%       29 of 30 (+1     17 of 20             11, 90, 91,
+                                     equivalent)                           94
+c9df300    98.05%       96.24%       29 of 30 (+1     17 of 20             11, 90, 91,
+                                     equivalent)                           94
+213b255    98.05%       96.24%       29 of 30 (+1     18 of 20             11, 90, 91
+                                     equivalent)
+c2646f1    98.05%       96.24%       29 of 30 (+1     18 of 20             11, 90, 91
+                                     equivalent)
+========== ============ ============ ================ ==================== =============
+
+c9df300 adds the lane assertion behind survivor 91's answer, 213b255 the special-run
+ray that catches survivor 94, c2646f1 the special-run ray with four-leaf steps (design
+review, T11). The survivors are answered in the design review, Mutants.
 
 Loss table
 ----------
