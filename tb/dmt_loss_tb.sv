@@ -22,8 +22,9 @@
 //   empty: held    an empty slot while the record port holds admission
 //
 // A step counts in the turn that issued it, once, at its first outcome. Check: the
-// outcomes add up to the window's turns, else BENCH FAIL. +losses_bad leaves the t_best
-// write class uncounted, so that the check is seen to fail.
+// outcomes add up to the window's turns, else BENCH FAIL. +losses_bad leaves the committed
+// step class uncounted (the t_best write class, counted before, no longer occurs), so
+// that the check is seen to fail.
 module dmt_loss_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -101,7 +102,7 @@ module dmt_loss_tb;
 
   function automatic void count(input int context_index, input outcome_t outcome);
     if (in_window[context_index]) begin
-      if (!(bad && outcome == T_BEST)) counts[outcome]++;
+      if (!(bad && outcome == COMMITTED)) counts[outcome]++;
       in_window[context_index] = 1'b0;
     end
   endfunction
