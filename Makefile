@@ -20,6 +20,8 @@
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 #   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
 #   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
+#   make losses               loss tables of the rate runs: lane 0's issue turns by outcome
+#   make losses-bad           the same table's sum check failing on a bad case, as it must
 #   make handoff              hand-off views of the routed block (tools/handoff.mk),
 #                             with handoff-check, handoff-review and their bad cases
 #   make signoff              flow to GDS, hand-off views, the whole sign-off run and
@@ -107,6 +109,19 @@ bench-limitdrop-bad:
 .PHONY: bench-progress-bad bench-limitdrop-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# ---------------------------------------------------------------- loss tables of the rate runs
+
+# The loss bench (tb/dmt_loss_tb.sv) prints, for the workload, steady and sametri runs, each
+# issue turn of lane 0 by its outcome; the bad case leaves one outcome class uncounted and
+# passes only when the table's sum check stops the run.
+losses:
+	tests/run_losses.sh
+
+losses-bad:
+	tests/run_losses.sh --bad
+
+.PHONY: losses losses-bad
 
 # ---------------------------------------------------------------- sign-off
 
