@@ -22,8 +22,8 @@ Signed-off RTL
 
 The signed-off RTL is the RTL frozen earlier with the cache forward-progress change (way
 reservation; RTL unchanged since 3d9ae80). ``make losses`` and ``make losses-bad`` ran on
-the merge commit that brings this record onto the signed-off line (RTL and bench of
-38f53a6), Verilator 5.046, seed 1, clk 0.952 ns:
+commit 70b4e25, the merge that brings this record onto the signed-off line (RTL and
+bench of 38f53a6), Verilator 5.046, seed 1, clk 0.952 ns:
 
 * ``make losses``: 3 of 3 runs pass. Every figure of the tables below is the same as at
   686bc9f, to the last count (workload 20,551 turns, 6,969 committed steps; steady 1,508
