@@ -382,7 +382,20 @@ checks every interval between two issues of one resident context.
 Row B is read twice in a step's life: in stage 1 for a root step (t_min and t_max) and
 in stage 10 for a level-2 step, whose leaves carry the local ray to the secant unit.
 A root step whose stage-1 read meets a stage-10 read in the same cycle is squashed and
-issues again in its slot.
+issues again in its slot. An admission writes rows A and B in its own cycle; a level-2
+step whose stage-10 read meets that write loses the read and is squashed, unless it
+sends no leaf, since then it needs no row B data.
+
+Row C has one port. It serves, in order: the write of a result that takes the best hit
+(id, t, u, v and leaf), an admission's id write, and the read of an ending context's
+record. A result keeps the port's address in the cycle after it arrives, whether or not
+it takes the hit; an admission's id write that meets it waits one cycle in a hold
+register, since results never come in consecutive cycles, and no admission issues while
+that register holds an id. The record read waits for a cycle with neither a result nor
+an id write; a read record is held on the record port until the egress takes it.
+
+A root step writes t_best = t_max in stage 2. A result that takes the one t_best write
+in the same cycle squashes the root step, which issues again in its slot.
 
 The leaf queue holds three entries a lane, one a step: the ray's fields once and up to
 four leaves (path and corner heights). Leaves leave one a cycle. A level-2 step that
@@ -743,6 +756,12 @@ Concurrent assertions in the lane check the 13-cycle loop and the stack bound in
 every run, one in the miss table checks that the entry of every wait is held in each
 cycle of the wait, and the scoreboard checks the forward-progress bound for every ray.
 
+The loss bench wraps this bench with probes of lane 0, since the bench itself reaches
+nothing inside the block: ``make losses`` prints each issue turn of the workload, steady
+and sametri runs' rate windows by its outcome, and ``make losses-bad`` leaves one outcome
+class uncounted and passes only when the table's sum check stops the run (runs,
+Throughput losses at RTL freeze).
+
 Size and the choice of LANES
 ----------------------------
 
@@ -768,6 +787,170 @@ steps and 1.93 leaves a ray. At LANES = 1 the lane needs at most 0.20 rays a cyc
 0.39 leaves a cycle, so the setup unit takes one ray every 5 cycles and the secant unit
 one leaf every 2 cycles. At LANES = 2 or 3 these two units limit the rate.
 
+Throughput
+----------
+
+The goal is 0.90 committed steps a lane-cycle on the reference workload (model,
+"Reference workload"; the bench's workload run). This section derives the rates that
+the lane needs for it, gives what the signed-off RTL reaches and the attempts measured
+against it. Figures come from the bench (``tests/run_bench.sh verilator``), the loss
+bench (``make losses``) and synthesis (``make count``) at the commits named; runs,
+Throughput losses at RTL freeze and Throughput attempts 1 to 3 hold each record.
+
+The signed-off RTL is the RTL frozen at 399c253 with the cache forward-progress change
+(RTL unchanged since 3d9ae80): 113,056 synthesized cells at LANES = 1.
+
+================================ ========= ========= ========= ========= =============
+State (commit)                   workload  setup     steady    sametri   synthesized
+                                           rays a                        cells
+                                           cycle
+================================ ========= ========= ========= ========= =============
+RTL freeze (686bc9f)             0.3389    0.0617    0.8342    0.8112    109,825
+signed-off RTL (3d9ae80)         0.3389    0.0617    0.8342    0.8112    113,056
+attempt 1 (64b5cb5)              0.4254    0.0775    0.8662    0.8919    111,687
+attempt 2 and review fix T1      0.4262    0.0775    0.9006    0.9242    114,798
+(487a3d0; synthesis bb04337)
+attempt 3, reverted (420ebcf)    0.7753    0.1405    0.9008    0.9256    159,343
+================================ ========= ========= ========= ========= =============
+
+The rate figures of the signed-off RTL are those of the loss bench at commit 70b4e25
+(``make losses``; runs, Throughput losses at RTL freeze), equal to those at 686bc9f: the
+rate runs warm the cache before their windows, so the forward-progress change takes no
+turn in them. The attempts' rows come from their own commits, on the
+RTL freeze without the forward-progress change.
+
+The signed-off RTL holds none of the attempts. The forward-progress change takes 3,231
+cells (109,825 to 113,056); with it, attempt 2 would synthesize to about 118,000 cells
+(a sum of the two changes, not a synthesis), beyond the 113,000 synthesized cells that
+a flat sign-off run has fitted on this machine with 4 threads (150,000 ran out of
+memory), and a whole sign-off run that runs out of memory gives no verdict. On the
+signed-off RTL the workload run is setup-bound: 64.3% of the lane's turns find no ray
+from the setup unit, whose frame costs 55 cycles at each change of triangle.
+
+Rates at 0.90
+~~~~~~~~~~~~~
+
+======================== ================== ==================================================
+Rate at 0.90             Value              From
+======================== ================== ==================================================
+rays a cycle             0.164 to 0.182     0.90 over 5.50 steps a ray (block, loss run:
+                                            6,969 steps for 1,268 rays) or 4.94 (model's
+                                            sequential walk); 0.182 is the design rate
+triangle changes a cycle 0.036              5.04 rays a triangle (255 changes in the 1,285
+                                            rays of the window), one change every 27.7
+                                            cycles; a run of 2 rays lasts 11.0 cycles
+leaves a cycle           0.451              0.501 leaves a step (3,494 leaves for 6,969
+                                            steps, loss run)
+steps that send leaves   0.278 a cycle      31% of steps; 1, 2 or 3 leaves in 58%, 22%
+                                            and 20% of them (mean 1.62). Four leaves
+                                            survive where the ray's path stays within a
+                                            node's shell across a midpoint, as in a flat
+                                            patch's plane; no run of the bench holds such
+                                            a step (model walk, scripts/leaf_bursts.py),
+                                            and the step datapath and a queue entry take
+                                            four
+contexts that hold a ray 64                 the goal's condition; 0.182 rays a cycle times
+                                            about 110 cycles in the lane (5.5 steps 13
+                                            cycles apart, then about 35 cycles of leaves)
+                                            needs 20
+======================== ================== ==================================================
+
+Setup
+~~~~~
+
+A run of n rays on one triangle costs the setup unit F + 5n cycles: F exposed cycles of
+frame computation, then one ray every 5 cycles. In the signed-off RTL the first ray of
+a new triangle enters 55 cycles after its frame starts, so F = 55, the mean run of 5.04
+rays costs 80.2 cycles and the unit gives 0.063 rays a cycle (0.0617 measured).
+Attempt 1 passed the frame through the ray schedule as six operand sets, F = 40, 0.077
+rays a cycle (0.0775 measured). 0.182 rays a cycle with a change every 5.04 rays allows
+27.7 cycles a run, so F <= 2.5: the frame must be computed off the ray schedule, ahead
+of its rays. That takes:
+
+* A queue of ray beats ahead of the setup unit, so that the next triangle's beat is
+  seen while the current triangle's rays still enter: at least 8 rays (the frame's
+  chain of 31 cycles, fsub to fmul to fdiv to fmul, over 5 cycles a ray, plus the held
+  pair). A row holds the ray's id, origin, direction and t range (272 bits) and its
+  line (34 bits): 306 bits, more than one 64 x 256 macro's row, so the queue takes two
+  such macros side by side or flip-flops (design review, T9).
+* Frame units of their own: a frame is 30 fmul, 17 fadd or fsub and 1 fdiv. One frame
+  every 20 cycles, under the mean 25.2 cycles of ray entries between changes, takes 2
+  multipliers, 1 adder and 1 divider.
+* Three frame registers: the one in use, the next, and the one being computed. With
+  two, a frame starts only when the run before the current one has left, which caps
+  the unit at 0.163 rays a cycle, 0.894 steps a lane-cycle (design review, T5).
+* A frame cache of more entries is not a remedy: the workload's 305 runs use 24
+  triangles (the generator reuses its 24 patches), and a cache of 24 frames would miss
+  24 times instead of 305. It would meet the figure on this workload and not on a
+  stream of new triangles, which is the rate that the goal sets.
+
+Attempt 3 measured the lookahead at its coarsest: two whole setup units take runs in
+turn, each with a queue of 8 rays and its run's triangle, so that one unit's frame
+runs while the other's rays enter. The workload run gives 0.7753 steps a lane-cycle at
+0.1405 rays a cycle (18.8% of the lane's turns still find no ray), with every record
+bit-exact, at 159,343 synthesized cells; it was reverted for the cell budget.
+
+Admission
+~~~~~~~~~
+
+A ray enters a context only when it issues its root step in a free slot (Contexts and
+issue slots), so the pool holds the 13 residents and the rays that drain or wait for
+the egress: 5.65 of 64 contexts on the mean on the signed-off RTL, 7.04 at 0.426
+(attempt 2) and 13.77 at 0.775 (attempt 3; loss bench). Admission into free contexts
+without a slot is not built: it would write rows A and B outside the issue's reads,
+which takes a second port or banked rows (about 500 cells and two macros).
+
+Leaf path and secant
+~~~~~~~~~~~~~~~~~~~~
+
+At a full pool only the lane's own squashes remain. On the signed-off RTL they take
+12.3% of the steady run's turns and 8.1% of the sametri run's (loss bench):
+
+* Row B (Pipeline of a lane): a root step's stage-1 read or an admission's write
+  against a level-2 step's stage-10 read, 5.7% of the steady run's turns. Attempt 2
+  gave the stage-10 read the port always and held the admission's write one cycle,
+  which took these squashes to none.
+* t_best: a root step's write that meets a result, 1.3% of the steady run's turns.
+  Attempt 1 moved that write into a pending register for one cycle, which took these
+  squashes to none.
+* Leaf queue: three entries. A full queue squashes 0.11% of the workload's turns and
+  5.31% of the steady run's, whose rays send 2.89 leaves each (0.418 leaves a cycle
+  against the secant unit's 0.5). Attempt 2's fourth entry gave 6.75% on the steady run
+  at its higher rate: the loss comes from the secant unit's rate, which a longer queue
+  does not raise. Four entries suffice for the workload's 0.451 leaves a cycle at 0.90
+  (design review, T12).
+
+Budget
+~~~~~~
+
+The flat sign-off run has fitted 113,000 synthesized cells with 4 threads (150,000 ran
+out of memory, and layout adds 15 to 25%). The signed-off RTL synthesizes to 113,056
+cells and leaves no headroom.
+
+================================================ ============ ==========================
+Change                                           Cells        Source
+================================================ ============ ==========================
+cache forward progress (in the signed-off RTL)   3,231        synthesis, 686bc9f to
+                                                              3d9ae80
+shorter frame schedule, skid register, t_best    1,862        synthesis, 686bc9f to
+pending write (attempt 1)                                     64b5cb5
+row B hold register, fourth leaf queue entry     2,311        synthesis, 64b5cb5 to
+(attempt 2)                                                   0700df1
+held context left out of the ready candidates    800          synthesis, 0700df1 to
+(review fix T1; clock gates in every build)                   bb04337
+second setup unit with ray queues and arbiters   44,545       synthesis, bb04337 to
+(attempt 3)                                                   420ebcf
+frame units and frame registers of their own     about 12,000 estimate from the setup
+                                                              unit's FP32 units
+ray-beat queue (8 rows of 306 bits)              about 3,500  estimate, flip-flops
+================================================ ============ ==========================
+
+Within the budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43
+steps a lane-cycle (design review, T4); 0.426 is measured on attempt 2, without the
+forward-progress change. 0.90 at LANES = 1 needs the frame lookahead, about 15,500
+cells as frame units of its own or 45,000 as a second setup unit, and a sign-off run
+that fits the larger design.
+
 RTL freeze
 ----------
 
@@ -781,6 +964,8 @@ entry, for the synthesis (run record "Forward progress on one cache set", Waits 
 size). One reason stands open:
 
 * the throughput goal (Verification; the bench's workload run gives 0.339 steps a
-  lane-cycle against 0.90), whose cause is the setup unit's frame computation of
-  about 60 cycles at each change of triangle, and the lane's own losses on a single
-  triangle (0.834).
+  lane-cycle against 0.90), whose cause is the setup unit's frame computation of 55
+  cycles at each change of triangle, and the lane's own losses on a single triangle
+  (0.834). The attempts against it (Throughput) changed the RTL on their own commits
+  and are not in the signed-off RTL: the best measured, 0.426 (attempt 2), does not fit
+  the cell budget with the forward-progress change.
