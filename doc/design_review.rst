@@ -203,6 +203,72 @@ and Forward progress sections.
      - bench bound in every run
      - pass: every run within min(STEP_LIMIT, 21)-step bounds (234,420 to 245,760 cycles at the reset value)
 
+Throughput review
+-----------------
+
+The throughput changes (specification, Throughput; runs, Throughput attempts 1 to 3)
+were reviewed against the RTL and the goal. The attempts stand on their own commits;
+the signed-off RTL holds none of them (specification, Throughput), so each state below
+gives what holds for the signed-off RTL and, where it differs, for the attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - T1
+     - An admission's row B write waits in the hold register while its root step, refused by the slot rule in stage 2, makes the context ready; the context's next root step reads row B before the write.
+     - High
+     - Concerns attempt 2's RTL only, which holds the admission's row B write one cycle: there the held context is no ready candidate until its row is written (commit 487a3d0). The signed-off RTL holds no row B write: an admission writes rows A and B in its own cycle, and a level-2 step whose stage-10 read meets it loses the read (specification, Pipeline of a lane).
+     - attempt 2: row check bench over the twelve runs (make rows at 487a3d0, Verilator and poppy) with its bad case (row B writes lost); signed-off RTL: none needed, no write is held
+     - does not arise in the signed-off RTL; pass at 487a3d0 for attempt 2 (12 of 12 in both simulators, longest wait of a row B write 10 cycles; the bad case stops at the first root read)
+   * - T4
+     - Within the cell budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43 steps a lane-cycle; the changes listed for the budget cost about 4,600 cells against 3,175 of headroom.
+     - High
+     - Accepted: the frame lookahead that 0.90 needs does not fit the budget at LANES = 1. The signed-off RTL (113,056 synthesized cells with the forward-progress change) has no headroom left; attempt 2 with that change would take about 118,000 cells, and attempt 3 took 159,343 (specification, Throughput, Budget).
+     - bench workload figure; loss bench (make losses); synthesis of each attempt (runs, Throughput attempts 1 to 3)
+     - open: 0.339 steps a lane-cycle on the signed-off RTL at 0.0617 rays a cycle; best measured 0.426 (attempt 2, bb04337, not signed off); goal pending
+   * - T5
+     - Two frame registers (in use, next) cap the setup unit at 0.163 rays a cycle, at most 0.894 steps a lane-cycle.
+     - Med.
+     - The specification's plan takes three frame registers (in use, next, being computed).
+     - attempt 3: two units, each one frame, give 0.1405 rays a cycle and 0.775 with a 40-cycle frame on the ray schedule
+     - answered in the specification (Throughput, Setup); the plan is not built
+   * - T9
+     - A row of the ray-beat queue needs at least 306 bits (id, origin, direction, t range, line), more than a 256-bit macro row.
+     - Low
+     - The specification gives 306 bits: two 64 x 256 macros side by side, or flip-flops. Attempt 3 keeps 272 bits a row and the run's line with its triangle, since each of its queues holds one run.
+     - specification, Throughput, Setup
+     - answered in the specification; no queue in the signed-off RTL
+   * - T10
+     - Row C's port arbitration is not stated.
+     - Low
+     - Stated in the specification (Pipeline of a lane) as the signed-off RTL holds it: hit write, then admission id write (held one cycle behind a result), then record read. The copy of t_min and t_max in row C that the plan named is not built: root steps read row B.
+     - bench special and steady (hit writes, id writes held behind results, record reads, every record checked against the model)
+     - pass: bench 16 of 16 in the function run on 704990e
+   * - T11
+     - Four-leaf bursts occur; the specification says none does.
+     - Low
+     - Corrected in the specification: four children survive where the ray's path stays within a node's shell across a midpoint, as a ray in a flat patch's plane does. The step datapath and a leaf queue entry take four leaves.
+     - model walk of every run's vectors (python3 scripts/leaf_bursts.py); special run of commit c2646f1 (a ray in the flat patch's plane, dh = 0, with two level-2 steps that keep four children)
+     - open on the signed-off line: its vectors hold no four-leaf step (leaf_bursts.py at 70b4e25: 0 in each of the 12 runs that it walks). The special and special_exact vectors of c2646f1 (two four-leaf steps) pass on the signed-off RTL (tests/run_bench.sh verilator and poppy, +test=special, on the tree of 70b4e25 with those vectors put in place, not committed: 1 of 1 in each), and passed on attempt 2's RTL; they are not on this line, since they change the signed-off bench
+   * - T12
+     - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
+     - Low
+     - The section gives what the signed-off RTL holds (a leaf queue of three entries, admission only with a root step in a free slot) and marks the rest as not built; attempt 2 took the queue to four entries.
+     - loss bench: full-queue squashes 0.11% of the workload's turns and 5.31% of the steady run's on the signed-off RTL; 0.07% and 6.75% with four entries (attempt 2)
+     - answered in the specification
+
+The function runs on the attempts' commits (487a3d0 to c2646f1) drew two survivors in
+the attempts' RTL, in squash12's leaf term and in the frame's load of r's element 8;
+their answers stand with those commits (runs, Throughput attempt 2). The function run
+on 704990e of the signed-off RTL does not draw them (Mutants).
+
 Mutants
 -------
 
