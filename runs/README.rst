@@ -35,6 +35,19 @@ scan enable tree, scan    GDS          1       +8.9       0          +6.7   0   
 reorder (b1d4bd0)                              (SS)                  (FF)
 whole sign-off, routed    sign-off     1       +21.0      0          +5.8   --       --     0     136,620    21,107     signoff_routed.rst,
 layout (b1d4bd0)                               (SS)                  (FF)                                               signoff.csv
+throughput attempt 1      synthesis    1       --         --         --     --       --     --    111,687    --         throughput_attempt_1.rst
+(64b5cb5)
+throughput attempts 1     placement    1       +38.8      0          --     0        --     --    137,497    --         throughput_attempt_2.rst
+and 2 (0700df1)                                (ideal)
+review fix T1 (487a3d0),  placement    1       +40.9      0          --     0        --     --    146,986    --         throughput_attempt_2.rst
+no inferred clock gates                        (ideal)
+clock gates in every      placement    1       +42.6      0          --     0        --     --    139,517    --         throughput_attempt_2.rst
+build (bb04337)                                (ideal)
+throughput attempt 3,     synthesis    1       --         --         --     --       --     --    159,343    --         throughput_attempt_3.rst
+reverted (420ebcf)
+throughput function       sign-off     1       --         --         --     --       --     --    --         --         throughput_attempt_2.rst
+checks (487a3d0 to        (--only)
+c2646f1)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 Bench runs that decided something:
@@ -49,7 +62,15 @@ bound review, limitdrop,  every ray of every run within the corrected bound (139
 synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
                           bound; synthesis 113,056 cells, estimate 72 ps short
+throughput losses         workload: 64.3% of lane 0's turns find no ray from the setup throughput_losses.rst
+(686bc9f; signed-off RTL) unit (0.0617 rays a cycle, 5.65 of 64 contexts hold a ray);
+                          steady: the lane's own squashes take 12.3% (row B 5.7%, leaf
+                          queue 5.3%, t_best write 1.3%); the same counts on the
+                          signed-off RTL
 ========================= ============================================================ ========================
+
+The throughput attempts' rows are records of measured attempts on their own commits;
+the signed-off RTL holds none of them (specification, Throughput).
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
 b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
