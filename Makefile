@@ -72,8 +72,9 @@ check-route-bad:
 # the placed design, the floorplan, slack, route, clock, scan enable, scan
 # reorder, clock trunk, Vt and lane stage checks with their bad cases, the
 # hold-buffer breakdown, the equivalence of the placed netlist with the RTL, the
-# scan flush of the routed netlist, and the hand-off views with their check and
-# review and the bad cases of both.
+# scan flush of the routed netlist, the hand-off views with their check and
+# review and the bad cases of both, the bench's bad cases, and the loss tables of
+# the rate runs with their bad case.
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
@@ -87,6 +88,7 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
 	$(MAKE) bench-progress-bad bench-limitdrop-bad
+	$(MAKE) losses losses-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
 # with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
