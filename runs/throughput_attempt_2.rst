@@ -101,7 +101,24 @@ c2646f1    98.05%       96.24%       29 of 30 (+1     18 of 20             11, 9
 
 c9df300 adds the lane assertion behind survivor 91's answer, 213b255 the special-run
 ray that catches survivor 94, c2646f1 the special-run ray with four-leaf steps (design
-review, T11). The survivors are answered in the design review, Mutants.
+review, T11). Survivors 11 and 90 are drawn on the signed-off RTL too (function run on
+704990e) and answered in the design review, Mutants. Survivors 91 and 94 are mutants of the attempts' RTL; their answers, as
+the design review at c2646f1 gives them:
+
+* 91, rtl/dmt_lane.sv:806 at 487a3d0, 'step_count_out == 3'd0' stuck at 1 in squash12:
+  no port value changes. Since attempt 2 only a root step is squashed before stage 12
+  (row B's port, the t_best write), and a root step is at level 0, so the leaf term of
+  squash12 is 1 whenever the squash flag is set; the lane assertion of c9df300 (a
+  squashed step in stage 12 is a root step at level 0) holds in all twelve runs. In the
+  signed-off RTL a level-2 step is squashed before stage 12 too (row B lost to an
+  admission), so the term decides there (by reading the RTL; the mutant was not run on
+  the signed-off line).
+* 94, rtl/dmt_setup.sv:700 at 487a3d0, 'rows_n | rows_e1' stuck at 0 in the load of r's
+  element 8 (rh.z): the third row's diagonal zero keeps the sign chosen against n.z
+  instead of e1.z or e2.z, so cv.z or ch.z reads +0 instead of -0 where n.z has the other
+  sign and the row's other two products sum to exactly -0. Caught from 213b255 on by the
+  special run's ray along the edge v = 0 of a tilted patch, whose hit has v = +0, and -0
+  under the mutant. Those special vectors are not on the signed-off line.
 
 Loss table
 ----------
