@@ -50,6 +50,9 @@ checks (487a3d0 to        (--only)
 c2646f1)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
+The throughput attempts' rows are records of measured attempts on their own commits;
+the signed-off RTL holds none of them (specification, Throughput).
+
 Bench runs that decided something:
 
 ========================= ============================================================ ========================
@@ -58,19 +61,16 @@ Run                       Result                                                
 starve, before and after  no ray starves on either design; after a0daa84 the way hints forward_progress.rst
 (686bc9f, a0daa84)        of one set's outstanding requests differ, and every ray of
                           every run is within the forward-progress bound
-bound review, limitdrop,  every ray of every run within the corrected bound (139,460    forward_progress.rst
-synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
-                          296 L1 requests after the write, all records within the
-                          bound; synthesis 113,056 cells, estimate 72 ps short
 throughput losses         workload: 64.3% of lane 0's turns find no ray from the setup throughput_losses.rst
 (686bc9f; signed-off RTL) unit (0.0617 rays a cycle, 5.65 of 64 contexts hold a ray);
                           steady: the lane's own squashes take 12.3% (row B 5.7%, leaf
                           queue 5.3%, t_best write 1.3%); the same counts on the
                           signed-off RTL
+bound review, limitdrop,  every ray of every run within the corrected bound (139,460    forward_progress.rst
+synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
+                          296 L1 requests after the write, all records within the
+                          bound; synthesis 113,056 cells, estimate 72 ps short
 ========================= ============================================================ ========================
-
-The throughput attempts' rows are records of measured attempts on their own commits;
-the signed-off RTL holds none of them (specification, Throughput).
 
 runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
 b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
