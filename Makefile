@@ -20,6 +20,8 @@
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 #   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
 #   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
+#   make losses               loss tables of the rate runs: lane 0's issue turns by outcome
+#   make losses-bad           the same table's sum check failing on a bad case, as it must
 #   make handoff              hand-off views of the routed block (tools/handoff.mk),
 #                             with handoff-check, handoff-review and their bad cases
 #   make signoff              flow to GDS, hand-off views, the whole sign-off run and
@@ -74,8 +76,9 @@ check-route-bad:
 # the placed design, the floorplan, slack, route, clock, scan enable, scan
 # reorder, clock trunk, Vt and lane stage checks with their bad cases, the
 # hold-buffer breakdown, the equivalence of the placed netlist with the RTL, the
-# scan flush of the routed netlist, and the hand-off views with their check and
-# review and the bad cases of both.
+# scan flush of the routed netlist, the hand-off views with their check and
+# review and the bad cases of both, the bench's bad cases, and the loss tables of
+# the rate runs with their bad case.
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
@@ -89,6 +92,7 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
 	$(MAKE) bench-progress-bad bench-limitdrop-bad
+	$(MAKE) losses losses-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
 # with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
@@ -111,6 +115,19 @@ bench-limitdrop-bad:
 .PHONY: bench-progress-bad bench-limitdrop-bad
 
 .PHONY: check-slack check-slack-bad check-route check-route-bad ci
+
+# ---------------------------------------------------------------- loss tables of the rate runs
+
+# The loss bench (tb/dmt_loss_tb.sv) prints, for the workload, steady and sametri runs, each
+# issue turn of lane 0 by its outcome; the bad case leaves one outcome class uncounted and
+# passes only when the table's sum check stops the run.
+losses:
+	tests/run_losses.sh
+
+losses-bad:
+	tests/run_losses.sh --bad
+
+.PHONY: losses losses-bad
 
 # ---------------------------------------------------------------- sign-off
 

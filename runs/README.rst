@@ -43,7 +43,23 @@ power grid, M7 at 5.4 um  GDS          1       +10.7      0          +0.4   --  
 (25a3ad9)                                      (SS)                  (FF)
 power grid, bank channels GDS          1       -4.3       -11.8      +5.8   --       696    0     134,794    --         power_grid.rst
 at 2.7 um (8954345)                            (SS)                  (FF)
+throughput attempt 1      synthesis    1       --         --         --     --       --     --    111,687    --         throughput_attempt_1.rst
+(64b5cb5)
+throughput attempts 1     placement    1       +38.8      0          --     0        --     --    137,497    --         throughput_attempt_2.rst
+and 2 (0700df1)                                (ideal)
+review fix T1 (487a3d0),  placement    1       +40.9      0          --     0        --     --    146,986    --         throughput_attempt_2.rst
+no inferred clock gates                        (ideal)
+clock gates in every      placement    1       +42.6      0          --     0        --     --    139,517    --         throughput_attempt_2.rst
+build (bb04337)                                (ideal)
+throughput attempt 3,     synthesis    1       --         --         --     --       --     --    159,343    --         throughput_attempt_3.rst
+reverted (420ebcf)
+throughput function       sign-off     1       --         --         --     --       --     --    --         --         throughput_attempt_2.rst
+checks (487a3d0 to        (--only)
+c2646f1)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
+
+The throughput attempts' rows are records of measured attempts on their own commits;
+the signed-off RTL holds none of them (specification, Throughput).
 
 Bench runs that decided something:
 
@@ -53,6 +69,11 @@ Run                       Result                                                
 starve, before and after  no ray starves on either design; after a0daa84 the way hints forward_progress.rst
 (686bc9f, a0daa84)        of one set's outstanding requests differ, and every ray of
                           every run is within the forward-progress bound
+throughput losses         workload: 64.3% of lane 0's turns find no ray from the setup throughput_losses.rst
+(686bc9f; signed-off RTL) unit (0.0617 rays a cycle, 5.65 of 64 contexts hold a ray);
+                          steady: the lane's own squashes take 12.3% (row B 5.7%, leaf
+                          queue 5.3%, t_best write 1.3%); the same counts on the
+                          signed-off RTL
 bound review, limitdrop,  every ray of every run within the corrected bound (139,460    forward_progress.rst
 synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts wait:
                           296 L1 requests after the write, all records within the
