@@ -76,6 +76,30 @@ set eco_rounds 3         ;# rounds of repair; each routes and extracts again
 
 # Slack before the repair, on extracted wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Input ports' hold is timed eco_port_hold_margin earlier than the
+# constraints say while the ECO repairs. A port's budget counts from a
+# reference register's clock (flow/dmt.sdc, at_mean_arrival), whose tree
+# shares the trunk with the capturing flop; sign-off's timer takes no
+# reconvergence credit between the two at 5% derates, the flow's does. On
+# l1_rsp_data[334] to u_miss.fill_data[334] the final stage read +10.1 ps
+# of hold at FF and sign-off -4.7 ps (layout of 61e9d82); paths between
+# registers agreed within a few ps (sign-off +10.9 ps worst).
+set eco_port_hold_margin 20   ;# ps
+foreach name {link_inputs l1_inputs clk_scan_in reg_inputs rclk_scan_in outside_clk outside_rclk} {
+    if {![info exists ::$name]} {
+        error "eco: the constraints define no $name"
+    }
+}
+set port_groups [list \
+    $::link_inputs  $::outside_clk \
+    $::l1_inputs    $::outside_clk \
+    $::clk_scan_in  $::outside_clk \
+    $::reg_inputs   $::outside_rclk \
+    $::rclk_scan_in $::outside_rclk]
+foreach {ports outside} $port_groups {
+    set_input_delay {*}$outside -min [expr {-$eco_port_hold_margin}] $ports
+}
+
 stage_figure eco_setup_slack_ss_before_ps [corner_slack ss max] ps
 stage_figure eco_hold_slack_ff_before_ps  [corner_slack ff min] ps
 
@@ -90,6 +114,11 @@ repair_routed_timing \
     -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
     -skip_antennas
 set_dont_use $hold_cells
+
+# The constraints' own input budgets again, for the stage's reports.
+foreach {ports outside} $port_groups {
+    set_input_delay {*}$outside -min 0 $ports
+}
 
 # ---------------------------------------------------------------- check
 
