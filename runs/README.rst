@@ -56,6 +56,14 @@ reverted (420ebcf)
 throughput function       sign-off     1       --         --         --     --       --     --    --         --         throughput_attempt_2.rst
 checks (487a3d0 to        (--only)
 c2646f1)
+integration, grid of      GDS          1       -3.2       --         +6.0   --       954    496   137,811    21,213.6   closure_integrated.rst
+25a3ad9 (07d8fb8, A)                           (SS)                  (FF)
+integration, grid before  GDS          1       +7.2       0          +6.0   --       --     0     133,239    --         closure_integrated.rst
+(07d8fb8, B)                                   (SS)                  (FF)
+integration, grid of      GDS          1       +13.7      0          +6.7   --       662    0     136,283    21,130.1   closure_integrated.rst
+309be49 (1601927, G, H)                        (SS)                  (FF)
+ECO, ports' hold margin   GDS          1       +13.7      0          +10.1  --       662    0     136,797    21,160.0   closure_integrated.rst
+(bedd3c1, I)                                   (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
