@@ -40,17 +40,18 @@ g_lane[0].u_lane.u_leaves.owner (bits 8 and 35).
 Tap groups of clk
 ~~~~~~~~~~~~~~~~~
 
-Sinks by tap from the clock report; weight and place of each tap from the clock tree
-stage (build/flow/logs/4_1_cts.log, ``clock tap N`` and ``clock taps`` lines):
+Sinks by tap from the clock report; each tap's weight from the clock tree stage
+(build/flow/logs/4_1_cts.log, ``clock taps`` line); each tap buffer's origin from the
+routed database:
 
 =============== ======= ====== ============== ================= ================= ===========
 Tap net         Sinks   Trunk  Tap buffer at  SS insertion (ps) FF insertion (ps) Skew SS, FF
                         weight (um)                                               (ps)
 =============== ======= ====== ============== ================= ================= ===========
-clk_trunk_tap0  8,590   6,099  (91.5, 71.9)   331.6 to 361.4    232.1 to 260.5    29.7, 28.5
-clk_trunk_tap1  6,099   6,099  (237.7, 75.2)  318.5 to 351.6    214.6 to 237.3    33.1, 22.8
-clk_trunk_tap2  5,860   5,860  (315.2, 63.5)  313.2 to 337.5    210.2 to 231.1    24.3, 21.0
-clk_trunk_tap3  5,924   5,924  (289.5, 92.0)  313.3 to 352.4    217.7 to 249.5    39.1, 31.8
+clk_trunk_tap0  8,590   6,099  (90.7, 62.4)   331.6 to 361.4    232.1 to 260.5    29.7, 28.5
+clk_trunk_tap1  6,099   6,099  (237.8, 74.8)  318.5 to 351.6    214.6 to 237.3    33.1, 22.8
+clk_trunk_tap2  5,860   5,860  (316.1, 63.5)  313.2 to 337.5    210.2 to 231.1    24.3, 21.0
+clk_trunk_tap3  5,924   5,924  (289.4, 92.3)  313.3 to 352.4    217.7 to 249.5    39.1, 31.8
 no tap          0       --     --             --                --                --
 =============== ======= ====== ============== ================= ================= ===========
 
