@@ -5,11 +5,12 @@ The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integr
 what the block's hand-off views hold and what the chip owes the block. The block's
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
-Figures below come from the routed layout that ``make gds`` builds at commit 686bc9f
-(LANES = 1, THREADS = 4), unless a row names another run. Its flow stages and RTL are
-those of b1d4bd0, whose layout the whole sign-off run judged (runs: Whole sign-off run
-on the routed layout), and its clock figures equal that layout's. The closure figures
-of the final layout replace them when it is signed off.
+Figures below come from the routed layout that ``make gds`` builds at commit 79282b1
+(LANES = 1, THREADS = 4), the layout that the whole sign-off run judges, unless a row
+names another run. Its flow stages equal those of bedd3c1, so sign-off's slack on
+bedd3c1's layout is this layout's (runs: Closure of the integrated layout, run I). The
+whole run's closure figures come in when it is signed off (Known limits and open
+items).
 
 Hand-off views
 --------------
@@ -58,7 +59,7 @@ BLOCK. The block has no east pin.
 Edge   Pins    Layer  Span along the edge (um)  Ports
 ====== ======= ====== ========================= ====================================
 west   644     M4     5.052 to 129.564 (y)      req_*, hit_*
-north  562     M5     98.556 to 337.212 (x)     l1_*
+north  562     M5     132.540 to 336.924 (x)    l1_*
 south  171     M5     5.052 to 333.564 (x)      reg_*, rclk, rst_n, scan_*, clk
 east   0       --     --                        --
 ====== ======= ====== ========================= ====================================
@@ -85,12 +86,31 @@ Clocks
 Clock       Pin                    Period (func, shift)
 =========== ====================== ============================================
 clk         south, x = 333.564 um  0.952 ns, 10.0 ns
-rclk        south, x = 295.260 um  4.0 ns, 10.0 ns; asynchronous to clk
+rclk        south, x = 310.044 um  4.0 ns, 10.0 ns; asynchronous to clk
 =========== ====================== ============================================
 
 clk enters at the southeast corner: its pin is 22.404 um from the east end of the
-south edge. The tree inside the block is the tree builder's own from the clk pin, in
-SLVT buffers; the SRAMs' clock pins hang on it (DMT specification, Clock tree).
+south edge. The tree inside the block is a designed trunk with the tree builder below
+it, in SLVT buffers (DMT specification, Clock tree):
+
+=============== ==========================================================================
+Part            In the routed layout
+=============== ==========================================================================
+Root            the tree builder's BUFx24 clkbuf_0_clk at the clk pin, (332.7, 2.4) um
+Trunk           BUFx24 clock_trunk_0 at (333.6, 2.2) um; net clk_trunk_0, 176.5 um:
+                102.9 um west on M6, then 73.3 um north on M7, to the sink centroid
+Centre          BUFx24 clock_trunk_1 at (232.1, 75.6) um; net clk_trunk_1, 321.8 um, to
+                the four taps
+Taps            BUFx24 clock_tap_0 to 3 at (90.7, 62.4), (237.8, 74.8), (316.1, 63.5) and
+                (289.4, 92.3) um, on nets clk_trunk_tap0 to 3; 6,099, 6,099, 5,860 and
+                5,924 clock pins by the trunk's weight, 8,590, 6,099, 5,860 and 5,924
+                sinks by the clock report
+Below the taps  the tree builder's tree; the SRAMs' clock pins hang on it
+=============== ==========================================================================
+
+Positions are instance origins and wire lengths routed lengths in the routed database.
+The clock report's tap groups (Clock report by sink group, runs) span at most 39.1 ps
+each at SS.
 
 Latency that the block presents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,22 +121,22 @@ early and late (``make handoff``, FIGURE handoff_mean_arrival lines):
 ====== ========= =========
 Clock  SS        FF
 ====== ========= =========
-clk    287.3 ps  196.0 ps
-rclk   44.5 ps   31.6 ps
+clk    321.1 ps  224.4 ps
+rclk   40.2 ps   28.0 ps
 ====== ========= =========
 
 The Liberty models carry the tree as min and max clock tree arcs on clk and rclk; at an
-ideal edge (``make handoff-review``) clk reads 260.6 to 329.0 ps at SS and 173.3 to
-232.7 ps at FF, rclk 42.3 to 46.2 ps and 29.8 to 33.1 ps, the block's 5% early and late
-derates included. The clock report, which drives the clk pin with the specification's
-BUFx2 (DMT specification, Clocks and constraints), reads 285.9 to 338.9 ps at SS and
-186.6 to 235.4 ps at FF over every flop and SRAM clock pin (Clock report by sink group,
-runs).
+ideal edge (``make handoff-review``) clk reads 291.4 to 354.7 ps at SS and 198.5 to
+258.1 ps at FF, rclk 38.7 to 41.7 ps and 27.0 to 29.1 ps, rising edge, the block's 5%
+early and late derates included. The clock report, which drives the clk pin with the
+specification's BUFx2 (DMT specification, Clocks and constraints), reads 313.2 to
+361.4 ps at SS and 210.2 to 260.5 ps at FF over every flop and SRAM clock pin, skew
+48.2 ps and 50.4 ps (``make clock-report``; Clock report by sink group, runs).
 
 The port budgets count from the mean arrival, not from the clk pin (DMT specification,
 Clocks and constraints): a neighbour is clocked from the same spine, and its launch and
 capture share the tree's insertion. The chip's tree therefore reaches the dmt clk pin
-287.3 ps (SS) or 196.0 ps (FF) ahead of the neighbour's registers. Every picosecond by
+321.1 ps (SS) or 224.4 ps (FF) ahead of the neighbour's registers. Every picosecond by
 which the chip misses that balance comes out of a port budget, on the setup side in one
 direction and on the hold side in the other.
 
@@ -151,23 +171,23 @@ Ports                       Clock   Input     Input      Output      Output
                                     latest    holds to   latest      earliest
                                     (SS)      (FF)       (SS)        (FF)
 =========================== ======= ========= ========== =========== ===========
-req_*, hit_*                clk     +467.0    -58.5      +416.9      +92.3
-l1_*                        clk     +570.0    -24.5      +335.4      +88.0
-reg_*                       rclk    +3882.7   -15.3      +178.2      +63.1
-scan_in, scan_out 0 to 42   clk     +528.8    -34.4      +401.9      +51.6
-scan_in, scan_out 43        rclk    +3659.7   -132.5     +335.2      +138.7
+req_*, hit_*                clk     +556.7    -28.6      +443.7      +53.1
+l1_*                        clk     +673.5    -24.9      +373.8      +93.7
+reg_*                       rclk    +3833.8   -40.1      +205.1      +60.5
+scan_in, scan_out 0 to 42   clk     +688.3    -24.7      +417.3      +62.9
+scan_in, scan_out 43        rclk    +3688.9   -119.8     +298.7      +122.4
 =========================== ======= ========= ========== =========== ===========
 
-Read for req_*: an input may reach its pin up to 467.0 ps after the mean arrival at SS,
+Read for req_*: an input may reach its pin up to 556.7 ps after the mean arrival at SS,
 against the 380 ps that the neighbour may use and the 30 ps of uncertainty; a req_* or
-hit_* output changes at most 416.9 ps after the mean arrival, which leaves the
-neighbour 952 - 416.9 - 30 = 505.1 ps against its 380 ps.
+hit_* output changes at most 443.7 ps after the mean arrival, which leaves the
+neighbour 952 - 443.7 - 30 = 478.3 ps against its 380 ps.
 
 scan_en and rst_n carry no budget of this kind:
 
 * scan_en is held at 0 by case analysis in functional mode and at 1 in shift mode. Its
-  buffer tree needs it at the pin 1,420 ps before a capturing clk edge at SS, so it is
-  timed only at the 10 ns of shift mode, where it leaves 8.58 ns. A top keeps it static
+  buffer tree needs it at the pin 1,491 ps before a capturing clk edge at SS, so it is
+  timed only at the 10 ns of shift mode, where it leaves 8.51 ns. A top keeps it static
   in functional mode.
 * rst_n is asynchronous (Reset).
 
@@ -179,7 +199,10 @@ clock domain (u_rst_sync_clk, u_rst_sync_rclk); the domains leave reset at diffe
 times (DMT interface, Reset). The block's constraints give rst_n a maximum delay of one
 clk period (952 ps) from the pin, without clock latency, and no hold check; a top
 routes it so. In shift mode the tester holds rst_n inactive. The four flip-flops of the
-synchronisers assert asynchronously and are on no scan chain in this layout.
+synchronisers assert asynchronously and are on the scan chains: each keeps its cell and
+takes a scan mux in front of D, stores the complement of its scan input as a scan flop
+does, and its second stage follows its first on the chain (DMT specification, Reset,
+test and clock gating).
 
 Scan
 ----
@@ -187,8 +210,8 @@ Scan
 ================= ======= ============ ======================================
 Chains            Clock   Flip-flops   Ports
 ================= ======= ============ ======================================
-0 to 42           clk     605 or 606   scan_in[0:42], scan_out[0:42]
-43                rclk    62           scan_in[43], scan_out[43]
+0 to 42           clk     614 to 616   scan_in[0:42], scan_out[0:42]
+43                rclk    64           scan_in[43], scan_out[43]
 ================= ======= ============ ======================================
 
 Hookup in shift mode: scan_en at 1, clk and rclk at 100 MHz, each chain's scan_in from
@@ -197,16 +220,18 @@ Each link of a chain inverts (DMT specification, Reset, test and clock gating); 
 program takes each chain's length and inversion from the routed netlist, whose chains
 ``make scan-flush`` shifts and checks. Chain 43 shifts on rclk and the others on clk;
 the block's shift constraints time both clocks at 10 ns. The chain lengths are those of the scan stitch
-stage (build/flow/logs/3_1_scan_stitch.log); the clock tree stage reorders each chain's
-flip-flops and keeps its ports.
+stage (build/flow/logs/3_1_scan_stitch.log): eight chains of 614, 34 of 615 and one of
+616 on clk, 26,438 flip-flops, and 64 on rclk; all 26,502 flip-flops of the block are
+on a chain. The clock tree stage reorders each chain's flip-flops and keeps its ports.
 
 Supply
 ------
 
-VDD and VSS are the block's M7 straps, 33 each, 0.544 um wide, upright from y = 2.151 um
-to 237.609 um at a pitch of 10.8 um; each VSS strap stands 0.448 um west of a VDD
+VDD and VSS are the block's M7 straps, 65 each, 0.544 um wide, upright from y = 2.151 um
+to 237.609 um at a pitch of 5.4 um; each VSS strap stands 0.448 um west of a VDD
 strap, the first pair at x = 2.888 um (VSS) and 3.880 um (VDD). Below M7 the block's
-grid runs M6 across and M5 up (DMT specification, Power grid). The chip's grid on M8
+grid runs M6 across and M5 up, M5 at 1.08 um over the tags and register files and at
+2.7 um in the bank channels (DMT specification, Power grid). The chip's grid on M8
 and M9 lands on the M7 straps by its own vias; the block leaves M8 and M9 free over its
 whole outline.
 
@@ -214,11 +239,13 @@ IR drop
 ~~~~~~~
 
 The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
-the cells (the block's locked limits, ir_drop_pct). The whole sign-off run on the routed layout of
-b1d4bd0 read VDD 2.95% (20.6 mV) and VSS 2.77% (19.4 mV), with every M7 strap a source,
-at 244.8 mW on the workload run (functional mode, TT). The drop of the chip's grid from
-its bumps to the M7 straps comes on top of that 3%, and the 96 instances draw 96 x
-244.8 mW = 23.5 W at TT on that workload.
+the cells (the block's locked limits, ir_drop_pct). The drop on this layout's grid
+comes from the whole sign-off run (Known limits and open items). On the earlier layout
+of b1d4bd0, with M7 straps at 10.8 um and another RTL, the whole run read VDD 2.95%
+(20.6 mV) and VSS 2.77% (19.4 mV), with every M7 strap a source, at 244.8 mW on the
+workload run (functional mode, TT); those figures do not hold for this layout. The
+drop of the chip's grid from its bumps to the M7 straps comes on top of that 3%, and
+the chip's power is 96 times the block's figure.
 
 Timing models
 -------------
@@ -246,8 +273,8 @@ dmt_ff.lib       FF 0.77 V 0 C        hold
 * No TT model is handed off.
 
 Agreement with the routed block (``make handoff-check``): under the same reference
-constraints, every port's setup and hold slack on the model lies within 1.03 ps of the
-routed block's at SS and 0.83 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
+constraints, every port's setup and hold slack on the model lies within 0.85 ps of the
+routed block's at SS and 0.56 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
 of the clk period).
 
 SRAM views
@@ -268,9 +295,6 @@ Known limits and open items
 
 * Closure figures of the final layout (slack, clock, IR drop, hand-off check): to be
   filled from the final whole sign-off run.
-* The designed clock trunk (tap nets clk_trunk_tap<N>) is not in this layout; the clock
-  report lists its tap groups once it is.
-* The reset synchronisers' flip-flops are on no scan chain in this layout.
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the
@@ -279,4 +303,6 @@ Known limits and open items
 * No TT timing model.
 * Hold at the top: flat timing of a top with ASAP7 blocks read hold 4 to 6 ps worse
   inside a block than the block alone (sign-off's notes on closing); the block's hold
-  margin at FF is +5.8 ps (runs: Whole sign-off run on the routed layout).
+  margin at FF is +9.2 ps, and its setup margin at SS +20.6 ps (sign-off's slack check,
+  ``signoff run --only slack``, on the layout of bedd3c1, which is this layout; runs:
+  Closure of the integrated layout, run I).
