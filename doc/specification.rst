@@ -696,22 +696,34 @@ Trunk as built
 ~~~~~~~~~~~~~~
 
 ============================ ===========================================================
-Part                         As built (routed layout of the run Clock trunk)
+Part                         As built (signed-off layout of 79282b1; the earlier layout
+                             of the run Clock trunk in brackets where it differs)
 ============================ ===========================================================
 Root                         the tree builder's BUFx24 (SLVT) at the clk port,
                              (332.7, 2.4) um
 Trunk                        BUFx24 clock_trunk_0 at (333.6, 2.2) um drives net
-                             clk_trunk_0, unbuffered, 180.4 um: 106.1 um on M6 north,
-                             74.2 um on M7 west, to the sink centroid
-Centre                       BUFx24 clock_trunk_1 at the centroid, (229.0, 76.4) um,
-                             drives net clk_trunk_1 (295.4 um on M6 and M7) to the taps
+                             clk_trunk_0, unbuffered, 176.2 um: 102.9 um on M6 west,
+                             73.3 um on M7 north, to the sink centroid (180.4 um:
+                             106.1 um on M6, 74.2 um on M7)
+Centre                       BUFx24 clock_trunk_1 at the centroid, (232.1, 75.6) um
+                             ((229.0, 76.4) um), drives net clk_trunk_1 on M6 and M7 to
+                             the taps
 Rule                         clock_trunk on both trunk nets: the layers' own width,
                              double spacing (M6 and M7 tables of widths hold one and
                              five times the width, not two)
-Taps                         four BUFx24 clock_tap_0 to 3 on nets clk_trunk_tap0 to 3,
-                             each at the centroid of its quarter of the sinks
-Clock pins per tap           6,028, 6,028, 5,775 and 5,761: 4.5% spread about the mean
-                             (the stage stops above 10%)
+Taps                         four BUFx24 clock_tap_0 to 3 on nets clk_trunk_tapN, each
+                             at the centroid of its quarter of the sinks; each level
+                             halves the loads across the axis of the larger spread,
+                             a heavy load (over a twentieth of the weight: a clock gate
+                             with thousands of flops behind it) on its side of the
+                             weighted median and the light loads filling each side to
+                             half
+Clock pins per tap           6,099, 6,099, 5,860 and 5,924: 4.0% spread about the mean
+                             (6,028, 6,028, 5,775 and 5,761: 4.5%); the stage stops
+                             above 10%. A load's weight counts the clock pins on a
+                             gate's output, not those below a further gate: tap 0
+                             holds 8,590 sinks for its weight of 6,099 (runs, Clock
+                             report by sink group)
 Below the taps               the tree builder from the port, trunk cells and nets kept
                              (dont_touch); it balances gated and free branches in one
                              tree at a 25 ps skew limit, SLVT BUFx6f to BUFx24
