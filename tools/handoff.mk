@@ -42,7 +42,7 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/check
 # 0.2% of the core clock period (3.90 ps). The model writer evaluates the
 # same extraction with the same delay calculator; what remains is its table
 # interpolation at the output load (at most 1.03 ps on the routed layout of
-# 686bc9f).
+# 686bc9f, 0.85 ps on that of 79282b1).
 HANDOFF_TOLERANCE := 2 0.2
 
 # Committed views and the generated pin order table.
