@@ -1,10 +1,11 @@
 DMT design review
 =================
 
-The plan was reviewed twice against the requirements before RTL. Each row gives a
-failing case that the review showed, its severity, the design's answer and the test
-or run that covers it. The state column gives the result of the test or run at the commit named in the
-README.
+The plan was reviewed twice against the requirements before RTL; the forward-progress
+change and the throughput changes were reviewed after it, each before its RTL was
+signed off. Each row gives a failing case that the review showed, its severity, the
+design's answer and the test or run that covers it. The state column gives the result
+of the test or run at the commit that it names, or at the commit named in the README.
 High means a wrong or lost record or a missed target; medium means a lost rate or a
 hard-to-close path.
 
