@@ -744,25 +744,32 @@ after the tree was 361.3 ps against 27.3 ps (placed design of 686bc9f, estimated
 Figures
 ~~~~~~~
 
-Routed layout of commit 3f85a3f (runs, Clock trunk): clock figures from ``make
-clock-report`` over 26,083 flop and SRAM clock pins, slack from sign-off's slack check
-(``signoff run signoff/dmt.toml --only slack,clocks,electrical``):
+Signed-off layout of commit 79282b1: clock figures from ``make clock-report`` over
+26,473 flop and SRAM clock pins, slack from the whole sign-off run's slack check
+(``make signoff``; runs, Whole sign-off run of the signed-off layout). The layout of
+3f85a3f (runs, Clock trunk), before the scan muxes, the forward-progress RTL and the
+grid at the goal rate, is in brackets.
 
-====================== ============ ============ =================================
-Figure                 SS           FF           Margin to target
-====================== ============ ============ =================================
-Insertion              347.3 ps     236.5 ps     32.7 ps at SS against 380 ps
-Skew                   39.3 ps      28.5 ps      20.7 ps at SS against 60 ps
-Hold buffers           2.75%        2.75%        4.25 points against 7% of cell
-                                                 area (8,717 buffers, 577.7 um2)
-Worst setup slack      +19.8 ps     --           19.8 ps against 0
-Worst hold slack       --           +1.7 ps      1.7 ps against 0, at a scan input
-                                                 port
-====================== ============ ============ =================================
+====================== ==================== ==================== ==========================
+Figure                 SS                   FF                   Margin to target
+====================== ==================== ==================== ==========================
+Insertion              361.4 ps (347.3)     260.5 ps (236.5)     18.6 ps at SS against
+                                                                 380 ps
+Skew                   48.2 ps (39.3)       50.4 ps (28.5)       9.6 ps at FF against
+                                                                 60 ps
+Hold buffers           2.09% (2.75%)        --                   4.91 points against 7% of
+                                                                 cell area (6,845 buffers)
+Worst setup slack      +20.6 ps (+19.8)     --                   20.6 ps against 0
+Worst hold slack       --                   +9.2 ps (+1.7)       9.2 ps against 0; the
+                                                                 input ports' paths have
+                                                                 more (ECO stage)
+====================== ==================== ==================== ==========================
 
 Against the tree builder's own tree from the port (routed layout of b1d4bd0: 338.9 ps
-and 53.0 ps at SS, 235.4 ps and 48.8 ps at FF, hold buffers 3.41%), the trunk adds
-8.4 ps of insertion at SS and takes 13.7 ps of skew off at SS and 20.3 ps at FF.
+and 53.0 ps at SS, 235.4 ps and 48.8 ps at FF, hold buffers 3.41%), the trunk of the
+signed-off layout adds 22.5 ps of insertion at SS and takes 4.8 ps of skew off at SS;
+at FF its skew is 1.6 ps higher. Tap 0, the westmost, holds 8,590 sinks against 5,860 to
+6,099 on the others (Trunk as built) and arrives last: 331.6 to 361.4 ps at SS.
 
 Power grid
 ----------
