@@ -846,6 +846,23 @@ def run_special():
     add("dh = 0 at a flat patch's height", ray(zero, inf, (F(-0.2), F(0.3), F(3.0 / 256)),
                                                (F(0.05), F(0.01), zero)), flat, 0)
 
+    # v = 0 edge of a tilted base plane (e1.z < 0 < n.z, n.y = e1.y = 0), along it: cv.z
+    # and rv.z are -0, the origin's y is -0 and dv is zero, so the hit's v reads +0 only
+    # with the frame rows' diagonal zero of the sign against e1.z (set B), not n.z
+    tilted = Patch((0.0, 0.0, 0.0), (1.0, 0.0, -0.25), (0.0, 1.0, 0.0), (-1.0 / 512, 0.0, 1.0 / 256),
+                   flat.line_address, flat.block)
+    start = tilted.world(2.5, 0.0, 8.0)
+    add("along the edge v = 0 of a tilted patch, v = +0",
+        ray(zero, inf, (F(start[0]), negative_zero, F(start[2])), (zero, negative_zero, F(-1.0 / 256))),
+        tilted, 0)
+
+    # in the flat patch's plane (dh = 0, at height 3), across the level-2 grid: two of its
+    # level-2 steps keep all four children, so four leaves leave in one step (found by a
+    # search of the model's walk over such rays)
+    add("dh = 0 in the flat patch's plane, four leaves a step",
+        ray(zero, inf, (0x3ea22beb, 0x3af74003, 0x3c400000), (0xbc9324ec, 0x3d3f20f3, zero)),
+        flat, 0)
+
     # coarse bracket over a leaf that the ray does not pass over
     found = off_leaf_ray(rng, bumpy, run.memory)
     add("bracket covers a leaf the ray misses", found, bumpy, 0)
