@@ -21,8 +21,9 @@ side. The run's total must equal the table's sum plus the locked macro powers
 within 0.1%, or the script stops.
 
 The cells' current density at the goal rate comes as the mean over the rows
-(core less macros) and as the peak over squares of 10.8 um, two M7 pitches,
-placed by the run's IR table (ir/VDD.voltage.csv gives each instance's place).
+(core less macros) and as the peak over squares of 10.8 um (the built grid's
+M7 pitch, two of the 5.4 um plan's), placed by the run's IR table
+(ir/VDD.voltage.csv gives each instance's place).
 
 With --inst-power DIR it also writes DIR/now.tsv and DIR/goal.tsv: each
 instance's power in watts (Liberty's, plus the locked power of a macro) as the
@@ -49,8 +50,12 @@ SUPPLY_V = 0.7  # sign-off's IR check runs at the TT corner's 0.7 V
 UNIT = re.compile(r"^(g_lane\[\d+\]|g_bank\[\d+\]|u_[a-z0-9]+)\.")
 # A gated clock branch's buffer is named after the gate's output net.
 CLOCK_BRANCH = re.compile(r"^clkbuf_(?:leaf_)?\d+(?:_\d+__f)?_(g_lane_\d+_|g_bank_\d+_|u_[a-z0-9]+)_")
-# Buffers on the ungated clock: the root tree and the macros' clock pins.
-ROOT_CLOCK = re.compile(r"^(clkbuf_.*_(clk|rclk)$|clkbuf_\d+_(clk|rclk)$|(clone_\d+_)?macro_clock\d+)")
+# Buffers on the ungated clock: the root tree, the designed trunk's buffers and
+# taps with the tree below each tap (nets clk_trunk_tapN), and the macros' clock
+# pins. Left out, the trunk's tree (5.6 mW on the workload) follows no unit and
+# is scaled with the units.
+ROOT_CLOCK = re.compile(r"^(clkbuf_.*_(clk|rclk)$|clkbuf_\d+_(clk|rclk)$|clkbuf_.*_clk_trunk_tap\d+$"
+                        r"|clock_(trunk|tap)_\d+$|(clone_\d+_)?macro_clock\d+)")
 MACRO = re.compile(r"^(fakeram7_|fakeregfile_)")
 # Output pins of the kit's cells.
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
