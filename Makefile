@@ -77,8 +77,9 @@ check-route-bad:
 # reorder, clock trunk, Vt and lane stage checks with their bad cases, the
 # hold-buffer breakdown, the equivalence of the placed netlist with the RTL, the
 # scan flush of the routed netlist, the hand-off views with their check and
-# review and the bad cases of both, the bench's bad cases, and the loss tables of
-# the rate runs with their bad case.
+# review and the bad cases of both, the bench's bad cases, the loss tables of the
+# rate runs with their bad case, and the power-grid scripts' bad cases (the power
+# script's needs no layout; the grid solve's reads the routed database).
 ci:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
@@ -93,6 +94,7 @@ ci:
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
 	$(MAKE) bench-progress-bad bench-limitdrop-bad
 	$(MAKE) losses losses-bad
+	$(MAKE) grid-power-bad grid-goal-ir-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
 # with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
