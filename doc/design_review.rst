@@ -261,8 +261,8 @@ gives what holds for the signed-off RTL and, where it differs, for the attempt.
      - Four-leaf bursts occur; the specification says none does.
      - Low
      - Corrected in the specification: four children survive where the ray's path stays within a node's shell across a midpoint, as a ray in a flat patch's plane does. The step datapath and a leaf queue entry take four leaves.
-     - model walk of every run's vectors (python3 scripts/leaf_bursts.py); special run of commit c2646f1 (a ray in the flat patch's plane, dh = 0, with two level-2 steps that keep four children)
-     - open on the signed-off line: its vectors hold no four-leaf step (leaf_bursts.py at 70b4e25: 0 in each of the 12 runs that it walks). The special and special_exact vectors of c2646f1 (two four-leaf steps) pass on the signed-off RTL (tests/run_bench.sh verilator and poppy, +test=special, on the tree of 70b4e25 with those vectors put in place, not committed: 1 of 1 in each), and passed on attempt 2's RTL; they are not on this line, since they change the signed-off bench
+     - model walk of every run's vectors (python3 scripts/leaf_bursts.py); special run: a ray in the flat patch's plane (dh = 0) whose walk has two level-2 steps that keep all four children
+     - pass at 5e75316: special passes in Verilator and poppy with two four-leaf steps (leaf_bursts.py: 2 in special, 0 in the other runs); function checks bench 16 of 16, coverage and mutants pass (signoff --only design,bench,coverage,mutants)
    * - T12
      - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
      - Low

@@ -893,7 +893,9 @@ flush        flush in mid-traffic on long walks with the blocks rewritten; recor
 steplimit    STEP_LIMIT = 3 with leaves in flight; status step_limit or the full record;
              then the limitdrop case
 special      bad rays, degenerate triangles (a non-finite p0 in each component), range,
-             zero slopes, flat and off-leaf hits; hit link held 200 cycles; exact STEPS
+             zero slopes, flat and off-leaf hits, a ray along a tilted patch's edge
+             v = 0, a ray in a flat patch's plane whose walk sends four leaves from one
+             step (twice); hit link held 200 cycles; exact STEPS
              for rays without a hit; the bad rays again until RAYS_IN passes 2^16 + 4,
              then RAYS_IN and RAYS_OUT exact
 protocol     wrong beat types, unexpected L1 response, unmapped register
