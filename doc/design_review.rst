@@ -143,13 +143,13 @@ Second review
      - High
      - A miss entry reserves the way that its fill writes and keeps it until every context that waited on it has committed a hit; a miss in a set whose two ways are both kept, or with no free entry, is bounced and its context leaves the slot (specification, Cache and misses; bound in Forward progress).
      - bench starve (after evict): three lines 16 KB apart in one set under groups of rays that miss and wake together, L1 latency 100; forward-progress bound on every ray in every run; L1 model: outstanding requests of one set name different ways
-     - pass at a0daa84: bench starve and every run within the bound (run record "Forward progress on one cache set"); the design before passed the bound in this run too, but fails the way check
+     - pass at a0daa84: bench starve and every run within the bound (run record "Forward progress on one cache set"); the design before passed the bound in this run too, but fails the way check; pass in the whole sign-off run of 79282b1 (bench 16 of 16, gate simulation 24 of 24)
    * - R4
      - Port budgets counted from the clk pin leave 67 ps for an L1 output behind 380 ps of insertion.
      - Med.
      - Port delays count from the mean clock arrival at the registers (specification, Clocks and constraints), so the insertion is outside the budget.
      - sign-off clocks and slack at both corners
-     - open: clock reference specified; slack with the tree not signed off yet
+     - pass: whole sign-off run of 79282b1, slack 42 of 42 at both corners in both modes (setup +20.6 ps at SS, hold +9.2 ps at FF), clocks 16 of 16 (port skew 30.7 ps)
    * - R5
      - A finished ray keeps its slot while its last leaves are refined: 6 steps in 7 or 8 turns.
      - Med.

@@ -239,13 +239,14 @@ IR drop
 ~~~~~~~
 
 The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
-the cells (the block's locked limits, ir_drop_pct). The drop on this layout's grid
-comes from the whole sign-off run (Known limits and open items). On the earlier layout
-of b1d4bd0, with M7 straps at 10.8 um and another RTL, the whole run read VDD 2.95%
-(20.6 mV) and VSS 2.77% (19.4 mV), with every M7 strap a source, at 244.8 mW on the
-workload run (functional mode, TT); those figures do not hold for this layout. The
-drop of the chip's grid from its bumps to the M7 straps comes on top of that 3%, and
-the chip's power is 96 times the block's figure.
+the cells (the block's locked limits, ir_drop_pct). The whole sign-off run of 79282b1
+read 1.21% (8.4 mV) on VDD and 1.00% on VSS, with every M7 strap a source, at
+245.9 mW on the workload run (functional mode, TT; runs, Whole sign-off run of the
+signed-off layout). At the goal rate of 0.90 steps a lane-cycle, which no bench run
+reaches, the project's grid solve gives 3.11% on VDD and 2.30% on VSS at 338.3 mW, an
+estimate that reads 18% above sign-off at today's power (DMT specification, Power
+grid). The drop of the chip's grid from its bumps to the M7 straps comes on top of
+the block's share, and the chip's power is 96 times the block's figure.
 
 Timing models
 -------------
@@ -293,8 +294,13 @@ typical Liberty view only and an abstract LEF; they have no layout. Hence:
 Known limits and open items
 ---------------------------
 
-* Closure figures of the final layout (slack, clock, IR drop, hand-off check): to be
-  filled from the final whole sign-off run.
+* Closure figures of the layout of 79282b1 (whole sign-off run, make signoff): slack
+  42 of 42 (setup +20.6 ps at SS, hold +9.2 ps at FF), clocks 16 of 16 (skew 51.6 ps,
+  port skew 30.7 ps), IR drop 1.21% and 1.00%, rebuilt 4 of 4, hand-off check and
+  review pass. The block is not signed off: the throughput goal is open (0.339 steps
+  a lane-cycle against 0.90), and release 1.0 is not made.
+* IR drop at the goal rate: 3.11% on VDD by the project's grid solve, over the 3%
+  share by 0.11 points (an estimate; see IR drop).
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the

@@ -881,12 +881,25 @@ Bank channels at 2.7 um sign-off, workload        245.05     1.00%        0.97%
 (8954345)               sign-off, sametri         250.15     1.00%        0.97%
                         grid solve, now           245.05     1.06%        0.97%
                         grid solve, goal rate     337.44     2.81%        2.50%
+Signed-off layout       sign-off, workload        245.88     1.21%        1.00%
+(79282b1: the same      grid solve, now           245.88     1.43%        1.11%
+grid with the scan      grid solve, goal rate     338.29     3.11%        2.30%
+muxes, the trunk and
+the forward-progress
+RTL)
 ======================= ========================= ========== ============ ============
 
 The sametri run (0.834 steps a lane-cycle on one triangle) is the busiest bench run,
 but its cells draw only 5 mW more than the workload's: on a single triangle the setup
 unit computes its frame once. It stands in for the goal rate only as a check of the
 lane's share.
+
+On the signed-off layout (whole run of 79282b1; grid solve with the power script of
+864e185, which counts the designed trunk as ungated clock tree) the solve reads 18%
+above sign-off at today's power and gives 3.11% on VDD at the goal rate, worst in a
+bank channel at (214.0, 146.6) um: over the limit by 0.11 points, so the drop at the
+goal rate is open on VDD. VSS holds with 0.70 points. At today's workload sign-off
+leaves 1.79 points on VDD and 2.00 on VSS.
 
 Margin against 3% on the layout of 8954345: at the goal rate 0.19 points (1.4 mV) on
 VDD and 0.50 points (3.5 mV) on VSS, by the grid solve at the scaled power, which errs

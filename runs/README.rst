@@ -64,6 +64,9 @@ integration, grid of      GDS          1       +13.7      0          +6.7   --  
 309be49 (1601927, G, H)                        (SS)                  (FF)
 ECO, ports' hold margin   GDS          1       +13.7      0          +10.1  --       662    0     136,797    21,160.0   closure_integrated.rst
 (bedd3c1, I)                                   (SS)                  (FF)
+whole sign-off of the     sign-off     1       +20.6      0          +9.2   0        662    0     137,238    21,179.3   signoff_final.rst,
+signed-off layout                              (SS)                  (FF)                                               signoff.csv
+(79282b1, make signoff)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;

@@ -172,3 +172,29 @@ Weaknesses
 * The grid solve reads 16% above sign-off on the layout of 25a3ad9 and 6% above it on
   that of 8954345, with the same resistances and instance powers; the cause is
   not found.
+
+On the signed-off layout
+------------------------
+
+The grid of 8954345, built on the design with the reset synchronisers' scan muxes, the
+designed trunk and the forward-progress RTL (layout of 79282b1; runs, Closure of the
+integrated layout, run G), routed with 0 router violations, 0 markers and 0 wiring
+faults. Its whole sign-off run (``make signoff``; runs, Whole sign-off run of the
+signed-off layout) and the grid step:
+
+============================ ========== ========== ========== =========================
+Case                         Power (mW) VDD        VSS        Run
+============================ ========== ========== ========== =========================
+sign-off ir, workload        245.88     1.21%      1.00%      whole run of 79282b1
+grid solve, now              245.88     1.43%      1.11%      make grid-goal-ir
+grid solve, goal rate        338.29     3.11%      2.30%      make grid-goal-ir with
+                                                              the power script of
+                                                              864e185
+============================ ========== ========== ========== =========================
+
+On this layout the solve reads 18% above sign-off at today's power, against 6% on the
+layout of 8954345; the cause is not found. At the goal rate it puts VDD 0.11 points
+over the 3% limit in a bank channel at (214.0, 146.6) um: the drop at the goal rate is
+open on VDD by this estimate. The main line's own grid before this plan (M7 at
+10.8 um) read 2.95% at the workload on the layout of b1d4bd0 and, by the same solve
+on the layout of 38f53a6, 6.74% on VDD at the goal rate.
