@@ -1022,7 +1022,11 @@ The signed-off RTL holds none of the attempts. The forward-progress change takes
 cells (109,825 to 113,056); with it, attempt 2 would synthesize to about 118,000 cells
 (a sum of the two changes, not a synthesis), beyond the 113,000 synthesized cells that
 a flat sign-off run has fitted on this machine with 4 threads (150,000 ran out of
-memory), and a whole sign-off run that runs out of memory gives no verdict. On the
+memory), and a whole sign-off run that runs out of memory gives no verdict.
+The whole sign-off run of the signed-off layout (113,025 cells by its size check)
+took at most about 20 GB of the machine's 47 GB with 4 threads (runs, Whole sign-off
+run of the signed-off layout), so the 113,000-cell budget is not this machine's limit,
+and attempt 2 with the forward-progress change is the next whole run to make. On the
 signed-off RTL the workload run is setup-bound: 64.3% of the lane's turns find no ray
 from the setup unit, whose frame costs 55 cycles at each change of triangle.
 
