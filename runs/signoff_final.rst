@@ -153,6 +153,14 @@ against 1.21%), as it read 6% above on the layout of 8954345. At the goal rate i
 146.6) um; VSS holds with 0.70 points. IR drop at the goal rate stays open on VDD by
 this estimate.
 
+Rebuild
+-------
+
+``.ci/run`` on a clean clone of d6e5f06 (the same flow files and RTL as 79282b1, with
+an empty HOME and no build folder) ran ``make ci`` to its end with exit 0 in about
+26 minutes, and its flow gave the signed-off layout's DEF and netlist byte for byte
+(sha256 59a3556427b932fd... and 9302bdf9e1f04aa2...).
+
 Not run
 -------
 
