@@ -18,6 +18,8 @@
 #   make lane-stages          worst setup paths at SS into lane stages 3 to 5, routed
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
+#   make rows                 row check: no read of a row whose admission write waits
+#   make rows-bad             the same check failing on a bad case, as it must
 #   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
 #   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
 #   make losses               loss tables of the rate runs: lane 0's issue turns by outcome
@@ -94,6 +96,7 @@ ci:
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
 	$(MAKE) bench-progress-bad bench-limitdrop-bad
 	$(MAKE) losses losses-bad
+	$(MAKE) rows rows-bad
 	$(MAKE) grid-power-bad grid-goal-ir-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
@@ -145,6 +148,19 @@ signoff:
 	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: signoff
+
+# ---------------------------------------------------------------- row check of the admissions
+
+# The row check bench (tb/dmt_rows_tb.sv) runs the twelve bench runs and fails where a step or a
+# macro read meets a row whose admission write has not reached its macro; the bad case loses
+# row B's writes and passes only when the check stops the run.
+rows:
+	tests/run_rows.sh verilator
+
+rows-bad:
+	tests/run_rows.sh --bad verilator
+
+.PHONY: rows rows-bad
 
 # ---------------------------------------------------------------- measures of the routed design
 

@@ -192,9 +192,10 @@ module dmt_lane
 
   // late row B read
   logic           late_read;
-  logic           late_granted;
   logic [5:0]     late_context;
   logic           port_lost;
+  logic           row_b_held;
+  logic [5:0]     row_b_held_context;
 
   // stage 1 registers used by stage 2
   logic        stage1_valid;
@@ -212,6 +213,8 @@ module dmt_lane
     .claim_context        (issue_context),
     .release_valid        (fill_release),
     .release_context      (stage1_context),
+    .unwritten_valid      (row_b_held),
+    .unwritten_context    (row_b_held_context),
     .root_valid           (root_start),
     .root_context         (stage1_context),
     .root_t_max           (root_t_max),
@@ -302,7 +305,7 @@ module dmt_lane
   assign resident_issue = slot_resident && !hold;
   assign fill_open      = !slot_resident && fill_turn && !hold;
   assign probe          = fill_open && ready_valid;
-  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held;
+  assign admit_ready    = fill_open && !ready_valid && free_valid && !admit_held && !row_b_held;
   assign issue_admit    = admit_ready && admit_valid;
   assign issue_valid    = resident_issue || probe || issue_admit;
   assign issue_fill     = probe || issue_admit;
@@ -322,13 +325,11 @@ module dmt_lane
 
   // Row B serves an admission's write and two reads: t_min and t_max of a root step in
   // stage 1, and the leaf fields of a level-2 step in stage 11, whose data goes to the leaf
-  // queue in stage 12. An admission goes first, since a slot that it leaves empty stays so
-  // for two turns; then the late read. A step that loses the port is squashed at commit,
-  // unless it is a level-2 step without leaves, and issues again in its slot next turn.
+  // queue in stage 12. The late read goes first; an admission that meets it is held one
+  // write deep (dmt_lane_row_b), and a root step that loses the port is squashed and
+  // issues again in its slot next turn.
   assign late_read    = carry_valid[3] && carry_step[3].level == 2'd2 && carry_answer[3].hit;
-  assign late_granted = late_read && !issue_admit;
   assign late_context = carry_step[3].context_index;
-  assign port_lost    = late_granted && issue_root;
 
   // ray state macros: an admission writes rows A and B; row A is read by every issue
   logic [255:0] state_a_read;
@@ -343,13 +344,20 @@ module dmt_lane
     .read_data    (state_a_read)
   );
 
-  dmt_sram_64x256 u_state_b (
-    .clk          (clk),
-    .chip_enable  (late_granted || (issue_valid && issue_root)),
-    .write_enable (issue_admit),
-    .address      (late_granted ? late_context : issue_context),
-    .write_data   (admit_state_b),
-    .read_data    (state_b_read)
+  dmt_lane_row_b u_row_b (
+    .clk                (clk),
+    .rst                (rst),
+    .late_read          (late_read),
+    .late_context       (late_context),
+    .issue_valid        (issue_valid),
+    .issue_root         (issue_root),
+    .issue_admit        (issue_admit),
+    .issue_context      (issue_context),
+    .admit_row          (admit_state_b),
+    .admit_held         (row_b_held),
+    .admit_held_context (row_b_held_context),
+    .root_lost          (port_lost),
+    .read_data          (state_b_read)
   );
 
   // stack: a root step reads nothing
@@ -735,7 +743,6 @@ module dmt_lane
       carry_step[k]   <= carry_step[k-1];
       carry_answer[k] <= carry_answer[k-1];
     end
-    carry_step[4].squashed <= carry_step[3].squashed || (late_read && !late_granted);
   end
 
   // the ray id is needed only by steps on level-2 nodes
@@ -786,9 +793,9 @@ module dmt_lane
   assign answer12 = carry_answer[4];
   assign valid12  = carry_valid[4] && !flush_clear;
 
-  // Leaves: children of a level-2 node. The step is squashed when the queue has no room,
-  // or when it has leaves but lost row B; a root step that lost its row or its t_best
-  // write is squashed too.
+  // Leaves: children of a level-2 node. The step is squashed when the queue has no room;
+  // a root step that lost row B or its t_best write is squashed too. The late read that
+  // gives the leaves their ray always has the port (dmt_lane_row_b).
   logic       leaf_step;
   logic       leaf_room;
   logic       leaves_fit;
@@ -984,9 +991,14 @@ module dmt_lane
                    flush_hold || flush_clear
                    || (issue_valid && !issue_fill && $past(stage12_select) == CONTEXTS'(1) << issue_context));
 
+  // Only a root step is squashed before stage 12 (row B's port, the t_best write), so a
+  // squashed step never sends leaves: squash12's leaf term decides nothing.
+  assert property (@(posedge clk) disable iff (rst)
+                   carry_valid[4] && step12.squashed |-> step12.root && step12.level == 2'd0);
+
   // leaves leave with the row B that the late read of the cycle before brought
   assert property (@(posedge clk) disable iff (rst)
-                   leaves_send |-> $past(late_granted) && $past(late_context) == step12.context_index);
+                   leaves_send |-> $past(late_read) && $past(late_context) == step12.context_index);
 
   // the stack holds at most seven entries after a commit, and no push goes past eight
   assert property (@(posedge clk) disable iff (rst)

@@ -22,6 +22,11 @@ module dmt_lane_contexts
   input  logic                                release_valid,
   input  logic [5:0]                          release_context,
 
+  // an admitted context whose row B write waits in the hold register (dmt_lane_row_b):
+  // it is no ready candidate until the write is done
+  input  logic                                unwritten_valid,
+  input  logic [5:0]                          unwritten_context,
+
   // stage 2: a root step starts t_best at t_max; a result taken in the same cycle has the
   // one write of t_best, and the root step is then refused and squashed
   input  logic                                root_valid,
@@ -123,10 +128,17 @@ module dmt_lane_contexts
   logic [CONTEXTS-1:0][30:0]              t_best;
   logic [CONTEXTS-1:0][5:0]               best_leaf;
 
+  // root write of t_best waiting for the write port (see the t_best write below)
+  logic        pending_valid;
+  logic [5:0]  pending_context;
+  logic [31:0] pending_t_max;
+
   // read ports
   assign issue_root          = root[issue_context];
   assign issue_stack_pointer = stack_pointer[issue_context];
-  assign step_t_best         = {1'b0, t_best[step_context]};
+  assign step_t_best         = (pending_valid && step_context == pending_context)
+                               ? pending_t_max
+                               : {1'b0, t_best[step_context]};
   assign count_read          = step_count[count_context];
   assign ending_hit          = hit[ending_context];
   assign ending_limit        = limit[ending_context];
@@ -162,17 +174,41 @@ module dmt_lane_contexts
     end
   end
 
-  // t_best write: a take, else a root step's t_max
+  // t_best write: a take, else a root step's t_max. A root write that meets a take waits
+  // one cycle in the pending register, since results never come in consecutive cycles;
+  // a pending write goes first, and a root step that finds the pending register waiting
+  // on a second take is refused as before.
+  logic        pending_write;
   logic        t_write_root;
   logic [31:0] t_write_value;
 
-  assign root_refused  = root_valid && result_take;
-  assign t_write_root  = root_valid && !result_take;
-  assign t_write_value = result_take ? result_t : root_t_max;
+  assign pending_write = pending_valid && !result_take;
+  assign root_refused  = root_valid && result_take && pending_valid;
+  assign t_write_root  = root_valid && !result_take && !pending_valid;
+  assign t_write_value = result_take ? result_t : (pending_valid ? pending_t_max : root_t_max);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (pending_write || !pending_valid) begin
+      pending_valid <= root_valid && (pending_valid || result_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (root_valid && !root_refused) begin
+      pending_context <= root_context;
+      pending_t_max   <= root_t_max;
+    end
+  end
+
+  // a root context has no leaf out, so no result reaches it while its write waits
+  assert property (@(posedge clk) disable iff (rst)
+                   !(pending_valid && result_valid && result_context == pending_context));
 
   // t_max and accepted hits are never negative
   assert property (@(posedge clk) disable iff (rst)
-                   result_take || t_write_root |-> !t_write_value[31]);
+                   result_take || t_write_root || pending_write |-> !t_write_value[31]);
 
   // outstanding leaves of the two contexts that change: one gets leaves, one a result
   logic [5:0] outstanding_leaves;
@@ -224,9 +260,11 @@ module dmt_lane_contexts
 
     // Candidate masks; the candidate taken in this cycle is left out. A fill claims the ready
     // candidate, an admission the free one; both are decoded from their registers, which
-    // settle early in the cycle.
+    // settle early in the cycle. A context whose admission write of row B still waits is
+    // left out too: its step would read the row before the write.
     assign ready_mask[c]  = state[c] == READY && !mark[c]
-                            && !(claim_valid && !claim_admit && ready_context == 6'(c));
+                            && !(claim_valid && !claim_admit && ready_context == 6'(c))
+                            && !(unwritten_valid && unwritten_context == 6'(c));
     assign free_mask[c]   = state[c] == FREE && !(claim_valid && claim_admit && free_context == 6'(c));
     assign ending_mask[c] = state[c] == ENDING && !(record_skip && record_pick_context == 6'(c));
 
@@ -302,7 +340,8 @@ module dmt_lane_contexts
 
     dmt_clock_gate u_best_gate (
       .clk       (clk),
-      .enable    (started || taken || (rooted && t_write_root) || rst),
+      .enable    (started || taken || (rooted && t_write_root)
+                  || (pending_write && pending_context == 6'(c)) || rst),
       .scan_en   (scan_en),
       .gated_clk (best_clk)
     );

@@ -4,10 +4,11 @@
 // 22 multiplies, 17 adds and 4 divides run on five multipliers, four adders and
 // one divider, each unit doing the same operation in the same phase of every
 // 5-cycle step, and its rows are offered 30 cycles after its transfer. A triangle
-// that misses the one-frame cache passes through the same schedule as seven
+// that misses the one-frame cache passes through the same schedule as six
 // operand sets without a ray, beside the rays still in flight; the next ray
-// enters 55 cycles after the frame started. Admitted rays go to a ready lane in
-// rotation; the others leave as records.
+// enters 40 cycles after the frame started. A finished ray that no lane takes
+// moves into a skid register, so the pipeline stops only when both wait.
+// Admitted rays go to a ready lane in rotation; the others leave as records.
 module dmt_setup
   import dmt_pkg::*;
 #(
@@ -94,15 +95,17 @@ module dmt_setup
   localparam int HZ = 8;
 
   // ---------------------------------------------------------------------
-  // pipeline clock: everything stops while the finished ray waits
+  // pipeline clock: everything stops while two finished rays wait
   // ---------------------------------------------------------------------
 
+  // The stop is decided from the two valid flags alone, so that pair_ready
+  // and the link's ready do not wait for a lane's answer.
   logic out_valid;
-  logic out_taken;
+  logic skid_valid;
   logic advance;
   logic step_clk;
 
-  assign advance = !out_valid | out_taken;
+  assign advance = !out_valid | !skid_valid;
 
   dmt_clock_gate u_clock_gate (
     .clk       (clk),
@@ -155,15 +158,18 @@ module dmt_setup
   assign key_match = frame_valid & key_equal;
 
   // frame events at frame cycle f = 5 * frame_count + phase
-  logic load_p2;
-  logic rows_first;
-  logic rows_second;
-  logic rows_third;
-  logic keep_e1;
-  logic cross_v;
+  logic rows_e2_z;
+  logic rows_e2_x;
+  logic rows_e2_y;
+  logic rows_e2_end;
   logic cross_u_xy;
   logic cross_u_z;
-  logic cross_h;
+  logic rows_n;
+  logic rows_e1;
+  logic cross_uv;
+  logic cross_v_z;
+  logic cross_h_xy;
+  logic cross_h_z;
   logic det_check;
   logic inverse_load;
   logic products_uv_xy;
@@ -171,26 +177,47 @@ module dmt_setup
   logic products_uv_z;
   logic products_h_z;
 
-  assign load_p2        = frame_mode & (frame_count == 4'd0) & phase[4];
-  assign rows_first     = frame_mode & (frame_count == 4'd1) & phase[4];
-  assign rows_second    = frame_mode & (frame_count == 4'd2) & phase[4];
-  assign rows_third     = frame_mode & (frame_count == 4'd3) & phase[4];
-  assign keep_e1        = frame_mode & (frame_count == 4'd4) & phase[4];
-  assign cross_v        = frame_mode & (frame_count == 4'd5) & phase[4];
-  assign cross_u_xy     = cross_v;
-  assign cross_u_z      = frame_mode & (frame_count == 4'd6) & phase[0];
-  assign cross_h        = frame_mode & (frame_count == 4'd6) & phase[4];
-  assign det_check      = frame_mode & (frame_count == 4'd8) & phase[4];
-  assign inverse_load   = frame_mode & (frame_count == 4'd9) & phase[4];
-  assign products_uv_xy = frame_mode & (frame_count == 4'd10) & phase[3];
-  assign products_h_xy  = frame_mode & (frame_count == 4'd10) & phase[4];
-  assign products_uv_z  = frame_mode & (frame_count == 4'd11) & phase[1];
-  assign products_h_z   = frame_mode & (frame_count == 4'd11) & phase[2];
+  assign rows_e2_z      = frame_mode & (frame_count == 4'd0) & phase[3];
+  assign rows_e2_x      = frame_mode & (frame_count == 4'd0) & phase[4];
+  assign rows_e2_y      = frame_mode & (frame_count == 4'd1) & phase[0];
+  assign rows_e2_end    = frame_mode & (frame_count == 4'd1) & phase[3];
+  assign cross_u_xy     = frame_mode & (frame_count == 4'd2) & phase[4];
+  assign cross_u_z      = frame_mode & (frame_count == 4'd3) & phase[0];
+  assign rows_n         = frame_mode & (frame_count == 4'd3) & phase[4];
+  assign rows_e1        = frame_mode & (frame_count == 4'd4) & phase[4];
+  assign cross_uv       = frame_mode & (frame_count == 4'd5) & phase[4];
+  assign cross_v_z      = frame_mode & (frame_count == 4'd6) & phase[0];
+  assign cross_h_xy     = frame_mode & (frame_count == 4'd6) & phase[4];
+  assign cross_h_z      = frame_mode & (frame_count == 4'd7) & phase[0];
+  assign det_check      = cross_uv;
+  assign inverse_load   = cross_h_xy;
+  assign products_uv_xy = frame_mode & (frame_count == 4'd7) & phase[3];
+  assign products_h_xy  = frame_mode & (frame_count == 4'd7) & phase[4];
+  assign products_uv_z  = frame_mode & (frame_count == 4'd8) & phase[1];
+  assign products_h_z   = frame_mode & (frame_count == 4'd8) & phase[2];
 
   // A new triangle starts a frame at a step end. The frame's first ray enters
-  // at f = 54, while the last products are still captured (see below).
+  // at f = 39, while the last products are still captured (see below).
+  // The step ends where a ray may enter are registered a cycle early, in phase
+  // 3, so that pair_ready and the link's ready see one flop instead of the
+  // phase and frame count decode. Neither frame_mode nor frame_count changes
+  // from phase 3 to phase 4.
+  logic entry_window;
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
+      entry_window <= 1'b0;
+    end else begin
+      entry_window <= phase[3] & (!frame_mode | (frame_count == 4'd7));
+    end
+  end
+
   assign frame_start = step_end & !frame_mode & pair_valid & pair_held & !key_match;
-  assign ray_enter   = step_end & (!frame_mode | products_h_xy) & pair_valid & pair_held & key_match;
+  assign ray_enter   = entry_window & pair_valid & pair_held & key_match;
+
+  // the early window is the step end of a ray's entry
+  assert property (@(posedge clk) disable iff (rst)
+                   entry_window == (step_end & (!frame_mode | products_h_xy)));
   assign pair_ready  = advance & ray_enter;
 
   always_ff @(posedge step_clk) begin
@@ -288,17 +315,17 @@ module dmt_setup
     for (int k = 0; k < 3; k++) begin
       if (ray_enter) begin
         o[k] <= pair_ray[96 + 32*k +: 32];
-      end else if (frame_start | rows_second) begin
-        o[k] <= p1[k];
-      end else if (load_p2) begin
+      end else if (frame_start | cross_u_xy) begin
         o[k] <= p2[k];
+      end else if (rows_e2_x) begin
+        o[k] <= p1[k];
       end
       if (ray_enter) begin
         d[k] <= pair_ray[192 + 32*k +: 32];
-      end else if (rows_first | rows_second | keep_e1) begin
-        d[k] <= w[k];
-      end else if (load_p2 | rows_third) begin
+      end else if (frame_start) begin
         d[k] <= n[k];
+      end else if (cross_u_xy | rows_e1) begin
+        d[k] <= w[k];
       end else if (inverse_load) begin
         d[k] <= div_out;
       end
@@ -572,18 +599,28 @@ module dmt_setup
   end
 
   // ---------------------------------------------------------------------
-  // frame: seven operand sets pass through the ray schedule without a ray
+  // frame: six operand sets pass through the ray schedule without a ray
   // ---------------------------------------------------------------------
   //
+  // The sets follow the chain e2 -> cu -> det -> inv, and cv and ch fill the
+  // steps between its links. Set A forms e2.z in the idle phase 0 of adder 3,
+  // so that all of e2 has left it by f = 5; the rows [e2]x load element by
+  // element as each component leaves, but never before the last ray of the old
+  // frame has read the element it replaces (rv.z at f = 5, rh.z at f = 7).
+  //
   //   f   set  operands                result
-  //    0  A    o = p1                  e1 = w, in d from f = 10
-  //    5  A'   o = p2, d = n           e2 = w, in d from f = 15
-  //   10  B    r = [n]x,  d = e1       cv = (du, dv, dh), into rv at f = 29
-  //   15  C    r = [e1]x, d = e2       ch, into rh at f = 34; o = p1 gives e1
-  //                                    again, in d from f = 25
-  //   20  D    r = [e2]x, d = n        cu, into ru as it leaves the adders
-  //   30  E    r = cu,    d = e1       det = du; inv = 1/du into d at f = 49
-  //   50  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 53 to 57
+  //    0  A    o = p2                  e2 into the rows [e2]x at f = 3 to 5
+  //    5  D    r = [e2]x, d = n,       cu = (du, dv, dh), into ru as it leaves
+  //            o = p1                  the adders at f = 14 and 15, again from
+  //                                    the third copies at f = 29; e1 = w, in
+  //                                    d from f = 15
+  //   15  E    r = cu, d = e1, o = p2  det = du, inv = 1/du into d at f = 34;
+  //                                    e2 = w, in d from f = 25
+  //   20  B    r = [n]x,  d = e1       cv, into rv as it leaves the adders at
+  //                                    f = 29 and 30
+  //   25  C    r = [e1]x, d = e2       ch, into rh as it leaves the adders at
+  //                                    f = 34 and 35
+  //   35  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 38 to 42
   //
   // [a]x b is the cross product a x b as three dot products with the rows
   // (z, -a.z, a.y), (a.z, z, -a.x), (-a.y, a.x, z). Each z is a zero whose sign
@@ -591,8 +628,8 @@ module dmt_setup
   // fsub(fmul, fmul) in the specification's order. Where b.k is infinite or NaN
   // the product is NaN, but then the exact cross product has an infinite or NaN
   // component too, and the frame is degenerate either way. A row set is read in
-  // cycles 0 to 4 of its set, so the next one may replace it; cv and ch wait in
-  // the second copies of du, dv, dh until the last rows are read.
+  // cycles 0 to 4 of its set, so the next one may replace it; cu waits in the
+  // third copies of du, dv, dh until the last rows are read.
 
   function automatic logic [31:0] negative(input logic [31:0] value);
     return {!value[31], value[30:0]};
@@ -602,23 +639,25 @@ module dmt_setup
     return {!factor_sign, 31'd0};
   endfunction
 
-  // rows of [a]x, a being the d of the set before, against the d that the set
-  // loads; n waits in d through set A' for the first rows
+  // rows of [a]x against the vector b of the set: [n]x with n from the pair
+  // against e1 in d, then [e1]x from d against e2 in w
+  logic [31:0] row_vector [3];
   logic [31:0] row_against [3];
   logic [31:0] rows [9];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      row_against[k] = rows_third ? n[k] : w[k];
+      row_vector[k]  = rows_n ? n[k] : d[k];
+      row_against[k] = rows_n ? d[k] : w[k];
     end
     rows[UX] = cancelling_zero(row_against[0][31]);
-    rows[UY] = negative(d[2]);
-    rows[UZ] = d[1];
-    rows[VX] = d[2];
+    rows[UY] = negative(row_vector[2]);
+    rows[UZ] = row_vector[1];
+    rows[VX] = row_vector[2];
     rows[VY] = cancelling_zero(row_against[1][31]);
-    rows[VZ] = negative(d[0]);
-    rows[HX] = negative(d[1]);
-    rows[HY] = d[0];
+    rows[VZ] = negative(row_vector[0]);
+    rows[HX] = negative(row_vector[1]);
+    rows[HY] = row_vector[0];
     rows[HZ] = cancelling_zero(row_against[2][31]);
   end
 
@@ -647,26 +686,90 @@ module dmt_setup
     product_of[HZ] = mul_out[3];
   end
 
-  // cv and ch as held in the second copies of du, dv and dh; cu as it leaves
-  // adders 0 to 2
-  logic [31:0] cross_held [3];
-  logic [31:0] cross_leaving [3];
+  // Frame loads of r by element. The rows [e2]x come from e2 as it leaves
+  // adder 3, against n of the pair; cu, cv and ch as they leave adders 0 to 2,
+  // and cu again from the third copies of du, dv and dh.
+  logic        frame_load [9];
+  logic [31:0] frame_value [9];
+  logic [31:0] e2_leaving;
 
-  assign cross_held[0]    = ~du[2];
-  assign cross_held[1]    = ~dv[2];
-  assign cross_held[2]    = ~dh[2];
-  assign cross_leaving[0] = add_out[0];
-  assign cross_leaving[1] = add_out[1];
-  assign cross_leaving[2] = add_out[2];
+  assign e2_leaving = add_out[3];
+
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      frame_load[k]  = rows_n | rows_e1;
+      frame_value[k] = rows[k];
+    end
+
+    // rows [e2]x as e2 leaves adder 3
+    if (rows_e2_z) begin
+      frame_load[UX]  = 1'b1;
+      frame_value[UX] = cancelling_zero(n[0][31]);
+      frame_load[UY]  = 1'b1;
+      frame_value[UY] = negative(e2_leaving);
+      frame_load[VX]  = 1'b1;
+      frame_value[VX] = e2_leaving;
+      frame_load[VY]  = 1'b1;
+      frame_value[VY] = cancelling_zero(n[1][31]);
+    end
+    if (rows_e2_x) begin
+      frame_load[HY]  = 1'b1;
+      frame_value[HY] = e2_leaving;
+    end
+    if (rows_e2_y) begin
+      frame_load[HX]  = 1'b1;
+      frame_value[HX] = negative(e2_leaving);
+      frame_load[UZ]  = 1'b1;
+      frame_value[UZ] = e2_leaving;
+      frame_load[VZ]  = 1'b1;
+      frame_value[VZ] = negative(w[0]);
+    end
+    if (rows_e2_end) begin
+      frame_load[HZ]  = 1'b1;
+      frame_value[HZ] = cancelling_zero(n[2][31]);
+    end
+    if (cross_u_xy) begin
+      frame_load[UX]  = 1'b1;
+      frame_value[UX] = add_out[0];
+      frame_load[UY]  = 1'b1;
+      frame_value[UY] = add_out[1];
+    end
+    if (cross_u_z) begin
+      frame_load[UZ]  = 1'b1;
+      frame_value[UZ] = add_out[2];
+    end
+    if (cross_uv) begin
+      frame_load[UX]  = 1'b1;
+      frame_value[UX] = du[3];
+      frame_load[UY]  = 1'b1;
+      frame_value[UY] = dv[3];
+      frame_load[UZ]  = 1'b1;
+      frame_value[UZ] = dh[3];
+      frame_load[VX]  = 1'b1;
+      frame_value[VX] = add_out[0];
+      frame_load[VY]  = 1'b1;
+      frame_value[VY] = add_out[1];
+    end
+    if (cross_v_z) begin
+      frame_load[VZ]  = 1'b1;
+      frame_value[VZ] = add_out[2];
+    end
+    if (cross_h_xy) begin
+      frame_load[HX]  = 1'b1;
+      frame_value[HX] = add_out[0];
+      frame_load[HY]  = 1'b1;
+      frame_value[HY] = add_out[1];
+    end
+    if (cross_h_z) begin
+      frame_load[HZ]  = 1'b1;
+      frame_value[HZ] = add_out[2];
+    end
+  end
 
   always_ff @(posedge step_clk) begin
     for (int k = 0; k < 9; k++) begin
-      if (rows_first | rows_second | rows_third) begin
-        r[k] <= rows[k];
-      end else if ((cross_v && k >= 3 && k < 6) || (cross_h && k >= 6)) begin
-        r[k] <= cross_held[k % 3];
-      end else if ((cross_u_xy && k < 2) || (cross_u_z && k == 2)) begin
-        r[k] <= cross_leaving[k];
+      if (frame_load[k]) begin
+        r[k] <= frame_value[k];
       end else if (products[k]) begin
         r[k] <= product_of[k];
       end
@@ -710,9 +813,11 @@ module dmt_setup
   // output register, holding the complement; row A above the line is zero
   logic [LINE_ADDR_W+15:0] line_id_n;   // {line, id}
   logic [255:0]            row_b_n;
+  logic [255:0]            out_state_a;
+  logic [255:0]            out_state_b;
 
-  assign admit_state_a = {(256 - A_LINE_LSB - LINE_ADDR_W)'(0), ~line_id_n, fields};
-  assign admit_state_b = ~row_b_n;
+  assign out_state_a = {(256 - A_LINE_LSB - LINE_ADDR_W)'(0), ~line_id_n, fields};
+  assign out_state_b = ~row_b_n;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
@@ -739,13 +844,13 @@ module dmt_setup
     .zero_late  (axis_flags[2][3:0]),
     .bad        (out_bad),
     .degenerate (degenerate),
-    .ou         (admit_state_b[B_OU_LSB +: 32]),
-    .ov         (admit_state_b[B_OV_LSB +: 32]),
-    .oh         (admit_state_b[B_OH_LSB +: 32]),
+    .ou         (out_state_b[B_OU_LSB +: 32]),
+    .ov         (out_state_b[B_OV_LSB +: 32]),
+    .oh         (out_state_b[B_OH_LSB +: 32]),
     .os         (os),
-    .du         (admit_state_b[B_DU_LSB +: 32]),
-    .dv         (admit_state_b[B_DV_LSB +: 32]),
-    .dh         (admit_state_b[B_DH_LSB +: 32]),
+    .du         (out_state_b[B_DU_LSB +: 32]),
+    .dv         (out_state_b[B_DV_LSB +: 32]),
+    .dh         (out_state_b[B_DH_LSB +: 32]),
     .ds_finite  (axis_flags[2][4]),
     .r_u        (~r_u[2]),
     .r_v        (~r_v[2]),
@@ -760,6 +865,47 @@ module dmt_setup
   );
 
   // ---------------------------------------------------------------------
+  // skid register: the older of two finished rays
+  // ---------------------------------------------------------------------
+
+  // The offer is the skid register's ray while it holds one, else the output
+  // register's. With the skid register empty, the output register's ray leaves
+  // in any case: taken, or into the skid register.
+  logic [LINE_ADDR_W+A_LINE_LSB-1:0] skid_state_a;
+  logic [255:0]            skid_state_b;
+  logic [2:0]              skid_status;
+  logic                    offer_valid;
+  logic [2:0]              offer_status;
+  logic                    offer_taken;
+  logic                    out_leaves;
+  logic                    skid_load;
+
+  assign offer_valid   = skid_valid | out_valid;
+  assign offer_status  = skid_valid ? skid_status : out_status;
+  assign admit_state_a = skid_valid ? 256'(skid_state_a) : out_state_a;
+  assign admit_state_b = skid_valid ? skid_state_b : out_state_b;
+  assign out_leaves    = out_valid & !skid_valid;
+  assign skid_load     = out_leaves & !offer_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_load) begin
+      skid_valid <= 1'b1;
+    end else if (offer_taken) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_state_a <= out_state_a[LINE_ADDR_W+A_LINE_LSB-1:0];
+      skid_state_b <= out_state_b;
+      skid_status  <= out_status;
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // output: a ready lane in rotation, or the record port
   // ---------------------------------------------------------------------
 
@@ -772,7 +918,7 @@ module dmt_setup
       out_valid <= 1'b0;
     end else if (phase[3]) begin
       out_valid <= out_pending;
-    end else if (out_taken) begin
+    end else if (out_leaves) begin
       out_valid <= 1'b0;
     end
   end
@@ -790,19 +936,23 @@ module dmt_setup
 
   always_comb begin
     admit_valid = '0;
-    admit_valid[chosen] = out_valid & (out_status == STATUS_DONE) & lane_free;
+    admit_valid[chosen] = offer_valid & (offer_status == STATUS_DONE) & lane_free;
   end
 
-  assign direct_valid  = out_valid & (out_status != STATUS_DONE);
-  assign direct_record = {108'd0, out_status, 1'b0, admit_state_a[A_ID_LSB +: 16]};
-  assign out_taken     = (|admit_valid) | (direct_valid & direct_ready);
+  assign direct_valid  = offer_valid & (offer_status != STATUS_DONE);
+  assign direct_record = {108'd0, offer_status, 1'b0, admit_state_a[A_ID_LSB +: 16]};
+  assign offer_taken   = (|admit_valid) | (direct_valid & direct_ready);
 
-  always_ff @(posedge step_clk) begin
+  // on the free clock: a ray leaves the skid register while the pipeline stops
+  always_ff @(posedge clk) begin
     if (rst) begin
       next_lane <= '0;
     end else if (|admit_valid) begin
       next_lane <= (int'(chosen) == LANES - 1) ? LANE_W'(0) : chosen + LANE_W'(1);
     end
   end
+
+  // the output register's ray never leaves in a cycle where a new one is marked
+  assert property (@(posedge clk) disable iff (rst) out_leaves |-> !phase[3]);
 
 endmodule

@@ -11,7 +11,8 @@
 //   bank conflict  the bank did not serve the read (a fill took the bank)
 //   miss retry     the miss table answered retry (no free entry, or a fill in the last
 //                  two cycles)
-//   row B          the step lost row B to an admission, or a root step met a stage-10 read
+//   row B, root    a root step's stage-1 read of row B met a level-2 step's late read
+//   row B, admit   a level-2 step's late read of row B met an admission's write
 //   t_best write   a root step met a result that took the one t_best write
 //   leaf queue     a level-2 step with leaves found no free queue entry
 //   slot rule      a fill failed the slot rule in stage 2 and gave its context back
@@ -22,7 +23,8 @@
 //
 // A step counts in the turn that issued it, once, at its first outcome. Check: the
 // outcomes add up to the window's turns, else BENCH FAIL. +losses_bad leaves the committed
-// step class uncounted, which every rate run has, so that the check is seen to fail.
+// step class uncounted (the t_best write class, counted before, no longer occurs), so
+// that the check is seen to fail.
 module dmt_loss_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -35,13 +37,14 @@ module dmt_loss_tb;
   localparam int CONTEXTS = 64;
 
   typedef enum int {
-    COMMITTED, MISS, BANK, RETRY, ROW_B, T_BEST, LEAF_QUEUE, SLOT_RULE, FLUSH,
+    COMMITTED, MISS, BANK, RETRY, ROW_B, ROW_B_ADMIT, T_BEST, LEAF_QUEUE, SLOT_RULE, FLUSH,
     EMPTY_NO_RAY, EMPTY_FULL, EMPTY_HELD, OUTCOMES
   } outcome_t;
 
   string outcome_name [OUTCOMES] = '{
     "committed step", "miss (context leaves its slot)", "squash: bank conflict",
-    "squash: miss retry", "squash: row B collision", "squash: t_best write refused",
+    "squash: miss retry", "squash: row B, root read lost to a late read",
+    "squash: row B, late read lost to an admission", "squash: t_best write refused",
     "squash: leaf queue full", "fill refused by the slot rule", "flush hold",
     "empty slot: no ready context, no ray from setup",
     "empty slot: no ready context, no free context",
@@ -165,12 +168,6 @@ module dmt_loss_tb;
       end
     end
 
-    // stage 11: a level-2 step that loses row B to an admission
-    if (u_tb.dut.g_lane[0].u_lane.late_read && !u_tb.dut.g_lane[0].u_lane.late_granted
-        && squash_cause[u_tb.dut.g_lane[0].u_lane.late_context] == COMMITTED) begin
-      squash_cause[u_tb.dut.g_lane[0].u_lane.late_context] = ROW_B;
-    end
-
     // stage 12: commit or squash of a step that the bank served
     if (u_tb.dut.g_lane[0].u_lane.carry_valid[4] && u_tb.dut.g_lane[0].u_lane.answer12.hit) begin
       if (u_tb.dut.g_lane[0].u_lane.flush_clear) begin
@@ -178,9 +175,10 @@ module dmt_loss_tb;
       end else if (u_tb.dut.g_lane[0].u_lane.commit12) begin
         count(u_tb.dut.g_lane[0].u_lane.step12.context_index, COMMITTED);
       end else if (u_tb.dut.g_lane[0].u_lane.squash12) begin
+        // a squash with no cause from stages 1 and 2 is a level-2 step's lost late read
         count(u_tb.dut.g_lane[0].u_lane.step12.context_index,
               squash_cause[u_tb.dut.g_lane[0].u_lane.step12.context_index] == COMMITTED
-              ? ROW_B : squash_cause[u_tb.dut.g_lane[0].u_lane.step12.context_index]);
+              ? ROW_B_ADMIT : squash_cause[u_tb.dut.g_lane[0].u_lane.step12.context_index]);
       end else begin
         count(u_tb.dut.g_lane[0].u_lane.step12.context_index, LEAF_QUEUE);
       end

@@ -19,6 +19,7 @@ rtl/dmt_lane.sv
 rtl/dmt_lane_contexts.sv
 rtl/dmt_lane_leaves.sv
 rtl/dmt_lane_record.sv
+rtl/dmt_lane_row_b.sv
 rtl/dmt_lane_slots.sv
 rtl/dmt_lane_stack.sv
 rtl/dmt_lane_stacked_float.sv

@@ -96,8 +96,12 @@ set_design_rules -same_polarity
 # Cells stay grouped by unit for the count; logic still crosses the borders.
 set_keep_hierarchy -all -across
 
-# The instantiated gates stay; more are inferred where they pay.
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_$vt_first
+# The instantiated gates stay; more are inferred in every build. Without
+# -auto: its build with and without gates chose none at 487a3d0 on the
+# layout estimate (57 ps missed against 112 ps), which placement does not
+# bear out (+40.9 ps without gates, +42.6 ps with them), and the build
+# without gates took 7,814 cells more (122,612 against 114,798).
+set_clock_gating -cells ICGx1_ASAP7_75t_$vt_first
 
 # Functional mode constraints; the helper of the port budgets lies in /opt/signoff.
 set ::env(SIGNOFF_MODE) func

@@ -19,5 +19,6 @@ rtl/dmt_lane_slots.sv
 rtl/dmt_lane_stack.sv
 rtl/dmt_lane_leaves.sv
 rtl/dmt_lane_record.sv
+rtl/dmt_lane_row_b.sv
 rtl/dmt_lane.sv
 tests/lane/lane_tb.sv

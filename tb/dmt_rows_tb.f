@@ -1,0 +1,2 @@
+-f tb/dmt_tb.f
+tb/dmt_rows_tb.sv
