@@ -34,7 +34,7 @@
 #   make grid-goal-ir-bad     the solve stopping on a bad power table, as it must
 
 LANES       ?= 1
-SCAN_CHAINS ?= 44
+SCAN_CHAINS ?= 60
 THREADS     ?= 4
 
 # Every RTL unit; packages first.

@@ -30,6 +30,9 @@
     "rtl/dmt_secant.sv",
     "rtl/dmt_secant_delay.sv",
     "rtl/dmt_secant_divide.sv",
+    "rtl/dmt_setup_queue.sv",
+    "rtl/dmt_setup_frames.sv",
+    "rtl/dmt_setup_frame.sv",
     "rtl/dmt_setup.sv",
     "rtl/dmt_setup_beat.sv",
     "rtl/dmt_setup_reciprocal.sv",
@@ -92,7 +95,8 @@
       "+test=reset +seed=5",
       "+test=registers",
       "+test=sametri",
-      "+test=evict +seed=6 +then=starve"
+      "+test=evict +seed=6 +then=starve",
+      "+test=frames +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

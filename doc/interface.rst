@@ -88,11 +88,14 @@ A beat whose type is not the one expected next (a triangle beat first, a second 
 beat, or a type other than 1 and 2) is accepted, dropped and sets ERROR.protocol. The
 beat that was expected is still expected. Reserved bits are ignored.
 
-req_ready is low while the clk domain is in reset and while no lane has a free
-context. A ray with a NaN or infinite origin or direction component, a NaN t_min or
+req_ready is low while the clk domain is in reset and while the setup unit's ray queue
+cannot take the pair that the block holds: the queue is full, or the pair starts a new
+triangle and no frame register or frame engine is free (DMT specification, Setup queue
+and frame units). A ray with a NaN or infinite origin or direction component, a NaN t_min or
 t_max, t_min < 0, t_min > t_max, or a zero direction gets a record with status
 bad_ray. A triangle whose frame cannot be inverted gets status degenerate for each of
-its rays. t_max may be +infinity.
+its rays. A ray that is both bad and on a degenerate triangle gets bad_ray. t_max may
+be +infinity.
 
 Hit link
 --------
@@ -179,7 +182,8 @@ Offset  Register        Acc  Content
 ======= =============== ==== =====================================================
 0x000   ID              RO   0x444D5400 + LANES
 0x004   CONTROL         WO   bit 0: write 1 to start a flush; reads return 0
-0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane)
+0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane; rays
+                             may still wait in the setup queue)
 0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096; compared
                              at each commit as count >= STEP_LIMIT, so a write
                              takes effect at each ray's next committed step
@@ -212,8 +216,10 @@ domain can be held in reset alone by stopping its clock while rst_n rises.
 Domain in reset       Effect
 ===================== ============================================================
 clk                   every context is freed and its ray lost without a record;
-                      req_ready and hit_valid are low; l1_req_valid is low and L1
-                      responses are dropped; the cache is emptied; STEP_LIMIT,
+                      a ray beat held without its triangle beat and the rays in
+                      the setup queue are dropped, and a ray beat is expected
+                      next; req_ready and hit_valid are low; l1_req_valid is low
+                      and L1 responses are dropped; the cache is emptied; STEP_LIMIT,
                       ERROR and the counters take their reset values; no register
                       access is acknowledged
 rclk                  reg_ack is low; no register access is acknowledged

@@ -19,8 +19,8 @@ Units
 Unit         Count  Function
 ============ ====== =====================================================================
 dmt_ingress  1      takes the two request beats, checks their types, holds the pair
-dmt_setup    1      local frame and per-ray coefficients in FP32, one ray every 5 cycles;
-                    frame cache; picks the lane
+dmt_setup    1      queue of eight rays, local frame on frame units of its own, per-ray
+                    coefficients in FP32, one ray every 5 cycles; picks the lane
 dmt_lane     LANES  64 contexts, 13 issue slots, one bisection step issued per cycle
 dmt_xbar     1      lanes-by-banks request crossbar and banks-by-lanes return crossbar
 dmt_bank     4      one-cycle read: data and tag macros, tag compare, way select
@@ -43,8 +43,9 @@ operations. x * 8 and x * 0.125 are fmul by the constant.
 Local frame
 -----------
 
-The setup unit computes the frame of a triangle once and keeps it for the next
-triangle beat with the same p0, p1, p2 and n (bits [447:64] equal).
+The setup unit computes the frame of a triangle once and keeps it for the following
+triangle beats with the same p0, p1, p2 and n (bits [447:64] equal), as Setup queue and
+frame units describes.
 
 ::
 
@@ -72,6 +73,73 @@ r.z*x.z:
 u and v are barycentric coordinates on the base triangle, s = u + v, and h is the
 height in height steps. A grid coordinate is eight times u or v: the level-3 grid has
 vertices at integer x = 8u, y = 8v.
+
+Setup queue and frame units
+---------------------------
+
+The ray schedule takes a ray every 5 cycles, and a frame takes 43 cycles of dependent
+FP32 operations. So that no frame stands in the ray schedule, rays wait in a queue of
+ten ahead of it, and each new triangle's frame is computed on frame units of their own
+while the rays of the triangles before it still enter.
+
+Entry. The ingress offers a pair. In the cycle after the pair appears, the queue has
+compared its triangle (bits [447:64]) with the newest triangle that it took. A pair on
+the newest triangle takes that triangle's tag. Any other pair needs a free tag and a
+free frame engine; it takes the tag, starts its frame and becomes the newest triangle.
+A pair waits while the queue holds ten rays, or while no tag or no engine is free. The
+entry decisions are registered, so the ingress's ready sees a few gates after
+flip-flops. With the two beats, the compare cycle and the entry, the ingress gives a
+pair every 3 cycles at most, faster than the schedule takes rays.
+
+Tags. There are three frame registers, tags 0 to 2. A tag is free when no queued ray
+holds it and it is not the newest triangle's, so the newest frame stays for the next
+pair on the same triangle, as a one-frame cache would. A ray copies its frame (ru, rv,
+rh and p0) into the schedule's step registers as it enters, so a frame register is
+free as soon as its last ray has entered. The three registers hold the frame whose rays
+enter, the next one, and the one being computed.
+
+Frame units. Two engines, each with one multiplier and one adder, share one reciprocal
+unit, which takes an operand every cycle. An engine works through the operations of
+Local frame in their order on a fixed schedule of 42 cycles, and its frame register is
+done 43 cycles after the start. A free-running toggle lets engine 0 start only on even
+cycles and engine 1 only on odd ones, and an engine's reciprocal issue falls 21 cycles
+after its start, in a cycle of the other engine's parity, so the two never issue it in
+the same cycle. Together they take a new frame every 21 cycles.
+
+Head. The oldest queued ray enters at the end of a 5-cycle step once its frame register
+is done and the schedule runs. A degenerate frame gives each of its rays status
+degenerate, as in Local frame. Finished rays leave the schedule into four waiting rows,
+oldest first, from which the lanes take them in rotation and the record port takes the
+others. The schedule stops only while every waiting row and the output register hold a
+ray, so a burst of free issue slots in a lane finds rays ready.
+
+Reset of the clk domain empties the queue and the waiting rows, frees every tag and
+stops both engines; a flush leaves them alone, since a frame depends on the triangle
+beat alone.
+
+Sizes. A pair on a new triangle that enters behind q - 1 queued rays finds 5(q - 1)
+cycles of entries ahead of it, and its frame is done 43 cycles after its start, which
+follows the pair's arrival by the compare cycle. With q = 10 that is 45 cycles against
+44, so a full queue hides the frame; with q = 8 the head waits for it. The loss bench
+on the workload run measured, for the depths of the queue, the waiting rows and the
+lane's leaf queue (make losses; runs, Frame lookahead):
+
+============ ============= ========== =========================== ===================
+Queue        Waiting rows  Leaf queue Workload, steps a lane-cycle Setup, rays a cycle
+============ ============= ========== =========================== ===================
+10           1             4          0.8719                      0.1573
+10           1             8          0.8906                      0.1594
+10           2             4          0.8981                      --
+10           4             4          0.9067                      --
+10           2             6          0.9086                      --
+10           2             8          0.9127                      0.1634
+10           4             8          0.9189                      --
+8            2             8          0.8980                      0.1605
+8            4             6          0.9090                      0.1632
+10           4             6          0.9202                      0.1650
+============ ============= ========== =========================== ===================
+
+One waiting row is the former skid register. The RTL holds a queue of ten, four waiting rows and a leaf queue of six entries.
 
 Crossing coefficients
 ---------------------
@@ -601,8 +669,8 @@ Reset, test and clock gating
   enable OR the domain's synchronised reset, so gated registers take their reset,
   and its test enable is scan_en.
 * An SRAM's chip enable is low when the macro is not read or written.
-* Scan: chains stay within one clock domain, at most 640 flip-flops a chain, 44 chains
-  (41 needed for the 26,048 flip-flops of clk, one for the 64 of rclk, two spare).
+* Scan: chains stay within one clock domain, at most 640 flip-flops a chain, 60 chains
+  (59 for the 37,113 flip-flops of clk, one for the 64 of rclk).
   The layout flow swaps each flip-flop for the kit's scan flop after the floorplan and
   stitches the chains by location after a first global placement. The scan flop stores
   the complement of SI while scan_en is high, so each link of a chain inverts. Every
@@ -947,6 +1015,11 @@ limitdrop    after steplimit in the same simulation (+then=limitdrop): cold miss
              entries; more than 16 L1 requests after the write, at least one record
              with status step_limit, every record within the bound (make
              bench-limitdrop-bad: the case fails when the limit is not lowered)
+frames       the setup queue and frame units on 237 triangles: runs of 2 and 1 ray on
+             new triangles back to back, alternating and older triangles, degenerate
+             frames among good ones, a new triangle and a hold of 4,000 cycles with the
+             queue full, a reset and a flush with frames in flight. Records of rays
+             that end in setup come in acceptance order
 ============ ==========================================================================
 
 The L1 model refuses a request for a line that is outstanding or certainly cached,

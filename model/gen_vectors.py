@@ -1244,6 +1244,156 @@ def run_special_exact():
 
 
 # ---------------------------------------------------------------------------
+# Setup queue and frame units
+# ---------------------------------------------------------------------------
+
+FRAMES_LINES = 8            # blocks that the run's triangles share
+FRAMES_POOL = 88            # rays of a case d pool, more than the contexts and the queue hold
+FRAMES_HELD_RUNS = 36       # runs of 3 in each case e pool
+FRAMES_HELD_GOOD = 24       # its first runs, all on good triangles
+
+
+def run_frames():
+    """Rays for the setup queue and its frame units in seven cases, a to g. Word k of
+    frames.group.hex gives ray k's case (0 to 6) in bits [15:8] and its group within the
+    case in bits [7:0]. Almost every run of rays is on a new triangle, and the triangles
+    share eight blocks so that the walks hit the cache.
+
+    a: runs of 2 (group 0), then runs of 1 (group 1)
+    b: one ray each on A B A B ..., then C D C A, then E E' E, where E' differs from E in
+       its line only
+    c: runs of 2 on good and degenerate triangles (det zero, or an infinite vertex), with
+       a bad ray in one good and one degenerate run
+    d: two rounds of a pool (group 2r: 88 rays on one triangle, then 22 runs of 4) and
+       four rays on a new triangle (group 2r + 1)
+    e: three rounds (group r) of r rays on one triangle and 36 runs of 3, of which the
+       last twelve alternate between good and degenerate triangles
+    f, g: runs of 2
+    """
+    rng = random.Random(1016)
+    run = Run("frames")
+    lines = spread_lines(rng, FRAMES_LINES, 0x7F3A0)
+    blocks = [encode_block(smooth_target(rng), rng.choice((3, 4, 5)), rng.choice((1, 2, 3)))
+              for _ in lines]
+    run.groups = []
+    made = [0]
+
+    def next_line():
+        k = made[0] % FRAMES_LINES
+        made[0] += 1
+        return lines[k], blocks[k]
+
+    def good():
+        line, block = next_line()
+        return random_patch(rng, line, block=block)
+
+    def collinear():
+        # p2 - p0 = 2 (p1 - p0) exactly in FP32, so det is zero
+        line, block = next_line()
+        p0 = (float(made[0]), float(2 * made[0]), float(-made[0]))
+        return Patch(p0, vec_add(p0, (1.0, 0.5, 0.25)), vec_add(p0, (2.0, 1.0, 0.5)),
+                     (0.0, 0.0, 1.0 / 256), line, block)
+
+    def in_plane():
+        line, block = next_line()
+        p0 = (float(made[0]), 0.5, -float(made[0]))
+        return Patch(p0, vec_add(p0, (1.0, 0.0, 0.0)), vec_add(p0, (0.0, 1.0, 0.0)),
+                     (0.5, 0.5, 0.0), line, block)
+
+    def infinite_vertex():
+        patch = good()
+        p0 = list(patch.p0)
+        p0[rng.randrange(3)] = rng.choice((model.FP_INF, 0xFF800000))
+        patch.beat = model.triangle_beat(tuple(p0), patch.p1, patch.p2, patch.n,
+                                         patch.line_address)
+        return patch
+
+    def add(patch, count, phase, group=0):
+        fill_rays(run, rng, patch, count, GENTLE_KINDS)
+        run.groups += [phase << 8 | group] * count
+
+    def add_kept(patch, geometry, status, phase, group=0):
+        _, result = run.add_unchecked(geometry, patch)
+        assert model.record_fields(result["record"])["status"] == status
+        run.groups.append(phase << 8 | group)
+
+    def add_degenerate(patch, count, phase, group=0):
+        for _ in range(count):
+            add_kept(patch, random_ray(rng, patch, "surface"), model.STATUS_DEGENERATE,
+                     phase, group)
+
+    def add_bad(patch, phase):
+        t_min, t_max, origin, direction = random_ray(rng, patch, "surface")
+        add_kept(patch, (t_min, t_max, (model.FP_NAN,) + origin[1:], direction),
+                 model.STATUS_BAD_RAY, phase)
+
+    # a: new triangles back to back
+    for _ in range(20):
+        add(good(), 2, 0, 0)
+    for _ in range(20):
+        add(good(), 1, 0, 1)
+
+    # b: alternating triangles, an older triangle again, one frame on two lines
+    first, second = good(), good()
+    for k in range(12):
+        add(first if k % 2 == 0 else second, 1, 1)
+    third, fourth = good(), good()
+    for patch in (third, fourth, third, first):
+        add(patch, 1, 1)
+    same = good()
+    index = lines.index(same.line_address)
+    moved = Patch(same.p0r, same.p1r, same.p2r, same.nr, lines[(index + 1) % FRAMES_LINES],
+                  blocks[(index + 1) % FRAMES_LINES])
+    assert (same.beat ^ moved.beat) >> 448 and (same.beat ^ moved.beat) & ((1 << 448) - 1) == 0
+    for patch in (same, moved, same):
+        add(patch, 1, 1)
+
+    # c: degenerate frames between good ones, a bad ray in a good and a degenerate run
+    add(good(), 2, 2)
+    patch = collinear()
+    add_degenerate(patch, 1, 2)
+    add_bad(patch, 2)
+    for shape in (infinite_vertex, in_plane, infinite_vertex):
+        patch = good()
+        if shape is in_plane:
+            add_bad(patch, 2)
+            add(patch, 1, 2)
+        else:
+            add(patch, 2, 2)
+        add_degenerate(shape(), 2, 2)
+    add(good(), 2, 2)
+
+    # d: a pool that fills every context and the queue, then a new triangle
+    add(good(), FRAMES_POOL, 3, 0)
+    add(good(), 4, 3, 1)
+    for _ in range(FRAMES_POOL // 4):
+        add(good(), 4, 3, 2)
+    add(good(), 4, 3, 3)
+
+    # e: runs of 3 behind a lead-in of 0, 1 or 2 rays, which moves the link's stop against
+    # the runs. Degenerate runs come only once the good ones can fill every context: a
+    # degenerate ray at the head waits for the held hit link and would stop the link with
+    # the contexts still free.
+    for lead in range(3):
+        if lead:
+            add(good(), lead, 4, lead)
+        for k in range(FRAMES_HELD_RUNS):
+            if k >= FRAMES_HELD_GOOD and k % 2 == 1:
+                add_degenerate(collinear() if k % 4 == 1 else infinite_vertex(), 3, 4, lead)
+            else:
+                add(good(), 3, 4, lead)
+
+    # f, g: runs of 2, for the reset and the flush
+    for phase in (5, 6):
+        for _ in range(24):
+            add(good(), 2, phase)
+
+    assert len(run.groups) == len(run.rays)
+    run.meta_extra = [7, 0, 0]
+    return run
+
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
@@ -1271,6 +1421,8 @@ def write_run(run):
         write_lines(base + ".exp2.hex", run.records2, 32)
     if run.name in STEP_FILES:
         write_lines(base + ".steps.hex", run.steps, 8)
+    if hasattr(run, "groups"):
+        write_lines(base + ".group.hex", run.groups, 8)
 
 
 def summary(run):
@@ -1311,10 +1463,10 @@ RUNS = dict(workload=run_workload, single=run_single, steady=run_steady, misses=
             flush=run_flush, steplimit=run_steplimit, special=run_special,
             protocol=run_protocol, reset=run_reset, sametri=run_sametri, evict=run_evict,
             evict_ways=run_evict_ways, flush_busy=run_flush_busy, starve=run_starve,
-            special_exact=run_special_exact)
+            special_exact=run_special_exact, frames=run_frames)
 
 # runs that also write each ray's model steps (NAME.steps.hex)
-STEP_FILES = ("special_exact",)
+STEP_FILES = ("special_exact", "frames")
 
 
 def main(names):

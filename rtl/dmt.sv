@@ -6,7 +6,7 @@ module dmt
   import dmt_pkg::*;
 #(
   parameter int LANES       = 1,
-  parameter int SCAN_CHAINS = 44
+  parameter int SCAN_CHAINS = 60
 ) (
   // core clock and reset
   input  logic                   clk,

@@ -5,7 +5,7 @@
 module dmt_lane_leaves
   import dmt_pkg::*;
 #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 6,
   // a leaf's own fields (path and heights), and its ray's context and id
   localparam int LABEL_W = L_ID_LSB - L_H2_LSB,
   localparam int OWNER_W = LEAF_W - L_ID_LSB

@@ -12,6 +12,9 @@ package dmt_pkg;
   localparam int SET_W         = 6;    // VA[13:8]
   localparam int TAG_W         = 26;   // VA[39:14]
   localparam int HEIGHT_W      = 11;
+
+  // a ray in the setup unit's queue: {id, line, t_min, t_max, direction, origin}
+  localparam int RAY_ROW_W     = 16 + LINE_ADDR_W + 64 + 192;
   localparam int STEP_LIMIT_W  = 13;
   localparam int STEP_LIMIT_RESET = 4096;
 

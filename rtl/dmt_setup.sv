@@ -1,14 +1,14 @@
 // Setup unit: moves each ray into its triangle's local frame and forms the ray
 // state rows A and B (specification, sections "Local frame", "Crossing
-// coefficients" and "Block floating point"). A ray enters every fifth cycle; its
-// 22 multiplies, 17 adds and 4 divides run on five multipliers, four adders and
-// one divider, each unit doing the same operation in the same phase of every
-// 5-cycle step, and its rows are offered 30 cycles after its transfer. A triangle
-// that misses the one-frame cache passes through the same schedule as six
-// operand sets without a ray, beside the rays still in flight; the next ray
-// enters 40 cycles after the frame started. A finished ray that no lane takes
-// moves into a skid register, so the pipeline stops only when both wait.
-// Admitted rays go to a ready lane in rotation; the others leave as records.
+// coefficients" and "Block floating point"). Rays wait in a queue of eight,
+// whose entry starts each new triangle's frame on frame units of their own, so
+// the frame is ready before its first ray reaches the head. A ray enters every
+// fifth cycle once its frame is done; its 22 multiplies, 17 adds and 4 divides
+// run on five multipliers, four adders and one divider, each unit doing the same
+// operation in the same phase of every 5-cycle step, and its rows are offered 30
+// cycles after its entry. A finished ray that no lane takes moves into a skid
+// register, so the pipeline stops only when both wait. Admitted rays go to a
+// ready lane in rotation; the others leave as records.
 module dmt_setup
   import dmt_pkg::*;
 #(
@@ -129,156 +129,117 @@ module dmt_setup
   end
 
   // ---------------------------------------------------------------------
-  // frame cache and entry
+  // queue, frame units and entry
   // ---------------------------------------------------------------------
 
-  // key = {n, p2, p1, p0}, triangle beat bits [447:64]
-  logic [383:0] key;
-  logic         frame_valid;
-  logic         frame_mode;
-  logic [3:0]   frame_count;
-  logic         key_match;
-  logic         frame_start;
-  logic         ray_enter;
+  logic                 start_valid;
+  logic                 start_ready;
+  logic [1:0]           start_tag;
+  logic [383:0]         start_triangle;
+  logic                 head_valid;
+  logic [RAY_ROW_W-1:0] head_ray;
+  logic [1:0]           head_tag;
+  logic                 head_take;
 
-  // the key compare is registered; it holds for the pair at the input when that
-  // pair was there in the cycle before and was not taken then
-  logic key_equal;
-  logic pair_held;
+  dmt_setup_queue #(.DEPTH(10)) u_queue (
+    .clk            (clk),
+    .rst            (rst),
+    .pair_valid     (pair_valid),
+    .pair_ready     (pair_ready),
+    .pair_ray       (pair_ray),
+    .pair_triangle  (pair_triangle),
+    .start_valid    (start_valid),
+    .start_ready    (start_ready),
+    .start_tag      (start_tag),
+    .start_triangle (start_triangle),
+    .head_valid     (head_valid),
+    .head_ray       (head_ray),
+    .head_tag       (head_tag),
+    .head_take      (head_take)
+  );
 
-  always_ff @(posedge step_clk) begin
-    key_equal <= (pair_triangle[447:64] == key);
-    if (rst) begin
-      pair_held <= 1'b0;
-    end else begin
-      pair_held <= pair_valid & !pair_ready & !frame_start;
-    end
-  end
+  logic [2:0]   frame_done;
+  logic [2:0]   frame_degenerate;
+  logic [287:0] frame_rows [3];
+  logic [95:0]  frame_origin [3];
 
-  assign key_match = frame_valid & key_equal;
+  dmt_setup_frames u_frames (
+    .clk              (clk),
+    .rst              (rst),
+    .start_valid      (start_valid),
+    .start_ready      (start_ready),
+    .start_tag        (start_tag),
+    .start_triangle   (start_triangle),
+    .frame_done       (frame_done),
+    .frame_degenerate (frame_degenerate),
+    .frame_rows       (frame_rows),
+    .frame_origin     (frame_origin)
+  );
 
-  // frame events at frame cycle f = 5 * frame_count + phase
-  logic rows_e2_z;
-  logic rows_e2_x;
-  logic rows_e2_y;
-  logic rows_e2_end;
-  logic cross_u_xy;
-  logic cross_u_z;
-  logic rows_n;
-  logic rows_e1;
-  logic cross_uv;
-  logic cross_v_z;
-  logic cross_h_xy;
-  logic cross_h_z;
-  logic det_check;
-  logic inverse_load;
-  logic products_uv_xy;
-  logic products_h_xy;
-  logic products_uv_z;
-  logic products_h_z;
-
-  assign rows_e2_z      = frame_mode & (frame_count == 4'd0) & phase[3];
-  assign rows_e2_x      = frame_mode & (frame_count == 4'd0) & phase[4];
-  assign rows_e2_y      = frame_mode & (frame_count == 4'd1) & phase[0];
-  assign rows_e2_end    = frame_mode & (frame_count == 4'd1) & phase[3];
-  assign cross_u_xy     = frame_mode & (frame_count == 4'd2) & phase[4];
-  assign cross_u_z      = frame_mode & (frame_count == 4'd3) & phase[0];
-  assign rows_n         = frame_mode & (frame_count == 4'd3) & phase[4];
-  assign rows_e1        = frame_mode & (frame_count == 4'd4) & phase[4];
-  assign cross_uv       = frame_mode & (frame_count == 4'd5) & phase[4];
-  assign cross_v_z      = frame_mode & (frame_count == 4'd6) & phase[0];
-  assign cross_h_xy     = frame_mode & (frame_count == 4'd6) & phase[4];
-  assign cross_h_z      = frame_mode & (frame_count == 4'd7) & phase[0];
-  assign det_check      = cross_uv;
-  assign inverse_load   = cross_h_xy;
-  assign products_uv_xy = frame_mode & (frame_count == 4'd7) & phase[3];
-  assign products_h_xy  = frame_mode & (frame_count == 4'd7) & phase[4];
-  assign products_uv_z  = frame_mode & (frame_count == 4'd8) & phase[1];
-  assign products_h_z   = frame_mode & (frame_count == 4'd8) & phase[2];
-
-  // A new triangle starts a frame at a step end. The frame's first ray enters
-  // at f = 39, while the last products are still captured (see below).
-  // The step ends where a ray may enter are registered a cycle early, in phase
-  // 3, so that pair_ready and the link's ready see one flop instead of the
-  // phase and frame count decode. Neither frame_mode nor frame_count changes
-  // from phase 3 to phase 4.
+  // The head ray enters at a step end once its frame is done. The step end is
+  // registered a cycle early, in phase 3, and so is the head's readiness, which
+  // changes only by a take (at a step end) or a frame finishing.
   logic entry_window;
+  logic head_ready;
+  logic ray_enter;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       entry_window <= 1'b0;
     end else begin
-      entry_window <= phase[3] & (!frame_mode | (frame_count == 4'd7));
+      entry_window <= phase[3];
     end
   end
 
-  assign frame_start = step_end & !frame_mode & pair_valid & pair_held & !key_match;
-  assign ray_enter   = entry_window & pair_valid & pair_held & key_match;
+  assign head_ready = head_valid & frame_done[head_tag];
+  assign ray_enter  = entry_window & head_ready;
+  assign head_take  = advance & ray_enter;
 
-  // the early window is the step end of a ray's entry
-  assert property (@(posedge clk) disable iff (rst)
-                   entry_window == (step_end & (!frame_mode | products_h_xy)));
-  assign pair_ready  = advance & ray_enter;
+  assert property (@(posedge clk) disable iff (rst) entry_window == step_end);
 
-  always_ff @(posedge step_clk) begin
-    if (rst) begin
-      frame_mode  <= 1'b0;
-      frame_valid <= 1'b0;
-      frame_count <= 4'd0;
-    end else if (frame_start) begin
-      frame_mode  <= 1'b1;
-      frame_valid <= 1'b0;
-      frame_count <= 4'd0;
-    end else begin
-      if (frame_mode & step_end) begin
-        frame_count <= frame_count + 4'd1;
-      end
-      if (products_uv_xy) begin
-        frame_valid <= 1'b1;
-      end
-      if (products_h_z) begin
-        frame_mode <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    if (frame_start) begin
-      key <= pair_triangle[447:64];
-    end
-  end
-
-  // p0 of the cached frame; during a frame, the pair that started it waits at
-  // the input until its ray enters, so p1, p2 and n come from pair_triangle
+  // The ray copies its frame as it enters: all nine rows for step 0, the seven
+  // that step 1 reads and the two that step 2 reads, so the frame register is
+  // free once no queued ray holds its tag.
+  logic [31:0] r [9];
+  logic [31:0] r_1 [9];
+  logic [31:0] r_2 [9];
   logic [31:0] p0 [3];
-  logic [31:0] p1 [3];
-  logic [31:0] p2 [3];
-  logic [31:0] n  [3];
 
-  for (genvar k = 0; k < 3; k++) begin : g_vertex
-    assign p0[k] = key[32*k +: 32];
-    assign p1[k] = pair_triangle[160 + 32*k +: 32];
-    assign p2[k] = pair_triangle[256 + 32*k +: 32];
-    assign n[k]  = pair_triangle[352 + 32*k +: 32];
+  always_ff @(posedge step_clk) begin
+    if (step_end) begin
+      if (ray_enter) begin
+        for (int k = 0; k < 9; k++) begin
+          r[k] <= frame_rows[head_tag][32*k +: 32];
+        end
+        for (int k = 0; k < 3; k++) begin
+          p0[k] <= frame_origin[head_tag][32*k +: 32];
+        end
+      end
+      for (int k = 0; k < 9; k++) begin
+        r_1[k] <= r[k];
+        r_2[k] <= r_1[k];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
   // ray registers
   // ---------------------------------------------------------------------
 
-  // o and d: the ray's origin and direction in cycles 0 to 4, or a frame's
-  // vertex and second factor
+  // o and d: the ray's origin and direction in cycles 0 to 4
   logic [31:0] o [3];
   logic [31:0] d [3];
 
   // {id, line, t_min, t_max} of the rays in steps 0 to 4, the complement in
-  // steps 1 and 3; their valid bits and the beat test from step 1
+  // steps 1 and 3; their valid bits, their frames' degenerate flags and the
+  // beat test from step 1
   localparam int BASE_W = 16 + LINE_ADDR_W + 64;
 
   logic [BASE_W-1:0] base [5];
   logic              ray_valid [5];
   logic              bad [1:4];
   logic              ray_bad;
+  logic              degenerate [5];
 
   // unit outputs
   logic [31:0] mul_out [5];
@@ -307,27 +268,12 @@ module dmt_setup
   logic [31:0] b_v;
   logic [31:0] b_h;
 
-  // ru, rv, rh, and the frame's operands while it is formed
-  logic [31:0] r [9];
-
-  // entry, and the frame's loads of o and d
+  // entry
   always_ff @(posedge step_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (ray_enter) begin
-        o[k] <= pair_ray[96 + 32*k +: 32];
-      end else if (frame_start | cross_u_xy) begin
-        o[k] <= p2[k];
-      end else if (rows_e2_x) begin
-        o[k] <= p1[k];
-      end
-      if (ray_enter) begin
-        d[k] <= pair_ray[192 + 32*k +: 32];
-      end else if (frame_start) begin
-        d[k] <= n[k];
-      end else if (cross_u_xy | rows_e1) begin
-        d[k] <= w[k];
-      end else if (inverse_load) begin
-        d[k] <= div_out;
+    if (ray_enter) begin
+      for (int k = 0; k < 3; k++) begin
+        o[k] <= head_ray[32*k +: 32];
+        d[k] <= head_ray[96 + 32*k +: 32];
       end
     end
   end
@@ -349,7 +295,8 @@ module dmt_setup
   always_ff @(posedge step_clk) begin
     if (step_end) begin
       if (ray_enter) begin
-        base[0] <= {pair_ray[19:4], pair_triangle[481:448], pair_ray[63:32], pair_ray[95:64]};
+        base[0] <= head_ray[RAY_ROW_W-1:192];
+        degenerate[0] <= frame_degenerate[head_tag];
       end
       for (int k = 1; k < 5; k++) begin
         base[k] <= ~base[k-1];
@@ -357,6 +304,9 @@ module dmt_setup
       bad[1] <= ray_bad;
       for (int k = 2; k <= 4; k++) begin
         bad[k] <= bad[k-1];
+      end
+      for (int k = 1; k <= 4; k++) begin
+        degenerate[k] <= degenerate[k-1];
       end
     end
   end
@@ -425,10 +375,20 @@ module dmt_setup
     .reciprocal (div_out)
   );
 
-  // multipliers 0 to 3: one or two elements of r, each against d and then w
+  // multipliers 0 to 3: one or two elements of the frame, each against d and
+  // then w; r is the frame of the ray in step 0, r_1 and r_2 those of steps 1
+  // and 2
   always_comb begin
     // mul 0: rv.x and rh.x on column x
-    mul_a[0] = (phase[1] | phase[4]) ? r[HX] : r[VX];
+    if (phase[0]) begin
+      mul_a[0] = r[VX];
+    end else if (phase[1]) begin
+      mul_a[0] = r[HX];
+    end else if (phase[4]) begin
+      mul_a[0] = r_1[HX];
+    end else begin
+      mul_a[0] = r_1[VX];
+    end
     mul_b[0] = (phase[2] | phase[4]) ? w[0] : d[0];
 
     // mul 1: rv.y and rh.y on column y, rv.z * d.z in phase 3
@@ -436,31 +396,45 @@ module dmt_setup
       mul_a[1] = r[VZ];
       mul_b[1] = d[2];
     end else begin
-      mul_a[1] = (phase[1] | phase[4]) ? r[HY] : r[VY];
+      if (phase[0]) begin
+        mul_a[1] = r[VY];
+      end else if (phase[1]) begin
+        mul_a[1] = r[HY];
+      end else if (phase[4]) begin
+        mul_a[1] = r_1[HY];
+      end else begin
+        mul_a[1] = r_1[VY];
+      end
       mul_b[1] = (phase[2] | phase[4]) ? w[1] : d[1];
     end
 
     // mul 2: ru.x and ru.z
-    mul_a[2] = (phase[3] | phase[4]) ? r[UZ] : r[UX];
     if (phase[0]) begin
+      mul_a[2] = r[UX];
       mul_b[2] = d[0];
     end else if (phase[1]) begin
+      mul_a[2] = r_1[UX];
       mul_b[2] = w[0];
     end else if (phase[3]) begin
+      mul_a[2] = r[UZ];
       mul_b[2] = d[2];
     end else begin
+      mul_a[2] = r_1[UZ];
       mul_b[2] = w[2];
     end
 
     // mul 3: ru.y and rh.z
-    mul_a[3] = (phase[2] | phase[4]) ? r[HZ] : r[UY];
     if (phase[0]) begin
+      mul_a[3] = r[UY];
       mul_b[3] = d[1];
     end else if (phase[1]) begin
+      mul_a[3] = r_1[UY];
       mul_b[3] = w[1];
     end else if (phase[4]) begin
+      mul_a[3] = r[HZ];
       mul_b[3] = d[2];
     end else begin
+      mul_a[3] = r_2[HZ];
       mul_b[3] = w[2];
     end
   end
@@ -468,7 +442,7 @@ module dmt_setup
   // multiplier 4: rv.z * w.z, then B = oq * r as each reciprocal leaves the divider
   always_comb begin
     if (phase[0]) begin
-      mul_a[4] = r[VZ];
+      mul_a[4] = r_2[VZ];
       mul_b[4] = w[2];
     end else begin
       mul_b[4] = div_out;
@@ -599,206 +573,6 @@ module dmt_setup
   end
 
   // ---------------------------------------------------------------------
-  // frame: six operand sets pass through the ray schedule without a ray
-  // ---------------------------------------------------------------------
-  //
-  // The sets follow the chain e2 -> cu -> det -> inv, and cv and ch fill the
-  // steps between its links. Set A forms e2.z in the idle phase 0 of adder 3,
-  // so that all of e2 has left it by f = 5; the rows [e2]x load element by
-  // element as each component leaves, but never before the last ray of the old
-  // frame has read the element it replaces (rv.z at f = 5, rh.z at f = 7).
-  //
-  //   f   set  operands                result
-  //    0  A    o = p2                  e2 into the rows [e2]x at f = 3 to 5
-  //    5  D    r = [e2]x, d = n,       cu = (du, dv, dh), into ru as it leaves
-  //            o = p1                  the adders at f = 14 and 15, again from
-  //                                    the third copies at f = 29; e1 = w, in
-  //                                    d from f = 15
-  //   15  E    r = cu, d = e1, o = p2  det = du, inv = 1/du into d at f = 34;
-  //                                    e2 = w, in d from f = 25
-  //   20  B    r = [n]x,  d = e1       cv, into rv as it leaves the adders at
-  //                                    f = 29 and 30
-  //   25  C    r = [e1]x, d = e2       ch, into rh as it leaves the adders at
-  //                                    f = 34 and 35
-  //   35  F    r = c,     d = inv      ru, rv, rh = c * inv at f = 38 to 42
-  //
-  // [a]x b is the cross product a x b as three dot products with the rows
-  // (z, -a.z, a.y), (a.z, z, -a.x), (-a.y, a.x, z). Each z is a zero whose sign
-  // makes z * b.k exactly -0, and fadd(x, -0) = x, so every component is
-  // fsub(fmul, fmul) in the specification's order. Where b.k is infinite or NaN
-  // the product is NaN, but then the exact cross product has an infinite or NaN
-  // component too, and the frame is degenerate either way. A row set is read in
-  // cycles 0 to 4 of its set, so the next one may replace it; cu waits in the
-  // third copies of du, dv, dh until the last rows are read.
-
-  function automatic logic [31:0] negative(input logic [31:0] value);
-    return {!value[31], value[30:0]};
-  endfunction
-
-  function automatic logic [31:0] cancelling_zero(input logic factor_sign);
-    return {!factor_sign, 31'd0};
-  endfunction
-
-  // rows of [a]x against the vector b of the set: [n]x with n from the pair
-  // against e1 in d, then [e1]x from d against e2 in w
-  logic [31:0] row_vector [3];
-  logic [31:0] row_against [3];
-  logic [31:0] rows [9];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      row_vector[k]  = rows_n ? n[k] : d[k];
-      row_against[k] = rows_n ? d[k] : w[k];
-    end
-    rows[UX] = cancelling_zero(row_against[0][31]);
-    rows[UY] = negative(row_vector[2]);
-    rows[UZ] = row_vector[1];
-    rows[VX] = row_vector[2];
-    rows[VY] = cancelling_zero(row_against[1][31]);
-    rows[VZ] = negative(row_vector[0]);
-    rows[HX] = negative(row_vector[1]);
-    rows[HY] = row_vector[0];
-    rows[HZ] = cancelling_zero(row_against[2][31]);
-  end
-
-  // products of set F by multiplier and cycle
-  logic products [9];
-  logic [31:0] product_of [9];
-
-  always_comb begin
-    products[UX]   = products_uv_xy;
-    products[UY]   = products_uv_xy;
-    products[VX]   = products_uv_xy;
-    products[VY]   = products_uv_xy;
-    products[HX]   = products_h_xy;
-    products[HY]   = products_h_xy;
-    products[UZ]   = products_uv_z;
-    products[VZ]   = products_uv_z;
-    products[HZ]   = products_h_z;
-    product_of[UX] = mul_out[2];
-    product_of[UY] = mul_out[3];
-    product_of[UZ] = mul_out[2];
-    product_of[VX] = mul_out[0];
-    product_of[VY] = mul_out[1];
-    product_of[VZ] = mul_out[1];
-    product_of[HX] = mul_out[0];
-    product_of[HY] = mul_out[1];
-    product_of[HZ] = mul_out[3];
-  end
-
-  // Frame loads of r by element. The rows [e2]x come from e2 as it leaves
-  // adder 3, against n of the pair; cu, cv and ch as they leave adders 0 to 2,
-  // and cu again from the third copies of du, dv and dh.
-  logic        frame_load [9];
-  logic [31:0] frame_value [9];
-  logic [31:0] e2_leaving;
-
-  assign e2_leaving = add_out[3];
-
-  always_comb begin
-    for (int k = 0; k < 9; k++) begin
-      frame_load[k]  = rows_n | rows_e1;
-      frame_value[k] = rows[k];
-    end
-
-    // rows [e2]x as e2 leaves adder 3
-    if (rows_e2_z) begin
-      frame_load[UX]  = 1'b1;
-      frame_value[UX] = cancelling_zero(n[0][31]);
-      frame_load[UY]  = 1'b1;
-      frame_value[UY] = negative(e2_leaving);
-      frame_load[VX]  = 1'b1;
-      frame_value[VX] = e2_leaving;
-      frame_load[VY]  = 1'b1;
-      frame_value[VY] = cancelling_zero(n[1][31]);
-    end
-    if (rows_e2_x) begin
-      frame_load[HY]  = 1'b1;
-      frame_value[HY] = e2_leaving;
-    end
-    if (rows_e2_y) begin
-      frame_load[HX]  = 1'b1;
-      frame_value[HX] = negative(e2_leaving);
-      frame_load[UZ]  = 1'b1;
-      frame_value[UZ] = e2_leaving;
-      frame_load[VZ]  = 1'b1;
-      frame_value[VZ] = negative(w[0]);
-    end
-    if (rows_e2_end) begin
-      frame_load[HZ]  = 1'b1;
-      frame_value[HZ] = cancelling_zero(n[2][31]);
-    end
-    if (cross_u_xy) begin
-      frame_load[UX]  = 1'b1;
-      frame_value[UX] = add_out[0];
-      frame_load[UY]  = 1'b1;
-      frame_value[UY] = add_out[1];
-    end
-    if (cross_u_z) begin
-      frame_load[UZ]  = 1'b1;
-      frame_value[UZ] = add_out[2];
-    end
-    if (cross_uv) begin
-      frame_load[UX]  = 1'b1;
-      frame_value[UX] = du[3];
-      frame_load[UY]  = 1'b1;
-      frame_value[UY] = dv[3];
-      frame_load[UZ]  = 1'b1;
-      frame_value[UZ] = dh[3];
-      frame_load[VX]  = 1'b1;
-      frame_value[VX] = add_out[0];
-      frame_load[VY]  = 1'b1;
-      frame_value[VY] = add_out[1];
-    end
-    if (cross_v_z) begin
-      frame_load[VZ]  = 1'b1;
-      frame_value[VZ] = add_out[2];
-    end
-    if (cross_h_xy) begin
-      frame_load[HX]  = 1'b1;
-      frame_value[HX] = add_out[0];
-      frame_load[HY]  = 1'b1;
-      frame_value[HY] = add_out[1];
-    end
-    if (cross_h_z) begin
-      frame_load[HZ]  = 1'b1;
-      frame_value[HZ] = add_out[2];
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    for (int k = 0; k < 9; k++) begin
-      if (frame_load[k]) begin
-        r[k] <= frame_value[k];
-      end else if (products[k]) begin
-        r[k] <= product_of[k];
-      end
-    end
-  end
-
-  // degenerate: det zero, or a frame component not finite; rh.z is checked as it
-  // leaves multiplier 3
-  logic det_zero;
-  logic frame_finite;
-  logic degenerate;
-
-  always_comb begin
-    frame_finite = (mul_out[3][30:23] != 8'hFF);
-    for (int k = 0; k < 8; k++) begin
-      frame_finite = frame_finite & (r[k][30:23] != 8'hFF);
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    if (det_check) begin
-      det_zero <= (du[1][30:23] == 8'h00);
-    end
-    if (products_h_z) begin
-      degenerate <= det_zero | !frame_finite;
-    end
-  end
-
-  // ---------------------------------------------------------------------
   // last steps and output register
   // ---------------------------------------------------------------------
 
@@ -807,6 +581,7 @@ module dmt_setup
   // row A and the status.
   logic               out_pending;
   logic               out_bad;
+  logic               out_degenerate;
   logic [A_ID_LSB-1:0] fields;
   logic [2:0]         out_status;
 
@@ -830,6 +605,7 @@ module dmt_setup
   always_ff @(posedge step_clk) begin
     if (step_end) begin
       out_bad <= bad[4];
+      out_degenerate <= degenerate[4];
       row_b_n <= ~{base[4][31:0], base[4][63:32], dh[3], dv[3], du[3], oh[2], ov[2], ou[2]};
       line_id_n <= ~{base[4][97:64], base[4][113:98]};
     end
@@ -843,7 +619,7 @@ module dmt_setup
     .zero_early (axis_flags[1][3:0]),
     .zero_late  (axis_flags[2][3:0]),
     .bad        (out_bad),
-    .degenerate (degenerate),
+    .degenerate (out_degenerate),
     .ou         (out_state_b[B_OU_LSB +: 32]),
     .ov         (out_state_b[B_OV_LSB +: 32]),
     .oh         (out_state_b[B_OH_LSB +: 32]),
@@ -865,43 +641,63 @@ module dmt_setup
   );
 
   // ---------------------------------------------------------------------
-  // skid register: the older of two finished rays
+  // waiting rays: the older finished rays, oldest first
   // ---------------------------------------------------------------------
 
-  // The offer is the skid register's ray while it holds one, else the output
-  // register's. With the skid register empty, the output register's ray leaves
-  // in any case: taken, or into the skid register.
-  logic [LINE_ADDR_W+A_LINE_LSB-1:0] skid_state_a;
-  logic [255:0]            skid_state_b;
-  logic [2:0]              skid_status;
+  // The offer is the oldest waiting ray while one waits, else the output
+  // register's. The output register's ray leaves whenever a place is free:
+  // taken, or into the waiting rows. The schedule stops only while every row
+  // and the output register hold a ray, so a burst of free issue slots finds
+  // rays ready.
+  localparam int WAIT_DEPTH = 4;
+  localparam int WAIT_PTR_W = $clog2(WAIT_DEPTH);
+  localparam int WAIT_A_W   = LINE_ADDR_W + A_LINE_LSB;
+
+  logic [WAIT_A_W-1:0]     wait_state_a [WAIT_DEPTH];
+  logic [255:0]            wait_state_b [WAIT_DEPTH];
+  logic [2:0]              wait_status [WAIT_DEPTH];
+  logic [WAIT_PTR_W-1:0]   wait_write;
+  logic [WAIT_PTR_W-1:0]   wait_read;
+  logic [WAIT_PTR_W:0]     wait_used;
+  logic                    wait_valid;
   logic                    offer_valid;
   logic [2:0]              offer_status;
   logic                    offer_taken;
   logic                    out_leaves;
-  logic                    skid_load;
+  logic                    wait_push;
+  logic                    wait_pop;
 
-  assign offer_valid   = skid_valid | out_valid;
-  assign offer_status  = skid_valid ? skid_status : out_status;
-  assign admit_state_a = skid_valid ? 256'(skid_state_a) : out_state_a;
-  assign admit_state_b = skid_valid ? skid_state_b : out_state_b;
+  assign wait_valid    = (wait_used != '0);
+  assign skid_valid    = (wait_used == (WAIT_PTR_W + 1)'(WAIT_DEPTH));
+  assign offer_valid   = wait_valid | out_valid;
+  assign offer_status  = wait_valid ? wait_status[wait_read] : out_status;
+  assign admit_state_a = wait_valid ? 256'(wait_state_a[wait_read]) : out_state_a;
+  assign admit_state_b = wait_valid ? wait_state_b[wait_read] : out_state_b;
   assign out_leaves    = out_valid & !skid_valid;
-  assign skid_load     = out_leaves & !offer_taken;
+  assign wait_push     = out_leaves & (wait_valid | !offer_taken);
+  assign wait_pop      = wait_valid & offer_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (skid_load) begin
-      skid_valid <= 1'b1;
-    end else if (offer_taken) begin
-      skid_valid <= 1'b0;
+      wait_write <= '0;
+      wait_read  <= '0;
+      wait_used  <= '0;
+    end else begin
+      if (wait_push) begin
+        wait_write <= wait_write + 1'b1;
+      end
+      if (wait_pop) begin
+        wait_read <= wait_read + 1'b1;
+      end
+      wait_used <= wait_used + (WAIT_PTR_W + 1)'(wait_push) - (WAIT_PTR_W + 1)'(wait_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_state_a <= out_state_a[LINE_ADDR_W+A_LINE_LSB-1:0];
-      skid_state_b <= out_state_b;
-      skid_status  <= out_status;
+    if (wait_push) begin
+      wait_state_a[wait_write] <= out_state_a[WAIT_A_W-1:0];
+      wait_state_b[wait_write] <= out_state_b;
+      wait_status[wait_write]  <= out_status;
     end
   end
 

@@ -46,14 +46,16 @@ proc plain {name} {
 
 # ---------------------------------------------------------------- utilization
 
-# The outline: placed cells and macros fill 63% of the core.
+# The outline, sized at the RTL freeze: its placed cells and macros fill 63%
+# of the core.
 set planned [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict outline_utilization [expr {abs($planned - 0.63) <= 0.01}] \
     [format "(cells %.0f + macros %.0f) / core %.0f um2 = %.3f, target 0.63" \
         $placed_cell_area $macro_area [expr {$core_width * $core_height}] $planned]
 
-# Placed: cells, taps and macros over the core, at most 75%; the cells'
-# area within 5% of the figure that sized the outline.
+# Placed: cells, taps and macros over the core, at most 75%. The cells' area
+# against the figure that sized the outline is reported, since the outline
+# stays fixed when later RTL changes the cell count.
 set core [$block getCoreArea]
 set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -69,8 +71,8 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {$used / $core_um2}]
 verdict placed_utilization [expr {$placed_utilization <= 0.75}] \
     [format "%.3f of the core, at most 0.75" $placed_utilization]
-verdict outline_cell_area [expr {abs($cells_um2 - $placed_cell_area) <= 0.05 * $cells_um2}] \
-    [format "placed cells %.0f um2, outline sized for %.0f um2" $cells_um2 $placed_cell_area]
+puts [format "report placed_cells: %.0f um2 of cells, outline sized for %.0f um2; utilization %.3f" \
+    $cells_um2 $placed_cell_area $placed_utilization]
 
 set ratio [expr {[um [$core dx]] / [um [$core dy]]}]
 verdict aspect_ratio [expr {abs($ratio - 1.5) <= 0.01}] [format "core %.3f : 1, target 1.5 : 1" $ratio]

@@ -61,6 +61,16 @@ module dmt_loss_tb;
   longint root_steps = 0;
   longint burst [5];          // committed level-2 steps by the leaves they send, 0 to 4
 
+  // setup unit at each step end: a ray entered, the head waited for its frame, the queue
+  // was empty, or the schedule stood still with two finished rays waiting; secant unit:
+  // cycles with a leaf taken
+  longint step_ends = 0;
+  longint step_entered = 0;
+  longint step_frame_wait = 0;
+  longint step_queue_empty = 0;
+  longint stalled_cycles = 0;
+  longint secant_taken = 0;
+
   // a step in flight per context (a context has at most one): issued in the window, and
   // the cause of a squash that stage 12 reports
   bit       in_window [CONTEXTS];
@@ -107,6 +117,12 @@ module dmt_loss_tb;
     root_steps = 0;
     foreach (counts[k]) counts[k] = 0;
     foreach (burst[k]) burst[k] = 0;
+    step_ends = 0;
+    step_entered = 0;
+    step_frame_wait = 0;
+    step_queue_empty = 0;
+    stalled_cycles = 0;
+    secant_taken = 0;
     open = 1'b1;
   endtask
 
@@ -195,6 +211,15 @@ module dmt_loss_tb;
       if (u_tb.dut.g_lane[0].u_lane.commit12 && u_tb.dut.g_lane[0].u_lane.leaf_step) begin
         burst[u_tb.dut.g_lane[0].u_lane.step_count_out]++;
       end
+      if (!u_tb.dut.u_setup.advance) begin
+        stalled_cycles++;
+      end else if (u_tb.dut.u_setup.step_end) begin
+        step_ends++;
+        if (u_tb.dut.u_setup.ray_enter) step_entered++;
+        else if (u_tb.dut.u_setup.head_valid) step_frame_wait++;
+        else step_queue_empty++;
+      end
+      if (|(u_tb.dut.leaf_valid & u_tb.dut.leaf_ready)) secant_taken++;
     end
   end
 
@@ -221,6 +246,10 @@ module dmt_loss_tb;
     $display("FIGURE %s_leaves_per_cycle %0.4f", figure, real'(leaves) / real'(turns));
     $display("losses %s: committed level-2 steps by leaves sent, 0 to 4: %0d %0d %0d %0d %0d",
              figure, burst[0], burst[1], burst[2], burst[3], burst[4]);
+    $display("losses %s: setup step ends %0d: ray entered %0d, head waits for its frame %0d, queue empty %0d; stalled %0d cycles",
+             figure, step_ends, step_entered, step_frame_wait, step_queue_empty, stalled_cycles);
+    $display("FIGURE %s_setup_occupancy %0.4f", figure, real'(step_entered) / (real'(turns) / 5.0));
+    $display("FIGURE %s_secant_occupancy %0.4f", figure, real'(secant_taken) / (real'(turns) / 2.0));
   endtask
 
 endmodule

@@ -30,6 +30,9 @@ rtl/dmt_regs_counter.sv
 rtl/dmt_regs_port.sv
 rtl/dmt_reset_sync.sv
 rtl/dmt_secant.sv
+rtl/dmt_setup_queue.sv
+rtl/dmt_setup_frame.sv
+rtl/dmt_setup_frames.sv
 rtl/dmt_setup.sv
 rtl/dmt_setup_beat.sv
 rtl/dmt_setup_rows.sv

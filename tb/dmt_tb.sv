@@ -46,8 +46,8 @@ module dmt_tb;
 
   // scan, held in functional mode
   logic         scan_en = 1'b0;
-  logic [43:0]  scan_in = '0;
-  logic [43:0]  scan_out;
+  logic [59:0]  scan_in = '0;
+  logic [59:0]  scan_out;
 
   // clk edges since time zero, and the edge at which the first reset ended
   logic [63:0]  cycle = '0;
@@ -1416,6 +1416,505 @@ module dmt_tb;
     end
   endtask
 
+  // frames (DMT specification, Setup queue and frame units). The vectors' group file names
+  // each ray's case (0 to 6 for a to g, bits [15:8]) and its group within the case.
+  // Cases, each after the records of the one before:
+  //   a  runs of 2 and then of 1 ray, each on a new triangle, as fast as req_ready takes them;
+  //      prints the rays accepted a cycle once the queue is full
+  //   b  one ray each on A B A B ..., then C D C A (triangles older than the newest), then E
+  //      E' E, one frame on two lines
+  //   c  runs of 2 on good and degenerate triangles (det zero, an infinite vertex), bad rays
+  //      among them
+  //   d  two rounds: with hit_ready low, a pool of rays until the request link stops taking
+  //      beats; the stuck beat is withdrawn and the ray beat of a new triangle offered in its
+  //      place, then hit_ready rises; the pool's rays not taken follow
+  //   e  three rounds: runs of 3 with hit_ready low until the link stops, held FRAMES_HELD
+  //      cycles more with the queue and the frame registers full, then stepped by one record
+  //      twice, then let go
+  //   f  rst_n falls 12 cycles after a pair on a new triangle; from the release the newest
+  //      lost ray is offered first, on the triangle whose frame the reset stopped
+  //   g  CONTROL.flush written just after a pair on a new triangle, the rays still flowing
+  // Check: every record; records of rays that never enter a lane in acceptance order; at
+  // each stop of case d, every context and the queue of eight full; the first beat after
+  // the reset taken within 4 clk edges; RAYS_IN and RAYS_OUT since the reset; STEPS not below
+  // the model's steps of the rays accepted since the reset. +bad_record=ID alters the
+  // expected record of ray ID, for the run's bad case.
+  localparam int FRAMES_STALL = 400;
+  localparam int FRAMES_HELD  = 4000;
+  localparam int FRAMES_QUEUE = 8;
+
+  logic [31:0]  ray_group [MAX_RAYS];
+  bit           frames_stop = 1'b0;
+
+  // the request link as the block pairs it, and the pairs on a new triangle
+  bit           link_expects_triangle = 1'b0;
+  int           link_ray_id = 0;
+  logic [383:0] link_triangle = '0;
+  bit           link_triangle_valid = 1'b0;
+  int           new_triangle_pairs = 0;
+
+  // acceptance cycle of the last record that came from setup itself
+  bit           setup_order_on = 1'b0;
+  longint       setup_order_cycle = -1;
+  int           setup_order_id = -1;
+  int           setup_records = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_expects_triangle = 1'b0;
+      link_triangle_valid = 1'b0;
+      setup_order_cycle = -1;
+    end else begin
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        if (!link_expects_triangle && beat_type(req_data) == dmt_pkg::BEAT_RAY) begin
+          link_expects_triangle = 1'b1;
+          link_ray_id = beat_ray_id(req_data);
+        end else if (link_expects_triangle && beat_type(req_data) == dmt_pkg::BEAT_TRIANGLE) begin
+          link_expects_triangle = 1'b0;
+          if (!link_triangle_valid || req_data[447:64] != link_triangle) begin
+            new_triangle_pairs++;
+          end
+          link_triangle = req_data[447:64];
+          link_triangle_valid = 1'b1;
+        end
+      end
+
+      // bad rays, degenerate frames and range end in setup, which takes rays in acceptance order
+      if (setup_order_on && hit_valid === 1'b1 && hit_ready === 1'b1
+          && record_status(hit_data) inside {dmt_pkg::STATUS_BAD_RAY, dmt_pkg::STATUS_DEGENERATE,
+                                             dmt_pkg::STATUS_RANGE}
+          && int'(record_id(hit_data)) < rays) begin
+        if (u_board.accept_cycle[record_id(hit_data)] < setup_order_cycle) begin
+          $display("BENCH FAIL frames: record of ray %0d (status %0d, accepted at cycle %0d) at cycle %0d follows the record of ray %0d, accepted later at cycle %0d",
+                   record_id(hit_data), record_status(hit_data), u_board.accept_cycle[record_id(hit_data)],
+                   cycle, setup_order_id, setup_order_cycle);
+          bench_stop();
+        end
+        setup_order_cycle = u_board.accept_cycle[record_id(hit_data)];
+        setup_order_id = record_id(hit_data);
+        setup_records++;
+      end
+    end
+  end
+
+  // First and last ray id of a case's group (group -1: the whole case); the rays of a
+  // group are consecutive.
+  task automatic frames_rays(input int phase, input int group, output int first, output int last);
+    first = -1;
+    last = -1;
+    for (int id = 0; id < rays; id++) begin
+      if (ray_group[id][15:8] == phase[7:0] && (group < 0 || ray_group[id][7:0] == group[7:0])) begin
+        if (first < 0) begin
+          first = id;
+        end else if (last != id - 1) begin
+          $display("BENCH FAIL frames: rays of case %0d group %0d are not consecutive at ray %0d", phase, group, id);
+          bench_stop();
+        end
+        last = id;
+      end
+    end
+    if (first < 0) begin
+      $display("BENCH FAIL frames: the vectors hold no ray of case %0d group %0d", phase, group);
+      bench_stop();
+    end
+  endtask
+
+  // Waits, hit_ready held low, until one beat has been offered for FRAMES_STALL cycles in a
+  // row without req_ready; fails when that takes more than limit cycles.
+  task automatic wait_link_stopped(input string what, input longint limit);
+    int     waiting;
+    longint start;
+    waiting = 0;
+    start = cycle;
+    while (waiting < FRAMES_STALL) begin
+      @(posedge clk);
+      waiting = (req_valid === 1'b1 && req_ready !== 1'b1) ? waiting + 1 : 0;
+      if (cycle - start > limit) begin
+        $display("BENCH FAIL %s: the request link did not stop within %0d cycles of hit_ready held low (%0d rays in the block)",
+                 what, limit, u_board.in_flight);
+        bench_stop();
+      end
+    end
+  endtask
+
+  // Sends the rays of [first, last] that the block has not taken, in id order.
+  task automatic send_rays_not_taken(input int first, input int last);
+    for (int id = first; id <= last; id++) begin
+      if (!u_board.accepted[id] && !u_board.answered[id]) begin
+        u_requests.send_ray(id, 0);
+      end
+    end
+  endtask
+
+  // Run lengths, oldest first, of the last count rays taken among [first, last]: once the
+  // link has stopped, the rays in the queue and the held pair.
+  function automatic string runs_of_last(input int first, input int last, input int count);
+    string text;
+    int    newest;
+    int    length;
+    newest = first - 1;
+    for (int id = first; id <= last; id++) begin
+      if (u_board.accepted[id]) begin
+        newest = id;
+      end
+    end
+    text = "";
+    length = 0;
+    for (int id = newest - count + 1; id <= newest; id++) begin
+      if (id >= first) begin
+        if (length > 0 && u_requests.beats[u_requests.triangle_beat[id]][447:64]
+                          != u_requests.beats[u_requests.triangle_beat[id - 1]][447:64]) begin
+          text = {text, $sformatf("%0d ", length)};
+          length = 0;
+        end
+        length++;
+      end
+    end
+    return {text, $sformatf("%0d", length)};
+  endfunction
+
+  // Lets exactly one record through the held hit link.
+  task automatic pass_one_record();
+    @(posedge clk);
+    u_board.hold = 1'b0;
+    do begin
+      @(posedge clk);
+    end while (!(hit_valid === 1'b1 && hit_ready === 1'b1));
+    u_board.hold = 1'b1;
+  endtask
+
+  // Rate of acceptance over rays [first, last], from the tenth on, when the queue is full.
+  function automatic real accepted_per_cycle(input int first, input int last);
+    return real'(last - first - 9) / real'(u_board.accept_cycle[last] - u_board.accept_cycle[first + 9]);
+  endfunction
+
+  task automatic frames_new_triangles();
+    int first;
+    int last;
+    int single_first;
+    int single_last;
+    frames_rays(0, 0, first, last);
+    frames_rays(0, 1, single_first, single_last);
+    $display("frames, case a: rays %0d to %0d in runs of 2 and %0d to %0d in runs of 1, each run on a new triangle, back to back",
+             first, last, single_first, single_last);
+    u_board.ready_low_percent = 0;
+    send_rays(first, single_last, 0);
+    wait_records(first, single_last);
+    $display("FIGURE frames_runs_of_2_rays_per_cycle %0.4f", accepted_per_cycle(first, last));
+    $display("FIGURE frames_runs_of_1_rays_per_cycle %0.4f", accepted_per_cycle(single_first, single_last));
+  endtask
+
+  task automatic frames_older_triangles();
+    int first;
+    int last;
+    frames_rays(1, -1, first, last);
+    $display("frames, case b: rays %0d to %0d, one each on A B A B ..., C D C A, then one frame on two lines", first, last);
+    u_board.ready_low_percent = 20;
+    send_rays(first, last, 0);
+    wait_records(first, last);
+  endtask
+
+  task automatic frames_degenerate();
+    int first;
+    int last;
+    int setup_before;
+    frames_rays(2, -1, first, last);
+    $display("frames, case c: rays %0d to %0d in runs of 2, degenerate and good frames and bad rays in the queue together", first, last);
+    setup_before = setup_records;
+    u_board.ready_low_percent = 20;
+    send_rays(first, last, 0);
+    wait_records(first, last);
+    if (setup_records == setup_before) begin
+      $display("BENCH FAIL frames, case c: no record from setup itself");
+      bench_stop();
+    end
+  endtask
+
+  // Case d, one round: pool rays until the link stops, then the new triangle's rays.
+  task automatic frames_change_full(input int round);
+    int    pool_first;
+    int    pool_last;
+    int    change_first;
+    int    change_last;
+    int    stopped_rays;
+    bit    triangle_due;
+    string withdrawn;
+    int    offered;
+    frames_rays(3, 2 * round, pool_first, pool_last);
+    frames_rays(3, 2 * round + 1, change_first, change_last);
+    $display("frames, case d, round %0d: rays %0d to %0d with hit_ready low until the request link stops, then the new triangle of rays %0d to %0d",
+             round, pool_first, pool_last, change_first, change_last);
+    u_board.ready_low_percent = 0;
+    u_board.hold = 1'b1;
+    frames_stop = 1'b0;
+    u_requests.align();
+    fork
+      begin
+        for (next_ray = pool_first; next_ray <= pool_last && !frames_stop; next_ray++) begin
+          offered = next_ray;
+          u_requests.send_ray(next_ray, 0);
+        end
+      end
+      begin
+        wait_link_stopped("frames, case d", 20000);
+        frames_stop = 1'b1;
+        u_requests.halt = 1'b1;
+      end
+    join
+    u_requests.halt = 1'b0;
+    stopped_rays = u_board.in_flight;
+    triangle_due = link_expects_triangle;
+    withdrawn = triangle_due ? "the triangle beat" : "the ray beat";
+    $display("frames, case d, round %0d: the link stopped at cycle %0d with %0d rays in the block; %s of ray %0d withdrawn",
+             round, cycle, stopped_rays, withdrawn, offered);
+    if (stopped_rays < u_board.contexts_all + FRAMES_QUEUE) begin
+      $display("BENCH FAIL frames, case d: the request link stopped with %0d rays in the block, below the %0d contexts and the queue of %0d",
+               stopped_rays, u_board.contexts_all, FRAMES_QUEUE);
+      bench_stop();
+    end
+
+    // the new triangle's ray beat waits at the stopped link, then hit_ready rises
+    fork
+      begin
+        if (triangle_due) begin
+          u_requests.send_beat(u_requests.beats[u_requests.triangle_beat[link_ray_id]], 0);
+        end
+        for (int id = change_first; id <= change_last; id++) begin
+          u_requests.send_ray(id, 0);
+        end
+        send_rays_not_taken(pool_first, pool_last);
+      end
+      begin
+        repeat (50) @(posedge clk);
+        if (!triangle_due && !(req_valid === 1'b1 && beat_type(req_data) == dmt_pkg::BEAT_RAY
+                               && int'(beat_ray_id(req_data)) == change_first && req_ready !== 1'b1)) begin
+          $display("BENCH FAIL frames, case d: ray %0d of the new triangle is not waiting at the stopped link", change_first);
+          bench_stop();
+        end
+        u_board.hold = 1'b0;
+      end
+    join
+    wait_records(pool_first, change_last);
+  endtask
+
+  // Case e, one round: the link stopped and the hit link held for FRAMES_HELD cycles, then
+  // twice one record let through and a quarter of that hold, so that the queue's eight rays
+  // shift by one ray against the runs of 3 at each stop.
+  task automatic frames_held(input int round);
+    int first;
+    int last;
+    int taken;
+    frames_rays(4, round, first, last);
+    $display("frames, case e, round %0d: rays %0d to %0d in runs of 3 with hit_ready low until the link stops and %0d cycles more",
+             round, first, last, FRAMES_HELD);
+    u_board.ready_low_percent = 0;
+    u_board.hold = 1'b1;
+    fork
+      send_rays(first, last, 0);
+      begin
+        for (int stop = 0; stop < 3; stop++) begin
+          if (stop > 0) begin
+            pass_one_record();
+          end
+          wait_link_stopped("frames, case e", 20000);
+          taken = u_board.rays_accepted;
+          $display("frames, case e, round %0d: the link stopped at cycle %0d with %0d rays in the block, the last %0d taken in runs of %s",
+                   round, cycle, u_board.in_flight, FRAMES_QUEUE + 1, runs_of_last(first, last, FRAMES_QUEUE + 1));
+          repeat (stop == 0 ? FRAMES_HELD : FRAMES_HELD / 4) @(posedge clk);
+          if (u_board.rays_accepted != taken) begin
+            $display("BENCH FAIL frames, case e: %0d rays taken while the link was stopped and hit_ready held low",
+                     u_board.rays_accepted - taken);
+            bench_stop();
+          end
+        end
+        u_board.hold = 1'b0;
+      end
+    join
+    wait_records(first, last);
+  endtask
+
+  // Case f: returns the cycle at which the clk domain's reset was released.
+  task automatic frames_reset(output longint released);
+    int     first;
+    int     last;
+    int     accepted_before;
+    int     pairs;
+    int     newest;
+    int     edges;
+    longint newest_cycle;
+    frames_rays(5, -1, first, last);
+    $display("frames, case f: rays %0d to %0d in runs of 2, rst_n low with frames in flight and rays queued", first, last);
+    u_board.ready_low_percent = 20;
+    accepted_before = u_board.rays_accepted;
+    newest = -1;
+    fork
+      send_rays(first, last, 0);
+      begin
+        while (u_board.rays_accepted - accepted_before < 16) begin
+          if (next_ray > last) begin
+            $display("BENCH FAIL frames, case f: every ray sent before 16 were taken");
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        pairs = new_triangle_pairs;
+        while (new_triangle_pairs == pairs) begin
+          if (next_ray > last) begin
+            $display("BENCH FAIL frames: no pair on a new triangle after ray %0d", first + 15);
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        repeat (12) @(posedge clk);
+        @(negedge clk);
+        newest_cycle = -1;
+        for (int id = first; id <= last; id++) begin
+          if (u_board.accepted[id] && !u_board.answered[id] && u_board.accept_cycle[id] > newest_cycle) begin
+            newest = id;
+            newest_cycle = u_board.accept_cycle[id];
+          end
+        end
+        $display("frames, case f: reset at cycle %0d with %0d rays in the block, the newest (ray %0d) taken at cycle %0d",
+                 cycle, u_board.in_flight, newest, newest_cycle);
+        if (newest < 0) begin
+          $display("BENCH FAIL frames, case f: no ray in the block at the reset");
+          bench_stop();
+        end
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        u_requests.halt = 1'b1;
+      end
+    join
+    repeat (4) @(posedge rclk);
+    u_requests.halt = 1'b0;
+
+    // from the release: the newest lost ray, then the rest
+    fork
+      begin
+        u_requests.align();
+        u_requests.send_ray(newest, 0);
+        send_rays_not_taken(first, last);
+      end
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+        edges = 0;
+        while (!(req_valid === 1'b1 && req_ready === 1'b1)) begin
+          @(posedge clk);
+          edges++;
+          if (edges > 4) begin
+            $display("BENCH FAIL frames, case f: no beat taken within 4 clk edges of rst_n rising");
+            bench_stop();
+          end
+        end
+        $display("FIGURE frames_reset_first_accept_edge %0d", edges);
+      end
+    join
+    wait_records(first, last);
+  endtask
+
+  task automatic frames_flush();
+    int          first;
+    int          last;
+    int          accepted_before;
+    int          pairs;
+    int          polls;
+    logic [31:0] data;
+    frames_rays(6, -1, first, last);
+    $display("frames, case g: rays %0d to %0d in runs of 2, CONTROL.flush with frames in flight and rays queued", first, last);
+    u_board.ready_low_percent = 20;
+    accepted_before = u_board.rays_accepted;
+    fork
+      send_rays(first, last, 0);
+      begin
+        while (u_board.rays_accepted - accepted_before < 16) begin
+          if (next_ray > last) begin
+            $display("BENCH FAIL frames, case g: every ray sent before 16 were taken");
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        pairs = new_triangle_pairs;
+        while (new_triangle_pairs == pairs) begin
+          if (next_ray > last) begin
+            $display("BENCH FAIL frames: no pair on a new triangle after ray %0d", first + 15);
+            bench_stop();
+          end
+          @(posedge clk);
+        end
+        u_l1.tracking = 1'b0;
+        u_l1.forget_lines();
+        @(negedge rclk);
+        u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
+        $display("frames, case g: flush raised at cycle %0d with %0d rays in the block", cycle, u_board.in_flight);
+        u_board.restart_ages();
+        u_regs.complete(u_regs.ack_timeout, data);
+        polls = 0;
+        do begin
+          u_regs.read(REG_STATUS, data);
+          polls++;
+          if (polls > 1000) begin
+            $display("BENCH FAIL frames, case g: flush_busy still high after %0d STATUS reads", polls);
+            bench_stop();
+          end
+        end while (data[0] !== 1'b0);
+        u_l1.tracking = 1'b1;
+        $display("frames, case g: flush_busy fell at cycle %0d, %0d rays still to send", cycle, last - next_ray + 1);
+      end
+    join
+    wait_records(first, last);
+  endtask
+
+  task automatic run_frames();
+    int     bad_record;
+    int     since_reset;
+    longint released;
+    $readmemh({"tb/vectors/", vector_set(test_name), ".group.hex"}, ray_group);
+    $readmemh({"tb/vectors/", vector_set(test_name), ".steps.hex"}, ray_steps);
+    if (meta[META_RUN0] != 32'd7) begin
+      $display("BENCH FAIL frames: the vectors hold %0d cases, the run has 7", meta[META_RUN0]);
+      bench_stop();
+    end
+    if ($value$plusargs("bad_record=%d", bad_record)) begin
+      if (bad_record < 0 || bad_record >= rays) begin
+        $display("BENCH FAIL frames: +bad_record=%0d names no ray of the run", bad_record);
+        bench_stop();
+      end
+      u_board.expected_first[bad_record][17] = !u_board.expected_first[bad_record][17];
+      $display("frames: expected record of ray %0d altered (+bad_record)", bad_record);
+    end
+    watchdog_cycles = watchdog_cycles + 5 * FRAMES_HELD + 5 * 20000;
+    u_l1.set_latency(20, 40);
+    setup_order_on = 1'b1;
+
+    frames_new_triangles();
+    frames_older_triangles();
+    frames_degenerate();
+    for (int round = 0; round < 2; round++) begin
+      frames_change_full(round);
+    end
+    for (int round = 0; round < 3; round++) begin
+      frames_held(round);
+    end
+    frames_reset(released);
+    frames_flush();
+    $display("frames: %0d records from setup itself, in acceptance order", setup_records);
+
+    // counters and steps restart with the reset of case f
+    since_reset = 0;
+    steps_expected = 0;
+    for (int id = 0; id < rays; id++) begin
+      if (u_board.accept_cycle[id] >= released) begin
+        since_reset++;
+        steps_expected = steps_expected + longint'(ray_steps[id]);
+      end
+    end
+    repeat (8) @(posedge clk);
+    u_regs.expect_read(REG_RAYS_IN, 32'(since_reset), '1, "RAYS_IN since the reset");
+    u_regs.expect_read(REG_RAYS_OUT, 32'(since_reset), '1, "RAYS_OUT since the reset");
+  endtask
+
   // ------------------------------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------------------------------
@@ -1480,6 +1979,7 @@ module dmt_tb;
       "sametri":   run_rate("same_triangle_steps_per_lane_cycle", 1'b0);
       "evict":     run_evict();
       "starve":    run_starve();
+      "frames":    run_frames();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         bench_stop();

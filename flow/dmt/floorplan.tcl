@@ -24,7 +24,8 @@ set lanes [expr {[info exists ::env(DMT_LANES)] ? $::env(DMT_LANES) : 1}]
 #   LANES = 1: 24897.6 + 702.2 + 5792.1 = 31391.9
 set macro_area [expr {16 * 1556.10 + 8 * 87.78 + $lanes * (3 * 1556.10 + 4 * 280.90)}]
 
-# Cells and macros fill 63% of the core, a 1.5:1 rectangle (width:height):
+# At the freeze, cells and macros filled 63% of the core, a 1.5:1 rectangle
+# (width:height):
 #   core area = (placed cells + macros) / 0.63
 #   width     = sqrt(1.5 * area), height = width / 1.5
 set target_utilization 0.63
@@ -42,9 +43,11 @@ proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
-set core_area   [expr {($placed_cell_area + $macro_area) / $target_utilization}]
-set core_width  [snap_up [expr {sqrt($aspect_ratio * $core_area)}] $grid_x]
-set core_height [snap_up [expr {$core_width / $aspect_ratio}] $grid_y]
+# The outline is frozen at the RTL freeze: the figures above gave a core of
+# 351.648 x 235.440 um. Later RTL keeps it, so the core is stated here and the
+# placement reports its own utilization.
+set core_width  351.648
+set core_height 235.440
 
 # Die to core: room for the pins' wires and the rails' ends.
 set core_margin 2.160

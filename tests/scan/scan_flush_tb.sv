@@ -12,7 +12,7 @@ module scan_flush_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  CHAINS    = 44;
+  localparam int  CHAINS    = 60;
   localparam int  MAX_CHAIN = 640;            // flops a chain (DMT specification, Reset, test and clock gating)
   localparam int  WINDOW    = MAX_CHAIN + 16; // cycles a fill or a walking bit takes
   localparam real PERIOD_NS = 10.0;           // shift mode, both clocks (DMT specification, Clocks and constraints)

@@ -9,5 +9,8 @@ rtl/dmt_fp_compare.sv
 rtl/dmt_setup_side.sv
 rtl/dmt_setup_beat.sv
 rtl/dmt_setup_rows.sv
+rtl/dmt_setup_queue.sv
+rtl/dmt_setup_frame.sv
+rtl/dmt_setup_frames.sv
 rtl/dmt_setup.sv
 tests/setup/tb_setup.sv
