@@ -19,6 +19,8 @@
 #   make lane-stages-bad      the same report failing on a bad case, as it must
 #   make hold-breakdown       hold buffers by what they drive; scan links' clock skew
 #   make rows                 row check: no read of a row whose admission write waits
+#   make frames               frame units against the model, bit for bit
+#   make frames-bad           the same bench failing on a bad expected value, as it must
 #   make rows-bad             the same check failing on a bad case, as it must
 #   make bench-progress-bad   the bench's forward-progress bound failing a run, as it must
 #   make bench-limitdrop-bad  the bench's limitdrop case failing without a lowered limit, as it must
@@ -97,6 +99,7 @@ ci:
 	$(MAKE) bench-progress-bad bench-limitdrop-bad
 	$(MAKE) losses losses-bad
 	$(MAKE) rows rows-bad
+	$(MAKE) frames frames-bad
 	$(MAKE) grid-power-bad grid-goal-ir-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
@@ -148,6 +151,22 @@ signoff:
 	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: signoff
+
+# ---------------------------------------------------------------- frame units
+
+# The frame units' bench (tests/setup/tb_frames.sv) compares every frame register with the
+# model's frame; the bad case flips one expected bit and passes only when the bench fails.
+frames:
+	tests/setup/run_frames.sh verilator
+
+frames-bad:
+	@if tests/setup/run_frames.sh verilator +bad > build/frames-bad.log 2>&1; then \
+	    echo "frames-bad: the bench passed a wrong expected value"; exit 1; \
+	else \
+	    echo "frames-bad: $$(tail -n 1 build/frames-bad.log), as it must"; \
+	fi
+
+.PHONY: frames frames-bad
 
 # ---------------------------------------------------------------- row check of the admissions
 

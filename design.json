@@ -93,10 +93,9 @@
       "+test=special",
       "+test=protocol +seed=4",
       "+test=reset +seed=5",
-      "+test=registers",
+      "+test=registers +seed=7 +then=frames",
       "+test=sametri",
-      "+test=evict +seed=6 +then=starve",
-      "+test=frames +seed=7"
+      "+test=evict +seed=6 +then=starve"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,8 +2,8 @@ DMT design review
 =================
 
 The plan was reviewed twice against the requirements before RTL; the forward-progress
-change and the throughput changes were reviewed after it, each before its RTL was
-signed off. Each row gives a failing case that the review showed, its severity, the
+change, the throughput changes and the frame lookahead were reviewed after it, each
+before its RTL was signed off. Each row gives a failing case that the review showed, its severity, the
 design's answer and the test or run that covers it. The state column gives the result
 of the test or run at the commit that it names, or at the commit named in the README.
 High means a wrong or lost record or a missed target; medium means a lost rate or a
@@ -239,19 +239,19 @@ gives what holds for the signed-off RTL and, where it differs, for the attempt.
      - High
      - Accepted: the frame lookahead that 0.90 needs does not fit the budget at LANES = 1. The signed-off RTL (113,056 synthesized cells with the forward-progress change) has no headroom left; attempt 2 with that change would take about 118,000 cells, and attempt 3 took 159,343 (specification, Throughput, Budget).
      - bench workload figure; loss bench (make losses); synthesis of each attempt (runs, Throughput attempts 1 to 3)
-     - open: 0.339 steps a lane-cycle on the signed-off RTL at 0.0617 rays a cycle; best measured 0.426 (attempt 2, bb04337, not signed off); goal pending
+     - answered by the frame lookahead (Frame lookahead review): 0.9202 steps a lane-cycle at 0.1650 rays a cycle at 16b3362, 143,334 synthesized cells
    * - T5
      - Two frame registers (in use, next) cap the setup unit at 0.163 rays a cycle, at most 0.894 steps a lane-cycle.
      - Med.
      - The specification's plan takes three frame registers (in use, next, being computed).
      - attempt 3: two units, each one frame, give 0.1405 rays a cycle and 0.775 with a 40-cycle frame on the ray schedule
-     - answered in the specification (Throughput, Setup); the plan is not built
+     - built with three frame registers at 16b3362 (specification, Setup queue and frame units); the loss bench's head waits for its frame at 55 of 1,277 step ends of the workload's window
    * - T9
      - A row of the ray-beat queue needs at least 306 bits (id, origin, direction, t range, line), more than a 256-bit macro row.
      - Low
      - The specification gives 306 bits: two 64 x 256 macros side by side, or flip-flops. Attempt 3 keeps 272 bits a row and the run's line with its triangle, since each of its queues holds one run.
      - specification, Throughput, Setup
-     - answered in the specification; no queue in the signed-off RTL
+     - built in flip-flops at 16b3362: ten rows of 306 bits and a tag, since the frozen outline has no place for two more macros
    * - T10
      - Row C's port arbitration is not stated.
      - Low
@@ -268,13 +268,86 @@ gives what holds for the signed-off RTL and, where it differs, for the attempt.
      - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
      - Low
      - The section gives what the signed-off RTL holds (a leaf queue of three entries, admission only with a root step in a free slot) and marks the rest as not built; attempt 2 took the queue to four entries.
-     - loss bench: full-queue squashes 0.11% of the workload's turns and 5.31% of the steady run's on the signed-off RTL; 0.07% and 6.75% with four entries (attempt 2)
-     - answered in the specification
+     - loss bench: full-queue squashes 0.11% of the workload's turns and 5.31% of the steady run's at the freeze; 0.07% and 6.75% with four entries (attempt 2); with the frame lookahead 4.80% of the workload's turns with four entries and 2.90% with six
+     - answered in the specification; the RTL holds six entries at 16b3362, since four do not suffice at the lookahead's rate
 
 The function runs on the attempts' commits (487a3d0 to c2646f1) drew two survivors in
 the attempts' RTL, in squash12's leaf term and in the frame's load of r's element 8;
 their answers stand with those commits (runs, Throughput attempt 2). The function run
 on 704990e of the signed-off RTL does not draw them (Mutants).
+
+Frame lookahead review
+----------------------
+
+The setup queue and frame units (specification, Setup queue and frame units) were
+reviewed from the requirements and the changed sections of the specification, before
+the layout. The review worked each case on a cycle model of the entry, tag, frame and
+head rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - T14
+     - A queue of eight rays hides a frame of 39 cycles at most; with a 45-cycle frame a pair on a new triangle behind a full queue finds 35 cycles of entries ahead of it, and the unit gives about 0.166 rays a cycle on runs of 2 to 8.
+     - High
+     - The queue holds ten rays: 45 cycles of entries against the frame's 43 and the compare cycle (specification, Setup queue and frame units, Sizes).
+     - loss bench, workload: the head's waits for its frame and the setup rate; bench frames, runs of 2 and 1 ray on new triangles
+     - pass at 16b3362: head waits at 55 of 1,277 step ends, 0.1650 rays a cycle, workload 0.9202; frames 0.0977 and 0.0476 rays a cycle (one frame every 21 cycles)
+   * - T15
+     - The interface kept req_ready low while no lane has a free context; the queue takes pairs while it has room.
+     - Med.
+     - The interface's ready rule follows the queue: req_ready is low in reset and while the queue cannot take the held pair.
+     - bench frames, case d: with the hit link held the link stops only once 64 contexts and the queue are full (85 and 84 rays in the block)
+     - pass at 16b3362
+   * - T16
+     - The head rule does not say that the schedule waits for a lane; a fill that wakes more contexts than there are free slots meets a full queue.
+     - Med.
+     - The schedule stops while every waiting row and the output register hold a ray (specification, Setup queue and frame units, Head); a new ray waits in the setup unit, never in a context.
+     - bench frames, cases d and e (hold of 4,000 cycles with the queue and the frame registers full), misses and evict (fills that wake many contexts); RAYS_IN and RAYS_OUT checked at the end of each run
+     - pass at 16b3362 in Verilator and poppy
+   * - T17
+     - A reset of the clk domain between the two beats of a ray could pair the ray from before the reset with the triangle beat after it.
+     - Med.
+     - The ingress resets with the clk domain and expects a ray beat next; the interface's reset table says so.
+     - bench reset (resets in mid-traffic) and frames, case f (the first beat after the reset is the newest lost ray, on the triangle whose frame the reset stopped)
+     - pass at 16b3362; a reset placed exactly between the two beats is not driven on purpose
+   * - T18
+     - Even and odd starts keep the two engines' reciprocal issues apart only if the shared unit takes an operand every cycle.
+     - Low
+     - It does: the reciprocal is pipelined, one operand a cycle, nine cycles to its result; an engine issues 21 cycles after its start, on the other engine's parity.
+     - unit bench of the frame units (tests/setup/run_frames.sh): 2,587 frames, starts back to back and after random gaps, bit for bit against the model
+     - pass at 16b3362 in Verilator and poppy
+   * - T19
+     - 44 scan chains of 640 do not hold the queue's and the frame units' flip-flops.
+     - Med.
+     - 60 chains (SCAN_CHAINS = 60) for 37,177 flip-flops, 59 of clk and one of rclk.
+     - make check-floorplan (chains and their lengths), make scan-flush on the routed netlist
+     - placement of 16b3362: 60 chains, longest 630
+   * - T20
+     - The cell budget of the change is not summed, and no whole sign-off run has shown that the larger block fits the machine.
+     - Med.
+     - 143,334 synthesized cells (specification, Throughput, Budget); the whole run's peak memory is recorded with its thread count.
+     - make count; the whole sign-off run's record
+     - make count at 16b3362; the whole run, see the README
+   * - T21
+     - RAYS_IN could count rays after the queue and miss its three-cycle rule; STATUS.idle reads 1 while rays wait in the queue.
+     - Low
+     - RAYS_IN counts at the ingress's pair transfer, as before; idle is defined as no ray in a lane, and the interface says that rays may wait in the queue.
+     - bench registers and frames, case f (RAYS_IN and RAYS_OUT after a reset)
+     - pass at 16b3362
+   * - T22
+     - A bad ray on a degenerate triangle has no stated status.
+     - Low
+     - bad_ray goes first, as the model's status order has it; the interface says so.
+     - bench frames, case c (a bad ray in a degenerate run) and special
+     - pass at 16b3362
 
 Mutants
 -------

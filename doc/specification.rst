@@ -1000,7 +1000,8 @@ special      bad rays, degenerate triangles (a non-finite p0 in each component),
              then RAYS_IN and RAYS_OUT exact
 protocol     wrong beat types, unexpected L1 response, unmapped register
 reset        reset with misses outstanding; a transfer in the first cycle after it
-registers    every register, the 4-phase protocol
+registers    every register, the 4-phase protocol; then, in the same simulation
+             (+then=frames), the frames run below
 sametri      300 rays on one triangle; prints the same-triangle rate
 evict        three lines in every set in LRU order, way hints and replacements checked;
              streams on one line across every miss entry; lines A B A C of one set
@@ -1015,11 +1016,11 @@ limitdrop    after steplimit in the same simulation (+then=limitdrop): cold miss
              entries; more than 16 L1 requests after the write, at least one record
              with status step_limit, every record within the bound (make
              bench-limitdrop-bad: the case fails when the limit is not lowered)
-frames       the setup queue and frame units on 237 triangles: runs of 2 and 1 ray on
-             new triangles back to back, alternating and older triangles, degenerate
-             frames among good ones, a new triangle and a hold of 4,000 cycles with the
-             queue full, a reset and a flush with frames in flight. Records of rays
-             that end in setup come in acceptance order
+frames       after registers: the setup queue and frame units on 237 triangles, runs of
+             2 and 1 ray on new triangles back to back, alternating and older
+             triangles, degenerate frames among good ones, a new triangle and a hold
+             of 4,000 cycles with the queue full, a reset and a flush with frames in
+             flight. Records of rays that end in setup come in acceptance order
 ============ ==========================================================================
 
 The L1 model refuses a request for a line that is outstanding or certainly cached,
@@ -1063,14 +1064,12 @@ Throughput
 ----------
 
 The goal is 0.90 committed steps a lane-cycle on the reference workload (model,
-"Reference workload"; the bench's workload run). This section derives the rates that
-the lane needs for it, gives what the signed-off RTL reaches and the attempts measured
-against it. Figures come from the bench (``tests/run_bench.sh verilator``), the loss
-bench (``make losses``) and synthesis (``make count``) at the commits named; runs,
-Throughput losses at RTL freeze and Throughput attempts 1 to 3 hold each record.
-
-The signed-off RTL is the RTL frozen at 399c253 with the cache forward-progress change
-(RTL unchanged since 3d9ae80): 113,056 synthesized cells at LANES = 1.
+"Reference workload"; the bench's workload run). The RTL reaches 0.9202 with the frame
+lookahead of Setup queue and frame units, the lane's fixes of attempts 1 and 2, a leaf
+queue of six and four waiting rows after the setup schedule. Figures come from the bench
+(``tests/run_bench.sh verilator``), the loss bench (``make losses``) and synthesis
+(``make count``) at the commits named; runs, Throughput losses at RTL freeze, Throughput
+attempts 1 to 3 and Frame lookahead hold each record.
 
 ================================ ========= ========= ========= ========= =============
 State (commit)                   workload  setup     steady    sametri   synthesized
@@ -1078,30 +1077,19 @@ State (commit)                   workload  setup     steady    sametri   synthes
                                            cycle
 ================================ ========= ========= ========= ========= =============
 RTL freeze (686bc9f)             0.3389    0.0617    0.8342    0.8112    109,825
-signed-off RTL (3d9ae80)         0.3389    0.0617    0.8342    0.8112    113,056
+forward progress (3d9ae80)       0.3389    0.0617    0.8342    0.8112    113,056
 attempt 1 (64b5cb5)              0.4254    0.0775    0.8662    0.8919    111,687
 attempt 2 and review fix T1      0.4262    0.0775    0.9006    0.9242    114,798
 (487a3d0; synthesis bb04337)
 attempt 3, reverted (420ebcf)    0.7753    0.1405    0.9008    0.9256    159,343
+attempts 1 and 2 with forward    0.4262    0.0775    0.9006    0.9242    115,873
+progress (d9e1612)
+frame lookahead (16b3362)        0.9202    0.1650    0.9252    0.9480    143,334
 ================================ ========= ========= ========= ========= =============
 
-The rate figures of the signed-off RTL are those of the loss bench at commit 70b4e25
-(``make losses``; runs, Throughput losses at RTL freeze), equal to those at 686bc9f: the
-rate runs warm the cache before their windows, so the forward-progress change takes no
-turn in them. The attempts' rows come from their own commits, on the
-RTL freeze without the forward-progress change.
-
-The signed-off RTL holds none of the attempts. The forward-progress change takes 3,231
-cells (109,825 to 113,056); with it, attempt 2 would synthesize to about 118,000 cells
-(a sum of the two changes, not a synthesis), beyond the 113,000 synthesized cells that
-a flat sign-off run has fitted on this machine with 4 threads (150,000 ran out of
-memory), and a whole sign-off run that runs out of memory gives no verdict.
-The whole sign-off run of the signed-off layout (113,025 cells by its size check)
-took at most about 20 GB of the machine's 47 GB with 4 threads (runs, Whole sign-off
-run of the signed-off layout), so the 113,000-cell budget is not this machine's limit,
-and attempt 2 with the forward-progress change is the next whole run to make. On the
-signed-off RTL the workload run is setup-bound: 64.3% of the lane's turns find no ray
-from the setup unit, whose frame costs 55 cycles at each change of triangle.
+The rows up to attempt 3 stand on the RTL freeze without the forward-progress change,
+except the second; the rate runs warm the cache before their windows, so that change
+takes no turn in them.
 
 Rates at 0.90
 ~~~~~~~~~~~~~
@@ -1121,127 +1109,115 @@ steps that send leaves   0.278 a cycle      31% of steps; 1, 2 or 3 leaves in 58
                                             and 20% of them (mean 1.62). Four leaves
                                             survive where the ray's path stays within a
                                             node's shell across a midpoint, as in a flat
-                                            patch's plane; no run of the bench holds such
-                                            a step (model walk, scripts/leaf_bursts.py),
-                                            and the step datapath and a queue entry take
-                                            four
-contexts that hold a ray 64                 the goal's condition; 0.182 rays a cycle times
-                                            about 110 cycles in the lane (5.5 steps 13
-                                            cycles apart, then about 35 cycles of leaves)
-                                            needs 20
+                                            patch's plane (special run)
+contexts that hold a ray about 20           0.182 rays a cycle times about 110 cycles in
+                                            the lane (5.5 steps 13 cycles apart, then about
+                                            35 cycles of leaves)
 ======================== ================== ==================================================
 
 Setup
 ~~~~~
 
-A run of n rays on one triangle costs the setup unit F + 5n cycles: F exposed cycles of
-frame computation, then one ray every 5 cycles. In the signed-off RTL the first ray of
-a new triangle enters 55 cycles after its frame starts, so F = 55, the mean run of 5.04
-rays costs 80.2 cycles and the unit gives 0.063 rays a cycle (0.0617 measured).
-Attempt 1 passed the frame through the ray schedule as six operand sets, F = 40, 0.077
-rays a cycle (0.0775 measured). 0.182 rays a cycle with a change every 5.04 rays allows
-27.7 cycles a run, so F <= 2.5: the frame must be computed off the ray schedule, ahead
-of its rays. That takes:
+A run of n rays on one triangle costs the former setup unit F + 5n cycles: F exposed
+cycles of frame computation, then one ray every 5 cycles. At the freeze F = 55 and the
+unit gave 0.0617 rays a cycle; attempt 1 passed the frame through the ray schedule as
+six operand sets, F = 40, 0.0775. 0.182 rays a cycle with a change every 5.04 rays
+allows 27.7 cycles a run, so F <= 2.5: the frame must be computed off the ray schedule,
+ahead of its rays. The RTL does so (Setup queue and frame units):
 
-* A queue of ray beats ahead of the setup unit, so that the next triangle's beat is
-  seen while the current triangle's rays still enter: at least 8 rays (the frame's
-  chain of 31 cycles, fsub to fmul to fdiv to fmul, over 5 cycles a ray, plus the held
-  pair). A row holds the ray's id, origin, direction and t range (272 bits) and its
-  line (34 bits): 306 bits, more than one 64 x 256 macro's row, so the queue takes two
-  such macros side by side or flip-flops (design review, T9).
-* Frame units of their own: a frame is 30 fmul, 17 fadd or fsub and 1 fdiv. One frame
-  every 20 cycles, under the mean 25.2 cycles of ray entries between changes, takes 2
-  multipliers, 1 adder and 1 divider.
-* Three frame registers: the one in use, the next, and the one being computed. With
-  two, a frame starts only when the run before the current one has left, which caps
-  the unit at 0.163 rays a cycle, 0.894 steps a lane-cycle (design review, T5).
+* Frame units of their own. A frame is 30 fmul, 17 fadd or fsub and 1 fdiv, a chain of
+  31 cycles from fsub to fmul, fsub, fmul, two fadd, the reciprocal and fmul. Two
+  engines of one multiplier and one adder each, sharing one reciprocal, take 43 cycles
+  a frame and one frame every 21 cycles together, under the 25.2 cycles of ray entries
+  of a mean run.
+* A queue of ten rays. A pair on a new triangle behind a full queue finds 45 cycles of
+  entries ahead of it, against its frame's 43 cycles and the compare cycle. A row holds
+  the ray's id, origin, direction, t range and line (306 bits) and its tag, in
+  flip-flops: two 64 x 256 macros would take a place in the floorplan that the frozen
+  outline does not have (design review, T9).
+* Three frame registers: the one whose rays enter, the next, and the one being
+  computed. With two, a frame starts only when the run before the current one has
+  left, which caps the unit at 0.163 rays a cycle (design review, T5).
 * A frame cache of more entries is not a remedy: the workload's 305 runs use 24
-  triangles (the generator reuses its 24 patches), and a cache of 24 frames would miss
-  24 times instead of 305. It would meet the figure on this workload and not on a
-  stream of new triangles, which is the rate that the goal sets.
+  triangles, and a cache of 24 frames would meet the figure on this workload and not
+  on a stream of new triangles, which is the rate that the goal sets.
 
-Attempt 3 measured the lookahead at its coarsest: two whole setup units take runs in
-turn, each with a queue of 8 rays and its run's triangle, so that one unit's frame
-runs while the other's rays enter. The workload run gives 0.7753 steps a lane-cycle at
-0.1405 rays a cycle (18.8% of the lane's turns still find no ray), with every record
-bit-exact, at 159,343 synthesized cells; it was reverted for the cell budget.
+On the workload's window the schedule's head waits for its frame at 55 of 1,277 step
+ends, and stands still for 1,086 of 7,471 cycles with every waiting row full (loss
+bench), so the unit gives 0.1650 rays a cycle, 82% of its one ray every 5 cycles.
 
 Admission
 ~~~~~~~~~
 
 A ray enters a context only when it issues its root step in a free slot (Contexts and
 issue slots), so the pool holds the 13 residents and the rays that drain or wait for
-the egress: 5.65 of 64 contexts on the mean on the signed-off RTL, 7.04 at 0.426
-(attempt 2) and 13.77 at 0.775 (attempt 3; loss bench). Admission into free contexts
-without a slot is not built: it would write rows A and B outside the issue's reads,
-which takes a second port or banked rows (about 500 cells and two macros).
+the egress: 18.26 of 64 contexts on the mean in the workload's window. Free slots come
+in bursts, as rays end together, and with one waiting row 7.2% of the lane's turns
+found no ray while the schedule stood still for 20% of the window; four waiting rows
+take that to 3.08%. Admission into free contexts without a slot is not built: it would
+write rows A and B outside the issue's reads, which takes a second port or banked rows.
 
 Leaf path and secant
 ~~~~~~~~~~~~~~~~~~~~
 
-At a full pool only the lane's own squashes remain. On the signed-off RTL they take
-12.3% of the steady run's turns and 8.1% of the sametri run's (loss bench):
+* Row B (Pipeline of a lane): the stage-10 read always has the port and an admission's
+  write is held one cycle, so no step is squashed on row B.
+* t_best: a root step's write that meets a result waits one cycle in a pending register,
+  so no step is squashed on it.
+* Leaf queue: six entries. The secant unit takes one leaf every 2 cycles and the
+  workload's window sends 0.468 leaves a cycle, 94% of that. With four entries a full
+  queue squashed 4.8% of the turns and with six 2.9%; eight gave no better figure.
 
-* Row B (Pipeline of a lane): a root step's stage-1 read or an admission's write
-  against a level-2 step's stage-10 read, 5.7% of the steady run's turns. Attempt 2
-  gave the stage-10 read the port always and held the admission's write one cycle,
-  which took these squashes to none.
-* t_best: a root step's write that meets a result, 1.3% of the steady run's turns.
-  Attempt 1 moved that write into a pending register for one cycle, which took these
-  squashes to none.
-* Leaf queue: three entries. A full queue squashes 0.11% of the workload's turns and
-  5.31% of the steady run's, whose rays send 2.89 leaves each (0.418 leaves a cycle
-  against the secant unit's 0.5). Attempt 2's fourth entry gave 6.75% on the steady run
-  at its higher rate: the loss comes from the secant unit's rate, which a longer queue
-  does not raise. Four entries suffice for the workload's 0.451 leaves a cycle at 0.90
-  (design review, T12).
+Losses
+~~~~~~
+
+The loss bench on the workload's window (7,471 turns, make losses):
+
+=============================================== ======= =======
+Outcome                                         Turns   Share
+=============================================== ======= =======
+committed step                                  6,872   91.98%
+empty slot, no ready context, no ray from setup 230     3.08%
+squash, leaf queue full                         217     2.90%
+empty slot, admission held by the record port   152     2.03%
+every other outcome                             0       0
+=============================================== ======= =======
+
+The bench's own figure over the same window is 0.9202 steps a lane-cycle.
 
 Budget
 ~~~~~~
 
-The flat sign-off run has fitted 113,000 synthesized cells with 4 threads (150,000 ran
-out of memory, and layout adds 15 to 25%). The signed-off RTL synthesizes to 113,056
-cells and leaves no headroom.
+======================================================= ============ =====================
+Change                                                  Cells        Source
+======================================================= ============ =====================
+cache forward progress                                  3,231        synthesis, 686bc9f
+                                                                     to 3d9ae80
+attempts 1 and 2 with review fix T1                     2,817        synthesis, 3d9ae80
+                                                                     to d9e1612
+frame lookahead: queue of ten, frame units and          27,461       synthesis, d9e1612
+registers, four waiting rows, leaf queue of six                      to 16b3362
+======================================================= ============ =====================
 
-================================================ ============ ==========================
-Change                                           Cells        Source
-================================================ ============ ==========================
-cache forward progress (in the signed-off RTL)   3,231        synthesis, 686bc9f to
-                                                              3d9ae80
-shorter frame schedule, skid register, t_best    1,862        synthesis, 686bc9f to
-pending write (attempt 1)                                     64b5cb5
-row B hold register, fourth leaf queue entry     2,311        synthesis, 64b5cb5 to
-(attempt 2)                                                   0700df1
-held context left out of the ready candidates    800          synthesis, 0700df1 to
-(review fix T1; clock gates in every build)                   bb04337
-second setup unit with ray queues and arbiters   44,545       synthesis, bb04337 to
-(attempt 3)                                                   420ebcf
-frame units and frame registers of their own     about 12,000 estimate from the setup
-                                                              unit's FP32 units
-ray-beat queue (8 rows of 306 bits)              about 3,500  estimate, flip-flops
-================================================ ============ ==========================
-
-Within the budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43
-steps a lane-cycle (design review, T4); 0.426 is measured on attempt 2, without the
-forward-progress change. 0.90 at LANES = 1 needs the frame lookahead, about 15,500
-cells as frame units of its own or 45,000 as a second setup unit, and a sign-off run
-that fits the larger design.
+The frame units alone synthesize to 19,217 cells (3,559 flip-flops). The block takes
+143,334 synthesized cells and 37,177 flip-flops at LANES = 1. The whole sign-off run of
+113,025 cells took at most about 20 GB with 4 threads (runs, Whole sign-off run of the
+signed-off layout), so this size is expected to take about 26 GB with 4 threads.
 
 RTL freeze
 ----------
 
-The RTL (rtl/, models/) is frozen at commit 399c253, LANES = 1, SCAN_CHAINS = 44. The
-full pass through layout and sign-off called for no RTL change: its fixes (scan enable
-tree, scan reorder, routing) are all in the flow. A later RTL change needs a reason
-from a report, a review or a failing test. Commit a0daa84 changes the cache path for
-design review R3 (Cache and misses, Forward progress); commits 7be3343 and 3d9ae80
-take the miss table's waits from registers and write its owed flags as one OR an
-entry, for the synthesis (run record "Forward progress on one cache set", Waits and
-size). One reason stands open:
+The RTL (rtl/, models/) was frozen at commit 399c253, LANES = 1, and the outline with
+it. The full pass through layout and sign-off called for no RTL change: its fixes (scan
+enable tree, scan reorder, routing) are all in the flow. A later RTL change needs a
+reason from a report, a review or a failing test, and keeps the outline:
 
-* the throughput goal (Verification; the bench's workload run gives 0.339 steps a
-  lane-cycle against 0.90), whose cause is the setup unit's frame computation of 55
-  cycles at each change of triangle, and the lane's own losses on a single triangle
-  (0.834). The attempts against it (Throughput) changed the RTL on their own commits
-  and are not in the signed-off RTL: the best measured, 0.426 (attempt 2), does not fit
-  the cell budget with the forward-progress change.
+* a0daa84, 7be3343 and 3d9ae80: the cache path for design review R3 (Cache and misses,
+  Forward progress), and the miss table's waits and owed flags for the synthesis (run
+  record "Forward progress on one cache set", Waits and size);
+* d9e1612 and 16b3362: the throughput goal (Throughput), which took the block from
+  113,056 to 143,334 synthesized cells and the scan chains from 44 to 60
+  (SCAN_CHAINS = 60).
+
+The outline stays 355.968 x 239.760 um. Placed, the cells and macros now fill 70.6% of
+its core, against the 63% that sized it (runs, Frame lookahead).

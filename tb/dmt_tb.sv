@@ -1406,12 +1406,14 @@ module dmt_tb;
     case (name)
       "starve":    run_starve();
       "limitdrop": run_limitdrop();
+      "frames":    run_frames();
       default: begin
         $display("BENCH FAIL unknown run %s after +then", name);
         bench_stop();
       end
     endcase
-    if (steps_before >= 0 && steps_expected >= 0) begin
+    // frames resets the block, so its STEPS count from that reset
+    if (name != "frames" && steps_before >= 0 && steps_expected >= 0) begin
       steps_expected = steps_expected + steps_before;
     end
   endtask

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the thirteen runs of the DMT top-level bench in one simulator, from the repository root.
+# Runs the twelve runs of the DMT top-level bench in one simulator, from the repository root.
 # Usage: tests/run_bench.sh verilator|poppy [PLUSARGS]
 # PLUSARGS replaces the list with one run, such as "+test=starve".
 # Prints each run's verdict with its first failure line, then "N passed, M failed".
@@ -22,10 +22,9 @@ runs=(
   "+test=special"
   "+test=protocol +seed=4"
   "+test=reset +seed=5"
-  "+test=registers"
+  "+test=registers +seed=7 +then=frames"
   "+test=sametri"
   "+test=evict +seed=6 +then=starve"
-  "+test=frames +seed=7"
 )
 if [ $# -ge 2 ]; then
   runs=("$2")

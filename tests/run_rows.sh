@@ -31,7 +31,7 @@ runs=(
   "+test=special"
   "+test=protocol +seed=4"
   "+test=reset +seed=5"
-  "+test=registers"
+  "+test=registers +seed=7 +then=frames"
   "+test=sametri"
   "+test=evict +seed=6"
 )
