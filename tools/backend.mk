@@ -85,12 +85,14 @@ gds: final
 	    "$(FINAL_DB) flow/lib/gds.tcl $(LAYOUT_COMMON)" "$(FINAL_GDS)" "$(SETTINGS)" \
 	    laypnr -exit flow/lib/gds.tcl
 
-# The routed layout as a PNG for the README (nets and macros, no cells).
+# The routed layout as a PNG for the README: macros, cells by unit and the
+# clock trunk, no signal wires. OpenROAD lists the shapes, KLayout draws them.
 ROUTED_PICTURE := doc/dmt_routed.png
+ROUTED_SHAPES  := $(FLOW_DIR)/picture/dmt_routed_shapes.txt
 routed-picture: final
-	@DMT_DEF=$(FINAL_DEF) DMT_IMAGE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
+	@DMT_DEF=$(FINAL_DEF) DMT_SHAPES=$(ROUTED_SHAPES) DMT_IMAGE=$(ROUTED_PICTURE) \
 	    $(RUN_STAGE) 6_3_picture $(STAMPS) $(LOGS)/6_3_picture.log \
-	    "$(FINAL_DEF) flow/lib/picture_routed.tcl flow/dmt/setup.tcl" "$(ROUTED_PICTURE)" "$(SETTINGS)" \
+	    "$(FINAL_DEF) flow/lib/picture_routed.tcl flow/lib/picture_routed.py flow/dmt/setup.tcl" "$(ROUTED_PICTURE)" "$(SETTINGS)" \
 	    openroad -no_init -exit flow/lib/picture_routed.tcl
 
 # ---------------------------------------------------------------- checks

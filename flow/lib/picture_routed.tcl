@@ -1,9 +1,11 @@
-# Stage routed picture: the routed layout as a PNG, drawn by OpenROAD's viewer
-# from the final DEF (the router's own database format is not readable there).
+# Stage routed picture: OpenROAD reads the final DEF and lists the shapes that
+# the picture shows, and picture_routed.py draws them with KLayout. OpenROAD's
+# viewer has eight highlight colours, too few for the units.
 #
-#   DMT_BLOCK  the block's folder
-#   DMT_DEF    the final DEF
-#   DMT_IMAGE  the PNG to write
+#   DMT_BLOCK   the block's folder
+#   DMT_DEF     the final DEF
+#   DMT_SHAPES  the list of shapes, written here
+#   DMT_IMAGE   the PNG to write
 
 source $::env(DMT_BLOCK)/setup.tcl
 
@@ -13,21 +15,63 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DMT_DEF)
 
-# Macros and the signal and clock wires; cells, fillers and the power grid
-# off, so that the routing's density and the macro channels show.
-set display {}
-foreach option {
-    {Instances/* true}
-    {Instances/StdCells/* false}
-    {Instances/Physical/* false}
-    {Nets/* true}
-    {Nets/Power false}
-    {Nets/Ground false}
-} {
-    lappend display -display_option $option
+set block [ord::get_db_block]
+file mkdir [file dirname $::env(DMT_SHAPES)]
+set shapes [open $::env(DMT_SHAPES) w]
+
+proc put_box {channel kind name box} {
+    puts $channel "$kind $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-# About 1,200 pixels across the die.
-set die [[ord::get_db_block] getDieArea]
-set width_um [expr {([$die xMax] - [$die xMin]) / 1000.0}]
-save_image -resolution [expr {$width_um / 1200.0}] {*}$display $::env(DMT_IMAGE)
+# ---------------------------------------------------------------- die and port
+
+puts $shapes "dbu [$block getDbUnitsPerMicron]"
+put_box $shapes die [$block getName] [$block getDieArea]
+foreach bpin [[$block findBTerm clk] getBPins] {
+    put_box $shapes port clk [$bpin getBBox]
+}
+
+# ---------------------------------------------------------------- instances
+
+# Fillers, taps and end caps are left out.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        put_box $shapes macro [$inst getName] [$inst getBBox]
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+        put_box $shapes cell [$inst getName] [$inst getBBox]
+    }
+}
+
+# ---------------------------------------------------------------- clock trunk
+
+# The trunk's and the taps' nets are clk_trunk_*, and their drivers are the
+# trunk and tap buffers (flow/lib/trunk.tcl). Wire segments only, no vias.
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {![string match clk_trunk_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            put_box $shapes buffer [[$iterm getInst] getName] [[$iterm getInst] getBBox]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            put_box $shapes wire [$net getName] $shape
+        }
+    }
+}
+close $shapes
+
+# ---------------------------------------------------------------- picture
+
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python [file dirname [info script]]/picture_routed.py \
+    $::env(DMT_SHAPES) $::env(DMT_IMAGE) >@ stdout 2>@ stderr
