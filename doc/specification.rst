@@ -1016,11 +1016,13 @@ limitdrop    after steplimit in the same simulation (+then=limitdrop): cold miss
              entries; more than 16 L1 requests after the write, at least one record
              with status step_limit, every record within the bound (make
              bench-limitdrop-bad: the case fails when the limit is not lowered)
-frames       after registers: the setup queue and frame units on 237 triangles, runs of
-             2 and 1 ray on new triangles back to back, alternating and older
-             triangles, degenerate frames among good ones, a new triangle and a hold
-             of 4,000 cycles with the queue full, a reset and a flush with frames in
-             flight. Records of rays that end in setup come in acceptance order
+frames       after registers: the setup queue and frame units on 265 runs of rays, runs
+             of 2 and 1 ray on new triangles back to back, alternating and older
+             triangles, degenerate frames among good ones (one kind found by the
+             rows' finite test alone), dets whose reciprocal rounds up, a new
+             triangle and a hold of 4,000 cycles with the queue full, a reset and a
+             flush with frames in flight. Records of rays that end in setup come in
+             acceptance order
 ============ ==========================================================================
 
 The L1 model refuses a request for a line that is outstanding or certainly cached,

@@ -1263,7 +1263,8 @@ def run_frames():
     b: one ray each on A B A B ..., then C D C A, then E E' E, where E' differs from E in
        its line only
     c: runs of 2 on good and degenerate triangles (det zero, or an infinite vertex), with
-       a bad ray in one good and one degenerate run
+       a bad ray in one good and one degenerate run; runs of 2 on six triangles whose det's
+       reciprocal rounds up; degenerate triangles whose only non-finite row is ru.y
     d: two rounds of a pool (group 2r: 88 rays on one triangle, then 22 runs of 4) and
        four rays on a new triangle (group 2r + 1)
     e: three rounds (group r) of r rays on one triangle and 36 runs of 3, of which the
@@ -1361,6 +1362,22 @@ def run_frames():
         else:
             add(patch, 2, 2)
         add_degenerate(shape(), 2, 2)
+
+    # det of six reciprocals that round up by one unit in the last place; each patch's
+    # det is its p1.x over 256, so ru.x carries that rounding into the record
+    for fraction in (6948, 13673, 91312, 119386, 330400, 591786):
+        line, block = next_line()
+        a = model.to_float(0x3F800000 | fraction)
+        add(Patch((0.0, 0.0, 0.0), (a, 0.0, 0.0), (0.0, 1.0, 0.0), (0.0, 0.0, 1.0 / 256),
+                  line, block), 2, 2)
+
+    # det finite and not zero, ru.y past the largest float and rh.z zero, so that only the
+    # rows' finite test finds the frame degenerate; one ray each, good runs between
+    for ny in (-1e-37, -2e-37, -1e-37, -2e-37):
+        line, block = next_line()
+        add_degenerate(Patch((0.0, 0.0, 0.0), (1.0, 0.0, 0.0), (0.0, 0.0, 1.0),
+                             (100.0, ny, 0.0), line, block), 1, 2)
+        add(good(), 1, 2)
     add(good(), 2, 2)
 
     # d: a pool that fills every context and the queue, then a new triangle
