@@ -1016,13 +1016,15 @@ limitdrop    after steplimit in the same simulation (+then=limitdrop): cold miss
              entries; more than 16 L1 requests after the write, at least one record
              with status step_limit, every record within the bound (make
              bench-limitdrop-bad: the case fails when the limit is not lowered)
-frames       after registers: the setup queue and frame units on 265 runs of rays, runs
+frames       after registers: the setup queue and frame units on 278 runs of rays, runs
              of 2 and 1 ray on new triangles back to back, alternating and older
              triangles, degenerate frames among good ones (one kind found by the
              rows' finite test alone), dets whose reciprocal rounds up, a new
              triangle and a hold of 4,000 cycles with the queue full, a reset and a
-             flush with frames in flight. Records of rays that end in setup come in
-             acceptance order
+             flush with frames in flight, and a flush held by L1 fills with 48 rays
+             asleep, after which two rays from the waiting rows are admitted in
+             consecutive cycles into contexts 48 and 49. Records of rays that end in
+             setup come in acceptance order
 ============ ==========================================================================
 
 The L1 model refuses a request for a line that is outstanding or certainly cached,

@@ -1251,11 +1251,13 @@ FRAMES_LINES = 8            # blocks that the run's triangles share
 FRAMES_POOL = 88            # rays of a case d pool, more than the contexts and the queue hold
 FRAMES_HELD_RUNS = 36       # runs of 3 in each case e pool
 FRAMES_HELD_GOOD = 24       # its first runs, all on good triangles
+FRAMES_TAKEN = 48           # case h pool: contexts 0 to 47
+FRAMES_WAITING = 5          # case h rays that wait in setup, as many as its rows and output hold
 
 
 def run_frames():
-    """Rays for the setup queue and its frame units in seven cases, a to g. Word k of
-    frames.group.hex gives ray k's case (0 to 6) in bits [15:8] and its group within the
+    """Rays for the setup queue and its frame units in eight cases, a to h. Word k of
+    frames.group.hex gives ray k's case (0 to 7) in bits [15:8] and its group within the
     case in bits [7:0]. Almost every run of rays is on a new triangle, and the triangles
     share eight blocks so that the walks hit the cache.
 
@@ -1270,6 +1272,7 @@ def run_frames():
     e: three rounds (group r) of r rays on one triangle and 36 runs of 3, of which the
        last twelve alternate between good and degenerate triangles
     f, g: runs of 2
+    h: a pool of 48 rays in runs of 4 (group 0), then 5 rays on one triangle (group 1)
     """
     rng = random.Random(1016)
     run = Run("frames")
@@ -1405,8 +1408,17 @@ def run_frames():
         for _ in range(24):
             add(good(), 2, phase)
 
+    # h: every pool ray must reach a lane and read a line, so that it holds its context
+    # while the L1 is held
+    pool_first = len(run.rays)
+    for _ in range(FRAMES_TAKEN // 4):
+        add(good(), 4, 7, 0)
+    add(good(), FRAMES_WAITING, 7, 1)
+    for record, steps in zip(run.records[pool_first:], run.steps[pool_first:]):
+        assert model.record_fields(record)["status"] == model.STATUS_DONE and steps > 0
+
     assert len(run.groups) == len(run.rays)
-    run.meta_extra = [7, 0, 0]
+    run.meta_extra = [8, 0, 0]
     return run
 
 

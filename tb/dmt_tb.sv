@@ -1419,7 +1419,7 @@ module dmt_tb;
   endtask
 
   // frames (DMT specification, Setup queue and frame units). The vectors' group file names
-  // each ray's case (0 to 6 for a to g, bits [15:8]) and its group within the case.
+  // each ray's case (0 to 7 for a to h, bits [15:8]) and its group within the case.
   // Cases, each after the records of the one before:
   //   a  runs of 2 and then of 1 ray, each on a new triangle, as fast as req_ready takes them;
   //      prints the rays accepted a cycle once the queue is full
@@ -1436,14 +1436,21 @@ module dmt_tb;
   //   f  rst_n falls 12 cycles after a pair on a new triangle; from the release the newest
   //      lost ray is offered first, on the triangle whose frame the reset stopped
   //   g  CONTROL.flush written just after a pair on a new triangle, the rays still flowing
+  //   h  on an empty cache with the L1's answers held, 48 rays that sleep in contexts 0 to 47;
+  //      CONTROL.flush, which waits for their fills, and five rays that wait in setup's rows
+  //      meanwhile; at the flush clear two of them are admitted in consecutive cycles
   // Check: every record; records of rays that never enter a lane in acceptance order; at
-  // each stop of case d, every context and the queue of eight full; the first beat after
+  // each stop of case d, every context and the queue of eight full; in case h, every ray in
+  // the block and the flush still running when the L1 answers; the first beat after
   // the reset taken within 4 clk edges; RAYS_IN and RAYS_OUT since the reset; STEPS not below
   // the model's steps of the rays accepted since the reset. +bad_record=ID alters the
   // expected record of ray ID, for the run's bad case.
   localparam int FRAMES_STALL = 400;
   localparam int FRAMES_HELD  = 4000;
   localparam int FRAMES_QUEUE = 8;
+  localparam int FRAMES_TAKEN = 48;
+  localparam int FRAMES_SETTLE = 300;
+  localparam int FRAMES_RECORDS = 5000;
 
   logic [31:0]  ray_group [MAX_RAYS];
   bit           frames_stop = 1'b0;
@@ -1868,14 +1875,97 @@ module dmt_tb;
     wait_records(first, last);
   endtask
 
+  // Polls STATUS until flush_busy falls.
+  task automatic wait_flush_done(input string what);
+    int          polls;
+    logic [31:0] data;
+    polls = 0;
+    do begin
+      u_regs.read(REG_STATUS, data);
+      polls++;
+      if (polls > 1000) begin
+        $display("BENCH FAIL %s: flush_busy still high after %0d STATUS reads", what, polls);
+        bench_stop();
+      end
+    end while (data[0] !== 1'b0);
+  endtask
+
+  // Case h. A flush holds the lanes only until the outstanding fills have landed, so the
+  // L1's answers are held to keep it running while rays collect in setup. The pool's rays
+  // are then asleep in contexts 0 to 47, and at the clear the lane has every slot free and
+  // no ready context for two cycles, in which it admits the two oldest waiting rays into
+  // contexts 48 and 49.
+  task automatic frames_admissions();
+    int          first;
+    int          last;
+    int          waiting_first;
+    int          waiting_last;
+    longint      answered_by;
+    logic [31:0] data;
+    frames_rays(7, 0, first, last);
+    frames_rays(7, 1, waiting_first, waiting_last);
+    $display("frames, case h: rays %0d to %0d on an empty cache with the L1 held, then rays %0d to %0d during CONTROL.flush",
+             first, last, waiting_first, waiting_last);
+    if (last - first + 1 != FRAMES_TAKEN) begin
+      $display("BENCH FAIL frames, case h: the pool holds %0d rays, the case needs %0d", last - first + 1, FRAMES_TAKEN);
+      bench_stop();
+    end
+    u_board.ready_low_percent = 0;
+
+    // empty cache, so that every pool ray misses
+    u_l1.tracking = 1'b0;
+    u_l1.forget_lines();
+    u_regs.write(REG_CONTROL, CONTROL_FLUSH);
+    wait_flush_done("frames, case h");
+    u_l1.tracking = 1'b1;
+
+    u_l1.hold = 1'b1;
+    send_rays(first, last, 0);
+    repeat (FRAMES_SETTLE) @(posedge clk);
+    if (u_l1.outstanding == 0) begin
+      $display("BENCH FAIL frames, case h: no L1 request outstanding for the flush to wait on");
+      bench_stop();
+    end
+
+    // flush with the fills held, and the waiting rays behind it
+    u_l1.tracking = 1'b0;
+    u_l1.forget_lines();
+    @(negedge rclk);
+    u_regs.raise(1'b1, REG_CONTROL, CONTROL_FLUSH);
+    u_board.restart_ages();
+    u_regs.complete(u_regs.ack_timeout, data);
+    send_rays(waiting_first, waiting_last, 0);
+    repeat (FRAMES_SETTLE) @(posedge clk);
+    u_regs.read(REG_STATUS, data);
+    $display("frames, case h: L1 answers from cycle %0d with %0d rays in the block and %0d requests outstanding",
+             cycle, u_board.in_flight, u_l1.outstanding);
+    if (data[0] !== 1'b1 || u_board.in_flight != waiting_last - first + 1) begin
+      $display("BENCH FAIL frames, case h: flush_busy %b with %0d rays in the block before the L1 answers, expected 1 with %0d",
+               data[0], u_board.in_flight, waiting_last - first + 1);
+      bench_stop();
+    end
+    u_l1.hold = 1'b0;
+    answered_by = cycle + FRAMES_RECORDS;
+    wait_flush_done("frames, case h");
+    u_l1.tracking = 1'b1;
+
+    // a ray lost at the admissions would otherwise wait for the watchdog
+    while (!u_board.ids_answered(first, waiting_last)) begin
+      if (cycle > answered_by) begin
+        u_board.fail_missing($sformatf("frames, case h, %0d cycles after the L1 answered", FRAMES_RECORDS));
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic run_frames();
     int     bad_record;
     int     since_reset;
     longint released;
     $readmemh({"tb/vectors/", vector_set(test_name), ".group.hex"}, ray_group);
     $readmemh({"tb/vectors/", vector_set(test_name), ".steps.hex"}, ray_steps);
-    if (meta[META_RUN0] != 32'd7) begin
-      $display("BENCH FAIL frames: the vectors hold %0d cases, the run has 7", meta[META_RUN0]);
+    if (meta[META_RUN0] != 32'd8) begin
+      $display("BENCH FAIL frames: the vectors hold %0d cases, the run has 8", meta[META_RUN0]);
       bench_stop();
     end
     if ($value$plusargs("bad_record=%d", bad_record)) begin
@@ -1901,6 +1991,7 @@ module dmt_tb;
     end
     frames_reset(released);
     frames_flush();
+    frames_admissions();
     $display("frames: %0d records from setup itself, in acceptance order", setup_records);
 
     // counters and steps restart with the reset of case f
