@@ -375,6 +375,37 @@ left three survivors. Each has its answer:
      - A wait of context 36 starts with every miss answer; while context 36 holds no ray, the latest answered entry keeps its way, so a later miss of that set takes the other way.
      - caught at 704990e: the evict run ends with lines A B A C of one set from one context, and C must take B's way (hint 1); under the mutant C's hint is 0, in Verilator and poppy
 
+
+The function run on 156d25d, with the frame lookahead (``signoff run signoff/dmt.toml
+--only lock,design,bench,coverage,mutants -j 4``), passes the mutant check and leaves six
+survivors of its draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Mutant
+     - Effect at the ports
+     - Answer
+   * - 6: rtl/dmt_setup_reciprocal.sv:90, a carry bit of the last stage inverted in the frame units' reciprocal
+     - 1/det one unit in the last place off for a few divisors in a million (the reciprocal's own bench, tests/setup/tb_reciprocal.sv, finds it), so ru, rv and rh of such a triangle change.
+     - caught at 8d6df7a: the frames run's six triangles whose det's reciprocal rounds up fail with the mutant applied by hand (ray 96's record)
+   * - 11: rtl/dmt_fp_add.sv:36, the NaN test of the second operand inverted in the setup unit's adder 3
+     - None for a legal input (answer above).
+     - survivor, as before
+   * - 12: rtl/dmt_setup.sv:557, bit 4 of r_h stuck at 1
+     - r_h feeds only the 14-bit a_h, which keeps the top 13 bits of the significand; the bit reaches a_h only where r_h is negative and every bit below the cut is zero, and then moves a_h by one unit, which the conservative culling absorbs.
+     - survivor: answered by reading the RTL and the arithmetic, not by a run
+   * - 90: rtl/dmt_lane_contexts.sv:268, context 48's compare inverted in the free-context mask
+     - With the waiting rows two admissions can come in consecutive cycles; the second then claims context 48 again and a ray is lost.
+     - caught at 72ff381: the frames run's case h (contexts 0 to 47 asleep, two admissions in consecutive cycles from 48) fails with the mutant applied by hand (ray 772 gets no record)
+   * - 91: rtl/dmt_lane.sv:808, squash12's leaf term stuck at 1
+     - None: only a root step at level 0 is squashed before stage 12; the lane assertion of c9df300 holds in every run.
+     - survivor, answered in runs, Throughput attempt 2
+   * - 93: rtl/dmt_setup_frame.sv:317, engine 1's rows finite test stuck at 0
+     - A frame whose only non-finite row is one of ru.x to rh.y would not be degenerate.
+     - caught at 8d6df7a: the frames run's four triangles whose only non-finite row is ru.y fail with the mutant applied by hand (ray 107's record)
+
 The function run on 704990e (``signoff run signoff/dmt.toml --only
 lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caught and
 19 of 20 in control logic, with the two survivors above.

@@ -106,6 +106,11 @@ set clock_wire_layer M5
 # crosstalk; the nets at the registers stay on the default rule.
 set clock_ndr_levels half
 
+# A clock gate whose sinks spread wider than this is cloned, and every gate
+# stands at its sinks' centroid before the tree (flow/lib/cts.tcl). 60 um is
+# about what one level of the builder's tree spans at 20 sinks a leaf.
+set clock_gate_reach 60   ;# um
+
 # Macro clock pins and the buffer that each macro gets at them (flow/lib/cts.tcl).
 set macro_clock_pins   {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_SL

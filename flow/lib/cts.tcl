@@ -23,6 +23,115 @@ foreach region [$block getRegions] {
 }
 stage_figure logic_guides_removed $guides count
 
+# ---------------------------------------------------------------- clock gates at their sinks
+
+# Placement puts a clock gate by its enable logic, and a pipeline stage's gate
+# clocks registers that lie along the whole data path: on the layout of
+# 16b3362 the lane's stage-2 gate clocked flops from x = 66 to 300 um, and the
+# builder ran its branches from the tap out to the gate and back, so that they
+# came 406 ps after the port at SS. A gate whose sinks spread wider than
+# clock_gate_reach is cloned: its sinks are cut in two across their wider
+# side, the far half moves to a copy of the gate on the same clock, enable
+# and test enable, and each copy stands at its sinks' centroid. Gates whose
+# sinks include a gate (the setup unit's pipeline gate) are left whole.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$clock_gate_reach * $dbu}]
+
+proc gate_sinks {inst} {
+    set out [$inst findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    return $sinks
+}
+
+proc place_at_centroid {inst sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    $inst setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm GCLK]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set nested 0
+    foreach sink [gate_sinks $inst] {
+        if {[string match {ICG*} [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+            set nested 1
+        }
+    }
+    if {!$nested} {
+        lappend gates $inst
+    }
+}
+
+set gates_split {}
+set clones 0
+while {[llength $gates]} {
+    set inst [lindex $gates 0]
+    set gates [lrange $gates 1 end]
+    set sinks [gate_sinks $inst]
+    if {[llength $sinks] == 0} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($span_x, $span_y) <= $reach || [llength $sinks] < 4} {
+        place_at_centroid $inst $sinks
+        continue
+    }
+
+    # the far half by the wider side goes to the copy
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far  [lrange $sorted $half end]
+    set name "[$inst getName]_clone_$clones"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_gclk"]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "GCLK"} {
+            [$copy findITerm GCLK] connect $copy_net
+        } elseif {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+            # the scan enable tree's nets are kept from repair (dont_touch)
+            set net [$iterm getNet]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$copy findITerm $pin] connect $net
+            $net setDoNotTouch $kept
+        }
+    }
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    incr clones
+    place_at_centroid $inst $near
+    place_at_centroid $copy $far
+    lappend gates $inst $copy
+    if {[lsearch -exact $gates_split [$inst getName]] < 0} {
+        lappend gates_split [$inst getName]
+    }
+}
+detailed_placement
+stage_figure clock_gates_cloned [llength $gates_split] count
+stage_figure clock_gate_clones $clones count
+
 # ---------------------------------------------------------------- macro pins
 
 # The tree builder would put the macros on a tree of their own, clocked far

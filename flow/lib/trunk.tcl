@@ -12,7 +12,7 @@
 #            clock_trunk_spacing times their spacing, on clock_trunk_layers
 #
 # A load's weight is the count of clock pins behind it: one for a flop, the
-# loads of its output for a clock gate or a macro's clock buffer. Equal
+# clock pins below its output for a clock gate or a macro's clock buffer. Equal
 # weights give the taps subtrees of equal size, and so of equal depth below
 # them. The tree builder keeps the trunk (dont_touch), puts a root buffer at
 # the port and builds below the taps.
@@ -29,12 +29,16 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + round($macro_halo * $dbu)}]
 
-# Clock pins behind one load of the port: the inputs on the output net of
-# a clock gate or a macro's clock buffer, else one (a flop). Before the tree
-# the gates' nets are not yet marked as clock nets, so the cell decides.
-proc clock_load_weight {iterm} {
+# Clock pins behind one load of the port: the flops and macro pins that
+# its output net reaches, through any clock gates and buffers below it,
+# else one (a flop). A gate can drive further gates (the setup unit's
+# pipeline gate drives the inferred gates of its registers), and counting
+# those as one pin each left a tap with 2,554 clock pins more than its
+# weight on the layout of 16b3362. Before the tree the gates' nets are not
+# yet marked as clock nets, so the cell decides.
+proc clock_load_weight {iterm {depth 0}} {
     set inst [$iterm getInst]
-    if {![string match {ICG*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
+    if {$depth > 8 || (![string match {ICG*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]])} {
         return 1
     }
     foreach out [$inst getITerms] {
@@ -44,7 +48,7 @@ proc clock_load_weight {iterm} {
         set pins 0
         foreach load [$net getITerms] {
             if {[$load isInputSignal]} {
-                incr pins
+                incr pins [clock_load_weight $load [expr {$depth + 1}]]
             }
         }
         return [expr {max($pins, 1)}]
