@@ -5,9 +5,12 @@
 #
 #   1. markers   nets that the route stage's check names in a marker lose
 #                their wires and are routed again, with their guides
-#   2. timing    hold at FF and setup at SS repaired on extracted wires,
+#   2. clock     the tree builder's root buffer at the port taken out, and
+#                the earliest clock pins delayed until every clk pin lies
+#                within eco_clock_skew of the latest at SS
+#   3. timing    hold at FF and setup at SS repaired on extracted wires,
 #                each round routed and extracted again
-#   3. check     the finishing pass and the router's own count of markers
+#   4. check     the finishing pass and the router's own count of markers
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
@@ -62,6 +65,193 @@ if {[llength $rerouted] > 0} {
     global_route -end_incremental
     detailed_route -output_drc $reports/drc_markers.rpt -skip_antennas -verbose 1
 }
+
+# ---------------------------------------------------------------- clock
+
+# The clock targets are 380 ps of insertion and 60 ps of skew over every
+# flop and SRAM clock pin (specification, Clock tree). On the routed layout
+# of 3da98b9 the clock report read 316.3 to 381.4 ps at SS: the latest pins
+# lie below tap 1, five buffer levels and a clock gate from its tap, and
+# the earliest are small clock gates' groups below taps 2 and 3, which the
+# tree builder balanced on estimated wires and which came out 25 ps earlier
+# on extracted ones.
+#
+# Insertion: the tree builder puts a BUFx24 at the clk port, which drives
+# the trunk's first BUFx24 a micron away and adds 25 ps to every pin. The
+# trunk's first buffer takes the port's net instead.
+set eco_clock_skew    52   ;# ps: pins earlier than the latest less this are delayed
+set eco_clock_rounds  4    ;# rounds of measure, delay, route
+set eco_clock_buffer  BUFx6f_ASAP7_75t_SL
+set eco_clock_delay   18   ;# ps: about one such buffer at SS, driving one pin
+
+proc eco_reroute {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+set root_removed 0
+set port_net [[$block findBTerm clk] getNet]
+foreach iterm [$port_net getITerms] {
+    set root [$iterm getInst]
+    if {[[$root getMaster] getName] ne $clock_root_buffer} continue
+    set root_out [[$root findITerm Y] getNet]
+    set loads {}
+    foreach load [$root_out getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] != 1 || ![string match clock_trunk_* [[[lindex $loads 0] getInst] getName]]} {
+        error "eco: the port's buffer [$root getName] drives more than the trunk"
+    }
+    global_route -start_incremental
+    set trunk [[lindex $loads 0] getInst]
+    set trunk_kept [$trunk isDoNotTouch]
+    $trunk setDoNotTouch 0
+    $root setDoNotTouch 0
+    $port_net setDoNotTouch 0
+    $root_out setDoNotTouch 0
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $port_net
+    $trunk setDoNotTouch $trunk_kept
+    eco_reroute [list $port_net $root_out]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_out
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_root.rpt -skip_antennas -verbose 0
+    incr root_removed
+    break
+}
+stage_figure eco_clock_root_removed $root_removed count
+
+# Skew: each round measures every clk pin's latency at SS, midway between
+# early and late as the clock report does, and delays the pins that lie
+# more than eco_clock_skew before the latest. Where every pin of the
+# early pins' driver (a clock gate or a leaf buffer) stays eco_clock_delay
+# and 3 ps more below the latest, the buffer goes at the driver's clock
+# input and delays its whole group by one buffer; else it takes the early
+# pins alone, which also speeds the driver's other pins, so a later round
+# measures again.
+proc eco_clock_latency {pin} {
+    with_output_to_variable text {
+        report_arrival -scene ss -digits 3 $pin
+    }
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc eco_pin_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_delays 0
+for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set latency [dict create]
+    set latest ""
+    set earliest ""
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
+        set value [eco_clock_latency $pin]
+        if {$value eq ""} continue
+        dict set latency [get_full_name $pin] $value
+        if {$latest eq "" || $value > $latest} { set latest $value }
+        if {$earliest eq "" || $value < $earliest} { set earliest $value }
+    }
+    if {$latest eq ""} {
+        error "eco: no clk pin has a latency"
+    }
+    stage_figure eco_clock_round${round}_early_ps $earliest ps
+    stage_figure eco_clock_round${round}_late_ps $latest ps
+    set threshold [expr {$latest - $eco_clock_skew}]
+    if {$earliest >= $threshold} break
+
+    # The drivers of the early pins.
+    set drivers [dict create]
+    dict for {name value} $latency {
+        if {$value >= $threshold} continue
+        set net [[$block findITerm $name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] $net
+            }
+        }
+    }
+    set delays {}
+    dict for {name net} $drivers {
+        set driver [$block findInst $name]
+        set group_latest 0
+        set early_pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [eco_pin_name $iterm]
+            if {![dict exists $latency $pin]} {
+                # a clock gate or buffer further down: its pins are not known here
+                set group_latest 1e9
+                continue
+            }
+            set value [dict get $latency $pin]
+            set group_latest [expr {max($group_latest, $value)}]
+            if {$value < $threshold} {
+                lappend early_pins $iterm
+            }
+        }
+        set clock_input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+                set clock_input $iterm
+            }
+        }
+        if {$group_latest + $eco_clock_delay <= $latest - 3 && $clock_input ne ""} {
+            lappend delays [list $clock_input]
+        } elseif {[llength $early_pins]} {
+            lappend delays $early_pins
+        }
+    }
+
+    # Only the new buffers move; they are legalised among the placed cells.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    foreach iterms $delays {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [eco_pin_name $iterm]
+        }
+        set net [[lindex $iterms 0] getNet]
+        eco_reroute [list $net]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins \
+            -location [list [expr {double($sum_x) / [llength $iterms] / $dbu}] [expr {double($sum_y) / [llength $iterms] / $dbu}]] \
+            -buffer_name clock_balance -net_name clock_balance
+        $net setDoNotTouch $kept
+        incr clock_delays
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_clock_$round.rpt -skip_antennas -verbose 0
+}
+stage_figure eco_clock_delay_buffers $clock_delays count
 
 # ---------------------------------------------------------------- timing
 
