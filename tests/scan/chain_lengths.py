@@ -13,6 +13,9 @@ scan input. The script writes, in OUT_DIR:
   chain_length.memh    flip-flops of each chain, one hex word a line
   chain_polarity.memh  1 where scan_out gives the complement of scan_in
 
+A net that the netlist writer joins to a port by an assign statement (a
+repair buffer's net that drives scan_out) leads to that port.
+
 Polarity counts the flops, which store the complement of SI, and the
 inverters on the links. It exits 1 when a chain forks, loops, ends on another
 chain's port or does not reach its own, when a scan flop is in no chain, or
@@ -27,18 +30,26 @@ from pathlib import Path
 # Output pins of the kit's cells; every other pin is read.
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*$", re.S)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\(\s*(\\\S+|[^()\s]*)\s*\)")
 
 
 def read_netlist(path):
-    """Cells of the netlist as {instance: (master, {pin: net})}."""
-    cells = {}
+    """Cells of the netlist as {instance: (master, {pin: net})}, with the
+    assign statements as {driven net: driving net} under the key None."""
+    cells = {None: ("assign", {})}
     text = Path(path).read_text()
     body = text[text.index(");") + 2:]
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement or statement.startswith(("wire", "input", "output", "endmodule", "assign")):
+        if statement.startswith("assign"):
+            match = ASSIGN.match(statement)
+            if not match:
+                raise ValueError(f"unparsed assign statement: {statement[:80]}")
+            cells[None][1][match.group(1)] = match.group(2)
+            continue
+        if not statement or statement.startswith(("wire", "input", "output", "endmodule")):
             continue
         match = INSTANCE.match(statement)
         if not match:
@@ -70,7 +81,13 @@ def is_inverter(master):
 
 class Netlist:
     def __init__(self, cells):
+        # Nets joined by assign statements: each driving net leads to the
+        # nets that it drives.
+        assigns = cells.pop(None, ("assign", {}))[1]
         self.cells = cells
+        self.joined = defaultdict(list)
+        for driven, driving in assigns.items():
+            self.joined[driving].append(driven)
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in cells.items():
@@ -100,6 +117,8 @@ class Netlist:
             seen.add(current)
             if current.startswith("scan_out[") and current != scan_in_port:
                 ends.append(("port", current, inversions))
+            for driven in self.joined.get(current, []):
+                pending.append((driven, inversions))
             for name, pin in self.loads.get(current, []):
                 master = self.cells[name][0]
                 if is_scan_flop(master) and pin == "SI":
