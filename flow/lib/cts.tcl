@@ -132,6 +132,56 @@ detailed_placement
 stage_figure clock_gates_cloned [llength $gates_split] count
 stage_figure clock_gate_clones $clones count
 
+# Each copy took its gate's test enable net, a leaf net of the scan_en tree
+# by the gate's old place (scan_stitch.tcl), which then ran to copies up to
+# the die's width apart: 529.6 ps of slew at a stage gate's SE on the layout
+# of 7fb306e, against 320. Every gate that was cut and every copy takes the
+# leaf net whose buffer stands nearest to it.
+set enable_leaves {}
+for {set index 0} {1} {incr index} {
+    set leaf [$block findInst scan_en_tree_0_$index]
+    if {$leaf eq "NULL" || $leaf eq ""} break
+    lassign [$leaf getLocation] x y
+    lappend enable_leaves [list $x $y [[$leaf findITerm Y] getNet]]
+}
+if {![llength $enable_leaves]} {
+    error "cts: no leaf buffer of the scan_en tree (scan_en_tree_0_N)"
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $gates_split [$inst getName]] < 0 && ![string match {*_clone_*} [$inst getName]]} continue
+    set enable [$inst findITerm SE]
+    set old_net [$enable getNet]
+    if {$old_net eq "NULL" || $old_net eq ""} continue
+    if {![string match {scan_en_tree_0_*_out} [$old_net getName]]} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set best ""
+    set best_distance ""
+    foreach leaf $enable_leaves {
+        lassign $leaf x y net
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq $old_net} continue
+    set old_kept [$old_net isDoNotTouch]
+    set new_kept [$best isDoNotTouch]
+    set inst_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $old_net setDoNotTouch 0
+    $best setDoNotTouch 0
+    $enable disconnect
+    $enable connect $best
+    $old_net setDoNotTouch $old_kept
+    $best setDoNotTouch $new_kept
+    $inst setDoNotTouch $inst_kept
+    incr moved_enables
+}
+stage_figure clock_gate_enables_moved $moved_enables count
+
 # ---------------------------------------------------------------- macro pins
 
 # The tree builder would put the macros on a tree of their own, clocked far
