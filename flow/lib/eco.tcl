@@ -280,14 +280,24 @@ foreach name {link_inputs l1_inputs clk_scan_in reg_inputs rclk_scan_in outside_
         error "eco: the constraints define no $name"
     }
 }
+#
+# Setup on the input ports is timed eco_port_setup_margin later, for the
+# same cause seen from the other side. Sign-off's session at SS chose
+# u_setup.u_queue.rows[0][147] as the reference register, 373.7 ps late at
+# SS, where the flow's two-corner session chose one at 351.9 ps; on
+# l1_rsp_data[478] to u_miss.fill_data[478], which carried eight hold
+# buffers, the final stage read +7.8 ps of setup and sign-off -6.1 ps
+# (layout of f94daa8).
+set eco_port_setup_margin 20   ;# ps
 set port_groups [list \
-    $::link_inputs  $::outside_clk \
-    $::l1_inputs    $::outside_clk \
-    $::clk_scan_in  $::outside_clk \
-    $::reg_inputs   $::outside_rclk \
-    $::rclk_scan_in $::outside_rclk]
-foreach {ports outside} $port_groups {
+    $::link_inputs  $::outside_clk  380 \
+    $::l1_inputs    $::outside_clk  475 \
+    $::clk_scan_in  $::outside_clk  380 \
+    $::reg_inputs   $::outside_rclk 1600 \
+    $::rclk_scan_in $::outside_rclk 380]
+foreach {ports outside budget} $port_groups {
     set_input_delay {*}$outside -min [expr {-$eco_port_hold_margin}] $ports
+    set_input_delay {*}$outside -max [expr {$budget + $eco_port_setup_margin}] $ports
 }
 
 stage_figure eco_setup_slack_ss_before_ps [corner_slack ss max] ps
@@ -306,8 +316,9 @@ repair_routed_timing \
 set_dont_use $hold_cells
 
 # The constraints' own input budgets again, for the stage's reports.
-foreach {ports outside} $port_groups {
+foreach {ports outside budget} $port_groups {
     set_input_delay {*}$outside -min 0 $ports
+    set_input_delay {*}$outside -max $budget $ports
 }
 
 # ---------------------------------------------------------------- check
