@@ -145,10 +145,12 @@ losses-bad:
 # own measures with their bad cases. It fails unless every step passes and
 # the verdict is SIGNOFF PASS. The record (commit, threads, peak memory of
 # each step) is build/signoff/make_signoff.txt.
+# RELEASE=1 gives the sign-off step --release: the release bars, nothing open.
 SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
+RELEASE        ?= 0
 
 signoff:
-	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD)
+	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE)
 
 .PHONY: signoff
 

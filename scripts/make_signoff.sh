@@ -3,16 +3,23 @@
 # run, then the project's own measures. Every step runs, so that one miss does
 # not hide the next; the script exits 1 if any step failed.
 #
-#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD
+#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD [RELEASE]
 #
 # RECORD is the run record written at the end: the commit, the threads, each
 # step's verdict, wall time and peak memory, and the sign-off verdict line.
+# RELEASE=1 runs the sign-off step with --release, which applies the release
+# bars and fails any open item.
 
 set -u
 
 flow_dir=$1
 threads=$2
 record=$3
+release=${4:-0}
+release_flag=()
+if [ "$release" = 1 ]; then
+    release_flag=(--release)
+fi
 
 mkdir -p "$(dirname "$record")"
 logs=$(dirname "$record")/make_signoff_logs
@@ -68,7 +75,7 @@ run_step() {
 # committed views with them ([[rebuilt]]).
 run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
 run_step handoff           make FLOW_DIR="$flow_dir" handoff
-run_step signoff           signoff run signoff/dmt.toml -j "$threads" --record -D layout="$flow_dir/final/dmt"
+run_step signoff           signoff run signoff/dmt.toml -j "$threads" "${release_flag[@]}" --record -D layout="$flow_dir/final/dmt"
 run_step check-route       make FLOW_DIR="$flow_dir" check-route
 run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
 run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
@@ -97,6 +104,7 @@ esac
     echo "make signoff"
     echo "commit       $commit"
     echo "threads      $threads"
+    echo "release      $([ "$release" = 1 ] && echo "yes (--release)" || echo no)"
     echo "layout       $flow_dir/final/dmt"
     echo "date         $(date -u '+%Y-%m-%d %H:%M UTC')"
     echo "sign-off     $verdict_line"
