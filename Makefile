@@ -85,7 +85,7 @@ check-route-bad:
 # rate runs with their bad case, and the power-grid scripts' bad cases (the power
 # script's needs no layout; the grid solve's reads the routed database).
 ci:
-	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad
