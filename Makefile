@@ -145,7 +145,8 @@ losses-bad:
 # own measures with their bad cases. It fails unless every step passes and
 # the verdict is SIGNOFF PASS. The record (commit, threads, peak memory of
 # each step) is build/signoff/make_signoff.txt.
-# RELEASE=1 gives the sign-off step --release: the release bars, nothing open.
+# RELEASE=1 gives the sign-off step --release in place of --record: the release
+# bars, nothing open, figures held to the committed record.
 SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
 RELEASE        ?= 0
 

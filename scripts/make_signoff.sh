@@ -7,8 +7,9 @@
 #
 # RECORD is the run record written at the end: the commit, the threads, each
 # step's verdict, wall time and peak memory, and the sign-off verdict line.
-# RELEASE=1 runs the sign-off step with --release, which applies the release
-# bars and fails any open item.
+# RELEASE=1 runs the sign-off step with --release in place of --record: the
+# release bars, any open item failing, and the figures held to the committed
+# record (runs/signoff.csv) of an earlier make signoff.
 
 set -u
 
@@ -16,7 +17,7 @@ flow_dir=$1
 threads=$2
 record=$3
 release=${4:-0}
-release_flag=()
+release_flag=(--record)
 if [ "$release" = 1 ]; then
     release_flag=(--release)
 fi
@@ -75,7 +76,7 @@ run_step() {
 # committed views with them ([[rebuilt]]).
 run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
 run_step handoff           make FLOW_DIR="$flow_dir" handoff
-run_step signoff           signoff run signoff/dmt.toml -j "$threads" "${release_flag[@]}" --record -D layout="$flow_dir/final/dmt"
+run_step signoff           signoff run signoff/dmt.toml -j "$threads" "${release_flag[@]}" -D layout="$flow_dir/final/dmt"
 run_step check-route       make FLOW_DIR="$flow_dir" check-route
 run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
 run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
