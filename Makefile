@@ -147,11 +147,14 @@ losses-bad:
 # each step) is build/signoff/make_signoff.txt.
 # RELEASE=1 gives the sign-off step --release in place of --record: the release
 # bars, nothing open, figures held to the committed record.
+# SIGNOFF_JOBS is the sign-off run's -j (THREADS unless given); the flow keeps
+# THREADS, which is part of every stage's key.
 SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
 RELEASE        ?= 0
+SIGNOFF_JOBS   ?= $(THREADS)
 
 signoff:
-	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE)
+	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE) $(SIGNOFF_JOBS)
 
 .PHONY: signoff
 

@@ -3,8 +3,11 @@
 # run, then the project's own measures. Every step runs, so that one miss does
 # not hide the next; the script exits 1 if any step failed.
 #
-#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD [RELEASE]
+#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD [RELEASE] [JOBS]
 #
+# THREADS is the flow's thread count (4 or 8, part of every stage's key, so
+# that the layout repeats); JOBS, THREADS unless given, is the sign-off run's
+# -j, which changes no figure of the layout.
 # RECORD is the run record written at the end: the commit, the threads, each
 # step's verdict, wall time and peak memory, and the sign-off verdict line.
 # RELEASE=1 runs the sign-off step with --release in place of --record: the
@@ -17,6 +20,7 @@ flow_dir=$1
 threads=$2
 record=$3
 release=${4:-0}
+jobs=${5:-$threads}
 release_flag=(--record)
 if [ "$release" = 1 ]; then
     release_flag=(--release)
@@ -76,7 +80,7 @@ run_step() {
 # committed views with them ([[rebuilt]]).
 run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
 run_step handoff           make FLOW_DIR="$flow_dir" handoff
-run_step signoff           signoff run signoff/dmt.toml -j "$threads" "${release_flag[@]}" -D layout="$flow_dir/final/dmt"
+run_step signoff           signoff run signoff/dmt.toml -j "$jobs" "${release_flag[@]}" -D layout="$flow_dir/final/dmt"
 run_step check-route       make FLOW_DIR="$flow_dir" check-route
 run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
 run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
@@ -104,7 +108,7 @@ esac
 {
     echo "make signoff"
     echo "commit       $commit"
-    echo "threads      $threads"
+    echo "threads      $threads (flow), -j $jobs (sign-off run)"
     echo "release      $([ "$release" = 1 ] && echo "yes (--release)" || echo no)"
     echo "layout       $flow_dir/final/dmt"
     echo "date         $(date -u '+%Y-%m-%d %H:%M UTC')"
