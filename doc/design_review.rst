@@ -329,13 +329,13 @@ head rules.
      - Med.
      - 60 chains (SCAN_CHAINS = 60) for 37,177 flip-flops, 59 of clk and one of rclk.
      - make check-floorplan (chains and their lengths), make scan-flush on the routed netlist
-     - placement of 16b3362: 60 chains, longest 630
+     - pass on the routed layout of de2e75e: 60 chains, longest 630, every one of the 37,177 flip-flops on a chain, and the scan flush passes (make check-floorplan, make scan-flush)
    * - T20
      - The cell budget of the change is not summed, and no whole sign-off run has shown that the larger block fits the machine.
      - Med.
      - 143,334 synthesized cells (specification, Throughput, Budget); the whole run's peak memory is recorded with its thread count.
      - make count; the whole sign-off run's record
-     - make count at 16b3362; the whole run, see the README
+     - pass: make count at 16b3362; open: no whole run has finished on the layout of 39dd81c; its --only runs peaked at 30.3 GB of 47 GB in use (runs, Sign-off checks of the frame lookahead layout)
    * - T21
      - RAYS_IN could count rays after the queue and miss its three-cycle rule; STATUS.idle reads 1 while rays wait in the queue.
      - Low
@@ -405,6 +405,11 @@ survivors of its draw:
    * - 93: rtl/dmt_setup_frame.sv:317, engine 1's rows finite test stuck at 0
      - A frame whose only non-finite row is one of ru.x to rh.y would not be degenerate.
      - caught at 8d6df7a: the frames run's four triangles whose only non-finite row is ru.y fail with the mutant applied by hand (ray 107's record)
+
+The same function run on 3da98b9, whose RTL and bench are those of 72ff381, draws the
+same mutants and catches 6, 90 and 93: 28 of 30 caught over all modules (one more
+proved equivalent) and 19 of 20 in control logic, with survivors 11, 12 and 91 and
+their answers above.
 
 The function run on 704990e (``signoff run signoff/dmt.toml --only
 lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caught and

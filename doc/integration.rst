@@ -5,12 +5,11 @@ The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integr
 what the block's hand-off views hold and what the chip owes the block. The block's
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
-Figures below come from the routed layout that ``make gds`` builds at commit 79282b1
-(LANES = 1, THREADS = 4), the layout that the whole sign-off run judges, unless a row
-names another run. Its flow stages equal those of bedd3c1, so sign-off's slack on
-bedd3c1's layout is this layout's (runs: Closure of the integrated layout, run I). The
-whole run's closure figures come in when it is signed off (Known limits and open
-items).
+Figures below come from the routed layout that ``make gds`` builds at commit 39dd81c
+(LANES = 1, THREADS = 4), judged by the sign-off command's checks in two ``--only``
+runs (runs, Sign-off checks of the frame lookahead layout), unless a row names another
+run. No whole sign-off run and no release run has judged this layout. The flow's
+stages are those of de2e75e, and a second build from an empty folder gave the same DEF and netlist byte for byte.
 
 Hand-off views
 --------------
@@ -28,7 +27,7 @@ Layout               dmt.gds                 the flow's GDS stage: the kit's lay
                                              filler cells in every free site; SRAMs as
                                              empty cells (see SRAM views); top cell
                                              dmt, database unit 0.00025 um
-Abstract             dmt.lef (views/)        outline, 1,377 signal pins, VDD and VSS on M7,
+Abstract             dmt.lef (views/)        outline, 1,409 signal pins, VDD and VSS on M7,
                                              obstructions on M1 to M7
 Timing, SS           dmt_ss.lib (views/)     0.63 V, 100 C; one cell ``dmt``
 Timing, FF           dmt_ff.lib (views/)     0.77 V, 0 C; one cell ``dmt``
@@ -59,8 +58,8 @@ BLOCK. The block has no east pin.
 Edge   Pins    Layer  Span along the edge (um)  Ports
 ====== ======= ====== ========================= ====================================
 west   644     M4     5.052 to 129.564 (y)      req_*, hit_*
-north  562     M5     132.540 to 336.924 (x)    l1_*
-south  171     M5     5.052 to 333.564 (x)      reg_*, rclk, rst_n, scan_*, clk
+north  562     M5     87.036 to 350.844 (x)     l1_*
+south  203     M5     5.052 to 333.564 (x)      reg_*, rclk, rst_n, scan_*, clk
 east   0       --     --                        --
 ====== ======= ====== ========================= ====================================
 
@@ -86,7 +85,7 @@ Clocks
 Clock       Pin                    Period (func, shift)
 =========== ====================== ============================================
 clk         south, x = 333.564 um  0.952 ns, 10.0 ns
-rclk        south, x = 310.044 um  4.0 ns, 10.0 ns; asynchronous to clk
+rclk        south, x = 307.932 um  4.0 ns, 10.0 ns; asynchronous to clk
 =========== ====================== ============================================
 
 clk enters at the southeast corner: its pin is 22.404 um from the east end of the
@@ -96,21 +95,22 @@ it, in SLVT buffers (DMT specification, Clock tree):
 =============== ==========================================================================
 Part            In the routed layout
 =============== ==========================================================================
-Root            the tree builder's BUFx24 clkbuf_0_clk at the clk pin, (332.7, 2.4) um
-Trunk           BUFx24 clock_trunk_0 at (333.6, 2.2) um; net clk_trunk_0, 176.5 um:
-                102.9 um west on M6, then 73.3 um north on M7, to the sink centroid
-Centre          BUFx24 clock_trunk_1 at (232.1, 75.6) um; net clk_trunk_1, 321.8 um, to
+Port            the clk pin drives BUFx24 clock_trunk_0 at (334.5, 2.2) um alone, over
+                3.2 um of wire
+Trunk           net clk_trunk_0, 202.8 um on M6 and M7, to the sink centroid
+Centre          BUFx24 clock_trunk_1 at (192.4, 60.8) um; net clk_trunk_1, 326.6 um, to
                 the four taps
-Taps            BUFx24 clock_tap_0 to 3 at (90.7, 62.4), (237.8, 74.8), (316.1, 63.5) and
-                (289.4, 92.3) um, on nets clk_trunk_tap0 to 3; 6,099, 6,099, 5,860 and
-                5,924 clock pins by the trunk's weight, 8,590, 6,099, 5,860 and 5,924
-                sinks by the clock report
-Below the taps  the tree builder's tree; the SRAMs' clock pins hang on it
+Taps            BUFx24 clock_tap_0 to 3 at (115.6, 34.0), (102.4, 62.4), (286.2, 40.0)
+                and (272.3, 94.2) um, on nets clk_trunk_tap0 to 3; 9,300, 9,301, 9,376
+                and 9,171 clock pins (2.2% spread about the mean)
+Below the taps  the tree builder's tree, with clock gates whose flops spread over 60 um
+                cut into copies at their flops (84 copies of 69 gates); the SRAMs'
+                clock pins hang on it; the ECO stage delays the earliest pins by one
+                BUFx6f each (one on this layout)
 =============== ==========================================================================
 
 Positions are instance origins and wire lengths routed lengths in the routed database.
-The clock report's tap groups (Clock report by sink group, runs) span at most 39.1 ps
-each at SS.
+The clock report's tap groups span at most 38.6 ps each at SS.
 
 Latency that the block presents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,22 +121,23 @@ early and late (``make handoff``, FIGURE handoff_mean_arrival lines):
 ====== ========= =========
 Clock  SS        FF
 ====== ========= =========
-clk    321.1 ps  224.4 ps
-rclk   40.2 ps   28.0 ps
+clk    324.5 ps  234.6 ps
+rclk   41.3 ps   28.8 ps
 ====== ========= =========
 
 The Liberty models carry the tree as min and max clock tree arcs on clk and rclk; at an
-ideal edge (``make handoff-review``) clk reads 291.4 to 354.7 ps at SS and 198.5 to
-258.1 ps at FF, rclk 38.7 to 41.7 ps and 27.0 to 29.1 ps, rising edge, the block's 5%
+ideal edge (``make handoff-review``) clk reads 294.4 to 359.5 ps at SS and 212.3 to
+262.7 ps at FF, rclk 39.8 to 43.0 ps and 27.6 to 30.2 ps, rising edge, the block's 5%
 early and late derates included. The clock report, which drives the clk pin with the
-specification's BUFx2 (DMT specification, Clocks and constraints), reads 313.2 to
-361.4 ps at SS and 210.2 to 260.5 ps at FF over every flop and SRAM clock pin, skew
-48.2 ps and 50.4 ps (``make clock-report``; Clock report by sink group, runs).
+specification's BUFx2 (DMT specification, Clocks and constraints), reads 315.0 to
+366.0 ps at SS and 223.0 to 264.2 ps at FF over every flop and SRAM clock pin, skew
+51.0 ps and 41.2 ps (``make clock-report``; runs, Clock tree of the frame lookahead
+layout).
 
 The port budgets count from the mean arrival, not from the clk pin (DMT specification,
 Clocks and constraints): a neighbour is clocked from the same spine, and its launch and
 capture share the tree's insertion. The chip's tree therefore reaches the dmt clk pin
-321.1 ps (SS) or 224.4 ps (FF) ahead of the neighbour's registers. Every picosecond by
+324.5 ps (SS) or 234.6 ps (FF) ahead of the neighbour's registers. Every picosecond by
 which the chip misses that balance comes out of a port budget, on the setup side in one
 direction and on the hold side in the other.
 
@@ -155,8 +156,8 @@ req_*, hit_*                 west   clk        380 ps       launch, logic and to
                                                             included
 l1_*                         north  clk        475 ps       the same
 reg_*                        south  rclk       1.6 ns       the same on rclk
-scan_in, scan_out 0 to 42    south  clk        380 ps       the same, in both modes
-scan_in, scan_out 43         south  rclk       380 ps       the same, in both modes
+scan_in, scan_out 0 to 58    south  clk        380 ps       the same, in both modes
+scan_in, scan_out 59         south  rclk       380 ps       the same, in both modes
 ============================ ====== ========== ============ ===========================
 
 Every minimum budget is 0 ps: an input may change at the mean arrival, and the
@@ -171,23 +172,23 @@ Ports                       Clock   Input     Input      Output      Output
                                     latest    holds to   latest      earliest
                                     (SS)      (FF)       (SS)        (FF)
 =========================== ======= ========= ========== =========== ===========
-req_*, hit_*                clk     +556.7    -28.6      +443.7      +53.1
-l1_*                        clk     +673.5    -24.9      +373.8      +93.7
-reg_*                       rclk    +3833.8   -40.1      +205.1      +60.5
-scan_in, scan_out 0 to 42   clk     +688.3    -24.7      +417.3      +62.9
-scan_in, scan_out 43        rclk    +3688.9   -119.8     +298.7      +122.4
+req_*, hit_*                clk     +478.9    -51.5      +391.4      +65.9
+l1_*                        clk     +557.0    -49.0      +333.3      +81.3
+reg_*                       rclk    +3829.7   -38.7      +187.3      +62.0
+scan_in, scan_out 0 to 58   clk     +484.8    -51.2      +380.0      +46.6
+scan_in, scan_out 59        rclk    +3648.0   -137.2     +260.1      +115.5
 =========================== ======= ========= ========== =========== ===========
 
-Read for req_*: an input may reach its pin up to 556.7 ps after the mean arrival at SS,
-against the 380 ps that the neighbour may use and the 30 ps of uncertainty; a req_* or
-hit_* output changes at most 443.7 ps after the mean arrival, which leaves the
-neighbour 952 - 443.7 - 30 = 478.3 ps against its 380 ps.
+Read for req_*: an input may reach its pin up to 478.9 ps after the mean arrival at SS,
+against the 380 ps that the neighbour may use and the 30 ps of uncertainty. A req_* or
+hit_* output changes at most 391.4 ps after the mean arrival, which leaves the
+neighbour 952 - 391.4 - 30 = 530.6 ps against its 380 ps.
 
 scan_en and rst_n carry no budget of this kind:
 
 * scan_en is held at 0 by case analysis in functional mode and at 1 in shift mode. Its
-  buffer tree needs it at the pin 1,491 ps before a capturing clk edge at SS, so it is
-  timed only at the 10 ns of shift mode, where it leaves 8.51 ns. A top keeps it static
+  buffer tree needs it at the pin 1,727 ps before a capturing clk edge at SS, so it is
+  timed only at the 10 ns of shift mode, where it leaves 8.27 ns. A top keeps it static
   in functional mode.
 * rst_n is asynchronous (Reset).
 
@@ -210,19 +211,19 @@ Scan
 ================= ======= ============ ======================================
 Chains            Clock   Flip-flops   Ports
 ================= ======= ============ ======================================
-0 to 42           clk     614 to 616   scan_in[0:42], scan_out[0:42]
-43                rclk    64           scan_in[43], scan_out[43]
+0 to 58           clk     629 to 630   scan_in[0:58], scan_out[0:58]
+59                rclk    64           scan_in[59], scan_out[59]
 ================= ======= ============ ======================================
 
 Hookup in shift mode: scan_en at 1, clk and rclk at 100 MHz, each chain's scan_in from
 the chip's scan source and its scan_out to the chip's scan sink, with the budgets above.
 Each link of a chain inverts (DMT specification, Reset, test and clock gating); the test
 program takes each chain's length and inversion from the routed netlist, whose chains
-``make scan-flush`` shifts and checks. Chain 43 shifts on rclk and the others on clk;
-the block's shift constraints time both clocks at 10 ns. The chain lengths are those of the scan stitch
-stage (build/flow/logs/3_1_scan_stitch.log): eight chains of 614, 34 of 615 and one of
-616 on clk, 26,438 flip-flops, and 64 on rclk; all 26,502 flip-flops of the block are
-on a chain. The clock tree stage reorders each chain's flip-flops and keeps its ports.
+``make scan-flush`` shifts and checks. Chain 59 shifts on rclk and the others on clk.
+The block's shift constraints time both clocks at 10 ns. The routed netlist holds 57
+chains of 629 and two of 630 on clk, 37,113 flip-flops, and 64 on rclk, so all 37,177
+flip-flops of the block are on a chain (``make scan-flush``, chains.txt). The clock tree
+stage reorders each chain's flip-flops and keeps its ports.
 
 Supply
 ------
@@ -239,14 +240,11 @@ IR drop
 ~~~~~~~
 
 The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
-the cells (the block's locked limits, ir_drop_pct). The whole sign-off run of 79282b1
-read 1.21% (8.4 mV) on VDD and 1.00% on VSS, with every M7 strap a source, at
-245.9 mW on the workload run (functional mode, TT; runs, Whole sign-off run of the
-signed-off layout). At the goal rate of 0.90 steps a lane-cycle, which no bench run
-reaches, the project's grid solve gives 3.11% on VDD and 2.30% on VSS at 338.3 mW, an
-estimate that reads 18% above sign-off at today's power (DMT specification, Power
-grid). The drop of the chip's grid from its bumps to the M7 straps comes on top of
-the block's share, and the chip's power is 96 times the block's figure.
+the cells (the block's locked limits, ir_drop_pct). Sign-off's ir check read 1.52% on VDD and 1.33% on VSS with every
+M7 strap a source, at 281 mW on the workload run, which makes 0.9202 steps a
+lane-cycle (functional mode, TT; runs, Sign-off checks of the frame lookahead layout). The drop of the chip's grid from
+its bumps to the M7 straps comes on top of the block's share, and the chip's power is
+96 times the block's figure.
 
 Timing models
 -------------
@@ -274,8 +272,8 @@ dmt_ff.lib       FF 0.77 V 0 C        hold
 * No TT model is handed off.
 
 Agreement with the routed block (``make handoff-check``): under the same reference
-constraints, every port's setup and hold slack on the model lies within 0.85 ps of the
-routed block's at SS and 0.56 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
+constraints, every port's setup and hold slack on the model lies within 1.29 ps of the
+routed block's at SS and 0.66 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
 of the clk period).
 
 SRAM views
@@ -294,13 +292,9 @@ typical Liberty view only and an abstract LEF; they have no layout. Hence:
 Known limits and open items
 ---------------------------
 
-* Closure figures of the layout of 79282b1 (whole sign-off run, make signoff): slack
-  42 of 42 (setup +20.6 ps at SS, hold +9.2 ps at FF), clocks 16 of 16 (skew 51.6 ps,
-  port skew 30.7 ps), IR drop 1.21% and 1.00%, rebuilt 4 of 4, hand-off check and
-  review pass. The block is not signed off: the throughput goal is open (0.339 steps
-  a lane-cycle against 0.90), and release 1.0 is not made.
-* IR drop at the goal rate: 3.11% on VDD by the project's grid solve, over the 3%
-  share by 0.11 points (an estimate; see IR drop).
+* Closure figures of this layout (runs, Sign-off checks of the frame lookahead layout):
+  setup +11.2 ps at SS, hold +8.3 ps at FF, shift setup +8.19 ns; gatesim, mutants and
+  the whole run have no verdict on it, and release 1.0 is not made.
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the
@@ -308,7 +302,9 @@ Known limits and open items
 * The LEF's obstructions cover the threshold-voltage layers over the whole outline.
 * No TT timing model.
 * Hold at the top: flat timing of a top with ASAP7 blocks read hold 4 to 6 ps worse
-  inside a block than the block alone (sign-off's notes on closing); the block's hold
-  margin at FF is +9.2 ps, and its setup margin at SS +20.6 ps (sign-off's slack check,
-  ``signoff run --only slack``, on the layout of bedd3c1, which is this layout; runs:
-  Closure of the integrated layout, run I).
+  inside a block than the block alone (sign-off's notes on closing). The block's hold
+  margin at FF is +8.3 ps in sign-off's slack check at 39dd81c.
+* The forward-progress bound of the cache is claimed at LANES = 1 only, the block's
+  setting (DMT specification, Forward progress).
+* The L1 must reset with the clk domain and drop its outstanding responses. The block
+  cannot detect a breach (DMT interface, L1 link).

@@ -125,7 +125,7 @@ on the workload run measured, for the depths of the queue, the waiting rows and 
 lane's leaf queue (make losses; runs, Frame lookahead):
 
 ============ ============= ========== =========================== ===================
-Queue        Waiting rows  Leaf queue Workload, steps a lane-cycle Setup, rays a cycle
+Queue        Waiting rows  Leaf queue Workload steps a lane-cycle Setup, rays a cycle
 ============ ============= ========== =========================== ===================
 10           1             4          0.8719                      0.1573
 10           1             8          0.8906                      0.1594
@@ -764,17 +764,17 @@ Trunk as built
 ~~~~~~~~~~~~~~
 
 ============================ ===========================================================
-Part                         As built (signed-off layout of 79282b1; the earlier layout
-                             of the run Clock trunk in brackets where it differs)
+Part                         As built (release layout; the signed-off layout of 79282b1
+                             in brackets where it differs)
 ============================ ===========================================================
-Root                         the tree builder's BUFx24 (SLVT) at the clk port,
-                             (332.7, 2.4) um
-Trunk                        BUFx24 clock_trunk_0 at (333.6, 2.2) um drives net
-                             clk_trunk_0, unbuffered, 176.2 um: 102.9 um on M6 west,
-                             73.3 um on M7 north, to the sink centroid (180.4 um:
-                             106.1 um on M6, 74.2 um on M7)
-Centre                       BUFx24 clock_trunk_1 at the centroid, (232.1, 75.6) um
-                             ((229.0, 76.4) um), drives net clk_trunk_1 on M6 and M7 to
+Root                         none: the clk pin drives the trunk's first buffer over
+                             3.2 um (the tree builder's BUFx24 at the port, which the
+                             ECO stage takes out; 25 ps)
+Trunk                        BUFx24 clock_trunk_0 at (334.5, 2.2) um drives net
+                             clk_trunk_0, unbuffered, 202.8 um on M6 and M7 to the sink
+                             centroid (176.2 um)
+Centre                       BUFx24 clock_trunk_1 at the centroid, (192.4, 60.8) um
+                             ((232.1, 75.6) um), drives net clk_trunk_1 on M6 and M7 to
                              the taps
 Rule                         clock_trunk on both trunk nets: the layers' own width,
                              double spacing (M6 and M7 tables of widths hold one and
@@ -786,15 +786,22 @@ Taps                         four BUFx24 clock_tap_0 to 3 on nets clk_trunk_tapN
                              with thousands of flops behind it) on its side of the
                              weighted median and the light loads filling each side to
                              half
-Clock pins per tap           6,099, 6,099, 5,860 and 5,924: 4.0% spread about the mean
-                             (6,028, 6,028, 5,775 and 5,761: 4.5%); the stage stops
-                             above 10%. A load's weight counts the clock pins on a
-                             gate's output, not those below a further gate: tap 0
-                             holds 8,590 sinks for its weight of 6,099 (runs, Clock
-                             report by sink group)
+Clock pins per tap           9,300, 9,301, 9,376 and 9,171: 2.2% spread about the mean
+                             (6,099, 6,099, 5,860 and 5,924). A load's weight counts
+                             every clock pin below it, through nested gates; counted
+                             one a gate, a tap of 16b3362 held 2,554 pins over its
+                             weight
+Clock gates                  a gate whose flops spread over 60 um is cut across its
+                             wider side into copies on the same clock, enable and test
+                             enable, each at its flops' centroid and on the nearest
+                             leaf of the scan_en tree (69 gates, 84 copies)
 Below the taps               the tree builder from the port, trunk cells and nets kept
                              (dont_touch); it balances gated and free branches in one
                              tree at a 25 ps skew limit, SLVT BUFx6f to BUFx24
+Balance                      the ECO stage measures every clk pin at SS on extracted
+                             wires and delays those over 52 ps before the latest by a
+                             BUFx6f at their driver's clock input (one on the release
+                             layout)
 ============================ ===========================================================
 
 The clock tree stage checks the trunk as wired and stops on any miss: the port drives
@@ -812,32 +819,31 @@ after the tree was 361.3 ps against 27.3 ps (placed design of 686bc9f, estimated
 Figures
 ~~~~~~~
 
-Signed-off layout of commit 79282b1: clock figures from ``make clock-report`` over
-26,473 flop and SRAM clock pins, slack from the whole sign-off run's slack check
-(``make signoff``; runs, Whole sign-off run of the signed-off layout). The layout of
-3f85a3f (runs, Clock trunk), before the scan muxes, the forward-progress RTL and the
-grid at the goal rate, is in brackets.
+Layout of 39dd81c: clock figures from ``make clock-report`` over 37,148 flop and SRAM
+clock pins, slack from sign-off's slack check (runs, Sign-off checks of the frame
+lookahead layout). The
+signed-off layout of 79282b1 (26,473 pins) is in brackets.
 
 ====================== ==================== ==================== ==========================
 Figure                 SS                   FF                   Margin to target
 ====================== ==================== ==================== ==========================
-Insertion              361.4 ps (347.3)     260.5 ps (236.5)     18.6 ps at SS against
+Insertion              366.0 ps (361.4)     264.2 ps (260.5)     14.0 ps at SS against
                                                                  380 ps
-Skew                   48.2 ps (39.3)       50.4 ps (28.5)       9.6 ps at FF against
+Skew                   51.0 ps (48.2)       41.2 ps (50.4)       9.0 ps at SS against
                                                                  60 ps
-Hold buffers           2.09% (2.75%)        --                   4.91 points against 7% of
-                                                                 cell area (6,845 buffers)
-Worst setup slack      +20.6 ps (+19.8)     --                   20.6 ps against 0
-Worst hold slack       --                   +9.2 ps (+1.7)       9.2 ps against 0; the
-                                                                 input ports' paths have
-                                                                 more (ECO stage)
+Hold buffers           2.79% (2.09%)        --                   4.21 points against 7% of
+                                                                 cell area (11,170 buffers)
+Worst setup slack      +11.2 ps (+20.6)     --                   11.2 ps against 0
+Worst hold slack       --                   +8.3 ps (+9.2)       8.3 ps against 0
 ====================== ==================== ==================== ==========================
 
-Against the tree builder's own tree from the port (routed layout of b1d4bd0: 338.9 ps
-and 53.0 ps at SS, 235.4 ps and 48.8 ps at FF, hold buffers 3.41%), the trunk of the
-signed-off layout adds 22.5 ps of insertion at SS and takes 4.8 ps of skew off at SS;
-at FF its skew is 1.6 ps higher. Tap 0, the westmost, holds 8,590 sinks against 5,860 to
-6,099 on the others (Trunk as built) and arrives last: 331.6 to 361.4 ps at SS.
+The clock tree of the frame lookahead first missed both targets: the routed layout of
+16b3362 reached 406 ps at SS, with one tap 2,554 clock pins over its weight and stage
+gates whose branches ran out from the tap to the gate and back. Nested weights and
+copied gates took it to 381.4 ps and 65.1 ps. The earliest pins were small copied
+groups, about 25 ps earlier on extracted wires than on the builder's estimate, so the
+last balance is done on the routed database (runs, Clock tree of the frame lookahead
+layout).
 
 Power grid
 ----------

@@ -67,6 +67,22 @@ ECO, ports' hold margin   GDS          1       +13.7      0          +10.1  --  
 whole sign-off of the     sign-off     1       +20.6      0          +9.2   0        662    0     137,238    21,179.3   signoff_final.rst,
 signed-off layout                              (SS)                  (FF)                                               signoff.csv
 (79282b1, make signoff)
+frame lookahead,          placement    1       +14.3      0          --     0        --     --    169,037    27,070.2   frame_lookahead.rst
+placement (16b3362)                            (ideal)
+frame lookahead, routed   GDS          1       +9.0       --         +10.0  --       --     0     173,843    --         frame_lookahead.rst
+(16b3362)                                      (SS)                  (FF)
+clock gates at their      GDS          1       +10.9      0          +10.1  --       --     0     174,668    28,235.5   clock_closure.rst
+sinks (3da98b9)                                (SS)                  (FF)
+clock balance in the ECO  GDS          1       +9.7       0          +9.7   --       --     0     174,823    28,253.6   clock_closure.rst
+(7fb306e)                                      (SS)                  (FF)
+test enables at the       GDS          1       +2.2       0          +10.1  --       --     0     176,028    28,310.6   clock_closure.rst
+copies (f94daa8)                               (SS)                  (FF)
+sign-off slack, clocks,   sign-off     1       -6.1       -6.1       +8.3   --       --     --    176,028    28,310.6   clock_closure.rst
+electrical (f94daa8)      (--only)             (SS)                  (FF)
+ports' setup margin in    GDS          1       +2.2       0          +10.1  --       --     0     176,028    28,310.6   clock_closure.rst
+the ECO (de2e75e)                              (SS)                  (FF)
+sign-off checks, --only   sign-off     1       +11.2      0          +8.3   --       --     --    176,028    28,310.6   signoff_frames.rst
+(39dd81c)                 (--only)             (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;

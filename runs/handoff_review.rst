@@ -1,6 +1,92 @@
 Hand-off review
 ===============
 
+Release layout
+--------------
+
+Run
+~~~
+
+``make handoff-check handoff-review`` and their bad cases, in the own measures at
+39dd81c (runs, Sign-off checks of the frame lookahead layout), on the views that ``make
+handoff`` wrote from that layout (LANES = 1). The same targets ran on an equal build of de2e75e
+before it; both gave the lines below. The committed views equal the built ones (check
+rebuilt, 4 of 4).
+
+What was seen
+~~~~~~~~~~~~~
+
+LEF abstract and routing trial::
+
+    SEEN master dmt, class BLOCK, 355.968 um by 239.760 um
+    SEEN 1409 signal pins, supply pins VDD VSS
+    SEEN clk on the south edge at 333.564 um on M5, 22.404 um from the east end
+    SEEN supply VDD: 65 shapes on M7
+    SEEN supply VSS: 65 shapes on M7
+    PASS outline, pin_edges, clock_entry, pin_order_table, supply_pins,
+         obstructions_m1_m7, free_m8_m9: 7 passed, 0 failed
+    PASS trial_routed (5 of 5), trial_wiring (0 faults), trial_rules (0 markers):
+         3 passed, 0 failed
+
+Liberty models::
+
+    SEEN ss: cell dmt, 1137 inputs, 272 outputs
+    SEEN ss: arc sets by role: width 2 period 2 {min clock tree path} 2
+         {max clock tree path} 2 hold 1074 setup 1076 {Reg Clk to Q} 544
+    SEEN ss: clk clock tree, rising edge 294.4 to 359.5 ps, falling edge 315.9 to 386.5 ps
+    SEEN ss: rclk clock tree, rising edge 39.8 to 43.0 ps, falling edge 44.4 to 47.5 ps
+    SEEN ff: clk clock tree, rising edge 212.3 to 262.7 ps, falling edge 227.8 to 285.6 ps
+    SEEN ff: rclk clock tree, rising edge 27.6 to 30.2 ps, falling edge 27.9 to 30.5 ps
+    10 passed, 0 failed
+
+GDS::
+
+    SEEN 1 top cell(s) ['dmt'], 291 cells, dbu 0.00025 um
+    SEEN dmt extent 0.000 0.000 355.968 239.760 um
+    SEEN SRAM instances {'fakeram7_64x28': 8, 'fakeram7_64x256': 19, 'fakeregfile_128x64': 4}
+    4 passed, 0 failed
+
+Hand-off check::
+
+    PASS ports_netlist, ports_lef, ports_lib_ss, ports_lib_ff: 1409 port bits each
+    PASS setup_ss   1346 ports; largest difference 1.05 ps at l1_req_data[33], within 3.90 ps
+    PASS hold_ss    1345 ports; largest difference 1.29 ps at l1_req_data[33], within 3.90 ps
+    PASS setup_ff   1346 ports; largest difference 0.55 ps at scan_out[50], within 3.90 ps
+    PASS hold_ff    1345 ports; largest difference 0.66 ps at scan_out[0], within 3.90 ps
+
+Bad cases, each failing as it must: the check fails ports_lef on a LEF without
+hit_data[7] and setup_ss (602.55 ps at scan_en: block -775.06 ps, model -172.51 ps)
+with the FF model read as the SS one; the review fails pin_order_table, cell_ss,
+extent, sram_placeholders and free_m8_m9 on its bad views.
+
+Against the layout of 79282b1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ======================== ========================
+Figure                         79282b1                  release layout
+============================== ======================== ========================
+Signal pins                    1,377                    1,409 (60 scan chains)
+North pins (first to last)     132.540 to 336.924 um    87.036 to 350.844 um
+rclk pin (south)               310.044 um               307.932 um
+Model clk tree, SS (rising)    291.4 to 354.7 ps        294.4 to 359.5 ps
+Model clk tree, FF (rising)    198.5 to 258.1 ps        212.3 to 262.7 ps
+Arc sets                       hold 1058, setup 1060,   hold 1074, setup 1076,
+                               clock-to-output 512      clock-to-output 544
+Largest model difference       0.85 ps (setup, SS)      1.29 ps (hold, SS)
+GDS cells                      282                      291
+============================== ======================== ========================
+
+Findings
+~~~~~~~~
+
+* scan_en's setup slack at SS is -775.06 ps at an input delay of 0, so scan_en needs
+  its pin 1,727 ps before a capturing clk edge. Its arcs suit shift mode only (10 ns,
+  8.27 ns left), and in functional mode a top holds it at 0.
+* The mean clk arrival from an ideal edge is 324.5 ps at SS and 234.6 ps at FF
+  (``make handoff``, FIGURE handoff_mean_arrival lines).
+* The LEF still has no antenna figures, and the obstructions still cover the kit's six
+  threshold-voltage layers.
+
 Layout of 79282b1
 -----------------
 

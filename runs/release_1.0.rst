@@ -4,18 +4,25 @@ Release 1.0
 State
 -----
 
-Release 1.0 is not made. The release bar is ``signoff run signoff/dmt.toml --release``:
-a whole run that allows nothing open. The whole run of commit 79282b1 (runs, Whole
-sign-off run of the signed-off layout) leaves one item open, the throughput goal
-``bench_steps_per_lane_cycle`` (0.339 steps a lane-cycle against 0.90), listed in
-signoff/pending. With that item open, a release run can only fail, and it was not
-run.
+Release 1.0 is not made. Its run is ``make signoff`` on a clean checkout with an empty
+build folder, giving SIGNOFF PASS and writing the record of figures (runs/signoff.csv),
+then ``make signoff RELEASE=1``: the sign-off step then runs ``signoff run
+signoff/dmt.toml --release``, which applies the release bars, fails any open item, and
+holds the main figures within 2% of the committed record. The command refuses
+--release together with --record, so the release needs a whole run of its own after
+the one that writes the record.
+
+Neither whole run has finished on the layout of 39dd81c. A whole run with 4 threads at
+176,028 cells took more than 3 h 38 min before its session ended, 9,577 s of it in
+gatesim; two such runs in a row need about 8 hours, more than one session here holds.
+The layout was judged check by check instead, with gatesim and mutants left out (runs,
+Sign-off checks of the frame lookahead layout). No release verdict exists for 1.0.
 
 What 1.0 would hold
 -------------------
 
-The hand-off views of the layout that the whole run judged, built by ``make handoff``
-from build/flow/6_1_final.odb and committed by ``make handoff-views`` at 79282b1:
+The layout that ``make gds`` builds at 39dd81c from an empty build folder, and its
+hand-off views, built by ``make handoff`` from build/flow/6_1_final.odb:
 
 ================================ =================================================
 View                             Where
@@ -25,21 +32,22 @@ Liberty models at SS and FF      views/dmt_ss.lib, views/dmt_ff.lib (each writte
                                  in a session of its own, one corner loaded)
 Pin order table                  doc/pin_order.rst
 GDS, netlists, SPEF, SDC of both build/handoff/ (``make handoff``; not committed,
-modes                            rebuilt byte for byte from the commit)
+modes                            rebuilt from the commit)
 Integration notes                doc/integration.rst
 ================================ =================================================
 
-The whole run compares the committed LEF, models and pin order table with the ones
-that it rebuilds (check rebuilt, 4 of 4). ``make handoff-check`` and ``make
-handoff-review`` pass on the same layout (``make signoff`` record).
+The committed LEF, models and pin order table equal the ones that sign-off's rebuilt
+check built from that layout (4 of 4), and ``make handoff-check`` and ``make
+handoff-review`` pass on them with their bad cases (runs, Hand-off review, Release
+layout). Builds of the flow from empty folders at de2e75e and at 39dd81c gave the same
+final figures; two of them at de2e75e gave the same final DEF and netlist byte for
+byte.
 
-What stands between the block and 1.0
--------------------------------------
+What was run and what was not
+-----------------------------
 
-* The throughput goal: the signed-off RTL gives 0.339 steps a lane-cycle on the
-  reference workload, setup-bound (DMT specification, Throughput). The best measured
-  RTL gives 0.426 (attempt 2) and does not fit the cell budget of a flat sign-off run
-  with the forward-progress change; frame lookahead by two setup units gave 0.775 at
-  159,343 cells.
-* Once that item closes, ``signoff run signoff/dmt.toml --release`` on the closed
-  layout is the release run; its record and the views' commit name release 1.0.
+* Run: ``make THREADS=4 gds`` and ``make handoff`` at 39dd81c in a clean checkout, the
+  own measures with their bad cases, and two ``signoff run --only`` runs with -j 4 of
+  the checks listed in runs, Sign-off checks of the frame lookahead layout.
+* Not run: the whole sign-off run, ``make signoff`` and ``make signoff RELEASE=1`` at
+  39dd81c; gatesim and mutants on this layout.

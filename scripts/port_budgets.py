@@ -27,8 +27,8 @@ GROUPS = [
     ("req_*, hit_*", r"^(req_|hit_)", "clk", 952.0),
     ("l1_*", r"^l1_", "clk", 952.0),
     ("reg_*", r"^reg_", "rclk", 4000.0),
-    ("scan_in, scan_out 0 to 42", r"^scan_(in|out)\[([0-9]|[1-3][0-9]|4[0-2])\]$", "clk", 952.0),
-    ("scan_in, scan_out 43", r"^scan_(in|out)\[43\]$", "rclk", 4000.0),
+    ("scan_in, scan_out 0 to 58", r"^scan_(in|out)\[([0-9]|[1-4][0-9]|5[0-8])\]$", "clk", 952.0),
+    ("scan_in, scan_out 59", r"^scan_(in|out)\[59\]$", "rclk", 4000.0),
 ]
 
 
