@@ -26,9 +26,10 @@ runs and the own measures going (15:23 UTC).
 
 Not run: gatesim and mutants (a whole run with 4 threads at 176,028 cells took 9,577 s
 in gatesim alone in the run of c6cbcd3 that the end of its session stopped, which this session's remaining time could not hold), the whole run
-and ``make signoff``. Run A's last checks (exceptions, constrained, clocks, sdc,
-routing, goals) were still going when this record was written, at 2093 s of the run;
-their verdicts are not in it. The lock check read N/A: the checkout had no lock folder
+and ``make signoff``. Run A was stopped at 16:32 UTC, about 4,600 s in, with its
+last checks (exceptions, constrained, clocks, sdc, routing, goals) still going, to
+leave the machine free; their verdicts are not in it, and its verdict line was not
+written. The lock check read N/A: the checkout had no lock folder
 beside it.
 
 Verdicts
