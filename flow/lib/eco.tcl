@@ -253,6 +253,78 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 }
 stage_figure eco_clock_delay_buffers $clock_delays count
 
+# Slew at the clock pins: at most 60 ps at every register's clock pin at
+# the typical corner (specification, Clock tree). The tree builder can
+# leave a leaf buffer with a lone far sink: on the routed layout of
+# 39dd81c, the leaf buffer below u_row_b's clock gate drove
+# held_row[0] 84 um away, and sign-off's clocks check read 69.2 ps at its
+# pin at TT. The wire's share of a slew does not fall with the corner, so
+# it is measured at SS: where a clk pin's slew exceeds its driver's by
+# more than eco_clock_wire_slew, the driver's far pins get a buffer midway
+# between the driver and their centre. That layout had one such pin (29.7
+# ps over its driver); every other pin stayed within 12 ps of its driver.
+set eco_clock_wire_slew 15   ;# ps at SS, the wire's share of a clk pin's slew
+
+proc eco_pin_slew {pin} {
+    return [get_property $pin slew_max]
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set slew_groups [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set wire_slew [expr {[eco_pin_slew $pin] - [eco_pin_slew $driver]}]
+    if {$wire_slew <= $eco_clock_wire_slew} continue
+    puts [format "eco: clock pin %s: %.1f ps of slew over its driver %s" \
+        [get_full_name $pin] $wire_slew [get_full_name $driver]]
+    dict lappend slew_groups [get_full_name $driver] [get_full_name $pin]
+}
+
+set slew_buffers 0
+if {[dict size $slew_groups] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    dict for {driver_name pins} $slew_groups {
+        set driver [$block findITerm [string map {\\ {}} $driver_name]]
+        if {$driver eq "NULL" || $driver eq ""} {
+            error "eco: clock driver $driver_name is not in the design"
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        foreach name $pins {
+            set iterm [$block findITerm [string map {\\ {}} $name]]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2.0 / $dbu}]
+        set net [$driver getNet]
+        eco_reroute [list $net]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_slew -net_name clock_slew
+        $net setDoNotTouch $kept
+        incr slew_buffers
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_clock_slew.rpt -skip_antennas -verbose 0
+}
+stage_figure eco_clock_slew_buffers $slew_buffers count
+
 # ---------------------------------------------------------------- timing
 
 # Hold at FF aims at eco_hold_margin on extracted wires. Sign-off's timer
