@@ -335,7 +335,7 @@ head rules.
      - Med.
      - 143,334 synthesized cells (specification, Throughput, Budget); the whole run's peak memory is recorded with its thread count.
      - make count; the whole sign-off run's record
-     - pass: make count at 16b3362; open: no whole run has finished on the layout of 39dd81c; its --only runs peaked at 30.3 GB of 47 GB in use (runs, Sign-off checks of the frame lookahead layout)
+     - pass: make count at 16b3362; the whole run of make signoff at 98df420 (flow with 4 threads, sign-off with -j 8) passed in 8,087 s and peaked at 27.8 GB of 47 GB in use (runs, Whole sign-off runs of the frame lookahead layout)
    * - T21
      - RAYS_IN could count rays after the queue and miss its three-cycle rule; STATUS.idle reads 1 while rays wait in the queue.
      - Low
@@ -414,3 +414,7 @@ their answers above.
 The function run on 704990e (``signoff run signoff/dmt.toml --only
 lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caught and
 19 of 20 in control logic, with the two survivors above.
+
+The whole runs of ``make signoff`` at 7a52248 and at 98df420 (runs, Whole sign-off runs
+of the frame lookahead layout) draw the mutants of 3da98b9 again: 28 of 30 caught and
+19 of 20 in control logic, with survivors 11, 12 and 91 and their answers above.

@@ -5,11 +5,10 @@ The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integr
 what the block's hand-off views hold and what the chip owes the block. The block's
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
-Figures below come from the routed layout that ``make gds`` builds at commit 39dd81c
-(LANES = 1, THREADS = 4), judged by the sign-off command's checks in two ``--only``
-runs (runs, Sign-off checks of the frame lookahead layout), unless a row names another
-run. No whole sign-off run and no release run has judged this layout. The flow's
-stages are those of de2e75e, and a second build from an empty folder gave the same DEF and netlist byte for byte.
+Figures below come from the routed layout that ``make gds`` builds at commit 98df420
+(LANES = 1, THREADS = 4) and from the whole run of ``make signoff`` there, which gave
+SIGNOFF PASS (runs, Whole sign-off runs of the frame lookahead layout), unless a row
+names another run. No release run has judged this layout.
 
 Hand-off views
 --------------
@@ -130,9 +129,9 @@ ideal edge (``make handoff-review``) clk reads 294.4 to 359.5 ps at SS and 212.3
 262.7 ps at FF, rclk 39.8 to 43.0 ps and 27.6 to 30.2 ps, rising edge, the block's 5%
 early and late derates included. The clock report, which drives the clk pin with the
 specification's BUFx2 (DMT specification, Clocks and constraints), reads 315.0 to
-366.0 ps at SS and 223.0 to 264.2 ps at FF over every flop and SRAM clock pin, skew
-51.0 ps and 41.2 ps (``make clock-report``; runs, Clock tree of the frame lookahead
-layout).
+366.1 ps at SS and 223.0 to 264.3 ps at FF over every flop and SRAM clock pin, skew
+51.1 ps and 41.3 ps (``make clock-report``; runs, Whole sign-off runs of the frame
+lookahead layout).
 
 The port budgets count from the mean arrival, not from the clk pin (DMT specification,
 Clocks and constraints): a neighbour is clocked from the same spine, and its launch and
@@ -242,7 +241,7 @@ IR drop
 The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
 the cells (the block's locked limits, ir_drop_pct). Sign-off's ir check read 1.52% on VDD and 1.33% on VSS with every
 M7 strap a source, at 281 mW on the workload run, which makes 0.9202 steps a
-lane-cycle (functional mode, TT; runs, Sign-off checks of the frame lookahead layout). The drop of the chip's grid from
+lane-cycle (functional mode, TT; runs, Whole sign-off runs of the frame lookahead layout). The drop of the chip's grid from
 its bumps to the M7 straps comes on top of the block's share, and the chip's power is
 96 times the block's figure.
 
@@ -292,9 +291,9 @@ typical Liberty view only and an abstract LEF; they have no layout. Hence:
 Known limits and open items
 ---------------------------
 
-* Closure figures of this layout (runs, Sign-off checks of the frame lookahead layout):
-  setup +11.2 ps at SS, hold +8.3 ps at FF, shift setup +8.19 ns; gatesim, mutants and
-  the whole run have no verdict on it, and release 1.0 is not made.
+* Closure figures of this layout (runs, Whole sign-off runs of the frame lookahead
+  layout): setup +11.2 ps at SS, hold +8.3 ps at FF, shift setup +8.19 ns; sign-off
+  passes, and release 1.0 is not made.
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the
@@ -303,7 +302,7 @@ Known limits and open items
 * No TT timing model.
 * Hold at the top: flat timing of a top with ASAP7 blocks read hold 4 to 6 ps worse
   inside a block than the block alone (sign-off's notes on closing). The block's hold
-  margin at FF is +8.3 ps in sign-off's slack check at 39dd81c.
+  margin at FF is +8.3 ps in sign-off's slack check at 98df420.
 * The forward-progress bound of the cache is claimed at LANES = 1 only, the block's
   setting (DMT specification, Forward progress).
 * The L1 must reset with the clk domain and drop its outstanding responses. The block

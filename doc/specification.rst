@@ -819,20 +819,20 @@ after the tree was 361.3 ps against 27.3 ps (placed design of 686bc9f, estimated
 Figures
 ~~~~~~~
 
-Layout of 39dd81c: clock figures from ``make clock-report`` over 37,148 flop and SRAM
-clock pins, slack from sign-off's slack check (runs, Sign-off checks of the frame
-lookahead layout). The
+Layout of 98df420: clock figures from ``make clock-report`` over 37,148 flop and SRAM
+clock pins, slack from sign-off's slack check, both in the run of ``make signoff``
+that passed (runs, Whole sign-off runs of the frame lookahead layout). The
 signed-off layout of 79282b1 (26,473 pins) is in brackets.
 
 ====================== ==================== ==================== ==========================
 Figure                 SS                   FF                   Margin to target
 ====================== ==================== ==================== ==========================
-Insertion              366.0 ps (361.4)     264.2 ps (260.5)     14.0 ps at SS against
+Insertion              366.1 ps (361.4)     264.3 ps (260.5)     13.9 ps at SS against
                                                                  380 ps
-Skew                   51.0 ps (48.2)       41.2 ps (50.4)       9.0 ps at SS against
+Skew                   51.1 ps (48.2)       41.3 ps (50.4)       8.9 ps at SS against
                                                                  60 ps
 Hold buffers           2.79% (2.09%)        --                   4.21 points against 7% of
-                                                                 cell area (11,170 buffers)
+                                                                 cell area (11,169 buffers)
 Worst setup slack      +11.2 ps (+20.6)     --                   11.2 ps against 0
 Worst hold slack       --                   +8.3 ps (+9.2)       8.3 ps against 0
 ====================== ==================== ==================== ==========================

@@ -83,6 +83,11 @@ ports' setup margin in    GDS          1       +2.2       0          +10.1  --  
 the ECO (de2e75e)                              (SS)                  (FF)
 sign-off checks, --only   sign-off     1       +11.2      0          +8.3   --       --     --    176,028    28,310.6   signoff_frames.rst
 (39dd81c)                 (--only)             (SS)                  (FF)
+whole sign-off, clocks    sign-off     1       +11.2      0          +8.3   --       --     0     176,028    28,310.6   signoff_whole.rst
+fails (7a52248)                                (SS)                  (FF)
+whole sign-off, signed    sign-off     1       +11.2      0          +8.3   --       --     0     176,028    28,310.6   signoff_whole.rst,
+off (98df420, make                             (SS)                  (FF)                                               signoff.csv
+signoff)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
@@ -107,6 +112,6 @@ synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts w
                           bound; synthesis 113,056 cells, estimate 72 ps short
 ========================= ============================================================ ========================
 
-runs/signoff.csv holds the figures of the whole sign-off run on the routed layout of
-b1d4bd0; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
-a later run compares its own figures with it.
+runs/signoff.csv holds the figures of the whole sign-off run of ``make signoff`` at
+98df420; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
+a release run compares its own figures with it.

@@ -4,24 +4,22 @@ Release 1.0
 State
 -----
 
-Release 1.0 is not made. Its run is ``make signoff`` on a clean checkout with an empty
-build folder, giving SIGNOFF PASS and writing the record of figures (runs/signoff.csv),
-then ``make signoff RELEASE=1``: the sign-off step then runs ``signoff run
-signoff/dmt.toml --release``, which applies the release bars, fails any open item, and
-holds the main figures within 2% of the committed record. The command refuses
---release together with --record, so the release needs a whole run of its own after
-the one that writes the record.
+Release 1.0 is not made. Its run is ``make signoff RELEASE=1`` on a clean checkout, with
+an empty build folder, of the commit that holds the record of figures: the flow to GDS,
+the hand-off views, ``signoff run signoff/dmt.toml --release``, which applies the
+release bars, fails any open item and holds the main figures within 2% of the committed
+record, then every own measure. The command refuses --release together with --record,
+so the release needs a whole run of its own after the one that writes the record.
 
-Neither whole run has finished on the layout of 39dd81c. A whole run with 4 threads at
-176,028 cells took more than 3 h 38 min before its session ended, 9,577 s of it in
-gatesim; two such runs in a row need about 8 hours, more than one session here holds.
-The layout was judged check by check instead, with gatesim and mutants left out (runs,
-Sign-off checks of the frame lookahead layout). No release verdict exists for 1.0.
+The record run has been made: ``make signoff`` at 98df420 gave SIGNOFF PASS and wrote
+runs/signoff.csv (runs, Whole sign-off runs of the frame lookahead layout). It took
+8,087 s with -j 8 and peaked at 27.8 GB; the release run, about as long, was not
+started in the same session. No release verdict exists for 1.0.
 
 What 1.0 would hold
 -------------------
 
-The layout that ``make gds`` builds at 39dd81c from an empty build folder, and its
+The layout that ``make gds`` builds at 98df420 from an empty build folder, and its
 hand-off views, built by ``make handoff`` from build/flow/6_1_final.odb:
 
 ================================ =================================================
@@ -38,16 +36,13 @@ Integration notes                doc/integration.rst
 
 The committed LEF, models and pin order table equal the ones that sign-off's rebuilt
 check built from that layout (4 of 4), and ``make handoff-check`` and ``make
-handoff-review`` pass on them with their bad cases (runs, Hand-off review, Release
-layout). Builds of the flow from empty folders at de2e75e and at 39dd81c gave the same
-final figures; two of them at de2e75e gave the same final DEF and netlist byte for
-byte.
+handoff-review`` passed on them with their bad cases, in the run of 98df420. The
+models were rebuilt at 98df420, whose ECO stage added one clock buffer; the LEF and the
+pin order table are those of 39dd81c, unchanged.
 
 What was run and what was not
 -----------------------------
 
-* Run: ``make THREADS=4 gds`` and ``make handoff`` at 39dd81c in a clean checkout, the
-  own measures with their bad cases, and two ``signoff run --only`` runs with -j 4 of
-  the checks listed in runs, Sign-off checks of the frame lookahead layout.
-* Not run: the whole sign-off run, ``make signoff`` and ``make signoff RELEASE=1`` at
-  39dd81c; gatesim and mutants on this layout.
+* Run: ``make signoff`` at 7a52248 (SIGNOFF FAIL, clocks) and at 98df420 (SIGNOFF
+  PASS), each in a clean checkout with an empty build folder.
+* Not run: ``make signoff RELEASE=1``.
