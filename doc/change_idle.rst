@@ -14,13 +14,14 @@ patches and a script.
 The rule
 --------
 
-A ray is accepted when its ray beat transfers on the request link, and it is done
-when its record transfers on the hit link. STATUS.idle reads 1 only while every
-accepted ray is done.
+A ray is accepted when a ray beat transfers on the request link while the ingress
+expects a ray beat, and it is done when its record transfers on the hit link.
+STATUS.idle reads 1 only while every accepted ray is done.
 
-* Idle is 0 from three clk cycles after a ray's acceptance until that ray's record
+* Idle is 0 from the second clk cycle after a ray's acceptance until that ray's record
   transfers.
-* Idle is 1 within three clk cycles of the transfer of the last outstanding record.
+* Idle is 1 from the third clk cycle after the transfer of the last outstanding record,
+  as long as no new ray is accepted.
 * A register read returns idle as sampled in the clk domain during the access, like
   every status bit (interface, Register port).
 
@@ -31,22 +32,25 @@ Special cases
 Case                             Idle
 ================================ =====================================================
 Ray beat held without its        0. The ray is accepted and the block holds part of
-triangle beat                    it. A ray beat sent while a triangle beat is
-                                 expected is dropped with ERROR.protocol and changes
-                                 nothing. A triangle beat sent while a ray beat is
-                                 expected is no ray.
+triangle beat                    it.
+Beat of the wrong type           No change. A ray beat sent while a triangle beat is
+                                 expected, and a triangle beat sent while a ray beat
+                                 is expected, are dropped with ERROR.protocol.
 Record held by hit_ready low     0 until the record transfers.
 Flush                            No ray is dropped by a flush, so idle still follows
                                  the rays alone. A flush with no ray in the block
                                  leaves idle at 1. A quiet block reads flush_busy 0
                                  and idle 1.
-Reset of the clk domain          Every ray in the block is lost without a record,
-                                 and idle reads 1 after the reset, with RAYS_IN and
-                                 RAYS_OUT at 0.
-Reset of the rclk domain alone   No effect. Rays go on in the clk domain, and the
-                                 first read after the reset gives the current value.
+Reset                            rst_n resets both domains. Every ray in the block
+                                 is lost without a record, except that a record
+                                 offered on the hit link can still transfer at the
+                                 first clk edge after rst_n falls. Idle reads 1 after
+                                 the reset, with RAYS_IN and RAYS_OUT at 0.
+rclk domain held in reset        No effect on idle. The rclk domain stays in reset
+                                 alone only while rclk is stopped as rst_n rises, and
+                                 the first read after its release samples idle anew.
 Counters wrapping                No effect. Idle compares RAYS_IN with RAYS_OUT
-                                 modulo 2^32, and far fewer rays than that fit in the
+                                 modulo 2^32, and at most about 90 rays fit in the
                                  block.
 ================================ =====================================================
 
@@ -54,40 +58,60 @@ How it is built
 ---------------
 
 Status sampling stays as it was: one register, status_idle in the register unit,
-loaded every clk cycle. Only its next value changes:
+loaded every clk cycle. Only its next value changes. It is 1 when all of these hold:
 
-* every lane reports idle (as in 1.0), and
-* the ingress holds neither a ray beat waiting for its triangle nor a pair waiting for
-  setup, and
-* RAYS_IN equals RAYS_OUT.
+* every lane reports idle (lane_idle, as in 1.0),
+* the ingress holds neither a ray beat waiting for its triangle (expect_triangle) nor
+  a pair waiting for setup (pair_valid, the register, not the transfer),
+* the register unit's entry register of the ray-in event (ray_in_pulse) is low, and
+* RAYS_IN equals RAYS_OUT plus the entry register of the ray-out event
+  (ray_out_pulse), which is the RAYS_OUT counter's next value.
 
 The change adds no flip-flop, so the clock tree and the scan chains stay as they are.
-The lane term is implied by the other two, since a ray in a lane has been counted in
-and not yet out. We keep it because it costs one gate input and keeps the lanes'
-idle registers in use, so no flip-flop leaves the layout either.
+The lane term is implied by the others, since a ray in a lane has been counted in and
+not yet out. We keep it because it costs one gate input and keeps the lanes' idle
+registers in use, so no flip-flop leaves the layout either.
 
-The lags line up as follows, with a ray beat taken in cycle a, its pair taken by setup
-in cycle p and its record transferred in cycle r:
+Both events are registered once at the register unit's entry, because they come from
+across the block, and the counters step one cycle after that. With a ray beat taken
+in cycle a, its triangle beat in cycle t, its pair taken by setup in cycle p and its
+record transferred in cycle r, each cycle of the ray's stay is held by one term of the
+next value:
 
 =================================== ==========================================
-Cycle                               What holds the ray in the next value
+Cycles                              Term that holds the ray
 =================================== ==========================================
-a + 1 to p                          the ingress (expected triangle, then pair)
-p + 1 until r + 1                   RAYS_IN ahead of RAYS_OUT
+a + 1 to t                          expect_triangle
+t + 1 to p                          pair_valid
+p + 1                               ray_in_pulse
+p + 2 to r + 1                      RAYS_IN ahead of RAYS_OUT
+r + 2                               ray_out_pulse completes the count
 =================================== ==========================================
 
-RAYS_OUT steps in cycle r + 2, because its event is registered at the hit link's
-input. Idle thus falls in cycle a + 2 and rises in cycle r + 3. When a record
-transfers in the same cycle as a new ray beat, the ingress term covers the new ray
-from the next cycle on, before RAYS_OUT catches up, so idle never shows 1 in between.
+Idle thus falls in cycle a + 2 and rises in cycle r + 3. Comparing with RAYS_OUT's
+next value rather than its register is what gains the cycle on the rise: with the
+register alone, idle would rise in r + 4. When a record transfers in the same cycle as
+a new ray beat, the new ray is held by expect_triangle from the next cycle on, and
+idle stays 0.
+
+RAYS_IN counts pairs taken by setup, so a driver must read idle rather than RAYS_IN
+minus RAYS_OUT to know that the block is empty. For 1.1, the interface's STATUS row
+reads: bit 1 idle, 1 only while every accepted ray has its record.
+
+The patched RTL is the reference of the change's sign-off: its bench, gate-level
+simulation, equivalence and mutants all read the patched copy.
 
 Verification
 ------------
 
 The testbench keeps its own count of accepted rays and transferred records on the
-links, and polls STATUS over the register port throughout every run. Each read is
-checked against the cycles in which its sample can have been taken: it must read 0
-if a ray was outstanding for more than three cycles across that whole window, and 1
-if no ray was outstanding for the three cycles before it. One directed case reads
-STATUS while rays wait in the setup queue and the hit link is held, and one puts a
+links, and polls STATUS over the register port throughout every run. A read samples
+status_idle in the access cycle, which follows the second clk edge after the rclk edge
+that first sees reg_req high, since the request crosses a two-flop synchroniser. We
+allow that edge or the next. Each read is checked against the cycles in which its
+sample can have been taken: it must read 0 if a ray accepted at least two cycles
+before was outstanding across that whole window, and 1 if no ray was outstanding
+from three cycles before the window to its end. Directed cases read STATUS while rays
+wait in the setup queue with the hit link held, with a ray beat held without its
+triangle beat, with single rays sent at every offset against a read, and with a
 record's transfer and a new ray's acceptance in the same cycle.

@@ -349,6 +349,153 @@ head rules.
      - bench frames, case c (a bad ray in a degenerate run) and special
      - pass at 16b3362
 
+Review of change 1.1
+--------------------
+
+Change 1.1 (change 1.1, The rule) was reviewed before its RTL patch, from the
+interface, the specification, the change and release 1.0's RTL, on a cycle model of the
+ingress, the register unit's entry registers and counters, the egress and the register
+port's sampling. Rows R1 to R5 are the cases that came with the request for the change;
+C1 to C16 are the review's. C1 and C3 changed the change's next value before the patch
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - R1
+     - Counter lag: RAYS_IN steps some cycles after the link takes a ray and RAYS_OUT some cycles after a record's transfer, with different lags. An idle taken from the counts alone reads 1 when a record leaves in the same cycle as a new ray is taken, and rises late on an empty block.
+     - High
+     - The next value holds each cycle of a ray's stay with a term of its own, from the ingress's registers to the count, and compares with RAYS_OUT's next value (C1 to C3).
+     - bench idle cases a (single rays at every offset against a read) and b (a record's transfer and a new ray beat in the same cycle)
+     - open
+   * - R2
+     - Repair after routing: a hold or setup buffer put in after the changed nets are routed splits a routed net and leaves its old wire on the moved pin.
+     - Med.
+     - The ECO repairs on estimated wires of the changed nets before their detailed route, and the figures after the change come from the extraction of the final wires.
+     - the ECO script's step order; sign-off slack and parasitics on the change's layout
+     - open
+   * - R3
+     - The router reroutes neighbours and the clock trunk's wires whatever their wire type, and rerouted long nets can break antenna rules again.
+     - Med.
+     - Every other net's wiring is held while the changed nets are routed, antennas are repaired on the changed nets, the clock report runs before and after, and nets_rerouted is a goal set from the patch's nets and the repair cells' nets.
+     - sign-off frozen (clock_tree) and goals (nets_rerouted), antenna and drc; the clock report before and after
+     - open
+   * - R4
+     - Upsizing moves start cells: in a placement that is 70.6% full, an upsized cell overlaps its neighbour and legalization moves it.
+     - Med.
+     - Repair on start cells is limited to Vt swaps of the same footprint, and hold repair to new delay cells in free sites.
+     - sign-off frozen (placement) and goals (cells_moved = 0)
+     - open
+   * - R5
+     - make signoff follows the change, so once 1.1 lands it must build 1.0's database, apply the change and judge the change, and two whole sign-off runs in one would take over 4 h and not share the machine's memory.
+     - Med.
+     - make signoff builds 1.0's database, applies the ECO and runs the change's sign-off and every own measure on the ECO's database. 1.0's configuration and record stay in the project for its commit.
+     - the record run and the release run of 1.1
+     - open
+   * - C1
+     - One ray into an empty block, setup taking its pair in cycle p: pair_valid clears at p + 1, but RAYS_IN steps only at p + 2 because the register unit registers event_ray_in at its entry. With the next value as specified, idle reads 1 in cycle p + 2 while the ray waits in the setup queue.
+     - High
+     - The next value also requires the register unit's entry register of the ray-in event (ray_in_pulse) to be low, which adds one gate input and no flip-flop. The change's lag table gives each cycle of a ray's stay its term (change 1.1, How it is built).
+     - bench idle, case a: single rays into an empty block, each sent at an offset swept over 0 to 47 clk cycles from a STATUS read, with every read checked. The case must fail on the next value as specified.
+     - open
+   * - C2
+     - A record transfers in cycle r and a new ray beat is accepted in the same cycle. RAYS_OUT catches up in cycle r + 3, the cycle after the new pair is taken, so idle reads 1 in cycle r + 5 and the specification's claim that idle never shows 1 in between is wrong. Beats from r - 1 to r + 2 fail the same way.
+     - High
+     - The claim holds with C1's term, and the cycle model shows no idle 1 for beats from r - 8 to r + 8 with it.
+     - bench idle, case b: one record held back, then hit_ready and a new ray beat in the same cycle, with the beat placed from r - 2 to r + 2 and swept against the read. This is the specification's directed case.
+     - open
+   * - C3
+     - The last record transfers in cycle r. event_ray_out is set at r + 1, the entry register at r + 2 and RAYS_OUT at r + 3, so idle rises in r + 4 and not in r + 3 as the specification says. That is four cycles under the convention by which the interface gives counters three.
+     - Med.
+     - RAYS_IN is compared with RAYS_OUT's next value (RAYS_OUT plus ray_out_pulse), so idle rises in r + 3. The incrementer is part of the patch's cone (change 1.1, How it is built).
+     - bench idle, case c: a last record with reads whose sample windows are swept from r + 2 to r + 6, checked with exact windows.
+     - open
+   * - C4
+     - The bench cannot see in which clk cycle a read samples STATUS. A window that is too wide hides C1's one-cycle pulse, and one that is too narrow fails a correct block.
+     - Med.
+     - The sample is status_idle in the cycle after the second or third clk edge following the rclk edge at which reg_req is first high, because the request crosses a two-flop synchroniser. The change's Verification section gives this window.
+     - bench idle, every case: each read is checked against that window. Case a on the next value as specified is the bad case that must fail.
+     - open
+   * - C5
+     - A ray moves from setup to a lane, from a lane to the egress, or from setup's record port to the egress in the cycle of a pair entry or of a hit transfer.
+     - High
+     - Holds. RAYS_IN counts from the queue push and RAYS_OUT only on the hit link, so no move between units changes the next value. A lane's idle register rises two cycles after the egress takes the record, before the counters can meet, so the lane term never prolongs idle 0.
+     - workload, frames and special runs with STATUS polled throughout and every read checked against the bench's own count
+     - open
+   * - C6
+     - hit_ready is held low with records in the egress and the lanes' record ports, and with rays in the setup queue while req_ready is low.
+     - High
+     - Holds. RAYS_OUT stops and RAYS_IN or pair_valid cover every waiting ray, so idle stays 0 until the last record transfers.
+     - registers run with records held back, and frames cases d and e (4,000-cycle hold with the queue full), STATUS read during and after the hold
+     - open
+   * - C7
+     - A flush with rays in the setup queue, in every lane state, with formed records, and in the egress.
+     - High
+     - Holds. No ray is dropped, restarted contexts stay busy and setup and the egress are untouched, so idle stays 0 while flush_busy is 1. A flush on an empty block leaves idle at 1.
+     - flush run and frames case g: check idle in every STATUS poll until flush_busy falls, plus a flush on an empty block
+     - open
+   * - C8
+     - rst_n falls in mid-traffic. hit_valid is a registered output, so a record can still transfer at the first clk edge after the fall, and every other ray in the block is lost.
+     - Med.
+     - Idle is 1 after the reset with both counters at 0, because the ingress, lanes, counters and status_idle all reset. The change's reset row says that one record may still transfer at the first edge, and the bench must count that record and clear its other rays at that edge.
+     - bench reset: STATUS, RAYS_IN and RAYS_OUT read first after the release, and a reset placed between a ray beat and its triangle beat (the triangle beat after it sets ERROR.protocol and idle stays 1)
+     - open
+   * - C9
+     - The reset of the rclk domain alone. The rclk domain enters reset only with rst_n, which also resets the clk domain, and stays in reset alone only while rclk is stopped as rst_n rises.
+     - Low
+     - Holds. The first read after the release samples status_idle anew. The change's row now says that the rclk domain stays in reset alone only while rclk is stopped as rst_n rises.
+     - bench reset: release with rclk stopped and rays sent meanwhile, with the first read checked against the bench's count
+     - open
+   * - C10
+     - RAYS_IN or RAYS_OUT passes 2^16 or 2^32 with rays in the block.
+     - Low
+     - Holds. Both counters count exactly modulo 2^32 and the high half steps at the edge of the low half's carry, so the compare is exact. At most about 90 rays fit in the block.
+     - special run, bad-ray rounds past 2^16 + 4 with STATUS polled. 2^32 rests on this argument, since no run reaches it.
+     - open
+   * - C11
+     - A ray beat that transfers while a triangle beat is expected also fits the rule's wording for an accepted ray, but it is dropped and gets no record.
+     - Low
+     - The RTL holds, since a stray beat changes no ingress state. The change defines acceptance as a ray beat taken while a ray beat is expected.
+     - protocol run with STATUS polled, counting only type-1 beats taken while a ray beat is expected. A ray beat held without its triangle beat must read 0 for its whole hold.
+     - open
+   * - C12
+     - An accepted ray that ends without a record outside reset, or a record sent twice, keeps RAYS_IN and RAYS_OUT apart for good. Idle then stays 0 and a driver waiting for it hangs.
+     - Med.
+     - Holds in the RTL. Every pair taken is pushed, setup gives each ray one admission or one direct record, a flush restarts without dropping and the egress skid loses nothing.
+     - every run ends with STATUS idle 1 and with RAYS_IN and RAYS_OUT equal to the bench's count
+     - open
+   * - C13
+     - Idle reads 1 while an L1 request is outstanding, so a driver that stops clk at idle loses the response.
+     - Med.
+     - Holds. An entry stays pending only while a context waits on it, and a flush waits for every fill.
+     - every run: at each read that returns idle 1, the L1 model has had no request outstanding through the read's window
+     - open
+   * - C14
+     - The next value adds a 32-bit compare and a wire from expect_triangle and pair_valid at the west edge to status_idle in the south. The ECO's long wire loads pair_valid (on req_ready, with 380 ps of external delay) and expect_triangle (enables of about 690 field flip-flops).
+     - Med.
+     - The compare is about seven levels from flip-flops, against placed slack of 117.6 ps in the ingress and 172.8 ps in the register unit. Place the compare by the counters, and tap each ingress flip-flop through a new buffer beside it so that its present nets see one more input.
+     - ECO timing at SS and FF: slack at status_idle and on req_ready and the ingress field enables, before and after the ECO
+     - open
+   * - C15
+     - The specification keeps 1.0's RTL and testbench. Sign-off, however, compares the netlist with the RTL for equivalence, and the register unit test expects idle from the lanes alone.
+     - Med.
+     - The change names the patched RTL as the reference of its sign-off (equivalence, bench, gate-level simulation, mutants). The register unit's own bench needs the new inputs.
+     - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit test with the ingress terms and unequal counters
+     - open
+   * - C16
+     - The interface still describes idle as no ray in a lane with rays still waiting in the setup queue. RAYS_IN is said to count accepted rays, yet it counts pairs entering setup, at least five cycles after the ray beat.
+     - Low
+     - The change gives the STATUS row of 1.1 and says that a driver must read idle rather than RAYS_IN minus RAYS_OUT. The interface keeps 1.0's rows and names the change.
+     - registers run: RAYS_IN read while a ray beat is held without its triangle beat reads the old count and idle reads 0
+     - open
+
 Mutants
 -------
 

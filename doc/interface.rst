@@ -183,7 +183,8 @@ Offset  Register        Acc  Content
 0x000   ID              RO   0x444D5400 + LANES
 0x004   CONTROL         WO   bit 0: write 1 to start a flush; reads return 0
 0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane; rays
-                             may still wait in the setup queue)
+                             may still wait in the setup queue; change 1.1 makes it
+                             1 only while every accepted ray has its record)
 0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096; compared
                              at each commit as count >= STEP_LIMIT, so a write
                              takes effect at each ray's next committed step
