@@ -5,10 +5,10 @@ The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integr
 what the block's hand-off views hold and what the chip owes the block. The block's
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
-Figures below come from the routed layout that ``make gds`` builds at commit 98df420
-(LANES = 1, THREADS = 4) and from the whole run of ``make signoff`` there, which gave
-SIGNOFF PASS (runs, Whole sign-off runs of the frame lookahead layout), unless a row
-names another run. No release run has judged this layout.
+Figures below come from the routed layout of release 1.0 (commit 1f62f9e, tag v1.0,
+whose layout is that of 98df420; LANES = 1, THREADS = 4) and from its release run,
+``make signoff RELEASE=1``, which gave SIGNOFF PASS (runs, Release 1.0), unless a row
+names another run. The record run at 98df420 gave the same figures.
 
 Hand-off views
 --------------
@@ -291,9 +291,8 @@ typical Liberty view only and an abstract LEF; they have no layout. Hence:
 Known limits and open items
 ---------------------------
 
-* Closure figures of this layout (runs, Whole sign-off runs of the frame lookahead
-  layout): setup +11.2 ps at SS, hold +8.3 ps at FF, shift setup +8.19 ns; sign-off
-  passes, and release 1.0 is not made.
+* Closure figures of this layout (runs, Release 1.0): setup +11.2 ps at SS, hold
+  +8.3 ps at FF, shift setup +8.19 ns; the release run passes.
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the

@@ -88,6 +88,8 @@ fails (7a52248)                                (SS)                  (FF)
 whole sign-off, signed    sign-off     1       +11.2      0          +8.3   --       --     0     176,028    28,310.6   signoff_whole.rst,
 off (98df420, make                             (SS)                  (FF)                                               signoff.csv
 signoff)
+release 1.0 (1f62f9e,     sign-off     1       +11.2      0          +8.3   --       --     0     176,028    28,310.6   release_1.0.rst
+make signoff RELEASE=1)                        (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
@@ -114,4 +116,5 @@ synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts w
 
 runs/signoff.csv holds the figures of the whole sign-off run of ``make signoff`` at
 98df420; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
-a release run compares its own figures with it.
+a release run compares its own figures with it. The release run at 1f62f9e did, and
+found all 28 equal.
