@@ -294,11 +294,13 @@ grid-goal-ir-bad:
 	@echo "grid-goal-ir-bad: the solve stopped on the unknown instance, as it must"
 
 # The power script must stop on a run whose instance table has a short line,
-# and on one whose total differs from the table's sum, each with its own
-# message (a stop for another reason is no pass).
+# on one whose total differs from the table's sum, and on one without the
+# workload's rate, each with its own message (a stop for another reason is no
+# pass).
 grid-power-bad:
 	@mkdir -p $(MEASURES)
-	@for case in "short_line:fields, not 6" "wrong_total:instances plus locked macros give"; do \
+	@for case in "short_line:fields, not 6" "wrong_total:instances plus locked macros give" \
+	        "no_rate:has no figure bench_steps_per_lane_cycle"; do \
 	    name=$${case%%:*}; message=$${case#*:}; \
 	    if python3 scripts/grid_power.py $(GRID_BAD_CASE)/$$name $(GRID_BAD_CASE)/dmt.v \
 	            signoff/dmt.limits.toml > $(MEASURES)/grid_power_bad.txt 2>&1; then \
@@ -310,7 +312,7 @@ grid-power-bad:
 	    fi; \
 	    echo "grid-power-bad: $$name: $$(cat $(MEASURES)/grid_power_bad.txt)"; \
 	done; \
-	echo "grid-power-bad: the script stopped on both bad cases, as it must"
+	echo "grid-power-bad: the script stopped on all three bad cases, as it must"
 
 .PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad \
         grid-goal-ir grid-goal-ir-bad

@@ -30,7 +30,11 @@ instance's power in watts (Liberty's, plus the locked power of a macro) as the
 run gave it and at the goal rate, for the grid solve of
 scripts/grid_goal_ir.tcl.
 
-Usage: grid_power.py RUN_DIR NETLIST LIMITS_TOML [--now 0.339] [--goal 0.90]
+The workload's rate now is the run's own figure bench_steps_per_lane_cycle
+(the workload run's steps a lane-cycle), so that the scale follows the layout
+whose activity the run measured; --now overrides it.
+
+Usage: grid_power.py RUN_DIR NETLIST LIMITS_TOML [--now RATE] [--goal 0.90]
                      [--inst-power DIR]
 Prints reStructuredText tables and FIGURE lines; exits 1 on any input that it
 cannot read whole.
@@ -197,7 +201,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("netlist")
     parser.add_argument("limits")
-    parser.add_argument("--now", type=float, default=0.339, help="steps a lane-cycle of the run's workload")
+    parser.add_argument("--now", type=float, help="steps a lane-cycle of the run's workload (default: the run's figure)")
     parser.add_argument("--goal", type=float, default=0.90, help="steps a lane-cycle at the goal rate")
     parser.add_argument("--inst-power", help="folder for each instance's power now and at the goal rate")
     args = parser.parse_args()
@@ -207,6 +211,12 @@ def main():
     for key in ("power_mw", "macro_power_mw", "core_area_um2", "macro_area_um2"):
         if key not in figures:
             sys.exit(f"grid_power: {args.run}/report.json has no figure {key}")
+    if args.now is None:
+        if "bench_steps_per_lane_cycle" not in figures:
+            sys.exit(f"grid_power: {args.run}/report.json has no figure bench_steps_per_lane_cycle, and no --now was given")
+        args.now = figures["bench_steps_per_lane_cycle"]
+    if args.now <= 0:
+        sys.exit(f"grid_power: the workload's rate {args.now} is not positive")
     locked = tomllib.load(open(args.limits, "rb")).get("power", {}).get("macro_mw")
     if not locked:
         sys.exit(f"grid_power: {args.limits} has no [power.macro_mw]")
@@ -272,6 +282,7 @@ def main():
     print(" ".join(str(v).ljust(w) for v, w in zip(
         ("total", len(rows), "", "", f"{now_total:.2f}", f"{goal_total:.2f}"), width)))
     print(rule)
+    print(f"FIGURE rate_now              {args.now:.4f}")
     print(f"FIGURE rate_ratio            {ratio:.4f}")
     print(f"FIGURE power_now_mw          {now_total:.2f}")
     print(f"FIGURE power_goal_mw         {goal_total:.2f}")
