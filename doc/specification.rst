@@ -874,13 +874,14 @@ through V5; M6-M7 crossings hold arrays of V6 cuts 0.078 um apart.
 Power at the goal rate
 ~~~~~~~~~~~~~~~~~~~~~~
 
-No bench run reaches the goal rate: the workload run makes 0.339 steps a lane-cycle. Its
-power, from sign-off's power check (TT, functional mode, clk at 0.952 ns), is split by
-unit and scaled (make grid-power): each unit's dynamic power, its gated clock branches
-and the macros' access energy by 0.90 / 0.339 = 2.655; the ungated clock tree, the
+The workload run's power, from sign-off's power check (TT, functional mode, clk at
+0.952 ns), is split by unit and scaled to the goal rate (make grid-power): each unit's
+dynamic power, its gated clock branches and the macros' access energy by 0.90 over the
+run's own rate (its figure bench_steps_per_lane_cycle); the ungated clock tree, the
 macros' clock energy, the specification's macro powers and all leakage stay. Scaling
-every unit also scales the clock pins of ungated registers, so the figure errs high.
-On the layout of commit 8954345:
+every unit also scales the clock pins of ungated registers, so the figure errs high
+where the run is slower than the goal. On the layout of commit 8954345, whose workload
+made 0.339 steps a lane-cycle (a factor of 2.655):
 
 ============================ =========== ==========
 Part                         Now (mW)    Goal (mW)
@@ -961,6 +962,9 @@ grid with the scan      grid solve, goal rate     338.29     3.11%        2.30%
 muxes, the trunk and
 the forward-progress
 RTL)
+Release 1.0 (1f62f9e,   sign-off, workload        280.61     1.52%        1.33%
+layout of 98df420)      grid solve, now           280.61     1.89%        1.65%
+                        grid solve, goal rate     278.73     1.85%        1.62%
 ======================= ========================= ========== ============ ============
 
 The sametri run (0.834 steps a lane-cycle on one triangle) is the busiest bench run,
@@ -974,6 +978,13 @@ above sign-off at today's power and gives 3.11% on VDD at the goal rate, worst i
 bank channel at (214.0, 146.6) um: over the limit by 0.11 points, so the drop at the
 goal rate is open on VDD. VSS holds with 0.70 points. At today's workload sign-off
 leaves 1.79 points on VDD and 2.00 on VSS.
+
+Release 1.0's workload runs at 0.9202 steps a lane-cycle, above the goal, so the
+goal rate scales its power down by 0.978 to 278.73 mW (make grid-power grid-goal-ir
+on the release run's folder, runs, Goal-rate grid estimate of release 1.0). The grid
+solve then gives 1.85% on VDD and 1.62% on VSS, worst at (213.9, 146.6) um, and
+reads 24% above sign-off at the run's own power: the drop at the goal rate is closed
+with 1.15 points to spare on VDD.
 
 Margin against 3% on the layout of 8954345: at the goal rate 0.19 points (1.4 mV) on
 VDD and 0.50 points (3.5 mV) on VSS, by the grid solve at the scaled power, which errs

@@ -137,7 +137,8 @@ What was run and what was not
 * The goal-rate grid estimate in the grid step read the workload's rate from the
   script's default of an earlier layout (0.339 steps a lane-cycle), so its figures are
   not this layout's. That estimate is not part of sign-off, whose ir check passed at
-  the workload's own power.
+  the workload's own power. Run again at the run's own rate it reads 1.85% on VDD
+  (runs, Goal-rate grid estimate of release 1.0).
 * Not run: the kit has no antenna rules and no LVS deck. The lvs check traced the
   GDS's metal and vias to the cells' pins without extracting devices, and the drc deck
   ran on 173 of the die's 864 windows, as the command's notes say.
