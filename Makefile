@@ -314,3 +314,52 @@ grid-power-bad:
 
 .PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad \
         grid-goal-ir grid-goal-ir-bad
+
+# ---------------------------------------------------------------- change 1.1: STATUS.idle
+
+# Change 1.1 lives in eco/idle as patches to release 1.0's RTL and bench, which stay as they
+# are. idle-copy copies what the bench needs into build/idle and applies the patches there;
+# design.json, the file lists and the bench script of the copy name its files from the
+# repository root, where the bench also finds tb/vectors. idle-bench runs the twelve bench
+# runs on the copy (SIM=verilator or poppy). idle-bench-bad runs the patched bench on
+# release 1.0's RTL and passes only when runs fail and every failure is the idle check's.
+IDLE_DIR     := build/idle
+IDLE_PATCHES := $(wildcard eco/idle/rtl.patch) eco/idle/bench.patch
+IDLE_SOURCES := $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.f tb/vectors/*) tests/run_bench.sh design.json
+SIM          ?= verilator
+
+idle-copy: $(IDLE_DIR)/copied
+
+# an empty patch file is no change; one that does not apply stops the copy
+$(IDLE_DIR)/copied: $(IDLE_SOURCES) $(IDLE_PATCHES)
+	rm -rf $(IDLE_DIR)
+	mkdir -p $(IDLE_DIR)/tests
+	cp -r rtl models tb design.json $(IDLE_DIR)/
+	for patch in $(IDLE_PATCHES); do \
+	    [ ! -s $$patch ] || patch -p1 --no-backup-if-mismatch -d $(IDLE_DIR) < $$patch || exit 1; \
+	done
+	sed -i 's#"\(rtl\|models\|tb\)/#"$(IDLE_DIR)/\1/#' $(IDLE_DIR)/design.json
+	sed 's#^tb/#$(IDLE_DIR)/tb/#' tb/dmt_tb.f > $(IDLE_DIR)/tb/dmt_tb_release.f
+	sed -i 's#^\(rtl\|models\|tb\)/#$(IDLE_DIR)/\1/#' $(IDLE_DIR)/tb/dmt_tb.f
+	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(IDLE_DIR)/tb/dmt_tb.f#' \
+	    -e 's#build/bench/#$(IDLE_DIR)/bench/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench.sh
+	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(IDLE_DIR)/tb/dmt_tb_release.f#' \
+	    -e 's#build/bench/#$(IDLE_DIR)/bench-release/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench_release.sh
+	chmod +x $(IDLE_DIR)/tests/*.sh
+	touch $@
+
+idle-bench: idle-copy
+	$(IDLE_DIR)/tests/run_bench.sh $(SIM)
+
+idle-bench-bad: idle-copy
+	@$(IDLE_DIR)/tests/run_bench_release.sh $(SIM) > $(IDLE_DIR)/bench-bad.log 2>&1; \
+	cat $(IDLE_DIR)/bench-bad.log; \
+	if ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(IDLE_DIR)/bench-bad.log; then \
+	    echo "idle-bench-bad: no run failed on release 1.0's RTL"; exit 1; \
+	fi; \
+	if grep '^FAIL' $(IDLE_DIR)/bench-bad.log | grep -v 'BENCH FAIL idle'; then \
+	    echo "idle-bench-bad: the runs above failed on another check"; exit 1; \
+	fi; \
+	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(IDLE_DIR)/bench-bad.log) runs on release 1.0's RTL, as it must"
+
+.PHONY: idle-copy idle-bench idle-bench-bad

@@ -1,0 +1,539 @@
+diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
+--- a/tb/dmt_tb.sv	2026-12-23 00:38:19.589244190 +0000
++++ b/tb/dmt_tb.sv	2026-12-23 00:40:31.157197124 +0000
+@@ -1,7 +1,8 @@
+ // Self-checking top-level bench of the DMT block. It drives the block from its ports only:
+ // rays from the model's vectors on the request link, an L1 model on the L1 link, the
+ // register port on rclk, and a scoreboard that checks every record by ray id against the
+-// model. One run a call, chosen by +test=NAME (+seed=N, +period_ns=P for clk).
++// model. STATUS is polled throughout and each read checked against the rays in the block.
++// One run a call, chosen by +test=NAME (+seed=N, +period_ns=P for clk).
+ module dmt_tb;
+   timeunit 1ns;
+   timeprecision 1ps;
+@@ -63,7 +64,7 @@
+   int           rays = 0;
+   int           lanes = 0;
+ 
+-  // next ray id that send_rays offers
++  // next_id ray id that send_rays offers
+   int           next_ray = 0;
+ 
+   // watchdog limit of the run
+@@ -232,6 +233,189 @@
+   end
+ 
+   // ------------------------------------------------------------------------------------------
++  // STATUS.idle
++  // ------------------------------------------------------------------------------------------
++
++  // Rays accepted (ray beats taken) and rays done (records taken, and rays lost in a reset of
++  // the clk domain) by the end of each cycle, for the last IDLE_HISTORY cycles. The pairing
++  // of beats is the block's own, so a beat of the wrong type is no ray.
++  localparam int IDLE_HISTORY = 1024;
++
++  // a run whose block held a ray this long at a stretch must judge a read busy
++  localparam int IDLE_STRETCH = 1000;
++
++  longint       idle_accepted = 0;
++  longint       idle_done = 0;
++  longint       idle_accepted_at [IDLE_HISTORY];
++  longint       idle_done_at [IDLE_HISTORY];
++  bit           idle_expects_triangle = 1'b0;
++  longint       idle_busy_from = -1;
++  longint       idle_longest_busy = 0;
++
++  // cycles with a record taken and a ray beat taken together, and the last of them
++  int           idle_handovers = 0;
++  longint       idle_handover_cycle = -1;
++
++  always @(posedge clk) begin
++    bit ray_taken;
++    bit record_taken;
++    ray_taken = 1'b0;
++    record_taken = 1'b0;
++    if (!rst_n) begin
++      idle_expects_triangle = 1'b0;
++      idle_done = idle_accepted;
++    end else begin
++      if (req_valid === 1'b1 && req_ready === 1'b1) begin
++        if (!idle_expects_triangle && beat_type(req_data) == dmt_pkg::BEAT_RAY) begin
++          ray_taken = 1'b1;
++          idle_expects_triangle = 1'b1;
++        end else if (idle_expects_triangle && beat_type(req_data) == dmt_pkg::BEAT_TRIANGLE) begin
++          idle_expects_triangle = 1'b0;
++        end
++      end
++      record_taken = hit_valid === 1'b1 && hit_ready === 1'b1;
++    end
++    if (ray_taken) begin
++      idle_accepted++;
++    end
++    if (record_taken) begin
++      idle_done++;
++    end
++    if (ray_taken && record_taken) begin
++      idle_handovers++;
++      idle_handover_cycle = cycle;
++    end
++    idle_accepted_at[int'(cycle % IDLE_HISTORY)] = idle_accepted;
++    idle_done_at[int'(cycle % IDLE_HISTORY)] = idle_done;
++
++    if (idle_accepted > idle_done) begin
++      if (idle_busy_from < 0) begin
++        idle_busy_from = cycle;
++      end
++      if (cycle - idle_busy_from + 1 > idle_longest_busy) begin
++        idle_longest_busy = cycle - idle_busy_from + 1;
++      end
++    end else begin
++      idle_busy_from = -1;
++    end
++  end
++
++  // rays in the block during cycle c: accepted before it and not done before it
++  function automatic longint idle_in_block(input longint c);
++    return idle_accepted_at[int'((c - 1) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
++  endfunction
++
++  // of those, the rays accepted more than three cycles before cycle c
++  function automatic longint idle_in_block_old(input longint c);
++    return idle_accepted_at[int'((c - 4) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
++  endfunction
++
++  // Every STATUS read, the poller's and the runs' own, is judged on the window from the
++  // cycle of reg_req's rise to that of reg_ack's rise, in which the block takes its sample.
++  // Idle follows the links by up to three cycles, so a read must give 0 when a ray accepted
++  // more than three cycles before was in the block in every cycle of the window, and 1 when
++  // no ray was in the block from three cycles before the window to its end. A read where
++  // rays were in the block throughout but not always an old one (a record and the next_id
++  // ray's acceptance close together) must give 0 too, since idle is 1 only while every
++  // accepted ray is done. Other reads are not judged.
++  int           idle_busy_reads = 0;
++  int           idle_handover_reads = 0;
++  int           idle_idle_reads = 0;
++  int           idle_open_reads = 0;
++
++  task automatic judge_status_read(input longint first, input longint last, input logic [31:0] data);
++    bit old_throughout;
++    bit held_throughout;
++    bit empty_throughout;
++    if (first < 8 || last - first + 8 > IDLE_HISTORY - 64 || cycle - first + 8 > IDLE_HISTORY) begin
++      idle_open_reads++;
++      return;
++    end
++    old_throughout = 1'b1;
++    for (longint c = first; c <= last; c++) begin
++      old_throughout &= idle_in_block_old(c) > 0;
++    end
++    held_throughout = 1'b1;
++    empty_throughout = 1'b1;
++    for (longint c = first - 3; c <= last; c++) begin
++      held_throughout &= idle_in_block(c) > 0;
++      empty_throughout &= idle_in_block(c) == 0;
++    end
++
++    if (held_throughout && data[1] !== 1'b0) begin
++      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d and acknowledged at cycle %0d, with rays in the block throughout (%0d at the raise, %0d at the acknowledge, the last hand-over at cycle %0d)",
++               data, first, last, idle_in_block(first), idle_in_block(last), idle_handover_cycle);
++      bench_stop();
++    end
++    if (empty_throughout && data[1] !== 1'b1) begin
++      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d and acknowledged at cycle %0d, with no ray in the block from cycle %0d on",
++               data, first, last, first - 3);
++      bench_stop();
++    end
++    if (old_throughout) begin
++      idle_busy_reads++;
++    end else if (held_throughout) begin
++      idle_handover_reads++;
++    end else if (empty_throughout) begin
++      idle_idle_reads++;
++    end else begin
++      idle_open_reads++;
++    end
++  endtask
++
++  always @(u_regs.accesses) begin
++    if (!u_regs.done_write && u_regs.done_address == REG_STATUS) begin
++      judge_status_read(u_regs.done_raise_cycle, u_regs.done_ack_cycle, u_regs.done_data);
++    end
++  end
++
++  // The poller reads STATUS back to back from the first reset's end. It waits a moment after
++  // each falling edge of rclk, so that an access that a run raises on that edge takes the port
++  // first, and it raises nothing while a run's access waits or the block is in reset.
++  bit           idle_poll_on = 1'b0;
++  bit           idle_poll_reading = 1'b0;
++
++  initial begin
++    logic [31:0] data;
++    forever begin
++      @(negedge rclk);
++      #0.05;
++      if (idle_poll_on && rst_n === 1'b1 && !u_regs.port_busy && u_regs.port_waiting == 0) begin
++        idle_poll_reading = 1'b1;
++        u_regs.raise(1'b0, REG_STATUS, '0);
++        u_regs.complete(u_regs.ack_timeout, data);
++        idle_poll_reading = 1'b0;
++      end
++    end
++  end
++
++  // Stops the poller once its read in flight is done, for cases that time the port themselves.
++  task automatic idle_poll_stop();
++    idle_poll_on = 1'b0;
++    wait (!idle_poll_reading);
++  endtask
++
++  // Reads of each kind at the end of the run. Every run begins and ends with the block empty,
++  // so it must judge a read idle; a run that held a ray for IDLE_STRETCH cycles at a stretch
++  // must judge one busy.
++  task automatic report_idle_reads();
++    $display("idle reads: %0d judged busy, %0d judged busy across a hand-over, %0d judged idle, %0d not judged; rays in the block for at most %0d cycles in a row",
++             idle_busy_reads, idle_handover_reads, idle_idle_reads, idle_open_reads, idle_longest_busy);
++    if (idle_idle_reads == 0) begin
++      $display("BENCH FAIL idle: no STATUS read could be judged idle");
++      bench_stop();
++    end
++    if (idle_busy_reads + idle_handover_reads == 0) begin
++      if (idle_longest_busy >= IDLE_STRETCH) begin
++        $display("BENCH FAIL idle: no STATUS read could be judged busy, with rays in the block for %0d cycles in a row",
++                 idle_longest_busy);
++        bench_stop();
++      end
++      $display("idle reads: none could be judged busy; the block never held a ray for %0d cycles in a row", IDLE_STRETCH);
++    end
++  endtask
++
++  // ------------------------------------------------------------------------------------------
+   // Common steps
+   // ------------------------------------------------------------------------------------------
+ 
+@@ -393,7 +577,7 @@
+     $display("FIGURE setup_rays_per_cycle %0.4f", rate);
+   endtask
+ 
+-  // Ends a run: no stray record in the next cycles, the block idle, nothing outstanding, STEPS,
++  // Ends a run: no stray record in the next_id cycles, the block idle, nothing outstanding, STEPS,
+   // figures and verdict.
+   task automatic finish_run();
+     logic [31:0] steps;
+@@ -402,6 +586,7 @@
+     end
+     repeat (100) @(posedge clk);
+     u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
++    report_idle_reads();
+     if (u_l1.outstanding != 0) begin
+       $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
+       bench_stop();
+@@ -761,6 +946,173 @@
+     u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
+   endtask
+ 
++  // special, after the counter rounds: STATUS.idle with rays that never enter a lane. The
++  // rays that end in setup (status bad_ray, degenerate or range in the model's records) are
++  // used, since no lane holds them.
++  localparam int IDLE_STALL = 200;
++  localparam int IDLE_HANDOVERS = 48;
++  localparam int IDLE_OFFSETS = 24;
++
++  function automatic void setup_ended_rays(ref int ids [$]);
++    ids.delete();
++    for (int id = 0; id < rays; id++) begin
++      if (record_status(u_board.expected_first[id]) inside {dmt_pkg::STATUS_BAD_RAY, dmt_pkg::STATUS_DEGENERATE,
++                                                            dmt_pkg::STATUS_RANGE}) begin
++        ids.push_back(id);
++      end
++    end
++  endfunction
++
++  // Reads STATUS once every record is back and four cycles have passed; idle must be 1.
++  task automatic expect_idle_after_records(input string what);
++    logic [31:0] data;
++    wait_all_records();
++    repeat (4) @(posedge clk);
++    u_regs.read(REG_STATUS, data);
++    if (data[1] !== 1'b1) begin
++      $display("BENCH FAIL idle, %s: STATUS reads %h after the last record, cycle %0d", what, data, cycle);
++      bench_stop();
++    end
++  endtask
++
++  // Case: the setup-ended rays back to back with hit_ready held low, until the request link
++  // has refused a beat for IDLE_STALL cycles, so that records wait in the egress and rays in
++  // the setup queue while no lane holds a ray; then hit_ready rises. Check: STATUS.idle reads
++  // 0 at the stop; every record; idle reads 1 after the last.
++  task automatic run_idle_queue();
++    int          ids [$];
++    int          stalled;
++    longint      start;
++    logic [31:0] data;
++    setup_ended_rays(ids);
++    if (ids.size() == 0) begin
++      $display("BENCH FAIL idle, setup queue: the vectors hold no ray that ends in setup");
++      bench_stop();
++    end
++    watchdog_cycles = watchdog_cycles + 20000;
++    u_board.ready_low_percent = 0;
++    u_board.hold = 1'b1;
++    foreach (ids[k]) begin
++      u_board.rearm(ids[k], ids[k]);
++    end
++    u_requests.align();
++    fork
++      foreach (ids[k]) begin
++        u_requests.send_ray(ids[k], 0);
++      end
++      begin
++        stalled = 0;
++        start = cycle;
++        while (stalled < IDLE_STALL) begin
++          @(posedge clk);
++          stalled = (req_valid === 1'b1 && req_ready !== 1'b1) ? stalled + 1 : 0;
++          if (cycle - start > 5000) begin
++            $display("BENCH FAIL idle, setup queue: the request link took all %0d rays with hit_ready low", ids.size());
++            bench_stop();
++          end
++        end
++        u_regs.read(REG_STATUS, data);
++        $display("idle, setup queue: the link stopped at cycle %0d with %0d of %0d rays in the block and no record taken; STATUS reads %h",
++                 cycle, u_board.in_flight, ids.size(), data);
++        if (data[1] !== 1'b0) begin
++          $display("BENCH FAIL idle, setup queue: STATUS reads %h with %0d rays in the block and hit_ready low", data, u_board.in_flight);
++          bench_stop();
++        end
++        u_board.hold = 1'b0;
++      end
++    join
++    expect_idle_after_records("setup queue");
++  endtask
++
++  // Case: with the poller stopped, a chain of IDLE_HANDOVERS setup-ended rays, each held at
++  // the hit link until the ray beat of the next_id is taken in the cycle in which its record
++  // transfers (hit_ready and the beat both from the same falling edge). A STATUS read is
++  // raised two rclk cycles after a falling edge of rclk, and the hand-over comes 2 to
++  // IDLE_OFFSETS + 1 clk cycles after that edge, so that the block's sample falls before,
++  // at and after the hand-over. Check: each record and ray beat in one cycle; every read
++  // gives idle 0, since a ray is in the block throughout; idle reads 1 after the last record.
++  task automatic run_idle_handover();
++    int          ids [$];
++    int          next_id;
++    int          handovers;
++    longint      read_raised;
++    longint      offset_min;
++    longint      offset_max;
++    logic [31:0] data;
++    setup_ended_rays(ids);
++    if (ids.size() < 2) begin
++      $display("BENCH FAIL idle, hand-over: the vectors hold %0d rays that end in setup, the case needs 2", ids.size());
++      bench_stop();
++    end
++    watchdog_cycles = watchdog_cycles + 20000;
++    idle_poll_stop();
++    u_board.ready_low_percent = 0;
++    u_board.hold = 1'b1;
++    u_board.rearm(ids[0], ids[0]);
++    send_rays(ids[0], ids[0], 0);
++    offset_min = 64'h7FFF_FFFF_FFFF_FFFF;
++    offset_max = -offset_min;
++
++    for (int round = 0; round < IDLE_HANDOVERS; round++) begin
++      next_id = ids[(round + 1) % ids.size()];
++      while (hit_valid !== 1'b1) begin
++        @(posedge clk);
++      end
++      repeat (8) @(posedge clk);
++      u_board.rearm(next_id, next_id);
++      handovers = idle_handovers;
++
++      @(negedge rclk);
++      fork
++        begin
++          repeat (2) @(negedge rclk);
++          u_regs.raise(1'b0, REG_STATUS, '0);
++          read_raised = cycle;
++          u_regs.complete(u_regs.ack_timeout, data);
++        end
++        begin
++          // hit_ready follows hold at the next_id falling edge, where the ray beat starts
++          repeat (round % IDLE_OFFSETS + 1) @(posedge clk);
++          u_board.hold = 1'b0;
++          fork
++            begin
++              u_requests.align();
++              u_requests.send_ray(next_id, 0);
++            end
++            begin
++              @(negedge clk);
++              @(posedge clk);
++              u_board.hold = 1'b1;
++            end
++          join
++        end
++      join
++
++      if (idle_handovers != handovers + 1) begin
++        $display("BENCH FAIL idle, hand-over %0d: the record and the ray beat of ray %0d were not taken in one cycle (cycle %0d)",
++                 round, next_id, cycle);
++        bench_stop();
++      end
++      if (idle_handover_cycle - read_raised < offset_min) begin
++        offset_min = idle_handover_cycle - read_raised;
++      end
++      if (idle_handover_cycle - read_raised > offset_max) begin
++        offset_max = idle_handover_cycle - read_raised;
++      end
++      if (data[1] !== 1'b0) begin
++        $display("BENCH FAIL idle, hand-over %0d: STATUS reads %h, raised at cycle %0d, with the hand-over to ray %0d at cycle %0d",
++                 round, data, read_raised, next_id, idle_handover_cycle);
++        bench_stop();
++      end
++    end
++    $display("idle, hand-over: %0d hand-overs, from %0d to %0d cycles after the raise of a STATUS read, each read idle 0",
++             IDLE_HANDOVERS, offset_min, offset_max);
++
++    u_board.hold = 1'b0;
++    expect_idle_after_records("hand-over");
++    idle_poll_on = 1'b1;
++  endtask
++
+   // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
+   // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
+   // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
+@@ -1192,7 +1544,9 @@
+   // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
+   // model drops them, so a block that waits for them hangs); the first beat accepted within
+   // three edges of the release of the clk domain; no acknowledge while a domain is held in
+-  // reset; every ray id answered; the block works after each reset.
++  // reset; every ray id answered; the block works after each reset. The STATUS poller stands
++  // still from before each reset to the register accesses that follow it, which the case
++  // times itself.
+   task automatic run_reset();
+     int          reset_after;
+     int          again;
+@@ -1206,11 +1560,14 @@
+     fork
+       send_rays(0, rays - 1, 2);
+       begin
+-        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2) begin
++        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2 || idle_poll_reading) begin
+           if (next_ray >= rays) begin
+             $display("BENCH FAIL reset: all rays sent before %0d were in the block with misses outstanding", reset_after);
+             bench_stop();
+           end
++          if (u_board.rays_accepted >= reset_after) begin
++            idle_poll_on = 1'b0;
++          end
+           @(posedge clk);
+         end
+         @(negedge clk);
+@@ -1252,11 +1609,13 @@
+           $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
+           bench_stop();
+         end
++        idle_poll_on = 1'b1;
+       end
+     join
+     wait_all_records();
+ 
+     // rclk stopped while rst_n rises: the clk domain runs, the register request waits
++    idle_poll_stop();
+     pulse_reset();
+     rclk_running = 1'b0;
+     if (rclk) begin
+@@ -1303,6 +1662,7 @@
+       bench_stop();
+     end
+     expect_ready_within(8, "clk stopped");
++    idle_poll_on = 1'b1;
+ 
+     // the block still works: the first rays once more
+     again = rays < 8 ? rays : 8;
+@@ -2050,6 +2410,7 @@
+     rst_n = 1'b1;
+     release_cycle = cycle;
+     read_lanes();
++    idle_poll_on = 1'b1;
+     u_board.contexts_all = lanes * LANE_CONTEXTS;
+ 
+     case (test_name)
+@@ -2065,6 +2426,8 @@
+       "special": begin
+         run_special();
+         run_bad_ray_rounds();
++        run_idle_queue();
++        run_idle_handover();
+       end
+       "protocol":  run_protocol();
+       "reset":     run_reset();
+diff -ruN a/tb/dmt_tb_regs.sv b/tb/dmt_tb_regs.sv
+--- a/tb/dmt_tb_regs.sv	2026-12-23 00:38:19.589450276 +0000
++++ b/tb/dmt_tb_regs.sv	2026-12-23 00:38:25.474234816 +0000
+@@ -23,12 +23,25 @@
+   // rclk cycles that an access may wait for each edge of reg_ack
+   int          ack_timeout = 64;
+ 
+-  // core cycle at which the last request was raised
++  // core cycle at which the last request was raised, and the one at which its reg_ack was seen
+   longint      raise_cycle = 0;
++  longint      ack_cycle = 0;
+ 
+   // accesses completed
+   int          accesses = 0;
+ 
++  // the last access completed, for the checks that watch accesses
++  logic        done_write = 1'b0;
++  logic [11:0] done_address = '0;
++  logic [31:0] done_data = '0;
++  longint      done_raise_cycle = 0;
++  longint      done_ack_cycle = 0;
++
++  // The bench's runs and its STATUS poller share the port. An access holds it from its raise
++  // to the fall of reg_ack; the poller raises nothing while an access of a run waits for it.
++  bit          port_busy = 1'b0;
++  int          port_waiting = 0;
++
+   initial begin
+     reg_req   = 1'b0;
+     reg_we    = 1'b0;
+@@ -36,8 +49,17 @@
+     reg_wdata = '0;
+   end
+ 
+-  // Raises a request at once; called on a falling edge of rclk, or while rclk is stopped.
++  // Raises a request at once, or at the first falling edge of rclk with the port free; called
++  // on a falling edge of rclk, or while rclk is stopped.
+   task automatic raise(input logic write, input logic [11:0] address, input logic [31:0] data);
++    if (port_busy) begin
++      port_waiting++;
++      while (port_busy) begin
++        @(negedge rclk);
++      end
++      port_waiting--;
++    end
++    port_busy   = 1'b1;
+     reg_we      = write;
+     reg_addr    = address;
+     reg_wdata   = data;
+@@ -59,6 +81,7 @@
+       end
+     end while (reg_ack !== 1'b1);
+     data = reg_rdata;
++    ack_cycle = cycle;
+     @(negedge rclk);
+     reg_req = 1'b0;
+ 
+@@ -72,6 +95,12 @@
+         bench_stop();
+       end
+     end while (reg_ack !== 1'b0);
++    done_write       = reg_we;
++    done_address     = reg_addr;
++    done_data        = data;
++    done_raise_cycle = raise_cycle;
++    done_ack_cycle   = ack_cycle;
++    port_busy        = 1'b0;
+     accesses++;
+   endtask
+ 
