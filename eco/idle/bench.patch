@@ -1,6 +1,5 @@
-diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
---- a/tb/dmt_tb.sv	2026-12-23 00:38:19.589244190 +0000
-+++ b/tb/dmt_tb.sv	2026-12-23 00:40:31.157197124 +0000
+--- a/tb/dmt_tb.sv
++++ b/tb/dmt_tb.sv
 @@ -1,7 +1,8 @@
  // Self-checking top-level bench of the DMT block. It drives the block from its ports only:
  // rays from the model's vectors on the request link, an L1 model on the L1 link, the
@@ -11,16 +10,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
  module dmt_tb;
    timeunit 1ns;
    timeprecision 1ps;
-@@ -63,7 +64,7 @@
-   int           rays = 0;
-   int           lanes = 0;
- 
--  // next ray id that send_rays offers
-+  // next_id ray id that send_rays offers
-   int           next_ray = 0;
- 
-   // watchdog limit of the run
-@@ -232,6 +233,189 @@
+@@ -232,6 +233,191 @@
    end
  
    // ------------------------------------------------------------------------------------------
@@ -106,7 +96,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
 +  // Idle follows the links by up to three cycles, so a read must give 0 when a ray accepted
 +  // more than three cycles before was in the block in every cycle of the window, and 1 when
 +  // no ray was in the block from three cycles before the window to its end. A read where
-+  // rays were in the block throughout but not always an old one (a record and the next_id
++  // rays were in the block throughout but not always an old one (a record and the next
 +  // ray's acceptance close together) must give 0 too, since idle is 1 only while every
 +  // accepted ray is done. Other reads are not judged.
 +  int           idle_busy_reads = 0;
@@ -190,6 +180,8 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
 +  // so it must judge a read idle; a run that held a ray for IDLE_STRETCH cycles at a stretch
 +  // must judge one busy.
 +  task automatic report_idle_reads();
++    // the run's last read is judged once its access has ended
++    @(posedge clk);
 +    $display("idle reads: %0d judged busy, %0d judged busy across a hand-over, %0d judged idle, %0d not judged; rays in the block for at most %0d cycles in a row",
 +             idle_busy_reads, idle_handover_reads, idle_idle_reads, idle_open_reads, idle_longest_busy);
 +    if (idle_idle_reads == 0) begin
@@ -210,16 +202,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
    // Common steps
    // ------------------------------------------------------------------------------------------
  
-@@ -393,7 +577,7 @@
-     $display("FIGURE setup_rays_per_cycle %0.4f", rate);
-   endtask
- 
--  // Ends a run: no stray record in the next cycles, the block idle, nothing outstanding, STEPS,
-+  // Ends a run: no stray record in the next_id cycles, the block idle, nothing outstanding, STEPS,
-   // figures and verdict.
-   task automatic finish_run();
-     logic [31:0] steps;
-@@ -402,6 +586,7 @@
+@@ -402,6 +588,7 @@
      end
      repeat (100) @(posedge clk);
      u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
@@ -227,7 +210,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
      if (u_l1.outstanding != 0) begin
        $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
        bench_stop();
-@@ -761,6 +946,173 @@
+@@ -761,6 +948,173 @@
      u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
    endtask
  
@@ -310,7 +293,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
 +  endtask
 +
 +  // Case: with the poller stopped, a chain of IDLE_HANDOVERS setup-ended rays, each held at
-+  // the hit link until the ray beat of the next_id is taken in the cycle in which its record
++  // the hit link until the ray beat of the next is taken in the cycle in which its record
 +  // transfers (hit_ready and the beat both from the same falling edge). A STATUS read is
 +  // raised two rclk cycles after a falling edge of rclk, and the hand-over comes 2 to
 +  // IDLE_OFFSETS + 1 clk cycles after that edge, so that the block's sample falls before,
@@ -356,7 +339,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
 +          u_regs.complete(u_regs.ack_timeout, data);
 +        end
 +        begin
-+          // hit_ready follows hold at the next_id falling edge, where the ray beat starts
++          // hit_ready follows hold at the next falling edge, where the ray beat starts
 +          repeat (round % IDLE_OFFSETS + 1) @(posedge clk);
 +          u_board.hold = 1'b0;
 +          fork
@@ -401,7 +384,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
    // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
    // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
    // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
-@@ -1192,7 +1544,9 @@
+@@ -1192,7 +1546,9 @@
    // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
    // model drops them, so a block that waits for them hangs); the first beat accepted within
    // three edges of the release of the clk domain; no acknowledge while a domain is held in
@@ -412,7 +395,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
    task automatic run_reset();
      int          reset_after;
      int          again;
-@@ -1206,11 +1560,14 @@
+@@ -1206,11 +1562,14 @@
      fork
        send_rays(0, rays - 1, 2);
        begin
@@ -428,7 +411,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
            @(posedge clk);
          end
          @(negedge clk);
-@@ -1252,11 +1609,13 @@
+@@ -1252,11 +1611,13 @@
            $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
            bench_stop();
          end
@@ -442,7 +425,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
      pulse_reset();
      rclk_running = 1'b0;
      if (rclk) begin
-@@ -1303,6 +1662,7 @@
+@@ -1303,6 +1664,7 @@
        bench_stop();
      end
      expect_ready_within(8, "clk stopped");
@@ -450,7 +433,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -2050,6 +2410,7 @@
+@@ -2050,6 +2412,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -458,7 +441,7 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2426,8 @@
+@@ -2065,6 +2428,8 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
@@ -467,9 +450,8 @@ diff -ruN a/tb/dmt_tb.sv b/tb/dmt_tb.sv
        end
        "protocol":  run_protocol();
        "reset":     run_reset();
-diff -ruN a/tb/dmt_tb_regs.sv b/tb/dmt_tb_regs.sv
---- a/tb/dmt_tb_regs.sv	2026-12-23 00:38:19.589450276 +0000
-+++ b/tb/dmt_tb_regs.sv	2026-12-23 00:38:25.474234816 +0000
+--- a/tb/dmt_tb_regs.sv
++++ b/tb/dmt_tb_regs.sv
 @@ -23,12 +23,25 @@
    // rclk cycles that an access may wait for each edge of reg_ack
    int          ack_timeout = 64;
