@@ -400,7 +400,7 @@
        send_rays(0, rays - 1, 2);
        begin
 -        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2) begin
-+        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2 || idle_poll_reading) begin
++        while (u_board.rays_accepted < reset_after || u_l1.outstanding < 2 || idle_poll_on || idle_poll_reading) begin
            if (next_ray >= rays) begin
              $display("BENCH FAIL reset: all rays sent before %0d were in the block with misses outstanding", reset_after);
              bench_stop();
