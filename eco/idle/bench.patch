@@ -10,7 +10,7 @@
  module dmt_tb;
    timeunit 1ns;
    timeprecision 1ps;
-@@ -232,6 +233,191 @@
+@@ -232,6 +233,206 @@
    end
  
    // ------------------------------------------------------------------------------------------
@@ -37,6 +37,9 @@
 +  int           idle_handovers = 0;
 +  longint       idle_handover_cycle = -1;
 +
++  // last cycle with rst_n low
++  longint       idle_reset_cycle = 0;
++
 +  always @(posedge clk) begin
 +    bit ray_taken;
 +    bit record_taken;
@@ -45,6 +48,7 @@
 +    if (!rst_n) begin
 +      idle_expects_triangle = 1'b0;
 +      idle_done = idle_accepted;
++      idle_reset_cycle = cycle;
 +    end else begin
 +      if (req_valid === 1'b1 && req_ready === 1'b1) begin
 +        if (!idle_expects_triangle && beat_type(req_data) == dmt_pkg::BEAT_RAY) begin
@@ -86,32 +90,43 @@
 +    return idle_accepted_at[int'((c - 1) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
 +  endfunction
 +
-+  // of those, the rays accepted more than three cycles before cycle c
++  // of those, the rays accepted at least two cycles before cycle c
 +  function automatic longint idle_in_block_old(input longint c);
-+    return idle_accepted_at[int'((c - 4) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
++    return idle_accepted_at[int'((c - 2) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
 +  endfunction
 +
-+  // Every STATUS read, the poller's and the runs' own, is judged on the window from the
-+  // cycle of reg_req's rise to that of reg_ack's rise, in which the block takes its sample.
-+  // Idle follows the links by up to three cycles, so a read must give 0 when a ray accepted
-+  // more than three cycles before was in the block in every cycle of the window, and 1 when
-+  // no ray was in the block from three cycles before the window to its end. A read where
-+  // rays were in the block throughout but not always an old one (a record and the next
-+  // ray's acceptance close together) must give 0 too, since idle is 1 only while every
-+  // accepted ray is done. Other reads are not judged.
++  // Every STATUS read, the poller's and the runs' own, is judged on the cycles in which the
++  // block samples it. The request crosses into clk through a two-flop synchroniser, so the
++  // access cycle follows the second or the third clk edge after the rclk edge that first sees
++  // reg_req high. A read must give 0 when in both those cycles a ray accepted at least two
++  // cycles before was still in the block, and also when rays were in the block in every cycle
++  // from three cycles before the window to its end (a record and the next ray's acceptance
++  // close together). It must give 1 when no ray was in the block in any of those cycles.
++  // Other reads, and reads raised within 16 cycles of a reset, are not judged.
 +  int           idle_busy_reads = 0;
 +  int           idle_handover_reads = 0;
 +  int           idle_idle_reads = 0;
 +  int           idle_open_reads = 0;
 +
-+  task automatic judge_status_read(input longint first, input longint last, input logic [31:0] data);
-+    bit old_throughout;
-+    bit held_throughout;
-+    bit empty_throughout;
-+    if (first < 8 || last - first + 8 > IDLE_HISTORY - 64 || cycle - first + 8 > IDLE_HISTORY) begin
++  task automatic judge_status_read(input longint raised, input longint seen, input longint acked,
++                                   input logic [31:0] data);
++    longint first;
++    longint last;
++    bit     old_throughout;
++    bit     held_throughout;
++    bit     empty_throughout;
++    first = seen + 2;
++    last = seen + 3;
++    if (raised < idle_reset_cycle + 16 || raised < 16 || cycle - first + 8 > IDLE_HISTORY) begin
 +      idle_open_reads++;
 +      return;
 +    end
++    if (acked <= last) begin
++      $display("BENCH FAIL idle: STATUS read raised at cycle %0d acknowledged at cycle %0d, before its access in cycle %0d or %0d",
++               raised, acked, first, last);
++      bench_stop();
++    end
++
 +    old_throughout = 1'b1;
 +    for (longint c = first; c <= last; c++) begin
 +      old_throughout &= idle_in_block_old(c) > 0;
@@ -123,14 +138,14 @@
 +      empty_throughout &= idle_in_block(c) == 0;
 +    end
 +
-+    if (held_throughout && data[1] !== 1'b0) begin
-+      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d and acknowledged at cycle %0d, with rays in the block throughout (%0d at the raise, %0d at the acknowledge, the last hand-over at cycle %0d)",
-+               data, first, last, idle_in_block(first), idle_in_block(last), idle_handover_cycle);
++    if ((old_throughout || held_throughout) && data[1] !== 1'b0) begin
++      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d with its access in cycle %0d or %0d, with %0d and %0d rays in the block then (last hand-over at cycle %0d)",
++               data, raised, first, last, idle_in_block(first), idle_in_block(last), idle_handover_cycle);
 +      bench_stop();
 +    end
 +    if (empty_throughout && data[1] !== 1'b1) begin
-+      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d and acknowledged at cycle %0d, with no ray in the block from cycle %0d on",
-+               data, first, last, first - 3);
++      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d with its access in cycle %0d or %0d, with no ray in the block from cycle %0d on",
++               data, raised, first, last, first - 3);
 +      bench_stop();
 +    end
 +    if (old_throughout) begin
@@ -146,7 +161,7 @@
 +
 +  always @(u_regs.accesses) begin
 +    if (!u_regs.done_write && u_regs.done_address == REG_STATUS) begin
-+      judge_status_read(u_regs.done_raise_cycle, u_regs.done_ack_cycle, u_regs.done_data);
++      judge_status_read(u_regs.done_raise_cycle, u_regs.done_seen_cycle, u_regs.done_ack_cycle, u_regs.done_data);
 +    end
 +  end
 +
@@ -202,7 +217,7 @@
    // Common steps
    // ------------------------------------------------------------------------------------------
  
-@@ -402,6 +588,7 @@
+@@ -402,6 +603,7 @@
      end
      repeat (100) @(posedge clk);
      u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
@@ -210,18 +225,18 @@
      if (u_l1.outstanding != 0) begin
        $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
        bench_stop();
-@@ -761,6 +948,173 @@
+@@ -761,6 +963,253 @@
      u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
    endtask
  
-+  // special, after the counter rounds: STATUS.idle with rays that never enter a lane. The
-+  // rays that end in setup (status bad_ray, degenerate or range in the model's records) are
-+  // used, since no lane holds them.
++  // special, after the counter rounds: STATUS.idle in four cases, on the rays that end in
++  // setup (status bad_ray, degenerate or range in the model's records), which no lane holds
++  // and which come back within a few cycles.
 +  localparam int IDLE_STALL = 200;
-+  localparam int IDLE_HANDOVERS = 48;
++  localparam int IDLE_SWEEP = 48;
 +  localparam int IDLE_OFFSETS = 24;
 +
-+  function automatic void setup_ended_rays(ref int ids [$]);
++  task automatic setup_ended_rays(ref int ids [$]);
 +    ids.delete();
 +    for (int id = 0; id < rays; id++) begin
 +      if (record_status(u_board.expected_first[id]) inside {dmt_pkg::STATUS_BAD_RAY, dmt_pkg::STATUS_DEGENERATE,
@@ -229,7 +244,11 @@
 +        ids.push_back(id);
 +      end
 +    end
-+  endfunction
++    if (ids.size() < 2) begin
++      $display("BENCH FAIL idle: the vectors hold %0d rays that end in setup, the cases need 2", ids.size());
++      bench_stop();
++    end
++  endtask
 +
 +  // Reads STATUS once every record is back and four cycles have passed; idle must be 1.
 +  task automatic expect_idle_after_records(input string what);
@@ -243,22 +262,25 @@
 +    end
 +  endtask
 +
-+  // Case: the setup-ended rays back to back with hit_ready held low, until the request link
-+  // has refused a beat for IDLE_STALL cycles, so that records wait in the egress and rays in
-+  // the setup queue while no lane holds a ray; then hit_ready rises. Check: STATUS.idle reads
-+  // 0 at the stop; every record; idle reads 1 after the last.
-+  task automatic run_idle_queue();
-+    int          ids [$];
++  task automatic run_idle_cases();
++    int ids [$];
++    setup_ended_rays(ids);
++    watchdog_cycles = watchdog_cycles + 40000;
++    u_board.ready_low_percent = 0;
++    idle_queue(ids);
++    idle_held_beat(ids[0]);
++    idle_offsets(ids);
++    idle_handover(ids);
++  endtask
++
++  // Case: the rays back to back with hit_ready held low, until the request link has refused
++  // a beat for IDLE_STALL cycles, so that records wait in the egress and rays in the setup
++  // queue while no lane holds a ray; then hit_ready rises. Check: STATUS.idle reads 0 at the
++  // stop; every record; idle reads 1 after the last.
++  task automatic idle_queue(ref int ids [$]);
 +    int          stalled;
 +    longint      start;
 +    logic [31:0] data;
-+    setup_ended_rays(ids);
-+    if (ids.size() == 0) begin
-+      $display("BENCH FAIL idle, setup queue: the vectors hold no ray that ends in setup");
-+      bench_stop();
-+    end
-+    watchdog_cycles = watchdog_cycles + 20000;
-+    u_board.ready_low_percent = 0;
 +    u_board.hold = 1'b1;
 +    foreach (ids[k]) begin
 +      u_board.rearm(ids[k], ids[k]);
@@ -292,36 +314,113 @@
 +    expect_idle_after_records("setup queue");
 +  endtask
 +
-+  // Case: with the poller stopped, a chain of IDLE_HANDOVERS setup-ended rays, each held at
-+  // the hit link until the ray beat of the next is taken in the cycle in which its record
-+  // transfers (hit_ready and the beat both from the same falling edge). A STATUS read is
-+  // raised two rclk cycles after a falling edge of rclk, and the hand-over comes 2 to
-+  // IDLE_OFFSETS + 1 clk cycles after that edge, so that the block's sample falls before,
-+  // at and after the hand-over. Check: each record and ray beat in one cycle; every read
-+  // gives idle 0, since a ray is in the block throughout; idle reads 1 after the last record.
-+  task automatic run_idle_handover();
-+    int          ids [$];
++  // Case: a ray beat, its triangle beat held back for IDLE_STALL cycles. Check: STATUS.idle
++  // reads 0 and RAYS_IN the pairs taken so far during the hold; idle reads 1 after the record.
++  task automatic idle_held_beat(input int id);
++    logic [31:0] data;
++    u_board.rearm(id, id);
++    u_requests.align();
++    u_requests.send_beat(u_requests.beats[u_requests.ray_beat[id]], 0);
++    repeat (IDLE_STALL) @(posedge clk);
++    u_regs.read(REG_STATUS, data);
++    if (data[1] !== 1'b0) begin
++      $display("BENCH FAIL idle, ray beat held: STATUS reads %h with the triangle beat of ray %0d held back", data, id);
++      bench_stop();
++    end
++    u_regs.expect_read(REG_RAYS_IN, 32'(u_board.rays_accepted), '1, "RAYS_IN with a ray beat held");
++    u_requests.align();
++    u_requests.send_beat(u_requests.beats[u_requests.triangle_beat[id]], 0);
++    expect_idle_after_records("ray beat held");
++    $display("idle, ray beat held: STATUS idle 0 for %0d cycles without the triangle beat, 1 after the record", IDLE_STALL);
++  endtask
++
++  // Case: with the poller stopped, IDLE_SWEEP single rays into an empty block. In round k the
++  // ray beat is offered k clk cycles after a falling edge of rclk and a STATUS read raised ten
++  // rclk cycles after that edge, so that the read's access falls from about two cycles before
++  // the acceptance to 45 after it. The record, held at the hit link, is then let go k modulo
++  // IDLE_OFFSETS cycles after another falling edge, with a read raised two rclk cycles after
++  // it, so that the access falls from before the record's transfer to after idle has risen.
++  // Check: every read against its window (the judge); the sweep judges reads of both kinds.
++  task automatic idle_offsets(ref int ids [$]);
++    int          id;
++    int          busy_before;
++    int          idle_before;
++    logic [31:0] data;
++    idle_poll_stop();
++    @(posedge clk);
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    for (int round = 0; round < IDLE_SWEEP; round++) begin
++      id = ids[round % ids.size()];
++      u_board.rearm(id, id);
++      u_board.hold = 1'b1;
++      repeat (8) @(posedge clk);
++      @(negedge rclk);
++      fork
++        begin
++          repeat (10) @(negedge rclk);
++          u_regs.raise(1'b0, REG_STATUS, '0);
++          u_regs.complete(u_regs.ack_timeout, data);
++        end
++        begin
++          repeat (round) @(posedge clk);
++          u_requests.align();
++          u_requests.send_ray(id, 0);
++        end
++      join
++
++      while (hit_valid !== 1'b1) begin
++        @(posedge clk);
++      end
++      repeat (4) @(posedge clk);
++      @(negedge rclk);
++      fork
++        begin
++          repeat (2) @(negedge rclk);
++          u_regs.raise(1'b0, REG_STATUS, '0);
++          u_regs.complete(u_regs.ack_timeout, data);
++        end
++        begin
++          repeat (round % IDLE_OFFSETS + 1) @(posedge clk);
++          u_board.hold = 1'b0;
++        end
++      join
++      wait_records(id, id);
++    end
++
++    // the judge counts the last read once its access has ended
++    @(posedge clk);
++    $display("idle, offsets: %0d single rays, %0d reads judged busy and %0d judged idle",
++             IDLE_SWEEP, idle_busy_reads + idle_handover_reads - busy_before, idle_idle_reads - idle_before);
++    if (idle_busy_reads + idle_handover_reads == busy_before || idle_idle_reads == idle_before) begin
++      $display("BENCH FAIL idle, offsets: the sweep judged no read busy or none idle");
++      bench_stop();
++    end
++    idle_poll_on = 1'b1;
++  endtask
++
++  // Case: with the poller stopped, a chain of IDLE_SWEEP rays, each held at the hit link until
++  // the ray beat of the next is taken in the cycle in which its record transfers (hit_ready and
++  // the beat both from the same falling edge of clk). A STATUS read is raised two rclk cycles
++  // after a falling edge of rclk, and the hand-over comes 2 to IDLE_OFFSETS + 1 clk cycles
++  // after that edge, so that the read's access falls before, at and after the hand-over.
++  // Check: each record and ray beat in one cycle; every read gives idle 0, since a ray is in
++  // the block throughout; idle reads 1 after the last record.
++  task automatic idle_handover(ref int ids [$]);
 +    int          next_id;
 +    int          handovers;
-+    longint      read_raised;
++    longint      offset;
 +    longint      offset_min;
 +    longint      offset_max;
 +    logic [31:0] data;
-+    setup_ended_rays(ids);
-+    if (ids.size() < 2) begin
-+      $display("BENCH FAIL idle, hand-over: the vectors hold %0d rays that end in setup, the case needs 2", ids.size());
-+      bench_stop();
-+    end
-+    watchdog_cycles = watchdog_cycles + 20000;
 +    idle_poll_stop();
-+    u_board.ready_low_percent = 0;
 +    u_board.hold = 1'b1;
 +    u_board.rearm(ids[0], ids[0]);
 +    send_rays(ids[0], ids[0], 0);
 +    offset_min = 64'h7FFF_FFFF_FFFF_FFFF;
 +    offset_max = -offset_min;
 +
-+    for (int round = 0; round < IDLE_HANDOVERS; round++) begin
++    for (int round = 0; round < IDLE_SWEEP; round++) begin
 +      next_id = ids[(round + 1) % ids.size()];
 +      while (hit_valid !== 1'b1) begin
 +        @(posedge clk);
@@ -335,7 +434,6 @@
 +        begin
 +          repeat (2) @(negedge rclk);
 +          u_regs.raise(1'b0, REG_STATUS, '0);
-+          read_raised = cycle;
 +          u_regs.complete(u_regs.ack_timeout, data);
 +        end
 +        begin
@@ -361,20 +459,17 @@
 +                 round, next_id, cycle);
 +        bench_stop();
 +      end
-+      if (idle_handover_cycle - read_raised < offset_min) begin
-+        offset_min = idle_handover_cycle - read_raised;
-+      end
-+      if (idle_handover_cycle - read_raised > offset_max) begin
-+        offset_max = idle_handover_cycle - read_raised;
-+      end
++      offset = idle_handover_cycle - (u_regs.done_seen_cycle + 2);
++      offset_min = offset < offset_min ? offset : offset_min;
++      offset_max = offset > offset_max ? offset : offset_max;
 +      if (data[1] !== 1'b0) begin
-+        $display("BENCH FAIL idle, hand-over %0d: STATUS reads %h, raised at cycle %0d, with the hand-over to ray %0d at cycle %0d",
-+                 round, data, read_raised, next_id, idle_handover_cycle);
++        $display("BENCH FAIL idle, hand-over %0d: STATUS reads %h, its access in cycle %0d or %0d, with the hand-over to ray %0d at cycle %0d",
++                 round, data, u_regs.done_seen_cycle + 2, u_regs.done_seen_cycle + 3, next_id, idle_handover_cycle);
 +        bench_stop();
 +      end
 +    end
-+    $display("idle, hand-over: %0d hand-overs, from %0d to %0d cycles after the raise of a STATUS read, each read idle 0",
-+             IDLE_HANDOVERS, offset_min, offset_max);
++    $display("idle, hand-over: %0d hand-overs, from %0d to %0d cycles after the access of a STATUS read, each read idle 0",
++             IDLE_SWEEP, offset_min, offset_max);
 +
 +    u_board.hold = 1'b0;
 +    expect_idle_after_records("hand-over");
@@ -384,7 +479,7 @@
    // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
    // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
    // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
-@@ -1192,7 +1546,9 @@
+@@ -1192,7 +1641,9 @@
    // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
    // model drops them, so a block that waits for them hangs); the first beat accepted within
    // three edges of the release of the clk domain; no acknowledge while a domain is held in
@@ -395,7 +490,7 @@
    task automatic run_reset();
      int          reset_after;
      int          again;
-@@ -1206,11 +1562,14 @@
+@@ -1206,11 +1657,14 @@
      fork
        send_rays(0, rays - 1, 2);
        begin
@@ -411,7 +506,7 @@
            @(posedge clk);
          end
          @(negedge clk);
-@@ -1252,11 +1611,13 @@
+@@ -1252,11 +1706,13 @@
            $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
            bench_stop();
          end
@@ -425,7 +520,7 @@
      pulse_reset();
      rclk_running = 1'b0;
      if (rclk) begin
-@@ -1303,6 +1664,7 @@
+@@ -1303,6 +1759,7 @@
        bench_stop();
      end
      expect_ready_within(8, "clk stopped");
@@ -433,7 +528,7 @@
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -2050,6 +2412,7 @@
+@@ -2050,6 +2507,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -441,25 +536,27 @@
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2428,8 @@
+@@ -2065,6 +2523,7 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
-+        run_idle_queue();
-+        run_idle_handover();
++        run_idle_cases();
        end
        "protocol":  run_protocol();
        "reset":     run_reset();
 --- a/tb/dmt_tb_regs.sv
 +++ b/tb/dmt_tb_regs.sv
-@@ -23,12 +23,25 @@
+@@ -23,12 +23,29 @@
    // rclk cycles that an access may wait for each edge of reg_ack
    int          ack_timeout = 64;
  
 -  // core cycle at which the last request was raised
-+  // core cycle at which the last request was raised, and the one at which its reg_ack was seen
++  // core cycles of the last request: its raise, the first rclk edge that sees it, and the
++  // rclk edge that sees its reg_ack
    longint      raise_cycle = 0;
++  longint      seen_cycle = 0;
 +  longint      ack_cycle = 0;
++  bit          seen = 1'b0;
  
    // accesses completed
    int          accesses = 0;
@@ -469,6 +566,7 @@
 +  logic [11:0] done_address = '0;
 +  logic [31:0] done_data = '0;
 +  longint      done_raise_cycle = 0;
++  longint      done_seen_cycle = 0;
 +  longint      done_ack_cycle = 0;
 +
 +  // The bench's runs and its STATUS poller share the port. An access holds it from its raise
@@ -479,7 +577,7 @@
    initial begin
      reg_req   = 1'b0;
      reg_we    = 1'b0;
-@@ -36,8 +49,17 @@
+@@ -36,15 +53,32 @@
      reg_wdata = '0;
    end
  
@@ -498,7 +596,22 @@
      reg_we      = write;
      reg_addr    = address;
      reg_wdata   = data;
-@@ -59,6 +81,7 @@
+     reg_req     = 1'b1;
+     raise_cycle = cycle;
++    seen        = 1'b0;
+   endtask
+ 
++  always @(posedge rclk) begin
++    if (reg_req === 1'b1 && !seen) begin
++      seen = 1'b1;
++      seen_cycle = cycle;
++    end
++  end
++
+   // Waits for reg_ack, takes reg_rdata, lowers the request and waits for reg_ack to fall.
+   task automatic complete(input int timeout, output logic [31:0] data);
+     int waited;
+@@ -59,6 +93,7 @@
        end
      end while (reg_ack !== 1'b1);
      data = reg_rdata;
@@ -506,7 +619,7 @@
      @(negedge rclk);
      reg_req = 1'b0;
  
-@@ -72,6 +95,12 @@
+@@ -72,6 +107,13 @@
          bench_stop();
        end
      end while (reg_ack !== 1'b0);
@@ -514,6 +627,7 @@
 +    done_address     = reg_addr;
 +    done_data        = data;
 +    done_raise_cycle = raise_cycle;
++    done_seen_cycle  = seen_cycle;
 +    done_ack_cycle   = ack_cycle;
 +    port_busy        = 1'b0;
      accesses++;
