@@ -236,7 +236,7 @@
 +  localparam int IDLE_SWEEP = 48;
 +  localparam int IDLE_OFFSETS = 24;
 +
-+  task automatic setup_ended_rays(ref int ids [$]);
++  task automatic setup_ended_rays(output int ids [$]);
 +    ids.delete();
 +    for (int id = 0; id < rays; id++) begin
 +      if (record_status(u_board.expected_first[id]) inside {dmt_pkg::STATUS_BAD_RAY, dmt_pkg::STATUS_DEGENERATE,
@@ -277,7 +277,7 @@
 +  // a beat for IDLE_STALL cycles, so that records wait in the egress and rays in the setup
 +  // queue while no lane holds a ray; then hit_ready rises. Check: STATUS.idle reads 0 at the
 +  // stop; every record; idle reads 1 after the last.
-+  task automatic idle_queue(ref int ids [$]);
++  task automatic idle_queue(input int ids [$]);
 +    int          stalled;
 +    longint      start;
 +    logic [31:0] data;
@@ -341,7 +341,7 @@
 +  // IDLE_OFFSETS cycles after another falling edge, with a read raised two rclk cycles after
 +  // it, so that the access falls from before the record's transfer to after idle has risen.
 +  // Check: every read against its window (the judge); the sweep judges reads of both kinds.
-+  task automatic idle_offsets(ref int ids [$]);
++  task automatic idle_offsets(input int ids [$]);
 +    int          id;
 +    int          busy_before;
 +    int          idle_before;
@@ -406,7 +406,7 @@
 +  // after that edge, so that the read's access falls before, at and after the hand-over.
 +  // Check: each record and ray beat in one cycle; every read gives idle 0, since a ray is in
 +  // the block throughout; idle reads 1 after the last record.
-+  task automatic idle_handover(ref int ids [$]);
++  task automatic idle_handover(input int ids [$]);
 +    int          next_id;
 +    int          handovers;
 +    longint      offset;
