@@ -10,7 +10,7 @@
  module dmt_tb;
    timeunit 1ns;
    timeprecision 1ps;
-@@ -232,6 +233,206 @@
+@@ -232,6 +233,210 @@
    end
  
    // ------------------------------------------------------------------------------------------
@@ -98,11 +98,13 @@
 +  // Every STATUS read, the poller's and the runs' own, is judged on the cycles in which the
 +  // block samples it. The request crosses into clk through a two-flop synchroniser, so the
 +  // access cycle follows the second or the third clk edge after the rclk edge that first sees
-+  // reg_req high. A read must give 0 when in both those cycles a ray accepted at least two
-+  // cycles before was still in the block, and also when rays were in the block in every cycle
-+  // from three cycles before the window to its end (a record and the next ray's acceptance
-+  // close together). It must give 1 when no ray was in the block in any of those cycles.
-+  // Other reads, and reads raised within 16 cycles of a reset, are not judged.
++  // reg_req high. Idle falls in the second cycle after a ray's acceptance and rises in the
++  // third after the last record. A read must thus give 0 when in both those cycles a ray
++  // accepted at least two cycles before was still in the block, and also when rays were in
++  // the block in every cycle from the one before the window to its end (a record and the next
++  // ray's acceptance close together). It must give 1 when no ray was in the block from two
++  // cycles before the window to its end. Other reads, and reads raised within 16 cycles of a
++  // reset, are not judged.
 +  int           idle_busy_reads = 0;
 +  int           idle_handover_reads = 0;
 +  int           idle_idle_reads = 0;
@@ -132,9 +134,11 @@
 +      old_throughout &= idle_in_block_old(c) > 0;
 +    end
 +    held_throughout = 1'b1;
-+    empty_throughout = 1'b1;
-+    for (longint c = first - 3; c <= last; c++) begin
++    for (longint c = first - 1; c <= last; c++) begin
 +      held_throughout &= idle_in_block(c) > 0;
++    end
++    empty_throughout = 1'b1;
++    for (longint c = first - 2; c <= last; c++) begin
 +      empty_throughout &= idle_in_block(c) == 0;
 +    end
 +
@@ -145,7 +149,7 @@
 +    end
 +    if (empty_throughout && data[1] !== 1'b1) begin
 +      $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d with its access in cycle %0d or %0d, with no ray in the block from cycle %0d on",
-+               data, raised, first, last, first - 3);
++               data, raised, first, last, first - 2);
 +      bench_stop();
 +    end
 +    if (old_throughout) begin
@@ -217,7 +221,7 @@
    // Common steps
    // ------------------------------------------------------------------------------------------
  
-@@ -402,6 +603,7 @@
+@@ -402,6 +607,7 @@
      end
      repeat (100) @(posedge clk);
      u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
@@ -225,7 +229,7 @@
      if (u_l1.outstanding != 0) begin
        $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
        bench_stop();
-@@ -761,6 +963,253 @@
+@@ -761,6 +967,253 @@
      u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
    endtask
  
@@ -479,7 +483,7 @@
    // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
    // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
    // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
-@@ -1192,7 +1641,9 @@
+@@ -1192,7 +1645,9 @@
    // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
    // model drops them, so a block that waits for them hangs); the first beat accepted within
    // three edges of the release of the clk domain; no acknowledge while a domain is held in
@@ -490,7 +494,7 @@
    task automatic run_reset();
      int          reset_after;
      int          again;
-@@ -1206,11 +1657,14 @@
+@@ -1206,11 +1661,14 @@
      fork
        send_rays(0, rays - 1, 2);
        begin
@@ -506,7 +510,7 @@
            @(posedge clk);
          end
          @(negedge clk);
-@@ -1252,11 +1706,13 @@
+@@ -1252,11 +1710,13 @@
            $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
            bench_stop();
          end
@@ -520,7 +524,7 @@
      pulse_reset();
      rclk_running = 1'b0;
      if (rclk) begin
-@@ -1303,6 +1759,7 @@
+@@ -1303,6 +1763,7 @@
        bench_stop();
      end
      expect_ready_within(8, "clk stopped");
@@ -528,7 +532,7 @@
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -2050,6 +2507,7 @@
+@@ -2050,6 +2511,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -536,7 +540,7 @@
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2523,7 @@
+@@ -2065,6 +2527,7 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
