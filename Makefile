@@ -333,8 +333,9 @@ SIM          ?= verilator
 idle-copy: $(IDLE_DIR)/copied
 
 # an empty patch file is no change; one that does not apply stops the copy
+# The ECO's results share build/idle, so only the copy's own folders are renewed.
 $(IDLE_DIR)/copied: $(IDLE_SOURCES) $(IDLE_PATCHES)
-	rm -rf $(IDLE_DIR)
+	rm -rf $(addprefix $(IDLE_DIR)/,rtl models tb tests design.json copied)
 	mkdir -p $(IDLE_DIR)/tests
 	cp -r rtl models tb design.json $(IDLE_DIR)/
 	for patch in $(IDLE_PATCHES); do \
