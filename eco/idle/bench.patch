@@ -532,7 +532,90 @@
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -2050,6 +2511,7 @@
+@@ -1426,7 +1887,8 @@
+   //   b  one ray each on A B A B ..., then C D C A (triangles older than the newest), then E
+   //      E' E, one frame on two lines
+   //   c  runs of 2 on good and degenerate triangles (det zero, an infinite vertex), bad rays
+-  //      among them
++  //      among them; then one ray of each triangle alone in the block, twice, so that each
++  //      frame engine forms every frame of the case
+   //   d  two rounds: with hit_ready low, a pool of rays until the request link stops taking
+   //      beats; the stuck beat is withdrawn and the ray beat of a new triangle offered in its
+   //      place, then hit_ready rises; the pool's rays not taken follow
+@@ -1439,7 +1901,8 @@
+   //   h  on an empty cache with the L1's answers held, 48 rays that sleep in contexts 0 to 47;
+   //      CONTROL.flush, which waits for their fills, and five rays that wait in setup's rows
+   //      meanwhile; at the flush clear two of them are admitted in consecutive cycles
+-  // Check: every record; records of rays that never enter a lane in acceptance order; at
++  // Check: every record; records of rays that never enter a lane in acceptance order; in the
++  // passes of case c, each pair taken alone in its pass's parity and on a new triangle; at
+   // each stop of case d, every context and the queue of eight full; in case h, every ray in
+   // the block and the flush still running when the L1 answers; the first beat after
+   // the reset taken within 4 clk edges; RAYS_IN and RAYS_OUT since the reset; STEPS not below
+@@ -1637,6 +2100,62 @@
+       $display("BENCH FAIL frames, case c: no record from setup itself");
+       bench_stop();
+     end
++    frames_both_engines(first, last);
++  endtask
++
++  // Case c once more, on each frame engine. In the run of the case the new triangles take
++  // the engines in turn, so the engine of a given frame there depends on the parity of the
++  // cycle in which the case began, which the register accesses of the run before it shift.
++  // Here one ray of each triangle (not a bad ray) goes alone into an empty block, in two
++  // passes. In the first its pair is taken an even number of cycles after the first pass
++  // began, in the second an odd number. An empty block starts the frame a fixed time after
++  // the pair, and the engines start on cycles of opposite parity, so the two sends of a
++  // triangle reach different engines. Consecutive sends are on different triangles, so that
++  // each forms a new frame.
++  // Check: every record; each pair taken in its pass's parity and on a new triangle.
++  task automatic frames_both_engines(input int first, input int last);
++    int     ids [$];
++    bit     skip;
++    int     pairs;
++    longint start;
++    ids.delete();
++    for (int id = first; id <= last; id++) begin
++      skip = record_status(u_board.expected_first[id]) == dmt_pkg::STATUS_BAD_RAY;
++      foreach (ids[k]) begin
++        skip |= u_requests.beats[u_requests.triangle_beat[id]][447:64]
++                == u_requests.beats[u_requests.triangle_beat[ids[k]]][447:64];
++      end
++      if (!skip) begin
++        ids.push_back(id);
++      end
++    end
++    if (ids.size() < 2) begin
++      $display("BENCH FAIL frames, case c: %0d triangles to send alone, the passes need 2", ids.size());
++      bench_stop();
++    end
++
++    // the block empty before every send
++    start = cycle;
++    for (int pass = 0; pass < 2; pass++) begin
++      foreach (ids[k]) begin
++        wait_records(first, last);
++        repeat (8) @(posedge clk);
++        u_requests.align();
++        if (((cycle + 1 - start) % 2) != pass) begin
++          u_requests.align();
++        end
++        u_board.rearm(ids[k], ids[k]);
++        pairs = new_triangle_pairs;
++        u_requests.send_ray(ids[k], 0);
++        if ((u_board.accept_cycle[ids[k]] - start) % 2 != pass || new_triangle_pairs != pairs + 1) begin
++          $display("BENCH FAIL frames, case c: ray %0d alone taken at cycle %0d (pass %0d from cycle %0d), %0d new triangles",
++                   ids[k], u_board.accept_cycle[ids[k]], pass, start, new_triangle_pairs - pairs);
++          bench_stop();
++        end
++      end
++    end
++    wait_records(first, last);
++    $display("frames, case c: %0d triangles sent alone twice, an odd number of cycles apart", ids.size());
+   endtask
+ 
+   // Case d, one round: pool rays until the link stops, then the new triangle's rays.
+@@ -2050,6 +2569,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -540,7 +623,7 @@
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2527,7 @@
+@@ -2065,6 +2585,7 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
