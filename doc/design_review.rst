@@ -374,7 +374,7 @@ was written.
      - High
      - The next value holds each cycle of a ray's stay with a term of its own, from the ingress's registers to the count, and compares with RAYS_OUT's next value (C1 to C3).
      - bench idle cases a (single rays at every offset against a read) and b (a record's transfer and a new ray beat in the same cycle)
-     - open
+     - pass at efd1716 (patched copy) in Verilator and poppy; with the ray-in term left out the special run fails
    * - R2
      - Repair after routing: a hold or setup buffer put in after the changed nets are routed splits a routed net and leaves its old wire on the moved pin.
      - Med.
@@ -404,79 +404,79 @@ was written.
      - High
      - The next value also requires the register unit's entry register of the ray-in event (ray_in_pulse) to be low, which adds one gate input and no flip-flop. The change's lag table gives each cycle of a ray's stay its term (change 1.1, How it is built).
      - bench idle, case a: single rays into an empty block, each sent at an offset swept over 0 to 47 clk cycles from a STATUS read, with every read checked. The case must fail on the next value as specified.
-     - open
+     - pass at efd1716; with the term left out by hand the special run fails at its first busy read
    * - C2
      - A record transfers in cycle r and a new ray beat is accepted in the same cycle. RAYS_OUT catches up in cycle r + 3, the cycle after the new pair is taken, so idle reads 1 in cycle r + 5 and the specification's claim that idle never shows 1 in between is wrong. Beats from r - 1 to r + 2 fail the same way.
      - High
      - The claim holds with C1's term, and the cycle model shows no idle 1 for beats from r - 8 to r + 8 with it.
      - bench idle, case b: one record held back, then hit_ready and a new ray beat in the same cycle, with the beat placed from r - 2 to r + 2 and swept against the read. This is the specification's directed case.
-     - open
+     - pass at efd1716: 48 hand-overs from 12 cycles before to 12 after the read
    * - C3
      - The last record transfers in cycle r. event_ray_out is set at r + 1, the entry register at r + 2 and RAYS_OUT at r + 3, so idle rises in r + 4 and not in r + 3 as the specification says. That is four cycles under the convention by which the interface gives counters three.
      - Med.
      - RAYS_IN is compared with RAYS_OUT's next value (RAYS_OUT plus ray_out_pulse), so idle rises in r + 3. The incrementer is part of the patch's cone (change 1.1, How it is built).
      - bench idle, case c: a last record with reads whose sample windows are swept from r + 2 to r + 6, checked with exact windows.
-     - open
+     - pass at efd1716; comparing RAYS_OUT's register by hand fails the single-ray sweep
    * - C4
      - The bench cannot see in which clk cycle a read samples STATUS. A window that is too wide hides C1's one-cycle pulse, and one that is too narrow fails a correct block.
      - Med.
      - The sample is status_idle in the cycle after the second or third clk edge following the rclk edge at which reg_req is first high, because the request crosses a two-flop synchroniser. The change's Verification section gives this window.
      - bench idle, every case: each read is checked against that window. Case a on the next value as specified is the bad case that must fail.
-     - open
+     - pass at efd1716: each read judged on the two access cycles
    * - C5
      - A ray moves from setup to a lane, from a lane to the egress, or from setup's record port to the egress in the cycle of a pair entry or of a hit transfer.
      - High
      - Holds. RAYS_IN counts from the queue push and RAYS_OUT only on the hit link, so no move between units changes the next value. A lane's idle register rises two cycles after the egress takes the record, before the counters can meet, so the lane term never prolongs idle 0.
      - workload, frames and special runs with STATUS polled throughout and every read checked against the bench's own count
-     - open
+     - pass at efd1716: STATUS polled in all twelve runs
    * - C6
      - hit_ready is held low with records in the egress and the lanes' record ports, and with rays in the setup queue while req_ready is low.
      - High
      - Holds. RAYS_OUT stops and RAYS_IN or pair_valid cover every waiting ray, so idle stays 0 until the last record transfers.
      - registers run with records held back, and frames cases d and e (4,000-cycle hold with the queue full), STATUS read during and after the hold
-     - open
+     - pass at efd1716 (special run, setup queue with hit_ready low)
    * - C7
      - A flush with rays in the setup queue, in every lane state, with formed records, and in the egress.
      - High
      - Holds. No ray is dropped, restarted contexts stay busy and setup and the egress are untouched, so idle stays 0 while flush_busy is 1. A flush on an empty block leaves idle at 1.
      - flush run and frames case g: check idle in every STATUS poll until flush_busy falls, plus a flush on an empty block
-     - open
+     - pass at efd1716 for the flush run with STATUS polled; a flush on an empty block is not driven
    * - C8
      - rst_n falls in mid-traffic. hit_valid is a registered output, so a record can still transfer at the first clk edge after the fall, and every other ray in the block is lost.
      - Med.
      - Idle is 1 after the reset with both counters at 0, because the ingress, lanes, counters and status_idle all reset. The change's reset row says that one record may still transfer at the first edge, and the bench must count that record and clear its other rays at that edge.
      - bench reset: STATUS, RAYS_IN and RAYS_OUT read first after the release, and a reset placed between a ray beat and its triangle beat (the triangle beat after it sets ERROR.protocol and idle stays 1)
-     - open
+     - open: reads raised within 16 cycles of a reset are not judged
    * - C9
      - The reset of the rclk domain alone. The rclk domain enters reset only with rst_n, which also resets the clk domain, and stays in reset alone only while rclk is stopped as rst_n rises.
      - Low
      - Holds. The first read after the release samples status_idle anew. The change's row now says that the rclk domain stays in reset alone only while rclk is stopped as rst_n rises.
      - bench reset: release with rclk stopped and rays sent meanwhile, with the first read checked against the bench's count
-     - open
+     - open: no read is checked after an rclk-only reset
    * - C10
      - RAYS_IN or RAYS_OUT passes 2^16 or 2^32 with rays in the block.
      - Low
      - Holds. Both counters count exactly modulo 2^32 and the high half steps at the edge of the low half's carry, so the compare is exact. At most about 90 rays fit in the block.
      - special run, bad-ray rounds past 2^16 + 4 with STATUS polled. 2^32 rests on this argument, since no run reaches it.
-     - open
+     - pass at efd1716 for 2^16 (special run); 2^32 rests on the argument
    * - C11
      - A ray beat that transfers while a triangle beat is expected also fits the rule's wording for an accepted ray, but it is dropped and gets no record.
      - Low
      - The RTL holds, since a stray beat changes no ingress state. The change defines acceptance as a ray beat taken while a ray beat is expected.
      - protocol run with STATUS polled, counting only type-1 beats taken while a ray beat is expected. A ray beat held without its triangle beat must read 0 for its whole hold.
-     - open
+     - pass at efd1716 (protocol run polled; a ray beat held 200 cycles reads 0)
    * - C12
      - An accepted ray that ends without a record outside reset, or a record sent twice, keeps RAYS_IN and RAYS_OUT apart for good. Idle then stays 0 and a driver waiting for it hangs.
      - Med.
      - Holds in the RTL. Every pair taken is pushed, setup gives each ray one admission or one direct record, a flush restarts without dropping and the egress skid loses nothing.
      - every run ends with STATUS idle 1 and with RAYS_IN and RAYS_OUT equal to the bench's count
-     - open
+     - pass at efd1716: each run ends with idle reads judged 1 after its last record
    * - C13
      - Idle reads 1 while an L1 request is outstanding, so a driver that stops clk at idle loses the response.
      - Med.
      - Holds. An entry stays pending only while a context waits on it, and a flush waits for every fill.
      - every run: at each read that returns idle 1, the L1 model has had no request outstanding through the read's window
-     - open
+     - open: the bench does not check L1 requests at idle reads
    * - C14
      - The next value adds a 32-bit compare and a wire from expect_triangle and pair_valid at the west edge to status_idle in the south. The ECO's long wire loads pair_valid (on req_ready, with 380 ps of external delay) and expect_triangle (enables of about 690 field flip-flops).
      - Med.
@@ -494,7 +494,7 @@ was written.
      - Low
      - The change gives the STATUS row of 1.1 and says that a driver must read idle rather than RAYS_IN minus RAYS_OUT. The interface keeps 1.0's rows and names the change.
      - registers run: RAYS_IN read while a ray beat is held without its triangle beat reads the old count and idle reads 0
-     - open
+     - pass at efd1716 (RAYS_IN read with a ray beat held)
 
 Mutants
 -------
@@ -565,3 +565,18 @@ lock,design,bench,coverage,mutants -j 4``) draws the same mutants: 29 of 30 caug
 The whole runs of ``make signoff`` at 7a52248 and at 98df420 (runs, Whole sign-off runs
 of the frame lookahead layout) draw the mutants of 3da98b9 again: 28 of 30 caught and
 19 of 20 in control logic, with survivors 11, 12 and 91 and their answers above.
+
+The function run of change 1.1 on its patched copy (``signoff run signoff/dmt_idle.toml
+--only lock,design,bench,coverage,mutants -j 4``, patches of 43afb52 and bench patch of
+d44af90) drew the same mutants and left survivor 93 as well: the patched bench's
+STATUS poller moves the register port's timing in the registers run, so the frames
+case's four ru.y triangles all took frame engine 0. The bench patch of efd1716 sends one
+ray of each of the case's 21 triangles alone into an empty block at an even and then at
+an odd offset, so that each triangle reaches both engines; with mutant 93 applied by
+hand the frames run fails on ray 107's record in Verilator and in poppy. The same
+function run with that bench patch passes the mutant check, 28 of 30 caught over all
+modules and 19 of 20 in control logic, with survivors 11, 12 and 91 and their answers
+above. The draw holds no mutant in the change's own next value; the bench's idle
+check was seen to fail on two hand-made faults of it, the ray-in entry register's term
+left out and RAYS_OUT's register compared in place of its next value, and on release
+1.0's RTL in every run (make idle-bench-bad).
