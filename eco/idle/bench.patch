@@ -10,7 +10,7 @@
  module dmt_tb;
    timeunit 1ns;
    timeprecision 1ps;
-@@ -232,6 +233,210 @@
+@@ -232,6 +233,245 @@
    end
  
    // ------------------------------------------------------------------------------------------
@@ -85,6 +85,14 @@
 +    end
 +  end
 +
++  // Whether the L1 model had a request outstanding during each cycle, taken at the falling
++  // edge, after the model has counted the requests and responses of the rising edge.
++  bit           idle_l1_waiting_at [IDLE_HISTORY];
++
++  always @(negedge clk) begin
++    idle_l1_waiting_at[int'(cycle % IDLE_HISTORY)] = u_l1.outstanding != 0;
++  end
++
 +  // rays in the block during cycle c: accepted before it and not done before it
 +  function automatic longint idle_in_block(input longint c);
 +    return idle_accepted_at[int'((c - 1) % IDLE_HISTORY)] - idle_done_at[int'((c - 1) % IDLE_HISTORY)];
@@ -104,42 +112,68 @@
 +  // the block in every cycle from the one before the window to its end (a record and the next
 +  // ray's acceptance close together). It must give 1 when no ray was in the block from two
 +  // cycles before the window to its end. Other reads, and reads raised within 16 cycles of a
-+  // reset, are not judged.
++  // reset, are not judged. A read that gives idle 1, or must give it, fails if the L1 model
++  // had a request outstanding in either cycle of the window, reads near a reset included,
++  // because a driver that stops clk at idle would lose the response.
 +  int           idle_busy_reads = 0;
 +  int           idle_handover_reads = 0;
 +  int           idle_idle_reads = 0;
 +  int           idle_open_reads = 0;
++  int           idle_l1_reads = 0;
 +
 +  task automatic judge_status_read(input longint raised, input longint seen, input longint acked,
 +                                   input logic [31:0] data);
 +    longint first;
 +    longint last;
++    bit     near_reset;
 +    bit     old_throughout;
 +    bit     held_throughout;
 +    bit     empty_throughout;
 +    first = seen + 2;
 +    last = seen + 3;
-+    if (raised < idle_reset_cycle + 16 || raised < 16 || cycle - first + 8 > IDLE_HISTORY) begin
++    if (cycle - first + 8 > IDLE_HISTORY) begin
 +      idle_open_reads++;
 +      return;
 +    end
-+    if (acked <= last) begin
++    near_reset = raised < idle_reset_cycle + 16 || raised < 16;
++    if (!near_reset && acked <= last) begin
 +      $display("BENCH FAIL idle: STATUS read raised at cycle %0d acknowledged at cycle %0d, before its access in cycle %0d or %0d",
 +               raised, acked, first, last);
 +      bench_stop();
 +    end
 +
-+    old_throughout = 1'b1;
-+    for (longint c = first; c <= last; c++) begin
-+      old_throughout &= idle_in_block_old(c) > 0;
++    old_throughout = 1'b0;
++    held_throughout = 1'b0;
++    empty_throughout = 1'b0;
++    if (!near_reset) begin
++      old_throughout = 1'b1;
++      for (longint c = first; c <= last; c++) begin
++        old_throughout &= idle_in_block_old(c) > 0;
++      end
++      held_throughout = 1'b1;
++      for (longint c = first - 1; c <= last; c++) begin
++        held_throughout &= idle_in_block(c) > 0;
++      end
++      empty_throughout = 1'b1;
++      for (longint c = first - 2; c <= last; c++) begin
++        empty_throughout &= idle_in_block(c) == 0;
++      end
 +    end
-+    held_throughout = 1'b1;
-+    for (longint c = first - 1; c <= last; c++) begin
-+      held_throughout &= idle_in_block(c) > 0;
++
++    // L1 requests
++    if (data[1] === 1'b1 || empty_throughout) begin
++      idle_l1_reads++;
++      for (longint c = first; c <= last; c++) begin
++        if (idle_l1_waiting_at[int'(c % IDLE_HISTORY)]) begin
++          $display("BENCH FAIL idle: STATUS reads %h, raised at cycle %0d with its access in cycle %0d or %0d, with an L1 request outstanding in cycle %0d",
++                   data, raised, first, last, c);
++          bench_stop();
++        end
++      end
 +    end
-+    empty_throughout = 1'b1;
-+    for (longint c = first - 2; c <= last; c++) begin
-+      empty_throughout &= idle_in_block(c) == 0;
++    if (near_reset) begin
++      idle_open_reads++;
++      return;
 +    end
 +
 +    if ((old_throughout || held_throughout) && data[1] !== 1'b0) begin
@@ -203,6 +237,7 @@
 +    @(posedge clk);
 +    $display("idle reads: %0d judged busy, %0d judged busy across a hand-over, %0d judged idle, %0d not judged; rays in the block for at most %0d cycles in a row",
 +             idle_busy_reads, idle_handover_reads, idle_idle_reads, idle_open_reads, idle_longest_busy);
++    $display("idle reads: %0d giving or judged idle 1 checked against the L1 model, with no request outstanding", idle_l1_reads);
 +    if (idle_idle_reads == 0) begin
 +      $display("BENCH FAIL idle: no STATUS read could be judged idle");
 +      bench_stop();
@@ -221,7 +256,7 @@
    // Common steps
    // ------------------------------------------------------------------------------------------
  
-@@ -402,6 +607,7 @@
+@@ -402,6 +642,7 @@
      end
      repeat (100) @(posedge clk);
      u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
@@ -229,7 +264,47 @@
      if (u_l1.outstanding != 0) begin
        $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
        bench_stop();
-@@ -761,6 +967,253 @@
+@@ -629,6 +870,39 @@
+       end
+     join
+     wait_all_records();
++    flush_empty();
++  endtask
++
++  // flush, last part. Case: CONTROL.flush on an empty block, then STATUS read until
++  // flush_busy reads 0 and once more. Check: every read gives idle 1 and is judged idle.
++  task automatic flush_empty();
++    int          polls;
++    int          idle_before;
++    logic [31:0] data;
++    repeat (8) @(posedge clk);
++    idle_poll_stop();
++    u_l1.tracking = 1'b0;
++    u_l1.forget_lines();
++    u_regs.write(REG_CONTROL, CONTROL_FLUSH);
++    idle_before = idle_idle_reads;
++    polls = 0;
++    do begin
++      u_regs.read(REG_STATUS, data);
++      polls++;
++      if (data[1] !== 1'b1 || polls > 1000) begin
++        $display("BENCH FAIL idle, flush on an empty block: STATUS read %0d after the write gives %h", polls, data);
++        bench_stop();
++      end
++    end while (data[0] !== 1'b0);
++    u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "idle, flush on an empty block: STATUS after flush_busy fell");
++    @(posedge clk);
++    if (idle_idle_reads != idle_before + polls + 1) begin
++      $display("BENCH FAIL idle, flush on an empty block: %0d of %0d STATUS reads judged idle", idle_idle_reads - idle_before, polls + 1);
++      bench_stop();
++    end
++    u_l1.tracking = 1'b1;
++    idle_poll_on = 1'b1;
++    $display("idle, flush on an empty block: flush_busy 0 at read %0d after the write, idle 1 in each of %0d reads", polls, polls + 1);
+   endtask
+ 
+   // steplimit. Case: STEP_LIMIT = meta[5] before any ray. Check: STEP_LIMIT reads back; each
+@@ -761,6 +1035,253 @@
      u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
    endtask
  
@@ -483,18 +558,26 @@
    // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
    // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
    // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
-@@ -1192,7 +1645,9 @@
-   // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
-   // model drops them, so a block that waits for them hangs); the first beat accepted within
-   // three edges of the release of the clk domain; no acknowledge while a domain is held in
+@@ -1188,11 +1709,13 @@
+ 
+   // reset. Case: rst_n falls in mid-traffic with misses outstanding and a beat offered; the
+   // lost rays are offered again from the release on, and an ID read is raised in the first
+-  // rclk cycle after the rclk domain leaves reset. Then rst_n rises once with rclk stopped and
+-  // once with clk stopped. Check: outputs low in reset; no responses to old requests (the L1
+-  // model drops them, so a block that waits for them hangs); the first beat accepted within
+-  // three edges of the release of the clk domain; no acknowledge while a domain is held in
 -  // reset; every ray id answered; the block works after each reset.
-+  // reset; every ray id answered; the block works after each reset. The STATUS poller stands
-+  // still from before each reset to the register accesses that follow it, which the case
-+  // times itself.
++  // rclk cycle after the rclk domain leaves reset. Then rst_n rises three times with rclk
++  // stopped, the last two with rays sent meanwhile, and once with clk stopped. Check: outputs
++  // low in reset; no responses to old requests (the L1 model drops them, so a block that waits
++  // for them hangs); the first beat accepted within three edges of the release of the clk
++  // domain; no acknowledge while a domain is held in reset; every ray id answered; the block
++  // works after each reset. The STATUS poller stands still from before each reset to the
++  // register accesses that follow it, which the case times itself.
    task automatic run_reset();
      int          reset_after;
      int          again;
-@@ -1206,11 +1661,14 @@
+@@ -1206,11 +1729,14 @@
      fork
        send_rays(0, rays - 1, 2);
        begin
@@ -510,7 +593,7 @@
            @(posedge clk);
          end
          @(negedge clk);
-@@ -1252,11 +1710,13 @@
+@@ -1252,11 +1778,13 @@
            $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
            bench_stop();
          end
@@ -524,7 +607,18 @@
      pulse_reset();
      rclk_running = 1'b0;
      if (rclk) begin
-@@ -1303,6 +1763,7 @@
+@@ -1280,6 +1808,10 @@
+       bench_stop();
+     end
+ 
++    // the same with rays sent meanwhile, their records held and then back
++    reset_rclk_alone(1'b0);
++    reset_rclk_alone(1'b1);
++
+     // clk stopped while rst_n rises: the rclk domain runs, no acknowledge, req_ready low
+     pulse_reset();
+     clk_running = 1'b0;
+@@ -1303,6 +1835,7 @@
        bench_stop();
      end
      expect_ready_within(8, "clk stopped");
@@ -532,7 +626,66 @@
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -1426,7 +1887,8 @@
+@@ -1311,6 +1844,58 @@
+     wait_all_records();
+   endtask
+ 
++  // reset, rclk domain alone. Case: rst_n rises with rclk stopped, so that only the rclk domain
++  // stays in reset, and two rays are sent; a STATUS read is raised before rclk starts again.
++  // Their records are held at the hit link, the first offered for 200 cycles before the read,
++  // or all back before it. Check: the read is judged against the bench's count, busy (idle 0)
++  // with the records held and idle (idle 1) with them back.
++  task automatic reset_rclk_alone(input bit records_back);
++    int          count;
++    int          busy_before;
++    int          idle_before;
++    logic [31:0] data;
++    count = rays < 2 ? rays : 2;
++    pulse_reset();
++    rclk_running = 1'b0;
++    if (rclk) begin
++      @(negedge rclk);
++    end
++    @(negedge clk);
++    rst_n = 1'b1;
++    expect_ready_within(8, "rclk stopped, rays sent");
++
++    // rays while the rclk domain is in reset
++    u_board.hold = !records_back;
++    u_board.rearm(0, count - 1);
++    send_rays(0, count - 1, 0);
++    if (records_back) begin
++      wait_records(0, count - 1);
++    end else begin
++      while (hit_valid !== 1'b1) begin
++        @(posedge clk);
++      end
++      repeat (200) @(posedge clk);
++    end
++    repeat (40) @(posedge clk);
++
++    // first read after the rclk domain's release
++    busy_before = idle_busy_reads;
++    idle_before = idle_idle_reads;
++    u_regs.raise(1'b0, REG_STATUS, '0);
++    rclk_running = 1'b1;
++    u_regs.complete(u_regs.ack_timeout, data);
++    @(posedge clk);
++    $display("idle, rclk stopped at reset: %0d rays sent, records %s, first STATUS read %h at cycle %0d",
++             count, records_back ? "back" : "held", data, cycle);
++    if (records_back ? idle_idle_reads != idle_before + 1 : idle_busy_reads != busy_before + 1) begin
++      $display("BENCH FAIL idle, rclk stopped at reset: the first STATUS read after the rclk domain's release, %h, was not judged %s",
++               data, records_back ? "idle" : "busy");
++      bench_stop();
++    end
++    u_board.hold = 1'b0;
++    wait_records(0, count - 1);
++  endtask
++
+   // registers, on the protocol run's rays. Case: every register after reset, STEP_LIMIT
+   // writes, writes to read-only registers, unmapped offsets, and the counters after the rays
+   // with their records first held back. Check: each read against the interface document;
+@@ -1426,7 +2011,8 @@
    //   b  one ray each on A B A B ..., then C D C A (triangles older than the newest), then E
    //      E' E, one frame on two lines
    //   c  runs of 2 on good and degenerate triangles (det zero, an infinite vertex), bad rays
@@ -542,7 +695,7 @@
    //   d  two rounds: with hit_ready low, a pool of rays until the request link stops taking
    //      beats; the stuck beat is withdrawn and the ray beat of a new triangle offered in its
    //      place, then hit_ready rises; the pool's rays not taken follow
-@@ -1439,7 +1901,8 @@
+@@ -1439,7 +2025,8 @@
    //   h  on an empty cache with the L1's answers held, 48 rays that sleep in contexts 0 to 47;
    //      CONTROL.flush, which waits for their fills, and five rays that wait in setup's rows
    //      meanwhile; at the flush clear two of them are admitted in consecutive cycles
@@ -552,7 +705,7 @@
    // each stop of case d, every context and the queue of eight full; in case h, every ray in
    // the block and the flush still running when the L1 answers; the first beat after
    // the reset taken within 4 clk edges; RAYS_IN and RAYS_OUT since the reset; STEPS not below
-@@ -1637,6 +2100,62 @@
+@@ -1637,6 +2224,62 @@
        $display("BENCH FAIL frames, case c: no record from setup itself");
        bench_stop();
      end
@@ -615,7 +768,7 @@
    endtask
  
    // Case d, one round: pool rays until the link stops, then the new triangle's rays.
-@@ -2050,6 +2569,7 @@
+@@ -2050,6 +2693,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -623,7 +776,7 @@
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2585,7 @@
+@@ -2065,6 +2709,7 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
@@ -664,7 +817,7 @@
    initial begin
      reg_req   = 1'b0;
      reg_we    = 1'b0;
-@@ -36,15 +53,32 @@
+@@ -36,15 +53,44 @@
      reg_wdata = '0;
    end
  
@@ -688,17 +841,29 @@
 +    seen        = 1'b0;
    endtask
  
-+  always @(posedge rclk) begin
-+    if (reg_req === 1'b1 && !seen) begin
-+      seen = 1'b1;
-+      seen_cycle = cycle;
++  // The rclk domain leaves reset at the second rclk edge after rst_n rises (interface, Reset),
++  // so a request can first be seen at the third. This matters where rclk is stopped as rst_n
++  // rises and a request waits for it.
++  int          edges_since_reset = 0;
++
++  always @(posedge rclk or negedge rst_n) begin
++    if (rst_n !== 1'b1) begin
++      edges_since_reset = 0;
++    end else begin
++      if (edges_since_reset < 3) begin
++        edges_since_reset++;
++      end
++      if (reg_req === 1'b1 && !seen && edges_since_reset == 3) begin
++        seen = 1'b1;
++        seen_cycle = cycle;
++      end
 +    end
 +  end
 +
    // Waits for reg_ack, takes reg_rdata, lowers the request and waits for reg_ack to fall.
    task automatic complete(input int timeout, output logic [31:0] data);
      int waited;
-@@ -59,6 +93,7 @@
+@@ -59,6 +105,7 @@
        end
      end while (reg_ack !== 1'b1);
      data = reg_rdata;
@@ -706,7 +871,7 @@
      @(negedge rclk);
      reg_req = 1'b0;
  
-@@ -72,6 +107,13 @@
+@@ -72,6 +119,13 @@
          bench_stop();
        end
      end while (reg_ack !== 1'b0);
