@@ -440,7 +440,7 @@ was written.
      - High
      - Holds. No ray is dropped, restarted contexts stay busy and setup and the egress are untouched, so idle stays 0 while flush_busy is 1. A flush on an empty block leaves idle at 1.
      - flush run and frames case g: check idle in every STATUS poll until flush_busy falls, plus a flush on an empty block
-     - pass at efd1716 for the flush run with STATUS polled; a flush on an empty block is not driven
+     - pass at 2cce595: the flush run polled, and a flush on an empty block reads idle 1 (a hand-made fault that holds idle low from a flush fails it)
    * - C8
      - rst_n falls in mid-traffic. hit_valid is a registered output, so a record can still transfer at the first clk edge after the fall, and every other ray in the block is lost.
      - Med.
@@ -452,7 +452,7 @@ was written.
      - Low
      - Holds. The first read after the release samples status_idle anew. The change's row now says that the rclk domain stays in reset alone only while rclk is stopped as rst_n rises.
      - bench reset: release with rclk stopped and rays sent meanwhile, with the first read checked against the bench's count
-     - open: no read is checked after an rclk-only reset
+     - pass at 2cce595: the reset run's reads after an rclk-stopped reset are judged busy and then idle (a fault that resets the entry registers with the rclk domain fails it)
    * - C10
      - RAYS_IN or RAYS_OUT passes 2^16 or 2^32 with rays in the block.
      - Low
@@ -476,7 +476,7 @@ was written.
      - Med.
      - Holds. An entry stays pending only while a context waits on it, and a flush waits for every fill.
      - every run: at each read that returns idle 1, the L1 model has had no request outstanding through the read's window
-     - open: the bench does not check L1 requests at idle reads
+     - pass at 2cce595: every read giving idle 1 is checked against the L1 model (209 in Verilator)
    * - C14
      - The next value adds a 32-bit compare and a wire from expect_triangle and pair_valid at the west edge to status_idle in the south. The ECO's long wire loads pair_valid (on req_ready, with 380 ps of external delay) and expect_triangle (enables of about 690 field flip-flops).
      - Med.
