@@ -76,32 +76,43 @@ check-route-bad:
 	    echo "check-route-bad: the check failed on the bad route, as it must"; \
 	fi
 
-# Everything that CI runs on a landing: the sign-off command's function checks,
-# the flow at full size through routing and GDS, the early sign-off checks on
-# the placed design, the floorplan, slack, route, clock, scan enable, scan
-# reorder, clock trunk, Vt and lane stage checks with their bad cases, the
-# hold-buffer breakdown, the equivalence of the placed netlist with the RTL, the
-# scan flush of the routed netlist, the hand-off views with their check and
-# review and the bad cases of both, the bench's bad cases, the loss tables of the
-# rate runs with their bad case, and the power-grid scripts' bad cases (the power
-# script's needs no layout; the grid solve's reads the routed database).
+# Everything that CI runs on a landing, in two halves side by side. The
+# function half: the sign-off command's function checks of the release and of
+# change 1.1's patched copy, the patched bench's bad case on the release's RTL,
+# the bench's bad cases, the loss tables of the rate runs, the row and frame
+# checks, and the power script's bad cases. The layout half: the flow at full
+# size through routing and GDS, the early sign-off checks on the placed design,
+# the floorplan, slack, route, clock, scan enable, scan reorder, clock trunk, Vt
+# and lane stage checks with their bad cases, the hold-buffer breakdown, the
+# equivalence of the placed netlist with the RTL, the scan flush of the routed
+# netlist, the hand-off views with their check and review and the bad cases of
+# both, and the grid solve's bad case, which reads the routed database. Each
+# half's sub-makes run one job at a time.
 ci:
+	$(MAKE) -j 2 --no-print-directory ci-function ci-layout
+
+ci-function:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad
-	$(MAKE) gds
-	$(MAKE) check-route check-route-bad clock-report clock-report-bad clock-report-taps
-	$(MAKE) scan-enable-slew scan-enable-slew-bad scan-reorder-bad trunk-bad hold-breakdown
-	$(MAKE) check-vt check-vt-bad lane-stages lane-stages-bad
-	$(MAKE) equiv equiv-bad
-	$(MAKE) scan-flush scan-flush-bad
-	$(MAKE) handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
-	$(MAKE) bench-progress-bad bench-limitdrop-bad
-	$(MAKE) losses losses-bad
-	$(MAKE) rows rows-bad
-	$(MAKE) frames frames-bad
-	$(MAKE) grid-power-bad grid-goal-ir-bad
+	$(MAKE) -j 1 idle-copy
+	signoff run signoff/dmt_idle.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_idle
+	$(MAKE) -j 1 idle-bench-bad bench-progress-bad bench-limitdrop-bad
+	$(MAKE) -j 1 losses losses-bad
+	$(MAKE) -j 1 rows rows-bad
+	$(MAKE) -j 1 frames frames-bad
+	$(MAKE) -j 1 grid-power-bad
+
+ci-layout:
+	$(MAKE) -j 1 place
+	$(MAKE) -j 1 early
+	$(MAKE) -j 1 check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad
+	$(MAKE) -j 1 gds
+	$(MAKE) -j 1 check-route check-route-bad clock-report clock-report-bad clock-report-taps
+	$(MAKE) -j 1 scan-enable-slew scan-enable-slew-bad scan-reorder-bad trunk-bad hold-breakdown
+	$(MAKE) -j 1 check-vt check-vt-bad lane-stages lane-stages-bad
+	$(MAKE) -j 1 equiv equiv-bad
+	$(MAKE) -j 1 scan-flush scan-flush-bad
+	$(MAKE) -j 1 handoff handoff-check handoff-check-bad handoff-review handoff-review-bad
+	$(MAKE) -j 1 grid-goal-ir-bad
 
 # The bench's forward-progress bound must fail a run whose rays outlast it: the starve run
 # with the bound replaced by 250 cycles, below its contested rays' 224 to 329 cycles.
@@ -123,7 +134,7 @@ bench-limitdrop-bad:
 
 .PHONY: bench-progress-bad bench-limitdrop-bad
 
-.PHONY: check-slack check-slack-bad check-route check-route-bad ci
+.PHONY: check-slack check-slack-bad check-route check-route-bad ci ci-function ci-layout
 
 # ---------------------------------------------------------------- loss tables of the rate runs
 
@@ -154,8 +165,12 @@ SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
 RELEASE        ?= 0
 SIGNOFF_JOBS   ?= $(THREADS)
 
+# The layout that make signoff judges: change 1.1's ECO on the release's
+# database; SIGNOFF_CHANGE= (empty) judges the release's layout itself.
+SIGNOFF_CHANGE ?= idle
+
 signoff:
-	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE) $(SIGNOFF_JOBS)
+	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE) $(SIGNOFF_JOBS) $(SIGNOFF_CHANGE)
 
 .PHONY: signoff
 
@@ -394,3 +409,5 @@ idle-bench-bad: idle-copy
 	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(IDLE_DIR)/bench-bad.log) runs on release 1.0's RTL, as it must"
 
 .PHONY: idle-copy idle-bench idle-bench-bad
+
+include tools/idle_measures.mk
