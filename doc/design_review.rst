@@ -576,7 +576,7 @@ an odd offset, so that each triangle reaches both engines; with mutant 93 applie
 hand the frames run fails on ray 107's record in Verilator and in poppy. The same
 function run with that bench patch passes the mutant check, 28 of 30 caught over all
 modules and 19 of 20 in control logic, with survivors 11, 12 and 91 and their answers
-above. The draw holds no mutant in the change's own next value; the bench's idle
+above, and so does the run with the bench patch of 2cce595. The draw holds no mutant in the change's own next value; the bench's idle
 check was seen to fail on two hand-made faults of it, the ray-in entry register's term
 left out and RAYS_OUT's register compared in place of its next value, and on release
 1.0's RTL in every run (make idle-bench-bad).
