@@ -150,3 +150,18 @@ max = 0
 figure = "nets_rerouted"
 min = 247
 max = 251
+
+# Hand-off views of change 1.1: the committed LEF abstract, Liberty models and pin
+# order table equal the ones that make idle-handoff builds from the ECO's layout;
+# make idle-handoff-views copies them for a commit.
+[[rebuilt]]
+committed = "views/idle/*.lef"
+built = "build/idle/flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/idle/*.lib"
+built = "build/idle/flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/idle/pin_order.rst"
+built = "build/idle/flow/handoff/pin_order.rst"
