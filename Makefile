@@ -174,33 +174,6 @@ signoff:
 
 .PHONY: signoff
 
-# ---------------------------------------------------------------- change 1.1: STATUS.idle
-
-# The change as an ECO on 1.0's routed database (eco/idle/eco.tcl): synthesis of
-# the patched copy, the new cone of u_regs.status_idle copied in, placed, repaired
-# and routed with every other wire held, then the final files, the clock report
-# before and after, and the change's figures (build/idle/reports/figures.txt).
-IDLE_DIR   := build/idle
-IDLE_FINAL := $(IDLE_DIR)/final
-IDLE_INPUTS := tools/synth.tcl $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/dmt.spef \
-    eco/idle/eco.tcl eco/idle/cone.tcl eco/idle/route.tcl \
-    flow/lib/gds.tcl scripts/clock_report.tcl $(BACKEND_COMMON)
-IDLE_OUTPUTS := $(IDLE_DIR)/synth/dmt.v $(IDLE_DIR)/reports/figures.txt \
-    $(addprefix $(IDLE_FINAL)/dmt.,odb def v spef gds)
-
-# The patched RTL, packages first, as RTL_FILES orders the release's.
-eco-idle: gds idle-copy
-	@rtl="$$(ls $(IDLE_DIR)/rtl/*_pkg.sv | LC_ALL=C sort) $$(ls $(IDLE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort)"; \
-	DMT_IN=$(FINAL_DB) DMT_OUT=$(IDLE_FINAL)/dmt.odb DMT_REPORTS=$(IDLE_DIR)/reports \
-	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" \
-	    DMT_START_DEF=$(FINAL_DEF) DMT_START_SPEF=$(FINAL_DIR)/dmt.spef \
-	    $(RUN_STAGE) idle_eco $(IDLE_DIR)/stamps $(IDLE_DIR)/logs/idle_eco.log \
-	    "$$rtl $(IDLE_INPUTS)" "$(IDLE_OUTPUTS)" "$(SETTINGS)" \
-	    laypnr -exit eco/idle/eco.tcl
-	@cat $(IDLE_DIR)/reports/figures.txt
-
-.PHONY: eco-idle
-
 # ---------------------------------------------------------------- frame units
 
 # The frame units' bench (tests/setup/tb_frames.sv) compares every frame register with the
@@ -409,5 +382,29 @@ idle-bench-bad: idle-copy
 	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(IDLE_DIR)/bench-bad.log) runs on release 1.0's RTL, as it must"
 
 .PHONY: idle-copy idle-bench idle-bench-bad
+
+# The change as an ECO on 1.0's routed database (eco/idle/eco.tcl): synthesis of
+# the patched copy, the new cone of u_regs.status_idle copied in, placed, repaired
+# and routed with every other wire held, then the final files, the clock report
+# before and after, and the change's figures (build/idle/reports/figures.txt).
+IDLE_FINAL := $(IDLE_DIR)/final
+IDLE_INPUTS := tools/synth.tcl $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/dmt.spef \
+    eco/idle/eco.tcl eco/idle/cone.tcl eco/idle/route.tcl \
+    flow/lib/gds.tcl scripts/clock_report.tcl $(BACKEND_COMMON)
+IDLE_OUTPUTS := $(IDLE_DIR)/synth/dmt.v $(IDLE_DIR)/reports/figures.txt \
+    $(addprefix $(IDLE_FINAL)/dmt.,odb def v spef gds)
+
+# The patched RTL, packages first, as RTL_FILES orders the release's.
+eco-idle: gds idle-copy
+	@rtl="$$(ls $(IDLE_DIR)/rtl/*_pkg.sv | LC_ALL=C sort) $$(ls $(IDLE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort)"; \
+	DMT_IN=$(FINAL_DB) DMT_OUT=$(IDLE_FINAL)/dmt.odb DMT_REPORTS=$(IDLE_DIR)/reports \
+	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" \
+	    DMT_START_DEF=$(FINAL_DEF) DMT_START_SPEF=$(FINAL_DIR)/dmt.spef \
+	    $(RUN_STAGE) idle_eco $(IDLE_DIR)/stamps $(IDLE_DIR)/logs/idle_eco.log \
+	    "$$rtl $(IDLE_INPUTS)" "$(IDLE_OUTPUTS)" "$(SETTINGS)" \
+	    laypnr -exit eco/idle/eco.tcl
+	@cat $(IDLE_DIR)/reports/figures.txt
+
+.PHONY: eco-idle
 
 include tools/idle_measures.mk
