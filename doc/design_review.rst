@@ -380,25 +380,25 @@ was written.
      - Med.
      - The ECO repairs on estimated wires of the changed nets before their detailed route, and the figures after the change come from the extraction of the final wires.
      - the ECO script's step order; sign-off slack and parasitics on the change's layout
-     - open
+     - pass at d862d5a: the ECO repairs before the changed nets' route; sign-off slack on the final extraction passes 42 of 42
    * - R3
      - The router reroutes neighbours and the clock trunk's wires whatever their wire type, and rerouted long nets can break antenna rules again.
      - Med.
      - Every other net's wiring is held while the changed nets are routed, antennas are repaired on the changed nets, the clock report runs before and after, and nets_rerouted is a goal set from the patch's nets and the repair cells' nets.
      - sign-off frozen (clock_tree) and goals (nets_rerouted), antenna and drc; the clock report before and after
-     - open
+     - held wires pass at d862d5a: only the 272 changed nets' wiring differs from 1.0's DEF, frozen clock_tree passes, the clock report runs before and after; nets_rerouted (272) misses its goal of 247 to 251
    * - R4
      - Upsizing moves start cells: in a placement that is 70.6% full, an upsized cell overlaps its neighbour and legalization moves it.
      - Med.
      - Repair on start cells is limited to Vt swaps of the same footprint, and hold repair to new delay cells in free sites.
      - sign-off frozen (placement) and goals (cells_moved = 0)
-     - open
+     - pass at d862d5a: frozen placement passes and cells_moved is 0; cells_resized is 0
    * - R5
      - make signoff follows the change, so once 1.1 lands it must build 1.0's database, apply the change and judge the change, and two whole sign-off runs in one would take over 4 h and not share the machine's memory.
      - Med.
      - make signoff builds 1.0's database, applies the ECO and runs the change's sign-off and every own measure on the ECO's database. 1.0's configuration and record stay in the project for its commit.
      - the record run and the release run of 1.1
-     - open
+     - open: make signoff follows the change from 7cb3adb; its record and release runs are not made
    * - C1
      - One ray into an empty block, setup taking its pair in cycle p: pair_valid clears at p + 1, but RAYS_IN steps only at p + 2 because the register unit registers event_ray_in at its entry. With the next value as specified, idle reads 1 in cycle p + 2 while the ray waits in the setup queue.
      - High
@@ -482,13 +482,13 @@ was written.
      - Med.
      - The compare is about seven levels from flip-flops, against placed slack of 117.6 ps in the ingress and 172.8 ps in the register unit. Place the compare by the counters, and tap each ingress flip-flop through a new buffer beside it so that its present nets see one more input.
      - ECO timing at SS and FF: slack at status_idle and on req_ready and the ingress field enables, before and after the ECO
-     - open
+     - pass at d862d5a: status_idle's D pin +46.9 ps at SS, far leaves buffered beside their registers, sign-off slack 42 of 42
    * - C15
      - The specification keeps 1.0's RTL and testbench. Sign-off, however, compares the netlist with the RTL for equivalence, and the register unit test expects idle from the lanes alone.
      - Med.
      - The change names the patched RTL as the reference of its sign-off (equivalence, bench, gate-level simulation, mutants). The register unit's own bench needs the new inputs.
      - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit test with the ingress terms and unequal counters
-     - open
+     - open: equiv passes against the patched netlist at d862d5a; the register unit's own bench (tests/io/regs_tb.sv) is not patched
    * - C16
      - The interface still describes idle as no ray in a lane with rays still waiting in the setup queue. RAYS_IN is said to count accepted rays, yet it counts pairs entering setup, at least five cycles after the ray beat.
      - Low

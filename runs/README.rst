@@ -90,6 +90,8 @@ off (98df420, make                             (SS)                  (FF)       
 signoff)
 release 1.0 (1f62f9e,     sign-off     1       +11.2      0          +8.3   --       --     0     176,028    28,310.6   release_1.0.rst
 make signoff RELEASE=1)                        (SS)                  (FF)
+change 1.1 ECO on 1.0's   GDS          1       +2.8       --         +10.1  --       --     0     176,227    28,329.1   eco_idle.rst
+layout (d862d5a)                               (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
