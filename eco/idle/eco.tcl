@@ -641,9 +641,10 @@ proc load_layout {def} {
     foreach key [dict keys $own_touch] {
         lassign [split $key :] kind name
         set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
-        if {$object ne "NULL" && $object ne ""} {
-            $object setDoNotTouch 1
+        if {$object eq "NULL" || $object eq ""} {
+            error "eco: no $kind $name in $def to take back its dont_touch"
         }
+        $object setDoNotTouch 1
     }
 }
 
