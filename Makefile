@@ -389,16 +389,21 @@ idle-bench-bad: idle-copy
 # before and after, and the change's figures (build/idle/reports/figures.txt).
 IDLE_FINAL := $(IDLE_DIR)/final
 IDLE_INPUTS := tools/synth.tcl $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/dmt.spef \
-    eco/idle/eco.tcl eco/idle/cone.tcl eco/idle/route.tcl \
+    eco/idle/eco.tcl eco/idle/cone.tcl eco/idle/cone.patch eco/idle/cone.sdc eco/idle/route.tcl \
     flow/lib/gds.tcl scripts/clock_report.tcl $(BACKEND_COMMON)
 IDLE_OUTPUTS := $(IDLE_DIR)/synth/dmt.v $(IDLE_DIR)/reports/figures.txt \
     $(addprefix $(IDLE_FINAL)/dmt.,odb def v spef gds)
 
-# The patched RTL, packages first, as RTL_FILES orders the release's.
+# The patched RTL, packages first, as RTL_FILES orders the release's; the cone's
+# synthesis reads a copy of it with eco/idle/cone.patch.
 eco-idle: gds idle-copy
+	@rm -rf $(IDLE_DIR)/cone && mkdir -p $(IDLE_DIR)/cone && cp -r $(IDLE_DIR)/rtl $(IDLE_DIR)/cone/ && \
+	patch -s -p1 --no-backup-if-mismatch -d $(IDLE_DIR)/cone < eco/idle/cone.patch && \
+	cat flow/dmt.sdc eco/idle/cone.sdc > $(IDLE_DIR)/cone/cone.sdc
 	@rtl="$$(ls $(IDLE_DIR)/rtl/*_pkg.sv | LC_ALL=C sort) $$(ls $(IDLE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort)"; \
 	DMT_IN=$(FINAL_DB) DMT_OUT=$(IDLE_FINAL)/dmt.odb DMT_REPORTS=$(IDLE_DIR)/reports \
-	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" \
+	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" DMT_CONE_RTL_FILES="$$(echo $$rtl | sed 's#$(IDLE_DIR)/rtl/#$(IDLE_DIR)/cone/rtl/#g')" \
+	    DMT_CONE_SDC=$(IDLE_DIR)/cone/cone.sdc \
 	    DMT_START_DEF=$(FINAL_DEF) DMT_START_SPEF=$(FINAL_DIR)/dmt.spef \
 	    $(RUN_STAGE) idle_eco $(IDLE_DIR)/stamps $(IDLE_DIR)/logs/idle_eco.log \
 	    "$$rtl $(IDLE_INPUTS)" "$(IDLE_OUTPUTS)" "$(SETTINGS)" \

@@ -6,6 +6,8 @@
 #   DMT_REPORTS         the ECO's reports
 #   DMT_IDLE            the change's build folder
 #   DMT_IDLE_RTL_FILES  the patched RTL, packages first
+#   DMT_CONE_RTL_FILES  the same with eco/idle/cone.patch, for the cone alone
+#   DMT_CONE_SDC        the block's constraints with eco/idle/cone.sdc
 #   DMT_START_DEF       1.0's DEF, DMT_START_SPEF its SPEF
 
 set script_dir [file dirname [info script]]
@@ -14,6 +16,7 @@ set synth_dir  $idle_dir/synth
 set route_dir  $idle_dir/route
 set log_dir    $idle_dir/logs
 set final_dir  [file dirname $::env(DMT_OUT)]
+file delete -force $route_dir $::env(DMT_REPORTS)
 file mkdir $synth_dir $route_dir $log_dir $final_dir $::env(DMT_REPORTS)
 
 # ---------------------------------------------------------------- synthesis
@@ -34,10 +37,24 @@ exec env "DMT_RTL_FILES=$::env(DMT_IDLE_RTL_FILES)" DMT_OUT=$synth_dir \
     gatesyn tools/synth.tcl >& $log_dir/synth.log
 log_lines $log_dir/synth.log {FLOW-040|PROOF-001}
 
-# The fan-in cone of status_idle's D pin in the new netlist, in a session
-# of its own (one design a session).
+# The cone comes from a synthesis of its own, with the ingress's terms left
+# out (eco/idle/cone.patch) and a shorter delay into status_idle
+# (eco/idle/cone.sdc). Synthesis takes every term in at the same depth, and
+# put those three at the first levels, 14 to 18 gates and up to 337 um from
+# D; here they meet in one gate beside the ingress instead.
+set cone_synth_dir $idle_dir/cone_synth
+file mkdir $cone_synth_dir
+exec env "DMT_RTL_FILES=$::env(DMT_CONE_RTL_FILES)" DMT_OUT=$cone_synth_dir DMT_SDC=$::env(DMT_CONE_SDC) \
+    gatesyn tools/synth.tcl >& $log_dir/cone_synth.log
+log_lines $log_dir/cone_synth.log {FLOW-040|PROOF-001|SDC-002}
+if {![catch {exec grep -q SDC-002 $log_dir/cone_synth.log}]} {
+    error "eco: the cone's synthesis dropped a constraint (SDC-002)"
+}
+
+# The fan-in cone of status_idle's D pin in that netlist, in a session of
+# its own (one design a session).
 set cone_file $idle_dir/cone.tcl
-exec env DMT_IN=$synth_dir/dmt.v DMT_OUT=$idle_dir/cone.odb DMT_REPORTS=$::env(DMT_REPORTS)/cone \
+exec env DMT_IN=$cone_synth_dir/dmt.v DMT_OUT=$idle_dir/cone.odb DMT_REPORTS=$::env(DMT_REPORTS)/cone \
     DMT_REGISTER=u_regs.status_idle DMT_CONE=$cone_file \
     laypnr -exit $script_dir/cone.tcl >& $log_dir/cone.log
 log_lines $log_dir/cone.log {^(cone|FIGURE)}
@@ -172,12 +189,118 @@ foreach cell $cone_cells {
     puts "eco: added [$inst getName] $master_name for $cell_name"
 }
 
+# The ingress's terms. The next value is the cone's AND NOT (busy AND NOT
+# rst), with busy = expect_triangle | pair_valid | ray_in_pulse; the cone
+# already reads 1 in reset. Busy is a NAND3 of the registers' QN beside
+# them, and its one long wire meets the cone in the last two gates.
+set ingress_terms {u_ingress.expect_triangle u_ingress.pair_valid u_regs.ray_in_pulse}
+set reset_register u_rst_sync_clk.rst_out
+foreach leaf $cone_leaves {
+    if {[lindex $leaf 2] in $ingress_terms} {
+        error "eco: the cone still reads [lindex $leaf 2]"
+    }
+}
+proc new_cell {master_name name} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+        error "eco: no master $master_name for $name"
+    }
+    odb::dbInst_create $::block $master $name
+}
+proc register_net {name pin} {
+    set net [[[register $name] findITerm $pin] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        error "eco: $name $pin drives no net in the database"
+    }
+    return $net
+}
+
+set ingress_gate [new_cell NAND3x2_ASAP7_75t_R u_regs.idle_eco_ingress]
+set busy [odb::dbNet_create $block u_regs.idle_eco_busy_0]
+[$ingress_gate findITerm Y] connect $busy
+
+set reset_gate [new_cell NAND2x1_ASAP7_75t_R u_regs.idle_eco_reset]
+set quiet [odb::dbNet_create $block u_regs.idle_eco_quiet]
+[$reset_gate findITerm B] connect [register_net $reset_register QN]
+[$reset_gate findITerm Y] connect $quiet
+
+set last_gate [new_cell AND2x2_ASAP7_75t_R u_regs.idle_eco_last]
+set next_net [odb::dbNet_create $block u_regs.idle_eco_next]
+[$last_gate findITerm A] connect [dict get $nets $cone_output]
+[$last_gate findITerm B] connect $quiet
+[$last_gate findITerm Y] connect $next_net
+lappend added $reset_gate $last_gate
+
+# The busy gate stands at the median place of its registers.
+set xs {}
+set ys {}
+foreach name $ingress_terms {
+    lassign [[register $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+proc median {values} {
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+set gate_x [median $xs]
+set gate_y [median $ys]
+$ingress_gate setOrient R0
+$ingress_gate setLocation $gate_x $gate_y
+$ingress_gate setPlacementStatus PLACED
+puts [format "eco: far gate %s beside %s at %.1f %.1f um" [$ingress_gate getName] [join $ingress_terms] \
+    [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+
+# A register farther than leaf_reach from the gate feeds it through a buffer
+# beside the register, as the cone's far leaves do below: expect_triangle's
+# net reaches about 690 enables, and a branch of its own keeps the router
+# off that net's wires.
+set leaf_reach 50   ;# um, along x and y
+set ingress_cells [list $ingress_gate]
+foreach name $ingress_terms pin {A B C} {
+    set net [register_net $name QN]
+    lassign [[register $name] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $leaf_reach * $dbu} {
+        set buffer [new_cell $buffer_master u_regs.idle_eco_ingress_leaf_[llength $ingress_cells]]
+        set branch [odb::dbNet_create $block u_regs.idle_eco_ingress_leaf_net_[llength $ingress_cells]]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setOrient R0
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ingress_cells $buffer
+        puts [format "eco: leaf buffer %s beside %s, %.0f um from the far gate" [$buffer getName] $name \
+            [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]]
+        set net $branch
+    }
+    [$ingress_gate findITerm $pin] connect $net
+}
+
+# The busy wire takes a repeater every max_wire_length, the flow's rule for
+# placement, evenly along the way from the gate to status_idle.
+lassign [$target getLocation] target_x target_y
+set reach [expr {abs($target_x - $gate_x) + abs($target_y - $gate_y)}]
+set repeaters [expr {int(ceil(double($reach) / ($max_wire_length * $dbu))) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set repeater [new_cell BUFx4_ASAP7_75t_R u_regs.idle_eco_repeater_$index]
+    set next [odb::dbNet_create $block u_regs.idle_eco_busy_$index]
+    [$repeater findITerm A] connect $busy
+    [$repeater findITerm Y] connect $next
+    set busy $next
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    $repeater setOrient R0
+    $repeater setLocation [expr {round($gate_x + $fraction * ($target_x - $gate_x))}] \
+        [expr {round($gate_y + $fraction * ($target_y - $gate_y))}]
+    $repeater setPlacementStatus PLACED
+    lappend ingress_cells $repeater
+}
+puts [format "eco: busy wire %.0f um from the far gate to status_idle, %d repeaters" \
+    [expr {$reach / double($dbu)}] $repeaters]
+[$reset_gate findITerm A] connect $busy
+
 # A leaf whose register stands farther than leaf_reach from status_idle
 # gets a buffer of its own beside the register: the register's net gains
 # one pin close by, and the long wire to the cone is a new net, which
-# repair may buffer while every start net is dont_touch. The ingress's
-# registers stand at the west edge, up to 323 um from status_idle.
-set leaf_reach 50   ;# um, along x and y
+# repair may buffer while every start net is dont_touch.
 set leaf_buffers {}
 lassign [$target getLocation] target_x target_y
 foreach leaf $cone_leaves {
@@ -209,7 +332,7 @@ foreach leaf $cone_leaves {
 set data_pin [$target findITerm D]
 set old_net [$data_pin getNet]
 $data_pin disconnect
-$data_pin connect [dict get $nets $cone_output]
+$data_pin connect $next_net
 
 # Sweep: every gate of the old cone that has lost every load goes, back
 # to the registers. A net that only loses a load keeps its driver and is
@@ -264,7 +387,7 @@ while {[llength $queue]} {
 }
 global_connect
 
-stage_figure eco_cells_added [expr {[llength $added] + [llength $leaf_buffers]}] count
+stage_figure eco_cells_added [expr {[llength $added] + [llength $leaf_buffers] + [llength $ingress_cells]}] count
 stage_figure eco_cells_swept [llength $removed] count
 write_db $idle_dir/1_cone.odb
 
@@ -276,10 +399,6 @@ write_db $idle_dir/1_cone.odb
 # most of its leaves are, and the far leaves' wires go to their buffers.
 # The cells are then made legal in free sites among start cells that are
 # LOCKED, so that none of them moves.
-proc median {values} {
-    lindex [lsort -real $values] [expr {[llength $values] / 2}]
-}
-
 proc median_place {inst} {
     global target_x target_y
     set xs [list $target_x]
@@ -311,7 +430,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
         $inst setLocation {*}$place
     }
 }
-lappend added {*}$leaf_buffers
+lappend added {*}$leaf_buffers {*}$ingress_cells
 
 proc lock_start {block} {
     set locked {}
@@ -330,8 +449,15 @@ proc unlock {locked} {
     }
 }
 
-proc legalize_new_cells {block} {
+# Cells in keep stay where they are, as start cells do.
+proc legalize_new_cells {block {keep {}}} {
     set locked [lock_start $block]
+    foreach inst $keep {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
     unlock $locked
 }
@@ -472,7 +598,7 @@ hold_start $block 1
 set locked [lock_start $block]
 global_route -start_incremental
 set_opt_config -area_per_period $idle_area_per_period -effort high
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -copy_registers off -verbose
 unset_dont_use $hold_cells
 set_dont_use {BUF*}
@@ -574,6 +700,56 @@ proc read_text {path} {
     return $text
 }
 
+# Each net's wiring in a DEF, as written: the statement from its first
+# wire on.
+proc def_wiring {path} {
+    set text [read_text $path]
+    set wiring [dict create]
+    dict for {name statement} [net_statements [string range $text {*}[def_section $text NETS]]] {
+        if {[regexp -indices {\+ (ROUTED|FIXED|COVER|NOSHIELD) } $statement at]} {
+            dict set wiring $name [string range $statement [lindex $at 0] end]
+        } else {
+            dict set wiring $name ""
+        }
+    }
+    return $wiring
+}
+
+# Routing a leaf net again also patches its start pins anew, and a patch
+# grown past 1.0's can end against a held wire's line end, which the router
+# does not see as a fault in its session (Lef58EolKeepOut on M2 at a counter
+# bit's pin). A patch at a point and layer where 1.0's wiring of the net has
+# one keeps 1.0's; the check of the spliced layout judges the result.
+proc start_patches {name statement} {
+    if {![info exists ::start_wiring]} {
+        set ::start_wiring [def_wiring $::env(DMT_START_DEF)]
+    }
+    if {![dict exists $::start_wiring $name]} {
+        return $statement
+    }
+    set pattern {(M[0-9]+) \( ([-0-9]+) ([-0-9]+) \) RECT \( [-0-9]+ [-0-9]+ [-0-9]+ [-0-9]+ \)}
+    set patches [dict create]
+    foreach {patch layer x y} [regexp -all -inline $pattern [dict get $::start_wiring $name]] {
+        dict set patches "$layer $x $y" $patch
+    }
+    set result ""
+    set start 0
+    foreach {at layer_at x_at y_at} [regexp -all -inline -indices $pattern $statement] {
+        lassign $at first last
+        set key "[string range $statement {*}$layer_at] [string range $statement {*}$x_at] [string range $statement {*}$y_at]"
+        append result [string range $statement $start [expr {$first - 1}]]
+        if {[dict exists $patches $key] && [dict get $patches $key] ne [string range $statement $first $last]} {
+            append result [dict get $patches $key]
+            puts "eco: $name keeps 1.0's patch at $key"
+        } else {
+            append result [string range $statement $first $last]
+        }
+        set start [expr {$last + 1}]
+    }
+    append result [string range $statement $start end]
+    return $result
+}
+
 # One round: the named nets of a DEF routed anew with every other net held,
 # and their statements spliced into a copy of that DEF.
 proc route_round {def names round} {
@@ -584,6 +760,7 @@ proc route_round {def names round} {
     file delete $route_dir/routed_$round.def.blocked
     set failed [catch {
         exec env DMT_DEF=$def DMT_NETS=$route_dir/nets_$round.txt DMT_ROUTE_SEED=[expr {$round - 1}] \
+            DMT_KEEP_OUTS=$route_dir/keep_outs.txt \
             DMT_ROUTED=$route_dir/routed_$round.def DMT_REPORTS=$reports/route_$round \
             laypnr -exit $script_dir/route.tcl >& $log_dir/route_$round.log
     } message]
@@ -615,7 +792,7 @@ proc route_round {def names round} {
         if {![dict exists $statements $name]} {
             error "eco: the routed DEF of round $round has a net $name that the layout lacks"
         }
-        dict set statements $name $statement
+        dict set statements $name [start_patches $name $statement]
     }
     set spliced $route_dir/spliced_$round.def
     set file [open $spliced w]
@@ -656,24 +833,37 @@ proc route_markers {file} {
     set markers 0
     set names {}
     set boxes {}
+    set marker_nets {}
+    set layers {}
     if {[file exists $file]} {
         set text [open $file]
         while {[gets $text line] >= 0} {
             if {[string match "violation type*" [string trim $line]]} {
                 incr markers
             } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+                set own {}
                 foreach source [split $sources] {
-                    if {[regexp {^net:(.+)$} $source -> name] && [plain $name] ni $names} {
-                        lappend names [plain $name]
+                    if {[regexp {^net:(.+)$} $source -> name]} {
+                        lappend own [plain $name]
+                        if {[plain $name] ni $names} {
+                            lappend names [plain $name]
+                        }
                     }
                 }
-            } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend marker_nets $own
+            } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
                 lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+                lappend layers $layer
+            } elseif {[string match "*bbox*" $line]} {
+                error "eco: unparsed marker line: $line"
             }
         }
         close $text
     }
-    list $markers $names $boxes
+    if {[llength $boxes] != $markers || [llength $marker_nets] != $markers} {
+        error "eco: $file gives $markers markers, [llength $boxes] boxes and [llength $marker_nets] source lists"
+    }
+    list $markers $names $boxes $marker_nets $layers
 }
 
 # New cells within half a micron of a marker's box.
@@ -695,6 +885,69 @@ proc cells_at {block boxes} {
     return $cells
 }
 
+# Nets with a wire shape within half a micron of one of the boxes.
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc nets_over {nets boxes} {
+    global path_itr path path_shape
+    set margin 500   ;# dbu
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $wire eq ""} continue
+        $path_itr begin $wire
+        set hit 0
+        while {!$hit && [$path_itr getNextPath $path]} {
+            while {!$hit && [$path_itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$shape xMax] + $margin >= $x0 && [$shape xMin] - $margin <= $x1 &&
+                        [$shape yMax] + $margin >= $y0 && [$shape yMin] - $margin <= $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend found [plain [$net getName]]
+        }
+    }
+    return $found
+}
+
+# Named nets of a DEF take back their wiring in 1.0's DEF; their pins are
+# the DEF's own.
+proc restore_wiring {path names} {
+    if {![info exists ::start_wiring]} {
+        set ::start_wiring [def_wiring $::env(DMT_START_DEF)]
+    }
+    set text [read_text $path]
+    lassign [def_section $text NETS] first last
+    set statements [net_statements [string range $text $first $last]]
+    foreach name $names {
+        set statement [dict get $statements $name]
+        if {[regexp -indices {\+ (ROUTED|FIXED|COVER|NOSHIELD) } $statement at]} {
+            set statement [string range $statement 0 [expr {[lindex $at 0] - 1}]]
+        } else {
+            set statement [string trimright [string trimright $statement] {;}]
+        }
+        set wiring [dict get $::start_wiring $name]
+        if {$wiring eq ""} {
+            set wiring ";"
+        }
+        dict set statements $name "[string trimright $statement]\n      $wiring"
+    }
+    set file [open $path w]
+    puts -nonewline $file [string range $text 0 [expr {$first - 1}]]
+    puts $file "NETS [dict size $statements] ;"
+    puts $file [join [dict values $statements] \n]
+    puts -nonewline $file [string range $text [expr {[string first "\nEND NETS" $text $first] + 1}] end]
+    close $file
+}
+
 # Round 1 routes the changed nets. Held wires are fixed metal there, and a
 # new cell's pin can sit where every way in is shut, or ends too near a
 # held wire's line end (the kit's end-of-line rules on M2 and M4); the
@@ -712,14 +965,36 @@ for {set round 1} {1} {incr round} {
     lassign [route_round $input $names $round] outcome result
     if {$outcome eq "routed"} {
         load_layout $result
-        lassign [route_markers $reports/drc_route_$round.rpt] markers names boxes
+        lassign [route_markers $reports/drc_route_$round.rpt] markers names boxes marker_nets layers
         stage_figure eco_route_round${round}_markers $markers count
         if {$markers == 0} break
         set changed [changed_nets $block]
         set cells [cells_at $block $boxes]
+
+        # A marker with no new cell near lies on a changed net's wire against
+        # a held wire. The net is routed again, a leaf net from 1.0's wiring,
+        # with a keep-out over the marker's box on its layer, 25 nm wider on
+        # every side (the kit's line-end keep-out on M2 to M5). Moving the
+        # new cells on such nets instead went from 8 markers to 19 in a
+        # trial, since every move brings new neighbours, where a keep-out
+        # closes one place and moves nothing.
+        set restored {}
+        set keep_out [open $route_dir/keep_outs.txt a]
+        foreach box $boxes own $marker_nets layer $layers {
+            if {[llength [cells_at $block [list $box]]]} continue
+            lassign $box x0 y0 x1 y1
+            puts $keep_out [list $layer [expr {$x0 - 25}] [expr {$y0 - 25}] [expr {$x1 + 25}] [expr {$y1 + 25}]]
+            foreach name $own {
+                if {[dict exists $changed $name] && [dict exists $start_nets $name] && $name ni $restored} {
+                    lappend restored $name
+                }
+            }
+        }
+        close $keep_out
     } else {
         stage_figure eco_route_round${round}_shut_in 1 count
         set cells [list [$block findInst $result]]
+        set restored {}
     }
     if {$round >= $route_rounds} {
         error "eco: the route is not clean after $round rounds"
@@ -730,8 +1005,16 @@ for {set round 1} {1} {incr round} {
         lappend rejected [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         puts "eco: round [expr {$round + 1}] moves [plain [$inst getName]]"
     }
+    # Only the cells at the markers move: a new cell that legalization
+    # shifted aside would leave its nets' wires behind at its old pins.
+    set others {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_places [plain [$inst getName]]] && $inst ni $cells} {
+            lappend others $inst
+        }
+    }
     set blockages [lmap box $rejected {odb::dbBlockage_create $block {*}$box}]
-    legalize_new_cells $block
+    legalize_new_cells $block $others
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
@@ -743,6 +1026,15 @@ for {set round 1} {1} {incr round} {
             }
         }
     }
+
+    # A moved cell can land on another changed net's wires, which then short
+    # to its pins (round 2 of a run left 33 such shorts on M1), so those
+    # nets are routed again too.
+    set boxes [lmap inst $cells {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    lappend names {*}[nets_over [dict values $changed] $boxes]
     set names [lsort -unique [lmap name $names {expr {[dict exists $changed $name] ? $name : [continue]}}]]
     if {![llength $names]} {
         error "eco: the markers of round $round name no changed net"
@@ -750,6 +1042,10 @@ for {set round 1} {1} {incr round} {
     unroute [lmap name $names {dict get $changed $name}]
     set input $route_dir/input_[expr {$round + 1}].def
     write_def $input
+    if {[llength $restored]} {
+        restore_wiring $input $restored
+        puts "eco: round [expr {$round + 1}] takes back 1.0's wiring of [join $restored]"
+    }
 }
 stage_figure eco_route_rounds $round count
 
@@ -813,19 +1109,10 @@ exec env DMT_IN=$stage_out DMT_OUT=$final_dir/$design.gds DMT_GDS=$final_dir/$de
 # Each net's wiring in 1.0's DEF and in the ECO's, as written. A net whose
 # wiring differs, or that only one side has, is rerouted, and each must be
 # a changed net or a net that the sweep removed.
-proc def_wiring {path} {
-    set text [read_text $path]
-    set wiring [dict create]
-    dict for {name statement} [net_statements [string range $text {*}[def_section $text NETS]]] {
-        if {[regexp -indices {\+ (ROUTED|FIXED|COVER|NOSHIELD) } $statement at]} {
-            dict set wiring $name [string range $statement [lindex $at 0] end]
-        } else {
-            dict set wiring $name ""
-        }
-    }
-    return $wiring
+if {![info exists start_wiring]} {
+    set start_wiring [def_wiring $::env(DMT_START_DEF)]
 }
-set was [def_wiring $::env(DMT_START_DEF)]
+set was $start_wiring
 set now [def_wiring $final_dir/$design.def]
 set rerouted {}
 foreach name [lsort -unique [concat [dict keys $was] [dict keys $now]]] {

@@ -91,6 +91,27 @@ if {[llength $routed] != [dict size $changed]} {
 }
 puts "route: $held nets held with $held_shapes shapes, [llength $routed] nets to route"
 
+# Keep-outs at earlier rounds' markers: the router takes a held net's
+# special wires as fixed metal but does not keep a new wire's end out of
+# their line-end zones, which the check of the spliced layout then marks.
+set keep_outs 0
+if {[info exists ::env(DMT_KEEP_OUTS)] && [file exists $::env(DMT_KEEP_OUTS)]} {
+    set tech [[ord::get_db] getTech]
+    set file [open $::env(DMT_KEEP_OUTS)]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        lassign $line name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || $layer eq ""} {
+            error "route: no layer $name for a keep-out"
+        }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr keep_outs
+    }
+    close $file
+}
+puts "route: $keep_outs keep-outs"
+
 # ---------------------------------------------------------------- route
 
 # The flow's layers and its tenth of each signal layer's tracks left to
