@@ -1,6 +1,6 @@
 # Clock tree, routing and GDS after placement, included by the top-level
-# Makefile; it uses FLOW_DIR, STAMPS, LOGS, REPORTS, RUN_STAGE, PLACED_DB,
-# LAYOUT_COMMON and SETTINGS (tools/tools.mk). The clock plan is
+# Makefile; it uses FLOW_DIR, STAMPS, LOGS, REPORTS, RUN_STAGE, ROUTER_SCRIPT,
+# PLACED_DB, LAYOUT_COMMON and SETTINGS (tools/tools.mk). The clock plan is
 # flow/dmt/clock.tcl.
 #
 #   make cts               clock trees, SRAM clock pins on the register tree,
@@ -35,10 +35,6 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/dmt.def
 FINAL_GDS := $(FINAL_DIR)/dmt.gds
 
-# The place-and-route tool running a project script, for the Makefile's
-# measures of the routed design.
-ROUTER_SCRIPT  := laypnr -exit
-
 CLOCK_REPORT   := scripts/clock_report.tcl
 CLOCK_BAD_CASE := tests/cases/clock/bad_tree.tcl
 CLOCK_TAP_CASE := tests/cases/clock/trunk_taps.tcl
@@ -58,7 +54,7 @@ define backend_stage_line
 DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) DMT_FINAL=$(FINAL_DIR) \
 	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
 	    "$(3) flow/lib/$(2).tcl $(6) $(BACKEND_COMMON)" "$(4) $(5)" "$(SETTINGS)" \
-	    laypnr -exit flow/lib/$(2).tcl
+	    $(ROUTER_SCRIPT) flow/lib/$(2).tcl
 endef
 
 # The designed trunk and the scan reorder run inside the clock tree stage and
@@ -83,7 +79,7 @@ gds: final
 	@DMT_IN=$(FINAL_DB) DMT_OUT=$(FINAL_GDS) DMT_GDS=$(FINAL_GDS) DMT_REPORTS=$(REPORTS)/6_2_gds \
 	    $(RUN_STAGE) 6_2_gds $(STAMPS) $(LOGS)/6_2_gds.log \
 	    "$(FINAL_DB) flow/lib/gds.tcl $(LAYOUT_COMMON)" "$(FINAL_GDS)" "$(SETTINGS)" \
-	    laypnr -exit flow/lib/gds.tcl
+	    $(ROUTER_SCRIPT) flow/lib/gds.tcl
 
 # The routed layout as a PNG for the README: macros, cells by unit and the
 # clock trunk, no signal wires. OpenROAD lists the shapes, KLayout draws them.
@@ -99,13 +95,13 @@ routed-picture: final
 
 clock-report: final
 	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report DMT_CASE= \
-	    laypnr -exit $(CLOCK_REPORT)
+	    $(ROUTER_SCRIPT) $(CLOCK_REPORT)
 
 # The report must fail on the faults of the bad case; this target passes
 # only when it does.
 clock-report-bad: final
 	@if DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report_bad DMT_CASE=$(CLOCK_BAD_CASE) \
-	    laypnr -exit $(CLOCK_REPORT); then \
+	    $(ROUTER_SCRIPT) $(CLOCK_REPORT); then \
 	    echo "clock-report-bad: the report passed a bad clock tree"; exit 1; \
 	else \
 	    echo "clock-report-bad: the report failed on the bad case, as it must"; \
@@ -116,7 +112,7 @@ clock-report-bad: final
 # no tap.
 clock-report-taps: final
 	@DMT_DB=$(FINAL_DB) DMT_REPORTS=$(REPORTS)/clock_report_taps DMT_CASE=$(CLOCK_TAP_CASE) \
-	    laypnr -exit $(CLOCK_REPORT) > $(REPORTS)/clock_report_taps.log 2>&1 \
+	    $(ROUTER_SCRIPT) $(CLOCK_REPORT) > $(REPORTS)/clock_report_taps.log 2>&1 \
 	    || { grep -E "^(PASS|FAIL|case)" $(REPORTS)/clock_report_taps.log; echo "clock-report-taps: the report failed"; exit 1; }
 	@grep -E "^(case|(ss|ff) +clk +(total|tap|untapped))" $(REPORTS)/clock_report_taps.log
 	@awk '$$2 == "clk" && $$3 == "total" { total[$$1] = $$4 } \
@@ -145,7 +141,7 @@ scan-reorder-bad: place
 	@mkdir -p $(REORDER_BAD_DIR)
 	@if DMT_REORDER_CASE=$(REORDER_BAD_CASE) DMT_IN=$(PLACED_DB) DMT_OUT=$(REORDER_BAD_DIR)/4_1_cts.odb \
 	    DMT_REPORTS=$(REORDER_BAD_DIR)/reports DMT_FINAL=$(REORDER_BAD_DIR)/final \
-	    laypnr -exit flow/lib/cts.tcl > $(REORDER_BAD_DIR)/cts.log 2>&1; then \
+	    $(ROUTER_SCRIPT) flow/lib/cts.tcl > $(REORDER_BAD_DIR)/cts.log 2>&1; then \
 	    echo "scan-reorder-bad: the stage passed a broken chain"; exit 1; \
 	elif grep -q "scan_reorder: chain 0 traces" $(REORDER_BAD_DIR)/cts.log; then \
 	    grep "scan_reorder: chain 0 traces" $(REORDER_BAD_DIR)/cts.log | head -1; \
@@ -171,7 +167,7 @@ trunk-bad: place
 	@mkdir -p $(TRUNK_BAD_DIR)
 	@if DMT_TRUNK_CASE=$(TRUNK_BAD_CASE) DMT_IN=$(PLACED_DB) DMT_OUT=$(TRUNK_BAD_DIR)/4_1_cts.odb \
 	    DMT_REPORTS=$(TRUNK_BAD_DIR)/reports DMT_FINAL=$(TRUNK_BAD_DIR)/final \
-	    laypnr -exit flow/lib/cts.tcl > $(TRUNK_BAD_DIR)/cts.log 2>&1; then \
+	    $(ROUTER_SCRIPT) flow/lib/cts.tcl > $(TRUNK_BAD_DIR)/cts.log 2>&1; then \
 	    echo "trunk-bad: the stage passed a broken trunk"; exit 1; \
 	fi; \
 	if ! grep -q "faults in the trunk as wired" $(TRUNK_BAD_DIR)/cts.log; then \

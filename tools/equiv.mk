@@ -1,7 +1,7 @@
 # Equivalence of the flow's netlists with the RTL, included by the top-level
 # Makefile; it uses RTL_FILES, LANES, SCAN_CHAINS (Makefile), RUN_STAGE,
-# PLATFORM, NETLIST and PLACED_DB (tools/tools.mk). tools/equiv/README.rst
-# describes the jobs.
+# SYNTHESIS, ROUTER_SCRIPT, PLATFORM, NETLIST and PLACED_DB (tools/tools.mk).
+# tools/equiv/README.rst describes the jobs.
 #
 #   make equiv-synth  the synthesized netlist (build/flow/synth/dmt.v) against the RTL
 #   make equiv        the placed netlist (build/flow/3_2_place.odb, scan swapped and
@@ -83,7 +83,7 @@ equiv-hints:
 	    $(RUN_STAGE) synth_hints $(EQUIV_STAMPS) $(EQUIV_LOGS)/synth_hints.log \
 	    "$(RTL_FILES) tools/synth.tcl flow/dmt.sdc $(EQUIV_TOOLS)/synth_stages.tcl" \
 	    "$(EQUIV_NETLIST) $(EQUIV_HINTS)/hints.lec" "$(EQUIV_SETTINGS)" \
-	    gatesyn $(EQUIV_TOOLS)/synth_stages.tcl
+	    $(SYNTHESIS) $(EQUIV_TOOLS)/synth_stages.tcl
 	@$(EQUIV_TOOLS)/same_netlist.sh $(NETLIST) $(EQUIV_NETLIST)
 
 equiv-synth: equiv-reference equiv-hints
@@ -98,7 +98,7 @@ equiv-placed-netlist:
 	@DMT_DB=$(PLACED_DB) DMT_NETLIST=$(EQUIV_PLACED) DMT_NETLIST_NOSCAN=$(EQUIV_PLACED_NOSCAN) \
 	    $(RUN_STAGE) placed_netlist $(EQUIV_STAMPS) $(EQUIV_LOGS)/placed_netlist.log \
 	    "$(PLACED_DB) $(EQUIV_TOOLS)/placed_netlist.tcl" "$(EQUIV_PLACED) $(EQUIV_PLACED_NOSCAN)" \
-	    "$(EQUIV_SETTINGS)" laypnr -exit $(EQUIV_TOOLS)/placed_netlist.tcl
+	    "$(EQUIV_SETTINGS)" $(ROUTER_SCRIPT) $(EQUIV_TOOLS)/placed_netlist.tcl
 
 equiv: equiv-reference-noscan equiv-hints equiv-placed-netlist
 	@$(EQUIV_CHECK) placed equivalent $(EQUIV_TOOLS)/placed.yaml \

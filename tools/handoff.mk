@@ -1,6 +1,7 @@
 # Hand-off views of the dmt hard block for chip integration, included by the
-# top-level Makefile; it uses FLOW_DIR, STAMPS, LOGS, RUN_STAGE, SETTINGS,
-# LAYOUT_COMMON (tools/tools.mk) and FINAL_DB, FINAL_GDS (tools/backend.mk).
+# top-level Makefile; it uses FLOW_DIR, STAMPS, LOGS, RUN_STAGE, ROUTER_SCRIPT,
+# SETTINGS, LAYOUT_COMMON (tools/tools.mk) and FINAL_DB, FINAL_GDS
+# (tools/backend.mk).
 # Every view comes from the routed database that sign-off judges.
 #
 #   make handoff             into HANDOFF_DIR: GDS, LEF abstract, Liberty at
@@ -54,7 +55,7 @@ define handoff_stage
 	@$(5) DMT_IN=$(FINAL_DB) DMT_OUT= DMT_HANDOFF=$(HANDOFF_DIR) DMT_REPORTS=$(HANDOFF_DIR)/reports \
 	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
 	    "$(FINAL_DB) flow/lib/$(2).tcl $(4) $(LAYOUT_COMMON) flow/dmt/clock.tcl" "$(3)" "$(SETTINGS)" \
-	    laypnr -exit flow/lib/$(2).tcl
+	    $(ROUTER_SCRIPT) flow/lib/$(2).tcl
 endef
 
 handoff: gds
@@ -88,7 +89,7 @@ define handoff_timing
 	@python3 scripts/handoff_check.py wrapper $(HANDOFF_NET) $(3)/dmt_top.v
 	@for corner in ss ff; do \
 	    DMT_SIDE=block DMT_CORNER=$$corner DMT_HANDOFF=$(HANDOFF_DIR) DMT_DB=$(FINAL_DB) \
-	        DMT_TABLE=$(3)/block_$$corner.txt laypnr -exit scripts/port_slacks.tcl > $(3)/block_$$corner.log 2>&1 \
+	        DMT_TABLE=$(3)/block_$$corner.txt $(ROUTER_SCRIPT) scripts/port_slacks.tcl > $(3)/block_$$corner.log 2>&1 \
 	        || { tail -5 $(3)/block_$$corner.log; exit 1; }; \
 	done
 	@DMT_SIDE=model DMT_CORNER=ss DMT_HANDOFF=$(1) DMT_WRAPPER=$(3)/dmt_top.v \
@@ -144,11 +145,11 @@ handoff-review:
 	@test -f $(HANDOFF_DIR)/dmt_ff.lib || { echo "handoff-review: no views in $(HANDOFF_DIR); make handoff first"; exit 1; }
 	@mkdir -p $(HANDOFF_REVIEW)
 	@DMT_LEF=$(HANDOFF_LEF) DMT_PINS=$(HANDOFF_PINS) DMT_PLATFORM=$(PLATFORM) \
-	    laypnr -exit scripts/review_lef.tcl > $(HANDOFF_REVIEW)/lef.log 2>&1 \
+	    $(ROUTER_SCRIPT) scripts/review_lef.tcl > $(HANDOFF_REVIEW)/lef.log 2>&1 \
 	    || { grep -E "^(PASS|FAIL|SEEN)" $(HANDOFF_REVIEW)/lef.log; tail -3 $(HANDOFF_REVIEW)/lef.log; exit 1; }
 	@grep -E "^(PASS|FAIL|SEEN|[0-9]+ passed)" $(HANDOFF_REVIEW)/lef.log
 	@DMT_LEF=$(HANDOFF_LEF) DMT_TOP=tests/cases/handoff/trial_top.v DMT_PLATFORM=$(PLATFORM) DMT_REPORTS=$(HANDOFF_REVIEW) \
-	    laypnr -exit scripts/review_route.tcl > $(HANDOFF_REVIEW)/route.log 2>&1 \
+	    $(ROUTER_SCRIPT) scripts/review_route.tcl > $(HANDOFF_REVIEW)/route.log 2>&1 \
 	    || { grep -E "^(PASS|FAIL|SEEN)" $(HANDOFF_REVIEW)/route.log; tail -3 $(HANDOFF_REVIEW)/route.log; exit 1; }
 	@grep -E "^(PASS|FAIL|SEEN|[0-9]+ passed)" $(HANDOFF_REVIEW)/route.log
 	@DMT_LIBS="$(HANDOFF_DIR)/dmt_ss.lib $(HANDOFF_DIR)/dmt_ff.lib" \
@@ -165,7 +166,7 @@ handoff-review-bad:
 	@test -f $(HANDOFF_DIR)/dmt_ff.lib || { echo "handoff-review-bad: no views in $(HANDOFF_DIR); make handoff first"; exit 1; }
 	@python3 tests/cases/handoff/bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)
 	@if DMT_LEF=$(HANDOFF_BAD)/dmt.lef DMT_PINS=$(HANDOFF_PINS) DMT_PLATFORM=$(PLATFORM) \
-	    laypnr -exit scripts/review_lef.tcl > $(HANDOFF_BAD)/review_lef.log 2>&1; then \
+	    $(ROUTER_SCRIPT) scripts/review_lef.tcl > $(HANDOFF_BAD)/review_lef.log 2>&1; then \
 	    echo "handoff-review-bad: the review passed a LEF without hit_data[7]"; exit 1; \
 	fi
 	@grep "^FAIL pin_order_table" $(HANDOFF_BAD)/review_lef.log \

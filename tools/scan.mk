@@ -1,6 +1,6 @@
 # Scan chain flush test of the routed netlist, included by the top-level
-# Makefile; it uses SCAN_CHAINS (Makefile), RUN_STAGE, PLATFORM (tools/tools.mk)
-# and FINAL_DB (tools/backend.mk). tests/scan/scan_flush_tb.sv states the case
+# Makefile; it uses SCAN_CHAINS (Makefile), RUN_STAGE, ROUTER_SCRIPT, PLATFORM
+# (tools/tools.mk) and FINAL_DB (tools/backend.mk). tests/scan/scan_flush_tb.sv states the case
 # and the check.
 #
 #   make scan-flush      every chain of the routed netlist (build/flow/6_1_final.odb:
@@ -64,7 +64,7 @@ scan-netlist:
 	@DMT_DB=$(SCAN_DB) DMT_NETLIST=$(SCAN_NETLIST) DMT_NETLIST_NOSCAN=$(SCAN_DIR)/netlist/dmt_noscan.v \
 	    $(RUN_STAGE) scan_netlist $(SCAN_STAMPS) $(SCAN_LOGS)/scan_netlist.log \
 	    "$(SCAN_DB) tools/equiv/placed_netlist.tcl" "$(SCAN_NETLIST)" "$(SCAN_SETTINGS)" \
-	    laypnr -exit tools/equiv/placed_netlist.tcl
+	    $(ROUTER_SCRIPT) tools/equiv/placed_netlist.tcl
 
 scan-cells:
 	@mkdir -p $(SCAN_CELL_DIR)
@@ -102,12 +102,12 @@ SCAN_SLEW_BAD_CASE := tests/cases/scan/overloaded_leaf.tcl
 scan-enable-slew: final
 	@test -f $(FINAL_DIR)/dmt.spef || { echo "scan-enable-slew: missing $(FINAL_DIR)/dmt.spef"; exit 1; }
 	@DMT_DB=$(FINAL_DB) DMT_SPEF=$(FINAL_DIR)/dmt.spef DMT_CASE= \
-	    laypnr -exit $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew.log 2>&1; status=$$?; \
+	    $(ROUTER_SCRIPT) $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew.log 2>&1; status=$$?; \
 	    sed -n '/^wires:/,$$p' $(FLOW_DIR)/scan_enable_slew.log; exit $$status
 
 scan-enable-slew-bad: place
 	@if DMT_DB=$(PLACED_DB) DMT_SPEF= DMT_CASE=$(SCAN_SLEW_BAD_CASE) \
-	    laypnr -exit $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew_bad.log 2>&1; then \
+	    $(ROUTER_SCRIPT) $(SCAN_SLEW_REPORT) > $(FLOW_DIR)/scan_enable_slew_bad.log 2>&1; then \
 	    sed -n '/^wires:/,$$p' $(FLOW_DIR)/scan_enable_slew_bad.log; \
 	    echo "scan-enable-slew-bad: the report passed an overloaded leaf"; exit 1; \
 	fi

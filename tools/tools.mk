@@ -15,6 +15,18 @@ PLACED_DB  := $(FLOW_DIR)/3_2_place.odb
 PLACED_DEF := $(FLOW_DIR)/3_2_place.def
 PICTURE    := doc/dmt_placement.png
 
+# Tool commands: synthesis on a Tcl script, and the router on a project
+# script. The Makefile, the ECO and the measures call them by these names.
+SYNTHESIS     := gatesyn
+ROUTER_SCRIPT := laypnr -exit
+
+# The synthesis log's closing notes: cells, area and the clock's estimate
+# (FLOW-040), and the check of synthesis' own steps (PROOF-001).
+SYNTH_NOTES := FLOW-040|PROOF-001
+
+# Commands that CI must find on the machine (make tools-required).
+TOOLS_REQUIRED := make verilator signoff gatesyn laypnr poppy eqcheck sta
+
 # Settings that every tool reads from the environment.
 export DMT_RTL_FILES   := $(RTL_FILES)
 export DMT_LANES       := $(LANES)
@@ -39,8 +51,8 @@ synth:
 	@mkdir -p $(FLOW_DIR)/synth
 	@DMT_OUT=$(FLOW_DIR)/synth $(RUN_STAGE) 1_synth $(STAMPS) $(LOGS)/1_synth.log \
 	    "$(RTL_FILES) tools/synth.tcl flow/dmt.sdc" "$(NETLIST)" "$(SETTINGS)" \
-	    gatesyn tools/synth.tcl
-	@grep -E "FLOW-040|PROOF-001" $(LOGS)/1_synth.log || true
+	    $(SYNTHESIS) tools/synth.tcl
+	@grep -E "$(SYNTH_NOTES)" $(LOGS)/1_synth.log || true
 
 count: synth
 	@python3 tools/count_cells.py $(NETLIST) $(PLATFORM)/lib/NLDM $(COUNT) $(SCAN_CHAINS)
@@ -53,7 +65,7 @@ define layout_stage
 	@DMT_IN=$(3) DMT_OUT=$(4) DMT_REPORTS=$(REPORTS)/$(1) \
 	    $(RUN_STAGE) $(1) $(STAMPS) $(LOGS)/$(1).log \
 	    "$(3) flow/lib/$(2).tcl $(LAYOUT_COMMON)" "$(4)" "$(SETTINGS)" \
-	    laypnr -exit flow/lib/$(2).tcl
+	    $(ROUTER_SCRIPT) flow/lib/$(2).tcl
 endef
 
 floorplan: synth
@@ -81,6 +93,9 @@ picture: place
 times:
 	@cat $(STAMPS)/*.figures 2>/dev/null | awk '{ printf "%-18s %6d s %7.2f GB\n", $$1, $$2, $$3 }'
 
+tools-required:
+	@echo $(TOOLS_REQUIRED)
+
 # ---------------------------------------------------------------- checks
 
 # The integration's sign-off configuration, or a copy under build/ until it lands.
@@ -90,13 +105,13 @@ early: place
 	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
 
 check-floorplan: place
-	@DMT_DB=$(PLACED_DB) DMT_CASE= laypnr -exit scripts/check_floorplan.tcl
+	@DMT_DB=$(PLACED_DB) DMT_CASE= $(ROUTER_SCRIPT) scripts/check_floorplan.tcl
 
 # The check must fail on the faults of the bad case; this target passes only
 # when it does.
 check-floorplan-bad: place
 	@if DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/floorplan/bad_floorplan.tcl \
-	    laypnr -exit scripts/check_floorplan.tcl; then \
+	    $(ROUTER_SCRIPT) scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad case, as it must"; \
@@ -107,7 +122,7 @@ check-floorplan-bad: place
 # passes only when that verdict fails.
 check-floorplan-utilization-bad: place
 	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/floorplan/bad_utilization.tcl \
-	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_utilization_bad.log 2>&1 || true
+	    $(ROUTER_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_utilization_bad.log 2>&1 || true
 	@grep -E "^(bad_utilization case|[A-Z]+ outline_|check_floorplan)" $(FLOW_DIR)/check_floorplan_utilization_bad.log
 	@if grep -q "^FAIL outline_utilization" $(FLOW_DIR)/check_floorplan_utilization_bad.log; then \
 	    echo "check-floorplan-utilization-bad: the check failed outline_utilization, as it must"; \
@@ -120,7 +135,7 @@ check-floorplan-utilization-bad: place
 # that verdict fails.
 check-floorplan-chain-bad: place
 	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/floorplan/long_chain.tcl \
-	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_chain_bad.log 2>&1 || true
+	    $(ROUTER_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_chain_bad.log 2>&1 || true
 	@grep -E "^(case|long_chain case|PASS|FAIL|check_floorplan)" $(FLOW_DIR)/check_floorplan_chain_bad.log
 	@if grep -q "^FAIL scan_chain_length" $(FLOW_DIR)/check_floorplan_chain_bad.log; then \
 	    echo "check-floorplan-chain-bad: the check failed scan_chain_length on the joined chains, as it must"; \
@@ -134,7 +149,7 @@ check-floorplan-chain-bad: place
 # target passes only when both verdicts fail.
 check-floorplan-reset-sync-bad: place
 	@DMT_DB=$(PLACED_DB) DMT_CASE=tests/cases/scan/reset_sync_bad.tcl \
-	    laypnr -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_reset_sync_bad.log 2>&1 || true
+	    $(ROUTER_SCRIPT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_reset_sync_bad.log 2>&1 || true
 	@grep -E "^(case|reset_sync_bad case|PASS|FAIL|check_floorplan)" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log
 	@if grep -q "^FAIL scan_sync_pairs" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log \
 	    && grep -q "^FAIL scan_chain_cover" $(FLOW_DIR)/check_floorplan_reset_sync_bad.log; then \
@@ -143,4 +158,4 @@ check-floorplan-reset-sync-bad: place
 	    echo "check-floorplan-reset-sync-bad: the check did not fail scan_sync_pairs and scan_chain_cover"; exit 1; \
 	fi
 
-.PHONY: synth count floorplan place picture times early check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
+.PHONY: synth count floorplan place picture times tools-required early check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
