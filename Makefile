@@ -290,7 +290,7 @@ grid-goal-ir:
 	@for case in now goal; do \
 	    DMT_IN=$(FINAL_DB) DMT_OUT=/dev/null DMT_REPORTS=$(GRID_IR_DIR) DMT_THREADS=$(THREADS) \
 	        DMT_POWER=$(GRID_IR_DIR)/$$case.tsv DMT_TAG=$$case \
-	        laypnr -exit scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/$$case.log 2>&1 \
+	        $(ROUTER_SCRIPT) scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/$$case.log 2>&1 \
 	        || { echo "grid-goal-ir: the $$case solve failed"; tail -5 $(GRID_IR_DIR)/$$case.log; exit 1; }; \
 	    grep -E "^(FIGURE|grid_goal_ir: (VDD|VSS|[0-9]))" $(GRID_IR_DIR)/$$case.log; \
 	done
@@ -301,7 +301,7 @@ grid-goal-ir-bad:
 	@mkdir -p $(GRID_IR_DIR)
 	@if DMT_IN=$(FINAL_DB) DMT_OUT=/dev/null DMT_REPORTS=$(GRID_IR_DIR) DMT_THREADS=$(THREADS) \
 	        DMT_POWER=tests/cases/grid/bad_power/unknown_name.tsv DMT_TAG=bad \
-	        laypnr -exit scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/bad.log 2>&1; then \
+	        $(ROUTER_SCRIPT) scripts/grid_goal_ir.tcl > $(GRID_IR_DIR)/bad.log 2>&1; then \
 	    echo "grid-goal-ir-bad: the solve ran on an unknown instance"; exit 1; \
 	fi
 	@grep -q "is not in the layout" $(GRID_IR_DIR)/bad.log \
@@ -339,7 +339,7 @@ grid-power-bad:
 # are. idle-copy copies what the bench needs into build/idle and applies the patches there;
 # design.json, the file lists and the bench script of the copy name its files from the
 # repository root, where the bench also finds tb/vectors. idle-bench runs the twelve bench
-# runs on the copy (SIM=verilator or poppy). idle-bench-bad runs the patched bench on
+# runs on the copy (SIM=verilator or fourstate). idle-bench-bad runs the patched bench on
 # release 1.0's RTL and passes only when runs fail and every failure is the idle check's.
 IDLE_DIR     := build/idle
 IDLE_PATCHES := $(wildcard eco/idle/rtl.patch) eco/idle/bench.patch
@@ -400,9 +400,10 @@ eco-idle: gds idle-copy
 	DMT_IN=$(FINAL_DB) DMT_OUT=$(IDLE_FINAL)/dmt.odb DMT_REPORTS=$(IDLE_DIR)/reports \
 	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" \
 	    DMT_START_DEF=$(FINAL_DEF) DMT_START_SPEF=$(FINAL_DIR)/dmt.spef \
+	    DMT_SYNTHESIS="$(SYNTHESIS)" DMT_ROUTER="$(ROUTER_SCRIPT)" DMT_SYNTH_NOTES="$(SYNTH_NOTES)" \
 	    $(RUN_STAGE) idle_eco $(IDLE_DIR)/stamps $(IDLE_DIR)/logs/idle_eco.log \
 	    "$$rtl $(IDLE_INPUTS)" "$(IDLE_OUTPUTS)" "$(SETTINGS)" \
-	    laypnr -exit eco/idle/eco.tcl
+	    $(ROUTER_SCRIPT) eco/idle/eco.tcl
 	@cat $(IDLE_DIR)/reports/figures.txt
 
 .PHONY: eco-idle

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs the twelve runs of the DMT top-level bench in one simulator, from the repository root.
-# Usage: tests/run_bench.sh verilator|poppy [PLUSARGS]
+# Usage: tests/run_bench.sh verilator|fourstate [PLUSARGS]
 # PLUSARGS replaces the list with one run, such as "+test=starve".
 # Prints each run's verdict with its first failure line, then "N passed, M failed".
 # Logs: build/bench/<simulator>/run.<name>.log
@@ -45,16 +45,17 @@ case $simulator in
       exit 1
     fi
     ;;
-  poppy)
+  fourstate)
     # the simulator compiles with each run; the cache keeps its work between runs
     mkdir -p "$folder/cache"
     ;;
   *)
-    echo "usage: $0 verilator|poppy"
+    echo "usage: $0 verilator|fourstate"
     exit 2
     ;;
 esac
 
+own=$(tools/fourstate.sh own)
 passed=0
 failed=0
 for run in "${runs[@]}"; do
@@ -68,18 +69,18 @@ for run in "${runs[@]}"; do
       # shellcheck disable=SC2086
       "$folder/obj/bench" +verilator+seed+1 $run $period > "$log" 2>&1
       ;;
-    poppy)
+    fourstate)
       # shellcheck disable=SC2086
-      poppy sim -f tb/dmt_tb.f --top dmt_tb --timescale 1ns/1ps --cache "$folder/cache" \
-        --seed "$seed" $run $period > "$log" 2>&1
+      tools/fourstate.sh run tb/dmt_tb.f dmt_tb "$folder/cache" "$seed" \
+        $run $period > "$log" 2>&1
       ;;
   esac
   code=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
 
   # a pass: exit 0, no BENCH FAIL, and BENCH PASS as the last line other than the simulators' own
-  # ("- " from Verilator at $finish, "poppy: " from its closing summary) and figures
-  last=$(grep -v -e '^- ' -e '^poppy: ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+  # ("- " from Verilator at $finish, the four-state simulator's closing summary) and figures
+  last=$(grep -v -e '^- ' -e "$own" -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
   if [ $code -eq 0 ] && ! grep -q "BENCH FAIL" "$log" && [ "$last" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     printf "PASS %-24s %6.1f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"

@@ -2,10 +2,10 @@
 # Row check bench (dmt_rows_tb: the top-level bench with a probe of lane 0 beside it): runs
 # the twelve runs of the top-level bench, each checking that no step or macro read meets a
 # row whose admission write has not reached its macro.
-# Usage: tests/run_rows.sh [verilator|poppy]        the twelve runs
-#        tests/run_rows.sh --bad [verilator|poppy]  the workload run with +rows_bad (row B's
-#                                                   writes lost); passes only when the check
-#                                                   stops the run
+# Usage: tests/run_rows.sh [verilator|fourstate]        the twelve runs
+#        tests/run_rows.sh --bad [verilator|fourstate]  the workload run with +rows_bad (row B's
+#                                                       writes lost); passes only when the
+#                                                       check stops the run
 # Logs: build/rows/<simulator>/run.<name>.log; prints each run's verdict and the check's
 # counts, then "N passed, M failed".
 set -u
@@ -52,11 +52,11 @@ case $simulator in
       exit 1
     fi
     ;;
-  poppy)
+  fourstate)
     mkdir -p "$folder/cache"
     ;;
   *)
-    echo "usage: $0 [--bad] verilator|poppy"
+    echo "usage: $0 [--bad] verilator|fourstate"
     exit 2
     ;;
 esac
@@ -74,10 +74,10 @@ for run in "${runs[@]}"; do
       # shellcheck disable=SC2086
       "$folder/obj/bench" +verilator+seed+1 $run $extra $period > "$log" 2>&1
       ;;
-    poppy)
+    fourstate)
       # shellcheck disable=SC2086
-      poppy sim -f tb/dmt_rows_tb.f --top dmt_rows_tb --timescale 1ns/1ps --cache "$folder/cache" \
-        --seed "$seed" $run $extra $period > "$log" 2>&1
+      tools/fourstate.sh run tb/dmt_rows_tb.f dmt_rows_tb "$folder/cache" "$seed" \
+        $run $extra $period > "$log" 2>&1
       ;;
   esac
   code=$?

@@ -7,6 +7,9 @@
 #   DMT_IDLE            the change's build folder
 #   DMT_IDLE_RTL_FILES  the patched RTL, packages first
 #   DMT_START_DEF       1.0's DEF, DMT_START_SPEF its SPEF
+#   DMT_SYNTHESIS       the synthesis command (tools/tools.mk)
+#   DMT_ROUTER          the router on a script
+#   DMT_SYNTH_NOTES     the synthesis log's notes to print
 
 set script_dir [file dirname [info script]]
 set idle_dir   $::env(DMT_IDLE)
@@ -14,6 +17,8 @@ set synth_dir  $idle_dir/synth
 set route_dir  $idle_dir/route
 set log_dir    $idle_dir/logs
 set final_dir  [file dirname $::env(DMT_OUT)]
+set synthesis  $::env(DMT_SYNTHESIS)
+set router     $::env(DMT_ROUTER)
 file mkdir $synth_dir $route_dir $log_dir $final_dir $::env(DMT_REPORTS)
 
 # ---------------------------------------------------------------- synthesis
@@ -31,15 +36,15 @@ proc log_lines {path pattern} {
 }
 
 exec env "DMT_RTL_FILES=$::env(DMT_IDLE_RTL_FILES)" DMT_OUT=$synth_dir \
-    gatesyn tools/synth.tcl >& $log_dir/synth.log
-log_lines $log_dir/synth.log {FLOW-040|PROOF-001}
+    {*}$synthesis tools/synth.tcl >& $log_dir/synth.log
+log_lines $log_dir/synth.log $::env(DMT_SYNTH_NOTES)
 
 # The fan-in cone of status_idle's D pin in the new netlist, in a session
 # of its own (one design a session).
 set cone_file $idle_dir/cone.tcl
 exec env DMT_IN=$synth_dir/dmt.v DMT_OUT=$idle_dir/cone.odb DMT_REPORTS=$::env(DMT_REPORTS)/cone \
     DMT_REGISTER=u_regs.status_idle DMT_CONE=$cone_file \
-    laypnr -exit $script_dir/cone.tcl >& $log_dir/cone.log
+    {*}$router $script_dir/cone.tcl >& $log_dir/cone.log
 log_lines $log_dir/cone.log {^(cone|FIGURE)}
 source $cone_file
 
@@ -577,7 +582,7 @@ proc read_text {path} {
 # One round: the named nets of a DEF routed anew with every other net held,
 # and their statements spliced into a copy of that DEF.
 proc route_round {def names round} {
-    global route_dir reports log_dir script_dir
+    global route_dir reports log_dir script_dir router
     set list [open $route_dir/nets_$round.txt w]
     puts $list [join [lsort $names] \n]
     close $list
@@ -585,7 +590,7 @@ proc route_round {def names round} {
     set failed [catch {
         exec env DMT_DEF=$def DMT_NETS=$route_dir/nets_$round.txt DMT_ROUTE_SEED=[expr {$round - 1}] \
             DMT_ROUTED=$route_dir/routed_$round.def DMT_REPORTS=$reports/route_$round \
-            laypnr -exit $script_dir/route.tcl >& $log_dir/route_$round.log
+            {*}$router $script_dir/route.tcl >& $log_dir/route_$round.log
     } message]
     log_lines $log_dir/route_$round.log {^(route|FIGURE)}
     if {$failed} {
@@ -806,7 +811,7 @@ puts "final slack (mode, setup SS, hold FF): $final_slacks"
 
 # The layout as GDSII, by the flow's own stage script.
 exec env DMT_IN=$stage_out DMT_OUT=$final_dir/$design.gds DMT_GDS=$final_dir/$design.gds \
-    DMT_REPORTS=$reports/gds laypnr -exit $script_dir/../../flow/lib/gds.tcl >& $log_dir/gds.log
+    DMT_REPORTS=$reports/gds {*}$router $script_dir/../../flow/lib/gds.tcl >& $log_dir/gds.log
 
 # ---------------------------------------------------------------- held wires
 
@@ -851,9 +856,9 @@ if {[llength $unexpected]} {
 # The project's clock report on 1.0's database and on the ECO's, each in a
 # session of its own. It exits 1 on a miss, which the figures then show.
 proc clock_figures {database tag} {
-    global log_dir reports
+    global log_dir reports router
     catch {exec env DMT_DB=$database DMT_REPORTS=$reports/clock_$tag DMT_CASE= \
-        laypnr -exit scripts/clock_report.tcl >& $log_dir/clock_$tag.log}
+        {*}$router scripts/clock_report.tcl >& $log_dir/clock_$tag.log}
     set file [open $log_dir/clock_$tag.log]
     set text [read $file]
     close $file

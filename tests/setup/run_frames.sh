@@ -1,7 +1,7 @@
 #!/bin/bash
 # Frame units bench: writes the vectors from the model and runs tb_frames in one
 # simulator, from the repository root.
-# Usage: tests/setup/run_frames.sh verilator|poppy [PLUSARGS]
+# Usage: tests/setup/run_frames.sh verilator|fourstate [PLUSARGS]
 # PLUSARGS go to the run, such as "+bad" (the bench must then fail).
 # Exits 0 only when the run ends with BENCH PASS. Log: build/frames/<simulator>/run.log
 set -u
@@ -32,22 +32,21 @@ case $simulator in
     fi
     "$folder/obj/bench" +verilator+seed+1 "$@" > "$log" 2>&1
     ;;
-  poppy)
+  fourstate)
     mkdir -p "$folder/cache"
-    poppy sim -f tests/setup/frames.f --top tb_frames --timescale 1ns/1ps --cache "$folder/cache" \
-      --seed 1 "$@" > "$log" 2>&1
+    tools/fourstate.sh run tests/setup/frames.f tb_frames "$folder/cache" 1 "$@" > "$log" 2>&1
     ;;
   *)
-    echo "usage: $0 verilator|poppy [PLUSARGS]"
+    echo "usage: $0 verilator|fourstate [PLUSARGS]"
     exit 2
     ;;
 esac
 code=$?
 
 # a pass: exit 0, no BENCH FAIL, and BENCH PASS as the last line other than the
-# simulators' own ("- " from Verilator at $finish, "poppy: " from its summary)
+# simulators' own ("- " from Verilator at $finish, the four-state simulator's summary)
 grep "^frames: " "$log"
-last=$(grep -v -e '^- ' -e '^poppy: ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+last=$(grep -v -e '^- ' -e "$(tools/fourstate.sh own)" -e '^[[:space:]]*$' "$log" | tail -n 1)
 if [ $code -eq 0 ] && ! grep -q "BENCH FAIL" "$log" && [ "$last" = "BENCH PASS" ]; then
   echo "PASS frames ($simulator)"
   exit 0
