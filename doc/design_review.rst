@@ -232,7 +232,7 @@ gives what holds for the signed-off RTL and, where it differs, for the attempt.
      - An admission's row B write waits in the hold register while its root step, refused by the slot rule in stage 2, makes the context ready; the context's next root step reads row B before the write.
      - High
      - Concerns attempt 2's RTL only, which holds the admission's row B write one cycle: there the held context is no ready candidate until its row is written (commit 487a3d0). The signed-off RTL holds no row B write: an admission writes rows A and B in its own cycle, and a level-2 step whose stage-10 read meets it loses the read (specification, Pipeline of a lane).
-     - attempt 2: row check bench over the twelve runs (make rows at 487a3d0, Verilator and poppy) with its bad case (row B writes lost); signed-off RTL: none needed, no write is held
+     - attempt 2: row check bench over the twelve runs (make rows at 487a3d0, Verilator and the four-state simulator) with its bad case (row B writes lost); signed-off RTL: none needed, no write is held
      - does not arise in the signed-off RTL; pass at 487a3d0 for attempt 2 (12 of 12 in both simulators, longest wait of a row B write 10 cycles; the bad case stops at the first root read)
    * - T4
      - Within the cell budget the setup unit gives at most about 0.077 rays a cycle, so about 0.43 steps a lane-cycle; the changes listed for the budget cost about 4,600 cells against 3,175 of headroom.
@@ -263,7 +263,7 @@ gives what holds for the signed-off RTL and, where it differs, for the attempt.
      - Low
      - Corrected in the specification: four children survive where the ray's path stays within a node's shell across a midpoint, as a ray in a flat patch's plane does. The step datapath and a leaf queue entry take four leaves.
      - model walk of every run's vectors (python3 scripts/leaf_bursts.py); special run: a ray in the flat patch's plane (dh = 0) whose walk has two level-2 steps that keep all four children
-     - pass at 5e75316: special passes in Verilator and poppy with two four-leaf steps (leaf_bursts.py: 2 in special, 0 in the other runs); function checks bench 16 of 16, coverage and mutants pass (signoff --only design,bench,coverage,mutants)
+     - pass at 5e75316: special passes in Verilator and in the four-state simulator with two four-leaf steps (leaf_bursts.py: 2 in special, 0 in the other runs); function checks bench 16 of 16, coverage and mutants pass (signoff --only design,bench,coverage,mutants)
    * - T12
      - The Throughput section contradicts Contexts and issue slots and Pipeline of a lane (admission into free contexts, a leaf queue of 8); four queue entries suffice.
      - Low
@@ -311,7 +311,7 @@ head rules.
      - Med.
      - The schedule stops while every waiting row and the output register hold a ray (specification, Setup queue and frame units, Head); a new ray waits in the setup unit, never in a context.
      - bench frames, cases d and e (hold of 4,000 cycles with the queue and the frame registers full), misses and evict (fills that wake many contexts); RAYS_IN and RAYS_OUT checked at the end of each run
-     - pass at 16b3362 in Verilator and poppy
+     - pass at 16b3362 in Verilator and in the four-state simulator
    * - T17
      - A reset of the clk domain between the two beats of a ray could pair the ray from before the reset with the triangle beat after it.
      - Med.
@@ -323,7 +323,7 @@ head rules.
      - Low
      - It does: the reciprocal is pipelined, one operand a cycle, nine cycles to its result; an engine issues 21 cycles after its start, on the other engine's parity.
      - unit bench of the frame units (tests/setup/run_frames.sh): 2,587 frames, starts back to back and after random gaps, bit for bit against the model
-     - pass at 16b3362 in Verilator and poppy
+     - pass at 16b3362 in Verilator and in the four-state simulator
    * - T19
      - 44 scan chains of 640 do not hold the queue's and the frame units' flip-flops.
      - Med.
@@ -374,7 +374,7 @@ was written.
      - High
      - The next value holds each cycle of a ray's stay with a term of its own, from the ingress's registers to the count, and compares with RAYS_OUT's next value (C1 to C3).
      - bench idle cases a (single rays at every offset against a read) and b (a record's transfer and a new ray beat in the same cycle)
-     - pass at efd1716 (patched copy) in Verilator and poppy; with the ray-in term left out the special run fails
+     - pass at efd1716 (patched copy) in Verilator and in the four-state simulator; with the ray-in term left out the special run fails
    * - R2
      - Repair after routing: a hold or setup buffer put in after the changed nets are routed splits a routed net and leaves its old wire on the moved pin.
      - Med.
@@ -520,7 +520,7 @@ left three survivors. Each has its answer:
      - survivor: in a trace of the misses run the free context differs in 12 such cycles and no admission falls in one
    * - rtl/dmt_miss.sv:383, the context compare of the wait of context 36 stuck at 1 (draw of the function run on 3d9ae80)
      - A wait of context 36 starts with every miss answer; while context 36 holds no ray, the latest answered entry keeps its way, so a later miss of that set takes the other way.
-     - caught at 704990e: the evict run ends with lines A B A C of one set from one context, and C must take B's way (hint 1); under the mutant C's hint is 0, in Verilator and poppy
+     - caught at 704990e: the evict run ends with lines A B A C of one set from one context, and C must take B's way (hint 1); under the mutant C's hint is 0, in Verilator and in the four-state simulator
 
 
 The function run on 156d25d, with the frame lookahead (``signoff run signoff/dmt.toml
@@ -573,10 +573,11 @@ STATUS poller moves the register port's timing in the registers run, so the fram
 case's four ru.y triangles all took frame engine 0. The bench patch of efd1716 sends one
 ray of each of the case's 21 triangles alone into an empty block at an even and then at
 an odd offset, so that each triangle reaches both engines; with mutant 93 applied by
-hand the frames run fails on ray 107's record in Verilator and in poppy. The same
-function run with that bench patch passes the mutant check, 28 of 30 caught over all
-modules and 19 of 20 in control logic, with survivors 11, 12 and 91 and their answers
-above, and so does the run with the bench patch of 2cce595. The draw holds no mutant in the change's own next value; the bench's idle
+hand the frames run fails on ray 107's record in Verilator and in the four-state
+simulator. The same function run with that bench patch passes the mutant check, 28 of
+30 caught over all modules and 19 of 20 in control logic, with survivors 11, 12 and 91
+and their answers above, and so does the run with the bench patch of 2cce595. The
+draw holds no mutant in the change's own next value; the bench's idle
 check was seen to fail on two hand-made faults of it, the ray-in entry register's term
 left out and RAYS_OUT's register compared in place of its next value, and on release
 1.0's RTL in every run (make idle-bench-bad).

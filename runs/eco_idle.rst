@@ -14,8 +14,8 @@ Method
 =========== =====================================================================
 Step        What it does
 =========== =====================================================================
-synthesis   tools/synth.tcl by gatesyn on the patched copy; build/idle/synth/dmt.v
-            is sign-off's files.synth of the change
+synthesis   the flow's synthesis script (tools/synth.tcl) on the patched copy;
+            build/idle/synth/dmt.v is sign-off's files.synth of the change
 cone        the fan-in cone of status_idle's D pin in the new netlist, cut at
             register outputs and ports (eco/idle/cone.tcl, a session of its own)
 copy        1.0's routed database; the cone's cells under new names, its leaves on
@@ -43,9 +43,9 @@ final       fillers, wiring and DRC checks, DEF, netlist, SPEF, timing at SS and
 
 After the final DEF is written, the stage compares every net's wiring in 1.0's DEF
 with the ECO's, as written, and stops if a net differs that is neither a changed net
-nor the swept gate's output. A DEF read and written again by laypnr is byte for byte
-the same (1.0's final DEF, 290 MB), so a difference in the text is a difference in the
-wires.
+nor the swept gate's output. A DEF read and written again by the router is byte for
+byte the same (1.0's final DEF, 290 MB), so a difference in the text is a difference
+in the wires.
 
 Goals
 -----
@@ -95,7 +95,9 @@ Run 1 failed. Setup at SS was -551.7 ps at status_idle's D pin once placed, and 
 set that end apart (RSZ-9934) and changed nothing. Each cone cell had been placed at
 the mean of its nets' cells, which spread the cone from x = 84 to 329 um towards the
 ingress, and the far leaves' nets, being start nets, were dont_touch, so no repeater
-could go on them. The route then stopped on a shut-in pin::
+could go on them. The route then stopped on a shut-in pin, in the router's log (the
+tool that writes each message prefix is given in Implementation tools, Tool
+versions)::
 
     [ERROR DRT-0073] No access point for u_regs.idle_eco_161/B (OA21x2_ASAP7_75t_R).
 

@@ -23,8 +23,9 @@ after           a0daa84 and the  ``tests/run_bench.sh verilator "+test=starve"``
                 bound of its     runs of the sign-off list (``tests/run_bench.sh verilator``),
                 successor        the evict run going on with the starve case
                                  (``+test=evict +seed=6 +then=starve``)
-review          704990e          the twelve runs of the sign-off list in Verilator and poppy,
-                                 the steplimit run going on with the limitdrop case
+review          704990e          the twelve runs of the sign-off list in Verilator and in
+                                 the four-state simulator, the steplimit run going on
+                                 with the limitdrop case
                                  (``+test=steplimit +seed=3 +then=limitdrop``); make
                                  bench-progress-bad and bench-limitdrop-bad; make count
 =============== ================ ===========================================================
@@ -195,7 +196,7 @@ evict, seed 6, then starve      571           139,460        46,486
 
 The longest wait for a context is 0 cycles in every run: no run has 64 older rays in
 the block when it accepts a ray, since setup stalls while no context is free. The
-twelve runs pass in poppy too (``tests/run_bench.sh poppy``, same commit).
+twelve runs pass in the four-state simulator too (tests/run_bench.sh, same commit).
 
 ``make bench-progress-bad`` runs the starve case with the bound replaced by 250 cycles
 and passes only when the run fails on a ray past it (ray 0, 251 cycles).
@@ -234,15 +235,15 @@ T13     S = min(STEP_LIMIT, 21): 237,360 cycles at the reset value and L = 100 (
 Waits and size
 --------------
 
-The synthesis of the whole block (``make count``, THREADS = 4, gatesyn 0.19.0) on the
-RTL of 2386bfa, which is that of a0daa84, gave 120,294 cells with no inferred clock
-gate (SEQ-011: "none can be placed, or they would cost more than they save") and an
-estimate 287 ps short of the clock (FLOW-042, the clock out of reach), against
+The synthesis of the whole block (``make count``, THREADS = 4, synthesis 0.19.0) on
+the RTL of 2386bfa, which is that of a0daa84, gave 120,294 cells with no inferred
+clock gate (SEQ-011: "none can be placed, or they would cost more than they save")
+and an estimate 287 ps short of the clock (FLOW-042, the clock out of reach), against
 109,825 cells, 781 inferred gates and 53 ps short on the RTL of 686bc9f, that of the
-main line. Its
-second path ran from the flush state through an OR of 55 loads to req_ready, 283 ps
-short. Trials on copies of the RTL, one change each (cells, inferred clock gates,
-estimate):
+main line. Its second path ran from the flush state through an OR of 55 loads to
+req_ready, 283 ps short. The codes are those of the synthesis log's notes, whose tool
+and version are given in Implementation tools, Tool versions. Trials on copies of the
+RTL, one change each (cells, inferred clock gates, estimate):
 
 ================================================== ========= ======= ==========
 RTL                                                Cells     Gates   Estimate

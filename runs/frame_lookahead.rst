@@ -37,12 +37,12 @@ slots come in bursts as rays end together.
 Runs
 ----
 
-* Bench: ``tests/run_bench.sh verilator`` and ``tests/run_bench.sh poppy`` at 16b3362,
+* Bench: tests/run_bench.sh in Verilator and in the four-state simulator at 16b3362,
   13 of 13 runs (frames then as a run of its own) in both; at 156d25d frames runs after
   registers in the same simulation (the sign-off takes at most twelve runs), 12 of 12 in
-  Verilator, and that run in poppy.
+  Verilator, and that run in the four-state simulator.
 * Frame units: ``make frames`` (2,587 frames bit for bit against the model, in
-  Verilator and poppy), ``make frames-bad`` fails as it must.
+  Verilator and in the four-state simulator), ``make frames-bad`` fails as it must.
 * Row check: ``make rows`` 12 of 12, ``make rows-bad`` stops at the first root read.
 * Loss bench: ``make losses`` and ``make losses-bad`` at 16b3362.
 * Synthesis ``make THREADS=4 count``; placement ``make THREADS=4 place``; layout ``make

@@ -34,7 +34,7 @@ B while the held write still waited. The held context is now no ready candidate 
 the write is done (dmt_lane_contexts), and the row check bench (``make rows``) checks
 every step and macro read of rows A, B and C against the admission writes still
 waiting. No bench run drove the case before the fix: the lane's assertion on it never
-fired in poppy.
+fired in the four-state simulator.
 
 Commit bb04337 (tools/synth.tcl): synthesis infers clock gates in every build. At
 487a3d0 the synthesis tool's automatic choice built the netlist without inferred gates
@@ -44,10 +44,10 @@ with more slack.
 Runs
 ----
 
-* Bench: ``tests/run_bench.sh verilator`` and ``tests/run_bench.sh poppy`` at 487a3d0,
+* Bench: tests/run_bench.sh in Verilator and in the four-state simulator at 487a3d0,
   12 of 12 pass in both (every record checked against the model; no model change).
-* Row check: ``tests/run_rows.sh verilator`` and ``poppy`` at 487a3d0, 12 of 12 in
-  both; ``make rows-bad`` stops at the first root read of a row B whose write was lost,
+* Row check: tests/run_rows.sh in Verilator and in the four-state simulator at
+  487a3d0, 12 of 12 in both; ``make rows-bad`` stops at the first root read of a row B whose write was lost,
   as it must.
 * Loss table: ``make losses`` at 487a3d0 (the figures are those of bb71345: the fix
   changes no rate figure).

@@ -36,8 +36,8 @@ bit-exact with no model change:
 Runs
 ----
 
-* Bench: ``tests/run_bench.sh verilator`` and ``tests/run_bench.sh poppy`` at
-  420ebcf, 12 of 12 pass in both.
+* Bench: tests/run_bench.sh in Verilator and in the four-state simulator at 420ebcf,
+  12 of 12 pass in both.
 * Row check: ``tests/run_rows.sh verilator`` at 420ebcf, 12 of 12.
 * Loss table: ``make losses`` at 420ebcf.
 * Synthesis: ``make THREADS=4 count`` at 420ebcf (clock gates in every build, as at

@@ -122,7 +122,7 @@ scheme = "qualified"
 from = ["u_regs.u_port.held_write", "u_regs.u_port.held_address", "u_regs.u_port.held_write_data", "u_regs.read_data_hold"]
 reason = "register port: address, write data and read data are held by the 4-phase handshake and read only while the synchronised request (clk side) or done level (rclk side) says they are stable"
 
-# The ECO starts from 1.0's routed layout, as DEF: sign-off reads no laypnr database.
+# The ECO starts from 1.0's routed layout, as DEF: sign-off reads no router database.
 # The old next-value gate of status_idle loses its only load and is removed.
 [frozen]
 start = "build/flow/final/dmt.def"
