@@ -9,6 +9,10 @@
 #   DMT_CONE_RTL_FILES  the same with eco/idle/cone.patch, for the cone alone
 #   DMT_CONE_SDC        the block's constraints with eco/idle/cone.sdc
 #   DMT_START_DEF       1.0's DEF, DMT_START_SPEF its SPEF
+#   DMT_SYNTHESIS       the synthesis command (tools/tools.mk)
+#   DMT_ROUTER          the router on a script
+#   DMT_SYNTH_NOTES     the synthesis log's notes to print
+#   DMT_SYNTH_DROPPED   its message on a constraint that it drops
 
 set script_dir [file dirname [info script]]
 set idle_dir   $::env(DMT_IDLE)
@@ -16,6 +20,8 @@ set synth_dir  $idle_dir/synth
 set route_dir  $idle_dir/route
 set log_dir    $idle_dir/logs
 set final_dir  [file dirname $::env(DMT_OUT)]
+set synthesis  $::env(DMT_SYNTHESIS)
+set router     $::env(DMT_ROUTER)
 file delete -force $route_dir $::env(DMT_REPORTS)
 file mkdir $synth_dir $route_dir $log_dir $final_dir $::env(DMT_REPORTS)
 
@@ -34,8 +40,8 @@ proc log_lines {path pattern} {
 }
 
 exec env "DMT_RTL_FILES=$::env(DMT_IDLE_RTL_FILES)" DMT_OUT=$synth_dir \
-    gatesyn tools/synth.tcl >& $log_dir/synth.log
-log_lines $log_dir/synth.log {FLOW-040|PROOF-001}
+    {*}$synthesis tools/synth.tcl >& $log_dir/synth.log
+log_lines $log_dir/synth.log $::env(DMT_SYNTH_NOTES)
 
 # The cone comes from a synthesis of its own, with the ingress's terms left
 # out (eco/idle/cone.patch) and a shorter delay into status_idle
@@ -45,10 +51,10 @@ log_lines $log_dir/synth.log {FLOW-040|PROOF-001}
 set cone_synth_dir $idle_dir/cone_synth
 file mkdir $cone_synth_dir
 exec env "DMT_RTL_FILES=$::env(DMT_CONE_RTL_FILES)" DMT_OUT=$cone_synth_dir DMT_SDC=$::env(DMT_CONE_SDC) \
-    gatesyn tools/synth.tcl >& $log_dir/cone_synth.log
-log_lines $log_dir/cone_synth.log {FLOW-040|PROOF-001|SDC-002}
-if {![catch {exec grep -q SDC-002 $log_dir/cone_synth.log}]} {
-    error "eco: the cone's synthesis dropped a constraint (SDC-002)"
+    {*}$synthesis tools/synth.tcl >& $log_dir/cone_synth.log
+log_lines $log_dir/cone_synth.log "$::env(DMT_SYNTH_NOTES)|$::env(DMT_SYNTH_DROPPED)"
+if {![catch {exec grep -q -E $::env(DMT_SYNTH_DROPPED) $log_dir/cone_synth.log}]} {
+    error "eco: the cone's synthesis dropped a constraint"
 }
 
 # The fan-in cone of status_idle's D pin in that netlist, in a session of
@@ -56,7 +62,7 @@ if {![catch {exec grep -q SDC-002 $log_dir/cone_synth.log}]} {
 set cone_file $idle_dir/cone.tcl
 exec env DMT_IN=$cone_synth_dir/dmt.v DMT_OUT=$idle_dir/cone.odb DMT_REPORTS=$::env(DMT_REPORTS)/cone \
     DMT_REGISTER=u_regs.status_idle DMT_CONE=$cone_file \
-    laypnr -exit $script_dir/cone.tcl >& $log_dir/cone.log
+    {*}$router $script_dir/cone.tcl >& $log_dir/cone.log
 log_lines $log_dir/cone.log {^(cone|FIGURE)}
 source $cone_file
 
@@ -753,7 +759,7 @@ proc start_patches {name statement} {
 # One round: the named nets of a DEF routed anew with every other net held,
 # and their statements spliced into a copy of that DEF.
 proc route_round {def names round} {
-    global route_dir reports log_dir script_dir
+    global route_dir reports log_dir script_dir router
     set list [open $route_dir/nets_$round.txt w]
     puts $list [join [lsort $names] \n]
     close $list
@@ -762,7 +768,7 @@ proc route_round {def names round} {
         exec env DMT_DEF=$def DMT_NETS=$route_dir/nets_$round.txt DMT_ROUTE_SEED=[expr {$round - 1}] \
             DMT_KEEP_OUTS=$route_dir/keep_outs.txt \
             DMT_ROUTED=$route_dir/routed_$round.def DMT_REPORTS=$reports/route_$round \
-            laypnr -exit $script_dir/route.tcl >& $log_dir/route_$round.log
+            {*}$router $script_dir/route.tcl >& $log_dir/route_$round.log
     } message]
     log_lines $log_dir/route_$round.log {^(route|FIGURE)}
     if {$failed} {
@@ -1102,7 +1108,7 @@ puts "final slack (mode, setup SS, hold FF): $final_slacks"
 
 # The layout as GDSII, by the flow's own stage script.
 exec env DMT_IN=$stage_out DMT_OUT=$final_dir/$design.gds DMT_GDS=$final_dir/$design.gds \
-    DMT_REPORTS=$reports/gds laypnr -exit $script_dir/../../flow/lib/gds.tcl >& $log_dir/gds.log
+    DMT_REPORTS=$reports/gds {*}$router $script_dir/../../flow/lib/gds.tcl >& $log_dir/gds.log
 
 # ---------------------------------------------------------------- held wires
 
@@ -1138,9 +1144,9 @@ if {[llength $unexpected]} {
 # The project's clock report on 1.0's database and on the ECO's, each in a
 # session of its own. It exits 1 on a miss, which the figures then show.
 proc clock_figures {database tag} {
-    global log_dir reports
+    global log_dir reports router
     catch {exec env DMT_DB=$database DMT_REPORTS=$reports/clock_$tag DMT_CASE= \
-        laypnr -exit scripts/clock_report.tcl >& $log_dir/clock_$tag.log}
+        {*}$router scripts/clock_report.tcl >& $log_dir/clock_$tag.log}
     set file [open $log_dir/clock_$tag.log]
     set text [read $file]
     close $file
