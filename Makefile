@@ -35,6 +35,9 @@
 #   make grid-goal-ir         the routed grid solved at the goal rate's instance powers
 #   make grid-goal-ir-bad     the solve stopping on a bad power table, as it must
 #   make eco-idle             change 1.1 (STATUS.idle) as an ECO on the routed layout, in build/idle
+#   make idle-picture         the ECO's new cells, rerouted nets and swept gates on the
+#                             routed layout, doc/idle_eco.png
+#   make idle-picture-bad     the same picture stopping on 1.0's DEF as the ECO's, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 60
@@ -406,5 +409,38 @@ eco-idle: gds idle-copy
 	@cat $(IDLE_DIR)/reports/figures.txt
 
 .PHONY: eco-idle
+
+# The ECO as a picture (eco/idle/picture.py, KLayout): the routed block dimmed, the
+# new cells, the rerouted nets, the swept gates at their 1.0 place and the leaf
+# registers named. Each input can be pointed at another build's file.
+IDLE_PICTURE           := doc/idle_eco.png
+IDLE_PICTURE_ECO_DEF   ?= $(IDLE_FINAL)/dmt.def
+IDLE_PICTURE_START_DEF ?= $(FINAL_DEF)
+IDLE_PICTURE_FIGURES   ?= $(IDLE_DIR)/reports/figures.txt
+IDLE_PICTURE_LOG       ?= $(IDLE_DIR)/logs/idle_eco.log
+IDLE_PICTURE_PYTHON    := $(or $(PYTHON_EXE),python3)
+
+idle-picture:
+	@for file in $(IDLE_PICTURE_ECO_DEF) $(IDLE_PICTURE_START_DEF) $(IDLE_PICTURE_FIGURES) $(IDLE_PICTURE_LOG); do \
+	    test -f $$file || { echo "idle-picture: no $$file; make eco-idle first"; exit 1; }; \
+	done
+	@lefs="$$(echo 'source $(DMT_BLOCK)/setup.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)"; \
+	test -n "$$lefs" || { echo "idle-picture: no LEF files from $(DMT_BLOCK)/setup.tcl"; exit 1; }; \
+	$(IDLE_PICTURE_PYTHON) eco/idle/picture.py $(IDLE_PICTURE_ECO_DEF) $(IDLE_PICTURE_START_DEF) \
+	    $(IDLE_PICTURE_FIGURES) $(IDLE_PICTURE_LOG) $(IDLE_PICTURE) $$lefs
+
+# The picture must stop on 1.0's DEF given as the ECO's, which has no new cell.
+idle-picture-bad:
+	@mkdir -p $(IDLE_DIR)
+	@if $(MAKE) --no-print-directory idle-picture IDLE_PICTURE_ECO_DEF=$(IDLE_PICTURE_START_DEF) \
+	        IDLE_PICTURE=$(IDLE_DIR)/idle_eco_bad.png > $(IDLE_DIR)/idle_picture_bad.log 2>&1; then \
+	    echo "idle-picture-bad: the picture was drawn with 1.0's DEF as the ECO's"; exit 1; \
+	fi
+	@grep -q "^idle-picture: no new cell" $(IDLE_DIR)/idle_picture_bad.log \
+	    || { cat $(IDLE_DIR)/idle_picture_bad.log; echo "idle-picture-bad: the picture stopped for another reason"; exit 1; }
+	@echo "$$(grep '^idle-picture: no new cell' $(IDLE_DIR)/idle_picture_bad.log)"
+	@echo "idle-picture-bad: the picture stopped on 1.0's DEF as the ECO's, as it must"
+
+.PHONY: idle-picture idle-picture-bad
 
 include tools/idle_measures.mk
