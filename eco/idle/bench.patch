@@ -10,7 +10,7 @@
  module dmt_tb;
    timeunit 1ns;
    timeprecision 1ps;
-@@ -232,6 +233,245 @@
+@@ -232,6 +233,249 @@
    end
  
    // ------------------------------------------------------------------------------------------
@@ -37,8 +37,9 @@
 +  int           idle_handovers = 0;
 +  longint       idle_handover_cycle = -1;
 +
-+  // last cycle with rst_n low
++  // last cycle with rst_n low, and whether each cycle of the history ended with it low
 +  longint       idle_reset_cycle = 0;
++  bit           idle_reset_at [IDLE_HISTORY];
 +
 +  always @(posedge clk) begin
 +    bit ray_taken;
@@ -72,6 +73,7 @@
 +    end
 +    idle_accepted_at[int'(cycle % IDLE_HISTORY)] = idle_accepted;
 +    idle_done_at[int'(cycle % IDLE_HISTORY)] = idle_done;
++    idle_reset_at[int'(cycle % IDLE_HISTORY)] = !rst_n;
 +
 +    if (idle_accepted > idle_done) begin
 +      if (idle_busy_from < 0) begin
@@ -111,10 +113,16 @@
 +  // accepted at least two cycles before was still in the block, and also when rays were in
 +  // the block in every cycle from the one before the window to its end (a record and the next
 +  // ray's acceptance close together). It must give 1 when no ray was in the block from two
-+  // cycles before the window to its end. Other reads, and reads raised within 16 cycles of a
-+  // reset, are not judged. A read that gives idle 1, or must give it, fails if the L1 model
-+  // had a request outstanding in either cycle of the window, reads near a reset included,
-+  // because a driver that stops clk at idle would lose the response.
++  // cycles before the window to its end. Other reads are not judged. A read that gives idle 1,
++  // or must give it, fails if the L1 model had a request outstanding in either cycle of the
++  // window, because a driver that stops clk at idle would lose the response.
++  //
++  // Reads near a reset are judged by the same rule. The first clk edge with rst_n low loads
++  // status_idle with 1 and ends every ray, the one whose record transfers at that edge
++  // included, so the count shows the block empty from the next cycle on. An access that has
++  // not given its data by then is made again after the reset, once the rclk domain lets the
++  // request through and the clk domain has left reset (the register driver sees it anew), so
++  // no window may hold a cycle of the reset.
 +  int           idle_busy_reads = 0;
 +  int           idle_handover_reads = 0;
 +  int           idle_idle_reads = 0;
@@ -125,7 +133,6 @@
 +                                   input logic [31:0] data);
 +    longint first;
 +    longint last;
-+    bit     near_reset;
 +    bit     old_throughout;
 +    bit     held_throughout;
 +    bit     empty_throughout;
@@ -135,29 +142,30 @@
 +      idle_open_reads++;
 +      return;
 +    end
-+    near_reset = raised < idle_reset_cycle + 16 || raised < 16;
-+    if (!near_reset && acked <= last) begin
++    if (acked <= last) begin
 +      $display("BENCH FAIL idle: STATUS read raised at cycle %0d acknowledged at cycle %0d, before its access in cycle %0d or %0d",
 +               raised, acked, first, last);
 +      bench_stop();
 +    end
++    for (longint c = first; c <= last; c++) begin
++      if (idle_reset_at[int'(c % IDLE_HISTORY)]) begin
++        $display("BENCH FAIL idle: STATUS read raised at cycle %0d has its access in cycle %0d or %0d, with rst_n low at the end of cycle %0d",
++                 raised, first, last, c);
++        bench_stop();
++      end
++    end
 +
-+    old_throughout = 1'b0;
-+    held_throughout = 1'b0;
-+    empty_throughout = 1'b0;
-+    if (!near_reset) begin
-+      old_throughout = 1'b1;
-+      for (longint c = first; c <= last; c++) begin
-+        old_throughout &= idle_in_block_old(c) > 0;
-+      end
-+      held_throughout = 1'b1;
-+      for (longint c = first - 1; c <= last; c++) begin
-+        held_throughout &= idle_in_block(c) > 0;
-+      end
-+      empty_throughout = 1'b1;
-+      for (longint c = first - 2; c <= last; c++) begin
-+        empty_throughout &= idle_in_block(c) == 0;
-+      end
++    old_throughout = 1'b1;
++    for (longint c = first; c <= last; c++) begin
++      old_throughout &= idle_in_block_old(c) > 0;
++    end
++    held_throughout = 1'b1;
++    for (longint c = first - 1; c <= last; c++) begin
++      held_throughout &= idle_in_block(c) > 0;
++    end
++    empty_throughout = 1'b1;
++    for (longint c = first - 2; c <= last; c++) begin
++      empty_throughout &= idle_in_block(c) == 0;
 +    end
 +
 +    // L1 requests
@@ -170,10 +178,6 @@
 +          bench_stop();
 +        end
 +      end
-+    end
-+    if (near_reset) begin
-+      idle_open_reads++;
-+      return;
 +    end
 +
 +    if ((old_throughout || held_throughout) && data[1] !== 1'b0) begin
@@ -256,7 +260,7 @@
    // Common steps
    // ------------------------------------------------------------------------------------------
  
-@@ -402,6 +642,7 @@
+@@ -402,6 +646,7 @@
      end
      repeat (100) @(posedge clk);
      u_regs.expect_read(REG_STATUS, STATUS_IDLE, '1, "STATUS at the end of the run");
@@ -264,7 +268,7 @@
      if (u_l1.outstanding != 0) begin
        $display("BENCH FAIL %0d L1 requests still outstanding at the end of the run", u_l1.outstanding);
        bench_stop();
-@@ -629,6 +870,39 @@
+@@ -629,6 +874,39 @@
        end
      join
      wait_all_records();
@@ -304,7 +308,7 @@
    endtask
  
    // steplimit. Case: STEP_LIMIT = meta[5] before any ray. Check: STEP_LIMIT reads back; each
-@@ -761,6 +1035,253 @@
+@@ -761,6 +1039,253 @@
      u_regs.expect_read(REG_RAYS_OUT, 32'(u_board.rays_accepted), '1, "RAYS_OUT past 2^16");
    endtask
  
@@ -558,7 +562,7 @@
    // evict. Case: three lines in every set of every bank, visited in meta[5] rounds of
    // meta[6] rays, one ray a set in each round, in the order of the vectors (A B A C A B C A),
    // with random gaps, L1 latencies and hit_ready; the bench keeps each set's ways by the rule
-@@ -1188,11 +1709,13 @@
+@@ -1188,11 +1713,14 @@
  
    // reset. Case: rst_n falls in mid-traffic with misses outstanding and a beat offered; the
    // lost rays are offered again from the release on, and an ID read is raised in the first
@@ -573,11 +577,12 @@
 +  // for them hangs); the first beat accepted within three edges of the release of the clk
 +  // domain; no acknowledge while a domain is held in reset; every ray id answered; the block
 +  // works after each reset. The STATUS poller stands still from before each reset to the
-+  // register accesses that follow it, which the case times itself.
++  // register accesses that follow it, which the case times itself. Then STATUS reads near a
++  // reset (reset_idle_reads).
    task automatic run_reset();
      int          reset_after;
      int          again;
-@@ -1206,11 +1729,14 @@
+@@ -1206,11 +1734,14 @@
      fork
        send_rays(0, rays - 1, 2);
        begin
@@ -593,7 +598,7 @@
            @(posedge clk);
          end
          @(negedge clk);
-@@ -1252,11 +1778,13 @@
+@@ -1252,11 +1783,13 @@
            $display("BENCH FAIL reset: ID read in the first rclk cycle after reset gives %h", data);
            bench_stop();
          end
@@ -607,7 +612,7 @@
      pulse_reset();
      rclk_running = 1'b0;
      if (rclk) begin
-@@ -1280,6 +1808,10 @@
+@@ -1280,6 +1813,10 @@
        bench_stop();
      end
  
@@ -618,15 +623,17 @@
      // clk stopped while rst_n rises: the rclk domain runs, no acknowledge, req_ready low
      pulse_reset();
      clk_running = 1'b0;
-@@ -1303,6 +1835,7 @@
+@@ -1303,6 +1840,9 @@
        bench_stop();
      end
      expect_ready_within(8, "clk stopped");
 +    idle_poll_on = 1'b1;
++
++    reset_idle_reads();
  
      // the block still works: the first rays once more
      again = rays < 8 ? rays : 8;
-@@ -1311,6 +1844,58 @@
+@@ -1311,6 +1851,274 @@
      wait_all_records();
    endtask
  
@@ -682,10 +689,226 @@
 +    wait_records(0, count - 1);
 +  endtask
 +
++  // STATUS reads near a reset, with the poller stopped: reads raised 0 to IDLE_RESET_LEADS - 1
++  // clk cycles before rst_n falls, which is longer than an access takes; reads raised at the
++  // first to the IDLE_RESET_EDGES-th falling edge of rclk after the fall, from inside the reset
++  // to about four rclk cycles after its release; a ray beat whose triangle beat comes after a
++  // reset; and a read raised while the clk domain alone is held in reset. Each reset but the
++  // ray beat's ends IDLE_RESET_RAYS rays, one of them by a record at the first edge in reset.
++  localparam int IDLE_RESET_LEADS = 32;
++  localparam int IDLE_RESET_EDGES = 8;
++  localparam int IDLE_RESET_RAYS = 3;
++
++  task automatic reset_idle_reads();
++    int busy_before;
++    int idle_before;
++    int records_before;
++    watchdog_cycles = watchdog_cycles + 60000;
++    idle_poll_stop();
++    u_board.ready_low_percent = 0;
++    records_before = u_board.reset_records;
++
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    for (int lead = 0; lead < IDLE_RESET_LEADS; lead++) begin
++      reset_read_in_flight(lead);
++    end
++    $display("idle, reads before a reset: %0d judged busy (answered from an access before the fall), %0d judged idle (access made again after the reset)",
++             idle_busy_reads + idle_handover_reads - busy_before, idle_idle_reads - idle_before);
++    if (idle_busy_reads + idle_handover_reads == busy_before || idle_idle_reads == idle_before) begin
++      $display("BENCH FAIL idle, reads before a reset: the sweep judged no read busy or none idle");
++      bench_stop();
++    end
++
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    for (int edges = 1; edges <= IDLE_RESET_EDGES; edges++) begin
++      reset_read_raised_after(edges, 1'b0);
++      reset_read_raised_after(edges, 1'b1);
++    end
++    $display("idle, reads after a fall of rst_n: %0d judged busy, %0d judged idle",
++             idle_busy_reads + idle_handover_reads - busy_before, idle_idle_reads - idle_before);
++
++    reset_split_ray();
++    reset_clk_alone_read();
++    $display("idle, reset: %0d records taken at the first edge in reset", u_board.reset_records - records_before);
++    u_board.ready_low_percent = 20;
++    idle_poll_on = 1'b1;
++  endtask
++
++  // Sends rays 0 to IDLE_RESET_RAYS - 1 with their records held at the hit link, and returns
++  // once a record waits there.
++  task automatic reset_fill();
++    u_board.hold = 1'b1;
++    u_board.rearm(0, IDLE_RESET_RAYS - 1);
++    send_rays(0, IDLE_RESET_RAYS - 1, 0);
++    while (hit_valid !== 1'b1) begin
++      @(posedge clk);
++    end
++    repeat (8) @(posedge clk);
++  endtask
++
++  // Lets the waiting record go as rst_n falls, holds both domains in reset for four rclk
++  // cycles and releases them, with clk stopped from before the release where stop_clk is
++  // set. Check: the record transfers at the first edge in reset and the scoreboard counts it.
++  // Returns the cycle of that edge.
++  task automatic reset_with_record(input bit stop_clk, output longint fall);
++    int records_before;
++    records_before = u_board.reset_records;
++    @(posedge clk);
++    u_board.hold = 1'b0;
++    @(negedge clk);
++    rst_n = 1'b0;
++    fall = cycle;
++    repeat (4) @(posedge rclk);
++    if (stop_clk) begin
++      clk_running = 1'b0;
++      if (clk) begin
++        @(negedge clk);
++      end
++      #1.0;
++    end else begin
++      @(negedge clk);
++    end
++    rst_n = 1'b1;
++    if (u_board.reset_records != records_before + 1 || u_board.reset_record_cycle != fall) begin
++      $display("BENCH FAIL reset: no record counted at the first edge in reset, cycle %0d, with one offered and hit_ready high",
++               fall);
++      bench_stop();
++    end
++  endtask
++
++  // Fails unless the last STATUS read was judged as expected: busy (idle 0) or idle (idle 1).
++  task automatic expect_judged(input string what, input int busy_before, input int idle_before,
++                               input bit idle);
++    @(posedge clk);
++    if (idle ? idle_idle_reads != idle_before + 1
++             : idle_busy_reads + idle_handover_reads != busy_before + 1) begin
++      $display("BENCH FAIL idle, %s: the STATUS read raised at cycle %0d, its access after the rclk edge of cycle %0d, gave %h and was not judged %s",
++               what, u_regs.done_raise_cycle, u_regs.done_seen_cycle, u_regs.done_data, idle ? "idle" : "busy");
++      bench_stop();
++    end
++  endtask
++
++  // Sends the rays that the reset lost and waits for every record.
++  task automatic reset_refill();
++    send_unanswered_rays(0);
++    wait_all_records();
++  endtask
++
++  // Case: rays in the block, one record waiting, and a STATUS read raised lead clk cycles
++  // before rst_n falls, the record transferring at the first edge in reset. Check: the read
++  // is judged busy where the block answered it from an access before the fall, and idle where
++  // the access was made again after the reset.
++  task automatic reset_read_in_flight(input int lead);
++    int          busy_before;
++    int          idle_before;
++    longint      fall;
++    logic [31:0] data;
++    reset_fill();
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    @(negedge rclk);
++    u_regs.raise(1'b0, REG_STATUS, '0);
++    fork
++      u_regs.complete(u_regs.ack_timeout, data);
++      begin
++        repeat (lead) @(posedge clk);
++        reset_with_record(1'b0, fall);
++      end
++    join
++    expect_judged($sformatf("read %0d cycles before a reset", lead), busy_before, idle_before,
++                  u_regs.done_seen_cycle > fall);
++    reset_refill();
++  endtask
++
++  // Case: rays in the block, one record waiting that transfers at the first edge in reset,
++  // and a STATUS read raised at the given rclk falling edge after rst_n falls, within the
++  // reset or after its release; with_rays sends the lost rays again from the release on.
++  // Check: the read is judged idle, or busy with rays sent.
++  task automatic reset_read_raised_after(input int edges, input bit with_rays);
++    int          busy_before;
++    int          idle_before;
++    longint      fall;
++    logic [31:0] data;
++    string       what;
++    reset_fill();
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    fork
++      begin
++        reset_with_record(1'b0, fall);
++        if (with_rays) begin
++          send_unanswered_rays(0);
++        end
++      end
++      begin
++        @(negedge rst_n);
++        repeat (edges) @(negedge rclk);
++        u_regs.raise(1'b0, REG_STATUS, '0);
++        u_regs.complete(u_regs.ack_timeout, data);
++      end
++    join
++    what = $sformatf("read raised at falling edge %0d of rclk after rst_n fell", edges);
++    if (with_rays) begin
++      what = {what, ", rays sent at the release"};
++    end
++    expect_judged(what, busy_before, idle_before, !with_rays);
++    reset_refill();
++  endtask
++
++  // Case: a ray beat taken, rst_n falling before its triangle beat, which is sent once the
++  // rclk domain has left reset. Check: the triangle beat is dropped with ERROR.protocol and
++  // STATUS then reads idle 1, judged; the ray, sent whole, gets its record.
++  task automatic reset_split_ray();
++    int          busy_before;
++    int          idle_before;
++    logic [31:0] data;
++    u_board.rearm(0, 0);
++    u_requests.align();
++    u_requests.send_beat(u_requests.beats[u_requests.ray_beat[0]], 0);
++    repeat (20) @(posedge clk);
++    pulse_reset();
++    @(negedge clk);
++    rst_n = 1'b1;
++    repeat (4) @(posedge rclk);
++    u_requests.align();
++    u_requests.send_beat(u_requests.beats[u_requests.triangle_beat[0]], 0);
++    repeat (8) @(posedge clk);
++    u_regs.expect_read(REG_ERROR, ERROR_PROTOCOL, '1, "ERROR after a triangle beat that followed a reset");
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    u_regs.read(REG_STATUS, data);
++    expect_judged("triangle beat after a reset", busy_before, idle_before, 1'b1);
++    u_regs.write(REG_ERROR, ERROR_PROTOCOL);
++    send_rays(0, 0, 0);
++    wait_all_records();
++  endtask
++
++  // Case: rays in the block, one record waiting that transfers at the first edge in reset,
++  // clk stopped while rst_n rises and a STATUS read raised meanwhile, so that the block takes
++  // it in the first clk cycle out of reset. Check: the read is judged idle.
++  task automatic reset_clk_alone_read();
++    int          busy_before;
++    int          idle_before;
++    longint      fall;
++    logic [31:0] data;
++    reset_fill();
++    reset_with_record(1'b1, fall);
++    busy_before = idle_busy_reads + idle_handover_reads;
++    idle_before = idle_idle_reads;
++    u_regs.raise(1'b0, REG_STATUS, '0);
++    repeat (30) @(posedge rclk);
++    clk_running = 1'b1;
++    u_regs.complete(u_regs.ack_timeout, data);
++    expect_judged("read raised with clk stopped as rst_n rose", busy_before, idle_before, 1'b1);
++    reset_refill();
++  endtask
++
    // registers, on the protocol run's rays. Case: every register after reset, STEP_LIMIT
    // writes, writes to read-only registers, unmapped offsets, and the counters after the rays
    // with their records first held back. Check: each read against the interface document;
-@@ -1426,7 +2011,8 @@
+@@ -1426,7 +2234,8 @@
    //   b  one ray each on A B A B ..., then C D C A (triangles older than the newest), then E
    //      E' E, one frame on two lines
    //   c  runs of 2 on good and degenerate triangles (det zero, an infinite vertex), bad rays
@@ -695,7 +918,7 @@
    //   d  two rounds: with hit_ready low, a pool of rays until the request link stops taking
    //      beats; the stuck beat is withdrawn and the ray beat of a new triangle offered in its
    //      place, then hit_ready rises; the pool's rays not taken follow
-@@ -1439,7 +2025,8 @@
+@@ -1439,7 +2248,8 @@
    //   h  on an empty cache with the L1's answers held, 48 rays that sleep in contexts 0 to 47;
    //      CONTROL.flush, which waits for their fills, and five rays that wait in setup's rows
    //      meanwhile; at the flush clear two of them are admitted in consecutive cycles
@@ -705,7 +928,7 @@
    // each stop of case d, every context and the queue of eight full; in case h, every ray in
    // the block and the flush still running when the L1 answers; the first beat after
    // the reset taken within 4 clk edges; RAYS_IN and RAYS_OUT since the reset; STEPS not below
-@@ -1637,6 +2224,62 @@
+@@ -1637,6 +2447,62 @@
        $display("BENCH FAIL frames, case c: no record from setup itself");
        bench_stop();
      end
@@ -768,7 +991,7 @@
    endtask
  
    // Case d, one round: pool rays until the link stops, then the new triangle's rays.
-@@ -2050,6 +2693,7 @@
+@@ -2050,6 +2916,7 @@
      rst_n = 1'b1;
      release_cycle = cycle;
      read_lanes();
@@ -776,7 +999,7 @@
      u_board.contexts_all = lanes * LANE_CONTEXTS;
  
      case (test_name)
-@@ -2065,6 +2709,7 @@
+@@ -2065,6 +2932,7 @@
        "special": begin
          run_special();
          run_bad_ray_rounds();
@@ -786,7 +1009,7 @@
        "reset":     run_reset();
 --- a/tb/dmt_tb_regs.sv
 +++ b/tb/dmt_tb_regs.sv
-@@ -23,12 +23,29 @@
+@@ -23,12 +23,30 @@
    // rclk cycles that an access may wait for each edge of reg_ack
    int          ack_timeout = 64;
  
@@ -797,6 +1020,7 @@
 +  longint      seen_cycle = 0;
 +  longint      ack_cycle = 0;
 +  bit          seen = 1'b0;
++  bit          taken = 1'b0;
  
    // accesses completed
    int          accesses = 0;
@@ -817,7 +1041,7 @@
    initial begin
      reg_req   = 1'b0;
      reg_we    = 1'b0;
-@@ -36,15 +53,44 @@
+@@ -36,15 +54,50 @@
      reg_wdata = '0;
    end
  
@@ -839,16 +1063,22 @@
      reg_req     = 1'b1;
      raise_cycle = cycle;
 +    seen        = 1'b0;
++    taken       = 1'b0;
    endtask
  
 +  // The rclk domain leaves reset at the second rclk edge after rst_n rises (interface, Reset),
 +  // so a request can first be seen at the third. This matters where rclk is stopped as rst_n
-+  // rises and a request waits for it.
++  // rises and a request waits for it. A request whose read data has not been taken when rst_n
++  // falls is served again after the reset, whatever the block did with it before, so it is
++  // seen anew.
 +  int          edges_since_reset = 0;
 +
 +  always @(posedge rclk or negedge rst_n) begin
 +    if (rst_n !== 1'b1) begin
 +      edges_since_reset = 0;
++      if (!taken) begin
++        seen = 1'b0;
++      end
 +    end else begin
 +      if (edges_since_reset < 3) begin
 +        edges_since_reset++;
@@ -863,15 +1093,16 @@
    // Waits for reg_ack, takes reg_rdata, lowers the request and waits for reg_ack to fall.
    task automatic complete(input int timeout, output logic [31:0] data);
      int waited;
-@@ -59,6 +105,7 @@
+@@ -59,6 +112,8 @@
        end
      end while (reg_ack !== 1'b1);
      data = reg_rdata;
 +    ack_cycle = cycle;
++    taken = 1'b1;
      @(negedge rclk);
      reg_req = 1'b0;
  
-@@ -72,6 +119,13 @@
+@@ -72,6 +127,13 @@
          bench_stop();
        end
      end while (reg_ack !== 1'b0);
@@ -884,4 +1115,47 @@
 +    port_busy        = 1'b0;
      accesses++;
    endtask
+ 
+--- a/tb/dmt_tb_scoreboard.sv
++++ b/tb/dmt_tb_scoreboard.sv
+@@ -44,6 +44,10 @@
+   int           limit_records = 0;
+   int           protocol_drops = 0;
+ 
++  // records taken at the first clk edge in reset, and the last of their cycles
++  int           reset_records = 0;
++  longint       reset_record_cycle = -1;
++
+   // flush run: rays accepted from this cycle on, and records sent from this one on,
+   // must equal the second image; earlier ones may equal either
+   bit           second_image = 1'b0;
+@@ -272,11 +276,21 @@
+   initial begin
+     logic [3:0] expected_type;
+     int         pending_id;
++    bit         in_reset;
+     expected_type = dmt_pkg::BEAT_RAY;
+     pending_id = 0;
++    in_reset = 1'b0;
+     forever begin
+       @(posedge clk);
+       if (!rst_n) begin
++        // hit_valid is a register, so a record offered as rst_n falls still transfers at the
++        // first edge in reset; it is checked here, before its ray could count as lost
++        if (!in_reset && hit_valid === 1'b1 && hit_ready === 1'b1) begin
++          check_record(hit_data);
++          reset_records++;
++          reset_record_cycle = cycle;
++        end
++
+         // rays without a record are lost in reset
+         expected_type = dmt_pkg::BEAT_RAY;
+         for (int id = 0; id < ray_count; id++) begin
+@@ -310,6 +324,7 @@
+           protocol_drops++;
+         end
+       end
++      in_reset = !rst_n;
+     end
+   end
  
