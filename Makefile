@@ -35,6 +35,8 @@
 #   make grid-goal-ir         the routed grid solved at the goal rate's instance powers
 #   make grid-goal-ir-bad     the solve stopping on a bad power table, as it must
 #   make eco-idle             change 1.1 (STATUS.idle) as an ECO on the routed layout, in build/idle
+#   make idle-regs-bench      the register unit's own bench of change 1.1 (SIM as for idle-bench)
+#   make idle-regs-bench-bad  the same bench failing on release 1.0's register unit, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 60
@@ -79,6 +81,7 @@ check-route-bad:
 # Everything that CI runs on a landing, in two halves side by side. The
 # function half: the sign-off command's function checks of the release and of
 # change 1.1's patched copy, the patched bench's bad case on the release's RTL,
+# the register unit's own bench of the change with its bad case,
 # the bench's bad cases, the loss tables of the rate runs, the row and frame
 # checks, and the power script's bad cases. The layout half: the flow at full
 # size through routing and GDS, the early sign-off checks on the placed design,
@@ -96,6 +99,7 @@ ci-function:
 	$(MAKE) -j 1 idle-copy
 	signoff run signoff/dmt_idle.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_idle
 	$(MAKE) -j 1 idle-bench-bad bench-progress-bad bench-limitdrop-bad
+	$(MAKE) -j 1 idle-regs-bench idle-regs-bench-bad
 	$(MAKE) -j 1 losses losses-bad
 	$(MAKE) -j 1 rows rows-bad
 	$(MAKE) -j 1 frames frames-bad
@@ -341,9 +345,13 @@ grid-power-bad:
 # repository root, where the bench also finds tb/vectors. idle-bench runs the twelve bench
 # runs on the copy (SIM=verilator or poppy). idle-bench-bad runs the patched bench on
 # release 1.0's RTL and passes only when runs fail and every failure is the idle check's.
+# The register unit's own bench (tests/io/regs_tb.sv, run by hand for the release) is
+# patched by eco/idle/regs_tb.patch; idle-regs-bench runs it on the copy's register unit
+# and idle-regs-bench-bad on release 1.0's, where it must fail on its idle checks alone.
 IDLE_DIR     := build/idle
-IDLE_PATCHES := $(wildcard eco/idle/rtl.patch) eco/idle/bench.patch
-IDLE_SOURCES := $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.f tb/vectors/*) tests/run_bench.sh design.json
+IDLE_PATCHES := $(wildcard eco/idle/rtl.patch) eco/idle/bench.patch eco/idle/regs_tb.patch
+IDLE_SOURCES := $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.f tb/vectors/*) tests/run_bench.sh design.json \
+                tests/io/regs_tb.sv tests/io/regs.f
 SIM          ?= verilator
 
 idle-copy: $(IDLE_DIR)/copied
@@ -352,8 +360,9 @@ idle-copy: $(IDLE_DIR)/copied
 # The ECO's results share build/idle, so only the copy's own folders are renewed.
 $(IDLE_DIR)/copied: $(IDLE_SOURCES) $(IDLE_PATCHES)
 	rm -rf $(addprefix $(IDLE_DIR)/,rtl models tb tests design.json copied)
-	mkdir -p $(IDLE_DIR)/tests
+	mkdir -p $(IDLE_DIR)/tests/io
 	cp -r rtl models tb design.json $(IDLE_DIR)/
+	cp tests/io/regs_tb.sv $(IDLE_DIR)/tests/io/
 	for patch in $(IDLE_PATCHES); do \
 	    [ ! -s $$patch ] || patch -p1 --no-backup-if-mismatch -d $(IDLE_DIR) < $$patch || exit 1; \
 	done
@@ -364,6 +373,8 @@ $(IDLE_DIR)/copied: $(IDLE_SOURCES) $(IDLE_PATCHES)
 	    -e 's#build/bench/#$(IDLE_DIR)/bench/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench.sh
 	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(IDLE_DIR)/tb/dmt_tb_release.f#' \
 	    -e 's#build/bench/#$(IDLE_DIR)/bench-release/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench_release.sh
+	sed 's#^\(rtl\|tests\)/#$(IDLE_DIR)/\1/#' tests/io/regs.f > $(IDLE_DIR)/tests/io/regs.f
+	sed 's#^tests/#$(IDLE_DIR)/tests/#' tests/io/regs.f > $(IDLE_DIR)/tests/io/regs_release.f
 	chmod +x $(IDLE_DIR)/tests/*.sh
 	touch $@
 
@@ -381,7 +392,25 @@ idle-bench-bad: idle-copy
 	fi; \
 	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(IDLE_DIR)/bench-bad.log) runs on release 1.0's RTL, as it must"
 
-.PHONY: idle-copy idle-bench idle-bench-bad
+idle-regs-bench: idle-copy
+	tools/run_unit_bench.sh $(SIM) $(IDLE_DIR)/tests/io/regs.f tb $(IDLE_DIR)/regs/$(SIM)
+
+# Every FAIL line but the bench's count of errors must be an idle check's.
+idle-regs-bench-bad: idle-copy
+	@if tools/run_unit_bench.sh $(SIM) $(IDLE_DIR)/tests/io/regs_release.f tb $(IDLE_DIR)/regs-release/$(SIM) \
+	        > $(IDLE_DIR)/regs-bad.log 2>&1; then \
+	    cat $(IDLE_DIR)/regs-bad.log; echo "idle-regs-bench-bad: the bench passed release 1.0's register unit"; exit 1; \
+	fi; \
+	cat $(IDLE_DIR)/regs-bad.log; \
+	if ! grep -q '^  FAIL idle' $(IDLE_DIR)/regs-bad.log; then \
+	    echo "idle-regs-bench-bad: the bench failed, but on no idle check"; exit 1; \
+	fi; \
+	if grep '^  FAIL' $(IDLE_DIR)/regs-bad.log | grep -v -e '^  FAIL idle' -e '^  FAIL [0-9]* errors$$'; then \
+	    echo "idle-regs-bench-bad: the lines above are failures of other checks"; exit 1; \
+	fi; \
+	echo "idle-regs-bench-bad: $$(grep -c '^  FAIL idle' $(IDLE_DIR)/regs-bad.log) idle checks failed on release 1.0's register unit, as they must"
+
+.PHONY: idle-copy idle-bench idle-bench-bad idle-regs-bench idle-regs-bench-bad
 
 # The change as an ECO on 1.0's routed database (eco/idle/eco.tcl): synthesis of
 # the patched copy, the new cone of u_regs.status_idle copied in, placed, repaired
