@@ -445,8 +445,8 @@ was written.
      - rst_n falls in mid-traffic. hit_valid is a registered output, so a record can still transfer at the first clk edge after the fall, and every other ray in the block is lost.
      - Med.
      - Idle is 1 after the reset with both counters at 0, because the ingress, lanes, counters and status_idle all reset. The change's reset row says that one record may still transfer at the first edge, and the bench must count that record and clear its other rays at that edge.
-     - bench reset: STATUS, RAYS_IN and RAYS_OUT read first after the release, and a reset placed between a ray beat and its triangle beat (the triangle beat after it sets ERROR.protocol and idle stays 1)
-     - open: reads raised within 16 cycles of a reset are not judged
+     - bench reset: three rays in the block and a record transferring at the first edge in reset, which the scoreboard checks and counts, with a STATUS read raised 0 to 31 clk cycles before rst_n falls, or at falling edge 1 to 8 of rclk after it with and without rays sent at the release; a reset placed between a ray beat and its triangle beat (the triangle beat after it sets ERROR.protocol and idle stays 1); a read raised with clk stopped as rst_n rises, taken in the first cycle out of reset. The judge skips no read near a reset. RAYS_IN and RAYS_OUT after a reset are read in the frames run's case f.
+     - pass at 373effc in Verilator and the four-state simulator: the case's 50 reads are judged, 26 busy and 24 idle, and 49 records transfer at the first edge in reset. Faults made by hand that pass the bench patch of 2cce595 fail it: status_idle resetting to 0 (the read with clk stopped), the request level left out of the rclk reset (a read after the release with rays sent), hit_data cleared asynchronously (record mismatch at the first edge in reset), hit_valid reset asynchronously (no record at that edge), expect_triangle kept through reset (ERROR.protocol not set)
    * - C9
      - The reset of the rclk domain alone. The rclk domain enters reset only with rst_n, which also resets the clk domain, and stays in reset alone only while rclk is stopped as rst_n rises.
      - Low
@@ -487,8 +487,8 @@ was written.
      - The specification keeps 1.0's RTL and testbench. Sign-off, however, compares the netlist with the RTL for equivalence, and the register unit test expects idle from the lanes alone.
      - Med.
      - The change names the patched RTL as the reference of its sign-off (equivalence, bench, gate-level simulation, mutants). The register unit's own bench needs the new inputs.
-     - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit test with the ingress terms and unequal counters
-     - open: equiv passes against the patched netlist at d862d5a; the register unit's own bench (tests/io/regs_tb.sv) is not patched
+     - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit's own bench patched by eco/idle/regs_tb.patch (make idle-regs-bench): idle 0 with RAYS_IN ahead of RAYS_OUT and 1 once RAYS_OUT catches up, 0 with ray_held, 0 with the ray-in entry register alone holding it, and one ray's events read in every cycle from one before it to ten after its start against a cycle model of the next value
+     - pass at c124c04 in Verilator and the four-state simulator; equiv passes against the patched netlist at d862d5a. On release 1.0's unit the bench fails 20 idle checks (make idle-regs-bench-bad). Faults made by hand fail it: the ray_held, ray-in and counter terms each left out, and RAYS_OUT's register compared in place of its next value (the read nine cycles after a ray's start)
    * - C16
      - The interface still describes idle as no ray in a lane with rays still waiting in the setup queue. RAYS_IN is said to count accepted rays, yet it counts pairs entering setup, at least five cycles after the ray beat.
      - Low
