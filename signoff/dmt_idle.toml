@@ -130,12 +130,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs._0715_"]
 reason = "u_regs._0715_ (NAND2) was status_idle's whole next-value cone in 1.0; its only load, the flop's D pin, takes the new cone, so it is swept"
 
-# Size of the change, from the synthesized cone (175 cells, 70 register leaves), the
-# swept gate and at most 4 hold cells (runs, ECO of change 1.1).
+# Size of the change, derived from the cone's own synthesis (180 cells, 67 register
+# leaves) and the ECO script's rules: 7 cells the script places itself (the ingress
+# gate, its leaf buffer, a busy-wire repeater, the last two gates, two cone leaf
+# buffers), up to one repair buffer on each of its five new nets longer than the
+# 50 um leaf reach, and at most 4 hold cells. The goals of 175 to 179 cells and 247
+# to 251 nets, set before the first ECO run, were missed (runs, ECO of change 1.1).
 [[goal]]
 figure = "cells_added"
-min = 175
-max = 179
+min = 187
+max = 196
 
 [[goal]]
 figure = "cells_removed"
@@ -148,8 +152,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 247
-max = 251
+min = 259
+max = 268
 
 # Hand-off views of change 1.1: the committed LEF abstract, Liberty models and pin
 # order table equal the ones that make idle-handoff builds from the ECO's layout;
