@@ -115,3 +115,11 @@ from three cycles before the window to its end. Directed cases read STATUS while
 wait in the setup queue with the hit link held, with a ray beat held without its
 triangle beat, with single rays sent at every offset against a read, and with a
 record's transfer and a new ray's acceptance in the same cycle.
+
+Reads near a reset are judged too. A record that transfers at the first clk edge after
+rst_n falls is counted, and every other ray in the block is dropped at that edge. A
+read whose data has not been taken when rst_n falls is made again by the block once
+both domains leave reset, so the testbench takes its access from the third rclk edge
+after the release. A read whose access window holds a cycle in reset fails the
+testbench. The register unit's own testbench checks the next value in every cycle of
+one ray's stay, with ray_held set and with RAYS_IN ahead of RAYS_OUT.

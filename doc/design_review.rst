@@ -386,13 +386,13 @@ was written.
      - Med.
      - Every other net's wiring is held while the changed nets are routed, antennas are repaired on the changed nets, the clock report runs before and after, and nets_rerouted is a goal set from the patch's nets and the repair cells' nets.
      - sign-off frozen (clock_tree) and goals (nets_rerouted), antenna and drc; the clock report before and after
-     - held wires pass at d862d5a: only the 272 changed nets' wiring differs from 1.0's DEF, frozen clock_tree passes, the clock report runs before and after; nets_rerouted (272) misses its goal of 247 to 251
+     - held wires pass at d862d5a (272 nets) and in run 23 at 344bc14 (260 nets): only the changed nets' wiring differs from 1.0's DEF; frozen clock_tree passes at d862d5a, and the clock report runs before and after. Run 13's 272 missed the first goal; run 23's 260 lies in the goal derived again from the kept form (259 to 268) of 247 to 251
    * - R4
      - Upsizing moves start cells: in a placement that is 70.6% full, an upsized cell overlaps its neighbour and legalization moves it.
      - Med.
      - Repair on start cells is limited to Vt swaps of the same footprint, and hold repair to new delay cells in free sites.
      - sign-off frozen (placement) and goals (cells_moved = 0)
-     - pass at d862d5a: frozen placement passes and cells_moved is 0; cells_resized is 0
+     - pass at d862d5a and in run 23 at 344bc14: cells_moved is 0 and cells_resized is 0; frozen placement passes at d862d5a
    * - R5
      - make signoff follows the change, so once 1.1 lands it must build 1.0's database, apply the change and judge the change, and two whole sign-off runs in one would take over 4 h and not share the machine's memory.
      - Med.
@@ -482,7 +482,7 @@ was written.
      - Med.
      - The compare is about seven levels from flip-flops, against placed slack of 117.6 ps in the ingress and 172.8 ps in the register unit. Place the compare by the counters, and tap each ingress flip-flop through a new buffer beside it so that its present nets see one more input.
      - ECO timing at SS and FF: slack at status_idle and on req_ready and the ingress field enables, before and after the ECO
-     - pass at d862d5a: status_idle's D pin +46.9 ps at SS, far leaves buffered beside their registers, sign-off slack 42 of 42
+     - pass at d862d5a: status_idle's D pin +46.9 ps at SS, far leaves buffered beside their registers, sign-off slack 42 of 42. In run 23 (344bc14) the ingress's terms meet in one gate beside the ingress and enter the cone at its last two gates; placed setup needs no repair and the flow's worst setup reads +3.1 ps at SS
    * - C15
      - The specification keeps 1.0's RTL and testbench. Sign-off, however, compares the netlist with the RTL for equivalence, and the register unit test expects idle from the lanes alone.
      - Med.

@@ -92,6 +92,8 @@ release 1.0 (1f62f9e,     sign-off     1       +11.2      0          +8.3   --  
 make signoff RELEASE=1)                        (SS)                  (FF)
 change 1.1 ECO on 1.0's   GDS          1       +2.8       --         +10.1  --       --     0     176,227    28,329.1   eco_idle.rst
 layout (d862d5a)                               (SS)                  (FF)
+change 1.1 ECO, second    GDS          1       +3.1       --         +10.1  --       --     0     176,215    28,327.8   eco_idle.rst
+form, run 23 (344bc14)                         (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
