@@ -1076,6 +1076,11 @@ foreach vt $vt_list {
     lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 filler_placement $fillers
+
+# The supply rules live in the database and do not survive read_def, so
+# they are given again before the fillers are tied.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
