@@ -123,3 +123,8 @@ both domains leave reset, so the testbench takes its access from the third rclk 
 after the release. A read whose access window holds a cycle in reset fails the
 testbench. The register unit's own testbench checks the next value in every cycle of
 one ray's stay, with ray_held set and with RAYS_IN ahead of RAYS_OUT.
+
+The change's record run of ``make signoff`` at 3f5e512 ran this testbench's twelve
+runs on the patched copy in the sign-off bench, gate-level simulation and mutants
+checks, and each passed (runs, Whole sign-off runs of change 1.1). The register
+unit's own testbench runs in CI only (``make idle-regs-bench``).

@@ -94,6 +94,10 @@ change 1.1 ECO on 1.0's   GDS          1       +2.8       --         +10.1  --  
 layout (d862d5a)                               (SS)                  (FF)
 change 1.1 ECO, second    GDS          1       +3.1       --         +10.1  --       --     0     176,215    28,327.8   eco_idle.rst
 form, run 23 (344bc14)                         (SS)                  (FF)
+change 1.1 record run A   sign-off     1       --         --         --     --       --     --    176,215    28,327.8   signoff_idle.rst
+(f128a3f): grid fails
+change 1.1 record run B   sign-off     1       +11.8      0          +8.3   --       --     0     176,215    28,327.8   signoff_idle.rst,
+(3f5e512, make signoff)                        (SS)                  (FF)                                               signoff.csv
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
@@ -121,4 +125,5 @@ synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts w
 runs/signoff.csv holds the figures of the whole sign-off run of ``make signoff`` at
 98df420; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
 a release run compares its own figures with it. The release run at 1f62f9e did, and
-found all 28 equal.
+found all 28 equal. The run of change 1.1's record at 3f5e512 (``signoff run
+signoff/dmt_idle.toml --record``) added its rows under dmt_idle, and 1.0's rows stay.

@@ -265,6 +265,13 @@ moves nothing. Runs 15 to 22 were stopped at the round limit or by hand once the
 markers no longer fell. Run 24 repeated run 23 after the tool calls moved into
 tools/ (commit 5c71883) and gave its files byte for byte.
 
+The first whole run of ``make signoff`` on run 23's layout failed the grid check: the
+fillers that the ECO's final step places had their supply pins on no net, because the
+supply rules stored in the database do not survive the routing rounds' read_def. Run
+25 (3f5e512) gives the rules again before the fillers are tied. Its GDS, SPEF and
+netlist are run 23's byte for byte, and its DEF and database differ in the supply
+connections only (runs, Whole sign-off runs of change 1.1).
+
 Results
 -------
 
