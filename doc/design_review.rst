@@ -398,7 +398,7 @@ was written.
      - Med.
      - make signoff builds 1.0's database, applies the ECO and runs the change's sign-off and every own measure on the ECO's database. 1.0's configuration and record stay in the project for its commit.
      - the record run and the release run of 1.1
-     - record run: SIGNOFF PASS dmt_idle: 30 passed; not applicable: antenna, levels, faults, record at 3f5e512 with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins; open: the release run is not made
+     - record run at 3f5e512: SIGNOFF PASS dmt_idle, 30 passed, with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins; open: the release run is not made
    * - C1
      - One ray into an empty block, setup taking its pair in cycle p: pair_valid clears at p + 1, but RAYS_IN steps only at p + 2 because the register unit registers event_ray_in at its entry. With the next value as specified, idle reads 1 in cycle p + 2 while the ray waits in the setup queue.
      - High
