@@ -28,7 +28,7 @@ SYNTH_NOTES := FLOW-040|PROOF-001
 SYNTH_DROPPED := SDC-002
 
 # Commands that CI must find on the machine (make tools-required).
-TOOLS_REQUIRED := make verilator signoff gatesyn laypnr poppy eqcheck sta
+TOOLS_REQUIRED := make verilator signoff gatesyn laypnr poppy eqcheck sta openroad
 
 # Settings that every tool reads from the environment.
 export DMT_RTL_FILES   := $(RTL_FILES)
