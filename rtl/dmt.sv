@@ -68,6 +68,7 @@ module dmt
   logic [511:0] pair_triangle;
   logic         event_ray_in;
   logic         event_protocol_error;
+  logic         ray_held;
 
   // setup to lanes and egress
   logic [LANES-1:0] admit_valid;
@@ -168,7 +169,8 @@ module dmt
     .pair_ray             (pair_ray),
     .pair_triangle        (pair_triangle),
     .event_ray_in         (event_ray_in),
-    .event_protocol_error (event_protocol_error)
+    .event_protocol_error (event_protocol_error),
+    .ray_held             (ray_held)
   );
 
   dmt_setup #(.LANES(LANES)) u_setup (
@@ -369,6 +371,7 @@ module dmt
     .flush_busy           (flush_busy),
     .step_limit           (step_limit),
     .lane_idle            (lane_idle),
+    .ray_held             (ray_held),
     .event_ray_in         (event_ray_in),
     .event_ray_out        (event_ray_out),
     .event_step           (event_step),

@@ -24,7 +24,10 @@ module dmt_ingress
 
   // events to the registers
   output logic         event_ray_in,
-  output logic         event_protocol_error
+  output logic         event_protocol_error,
+
+  // a ray beat or a pair held, for STATUS.idle
+  output logic         ray_held
 );
 
   logic         expect_triangle;
@@ -88,6 +91,7 @@ module dmt_ingress
 
   // events
   assign event_ray_in = pair_taken;
+  assign ray_held     = expect_triangle || pair_valid;
 
   // registered, since its decode starts at the link's input pins
   always_ff @(posedge clk) begin

@@ -26,6 +26,7 @@ module dmt_regs
   input  logic                    flush_busy,
   output logic [STEP_LIMIT_W-1:0] step_limit,
   input  logic [LANES-1:0]        lane_idle,
+  input  logic                    ray_held,
 
   // events
   input  logic                    event_ray_in,
@@ -149,20 +150,6 @@ module dmt_regs
     end
   end
 
-  // STATUS sampled into a register, since its sources lie across the block
-  logic status_flush_busy;
-  logic status_idle;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      status_flush_busy <= 1'b0;
-      status_idle       <= 1'b1;
-    end else begin
-      status_flush_busy <= flush_busy;
-      status_idle       <= &lane_idle;
-    end
-  end
-
   // STEP_LIMIT
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,6 +220,29 @@ module dmt_regs
     .step  (l1_request_pulse),
     .count (l1_requests_count)
   );
+
+  // STATUS sampled into a register, since its sources lie across the block.
+  // Idle needs every accepted ray to have its record: a ray is held by the
+  // ingress, then by the ray-in entry register, then by RAYS_IN ahead of
+  // RAYS_OUT. Comparing with RAYS_OUT's next value lets idle rise three
+  // cycles after the last record's transfer rather than four.
+  logic        status_flush_busy;
+  logic        status_idle;
+  logic [31:0] rays_out_next;
+  logic        rays_all_out;
+
+  assign rays_out_next = rays_out_count + 32'(ray_out_pulse);
+  assign rays_all_out  = (rays_in_count == rays_out_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_flush_busy <= 1'b0;
+      status_idle       <= 1'b1;
+    end else begin
+      status_flush_busy <= flush_busy;
+      status_idle       <= (&lane_idle) && !ray_held && !ray_in_pulse && rays_all_out;
+    end
+  end
 
   // read mux; CONTROL reads zero, other offsets read zero and are unmapped
   always_comb begin

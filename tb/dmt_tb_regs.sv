@@ -23,11 +23,29 @@ module dmt_tb_regs
   // rclk cycles that an access may wait for each edge of reg_ack
   int          ack_timeout = 64;
 
-  // core cycle at which the last request was raised
+  // core cycles of the last request: its raise, the first rclk edge that sees it, and the
+  // rclk edge that sees its reg_ack
   longint      raise_cycle = 0;
+  longint      seen_cycle = 0;
+  longint      ack_cycle = 0;
+  bit          seen = 1'b0;
+  bit          taken = 1'b0;
 
   // accesses completed
   int          accesses = 0;
+
+  // the last access completed, for the checks that watch accesses
+  logic        done_write = 1'b0;
+  logic [11:0] done_address = '0;
+  logic [31:0] done_data = '0;
+  longint      done_raise_cycle = 0;
+  longint      done_seen_cycle = 0;
+  longint      done_ack_cycle = 0;
+
+  // The bench's runs and its STATUS poller share the port. An access holds it from its raise
+  // to the fall of reg_ack; the poller raises nothing while an access of a run waits for it.
+  bit          port_busy = 1'b0;
+  int          port_waiting = 0;
 
   initial begin
     reg_req   = 1'b0;
@@ -36,14 +54,49 @@ module dmt_tb_regs
     reg_wdata = '0;
   end
 
-  // Raises a request at once; called on a falling edge of rclk, or while rclk is stopped.
+  // Raises a request at once, or at the first falling edge of rclk with the port free; called
+  // on a falling edge of rclk, or while rclk is stopped.
   task automatic raise(input logic write, input logic [11:0] address, input logic [31:0] data);
+    if (port_busy) begin
+      port_waiting++;
+      while (port_busy) begin
+        @(negedge rclk);
+      end
+      port_waiting--;
+    end
+    port_busy   = 1'b1;
     reg_we      = write;
     reg_addr    = address;
     reg_wdata   = data;
     reg_req     = 1'b1;
     raise_cycle = cycle;
+    seen        = 1'b0;
+    taken       = 1'b0;
   endtask
+
+  // The rclk domain leaves reset at the second rclk edge after rst_n rises (interface, Reset),
+  // so a request can first be seen at the third. This matters where rclk is stopped as rst_n
+  // rises and a request waits for it. A request whose read data has not been taken when rst_n
+  // falls is served again after the reset, whatever the block did with it before, so it is
+  // seen anew.
+  int          edges_since_reset = 0;
+
+  always @(posedge rclk or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      edges_since_reset = 0;
+      if (!taken) begin
+        seen = 1'b0;
+      end
+    end else begin
+      if (edges_since_reset < 3) begin
+        edges_since_reset++;
+      end
+      if (reg_req === 1'b1 && !seen && edges_since_reset == 3) begin
+        seen = 1'b1;
+        seen_cycle = cycle;
+      end
+    end
+  end
 
   // Waits for reg_ack, takes reg_rdata, lowers the request and waits for reg_ack to fall.
   task automatic complete(input int timeout, output logic [31:0] data);
@@ -59,6 +112,8 @@ module dmt_tb_regs
       end
     end while (reg_ack !== 1'b1);
     data = reg_rdata;
+    ack_cycle = cycle;
+    taken = 1'b1;
     @(negedge rclk);
     reg_req = 1'b0;
 
@@ -72,6 +127,13 @@ module dmt_tb_regs
         bench_stop();
       end
     end while (reg_ack !== 1'b0);
+    done_write       = reg_we;
+    done_address     = reg_addr;
+    done_data        = data;
+    done_raise_cycle = raise_cycle;
+    done_seen_cycle  = seen_cycle;
+    done_ack_cycle   = ack_cycle;
+    port_busy        = 1'b0;
     accesses++;
   endtask
 

@@ -44,6 +44,10 @@ module dmt_tb_scoreboard
   int           limit_records = 0;
   int           protocol_drops = 0;
 
+  // records taken at the first clk edge in reset, and the last of their cycles
+  int           reset_records = 0;
+  longint       reset_record_cycle = -1;
+
   // flush run: rays accepted from this cycle on, and records sent from this one on,
   // must equal the second image; earlier ones may equal either
   bit           second_image = 1'b0;
@@ -272,11 +276,21 @@ module dmt_tb_scoreboard
   initial begin
     logic [3:0] expected_type;
     int         pending_id;
+    bit         in_reset;
     expected_type = dmt_pkg::BEAT_RAY;
     pending_id = 0;
+    in_reset = 1'b0;
     forever begin
       @(posedge clk);
       if (!rst_n) begin
+        // hit_valid is a register, so a record offered as rst_n falls still transfers at the
+        // first edge in reset; it is checked here, before its ray could count as lost
+        if (!in_reset && hit_valid === 1'b1 && hit_ready === 1'b1) begin
+          check_record(hit_data);
+          reset_records++;
+          reset_record_cycle = cycle;
+        end
+
         // rays without a record are lost in reset
         expected_type = dmt_pkg::BEAT_RAY;
         for (int id = 0; id < ray_count; id++) begin
@@ -310,6 +324,7 @@ module dmt_tb_scoreboard
           protocol_drops++;
         end
       end
+      in_reset = !rst_n;
     end
   end
 
