@@ -878,6 +878,20 @@ def run_special():
                                          fp_vec(vec_scale((-0.3, 0.2, -1.5), 0.5))),
         edge_patch, 0)
 
+    # Empty interval at 0: t_min = +0 with t_max a negative zero or a negative subnormal,
+    # which reads as -0. Both are legal because +0 > -0 is false. The rays from above would
+    # hit the flat patch at t = 5, and the ray from the surface hits it at t = +0.
+    subnormal = 0x80000001
+    for name, t_max in (("t_max = -0 ahead of the flat hit", negative_zero),
+                        ("t_max = -subnormal ahead of the flat hit", subnormal)):
+        add(name, ray(zero, t_max, above, down), flat, 0)
+        result = cases[-1][2]
+        assert not model.record_fields(result["record"])["hit"] and result["steps"] == 1, name
+    add("t_max = -0 from the surface, hit at t = 0",
+        ray(zero, negative_zero, (F(0.3), F(0.1), F(3.0 / 256)), down), flat, 0)
+    fields = model.record_fields(cases[-1][2]["record"])
+    assert fields["hit"] and fields["t"] == zero, fields
+
     run.cases = cases
     return run
 

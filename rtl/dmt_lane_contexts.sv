@@ -206,9 +206,12 @@ module dmt_lane_contexts
   assert property (@(posedge clk) disable iff (rst)
                    !(pending_valid && result_valid && result_context == pending_context));
 
-  // t_max and accepted hits are never negative
+  // t_max and accepted hits are never below zero. A legal t_max may be a negative zero
+  // or subnormal, which reads as zero; t_best keeps bits 30:0, so it is stored as zero
+  // or a positive subnormal.
   assert property (@(posedge clk) disable iff (rst)
-                   result_take || t_write_root || pending_write |-> !t_write_value[31]);
+                   result_take || t_write_root || pending_write
+                   |-> !t_write_value[31] || t_write_value[30:23] == 8'd0);
 
   // outstanding leaves of the two contexts that change: one gets leaves, one a result
   logic [5:0] outstanding_leaves;
