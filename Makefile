@@ -34,12 +34,15 @@
 #   make grid-power-bad       the power script stopping on bad runs, as it must
 #   make grid-goal-ir         the routed grid solved at the goal rate's instance powers
 #   make grid-goal-ir-bad     the solve stopping on a bad power table, as it must
-#   make eco-idle             change 1.1 (STATUS.idle) as an ECO on the routed layout, in build/idle
-#   make idle-picture         the ECO's new cells, rerouted nets and swept gates on the
-#                             routed layout, doc/idle_eco.png
-#   make idle-picture-bad     the same picture stopping on 1.0's DEF as the ECO's, as it must
-#   make idle-regs-bench      the register unit's own bench of change 1.1 (SIM as for idle-bench)
-#   make idle-regs-bench-bad  the same bench failing on release 1.0's register unit, as it must
+#   make reset-bench        the register port's crossing across a reset of one or both
+#                             domains, from power-up (SIM as for the bench)
+#   make reset-bench-bad    the same bench failing on the crossing without its reset
+#                             holds, as it must
+#   make regs-bench         the register unit's own bench
+#   make idle-bench-bad     the top-level bench failing its idle checks on the register
+#                             unit and ingress before change 1.1, as it must
+#   make idle-regs-bench-bad
+#                             the register unit's own bench failing the same way, as it must
 
 LANES       ?= 1
 SCAN_CHAINS ?= 60
@@ -58,35 +61,58 @@ include tools/handoff.mk
 
 # The placed slack at SS: negative slack fails unless signoff/pending lists it.
 check-slack: place
-	@python3 scripts/check_slack.py $(LOGS)/3_2_place.log signoff/pending
+	@python3 scripts/check_slack.py placed $(LOGS)/3_2_place.log signoff/pending
 
 # The slack check must fail on a placed log with negative slack.
 check-slack-bad:
-	@if python3 scripts/check_slack.py tests/cases/slack/negative_setup.log /dev/null; then \
+	@if python3 scripts/check_slack.py placed tests/cases/slack/negative_setup.log /dev/null; then \
 	    echo "check-slack-bad: the check passed negative slack"; exit 1; \
 	else \
 	    echo "check-slack-bad: the check failed on negative slack, as it must"; \
 	fi
 
+# The slack check must fail on a placed log whose setup figure has no value.
+check-slack-blank-bad:
+	@if out=$$(python3 scripts/check_slack.py placed tests/cases/slack/blank_setup.log /dev/null); then \
+	    echo "$$out"; echo "check-slack-blank-bad: the check passed a placed log without setup slack"; exit 1; \
+	fi; \
+	echo "$$out"; \
+	echo "$$out" | grep -q "FAIL, setup_worst_slack_ps has no value" || \
+	    { echo "check-slack-blank-bad: the check failed without naming setup_worst_slack_ps"; exit 1; }; \
+	echo "check-slack-blank-bad: the check failed on the blank setup figure, as it must"
+
 # The routed design's slack, router markers and wiring faults: each fails
 # unless signoff/pending lists it.
 check-route: final
-	@python3 scripts/check_slack.py $(LOGS)/6_1_final.log signoff/pending
+	@python3 scripts/check_slack.py routed $(LOGS)/6_1_final.log signoff/pending
 
 # The same check must fail on a routed log with markers, faults and negative hold.
 check-route-bad:
-	@if python3 scripts/check_slack.py tests/cases/slack/bad_route.log /dev/null; then \
+	@if python3 scripts/check_slack.py routed tests/cases/slack/bad_route.log /dev/null; then \
 	    echo "check-route-bad: the check passed a bad route"; exit 1; \
 	else \
 	    echo "check-route-bad: the check failed on the bad route, as it must"; \
 	fi
 
+# The same check must fail on a routed log whose slack figures have no value,
+# as the flow prints them when the timer's report gives no slack.
+check-route-blank-bad:
+	@if out=$$(python3 scripts/check_slack.py routed tests/cases/slack/blank_route_slack.log /dev/null); then \
+	    echo "$$out"; echo "check-route-blank-bad: the check passed a routed log without slack"; exit 1; \
+	fi; \
+	echo "$$out"; \
+	for figure in setup_worst_slack_ss_ps hold_worst_slack_ss_ps hold_worst_slack_ff_ps; do \
+	    echo "$$out" | grep -q "FAIL, $$figure has no value" || \
+	        { echo "check-route-blank-bad: the check failed without naming $$figure"; exit 1; }; \
+	done; \
+	echo "check-route-blank-bad: the check failed on the three blank slack figures, as it must"
+
 # Everything that CI runs on a landing, in two halves side by side. The
-# function half: the sign-off command's function checks of the release and of
-# change 1.1's patched copy, the patched bench's bad case on the release's RTL,
-# the register unit's own bench of the change with its bad case,
-# the bench's bad cases, the loss tables of the rate runs, the row and frame
-# checks, and the power script's bad cases. The layout half: the flow at full
+# function half: the sign-off command's function checks, the bench's bad
+# cases, the register unit's own bench, the idle checks' bad cases on the RTL
+# before change 1.1, the reset bench of the register port with its bad case,
+# the loss tables of the rate runs, the row and frame checks, and the power
+# script's bad cases. The layout half: the flow at full
 # size through routing and GDS, the early sign-off checks on the placed design,
 # the floorplan, slack, route, clock, scan enable, scan reorder, clock trunk, Vt
 # and lane stage checks with their bad cases, the hold-buffer breakdown, the
@@ -99,10 +125,9 @@ ci:
 
 ci-function:
 	signoff run signoff/dmt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
-	$(MAKE) -j 1 idle-copy
-	signoff run signoff/dmt_idle.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_idle
 	$(MAKE) -j 1 idle-bench-bad bench-progress-bad bench-limitdrop-bad
-	$(MAKE) -j 1 idle-regs-bench idle-regs-bench-bad
+	$(MAKE) -j 1 regs-bench idle-regs-bench-bad
+	$(MAKE) -j 1 reset-bench reset-bench-bad
 	$(MAKE) -j 1 losses losses-bad
 	$(MAKE) -j 1 rows rows-bad
 	$(MAKE) -j 1 frames frames-bad
@@ -111,9 +136,9 @@ ci-function:
 ci-layout:
 	$(MAKE) -j 1 place
 	$(MAKE) -j 1 early
-	$(MAKE) -j 1 check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad
+	$(MAKE) -j 1 check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad check-slack check-slack-bad check-slack-blank-bad
 	$(MAKE) -j 1 gds
-	$(MAKE) -j 1 check-route check-route-bad clock-report clock-report-bad clock-report-taps
+	$(MAKE) -j 1 check-route check-route-bad check-route-blank-bad clock-report clock-report-bad clock-report-taps
 	$(MAKE) -j 1 scan-enable-slew scan-enable-slew-bad scan-reorder-bad trunk-bad hold-breakdown
 	$(MAKE) -j 1 check-vt check-vt-bad lane-stages lane-stages-bad
 	$(MAKE) -j 1 equiv equiv-bad
@@ -141,7 +166,89 @@ bench-limitdrop-bad:
 
 .PHONY: bench-progress-bad bench-limitdrop-bad
 
-.PHONY: check-slack check-slack-bad check-route check-route-bad ci ci-function ci-layout
+.PHONY: check-slack check-slack-bad check-slack-blank-bad check-route check-route-bad check-route-blank-bad ci ci-function ci-layout
+
+# ---------------------------------------------------------------- register unit and reset
+
+# The register unit's own bench (tests/io/regs_tb.sv).
+regs-bench:
+	tools/run_unit_bench.sh $(SIM) tests/io/regs.f tb build/regs/$(SIM)
+
+# The idle checks of both benches must fail on the register unit and ingress as
+# they were before change 1.1. build/before_idle holds a copy of the RTL with
+# eco/idle/rtl.patch taken out, and file lists and a bench script that read it;
+# the benches themselves are the repository's.
+BEFORE_IDLE := build/before_idle
+SIM         ?= verilator
+
+$(BEFORE_IDLE)/copied: $(wildcard rtl/*.sv) eco/idle/rtl.patch tb/dmt_tb.f tests/io/regs.f tests/run_bench.sh
+	rm -rf $(BEFORE_IDLE)
+	mkdir -p $(BEFORE_IDLE)/tests
+	cp -r rtl $(BEFORE_IDLE)/
+	patch -s -R -p1 --no-backup-if-mismatch -d $(BEFORE_IDLE) < eco/idle/rtl.patch
+	sed 's#^rtl/#$(BEFORE_IDLE)/rtl/#' tb/dmt_tb.f > $(BEFORE_IDLE)/dmt_tb.f
+	sed 's#^rtl/#$(BEFORE_IDLE)/rtl/#' tests/io/regs.f > $(BEFORE_IDLE)/regs.f
+	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(BEFORE_IDLE)/dmt_tb.f#' \
+	    -e 's#build/bench/#$(BEFORE_IDLE)/bench/#' tests/run_bench.sh > $(BEFORE_IDLE)/tests/run_bench.sh
+	chmod +x $(BEFORE_IDLE)/tests/run_bench.sh
+	touch $@
+
+idle-bench-bad: $(BEFORE_IDLE)/copied
+	@$(BEFORE_IDLE)/tests/run_bench.sh $(SIM) > $(BEFORE_IDLE)/bench-bad.log 2>&1; \
+	cat $(BEFORE_IDLE)/bench-bad.log; \
+	if ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(BEFORE_IDLE)/bench-bad.log; then \
+	    echo "idle-bench-bad: no run failed on the RTL before change 1.1"; exit 1; \
+	fi; \
+	if grep '^FAIL' $(BEFORE_IDLE)/bench-bad.log | grep -v 'BENCH FAIL idle'; then \
+	    echo "idle-bench-bad: the runs above failed on another check"; exit 1; \
+	fi; \
+	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(BEFORE_IDLE)/bench-bad.log) runs on the RTL before change 1.1, as it must"
+
+# Every FAIL line but the bench's count of errors must be an idle check's.
+idle-regs-bench-bad: $(BEFORE_IDLE)/copied
+	@if tools/run_unit_bench.sh $(SIM) $(BEFORE_IDLE)/regs.f tb $(BEFORE_IDLE)/regs/$(SIM) \
+	        > $(BEFORE_IDLE)/regs-bad.log 2>&1; then \
+	    cat $(BEFORE_IDLE)/regs-bad.log; echo "idle-regs-bench-bad: the bench passed the register unit before change 1.1"; exit 1; \
+	fi; \
+	cat $(BEFORE_IDLE)/regs-bad.log; \
+	if ! grep -q '^  FAIL idle' $(BEFORE_IDLE)/regs-bad.log; then \
+	    echo "idle-regs-bench-bad: the bench failed, but on no idle check"; exit 1; \
+	fi; \
+	if grep '^  FAIL' $(BEFORE_IDLE)/regs-bad.log | grep -v -e '^  FAIL idle' -e '^  FAIL [0-9]* errors$$'; then \
+	    echo "idle-regs-bench-bad: the lines above are failures of other checks"; exit 1; \
+	fi; \
+	echo "idle-regs-bench-bad: $$(grep -c '^  FAIL idle' $(BEFORE_IDLE)/regs-bad.log) idle checks failed on the register unit before change 1.1, as they must"
+
+.PHONY: regs-bench idle-bench-bad idle-regs-bench-bad
+
+# The reset bench (tb/dmt_reset_tb.sv, tests/run_reset.sh): each case of a reset with one
+# clock stopped or a short pulse of rst_n, over eight power-up states, in SIM (verilator or
+# fourstate). reset-bench-bad runs it on a copy of the RTL with the reset holds of the
+# register port's crossing taken out (tests/cases/reset/unmasked.patch) and passes only when
+# every case fails in some state and every failure is one of the case's own checks.
+RESET_DIR := build/reset
+
+reset-bench:
+	RESET_BUILD=$(RESET_DIR) tests/run_reset.sh $(SIM)
+
+reset-bench-bad:
+	@rm -rf $(RESET_DIR)/unmasked && mkdir -p $(RESET_DIR)/unmasked && cp -r rtl $(RESET_DIR)/unmasked/ && \
+	patch -s -p1 --no-backup-if-mismatch -d $(RESET_DIR)/unmasked < tests/cases/reset/unmasked.patch && \
+	grep -v '^tb/' tb/dmt_reset_tb.f | sed 's#^rtl/#$(RESET_DIR)/unmasked/rtl/#' > $(RESET_DIR)/unmasked/unmasked.f
+	@RESET_BUILD=$(RESET_DIR) tests/run_reset.sh $(SIM) $(RESET_DIR)/unmasked/unmasked.f > $(RESET_DIR)/bad-$(SIM).log 2>&1; \
+	cat $(RESET_DIR)/bad-$(SIM).log; \
+	if ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(RESET_DIR)/bad-$(SIM).log; then \
+	    echo "reset-bench-bad: no run failed without the holds"; exit 1; \
+	fi; \
+	if grep '^case .*: [0-9]* runs, 0 failed$$' $(RESET_DIR)/bad-$(SIM).log; then \
+	    echo "reset-bench-bad: the cases above passed in every state without the holds"; exit 1; \
+	fi; \
+	if grep '^FAIL' $(RESET_DIR)/bad-$(SIM).log | grep -v -E '^FAIL ([A-Za-z0-9]+) lanes=[0-9]+ seed=[0-9]+ +[0-9.]+ s  BENCH FAIL \1: '; then \
+	    echo "reset-bench-bad: the runs above failed on another check"; exit 1; \
+	fi; \
+	echo "reset-bench-bad: $$(grep -c '^FAIL' $(RESET_DIR)/bad-$(SIM).log) runs failed on the case checks without the holds, every case at least once, as they must"
+
+.PHONY: reset-bench reset-bench-bad
 
 # ---------------------------------------------------------------- loss tables of the rate runs
 
@@ -172,12 +279,8 @@ SIGNOFF_RECORD ?= build/signoff/make_signoff.txt
 RELEASE        ?= 0
 SIGNOFF_JOBS   ?= $(THREADS)
 
-# The layout that make signoff judges: change 1.1's ECO on the release's
-# database; SIGNOFF_CHANGE= (empty) judges the release's layout itself.
-SIGNOFF_CHANGE ?= idle
-
 signoff:
-	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE) $(SIGNOFF_JOBS) $(SIGNOFF_CHANGE)
+	scripts/make_signoff.sh $(FLOW_DIR) $(THREADS) $(SIGNOFF_RECORD) $(RELEASE) $(SIGNOFF_JOBS)
 
 .PHONY: signoff
 
@@ -340,142 +443,3 @@ grid-power-bad:
 .PHONY: check-vt check-vt-bad lane-stages lane-stages-bad hold-breakdown grid-power grid-power-bad \
         grid-goal-ir grid-goal-ir-bad
 
-# ---------------------------------------------------------------- change 1.1: STATUS.idle
-
-# Change 1.1 lives in eco/idle as patches to release 1.0's RTL and bench, which stay as they
-# are. idle-copy copies what the bench needs into build/idle and applies the patches there;
-# design.json, the file lists and the bench script of the copy name its files from the
-# repository root, where the bench also finds tb/vectors. idle-bench runs the twelve bench
-# runs on the copy (SIM=verilator or fourstate). idle-bench-bad runs the patched bench on
-# release 1.0's RTL and passes only when runs fail and every failure is the idle check's.
-# The register unit's own bench (tests/io/regs_tb.sv, run by hand for the release) is
-# patched by eco/idle/regs_tb.patch; idle-regs-bench runs it on the copy's register unit
-# and idle-regs-bench-bad on release 1.0's, where it must fail on its idle checks alone.
-IDLE_DIR     := build/idle
-IDLE_PATCHES := $(wildcard eco/idle/rtl.patch) eco/idle/bench.patch eco/idle/regs_tb.patch
-IDLE_SOURCES := $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.f tb/vectors/*) tests/run_bench.sh design.json \
-                tests/io/regs_tb.sv tests/io/regs.f
-SIM          ?= verilator
-
-idle-copy: $(IDLE_DIR)/copied
-
-# an empty patch file is no change; one that does not apply stops the copy
-# The ECO's results share build/idle, so only the copy's own folders are renewed.
-$(IDLE_DIR)/copied: $(IDLE_SOURCES) $(IDLE_PATCHES)
-	rm -rf $(addprefix $(IDLE_DIR)/,rtl models tb tests design.json copied)
-	mkdir -p $(IDLE_DIR)/tests/io
-	cp -r rtl models tb design.json $(IDLE_DIR)/
-	cp tests/io/regs_tb.sv $(IDLE_DIR)/tests/io/
-	for patch in $(IDLE_PATCHES); do \
-	    [ ! -s $$patch ] || patch -p1 --no-backup-if-mismatch -d $(IDLE_DIR) < $$patch || exit 1; \
-	done
-	sed -i 's#"\(rtl\|models\|tb\)/#"$(IDLE_DIR)/\1/#' $(IDLE_DIR)/design.json
-	sed 's#^tb/#$(IDLE_DIR)/tb/#' tb/dmt_tb.f > $(IDLE_DIR)/tb/dmt_tb_release.f
-	sed -i 's#^\(rtl\|models\|tb\)/#$(IDLE_DIR)/\1/#' $(IDLE_DIR)/tb/dmt_tb.f
-	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(IDLE_DIR)/tb/dmt_tb.f#' \
-	    -e 's#build/bench/#$(IDLE_DIR)/bench/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench.sh
-	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(IDLE_DIR)/tb/dmt_tb_release.f#' \
-	    -e 's#build/bench/#$(IDLE_DIR)/bench-release/#' tests/run_bench.sh > $(IDLE_DIR)/tests/run_bench_release.sh
-	sed 's#^\(rtl\|tests\)/#$(IDLE_DIR)/\1/#' tests/io/regs.f > $(IDLE_DIR)/tests/io/regs.f
-	sed 's#^tests/#$(IDLE_DIR)/tests/#' tests/io/regs.f > $(IDLE_DIR)/tests/io/regs_release.f
-	chmod +x $(IDLE_DIR)/tests/*.sh
-	touch $@
-
-idle-bench: idle-copy
-	$(IDLE_DIR)/tests/run_bench.sh $(SIM)
-
-idle-bench-bad: idle-copy
-	@$(IDLE_DIR)/tests/run_bench_release.sh $(SIM) > $(IDLE_DIR)/bench-bad.log 2>&1; \
-	cat $(IDLE_DIR)/bench-bad.log; \
-	if ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(IDLE_DIR)/bench-bad.log; then \
-	    echo "idle-bench-bad: no run failed on release 1.0's RTL"; exit 1; \
-	fi; \
-	if grep '^FAIL' $(IDLE_DIR)/bench-bad.log | grep -v 'BENCH FAIL idle'; then \
-	    echo "idle-bench-bad: the runs above failed on another check"; exit 1; \
-	fi; \
-	echo "idle-bench-bad: the idle check failed $$(grep -c '^FAIL' $(IDLE_DIR)/bench-bad.log) runs on release 1.0's RTL, as it must"
-
-idle-regs-bench: idle-copy
-	tools/run_unit_bench.sh $(SIM) $(IDLE_DIR)/tests/io/regs.f tb $(IDLE_DIR)/regs/$(SIM)
-
-# Every FAIL line but the bench's count of errors must be an idle check's.
-idle-regs-bench-bad: idle-copy
-	@if tools/run_unit_bench.sh $(SIM) $(IDLE_DIR)/tests/io/regs_release.f tb $(IDLE_DIR)/regs-release/$(SIM) \
-	        > $(IDLE_DIR)/regs-bad.log 2>&1; then \
-	    cat $(IDLE_DIR)/regs-bad.log; echo "idle-regs-bench-bad: the bench passed release 1.0's register unit"; exit 1; \
-	fi; \
-	cat $(IDLE_DIR)/regs-bad.log; \
-	if ! grep -q '^  FAIL idle' $(IDLE_DIR)/regs-bad.log; then \
-	    echo "idle-regs-bench-bad: the bench failed, but on no idle check"; exit 1; \
-	fi; \
-	if grep '^  FAIL' $(IDLE_DIR)/regs-bad.log | grep -v -e '^  FAIL idle' -e '^  FAIL [0-9]* errors$$'; then \
-	    echo "idle-regs-bench-bad: the lines above are failures of other checks"; exit 1; \
-	fi; \
-	echo "idle-regs-bench-bad: $$(grep -c '^  FAIL idle' $(IDLE_DIR)/regs-bad.log) idle checks failed on release 1.0's register unit, as they must"
-
-.PHONY: idle-copy idle-bench idle-bench-bad idle-regs-bench idle-regs-bench-bad
-
-# The change as an ECO on 1.0's routed database (eco/idle/eco.tcl): synthesis of
-# the patched copy, the new cone of u_regs.status_idle copied in, placed, repaired
-# and routed with every other wire held, then the final files, the clock report
-# before and after, and the change's figures (build/idle/reports/figures.txt).
-IDLE_FINAL := $(IDLE_DIR)/final
-IDLE_INPUTS := tools/synth.tcl $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/dmt.spef \
-    eco/idle/eco.tcl eco/idle/cone.tcl eco/idle/cone.patch eco/idle/cone.sdc eco/idle/route.tcl \
-    flow/lib/gds.tcl scripts/clock_report.tcl $(BACKEND_COMMON)
-IDLE_OUTPUTS := $(IDLE_DIR)/synth/dmt.v $(IDLE_DIR)/reports/figures.txt \
-    $(addprefix $(IDLE_FINAL)/dmt.,odb def v spef gds)
-
-# The patched RTL, packages first, as RTL_FILES orders the release's; the cone's
-# synthesis reads a copy of it with eco/idle/cone.patch.
-eco-idle: gds idle-copy
-	@rm -rf $(IDLE_DIR)/cone && mkdir -p $(IDLE_DIR)/cone && cp -r $(IDLE_DIR)/rtl $(IDLE_DIR)/cone/ && \
-	patch -s -p1 --no-backup-if-mismatch -d $(IDLE_DIR)/cone < eco/idle/cone.patch && \
-	cat flow/dmt.sdc eco/idle/cone.sdc > $(IDLE_DIR)/cone/cone.sdc
-	@rtl="$$(ls $(IDLE_DIR)/rtl/*_pkg.sv | LC_ALL=C sort) $$(ls $(IDLE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort)"; \
-	DMT_IN=$(FINAL_DB) DMT_OUT=$(IDLE_FINAL)/dmt.odb DMT_REPORTS=$(IDLE_DIR)/reports \
-	    DMT_IDLE=$(IDLE_DIR) DMT_IDLE_RTL_FILES="$$rtl" DMT_CONE_RTL_FILES="$$(echo $$rtl | sed 's#$(IDLE_DIR)/rtl/#$(IDLE_DIR)/cone/rtl/#g')" \
-	    DMT_CONE_SDC=$(IDLE_DIR)/cone/cone.sdc \
-	    DMT_START_DEF=$(FINAL_DEF) DMT_START_SPEF=$(FINAL_DIR)/dmt.spef \
-	    DMT_SYNTHESIS="$(SYNTHESIS)" DMT_ROUTER="$(ROUTER_SCRIPT)" DMT_SYNTH_NOTES="$(SYNTH_NOTES)" DMT_SYNTH_DROPPED="$(SYNTH_DROPPED)" \
-	    $(RUN_STAGE) idle_eco $(IDLE_DIR)/stamps $(IDLE_DIR)/logs/idle_eco.log \
-	    "$$rtl $(IDLE_INPUTS)" "$(IDLE_OUTPUTS)" "$(SETTINGS)" \
-	    $(ROUTER_SCRIPT) eco/idle/eco.tcl
-	@cat $(IDLE_DIR)/reports/figures.txt
-
-.PHONY: eco-idle
-
-# The ECO as a picture (eco/idle/picture.py, KLayout): the routed block dimmed, the
-# new cells, the rerouted nets, the swept gates at their 1.0 place and the leaf
-# registers named. Each input can be pointed at another build's file.
-IDLE_PICTURE           := doc/idle_eco.png
-IDLE_PICTURE_ECO_DEF   ?= $(IDLE_FINAL)/dmt.def
-IDLE_PICTURE_START_DEF ?= $(FINAL_DEF)
-IDLE_PICTURE_FIGURES   ?= $(IDLE_DIR)/reports/figures.txt
-IDLE_PICTURE_LOG       ?= $(IDLE_DIR)/logs/idle_eco.log
-IDLE_PICTURE_PYTHON    := $(or $(PYTHON_EXE),python3)
-
-idle-picture:
-	@for file in $(IDLE_PICTURE_ECO_DEF) $(IDLE_PICTURE_START_DEF) $(IDLE_PICTURE_FIGURES) $(IDLE_PICTURE_LOG); do \
-	    test -f $$file || { echo "idle-picture: no $$file; make eco-idle first"; exit 1; }; \
-	done
-	@lefs="$$(echo 'source $(DMT_BLOCK)/setup.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)"; \
-	test -n "$$lefs" || { echo "idle-picture: no LEF files from $(DMT_BLOCK)/setup.tcl"; exit 1; }; \
-	$(IDLE_PICTURE_PYTHON) eco/idle/picture.py $(IDLE_PICTURE_ECO_DEF) $(IDLE_PICTURE_START_DEF) \
-	    $(IDLE_PICTURE_FIGURES) $(IDLE_PICTURE_LOG) $(IDLE_PICTURE) $$lefs
-
-# The picture must stop on 1.0's DEF given as the ECO's, which has no new cell.
-idle-picture-bad:
-	@mkdir -p $(IDLE_DIR)
-	@if $(MAKE) --no-print-directory idle-picture IDLE_PICTURE_ECO_DEF=$(IDLE_PICTURE_START_DEF) \
-	        IDLE_PICTURE=$(IDLE_DIR)/idle_eco_bad.png > $(IDLE_DIR)/idle_picture_bad.log 2>&1; then \
-	    echo "idle-picture-bad: the picture was drawn with 1.0's DEF as the ECO's"; exit 1; \
-	fi
-	@grep -q "^idle-picture: no new cell" $(IDLE_DIR)/idle_picture_bad.log \
-	    || { cat $(IDLE_DIR)/idle_picture_bad.log; echo "idle-picture-bad: the picture stopped for another reason"; exit 1; }
-	@echo "$$(grep '^idle-picture: no new cell' $(IDLE_DIR)/idle_picture_bad.log)"
-	@echo "idle-picture-bad: the picture stopped on 1.0's DEF as the ECO's, as it must"
-
-.PHONY: idle-picture idle-picture-bad
-
-include tools/idle_measures.mk

@@ -53,11 +53,11 @@ module dmt_regs
   localparam int STEP_COUNT_W = $clog2(LANES + 1);
 
   // rclk side
-  logic                    request_level;
+  logic                    request_out;
   logic                    held_write;
   logic [11:0]             held_address;
   logic [STEP_LIMIT_W-1:0] held_write_data;
-  logic                    done_level;
+  logic                    done_out;
   logic [31:0]             read_data_hold;
 
   dmt_regs_port u_port (
@@ -69,11 +69,11 @@ module dmt_regs
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .request_level   (request_level),
+    .request_out     (request_out),
     .held_write      (held_write),
     .held_address    (held_address),
     .held_write_data (held_write_data),
-    .done_level      (done_level),
+    .done_level      (done_out),
     .read_data_hold  (read_data_hold)
   );
 
@@ -82,12 +82,13 @@ module dmt_regs
 
   dmt_sync2 u_request_sync (
     .clk (clk),
-    .d   (request_level),
+    .d   (request_out),
     .q   (request_sync)
   );
 
   // One access per request: done rises with the access and falls when the request
   // has gone. In reset done stays low, so a held request is served after reset.
+  logic done_level;
   logic access;
   logic access_write;
   logic access_read;
@@ -105,6 +106,9 @@ module dmt_regs
       done_level <= 1'b0;
     end
   end
+
+  // done reads low for as long as rst is high, without a clk edge
+  assign done_out = done_level && !rst;
 
   // write decode
   logic select_control;

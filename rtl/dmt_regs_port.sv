@@ -18,7 +18,7 @@ module dmt_regs_port
   output logic [31:0]             reg_rdata,
 
   // crossing to the clk side: a request level and the fields it qualifies
-  output logic                    request_level,
+  output logic                    request_out,
   output logic                    held_write,
   output logic [11:0]             held_address,
   output logic [STEP_LIMIT_W-1:0] held_write_data,
@@ -28,7 +28,9 @@ module dmt_regs_port
   input  logic [31:0]             read_data_hold
 );
 
-  // request level into the synchroniser straight from a flop
+  // request level into the synchroniser from a flop
+  logic request_level;
+
   always_ff @(posedge rclk) begin
     if (rrst) begin
       request_level <= 1'b0;
@@ -36,6 +38,14 @@ module dmt_regs_port
       request_level <= reg_req;
     end
   end
+
+  // The level and the acknowledge read low for as long as rrst is high, since rst_n
+  // sets rrst at once and the other domain may leave reset before any rclk edge,
+  // or with rclk stopped.
+  logic acknowledge;
+
+  assign request_out = request_level && !rrst;
+  assign reg_ack     = acknowledge && !rrst;
 
   // The requester holds the fields from the request until the acknowledge, and the
   // clk side reads them only in its access, which comes before the acknowledge.
@@ -57,9 +67,9 @@ module dmt_regs_port
   // acknowledge follows the done level
   always_ff @(posedge rclk) begin
     if (rrst) begin
-      reg_ack <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
-      reg_ack <= done_sync;
+      acknowledge <= done_sync;
     end
   end
 
@@ -67,7 +77,7 @@ module dmt_regs_port
   always_ff @(posedge rclk) begin
     if (rrst) begin
       reg_rdata <= '0;
-    end else if (done_sync && !reg_ack) begin
+    end else if (done_sync && !acknowledge) begin
       reg_rdata <= read_data_hold;
     end
   end

@@ -3,7 +3,7 @@
 # run, then the project's own measures. Every step runs, so that one miss does
 # not hide the next; the script exits 1 if any step failed.
 #
-#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD [RELEASE] [JOBS] [CHANGE]
+#   scripts/make_signoff.sh FLOW_DIR THREADS RECORD [RELEASE] [JOBS]
 #
 # THREADS is the flow's thread count (4 or 8, part of every stage's key, so
 # that the layout repeats); JOBS, THREADS unless given, is the sign-off run's
@@ -13,11 +13,6 @@
 # RELEASE=1 runs the sign-off step with --release in place of --record: the
 # release bars, any open item failing, and the figures held to the committed
 # record (runs/signoff.csv) of an earlier make signoff.
-# CHANGE names an ECO on the routed layout (idle: change 1.1, eco/idle). The
-# release's database is built first, then the ECO; the change's hand-off
-# views, its sign-off configuration (signoff/dmt_CHANGE.toml) and the own
-# measures then judge the ECO's layout. Without CHANGE the release's layout
-# is judged.
 
 set -u
 
@@ -26,7 +21,6 @@ threads=$2
 record=$3
 release=${4:-0}
 jobs=${5:-$threads}
-change=${6:-}
 release_flag=(--record)
 if [ "$release" = 1 ]; then
     release_flag=(--release)
@@ -84,39 +78,21 @@ run_step() {
 
 # The hand-off views go before the sign-off run, which compares the
 # committed views with them ([[rebuilt]]).
-if [ -z "$change" ]; then
-    config=signoff/dmt.toml
-    layout=$flow_dir/final/dmt
-    run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
-    run_step handoff           make FLOW_DIR="$flow_dir" handoff
-    run_step signoff           signoff run "$config" -j "$jobs" "${release_flag[@]}" -D layout="$layout"
-    run_step check-route       make FLOW_DIR="$flow_dir" check-route
-    run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
-    run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
-    run_step clock             make FLOW_DIR="$flow_dir" clock-report clock-report-bad clock-report-taps trunk-bad hold-breakdown
-    run_step vt-and-stages     make FLOW_DIR="$flow_dir" check-vt check-vt-bad lane-stages lane-stages-bad
-    run_step handoff-checks    make FLOW_DIR="$flow_dir" handoff-check handoff-check-bad handoff-review handoff-review-bad
-    # The grid at the goal rate's power: the routed grid solved at the whole
-    # run's instance powers and at those powers scaled to the goal rate
-    # (specification, Power grid); an estimate beside the ir check.
-    run_step grid              make FLOW_DIR="$flow_dir" GRID_RUN=build/signoff/dmt grid-power grid-power-bad grid-goal-ir grid-goal-ir-bad
-else
-    # The ECO's measures read build/$change/flow, a flow folder of links to
-    # its layout; the release's flow folder must be build/flow for the ECO.
-    config=signoff/dmt_$change.toml
-    layout=build/$change/final/dmt
-    measure=(make "$change-measure")
-    run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
-    run_step eco               make FLOW_DIR="$flow_dir" THREADS="$threads" "eco-$change"
-    run_step handoff           make "$change-handoff"
-    run_step signoff           signoff run "$config" -j "$jobs" "${release_flag[@]}"
-    run_step check-route       "${measure[@]}" MEASURE="check-route"
-    run_step scan              "${measure[@]}" MEASURE="scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad"
-    run_step clock             "${measure[@]}" MEASURE="clock-report clock-report-bad clock-report-taps hold-breakdown"
-    run_step vt-and-stages     "${measure[@]}" MEASURE="check-vt check-vt-bad lane-stages lane-stages-bad"
-    run_step handoff-checks    "${measure[@]}" MEASURE="handoff-check handoff-check-bad handoff-review handoff-review-bad"
-    run_step grid              "${measure[@]}" MEASURE="grid-power grid-power-bad grid-goal-ir grid-goal-ir-bad" GRID_RUN="build/signoff/dmt_$change"
-fi
+config=signoff/dmt.toml
+layout=$flow_dir/final/dmt
+run_step flow              make FLOW_DIR="$flow_dir" THREADS="$threads" gds
+run_step handoff           make FLOW_DIR="$flow_dir" handoff
+run_step signoff           signoff run "$config" -j "$jobs" "${release_flag[@]}" -D layout="$layout"
+run_step check-route       make FLOW_DIR="$flow_dir" check-route check-route-bad check-route-blank-bad
+run_step check-floorplan   make FLOW_DIR="$flow_dir" check-floorplan check-floorplan-bad check-floorplan-chain-bad check-floorplan-utilization-bad check-floorplan-reset-sync-bad
+run_step scan              make FLOW_DIR="$flow_dir" scan-flush scan-flush-bad scan-enable-slew scan-enable-slew-bad scan-reorder-bad
+run_step clock             make FLOW_DIR="$flow_dir" clock-report clock-report-bad clock-report-taps trunk-bad hold-breakdown
+run_step vt-and-stages     make FLOW_DIR="$flow_dir" check-vt check-vt-bad lane-stages lane-stages-bad
+run_step handoff-checks    make FLOW_DIR="$flow_dir" handoff-check handoff-check-bad handoff-review handoff-review-bad
+# The grid at the goal rate's power: the routed grid solved at the whole
+# run's instance powers and at those powers scaled to the goal rate
+# (specification, Power grid); an estimate beside the ir check.
+run_step grid              make FLOW_DIR="$flow_dir" GRID_RUN=build/signoff/dmt grid-power grid-power-bad grid-goal-ir grid-goal-ir-bad
 
 verdict_line=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 if [ -z "$verdict_line" ]; then
@@ -136,7 +112,6 @@ esac
     echo "commit       $commit"
     echo "threads      $threads (flow), -j $jobs (sign-off run)"
     echo "release      $([ "$release" = 1 ] && echo "yes (--release)" || echo no)"
-    echo "change       ${change:-none (release layout)}"
     echo "config       $config"
     echo "layout       $layout"
     echo "date         $(date -u '+%Y-%m-%d %H:%M UTC')"

@@ -103,7 +103,7 @@ reason = "scan chains are swapped and stitched after the floorplan and global pl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion at the pin, a two-flop synchroniser per clock domain"
+reason = "rst_n sets a two-flop synchroniser per clock domain at once and each domain leaves reset on its own clock; every other flip-flop resets synchronously on its domain's synchroniser or has no reset, and the register port's request and done levels and reg_ack are held low by that output for as long as it is high"
 
 [[crossing]]
 scheme = "other"
@@ -114,7 +114,14 @@ reason = "in shift mode the reset pin is held inactive by the tester; the synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_port.request_level", "u_regs.done_level"]
-reason = "register port: the 4-phase request level into clk and the done level back into rclk, each through dmt_sync2"
+gated_by = ["u_rst_sync_rclk.rst_out", "u_rst_sync_clk.rst_out"]
+reason = "register port: the 4-phase request level into clk and the done level back into rclk, each through dmt_sync2 and each held low by its own domain's reset synchroniser, so that a domain in reset with its clock stopped sends no level"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_clk.rst_out", "u_rst_sync_rclk.rst_out"]
+modes = ["func"]
+reason = "each domain's reset synchroniser holds the level that its domain sends low, into the other domain's dmt_sync2, for as long as that domain is in reset"
 
 [[crossing]]
 scheme = "qualified"
