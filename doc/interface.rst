@@ -35,15 +35,16 @@ reg_wdata      32    in     rclk     write data
 reg_ack        1     out    rclk     register acknowledge, 4-phase
 reg_rdata      32    out    rclk     read data, valid while reg_ack is high
 scan_en        1     in     --       scan shift enable, low in functional mode
-scan_in        44    in     --       scan chain inputs
-scan_out       44    out    --       scan chain outputs
+scan_in        60    in     --       scan chain inputs
+scan_out       60    out    --       scan chain outputs
 ============== ===== ====== ======== ==================================================
 
 Request link
 ------------
 
 A transfer takes place on a rising edge of clk where req_valid and req_ready are both
-high. req_data[3:0] gives the beat type. A ray takes two beats, the ray beat and then
+high. req_valid, once high, stays high with req_data unchanged until the transfer.
+req_data[3:0] gives the beat type. A ray takes two beats, the ray beat and then
 the triangle beat. The sender may hold req_valid low between them for any time.
 
 Ray beat (type 1):
@@ -93,9 +94,9 @@ cannot take the pair that the block holds: the queue is full, or the pair starts
 triangle and no frame register or frame engine is free (DMT specification, Setup queue
 and frame units). A ray with a NaN or infinite origin or direction component, a NaN t_min or
 t_max, t_min < 0, t_min > t_max, or a zero direction gets a record with status
-bad_ray. A triangle whose frame cannot be inverted gets status degenerate for each of
-its rays. A ray that is both bad and on a degenerate triangle gets bad_ray. t_max may
-be +infinity.
+bad_ray. These checks read a subnormal value as zero of its sign. A triangle whose
+frame cannot be inverted gets status degenerate for each of its rays. A ray that is
+both bad and on a degenerate triangle gets bad_ray. t_max may be +infinity.
 
 Hit link
 --------
@@ -130,7 +131,8 @@ L1 link
 
 The block sends a request for each cache line that it misses, at most 16 outstanding.
 Each response returns one credit. Responses come in request order, one line each,
-and may come in consecutive cycles.
+and may come in consecutive cycles. A request is outstanding from the clk edge that
+sends it, so a response at that edge is taken as its own.
 
 =========== ========= ==========================================================
 Bits        Field     Meaning
@@ -144,11 +146,11 @@ Bits        Field     Meaning
 [47]        parity2   even parity over bits [44:30]
 =========== ========= ==========================================================
 
-The way hint is the set's invalid way, else its least recently used way, unless an
-earlier request of the set still holds that way: a request holds its way until its
-fill has landed and every context that waited on it has used the line once. Two
-outstanding requests of one set never name the same way, and while two requests hold
-both ways of a set no request for a third line of that set is sent.
+The way hint is an invalid way (way 0, where both are), else the set's least recently
+used way, unless an earlier request of the set still holds that way: a request holds
+its way until its fill has landed and every context that waited on it has used the
+line once. Two outstanding requests of one set never name the same way, and while two
+requests hold both ways of a set no request for a third line of that set is sent.
 
 The response data is the line's 64 bytes, byte 0 in bits [7:0]. A response that
 arrives while nothing is outstanding is dropped and sets ERROR.l1_unexpected. A
@@ -157,12 +159,13 @@ the sequence number restart after each reset, so a response to a request from be
 the reset is unexpected.
 
 The L1 side resets with the clk domain: when the clk domain enters reset, the L1
-forgets every request that the block has sent and sends no response to any of them
-after the clk domain leaves reset. A response carries no sequence number, so the
-block cannot tell a late response to a request from before the reset from the
-response to its first request after it; such a response would fill the new
-request's line with the old line's data. The bench's L1 model forgets its
-outstanding requests when rst_n falls (bench reset run).
+forgets every request that the block has sent, including one sent at the first clk
+edge after rst_n falls, and sends no response to any of them after the clk domain
+leaves reset. A response carries no sequence number, so the block cannot tell a late
+response to a request from before the reset from the response to its first request
+after it; such a response would fill the new request's line with the old line's data.
+The bench's L1 model forgets its outstanding requests when rst_n falls (bench reset
+run).
 
 Register port
 -------------
@@ -182,14 +185,16 @@ Offset  Register        Acc  Content
 ======= =============== ==== =====================================================
 0x000   ID              RO   0x444D5400 + LANES
 0x004   CONTROL         WO   bit 0: write 1 to start a flush; reads return 0
-0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle (no ray in a lane; rays
-                             may still wait in the setup queue; change 1.1 makes it
-                             1 only while every accepted ray has its record)
+0x008   STATUS          RO   bit 0 flush_busy; bit 1 idle, 1 only while every
+                             accepted ray has its record
 0x00C   STEP_LIMIT      RW   bits [12:0], steps a ray may take; reset 4096; compared
                              at each commit as count >= STEP_LIMIT, so a write
                              takes effect at each ray's next committed step
-0x010   ERROR           W1C  bit 0 protocol, bit 1 l1_unexpected, bit 2 unmapped
-0x014   RAYS_IN         RO   rays accepted, 32-bit, wraps
+0x010   ERROR           W1C  bit 0 protocol, bit 1 l1_unexpected, bit 2 unmapped;
+                             an event in the cycle of a clearing write leaves the
+                             bit set
+0x014   RAYS_IN         RO   pairs taken by setup, 32-bit, wraps; a pair held in
+                             the ingress is not yet counted
 0x018   RAYS_OUT        RO   records sent
 0x01C   STEPS           RO   bisection steps committed, all lanes
 0x020   L1_REQUESTS     RO   requests sent on the L1 link
@@ -202,9 +207,11 @@ register is ignored and does not set an error.
 A write to CONTROL.flush while a flush is running is ignored. During a flush the
 request link keeps accepting rays, which wait for the flush to end. A ray accepted
 after the flush write gets a record from the memory image that the L1 gives after the
-write. A ray in flight at the write restarts and gets a record from that image too,
-unless its record was already formed and waiting for the hit link, in which case that
-record, from the old image, is sent as it is.
+write. The image behind the L1 changes at the rclk edge that first sees the flush
+write's reg_req high: requests sent before it get the old image, later ones the new.
+A ray in flight at the write restarts and gets a record from that image too, unless
+its record was already formed and waiting for the hit link, in which case that record,
+from the old image, is sent as it is.
 
 Reset
 -----
@@ -219,12 +226,21 @@ Domain in reset       Effect
 clk                   every context is freed and its ray lost without a record;
                       a ray beat held without its triangle beat and the rays in
                       the setup queue are dropped, and a ray beat is expected
-                      next; req_ready and hit_valid are low; l1_req_valid is low
-                      and L1 responses are dropped; the cache is emptied; STEP_LIMIT,
-                      ERROR and the counters take their reset values; no register
-                      access is acknowledged
-rclk                  reg_ack is low; no register access is acknowledged
+                      next; req_ready is low; hit_valid and l1_req_valid fall at
+                      the first clk edge after rst_n falls, where a record offered
+                      can still transfer and a request sent is one that the L1
+                      forgets; L1 responses are dropped; the cache is emptied;
+                      STEP_LIMIT, ERROR and the counters take their reset values;
+                      no register access is acknowledged
+rclk                  reg_ack is low from the fall of rst_n; no register access
+                      is acknowledged or started
 ===================== ============================================================
+
+The register port's levels that cross between the domains, the request level into clk
+and the done level back into rclk, are held low by the sending domain's reset from the
+fall of rst_n, with or without its clock. A domain therefore never acts on the other's
+state from before the reset, and a request that was acknowledged before the reset is
+not served again unless the requester still holds it when both domains have left reset.
 
 The first cycle after a domain leaves reset may carry a transfer: a request beat is
 accepted in it if req_ready is high, and a register request raised in it is served.

@@ -19,7 +19,7 @@ Units
 Unit         Count  Function
 ============ ====== =====================================================================
 dmt_ingress  1      takes the two request beats, checks their types, holds the pair
-dmt_setup    1      queue of eight rays, local frame on frame units of its own, per-ray
+dmt_setup    1      queue of ten rays, local frame on frame units of its own, per-ray
                     coefficients in FP32, one ray every 5 cycles; picks the lane
 dmt_lane     LANES  64 contexts, 13 issue slots, one bisection step issued per cycle
 dmt_xbar     1      lanes-by-banks request crossbar and banks-by-lanes return crossbar
@@ -309,12 +309,13 @@ every commit, so no drop and restart path is built.
 
 When the stack is empty after a commit, the ray ends once its leaves are back.
 
-Each committed step counts one. A commit whose count is at or above STEP_LIMIT is the
-ray's last: the ray takes no more steps, and ends with status step_limit once its
-outstanding leaves are back. The comparison is made at every commit with the value in
-force, so a write that lowers STEP_LIMIT below a ray's count ends that ray at its next
-committed step. A commit that reaches the limit and also empties the stack ends the ray
-with status done, since nothing was left unvisited.
+Each committed step counts one. A step that misses the cache does not commit and is
+not counted. A commit whose count is at or above STEP_LIMIT is the ray's last: the ray
+takes no more steps, and ends with status step_limit once its outstanding leaves are
+back. The comparison is made at every commit with the value in force, so a write that
+lowers STEP_LIMIT below a ray's count ends that ray at its next committed step. A
+commit that reaches the limit and also empties the stack ends the ray with status
+done, since nothing was left unvisited.
 
 Leaf intersection
 -----------------
@@ -522,11 +523,11 @@ Cache and misses
   With no entry, a free entry under the take pointer and a way to reserve, a new entry
   is taken, the context waits on it and its request is sent. One new entry can be
   taken per cycle; a miss that loses that pick is retried.
-* The reserved way is the bank's victim of the set (the invalid way, else the least
-  recently used), or the other way where a held entry keeps the victim. The request
-  carries it as the way hint. A miss with no free entry, or in a set whose two ways
-  held entries both keep, is bounced: the context leaves its slot and is ready, and
-  its next issue looks the line up again.
+* The reserved way is the bank's victim of the set (an invalid way, way 0 where both
+  are, else the least recently used), or the other way where a held entry keeps the
+  victim. The request carries it as the way hint. A miss with no free entry, or in a
+  set whose two ways held entries both keep, is bounced: the context leaves its slot
+  and is ready, and its next issue looks the line up again.
 * An entry is held, and keeps its way, from its request until its fill has landed and
   every context that waited on it has ended its wait. The miss table records each wait
   from a register of the stage-6 answer and ends it from a register of the commit, one
@@ -664,7 +665,11 @@ Reset, test and clock gating
 ----------------------------
 
 * rst_n is asserted asynchronously and released by a two-flop synchroniser in each
-  domain. Every other flip-flop has a synchronous reset or none.
+  domain. Every other flip-flop has a synchronous reset or none. The register port's
+  request level, its done level and reg_ack each pass an AND gate with the inverse of
+  their domain's synchronised reset, so they read low from the fall of rst_n without a
+  clock edge, and a domain held in reset by its stopped clock sends nothing to the
+  other.
 * Each clock gate is a kit ICG cell behind a wrapper. Its enable is the group's
   enable OR the domain's synchronised reset, so gated registers take their reset,
   and its test enable is scan_en.
@@ -721,9 +726,10 @@ reg_*        south     1.6 ns         rclk, mean arrival
 ============ ========= ============== ==============================================
 
 Every port is driven by BUFx2_ASAP7_75t_R and loaded with 10 fF. The crossings between
-clk and rclk (the request and done levels, each through dmt_sync2, and the held
-address, data and read data that they qualify) and rst_n carry a maximum delay of one
-clk period without clock latency and no hold check. No other exception is used.
+clk and rclk (the request and done levels and the resets that hold them low, each
+through dmt_sync2, and the held address, data and read data that they qualify) and
+rst_n carry a maximum delay of one clk period without clock latency and no hold check.
+No other exception is used.
 
 Floorplan
 ---------
