@@ -398,6 +398,33 @@ foreach {ports outside budget} $port_groups {
 set unmended [finish_route]
 stage_figure eco_finish_route_remaining $unmended count
 
+# Rings that the finishing pass keeps because a pin's own metal closes them,
+# as on scan enable leaf nets whose wire meets an SE pin twice: each such net
+# loses its wires and is routed again, which gives it another shape.
+with_output_to_variable wiring_report {check_wiring -verbose}
+set ring_nets {}
+foreach line [split $wiring_report \n] {
+    if {[regexp {^Loop (\S+) } $line -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL" || $net eq ""} {
+            error "eco: ring net $name is not in the design"
+        }
+        if {$net ni $ring_nets} {
+            lappend ring_nets $net
+        }
+    }
+}
+stage_figure eco_ring_nets [llength $ring_nets] count
+
+if {[llength $ring_nets] > 0} {
+    global_route -start_incremental
+    eco_reroute $ring_nets
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_rings.rpt -skip_antennas -verbose 0
+    set unmended [finish_route]
+    stage_figure eco_finish_route_rings_remaining $unmended count
+}
+
 detailed_route -check_only -output_drc $reports/drc_check.rpt
 set violations 0
 set text [open $reports/drc_check.rpt]
