@@ -33,10 +33,12 @@ proc case_mux {flop} {
 }
 
 # The first scan input pin (SI, or a scan mux's B2) that a net reaches
-# through buffers and inverters; empty at a port.
+# through buffers and inverters; empty at a port. A synchroniser's output
+# also drives its domain's reset tree, so the search may pass through
+# thousands of its buffers before it meets the next link of the chain.
 proc case_next_scan_input {net} {
     set queue [list $net]
-    for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+    for {set step 0} {$step < 4096 && [llength $queue]} {incr step} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
