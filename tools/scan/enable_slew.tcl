@@ -47,7 +47,8 @@ set limit 320.0   ;# ps, the kit's limit (constraints, every port)
 set aim   250.0   ;# ps, the tree's design aim: margin for extraction at sign-off
 
 # The tree's nets: the port's and every buffer's output, by their names
-# (flow, scan stitch stage). Level is the buffer level that drives the net.
+# (flow, scan stitch stage), and the nets of the far pins' buffers (flow,
+# ECO stage). Level is the buffer level that drives the net.
 set block [ord::get_db_block]
 set rows {}
 set nets 0
@@ -56,6 +57,8 @@ foreach net [$block getNets] {
     if {$name eq "scan_en"} {
         set level port
     } elseif {[regexp {^scan_en_tree_(spine|[0-9]+)_[0-9]+_out$} $name -> level]} {
+    } elseif {[string match {scan_en_far*} $name]} {
+        set level far
     } else {
         continue
     }
