@@ -128,6 +128,82 @@ foreach iterm [$port_net getITerms] {
 }
 stage_figure eco_clock_root_removed $root_removed count
 
+# Slew at the clock pins: at most 60 ps at every register's clock pin at
+# the typical corner (specification, Clock tree). The tree builder can
+# leave a leaf buffer with a lone far sink: on the routed layout of
+# 39dd81c, the leaf buffer below u_row_b's clock gate drove
+# held_row[0] 84 um away, and sign-off's clocks check read 69.2 ps at its
+# pin at TT. The wire's share of a slew does not fall with the corner, so
+# it is measured at SS: where a clk pin's slew exceeds its driver's by
+# more than eco_clock_wire_slew, the driver's far pins get a buffer midway
+# between the driver and their centre. That layout had one such pin (29.7
+# ps over its driver); every other pin stayed within 12 ps of its driver.
+# The buffer goes in before the skew rounds, which then balance against its
+# delay: put in after them on the layout of a7f1e65, it made its pin the
+# latest by 14 ps and the skew 65.8 ps at SS.
+set dbu [$block getDbUnitsPerMicron]
+set eco_clock_wire_slew 15   ;# ps at SS, the wire's share of a clk pin's slew
+
+proc eco_pin_slew {pin} {
+    return [get_property $pin slew_max]
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set slew_groups [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set wire_slew [expr {[eco_pin_slew $pin] - [eco_pin_slew $driver]}]
+    if {$wire_slew <= $eco_clock_wire_slew} continue
+    puts [format "eco: clock pin %s: %.1f ps of slew over its driver %s" \
+        [get_full_name $pin] $wire_slew [get_full_name $driver]]
+    dict lappend slew_groups [get_full_name $driver] [get_full_name $pin]
+}
+
+set slew_buffers 0
+if {[dict size $slew_groups] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    dict for {driver_name pins} $slew_groups {
+        set driver [$block findITerm [string map {\\ {}} $driver_name]]
+        if {$driver eq "NULL" || $driver eq ""} {
+            error "eco: clock driver $driver_name is not in the design"
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        foreach name $pins {
+            set iterm [$block findITerm [string map {\\ {}} $name]]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2.0 / $dbu}]
+        set net [$driver getNet]
+        eco_reroute [list $net]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_slew -net_name clock_slew
+        $net setDoNotTouch $kept
+        incr slew_buffers
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_clock_slew.rpt -skip_antennas -verbose 0
+}
+stage_figure eco_clock_slew_buffers $slew_buffers count
+
 # Skew: each round measures every clk pin's latency at SS, midway between
 # early and late as the clock report does, and delays the pins that lie
 # more than eco_clock_skew before the latest. Where every pin of the
@@ -150,7 +226,6 @@ proc eco_pin_name {iterm} {
     return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set clock_delays 0
 for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -253,36 +328,40 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
 }
 stage_figure eco_clock_delay_buffers $clock_delays count
 
-# Slew at the clock pins: at most 60 ps at every register's clock pin at
-# the typical corner (specification, Clock tree). The tree builder can
-# leave a leaf buffer with a lone far sink: on the routed layout of
-# 39dd81c, the leaf buffer below u_row_b's clock gate drove
-# held_row[0] 84 um away, and sign-off's clocks check read 69.2 ps at its
-# pin at TT. The wire's share of a slew does not fall with the corner, so
-# it is measured at SS: where a clk pin's slew exceeds its driver's by
-# more than eco_clock_wire_slew, the driver's far pins get a buffer midway
-# between the driver and their centre. That layout had one such pin (29.7
-# ps over its driver); every other pin stayed within 12 ps of its driver.
-set eco_clock_wire_slew 15   ;# ps at SS, the wire's share of a clk pin's slew
 
-proc eco_pin_slew {pin} {
-    return [get_property $pin slew_max]
+# ---------------------------------------------------------------- scan enable
+
+# The scan_en tree is built after the first global placement, and the final
+# placement carries some flops far from their leaf: two lane flops 100 um
+# from theirs gave 374 ps of slew at SE on the layout of a7f1e65, against
+# 320. A leaf's SE pins that lie farther than enable_reach from its buffer
+# take a buffer of their own by 16 um bin, midway between the leaf buffer
+# and the bin's pins, driven from the leaf net, and only the new buffers
+# move. Put at the pins, such a buffer left the long wire on the leaf net,
+# with 319.9 ps at its input; new leaves made before the clock tree instead
+# moved enough cells to change the tree, whose latest pin came out at
+# 380.4 ps.
+set enable_reach 32   ;# um, two of the leaves' 16 um bins
+set enable_bin   16
+set enable_leaf  [[[$block findInst scan_en_tree_0_0] getMaster] getName]
+set enable_groups {}
+for {set index 0} {1} {incr index} {
+    set leaf [$block findInst scan_en_tree_0_$index]
+    if {$leaf eq "NULL" || $leaf eq ""} break
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set by_bin [dict create]
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $enable_reach * $dbu} continue
+        dict lappend by_bin [list [expr {$x / ($enable_bin * $dbu)}] [expr {$y / ($enable_bin * $dbu)}]] $iterm
+    }
+    foreach key [lsort [dict keys $by_bin]] {
+        lappend enable_groups [list $leaf_x $leaf_y [dict get $by_bin $key]]
+    }
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set slew_groups [dict create]
-foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set wire_slew [expr {[eco_pin_slew $pin] - [eco_pin_slew $driver]}]
-    if {$wire_slew <= $eco_clock_wire_slew} continue
-    puts [format "eco: clock pin %s: %.1f ps of slew over its driver %s" \
-        [get_full_name $pin] $wire_slew [get_full_name $driver]]
-    dict lappend slew_groups [get_full_name $driver] [get_full_name $pin]
-}
-
-set slew_buffers 0
-if {[dict size $slew_groups] > 0} {
+if {[llength $enable_groups] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -291,39 +370,42 @@ if {[dict size $slew_groups] > 0} {
         }
     }
     global_route -start_incremental
-    dict for {driver_name pins} $slew_groups {
-        set driver [$block findITerm [string map {\\ {}} $driver_name]]
-        if {$driver eq "NULL" || $driver eq ""} {
-            error "eco: clock driver $driver_name is not in the design"
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
+    foreach group $enable_groups {
+        lassign $group leaf_x leaf_y iterms
         set sum_x 0
         set sum_y 0
-        foreach name $pins {
-            set iterm [$block findITerm [string map {\\ {}} $name]]
-            lassign [$iterm getAvgXY] found x y
+        set pins {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
             incr sum_x $x
             incr sum_y $y
+            lappend pins [eco_pin_name $iterm]
         }
-        set x [expr {($driver_x + double($sum_x) / [llength $pins]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + double($sum_y) / [llength $pins]) / 2.0 / $dbu}]
-        set net [$driver getNet]
+        set x [expr {($leaf_x + double($sum_x) / [llength $iterms]) / 2.0 / $dbu}]
+        set y [expr {($leaf_y + double($sum_y) / [llength $iterms]) / 2.0 / $dbu}]
+        set net [[lindex $iterms 0] getNet]
         eco_reroute [list $net]
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
-        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
-            -buffer_name clock_slew -net_name clock_slew
+        insert_buffer -buffer_cell $enable_leaf -load_pins $pins -location [list $x $y] \
+            -buffer_name scan_en_far -net_name scan_en_far
         $net setDoNotTouch $kept
-        incr slew_buffers
+        set far_net [[lindex $iterms 0] getNet]
+        $far_net setDoNotTouch 1
+        foreach iterm [$far_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/drc_clock_slew.rpt -skip_antennas -verbose 0
+    detailed_route -output_drc $reports/drc_scan_enable.rpt -skip_antennas -verbose 0
 }
-stage_figure eco_clock_slew_buffers $slew_buffers count
+stage_figure eco_scan_enable_buffers [llength $enable_groups] count
 
 # ---------------------------------------------------------------- timing
 
