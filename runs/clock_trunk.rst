@@ -161,7 +161,7 @@ signoff clocks                PASS, 16 of 16 items (3,755 s): mean clk arrival 3
 ============================= ===============================================================
 
 Sign-off's timer now reads the trunk's wires: its logs hold no SPEF warning (the only
-warnings are the six of STA-1010, no common period of clk and rclk), and its FF SPEF
+warnings are the six of STA-1010, no common period of clk and rclk; Implementation tools, Tool versions, names the tool behind each message prefix), and its FF SPEF
 carries 920 lines of the clk_trunk nets.
 
 Open

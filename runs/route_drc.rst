@@ -71,7 +71,8 @@ the 8 ps margin): at density 0.60, hold at FF fell from +8.0 ps at repair to
 -14.9 ps once the repaired cells were made legal and routed again. Density caps were
 placement blockages of at most 50% over the mouths of banks 1 and 2; the legaliser
 refuses fixed cells under such a blockage, and placement stopped (DPL-0033, 250 taps
-and end caps under the two boxes).
+and end caps under the two boxes; Implementation tools, Tool versions, names the tool
+behind each message prefix).
 
 Kept design
 -----------

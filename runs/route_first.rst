@@ -73,7 +73,8 @@ Routing
 -------
 
 * Global route: 588 gcell edges over the capacity less the 10% cut, 314 after
-  repair, all with free tracks (the router's note GRT-9010).
+  repair, all with free tracks (the router's note GRT-9010; Implementation tools, Tool
+  versions, names the tool behind each message prefix).
 * Detailed route: 1,384 violations left after 4 rounds; the router ends with "this
   layout does not close" and names obstructions, pins and supply wires as the cause.
 * Final rule check (``drt::check_drc``): 1,302 markers; 746 on M4, 224 on M2, 154 on

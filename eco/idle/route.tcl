@@ -119,7 +119,8 @@ puts "route: $keep_outs keep-outs"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
 
-# A new cell's pin can lie under held wires on every way in (DRT-0073).
+# A new cell's pin can lie under held wires on every way in, so that the
+# router finds no access point for it.
 # The route then stops, and the cell is named beside the DEF (.blocked), so
 # that the ECO can move it to another free site.
 set route_time_limit 1800   ;# s of wall time
