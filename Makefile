@@ -128,6 +128,7 @@ ci-function:
 	$(MAKE) -j 1 idle-bench-bad bench-progress-bad bench-limitdrop-bad
 	$(MAKE) -j 1 regs-bench idle-regs-bench-bad
 	$(MAKE) -j 1 reset-bench reset-bench-bad
+	$(MAKE) -j 1 reset-bench reset-bench-bad SIM=fourstate
 	$(MAKE) -j 1 losses losses-bad
 	$(MAKE) -j 1 rows rows-bad
 	$(MAKE) -j 1 frames frames-bad
