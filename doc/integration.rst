@@ -5,10 +5,10 @@ The chip takes ``dmt`` as a hard block, 96 instances. These notes tell an integr
 what the block's hand-off views hold and what the chip owes the block. The block's
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
-Figures below come from the routed layout of release 1.0 (commit 1f62f9e, tag v1.0,
-whose layout is that of 98df420; LANES = 1, THREADS = 4) and from its release run,
-``make signoff RELEASE=1``, which gave SIGNOFF PASS (runs, Release 1.0), unless a row
-names another run. The record run at 98df420 gave the same figures.
+Figures below come from the routed layout of commit d6a94a1 (LANES = 1, THREADS = 4),
+from which the committed hand-off views were written. This layout is not released.
+Release 1.0 (commit 1f62f9e, tag v1.0) is an earlier layout and keeps its own views at
+that tag. Sign-off's figures come from the whole sign-off run of this layout.
 
 Hand-off views
 --------------
@@ -57,7 +57,7 @@ BLOCK. The block has no east pin.
 Edge   Pins    Layer  Span along the edge (um)  Ports
 ====== ======= ====== ========================= ====================================
 west   644     M4     5.052 to 129.564 (y)      req_*, hit_*
-north  562     M5     87.036 to 350.844 (x)     l1_*
+north  562     M5     89.148 to 350.556 (x)     l1_*
 south  203     M5     5.052 to 333.564 (x)      reg_*, rclk, rst_n, scan_*, clk
 east   0       --     --                        --
 ====== ======= ====== ========================= ====================================
@@ -84,7 +84,7 @@ Clocks
 Clock       Pin                    Period (func, shift)
 =========== ====================== ============================================
 clk         south, x = 333.564 um  0.952 ns, 10.0 ns
-rclk        south, x = 307.932 um  4.0 ns, 10.0 ns; asynchronous to clk
+rclk        south, x = 307.548 um  4.0 ns, 10.0 ns; asynchronous to clk
 =========== ====================== ============================================
 
 clk enters at the southeast corner: its pin is 22.404 um from the east end of the
@@ -94,22 +94,24 @@ it, in SLVT buffers (DMT specification, Clock tree):
 =============== ==========================================================================
 Part            In the routed layout
 =============== ==========================================================================
-Port            the clk pin drives BUFx24 clock_trunk_0 at (334.5, 2.2) um alone, over
-                3.2 um of wire
-Trunk           net clk_trunk_0, 202.8 um on M6 and M7, to the sink centroid
-Centre          BUFx24 clock_trunk_1 at (192.4, 60.8) um; net clk_trunk_1, 326.6 um, to
+Port            the clk pin drives BUFx24 clock_trunk_0 at (333.0, 3.0) um alone, over
+                3.6 um of wire
+Trunk           net clk_trunk_0, 203.0 um on M6 and M7, to the sink centroid
+Centre          BUFx24 clock_trunk_1 at (193.5, 64.8) um; net clk_trunk_1, 340.7 um, to
                 the four taps
-Taps            BUFx24 clock_tap_0 to 3 at (115.6, 34.0), (102.4, 62.4), (286.2, 40.0)
-                and (272.3, 94.2) um, on nets clk_trunk_tap0 to 3; 9,300, 9,301, 9,376
-                and 9,171 clock pins (2.2% spread about the mean)
+Taps            BUFx24 clock_tap_0 to 3 at (90.0, 42.4), (139.2, 86.1), (287.2, 37.8)
+                and (271.5, 93.4) um, on nets clk_trunk_tap0 to 3; 9,290, 9,288, 9,286
+                and 9,284 clock pins (0.1% spread about the mean)
 Below the taps  the tree builder's tree, with clock gates whose flops spread over 60 um
-                cut into copies at their flops (84 copies of 69 gates); the SRAMs'
-                clock pins hang on it; the ECO stage delays the earliest pins by one
-                BUFx6f each (one on this layout)
+                cut into copies at their flops (112 copies of 85 gates); the SRAMs'
+                clock pins hang on it; the ECO stage puts a BUFx6f midway to the far
+                pins of a driver whose wire adds over 15 ps of slew at SS (two on
+                this layout), then delays the earliest pins by one BUFx6f each (269
+                on this layout)
 =============== ==========================================================================
 
-Positions are instance origins and wire lengths routed lengths in the routed database.
-The clock report's tap groups span at most 38.6 ps each at SS.
+Positions are the placed instances' lower left corners and wire lengths routed lengths
+in the routed database. The clock report's tap groups span at most 52.1 ps each at SS.
 
 Latency that the block presents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,23 +122,22 @@ early and late (``make handoff``, FIGURE handoff_mean_arrival lines):
 ====== ========= =========
 Clock  SS        FF
 ====== ========= =========
-clk    324.5 ps  234.6 ps
-rclk   41.3 ps   28.8 ps
+clk    322.4 ps  230.7 ps
+rclk   46.5 ps   33.1 ps
 ====== ========= =========
 
 The Liberty models carry the tree as min and max clock tree arcs on clk and rclk; at an
-ideal edge (``make handoff-review``) clk reads 294.4 to 359.5 ps at SS and 212.3 to
-262.7 ps at FF, rclk 39.8 to 43.0 ps and 27.6 to 30.2 ps, rising edge, the block's 5%
+ideal edge (``make handoff-review``) clk reads 298.3 to 365.1 ps at SS and 210.3 to
+257.4 ps at FF, rclk 43.7 to 48.2 ps and 31.0 to 34.5 ps, rising edge, the block's 5%
 early and late derates included. The clock report, which drives the clk pin with the
-specification's BUFx2 (DMT specification, Clocks and constraints), reads 315.0 to
-366.1 ps at SS and 223.0 to 264.3 ps at FF over every flop and SRAM clock pin, skew
-51.1 ps and 41.3 ps (``make clock-report``; runs, Whole sign-off runs of the frame
-lookahead layout).
+specification's BUFx2 (DMT specification, Clocks and constraints), reads 322.1 to
+374.1 ps at SS and 221.6 to 260.3 ps at FF over every flop and SRAM clock pin, skew
+52.1 ps and 38.7 ps (``make clock-report``).
 
 The port budgets count from the mean arrival, not from the clk pin (DMT specification,
 Clocks and constraints): a neighbour is clocked from the same spine, and its launch and
 capture share the tree's insertion. The chip's tree therefore reaches the dmt clk pin
-324.5 ps (SS) or 234.6 ps (FF) ahead of the neighbour's registers. Every picosecond by
+322.4 ps (SS) or 230.7 ps (FF) ahead of the neighbour's registers. Every picosecond by
 which the chip misses that balance comes out of a port budget, on the setup side in one
 direction and on the hold side in the other.
 
@@ -171,23 +172,23 @@ Ports                       Clock   Input     Input      Output      Output
                                     latest    holds to   latest      earliest
                                     (SS)      (FF)       (SS)        (FF)
 =========================== ======= ========= ========== =========== ===========
-req_*, hit_*                clk     +478.9    -51.5      +391.4      +65.9
-l1_*                        clk     +557.0    -49.0      +333.3      +81.3
-reg_*                       rclk    +3829.7   -38.7      +187.3      +62.0
-scan_in, scan_out 0 to 58   clk     +484.8    -51.2      +380.0      +46.6
-scan_in, scan_out 59        rclk    +3648.0   -137.2     +260.1      +115.5
+req_*, hit_*                clk     +505.9    -31.7      +435.2      +68.3
+l1_*                        clk     +623.2    -36.7      +330.1      +80.5
+reg_*                       rclk    +3826.9   -40.6      +222.4      +62.4
+scan_in, scan_out 0 to 58   clk     +624.1    -36.1      +415.6      +45.2
+scan_in, scan_out 59        rclk    +3675.0   -123.6     +268.1      +106.8
 =========================== ======= ========= ========== =========== ===========
 
-Read for req_*: an input may reach its pin up to 478.9 ps after the mean arrival at SS,
+Read for req_*: an input may reach its pin up to 505.9 ps after the mean arrival at SS,
 against the 380 ps that the neighbour may use and the 30 ps of uncertainty. A req_* or
-hit_* output changes at most 391.4 ps after the mean arrival, which leaves the
-neighbour 952 - 391.4 - 30 = 530.6 ps against its 380 ps.
+hit_* output changes at most 435.2 ps after the mean arrival, which leaves the
+neighbour 952 - 435.2 - 30 = 486.8 ps against its 380 ps.
 
 scan_en and rst_n carry no budget of this kind:
 
 * scan_en is held at 0 by case analysis in functional mode and at 1 in shift mode. Its
-  buffer tree needs it at the pin 1,727 ps before a capturing clk edge at SS, so it is
-  timed only at the 10 ns of shift mode, where it leaves 8.27 ns. A top keeps it static
+  buffer tree needs it at the pin 1,897 ps before a capturing clk edge at SS, so it is
+  timed only at the 10 ns of shift mode, where it leaves 8.10 ns. A top keeps it static
   in functional mode.
 * rst_n is asynchronous (Reset).
 
@@ -196,13 +197,16 @@ Reset
 
 rst_n is asserted asynchronously and released through a two-flop synchroniser in each
 clock domain (u_rst_sync_clk, u_rst_sync_rclk); the domains leave reset at different
-times (DMT interface, Reset). The block's constraints give rst_n a maximum delay of one
-clk period (952 ps) from the pin, without clock latency, and no hold check; a top
-routes it so. In shift mode the tester holds rst_n inactive. The four flip-flops of the
-synchronisers assert asynchronously and are on the scan chains: each keeps its cell and
-takes a scan mux in front of D, stores the complement of its scan input as a scan flop
-does, and its second stage follows its first on the chain (DMT specification, Reset,
-test and clock gating).
+times (DMT interface, Reset). The register port's request level into clk, its done
+level back into rclk and reg_ack are held low by their own domain's synchronised reset,
+which asserts with the fall of rst_n, so reg_ack is low from the fall of rst_n without
+an rclk edge. The block's constraints give rst_n a maximum delay of one clk period
+(952 ps) from the pin, without clock latency, and no hold check; a top routes it so.
+In shift mode the tester holds rst_n inactive. The four flip-flops of the synchronisers
+assert asynchronously and are on the scan chains: each keeps its cell and takes a scan
+mux in front of D, stores the complement of its scan input as a scan flop does, and its
+second stage follows its first on the chain (DMT specification, Reset, test and clock
+gating).
 
 Scan
 ----
@@ -239,11 +243,11 @@ IR drop
 ~~~~~~~
 
 The block's share of the static IR-drop budget is 3% per rail, from its M7 straps to
-the cells (the block's locked limits, ir_drop_pct). Sign-off's ir check read 1.52% on VDD and 1.33% on VSS with every
-M7 strap a source, at 281 mW on the workload run, which makes 0.9202 steps a
-lane-cycle (functional mode, TT; runs, Whole sign-off runs of the frame lookahead layout). The drop of the chip's grid from
-its bumps to the M7 straps comes on top of the block's share, and the chip's power is
-96 times the block's figure.
+the cells (the block's locked limits, ir_drop_pct). Sign-off's ir check read
+1.88% on VDD and 1.40% on VSS with every M7 strap a source, at
+282.33 mW on the workload run, which makes 0.9202 steps a lane-cycle
+(functional mode, TT). The drop of the chip's grid from its bumps to the M7 straps
+comes on top of the block's share, and the chip's power is 96 times the block's figure.
 
 Timing models
 -------------
@@ -271,8 +275,8 @@ dmt_ff.lib       FF 0.77 V 0 C        hold
 * No TT model is handed off.
 
 Agreement with the routed block (``make handoff-check``): under the same reference
-constraints, every port's setup and hold slack on the model lies within 1.29 ps of the
-routed block's at SS and 0.66 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
+constraints, every port's setup and hold slack on the model lies within 1.08 ps of the
+routed block's at SS and 0.57 ps at FF, against a tolerance of 3.90 ps (2 ps and 0.2%
 of the clk period).
 
 SRAM views
@@ -291,8 +295,9 @@ typical Liberty view only and an abstract LEF; they have no layout. Hence:
 Known limits and open items
 ---------------------------
 
-* Closure figures of this layout (runs, Release 1.0): setup +11.2 ps at SS, hold
-  +8.3 ps at FF, shift setup +8.19 ns; the release run passes.
+* Closure figures of this layout, from sign-off's whole run: setup +8.7 ps at SS,
+  hold +7.9 ps at FF, shift setup +8.18 ns; the record run at d6a94a1 gave SIGNOFF
+  PASS.
 * The GDS is filled with filler cells in every free site, as the kit's sign-off asks;
   the kit's platform has no metal density fill, and the GDS has none.
 * The LEF has no antenna figures for the pins; the top's antenna check does not see the
@@ -301,7 +306,7 @@ Known limits and open items
 * No TT timing model.
 * Hold at the top: flat timing of a top with ASAP7 blocks read hold 4 to 6 ps worse
   inside a block than the block alone (sign-off's notes on closing). The block's hold
-  margin at FF is +8.3 ps in sign-off's slack check at 98df420.
+  margin at FF is +7.9 ps in sign-off's slack check of this layout.
 * The forward-progress bound of the cache is claimed at LANES = 1 only, the block's
   setting (DMT specification, Forward progress).
 * The L1 must reset with the clk domain and drop its outstanding responses. The block

@@ -694,10 +694,12 @@ Reset, test and clock gating
   each reset synchroniser's stages stay adjacent.
 * scan_en reaches every SE pin and scan mux select through a buffer tree bounded by
   place: leaves of at most 20 pins within 16 um, then 12 and 4 loads a buffer within 32
-  and 64 um, then a spine from the port. The tree is kept from repair as built. Its
-  worst slew at SS is 284.1 ps against the 320 ps limit on the routed design of the
-  reset synchroniser scan run (runs, Reset synchronisers on the scan chains), where one
-  leaf's pins lie spread by placement; it was 172.0 ps at b1d4bd0.
+  and 64 um, then a spine from the port. The tree is built after the first global
+  placement, so in the ECO stage every SE pin that the final placement has put more
+  than 32 um from its leaf buffer takes a buffer of its own by 16 um bin, midway
+  between the leaf and the pins. The tree is kept from repair as built. Its worst slew
+  at SS is 302.2 ps, at a spine buffer's input, against the 320 ps limit (make
+  scan-enable-slew on the layout of d6a94a1).
 
 Clocks and constraints
 ----------------------
