@@ -7,9 +7,11 @@ clock, takes idle to mean that every ray it has sent has its record. In 1.0 that
 not so: rays can still wait in the ingress, the setup queue, the frame registers, the
 leaf queue, the secant unit or the egress while idle reads 1, and their records then
 come from the new image or come late. Change 1.1 gives idle the meaning the driver
-expects. It is made as an ECO on the routed layout of 1.0, so 1.0's RTL, testbench,
-flow scripts, limits and views stay as they are, and the change lives in eco/ as
-patches and a script.
+expects. The change is in the RTL and is laid out with the block. The ECO that first
+applied it to release 1.0's routed layout is kept in eco/idle with its patches,
+script and sign-off configuration, and runs at commit cc4de2c. Its goals, figures and
+runs are in the run records (runs, ECO of change 1.1; runs, Whole sign-off runs of
+change 1.1).
 
 The rule
 --------
@@ -67,10 +69,9 @@ loaded every clk cycle. Only its next value changes. It is 1 when all of these h
 * RAYS_IN equals RAYS_OUT plus the entry register of the ray-out event
   (ray_out_pulse), which is the RAYS_OUT counter's next value.
 
-The change adds no flip-flop, so the clock tree and the scan chains stay as they are.
-The lane term is implied by the others, since a ray in a lane has been counted in and
-not yet out. We keep it because it costs one gate input and keeps the lanes' idle
-registers in use, so no flip-flop leaves the layout either.
+The change adds no flip-flop. The lane term is implied by the others, since a ray in
+a lane has been counted in and not yet out. We keep it because it costs one gate input
+and keeps the lanes' idle registers in use.
 
 Both events are registered once at the register unit's entry, because they come from
 across the block, and the counters step one cycle after that. With a ray beat taken
@@ -95,11 +96,7 @@ a new ray beat, the new ray is held by expect_triangle from the next cycle on, a
 idle stays 0.
 
 RAYS_IN counts pairs taken by setup, so a driver must read idle rather than RAYS_IN
-minus RAYS_OUT to know that the block is empty. For 1.1, the interface's STATUS row
-reads: bit 1 idle, 1 only while every accepted ray has its record.
-
-The patched RTL is the reference of the change's sign-off: its bench, gate-level
-simulation, equivalence and mutants all read the patched copy.
+minus RAYS_OUT to know that the block is empty (DMT interface, Register port).
 
 Verification
 ------------
@@ -125,6 +122,13 @@ testbench. The register unit's own testbench checks the next value in every cycl
 one ray's stay, with ray_held set and with RAYS_IN ahead of RAYS_OUT.
 
 The change's record run of ``make signoff`` at 3f5e512 ran this testbench's twelve
-runs on the patched copy in the sign-off bench, gate-level simulation and mutants
-checks, and each passed (runs, Whole sign-off runs of change 1.1). The register
-unit's own testbench runs in CI only (``make idle-regs-bench``).
+runs on the ECO's patched copy of the RTL in the sign-off bench, gate-level simulation
+and mutants checks, and each passed (runs, Whole sign-off runs of change 1.1). The
+record run of the new layout (runs, Whole sign-off run of the layout with the reset
+holds), ``make signoff`` at d6a94a1, gave ``SIGNOFF PASS dmt: 29 passed`` with
+bench 16 of 16, gate-level simulation 24 of 24 and mutants 28 of 30.
+
+CI runs the register unit's own testbench (``make regs-bench``), and runs both idle
+checks on a copy of the RTL with eco/idle/rtl.patch taken out, where they must fail.
+There ``make idle-bench-bad`` fails 12 of 12 runs on the idle check, and
+``make idle-regs-bench-bad`` fails 1 idle check.

@@ -2,10 +2,11 @@ DMT design review
 =================
 
 The plan was reviewed twice against the requirements before RTL; the forward-progress
-change, the throughput changes and the frame lookahead were reviewed after it, each
-before its RTL was signed off. Each row gives a failing case that the review showed, its severity, the
-design's answer and the test or run that covers it. The state column gives the result
-of the test or run at the commit that it names, or at the commit named in the README.
+change, the throughput changes, the frame lookahead and change 1.1 were reviewed after
+it, each before its RTL was signed off. Each row gives a failing case, its severity,
+the design's answer and the test or run that covers it. The state column gives the
+result of the test or run at the commit that it names, or at the commit named in the
+README.
 High means a wrong or lost record or a missed target; medium means a lost rate or a
 hard-to-close path.
 
@@ -339,7 +340,7 @@ head rules.
    * - T21
      - RAYS_IN could count rays after the queue and miss its three-cycle rule; STATUS.idle reads 1 while rays wait in the queue.
      - Low
-     - RAYS_IN counts at the ingress's pair transfer, as before; idle is defined as no ray in a lane, and the interface says that rays may wait in the queue.
+     - RAYS_IN counts at the ingress's pair transfer, as before. Since change 1.1, idle reads 1 only while every accepted ray has its record, so rays in the queue hold it at 0 (change 1.1, The rule; row C6).
      - bench registers and frames, case f (RAYS_IN and RAYS_OUT after a reset)
      - pass at 16b3362
    * - T22
@@ -396,9 +397,9 @@ was written.
    * - R5
      - make signoff follows the change, so once 1.1 lands it must build 1.0's database, apply the change and judge the change, and two whole sign-off runs in one would take over 4 h and not share the machine's memory.
      - Med.
-     - make signoff builds 1.0's database, applies the ECO and runs the change's sign-off and every own measure on the ECO's database. 1.0's configuration and record stay in the project for its commit.
+     - The change is in the RTL, and make signoff judges the block's own layout, built from that RTL, in one whole run. The ECO's make signoff, which built 1.0's database, applied the ECO and judged the ECO's database, runs at cc4de2c.
      - the record run and the release run of 1.1
-     - record run at 3f5e512: SIGNOFF PASS dmt_idle, 30 passed, with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins; open: the release run is not made
+     - record run at 3f5e512: SIGNOFF PASS dmt_idle, 30 passed, with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins. Its release run was not made, because the block is laid out anew from the RTL with the change. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, with every own measure passing; its release run is not made
    * - C1
      - One ray into an empty block, setup taking its pair in cycle p: pair_valid clears at p + 1, but RAYS_IN steps only at p + 2 because the register unit registers event_ray_in at its entry. With the next value as specified, idle reads 1 in cycle p + 2 while the ray waits in the setup queue.
      - High
@@ -486,15 +487,56 @@ was written.
    * - C15
      - The specification keeps 1.0's RTL and testbench. Sign-off, however, compares the netlist with the RTL for equivalence, and the register unit test expects idle from the lanes alone.
      - Med.
-     - The change names the patched RTL as the reference of its sign-off (equivalence, bench, gate-level simulation, mutants). The register unit's own bench needs the new inputs.
-     - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit's own bench patched by eco/idle/regs_tb.patch (make idle-regs-bench): idle 0 with RAYS_IN ahead of RAYS_OUT and 1 once RAYS_OUT catches up, 0 with ray_held, 0 with the ray-in entry register alone holding it, and one ray's events read in every cycle from one before it to ten after its start against a cycle model of the next value
-     - pass at c124c04 in Verilator and the four-state simulator; equiv passes against the patched netlist at d862d5a. On release 1.0's unit the bench fails 20 idle checks (make idle-regs-bench-bad). Faults made by hand fail it: the ray_held, ray-in and counter terms each left out, and RAYS_OUT's register compared in place of its next value (the read nine cycles after a ray's start)
+     - The change is in the RTL, which is the reference of sign-off (equivalence, bench, gate-level simulation, mutants). The ECO's sign-off (eco/idle/dmt_idle.toml) took the patched copy as its reference. The register unit's own bench drives the new inputs.
+     - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit's own bench (make regs-bench): idle 0 with RAYS_IN ahead of RAYS_OUT and 1 once RAYS_OUT catches up, 0 with ray_held, 0 with the ray-in entry register alone holding it, and one ray's events read in every cycle from one before it to ten after its start against a cycle model of the next value
+     - pass at c124c04 in Verilator and the four-state simulator; equiv passes against the patched netlist at d862d5a. On the unit with eco/idle/rtl.patch taken out the bench fails 1 idle check (make idle-regs-bench-bad). Faults made by hand fail it: the ray_held, ray-in and counter terms each left out, and RAYS_OUT's register compared in place of its next value (the read nine cycles after a ray's start)
    * - C16
      - The interface still describes idle as no ray in a lane with rays still waiting in the setup queue. RAYS_IN is said to count accepted rays, yet it counts pairs entering setup, at least five cycles after the ray beat.
      - Low
-     - The change gives the STATUS row of 1.1 and says that a driver must read idle rather than RAYS_IN minus RAYS_OUT. The interface keeps 1.0's rows and names the change.
+     - The interface's STATUS row reads "bit 1 idle, 1 only while every accepted ray has its record", and RAYS_IN's row says that it counts pairs taken by setup (DMT interface, Register port). The change says that a driver must read idle rather than RAYS_IN minus RAYS_OUT.
      - registers run: RAYS_IN read while a ray beat is held without its triangle beat reads the old count and idle reads 0
      - pass at efd1716 (RAYS_IN read with a ray beat held)
+
+Faults found after change 1.1
+-----------------------------
+
+These faults were found after the record run of change 1.1 by cases worked through
+the RTL, not in a review. F1 to F3 are mended at 384017f and F4 at b3ad193.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 6 28 24 10
+
+   * - Id
+     - Failing case
+     - Sev.
+     - Answer
+     - Test or run
+     - State
+   * - F1
+     - clk is held stopped while rst_n pulses, so the rclk domain leaves reset and the clk domain stays in it. In about half the power-up states reg_ack rose with random read data while the clk domain was in reset, because the done level and the synchronisers kept their power-up values.
+     - High
+     - The request level, the done level and reg_ack each pass an AND gate with the inverse of their own domain's synchronised reset, so they read low from the fall of rst_n without a clock edge (DMT interface, Reset; DMT specification, Reset, test and clock gating).
+     - make reset-bench (tb/dmt_reset_tb.sv), case A at LANES 1 and 3: clk stopped, an ID read raised once the rclk domain has left reset and clk started 100 rclk cycles later. Every case runs from 8 power-up states, in Verilator with random start values and in the four-state simulator in two-state mode. make reset-bench-bad runs the cases on the RTL without the holds. Sign-off crossings with the reset entry for the synchronisers' outputs.
+     - pass at 384017f: 48 of 48 runs pass in both simulators. Without the holds every case fails in at least one state (41 of 48 runs fail in Verilator, 43 of 48 in the four-state simulator), each failure one of the case's own checks. Crossings 7 of 7 on the placed design of the new layout. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, crossings 7 of 7, with every own measure passing
+   * - F2
+     - rclk is held stopped while rst_n pulses, and the clk domain leaves reset and serves rays. In some power-up states ERROR read 0x4 (unmapped) with no access made, or reg_ack rose with no request open once rclk ran, because the request level kept its power-up value. With held_write high it would have been a write, such as a flush, a random STEP_LIMIT or an ERROR clear. That write is reasoned from the RTL and was not run.
+     - High
+     - As F1.
+     - make reset-bench, case B: rclk stopped, 20 rays sent after the reset, each with its record, then rclk started. No reg_ack without a request, ERROR 0, STEP_LIMIT at its reset value, RAYS_IN and RAYS_OUT 20.
+     - pass at 384017f, in the runs of F1
+   * - F3
+     - A short rst_n pulse falls between two rclk edges just after the requester has seen reg_ack, and the 4-phase requester holds reg_req one more cycle. reg_ack stayed high at the next edge, and the clk domain left reset before any rclk edge cleared the request level. It served the old request again and raised reg_ack with no request open, and the handshake was out of step from then on. The same happened at rclk 10 ns with a pulse of four clk cycles.
+     - High
+     - As F1.
+     - make reset-bench, cases C (a pulse of 0.3 to 1.0 ns, 0.1 to 0.3 ns after the edge that took a STATUS read, with reg_req held to the next edge), C10 (rclk at 10 ns, a pulse of four clk cycles) and Cheld (an ID read held across two pulses, one during the access and one after reg_ack rises)
+     - pass at 384017f, in the runs of F1
+   * - F4
+     - A ray with t_min = +0 and t_max = -0 (0x80000000) or a negative subnormal t_max (0x80000001) is legal and gives an empty interval at 0, but the lane's assertion on the t_best write required a clear sign bit and fired at the root step. The record was right with assertions off, but an assertion failure stops a simulation.
+     - Low
+     - The assertion allows a set sign bit with a zero exponent field. t_best keeps bits 30:0, so such a t_max is stored as zero or a positive subnormal and reads as zero.
+     - bench special, with three more rays: t_max -0 and 0x80000001 aimed at the flat patch (done, no hit, one step), and a ray from the surface with t_max -0 that hits at t = +0
+     - pass at b3ad193: with the old assertion the special run fails in Verilator and in the four-state simulator, and the mended one passes it. All twelve runs pass in Verilator. The record run of the new layout at d6a94a1: SIGNOFF PASS dmt, 29 passed, bench 16 of 16 and mutants 28 of 30 and 19 of 20
 
 Mutants
 -------
@@ -579,5 +621,5 @@ simulator. The same function run with that bench patch passes the mutant check, 
 and their answers above, and so does the run with the bench patch of 2cce595. The
 draw holds no mutant in the change's own next value; the bench's idle
 check was seen to fail on two hand-made faults of it, the ray-in entry register's term
-left out and RAYS_OUT's register compared in place of its next value, and on release
-1.0's RTL in every run (make idle-bench-bad).
+left out and RAYS_OUT's register compared in place of its next value, and it fails 12
+of 12 runs on the RTL with eco/idle/rtl.patch taken out (make idle-bench-bad).

@@ -98,6 +98,20 @@ change 1.1 record run A   sign-off     1       --         --         --     --  
 (f128a3f): grid fails
 change 1.1 record run B   sign-off     1       +11.8      0          +8.3   --       --     0     176,215    28,327.8   signoff_idle.rst,
 (3f5e512, make signoff)                        (SS)                  (FF)                                               signoff.csv
+reset holds, layout L1    GDS          1       +0.7       --         +10.0  --       --     0     173,019    28,113.0   signoff_reset.rst
+(384017f): 7 rings                             (SS)                  (FF)
+rings routed again, L2    GDS          1       +0.8       --         +10.0  --       --     0     173,019    28,113.0   signoff_reset.rst
+(a7f1e65): SE slew 374 ps                      (SS)                  (FF)
+far SE pins to nearest    GDS          1       +10.5      --         +10.1  --       --     0     172,836    28,125.3   signoff_reset.rst
+leaf, L3: SE 1.8 ns                            (SS)                  (FF)
+new SE leaves before the  GDS          1       +1.9       --         +10.1  --       --     0     178,858    28,759.4   signoff_reset.rst
+tree, L4: 380.4 ps                             (SS)                  (FF)
+far SE buffers at the     GDS          1       +1.1       --         +10.0  --       --     0     173,466    28,178.2   signoff_reset.rst
+pins, L5: skew 65.8 ps                         (SS)                  (FF)
+far SE buffers midway,    GDS          1       +0.8       --         +10.0  --       --     0     173,777    28,219.4   signoff_reset.rst
+L6 (d6a94a1)                                   (SS)                  (FF)
+record run of L6          sign-off     1       +8.7       0          +7.9   --       --     0     174,237    28,239.5   signoff_reset.rst,
+(d6a94a1, make signoff)                        (SS)                  (FF)                                               signoff.csv
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
@@ -122,8 +136,8 @@ synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts w
                           bound; synthesis 113,056 cells, estimate 72 ps short
 ========================= ============================================================ ========================
 
-runs/signoff.csv holds the figures of the whole sign-off run of ``make signoff`` at
-98df420; the sign-off command wrote it (``signoff run signoff/dmt.toml --record``), and
-a release run compares its own figures with it. The release run at 1f62f9e did, and
-found all 28 equal. The run of change 1.1's record at 3f5e512 (``signoff run
-signoff/dmt_idle.toml --record``) added its rows under dmt_idle, and 1.0's rows stay.
+runs/signoff.csv holds, under dmt, the figures of the whole sign-off run of ``make
+signoff`` at d6a94a1, which the sign-off command wrote (``signoff run signoff/dmt.toml
+--record``); a release run compares its own figures with them. Release 1.0's rows, from
+the run of 98df420, stay in its commit, where its release run found all 28 equal. The
+rows under dmt_idle are those of change 1.1's ECO record run at 3f5e512.

@@ -1,30 +1,30 @@
 name,figure,value
-dmt,bench_cycles,9915
+dmt,bench_cycles,9923
 dmt,bench_frames_reset_first_accept_edge,3
 dmt,bench_frames_runs_of_1_rays_per_cycle,0.0476
 dmt,bench_frames_runs_of_2_rays_per_cycle,0.0977
 dmt,bench_misses_max_outstanding,16
 dmt,bench_reset_first_accept_edge,3
-dmt,bench_same_triangle_steps_per_lane_cycle,0.948
+dmt,bench_same_triangle_steps_per_lane_cycle,0.9485
 dmt,bench_setup_rays_per_cycle,0.165
 dmt,bench_single_ray_cycles_cold,225
 dmt,bench_single_ray_cycles_warm,142
-dmt,bench_steady_steps_per_lane_cycle,0.9252
+dmt,bench_steady_steps_per_lane_cycle,0.9228
 dmt,bench_step_limit_records,100
 dmt,bench_steps_per_lane_cycle,0.9202
-dmt,cell_area_um2,28330.8
+dmt,cell_area_um2,28239.5
 dmt,core_area_um2,82792
 dmt,die_area_um2,85346.9
 dmt,excepted_endpoints,348
 dmt,exceptions,8
-dmt,hold_slack_ns,0.008297
+dmt,hold_slack_ns,0.007887
 dmt,max_delays_ns,10.952
 dmt,period_ns,0.952
-dmt,power_mw,280.607
-dmt,setup_slack_ns,0.011169
-dmt,synth_cells,143060
-dmt,timed_endpoints,165140
-dmt,wire_length_um,1.91625e+06
+dmt,power_mw,282.329
+dmt,setup_slack_ns,0.008712
+dmt,synth_cells,142742
+dmt,timed_endpoints,165196
+dmt,wire_length_um,1.99817e+06
 dmt_idle,bench_cycles,9923
 dmt_idle,bench_frames_reset_first_accept_edge,3
 dmt_idle,bench_frames_runs_of_1_rays_per_cycle,0.0476
