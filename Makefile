@@ -177,16 +177,17 @@ regs-bench:
 
 # The idle checks of both benches must fail on the register unit and ingress as
 # they were before change 1.1. build/before_idle holds a copy of the RTL with
-# eco/idle/rtl.patch taken out, and file lists and a bench script that read it;
+# tests/cases/idle/before_change.patch applied, which takes change 1.1 out of the
+# register unit and the ingress, and file lists and a bench script that read it;
 # the benches themselves are the repository's.
 BEFORE_IDLE := build/before_idle
 SIM         ?= verilator
 
-$(BEFORE_IDLE)/copied: $(wildcard rtl/*.sv) eco/idle/rtl.patch tb/dmt_tb.f tests/io/regs.f tests/run_bench.sh
+$(BEFORE_IDLE)/copied: $(wildcard rtl/*.sv) tests/cases/idle/before_change.patch tb/dmt_tb.f tests/io/regs.f tests/run_bench.sh
 	rm -rf $(BEFORE_IDLE)
 	mkdir -p $(BEFORE_IDLE)/tests
 	cp -r rtl $(BEFORE_IDLE)/
-	patch -s -R -p1 --no-backup-if-mismatch -d $(BEFORE_IDLE) < eco/idle/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(BEFORE_IDLE) < tests/cases/idle/before_change.patch
 	sed 's#^rtl/#$(BEFORE_IDLE)/rtl/#' tb/dmt_tb.f > $(BEFORE_IDLE)/dmt_tb.f
 	sed 's#^rtl/#$(BEFORE_IDLE)/rtl/#' tests/io/regs.f > $(BEFORE_IDLE)/regs.f
 	sed -e 's#/\.\."$$#/../../.."#' -e 's#tb/dmt_tb\.f#$(BEFORE_IDLE)/dmt_tb.f#' \

@@ -129,6 +129,7 @@ holds), ``make signoff`` at d6a94a1, gave ``SIGNOFF PASS dmt: 29 passed`` with
 bench 16 of 16, gate-level simulation 24 of 24 and mutants 28 of 30.
 
 CI runs the register unit's own testbench (``make regs-bench``), and runs both idle
-checks on a copy of the RTL with eco/idle/rtl.patch taken out, where they must fail.
+checks on a copy of the RTL with tests/cases/idle/before_change.patch applied, which
+takes change 1.1 out of the register unit and the ingress, where they must fail.
 There ``make idle-bench-bad`` fails 12 of 12 runs on the idle check, and
 ``make idle-regs-bench-bad`` fails 1 idle check.

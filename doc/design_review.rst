@@ -489,7 +489,7 @@ was written.
      - Med.
      - The change is in the RTL, which is the reference of sign-off (equivalence, bench, gate-level simulation, mutants). The ECO's sign-off (eco/idle/dmt_idle.toml) took the patched copy as its reference. The register unit's own bench drives the new inputs.
      - sign-off equiv and gatesim of the ECO's netlist against the patched RTL, and the register unit's own bench (make regs-bench): idle 0 with RAYS_IN ahead of RAYS_OUT and 1 once RAYS_OUT catches up, 0 with ray_held, 0 with the ray-in entry register alone holding it, and one ray's events read in every cycle from one before it to ten after its start against a cycle model of the next value
-     - pass at c124c04 in Verilator and the four-state simulator; equiv passes against the patched netlist at d862d5a. On the unit with eco/idle/rtl.patch taken out the bench fails 1 idle check (make idle-regs-bench-bad). Faults made by hand fail it: the ray_held, ray-in and counter terms each left out, and RAYS_OUT's register compared in place of its next value (the read nine cycles after a ray's start)
+     - pass at c124c04 in Verilator and the four-state simulator; equiv passes against the patched netlist at d862d5a. On the unit with change 1.1 taken out (tests/cases/idle/before_change.patch) the bench fails 1 idle check (make idle-regs-bench-bad). Faults made by hand fail it: the ray_held, ray-in and counter terms each left out, and RAYS_OUT's register compared in place of its next value (the read nine cycles after a ray's start)
    * - C16
      - The interface still describes idle as no ray in a lane with rays still waiting in the setup queue. RAYS_IN is said to count accepted rays, yet it counts pairs entering setup, at least five cycles after the ray beat.
      - Low
@@ -622,4 +622,5 @@ and their answers above, and so does the run with the bench patch of 2cce595. Th
 draw holds no mutant in the change's own next value; the bench's idle
 check was seen to fail on two hand-made faults of it, the ray-in entry register's term
 left out and RAYS_OUT's register compared in place of its next value, and it fails 12
-of 12 runs on the RTL with eco/idle/rtl.patch taken out (make idle-bench-bad).
+of 12 runs on the RTL with change 1.1 taken out by tests/cases/idle/before_change.patch
+(make idle-bench-bad).
