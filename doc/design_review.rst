@@ -518,13 +518,13 @@ the RTL, not in a review. F1 to F3 are mended at 384017f and F4 at b3ad193.
      - High
      - The request level, the done level and reg_ack each pass an AND gate with the inverse of their own domain's synchronised reset, so they read low from the fall of rst_n without a clock edge (DMT interface, Reset; DMT specification, Reset, test and clock gating).
      - make reset-bench (tb/dmt_reset_tb.sv), case A at LANES 1 and 3: clk stopped, an ID read raised once the rclk domain has left reset and clk started 100 rclk cycles later. Every case runs from 8 power-up states, in Verilator with random start values and in the four-state simulator in two-state mode. make reset-bench-bad runs the cases on the RTL without the holds. Sign-off crossings with the reset entry for the synchronisers' outputs.
-     - pass at 384017f: 48 of 48 runs pass in both simulators. Without the holds every case fails in at least one state (41 of 48 runs fail in Verilator, 43 of 48 in the four-state simulator), each failure one of the case's own checks. Crossings 7 of 7 on the placed design of the new layout. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, crossings 7 of 7, with every own measure passing
+     - pass at 384017f: 48 of 48 runs pass in both simulators. At the commit that adds case Bwrite (F2), 56 of 56 pass in both. Without the holds every case fails in at least one state (49 of 56 runs fail in Verilator, 51 of 56 in the four-state simulator), each failure one of the case's own checks. Crossings 7 of 7 on the placed design of the new layout. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, crossings 7 of 7, with every own measure passing
    * - F2
-     - rclk is held stopped while rst_n pulses, and the clk domain leaves reset and serves rays. In some power-up states ERROR read 0x4 (unmapped) with no access made, or reg_ack rose with no request open once rclk ran, because the request level kept its power-up value. With held_write high it would have been a write, such as a flush, a random STEP_LIMIT or an ERROR clear. That write is reasoned from the RTL and was not run.
+     - rclk is held stopped while rst_n pulses, and the clk domain leaves reset and serves rays. In some power-up states ERROR read 0x4 (unmapped) with no access made, or reg_ack rose with no request open once rclk ran, because the request level kept its power-up value. With held_write high it is a write, such as a flush, a random STEP_LIMIT or an ERROR clear: with the rclk side's flops set at power-up to a held write of STEP_LIMIT, the RTL without the holds wrote it in every run.
      - High
      - As F1.
-     - make reset-bench, case B: rclk stopped, 20 rays sent after the reset, each with its record, then rclk started. No reg_ack without a request, ERROR 0, STEP_LIMIT at its reset value, RAYS_IN and RAYS_OUT 20.
-     - pass at 384017f, in the runs of F1
+     - make reset-bench, case B: rclk stopped, 20 rays sent after the reset, each with its record, then rclk started. No reg_ack without a request, ERROR 0, STEP_LIMIT at its reset value, RAYS_IN and RAYS_OUT 20. Case Bwrite: the same, with the rclk side's request level, held write bit, held address and held data set at power-up to a write of STEP_LIMIT with a drawn value above its reset value. The flush and ERROR-clear writes take the same path with another address and are not run apart.
+     - pass at 384017f, in the runs of F1. Case Bwrite passes 8 of 8 runs in both simulators at the commit that adds it; without the holds its STEP_LIMIT read gives the held value in 8 of 8 runs in each
    * - F3
      - A short rst_n pulse falls between two rclk edges just after the requester has seen reg_ack, and the 4-phase requester holds reg_req one more cycle. reg_ack stayed high at the next edge, and the clk domain left reset before any rclk edge cleared the request level. It served the old request again and raised reg_ack with no request open, and the handshake was out of step from then on. The same happened at rclk 10 ns with a pulse of four clk cycles.
      - High

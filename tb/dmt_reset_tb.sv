@@ -6,7 +6,7 @@ module dmt_reset_tb #(
   timeprecision 1ps;
   import dmt_tb_pkg::*;
 
-  // run selection: +case=A, B, C, C10 or Cheld, +seed=N
+  // run selection: +case=A, B, Bwrite, C, C10 or Cheld, +seed=N
   string       case_name = "A";
   int          seed = 1;
 
@@ -401,10 +401,26 @@ module dmt_reset_tb #(
   // open; ERROR 0, STEP_LIMIT at its reset value, RAYS_IN and RAYS_OUT 20.
   localparam int B_RAYS = 20;
 
-  task automatic case_rclk_stopped();
+  //
+  // Bwrite. Case: as B, with the rclk side's flops set at power-up to a held write of
+  // STEP_LIMIT: the request level high, the held write bit high, the held address
+  // STEP_LIMIT's and the held data drawn above the reset value, so that the rays' records
+  // are those of the reset limit either way. The same checks; the STEP_LIMIT read must
+  // give the reset value, so that no write was made.
+  task automatic case_rclk_stopped(input bit held_write_start);
     logic [31:0] meta [META_WORDS];
     int          lines;
     longint      waited;
+    logic [dmt_pkg::STEP_LIMIT_W-1:0] start_data;
+    if (held_write_start) begin
+      start_data = dmt_pkg::STEP_LIMIT_W'(dmt_pkg::STEP_LIMIT_RESET + 1
+                   + $urandom % ((1 << dmt_pkg::STEP_LIMIT_W) - 1 - dmt_pkg::STEP_LIMIT_RESET));
+      dut.u_regs.u_port.request_level   = 1'b1;
+      dut.u_regs.u_port.held_write      = 1'b1;
+      dut.u_regs.u_port.held_address    = REG_STEP_LIMIT;
+      dut.u_regs.u_port.held_write_data = start_data;
+      $display("case Bwrite: rclk side starts with a held write of %0d to STEP_LIMIT", start_data);
+    end
     $readmemh("tb/vectors/sametri.meta.hex", meta);
     u_requests.load("tb/vectors/sametri.req.hex", meta[META_BEATS], meta[META_RAYS]);
     u_board.load("tb/vectors/sametri.exp.hex", meta[META_RAYS]);
@@ -561,11 +577,12 @@ module dmt_reset_tb #(
     join_none
 
     case (case_name)
-      "A":     case_clk_stopped();
-      "B":     case_rclk_stopped();
-      "C":     case_pulse_after_ack(1'b0);
-      "C10":   case_pulse_after_ack(1'b1);
-      "Cheld": case_held();
+      "A":      case_clk_stopped();
+      "B":      case_rclk_stopped(1'b0);
+      "Bwrite": case_rclk_stopped(1'b1);
+      "C":      case_pulse_after_ack(1'b0);
+      "C10":    case_pulse_after_ack(1'b1);
+      "Cheld":  case_held();
       default: begin
         $display("BENCH FAIL unknown case %s", case_name);
         $fatal(1, "reset bench: unknown case");

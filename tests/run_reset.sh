@@ -35,7 +35,7 @@ if [ -n "$rtl_list" ]; then
 fi
 
 # case and LANES of each group of runs; case A at two lane counts
-groups=("A 1" "A 3" "B 1" "C 1" "C10 1" "Cheld 1")
+groups=("A 1" "A 3" "B 1" "Bwrite 1" "C 1" "C10 1" "Cheld 1")
 seeds=(1 2 3 4 5 6 7 8)
 
 # Verilator builds once a LANES value; the four-state simulator compiles with each run
