@@ -399,7 +399,7 @@ was written.
      - Med.
      - The change is in the RTL, and make signoff judges the block's own layout, built from that RTL, in one whole run. The ECO's make signoff, which built 1.0's database, applied the ECO and judged the ECO's database, runs at cc4de2c.
      - the record run and the release run of 1.1
-     - record run at 3f5e512: SIGNOFF PASS dmt_idle, 30 passed, with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins. Its release run was not made, because the block is laid out anew from the RTL with the change. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, with every own measure passing; its release run is not made
+     - record run at 3f5e512: SIGNOFF PASS dmt_idle, 30 passed, with every own measure passing (run record "Whole sign-off runs of change 1.1"), after the run at f128a3f failed the grid check on the fillers' supply pins. Its release run was not made, because the block is laid out anew from the RTL with the change. The record run of the new layout (runs, Whole sign-off run of the layout with the reset holds), make signoff at d6a94a1: SIGNOFF PASS dmt, 29 passed, with every own measure passing. Its release run (runs, Release 1.1), make signoff RELEASE=1 at d52989d: SIGNOFF PASS dmt, 30 passed, record 28 of 28, with every own measure passing
    * - C1
      - One ray into an empty block, setup taking its pair in cycle p: pair_valid clears at p + 1, but RAYS_IN steps only at p + 2 because the register unit registers event_ray_in at its entry. With the next value as specified, idle reads 1 in cycle p + 2 while the ray waits in the setup queue.
      - High

@@ -6,9 +6,10 @@ what the block's hand-off views hold and what the chip owes the block. The block
 function, ports and timing targets are in the DMT specification and the DMT interface.
 
 Figures below come from the routed layout of commit d6a94a1 (LANES = 1, THREADS = 4),
-from which the committed hand-off views were written. This layout is not released.
-Release 1.0 (commit 1f62f9e, tag v1.0) is an earlier layout and keeps its own views at
-that tag. Sign-off's figures come from the whole sign-off run of this layout.
+from which the committed hand-off views were written. This layout is release 1.1
+(commit d52989d), whose release run rebuilt the same views. Release 1.0 (commit
+1f62f9e) is an earlier layout and keeps its own views at that commit. Sign-off's
+figures come from the whole sign-off run of this layout.
 
 Hand-off views
 --------------

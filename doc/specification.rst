@@ -992,7 +992,9 @@ goal rate scales its power down by 0.978 to 278.73 mW (make grid-power grid-goal
 on the release run's folder, runs, Goal-rate grid estimate of release 1.0). The grid
 solve then gives 1.85% on VDD and 1.62% on VSS, worst at (213.9, 146.6) um, and
 reads 24% above sign-off at the run's own power: the drop at the goal rate is closed
-with 1.15 points to spare on VDD.
+with 1.15 points to spare on VDD. On release 1.1's layout the grid step of its release
+run scales the power to 280.39 mW and gives 2.28% on VDD and 1.58% on VSS, 0.72 points
+to spare on VDD (runs, Release 1.1).
 
 Margin against 3% on the layout of 8954345: at the goal rate 0.19 points (1.4 mV) on
 VDD and 0.50 points (3.5 mV) on VSS, by the grid solve at the scaled power, which errs

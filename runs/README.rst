@@ -112,6 +112,8 @@ far SE buffers midway,    GDS          1       +0.8       --         +10.0  --  
 L6 (d6a94a1)                                   (SS)                  (FF)
 record run of L6          sign-off     1       +8.7       0          +7.9   --       --     0     174,237    28,239.5   signoff_reset.rst,
 (d6a94a1, make signoff)                        (SS)                  (FF)                                               signoff.csv
+release 1.1 (d52989d,     sign-off     1       +8.7       0          +7.9   --       --     0     174,237    28,239.5   release_1.1.rst
+make signoff RELEASE=1)                        (SS)                  (FF)
 ========================= ============ ======= ========== ========== ====== ======== ====== ===== ========== ========== ========================
 
 The throughput attempts' rows are records of measured attempts on their own commits;
@@ -138,6 +140,7 @@ synthesis (3d9ae80)       cycles in starve); STEP_LIMIT lowered while contexts w
 
 runs/signoff.csv holds, under dmt, the figures of the whole sign-off run of ``make
 signoff`` at d6a94a1, which the sign-off command wrote (``signoff run signoff/dmt.toml
---record``); a release run compares its own figures with them. Release 1.0's rows, from
-the run of 98df420, stay in its commit, where its release run found all 28 equal. The
+--record``); a release run compares its own figures with them, and release 1.1's run
+at d52989d found all 28 equal. Release 1.0's rows, from the run of 98df420, stay in its
+commit, where its release run found all 28 equal. The
 rows under dmt_idle are those of change 1.1's ECO record run at 3f5e512.

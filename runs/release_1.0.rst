@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 1f62f9e, tagged v1.0. Its layout is that of 98df420 (the commits
+Release 1.0 is commit 1f62f9e. Its layout is that of 98df420 (the commits
 after it hold records only), and ``make signoff RELEASE=1`` on a clean checkout of it
 gave SIGNOFF PASS with every own measure passing.
 

@@ -227,6 +227,7 @@ What was run and what was not
 -----------------------------
 
 * The release run of this layout, ``make signoff RELEASE=1`` on a clean checkout of the
-  commit that holds its record, was not made.
+  commit that holds its record, was not made with it; it was made later at
+  d52989d (runs, Release 1.1).
 * The layouts L3 to L5 were judged by the own checks named above only, not by sign-off.
 * The clocks check of the --only run on L2 printed nothing before the run ended.
